@@ -1,0 +1,294 @@
+Saale-TCL interface
+===================
+
+Saale-TCL links calorimeter clusters to tracks for one φ sector. It keeps the track
+records of its sector from the track bus, fits each track's 5x5 crystal window against
+``NUM_HYP`` shower templates, and sends one result a track. This document gives what is
+seen at the block's ports and registers. The field positions are those of the RTL
+package (``saale_pkg``), with ``NUM_HYP`` = 2 unless a rule says otherwise.
+
+All times are in cycles of ``clk`` at the pins unless stated. Bit ranges are written
+``[msb:lsb]``.
+
+Ports
+-----
+
+============================  =====  ==========  =============================================
+port                          dir    clock       use
+============================  =====  ==========  =============================================
+``clk``                       in                 core clock, 1.0 GHz
+``rst_n``                     in     async       core reset, active low
+``axi_clk``                   in                 AXI4-Lite clock, 500 MHz, asynchronous to ``clk``
+``axi_rst_n``                 in     async       AXI4-Lite reset, active low
+``trk_in[255:0]``             in     clk         track bus from the west, lane l is bits 64l+63:64l
+``trk_out[255:0]``            out    clk         ``trk_in`` one cycle later, to the east
+``win_valid[7:0]``            in     clk         window row strobe, one a stream
+``win_data[511:0]``           in     clk         window rows, stream s is bits 64s+63:64s
+``res_valid[1:0]``            out    clk         result strobe, one a lane
+``res_data[191:0]``           out    clk         results, lane k is bits 96k+95:96k
+``s_axi_awaddr[7:0]``         in     axi_clk     write address
+``s_axi_awvalid``             in     axi_clk
+``s_axi_awready``             out    axi_clk
+``s_axi_wdata[31:0]``         in     axi_clk
+``s_axi_wstrb[3:0]``          in     axi_clk
+``s_axi_wvalid``              in     axi_clk
+``s_axi_wready``              out    axi_clk
+``s_axi_bresp[1:0]``          out    axi_clk
+``s_axi_bvalid``              out    axi_clk
+``s_axi_bready``              in     axi_clk
+``s_axi_araddr[7:0]``         in     axi_clk     read address
+``s_axi_arvalid``             in     axi_clk
+``s_axi_arready``             out    axi_clk
+``s_axi_rdata[31:0]``         out    axi_clk
+``s_axi_rresp[1:0]``          out    axi_clk
+``s_axi_rvalid``              out    axi_clk
+``s_axi_rready``              in     axi_clk
+``scan_en``                   in                 scan shift enable, 0 in function
+``test_mode``                 in                 test mode, 0 in function
+``scan_in[17:0]``             in     clk         scan chain inputs
+``scan_out[17:0]``            out    clk         scan chain outputs
+============================  =====  ==========  =============================================
+
+The track bus, window rows and results are valid-only streams: they have no ready
+signal and the block never stalls them.
+
+Track bus
+---------
+
+Each cycle carries four 64-bit lanes. A record is:
+
+===========  =========================================================================
+bits         field
+===========  =========================================================================
+[0]          valid
+[5:1]        crossing number (low five bits)
+[9:6]        φ sector
+[17:10]      template address: η bin [13:10], pT bin [15:14], impact sub-position [17:16]
+[29:18]      track identifier, repeated in the result
+[63:30]      other track fields, not used by this block
+===========  =========================================================================
+
+Lane 0's crossing field gives the crossing of the bus cycle in every cycle, also when no
+lane is valid. A crossing lasts 25 cycles. The first cycle in which lane 0 carries a new
+crossing number is that crossing's start, ``start(c)``. The valid records of a cycle
+belong to lane 0's crossing, and the crossing fields of lanes 1 to 3 are not read.
+
+``trk_out`` is ``trk_in`` delayed by exactly one cycle. It has no reset and keeps
+running while the block is in reset, so that the copies further east see the bus
+unchanged.
+
+Selection
+~~~~~~~~~
+
+A record is kept when it is valid, its sector equals ``CTRL.SECTOR`` and selection is
+active. Kept records are numbered n = 0, 1, ... within their crossing, in bus order
+(cycle, then lane 0 to 3). Track n belongs to tile n mod 8 and slot n div 8. Kept
+records from n = 40 on are dropped and counted in ``CNT_RECORD_DROP``.
+
+Selection becomes active at the start of a crossing, when ``CTRL.ENABLE`` is 1. It
+becomes inactive at a core reset and in the cycle after every write to ``CTRL``, and then
+waits for the next crossing start. A crossing is *kept* when selection was active in its
+first cycle. Records of a crossing that is not kept are never kept, so that numbering
+always starts at the first record of a crossing.
+
+Window rows
+-----------
+
+The crystal router sends track n's 25 crystals on stream n mod 8 as five rows, one beat a
+row. A beat is:
+
+=========  ==========================================================
+bits       field
+=========  ==========================================================
+[49:0]     ET of columns 0 to 4, column j in bits 10j+9:10j, 0.125 GeV a count
+[52:50]    row, 0 to 4
+[58:53]    track number n, 0 to 39
+[63:59]    crossing number
+=========  ==========================================================
+
+Crystal i = 5 row + column pairs with template fraction t_i.
+
+Window of a crossing
+~~~~~~~~~~~~~~~~~~~~
+
+The rows of crossing c must reach the pins in the 25 cycles
+``start(c) + ROW_OFFSET`` to ``start(c) + ROW_OFFSET + 24``, where ``ROW_OFFSET`` is
+``CTRL.ROW_OFFSET`` (0 to 25, set by software to the router's fixed delay). Windows of
+successive crossings therefore follow one another without overlap. Within its window the
+rows of a crossing may come in any order and on any cycle, several streams at once.
+
+A row is accepted when all of these hold, and otherwise dropped:
+
+* its crossing is the one whose window is open in that cycle, and that crossing is kept
+  (else ``CNT_ROW_WINDOW``);
+* n is at most 39, the row at most 4, and n mod 8 equals its stream
+  (else ``CNT_ROW_BAD``);
+* the same (n, row) has not been accepted before in this crossing
+  (else ``CNT_ROW_DUP``; the first copy stays).
+
+``ROW_OFFSET`` values from 26 to 31 act as 25. Software changes ``ROW_OFFSET`` only
+while ``CTRL.ENABLE`` is 0, since rows of crossings in flight may otherwise be dropped.
+
+Templates
+---------
+
+Templates sit in SRAM, one 256-word table a hypothesis, addressed by the record's
+template address. Hypothesis 0 is the electron and hypothesis 1 the charged hadron. A
+word is:
+
+===========  ================================================================
+bits         field
+===========  ================================================================
+[199:0]      fractions t_0 to t_24, t_i in bits 8i+7:8i, unsigned
+[215:200]    R, the reciprocal of the sum of squares, unsigned
+[231:216]    link threshold H, unsigned
+[255:232]    stored and read back, not used by the fit
+===========  ================================================================
+
+A *legal* template has fractions that sum to 256 and R = floor(2^27 / Σ t_i² + 1/2).
+The fit uses whatever is stored, legal or not.
+
+Fit
+---
+
+For each track, with E_i the 25 window ETs and, for each hypothesis h, t_i and R, H of
+its template:
+
+* S_h = Σ t_i E_i (exact, at most 18 bits), Q = Σ E_i² (25 bits), ΣE (15 bits).
+* Amplitude ``A_h = min(floor((S_h R + 2^16) / 2^17), 65535)``. It is the shower energy
+  in quarter counts (0.03125 GeV).
+* Residual: ``D_h = 1024 Q - A_h S_h``. ``W_h = 0`` when ``D_h <= 0``, else
+  ``W_h = min(floor((D_h + 512) / 1024), 2^24 - 1)``.
+* The hypothesis with the smaller W_h is picked, the lower index on a tie.
+* The track is linked when ``W_p <= 256 H_p`` for the picked hypothesis p.
+* A linked track's energy is ``L = min(floor((A_p + 2) / 4), ΣE)`` and its neutral energy
+  ``ΣE - L``. A track that is not linked has L = 0 and neutral energy ΣE.
+
+A legal template reaches both saturations: a uniform template with all 25 ETs at 1023
+gives an amplitude above 65535, and a template whose fractions sit on crystals with no
+energy leaves a residual above 2^24 - 1.
+
+Lost tracks
+~~~~~~~~~~~
+
+A kept track whose five rows have not all been accepted when its crossing's window closes
+is *lost*. It leaves as a result with ``lost`` = 1 and every fit field zero, and is
+counted in ``CNT_TRACK_LOST``. A lost track takes no fit cycles from other tracks.
+
+Results
+-------
+
+A kept track leaves as exactly one result. A result is:
+
+=============  ======================================================
+bits           field
+=============  ======================================================
+[0]            lost
+[1]            linked
+[6:2]          crossing number
+[12:7]         track number n
+[28:13]        amplitude A_p
+[52:29]        residual W_p
+[67:53]        linked energy L
+[82:68]        neutral energy
+[94:83]        track identifier (its low 12 - HYP_W bits)
+[95]           picked hypothesis p (bits [95:94] when ``NUM_HYP`` = 3)
+=============  ======================================================
+
+A result leaves on either lane. The results of one tile leave in the order in which the
+tile finishes them, and the order between tiles is free.
+
+Throughput and latency
+~~~~~~~~~~~~~~~~~~~~~~
+
+The block takes 40 tracks in every crossing without loss. Let T be the later of the
+cycle of a crossing's last kept record and the cycle of its last accepted row, at the
+pins. The last result of the crossing leaves at the pins by T + 48.
+
+Registers
+---------
+
+AXI4-Lite, 32-bit data, byte addresses. Every transfer is answered. A write needs all
+four strobes. An address with bits [1:0] not zero, an unmapped address, or a write with
+fewer strobes is answered with SLVERR and changes nothing; a read then returns zero.
+Writes to read-only registers are ignored and answered OKAY.
+
+======  ===============  ======  ================================================
+offset  name             access  fields
+======  ===============  ======  ================================================
+0x00    CTRL             RW      [0] ENABLE, [7:4] SECTOR, [12:8] ROW_OFFSET; reset 0
+0x04    STATUS           RO      [0] ACTIVE (selection active), [5:1] crossing on the bus
+0x08    COMMIT           RW      [7:0] ADDR, [9:8] HYP, [16] READ, [17] COPY; reset 0
+0x20    STAGE0 .. 7      RW      staging bits 32k+31:32k at 0x20 + 4k; reset 0
+0x40    CNT_RECORD_DROP  RC      kept records beyond 40 in a crossing
+0x44    CNT_ROW_WINDOW   RC      rows outside an open, kept window
+0x48    CNT_ROW_BAD      RC      rows with a bad n, row or stream
+0x4C    CNT_ROW_DUP      RC      rows repeated within a crossing
+0x50    CNT_TRACK_LOST   RC      lost tracks
+0x54    CNT_RESULT       RC      results sent
+======  ===============  ======  ================================================
+
+The counters are 16 bits wide, read as bits [15:0], and stop at 0xFFFF. A write of any
+value clears one (RC). When a clearing write and an event meet in one cycle the counter
+reads zero afterwards. Several events of one counter in one cycle count each.
+
+Template write and read-back
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Software writes the 256-bit word into STAGE0 to STAGE7 and then writes COMMIT.
+
+* READ = 0: the staging word is written at ADDR of hypothesis HYP into both copies of
+  the table. Each copy is written in the next cycle in which its fetch unit does not
+  read, so template fetches always go first. A track fetched between the two writes may
+  see either version.
+* READ = 1: the word at ADDR of hypothesis HYP in copy COPY (0 the north copy, 1 the south
+  copy) is read into STAGE0 to STAGE7.
+
+The COMMIT write is answered when the operation has finished. HYP at or above
+``NUM_HYP`` is answered with SLVERR and does nothing. A template that tracks use is
+rewritten only between runs, or its tracks may see either version.
+
+Resets
+------
+
+Both resets are asserted asynchronously at their pins and pass through a two-stage
+synchroniser in their own domain, for assertion as well as release. Both clocks run
+during every reset.
+
+* ``rst_n`` must be held low for at least 16 cycles of ``clk``. The core comes out of
+  reset in one cycle everywhere: CTRL, COMMIT, the staging word and the counters are
+  zero, selection is inactive and no result is pending. Template SRAM contents are kept.
+  ``trk_out`` keeps running. While the core is in reset no record or row is taken and
+  ``res_valid`` is 0.
+* ``axi_rst_n`` must be held low for at least 8 cycles of ``axi_clk``. The AXI side drops
+  all its outputs to 0. The core keeps running, and an operation that the core side has
+  already started (a commit writing both copies) is completed, with its answer dropped.
+* During a core reset the AXI side answers every transfer that it has already accepted
+  with SLVERR (read data zero), and then keeps ``s_axi_awready``, ``s_axi_wready`` and
+  ``s_axi_arready`` low until the core is out of reset and the handshake between the
+  clocks is idle. A commit that a core reset interrupted may have written one copy only
+  and must be written again.
+* With both resets together, the block starts as after a core reset, and the AXI side
+  accepts transfers once both resets have ended and the handshake is idle.
+
+After either reset ends, a transfer presented in the first cycle is accepted as soon as
+the readies rise, and is answered normally.
+
+Requests that meet
+------------------
+
+=====================================================  ===============================================
+case                                                   outcome
+=====================================================  ===============================================
+AW/W and AR presented together                         the write is served first
+a write and a read to the same register                served one at a time, in the order above
+COMMIT against a template fetch                        the fetch goes first, the write waits for a free cycle
+a track fetched between the two copies' writes         it sees the old or the new word
+a counter clear and an event in one cycle              the counter reads zero
+two kept records with one n                            cannot happen: n is counted by the block
+a row repeated within a crossing                       the first stays, the repeat is dropped and counted
+a row write and a read of one buffer entry             cannot happen with rows inside their windows
+a row outside its window                               dropped and counted, never a hang
+an AXI transfer during a core reset                    SLVERR for one already accepted, then not accepted
+a write to CTRL during a crossing                      records of that crossing's remainder are not kept
+=====================================================  ===============================================
