@@ -117,7 +117,8 @@ The rows of crossing c must reach the pins in the 25 cycles
 successive crossings therefore follow one another without overlap. Within its window the
 rows of a crossing may come in any order and on any cycle, several streams at once.
 
-A row is accepted when all of these hold, and otherwise dropped:
+A row is accepted when all of these hold. Otherwise it is dropped and counted once, under
+the first rule that it breaks:
 
 * its crossing is the one whose window is open in that cycle, and that crossing is kept
   (else ``CNT_ROW_WINDOW``);
@@ -154,7 +155,8 @@ Fit
 For each track, with E_i the 25 window ETs and, for each hypothesis h, t_i and R, H of
 its template:
 
-* S_h = Σ t_i E_i (exact, at most 18 bits), Q = Σ E_i² (25 bits), ΣE (15 bits).
+* S_h = Σ t_i E_i, Q = Σ E_i² (25 bits) and ΣE (15 bits). S_h is kept to 18 bits (modulo
+  2^18), which is exact for every template whose fractions sum to at most 256.
 * Amplitude ``A_h = min(floor((S_h R + 2^16) / 2^17), 65535)``. It is the shower energy
   in quarter counts (0.03125 GeV).
 * Residual: ``D_h = 1024 Q - A_h S_h``. ``W_h = 0`` when ``D_h <= 0``, else

@@ -1,0 +1,125 @@
+// Kept records of one tile, four crossings deep, with the tile's fetch pointer and template credits.
+module saale_record_store
+  import saale_pkg::*;
+#(
+  parameter int TILE = 0
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  test_mode,
+  input  logic                  write_valid,
+  input  logic [SLOT_W-1:0]     write_slot,
+  input  logic [1:0]            write_bank,
+  input  logic [TADDR_W-1:0]    write_taddr,
+  input  logic [TRACK_ID_W-1:0] write_id,
+  input  logic                  end_valid,     // crossing of end_bank has ended on the bus
+  input  logic [1:0]            end_bank,
+  input  logic                  credit,        // registered tpl_credit
+  input  logic                  grant,
+  output logic                  request,
+  output logic [TADDR_W-1:0]    head_taddr,
+  output logic [TRACK_ID_W-1:0] head_id,
+  output logic [N_W-1:0]        head_n,
+  output logic [1:0]            head_bank
+);
+
+  localparam int NUM_BANKS = 4;
+  localparam int ENTRY_W   = TADDR_W + TRACK_ID_W;
+  localparam int CREDIT_W  = $clog2(TPL_ENTRIES + 1);
+
+  // ENTRIES
+  logic [NUM_BANKS-1:0][NUM_SLOTS-1:0][ENTRY_W-1:0] entry;
+  logic [NUM_BANKS-1:0][NUM_SLOTS-1:0]              filled;
+  logic [NUM_BANKS-1:0]                             ended;
+
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
+    for (genvar s = 0; s < NUM_SLOTS; s++) begin : g_slot
+      logic               load;
+      logic               gated_clk;
+      logic [ENTRY_W-1:0] value;
+
+      assign load = write_valid && (write_bank == 2'(b)) && (write_slot == SLOT_W'(s));
+
+      saale_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (load),
+        .test_mode (test_mode),
+        .gated_clk (gated_clk)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        value <= {write_taddr, write_id};
+      end
+
+      assign entry[b][s] = value;
+    end
+  end
+
+  // FETCH POINTER
+  logic [1:0]          read_bank;
+  logic [SLOT_W-1:0]   read_slot;
+  logic                head_valid;
+  logic                leave;
+  logic [CREDIT_W-1:0] credits;
+  logic                has_credit;
+
+  assign head_valid = (read_slot < SLOT_W'(NUM_SLOTS)) && filled[read_bank][read_slot];
+  assign has_credit = (credits != '0) || credit;
+  assign request    = head_valid && has_credit;
+
+  // A bank is released only once its crossing has ended, also after its
+  // last slot was fetched, so that a late end never marks a bank that has
+  // already been reused.
+  assign leave = !head_valid && ended[read_bank];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_bank <= '0;
+      read_slot <= '0;
+    end else if (leave) begin
+      read_bank <= read_bank + 2'd1;
+      read_slot <= '0;
+    end else if (grant) begin
+      read_slot <= read_slot + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits <= CREDIT_W'(TPL_ENTRIES);
+    end else if (credit && !grant) begin
+      credits <= credits + 1'b1;
+    end else if (grant && !credit) begin
+      credits <= credits - 1'b1;
+    end
+  end
+
+  // SLOT STATE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      filled <= '0;
+      ended  <= '0;
+    end else begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        if (leave && (read_bank == 2'(b))) begin
+          filled[b] <= '0;
+          ended[b]  <= 1'b0;
+        end
+        if (end_valid && (end_bank == 2'(b))) begin
+          ended[b] <= 1'b1;
+        end
+        for (int s = 0; s < NUM_SLOTS; s++) begin
+          if (write_valid && (write_bank == 2'(b)) && (write_slot == SLOT_W'(s))) begin
+            filled[b][s] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // HEAD RECORD
+  assign {head_taddr, head_id} = entry[read_bank][read_slot];
+  assign head_n                = {read_slot, 3'(TILE)};
+  assign head_bank             = read_bank;
+
+endmodule

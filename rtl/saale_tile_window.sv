@@ -1,0 +1,103 @@
+// Window row bookkeeping for the two crossing banks of the window buffer.
+module saale_tile_window
+  import saale_pkg::*;
+(
+  input  logic                                     clk,
+  input  logic                                     rst_n,
+  input  logic                                     win_valid,
+  input  logic [BEAT_W-1:BEAT_ROW_LSB]             win_header,
+  input  logic                                     win_close,
+  input  logic [XING_W-1:0]                        win_close_xing,
+  output logic                                     write_enable,
+  output logic [5:0]                               write_address,
+  output logic                                     dup_row,
+  output logic [1:0]                               bank_valid,
+  output logic [1:0][XING_W-1:0]                   bank_xing,
+  output logic [1:0][NUM_SLOTS*NUM_ROWS-1:0]       bank_present,
+  output logic [1:0]                               bank_closed
+);
+
+  localparam int ENTRY_W = $clog2(NUM_SLOTS * NUM_ROWS);
+
+  // BEAT FIELDS
+  logic [ROW_W-1:0]   row;
+  logic [N_W-1:0]     track;
+  logic [XING_W-1:0]  row_xing;
+  logic [SLOT_W-1:0]  slot;
+  logic [ENTRY_W-1:0] entry;
+  logic               row_bank;
+
+  assign row      = win_header[BEAT_ROW_LSB +: ROW_W];
+  assign track    = win_header[BEAT_N_LSB +: N_W];
+  assign row_xing = win_header[BEAT_XING_LSB +: XING_W];
+  assign slot     = SLOT_W'(track >> $clog2(NUM_TILES));
+  assign entry    = ENTRY_W'(slot * NUM_ROWS + row);
+  assign row_bank = row_xing[0];
+
+  // BANK STATE
+  logic [1:0]                         valid_q;
+  logic [1:0][XING_W-1:0]             xing_q;
+  logic [1:0][NUM_SLOTS*NUM_ROWS-1:0] present_q;
+  logic [1:0]                         closed_q;
+  logic [1:0]                         valid_d;
+  logic [1:0][XING_W-1:0]             xing_d;
+  logic [1:0][NUM_SLOTS*NUM_ROWS-1:0] present_d;
+  logic [1:0]                         closed_d;
+  logic                               duplicate;
+
+  assign duplicate = win_valid && valid_q[row_bank] && xing_q[row_bank] == row_xing && present_q[row_bank][entry];
+
+  // Rows of a crossing come before its close, so a row and a close of one bank in the
+  // same cycle are applied in that order.
+  always_comb begin
+    valid_d   = valid_q;
+    xing_d    = xing_q;
+    present_d = present_q;
+    closed_d  = closed_q;
+    for (int b = 0; b < 2; b++) begin
+      if (win_valid && row_bank == b[0]) begin
+        if (!(valid_d[b] && xing_d[b] == row_xing)) begin
+          valid_d[b]   = 1'b1;
+          xing_d[b]    = row_xing;
+          present_d[b] = '0;
+          closed_d[b]  = 1'b0;
+        end
+        present_d[b][entry] = 1'b1;
+      end
+      if (win_close && win_close_xing[0] == b[0]) begin
+        if (!(valid_d[b] && xing_d[b] == win_close_xing)) begin
+          valid_d[b]   = 1'b1;
+          xing_d[b]    = win_close_xing;
+          present_d[b] = '0;
+        end
+        closed_d[b] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_q   <= '0;
+      xing_q    <= '0;
+      present_q <= '0;
+      closed_q  <= '0;
+      dup_row   <= 1'b0;
+    end else begin
+      valid_q   <= valid_d;
+      xing_q    <= xing_d;
+      present_q <= present_d;
+      closed_q  <= closed_d;
+      dup_row   <= duplicate;
+    end
+  end
+
+  // BUFFER WRITE
+  assign write_enable  = win_valid && !duplicate;
+  assign write_address = {row_bank, entry};
+
+  assign bank_valid   = valid_q;
+  assign bank_xing    = xing_q;
+  assign bank_present = present_q;
+  assign bank_closed  = closed_q;
+
+endmodule

@@ -1,0 +1,42 @@
+include = "signoff/saale_tcl.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/saale_tcl/results/asap7/saale_tcl/base/1_2_yosys.v"
+odb = "build/saale_tcl/results/asap7/saale_tcl/base/6_final.odb"
+gds = "build/saale_tcl/results/asap7/saale_tcl/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/saale_tcl.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/saale_tcl.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["rtl/macros/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "saale_tile"
+lef = "build/saale_tile/views/saale_tile.lef"
+gds = "build/saale_tile/results/asap7/saale_tile/base/6_final.gds"
+lib = { slow = "build/saale_tile/views/saale_tile_slow.lib", fast = "build/saale_tile/views/saale_tile_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chained by the flow after synthesis"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "outside reset pins, each into its own two-flop synchroniser"
