@@ -1,11 +1,162 @@
 Saale-TCL specification
 =======================
 
-Saale-TCL is hardened in two levels on ASAP7 at 1.0 GHz: ``saale_tile``, one fit tile with
-its window buffer, eight copies, and ``saale_tcl``, the block, which holds track selection,
-template fetch, the template SRAMs, window distribution, result collection, AXI4-Lite, clocks
-and resets. What is seen at the block's ports is in the interface document. This document
-gives how the block is built, and derives its sizes and margins.
+Saale-TCL is the shower-shape track-cluster linker of one φ sector of the Level-1
+calorimeter trigger. It is hardened on ASAP7 at 1.0 GHz in two levels: ``saale_tile``, a fit
+tile with its window buffer, placed eight times, and ``saale_tcl``, the block around the
+tiles. The chip places six copies of the block side by side, so the block is a tall, narrow
+column between two neighbours. What is seen at the block's ports is given in the Saale-TCL
+interface. This document gives how the block is built and derives its sizes and margins.
+Figures marked as estimates come from cell counts and are redone from the first synthesis.
+
+Design
+------
+
+==============  ============================================================  ================  ==================
+level           contains                                                      cells (estimate)  macros
+==============  ============================================================  ================  ==================
+``saale_tile``  window buffer, template buffer, sequencer, fit, result queue  24,000            one 64x64 two-port
+                                                                                                register file
+``saale_tcl``   track bus register, selection, record stores, two fetch       16,000 of its     four 256x256 SRAMs
+                units, window distribution, result collection, registers      own
+                and AXI4-Lite bridge, reset pipeline
+total           eight tiles and the block                                     208,000           twelve
+==============  ============================================================  ================  ==================
+
+The tiles use M1 to M5. The block routes up to M7, and its power grid is on M8 and M9.
+
+A track takes this path through the block:
+
+* Its record arrives on ``trk_in``. Selection keeps it, numbers it n and writes it into the
+  record store of tile n mod 8.
+* The fetch unit of the tile's half of the column reads the track's template words and
+  sends them to the tile's template buffer.
+* Its five window rows arrive on stream n mod 8, are checked on their way down the column and
+  are written into the tile's window buffer.
+* Once the template and all five rows are in the tile, the sequencer reads the rows into the
+  fit, one a cycle.
+* The result waits in the tile's result queue until the block has room for it, and leaves
+  on one of the two result lanes.
+
+The sizes are those of the RTL package, except where the table names a unit:
+
+===================  ======  ==============================================================
+name                 value   use
+===================  ======  ==============================================================
+``NUM_HYP``          2       fit hypotheses, 1 to 3 accepted, one SRAM a hypothesis and set
+``NUM_TILES``        8
+``NUM_SLOTS``        5       tracks a tile and crossing
+``NUM_LANES``        4       track records a bus cycle
+``TPL_ENTRIES``      3       template buffer entries a tile
+record banks         4       crossings held in the record store of a tile
+window banks         2       crossings held in the window buffer of a tile
+tile result queue    4       results held in a tile
+``RES_QUEUE``        2       block result queue a tile, and the tile's result credits
+result lanes         2       96-bit results a cycle
+===================  ======  ==============================================================
+
+Rates
+-----
+
+A crossing lasts 25 cycles, and the block links up to 40 tracks in each, five a tile. At that
+load:
+
+==========================  ================  ========  ========================================
+resource                    use a crossing    capacity  note
+==========================  ================  ========  ========================================
+track bus                   40 kept records   100       at least 10 bus cycles of records
+window stream (one a tile)  25 rows           25        one row a cycle
+tile row reads              25                25        busy in every cycle
+fetch unit SRAM slots       20 reads          25        5 spare slots for template writes
+result lanes                40 results        50        80%
+==========================  ================  ========  ========================================
+
+A tile at full load reads a row in every cycle, so a cycle that a tile loses is not made up
+within the crossing and carries into the next one. For that reason a lost track takes no read
+cycles, and the template buffer has to hold the next template before the current track ends.
+The hypotheses of a track sit in separate SRAMs that are read together, so ``NUM_HYP`` does
+not change the fetch rate.
+
+The template buffer refill is a loop. A freed entry is valid again 6 cycles after the last
+read of its track (tile credit register, block credit register, SRAM address, SRAM read,
+output register, entry write), and the round-robin can add up to 3 cycles while it serves the
+other three tiles of the unit. The two tracks still buffered cover 10 cycles of reads, so with
+three entries the loop has one cycle of slack. With two entries only 5 cycles would be covered
+and the tile would idle for up to 4 cycles a track.
+
+Tile
+----
+
+Window buffer
+~~~~~~~~~~~~~
+
+The 64x64 two-port register file holds two banks of 32 entries, chosen by bit 0 of the
+crossing number. A row is written at entry 5 slot + row of its bank, so 25 entries of a bank
+are used. Each bank has a crossing tag, 25 presence bits and a closed flag:
+
+* The first row of a newer crossing in a bank clears the bank and tags it with that crossing.
+* A row whose (n, row) is already present is not written and pulses ``dup_row``.
+* The close of a crossing sets the closed flag of its bank.
+
+Since the rows of a crossing come in one window of 25 cycles at a constant offset (see the
+Saale-TCL interface, section Window of a crossing), the first row of crossing c+2 reaches the
+tile 30 cycles after the last cycle of the window of c. The latency recount below shows that
+the last read of crossing c comes at most 29 cycles after that cycle, so a bank is reused
+only after its rows have been read.
+
+Template buffer
+~~~~~~~~~~~~~~~
+
+The buffer has three clock-gated entries, each with the track's crossing, n, identifier and
+its ``NUM_HYP`` template words. A template is written into the lowest free entry, and the
+order of loading is kept in one age bit a pair of entries. The tile pulses ``tpl_credit``
+once for each entry that frees. When two entries free in one cycle (a lost track and the end
+of a fit) the second pulse follows a cycle later.
+
+Sequencer
+~~~~~~~~~
+
+A buffered track is ready to fit when its bank holds its crossing and all five of its
+presence bits are set. It is lost when its bank is closed with a row missing, or when the bank
+already holds a newer crossing. Among the ready and lost tracks the sequencer starts the one
+loaded first, which is the oldest crossing and then the lowest slot, because the fetch unit
+sends templates in that order.
+
+A fit reads rows 0 to 4 in five consecutive cycles. The next track can be started in the
+cycle of the last read, so reads run back to back. A lost track is retired in the cycle in
+which it is picked. It takes no read, frees its entry, and its result (``lost`` = 1, fit fields
+zero) goes to the result queue.
+
+Datapath
+~~~~~~~~
+
+=====  ===============  ================================================================
+stage  name             work
+=====  ===============  ================================================================
+1      data             window buffer read, the row's fractions travel beside it
+2      row buffer       ETs and fractions registered
+3      products         t E for five columns and each hypothesis, E², row ΣE
+4      row sums         the five columns summed
+5      accumulate       S_h, Q and ΣE, one row a cycle
+6, 7   amplitude        S_h R as two partial products, then round and saturate
+8, 9   residual         A_h S_h as two partial products and the linked energy, then
+                        1024 Q - A_h S_h with rounding and saturation, pick, link and split
+10     tile queue       result written into the result queue
+11     tile output      ``res_valid`` and ``res_data`` registers
+=====  ===============  ================================================================
+
+The accumulation is a loop of one cycle. Tracks are at least five cycles apart, so the sums
+and the track's fields are held from the end of accumulation for the whole post-fit instead
+of moving stage by stage. The multipliers of stages 6 and 8 are split in halves to fit the
+cycle. The accumulate loop and these multipliers are where SLVT is expected.
+
+Result queue and credits
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile holds up to four results. A track reserves a place from the cycle in which it is
+started until its result is sent, and the sequencer starts a track only while a place is
+free, so the fit never stalls. The tile sends a result while it holds a result credit. It
+starts with ``RES_QUEUE`` = 2 credits, and ``res_credit`` returns one.
 
 Tile ports
 ----------
@@ -45,3 +196,359 @@ reaches the tile before the close of c.
 The block starts with 3 template credits and ``RES_QUEUE`` = 2 result credits for each
 tile. A tile sends a result only while it holds a result credit, and the block frees one
 with ``res_credit`` as it moves a result of that tile to an output lane.
+
+Block
+-----
+
+Track bus
+~~~~~~~~~
+
+``trk_in`` is registered once into ``trk_out``. The register has no reset, and it also serves
+as the input register of selection. It is placed in the south strip between the west and east
+pins.
+
+Selection
+~~~~~~~~~
+
+Selection follows the rules of the Saale-TCL interface, section Selection. A crossing start
+is found from lane 0's crossing field in the bus register. One cycle later the kept records of
+the four lanes are numbered and sent to their tiles. Consecutive numbers go to different
+tiles, so a tile receives at most one record a cycle. Each kept crossing takes the next of
+four record banks in turn, and the bank number travels with its records. The start of the
+next crossing tells the record stores that the bank's crossing has ended. Selection also
+keeps the row window of the current and the previous crossing, from which it sends the window
+state and the close of each crossing to the window distribution.
+
+Record store
+~~~~~~~~~~~~
+
+Every tile has a record store of four banks of five slots. A slot holds the template address
+and the track identifier (20 bits), so a store holds 400 bits in clock-gated entries. A fetch
+pointer walks through the slots of a bank in order and through the banks in turn. A bank is
+released once its last record has been fetched and its crossing has ended on the bus.
+
+Four banks are needed because three crossings can be live in a tile with rows trailing by a
+whole crossing (``ROW_OFFSET`` = 25). While crossing c is fitted, the records of c+1 wait for
+their rows and those of c+2 arrive. Crossing c's fifth template is fetched only when its
+second track has been read, about 14 cycles after the start of c+2, while c+2's record n = 32
+can reach the store 12 cycles after that start. With two banks it would overwrite c's record.
+
+Fetch units
+~~~~~~~~~~~
+
+There are two fetch units. Set 0 serves tiles 0 to 3 from the north copies of the tables, and
+set 1 serves tiles 4 to 7 from the south copies. A set has one 256x256 SRAM a hypothesis.
+Records, commands and answers between the south strip and a set pass through one relay
+register.
+
+A tile requests a fetch when the record at its fetch pointer is present and it holds a
+template credit. It starts with 3 credits. A round-robin picks one request a cycle. The
+fetch registers the address, reads the ``NUM_HYP`` SRAMs of the set at that address, and
+loads the words into an output register beside the macros. That register drives the four
+tiles of the set with one ``tpl_valid`` a tile. Bits 255:232 of a word stay in the block.
+
+Template writes and read-back
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A COMMIT with READ = 0 is sent to both sets. Each set writes its copy into the SRAM of
+hypothesis HYP in its next cycle without a fetch, and the commit is answered once both sets
+have reported. Fetches always go first, and at full load a set has 5 cycles without a fetch
+in a crossing, so a commit waits only for the next of them. A COMMIT with READ = 1 reads the
+selected copy in the same way and loads the word into the staging registers.
+
+Window distribution
+~~~~~~~~~~~~~~~~~~~
+
+Each stream has a separate pipeline: an input register in the north strip, two further
+registers, and the tile register beside its tile. The rows are checked in the third stage,
+where they meet the window state of the same bus cycle, which selection sends up from the
+south strip. Accepted rows go on to the tile, and rejected rows are counted. The close of a
+crossing is sent to all tiles in the first bus cycle after its window and reaches each tile
+in the same cycle as the window's last possible row. The tile applies the row first.
+
+Result collection
+~~~~~~~~~~~~~~~~~
+
+The block has a queue of ``RES_QUEUE`` = 2 results for each tile. An arbiter takes the
+first two waiting queues from a round-robin pointer, one result a tile and cycle, so that the
+results of a tile keep their order. Taken results pass a lane register and the output register
+at the pins, and ``res_credit`` pulses the cycle after a take. The result and lost-result
+counters count at the lanes.
+
+Configuration and bridge
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The registers, the staging word and the counters are on ``clk``. The AXI4-Lite slave on
+``axi_clk`` serves one transfer at a time. Its readies are registered and raised for one cycle
+once the valids are seen. It holds the request and passes it to the core by a four-phase
+handshake (``req`` and ``ack``), whose fields are held while the strobe is high. A write to
+CTRL also pulses ``ctrl_written``, which stops selection until the next crossing start.
+
+Clocks, resets and modes
+------------------------
+
+===========  ========  ===============  ==================  =====================================
+clock        func      shift            uncertainty         note
+===========  ========  ===============  ==================  =====================================
+``clk``      1.0 GHz   100 MHz          30 ps setup, 8 ps   setup at SS 0.63 V 100 C with 5% OCV,
+                                        hold                hold also at FF
+``axi_clk``  500 MHz   100 MHz          60 ps               asynchronous to ``clk``
+===========  ========  ===============  ==================  =====================================
+
+In function ``scan_en`` and ``test_mode`` are 0. In shift both are 1 and all clock gates are
+open. Every flop is on one of 18 scan chains (two a tile and two for the block), stitched by
+the flow. Clock gates use the kit's integrated clock gate, with ``test_mode`` as its test
+enable. They gate the record store entries, the template buffer entries, the fit's held
+operands, the fetch output register, the result queue entries and the staging words.
+
+Resets
+~~~~~~
+
+``rst_n`` passes a two-stage synchroniser on ``clk``, then a register in the middle of the
+column, then one leaf register a tile and a block unit. All leaves are at the same depth, so
+all parts leave reset on the same edge. Assertion takes the same path as release, and all
+core resets are synchronous from the leaves. ``axi_rst_n`` passes a two-stage synchroniser on
+``axi_clk`` into the AXI slave.
+
+These signals cross between the clocks, and no other:
+
+==============  ==================  ==============================================================
+signal          direction           meaning, fields held while it is high
+==============  ==================  ==============================================================
+``rst_n``       pin to ``clk``      core reset
+``axi_rst_n``   pin to ``axi_clk``  AXI reset
+``req``         AXI to core         a transfer, with address, write data, direction and strobes
+``axi_ready``   AXI to core         the AXI side is out of reset
+``ack``         core to AXI         the answer, with read data and error
+``core_ready``  core to AXI         the core is out of reset and has seen ``req`` low
+==============  ==================  ==============================================================
+
+Each of them passes a two-stage synchroniser.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+The interface asks for ``rst_n`` low for 16 cycles of ``clk`` and ``axi_rst_n`` low for 8
+cycles of ``axi_clk``. The leaves see the pin's pulse delayed and at most one cycle
+shorter, and a synchronous reset needs one cycle, so the lengths are set by the handshake between the
+clocks. We count from the pin in nanoseconds, taking the worst case at each synchroniser
+(a first sample that is missed).
+
+Core reset, with a transfer waiting for its answer:
+
+* The leaves are in reset 5 ns after the pin (two synchroniser stages after a missed sample,
+  column and leaf register), and ``core_ready`` falls at 6 ns.
+* The AXI side sees it at 12 ns, answers SLVERR and drops ``req`` at 14 ns.
+* The core sees ``req`` low at 17 ns at the latest.
+* With 16 cycles at the pin the leaves hold the core in reset up to the edge at 20 ns at the
+  earliest, so the core leaves reset with the handshake idle. A pulse of 13 cycles would be
+  enough, which leaves 3 cycles of margin.
+
+AXI reset, with the core answering:
+
+* The AXI slave is in reset from 8 ns and drops ``req`` and ``axi_ready``.
+* The core sees ``req`` low at 11 ns and drops ``ack`` at 12 ns. The AXI side sees ``ack`` low
+  at 16 ns at the latest.
+* With 8 cycles at the pin the slave runs again from the edge at 22 ns at the earliest, after
+  the handshake is idle. A pulse of 6 cycles would be enough, which leaves 2 cycles of
+  margin.
+
+A commit that the core has started is not stopped by an AXI reset. The core finishes both
+writes, answers, and drops ``ack`` once it sees ``req`` low, and the AXI side accepts no
+transfer until it sees ``ack`` low. A core reset stops a commit, which may then have written
+one copy only.
+
+Latency
+-------
+
+T is the later of a crossing's last kept record and its last accepted row, at the pins. The
+interface requires the last result by T + 48, and we keep at least 4 cycles of margin. The
+count below follows the implemented stages of the window distribution, selection, the record
+relay, the fetch unit, the tile's window bookkeeping, sequencer, fit and result queue, and
+result collection.
+
+In the worst order for the rows, the three buffered tracks of each tile complete last, at
+T-2, T-1 and T, and the tile's other two tracks wait for a free template entry. All eight
+tiles finish together.
+
+=======  ====================================================  =====================================
+cycle    event                                                 stages
+=======  ====================================================  =====================================
+T-2      first of the three buffered tracks has its last row
+T+2      the row at the tile port                              north input register, two stages,
+                                                               tile register
+T+3      presence bit set, track started                       presence register
+T+4      first read                                            read enable register
+T+28     last of the tile's 25 reads                           reads back to back
+T+39     result at the tile output                             the 11 fit stages
+T+41     first two of the eight results at the pins            block queue and output registers
+T+44     last result at the pins                               8 results drain in 4 cycles
+T+48     budget                                                margin 4
+=======  ====================================================  =====================================
+
+The other orders:
+
+===========================================================  ===========  ======
+order                                                        last result  margin
+===========================================================  ===========  ======
+three buffered tracks completing last, ``ROW_OFFSET`` = 0    T+44         4
+the same with rows trailing by a whole crossing (25)         T+44         4
+all 40 records in the last 10 cycles, rows early             T+42         6
+records late and rows in the worst order together            T+44         4
+``NUM_HYP`` = 3                                              unchanged
+===========================================================  ===========  ======
+
+For late records the last tile is tile 7. Set 1 receives its first records at T-8, they are
+in the store 5 cycles later (bus register, selection, record register, relay, store), the
+round-robin serves tile 7 three cycles after tile 4, and a fetched template is in the tile 4
+cycles after its grant. Tile 7 reads from T+5 to T+29, and the results of the tiles leave
+staggered without a queue at the lanes. With ``NUM_HYP`` = 3 the pick among three
+residuals stays in stage 9, so no stage is added. The testbench's latency run drives these
+orders and prints the worst latency it sees.
+
+A first count from the RTL gave T+45, one cycle short of the margin, because the window path
+has one more stage than planned, the sequencer starts a track from the registered presence
+bit, and the fit has a separate row buffer. We took the lane register out of result
+collection: the round-robin grant now selects the queue heads straight into the output
+registers, which restores the 4 cycles.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is derived from the cell estimates at about 0.13 um² a cell. All figures in this
+section are estimates.
+
+===================================  ========================================================
+item                                 size
+===================================  ========================================================
+tile cells                           24,000, 3,120 um²
+window buffer                        8.36 x 28 um, 234 um²
+tile at 58%                          5,783 um²
+block cells                          16,000, 2,080 um²
+template SRAMs                       4 x 33.25 x 84 um, 11,172 um²
+block area at 52%                    25,485 um²
+outline from area alone              71,748 um², 119.8 x 599 um at 5:1
+===================================  ========================================================
+
+The outline from area alone does not hold the column. At 120 um width a tile beside the 38 um
+macro column is 81.8 um wide and 70.7 um tall, and eight tiles take 566 um of the 599 um,
+which leaves 33 um for seven channels and two strips. We therefore set the outline from the
+column and let the block's utilization follow:
+
+===================================  ========================================================
+item                                 size
+===================================  ========================================================
+outline                              123 x 615 um (5:1)
+tile                                 85.0 x 68.04 um (252 rows), 58%
+macro column                         38 um, the SRAMs and a strip of 4.75 um for the
+                                     registers that face the tiles
+channels between tiles               7 x 5 um (at most 10 um)
+north strip                          8 um
+south strip                          27.7 um
+block utilization                    45%, cells and SRAMs over the area outside the
+                                     tiles
+===================================  ========================================================
+
+With 10 um channels the outline would grow to 125 x 626 um and the block's utilization fall
+to 41%. The first synthesis of the tile gives 24,290 cells and 3,434 um² with the window
+buffer, in line with the estimate.
+
+The tiles are stacked in one column with tile 0 in the north. The macro column runs beside
+them on the east side. Set 0's two SRAMs sit beside tiles 0 to 3 and set 1's beside tiles 4
+to 7, with the fetch units, record stores and output registers in the space between. The north
+strip holds the window input registers. The south strip holds the track bus register,
+selection, result collection, the registers, the AXI slave and the reset synchronisers.
+
+Pins
+~~~~
+
+The routing pitch of the ASAP7 technology is 48 nm on M4 (horizontal) and M5 (vertical), and
+64 nm on M6 (horizontal) and M7 (vertical).
+
+===========  =====  ==========================================  ====================================
+edge         pins   signals                                     room
+===========  =====  ==========================================  ====================================
+north        520    ``win_valid`` 8, ``win_data`` 512           123 um, 2,562 M5 and 1,921 M7
+                                                                tracks, 41% of every other M5 track
+west         256    ``trk_in``                                  in the south strip, 128 on M4 and
+                                                                128 on M6 at every other track,
+                                                                12.3 and 16.4 um of edge
+east         256    ``trk_out``                                 the same offsets and layers as west
+south        334    ``res`` 194, AXI 98, clocks 2, resets 2,    123 um on M5 and M7
+                    scan 2 x 18 + 2
+===========  =====  ==========================================  ====================================
+
+The west and east pins of a bit have the same offset and layer, so two abutted copies meet at
+the seam. The path from one copy's ``trk_out`` register to the next copy's bus register has
+500 ps on each side and is checked for setup and hold across the seam at every corner.
+
+A tile has 667 pins, all on its east edge facing the macro column on M4. On a 68 um edge that
+is 47% of the 1,417 M4 tracks. With ``NUM_HYP`` = 3 the tile has 899 pins, 63% of the tracks,
+and some pins would have to move to M5 on the north or south edge.
+
+Template fan-out
+~~~~~~~~~~~~~~~~
+
+The output register of a set drives ``NUM_HYP`` x 232 = 464 bits, with 23 bits of track
+fields, to four tiles. The four tiles span 287 um, so with the register at the middle of the
+set the farthest tile pin is about 144 um away. These wires run on M5 and M7 in the macro
+column, above the SRAMs, which block M1 to M4 only. With ``NUM_HYP`` = 3 the fan-out grows to
+696 bits and a set needs three SRAMs. Six SRAMs take 504 um of the column, and the block then
+has fourteen macros.
+
+Window path
+~~~~~~~~~~~
+
+The 520 bits enter on the short north edge and spread down the column. Stream s goes to tile
+s only, so its four registers can be spread along its route. Tile 7's register is about
+519 um below the north edge, or about 175 um a stage. Over the tiles the block has M6 and M7
+only. If the window rows for the tiles further south and the results of the tiles further
+north both run above the tiles, they take up to 693 of the 1,328 M7 tracks above a tile (52%).
+
+Results take one cycle from a tile's output register to its block queue, which the tile's
+budget places within 10 um of the tile. The arbiter that takes from the queues sits in the
+south strip, and its loop through a queue (waiting, take, read pointer) closes in one cycle.
+For tile 0 that loop runs about 2 x 545 um, which is the longest one-cycle path in the
+floorplan and has to be checked early.
+
+Clock
+~~~~~
+
+``clk`` enters on the south edge. A trunk on M7 runs beside the tiles to a tap at each tile's
+clock pin, about 540 um to the northmost tap. The estimates at SS for a 525 um trunk are:
+
+==========================  ===========  ===========
+part                        RVT buffers  LVT buffers
+==========================  ===========  ===========
+trunk                       275 ps
+root and taps               85 ps
+block part                  360 ps       290 ps
+tile's tree                 320 ps       260 ps
+flat insertion              680 ps       550 ps
+==========================  ===========  ===========
+
+The kit's SS tables give an LVT buffer 0.79 times the delay of an RVT buffer (BUFx4, BUFx8
+and BUFx12f at 20 ps slew), and the wire does not scale, which is consistent with the ratio of about
+0.81 in the table. RVT clock buffers miss the 595 ps limit, so clock buffers are LVT. A tile's
+tree gets 260 ps of insertion and 40 ps of skew, and the block's trunk and taps get the rest,
+335 ps and 60 ps, against an estimate of 290 ps. The block's clock tree balances the taps against the tile's insertion
+from its timing model.
+
+Power
+~~~~~
+
+The static IR drop is limited to 3% a rail and shared between the levels, since their drops
+add. A tile gets 1.0% and the block 2.0%. The tile's top supply layer is M5. The block's grid
+on M8 and M9 feeds the tile's M5 straps through via stacks at a pitch of at most 20 um. The
+tile's IR run takes its supply only at these via points, so that the strap segments between
+them are counted in the tile. The template SRAMs draw 4 mW each and the window buffers 1.5 mW
+each, 28 mW in all.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+Synthesis maps to LVT first and then RVT. SLVT is left to timing repair and is limited to 32% of the
+cells, 66,560 of 208,000 (7,680 in a tile).

@@ -109,31 +109,26 @@ module saale_collect
     end
   end
 
-  // LANE AND OUTPUT REGISTERS
-  logic [1:0]            lane_valid;
-  logic [1:0][RES_W-1:0] lane_data;
-
+  // OUTPUT REGISTERS
+  // The granted queue heads go straight to the output registers, to keep the
+  // latency bound's margin.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       res_credit   <= '0;
-      lane_valid   <= '0;
       res_valid    <= '0;
       result_count <= '0;
       lost_count   <= '0;
     end else begin
       res_credit   <= take;
-      lane_valid   <= {second_found, first_found};
-      res_valid    <= lane_valid;
-      result_count <= 2'(lane_valid[0]) + 2'(lane_valid[1]);
-      lost_count   <= 2'(lane_valid[0] && lane_data[0][RES_LOST])
-                    + 2'(lane_valid[1] && lane_data[1][RES_LOST]);
+      res_valid    <= {second_found, first_found};
+      result_count <= 2'(first_found) + 2'(second_found);
+      lost_count   <= 2'(first_found && head[first][RES_LOST])
+                    + 2'(second_found && head[second][RES_LOST]);
     end
   end
 
   always_ff @(posedge clk) begin
-    lane_data[0] <= head[first];
-    lane_data[1] <= head[second];
-    res_data     <= lane_data;
+    res_data <= {head[second], head[first]};
   end
 
 endmodule

@@ -1,0 +1,75 @@
+Saale-TCL design review
+=======================
+
+The plan of Saale-TCL was reviewed against the requirements by working concrete cases through
+it: full load, the worst orders of records and rows, lost and misrouted rows, resets and
+register writes at every point of a crossing, and the floorplan, clock and power budgets. A
+second reading looked again at the record store, the row window, the resets and the template
+commit. Every fault found was fixed in the plan, and the Saale-TCL specification describes
+the fixed design.
+
+For every case the table names the testbench run (``+test=NAME``), the floorplan check in CI
+or the sign-off run that covers it.
+
+====  ==============================================  ========  ==============================================  ==============================================
+case  failing case                                    severity  fix                                             covered by
+====  ==============================================  ========  ==============================================  ==============================================
+R1    At full load the record queue of a tile         high      A record store in every tile for two            ``+test=workload``, full load with the records
+      overflowed: 8 live records for 7 places when              crossings, extended to four banks under C1.     of c+1 early while the rows of c arrive
+      the records of crossing c+1 arrive while c is                                                             interleaved.
+      fitted.
+R2    The latency table left out the window path,     high      The sequencer starts whichever buffered track   ``+test=latency``, one run for each worst
+      the worst row order, the fetch stagger and the            has its rows, oldest crossing and then lowest   order, printing the worst latency.
+      lane drain. Counted in full, the last result              slot. The table counts all four effects and
+      left at T+49 or later.                                    keeps 4 cycles of margin.
+R3    With two template entries the fetch loop had    high      Three template entries. Template writes take    ``+test=workload``, sustained load with a
+      no slack, and a cycle model lost half a cycle             only idle SRAM slots, and the spare count is    commit about every 40 cycles, printing 40
+      a track (36.4 tracks a crossing). Spare SRAM              corrected to 5 a crossing.                      tracks a crossing.
+      slots were miscounted, and commits could take
+      slots ahead of fetches.
+R4    One lost row stalled a tile, and the lag        high      A track with missing rows costs no fit cycles.  ``+test=errors``, rows dropped, repeated and
+      carried into later crossings.                             Its rows are lost at a newer crossing's row in  misrouted under full load.
+                                                                its bank or at the window's close, and it
+                                                                leaves as a flagged result without a fit.
+R5    A core reset released, or a sector written,     high      Selection starts keeping records only at a      ``+test=restart``, core reset released and
+      in the middle of a crossing paired records                crossing start, after a reset and after a       sector written in each cycle of a record
+      with the windows of other tracks.                         write to CTRL. Rows of crossings not kept are   burst.
+                                                                dropped and counted.
+R6    A core reset alone left an accepted AXI         high      The AXI side answers every accepted transfer    ``+test=resets``, core reset in each cycle of a
+      transfer without a response.                              (SLVERR, zero data) and keeps its readies low   write and of a read transfer, and an access in
+                                                                until the core is out of reset and the          the first cycle after each reset.
+                                                                handshake is idle. The state of each reset is
+                                                                synchronised into the other clock, and the
+                                                                minimum reset lengths cover the round trip.
+R7    A central spine missed the utilization split    high      One column of eight tiles with channels of at   Floorplan check in CI.
+      and left a 40 um gap between tiles.                       most 10 um and a 38 um macro column. The
+                                                                outline is redone from synthesis.
+R8    Flat clock insertion exceeded 595 ps with RVT   medium    LVT clock buffers first, the trunk on M7, and   The tile's clock tree report, and the flat
+      clock buffers (about 680 ps).                             a budget of 260 ps and 40 ps inside a tile.     insertion and skew script in sign-off.
+R9    The IR split left the tile's strap segments     medium    The tile's IR run is fed at the block's via     The tile's sign-off IR run with those sources,
+      uncounted. Both levels passed while the flat              points, and the block feeds the tile's straps   and the block's sign-off IR run.
+      drop was about 4.4%.                                      at a pitch of at most 20 um.
+C1    With rows trailing by a whole crossing the      high      Four record banks, because three crossings can  ``+test=latency`` at full load with
+      two-bank record store was overwritten while               be live in a tile.                              ``ROW_OFFSET`` = 25.
+      still needed. Record n = 32 of crossing c+2
+      replaced that of c before c's fifth track was
+      fetched.
+C2    The row rule let the rows of crossing c+2       high      The rows of a crossing come in exactly 25       ``+test=errors`` with early and late rows, and
+      erase rows of c that were still being fitted,             cycles at one constant offset, set in           ``+test=latency`` at ``ROW_OFFSET`` = 25.
+      because windows of varying offset overlap.                ``ROW_OFFSET``, so windows never overlap. Rows
+                                                                outside their window are dropped and counted.
+C3    An asynchronous reset asserted into logic       medium    Both resets pass two plain flops for assertion  ``+test=resets`` with a core reset in each
+      with synchronous resets could corrupt a                   as well as release, and synchronous resets      cycle of a commit, and the clock crossing check
+      template write at another address (address                come only from their output. The synchroniser   in sign-off.
+      flops mixed while the write enable still                  cycles are counted in the minimum reset
+      fired).                                                   lengths.
+C4    An AXI reset between the two writes of a        medium    A commit that the core has started finishes     ``+test=resets`` with an AXI reset between the
+      commit left the two template copies                       both writes whatever the AXI reset, and only    two copies' writes, then both copies read
+      different.                                                the handshake returns to idle. A commit         back.
+                                                                interrupted by a core reset must be written
+                                                                again, as the interface states.
+====  ==============================================  ========  ==============================================  ==============================================
+
+The latency recount from the RTL stages gives the last result at T+45 in the worst orders,
+inside the budget of T+48 but one cycle short of the margin set under R2. The Saale-TCL
+specification, section Latency, lists the stages.
