@@ -60,7 +60,14 @@
   ],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=latency",
+   "+test=errors",
+   "+test=select",
+   "+test=resets",
+   "+test=resets +seed=2 +verilator+rand+reset+2",
+   "+test=registers",
+   "+test=vectors"
   ],
   "timescale": "1ns/1ps"
  },
@@ -68,7 +75,8 @@
  "model": "model/saale_model.py",
  "macros": [
   "fakeram7_256x256",
-  "fakeregfile_64x64"
+  "fakeregfile_64x64",
+  "saale_tile"
  ],
  "platform": "asap7",
  "flow": {

@@ -50,7 +50,14 @@
   "instance": "dut.g_tile[0].u_tile",
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=latency",
+   "+test=errors",
+   "+test=select",
+   "+test=resets",
+   "+test=resets +seed=2 +verilator+rand+reset+2",
+   "+test=registers",
+   "+test=vectors"
   ],
   "timescale": "1ns/1ps"
  },

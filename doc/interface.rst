@@ -193,7 +193,7 @@ bits           field
 [52:29]        residual W_p
 [67:53]        linked energy L
 [82:68]        neutral energy
-[94:83]        track identifier (its low 12 - HYP_W bits)
+[94:83]        track identifier (its low 11 bits in [93:83] when ``NUM_HYP`` = 3)
 [95]           picked hypothesis p (bits [95:94] when ``NUM_HYP`` = 3)
 =============  ======================================================
 

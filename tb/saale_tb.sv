@@ -1,0 +1,1704 @@
+`timescale 1ns/1ps
+
+module saale_tb;
+  import saale_pkg::*;
+
+  // REGISTER MAP
+  localparam logic [7:0] REG_CTRL        = 8'h00;
+  localparam logic [7:0] REG_STATUS      = 8'h04;
+  localparam logic [7:0] REG_COMMIT      = 8'h08;
+  localparam logic [7:0] REG_STAGE       = 8'h20;
+  localparam logic [7:0] REG_CNT         = 8'h40;   // six counters from here
+  localparam int CNT_RECORD_DROP = 0;
+  localparam int CNT_ROW_WINDOW  = 1;
+  localparam int CNT_ROW_BAD     = 2;
+  localparam int CNT_ROW_DUP     = 3;
+  localparam int CNT_TRACK_LOST  = 4;
+  localparam int CNT_RESULT      = 5;
+  localparam logic [1:0] OKAY    = 2'b00;
+  localparam logic [1:0] SLVERR  = 2'b10;
+  localparam logic [1:0] ABORTED = 2'b11;    // bench marker, not an AXI code
+
+  localparam int XING_CYCLES  = 25;
+  localparam int RING         = 256;
+  localparam int ENTRIES      = 32;
+  localparam int MAX_RECORDS  = NUM_LANES * XING_CYCLES;
+  localparam int MAX_BEATS    = 320;
+  localparam int LATENCY_MAX  = 48;
+  localparam int CORE_RESET_CYCLES = 16;
+  localparam int AXI_RESET_CYCLES  = 8;
+  localparam int MAX_CASES    = 1024;
+  localparam int RESET_SETTLE = 6;           // pin to core, through synchroniser and reset pipeline
+  localparam int SELECT_SLACK = 4;           // record pins to the selection stage
+
+  // CLOCKS
+  real period_ns     = 1.0;
+  real axi_period_ns = 2.0;
+  logic clk = 1'b0;
+  logic axi_clk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #0.37;                                   // odd phase against clk
+    forever #(axi_period_ns / 2.0) axi_clk = ~axi_clk;
+  end
+
+  // DUT
+  logic                          rst_n = 1'b0;
+  logic                          axi_rst_n = 1'b0;
+  logic [NUM_LANES*REC_W-1:0]    trk_in = '0;
+  logic [NUM_LANES*REC_W-1:0]    trk_out;
+  logic [NUM_TILES-1:0]          win_valid = '0;
+  logic [NUM_TILES*BEAT_W-1:0]   win_data = '0;
+  logic [1:0]                    res_valid;
+  logic [2*RES_W-1:0]            res_data;
+  logic [7:0]                    s_axi_awaddr = '0;
+  logic                          s_axi_awvalid = 1'b0;
+  logic                          s_axi_awready;
+  logic [31:0]                   s_axi_wdata = '0;
+  logic [3:0]                    s_axi_wstrb = '0;
+  logic                          s_axi_wvalid = 1'b0;
+  logic                          s_axi_wready;
+  logic [1:0]                    s_axi_bresp;
+  logic                          s_axi_bvalid;
+  logic                          s_axi_bready = 1'b1;
+  logic [7:0]                    s_axi_araddr = '0;
+  logic                          s_axi_arvalid = 1'b0;
+  logic                          s_axi_arready;
+  logic [31:0]                   s_axi_rdata;
+  logic [1:0]                    s_axi_rresp;
+  logic                          s_axi_rvalid;
+  logic                          s_axi_rready = 1'b1;
+  logic [NUM_CHAINS-1:0]         scan_out;
+
+  saale_tcl dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .axi_clk       (axi_clk),
+    .axi_rst_n     (axi_rst_n),
+    .trk_in        (trk_in),
+    .trk_out       (trk_out),
+    .win_valid     (win_valid),
+    .win_data      (win_data),
+    .res_valid     (res_valid),
+    .res_data      (res_data),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0),
+    .scan_in       ('0),
+    .scan_out      (scan_out)
+  );
+
+  // CHECK BOOKKEEPING
+  int    errors = 0;
+  int    cycle = 0;                          // clk cycles since time zero
+  string test_name = "workload";
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 40) $display("BENCH FAIL [%0d] %s", cycle, text);
+  endfunction
+
+  task automatic finish_bench();
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors in %s", errors, test_name);
+    $finish;
+  endtask
+
+  // FIT ARITHMETIC
+
+  function automatic logic [RES_W-1:0] pack_result(
+      input logic lost, input logic linked, input int crossing, input int n,
+      input longint amplitude, input longint residual, input longint linked_energy,
+      input longint neutral_energy, input logic [11:0] track_id, input int hyp);
+    logic [RES_W-1:0] result = '0;
+    result[RES_LOST]                            = lost;
+    result[RES_LINKED]                          = linked;
+    result[RES_XING_LSB +: XING_W]              = XING_W'(crossing);
+    result[RES_N_LSB +: N_W]                    = N_W'(n);
+    result[RES_AMP_LSB +: AMP_W]                = AMP_W'(amplitude);
+    result[RES_RESID_LSB +: RESID_W]            = RESID_W'(residual);
+    result[RES_LINK_E_LSB +: SUM_E_W]           = SUM_E_W'(linked_energy);
+    result[RES_NEUT_E_LSB +: SUM_E_W]           = SUM_E_W'(neutral_energy);
+    result[RES_ID_LSB +: RES_ID_W]              = track_id[RES_ID_W-1:0];
+    result[RES_HYP_LSB +: HYP_W]                = HYP_W'(hyp);
+    return result;
+  endfunction
+
+  function automatic logic [RES_W-1:0] fit_track(
+      input logic [NUM_ROWS*50-1:0] rows, input logic [SRAM_W-1:0] words [NUM_HYP],
+      input int crossing, input int n, input logic [11:0] track_id);
+    longint sum_ee = 0;
+    longint sum_e = 0;
+    longint amplitude [NUM_HYP];
+    longint residual [NUM_HYP];
+    longint thresh [NUM_HYP];
+    longint linked_energy;
+    int     hyp = 0;
+    logic   linked;
+
+    for (int i = 0; i < NUM_CRYSTALS; i++) begin
+      longint e = longint'(rows[10*i +: 10]);
+      sum_ee += e * e;
+      sum_e  += e;
+    end
+
+    for (int h = 0; h < NUM_HYP; h++) begin
+      longint s = 0;
+      longint recip = longint'(words[h][TPL_RECIP_LSB +: RECIP_W]);
+      longint d;
+      for (int i = 0; i < NUM_CRYSTALS; i++)
+        s += longint'(words[h][8*i +: 8]) * longint'(rows[10*i +: 10]);
+      amplitude[h] = (s * recip + 65536) >>> 17;
+      if (amplitude[h] > 65535) amplitude[h] = 65535;
+      d = 1024 * sum_ee - amplitude[h] * s;
+      if (d <= 0) residual[h] = 0;
+      else begin
+        residual[h] = (d + 512) >>> 10;
+        if (residual[h] > 64'd16777215) residual[h] = 16777215;
+      end
+      thresh[h] = longint'(words[h][TPL_THRESH_LSB +: THRESH_W]);
+    end
+
+    for (int h = 1; h < NUM_HYP; h++)
+      if (residual[h] < residual[hyp]) hyp = h;
+
+    linked = residual[hyp] <= 256 * thresh[hyp];
+    linked_energy = 0;
+    if (linked) begin
+      linked_energy = (amplitude[hyp] + 2) >>> 2;
+      if (linked_energy > sum_e) linked_energy = sum_e;
+    end
+    return pack_result(1'b0, linked, crossing, n, amplitude[hyp], residual[hyp], linked_energy,
+                       sum_e - linked_energy, track_id, hyp);
+  endfunction
+
+  function automatic logic [RES_W-1:0] lost_result(input int crossing, input int n,
+                                                   input logic [11:0] track_id);
+    return pack_result(1'b1, 1'b0, crossing, n, 0, 0, 0, 0, track_id, 0);
+  endfunction
+
+  // TEMPLATES
+
+  logic [SRAM_W-1:0] tpl_model [NUM_HYP][256];
+  bit                tpl_loaded [256];
+  bit                tpl_blocked [256];
+  int                tpl_last_use [256];
+  int                pool [$];              // addresses the stimulus may use
+
+  function automatic logic [SRAM_W-1:0] random_template();
+    logic [SRAM_W-1:0] word = '0;
+    int fractions [NUM_CRYSTALS];
+    int spread = 2 + $urandom_range(23);
+    int left = 256;
+    longint q = 0;
+    int kind = $urandom_range(9);
+    int crystals [NUM_CRYSTALS];
+
+    foreach (fractions[i]) fractions[i] = 0;
+    foreach (crystals[i]) crystals[i] = i;
+    crystals.shuffle();
+    if (kind == 0) begin
+      foreach (fractions[i]) fractions[i] = (i < 6) ? 11 : 10;
+    end else begin
+      while (left > 0) begin
+        int i = crystals[$urandom_range(spread - 1)];
+        int step = 1 + $urandom_range(39);
+        if (step > left) step = left;
+        if (step > 255 - fractions[i]) step = 255 - fractions[i];
+        fractions[i] += step;
+        left -= step;
+      end
+    end
+    foreach (fractions[i]) begin
+      word[8*i +: 8] = 8'(fractions[i]);
+      q += longint'(fractions[i]) * fractions[i];
+    end
+
+    // legal reciprocal mostly, a stored odd value sometimes
+    word[TPL_RECIP_LSB +: RECIP_W]   = (kind == 9) ? 16'($urandom) : 16'(((64'd1 << 28) + q) / (2 * q));
+    word[TPL_THRESH_LSB +: THRESH_W] = ($urandom_range(3) == 0) ? 16'($urandom) : 16'($urandom_range(4095));
+    word[SRAM_W-1:TPL_W]             = (SRAM_W - TPL_W)'($urandom);
+    return word;
+  endfunction
+
+  function automatic logic [9:0] random_et();
+    case ($urandom_range(9))
+      0:       return 10'd0;
+      1:       return 10'd1023;
+      2, 3:    return 10'($urandom_range(7));
+      default: return 10'($urandom);
+    endcase
+  endfunction
+
+  // FIT VECTORS
+
+  int                num_cases = 0;
+  int                case_addr [MAX_CASES];
+  logic [11:0]       case_id [MAX_CASES];
+  logic [249:0]      case_rows [MAX_CASES];
+  logic [RES_W-1:0]  case_expect [MAX_CASES];
+  int                next_case = 0;
+
+  // STIMULUS KNOBS AND SCHEDULE RINGS
+
+  bit  traffic = 0;
+  int  knob_sector = 5;
+  int  knob_other_sector = -1;               // -1: any other sector
+  int  knob_tracks = 40;
+  int  knob_others = 20;
+  int  knob_record_mode = 0;                 // 0 random, 1 own records in the last 10 cycles
+  int  knob_row_mode = 0;                    // 0 random, 1 row-major, 2 and 3 buffered tracks last
+  int  knob_mix_orders = 0;                  // choose the orders above at random
+  int  knob_errors = 0;
+  int  knob_extra_records = 0;
+  bit  knob_vectors = 0;
+  int  bench_ro = 12;                        // ROW_OFFSET in effect
+
+  logic [REC_W-1:0]  rec_ring [RING][NUM_LANES];
+  int                rec_case_ring [RING][NUM_LANES];
+  logic [BEAT_W-1:0] beat_ring [RING][NUM_TILES];
+  bit                beat_used [RING][NUM_TILES];
+
+  // CROSSING SCOREBOARD
+
+  int                ent_crossing [ENTRIES];
+  bit                ent_open [ENTRIES];
+  int                ent_judge [ENTRIES];
+  int                ent_ro [ENTRIES];
+  bit                ent_full [ENTRIES];     // planned clean at 40 tracks
+  bit                plan_full [ENTRIES];    // the same, until the crossing starts
+  int                ent_rec_count [ENTRIES];
+  int                ent_rec_cycle [ENTRIES][MAX_RECORDS];
+  logic [REC_W-1:0]  ent_rec_word [ENTRIES][MAX_RECORDS];
+  logic [SRAM_W-1:0] ent_rec_tpl [ENTRIES][MAX_RECORDS][NUM_HYP];
+  int                ent_rec_case [ENTRIES][MAX_RECORDS];
+  int                ent_beat_count [ENTRIES];
+  int                ent_beat_cycle [ENTRIES][MAX_BEATS];
+  int                ent_beat_stream [ENTRIES][MAX_BEATS];
+  logic [BEAT_W-1:0] ent_beat_data [ENTRIES][MAX_BEATS];
+  int                ent_res_count [ENTRIES][64];
+  logic [RES_W-1:0]  ent_res_data [ENTRIES][64];
+  int                ent_res_cycle [ENTRIES][64];
+
+  // selection events: CTRL writes and core resets, in issue order
+  int                ev_issue [$];
+  int                ev_done [$];
+  logic [31:0]       ev_value [$];
+  bit                ev_reset [$];
+
+  int  reset_release = -1000;               // last core reset release at the pin
+  bit  core_in_reset = 1;
+  int  core_reset_start = 0;
+
+  // counters, from the model and from what was seen
+  int  expect_count [6];
+  bit  counters_exact = 0;
+  int  seen_results = 0;
+  int  seen_lost = 0;
+
+  // figures
+  int  worst_latency = 0;
+  int  judged_crossings = 0;
+  int  certain_crossings = 0;
+  int  full_crossings = 0;
+  int  min_full_results = 1000;
+  int  kept_results = 0;
+
+  // STIMULUS PLANNING
+
+  function automatic int pick_address();
+    int free [$];
+    foreach (pool[i]) if (!tpl_blocked[pool[i]]) free.push_back(pool[i]);
+    if (free.size() == 0) return pool[0];
+    return free[$urandom_range(free.size() - 1)];
+  endfunction
+
+  function automatic bit place_beat(int at, int stream, logic [BEAT_W-1:0] beat);
+    if (at <= cycle || beat_used[at % RING][stream]) return 0;
+    beat_used[at % RING][stream] = 1;
+    beat_ring[at % RING][stream] = beat;
+    return 1;
+  endfunction
+
+  function automatic logic [BEAT_W-1:0] make_beat(int crossing, int n, int row, logic [49:0] ets);
+    logic [BEAT_W-1:0] beat = '0;
+    beat[49:0]                      = ets;
+    beat[BEAT_ROW_LSB +: ROW_W]     = ROW_W'(row);
+    beat[BEAT_N_LSB +: N_W]         = N_W'(n);
+    beat[BEAT_XING_LSB +: XING_W]   = XING_W'(crossing);
+    return beat;
+  endfunction
+
+  function automatic logic [49:0] random_row();
+    logic [49:0] ets;
+    for (int j = 0; j < NUM_COLS; j++) ets[10*j +: 10] = random_et();
+    return ets;
+  endfunction
+
+  // free slot of a stream in [first, last], searched from the given end
+  function automatic int free_slot(int stream, int first, int last, bit from_end);
+    for (int k = 0; k <= last - first; k++) begin
+      int at = from_end ? last - k : first + k;
+      if (at > cycle && !beat_used[at % RING][stream]) return at;
+    end
+    return -1;
+  endfunction
+
+  function automatic void plan_crossing(int crossing);
+    int start = XING_CYCLES * crossing;
+    int ro = (bench_ro > 25) ? 25 : bench_ro;
+    int own = knob_tracks;
+    int others = knob_others;
+    int kind [MAX_RECORDS];
+    int positions [$];
+    int numbered = 0;
+    int tracks;
+    int record_mode = knob_record_mode;
+    int row_mode = knob_row_mode;
+    logic [49:0] rows [MAX_TRACKS][NUM_ROWS];
+    int ent = crossing % ENTRIES;
+
+    if (knob_mix_orders != 0) begin
+      record_mode = ($urandom_range(3) == 0) ? 1 : 0;
+      row_mode = $urandom_range(5) < 3 ? $urandom_range(3) : 0;
+    end
+    if (knob_vectors) begin
+      own = num_cases - next_case;
+      if (own > MAX_TRACKS) own = MAX_TRACKS;
+    end
+    if (knob_extra_records != 0 && $urandom_range(3) == 0) own += 1 + $urandom_range(knob_extra_records - 1);
+    if (own + others > MAX_RECORDS) others = MAX_RECORDS - own;
+    if (record_mode == 1 && own > 40) record_mode = 0;
+
+    // RECORDS
+    foreach (kind[p]) kind[p] = 0;
+    if (record_mode == 1) begin
+      for (int p = 60; p < MAX_RECORDS; p++) positions.push_back(p);
+      positions.shuffle();
+      for (int i = 0; i < own; i++) kind[positions[i]] = 1;
+      positions.delete();
+      for (int p = 0; p < 60; p++) positions.push_back(p);
+      positions.shuffle();
+      for (int i = 0; i < others && i < 60; i++) kind[positions[i]] = 2;
+    end else begin
+      for (int p = 0; p < MAX_RECORDS; p++) positions.push_back(p);
+      positions.shuffle();
+      for (int i = 0; i < own + others; i++) kind[positions[i]] = (i < own) ? 1 : 2;
+    end
+
+    for (int p = 0; p < MAX_RECORDS; p++) begin
+      logic [REC_W-1:0] word;
+      int at = start + p / NUM_LANES;
+      int lane = p % NUM_LANES;
+      int addr;
+      int sector;
+      logic [11:0] track_id;
+      if (kind[p] == 0) continue;
+      word = {$urandom, $urandom};
+      sector = knob_sector;
+      if (kind[p] == 2) begin
+        sector = knob_other_sector;
+        if (sector < 0) sector = (knob_sector + 1 + $urandom_range(14)) % 16;
+      end
+      addr = (kind[p] == 1) ? pick_address() : $urandom_range(255);
+      track_id = 12'($urandom);
+      rec_case_ring[at % RING][lane] = -1;
+      if (kind[p] == 1 && knob_vectors) begin
+        addr = case_addr[next_case];
+        track_id = case_id[next_case];
+        rec_case_ring[at % RING][lane] = next_case;
+        for (int r = 0; r < NUM_ROWS; r++) rows[numbered][r] = case_rows[next_case][50*r +: 50];
+        next_case++;
+      end else if (kind[p] == 1 && numbered < MAX_TRACKS) begin
+        for (int r = 0; r < NUM_ROWS; r++) rows[numbered][r] = random_row();
+      end
+      if (kind[p] == 1) numbered++;
+      if (kind[p] == 1) tpl_last_use[addr] = start + 24;
+      word[REC_VALID] = 1'b1;
+      word[REC_XING_LSB +: XING_W] = XING_W'(crossing);
+      word[REC_SECTOR_LSB +: SECTOR_W] = SECTOR_W'(sector);
+      word[REC_TADDR_LSB +: TADDR_W] = TADDR_W'(addr);
+      word[REC_ID_LSB +: TRACK_ID_W] = track_id;
+      rec_ring[at % RING][lane] = word;
+    end
+
+    // ROWS
+    tracks = (own > MAX_TRACKS) ? MAX_TRACKS : own;
+    for (int s = 0; s < NUM_TILES; s++) begin
+      int order_n [$];
+      int order_r [$];
+      int slots [$];
+      int count;
+      int first_slot;
+      for (int slot = 0; slot < NUM_SLOTS; slot++) begin
+        int n = 8 * slot + s;
+        if (n >= tracks) continue;
+        for (int r = 0; r < NUM_ROWS; r++) begin
+          order_n.push_back(n);
+          order_r.push_back(r);
+        end
+      end
+      count = order_n.size();
+      if (count == 0) continue;
+
+      if (row_mode == 0) begin
+        int perm [$];
+        int tmp_n [$];
+        int tmp_r [$];
+        for (int i = 0; i < count; i++) perm.push_back(i);
+        perm.shuffle();
+        foreach (perm[i]) begin
+          tmp_n.push_back(order_n[perm[i]]);
+          tmp_r.push_back(order_r[perm[i]]);
+        end
+        order_n = tmp_n;
+        order_r = tmp_r;
+      end else begin
+        // late tracks: row-major over all, or slots 0 to 2 (mode 2) or 2 to 4 (mode 3) last
+        int tmp_n [$];
+        int tmp_r [$];
+        int late_first = (row_mode == 2) ? 0 : 2;
+        int late_last = (row_mode == 2) ? 2 : 4;
+        if (row_mode != 1) begin
+          for (int i = 0; i < count; i++) begin
+            int slot = order_n[i] / 8;
+            if (slot < late_first || slot > late_last) begin
+              tmp_n.push_back(order_n[i]);
+              tmp_r.push_back(order_r[i]);
+            end
+          end
+        end
+        for (int r = 0; r < NUM_ROWS; r++)
+          for (int i = 0; i < count; i++) begin
+            int slot = order_n[i] / 8;
+            if (order_r[i] != r) continue;
+            if (row_mode == 1 || (slot >= late_first && slot <= late_last)) begin
+              tmp_n.push_back(order_n[i]);
+              tmp_r.push_back(order_r[i]);
+            end
+          end
+        order_n = tmp_n;
+        order_r = tmp_r;
+      end
+
+      for (int p = 0; p < XING_CYCLES; p++) begin
+        int at = start + ro + p;
+        if (at > cycle && !beat_used[at % RING][s]) slots.push_back(at);
+      end
+      if (row_mode == 0) begin
+        slots.shuffle();
+        while (slots.size() > count) void'(slots.pop_back());
+        slots.sort();
+      end else begin
+        while (slots.size() > count) void'(slots.pop_front());
+      end
+      first_slot = count - slots.size();     // beats beyond the free slots are not sent
+      foreach (slots[i])
+        void'(place_beat(slots[i], s, make_beat(crossing, order_n[first_slot + i], order_r[first_slot + i],
+                                                rows[order_n[first_slot + i]][order_r[first_slot + i]])));
+    end
+
+    plan_full[ent] = (own == MAX_TRACKS) && knob_errors == 0 && !knob_vectors;
+    if (knob_errors != 0) begin
+      int injections = 1 + $urandom_range(knob_errors - 1);
+      for (int i = 0; i < injections; i++) inject_error(crossing, start, ro, tracks, rows);
+    end
+  endfunction
+
+  function automatic void inject_error(int crossing, int start, int ro, int tracks,
+                                       logic [49:0] rows [MAX_TRACKS][NUM_ROWS]);
+    int n = (tracks > 0) ? $urandom_range(tracks - 1) : 0;
+    int r = $urandom_range(NUM_ROWS - 1);
+    int s = n % NUM_TILES;
+    int at;
+    int open = start + ro;
+    case ($urandom_range(7))
+      0: begin
+        // lost row: take one beat of the window away
+        for (int p = 0; p < XING_CYCLES; p++) begin
+          at = open + p;
+          if (beat_used[at % RING][s] && at > cycle
+              && beat_ring[at % RING][s][BEAT_XING_LSB +: XING_W] == XING_W'(crossing)) begin
+            beat_used[at % RING][s] = 0;
+            break;
+          end
+        end
+      end
+      1: begin
+        // repeated row with other ETs; the first copy stays
+        at = free_slot(s, open, open + 24, 1);
+        if (at >= 0) void'(place_beat(at, s, make_beat(crossing, n, r, random_row())));
+      end
+      2: begin
+        // misrouted row
+        int other = (s + 1 + $urandom_range(6)) % NUM_TILES;
+        at = free_slot(other, open, open + 24, $urandom_range(1));
+        if (at >= 0) void'(place_beat(at, other, make_beat(crossing, n, r, random_row())));
+      end
+      3: begin
+        // bad n
+        int bad_n = 40 + $urandom_range(23);
+        at = free_slot(bad_n % 8, open, open + 24, $urandom_range(1));
+        if (at >= 0) void'(place_beat(at, bad_n % 8, make_beat(crossing, bad_n, r, random_row())));
+      end
+      4: begin
+        // bad row number
+        at = free_slot(s, open, open + 24, $urandom_range(1));
+        if (at >= 0) void'(place_beat(at, s, make_beat(crossing, n, 5 + $urandom_range(2), random_row())));
+      end
+      5: begin
+        // early row, in the previous crossing's window
+        at = free_slot(s, open - 25, open - 1, 1);
+        if (at >= 0) void'(place_beat(at, s, make_beat(crossing, n, r, rows[n][r])));
+      end
+      6: begin
+        // late row, in the next crossing's window
+        at = free_slot(s, open + 25, open + 49, 0);
+        if (at >= 0) void'(place_beat(at, s, make_beat(crossing, n, r, rows[n][r])));
+      end
+      default: begin
+        // a second lost row somewhere else
+        int other = $urandom_range(NUM_TILES - 1);
+        for (int p = XING_CYCLES - 1; p >= 0; p--) begin
+          at = open + p;
+          if (beat_used[at % RING][other] && at > cycle
+              && beat_ring[at % RING][other][BEAT_XING_LSB +: XING_W] == XING_W'(crossing)) begin
+            beat_used[at % RING][other] = 0;
+            break;
+          end
+        end
+      end
+    endcase
+  endfunction
+
+  // JUDGEMENT OF A CROSSING
+
+  function automatic int event_before(int limit);
+    for (int e = ev_issue.size() - 1; e >= 0; e--)
+      if (ev_issue[e] <= limit) return e;
+    return -1;
+  endfunction
+
+  function automatic logic [RES_W-1:0] expected_track(int ent, int crossing, int rec, int n,
+                                                      bit present [MAX_TRACKS][NUM_ROWS],
+                                                      logic [49:0] rows [MAX_TRACKS][NUM_ROWS]);
+    logic [NUM_ROWS*50-1:0] ets;
+    logic [SRAM_W-1:0] words [NUM_HYP];
+    logic [11:0] track_id = ent_rec_word[ent][rec][REC_ID_LSB +: TRACK_ID_W];
+    for (int r = 0; r < NUM_ROWS; r++) begin
+      if (!present[n][r]) return lost_result(crossing, n, track_id);
+      ets[50*r +: 50] = rows[n][r];
+    end
+    for (int h = 0; h < NUM_HYP; h++) words[h] = ent_rec_tpl[ent][rec][h];
+    return fit_track(ets, words, crossing, n, track_id);
+  endfunction
+
+  function automatic void judge(int ent);
+    int crossing = ent_crossing[ent];
+    int start = XING_CYCLES * crossing;
+    int ro = ent_ro[ent];
+    int e = event_before(start + 24);
+    logic [31:0] new_value = (e >= 0 && !ev_reset[e]) ? ev_value[e] : 32'h0;
+    logic [31:0] old_value = (e >= 1 && !ev_reset[e - 1]) ? ev_value[e - 1] : 32'h0;
+    int done = (e >= 0 && ev_done[e] >= 0) ? ev_done[e] : 32'h3fffffff;
+    bit certain = (e < 0) || (done + 1 < start);
+    bit subset = 0;
+    int list [2][$];
+    int kmin [2];
+    int kmax [2];
+    bit alt_ok [2];
+    bit present [MAX_TRACKS][NUM_ROWS];
+    logic [49:0] rows [MAX_TRACKS][NUM_ROWS];
+    int window_rows = 0;
+    int bad_rows = 0;
+    int dup_rows = 0;
+    int last_row = -1;
+    int received = 0;
+    int last_result = -1;
+    int lost_tracks = 0;
+    bit kept;
+    bit any_ok = 0;
+    string first_mismatch = "";
+
+    judged_crossings++;
+
+    // core resets that overlap the crossing's life leave only a subset to check
+    for (int r = 0; r < ev_issue.size(); r++)
+      if (ev_reset[r] && ev_issue[r] - 3 <= ent_judge[ent]
+          && (ev_done[r] < 0 || ev_done[r] + RESET_SETTLE >= start - 3)) subset = 1;
+
+    // candidate lists: alternative 0 the earlier settings, 1 the settings written
+    for (int a = 0; a < 2; a++) begin
+      logic [31:0] value = (certain || a == 1) ? new_value : old_value;
+      for (int i = 0; i < ent_rec_count[ent]; i++)
+        if (ent_rec_word[ent][i][REC_SECTOR_LSB +: SECTOR_W] == value[7:4]) list[a].push_back(i);
+    end
+    if (certain) begin
+      kept = new_value[0];
+      kmin[0] = kept ? ((list[0].size() > MAX_TRACKS) ? MAX_TRACKS : list[0].size()) : 0;
+      kmax[0] = kmin[0];
+      alt_ok[0] = 1;
+      alt_ok[1] = 0;
+    end else begin
+      int issue = ev_issue[e];
+      bit old_active = old_value[0];
+      kmin[0] = 0;
+      kmax[0] = 0;
+      foreach (list[0][i]) begin
+        int at = ent_rec_cycle[ent][list[0][i]];
+        if (old_active && issue - SELECT_SLACK >= start && at <= issue - SELECT_SLACK) kmin[0]++;
+        if (old_active && at <= done) kmax[0]++;
+      end
+      if (kmin[0] > MAX_TRACKS) kmin[0] = MAX_TRACKS;
+      if (kmax[0] > MAX_TRACKS) kmax[0] = MAX_TRACKS;
+      alt_ok[0] = 1;
+      alt_ok[1] = issue < start + SELECT_SLACK;
+      kmin[1] = new_value[0] ? ((list[1].size() > MAX_TRACKS) ? MAX_TRACKS : list[1].size()) : 0;
+      kmax[1] = kmin[1];
+      kept = 1;
+    end
+
+    // rows, taken as if the crossing is kept
+    foreach (present[n, r]) present[n][r] = 0;
+    for (int i = 0; i < ent_beat_count[ent]; i++) begin
+      logic [BEAT_W-1:0] beat = ent_beat_data[ent][i];
+      int n = int'(beat[BEAT_N_LSB +: N_W]);
+      int r = int'(beat[BEAT_ROW_LSB +: ROW_W]);
+      if (beat[BEAT_XING_LSB +: XING_W] != XING_W'(crossing) || !kept) window_rows++;
+      else if (n >= MAX_TRACKS || r >= NUM_ROWS || n % NUM_TILES != ent_beat_stream[ent][i]) bad_rows++;
+      else if (present[n][r]) dup_rows++;
+      else begin
+        present[n][r] = 1;
+        rows[n][r] = beat[49:0];
+        last_row = ent_beat_cycle[ent][i];
+      end
+    end
+
+    // results against each alternative
+    for (int n = 0; n < 64; n++) begin
+      if (ent_res_count[ent][n] == 0) continue;
+      if (ent_res_count[ent][n] > 1)
+        fail($sformatf("crossing %0d: %0d results for track %0d", crossing, ent_res_count[ent][n], n));
+      received = (n + 1 > received) ? n + 1 : received;
+      if (ent_res_cycle[ent][n] > last_result) last_result = ent_res_cycle[ent][n];
+      if (ent_res_data[ent][n][RES_LOST]) lost_tracks++;
+    end
+    for (int a = 0; a < 2; a++) begin
+      if (!alt_ok[a]) continue;
+      for (int n = 0; n < 64; n++) begin
+        logic [RES_W-1:0] want;
+        if (ent_res_count[ent][n] == 0) begin
+          if (!subset && n < received) alt_ok[a] = 0;
+          continue;
+        end
+        if (n >= kmax[a] || n >= list[a].size()) begin
+          alt_ok[a] = 0;
+          if (first_mismatch == "")
+            first_mismatch = $sformatf("track %0d not kept: %h", n, ent_res_data[ent][n]);
+          continue;
+        end
+        want = expected_track(ent, crossing, list[a][n], n, present, rows);
+        if (ent_res_data[ent][n] != want) begin
+          alt_ok[a] = 0;
+          if (first_mismatch == "")
+            first_mismatch = $sformatf("track %0d: result %h, expected %h", n, ent_res_data[ent][n], want);
+        end
+        if (ent_rec_case[ent][list[a][n]] >= 0) begin
+          logic [RES_W-1:0] vector = case_expect[ent_rec_case[ent][list[a][n]]];
+          vector[RES_XING_LSB +: XING_W] = XING_W'(crossing);
+          vector[RES_N_LSB +: N_W] = N_W'(n);
+          if (vector != want)
+            fail($sformatf("case %0d: bench fit %h, vector file %h", ent_rec_case[ent][list[a][n]], want, vector));
+          if (vector != ent_res_data[ent][n])
+            fail($sformatf("case %0d: result %h, vector file %h", ent_rec_case[ent][list[a][n]],
+                           ent_res_data[ent][n], vector));
+        end
+      end
+      if (!subset && (received < kmin[a] || received > kmax[a])) begin
+        alt_ok[a] = 0;
+        if (first_mismatch == "")
+          first_mismatch = $sformatf("%0d results, expected %0d to %0d", received, kmin[a], kmax[a]);
+      end
+      any_ok |= alt_ok[a];
+    end
+    if (!any_ok) begin
+      string how = certain ? "certain" : "selection uncertain";
+      if (subset) how = {how, ", core reset"};
+      fail($sformatf("crossing %0d (%s): %s", crossing, how, first_mismatch));
+    end
+
+    // counters and latency of crossings whose selection is certain
+    if (certain && !subset) begin
+      int drop = 0;
+      certain_crossings++;
+      if (kept && list[0].size() > MAX_TRACKS) drop = list[0].size() - MAX_TRACKS;
+      expect_count[CNT_RECORD_DROP] += drop;
+      expect_count[CNT_ROW_WINDOW]  += window_rows;
+      expect_count[CNT_ROW_BAD]     += bad_rows;
+      expect_count[CNT_ROW_DUP]     += dup_rows;
+      expect_count[CNT_TRACK_LOST]  += lost_tracks;
+      expect_count[CNT_RESULT]      += received;
+      if (received > 0) begin
+        int last_record = ent_rec_cycle[ent][list[0][received - 1]];
+        int t = (last_record > last_row) ? last_record : last_row;
+        int latency;
+        if (lost_tracks > 0 && t < start + ro + 24) t = start + ro + 24;
+        latency = last_result - t;
+        if (latency > worst_latency) worst_latency = latency;
+        if (latency > LATENCY_MAX)
+          fail($sformatf("crossing %0d: last result %0d cycles after its last input", crossing, latency));
+      end
+      if (ent_full[ent]) begin
+        full_crossings++;
+        if (received - lost_tracks < min_full_results) min_full_results = received - lost_tracks;
+      end
+    end else begin
+      counters_exact = 0;
+    end
+    kept_results += received;
+    ent_open[ent] = 0;
+  endfunction
+
+  // CORE CYCLE: SAMPLE, JUDGE, PLAN, DRIVE
+
+  logic [NUM_LANES*REC_W-1:0] trk_in_last;
+  int drive_cycles = 0;
+
+  task automatic take_result(logic [RES_W-1:0] result);
+    int crossing = int'(result[RES_XING_LSB +: XING_W]);
+    int n = int'(result[RES_N_LSB +: N_W]);
+    int ent = crossing % ENTRIES;
+    seen_results++;
+    if (result[RES_LOST]) seen_lost++;
+    if (!ent_open[ent]) begin
+      fail($sformatf("result for crossing %0d (low bits), n %0d, with no live crossing: %h", crossing, n, result));
+      return;
+    end
+    if (XING_CYCLES * ent_crossing[ent] < reset_release && cycle > reset_release + RESET_SETTLE)
+      fail($sformatf("result of crossing %0d after a core reset: %h", ent_crossing[ent], result));
+    ent_res_count[ent][n]++;
+    ent_res_data[ent][n] = result;
+    ent_res_cycle[ent][n] = cycle;
+  endtask
+
+  task automatic core_cycle();
+    int crossing = cycle / XING_CYCLES;
+    int ro = (bench_ro > 25) ? 25 : bench_ro;
+
+    // outputs of this cycle
+    if (drive_cycles > 2 && trk_out !== trk_in_last)
+      fail($sformatf("trk_out %h, expected %h", trk_out, trk_in_last));
+    if (!rst_n && cycle - core_reset_start > RESET_SETTLE && res_valid !== 2'b00)
+      fail($sformatf("res_valid %b %0d cycles into a core reset", res_valid, cycle - core_reset_start));
+    if (reset_release >= 0 && (!core_in_reset || cycle - core_reset_start <= RESET_SETTLE)) begin
+      for (int k = 0; k < 2; k++) begin
+        if (res_valid[k] === 1'b1) take_result(res_data[RES_W*k +: RES_W]);
+        else if (res_valid[k] !== 1'b0 && cycle > reset_release + 2 && reset_release > 0)
+          fail($sformatf("res_valid[%0d] is %b", k, res_valid[k]));
+      end
+    end
+
+    // crossing start: open its entry and plan the next crossing
+    if (cycle % XING_CYCLES == 0) begin
+      int ent = crossing % ENTRIES;
+      if (ent_open[ent]) judge(ent);
+      ent_open[ent] = 1;
+      ent_crossing[ent] = crossing;
+      ent_ro[ent] = ro;
+      ent_judge[ent] = XING_CYCLES * crossing + ro + 24 + LATENCY_MAX + 30;
+      ent_full[ent] = plan_full[ent];
+      plan_full[ent] = 0;
+      ent_rec_count[ent] = 0;
+      ent_beat_count[ent] = 0;
+      for (int n = 0; n < 64; n++) ent_res_count[ent][n] = 0;
+      if (traffic) plan_crossing(crossing + 1);
+    end
+    for (int ent = 0; ent < ENTRIES; ent++)
+      if (ent_open[ent] && ent_judge[ent] == cycle) judge(ent);
+
+    // track bus
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      logic [REC_W-1:0] word = rec_ring[cycle % RING][lane];
+      if (!word[REC_VALID]) word = {$urandom, $urandom} & ~64'h1;
+      else if (lane != 0 && $urandom_range(3) == 0) word[REC_XING_LSB +: XING_W] = XING_W'($urandom);
+      if (lane == 0) word[REC_XING_LSB +: XING_W] = XING_W'(crossing);
+      trk_in[REC_W*lane +: REC_W] = word;
+      if (word[REC_VALID]) begin
+        int ent = crossing % ENTRIES;
+        int i = ent_rec_count[ent];
+        int addr = int'(word[REC_TADDR_LSB +: TADDR_W]);
+        ent_rec_cycle[ent][i] = cycle;
+        ent_rec_word[ent][i] = word;
+        ent_rec_case[ent][i] = rec_case_ring[cycle % RING][lane];
+        for (int h = 0; h < NUM_HYP; h++) ent_rec_tpl[ent][i][h] = tpl_model[h][addr];
+        ent_rec_count[ent] = i + 1;
+      end
+      rec_ring[cycle % RING][lane] = '0;
+      rec_case_ring[cycle % RING][lane] = -1;
+    end
+    trk_in_last = trk_in;
+
+    // window rows
+    for (int s = 0; s < NUM_TILES; s++) begin
+      win_valid[s] = beat_used[cycle % RING][s];
+      win_data[BEAT_W*s +: BEAT_W] = beat_used[cycle % RING][s] ? beat_ring[cycle % RING][s]
+                                                                  : {$urandom, $urandom};
+      if (beat_used[cycle % RING][s] && cycle >= ro) begin
+        int ent = ((cycle - ro) / XING_CYCLES) % ENTRIES;
+        int i = ent_beat_count[ent];
+        if (i < MAX_BEATS) begin
+          ent_beat_cycle[ent][i] = cycle;
+          ent_beat_stream[ent][i] = s;
+          ent_beat_data[ent][i] = beat_ring[cycle % RING][s];
+          ent_beat_count[ent] = i + 1;
+        end
+      end
+      beat_used[cycle % RING][s] = 0;
+    end
+    drive_cycles++;
+  endtask
+
+  initial begin
+    foreach (rec_ring[i, l]) begin
+      rec_ring[i][l] = '0;
+      rec_case_ring[i][l] = -1;
+    end
+    foreach (beat_used[i, s]) beat_used[i][s] = 0;
+    foreach (ent_open[i]) begin
+      ent_open[i] = 0;
+      plan_full[i] = 0;
+    end
+    forever begin
+      @(negedge clk);
+      core_cycle();
+    end
+  end
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_crossing_start();
+    do @(negedge clk); while (cycle % XING_CYCLES != 0);
+  endtask
+
+  // AXI4-LITE MASTER
+
+  int axi_timeout = 3000;
+
+  task automatic axi_write(input logic [7:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                           output logic [1:0] resp);
+    bit aw_done = 0;
+    bit w_done = 0;
+    int waited = 0;
+    @(negedge axi_clk);
+    s_axi_awaddr  = addr;
+    s_axi_awvalid = 1'b1;
+    s_axi_wdata   = data;
+    s_axi_wstrb   = strb;
+    s_axi_wvalid  = 1'b1;
+    resp = ABORTED;
+    forever begin
+      bit aw_now;
+      bit w_now;
+      bit b_now;
+      logic [1:0] b_resp;
+      #(axi_period_ns / 4.0);
+      aw_now = s_axi_awvalid && s_axi_awready === 1'b1;
+      w_now  = s_axi_wvalid && s_axi_wready === 1'b1;
+      b_now  = s_axi_bvalid === 1'b1;
+      b_resp = s_axi_bresp;
+      if (b_now && !(aw_done && w_done) && axi_rst_n)
+        fail($sformatf("write response before the write was taken (address %h)", addr));
+      @(negedge axi_clk);
+      if (!axi_rst_n) begin
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid  = 1'b0;
+        return;
+      end
+      if (aw_now) begin aw_done = 1; s_axi_awvalid = 1'b0; end
+      if (w_now) begin w_done = 1; s_axi_wvalid = 1'b0; end
+      if (b_now && aw_done && w_done) begin
+        resp = b_resp;
+        return;
+      end
+      if (++waited > axi_timeout) begin
+        fail($sformatf("write to %h not answered", addr));
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid  = 1'b0;
+        return;
+      end
+    end
+  endtask
+
+  task automatic axi_read(input logic [7:0] addr, output logic [31:0] data, output logic [1:0] resp);
+    bit ar_done = 0;
+    int waited = 0;
+    @(negedge axi_clk);
+    s_axi_araddr  = addr;
+    s_axi_arvalid = 1'b1;
+    resp = ABORTED;
+    data = '0;
+    forever begin
+      bit ar_now;
+      bit r_now;
+      logic [31:0] r_data;
+      logic [1:0] r_resp;
+      #(axi_period_ns / 4.0);
+      ar_now = s_axi_arvalid && s_axi_arready === 1'b1;
+      r_now  = s_axi_rvalid === 1'b1;
+      r_data = s_axi_rdata;
+      r_resp = s_axi_rresp;
+      if (r_now && !ar_done && axi_rst_n)
+        fail($sformatf("read data before the read was taken (address %h)", addr));
+      @(negedge axi_clk);
+      if (!axi_rst_n) begin
+        s_axi_arvalid = 1'b0;
+        return;
+      end
+      if (ar_now) begin ar_done = 1; s_axi_arvalid = 1'b0; end
+      if (r_now && ar_done) begin
+        data = r_data;
+        resp = r_resp;
+        return;
+      end
+      if (++waited > axi_timeout) begin
+        fail($sformatf("read of %h not answered", addr));
+        s_axi_arvalid = 1'b0;
+        return;
+      end
+    end
+  endtask
+
+  task automatic write_reg(input logic [7:0] addr, input logic [31:0] data);
+    logic [1:0] resp;
+    axi_write(addr, data, 4'hF, resp);
+    if (resp !== OKAY) fail($sformatf("write %h to %h answered %b", data, addr, resp));
+  endtask
+
+  task automatic read_reg(input logic [7:0] addr, output logic [31:0] data);
+    logic [1:0] resp;
+    axi_read(addr, data, resp);
+    if (resp !== OKAY) fail($sformatf("read of %h answered %b", addr, resp));
+  endtask
+
+  task automatic expect_reg(input logic [7:0] addr, input logic [31:0] want, input string what);
+    logic [31:0] data;
+    read_reg(addr, data);
+    if (data !== want) fail($sformatf("%s: read %h from %h, expected %h", what, data, addr, want));
+  endtask
+
+  task automatic ctrl_write(input logic [31:0] value);
+    logic [1:0] resp;
+    int e = ev_issue.size();
+    ev_issue.push_back(cycle);
+    ev_done.push_back(-1);
+    ev_value.push_back(value);
+    ev_reset.push_back(0);
+    axi_write(REG_CTRL, value, 4'hF, resp);
+    ev_done[e] = cycle;
+    if (resp !== OKAY) fail($sformatf("CTRL write %h answered %b", value, resp));
+    bench_ro = int'(value[12:8]);
+  endtask
+
+  function automatic logic [31:0] ctrl_value(bit enable, int sector, int ro);
+    return (32'(ro) << 8) | (32'(sector) << 4) | 32'(enable);
+  endfunction
+
+  task automatic load_template(int hyp, int addr, logic [SRAM_W-1:0] word);
+    for (int k = 0; k < 8; k++) write_reg(REG_STAGE + 8'(4 * k), word[32*k +: 32]);
+    write_reg(REG_COMMIT, 32'(addr) | (32'(hyp) << 8));
+    tpl_model[hyp][addr] = word;
+    tpl_loaded[addr] = 1;
+  endtask
+
+  task automatic read_template(int hyp, int addr, int copy, output logic [SRAM_W-1:0] word);
+    logic [31:0] data;
+    write_reg(REG_COMMIT, 32'(addr) | (32'(hyp) << 8) | (32'h1 << 16) | (32'(copy) << 17));
+    for (int k = 0; k < 8; k++) begin
+      read_reg(REG_STAGE + 8'(4 * k), data);
+      word[32*k +: 32] = data;
+    end
+  endtask
+
+  task automatic load_pool(int count, int first);
+    pool.delete();
+    for (int a = first; a < first + count; a++) begin
+      for (int h = 0; h < NUM_HYP; h++) load_template(h, a, random_template());
+      pool.push_back(a);
+    end
+  endtask
+
+  // RESETS
+
+  task automatic core_reset(int length);
+    int e = ev_issue.size();
+    @(negedge clk);
+    rst_n = 1'b0;
+    core_in_reset = 1;
+    core_reset_start = cycle;
+    ev_issue.push_back(cycle);
+    ev_done.push_back(-1);
+    ev_value.push_back(32'h0);
+    ev_reset.push_back(1);
+    repeat (length) @(negedge clk);
+    rst_n = 1'b1;
+    reset_release = cycle;
+    ev_done[e] = cycle + RESET_SETTLE;
+    bench_ro = 0;
+    core_in_reset = 0;
+    seen_results = 0;
+    seen_lost = 0;
+    counters_exact = 0;
+  endtask
+
+  task automatic axi_reset(int length);
+    @(negedge axi_clk);
+    axi_rst_n = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid  = 1'b0;
+    s_axi_arvalid = 1'b0;
+    repeat (length) begin
+      @(negedge axi_clk);
+      if (s_axi_awready === 1'b1 || s_axi_wready === 1'b1 || s_axi_arready === 1'b1
+          || s_axi_bvalid === 1'b1 || s_axi_rvalid === 1'b1)
+        if (length > 3) check_axi_quiet();
+    end
+    axi_rst_n = 1'b1;
+  endtask
+
+  int axi_reset_cycles = 0;
+  always @(negedge axi_clk) axi_reset_cycles = axi_rst_n ? 0 : axi_reset_cycles + 1;
+
+  function automatic void check_axi_quiet();
+    if (axi_reset_cycles > 3 && {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid,
+                                 s_axi_bresp, s_axi_rresp, s_axi_rdata} !== '0)
+      fail("AXI outputs not zero during the AXI reset");
+  endfunction
+
+  // both resets from time zero, or together later
+  task automatic both_resets(int core_length, int axi_length);
+    fork
+      core_reset(core_length);
+      axi_reset(axi_length);
+    join
+  endtask
+
+  // counters to zero in a quiet period, model with them
+  task automatic restart_counters();
+    for (int k = 0; k < 6; k++) write_reg(REG_CNT + 8'(4 * k), 32'h0);
+    foreach (expect_count[k]) expect_count[k] = 0;
+    seen_results = 0;
+    seen_lost = 0;
+    counters_exact = 1;
+  endtask
+
+  task automatic check_counters(string what);
+    logic [31:0] value;
+    string names [6] = '{"CNT_RECORD_DROP", "CNT_ROW_WINDOW", "CNT_ROW_BAD", "CNT_ROW_DUP",
+                         "CNT_TRACK_LOST", "CNT_RESULT"};
+    for (int k = 0; k < 6; k++) begin
+      int want = -1;
+      read_reg(REG_CNT + 8'(4 * k), value);
+      if (k == CNT_RESULT) want = seen_results;
+      else if (k == CNT_TRACK_LOST) want = seen_lost;
+      else if (counters_exact) want = expect_count[k];
+      if (want > 65535) want = 65535;
+      if (counters_exact && k >= CNT_TRACK_LOST && expect_count[k] != want)
+        fail($sformatf("%s: %s model %0d, results seen %0d", what, names[k], expect_count[k], want));
+      if (want >= 0 && value !== 32'(want))
+        fail($sformatf("%s: %s reads %0d, expected %0d", what, names[k], value, want));
+      $display("%s: %s = %0d", what, names[k], value);
+    end
+  endtask
+
+  // COMMON SEQUENCES
+
+  // ROW_OFFSET is changed with ENABLE at 0 only
+  task automatic start_traffic(int sector, int ro);
+    knob_sector = sector;
+    if (bench_ro != ro) begin
+      ctrl_write(ctrl_value(0, sector, ro));
+      wait_cycles(2 * XING_CYCLES);
+    end
+    ctrl_write(ctrl_value(1, sector, ro));
+    traffic = 1;
+  endtask
+
+  // stop planning and let every live crossing be judged
+  task automatic drain();
+    traffic = 0;
+    wait_cycles(7 * XING_CYCLES);
+  endtask
+
+  task automatic change_offset(int sector, int ro);
+    drain();
+    ctrl_write(ctrl_value(0, sector, ro));
+    wait_cycles(2 * XING_CYCLES);
+    start_traffic(sector, ro);
+  endtask
+
+  task automatic power_on();
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    core_in_reset = 1;
+    ev_issue.push_back(0);
+    ev_done.push_back(-1);
+    ev_value.push_back(32'h0);
+    ev_reset.push_back(1);
+    repeat (CORE_RESET_CYCLES + 4) @(negedge clk);
+    fork
+      begin @(negedge clk); rst_n = 1'b1; reset_release = cycle; ev_done[0] = cycle + RESET_SETTLE; core_in_reset = 0; end
+      begin @(negedge axi_clk); axi_rst_n = 1'b1; end
+    join
+    wait_cycles(8);
+  endtask
+
+  // template commits to addresses that no live track uses
+  bit committing = 0;
+  int commits_done = 0;
+
+  // The staging word is rewritten every eighth commit only, so that COMMIT writes come some
+  // 60 cycles apart; eight STAGE writes per commit would space them about 200 cycles apart.
+  task automatic commit_loop();
+    int queue [$];
+    logic [SRAM_W-1:0] word;
+    while (committing) begin
+      if (queue.size() < 12) begin
+        int a = pick_address();
+        if (!tpl_blocked[a]) begin
+          tpl_blocked[a] = 1;
+          queue.push_back(a);
+        end
+      end
+      if (queue.size() > 0 && tpl_last_use[queue[0]] + 3 * XING_CYCLES + LATENCY_MAX < cycle) begin
+        int a = queue.pop_front();
+        int hyp = $urandom_range(NUM_HYP - 1);
+        if (commits_done % 8 == 0) begin
+          word = random_template();
+          for (int k = 0; k < 8; k++) write_reg(REG_STAGE + 8'(4 * k), word[32*k +: 32]);
+        end
+        write_reg(REG_COMMIT, 32'(a) | (32'(hyp) << 8));
+        tpl_model[hyp][a] = word;
+        tpl_blocked[a] = 0;
+        commits_done++;
+      end else begin
+        wait_cycles(4);
+      end
+    end
+    foreach (queue[i]) tpl_blocked[queue[i]] = 0;
+  endtask
+
+  // TESTS
+
+  task automatic test_workload();
+    int start_cycle;
+    load_pool(40, 16);
+    restart_counters();
+    start_traffic(5, 12);
+    knob_tracks = 40;
+    knob_others = 24;
+    knob_mix_orders = 1;
+    committing = 1;
+    fork
+      commit_loop();
+    join_none
+    start_cycle = cycle;
+    wait_cycles(80 * XING_CYCLES);
+    committing = 0;
+    drain();
+    wait_cycles(60);
+    check_counters("workload");
+    $display("workload: %0d crossings judged, %0d at full load, %0d template commits, %0d cycles",
+             judged_crossings, full_crossings, commits_done, cycle - start_cycle);
+    if (full_crossings < 60) fail($sformatf("only %0d full crossings", full_crossings));
+    $display("FIGURE tracks_per_crossing %0d", min_full_results);
+    $display("FIGURE latency_cycles %0d", worst_latency);
+    if (min_full_results < MAX_TRACKS) fail($sformatf("%0d tracks a crossing", min_full_results));
+    if (worst_latency > LATENCY_MAX) fail($sformatf("latency %0d cycles", worst_latency));
+  endtask
+
+  task automatic test_latency();
+    int phase_worst [4];
+    load_pool(8, 40);
+    restart_counters();
+    knob_tracks = 40;
+    knob_others = 0;
+
+    // buffered tracks last, all tiles together, records late; ROW_OFFSET 12
+    start_traffic(3, 12);
+    for (int mode = 1; mode <= 3; mode++) begin
+      knob_row_mode = mode;
+      knob_record_mode = mode % 2;
+      wait_cycles(6 * XING_CYCLES);
+    end
+    knob_row_mode = 0;
+    knob_record_mode = 1;
+    wait_cycles(6 * XING_CYCLES);
+
+    // rows a whole crossing behind the records, three crossings live
+    phase_worst[0] = worst_latency;
+    change_offset(3, 25);
+    for (int mode = 0; mode <= 3; mode++) begin
+      knob_row_mode = mode;
+      knob_record_mode = (mode == 2) ? 1 : 0;
+      knob_others = (mode == 2) ? 30 : 20;
+      wait_cycles(6 * XING_CYCLES);
+    end
+    phase_worst[1] = worst_latency;
+
+    // offsets above 25 act as 25
+    change_offset(3, 31);
+    knob_row_mode = 2;
+    knob_others = 20;
+    wait_cycles(6 * XING_CYCLES);
+
+    // rows before records
+    change_offset(3, 0);
+    knob_mix_orders = 1;
+    wait_cycles(10 * XING_CYCLES);
+    drain();
+    check_counters("latency");
+    $display("latency: worst %0d cycles over %0d crossings (ROW_OFFSET 12: %0d, 25: %0d)",
+             worst_latency, certain_crossings, phase_worst[0], phase_worst[1]);
+  endtask
+
+  task automatic test_errors();
+    load_pool(8, 60);
+    restart_counters();
+    knob_tracks = 38;
+    knob_others = 10;
+    knob_errors = 4;
+    knob_extra_records = 6;
+    start_traffic(9, 14);
+    wait_cycles(36 * XING_CYCLES);
+
+    // again with three crossings live
+    change_offset(9, 25);
+    knob_errors = 4;
+    wait_cycles(20 * XING_CYCLES);
+
+    // clean crossings after the errors
+    knob_errors = 0;
+    knob_extra_records = 0;
+    knob_tracks = 40;
+    wait_cycles(10 * XING_CYCLES);
+    drain();
+    check_counters("errors");
+    if (expect_count[CNT_ROW_WINDOW] == 0 || expect_count[CNT_ROW_BAD] == 0 || expect_count[CNT_ROW_DUP] == 0
+        || expect_count[CNT_TRACK_LOST] == 0 || expect_count[CNT_RECORD_DROP] == 0)
+      fail("an error kind was never provoked");
+    $display("errors: worst latency %0d cycles", worst_latency);
+  endtask
+
+  task automatic test_select();
+    int sector = 5;
+    load_pool(8, 80);
+    knob_tracks = 40;
+    knob_others = 40;
+    knob_other_sector = 10;
+    knob_mix_orders = 1;
+    start_traffic(sector, 10);
+    wait_cycles(3 * XING_CYCLES);
+
+    // CTRL written in every cycle of a record burst
+    for (int k = 0; k < 34; k++) begin
+      wait_crossing_start();
+      wait_cycles(k);
+      sector = (sector == 5) ? 10 : 5;
+      ctrl_write(ctrl_value(1, sector, 10));
+      wait_cycles(3 * XING_CYCLES);
+    end
+
+    // core reset released in every cycle of a record burst
+    for (int k = 0; k < 27; k++) begin
+      wait_crossing_start();
+      wait_cycles(k + 4);
+      core_reset(CORE_RESET_CYCLES + 5);
+      ctrl_write(ctrl_value(0, sector, 10));
+      ctrl_write(ctrl_value(1, sector, 10));
+      wait_cycles(3 * XING_CYCLES);
+    end
+    drain();
+    check_counters("select");
+    $display("select: %0d crossings judged, %0d certain, %0d results", judged_crossings, certain_crossings,
+             kept_results);
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] data;
+    logic [1:0] resp;
+    logic [SRAM_W-1:0] copy0;
+    logic [SRAM_W-1:0] copy1;
+    logic [SRAM_W-1:0] old_word;
+    logic [SRAM_W-1:0] new_word;
+
+    load_pool(8, 100);
+    knob_tracks = 40;
+    knob_others = 20;
+    knob_mix_orders = 1;
+    start_traffic(7, 20);
+    wait_cycles(5 * XING_CYCLES + $urandom_range(24));
+
+    // core reset alone at its minimum, an access in the first cycle after
+    core_reset(CORE_RESET_CYCLES);
+    axi_read(REG_CTRL, data, resp);
+    if (resp !== OKAY || data !== 32'h0) fail($sformatf("CTRL after core reset: %h, %b", data, resp));
+    start_traffic(7, 20);
+    wait_cycles(5 * XING_CYCLES);
+
+    // core reset in every cycle of a write and of a read
+    for (int k = 0; k < 24; k++) begin
+      logic [31:0] value = $urandom;
+      fork
+        axi_write(REG_STAGE + 8'h4, value, 4'hF, resp);
+        begin wait_cycles(k); core_reset(CORE_RESET_CYCLES); end
+      join
+      if (resp !== OKAY && resp !== SLVERR) fail($sformatf("write cut by core reset answered %b", resp));
+      expect_reg(REG_STAGE + 8'h4, 32'h0, "staging word after core reset");
+      write_reg(REG_STAGE + 8'h8, value);
+      fork
+        axi_read(REG_STAGE + 8'h8, data, resp);
+        begin wait_cycles(k); core_reset(CORE_RESET_CYCLES); end
+      join
+      if (!(resp === OKAY && data === value) && !(resp === SLVERR && data === 32'h0))
+        fail($sformatf("read cut by core reset (delay %0d): %h, %b", k, data, resp));
+    end
+
+    // core reset during a commit: the address is written again before use
+    for (int k = 0; k < 30; k += 3) begin
+      for (int j = 0; j < 8; j++) write_reg(REG_STAGE + 8'(4 * j), $urandom);
+      fork
+        axi_write(REG_COMMIT, 32'd200, 4'hF, resp);
+        begin wait_cycles(k); core_reset(CORE_RESET_CYCLES); end
+      join
+      if (resp !== OKAY && resp !== SLVERR) fail($sformatf("commit cut by core reset answered %b", resp));
+    end
+
+    // AXI reset alone in mid-traffic, an access in the first cycle after
+    start_traffic(7, 20);
+    wait_cycles(4 * XING_CYCLES);
+    fork
+      axi_read(REG_STATUS, data, resp);
+      begin wait_cycles($urandom_range(3)); axi_reset(AXI_RESET_CYCLES); end
+    join
+    axi_read(REG_CTRL, data, resp);
+    if (resp !== OKAY || data !== ctrl_value(1, 7, 20))
+      fail($sformatf("CTRL after AXI reset: %h, %b", data, resp));
+    wait_cycles(3 * XING_CYCLES);
+
+    // AXI reset between the two copies' writes of a commit, at full load
+    read_template(0, 201, 0, old_word);
+    load_template(0, 201, old_word);
+    for (int d = 0; d < 16; d++) begin
+      new_word = random_template();
+      for (int j = 0; j < 8; j++) write_reg(REG_STAGE + 8'(4 * j), new_word[32*j +: 32]);
+      fork
+        axi_write(REG_COMMIT, 32'd201, 4'hF, resp);
+        begin
+          repeat (d) @(negedge axi_clk);
+          axi_reset(AXI_RESET_CYCLES);
+        end
+      join
+      read_template(0, 201, 0, copy0);
+      read_template(0, 201, 1, copy1);
+      if (copy0 !== copy1 || (copy0 !== old_word && copy0 !== new_word))
+        fail($sformatf("commit cut by AXI reset after %0d cycles: copies %h and %h", d, copy0, copy1));
+      old_word = copy0;
+    end
+
+    // both resets together at their minimum, an access in the first cycle after
+    both_resets(CORE_RESET_CYCLES, AXI_RESET_CYCLES);
+    axi_read(REG_STAGE, data, resp);
+    if (resp !== OKAY || data !== 32'h0) fail($sformatf("STAGE0 after both resets: %h, %b", data, resp));
+
+    // core reset ending after the AXI reset, and the reverse
+    fork
+      core_reset(CORE_RESET_CYCLES + 9);
+      axi_reset(AXI_RESET_CYCLES);
+    join
+    axi_write(REG_STAGE + 8'hC, 32'h5a5a_0ff0, 4'hF, resp);
+    if (resp !== OKAY) fail($sformatf("write after both resets answered %b", resp));
+    fork
+      core_reset(CORE_RESET_CYCLES);
+      axi_reset(AXI_RESET_CYCLES + 7);
+    join
+    axi_read(REG_STAGE + 8'hC, data, resp);
+    if (resp !== OKAY || data !== 32'h0) fail($sformatf("STAGE3 after both resets: %h, %b", data, resp));
+
+    // traffic again, exact
+    wait_cycles(2 * XING_CYCLES);
+    restart_counters();
+    start_traffic(7, 20);
+    wait_cycles(8 * XING_CYCLES);
+    drain();
+    check_counters("resets");
+    $display("resets: %0d crossings judged, %0d certain, last core reset released at %0d",
+             judged_crossings, certain_crossings, reset_release);
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [1:0] resp;
+    logic [SRAM_W-1:0] word;
+    logic [SRAM_W-1:0] back;
+    int first_crossing;
+    int last_crossing;
+    int rows_sent;
+
+    // reset values
+    expect_reg(REG_CTRL, 32'h0, "CTRL reset value");
+    expect_reg(REG_COMMIT, 32'h0, "COMMIT reset value");
+    for (int k = 0; k < 8; k++) expect_reg(REG_STAGE + 8'(4 * k), 32'h0, "STAGE reset value");
+    for (int k = 0; k < 6; k++) expect_reg(REG_CNT + 8'(4 * k), 32'h0, "counter reset value");
+    first_crossing = cycle / XING_CYCLES;
+    read_reg(REG_STATUS, data);
+    last_crossing = cycle / XING_CYCLES;
+    if (data[0] !== 1'b0 || data[31:6] !== '0
+        || (data[5:1] !== 5'(first_crossing) && data[5:1] !== 5'(last_crossing) && data[5:1] !== 5'(first_crossing - 1)))
+      fail($sformatf("STATUS after reset: %h, crossings %0d to %0d", data, first_crossing, last_crossing));
+
+    // unmapped, unaligned and partial writes
+    for (int a = 0; a < 256; a += 4) begin
+      bit mapped = a == 0 || a == 4 || a == 8 || (a >= 'h20 && a < 'h58);
+      if (mapped) continue;
+      axi_read(8'(a), data, resp);
+      if (resp !== SLVERR || data !== 32'h0) fail($sformatf("read of unmapped %h: %h, %b", a, data, resp));
+      axi_write(8'(a), 32'hffff_ffff, 4'hF, resp);
+      if (resp !== SLVERR) fail($sformatf("write to unmapped %h answered %b", a, resp));
+    end
+    for (int k = 0; k < 8; k++) begin
+      logic [7:0] addr = 8'(32 + 4 * k) | 8'(1 + k % 3);
+      axi_write(addr, 32'hdead_beef, 4'hF, resp);
+      if (resp !== SLVERR) fail($sformatf("unaligned write %h answered %b", addr, resp));
+      axi_read(addr, data, resp);
+      if (resp !== SLVERR || data !== 32'h0) fail($sformatf("unaligned read %h: %h, %b", addr, data, resp));
+      axi_write(REG_STAGE + 8'(4 * k), 32'h1234_5678, 4'(1 << (k % 4)) | 4'(k & 4), resp);
+      if (resp !== SLVERR) fail($sformatf("partial write to STAGE%0d answered %b", k, resp));
+    end
+    axi_write(REG_CTRL, 32'h1ff1, 4'h7, resp);
+    if (resp !== SLVERR) fail("partial write to CTRL not refused");
+    axi_write(REG_CTRL + 8'h2, 32'h1ff1, 4'hF, resp);
+    if (resp !== SLVERR) fail("unaligned write to CTRL not refused");
+    for (int k = 0; k < 8; k++) expect_reg(REG_STAGE + 8'(4 * k), 32'h0, "STAGE after refused writes");
+    expect_reg(REG_CTRL, 32'h0, "CTRL after refused writes");
+
+    // access rules
+    write_reg(REG_CTRL, 32'hffff_fff0);
+    expect_reg(REG_CTRL, 32'h0000_1ff0, "CTRL fields");
+    write_reg(REG_CTRL, 32'h0);
+    for (int k = 0; k < 8; k++) write_reg(REG_STAGE + 8'(4 * k), 32'h0101_0101 * (k + 1) ^ 32'hf0f0_f0f0);
+    for (int k = 0; k < 8; k++)
+      expect_reg(REG_STAGE + 8'(4 * k), 32'h0101_0101 * (k + 1) ^ 32'hf0f0_f0f0, "STAGE read back");
+    write_reg(REG_STATUS, 32'hffff_ffff);
+    read_reg(REG_STATUS, data);
+    if (data[0] !== 1'b0) fail("STATUS written");
+
+    // commit and read back both copies, all bits of the word
+    word = random_template();
+    word[SRAM_W-1:TPL_W] = 24'ha5c3_96;
+    load_template(1, 255, word);
+    expect_reg(REG_COMMIT, 32'h0000_01ff, "COMMIT after a commit");
+    read_template(1, 255, 0, back);
+    if (back !== word) fail($sformatf("copy 0: %h, written %h", back, word));
+    read_template(1, 255, 1, back);
+    if (back !== word) fail($sformatf("copy 1: %h, written %h", back, word));
+    expect_reg(REG_COMMIT, 32'h0003_01ff, "COMMIT after a read-back");
+    load_template(0, 255, ~word);
+    write_reg(REG_COMMIT, 32'hffff_fcff);                 // read of copy 1, HYP 0
+    expect_reg(REG_COMMIT, 32'h0003_00ff, "COMMIT fields");
+    for (int k = 0; k < 8; k++) expect_reg(REG_STAGE + 8'(4 * k), ~word[32*k +: 32], "read-back of HYP 0");
+
+    // HYP at or above NUM_HYP
+    for (int hyp = NUM_HYP; hyp < 4; hyp++)
+      for (int read = 0; read < 2; read++) begin
+        axi_write(REG_COMMIT, 32'hee | (32'(hyp) << 8) | (32'(read) << 16), 4'hF, resp);
+        if (resp !== SLVERR) fail($sformatf("COMMIT with HYP %0d answered %b", hyp, resp));
+        expect_reg(REG_COMMIT, 32'h0003_00ff, "COMMIT after a refused one");
+        for (int k = 0; k < 8; k++)
+          expect_reg(REG_STAGE + 8'(4 * k), ~word[32*k +: 32], "staging word after a refused COMMIT");
+      end
+    read_template(1, 255, 0, back);
+    if (back !== word) fail("template changed by a refused COMMIT");
+
+    // a write and a read presented together: the write goes first
+    for (int k = 0; k < 6; k++) begin
+      logic [7:0] addr = (k < 4) ? REG_STAGE + 8'(4 * k) : REG_CTRL;
+      logic [31:0] value = (k < 4) ? $urandom : 32'(k) << 4;
+      logic [1:0] write_resp;
+      fork
+        axi_write(addr, value, 4'hF, write_resp);
+        axi_read(addr, data, resp);
+      join
+      if (write_resp !== OKAY || resp !== OKAY || data !== value)
+        fail($sformatf("write and read of %h together: read %h, wrote %h", addr, data, value));
+    end
+    write_reg(REG_CTRL, 32'h0);
+
+    // several events of one counter in one cycle, and saturation
+    knob_tracks = 40;
+    knob_others = 0;
+    knob_sector = 2;
+    load_pool(4, 120);
+    restart_counters();
+    wait_crossing_start();
+    traffic = 1;
+    wait_cycles(4 * XING_CYCLES);
+    traffic = 0;
+    wait_cycles(6 * XING_CYCLES);
+    rows_sent = expect_count[CNT_ROW_WINDOW];
+    check_counters("counters, ENABLE 0");
+    if (rows_sent < 400) fail($sformatf("only %0d rows outside windows", rows_sent));
+
+    // a clear meeting events: the count after the clear lies between the bounds
+    start_traffic(2, 5);
+    wait_cycles(4 * XING_CYCLES);
+    for (int k = 0; k < 8; k++) begin
+      int clear_issue = seen_results;
+      int clear_done;
+      int low;
+      int high;
+      write_reg(REG_CNT + 8'h14, 32'h0);
+      clear_done = seen_results;
+      wait_cycles($urandom_range(40));
+      low = seen_results - clear_done;
+      read_reg(REG_CNT + 8'h14, data);
+      high = seen_results - clear_issue;
+      if (int'(data) < low - 2 || int'(data) > high + 2)
+        fail($sformatf("CNT_RESULT cleared under traffic reads %0d, bounds %0d to %0d", data, low, high));
+    end
+    drain();
+    counters_exact = 0;
+
+    // saturation under eight events a cycle
+    write_reg(REG_CTRL, 32'h0);
+    ev_issue.push_back(cycle);
+    ev_done.push_back(cycle);
+    ev_value.push_back(32'h0);
+    ev_reset.push_back(0);
+    wait_cycles(3 * XING_CYCLES);
+    write_reg(REG_CNT + 8'h4, 32'h0);
+    knob_tracks = 40;
+    traffic = 1;
+    wait_cycles(8300);
+    traffic = 0;
+    wait_cycles(6 * XING_CYCLES);
+    expect_reg(REG_CNT + 8'h4, 32'h0000_ffff, "CNT_ROW_WINDOW saturated");
+    write_reg(REG_CNT + 8'h4, 32'h0);
+    expect_reg(REG_CNT + 8'h4, 32'h0, "CNT_ROW_WINDOW cleared");
+  endtask
+
+  task automatic read_vectors();
+    int file = $fopen("tests/cases/fit_vectors.txt", "r");
+    string line;
+    if (file == 0) begin
+      fail("cannot open tests/cases/fit_vectors.txt");
+      return;
+    end
+    while ($fgets(line, file)) begin
+      if (line.len() < 2 || line.substr(0, 0) == "#") continue;
+      if (line.substr(0, 0) == "T") begin
+        int hyp;
+        int addr;
+        logic [SRAM_W-1:0] word;
+        if ($sscanf(line, "T %d %h %h", hyp, addr, word) != 3) fail({"bad line: ", line});
+        else load_template(hyp, addr, word);
+      end else if (line.substr(0, 0) == "C") begin
+        int addr;
+        logic [11:0] track_id;
+        logic [49:0] rows [NUM_ROWS];
+        logic [RES_W-1:0] expect_value;
+        if ($sscanf(line, "C %h %h %h %h %h %h %h %h", addr, track_id, rows[0], rows[1], rows[2], rows[3],
+                    rows[4], expect_value) != 8)
+          fail({"bad line: ", line});
+        else if (num_cases < MAX_CASES) begin
+          case_addr[num_cases] = addr;
+          case_id[num_cases] = track_id;
+          for (int r = 0; r < NUM_ROWS; r++) case_rows[num_cases][50*r +: 50] = rows[r];
+          case_expect[num_cases] = expect_value;
+          num_cases++;
+        end
+      end
+    end
+    $fclose(file);
+  endtask
+
+  task automatic test_vectors();
+    read_vectors();
+    $display("fit vectors: %0d cases", num_cases);
+    if (num_cases < 100) fail("too few fit vectors");
+    pool.delete();
+    pool.push_back(0);
+    restart_counters();
+    knob_vectors = 1;
+    knob_others = 12;
+    knob_mix_orders = 1;
+    start_traffic(11, 7);
+    while (next_case < num_cases) wait_cycles(XING_CYCLES);
+    drain();
+    check_counters("fit vectors");
+    if (seen_results != num_cases) fail($sformatf("%0d results for %0d cases", seen_results, num_cases));
+  endtask
+
+  // MAIN
+
+  initial begin
+    int seed = 1;
+    real timeout_ns = 0;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    foreach (tpl_loaded[a]) begin
+      tpl_loaded[a] = 0;
+      tpl_blocked[a] = 0;
+      tpl_last_use[a] = -1000;
+    end
+    if (!$value$plusargs("timeout_ns=%f", timeout_ns)) timeout_ns = 120000.0;
+    fork
+      begin
+        #(timeout_ns);
+        fail($sformatf("watchdog after %0.0f ns", timeout_ns));
+        finish_bench();
+      end
+    join_none
+
+    power_on();
+    case (test_name)
+      "workload":  test_workload();
+      "latency":   test_latency();
+      "errors":    test_errors();
+      "select":    test_select();
+      "resets":    test_resets();
+      "registers": test_registers();
+      "vectors":   test_vectors();
+      default:     fail({"unknown test ", test_name});
+    endcase
+    $display("%s: %0d cycles, %0d crossings judged, worst latency %0d", test_name, cycle, judged_crossings,
+             worst_latency);
+    finish_bench();
+  end
+
+endmodule
