@@ -288,12 +288,21 @@ module saale_tile_fit
   // covers D <= 0 since (D + 512) / 1024 is then below one.
   logic                              resid_valid;
   logic [NUM_HYP-1:0][RESID_W-1:0]   resid;
+  logic [NUM_HYP-1:0][SUM_E_W-1:0]   link_share;      // linked energy if this hypothesis links
+  logic [NUM_HYP-1:0][SUM_E_W-1:0]   neutral_share;   // neutral energy if it links
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       resid_valid <= 1'b0;
     end else begin
       resid_valid <= model_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < NUM_HYP; h++) begin
+      link_share[h]    <= link_energy[h];
+      neutral_share[h] <= post_e - link_energy[h];
     end
   end
 
@@ -312,9 +321,11 @@ module saale_tile_fit
   end
 
   // PICK, LINK AND SPLIT
+  // Each hypothesis' link decision and energy split are ready before the pick, so the
+  // pick only selects among them.
   logic [HYP_W-1:0]    best;
+  logic [NUM_HYP-1:0]  links;
   logic                linked;
-  logic [SUM_E_W-1:0]  linked_energy;
 
   always_comb begin
     best = '0;
@@ -325,8 +336,13 @@ module saale_tile_fit
     end
   end
 
-  assign linked        = resid[best] <= {post_thresh[best], 8'd0};
-  assign linked_energy = linked ? link_energy[best] : '0;
+  always_comb begin
+    for (int h = 0; h < NUM_HYP; h++) begin
+      links[h] = resid[h] <= {post_thresh[h], 8'd0};
+    end
+  end
+
+  assign linked = links[best];
 
   always_comb begin
     result                                = '0;
@@ -335,8 +351,8 @@ module saale_tile_fit
     result[RES_N_LSB +: N_W]              = post_n;
     result[RES_AMP_LSB +: AMP_W]          = amp[best];
     result[RES_RESID_LSB +: RESID_W]      = resid[best];
-    result[RES_LINK_E_LSB +: SUM_E_W]     = linked_energy;
-    result[RES_NEUT_E_LSB +: SUM_E_W]     = post_e - linked_energy;
+    result[RES_LINK_E_LSB +: SUM_E_W]     = linked ? link_share[best] : '0;
+    result[RES_NEUT_E_LSB +: SUM_E_W]     = linked ? neutral_share[best] : post_e;
     result[RES_ID_LSB +: RES_ID_W]        = post_id;
     result[RES_HYP_LSB +: HYP_W]          = best;
   end
