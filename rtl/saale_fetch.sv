@@ -54,13 +54,7 @@ module saale_fetch
   logic [TILES_PER_SET-1:0][N_W-1:0]         head_n;
   logic [TILES_PER_SET-1:0][1:0]             head_bank;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      credit <= '0;
-    end else begin
-      credit <= tpl_credit;
-    end
-  end
+  assign credit = tpl_credit;
 
   for (genvar t = 0; t < TILES_PER_SET; t++) begin : g_store
     saale_record_store #(

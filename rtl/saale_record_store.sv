@@ -14,7 +14,7 @@ module saale_record_store
   input  logic [TRACK_ID_W-1:0] write_id,
   input  logic                  end_valid,     // crossing of end_bank has ended on the bus
   input  logic [1:0]            end_bank,
-  input  logic                  credit,        // registered tpl_credit
+  input  logic                  credit,        // tpl_credit of the tile
   input  logic                  grant,
   output logic                  request,
   output logic [TADDR_W-1:0]    head_taddr,
@@ -58,68 +58,109 @@ module saale_record_store
   // FETCH POINTER
   logic [1:0]          read_bank;
   logic [SLOT_W-1:0]   read_slot;
+  logic [1:0]          read_bank_next;
+  logic [SLOT_W-1:0]   read_slot_next;
   logic                head_valid;
   logic                leave;
   logic [CREDIT_W-1:0] credits;
-  logic                has_credit;
+  logic [CREDIT_W-1:0] credits_next;
 
   assign head_valid = (read_slot < SLOT_W'(NUM_SLOTS)) && filled[read_bank][read_slot];
-  assign has_credit = (credits != '0) || credit;
-  assign request    = head_valid && has_credit;
 
   // A bank is released only once its crossing has ended, also after its
   // last slot was fetched, so that a late end never marks a bank that has
   // already been reused.
   assign leave = !head_valid && ended[read_bank];
 
+  always_comb begin
+    read_bank_next = read_bank;
+    read_slot_next = read_slot;
+    if (leave) begin
+      read_bank_next = read_bank + 2'd1;
+      read_slot_next = '0;
+    end else if (grant) begin
+      read_slot_next = read_slot + 1'b1;
+    end
+  end
+
+  always_comb begin
+    credits_next = credits;
+    if (credit && !grant) begin
+      credits_next = credits + 1'b1;
+    end else if (grant && !credit) begin
+      credits_next = credits - 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_bank <= '0;
       read_slot <= '0;
-    end else if (leave) begin
-      read_bank <= read_bank + 2'd1;
-      read_slot <= '0;
-    end else if (grant) begin
-      read_slot <= read_slot + 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      credits <= CREDIT_W'(TPL_ENTRIES);
-    end else if (credit && !grant) begin
-      credits <= credits + 1'b1;
-    end else if (grant && !credit) begin
-      credits <= credits - 1'b1;
+      credits   <= CREDIT_W'(TPL_ENTRIES);
+    end else begin
+      read_bank <= read_bank_next;
+      read_slot <= read_slot_next;
+      credits   <= credits_next;
     end
   end
 
   // SLOT STATE
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      filled <= '0;
-      ended  <= '0;
-    end else begin
-      for (int b = 0; b < NUM_BANKS; b++) begin
-        if (leave && (read_bank == 2'(b))) begin
-          filled[b] <= '0;
-          ended[b]  <= 1'b0;
-        end
-        if (end_valid && (end_bank == 2'(b))) begin
-          ended[b] <= 1'b1;
-        end
-        for (int s = 0; s < NUM_SLOTS; s++) begin
-          if (write_valid && (write_bank == 2'(b)) && (write_slot == SLOT_W'(s))) begin
-            filled[b][s] <= 1'b1;
-          end
+  logic [NUM_BANKS-1:0][NUM_SLOTS-1:0] filled_next;
+  logic [NUM_BANKS-1:0]                ended_next;
+
+  always_comb begin
+    filled_next = filled;
+    ended_next  = ended;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (leave && (read_bank == 2'(b))) begin
+        filled_next[b] = '0;
+        ended_next[b]  = 1'b0;
+      end
+      if (end_valid && (end_bank == 2'(b))) begin
+        ended_next[b] = 1'b1;
+      end
+      for (int s = 0; s < NUM_SLOTS; s++) begin
+        if (write_valid && (write_bank == 2'(b)) && (write_slot == SLOT_W'(s))) begin
+          filled_next[b][s] = 1'b1;
         end
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      filled <= '0;
+      ended  <= '0;
+    end else begin
+      filled <= filled_next;
+      ended  <= ended_next;
+    end
+  end
+
   // HEAD RECORD
-  assign {head_taddr, head_id} = entry[read_bank][read_slot];
-  assign head_n                = {read_slot, 3'(TILE)};
-  assign head_bank             = read_bank;
+  // The request and the head record are registered from the next state, so
+  // the fetch unit's round-robin starts from flops. A record written in the
+  // cycle that it becomes the head is taken from the write port.
+  logic               head_written;
+  logic [ENTRY_W-1:0] head_next;
+
+  assign head_written = write_valid && (write_bank == read_bank_next) && (write_slot == read_slot_next);
+  assign head_next    = head_written ? {write_taddr, write_id} : entry[read_bank_next][read_slot_next];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request <= 1'b0;
+    end else begin
+      request <= (read_slot_next < SLOT_W'(NUM_SLOTS))
+              && filled_next[read_bank_next][read_slot_next]
+              && (credits_next != '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    {head_taddr, head_id} <= head_next;
+    head_n                <= {read_slot_next, 3'(TILE)};
+    head_bank             <= read_bank_next;
+  end
 
 endmodule
