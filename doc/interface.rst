@@ -197,8 +197,12 @@ bits           field
 [95]           picked hypothesis p (bits [95:94] when ``NUM_HYP`` = 3)
 =============  ======================================================
 
-A result leaves on either lane. The results of one tile leave in the order in which the
-tile finishes them, and the order between tiles is free.
+A result leaves on either lane, and two results leave in one cycle whenever two are
+waiting. The results of one tile leave in the order in which the tile finishes them, and
+the order between tiles is free. A tile takes its tracks in crossing order and then slot
+order among those whose five rows have all been accepted. When all rows of a crossing are
+in before the tile starts that crossing, its results of the crossing therefore leave in
+slot order, a lost track in its place.
 
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
