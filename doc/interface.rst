@@ -202,7 +202,7 @@ waiting. The results of one tile leave in the order in which the tile finishes t
 the order between tiles is free. A tile takes its tracks in crossing order and then slot
 order among those whose five rows have all been accepted. When all rows of a crossing are
 in before the tile starts that crossing, its results of the crossing therefore leave in
-slot order, a lost track in its place.
+slot order.
 
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
