@@ -67,7 +67,11 @@
    "+test=resets",
    "+test=resets +seed=2 +verilator+rand+reset+2",
    "+test=registers",
-   "+test=vectors"
+   "+test=vectors",
+   "+test=enable",
+   "+test=order",
+   "+test=commit",
+   "+test=lost"
   ],
   "timescale": "1ns/1ps"
  },

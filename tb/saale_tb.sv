@@ -266,16 +266,23 @@ module saale_tb;
 
   bit  traffic = 0;
   int  knob_sector = 5;
-  int  knob_other_sector = -1;               // -1: any other sector
+  int  knob_other_sector = -1;               // -1: any other sector, else a sector or a second one
+  int  knob_other_sector2 = -1;
   int  knob_tracks = 40;
   int  knob_others = 20;
-  int  knob_record_mode = 0;                 // 0 random, 1 own records in the last 10 cycles
-  int  knob_row_mode = 0;                    // 0 random, 1 row-major, 2 and 3 buffered tracks last
+  int  knob_record_mode = 0;                 // 0 random, 1 own records in the last 10 cycles, 2 in the first
+  int  knob_row_mode = 0;                    // 0 random, 1 row-major, 2 and 3 buffered tracks last,
+                                             // 4 slot after slot in the last cycles, 5 random in the first
+  int  knob_lost_share = 0;                  // percent of tracks with one row held back
+  int  knob_half_lost = 0;                   // every so many crossings, no rows on streams 0 to 3
+  int  knob_whole_tracks = -1;               // own records of the other crossings, -1 as knob_tracks
   int  knob_mix_orders = 0;                  // choose the orders above at random
   int  knob_errors = 0;
   int  knob_extra_records = 0;
   bit  knob_vectors = 0;
   int  bench_ro = 12;                        // ROW_OFFSET in effect
+  int  fresh_addr = 0;                       // own records take this address until fresh_until
+  int  fresh_until = -1;
 
   logic [REC_W-1:0]  rec_ring [RING][NUM_LANES];
   int                rec_case_ring [RING][NUM_LANES];
@@ -290,6 +297,8 @@ module saale_tb;
   int                ent_ro [ENTRIES];
   bit                ent_full [ENTRIES];     // planned clean at 40 tracks
   bit                plan_full [ENTRIES];    // the same, until the crossing starts
+  bit                ent_sharp [ENTRIES];    // every tile's last track completes in one cycle
+  bit                plan_sharp [ENTRIES];
   int                ent_rec_count [ENTRIES];
   int                ent_rec_cycle [ENTRIES][MAX_RECORDS];
   logic [REC_W-1:0]  ent_rec_word [ENTRIES][MAX_RECORDS];
@@ -326,6 +335,9 @@ module saale_tb;
   int  full_crossings = 0;
   int  min_full_results = 1000;
   int  kept_results = 0;
+  int  sharp_crossings = 0;
+  int  ordered_tiles = 0;
+  int  vector_tiles [NUM_TILES];
 
   // STIMULUS PLANNING
 
@@ -370,7 +382,8 @@ module saale_tb;
   function automatic void plan_crossing(int crossing);
     int start = XING_CYCLES * crossing;
     int ro = (bench_ro > 25) ? 25 : bench_ro;
-    int own = knob_tracks;
+    bit half_lost = knob_half_lost > 0 && crossing % knob_half_lost == 0;
+    int own = (knob_whole_tracks >= 0 && !half_lost) ? knob_whole_tracks : knob_tracks;
     int others = knob_others;
     int kind [MAX_RECORDS];
     int positions [$];
@@ -378,6 +391,7 @@ module saale_tb;
     int tracks;
     int record_mode = knob_record_mode;
     int row_mode = knob_row_mode;
+    int held [MAX_TRACKS];
     logic [49:0] rows [MAX_TRACKS][NUM_ROWS];
     int ent = crossing % ENTRIES;
 
@@ -395,7 +409,9 @@ module saale_tb;
 
     // RECORDS
     foreach (kind[p]) kind[p] = 0;
-    if (record_mode == 1) begin
+    if (record_mode == 2) begin
+      for (int p = 0; p < own + others && p < MAX_RECORDS; p++) kind[p] = (p < own) ? 1 : 2;
+    end else if (record_mode == 1) begin
       for (int p = 60; p < MAX_RECORDS; p++) positions.push_back(p);
       positions.shuffle();
       for (int i = 0; i < own; i++) kind[positions[i]] = 1;
@@ -422,6 +438,7 @@ module saale_tb;
       if (kind[p] == 2) begin
         sector = knob_other_sector;
         if (sector < 0) sector = (knob_sector + 1 + $urandom_range(14)) % 16;
+        else if (knob_other_sector2 >= 0 && $urandom_range(1) == 0) sector = knob_other_sector2;
       end
       addr = (kind[p] == 1) ? pick_address() : $urandom_range(255);
       track_id = 12'($urandom);
@@ -447,6 +464,11 @@ module saale_tb;
 
     // ROWS
     tracks = (own > MAX_TRACKS) ? MAX_TRACKS : own;
+    foreach (held[n]) begin
+      held[n] = -1;
+      if (knob_lost_share > 0 && $urandom_range(99) < knob_lost_share) held[n] = $urandom_range(NUM_ROWS - 1);
+      if (half_lost && n % NUM_TILES < NUM_TILES / 2) held[n] = NUM_ROWS;
+    end
     for (int s = 0; s < NUM_TILES; s++) begin
       int order_n [$];
       int order_r [$];
@@ -464,7 +486,7 @@ module saale_tb;
       count = order_n.size();
       if (count == 0) continue;
 
-      if (row_mode == 0) begin
+      if (row_mode == 0 || row_mode == 5) begin
         int perm [$];
         int tmp_n [$];
         int tmp_r [$];
@@ -476,7 +498,7 @@ module saale_tb;
         end
         order_n = tmp_n;
         order_r = tmp_r;
-      end else begin
+      end else if (row_mode != 4) begin
         // late tracks: row-major over all, or slots 0 to 2 (mode 2) or 2 to 4 (mode 3) last
         int tmp_n [$];
         int tmp_r [$];
@@ -512,16 +534,24 @@ module saale_tb;
         slots.shuffle();
         while (slots.size() > count) void'(slots.pop_back());
         slots.sort();
+      end else if (row_mode == 5) begin
+        while (slots.size() > count) void'(slots.pop_back());
       end else begin
         while (slots.size() > count) void'(slots.pop_front());
       end
       first_slot = count - slots.size();     // beats beyond the free slots are not sent
-      foreach (slots[i])
-        void'(place_beat(slots[i], s, make_beat(crossing, order_n[first_slot + i], order_r[first_slot + i],
-                                                rows[order_n[first_slot + i]][order_r[first_slot + i]])));
+      foreach (slots[i]) begin
+        int n = order_n[first_slot + i];
+        int r = order_r[first_slot + i];
+        if (held[n] == r || held[n] == NUM_ROWS) continue;
+        void'(place_beat(slots[i], s, make_beat(crossing, n, r, rows[n][r])));
+      end
     end
 
-    plan_full[ent] = (own == MAX_TRACKS) && knob_errors == 0 && !knob_vectors;
+    plan_full[ent] = (own == MAX_TRACKS) && knob_errors == 0 && !knob_vectors && knob_lost_share == 0
+                     && knob_half_lost == 0;
+    plan_sharp[ent] = row_mode == 4 && tracks > 0 && tracks <= 3 * NUM_TILES && tracks % NUM_TILES == 0
+                      && knob_errors == 0 && knob_lost_share == 0 && knob_half_lost == 0;
     if (knob_errors != 0) begin
       int injections = 1 + $urandom_range(knob_errors - 1);
       for (int i = 0; i < injections; i++) inject_error(crossing, start, ro, tracks, rows);
@@ -625,6 +655,8 @@ module saale_tb;
     logic [31:0] old_value = (e >= 1 && !ev_reset[e - 1]) ? ev_value[e - 1] : 32'h0;
     int done = (e >= 0 && ev_done[e] >= 0) ? ev_done[e] : 32'h3fffffff;
     bit certain = (e < 0) || (done + 1 < start);
+    bit settled = 0;                         // written during the crossing, yet its selection is known
+    int kept_records = 0;
     bit subset = 0;
     int list [2][$];
     int kmin [2];
@@ -636,6 +668,7 @@ module saale_tb;
     int bad_rows = 0;
     int dup_rows = 0;
     int last_row = -1;
+    int row_done [MAX_TRACKS];
     int received = 0;
     int last_result = -1;
     int lost_tracks = 0;
@@ -672,17 +705,23 @@ module saale_tb;
         if (old_active && issue - SELECT_SLACK >= start && at <= issue - SELECT_SLACK) kmin[0]++;
         if (old_active && at <= done) kmax[0]++;
       end
+      // A write issued after the crossing's start leaves its kept flag to the settings before;
+      // with those settled before the start and no kept record near the write, all is known.
+      settled = issue >= start + SELECT_SLACK && (e == 0 || (ev_done[e - 1] >= 0 && ev_done[e - 1] + 1 < start))
+                && kmin[0] == kmax[0];
+      kept_records = kmin[0];
       if (kmin[0] > MAX_TRACKS) kmin[0] = MAX_TRACKS;
       if (kmax[0] > MAX_TRACKS) kmax[0] = MAX_TRACKS;
       alt_ok[0] = 1;
       alt_ok[1] = issue < start + SELECT_SLACK;
       kmin[1] = new_value[0] ? ((list[1].size() > MAX_TRACKS) ? MAX_TRACKS : list[1].size()) : 0;
       kmax[1] = kmin[1];
-      kept = 1;
+      kept = settled ? old_active : 1;
     end
 
     // rows, taken as if the crossing is kept
     foreach (present[n, r]) present[n][r] = 0;
+    foreach (row_done[n]) row_done[n] = -1;
     for (int i = 0; i < ent_beat_count[ent]; i++) begin
       logic [BEAT_W-1:0] beat = ent_beat_data[ent][i];
       int n = int'(beat[BEAT_N_LSB +: N_W]);
@@ -694,6 +733,7 @@ module saale_tb;
         present[n][r] = 1;
         rows[n][r] = beat[49:0];
         last_row = ent_beat_cycle[ent][i];
+        row_done[n] = last_row;
       end
     end
 
@@ -727,7 +767,12 @@ module saale_tb;
             first_mismatch = $sformatf("track %0d: result %h, expected %h", n, ent_res_data[ent][n], want);
         end
         if (ent_rec_case[ent][list[a][n]] >= 0) begin
+          int index = ent_rec_case[ent][list[a][n]];
           logic [RES_W-1:0] vector = case_expect[ent_rec_case[ent][list[a][n]]];
+          if (a == 0) vector_tiles[n % NUM_TILES]++;
+          if (index % NUM_TILES != n % NUM_TILES)
+            fail($sformatf("case %0d went to tile %0d, the file meant tile %0d", index, n % NUM_TILES,
+                           index % NUM_TILES));
           vector[RES_XING_LSB +: XING_W] = XING_W'(crossing);
           vector[RES_N_LSB +: N_W] = N_W'(n);
           if (vector != want)
@@ -751,10 +796,11 @@ module saale_tb;
     end
 
     // counters and latency of crossings whose selection is certain
-    if (certain && !subset) begin
+    if ((certain || settled) && !subset) begin
       int drop = 0;
       certain_crossings++;
-      if (kept && list[0].size() > MAX_TRACKS) drop = list[0].size() - MAX_TRACKS;
+      if (certain && kept && list[0].size() > MAX_TRACKS) drop = list[0].size() - MAX_TRACKS;
+      if (settled && kept && kept_records > MAX_TRACKS) drop = kept_records - MAX_TRACKS;
       expect_count[CNT_RECORD_DROP] += drop;
       expect_count[CNT_ROW_WINDOW]  += window_rows;
       expect_count[CNT_ROW_BAD]     += bad_rows;
@@ -775,11 +821,58 @@ module saale_tb;
         full_crossings++;
         if (received - lost_tracks < min_full_results) min_full_results = received - lost_tracks;
       end
+      if (any_ok) check_order(ent, received, list[0], row_done);
     end else begin
       counters_exact = 0;
     end
     kept_results += received;
     ent_open[ent] = 0;
+  endfunction
+
+  // A tile whose rows of the crossing were all accepted before the crossing's first record of
+  // that tile appeared cannot have started the crossing earlier, so its results leave in slot order.
+  function automatic void check_order(int ent, int received, int list [$], int row_done [MAX_TRACKS]);
+    int crossing = ent_crossing[ent];
+
+    // slot order within a tile
+    for (int t = 0; t < NUM_TILES && t < received; t++) begin
+      int first_record = ent_rec_cycle[ent][list[t]];
+      bit early = 1;
+      for (int n = t; n < received; n += NUM_TILES)
+        if (ent_res_count[ent][n] != 1 || ent_res_data[ent][n][RES_LOST] || row_done[n] < 0
+            || row_done[n] >= first_record) early = 0;
+      if (!early) continue;
+      ordered_tiles++;
+      for (int n = t + NUM_TILES; n < received; n += NUM_TILES)
+        if (ent_res_cycle[ent][n] <= ent_res_cycle[ent][n - NUM_TILES])
+          fail($sformatf("crossing %0d, tile %0d: track %0d left in cycle %0d, track %0d in cycle %0d; rows all in before cycle %0d (Results)",
+                         crossing, t, n - NUM_TILES, ent_res_cycle[ent][n - NUM_TILES], n, ent_res_cycle[ent][n],
+                         first_record));
+    end
+
+    // every tile's last track done in one cycle: eight results, two a cycle, four cycles in a row
+    if (ent_sharp[ent] && received >= NUM_TILES) begin
+      int first = 32'h7fffffff;
+      int per_cycle [4];
+      bit whole = 1;
+      foreach (per_cycle[k]) per_cycle[k] = 0;
+      for (int n = received - NUM_TILES; n < received; n++) begin
+        if (ent_res_count[ent][n] != 1 || ent_res_data[ent][n][RES_LOST]) whole = 0;
+        else if (ent_res_cycle[ent][n] < first) first = ent_res_cycle[ent][n];
+      end
+      if (!whole) return;
+      sharp_crossings++;
+      for (int n = received - NUM_TILES; n < received; n++) begin
+        int k = ent_res_cycle[ent][n] - first;
+        if (k < 4) per_cycle[k]++;
+        else fail($sformatf("crossing %0d: track %0d left %0d cycles after the first of the eight last tracks (Results)",
+                            crossing, n, k));
+      end
+      foreach (per_cycle[k])
+        if (per_cycle[k] != 2)
+          fail($sformatf("crossing %0d: %0d of the eight last tracks left in cycle %0d, not two (Results)",
+                         crossing, per_cycle[k], first + k));
+    end
   endfunction
 
   // CORE CYCLE: SAMPLE, JUDGE, PLAN, DRIVE
@@ -831,6 +924,8 @@ module saale_tb;
       ent_judge[ent] = XING_CYCLES * crossing + ro + 24 + LATENCY_MAX + 30;
       ent_full[ent] = plan_full[ent];
       plan_full[ent] = 0;
+      ent_sharp[ent] = plan_sharp[ent];
+      plan_sharp[ent] = 0;
       ent_rec_count[ent] = 0;
       ent_beat_count[ent] = 0;
       for (int n = 0; n < 64; n++) ent_res_count[ent][n] = 0;
@@ -844,6 +939,8 @@ module saale_tb;
       logic [REC_W-1:0] word = rec_ring[cycle % RING][lane];
       if (!word[REC_VALID]) word = {$urandom, $urandom} & ~64'h1;
       else if (lane != 0 && $urandom_range(3) == 0) word[REC_XING_LSB +: XING_W] = XING_W'($urandom);
+      if (word[REC_VALID] && cycle < fresh_until && word[REC_SECTOR_LSB +: SECTOR_W] == SECTOR_W'(knob_sector))
+        word[REC_TADDR_LSB +: TADDR_W] = TADDR_W'(fresh_addr);
       if (lane == 0) word[REC_XING_LSB +: XING_W] = XING_W'(crossing);
       trk_in[REC_W*lane +: REC_W] = word;
       if (word[REC_VALID]) begin
@@ -890,6 +987,7 @@ module saale_tb;
     foreach (ent_open[i]) begin
       ent_open[i] = 0;
       plan_full[i] = 0;
+      plan_sharp[i] = 0;
     end
     forever begin
       @(negedge clk);
@@ -1563,6 +1661,7 @@ module saale_tb;
     knob_others = 0;
     knob_sector = 2;
     load_pool(4, 120);
+    ctrl_write(ctrl_value(0, 2, 12));
     restart_counters();
     wait_crossing_start();
     traffic = 1;
@@ -1661,6 +1760,147 @@ module saale_tb;
     drain();
     check_counters("fit vectors");
     if (seen_results != num_cases) fail($sformatf("%0d results for %0d cases", seen_results, num_cases));
+    for (int t = 0; t < NUM_TILES; t++) begin
+      $display("fit vectors: tile %0d checked %0d cases", t, vector_tiles[t]);
+      if (vector_tiles[t] < num_cases / NUM_TILES - NUM_SLOTS) fail($sformatf("tile %0d took %0d cases", t, vector_tiles[t]));
+    end
+  endtask
+
+  // Crossings kept one in two: the first kept one follows one whose late rows run into it,
+  // and selection ends before the next start while its slots 3 and 4 still wait for templates.
+  task automatic test_enable();
+    int sector = 6;
+    int offsets [4] = '{4, 12, 25, 19};
+    int latest = 0;
+    load_pool(8, 140);
+    knob_tracks = 40;
+    knob_others = 12;
+    knob_other_sector = 9;
+    knob_other_sector2 = 3;
+    knob_record_mode = 2;
+    knob_row_mode = 2;
+    knob_sector = sector;
+    foreach (offsets[i]) begin
+      ctrl_write(ctrl_value(0, sector, offsets[i]));
+      wait_cycles(2 * XING_CYCLES);
+      if (i == 0) restart_counters();
+      traffic = 1;
+      for (int k = 0; k < 6; k++) begin
+        wait_crossing_start();
+        wait_cycles(SELECT_SLACK + k);
+        ctrl_write(ctrl_value(1, sector, offsets[i]));
+        wait_crossing_start();
+        wait_cycles(2 * SELECT_SLACK + MAX_TRACKS / NUM_LANES);
+        // ENABLE off, or a sector without records
+        ctrl_write((k % 3 == 2) ? ctrl_value(1, 7, offsets[i]) : ctrl_value(0, sector, offsets[i]));
+        if (cycle % XING_CYCLES > latest) latest = cycle % XING_CYCLES;
+      end
+      drain();
+    end
+    check_counters("enable");
+    $display("enable: %0d crossings judged, %0d certain, CTRL writes done by cycle %0d of a crossing",
+             judged_crossings, certain_crossings, latest);
+    if (certain_crossings < 50) fail($sformatf("only %0d crossings certain", certain_crossings));
+    if (expect_count[CNT_ROW_WINDOW] < 500) fail("too few rows outside kept windows");
+  endtask
+
+  task automatic test_order();
+    load_pool(8, 160);
+    restart_counters();
+    knob_others = 8;
+
+    // three tracks a tile, the last slot's rows in the window's last five cycles on every stream
+    knob_tracks = 3 * NUM_TILES;
+    knob_record_mode = 2;
+    knob_row_mode = 4;
+    start_traffic(4, 12);
+    wait_cycles(12 * XING_CYCLES);
+    knob_tracks = 2 * NUM_TILES;
+    wait_cycles(6 * XING_CYCLES);
+
+    // rows before the records: each tile's results in slot order
+    change_offset(4, 0);
+    knob_tracks = 3 * NUM_TILES;
+    knob_record_mode = 1;
+    knob_row_mode = 5;
+    wait_cycles(12 * XING_CYCLES);
+
+    // lost tracks among ready ones, several a tile
+    change_offset(4, 14);
+    knob_tracks = 40;
+    knob_record_mode = 0;
+    knob_row_mode = 0;
+    knob_lost_share = 40;
+    wait_cycles(40 * XING_CYCLES);
+    drain();
+    check_counters("order");
+    $display("order: %0d crossings with eight tiles finishing together, %0d tiles in slot order, %0d lost",
+             sharp_crossings, ordered_tiles, expect_count[CNT_TRACK_LOST]);
+    if (sharp_crossings < 12) fail($sformatf("only %0d crossings with eight tiles finishing together", sharp_crossings));
+    if (ordered_tiles < 60) fail($sformatf("only %0d tiles with all rows in early", ordered_tiles));
+  endtask
+
+  // COMMIT answered with both copies written: the tiles of the north set drop their tracks
+  // at the close of every third crossing and fetch back to back, while the copies are read
+  // right away and new tracks take the word.
+  task automatic test_commit();
+    localparam int TRIALS = 24;
+    localparam int FIRST_ADDR = 200;
+    localparam int RO = 0;
+    logic [SRAM_W-1:0] word;
+    logic [SRAM_W-1:0] back [2];
+    load_pool(8, 180);
+    for (int a = FIRST_ADDR; a < FIRST_ADDR + TRIALS; a++)
+      for (int h = 0; h < NUM_HYP; h++) load_template(h, a, random_template());
+    restart_counters();
+    knob_tracks = 40;
+    knob_whole_tracks = 4 * NUM_TILES;
+    knob_others = 16;
+    knob_half_lost = 3;
+    start_traffic(12, RO);
+    wait_cycles(3 * XING_CYCLES);
+    for (int k = 0; k < TRIALS; k++) begin
+      int addr = FIRST_ADDR + k;
+      int hyp = k % NUM_HYP;
+      int issue;
+      word = random_template();
+      for (int j = 0; j < 8; j++) write_reg(REG_STAGE + 8'(4 * j), word[32*j +: 32]);
+      do wait_crossing_start(); while ((cycle / XING_CYCLES) % knob_half_lost != 0);
+      wait_cycles(RO + 16 + (k % 12));
+      issue = cycle;
+      write_reg(REG_COMMIT, 32'(addr) | (32'(hyp) << 8));
+      tpl_model[hyp][addr] = word;
+      fresh_addr = addr;
+      fresh_until = cycle + 16;
+      for (int copy = 0; copy < 2; copy++) begin
+        read_template(hyp, addr, copy, back[copy]);
+        if (back[copy] !== word)
+          fail($sformatf("COMMIT to %0d answered after %0d cycles, copy %0d reads %h, written %h",
+                         addr, cycle - issue, copy, back[copy], word));
+      end
+    end
+    drain();
+    check_counters("commit");
+  endtask
+
+  // many lost tracks at full load: half the tiles' tracks in every other crossing, then a share
+  // of all tracks in mixed orders
+  task automatic test_lost();
+    load_pool(8, 100);
+    restart_counters();
+    knob_tracks = 40;
+    knob_others = 16;
+    knob_half_lost = 2;
+    start_traffic(13, 6);
+    wait_cycles(24 * XING_CYCLES);
+    change_offset(13, 14);
+    knob_half_lost = 0;
+    knob_lost_share = 40;
+    knob_mix_orders = 1;
+    wait_cycles(40 * XING_CYCLES);
+    drain();
+    check_counters("lost");
+    $display("lost: %0d lost tracks, worst latency %0d", expect_count[CNT_TRACK_LOST], worst_latency);
   endtask
 
   // MAIN
@@ -1671,6 +1911,7 @@ module saale_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
+    foreach (vector_tiles[t]) vector_tiles[t] = 0;
     foreach (tpl_loaded[a]) begin
       tpl_loaded[a] = 0;
       tpl_blocked[a] = 0;
@@ -1694,6 +1935,10 @@ module saale_tb;
       "resets":    test_resets();
       "registers": test_registers();
       "vectors":   test_vectors();
+      "enable":    test_enable();
+      "order":     test_order();
+      "commit":    test_commit();
+      "lost":      test_lost();
       default:     fail({"unknown test ", test_name});
     endcase
     $display("%s: %0d cycles, %0d crossings judged, worst latency %0d", test_name, cycle, judged_crossings,

@@ -1,0 +1,88 @@
+FLOW_HOME  ?= /opt/orfs/flow
+NUM_CORES  ?= 8
+PYTHON_EXE ?= /opt/eda/bin/python3
+
+# The platform sets its own list, so this one is given on make's command line.
+# DFFHQx4 has no scan twin. SLVT stays out of synthesis and is left to repair.
+DONT_USE       ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+SYNTH_DONT_USE ?= $(DONT_USE) *_ASAP7_75t_SL
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+  PROJECT_ROOT=$(CURDIR) NUM_CORES=$(NUM_CORES)
+TILE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/saale_tile.mk WORK_HOME=$(CURDIR)/build/saale_tile
+TOP  = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/saale_tcl.mk WORK_HOME=$(CURDIR)/build/saale_tcl
+
+# The GUI's save_image writes nothing here, so klayout draws the picture.
+LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+KIT_LEFS = $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+picture = openroad -no_splash -exit flow/picture.tcl && $(PYTHON_EXE) flow/picture.py $$DEF $(1) $(KIT_LEFS) $(2)
+
+TILE_RESULTS = build/saale_tile/results/asap7/saale_tile/base
+TOP_RESULTS  = build/saale_tcl/results/asap7/saale_tcl/base
+
+.PHONY: tile-report top-report place tile tile-synth tile-floorplan tile-place tile-abstract tile-check \
+        top top-synth top-floorplan top-place top-check check clean-tile clean-top
+
+place: tile-place
+
+tile: tile-abstract
+
+# TILE
+tile-synth:
+	$(TILE) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
+
+tile-floorplan: tile-synth
+	$(TILE) DONT_USE_CELLS="$(DONT_USE)" floorplan
+
+tile-place: tile-floorplan
+	$(TILE) DONT_USE_CELLS="$(DONT_USE)" place
+	cp $(TILE_RESULTS)/3_place.odb build/saale_tile/placed.odb
+	export ODB=build/saale_tile/placed.odb DEF=build/saale_tile/placed.def; \
+	  $(call picture,build/saale_tile/placed.png,$(LEF_DIR)/fakeregfile_64x64.lef)
+
+tile-abstract: tile-place
+	for corner in slow fast; do \
+	  $(TILE) DONT_USE_CELLS="$(DONT_USE)" ABSTRACT_CORNER=$$corner \
+	    RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl run || exit 1; \
+	done
+
+tile-report:
+	$(TILE) REPORT_ODB=$(CURDIR)/$(TILE_RESULTS)/3_3_place_gp.odb RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl \
+	  RUN_LOG_NAME_STEM=report_global_place run
+	$(TILE) REPORT_ODB=$(CURDIR)/build/saale_tile/placed.odb RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl \
+	  RUN_LOG_NAME_STEM=report_placed run
+
+# TOP
+top-synth:
+	$(TOP) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
+
+top-floorplan: top-synth
+	test -f build/saale_tile/saale_tile_slow.lib || $(MAKE) tile-abstract
+	$(TOP) DONT_USE_CELLS="$(DONT_USE)" floorplan
+
+top-place: top-floorplan
+	$(TOP) DONT_USE_CELLS="$(DONT_USE)" place
+	cp $(TOP_RESULTS)/3_place.odb build/saale_tcl/placed.odb
+	export ODB=build/saale_tcl/placed.odb DEF=build/saale_tcl/placed.def; \
+	  $(call picture,build/saale_tcl/placed.png,$(LEF_DIR)/fakeram7_256x256.lef $(CURDIR)/build/saale_tile/saale_tile.lef)
+
+top-report:
+	$(TOP) REPORT_ODB=$(CURDIR)/$(TOP_RESULTS)/3_3_place_gp.odb RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl \
+	  RUN_LOG_NAME_STEM=report_global_place run
+	$(TOP) REPORT_ODB=$(CURDIR)/build/saale_tcl/placed.odb RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl \
+	  RUN_LOG_NAME_STEM=report_placed run
+
+# CHECKS
+check: tile-check top-check
+
+tile-check:
+	$(PYTHON_EXE) scripts/check_floorplan.py --level tile
+
+top-check:
+	$(PYTHON_EXE) scripts/check_floorplan.py --level top
+
+clean-tile:
+	rm -rf build/saale_tile
+
+clean-top:
+	rm -rf build/saale_tcl

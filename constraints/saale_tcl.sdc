@@ -1,0 +1,138 @@
+# Shared by the block's modes. The including file sets sdc_mode to func, shift
+# or flow (scan controls left free for hold repair).
+
+# CLOCKS
+set period [dict get {func 1000.0 shift 10000.0 flow 1000.0} $sdc_mode]
+set axi_period [dict get {func 2000.0 shift 10000.0 flow 2000.0} $sdc_mode]
+
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 30.0 [get_clocks clk]
+set_clock_uncertainty -hold 8.0 [get_clocks clk]
+
+create_clock -name axi_clk -period $axi_period [get_ports axi_clk]
+set_clock_uncertainty 60.0 [get_clocks axi_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+
+# The template SRAMs have only a typical view, so they are derated by 10%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x256]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x256]
+
+# TEST CONTROLS
+set test_ports [get_ports {scan_en test_mode}]
+if {$sdc_mode eq "shift"} {
+  # Shift: every flop takes its scan input and every clock gate is open.
+  set_case_analysis 1 $test_ports
+} elseif {$sdc_mode eq "func"} {
+  # Function: scan and test held off.
+  set_case_analysis 0 $test_ports
+}
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5.0 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+set axi_outside [at_mean_arrival axi_clk]
+
+# WINDOW ROWS
+set_input_delay {*}$core_outside -max 550.0 [get_ports win_*]
+set_input_delay {*}$core_outside -min 0.0 [get_ports win_*]
+
+# TRACK BUS
+set_input_delay {*}$core_outside -max 500.0 [get_ports trk_in*]
+set_input_delay {*}$core_outside -min 0.0 [get_ports trk_in*]
+set_output_delay {*}$core_outside -max 500.0 [get_ports trk_out*]
+set_output_delay {*}$core_outside -min 0.0 [get_ports trk_out*]
+
+# RESULTS
+set_output_delay {*}$core_outside -max 450.0 [get_ports res_*]
+set_output_delay {*}$core_outside -min 0.0 [get_ports res_*]
+
+# SCAN AND TEST
+# scan_en and test_mode change only between test cycles and the tester sets
+# them up ahead, so all of the cycle goes to their trees across the block.
+set_input_delay {*}$core_outside -max 0.0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_en test_mode}]
+
+# The tiles' chains, 0 to 15, pass straight between pins and tiles, and
+# chain 16 holds the block's registers on clk.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 17} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$core_outside -max 500.0 [get_ports $core_scan_in]
+set_input_delay {*}$core_outside -min 0.0 [get_ports $core_scan_in]
+set_output_delay {*}$core_outside -max 500.0 [get_ports $core_scan_out]
+set_output_delay {*}$core_outside -min 0.0 [get_ports $core_scan_out]
+
+# Chain 17 holds the registers on axi_clk.
+set_input_delay {*}$axi_outside -max 500.0 [get_ports {scan_in[17]}]
+set_input_delay {*}$axi_outside -min 0.0 [get_ports {scan_in[17]}]
+set_output_delay {*}$axi_outside -max 500.0 [get_ports {scan_out[17]}]
+set_output_delay {*}$axi_outside -min 0.0 [get_ports {scan_out[17]}]
+
+# AXI4-LITE
+set_input_delay {*}$axi_outside -max 900.0 [get_ports -filter "direction == input" s_axi_*]
+set_input_delay {*}$axi_outside -min 0.0 [get_ports -filter "direction == input" s_axi_*]
+set_output_delay {*}$axi_outside -max 900.0 [get_ports -filter "direction == output" s_axi_*]
+set_output_delay {*}$axi_outside -min 0.0 [get_ports -filter "direction == output" s_axi_*]
+
+# RESETS
+# Both reset pins are asynchronous and go only into their two-flop
+# synchronisers. Each path is bounded to one core period from the pin, clock
+# latency aside, so that the first stage sees the edge within a cycle; hold
+# has no meaning against an asynchronous source. Each pin gets a clock of its
+# own domain so that the bound applies.
+set_input_delay {*}$core_outside 0.0 [get_ports rst_n]
+set_input_delay {*}$axi_outside 0.0 [get_ports axi_rst_n]
+set_max_delay 1000.0 -ignore_clock_latency -from [get_ports rst_n] \
+  -to [get_pins u_reset.u_sync.meta*/D]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay 1000.0 -ignore_clock_latency -from [get_ports axi_rst_n] \
+  -to [get_pins u_axi.u_reset_sync.meta*/D]
+set_false_path -hold -from [get_ports axi_rst_n]
+
+# CLOCK CROSSINGS
+# clk and axi_clk are asynchronous. Every crossing ends in a two-flop
+# synchroniser or in a register that takes held data only after a
+# synchronised handshake. Each is bounded to one core period, clock latency
+# aside, so the skew between bits stays within a cycle of the slower side;
+# hold is not checked between unrelated clocks.
+
+# Request and acknowledge of the four-phase handshake.
+set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks axi_clk] \
+  -to [get_pins u_bridge.u_req_sync.meta*/D]
+set_false_path -hold -from [get_clocks axi_clk] -to [get_pins u_bridge.u_req_sync.meta*/D]
+set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks clk] \
+  -to [get_pins u_axi.u_ack_sync.meta*/D]
+set_false_path -hold -from [get_clocks clk] -to [get_pins u_axi.u_ack_sync.meta*/D]
+
+# Reset state of each side, seen by the other before the handshake starts.
+set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks axi_clk] \
+  -to [get_pins u_bridge.u_axi_sync.meta*/D]
+set_false_path -hold -from [get_clocks axi_clk] -to [get_pins u_bridge.u_axi_sync.meta*/D]
+set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks clk] \
+  -to [get_pins u_axi.u_core_sync.meta*/D]
+set_false_path -hold -from [get_clocks clk] -to [get_pins u_axi.u_core_sync.meta*/D]
+
+# Request data, held by the AXI side while the request is high and taken by
+# the core two cycles after the request is seen.
+set request_data [get_cells {u_axi.req_write* u_axi.req_addr* u_axi.req_wdata* u_axi.req_full_strobe*}]
+set_max_delay 1000.0 -ignore_clock_latency -from $request_data -to [get_clocks clk]
+set_false_path -hold -from $request_data -to [get_clocks clk]
+
+# Answer data, held by the core while the acknowledge is high and taken by
+# the AXI side once the acknowledge is seen.
+set answer_data [get_cells {u_bridge.ack_rdata* u_bridge.ack_error*}]
+set_max_delay 1000.0 -ignore_clock_latency -from $answer_data -to [get_clocks axi_clk]
+set_false_path -hold -from $answer_data -to [get_clocks axi_clk]

@@ -1,0 +1,2 @@
+set sdc_mode flow
+source constraints/saale_tile.sdc

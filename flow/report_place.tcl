@@ -1,0 +1,51 @@
+# PLACED TIMING AND CELLS
+# One slow-corner session on a placed database: setup WNS and TNS with
+# placement parasitics, the worst paths with their logic depth, cell counts
+# and the Vt shares.
+foreach library $::env(SLOW_LIB_FILES) {
+  read_liberty $library
+}
+read_db $::env(REPORT_ODB)
+source $::env(SAALE_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+report_tns
+report_wns
+
+# Scan enable reaches every scan flop and binds in the flow's mode; the
+# register paths are listed apart.
+proc report_paths {label args} {
+  foreach path_end [find_timing_paths -sort_by_slack -group_path_count 6 -unique_paths_to_endpoint {*}$args] {
+    set start [get_full_name [get_property $path_end startpoint]]
+    set start_cell [file dirname $start]
+    set depth 0
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output" && [file dirname [get_full_name $pin]] ne $start_cell} {
+        incr depth
+      }
+    }
+    puts [format "%s %8.1f ps  depth %2d  %s -> %s" $label [get_property $path_end slack] $depth \
+      $start [get_full_name [get_property $path_end endpoint]]]
+  }
+}
+report_paths path
+report_paths register -from [all_registers] -to [all_registers]
+puts "register paths failing: [llength [find_timing_paths -from [all_registers] -to [all_registers] -slack_max 0 -group_path_count 100000 -unique_paths_to_endpoint]]"
+
+set counts {cells 0 L 0 R 0 SL 0 other 0}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP" || [$master isFiller]} {
+    continue
+  }
+  dict incr counts cells
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} {
+    dict incr counts $vt
+  } else {
+    dict incr counts other
+  }
+}
+puts "cells $counts"
+report_design_area

@@ -1,0 +1,76 @@
+export PLATFORM         = asap7
+export DESIGN_NAME      = saale_tcl
+export DESIGN_NICKNAME  = saale_tcl
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/rtl/, \
+  saale_pkg.sv saale_clock_gate.sv saale_sync.sv saale_pipe.sv saale_reset.sv \
+  saale_axi_slave.sv saale_bridge_core.sv saale_regs.sv saale_select.sv \
+  saale_record_store.sv saale_tpl_ram.sv saale_fetch.sv saale_window.sv \
+  saale_collect.sv saale_tcl.sv)
+
+# The tile is a black box, but its RTL must still elaborate.
+export VERILOG_FILES += $(addprefix $(PROJECT_ROOT)/rtl/, \
+  saale_win_ram.sv saale_tile_window.sv saale_tile_template.sv \
+  saale_tile_sequencer.sv saale_tile_fit.sv saale_tile_result.sv saale_tile.sv)
+export SYNTH_BLACKBOXES = saale_tile
+export SDC_FILE = $(PROJECT_ROOT)/constraints/saale_tcl.flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# The tile's views come from its placed database, one corner a session.
+TILE_VIEWS = $(PROJECT_ROOT)/build/saale_tile
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(wildcard $(TILE_VIEWS)/saale_tile.lef)
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
+  $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(wildcard $(TILE_VIEWS)/saale_tile_slow.lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(wildcard $(TILE_VIEWS)/saale_tile_slow.lib)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(wildcard $(TILE_VIEWS)/saale_tile_fast.lib)
+
+# FLOORPLAN
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+export IO_CONSTRAINTS = $(PROJECT_ROOT)/flow/top_pins.tcl
+
+# Outline from the first synthesis: 15,898 um2 with the four SRAMs (11,172),
+# 16,640 once its 10,049 flops are scan flops. At 52% of the core less the
+# tile footprints (8 x 6,504 um2) and at 5:1 this gives 130.68 x 653.40 um.
+export DIE_AREA  = 0 0 130.68 653.4
+export CORE_AREA = 1.08 1.08 129.6 652.32
+export TOP_NORTH_STRIP = 10.8
+export TOP_CHANNEL = 5.4
+
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/top_macros.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/top_pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+
+# Routability-driven inflation diverged on this netlist (penalty growing without
+# end after 4,000 iterations), so the top places for wire length and timing.
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export SCAN_CHAINS = 2
+export SCAN_FIRST_PORT = 16
+export SCAN_EXCLUDE = u_axi.req_* u_bridge.ack_rdata* u_bridge.ack_error*
+
+# CLOCK TREE
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/sram_clock_detach.tcl
+export SAALE_POST_TREE_TCL = $(PROJECT_ROOT)/flow/sram_clock_attach.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
+export SAALE_SDC = $(PROJECT_ROOT)/constraints/saale_tcl.flow.sdc
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0

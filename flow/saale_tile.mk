@@ -1,0 +1,57 @@
+export PLATFORM         = asap7
+export DESIGN_NAME      = saale_tile
+export DESIGN_NICKNAME  = saale_tile
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/rtl/, \
+  saale_pkg.sv saale_clock_gate.sv saale_win_ram.sv \
+  saale_tile_window.sv saale_tile_template.sv saale_tile_sequencer.sv \
+  saale_tile_fit.sv saale_tile_result.sv saale_tile.sv)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/saale_tile.flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Both corners in every session: setup at SS, hold at FF.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# FLOORPLAN
+# Outline from the first synthesis: 3,434 um2 with the window buffer, 3,671
+# once the 3,244 flops are scan flops, at 58% gives 6,330 um2 of core. The
+# width leaves the block its 5:1 outline with a 38 um macro column.
+export DIE_AREA  = 0 0 88.56 73.44
+export CORE_AREA = 0.54 0.54 88.02 72.90
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PLACE_PINS_ARGS = -exclude top:* -exclude bottom:* -exclude left:*
+
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/tile_macros.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/tile_pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.68
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export SCAN_CHAINS = 2
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
+export SAALE_SDC = $(PROJECT_ROOT)/constraints/saale_tile.flow.sdc
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0

@@ -1,0 +1,44 @@
+# TRACK BUS
+# trk_in on the west edge and trk_out on the east edge at the same heights
+# and layers, so that blocks in a row abut bit for bit. Even bits on M4, odd
+# bits on M6, every second track, from the south edge of the core upwards.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set east [expr {double([$die xMax]) / $dbu}]
+set bottom [expr {double([[$block getCoreArea] yMin]) / $dbu}]
+set tracks {M4 {0.012 0.048 {0.096 0.024}} M6 {0.016 0.064 {0.128 0.032}}}
+
+foreach bterm [$block getBTerms] {
+  if {![regexp {^trk_in\[(\d+)\]$} [$bterm getName] -> bit]} {
+    continue
+  }
+  set layer [expr {$bit % 2 ? "M6" : "M4"}]
+  lassign [dict get $tracks $layer] offset pitch size
+  set track [expr {int(ceil(($bottom - $offset) / $pitch)) + 2 * ($bit / 2)}]
+  set y [expr {$offset + $track * $pitch}]
+  place_pin -pin_name "trk_in\[$bit\]" -layer $layer -location [list 0 $y] -pin_size $size
+  place_pin -pin_name "trk_out\[$bit\]" -layer $layer -location [list $east $y] -pin_size $size
+}
+
+# WINDOW ROWS
+set window {}
+foreach bterm [$block getBTerms] {
+  if {[string match win_* [$bterm getName]]} {
+    lappend window [$bterm getName]
+  }
+}
+set_io_pin_constraint -pin_names $window -region top:*
+
+# SOUTH EDGE
+set south {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {![string match win_* $name] && ![string match trk_* $name]} {
+    lappend south $name
+  }
+}
+set_io_pin_constraint -pin_names $south -region bottom:*

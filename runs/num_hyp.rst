@@ -1,0 +1,40 @@
+Choice of NUM_HYP
+=================
+
+The requirements set the block at about 208,000 placed cells (eight tiles and the block's
+own cells) and accept one to three fit hypotheses a track, the parameter that moves the size
+most. We counted cells with ``NUM_HYP`` = 2 at the first synthesis and placement of both
+levels, and estimated the other two settings from a quick mapping of the tile alone.
+
+Counts
+------
+
+The placed figures are from the flow's report after detailed placement (run
+``tile-place-1`` and ``block-place-1`` in the table of runs), counting every standard cell
+but taps, fill and macros. The tile's quick mapping is Yosys (``synth -flatten -booth``,
+then ``abc`` on the SS libraries) with only ``NUM_HYP`` changed in the package.
+
+=======  ====================  =====================  ================================
+NUM_HYP  tile, quick mapping   tile, placed           block, placed (8 tiles + own)
+=======  ====================  =====================  ================================
+1        13,165                about 17,600 (scaled)  about 179,000 (estimate)
+2        20,392                27,233                 258,390
+3        28,109                about 37,500 (scaled)  about 340,000 (estimate)
+=======  ====================  =====================  ================================
+
+The block's own cells are 40,526 after placement at ``NUM_HYP`` = 2, against the
+requirements' estimate of about 16,000. They are mostly registers: the window pipeline,
+four-crossing record stores for eight tiles, the template broadcast registers and the
+result queues, about 10,200 flip-flops at synthesis. The estimates for 1 and 3 scale the
+placed tile by the quick-mapping ratio and keep the block's own cells at 38,000 and 45,000.
+
+Choice
+------
+
+We keep ``NUM_HYP`` = 2. On cell count alone ``NUM_HYP`` = 1 lies nearer the target (29,000
+under against 50,000 over), but the count at 2 is not settled: the block's own cells carry
+repair buffers from a first placement at 84% utilization, and both levels change with the
+timing fixes that followed. ``NUM_HYP`` = 2 also keeps the twelve SRAM macros that the
+requirements name (four template SRAMs and eight window buffers) and the electron and
+charged-hadron hypotheses. The choice stays open until the counts of the first routed
+levels, and is taken again then by the same rule.
