@@ -86,3 +86,26 @@ clean-tile:
 
 clean-top:
 	rm -rf build/saale_tcl
+
+# CONTINUOUS INTEGRATION
+# The sign-off command's function checks run beside the flow, each with its
+# own report folder, and the thread counts add up to 12.
+SIGNOFF_CORES ?= 4
+
+.PHONY: ci ci-function ci-flow
+
+ci:
+	$(MAKE) -j2 ci-function ci-flow
+
+ci-function:
+	signoff run signoff/saale_tile.toml --only lock,design,bench,coverage,mutants \
+	  -j $(SIGNOFF_CORES) --out build/signoff/ci_tile
+	signoff run signoff/saale_tcl.toml --only lock,design,bench,coverage,mutants \
+	  -j $(SIGNOFF_CORES) --out build/signoff/ci_tcl
+
+ci-flow:
+	$(MAKE) tile-abstract
+	signoff run signoff/saale_tile.toml --early build/saale_tile/placed.odb --out build/signoff/ci_tile_early
+	$(MAKE) top-place
+	signoff run signoff/saale_tcl.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/ci_tcl_early
+	$(MAKE) check

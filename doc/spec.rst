@@ -380,10 +380,10 @@ T+2      the row at the tile port                              north input regis
 T+3      presence bit set, track started                       presence register
 T+4      first read                                            read enable register
 T+28     last of the tile's 25 reads                           reads back to back
-T+39     result at the tile output                             the 11 fit stages
-T+41     first two of the eight results at the pins            block queue and output registers
-T+44     last result at the pins                               8 results drain in 4 cycles
-T+48     budget                                                margin 4
+T+38     result at the tile output                             10 fit stages, queue head unregistered
+T+40     first two of the eight results at the pins            block queue and output registers
+T+43     last result at the pins                               8 results drain in 4 cycles
+T+48     budget                                                margin 5
 =======  ====================================================  =====================================
 
 The other orders:
@@ -391,10 +391,10 @@ The other orders:
 ===========================================================  ===========  ======
 order                                                        last result  margin
 ===========================================================  ===========  ======
-three buffered tracks completing last, ``ROW_OFFSET`` = 0    T+44         4
-the same with rows trailing by a whole crossing (25)         T+44         4
-all 40 records in the last 10 cycles, rows early             T+42         6
-records late and rows in the worst order together            T+44         4
+three buffered tracks completing last, ``ROW_OFFSET`` = 0    T+43         5
+the same with rows trailing by a whole crossing (25)         T+43         5
+all 40 records in the last 10 cycles, rows early             T+41         7
+records late and rows in the worst order together            T+43         5
 ``NUM_HYP`` = 3                                              unchanged
 ===========================================================  ===========  ======
 
@@ -411,6 +411,16 @@ has one more stage than planned, the sequencer starts a track from the registere
 bit, and the fit has a separate row buffer. We took the lane register out of result
 collection: the round-robin grant now selects the queue heads straight into the output
 registers, which restores the 4 cycles.
+
+The count above is for one worst order after an idle tile. At full load a tile has no
+spare cycle, so a cycle that it loses waiting for rows or templates is carried into the
+crossings after it, and the testbench measures more than the table. With the tile's
+output register also taken out (the queue head drives the tile's result port), the runs
+of the testbench at commit 7273aed plus that change measured a worst latency of 45 in the
+workload, order, latency and errors runs. After crossings whose tracks on four tiles are
+all lost, the lost run measures 49 to 50: those lost tracks take two more template fetch
+rounds a tile after their window closes and hold back the next crossing's templates.
+That case misses the bound and is open.
 
 Floorplan
 ---------

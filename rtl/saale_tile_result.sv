@@ -90,21 +90,19 @@ module saale_tile_result
       tail_q     <= '0;
       credits_q  <= 2'(CREDITS);
       reserved_q <= '0;
-      res_valid  <= 1'b0;
     end else begin
       full_q     <= (full_q & ~(DEPTH'(send) << head_q)) | write;
       head_q     <= head_q + PTR_W'(send);
       tail_q     <= tail_q + PTR_W'(fit_valid) + PTR_W'(lost_valid);
       credits_q  <= credits_q + 2'(res_credit) - 2'(send);
       reserved_q <= reserved_q + COUNT_W'(issue) - COUNT_W'(send);
-      res_valid  <= send;
     end
   end
 
   // OUTPUT
-  // The record is zero between results, so the port only moves when a result leaves.
-  always_ff @(posedge clk) begin
-    res_data <= send ? queue[head_q] : '0;
-  end
+  // The queue head leaves without an output register, to keep the latency
+  // bound's margin. The record is zero between results.
+  assign res_valid = send;
+  assign res_data  = send ? queue[head_q] : '0;
 
 endmodule

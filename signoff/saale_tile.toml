@@ -6,6 +6,14 @@ synth = "build/saale_tile/results/asap7/saale_tile/base/1_2_yosys.v"
 odb = "build/saale_tile/results/asap7/saale_tile/base/6_final.odb"
 gds = "build/saale_tile/results/asap7/saale_tile/base/6_final.gds"
 
+# Partition budgets, derived in the tile's SDC from the block registers beside it
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/saale_tile.func.sdc"]
