@@ -415,9 +415,9 @@ registers, which restores the 4 cycles.
 The count above is for one worst order after an idle tile. At full load a tile has no
 spare cycle, so a cycle that it loses waiting for rows or templates is carried into the
 crossings after it, and the testbench measures more than the table. With the tile's
-output register also taken out (the queue head drives the tile's result port), the runs
-of the testbench at commit 7273aed plus that change measured a worst latency of 45 in the
-workload, order, latency and errors runs. After crossings whose tracks on four tiles are
+output register also taken out (the queue head drives the tile's result port), the
+testbench at commit fa7d700 measured a worst latency of 45 in its workload run and at most
+45 in the order, latency and errors runs (run bench-3 in the table of runs). After crossings whose tracks on four tiles are
 all lost, the lost run measures 49 to 50: those lost tracks take two more template fetch
 rounds a tile after their window closes and hold back the next crossing's templates.
 That case misses the bound and is open.
