@@ -1,0 +1,35 @@
+Runs
+====
+
+Every run that decided something, with the commit of its RTL and flow. Timing is setup at
+SS (0.63 V, 100 C) with placement parasitics, 5% derates and 30 ps of uncertainty, from
+``flow/report_place.tcl``. Hold, routing overflow and DRC are not reached yet. Cells count
+every standard cell but taps and fill. Utilization follows the specification's definition
+(a tile's cells and window buffer over its core; the block's own cells and SRAMs over the
+block core less the tile footprints).
+
+=================  ======  =======  =========  ============  ===========  =====  =========  =====  ======  =============
+run                level   commit   stage      WNS (ps)      TNS (ns)     hold   overflow   DRC    cells   utilization
+=================  ======  =======  =========  ============  ===========  =====  =========  =====  ======  =============
+tile-place-1       tile    be1597a  placed     -86.7         -6.20        --     --         --     27,233  62%
+tile-place-2       tile    0ec4bd3  placed     -58.3         -13.80       --     --         --     27,569  63.5%
+block-place-1      block   be1597a  placed     -430 (reg)    --           --     --         --     40,526  --
+block-place-2      block   0ec4bd3  placed     -253 (reg),   -309 (all)   --     --         --     41,596  58.3%
+                                               -530 (all)
+=================  ======  =======  =========  ============  ===========  =====  =========  =====  ======  =============
+
+"reg" is register to register. "all" includes ``scan_en`` to the scan flops' SE pins at
+1 ns in the flow's own mode, which is not a functional path (see block-place-2).
+
+Bench runs, through ``signoff run signoff/saale_tcl.toml --only design,bench``:
+
+========  =======  =====================  ================  =============================================
+run       commit   tracks per crossing    worst latency     outcome
+========  =======  =====================  ================  =============================================
+bench-1   3723c1d  40                     46                8 runs, all pass; coverage 100%, mutants 25/30
+bench-2   7273aed  40                     46                12 runs; lost fails at 51
+bench-3   fa7d700  40                     45                12 runs; lost fails at 50
+========  =======  =====================  ================  =============================================
+
+Records: ``tile-place.rst``, ``block-place.rst``, ``latency.rst``, ``mutants.rst`` and
+``num_hyp.rst``.
