@@ -62,22 +62,30 @@ set_output_delay {*}$core_outside -min 0.0 [get_ports res_*]
 set_input_delay {*}$core_outside -max 0.0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_en test_mode}]
 
-# The tiles' chains, 0 to 15, pass straight between pins and tiles, and
-# chain 16 holds the block's registers on clk.
+# The flow leaves both free so that shift paths get hold repair, but at the
+# 1 ns clock it would buffer and speed up their trees for a path that no mode
+# has: function holds them at 0, and shift clocks at 10 ns. Their setup gets
+# the ten cycles of the shift clock, and their hold stays at the launch edge.
+if {$sdc_mode eq "flow"} {
+  set_multicycle_path 10 -setup -from $test_ports
+  set_multicycle_path 9 -hold -from $test_ports
+}
+
+# The tiles' chains, 0 to 15, pass straight between pins and tiles. The
+# block's registers on clk are split by location over chains 16 and 17, and
+# chain 17 ends on the registers of axi_clk, behind a lockup latch.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 17} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
+lappend core_scan_in "scan_in\[17\]"
 set_input_delay {*}$core_outside -max 500.0 [get_ports $core_scan_in]
 set_input_delay {*}$core_outside -min 0.0 [get_ports $core_scan_in]
 set_output_delay {*}$core_outside -max 500.0 [get_ports $core_scan_out]
 set_output_delay {*}$core_outside -min 0.0 [get_ports $core_scan_out]
 
-# Chain 17 holds the registers on axi_clk.
-set_input_delay {*}$axi_outside -max 500.0 [get_ports {scan_in[17]}]
-set_input_delay {*}$axi_outside -min 0.0 [get_ports {scan_in[17]}]
 set_output_delay {*}$axi_outside -max 500.0 [get_ports {scan_out[17]}]
 set_output_delay {*}$axi_outside -min 0.0 [get_ports {scan_out[17]}]
 

@@ -50,3 +50,13 @@ set_input_delay {*}$outside -max 200.0 $data_inputs
 set_input_delay {*}$outside -min 0.0 $data_inputs
 set_output_delay {*}$outside -max 200.0 [all_outputs]
 set_output_delay {*}$outside -min 0.0 [all_outputs]
+
+# SCAN AND TEST
+# The flow leaves both free so that shift paths get hold repair, but at the
+# 1 ns clock it would buffer and speed up their trees for a path that no mode
+# has: function holds them at 0, and shift clocks at 10 ns. Their setup gets
+# the ten cycles of the shift clock, and their hold stays at the launch edge.
+if {$sdc_mode eq "flow"} {
+  set_multicycle_path 10 -setup -from $test_ports
+  set_multicycle_path 9 -hold -from $test_ports
+}

@@ -61,10 +61,16 @@ export PLACE_DENSITY = 0.62
 # Routability-driven inflation diverged on this netlist (penalty growing without
 # end after 4,000 iterations), so the top places for wire length and timing.
 export GPL_ROUTABILITY_DRIVEN = 0
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/collect_pull.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/collect_release.tcl
 export SCAN_CHAINS = 2
 export SCAN_FIRST_PORT = 16
 export SCAN_EXCLUDE = u_axi.req_* u_bridge.ack_rdata* u_bridge.ack_error*
+
+# Repair puts buffers on long wires over the SRAM pairs, up to 85 um from the
+# nearest row, and the legaliser's stock reach of 27 um left two of them
+# unplaced (DPL-0036). The reach is given in um.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {500 400}
 
 # CLOCK TREE
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/sram_clock_detach.tcl

@@ -1,10 +1,12 @@
 # SCAN CHAIN STITCHING
 # Chains follow the placement without IOs: flops are taken in bands 5 um high,
-# alternately west to east and east to west. Each clock gets chains of its
-# own, so no chain needs a lockup latch; where there are more chains than
-# clocks, the largest group is split. SDFH launches from QN, so every stage
-# inverts, which the pattern generator has to know.
+# alternately west to east and east to west. The flops are cut into chains of
+# equal length by location, the largest clock first and north first, so a
+# chain can pass from one clock to the next. There a lockup latch on the
+# earlier clock holds the last bit for half a cycle. SDFH launches from QN, so
+# every stage inverts, which the pattern generator has to know.
 set block [ord::get_db_block]
+set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set band [expr {5 * $dbu}]
 set chains $::env(SCAN_CHAINS)
@@ -13,49 +15,51 @@ set first_port [expr {[info exists ::env(SCAN_FIRST_PORT)] ? $::env(SCAN_FIRST_P
 # GROUPS BY CLOCK
 set groups {}
 foreach clock [all_clocks] {
-  set names {}
+  set flops {}
   foreach cell [all_registers -clock $clock -cells] {
     set inst [sta::sta_to_db_inst $cell]
     if {[string match SDFH* [[$inst getMaster] getName]]} {
-      lappend names [$inst getName]
+      lappend flops [list [lindex [$inst getLocation] 1] [$inst getName]]
     }
   }
-  if {[llength $names]} {
-    lappend groups $names
+  if {[llength $flops]} {
+    lappend groups [lsort -integer -decreasing -index 0 $flops]
   }
 }
+set groups [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $groups]
 
-while {[llength $groups] < $chains} {
-  set groups [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $groups]
-  set largest [lindex $groups 0]
-  set by_y {}
-  foreach name $largest {
-    lappend by_y [list [lindex [[$block findInst $name] getLocation] 1] $name]
+# EQUAL CUTS
+set ordered {}
+set clock_index 0
+foreach flops $groups {
+  foreach flop $flops {
+    lappend ordered [list $clock_index [lindex $flop 1]]
   }
-  set by_y [lsort -integer -decreasing -index 0 $by_y]
-  set half [expr {[llength $by_y] / 2}]
-  set north {}
-  set south {}
-  foreach entry [lrange $by_y 0 [expr {$half - 1}]] { lappend north [lindex $entry 1] }
-  foreach entry [lrange $by_y $half end] { lappend south [lindex $entry 1] }
-  set groups [concat [list $north $south] [lrange $groups 1 end]]
+  incr clock_index
 }
-if {[llength $groups] != $chains} {
-  utl::error FLW 901 "Scan: [llength $groups] clock groups for $chains chains"
-}
+set length [expr {([llength $ordered] + $chains - 1) / $chains}]
 
 # STITCH
-set chain 0
-foreach names $groups {
-  set ordered {}
-  foreach name $names {
+set lockups 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set members [lrange $ordered [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+
+  # Runs of one clock, each in bands.
+  set runs {}
+  set run {}
+  set run_clock [lindex $members 0 0]
+  foreach member $members {
+    lassign $member clock_index name
+    if {$clock_index != $run_clock} {
+      lappend runs $run
+      set run {}
+      set run_clock $clock_index
+    }
     lassign [[$block findInst $name] getLocation] x y
     set row [expr {$y / $band}]
-    set key [expr {$row % 2 ? -$x : $x}]
-    lappend ordered [list $row $key $name]
+    lappend run [list $row [expr {$row % 2 ? -$x : $x}] $name]
   }
-  set ordered [lsort -integer -index 1 $ordered]
-  set ordered [lsort -integer -decreasing -index 0 $ordered]
+  lappend runs $run
 
   set port [expr {$first_port + $chain}]
   set scan_in [$block findBTerm "scan_in\[$port\]"]
@@ -65,14 +69,30 @@ foreach names $groups {
     $scan_in connect $net
   }
 
-  foreach entry $ordered {
-    set inst [$block findInst [lindex $entry 2]]
-    [$inst findITerm SI] connect $net
-    set output [$inst findITerm QN]
-    set net [$output getNet]
-    if {$net eq "NULL"} {
-      set net [odb::dbNet_create $block [$inst getName]_scan]
-      $output connect $net
+  set last "NULL"
+  foreach run $runs {
+    if {$last ne "NULL"} {
+      set latch [odb::dbInst_create $block [$db findMaster DLLx1_ASAP7_75t_R] scan_lockup_$lockups]
+      $latch setLocation {*}[$last getLocation]
+      $latch setPlacementStatus PLACED
+      [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
+      [$latch findITerm D] connect $net
+      set net [odb::dbNet_create $block scan_lockup_${lockups}_q]
+      [$latch findITerm Q] connect $net
+      incr lockups
+    }
+    set run [lsort -integer -index 1 $run]
+    set run [lsort -integer -decreasing -index 0 $run]
+    foreach entry $run {
+      set inst [$block findInst [lindex $entry 2]]
+      [$inst findITerm SI] connect $net
+      set output [$inst findITerm QN]
+      set net [$output getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block [$inst getName]_scan]
+        $output connect $net
+      }
+      set last $inst
     }
   }
 
@@ -92,6 +112,5 @@ foreach names $groups {
   }
   $scan_out connect $net
 
-  utl::report "Scan chain $port: [llength $ordered] flops"
-  incr chain
+  utl::report "Scan chain $port: [llength $members] flops in [llength $runs] clock runs"
 }

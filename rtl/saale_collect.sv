@@ -14,104 +14,131 @@ module saale_collect
   output logic [1:0]                      lost_count
 );
 
-  localparam int RES_QUEUE = 2;
-  localparam int TILE_W    = $clog2(NUM_TILES);
-
   // QUEUES
+  // Each queue holds two results in a head and a tail register, so the oldest
+  // result always comes from the head, without a read pointer.
   logic [NUM_TILES-1:0][RES_W-1:0] head;
   logic [NUM_TILES-1:0]            waiting;
   logic [NUM_TILES-1:0]            take;
 
   for (genvar t = 0; t < NUM_TILES; t++) begin : g_queue
-    logic [RES_QUEUE-1:0][RES_W-1:0] entry;
-    logic                            write_slot;
-    logic                            read_slot;
-    logic [1:0]                      count;
+    logic [1:0]       count;
+    logic [1:0]       next_count;
+    logic [RES_W-1:0] head_value;
+    logic [RES_W-1:0] tail;
+    logic             queued;
+    logic             load_head;
+    logic             load_tail;
+    logic             head_clk;
+    logic             tail_clk;
 
-    for (genvar e = 0; e < RES_QUEUE; e++) begin : g_entry
-      logic             gated_clk;
-      logic [RES_W-1:0] value;
+    assign next_count = count + 2'(tile_valid[t]) - 2'(take[t]);
+    assign load_head  = take[t] ? (count == 2'd2 || tile_valid[t]) : (count == 2'd0 && tile_valid[t]);
+    assign load_tail  = tile_valid[t] && (take[t] ? count == 2'd2 : count == 2'd1);
 
-      saale_clock_gate u_gate (
-        .clk       (clk),
-        .enable    (tile_valid[t] && (write_slot == 1'(e))),
-        .test_mode (test_mode),
-        .gated_clk (gated_clk)
-      );
+    saale_clock_gate u_head_gate (
+      .clk       (clk),
+      .enable    (load_head),
+      .test_mode (test_mode),
+      .gated_clk (head_clk)
+    );
 
-      always_ff @(posedge gated_clk) begin
-        value <= tile_data[t];
-      end
+    saale_clock_gate u_tail_gate (
+      .clk       (clk),
+      .enable    (load_tail),
+      .test_mode (test_mode),
+      .gated_clk (tail_clk)
+    );
 
-      assign entry[e] = value;
+    // A full queue moves its tail up; otherwise the tile's result goes in.
+    always_ff @(posedge head_clk) begin
+      head_value <= (count == 2'd2) ? tail : tile_data[t];
+    end
+
+    always_ff @(posedge tail_clk) begin
+      tail <= tile_data[t];
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        write_slot <= 1'b0;
-        read_slot  <= 1'b0;
-        count      <= '0;
+        count  <= '0;
+        queued <= 1'b0;
       end else begin
-        write_slot <= write_slot ^ tile_valid[t];
-        read_slot  <= read_slot ^ take[t];
-        count      <= count + 2'(tile_valid[t]) - 2'(take[t]);
+        count  <= next_count;
+        queued <= (next_count != '0);
       end
     end
 
-    assign head[t]    = entry[read_slot];
-    assign waiting[t] = (count != '0);
+    assign head[t]    = head_value;
+    assign waiting[t] = queued;
   end
 
   // LANE ARBITER
   // The first two waiting queues from the round-robin pointer on, one
-  // result a tile a cycle, so a tile's results keep their order.
-  logic [TILE_W-1:0] next;
-  logic [TILE_W-1:0] first;
-  logic [TILE_W-1:0] second;
-  logic              first_found;
-  logic              second_found;
+  // result a tile a cycle, so a tile's results keep their order. The pointer
+  // is kept as the mask of tiles at or after it. The waiting tiles from the
+  // pointer on, followed by all waiting tiles, list them in round-robin
+  // order, so the first two set bits of that list are the grants. The
+  // second repeats the first only when one tile waits.
+  logic [NUM_TILES-1:0]   upper;
+  logic [2*NUM_TILES-1:0] order;
+  logic [2*NUM_TILES-1:0] seen;
+  logic [2*NUM_TILES-1:0] seen_twice;
+  logic [NUM_TILES-1:0]   first;
+  logic [NUM_TILES-1:0]   second;
+  logic                   first_found;
+  logic                   second_found;
+
+  assign order = {waiting, waiting & upper};
 
   always_comb begin
-    first        = '0;
-    second       = '0;
-    first_found  = 1'b0;
-    second_found = 1'b0;
-    for (int k = 0; k < NUM_TILES; k++) begin
-      if (waiting[TILE_W'(int'(next) + k)]) begin
-        if (!first_found) begin
-          first       = TILE_W'(int'(next) + k);
-          first_found = 1'b1;
-        end else if (!second_found) begin
-          second       = TILE_W'(int'(next) + k);
-          second_found = 1'b1;
-        end
-      end
+    for (int i = 0; i < 2 * NUM_TILES; i++) begin
+      seen[i] = |(order & (2*NUM_TILES)'((1 << i) - 1));
+    end
+    for (int i = 0; i < 2 * NUM_TILES; i++) begin
+      seen_twice[i] = |(order & seen & (2*NUM_TILES)'((1 << i) - 1));
     end
   end
 
   always_comb begin
-    take = '0;
-    if (first_found) begin
-      take[first] = 1'b1;
+    for (int t = 0; t < NUM_TILES; t++) begin
+      first[t] = (order[t] & ~seen[t]) | (order[t + NUM_TILES] & ~seen[t + NUM_TILES]);
+      second[t] = (order[t] & seen[t] & ~seen_twice[t])
+                | (order[t + NUM_TILES] & seen[t + NUM_TILES] & ~seen_twice[t + NUM_TILES]);
     end
-    if (second_found) begin
-      take[second] = 1'b1;
-    end
+    second = second & ~first;
   end
 
+  assign first_found  = |first;
+  assign second_found = |second;
+  assign take         = first | second;
+
+  // The pointer moves past the last grant.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      next <= '0;
-    end else if (second_found) begin
-      next <= second + 1'b1;
+      upper <= '1;
     end else if (first_found) begin
-      next <= first + 1'b1;
+      for (int t = 0; t < NUM_TILES; t++) begin
+        upper[t] <= |((second_found ? second : first) & NUM_TILES'((1 << t) - 1));
+      end
     end
   end
 
   // OUTPUT REGISTERS
   // The granted queue heads go straight to the output registers, to keep the
   // latency bound's margin.
+  logic [RES_W-1:0] first_head;
+  logic [RES_W-1:0] second_head;
+
+  always_comb begin
+    first_head  = '0;
+    second_head = '0;
+    for (int t = 0; t < NUM_TILES; t++) begin
+      first_head  = first_head | ({RES_W{first[t]}} & head[t]);
+      second_head = second_head | ({RES_W{second[t]}} & head[t]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       res_credit   <= '0;
@@ -122,13 +149,12 @@ module saale_collect
       res_credit   <= take;
       res_valid    <= {second_found, first_found};
       result_count <= 2'(first_found) + 2'(second_found);
-      lost_count   <= 2'(first_found && head[first][RES_LOST])
-                    + 2'(second_found && head[second][RES_LOST]);
+      lost_count   <= 2'(first_head[RES_LOST]) + 2'(second_head[RES_LOST]);
     end
   end
 
   always_ff @(posedge clk) begin
-    res_data <= {head[second], head[first]};
+    res_data <= {second_head, first_head};
   end
 
 endmodule

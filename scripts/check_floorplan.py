@@ -210,12 +210,12 @@ def check_pins(check, block, level, target):
 
 
 def through_buffers(net):
-    """The net itself and the nets behind the buffers and inverters that it feeds."""
+    """The net itself and the nets behind the buffers, inverters and lockup latches that it feeds."""
     nets = [net]
     for current in nets:
         for iterm in current.getITerms():
             master = iterm.getInst().getMaster().getName()
-            if iterm.isInputSignal() and master.startswith(("BUF", "INV")):
+            if iterm.isInputSignal() and master.startswith(("BUF", "INV", "DLL")):
                 for output in iterm.getInst().getITerms():
                     if output.isOutputSignal() and output.getNet():
                         nets.append(output.getNet())

@@ -1,0 +1,8 @@
+# RESULT COLLECTION
+# Free the registers held through global placement for repair and
+# legalisation.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match u_collect.* [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+  }
+}
