@@ -41,7 +41,7 @@ tile-place: tile-floorplan
 	  $(call picture,build/saale_tile/placed.png,$(LEF_DIR)/fakeregfile_64x64.lef)
 
 tile-abstract: tile-place
-	for corner in slow fast; do \
+	for corner in slow fast typical; do \
 	  $(TILE) DONT_USE_CELLS="$(DONT_USE)" ABSTRACT_CORNER=$$corner \
 	    RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl run || exit 1; \
 	done

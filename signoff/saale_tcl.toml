@@ -62,7 +62,7 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 name = "saale_tile"
 lef = "build/saale_tile/saale_tile.lef"
 gds = "build/saale_tile/results/asap7/saale_tile/base/6_final.gds"
-lib = { slow = "build/saale_tile/saale_tile_slow.lib", fast = "build/saale_tile/saale_tile_fast.lib" }
+lib = { slow = "build/saale_tile/saale_tile_slow.lib", fast = "build/saale_tile/saale_tile_fast.lib", typical = "build/saale_tile/saale_tile_typical.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
