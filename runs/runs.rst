@@ -16,10 +16,15 @@ tile-place-2       tile    0ec4bd3  placed     -58.3         -13.80       --    
 block-place-1      block   be1597a  placed     -430 (reg)    --           --     --         --     40,526  --
 block-place-2      block   0ec4bd3  placed     -253 (reg),   -309 (all)   --     --         --     41,596  58.3%
                                                -530 (all)
+tile-place-3       tile    fa7d700  placed     -50.4         -2.99        --     --         --     26,346  61.5%
+block-place-3      block   9ccc086  placed     +20.7 (reg),  -0.05 (all)  --     --         --     39,354  56.2%
+                                               -52.6 (all)
 =================  ======  =======  =========  ============  ===========  =====  =========  =====  ======  =============
 
-"reg" is register to register. "all" includes ``scan_en`` to the scan flops' SE pins at
-1 ns in the flow's own mode, which is not a functional path (see block-place-2).
+"reg" is register to register. "all" adds the scan paths, which the flow's own mode times
+at 1 ns: ``scan_en`` to the SE pins in block-place-2, and ``scan_in[0]`` to tile 0's scan
+input in block-place-3, neither a functional path (see ``block-place.rst``). The block's
+placements of runs 1 and 2 used the tile views of tile-place-1, run 3 those of tile-place-3.
 
 Bench runs, through ``signoff run signoff/saale_tcl.toml --only design,bench``:
 
@@ -31,5 +36,5 @@ bench-2   7273aed  40                     46                12 runs; lost fails 
 bench-3   fa7d700  40                     45                12 runs; lost fails at 50
 ========  =======  =====================  ================  =============================================
 
-Records: ``tile-place.rst``, ``block-place.rst``, ``latency.rst``, ``mutants.rst`` and
+Records: ``tile-place.rst``, ``block-place.rst``, ``block-place.rst``, ``latency.rst``, ``mutants.rst`` and
 ``num_hyp.rst``.

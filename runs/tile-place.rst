@@ -46,5 +46,22 @@ The worst slack fell while TNS grew. The failing endpoints are now spread over t
 sums, the S·R partial products and the pick, each about 25 levels deep. The tile is within 6% of the period at placement, before the
 clock tree's timing repair. Not run: clock tree, hold, routing.
 
+tile-place-3
+------------
+
+The tile's result port now comes from the queue head without an output register (for the
+latency margin), which removed 96 flops.
+
+::
+
+  tns max -2988.44
+  wns max -50.39
+  path    -50.4 ps  depth 24  u_fit.post_te[23]$_DFF_P_/QN -> u_fit.model_low[48]$_DFF_P_/D
+  path    -49.1 ps  depth 26  u_fit.amp[18]$_SDFF_PP1_/QN -> u_fit.model_high[47]$_DFF_P_/D
+
+The worst paths are the A·S partial products of the residual, at 24 to 26 levels, 5% of
+the period. They are left to the clock tree's timing repair for now. Not run: clock
+tree, hold, routing.
+
 The picture is ``saale_tile_placed.png``: the window buffer stands at the east edge beside
 the pins on M4, with the M5 straps that the block feeds.

@@ -10,7 +10,7 @@ buffer) and `saale_tcl`, the block, with four 256x256 template SRAMs.
 
 <img src="runs/saale_tcl_placed.png" height="320" alt="saale_tcl placed">
 
-The block as placed (run block-place-2): tiles in a column on the west, the template SRAMs
+The block as placed (run block-place-3): tiles in a column on the west, the template SRAMs
 in the macro column on the east, M8 and M9 straps over all.
 
 **The design is not signed off.** Both levels are placed at full size. The clock tree,
@@ -20,20 +20,20 @@ routing, GDS and the sign-off command's layout and timing checks are not run yet
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
-| `clk` 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | tile WNS -58 ps, block -253 ps (register to register), placed | tile-place-2, block-place-2, 0ec4bd3 |
+| `clk` 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | tile WNS -50.4 ps; block +20.7 ps register to register, -52.6 ps on a scan input; placed | tile-place-3 (fa7d700), block-place-3 (9ccc086) |
 | hold at FF, 8 ps | not run (no clock tree) | |
-| `axi_clk` 500 MHz asynchronous, scan shift 100 MHz | in the SDCs; tile early check passes sdc, constrained, exceptions | early run, fa7d700 |
+| `axi_clk` 500 MHz asynchronous, scan shift 100 MHz | in the SDCs; the early checks of both levels pass sdc, constrained and exceptions | `signoff run --early`, a3a0472 |
 | port budgets 550 / 500 / 500 / 450 / 900 ps | in the SDCs; not timed after a clock tree | |
 | insertion delay 595 ps, skew 100 ps | not run | |
-| outline 5:1, long side north-south | 130.68 x 653.40 um | block-place-2 |
-| utilization 58% tile, 52% block | 59.8% and 53.9% at the floorplan | tile-place-2, block-place-2 |
-| channels at most 10 um | 5.4 um | block-place-2 |
-| layers: tiles M1-M5, block M7, power M8-M9 | in the flow; floorplan check passes | block-place-2 |
-| SLVT at most 32% of cells | tile 0.4%, block 6.7% | tile-place-2, block-place-2 |
+| outline 5:1, long side north-south | 130.68 x 653.40 um | block-place-3 |
+| utilization 58% tile, 52% block | 59.8% and 53.9% at the floorplan, 61.5% and 56.2% placed | tile-place-3, block-place-3 |
+| channels at most 10 um | 5.4 um | block-place-3 |
+| layers: tiles M1-M5, block M7, power M8-M9 | in the flow; floorplan check passes | block-place-3 |
+| SLVT at most 32% of cells | tile 0.1%, block 0% | tile-place-3, block-place-3 |
 | static IR drop 3% a rail (1% tile, 2% block) | not run | |
 | 40 tracks a crossing | 40 | bench-3, fa7d700 |
 | last result within 48 cycles | 45 in the workload; 50 in the lost run (**missed**) | bench-3, fa7d700 |
-| about 208,000 placed cells | 262,148 (8 x 27,569 + 41,596) | tile-place-2, block-place-2 |
+| about 208,000 placed cells | 250,122 (8 x 26,346 + 39,354) | tile-place-3, block-place-3 |
 | abutment of two copies, Liberty models within 3% or 10 ps | not run | |
 
 The figures come from the runs listed in `runs/runs.rst`, with a record of each.
@@ -43,7 +43,8 @@ The figures come from the runs listed in `runs/runs.rst`, with a record of each.
 - The lost run of the testbench misses the latency bound (50 cycles) after crossings whose
   tracks on four tiles are all lost; while it fails, the sign-off command's coverage and
   mutant checks cannot run. `runs/latency.rst` has the cause and the planned fix.
-- Timing at placement: the tile is 58 ps short, the block 253 ps on its result collection.
+- Timing at placement: the tile is 50 ps short in the fit datapath; the block's register paths
+  meet, and one scan input path misses in the flow's own mode.
 - Clock tree, hold repair, routing, GDS, power grid and IR checks, abutment, the Liberty
   views of the routed block and the hand-off views are not built yet.
 - `NUM_HYP` stays 2, although 1 lies nearer the cell target (`runs/num_hyp.rst`).
