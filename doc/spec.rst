@@ -141,8 +141,8 @@ stage  name             work
 6, 7   amplitude        S_h R as two partial products, then round and saturate
 8, 9   residual         A_h S_h as two partial products and the linked energy, then
                         1024 Q - A_h S_h with rounding and saturation, pick, link and split
-10     tile queue       result written into the result queue
-11     tile output      ``res_valid`` and ``res_data`` registers
+10     tile queue       result written into the result queue, whose head drives
+                        ``res_valid`` and ``res_data`` without a further register
 =====  ===============  ================================================================
 
 The accumulation is a loop of one cycle. Tracks are at least five cycles apart, so the sums
@@ -271,9 +271,10 @@ Result collection
 
 The block has a queue of ``RES_QUEUE`` = 2 results for each tile. An arbiter takes the
 first two waiting queues from a round-robin pointer, one result a tile and cycle, so that the
-results of a tile keep their order. Taken results pass a lane register and the output register
-at the pins, and ``res_credit`` pulses the cycle after a take. The result and lost-result
-counters count at the lanes.
+results of a tile keep their order. Each queue keeps its head in a register and its waiting
+flag registered, and the two grants are one-hot, so the granted heads go through an AND-OR
+straight into the output registers at the pins. ``res_credit`` pulses the cycle after a take.
+The result and lost-result counters count at the output registers.
 
 Configuration and bridge
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -518,11 +519,11 @@ s only, so its four registers can be spread along its route. Tile 7's register i
 only. If the window rows for the tiles further south and the results of the tiles further
 north both run above the tiles, they take up to 693 of the 1,328 M7 tracks above a tile (52%).
 
-Results take one cycle from a tile's output register to its block queue, which the tile's
-budget places within 10 um of the tile. The arbiter that takes from the queues sits in the
-south strip, and its loop through a queue (waiting, take, read pointer) closes in one cycle.
-For tile 0 that loop runs about 2 x 545 um, which is the longest one-cycle path in the
-floorplan and has to be checked early.
+Results take one cycle from a tile's result queue to its block queue. The block queues, the
+arbiter and the output registers are held in the south strip, beside tile 7, during global
+placement, so that a tile's result crosses the column as a plain wire (about 545 um from
+tile 0) and the arbiter's loop through a queue stays local. The first placement, which let
+the placer choose, put them mid-column and missed by 253 ps.
 
 Clock
 ~~~~~
