@@ -103,9 +103,11 @@ ci-function:
 	signoff run signoff/saale_tcl.toml --only lock,design,bench,coverage,mutants \
 	  -j $(SIGNOFF_CORES) --out build/signoff/ci_tcl
 
+# The flow's own steps run one at a time: under a parallel make the floorplan
+# stage stopped with no message.
 ci-flow:
-	$(MAKE) tile-abstract
+	$(MAKE) -j1 tile-abstract
 	signoff run signoff/saale_tile.toml --early build/saale_tile/placed.odb --out build/signoff/ci_tile_early
-	$(MAKE) top-place
+	$(MAKE) -j1 top-place
 	signoff run signoff/saale_tcl.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/ci_tcl_early
-	$(MAKE) check
+	$(MAKE) -j1 check
