@@ -36,5 +36,11 @@ bench-2   7273aed  40                     46                12 runs; lost fails 
 bench-3   fa7d700  40                     45                12 runs; lost fails at 50
 ========  =======  =====================  ================  =============================================
 
+CI, ``.ci/run`` on a clean clone of commit 6be3174 with an empty HOME: 19 minutes 25 s
+on this machine. Both levels' function checks ended OPEN on the pending rows, the tile was
+placed with the figures of tile-place-3, both early runs passed sdc, constrained and
+exceptions, and the floorplan check passed at both levels (chains of 1,604 and 1,603 flops
+in the tile, 5,083 and 5,082 in the block).
+
 Records: ``tile-place.rst``, ``block-place.rst``, ``block-place.rst``, ``latency.rst``, ``mutants.rst`` and
 ``num_hyp.rst``.
