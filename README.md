@@ -81,7 +81,6 @@ and is never committed.
     python3 model/saale_model.py --self-test
 
 `make ci` runs `signoff run` with `--only lock,design,bench,coverage,mutants` at both
-levels beside the flow (about 20 minutes on 15 cores), which takes the tile through
-placement and its views, places the
-block, runs `signoff run --early` on the tile's placed database and the block's netlist,
-and then the floorplan check. Items on `signoff/pending` leave the verdict OPEN.
+levels beside the flow (about 20 minutes on 15 cores). The flow takes the tile through
+placement and its views, places the block, runs `signoff run --early` on the tile's placed
+database and the block's netlist, and then the floorplan check. Items on `signoff/pending` leave the verdict OPEN.
