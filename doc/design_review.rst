@@ -29,8 +29,10 @@ R3    With two template entries the fetch loop had    high      Three template e
       slots ahead of fetches.
 R4    One lost row stalled a tile, and the lag        high      A track with missing rows costs no fit cycles.  ``+test=errors``, rows dropped, repeated and
       carried into later crossings.                             Its rows are lost at a newer crossing's row in  misrouted under full load, and ``+test=lost``,
-                                                                its bank or at the window's close, and it       whole crossings lost on four tiles, which
-                                                                leaves as a flagged result without a fit.       still misses the bound (open).
+                                                                its bank or at the window's close, and it       whole crossings lost on four tiles (worst
+                                                                leaves as a flagged result without a fit.       latency 46 in run bench-4).
+                                                                Records still unfetched at the close leave
+                                                                without a template.
 R5    A core reset released, or a sector written,     high      Selection starts keeping records only at a      ``+test=select``, core reset released and
       in the middle of a crossing paired records                crossing start, after a reset and after a       sector written in each cycle of a record
       with the windows of other tracks.                         write to CTRL. Rows of crossings not kept are   burst.
@@ -72,5 +74,5 @@ C4    An AXI reset between the two writes of a        medium    A commit that th
 
 The latency recount from the RTL stages gives the last result at T+43 in the worst orders
 after an idle tile. The testbench measures up to 45 at full load, where lost cycles carry
-into later crossings, and 50 in the lost run, which misses the bound. The Saale-TCL
+into later crossings, and 46 in the lost run (run bench-4). The Saale-TCL
 specification, section Latency, lists the stages and both effects.

@@ -127,6 +127,12 @@ cycle of the last read, so reads run back to back. A lost track is retired in th
 which it is picked. It takes no read, frees its entry, and its result (``lost`` = 1, fit fields
 zero) goes to the result queue.
 
+At the close of a crossing the tile reports the slots that are still missing a row
+(``close_mask``). The block then sends the records of those slots that it has not yet fetched
+on the drop port, without a template. They wait in a drop buffer of two entries, which the
+tile frees with ``drop_credit``, and the sequencer retires one in a cycle in which it picks no
+buffered track.
+
 Datapath
 ~~~~~~~~
 
@@ -155,7 +161,10 @@ Result queue and credits
 
 The tile holds up to four results. A track reserves a place from the cycle in which it is
 started until its result is sent, and the sequencer starts a track only while a place is
-free, so the fit never stalls. The tile sends a result while it holds a result credit. It
+free, so the fit never stalls. Fitted results and lost tracks wait in two queues, and a
+waiting fitted result is sent first. A lost track is known one cycle after its pick and a fit
+15 cycles after its start, so with one queue the lost tracks of crossing c+1 would be sent
+ahead of the last fits of c and delay them. The tile sends a result while it holds a result credit. It
 starts with ``RES_QUEUE`` = 2 credits, and ``res_credit`` returns one.
 
 Tile ports
@@ -178,12 +187,20 @@ port                      dir  use
 ``win_data[63:0]``        in   the row's beat, as at the block's pins
 ``win_close``             in   the window of crossing ``win_close_xing`` has closed
 ``win_close_xing[4:0]``   in
+``close_valid``           out  the tile has applied a close
+``close_xing[4:0]``       out  its crossing
+``close_mask[4:0]``       out  slots of that crossing with a row missing
 ``tpl_valid``             in   a template for one of the tile's tracks
 ``tpl_xing[4:0]``         in   the track's crossing
 ``tpl_n[5:0]``            in   the track's number n
 ``tpl_id[11:0]``          in   the track identifier
 ``tpl_data[463:0]``       in   ``NUM_HYP`` template words, hypothesis h in bits 232h+231:232h
 ``tpl_credit``            out  a template buffer entry has freed (one pulse an entry)
+``drop_valid``            in   a record of a slot reported at the close, lost without a template
+``drop_xing[4:0]``        in   its crossing
+``drop_n[5:0]``           in   its number n
+``drop_id[11:0]``         in   its track identifier
+``drop_credit``           out  a drop buffer entry has freed
 ``res_valid``             out  a result
 ``res_data[95:0]``        out  the result record, as at the block's pins
 ``res_credit``            in   the block has taken a result from its queue for this tile
@@ -226,6 +243,14 @@ Every tile has a record store of four banks of five slots. A slot holds the temp
 and the track identifier (20 bits), so a store holds 400 bits in clock-gated entries. A fetch
 pointer walks through the slots of a bank in order and through the banks in turn. A bank is
 released once its last record has been fetched and its crossing has ended on the bus.
+
+The tile's close report marks the reported slots in the bank whose crossing it names. A marked
+record at the fetch pointer is sent to the tile's drop port in place of a fetch, one a cycle
+while the store holds a drop credit (two after reset). Without this, the records of a
+crossing whose rows never come would still wait for their templates after the close, at one
+fetch a tile every four cycles, and hold back the templates of the next crossing. The marks
+of a bank are cleared when the bank takes a new crossing, since a report can also arrive
+after the bank has been released.
 
 Four banks are needed because three crossings can be live in a tile with rows trailing by a
 whole crossing (``ROW_OFFSET`` = 25). While crossing c is fitted, the records of c+1 wait for
@@ -418,10 +443,12 @@ spare cycle, so a cycle that it loses waiting for rows or templates is carried i
 crossings after it, and the testbench measures more than the table. With the tile's
 output register also taken out (the queue head drives the tile's result port), the
 testbench at commit fa7d700 measured a worst latency of 45 in its workload run and at most
-45 in the order, latency and errors runs (run bench-3 in the table of runs). After crossings whose tracks on four tiles are
-all lost, the lost run measures 49 to 50: those lost tracks take two more template fetch
-rounds a tile after their window closes and hold back the next crossing's templates.
-That case misses the bound and is open.
+45 in the order, latency and errors runs (run bench-3 in the table of runs). After crossings
+whose tracks on four tiles are all lost, the lost run measured 49 to 50 there, for two
+reasons. The lost tracks of slots 3 and 4 still waited for template fetches after the
+close, and the lost tracks of a crossing entered the tile's result queue ahead of the last
+fits of the crossing before. With the close report and drop port, and the separate queue for
+lost tracks, run bench-4 measured 46 in the lost run and at most 45 in every other run.
 
 Floorplan
 ---------

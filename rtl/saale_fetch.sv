@@ -19,6 +19,14 @@ module saale_fetch
   input  logic                                   end_valid,
   input  logic [1:0]                             end_bank,
   input  logic [TILES_PER_SET-1:0]               tpl_credit,
+  input  logic [TILES_PER_SET-1:0]               close_valid,
+  input  logic [TILES_PER_SET-1:0][XING_W-1:0]   close_xing,
+  input  logic [TILES_PER_SET-1:0][NUM_SLOTS-1:0] close_mask,
+  input  logic [TILES_PER_SET-1:0]               drop_credit,
+  output logic [TILES_PER_SET-1:0]               drop_valid,
+  output logic [TILES_PER_SET-1:0][XING_W-1:0]   drop_xing,
+  output logic [TILES_PER_SET-1:0][N_W-1:0]      drop_n,
+  output logic [TILES_PER_SET-1:0][TRACK_ID_W-1:0] drop_id,
   output logic [TILES_PER_SET-1:0]               tpl_valid,
   output logic [XING_W-1:0]                      tpl_xing,
   output logic [N_W-1:0]                         tpl_n,
@@ -53,6 +61,7 @@ module saale_fetch
   logic [TILES_PER_SET-1:0][TRACK_ID_W-1:0]  head_id;
   logic [TILES_PER_SET-1:0][N_W-1:0]         head_n;
   logic [TILES_PER_SET-1:0][1:0]             head_bank;
+  logic [TILES_PER_SET-1:0]                  drop;
 
   assign credit = tpl_credit;
 
@@ -70,14 +79,42 @@ module saale_fetch
       .write_id    (rec_id[t]),
       .end_valid   (end_valid),
       .end_bank    (end_bank),
+      .alloc_valid (alloc_valid),
+      .alloc_bank  (alloc_bank),
+      .bank_xing   (bank_xing),
+      .close_valid (close_valid[t]),
+      .close_xing  (close_xing[t]),
+      .close_mask  (close_mask[t]),
       .credit      (credit[t]),
+      .drop_credit (drop_credit[t]),
       .grant       (grant[t]),
       .request     (request[t]),
+      .drop        (drop[t]),
       .head_taddr  (head_taddr[t]),
       .head_id     (head_id[t]),
       .head_n      (head_n[t]),
       .head_bank   (head_bank[t])
     );
+  end
+
+  // DROPPED RECORDS
+  // Lost records flagged at the close go to their tile without a fetch.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_valid <= '0;
+    end else begin
+      drop_valid <= drop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < TILES_PER_SET; t++) begin
+      if (drop[t]) begin
+        drop_xing[t] <= bank_xing[head_bank[t]];
+        drop_n[t]    <= head_n[t];
+        drop_id[t]   <= head_id[t];
+      end
+    end
   end
 
   // ROUND ROBIN

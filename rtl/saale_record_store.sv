@@ -14,9 +14,17 @@ module saale_record_store
   input  logic [TRACK_ID_W-1:0] write_id,
   input  logic                  end_valid,     // crossing of end_bank has ended on the bus
   input  logic [1:0]            end_bank,
+  input  logic                  alloc_valid,   // a bank starts a new crossing
+  input  logic [1:0]            alloc_bank,
+  input  logic [3:0][XING_W-1:0] bank_xing,
+  input  logic                  close_valid,   // close report of the tile
+  input  logic [XING_W-1:0]     close_xing,
+  input  logic [NUM_SLOTS-1:0]  close_mask,
   input  logic                  credit,        // tpl_credit of the tile
+  input  logic                  drop_credit,
   input  logic                  grant,
   output logic                  request,
+  output logic                  drop,          // head record leaves as lost, without a template
   output logic [TADDR_W-1:0]    head_taddr,
   output logic [TRACK_ID_W-1:0] head_id,
   output logic [N_W-1:0]        head_n,
@@ -26,11 +34,14 @@ module saale_record_store
   localparam int NUM_BANKS = 4;
   localparam int ENTRY_W   = TADDR_W + TRACK_ID_W;
   localparam int CREDIT_W  = $clog2(TPL_ENTRIES + 1);
+  localparam int DROPS     = 2;               // drop buffer entries of the tile
+  localparam int DROP_CREDIT_W = $clog2(DROPS + 1);
 
   // ENTRIES
   logic [NUM_BANKS-1:0][NUM_SLOTS-1:0][ENTRY_W-1:0] entry;
   logic [NUM_BANKS-1:0][NUM_SLOTS-1:0]              filled;
   logic [NUM_BANKS-1:0]                             ended;
+  logic [NUM_BANKS-1:0][NUM_SLOTS-1:0]              lost;
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
     for (genvar s = 0; s < NUM_SLOTS; s++) begin : g_slot
@@ -62,10 +73,14 @@ module saale_record_store
   logic [SLOT_W-1:0]   read_slot_next;
   logic                head_valid;
   logic                leave;
+  logic                advance;
   logic [CREDIT_W-1:0] credits;
   logic [CREDIT_W-1:0] credits_next;
+  logic [DROP_CREDIT_W-1:0] drop_credits;
+  logic [DROP_CREDIT_W-1:0] drop_credits_next;
 
   assign head_valid = (read_slot < SLOT_W'(NUM_SLOTS)) && filled[read_bank][read_slot];
+  assign advance    = grant || drop;
 
   // A bank is released only once its crossing has ended, also after its
   // last slot was fetched, so that a late end never marks a bank that has
@@ -78,8 +93,17 @@ module saale_record_store
     if (leave) begin
       read_bank_next = read_bank + 2'd1;
       read_slot_next = '0;
-    end else if (grant) begin
+    end else if (advance) begin
       read_slot_next = read_slot + 1'b1;
+    end
+  end
+
+  always_comb begin
+    drop_credits_next = drop_credits;
+    if (drop_credit && !drop) begin
+      drop_credits_next = drop_credits + 1'b1;
+    end else if (drop && !drop_credit) begin
+      drop_credits_next = drop_credits - 1'b1;
     end
   end
 
@@ -94,24 +118,37 @@ module saale_record_store
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_bank <= '0;
-      read_slot <= '0;
-      credits   <= CREDIT_W'(TPL_ENTRIES);
+      read_bank    <= '0;
+      read_slot    <= '0;
+      credits      <= CREDIT_W'(TPL_ENTRIES);
+      drop_credits <= DROP_CREDIT_W'(DROPS);
     end else begin
-      read_bank <= read_bank_next;
-      read_slot <= read_slot_next;
-      credits   <= credits_next;
+      read_bank    <= read_bank_next;
+      read_slot    <= read_slot_next;
+      credits      <= credits_next;
+      drop_credits <= drop_credits_next;
     end
   end
 
   // SLOT STATE
   logic [NUM_BANKS-1:0][NUM_SLOTS-1:0] filled_next;
   logic [NUM_BANKS-1:0]                ended_next;
+  logic [NUM_BANKS-1:0][NUM_SLOTS-1:0] lost_next;
 
+  // A close report marks the slots of its crossing's bank. The marks are
+  // cleared when the bank is given to a new crossing, since a report can
+  // also come after the bank has been released.
   always_comb begin
     filled_next = filled;
     ended_next  = ended;
+    lost_next   = lost;
     for (int b = 0; b < NUM_BANKS; b++) begin
+      if (alloc_valid && (alloc_bank == 2'(b))) begin
+        lost_next[b] = '0;
+      end
+      if (close_valid && (bank_xing[b] == close_xing)) begin
+        lost_next[b] = lost_next[b] | close_mask;
+      end
       if (leave && (read_bank == 2'(b))) begin
         filled_next[b] = '0;
         ended_next[b]  = 1'b0;
@@ -131,9 +168,11 @@ module saale_record_store
     if (!rst_n) begin
       filled <= '0;
       ended  <= '0;
+      lost   <= '0;
     end else begin
       filled <= filled_next;
       ended  <= ended_next;
+      lost   <= lost_next;
     end
   end
 
@@ -147,13 +186,19 @@ module saale_record_store
   assign head_written = write_valid && (write_bank == read_bank_next) && (write_slot == read_slot_next);
   assign head_next    = head_written ? {write_taddr, write_id} : entry[read_bank_next][read_slot_next];
 
+  logic head_filled_next;
+  logic head_lost_next;
+
+  assign head_filled_next = (read_slot_next < SLOT_W'(NUM_SLOTS)) && filled_next[read_bank_next][read_slot_next];
+  assign head_lost_next   = lost_next[read_bank_next][read_slot_next];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request <= 1'b0;
+      drop    <= 1'b0;
     end else begin
-      request <= (read_slot_next < SLOT_W'(NUM_SLOTS))
-              && filled_next[read_bank_next][read_slot_next]
-              && (credits_next != '0);
+      request <= head_filled_next && !head_lost_next && (credits_next != '0);
+      drop    <= head_filled_next && head_lost_next && (drop_credits_next != '0);
     end
   end
 

@@ -265,6 +265,14 @@ module saale_tcl
 
   logic [NUM_TILES-1:0]              tile_tpl_credit;
   logic [NUM_TILES-1:0]              tile_tpl_valid;
+  logic [NUM_TILES-1:0]              tile_close_valid;
+  logic [NUM_TILES-1:0][XING_W-1:0]  tile_close_xing;
+  logic [NUM_TILES-1:0][NUM_SLOTS-1:0] tile_close_mask;
+  logic [NUM_TILES-1:0]              tile_drop_valid;
+  logic [NUM_TILES-1:0][XING_W-1:0]  tile_drop_xing;
+  logic [NUM_TILES-1:0][N_W-1:0]     tile_drop_n;
+  logic [NUM_TILES-1:0][TRACK_ID_W-1:0] tile_drop_id;
+  logic [NUM_TILES-1:0]              tile_drop_credit;
   logic [1:0][XING_W-1:0]            set_tpl_xing;
   logic [1:0][N_W-1:0]               set_tpl_n;
   logic [1:0][TRACK_ID_W-1:0]        set_tpl_id;
@@ -338,6 +346,14 @@ module saale_tcl
       .end_valid     (set_end_valid),
       .end_bank      (set_end_bank),
       .tpl_credit    (tile_tpl_credit[HALF*g +: HALF]),
+      .close_valid   (tile_close_valid[HALF*g +: HALF]),
+      .close_xing    (tile_close_xing[HALF*g +: HALF]),
+      .close_mask    (tile_close_mask[HALF*g +: HALF]),
+      .drop_credit   (tile_drop_credit[HALF*g +: HALF]),
+      .drop_valid    (tile_drop_valid[HALF*g +: HALF]),
+      .drop_xing     (tile_drop_xing[HALF*g +: HALF]),
+      .drop_n        (tile_drop_n[HALF*g +: HALF]),
+      .drop_id       (tile_drop_id[HALF*g +: HALF]),
       .tpl_valid     (tile_tpl_valid[HALF*g +: HALF]),
       .tpl_xing      (set_tpl_xing[g]),
       .tpl_n         (set_tpl_n[g]),
@@ -393,12 +409,20 @@ module saale_tcl
       .win_data       (tile_win_data[t]),
       .win_close      (tile_win_close[t]),
       .win_close_xing (tile_win_close_xing[t]),
+      .close_valid    (tile_close_valid[t]),
+      .close_xing     (tile_close_xing[t]),
+      .close_mask     (tile_close_mask[t]),
       .tpl_valid      (tile_tpl_valid[t]),
       .tpl_xing       (set_tpl_xing[t / HALF]),
       .tpl_n          (set_tpl_n[t / HALF]),
       .tpl_id         (set_tpl_id[t / HALF]),
       .tpl_data       (set_tpl_data[t / HALF]),
       .tpl_credit     (tile_tpl_credit[t]),
+      .drop_valid     (tile_drop_valid[t]),
+      .drop_xing      (tile_drop_xing[t]),
+      .drop_n         (tile_drop_n[t]),
+      .drop_id        (tile_drop_id[t]),
+      .drop_credit    (tile_drop_credit[t]),
       .res_valid      (tile_res_valid[t]),
       .res_data       (tile_res_data[t]),
       .res_credit     (tile_res_credit[t]),

@@ -23,86 +23,110 @@ module saale_tile_result
   localparam int PTR_W   = $clog2(DEPTH);
   localparam int COUNT_W = $clog2(DEPTH + 1);
 
-  // LOST RECORD
-  logic [RES_W-1:0] lost_result;
+  // FIT QUEUE
+  logic [DEPTH-1:0]             fit_full_q;
+  logic [PTR_W-1:0]             fit_head_q;
+  logic [PTR_W-1:0]             fit_tail_q;
+  logic [DEPTH-1:0][RES_W-1:0]  fit_queue;
 
-  always_comb begin
-    lost_result                         = '0;
-    lost_result[RES_LOST]               = 1'b1;
-    lost_result[RES_XING_LSB +: XING_W] = lost_xing;
-    lost_result[RES_N_LSB +: N_W]       = lost_n;
-    lost_result[RES_ID_LSB +: RES_ID_W] = lost_id[RES_ID_W-1:0];
-  end
-
-  // QUEUE
-  // A fit and a lost track can finish in the same cycle, so the queue takes two writes.
-  logic [DEPTH-1:0]             full_q;
-  logic [PTR_W-1:0]             head_q;
-  logic [PTR_W-1:0]             tail_q;
-  logic [PTR_W-1:0]             lost_slot;
-  logic [DEPTH-1:0]             write;
-  logic [DEPTH-1:0][RES_W-1:0]  queue;
-  logic                         send;
-
-  assign lost_slot = tail_q + PTR_W'(fit_valid);
-
-  always_comb begin
-    write = '0;
-    if (fit_valid) begin
-      write[tail_q] = 1'b1;
-    end
-    if (lost_valid) begin
-      write[lost_slot] = 1'b1;
-    end
-  end
-
-  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+  for (genvar e = 0; e < DEPTH; e++) begin : g_fit
     logic             entry_clk;
     logic [RES_W-1:0] entry_q;
 
     saale_clock_gate u_gate (
       .clk       (clk),
-      .enable    (write[e]),
+      .enable    (fit_valid && fit_tail_q == PTR_W'(e)),
       .test_mode (test_mode),
       .gated_clk (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_q <= (fit_valid && tail_q == PTR_W'(e)) ? fit_result : lost_result;
+      entry_q <= fit_result;
     end
 
-    assign queue[e] = entry_q;
+    assign fit_queue[e] = entry_q;
+  end
+
+  // LOST QUEUE
+  // Lost tracks finish within a cycle of their pick, fits 15 cycles after
+  // theirs. Held apart and sent after waiting fits, the lost tracks of a
+  // later crossing never hold back the fits of an earlier one.
+  localparam int LOST_W = XING_W + N_W + RES_ID_W;
+
+  logic [DEPTH-1:0]             lost_full_q;
+  logic [PTR_W-1:0]             lost_head_q;
+  logic [PTR_W-1:0]             lost_tail_q;
+  logic [DEPTH-1:0][LOST_W-1:0] lost_queue;
+
+  always_ff @(posedge clk) begin
+    if (lost_valid) begin
+      lost_queue[lost_tail_q] <= {lost_xing, lost_n, lost_id[RES_ID_W-1:0]};
+    end
+  end
+
+  logic [XING_W-1:0]   head_xing;
+  logic [N_W-1:0]      head_n;
+  logic [RES_ID_W-1:0] head_id;
+  logic [RES_W-1:0]    lost_result;
+
+  assign {head_xing, head_n, head_id} = lost_queue[lost_head_q];
+
+  always_comb begin
+    lost_result                         = '0;
+    lost_result[RES_LOST]               = 1'b1;
+    lost_result[RES_XING_LSB +: XING_W] = head_xing;
+    lost_result[RES_N_LSB +: N_W]       = head_n;
+    lost_result[RES_ID_LSB +: RES_ID_W] = head_id;
   end
 
   // CREDITS AND RESERVATION
-  // An item is counted from its issue until it is sent, so the queue never overflows
-  // and the fit pipeline never has to stall.
+  // An item is counted from its issue until it is sent, so neither queue
+  // overflows and the fit pipeline never has to stall.
   logic [1:0]         credits_q;
   logic [COUNT_W-1:0] reserved_q;
+  logic               send;
+  logic               send_fit;
+  logic               send_lost;
 
-  assign send = full_q[head_q] && credits_q != '0;
-  assign room = reserved_q < COUNT_W'(DEPTH);
+  assign send_fit  = fit_full_q[fit_head_q] && credits_q != '0;
+  assign send_lost = !fit_full_q[fit_head_q] && lost_full_q[lost_head_q] && credits_q != '0;
+  assign send      = send_fit || send_lost;
+  assign room      = reserved_q < COUNT_W'(DEPTH);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      full_q     <= '0;
-      head_q     <= '0;
-      tail_q     <= '0;
-      credits_q  <= 2'(CREDITS);
-      reserved_q <= '0;
+      fit_full_q  <= '0;
+      fit_head_q  <= '0;
+      fit_tail_q  <= '0;
+      lost_full_q <= '0;
+      lost_head_q <= '0;
+      lost_tail_q <= '0;
+      credits_q   <= 2'(CREDITS);
+      reserved_q  <= '0;
     end else begin
-      full_q     <= (full_q & ~(DEPTH'(send) << head_q)) | write;
-      head_q     <= head_q + PTR_W'(send);
-      tail_q     <= tail_q + PTR_W'(fit_valid) + PTR_W'(lost_valid);
-      credits_q  <= credits_q + 2'(res_credit) - 2'(send);
-      reserved_q <= reserved_q + COUNT_W'(issue) - COUNT_W'(send);
+      fit_full_q  <= (fit_full_q & ~(DEPTH'(send_fit) << fit_head_q)) | (DEPTH'(fit_valid) << fit_tail_q);
+      fit_head_q  <= fit_head_q + PTR_W'(send_fit);
+      fit_tail_q  <= fit_tail_q + PTR_W'(fit_valid);
+      lost_full_q <= (lost_full_q & ~(DEPTH'(send_lost) << lost_head_q)) | (DEPTH'(lost_valid) << lost_tail_q);
+      lost_head_q <= lost_head_q + PTR_W'(send_lost);
+      lost_tail_q <= lost_tail_q + PTR_W'(lost_valid);
+      credits_q   <= credits_q + 2'(res_credit) - 2'(send);
+      reserved_q  <= reserved_q + COUNT_W'(issue) - COUNT_W'(send);
     end
   end
 
   // OUTPUT
-  // The queue head leaves without an output register, to keep the latency
+  // The queue heads leave without an output register, to keep the latency
   // bound's margin. The record is zero between results.
+  always_comb begin
+    res_data = '0;
+    if (send_fit) begin
+      res_data = fit_queue[fit_head_q];
+    end else if (send_lost) begin
+      res_data = lost_result;
+    end
+  end
+
   assign res_valid = send;
-  assign res_data  = send ? queue[head_q] : '0;
 
 endmodule

@@ -15,6 +15,11 @@ module saale_tile_sequencer
   input  logic [TPL_ENTRIES-1:0][TRACK_ID_W-1:0]        entry_id,
   input  logic [TPL_ENTRIES-1:0][NUM_HYP*TPL_W-1:0]     entry_data,
   input  logic                                          room,
+  input  logic                                          drop_valid,
+  input  logic [XING_W-1:0]                             drop_xing,
+  input  logic [N_W-1:0]                                drop_n,
+  input  logic [TRACK_ID_W-1:0]                         drop_id,
+  output logic                                          drop_credit,
   output logic [TPL_ENTRIES-1:0]                        release_mask,
   output logic                                          issue,
   output logic                                          read_enable,
@@ -92,9 +97,48 @@ module saale_tile_sequencer
     end
   end
 
+  // DROPPED RECORDS
+  // Records that the block flagged lost at the close come without a
+  // template. They wait here and take a cycle in which no entry is picked.
+  localparam int DROPS   = 2;
+  localparam int DROP_W  = XING_W + N_W + TRACK_ID_W;
+
+  logic [DROPS-1:0][DROP_W-1:0] drop_q;
+  logic [DROPS-1:0]             drop_full;
+  logic                         drop_head;
+  logic                         drop_tail;
+  logic                         issue_drop;
+
+  assign issue_drop = room && drop_full[drop_head] && !(|pick);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_full   <= '0;
+      drop_head   <= 1'b0;
+      drop_tail   <= 1'b0;
+      drop_credit <= 1'b0;
+    end else begin
+      if (issue_drop) begin
+        drop_full[drop_head] <= 1'b0;
+      end
+      if (drop_valid) begin
+        drop_full[drop_tail] <= 1'b1;
+      end
+      drop_head   <= drop_head ^ issue_drop;
+      drop_tail   <= drop_tail ^ drop_valid;
+      drop_credit <= issue_drop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (drop_valid) begin
+      drop_q[drop_tail] <= {drop_xing, drop_n, drop_id};
+    end
+  end
+
   assign issue_fit  = |(pick & fit_ready);
   assign issue_lost = |(pick & lost_ready);
-  assign issue      = issue_fit || issue_lost;
+  assign issue      = issue_fit || issue_lost || issue_drop;
 
   // ROW READS
   always_ff @(posedge clk) begin
@@ -150,7 +194,7 @@ module saale_tile_sequencer
     if (!rst_n) begin
       lost_valid <= 1'b0;
     end else begin
-      lost_valid <= issue_lost;
+      lost_valid <= issue_lost || issue_drop;
     end
   end
 
@@ -159,6 +203,8 @@ module saale_tile_sequencer
       lost_xing <= entry_xing[picked];
       lost_n    <= entry_n[picked];
       lost_id   <= entry_id[picked];
+    end else if (issue_drop) begin
+      {lost_xing, lost_n, lost_id} <= drop_q[drop_head];
     end
   end
 

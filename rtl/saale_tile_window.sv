@@ -14,7 +14,10 @@ module saale_tile_window
   output logic [1:0]                               bank_valid,
   output logic [1:0][XING_W-1:0]                   bank_xing,
   output logic [1:0][NUM_SLOTS*NUM_ROWS-1:0]       bank_present,
-  output logic [1:0]                               bank_closed
+  output logic [1:0]                               bank_closed,
+  output logic                                     close_valid,
+  output logic [XING_W-1:0]                        close_xing,
+  output logic [NUM_SLOTS-1:0]                     close_mask      // slots without all five rows
 );
 
   localparam int ENTRY_W = $clog2(NUM_SLOTS * NUM_ROWS);
@@ -88,6 +91,32 @@ module saale_tile_window
       present_q <= present_d;
       closed_q  <= closed_d;
       dup_row   <= duplicate;
+    end
+  end
+
+  // CLOSE REPORT
+  // The slots still incomplete at the close go back to the block, so that
+  // records not yet fetched for them leave as lost without a template.
+  logic [NUM_SLOTS-1:0] incomplete;
+
+  always_comb begin
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      incomplete[s] = !(&present_d[win_close_xing[0]][s * NUM_ROWS +: NUM_ROWS]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      close_valid <= 1'b0;
+    end else begin
+      close_valid <= win_close;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (win_close) begin
+      close_xing <= win_close_xing;
+      close_mask <= incomplete;
     end
   end
 
