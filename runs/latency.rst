@@ -40,3 +40,34 @@ cycles late. Giving fitted results priority over lost ones at the lanes made it 
 leave without a template fetch (for example a mask of incomplete slots from the tile at
 the close, so that the record store flags them itself). The run stays in and fails, and
 with it coverage and mutants cannot run; ``signoff/pending`` lists all three.
+
+Close report and lost queue
+---------------------------
+
+We made the lost records of a closed window leave without a fetch (commit c6c098a). The tile
+reports the slots still missing rows at each close, and the record store sends its marked
+records to the tile's new drop port. The lost run still failed, at 53::
+
+  BENCH FAIL [3533] crossing 137: last result 53 cycles after its last input
+
+A trace of tile 2 showed the drops working (all eight of set 0 within two cycles of the
+close) and the tile reading its five tracks of the next crossing back to back from the
+last row on, as the latency table assumes. Its last fit was issued at cycle 3378 and should
+have left at 3393, but left at 3400. Three lost tracks and two drops of the following
+crossing had been picked between 3386 and 3393, reached the result queue one cycle after
+their pick, and went out ahead of the fit, which takes 15 cycles from its pick, at two
+results every three cycles of the result credits.
+
+The result unit now keeps fitted and lost results in separate queues and sends a waiting
+fit first (same commit). Lost results hold only their crossing, n and identifier, so the
+second queue adds 92 flops a tile.
+
+========  ========  =======================================================
+run       lost run  other runs
+========  ========  =======================================================
+bench-3   50        45 (workload, order, latency, errors)
+bench-4   46        45 at most (workload, errors, order, registers, resets)
+========  ========  =======================================================
+
+With bench-4 the bench passes, and coverage and mutants run again at both levels (see
+``mutants.rst``).

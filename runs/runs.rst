@@ -34,6 +34,7 @@ run       commit   tracks per crossing    worst latency     outcome
 bench-1   3723c1d  40                     46                8 runs, all pass; coverage 100%, mutants 25/30
 bench-2   7273aed  40                     46                12 runs; lost fails at 51
 bench-3   fa7d700  40                     45                12 runs; lost fails at 50
+bench-4   c6c098a  40                     46 (lost run)     12 runs, all pass; coverage and mutants pass at both levels
 ========  =======  =====================  ================  =============================================
 
 CI, ``.ci/run`` on a clean clone of commit 6be3174 with an empty HOME: 19 minutes 25 s
