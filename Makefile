@@ -111,3 +111,37 @@ ci-flow:
 	$(MAKE) -j1 top-place
 	signoff run signoff/saale_tcl.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/ci_tcl_early
 	$(MAKE) -j1 check
+
+# OWN CHECKS
+# What the sign-off command leaves to the project, on the final databases
+# unless a path is given.
+CHECK_TILE_ODB  ?= $(TILE_RESULTS)/6_final.odb
+CHECK_TOP_ODB   ?= $(TOP_RESULTS)/6_final.odb
+CHECK_TILE_SPEF ?= $(TILE_RESULTS)/6_final.spef
+CHECK_TOP_SPEF  ?= $(TOP_RESULTS)/6_final.spef
+OWN_CHECKS = check-scan check-reset check-flat-timing check-clock check-area
+CHECK_LEVELS = --tile $(CHECK_TILE_ODB) --block $(CHECK_TOP_ODB)
+CHECK_PARASITICS = $(CHECK_LEVELS) --tile-spef $(CHECK_TILE_SPEF) --block-spef $(CHECK_TOP_SPEF)
+
+.PHONY: own-checks $(OWN_CHECKS)
+
+own-checks:
+	status=0; for target in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$target || status=1; done; exit $$status
+
+check-scan:
+	$(PYTHON_EXE) scripts/check_scan.py --level tile --tile $(CHECK_TILE_ODB)
+	$(PYTHON_EXE) scripts/check_scan.py --level top $(CHECK_LEVELS)
+
+check-reset:
+	$(PYTHON_EXE) scripts/check_reset.py --level tile --tile $(CHECK_TILE_ODB)
+	$(PYTHON_EXE) scripts/check_reset.py --level top $(CHECK_LEVELS)
+
+check-flat-timing:
+	$(PYTHON_EXE) scripts/check_timing.py --measure slack $(CHECK_PARASITICS)
+
+check-clock:
+	$(PYTHON_EXE) scripts/check_timing.py --measure clock $(CHECK_PARASITICS)
+
+check-area:
+	$(PYTHON_EXE) scripts/check_area.py --level tile --odb $(CHECK_TILE_ODB)
+	$(PYTHON_EXE) scripts/check_area.py --level top --odb $(CHECK_TOP_ODB)

@@ -87,6 +87,8 @@ def utilisation(block, dbu):
     tiles = 0.0
     for inst in block.getInsts():
         box = inst.getBBox()
+        if inst.getMaster().isFiller():
+            continue
         if inst.getMaster().getName() == TILE_MASTER:
             tiles += area(box, dbu)
         else:
@@ -135,7 +137,9 @@ def check_macros(check, block, dbu, settings):
 
 
 def check_tile_column(check, block, dbu):
+    """Tiles in one column on the west side with narrow channels; gives the channel widths in um."""
     tiles = {}
+    channels = []
     for inst in block.getInsts():
         if inst.getMaster().getName() == TILE_MASTER:
             match = re.search(r"g_tile\\?\[(\d+)\\?\]", inst.getName())
@@ -143,7 +147,7 @@ def check_tile_column(check, block, dbu):
             if match:
                 tiles[int(match.group(1))] = inst.getBBox()
     if not check.expect(len(tiles) == 8, f"{len(tiles)} tiles, not 8"):
-        return
+        return channels
     core = block.getCoreArea()
     for index in sorted(tiles):
         box = tiles[index]
@@ -151,11 +155,13 @@ def check_tile_column(check, block, dbu):
         check.expect(box.xMin() - core.xMin() <= CHANNEL_LIMIT_UM * dbu, f"tile {index} is not on the west side")
         if index:
             channel = (tiles[index - 1].yMin() - box.yMax()) / dbu
+            channels.append(channel)
             check.expect(0 <= channel <= CHANNEL_LIMIT_UM,
                          f"channel between tiles {index - 1} and {index} is {channel:.2f} um")
     macros = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("fakeram")]
     for macro in macros:
         check.expect(macro.getBBox().xMin() > tiles[0].xMax(), f"{macro.getName()} is not east of the tiles")
+    return channels
 
 
 def pin_shapes(bterm):
