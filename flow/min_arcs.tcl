@@ -71,6 +71,9 @@ proc write_min_arcs {library clock} {
     }
     set at [expr {$close + 9}]
     set longest [string range $text $timing [expr {$at - 1}]]
+    if {[regexp {related_pin : "([^"]+)"} $longest -> related]} {
+      set group [string map [list "related_pin : \"$clock\"" "related_pin : \"$related\""] $group]
+    }
     set groups [min_arc_group $longest "!test_mode"][min_arc_group $longest "test_mode"]
     append groups [min_arc_group $group "!test_mode & !scan_en"][min_arc_group $group "test_mode & scan_en"]
     set text "[string range $text 0 [expr {$timing - 1}]]$groups[string range $text $at end]"
@@ -87,16 +90,14 @@ proc write_min_arcs {library clock} {
 # INPUT SETUP FROM THE LAYOUT
 # The model's setup constraints leave out the clock gating checks, so an
 # input whose worst path ends at a clock gate's enable reads up to 20 ps
-# optimistic. Each setup constraint is raised to what the layout needs with
-# zero input delay and no uncertainty.
+# optimistic. Each setup constraint is raised to what the layout needs
+# without uncertainty.
 proc write_input_setup {library clock} {
   set stream [open $library r]
   set text [read $stream]
   close $stream
 
-  set period [get_property [get_clocks $clock] period]
-  set_clock_uncertainty 0 [get_clocks $clock]
-  set_input_delay 0 -clock $clock [all_inputs -no_clocks]
+  set_clock_uncertainty 0 [all_clocks]
 
   set count 0
   foreach port [all_inputs -no_clocks] {
@@ -115,7 +116,12 @@ proc write_input_setup {library clock} {
       if {[llength $ends] == 0} {
         continue
       }
-      set needed [expr {$period - [get_property [lindex $ends 0] slack]}]
+      # What the port may take after its clock edge: the capture period
+      # less the slack and the arrival that the SDC gives the port.
+      set end [lindex $ends 0]
+      set capture [get_property $end endpoint_clock]
+      set launch [get_property [lindex [get_property $end points] 0] arrival]
+      set needed [expr {[get_property $capture period] - [get_property $end slack] - $launch}]
       set table [string first "${edge}_constraint(scalar) \{" $text $setup]
       set open [string first "values(\"" $text $table]
       set close [string first "\")" $text $open]

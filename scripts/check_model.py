@@ -30,7 +30,8 @@ def run_side(side, corner, args, libraries, work, period=None):
     env.update({
         "MODEL_SIDE": side, "MODEL_CORNER": corner, "MODEL_LEVEL": args.level, "MODEL_OUT": out,
         "MODEL_ODB": args.odb, "MODEL_SPEF": args.spef.format(corner=corner) if args.spef else "",
-        "MODEL_SDC": args.sdc, "MODEL_LIB": args.lib.format(corner=corner),
+        "MODEL_SDC": args.sdc, "MODEL_SDC_MODE": args.sdc_mode,
+        "MODEL_CLOCKS": os.path.join(work, f"clocks_{corner}.txt"), "MODEL_LIB": args.lib.format(corner=corner),
         "MODEL_WRAPPER": os.path.join(work, "wrapper.v"), "MODEL_PERIOD": str(period or ""),
         f"{corner.upper()}_LIB_FILES": libraries,
         "PLATFORM_DIR": f"{FLOW_HOME}/platforms/asap7",
@@ -101,6 +102,7 @@ def main():
     parser.add_argument("--odb", required=True)
     parser.add_argument("--spef", default="", help="extracted parasitics, {corner} for the corner's name")
     parser.add_argument("--sdc", required=True)
+    parser.add_argument("--sdc-mode", default="views", help="the SDC's mode that the model was written in")
     parser.add_argument("--lib", required=True, help="the level's Liberty model, {corner} for the corner's name")
     parser.add_argument("--corners", nargs="+", default=["slow", "fast", "typical"])
     parser.add_argument("--work", required=True)

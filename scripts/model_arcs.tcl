@@ -14,21 +14,27 @@ if {$side eq "layout"} {
   }
   read_db $::env(MODEL_ODB)
   set ::clock_tree_built [expr {$::env(MODEL_SPEF) ne ""}]
-  set sdc_mode views
+  set sdc_mode $::env(MODEL_SDC_MODE)
   source $::env(MODEL_SDC)
+  set_drive 0 [all_inputs]
   source $::env(PLATFORM_DIR)/setRC.tcl
   if {$::clock_tree_built} {
     read_spef $::env(MODEL_SPEF)
   } else {
     estimate_parasitics -placement
   }
-  set period [get_property [get_clocks clk] period]
 } else {
   read_liberty $::env(MODEL_LIB)
   read_verilog $::env(MODEL_WRAPPER)
   link_design ${level}_model
-  set period $::env(MODEL_PERIOD)
-  create_clock -name clk -period $period [get_ports clk]
+  set stream [open $::env(MODEL_CLOCKS) r]
+  set clocking [split [string trim [read $stream]] "\n"]
+  close $stream
+  foreach line $clocking {
+    if {[lindex $line 0] eq "clock"} {
+      create_clock -name [lindex $line 1] -period [lindex $line 2] [get_ports [lindex $line 1]]
+    }
+  }
   set_load 5.0 [all_outputs]
 
   # With an ideal clock the timer would take the model's clock tree path off
@@ -37,11 +43,40 @@ if {$side eq "layout"} {
 }
 
 # ZERO PORT DELAYS
-# The level's own budgets and uncertainty are taken off, and its derates
-# stay, since the model was written with them.
-set_clock_uncertainty 0 [get_clocks clk]
-set_input_delay 0 -clock clk [all_inputs -no_clocks]
-set_output_delay 0 -clock clk [all_outputs]
+# Each port keeps the clock that the level's SDC gives it, with no delay. The
+# level's budgets and uncertainty are taken off, and its derates stay, since
+# the model was written with them.
+if {$side eq "layout"} {
+  set clocking {}
+  foreach clock [all_clocks] {
+    lappend clocking [list clock [get_full_name $clock] [get_property $clock period]]
+  }
+  foreach port [all_inputs -no_clocks] {
+    set ends [find_timing_paths -from $port -path_delay max -group_path_count 1]
+    if {[llength $ends]} {
+      lappend clocking [list in [get_full_name $port] [get_full_name [get_property [lindex $ends 0] startpoint_clock]]]
+    }
+  }
+  foreach port [all_outputs] {
+    set ends [find_timing_paths -to $port -path_delay max -group_path_count 1]
+    if {[llength $ends]} {
+      lappend clocking [list out [get_full_name $port] [get_full_name [get_property [lindex $ends 0] endpoint_clock]]]
+    }
+  }
+  set stream [open $::env(MODEL_CLOCKS) w]
+  puts $stream [join $clocking "\n"]
+  close $stream
+}
+
+set_clock_uncertainty 0 [all_clocks]
+foreach line $clocking {
+  lassign $line kind name clock
+  if {$kind eq "in"} {
+    set_input_delay 0 -clock $clock [get_ports $name]
+  } elseif {$kind eq "out"} {
+    set_output_delay 0 -clock $clock [get_ports $name]
+  }
+}
 
 # ARCS
 proc port_names {ports} {
@@ -53,7 +88,7 @@ proc port_names {ports} {
 }
 
 set stream [open $out w]
-puts $stream "period $period"
+puts $stream "period [get_property [lindex [all_clocks] 0] period]"
 foreach port [port_names [all_inputs -no_clocks]] {
   foreach delay {max min} {
     set ends [find_timing_paths -from [get_ports $port] -path_delay $delay -group_path_count 1]
