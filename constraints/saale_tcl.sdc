@@ -62,14 +62,6 @@ set_output_delay {*}$core_outside -min 0.0 [get_ports res_*]
 set_input_delay {*}$core_outside -max 0.0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_en test_mode}]
 
-# The flow leaves both free so that shift paths get hold repair, but at the
-# 1 ns clock it would buffer and speed up their trees for a path that no mode
-# has: function holds them at 0, and shift clocks at 10 ns. Their setup gets
-# the ten cycles of the shift clock, and their hold stays at the launch edge.
-if {$sdc_mode eq "flow"} {
-  set_multicycle_path 10 -setup -from $test_ports
-  set_multicycle_path 9 -hold -from $test_ports
-}
 
 # The tiles' chains, 0 to 15, pass straight between pins and tiles. The
 # block's registers on clk are split by location over chains 16 and 17, and
@@ -88,6 +80,30 @@ set_output_delay {*}$core_outside -min 0.0 [get_ports $core_scan_out]
 
 set_output_delay {*}$axi_outside -max 500.0 [get_ports {scan_out[17]}]
 set_output_delay {*}$axi_outside -min 0.0 [get_ports {scan_out[17]}]
+
+# The flow leaves scan_en and test_mode free so that shift paths get hold
+# repair, but at the 1 ns clock it would buffer and speed up their trees, and
+# the scan inputs' paths, for a timing that no mode has: function holds the
+# controls at 0 and never uses the chains, and shift clocks at 10 ns. These
+# sources get the ten cycles of the shift clock for setup, and their hold
+# stays at the launch edge. The hold count is taken at the capture clock, so
+# that it also returns to the launch edge for the registers of axi_clk.
+if {$sdc_mode eq "flow"} {
+  set scan_sources [get_ports {scan_en test_mode scan_in*}]
+  set_multicycle_path 10 -setup -from $scan_sources
+  set_multicycle_path 9 -hold -end -from $scan_sources
+
+  # The lockup latch hands chain 17 to the registers of axi_clk, a path that
+  # only shift uses, with both clocks at 10 ns. The flow's 1 ns and 2 ns
+  # would leave it half a core cycle. It gets the shift period, five cycles
+  # of axi_clk, and its hold stays at the launch edge. The latch exists once
+  # the chains are stitched.
+  set lockups [get_cells -quiet scan_lockup*]
+  if {[llength $lockups]} {
+    set_multicycle_path 5 -setup -from $lockups -to [get_clocks axi_clk]
+    set_multicycle_path 4 -hold -end -from $lockups -to [get_clocks axi_clk]
+  }
+}
 
 # AXI4-LITE
 set_input_delay {*}$axi_outside -max 900.0 [get_ports -filter "direction == input" s_axi_*]

@@ -3,15 +3,18 @@ export DESIGN_NAME      = saale_tcl
 export DESIGN_NICKNAME  = saale_tcl
 
 # SYNTHESIS
+# The Makefile passes the RTL of the last commit, checked out under build/, so
+# that edits in the working tree never reach the block's netlist.
+SAALE_RTL ?= $(PROJECT_ROOT)/rtl
 export SYNTH_HDL_FRONTEND = slang
-export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/rtl/, \
+export VERILOG_FILES = $(addprefix $(SAALE_RTL)/, \
   saale_pkg.sv saale_clock_gate.sv saale_sync.sv saale_pipe.sv saale_reset.sv \
   saale_axi_slave.sv saale_bridge_core.sv saale_regs.sv saale_select.sv \
   saale_record_store.sv saale_tpl_ram.sv saale_fetch.sv saale_window.sv \
   saale_collect.sv saale_tcl.sv)
 
 # The tile is a black box, but its RTL must still elaborate.
-export VERILOG_FILES += $(addprefix $(PROJECT_ROOT)/rtl/, \
+export VERILOG_FILES += $(addprefix $(SAALE_RTL)/, \
   saale_win_ram.sv saale_tile_window.sv saale_tile_template.sv \
   saale_tile_sequencer.sv saale_tile_fit.sv saale_tile_result.sv saale_tile.sv)
 export SYNTH_BLACKBOXES = saale_tile
@@ -72,11 +75,20 @@ export SCAN_EXCLUDE = u_axi.req_* u_bridge.ack_rdata* u_bridge.ack_error*
 # unplaced (DPL-0036). The reach is given in um.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {500 400}
 
+# PARASITICS
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/top_rc.tcl
+
 # CLOCK TREE
-export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/sram_clock_detach.tcl
-export SAALE_POST_TREE_TCL = $(PROJECT_ROOT)/flow/sram_clock_attach.tcl
+# Clock buffers are LVT: with RVT ones the insertion delay misses its limit.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/top_pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/top_post_cts.tcl
 export SAALE_SDC = $(PROJECT_ROOT)/constraints/saale_tcl.flow.sdc
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+
+# FINISH
+# The tile's GDS is the one its own flow writes. The SRAMs and the window
+# buffers have none (GDS_ALLOW_EMPTY), and a missing tile GDS stops the merge.
+export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/saale_tile/results/asap7/saale_tile/base/6_final.gds

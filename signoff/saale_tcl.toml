@@ -75,3 +75,39 @@ scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "outside reset pins, each into its own two-flop synchroniser"
+
+# Supply bumps. The chip's bump plan is not yet drawn, so the block is fed as
+# from an assumed array over it: bumps of 16 um, each rail's 50 um apart in y
+# in two columns, VDD and VSS rows 25 um apart. A bump lands on the one M9
+# strap of its net under it, with three points along the strap.
+[power]
+sources.VDD = [
+  ["M9", 28.08, 14.00], ["M9", 28.08, 20.00], ["M9", 28.08, 26.00], ["M9", 88.08, 14.00], ["M9", 88.08, 20.00], ["M9", 88.08, 26.00],
+  ["M9", 28.08, 64.00], ["M9", 28.08, 70.00], ["M9", 28.08, 76.00], ["M9", 88.08, 64.00], ["M9", 88.08, 70.00], ["M9", 88.08, 76.00],
+  ["M9", 28.08, 114.00], ["M9", 28.08, 120.00], ["M9", 28.08, 126.00], ["M9", 88.08, 114.00], ["M9", 88.08, 120.00], ["M9", 88.08, 126.00],
+  ["M9", 28.08, 164.00], ["M9", 28.08, 170.00], ["M9", 28.08, 176.00], ["M9", 88.08, 164.00], ["M9", 88.08, 170.00], ["M9", 88.08, 176.00],
+  ["M9", 28.08, 214.00], ["M9", 28.08, 220.00], ["M9", 28.08, 226.00], ["M9", 88.08, 214.00], ["M9", 88.08, 220.00], ["M9", 88.08, 226.00],
+  ["M9", 28.08, 264.00], ["M9", 28.08, 270.00], ["M9", 28.08, 276.00], ["M9", 88.08, 264.00], ["M9", 88.08, 270.00], ["M9", 88.08, 276.00],
+  ["M9", 28.08, 314.00], ["M9", 28.08, 320.00], ["M9", 28.08, 326.00], ["M9", 88.08, 314.00], ["M9", 88.08, 320.00], ["M9", 88.08, 326.00],
+  ["M9", 28.08, 364.00], ["M9", 28.08, 370.00], ["M9", 28.08, 376.00], ["M9", 88.08, 364.00], ["M9", 88.08, 370.00], ["M9", 88.08, 376.00],
+  ["M9", 28.08, 414.00], ["M9", 28.08, 420.00], ["M9", 28.08, 426.00], ["M9", 88.08, 414.00], ["M9", 88.08, 420.00], ["M9", 88.08, 426.00],
+  ["M9", 28.08, 464.00], ["M9", 28.08, 470.00], ["M9", 28.08, 476.00], ["M9", 88.08, 464.00], ["M9", 88.08, 470.00], ["M9", 88.08, 476.00],
+  ["M9", 28.08, 514.00], ["M9", 28.08, 520.00], ["M9", 28.08, 526.00], ["M9", 88.08, 514.00], ["M9", 88.08, 520.00], ["M9", 88.08, 526.00],
+  ["M9", 28.08, 564.00], ["M9", 28.08, 570.00], ["M9", 28.08, 576.00], ["M9", 88.08, 564.00], ["M9", 88.08, 570.00], ["M9", 88.08, 576.00],
+  ["M9", 28.08, 614.00], ["M9", 28.08, 620.00], ["M9", 28.08, 626.00], ["M9", 88.08, 614.00], ["M9", 88.08, 620.00], ["M9", 88.08, 626.00],
+]
+sources.VSS = [
+  ["M9", 46.08, 39.00], ["M9", 46.08, 45.00], ["M9", 46.08, 51.00], ["M9", 106.08, 39.00], ["M9", 106.08, 45.00], ["M9", 106.08, 51.00],
+  ["M9", 46.08, 89.00], ["M9", 46.08, 95.00], ["M9", 46.08, 101.00], ["M9", 106.08, 89.00], ["M9", 106.08, 95.00], ["M9", 106.08, 101.00],
+  ["M9", 46.08, 139.00], ["M9", 46.08, 145.00], ["M9", 46.08, 151.00], ["M9", 106.08, 139.00], ["M9", 106.08, 145.00], ["M9", 106.08, 151.00],
+  ["M9", 46.08, 189.00], ["M9", 46.08, 195.00], ["M9", 46.08, 201.00], ["M9", 106.08, 189.00], ["M9", 106.08, 195.00], ["M9", 106.08, 201.00],
+  ["M9", 46.08, 239.00], ["M9", 46.08, 245.00], ["M9", 46.08, 251.00], ["M9", 106.08, 239.00], ["M9", 106.08, 245.00], ["M9", 106.08, 251.00],
+  ["M9", 46.08, 289.00], ["M9", 46.08, 295.00], ["M9", 46.08, 301.00], ["M9", 106.08, 289.00], ["M9", 106.08, 295.00], ["M9", 106.08, 301.00],
+  ["M9", 46.08, 339.00], ["M9", 46.08, 345.00], ["M9", 46.08, 351.00], ["M9", 106.08, 339.00], ["M9", 106.08, 345.00], ["M9", 106.08, 351.00],
+  ["M9", 46.08, 389.00], ["M9", 46.08, 395.00], ["M9", 46.08, 401.00], ["M9", 106.08, 389.00], ["M9", 106.08, 395.00], ["M9", 106.08, 401.00],
+  ["M9", 46.08, 439.00], ["M9", 46.08, 445.00], ["M9", 46.08, 451.00], ["M9", 106.08, 439.00], ["M9", 106.08, 445.00], ["M9", 106.08, 451.00],
+  ["M9", 46.08, 489.00], ["M9", 46.08, 495.00], ["M9", 46.08, 501.00], ["M9", 106.08, 489.00], ["M9", 106.08, 495.00], ["M9", 106.08, 501.00],
+  ["M9", 46.08, 539.00], ["M9", 46.08, 545.00], ["M9", 46.08, 551.00], ["M9", 106.08, 539.00], ["M9", 106.08, 545.00], ["M9", 106.08, 551.00],
+  ["M9", 46.08, 589.00], ["M9", 46.08, 595.00], ["M9", 46.08, 601.00], ["M9", 106.08, 589.00], ["M9", 106.08, 595.00], ["M9", 106.08, 601.00],
+  ["M9", 46.08, 639.00], ["M9", 46.08, 645.00], ["M9", 46.08, 651.00], ["M9", 106.08, 639.00], ["M9", 106.08, 645.00], ["M9", 106.08, 651.00],
+]

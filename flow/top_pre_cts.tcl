@@ -1,0 +1,44 @@
+# SRAM CLOCK PINS
+source $::env(PROJECT_ROOT)/flow/sram_clock_detach.tcl
+
+# TILE INSERTION DELAY
+# A routed tile's model gives its tree's insertion as the clock tree path of
+# its clock pin, and the tree builder clocks the taps that much ahead of the
+# block's registers. A placed tile's model has an ideal clock: its arcs count
+# from the pin, its early path is 0 and its late path (about 1.4 ns) is the
+# unbuffered clock net, which belongs to no tree. Balancing against it put
+# 1,517 delay buffers into the register tree, and legalisation then failed
+# (DPL-0036). With such a model the taps are balanced with the registers.
+set model [open [lindex [lsearch -all -inline $::env(SLOW_LIB_FILES) */saale_tile_slow.lib] 0]]
+set text [read $model]
+close $model
+if {![regexp {timing_type : min_clock_tree_path;\s+cell_rise\(scalar\) \{\s+values\("([0-9.]+)"\)} $text -> early]} {
+  utl::error FLW 9303 "The tile's model has no clock tree path on its clock pin."
+}
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST)]
+if {$early == 0} {
+  lappend ::env(CTS_ARGS) -no_insertion_delay
+  utl::report "Tile model with an ideal clock: taps balanced with the registers"
+
+  # Such a model also puts the whole unbuffered clock net of the tile on its
+  # pin (551 fF). On a leaf of the register tree it slowed the registers of
+  # that leaf by up to 1 ns, so each tile gets a tap of its own beside its
+  # clock pin, and the tree drives the tap.
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "saale_tile"} {
+      continue
+    }
+    regexp {g_tile\\?\[(\d+)\\?\]} [$inst getName] -> index
+    lassign [[$inst findITerm clk] getAvgXY] found x y
+    set x [expr {double([[$inst getBBox] xMax]) / $dbu + 1.0}]
+    set y [expr {double($y) / $dbu}]
+    insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -net clk \
+      -load_pins [get_pins "g_tile\\\[$index\\\].u_tile/clk"] \
+      -location [list $x $y] -buffer_name tile_tap_$index -net_name tile_clk_$index
+  }
+  utl::report "Tile taps: [llength [get_cells tile_tap_*]]"
+} else {
+  utl::report "Tile model with a clock tree of $early ps early: taps balanced against it"
+}
