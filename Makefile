@@ -10,7 +10,8 @@ SYNTH_DONT_USE ?= $(DONT_USE) *_ASAP7_75t_SL
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   PROJECT_ROOT=$(CURDIR) NUM_CORES=$(NUM_CORES)
 TILE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/saale_tile.mk WORK_HOME=$(CURDIR)/build/saale_tile
-TOP  = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/saale_tcl.mk WORK_HOME=$(CURDIR)/build/saale_tcl
+TOP  = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/saale_tcl.mk WORK_HOME=$(CURDIR)/build/saale_tcl \
+  SAALE_RTL=$(CURDIR)/build/saale_tcl/rtl
 
 # The GUI's save_image writes nothing here, so klayout draws the picture.
 LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
@@ -21,7 +22,8 @@ TILE_RESULTS = build/saale_tile/results/asap7/saale_tile/base
 TOP_RESULTS  = build/saale_tcl/results/asap7/saale_tcl/base
 
 .PHONY: tile-report top-report place tile tile-synth tile-floorplan tile-place tile-abstract tile-check \
-        top top-synth top-floorplan top-place top-check check clean-tile clean-top
+        top top-synth top-floorplan top-place top-cts top-grt top-route top-finish top-check check \
+        clean-tile clean-top
 
 place: tile-place
 
@@ -53,7 +55,13 @@ tile-report:
 	  RUN_LOG_NAME_STEM=report_placed run
 
 # TOP
+# The block is built from the RTL of the last commit that touched rtl/. The
+# archive keeps the commit's time on every file, so synthesis reruns only
+# when that commit changes.
 top-synth:
+	rm -rf build/saale_tcl/rtl && mkdir -p build/saale_tcl
+	git archive $$(git log -1 --format=%H -- rtl) rtl | tar -x -C build/saale_tcl
+	git log -1 --format='%h %s' -- rtl > build/saale_tcl/rtl/COMMIT
 	$(TOP) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
 
 top-floorplan: top-synth
@@ -71,6 +79,30 @@ top-report:
 	  RUN_LOG_NAME_STEM=report_global_place run
 	$(TOP) REPORT_ODB=$(CURDIR)/build/saale_tcl/placed.odb RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl \
 	  RUN_LOG_NAME_STEM=report_placed run
+
+# Each stage saves its database and starts from the one before, so a stage
+# reruns alone once its inputs change. The flow's run target hides the exit
+# code, so a report counts only with its last line.
+top_report = $(TOP) DONT_USE_CELLS="$(DONT_USE)" REPORT_STAGE=$(1) RUN_SCRIPT=$(CURDIR)/flow/top_report.tcl \
+  RUN_LOG_NAME_STEM=$(2) run && grep -q "^report done $(1)" build/saale_tcl/logs/asap7/saale_tcl/base/$(2).log
+TOP_LEFS = $(LEF_DIR)/fakeram7_256x256.lef $(CURDIR)/build/saale_tile/saale_tile.lef
+
+top-cts: top-place
+	$(TOP) DONT_USE_CELLS="$(DONT_USE)" cts
+	$(call top_report,4_cts,report_cts)
+
+top-grt: top-cts
+	$(TOP) DONT_USE_CELLS="$(DONT_USE)" grt
+	$(call top_report,5_1_grt,report_grt)
+
+top-route: top-grt
+	$(TOP) DONT_USE_CELLS="$(DONT_USE)" route
+
+top-finish: top-route
+	$(TOP) DONT_USE_CELLS="$(DONT_USE)" finish
+	$(call top_report,6_final,report_final)
+	export ODB=$(TOP_RESULTS)/6_final.odb DEF=build/saale_tcl/routed.def; \
+	  $(call picture,build/saale_tcl/routed.png,$(TOP_LEFS))
 
 # CHECKS
 check: tile-check top-check
