@@ -24,8 +24,8 @@ if {$routed} {
 
 write_timing_model -library_name saale_tcl_$corner $views/saale_tcl_$corner.lib
 source $::env(PROJECT_ROOT)/flow/min_arcs.tcl
-write_min_arcs $views/saale_tcl_$corner.lib clk
-write_input_setup $views/saale_tcl_$corner.lib clk
+write_output_arcs $views/saale_tcl_$corner.lib
+write_input_constraints $views/saale_tcl_$corner.lib
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/saale_tcl.lef

@@ -1,81 +1,85 @@
-# MINIMUM OUTPUT ARCS
-# write_timing_model gives each output one table, from its longest path, so a
-# level above would check hold against the slowest path to the pin. This adds
-# a second arc a pin from its shortest path. The timer keeps only the first of
-# two arcs with the same pins and condition, so both get conditions on the
-# test controls, which hold in every mode (function: both 0, shift: both 1).
-# The timer then takes the larger arc for setup and the smaller for hold. Run
-# in the session that wrote the model, with the same constraints and
-# parasitics.
+# PORT ARCS FROM THE LAYOUT
+# write_timing_model gives each output one table, from its longest path, and
+# read 10 to 15 ps under the layout's own arrival on the block's track bus.
+# Its input constraints leave out the clock gating checks. Both procs below
+# run in the session that wrote the model, with the same constraints and
+# parasitics, and put the layout's own figures into the model.
 
-proc min_arc_table {name values} {
-  return "        $name\(template_1\) \{\n          index_1(\"[join $::min_arc_loads {, }]\");\n          values(\"[join $values {,}]\");\n        \}\n"
+proc arc_table {name loads values} {
+  return "        $name\(template_1\) \{\n          index_1(\"[join $loads {, }]\");\n          values(\"[join $values {,}]\");\n        \}\n"
 }
 
-proc min_arc_group {group condition} {
-  return [string map [list "timing_type : rising_edge;\n" "timing_type : rising_edge;\n        when : \"$condition\";\n"] $group]
-}
-
-proc write_min_arcs {library clock} {
+# Each output gets a longest-path and a shortest-path arc, measured at every
+# load of the index. The timer keeps only the first of two arcs with the same
+# pins and condition, so both carry conditions on the test controls, which
+# hold in every mode (function: both 0, shift: both 1). The timer then takes
+# the larger arc for setup and the smaller for hold.
+proc write_output_arcs {library} {
   set stream [open $library r]
   set text [read $stream]
   close $stream
 
   if {![regexp {index_1\("([^"]+)"\)} $text -> loads]} {
-    error "write_min_arcs: no load index in $library"
+    error "write_output_arcs: no load index in $library"
   }
-  set ::min_arc_loads [lmap load [split $loads ,] {string trim $load}]
+  set loads [lmap load [split $loads ,] {string trim $load}]
 
-  # Shortest arrival and its slew at every output, for each load of the index.
+  # ARRIVALS AND SLEWS
   set outputs [all_outputs]
   set arcs [dict create]
-  foreach load $::min_arc_loads {
+  foreach load $loads {
     set_load $load $outputs
     foreach port $outputs {
       set name [get_full_name $port]
-      foreach edge {rise fall} {
-        set ends [find_timing_paths -${edge}_to $port -path_delay min -group_path_count 1]
-        if {[llength $ends] == 0} {
-          continue
+      foreach delay {max min} {
+        foreach edge {rise fall} {
+          set ends [find_timing_paths -${edge}_to $port -path_delay $delay -group_path_count 1]
+          if {[llength $ends] == 0} {
+            continue
+          }
+          set arrival [get_property [lindex [get_property [lindex $ends 0] points] end] arrival]
+          dict lappend arcs $name,$delay,$edge,delay [format %.5f $arrival]
+          dict lappend arcs $name,$delay,$edge,slew [format %.5f [get_property $port slew_${delay}_$edge]]
         }
-        set points [get_property [lindex $ends 0] points]
-        set arrival [get_property [lindex $points end] arrival]
-        set slew [get_property $port slew_min_$edge]
-        dict lappend arcs $name,$edge,delay [format %.5f $arrival]
-        dict lappend arcs $name,$edge,slew [format %.5f $slew]
       }
     }
   }
 
-  # One timing group after each output pin's first, from the same clock.
+  # TIMING GROUPS
   set count 0
   foreach port $outputs {
     set name [get_full_name $port]
-    if {![dict exists $arcs $name,rise,delay] || ![dict exists $arcs $name,fall,delay]} {
-      continue
-    }
-    set group "      timing() \{\n        related_pin : \"$clock\";\n        timing_type : rising_edge;\n"
-    append group [min_arc_table cell_rise [dict get $arcs $name,rise,delay]]
-    append group [min_arc_table rise_transition [dict get $arcs $name,rise,slew]]
-    append group [min_arc_table cell_fall [dict get $arcs $name,fall,delay]]
-    append group [min_arc_table fall_transition [dict get $arcs $name,fall,slew]]
-    append group "      \}\n"
     set start [string first "pin(\"$name\") \{" $text]
     if {$start < 0} {
-      error "write_min_arcs: no pin $name in $library"
+      error "write_output_arcs: no pin $name in $library"
     }
     set timing [string first "      timing() \{" $text $start]
     set close [string first "\n      \}\n" $text $timing]
-    if {$timing < 0 || $close < 0} {
-      error "write_min_arcs: no timing group for $name in $library"
+    set next [string first "    pin(\"" $text [expr {$start + 1}]]
+    if {$timing < 0 || $close < 0 || ($next >= 0 && $timing > $next)} {
+      continue
     }
     set at [expr {$close + 9}]
-    set longest [string range $text $timing [expr {$at - 1}]]
-    if {[regexp {related_pin : "([^"]+)"} $longest -> related]} {
-      set group [string map [list "related_pin : \"$clock\"" "related_pin : \"$related\""] $group]
+    if {![regexp {related_pin : "([^"]+)"} [string range $text $timing $at] -> related]} {
+      error "write_output_arcs: no related pin for $name in $library"
     }
-    set groups [min_arc_group $longest "!test_mode"][min_arc_group $longest "test_mode"]
-    append groups [min_arc_group $group "!test_mode & !scan_en"][min_arc_group $group "test_mode & scan_en"]
+    if {![dict exists $arcs $name,max,rise,delay] || ![dict exists $arcs $name,max,fall,delay]
+        || ![dict exists $arcs $name,min,rise,delay] || ![dict exists $arcs $name,min,fall,delay]} {
+      utl::warn ORD 9001 "write_output_arcs: $name keeps the model's own arc, since the layout has no path on each edge"
+      continue
+    }
+    set groups ""
+    foreach {delay conditions} {max {"!test_mode" "test_mode"} min {"!test_mode & !scan_en" "test_mode & scan_en"}} {
+      foreach condition $conditions {
+        append groups "      timing() \{\n        related_pin : \"$related\";\n        timing_type : rising_edge;\n"
+        append groups "        when : \"$condition\";\n"
+        append groups [arc_table cell_rise $loads [dict get $arcs $name,$delay,rise,delay]]
+        append groups [arc_table rise_transition $loads [dict get $arcs $name,$delay,rise,slew]]
+        append groups [arc_table cell_fall $loads [dict get $arcs $name,$delay,fall,delay]]
+        append groups [arc_table fall_transition $loads [dict get $arcs $name,$delay,fall,slew]]
+        append groups "      \}\n"
+      }
+    }
     set text "[string range $text 0 [expr {$timing - 1}]]$groups[string range $text $at end]"
     incr count
   }
@@ -83,16 +87,14 @@ proc write_min_arcs {library clock} {
   set stream [open $library w]
   puts -nonewline $stream $text
   close $stream
-  utl::report "Minimum arcs added to $count outputs of $library"
+  utl::report "Output arcs from the layout on $count outputs of $library"
   set_load 5.0 $outputs
 }
 
-# INPUT SETUP FROM THE LAYOUT
-# The model's setup constraints leave out the clock gating checks, so an
-# input whose worst path ends at a clock gate's enable reads up to 20 ps
-# optimistic. Each setup constraint is raised to what the layout needs
-# without uncertainty.
-proc write_input_setup {library clock} {
+# Each input's setup and hold constraints become what the layout needs
+# without uncertainty: the capture period less the slack and the arrival
+# that the SDC gives the port for setup, that arrival less the slack for hold.
+proc write_input_constraints {library} {
   set stream [open $library r]
   set text [read $stream]
   close $stream
@@ -107,26 +109,27 @@ proc write_input_setup {library clock} {
       continue
     }
     set end [string first "\n    \}\n" $text $start]
-    set setup [string first "timing_type : setup_rising;" $text $start]
-    if {$setup < 0 || $setup > $end} {
-      continue
-    }
-    foreach edge {rise fall} {
-      set ends [find_timing_paths -${edge}_from $port -path_delay max -group_path_count 1]
-      if {[llength $ends] == 0} {
+    foreach {check delay} {setup_rising max hold_rising min} {
+      set group [string first "timing_type : $check;" $text $start]
+      if {$group < 0 || $group > $end} {
         continue
       }
-      # What the port may take after its clock edge: the capture period
-      # less the slack and the arrival that the SDC gives the port.
-      set end [lindex $ends 0]
-      set capture [get_property $end endpoint_clock]
-      set launch [get_property [lindex [get_property $end points] 0] arrival]
-      set needed [expr {[get_property $capture period] - [get_property $end slack] - $launch}]
-      set table [string first "${edge}_constraint(scalar) \{" $text $setup]
-      set open [string first "values(\"" $text $table]
-      set close [string first "\")" $text $open]
-      set given [string range $text [expr {$open + 8}] [expr {$close - 1}]]
-      if {$needed > $given + 0.5} {
+      foreach edge {rise fall} {
+        set ends [find_timing_paths -${edge}_from $port -path_delay $delay -group_path_count 1]
+        if {[llength $ends] == 0} {
+          continue
+        }
+        set path_end [lindex $ends 0]
+        set launch [get_property [lindex [get_property $path_end points] 0] arrival]
+        set slack [get_property $path_end slack]
+        if {$delay eq "max"} {
+          set needed [expr {[get_property [get_property $path_end endpoint_clock] period] - $slack - $launch}]
+        } else {
+          set needed [expr {$launch - $slack}]
+        }
+        set table [string first "${edge}_constraint(scalar) \{" $text $group]
+        set open [string first "values(\"" $text $table]
+        set close [string first "\")" $text $open]
         set text "[string range $text 0 [expr {$open + 7}]][format %.5f $needed][string range $text $close end]"
         incr count
       }
@@ -136,5 +139,5 @@ proc write_input_setup {library clock} {
   set stream [open $library w]
   puts -nonewline $stream $text
   close $stream
-  utl::report "Setup constraints raised on $count input edges of $library"
+  utl::report "Input constraints from the layout on $count edges of $library"
 }
