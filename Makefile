@@ -9,7 +9,8 @@ SYNTH_DONT_USE ?= $(DONT_USE) *_ASAP7_75t_SL
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   PROJECT_ROOT=$(CURDIR) NUM_CORES=$(NUM_CORES)
-TILE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/saale_tile.mk WORK_HOME=$(CURDIR)/build/saale_tile
+TILE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/saale_tile.mk WORK_HOME=$(CURDIR)/build/saale_tile \
+  SAALE_RTL=$(CURDIR)/build/saale_tile/rtl
 TOP  = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/saale_tcl.mk WORK_HOME=$(CURDIR)/build/saale_tcl \
   SAALE_RTL=$(CURDIR)/build/saale_tcl/rtl
 
@@ -22,6 +23,7 @@ TILE_RESULTS = build/saale_tile/results/asap7/saale_tile/base
 TOP_RESULTS  = build/saale_tcl/results/asap7/saale_tcl/base
 
 .PHONY: tile-report top-report place tile tile-synth tile-floorplan tile-place tile-abstract tile-check \
+        tile-cts tile-grt tile-route tile-finish tile-views \
         top top-synth top-floorplan top-place top-cts top-grt top-route top-finish top-check check \
         clean-tile clean-top
 
@@ -30,23 +32,74 @@ place: tile-place
 tile: tile-abstract
 
 # TILE
+# The hold buffers of the tile's inputs and scan paths crowded its east side.
+# The kit's delay cells (HB1xp67 to HB4xp67) give more delay a cell, so they
+# are freed here, and the platform's other *xp* cells stay barred.
+TILE_DONT_USE = $(filter-out *xp*_ASAP7*,$(DONT_USE)) *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* \
+  *xp75_ASAP7* AOI31xp67* OAI31xp67* INVxp67* NAND2xp67* NOR2xp67*
+
+# The tile is built from the RTL of the last commit that touched rtl/, kept
+# with the commit's time on every file, so synthesis reruns only when that
+# commit changes.
 tile-synth:
+	rm -rf build/saale_tile/rtl && mkdir -p build/saale_tile
+	git archive $$(git log -1 --format=%H -- rtl) rtl | tar -x -C build/saale_tile
+	git log -1 --format='%h %s' -- rtl > build/saale_tile/rtl/COMMIT
 	$(TILE) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
 
 tile-floorplan: tile-synth
-	$(TILE) DONT_USE_CELLS="$(DONT_USE)" floorplan
+	$(TILE) DONT_USE_CELLS="$(TILE_DONT_USE)" floorplan
 
 tile-place: tile-floorplan
-	$(TILE) DONT_USE_CELLS="$(DONT_USE)" place
-	cp $(TILE_RESULTS)/3_place.odb build/saale_tile/placed.odb
-	export ODB=build/saale_tile/placed.odb DEF=build/saale_tile/placed.def; \
-	  $(call picture,build/saale_tile/placed.png,$(LEF_DIR)/fakeregfile_64x64.lef)
+	$(TILE) DONT_USE_CELLS="$(TILE_DONT_USE)" place
+	cp -p $(TILE_RESULTS)/3_place.odb build/saale_tile/placed.odb
+	[ build/saale_tile/placed.png -nt build/saale_tile/placed.odb ] || { \
+	  export ODB=build/saale_tile/placed.odb DEF=build/saale_tile/placed.def; \
+	  $(call picture,build/saale_tile/placed.png,$(LEF_DIR)/fakeregfile_64x64.lef); }
+
+# Views of the placed tile serve the block until the routed tile's are newer.
+TILE_VIEW_RUN = $(TILE) DONT_USE_CELLS="$(TILE_DONT_USE)" RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl
+tile_views = rm -rf build/saale_tile/$(1) && mkdir -p build/saale_tile/$(1) && \
+  for corner in slow fast typical; do \
+    $(TILE_VIEW_RUN) ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(CURDIR)/build/saale_tile/$(1) \
+      ABSTRACT_ODB=$(CURDIR)/$(2) ABSTRACT_SPEF=$(3) RUN_LOG_NAME_STEM=$(1)_$$corner run || exit 1; \
+    test -s build/saale_tile/$(1)/saale_tile_$$corner.lib || exit 1; \
+  done; \
+  test -s build/saale_tile/$(1)/saale_tile.lef
 
 tile-abstract: tile-place
-	for corner in slow fast typical; do \
-	  $(TILE) DONT_USE_CELLS="$(DONT_USE)" ABSTRACT_CORNER=$$corner \
-	    RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl run || exit 1; \
-	done
+	$(call tile_views,placed_views,build/saale_tile/placed.odb,)
+	if [ ! build/saale_tile/routed_views/saale_tile.lef -nt build/saale_tile/placed.odb ]; then \
+	  cp build/saale_tile/placed_views/saale_tile* build/saale_tile/; fi
+
+tile-views: tile-finish
+	$(call tile_views,routed_views,$(TILE_RESULTS)/6_final.odb,$(CURDIR)/$(TILE_RESULTS)/6_final.spef)
+	cp build/saale_tile/routed_views/saale_tile* build/saale_tile/
+
+# The flow's run target hides the exit code, so the last line is looked for.
+tile_report = $(TILE) DONT_USE_CELLS="$(TILE_DONT_USE)" REPORT_STAGE=$(1) RUN_SCRIPT=$(CURDIR)/flow/tile_report.tcl \
+  RUN_LOG_NAME_STEM=$(2) run && grep -q "^report done $(1)" build/saale_tile/logs/asap7/saale_tile/base/$(2).log
+
+tile-cts: tile-place
+	$(TILE) DONT_USE_CELLS="$(TILE_DONT_USE)" cts
+	$(call tile_report,4_cts,report_cts)
+
+tile-grt: tile-cts
+	$(TILE) DONT_USE_CELLS="$(TILE_DONT_USE)" grt
+	$(call tile_report,5_1_grt,report_grt)
+
+tile-route: tile-grt
+	$(TILE) DONT_USE_CELLS="$(TILE_DONT_USE)" route
+
+tile-finish: tile-route
+	$(TILE) DONT_USE_CELLS="$(TILE_DONT_USE)" finish
+	$(call tile_report,6_final,report_final)
+	export ODB=$(TILE_RESULTS)/6_final.odb DEF=build/saale_tile/routed.def; \
+	  $(call picture,build/saale_tile/routed.png,$(LEF_DIR)/fakeregfile_64x64.lef)
+
+# A stage and all after it run again: make tile-clean-cts tile-finish
+tile-clean-%:
+	$(TILE) clean_$*
 
 tile-report:
 	$(TILE) REPORT_ODB=$(CURDIR)/$(TILE_RESULTS)/3_3_place_gp.odb RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl \

@@ -4,7 +4,8 @@ export DESIGN_NICKNAME  = saale_tile
 
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND = slang
-export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/rtl/, \
+SAALE_RTL ?= $(PROJECT_ROOT)/rtl
+export VERILOG_FILES = $(addprefix $(SAALE_RTL)/, \
   saale_pkg.sv saale_clock_gate.sv saale_win_ram.sv \
   saale_tile_window.sv saale_tile_template.sv saale_tile_sequencer.sv \
   saale_tile_fit.sv saale_tile_result.sv saale_tile.sv)
@@ -51,6 +52,13 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export SCAN_CHAINS = 2
 
 # CLOCK TREE
+# LVT buffers only, and strong ones: with BUFx4 and BUFx8 the tree had one
+# level more and came to 300 to 345 ps at the flops, against 278 to 296.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/tile_rc.tcl
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/tile_clock_detach.tcl
+export SAALE_POST_TREE_TCL = $(PROJECT_ROOT)/flow/tile_clock_attach.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
 export SAALE_SDC = $(PROJECT_ROOT)/constraints/saale_tile.flow.sdc

@@ -1,7 +1,9 @@
 # WINDOW BUFFER
-# Placed 12 um in from the east edge, centred on the tile's height, in R0, so
-# that its pins on the west edge face the fit logic and the port pins on the
-# east edge keep a clear way in.
+# Placed 24 um in from the west edge, centred on the tile's height, in R0, so
+# that its pins on the west edge face the fit logic. The buffer blocks M1 to
+# M4. Placed 12 um from the east edge it stood in front of 28 um of the
+# port pins, whose wires then crowded round it and overflowed the global
+# route there.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -11,9 +13,8 @@ foreach inst [$block getInsts] {
   if {![$master isBlock]} {
     continue
   }
-  set width [expr {double([$master getWidth]) / $dbu}]
   set height [expr {double([$master getHeight]) / $dbu}]
-  set x [expr {double([$core xMax]) / $dbu - 12.0 - $width}]
+  set x [expr {double([$core xMin]) / $dbu + 24.0}]
   set y [expr {(double([$core yMin] + [$core yMax]) / $dbu - $height) / 2.0}]
   set y [expr {round($y / 0.27) * 0.27}]
   set x [expr {round($x / 0.054) * 0.054}]
