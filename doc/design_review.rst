@@ -76,3 +76,12 @@ The latency recount from the RTL stages gives the last result at T+43 in the wor
 after an idle tile. The testbench measures up to 45 at full load, where lost cycles carry
 into later crossings, and 46 in the lost run (run bench-4). The Saale-TCL
 specification, section Latency, lists the stages and both effects.
+
+One change to the architecture came later, from the testbench rather than from this review.
+The lost run missed the bound (50 cycles) because records of tracks that could no longer
+complete still waited for templates after their window closed. The tile now reports its
+incomplete slots at each close, the record store sends those records to the tile without a
+fetch, and lost results wait behind the tile's fitted results (the Saale-TCL specification,
+sections Sequencer, Record store and Result queue and credits). This change has been
+checked by ``+test=lost`` and the mutants of the sign-off run only. It has not had a review
+of the kind above.
