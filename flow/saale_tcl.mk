@@ -85,7 +85,11 @@ export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/top_pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/top_post_cts.tcl
 export SAALE_SDC = $(PROJECT_ROOT)/constraints/saale_tcl.flow.sdc
-export HOLD_SLACK_MARGIN = 10
+# Every scan hop is a bare QN to SI wire, so a hop to a register clocked a
+# few ps later already fails hold. A margin of 10 ps took 17,206 hold
+# buffers and legalisation failed (DPL-0036). 3 ps is kept over the SDC's
+# 8 ps of uncertainty.
+export HOLD_SLACK_MARGIN = 3
 export SETUP_SLACK_MARGIN = 0
 
 # FINISH

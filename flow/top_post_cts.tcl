@@ -10,11 +10,14 @@ set ::clock_tree_built 1
 source $::env(SAALE_SDC)
 estimate_parasitics -placement
 
-# TILE TAPS
-# The tree builder balances a tap's input with the registers, so the tile's
-# pin came out one tap delay late (about 180 ps into a placed tile's model),
-# and hold repair ran out of buffers (RSZ-0060). Each tap is moved to the
-# tree net nearby whose arrival is that much ahead of the registers' mean.
+# SUBTREES
+# The tree builder balances the input of a tile's tap or of a clock gate with
+# the registers, so everything below came out late by the tap's or the gate's
+# subtree: the tiles by about 210 ps (a placed tile's model puts 551 fF on the
+# pin), the gated registers by 75 to 300 ps. Hold repair then ran out of
+# buffers (RSZ-0060, 9,453 buffers, still -137 ps). Each tap and gate is moved
+# to the ungated tree net nearby whose arrival brings its own sinks nearest
+# the ungated registers' mean. A gate's enable then has that much less time.
 proc slow_arrival {pin} {
   set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
   if {![dict exists $found clk slow]} {
@@ -23,82 +26,138 @@ proc slow_arrival {pin} {
   return [dict get $found clk slow]
 }
 
-set taps [get_cells -quiet tile_tap_*]
-if {[llength $taps]} {
+proc sta_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# Clock pins of the registers and macros below a net, through the tree's buffers
+proc subtree_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] && [$iterm getIoType] ne "INPUT"} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[string match clkbuf_* [$inst getName]] || [string match tile_tap_* [$inst getName]]} {
+          lappend next [[$inst findITerm Y] getNet]
+        } elseif {![string match clkload* [$inst getName]]} {
+          lappend sinks $iterm
+        }
+      }
+    }
+    set nets $next
+  }
+  return $sinks
+}
+
+# A gate's delay depends on the slew at its new input, so the move is made
+# twice, the second time from the arrivals after the first.
+for {set pass 1} {$pass <= 2} {incr pass} {
   sta::worst_slack_cmd max
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set total 0.0
-  set count 0
-  foreach pin [all_registers -clock_pins] {
-    if {[string match *saale_tile* [get_property [get_cells -of_objects $pin] ref_name]]
-        || [string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+
+  set free_total 0.0
+  set free_count 0
+  set movers {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set input [$inst findITerm CLK]
+      set output [$inst findITerm GCLK]
+    } elseif {[string match tile_tap_* [$inst getName]]} {
+      set input [$inst findITerm A]
+      set output [$inst findITerm Y]
+    } elseif {[string match SDFH* $master] && [sram_leaf_is_free [[$inst findITerm CLK] getNet]]} {
+      set arrival [slow_arrival [sta_pin [$inst findITerm CLK]]]
+      if {$arrival ne ""} {
+        set free_total [expr {$free_total + $arrival}]
+        incr free_count
+      }
+      continue
+    } else {
       continue
     }
-    set arrival [slow_arrival $pin]
-    if {$arrival ne ""} {
-      set total [expr {$total + $arrival}]
-      incr count
+    if {![sram_leaf_is_free [$input getNet]]} {
+      continue
     }
+    lappend movers [list $inst $input $output]
   }
-  set mean [expr {$total / $count}]
+  set mean [expr {$free_total / $free_count}]
 
   set candidates {}
   foreach inst [$block getInsts] {
     if {[string match clkbuf_* [$inst getName]] && [sram_leaf_is_free [[$inst findITerm Y] getNet]]} {
-      lassign [$inst getLocation] x y
-      set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
-      set arrival [slow_arrival $output]
+      set arrival [slow_arrival [sta_pin [$inst findITerm Y]]]
       if {$arrival ne ""} {
+        lassign [$inst getLocation] x y
         lappend candidates [list $inst $arrival $x $y]
       }
     }
   }
 
-  foreach tap $taps {
-    set name [get_full_name $tap]
-    set inst [$block findInst $name]
-    set input [get_pins $name/A]
-    set tile_pin [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]] -filter "direction == input"] 0]
-    set delay [expr {[slow_arrival $tile_pin] - [slow_arrival $input]}]
+  set moved 0
+  foreach mover $movers {
+    lassign $mover inst input output
+    set start [slow_arrival [sta_pin $input]]
+    set total 0.0
+    set count 0
+    foreach sink [subtree_sinks [$output getNet]] {
+      set arrival [slow_arrival [sta_pin $sink]]
+      if {$arrival ne ""} {
+        set total [expr {$total + $arrival}]
+        incr count
+      }
+    }
+    if {$start eq "" || $count == 0} {
+      continue
+    }
+    set delay [expr {$total / $count - $start}]
     set target [expr {$mean - $delay}]
-    lassign [$inst getLocation] tx ty
+    lassign [$inst getLocation] ix iy
     set best ""
-    set best_error 1e30
+    set best_error [expr {abs($start - $target)}]
     foreach candidate $candidates {
       lassign $candidate buffer arrival x y
-      set distance [expr {double(abs($x - $tx) + abs($y - $ty)) / $dbu}]
+      set distance [expr {double(abs($x - $ix) + abs($y - $iy)) / $dbu}]
       if {$distance > 120.0} {
         continue
       }
-      # About 0.3 ps a micron of M5 wire to the tap, taken as the cost of
-      # reaching a farther net.
+      # About 0.3 ps a micron of M5 wire, taken as the cost of a farther net.
       set error [expr {abs($arrival - $target) + 0.3e-12 * $distance}]
-      if {$error < $best_error} {
+      if {$error < $best_error - 10e-12} {
         set best $buffer
         set best_error $error
       }
     }
     if {$best eq ""} {
-      utl::error FLW 9304 "No tree net within 120 um of $name."
+      continue
     }
     set net [[$best findITerm Y] getNet]
-    [$inst findITerm A] disconnect
-    [$inst findITerm A] connect $net
-    utl::report [format "Tap %s: delay %.1f ps, target %.1f ps, now on %s" $name \
-      [expr {$delay * 1e12}] [expr {$target * 1e12}] [$net getName]]
+    $input disconnect
+    $input connect $net
+    incr moved
+    utl::report [format "Subtree %s: %.1f ps below its input, from %.1f to %.1f ps, on %s" [$inst getName] \
+      [expr {$delay * 1e12}] [expr {$start * 1e12}] [expr {$target * 1e12}] [$net getName]]
   }
+  utl::report [format "Pass %d: subtrees moved: %d of %d, ungated registers' mean %.1f ps" $pass $moved [llength $movers] \
+    [expr {$mean * 1e12}]]
   estimate_parasitics -placement
-  sta::worst_slack_cmd max
-  foreach tap $taps {
-    set tile_pin [lindex [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $tap]/Y]] -filter "direction == input"] 0]
-    utl::report [format "Tile clock %s at %.1f ps, registers' mean %.1f ps" [get_full_name $tile_pin] \
-      [expr {[slow_arrival $tile_pin] * 1e12}] [expr {$mean * 1e12}]]
-  }
 }
+
 orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/4_1_tree.sdc
 
-repair_timing_helper
-detailed_placement
+# Shift paths between the clock gates' branches need hold buffers at nearly
+# every register; the stock limit of 20% of the cells stopped repair
+# (RSZ-0060) with 9,453 buffers.
+repair_timing_helper -max_buffer_percent 40
+
+# The hold buffers crowd the record stores beside the SRAMs, where the
+# legaliser's stock reach left 72 cells unplaced (DPL-0036).
+detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
 check_placement -verbose

@@ -16,6 +16,36 @@ if {![regexp {timing_type : min_clock_tree_path;\s+cell_rise\(scalar\) \{\s+valu
   utl::error FLW 9303 "The tile's model has no clock tree path on its clock pin."
 }
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST)]
+
+# CLOCK GATES
+# Below each gate the tree builder put two levels of buffers, which made the
+# gated registers 75 to 300 ps later than the free ones, and differently from
+# gate to gate. Chains stitched by location then took 17,206 hold buffers, and
+# legalisation failed (DPL-0036). A gate of at most 24 registers drives them
+# itself as an ICGx4 and gets no tree. The roots and the larger gated nets
+# are the only nets that the tree builder is given.
+set block [ord::get_db_block]
+set tree_nets {}
+foreach port {clk axi_clk} {
+  lappend tree_nets [[[$block findBTerm $port] getNet] getName]
+}
+set strong [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set direct 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {[llength [$net getITerms]] - 1 <= 24} {
+    $inst swapMaster $strong
+    incr direct
+  } else {
+    lappend tree_nets [$net getName]
+  }
+}
+# The tree builder looks the names up in the database, as one plain string.
+lappend ::env(CTS_ARGS) -clk_nets [join $tree_nets " "]
+utl::report "Clock gates driving their registers: $direct; nets for the tree builder: [llength $tree_nets]"
 if {$early == 0} {
   lappend ::env(CTS_ARGS) -no_insertion_delay
   utl::report "Tile model with an ideal clock: taps balanced with the registers"
