@@ -1,8 +1,11 @@
 Mutants
 =======
 
-The sign-off command's mutant check, 30 mutants over all modules (bar 85%) and 20 more in
-control logic (bar 70%).
+The sign-off command's mutant check draws 30 mutants over all modules and 20 more in
+control logic. The bars are 26 of 30 and 14 of 20. The tile's draw is made in tile 0 as the
+block's testbench instantiates it, and the block's draw covers every module of the block.
+The draw follows the text of each expression, so it has stayed the same while only the
+testbench changed.
 
 Block, bench-1 (8 runs)
 -----------------------
@@ -24,25 +27,118 @@ fraction index bit 6 stuck at 1 (tile 1)                   survives (below)
 =========================================================  =========================================
 
 With the new runs, and the failing lost run left out for that one draw, the check gave 28
-of 30 and 19 of 20. Three survivors remain, each a weakness of the bench:
-
-- ``tpl_op_done[0]`` stuck at 1 answers COMMIT before the north copy is written. A
-  read-back right after the answer returns the staging word, so an early answer looks
-  right. A template use within the gap needs a fetch that comes about 25 cycles later.
-- The fraction index bit 6 reaches past the 464-bit word. The simulator drops the extra
-  bit and returns the right fraction, so no bench on this simulator sees it.
-- ``alloc_valid`` stuck at 1 writes only the bank after the current one, which belongs to
-  the kept crossing three kept crossings back, and no legal traffic fetches from it then.
+of 30 and 19 of 20.
 
 Tile, bench-1 (8 runs)
 ----------------------
 
-29 of 30 and 17 of 20, both bars met. Survivors:
+29 of 30 and 17 of 20, both bars met. The survivors were the newer-crossing case of a lost
+track, ``head_q[1]`` inverted in the result queue and ``issue_lost`` stuck at 1 as the load
+enable of the lost track's fields.
 
-- ``bank_valid && distance != 0 && !distance[4]`` stuck at 0: the newer-crossing case of a
-  lost track, reached only when a template of crossing c arrives after crossing c+2's rows
-  have taken its bank.
-- ``head_q[1]`` inverted in the result queue, and ``issue_lost`` stuck at 1 as the load
-  enable of the lost track's fields (two mutants): not yet analysed.
+Both levels, bench-4 and bench-5 (12 runs)
+------------------------------------------
 
-Since bench-2 the lost run fails, so neither level's mutants can run (``signoff/pending``).
+Bench-4 is the testbench at the RTL of commit c6c098a, the first with the close report and
+the drop port. Bench-5 is the testbench of this record's commit on the same RTL. Both were
+run with ``signoff run`` and ``--only lock,design,bench,coverage,mutants`` at both levels.
+
+=====  =======  =============  ===============  ==============  =========================
+level  run      all            control          lines/branches  bench run time (12 runs)
+=====  =======  =============  ===============  ==============  =========================
+tile   bench-4  28 of 30       18 of 20         100% / 100%     8.1 s
+tile   bench-5  29 of 30       18 of 20         100% / 100%     9.1 s
+block  bench-4  27 of 30       18 of 20         100% / 100%     7.8 s
+block  bench-5  28 of 30       19 of 20         100% / 100%     9.7 s
+=====  =======  =============  ===============  ==============  =========================
+
+In both tile runs the command proved one mutant of the first draw equivalent and replaced
+it. The bench run time is the command's ``rtl_simulation_s`` figure for the 12 runs. Both
+bench-5 runs pass every run with no mutant on, with 40 tracks a crossing and a worst latency
+of 45 cycles in the workload run.
+
+Survivors of bench-4 and what became of them:
+
+=====  =====  ================================================  ==========================================
+level  no.    mutant                                            status in bench-5
+=====  =====  ================================================  ==========================================
+tile   20     ``close_valid`` stuck at 1 (tile 0)               killed, run resets (reset between two closes)
+tile   13     newer-crossing term of ``lost_ready`` stuck at 0  survives, not reached by legal traffic
+tile   91     ``drop_credit`` high in every cycle               survives, not reached by the bench
+tile   105    close fields loaded in every cycle                equivalent at the block's ports
+block  11     ``close_valid`` next value inverted (tile 0)      killed, run resets (reset between two closes)
+block  107    bank 3's lost marks cleared by the other banks    killed, run resets (stale bank tags)
+block  7      fraction index bit 6 stuck at 1 (tile 1)          survives, not seen on this simulator
+block  19     ``tpl_op_done[0]`` stuck at 1                     survives, no test yet
+block  92     ``alloc_valid`` stuck at 1 (fetch bank tags)      survives, not reached by legal traffic
+=====  =====  ================================================  ==========================================
+
+Each kill was first shown on a copy of the RTL with the one change, built with the bench's
+Verilator command: mutant 20 in tile 0's window bookkeeping only, mutant 107 in tile 7's
+record store only (for each of its four banks in turn). With the change, runs resets and
+resets with seed 2 fail, and they pass on the unchanged RTL. The sign-off draw then
+confirmed the kills.
+
+Killed
+~~~~~~
+
+Mutant 20 reports a close in every cycle, also in reset, with the crossing and mask of the
+last real close. After a core reset that last close is still reported. The run resets now
+keeps an empty crossing A in record bank 0, resets the core after A's close has reached the
+tiles and before the next close, and keeps crossing B, which takes bank 0 again before any
+close follows the reset. Bank 0's tag still names A, so the held report marks all of B's
+slots in tile 0 and B's tracks there leave as lost. Four trials at ROW_OFFSET 4, 9, 14 and 19
+all fail with the mutant.
+
+Mutant 11 is drawn on the register's next value, which Yosys builds as one AND of the reset
+and ``win_close``. Inverting it raises ``close_valid`` in almost every cycle, so the same
+trials catch it. A copy of the RTL with only the reset value inverted passes every run; that
+narrower change is equivalent, because its single report in the first cycle after the reset
+only marks banks that are allocated, and so cleared, before they take a record.
+
+Mutant 107 is drawn on bank 3 of tile 7's record store. Its marks are cleared when another
+bank is allocated and kept when bank 3 itself is. The run resets now keeps crossings X to X+3
+in the four banks after a core reset and stops selection. After a second reset it resumes at
+crossing K = X+34 and gives tracks first to crossing K+j, for j = 0 to 3 in four trials. The
+close of K+j-2 (the unkept X+32 or X+33, or K or K+1 without tracks) equals bank j's old tag
+and marks all its slots just before K+j takes bank j. The RTL clears the marks at that
+allocation. With the mutant on bank j they stay, and K+j's records of tile 7 are dropped.
+
+Equivalent
+~~~~~~~~~~
+
+Mutant 105 loads ``close_xing`` in every cycle instead of only with ``win_close``. The block
+reads it only in a cycle with ``close_valid``, which is ``win_close`` of the cycle before and
+zero after reset, so in every such cycle the register holds the value loaded with that
+``win_close`` in either version. The tile's port differs only between reports, where the
+tile's port table gives it no meaning, and the block's ports cannot see it. With the change
+in all eight tiles, all 12 runs pass.
+
+Still surviving
+~~~~~~~~~~~~~~~
+
+- 13: the newer-crossing term matters only for a template of crossing c that reaches the
+  tile after the first row or the close of c+2 has retagged its window bank. Records of c
+  whose slot lacks rows at c's close are dropped without a template, and the others are
+  fetched and read within the latency bound, while c+2's first row comes 30 cycles after
+  c's window. We found no legal sequence that delays a template by that much.
+- 91: with a drop credit in every cycle the record store sends dropped records one a cycle.
+  The tile's two-entry drop buffer overflows only when three dropped records reach it before
+  it retires the first, that is, at least three unfetched records of one crossing at the
+  close while the tile picks or has no room for two cycles. A probe in a copy of the RTL,
+  with this mutant in every tile, flagged such an arrival in about 1,400 runs over ROW_OFFSET
+  0 to 25, lost patterns, row and record orders and seeds, and flagged none. Where bursts
+  were counted, at most three records of one tile were dropped in consecutive cycles. The
+  lost run now includes the setting that gives such bursts on tile 0 (ROW_OFFSET 0, records
+  and rows late, half the tiles without rows in every other crossing), so that on the RTL a
+  third drop waits for a credit.
+- 7: the bit adds 512 to the fraction's bit offset, past the 464-bit entry. The part-select
+  is built with a 10-bit signed offset, and the simulator returns the right fraction. On the
+  RTL, runs vectors, workload and order pass with the bit forced, and in the command's netlist
+  every run passes.
+- 19: COMMIT is answered when the south copy is written, and the north copy follows at set
+  0's next cycle without a fetch. A read-back or a template use between the two needs set 0
+  to fetch for about 20 cycles in a row while set 1 has a free cycle. Not tried in this round.
+- 92: the mutant writes the bus crossing into the tag of the bank after the current one.
+  That bank's records were fetched or dropped before the current crossing began, and a close
+  always names a crossing older than the bus, so the tag is never compared equal.

@@ -1547,6 +1547,67 @@ module saale_tb;
     axi_read(REG_STAGE + 8'hC, data, resp);
     if (resp !== OKAY || data !== 32'h0) fail($sformatf("STAGE3 after both resets: %h, %b", data, resp));
 
+    // reset between two closes
+    // The empty kept crossing A takes record bank 0, and the core is reset after A's close
+    // reaches the tiles and before the next close. Crossing B is kept before any close follows
+    // the reset, so it takes bank 0 while the bank's tag still names A. B's tracks are fitted.
+    drain();
+    for (int k = 0; k < 4; k++) begin
+      int ro = 4 + 5 * k;
+      int start_a;
+      int start_b;
+      core_reset(CORE_RESET_CYCLES);
+      ctrl_write(ctrl_value(1, 7, ro));
+      wait_crossing_start();
+      start_a = cycle;
+      wait_cycles(ro + 36);
+      core_reset(start_a + 3 * XING_CYCLES - 3 - cycle - 1);
+
+      // B is planned at the next start, before the write returns
+      bench_ro = ro;
+      traffic = 1;
+      ctrl_write(ctrl_value(1, 7, ro));
+      start_b = start_a + 4 * XING_CYCLES;
+      if (cycle + 2 >= start_b)
+        fail($sformatf("CTRL write after a reset done in cycle %0d, crossing B starts in %0d", cycle, start_b));
+      traffic = 0;
+      wait_cycles(7 * XING_CYCLES);
+    end
+
+    // stale bank tags
+    // Crossings X to X+3 take the four record banks after a core reset, and selection stops.
+    // After a second reset selection resumes at crossing K = X+34, and K+j is the first
+    // crossing with tracks. The close of K+j-2, unkept or without tracks, names the old tag of
+    // bank j and marks all its slots, and K+j takes bank j after that. The allocation clears
+    // the marks, so the tracks of K+j are fitted. ROW_OFFSET 12 keeps every close away from an
+    // allocation's cycle.
+    for (int j = 0; j < 4; j++) begin
+      int start_k;
+      core_reset(CORE_RESET_CYCLES);
+      ctrl_write(ctrl_value(1, 7, 12));
+      wait_crossing_start();
+      start_k = cycle + 34 * XING_CYCLES;
+      wait_cycles(3 * XING_CYCLES + 2);
+      ctrl_write(ctrl_value(0, 7, 12));
+      wait_cycles(start_k - 3 * XING_CYCLES - cycle);
+      core_reset(CORE_RESET_CYCLES);
+      wait_cycles(start_k - XING_CYCLES - 5 - cycle);
+      bench_ro = 12;
+      knob_tracks = (j == 0) ? MAX_TRACKS : 0;
+      traffic = 1;
+      wait_cycles(7);
+      ctrl_write(ctrl_value(1, 7, 12));
+      if (cycle + 2 >= start_k)
+        fail($sformatf("CTRL write done in cycle %0d, crossing K starts in %0d", cycle, start_k));
+      for (int i = 1; i <= j; i++) begin
+        wait_cycles(start_k + (i - 1) * XING_CYCLES - 5 - cycle);
+        if (i == j) knob_tracks = MAX_TRACKS;
+      end
+      wait_cycles(4 * XING_CYCLES);
+      drain();
+    end
+    knob_tracks = MAX_TRACKS;
+
     // traffic again, exact
     wait_cycles(2 * XING_CYCLES);
     restart_counters();
@@ -1898,6 +1959,17 @@ module saale_tb;
     knob_lost_share = 40;
     knob_mix_orders = 1;
     wait_cycles(40 * XING_CYCLES);
+
+    // records and rows late, half the tiles without rows in every other crossing
+    // Slots 2 to 4 of a tile can still wait for templates at the close, so three records of
+    // the tile are dropped and the third waits for a drop credit.
+    change_offset(13, 0);
+    knob_lost_share = 0;
+    knob_mix_orders = 0;
+    knob_half_lost = 2;
+    knob_row_mode = 2;
+    knob_record_mode = 1;
+    wait_cycles(24 * XING_CYCLES);
     drain();
     check_counters("lost");
     $display("lost: %0d lost tracks, worst latency %0d", expect_count[CNT_TRACK_LOST], worst_latency);
