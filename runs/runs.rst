@@ -45,3 +45,6 @@ in the tile, 5,083 and 5,082 in the block).
 
 Records: ``tile-place.rst``, ``block-place.rst``, ``block-place.rst``, ``latency.rst``, ``mutants.rst`` and
 ``num_hyp.rst``.
+
+The scan shift, reset, flat timing, clock and area checks of the project, with their runs
+and the bad inputs on which each was seen to fail, are in the record Own checks.

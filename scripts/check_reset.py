@@ -7,9 +7,10 @@ import sys
 import gatesim
 from gatesim import CheckError
 
-# Control outputs are those that the interface defines from reset on, with the
-# inputs idle: the valids, readies and credit pulses that a neighbour acts on,
-# the AXI outputs, which the AXI reset drops to 0, and trk_out, which follows
+# Control outputs are those that the Saale-TCL interface, section Resets, and
+# the tile ports of the specification define from reset on, with the inputs
+# idle: the valids, readies and credit pulses that a neighbour acts on, the
+# AXI outputs, which the AXI reset drops to 0, and trk_out, which follows
 # trk_in by a cycle in reset too. res_data and scan_out carry flop contents
 # that no reset clears, and they are read only beside a valid or in test.
 CONTROL = {

@@ -10,7 +10,7 @@ from gatesim import CheckError
 
 CHAINS = {"tile": 2, "top": 18}
 TILE_CHAINS = 2
-MARGIN = 64                  # pattern bits beyond the longest chain
+MARGIN = 64                  # pattern bits beyond each chain's length
 CLOCKS = ("clk", "axi_clk")
 ACTIVE = {"scan_en": 1, "test_mode": 1, "rst_n": 1, "axi_rst_n": 1}
 
@@ -106,13 +106,18 @@ def graph_of(module, modules, outputs):
     return graph
 
 
-def testbench(module, chains, lengths, parities, pattern_bits, path):
-    cycles = pattern_bits + max(lengths)
+def testbench(module, chains, lengths, parities, path):
+    # Each chain takes a pattern of its own length and then zeros, so that the
+    # tiles' short chains settle and stop toggling while the block's shift on.
+    bits = [length + MARGIN for length in lengths]
+    pattern_bits = max(bits)
+    cycles = max(length + count for length, count in zip(lengths, bits))
     lines = ["`timescale 1ns/1ps", "module scan_tb;", "  reg clock = 0;",
              "  always #5 clock = ~clock;  // 100 MHz shift",
              f"  reg [{chains - 1}:0] scan_in_bits;", f"  wire [{chains - 1}:0] scan_out_bits;",
              f"  reg [{chains - 1}:0] pattern [0:{pattern_bits - 1}];",
-             f"  integer length [0:{chains - 1}];", f"  reg parity [0:{chains - 1}];",
+             f"  integer length [0:{chains - 1}];", f"  integer bits [0:{chains - 1}];",
+             f"  reg parity [0:{chains - 1}];",
              f"  integer compared [0:{chains - 1}];", f"  integer mismatches [0:{chains - 1}];",
              f"  integer first [0:{chains - 1}];", "  integer cycle, chain, index;", "  reg expected;", ""]
     connections = {"scan_in": "scan_in_bits", "scan_out": "scan_out_bits"}
@@ -123,15 +128,17 @@ def testbench(module, chains, lengths, parities, pattern_bits, path):
     lines.append("  initial begin")
     lines.append(f"    $readmemb(\"{os.path.splitext(path)[0]}.pattern\", pattern);")
     for chain in range(chains):
-        lines.append(f"    length[{chain}] = {lengths[chain]}; parity[{chain}] = {parities[chain]};"
+        lines.append(f"    length[{chain}] = {lengths[chain]}; bits[{chain}] = {bits[chain]};"
+                     f" parity[{chain}] = {parities[chain]};"
                      f" compared[{chain}] = 0; mismatches[{chain}] = 0; first[{chain}] = -1;")
     lines += [
         "    scan_in_bits = pattern[0];",
+        "    $display(\"SHIFT start\");",
         f"    for (cycle = 1; cycle <= {cycles}; cycle = cycle + 1) begin",
         "      @(negedge clock);",
         f"      for (chain = 0; chain < {chains}; chain = chain + 1) begin",
         "        index = cycle - length[chain];",
-        f"        if (index >= 0 && index < {pattern_bits}) begin",
+        "        if (index >= 0 && index < bits[chain]) begin",
         "          expected = pattern[index][chain] ^ parity[chain];",
         "          compared[chain] = compared[chain] + 1;",
         "          if (scan_out_bits[chain] !== expected) begin",
@@ -140,11 +147,14 @@ def testbench(module, chains, lengths, parities, pattern_bits, path):
         "          end",
         "        end",
         "      end",
-        f"      scan_in_bits = cycle < {pattern_bits} ? pattern[cycle] : {chains}'d0;",
+        f"      for (chain = 0; chain < {chains}; chain = chain + 1)",
+        "        scan_in_bits[chain] = cycle < bits[chain] ? pattern[cycle][chain] : 1'b0;",
+        "      if (cycle % 1000 == 0) begin $display(\"SHIFT cycle %0d\", cycle); $fflush; end",
         "    end",
         f"    for (chain = 0; chain < {chains}; chain = chain + 1)",
-        "      $display(\"CHAIN %0d length %0d parity %0d compared %0d mismatches %0d first %0d\",",
-        "               chain, length[chain], parity[chain], compared[chain], mismatches[chain], first[chain]);",
+        "      $display(\"CHAIN %0d length %0d bits %0d parity %0d compared %0d mismatches %0d first %0d\",",
+        "               chain, length[chain], bits[chain], parity[chain], compared[chain], mismatches[chain],",
+        "               first[chain]);",
         "    $finish;",
         "  end",
         "endmodule",
@@ -187,8 +197,8 @@ def run(arguments):
     with open(os.path.splitext(bench)[0] + ".pattern", "w") as handle:
         for _ in range(pattern_bits):
             handle.write("".join(str(generator.randint(0, 1)) for _ in range(chains)) + "\n")
-    cycles = testbench(top, chains, lengths, parities, pattern_bits, bench)
-    print(f"  shifting {pattern_bits} bits through {chains} chains, {cycles} cycles")
+    cycles = testbench(top, chains, lengths, parities, bench)
+    print(f"  shifting {MARGIN} bits more than its length through each of {chains} chains, {cycles} cycles")
     log = gatesim.simulate(name, [bench] + models + sources, "scan_tb", arguments.timeout)
 
     misses = []
@@ -204,8 +214,8 @@ def run(arguments):
             continue
         print(f"  chain {chain}: {result['length']} flops, {result['compared']} bits compared, "
               f"{result['mismatches']} mismatches")
-        if result["compared"] != pattern_bits:
-            misses.append(f"chain {chain}: {result['compared']} bits compared, not {pattern_bits}")
+        if result["compared"] != lengths[chain] + MARGIN or result["length"] != lengths[chain]:
+            misses.append(f"chain {chain}: {result['compared']} bits compared, not {lengths[chain] + MARGIN}")
         if result["mismatches"]:
             misses.append(f"chain {chain}: {result['mismatches']} of {result['compared']} bits wrong, "
                           f"the first at cycle {result['first']}")
@@ -217,7 +227,7 @@ def main():
     parser.add_argument("--level", choices=sorted(CHAINS), required=True)
     parser.add_argument("--tile", default=gatesim.DESIGNS["tile"][1], help="tile database or netlist")
     parser.add_argument("--block", default=gatesim.DESIGNS["top"][1], help="block database or netlist")
-    parser.add_argument("--timeout", type=int, default=7200, help="seconds for the simulation")
+    parser.add_argument("--timeout", type=int, default=14400, help="seconds for the simulation")
     arguments = parser.parse_args()
     try:
         misses = run(arguments)

@@ -5,7 +5,7 @@ import shutil
 import subprocess
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-WORK = os.path.join(ROOT, "build", "checks")
+WORK = os.environ.get("CHECKS_DIR", os.path.join(ROOT, "build", "checks"))
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 KIT_MODELS = os.path.join(FLOW_HOME, "platforms", "asap7", "verilog", "stdcell")
 KIT_FILES = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
@@ -251,12 +251,6 @@ class Graph:
             net = self.alias[net]
         return net
 
-    def instance_pins(self):
-        table = {}
-        for master, name, pins in self.module.instances:
-            table[name] = (master, pins)
-        return table
-
 
 # CELL MODELS
 def write_file(path, text):
@@ -378,13 +372,17 @@ def simulate(name, sources, top, timeout):
                 and "timescale" not in line]
     if result.returncode:
         raise CheckError("iverilog failed:\n" + "\n".join(problems[-30:]))
-    try:
-        result = subprocess.run([vvp, "-n", image], stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
-                                text=True, timeout=timeout)
-    except subprocess.TimeoutExpired:
-        raise CheckError(f"simulation {name} ran out of its {timeout} s")
-    with open(os.path.join(WORK, f"{name}.log"), "w") as handle:
-        handle.write(result.stdout)
-    if result.returncode:
-        raise CheckError(f"vvp ended with {result.returncode}:\n{result.stdout[-2000:]}")
-    return result.stdout
+    # The log is written as the simulation runs, so that a long shift can be followed.
+    log_path = os.path.join(WORK, f"{name}.log")
+    with open(log_path, "w") as log:
+        process = subprocess.Popen([vvp, "-n", image], stdout=log, stderr=subprocess.STDOUT, text=True)
+        try:
+            process.wait(timeout=timeout)
+        except subprocess.TimeoutExpired:
+            process.kill()
+            raise CheckError(f"simulation {name} ran out of its {timeout} s, see {log_path}")
+    with open(log_path) as handle:
+        output = handle.read()
+    if process.returncode:
+        raise CheckError(f"vvp ended with {process.returncode}:\n{output[-2000:]}")
+    return output

@@ -1,0 +1,178 @@
+Own checks
+==========
+
+The sign-off command leaves five things to the project: the scan shift through every
+chain, the state of the control outputs after a reset from X, timing and clock tree of the
+block flat with its eight tiles, and the area figures of the final databases. Each has a
+short script under ``scripts/`` and a make target, and ``make own-checks`` runs them all.
+The targets take the final databases (``6_final.odb``, and ``6_final.spef`` for timing)
+unless ``CHECK_TILE_ODB``, ``CHECK_TOP_ODB``, ``CHECK_TILE_SPEF`` or ``CHECK_TOP_SPEF``
+name others. A script given a database writes its netlist with OpenROAD into
+``build/checks``, and every script also takes a netlist.
+
+=====================  ===================  ==================================================
+target                 script               fails when
+=====================  ===================  ==================================================
+``check-scan``         ``check_scan.py``    a chain is open or forks in the netlist, or one
+                                            bit at a scan output differs from the pattern
+``check-reset``        ``check_reset.py``   a control output is X or Z in any sample after
+                                            the resets
+``check-flat-timing``  ``check_timing.py``  setup WNS at SS or hold WNS at FF is negative, or
+                                            a SPEF is missing
+``check-clock``        ``check_timing.py``  insertion delay is over 595 ps or skew over
+                                            100 ps, or a SPEF is missing
+``check-area``         ``check_area.py``    utilization is over 75%, SLVT is over 32% of the
+                                            cells, the outline is not 5:1 north-south within
+                                            1%, or a channel is over 10 um
+=====================  ===================  ==================================================
+
+How the checks work
+-------------------
+
+Scan. The script follows each chain from ``scan_in`` through buffers, inverters, lockup
+latches and the SI to QN of every scan flop up to ``scan_out``, and so finds its length
+and whether it inverts. At the block the tiles are taken from the tile's own netlist, so
+the tiles' chains are traced and shifted through the block's pins. Icarus then shifts,
+with ``scan_en`` and ``test_mode`` at 1 and both clocks at 100 MHz, a random pattern 64
+bits longer than each chain into all chains at once, and compares every scan output in
+every cycle against the pattern delayed by the chain's length, inverted where the chain
+inverts. A chain gets zeros after its pattern, so the tiles' chains stop toggling while
+the block's longer chains shift on.
+
+Reset. Both levels start from X. ``rst_n`` is held low for 16 cycles of ``clk`` (1 GHz)
+and ``axi_rst_n`` for 8 cycles of ``axi_clk`` (500 MHz, asynchronous), both from time 0,
+and the inputs stay idle at 0. The control outputs are sampled on each falling edge of
+their clock for 400 ns after both resets end. Control outputs are those that the Saale-TCL interface (section Resets) and the
+specification's tile ports define from reset on: the valids, readies and
+credits (``res_valid``, ``tpl_credit``, ``dup_row`` at the tile), every AXI output,
+which the AXI reset drops to 0, and ``trk_out``, which follows ``trk_in`` during reset too.
+``res_data`` and ``scan_out`` hold flop contents that no reset clears, and they are
+left out.
+
+Cell models. The simulations use the kit's Verilog models as installed. The kit gives
+them for R cells only, so ``build/checks`` gets L and SL modules that instantiate the R
+model, and a copy of the sequential file with 10 ps on every flop and latch output. The
+clock tree is zero-delay in Icarus, and the delay keeps every flop output from moving
+before the last clock edge has arrived. The macros use the models in ``rtl/macros``.
+
+Timing. OpenSTA links the block's netlist with the tile's netlist in all eight places (no
+timing model of the tile is read), reads the block's SPEF for the top and the tile's SPEF
+with ``-path`` for each copy, and applies the block's SDC in func mode with propagated
+clocks, plus the tile's 10% derate of its window buffer. SS and FF run as separate
+sessions. The clock figures come from the SS session: the arrival at every register and
+macro clock pin (clock gates left out), taken midway between the early and late arrival
+so that the 5% derate cancels. Insertion delay is the latest of these, skew the latest
+less the earliest.
+
+Area. ``check_area.py`` uses the parsing of the floorplan check. Utilization is that of
+the Saale-TCL specification (section Outline): cells and macros over the core, less the
+tiles' footprints at the block, with taps counted and fill cells left out. SLVT counts standard cells without taps and
+fill.
+
+own-checks-1
+------------
+
+Commit f7cc2c4 with the changes of the next commit to ``check_scan.py`` (a pattern of
+its own length for each chain, progress in the log). The databases are the placed ones;
+there is no routed database or SPEF yet.
+
+* tile: ``3_place.odb`` of the tile's run started at 19:40, netlist
+  ``build/checks/saale_tile_3_place.v``;
+* tile after clock tree: ``4_cts.odb`` of the same run (20:43);
+* block: ``3_place.odb`` of 20:30, placed on the views of that tile run, netlist
+  ``build/checks/saale_tcl_3_place.v``.
+
+The databases do not record their RTL revision. Both placements were started before
+commit c6c098a.
+
+======================================  ==============================================
+check, database                         figures
+======================================  ==============================================
+scan, tile placed                       chains of 1,604 and 1,603 flops, 1,668 and 1,667
+                                        bits compared, no mismatch; chain 0 does not
+                                        invert, chain 1 does
+scan, tile after clock tree             the same lengths, no mismatch
+scan, block placed                      chains 0 to 15 through the tiles as in the tile,
+                                        16 and 17 of 5,083 and 5,082 flops (17 with one
+                                        lockup latch, 16 inverting), 5,147 and 5,146
+                                        bits; no mismatch on any of the 18 chains in
+                                        10,230 cycles (57 minutes)
+reset, tile placed and after tree       ``res_valid``, ``tpl_credit``, ``dup_row`` known in
+                                        all 400 samples (X before the first edge)
+reset, block placed                     all ten control outputs known in all samples (400
+                                        on ``clk``, 200 on ``axi_clk``); ``res_valid`` X in
+                                        5 samples during reset, the AXI outputs in 3
+area, tile placed                       utilization 61.5%, SLVT 29 of 26,346 cells (0.1%)
+area, block placed                      utilization 56.2%, SLVT 0 of 39,354 cells,
+                                        outline 130.68 x 653.40 um (5.000:1), channels
+                                        5.38 to 5.42 um
+flat timing and clock                   not measured: no SPEF. Run without parasitics on
+                                        the placed netlists for a trial of the script
+                                        (8 tiles, 35,915 registers), which fails as it
+                                        must
+======================================  ==============================================
+
+The trial of the timing script without parasitics and without a clock tree gave setup
+WNS -12.6 ns, hold WNS -2.2 ns and a ``clk`` insertion delay of 13.0 ns, which only show
+that the sessions run to the end and are read. These are not figures of the design.
+
+own-checks-2
+------------
+
+The tile's first routed database, ``6_final.odb`` of 22:17 from the RTL of commit c6c098a
+(copied to ``build/checks/saale_tile_6_final.odb``), at the commit that adds this record.
+
+===========================  ==============================================================
+check                        figures
+===========================  ==============================================================
+scan, tile                   chains of 1,683 and 1,682 flops (chain 0 inverting), 1,747 and
+                             1,746 bits compared, no mismatch
+reset, tile                  ``res_valid``, ``tpl_credit``, ``dup_row`` known in all 400
+                             samples
+area, tile                   utilization 69.4%, SLVT 1,217 of 30,016 cells (4.1%)
+===========================  ==============================================================
+
+The block is not routed yet, so the block's checks and the flat ones did not run on this
+tile. A trial of the SPEF reading linked this tile's netlist into the placed block's
+netlist and read the tile's SPEF with ``-path`` into all eight copies. It ran, with
+warnings only for the tile's new ``drop_id`` pins, which the older block netlist does not
+connect.
+
+Bad inputs
+----------
+
+Every script was run once on an input that must fail. The spoiled netlists are copies
+under ``build/checks/bad`` made with ``sed`` on one line of the real netlist.
+
+========================================================  ===========================================
+bad input                                                 result
+========================================================  ===========================================
+tile netlist, SE of ``u_fit.amp[0]`` tied to 0            FAIL: chain 0, 1,235 of 1,668 bits wrong,
+                                                          the first at cycle 1,604
+tile netlist, SI of one flop of chain 1 tied to 1         FAIL: chain 1 open after 1,254 flops
+block netlist, buffer after ``scan_in[5]`` fed with 0     FAIL: chain 5 open after 0 flops
+block netlist, SE of ``u_collect.g_queue[0].count[0]``    FAIL: chain 17, 4,364 of 5,146 bits wrong,
+tied to 0                                                 the first at cycle 5,082
+tile netlist, input buffer of ``rst_n`` cut               FAIL: ``res_valid`` and ``tpl_credit`` X in
+                                                          400 of 400 samples
+block netlist, input buffer of ``axi_rst_n`` cut          FAIL: all eight AXI outputs X in 200 of 200
+                                                          samples
+tile database given as the block                          FAIL: outline 0.829:1, no tiles, no channels
+tile database with 10,195 R cells swapped to SL           FAIL: SLVT share 38.8% over 32%
+placed netlists, no SPEF                                  FAIL: parasitics missing, and the figures
+                                                          above
+========================================================  ===========================================
+
+Note that the SE cut is seen only by the simulation: the chain is whole in the netlist,
+but the flop takes its functional input.
+
+What is open
+------------
+
+* Flat timing and the flat clock tree are not measured. They need the routed databases and
+  SPEF of both levels, and until these exist ``check-flat-timing`` and ``check-clock``
+  fail on the missing files.
+* The block's scan, reset and area checks have run on its placed database only. The
+  tile's have run on its routed database.
+* ORFS extracts one SPEF a level, so the FF session uses the same parasitics as the SS
+  session.
