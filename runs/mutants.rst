@@ -142,3 +142,24 @@ Still surviving
 - 92: the mutant writes the bus crossing into the tag of the bank after the current one.
   That bank's records were fetched or dropped before the current crossing began, and a close
   always names a crossing older than the bus, so the tag is never compared equal.
+
+RTL defect found
+~~~~~~~~~~~~~~~~
+
+A probe while answering mutant 107 showed tracks with all five rows leaving as lost at
+ROW_OFFSET 24. At that offset the close of crossing c reaches the record stores in the same
+cycle as the allocation of crossing c+2. The allocation clears the bank's marks first, and the
+close is then compared with the bank's old tag. When the bank was last used by a crossing
+32k before c (after a pause in selection, or with the tags left from power-on), the close's
+mask marks the slots of the new crossing, whose records are then dropped. The enable run
+(from the commit after bench-5) pauses selection for 30 crossings at ROW_OFFSET 24 and fails
+on the RTL of c6c098a:
+
+.. code-block:: text
+
+   BENCH FAIL [7226] crossing 284 (certain): track 0: result 652000000000000000000071, expected e52277b0000dc6dba58c6070
+   BENCH FAIL [7251] crossing 285 (certain): track 0: result 445000000000000000000075, expected 44522bc00009c603246c2074
+
+Crossing 284 takes bank 0 as the unkept crossing 282 closes, and 285 takes bank 1 as 283
+closes. The run and the coverage and mutant checks, which cannot run while it fails, stand in
+the pending list. The figures above are the last with every run passing.

@@ -1863,6 +1863,32 @@ module saale_tb;
              judged_crossings, certain_crossings, latest);
     if (certain_crossings < 50) fail($sformatf("only %0d crossings certain", certain_crossings));
     if (expect_count[CNT_ROW_WINDOW] < 500) fail("too few rows outside kept windows");
+
+    // pause at ROW_OFFSET 24
+    // Crossings X to X+3 take the four record banks after a core reset, and selection pauses
+    // until crossing X+34. At this offset the close of a crossing reaches the record stores
+    // in the cycle in which the crossing two later takes its bank, so the close of the unkept
+    // X+32 meets X+34 taking bank 0, whose old tag still names X. Every track of X+34 and
+    // later is fitted.
+    begin
+      int start_x;
+      knob_record_mode = 0;
+      knob_row_mode = 0;
+      core_reset(CORE_RESET_CYCLES);
+      ctrl_write(ctrl_value(1, sector, 24));
+      wait_crossing_start();
+      start_x = cycle;
+      wait_cycles(3 * XING_CYCLES + 2);
+      ctrl_write(ctrl_value(0, sector, 24));
+      wait_cycles(start_x + 33 * XING_CYCLES - 5 - cycle);
+      traffic = 1;
+      wait_cycles(7);
+      ctrl_write(ctrl_value(1, sector, 24));
+      if (cycle + 2 >= start_x + 34 * XING_CYCLES)
+        fail($sformatf("CTRL write done in cycle %0d, crossing X+34 starts in %0d", cycle, start_x + 34 * XING_CYCLES));
+      wait_cycles(3 * XING_CYCLES);
+      drain();
+    end
   endtask
 
   task automatic test_order();
