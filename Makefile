@@ -38,13 +38,14 @@ tile: tile-abstract
 TILE_DONT_USE = $(filter-out *xp*_ASAP7*,$(DONT_USE)) *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* \
   *xp75_ASAP7* AOI31xp67* OAI31xp67* INVxp67* NAND2xp67* NOR2xp67*
 
-# The tile is built from the RTL of the last commit that touched rtl/, kept
-# with the commit's time on every file, so synthesis reruns only when that
-# commit changes.
+# The tile is built from the RTL of the last commit that touched its own
+# sources, kept with the commit's time on every file, so synthesis reruns
+# only when that commit changes and not for a change in the block alone.
+TILE_SOURCES = rtl/saale_pkg.sv rtl/saale_clock_gate.sv rtl/saale_win_ram.sv rtl/saale_tile*.sv rtl/macros
 tile-synth:
 	rm -rf build/saale_tile/rtl && mkdir -p build/saale_tile
-	git archive $$(git log -1 --format=%H -- rtl) rtl | tar -x -C build/saale_tile
-	git log -1 --format='%h %s' -- rtl > build/saale_tile/rtl/COMMIT
+	git archive $$(git log -1 --format=%H -- $(TILE_SOURCES)) rtl | tar -x -C build/saale_tile
+	git log -1 --format='%h %s' -- $(TILE_SOURCES) > build/saale_tile/rtl/COMMIT
 	$(TILE) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
 
 tile-floorplan: tile-synth
