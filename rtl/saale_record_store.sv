@@ -137,16 +137,20 @@ module saale_record_store
 
   // A close report marks the slots of its crossing's bank. The marks are
   // cleared when the bank is given to a new crossing, since a report can
-  // also come after the bank has been released.
+  // also come after the bank has been released. A bank given to a new
+  // crossing in the cycle of a report still holds its old tag, and is never
+  // the bank of the report's crossing, so the report skips it.
   always_comb begin
     filled_next = filled;
     ended_next  = ended;
     lost_next   = lost;
     for (int b = 0; b < NUM_BANKS; b++) begin
-      if (alloc_valid && (alloc_bank == 2'(b))) begin
+      logic taken;
+      taken = alloc_valid && (alloc_bank == 2'(b));
+      if (taken) begin
         lost_next[b] = '0;
       end
-      if (close_valid && (bank_xing[b] == close_xing)) begin
+      if (close_valid && !taken && (bank_xing[b] == close_xing)) begin
         lost_next[b] = lost_next[b] | close_mask;
       end
       if (leave && (read_bank == 2'(b))) begin
