@@ -15,15 +15,19 @@ BLOCK_BASE = "build/saale_tcl/results/asap7/saale_tcl/base"
 INSERTION_LIMIT_PS = 595.0
 SKEW_LIMIT_PS = 100.0
 TILES = 8
+# A SPEF that does not belong to its netlist leaves most nets without
+# parasitics and its timing optimistic, so more than a few is a failure.
+UNANNOTATED_LIMIT = 100
 
 
 def corner_run(corner, arguments, tile_netlist, block_netlist):
     sta = shutil.which("sta")
     if not sta:
         raise CheckError("sta is not on the path")
-    environment = dict(os.environ, FLAT_CORNER=corner, FLOW_HOME=gatesim.FLOW_HOME,
-                       FLAT_TILE_NETLIST=tile_netlist, FLAT_BLOCK_NETLIST=block_netlist,
-                       FLAT_TILE_SPEF=arguments.tile_spef or "", FLAT_BLOCK_SPEF=arguments.block_spef or "")
+    paths = {"FLAT_TILE_NETLIST": tile_netlist, "FLAT_BLOCK_NETLIST": block_netlist,
+             "FLAT_TILE_SPEF": arguments.tile_spef, "FLAT_BLOCK_SPEF": arguments.block_spef}
+    environment = dict(os.environ, FLAT_CORNER=corner, FLOW_HOME=gatesim.FLOW_HOME)
+    environment.update({key: os.path.abspath(path) if path else "" for key, path in paths.items()})
     log_path = os.path.join(gatesim.WORK, f"flat_{corner}.log")
     script = os.path.join(gatesim.ROOT, "scripts", "flat_timing.tcl")
     with open(log_path, "w") as log:
@@ -91,8 +95,11 @@ def run(arguments):
     if tiles != TILES:
         misses.append(f"{tiles} tile instances, not {TILES}")
     if arguments.tile_spef:
-        annotated = re.search(r"Found (\d+) unannotated drivers", slow_text)
-        print(f"  unannotated drivers: {annotated.group(1) if annotated else 0}")
+        found = re.search(r"Found (\d+) unannotated drivers", slow_text)
+        unannotated = int(found.group(1)) if found else 0
+        print(f"  drivers without parasitics: {unannotated}")
+        if unannotated > UNANNOTATED_LIMIT:
+            misses.append(f"{unannotated} drivers without parasitics, over {UNANNOTATED_LIMIT}")
 
     if arguments.measure == "slack":
         setup = number(slow, "setup_wns_ps")
