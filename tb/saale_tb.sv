@@ -1967,6 +1967,33 @@ module saale_tb;
       end
     end
     drain();
+
+    // read-back in the north set's close burst
+    // With 40 tracks and rows slot after slot in the crossing after a lost one, the north set
+    // fetches for about 20 cycles from the close, so a read-back issued then waits that long
+    // for its SRAM cycle. STAGE holds another word beforehand, and its first read follows the
+    // answer by about 20 cycles.
+    knob_whole_tracks = -1;
+    knob_record_mode = 2;
+    knob_row_mode = 4;
+    start_traffic(12, RO);
+    wait_cycles(3 * XING_CYCLES);
+    for (int k = 0; k < 12; k++) begin
+      int addr = FIRST_ADDR + k;
+      int hyp = k % NUM_HYP;
+      int copy = k % 2;
+      int issue;
+      logic [SRAM_W-1:0] held = random_template();
+      for (int j = 0; j < 8; j++) write_reg(REG_STAGE + 8'(4 * j), held[32*j +: 32]);
+      do wait_crossing_start(); while ((cycle / XING_CYCLES) % knob_half_lost != 1);
+      wait_cycles((k / 2) % 6);
+      issue = cycle;
+      read_template(hyp, addr, copy, back[copy]);
+      if (back[copy] !== tpl_model[hyp][addr])
+        fail($sformatf("read-back of copy %0d at %0d in the close burst (cycle %0d of the crossing) reads %h, stored %h",
+                       copy, addr, issue % XING_CYCLES, back[copy], tpl_model[hyp][addr]));
+    end
+    drain();
     check_counters("commit");
   endtask
 
