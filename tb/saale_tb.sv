@@ -1608,6 +1608,33 @@ module saale_tb;
     end
     knob_tracks = MAX_TRACKS;
 
+    // long reset
+    // The core is reset midway between the closes of crossings P-1 and P and held for 30
+    // crossings. After it the first crossing kept, B = P+31, has the low bits of P-1, the
+    // last close before the reset, and takes its record bank before the first close after
+    // the reset. B's tracks are fitted. The CTRL write after the reset lands some 12 cycles
+    // into crossing B-1, so ROW_OFFSET stays below that and the window of B-1 is not cut
+    // short by the write.
+    for (int k = 0; k < 3; k++) begin
+      int ro = 3 + 3 * k;
+      int start_b;
+      core_reset(CORE_RESET_CYCLES);
+      bench_ro = ro;
+      ctrl_write(ctrl_value(0, 7, ro));
+      wait_crossing_start();
+      wait_cycles(ro + 12);
+      start_b = cycle - ro - 12 + 31 * XING_CYCLES;
+      core_reset(start_b - XING_CYCLES - 3 - cycle - 1);
+      bench_ro = ro;
+      traffic = 1;
+      ctrl_write(ctrl_value(1, 7, ro));
+      if (cycle + 2 >= start_b)
+        fail($sformatf("CTRL write after a long reset done in cycle %0d, crossing B starts in %0d", cycle, start_b));
+      wait_cycles(start_b + 2 - cycle);
+      traffic = 0;
+      wait_cycles(7 * XING_CYCLES);
+    end
+
     // traffic again, exact
     wait_cycles(2 * XING_CYCLES);
     restart_counters();
