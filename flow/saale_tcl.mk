@@ -74,6 +74,9 @@ export SCAN_EXCLUDE = u_axi.req_* u_bridge.ack_rdata* u_bridge.ack_error*
 # nearest row, and the legaliser's stock reach of 27 um left two of them
 # unplaced (DPL-0036). The reach is given in um.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {500 400}
+# The flow clears its placement variables in later stages, so the hooks
+# carry the reach under a name of their own.
+export SAALE_DPL_ARGS = $(DETAIL_PLACEMENT_ARGS)
 
 # PARASITICS
 export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/top_rc.tcl
@@ -91,6 +94,12 @@ export SAALE_SDC = $(PROJECT_ROOT)/constraints/saale_tcl.flow.sdc
 # 8 ps of uncertainty.
 export HOLD_SLACK_MARGIN = 3
 export SETUP_SLACK_MARGIN = 0
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/top_dpl_reach.tcl
+
+# DETAILED ROUTE
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/top_pin_edge.tcl
 
 # FINISH
 # The tile's GDS is the one its own flow writes. The SRAMs and the window

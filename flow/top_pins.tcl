@@ -17,8 +17,10 @@ foreach bterm [$block getBTerms] {
   lassign [dict get $tracks $layer] offset pitch size
   set track [expr {int(ceil(($bottom - $offset) / $pitch)) + 2 * ($bit / 2)}]
   set y [expr {$offset + $track * $pitch}]
-  place_pin -pin_name "trk_in\[$bit\]" -layer $layer -location [list 0 $y] -pin_size $size
-  place_pin -pin_name "trk_out\[$bit\]" -layer $layer -location [list $east $y] -pin_size $size
+  # The location is the shape's centre, which is kept half a pin inside the die.
+  set inset [expr {[lindex $size 0] / 2.0}]
+  place_pin -pin_name "trk_in\[$bit\]" -layer $layer -location [list $inset $y] -pin_size $size
+  place_pin -pin_name "trk_out\[$bit\]" -layer $layer -location [list [expr {$east - $inset}] $y] -pin_size $size
 }
 
 # WINDOW ROWS

@@ -159,5 +159,5 @@ repair_timing_helper -max_buffer_percent 40
 
 # The hold buffers crowd the record stores beside the SRAMs, where the
 # legaliser's stock reach left 72 cells unplaced (DPL-0036).
-detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+detailed_placement {*}$::env(SAALE_DPL_ARGS)
 check_placement -verbose

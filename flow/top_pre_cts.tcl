@@ -1,6 +1,8 @@
 # SRAM CLOCK PINS
 source $::env(PROJECT_ROOT)/flow/sram_clock_detach.tcl
 
+source $::env(PROJECT_ROOT)/flow/top_dpl_reach.tcl
+
 # TILE INSERTION DELAY
 # A routed tile's model gives its tree's insertion as the clock tree path of
 # its clock pin, and the tree builder clocks the taps that much ahead of the
