@@ -23,7 +23,7 @@ TILE_RESULTS = build/saale_tile/results/asap7/saale_tile/base
 TOP_RESULTS  = build/saale_tcl/results/asap7/saale_tcl/base
 
 .PHONY: tile-report top-report place tile tile-synth tile-floorplan tile-place tile-abstract tile-check \
-        tile-cts tile-grt tile-route tile-finish tile-views \
+        tile-cts tile-grt tile-route tile-eco tile-finish tile-views tile-signoff \
         top top-synth top-floorplan top-place top-cts top-grt top-route top-finish top-check check \
         clean-tile clean-top
 
@@ -92,11 +92,21 @@ tile-grt: tile-cts
 tile-route: tile-grt
 	$(TILE) DONT_USE_CELLS="$(TILE_DONT_USE)" route
 
-tile-finish: tile-route
+# Cells on paths within 5 ps of a setup miss at SS after routing move to a
+# faster threshold of the same size, which keeps the routing.
+tile-eco: tile-route
+	$(TILE) DONT_USE_CELLS="$(TILE_DONT_USE)" TILE_ECO_SETUP_PS=5.0 RUN_SCRIPT=$(CURDIR)/flow/tile_eco.tcl \
+	  RUN_LOG_NAME_STEM=eco run && grep -q "^ECO done" build/saale_tile/logs/asap7/saale_tile/base/eco.log
+
+tile-finish: tile-eco
 	$(TILE) DONT_USE_CELLS="$(TILE_DONT_USE)" finish
 	$(call tile_report,6_final,report_final)
 	export ODB=$(TILE_RESULTS)/6_final.odb DEF=build/saale_tile/routed.def; \
 	  $(call picture,build/saale_tile/routed.png,$(LEF_DIR)/fakeregfile_64x64.lef)
+
+# Sign-off of the routed tile, every mode and corner
+tile-signoff:
+	signoff run signoff/saale_tile.toml -j $(NUM_CORES) --out build/signoff/tile_full
 
 # A stage and all after it run again: make tile-clean-cts tile-finish
 tile-clean-%:
