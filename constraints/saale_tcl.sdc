@@ -88,6 +88,10 @@ set_output_delay {*}$axi_outside -min 0.0 [get_ports {scan_out[17]}]
 # sources get the ten cycles of the shift clock for setup, and their hold
 # stays at the launch edge. The hold count is taken at the capture clock, so
 # that it also returns to the launch edge for the registers of axi_clk.
+# Proof that no signed-off path is relaxed: the exceptions exist in the flow's
+# mode only, the function SDC holds scan_en and test_mode at 0, so that no SI
+# pin or tile scan input is observed there, and the shift SDC times every one
+# of these paths at its own 10 ns.
 if {$sdc_mode eq "flow"} {
   set scan_sources [get_ports {scan_en test_mode scan_in*}]
   set_multicycle_path 10 -setup -from $scan_sources
@@ -137,6 +141,7 @@ set_false_path -hold -from [get_ports axi_rst_n]
 set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks axi_clk] \
   -to [get_pins u_bridge.u_req_sync.meta*/D]
 set_false_path -hold -from [get_clocks axi_clk] -to [get_pins u_bridge.u_req_sync.meta*/D]
+# The acknowledge from the core into the AXI side's synchroniser.
 set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks clk] \
   -to [get_pins u_axi.u_ack_sync.meta*/D]
 set_false_path -hold -from [get_clocks clk] -to [get_pins u_axi.u_ack_sync.meta*/D]
@@ -145,6 +150,7 @@ set_false_path -hold -from [get_clocks clk] -to [get_pins u_axi.u_ack_sync.meta*
 set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks axi_clk] \
   -to [get_pins u_bridge.u_axi_sync.meta*/D]
 set_false_path -hold -from [get_clocks axi_clk] -to [get_pins u_bridge.u_axi_sync.meta*/D]
+# The core's reset state into the AXI side's synchroniser.
 set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks clk] \
   -to [get_pins u_axi.u_core_sync.meta*/D]
 set_false_path -hold -from [get_clocks clk] -to [get_pins u_axi.u_core_sync.meta*/D]
@@ -153,10 +159,12 @@ set_false_path -hold -from [get_clocks clk] -to [get_pins u_axi.u_core_sync.meta
 # the core two cycles after the request is seen.
 set request_data [get_cells {u_axi.req_write* u_axi.req_addr* u_axi.req_wdata* u_axi.req_full_strobe*}]
 set_max_delay 1000.0 -ignore_clock_latency -from $request_data -to [get_clocks clk]
+# No hold check between the unrelated clocks.
 set_false_path -hold -from $request_data -to [get_clocks clk]
 
 # Answer data, held by the core while the acknowledge is high and taken by
 # the AXI side once the acknowledge is seen.
 set answer_data [get_cells {u_bridge.ack_rdata* u_bridge.ack_error*}]
 set_max_delay 1000.0 -ignore_clock_latency -from $answer_data -to [get_clocks axi_clk]
+# No hold check between the unrelated clocks.
 set_false_path -hold -from $answer_data -to [get_clocks axi_clk]
