@@ -19,12 +19,18 @@ block-place-2      block   0ec4bd3  placed     -253 (reg),   -309 (all)   --    
 tile-place-3       tile    fa7d700  placed     -50.4         -2.99        --     --         --     26,346  61.5%
 block-place-3      block   9ccc086  placed     +20.7 (reg),  -0.05 (all)  --     --         --     39,354  56.2%
                                                -52.6 (all)
+block-route-1      block   c6c098a  placed     -397.7        -101.7       --     --         --     43,046  58.0%
+block-route-1      block   c6c098a  tree       -531.8        -222.9       -3.3   --         --     56,238  61.7%
+block-route-1      block   c6c098a  grt        --            --           --     78,803     --     --      --
 =================  ======  =======  =========  ============  ===========  =====  =========  =====  ======  =============
 
 "reg" is register to register. "all" adds the scan paths, which the flow's own mode times
 at 1 ns: ``scan_en`` to the SE pins in block-place-2, and ``scan_in[0]`` to tile 0's scan
 input in block-place-3, neither a functional path (see ``block-place.rst``). The block's
 placements of runs 1 and 2 used the tile views of tile-place-1, run 3 those of tile-place-3.
+block-route-1 used the views of the routed tile of RTL c6c098a. Its tree row is after
+repair, with hold at FF. Its global routing was stopped after five extra iterations with
+the overflow shown, so it has no detailed routing (``block-route.rst``).
 
 Bench runs, through ``signoff run signoff/saale_tcl.toml --only design,bench``:
 

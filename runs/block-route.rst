@@ -1,0 +1,122 @@
+Block clock tree and routing
+============================
+
+These runs take the block from placement to GDS: the clock tree, global and
+detailed routing, fill and the final report (``make top-finish``). Timing is
+from ``flow/top_report.tcl`` in the flow's own mode, setup at SS and hold at
+FF, with placement estimates after the tree, global-route estimates after
+global routing and the extracted SPEF, read for each corner, at the end.
+
+Tree runs on block-place-3
+--------------------------
+
+These runs used the database of block-place-3 (RTL 9ccc086, placed tile views)
+to bring the tree up. The stock tree builder, given the tile's model, balanced
+against the late clock tree path of a placed tile (1.45 ns) and put 1,517 delay
+buffers into the register tree, which legalisation could not place::
+
+  [INFO CTS-0036]  inserted 1517 delay buffers
+  [ERROR DPL-0036] Detailed placement failed.
+
+A placed tile's model has an ideal clock, so the flow now balances its pins
+with the registers when the model's early clock tree path is 0, and against
+the model's insertion otherwise. The same model puts the tile's whole clock
+net on its pin (551 fF), and on a shared leaf that slowed the registers beside
+it by up to 1 ns. Each tile then got a tap of its own.
+
+With the taps the tiles' pins came out one tap late (about 210 ps), and the
+gated registers 75 to 300 ps after the free ones, because the tree builder
+balances a gate's input, not its registers. Hold repair stopped with 9,453
+buffers at -137 ps (RSZ-0060), and a second try with 17,206 buffers failed
+legalisation. Three changes followed:
+
+- a clock gate of at most 24 registers drives them itself as an ICGx4 and gets
+  no tree (160 of the 188 gates); the tree builder is given only the roots and
+  the larger gated nets;
+- after the tree, every tap and gate is moved, in two passes, to the ungated
+  tree net nearby whose arrival brings its own registers nearest the ungated
+  registers' mean;
+- a hold margin of 3 ps in place of 10, since every scan hop is a bare QN to SI
+  wire, and hold repair allowed 40% buffers.
+
+On the same database hold then came to -7.4 ps with 10,845 buffers, and the
+legalisation after repair left 72 cells unplaced. With the block's reach,
+block-route-1 legalised every cell after its repair.
+
+block-route-1: RTL c6c098a on the routed tile's views
+-----------------------------------------------------
+
+The block was rebuilt from synthesis on RTL c6c098a, whose tile has the new
+close and drop ports, with the views that the tile flow wrote from its routed
+tile (its clock pin: 13.7 fF, clock tree path 179 ps early and 222 ps late at
+SS). The tree builder balanced the tiles against that insertion, with one
+delay buffer. Two more faults were fixed on the way:
+
+- the stock legalisation after the tree left 31 cells beside the set 1 SRAMs
+  unplaced (DPL-0036), so every stock call now gets the block's reach;
+- all 512 track bus pins lay half outside the die (GRT-0036). The pin
+  placement now keeps them inside, and a step before detailed routing moves
+  the pins of older databases onto the edge (512 pins on this one, then 0).
+
+After the tree, repair and 11,655 hold buffers (``report_cts``)::
+
+  slack slow  setup   -531.8 ps (1721 endpoints failing)  hold      5.3 ps (0 failing)
+  slack fast  setup    -78.2 ps (2 endpoints failing)  hold     -3.3 ps (3 failing)
+  path setup   -531.8 ps  depth  8  g_tile[0].u_tile/res_valid -> u_collect.g_queue[0].u_head_gate.u_icg/ENA
+  path setup   -427.3 ps  depth  5  g_tile[0].u_tile/res_data[44] -> u_collect.g_queue[0].head_value[44]$_DFF_P_/D
+  clock arrival registers 10506  min  538.9  mean  607.4  max  707.9 ps
+  clock arrival g_tile[4].u_tile/clk  438.2 ps  (lowest of the eight; highest g_tile[7], 542.4 ps)
+
+Of the 1,721 setup endpoints that fail at SS, 1,353 are tile results going to
+their collection queues, 31 other tile outputs, 208 the window inputs at the
+north pins, and the rest select and register paths. The tile's model now
+gives ``res_valid`` 900 ps from its clock pin at SS (the placed model gave
+532 ps), while the tile's own SDC leaves 200 ps outside its outputs. The
+queues stand in the south strip, up to 545 um from tile 0, so these paths
+cannot close in the block. This needs a change to the tile's result port or
+to the place of the queues.
+
+Global routing did not converge. After five of its 30 extra iterations the
+congestion report held 20,000 overflowing gcells (the most it lists) with
+78,803 tracks of overflow, horizontal and vertical alike, all in x 50 to 130 um
+beside and over the SRAM pairs (y 50 to 270 um and 370 to 540 um)::
+
+  violation type: Horizontal congestion
+  comment: capacity:3 usage:8 overflow:5
+  bbox = (88.3500, 439.4700) - (88.9200, 440.0400) on Layer -
+
+The SRAMs block M1 to M4 and take 34 um of the 130 um width, the tiles take
+M1 to M5 over 88.5 um, and the strip between them is 6.6 um wide. The fetch
+units, the record stores and their 2 x 464 template wires and 4 x 512 SRAM
+pins all route there on M6 and M7, whose resources the router reports 29.5%
+and 32.5% lower, mostly for the supply via stacks. We stopped the run, since no change of the router's settings gives the
+missing tracks. The floorplan has to give the fetch units and stores room
+beside the SRAMs before the block can route. Detailed routing, fill, the GDS,
+the final report and the routed picture were not made.
+
+========================  ===============  ==================  ===================
+figure                    block-place-3    block-route-1,      block-route-1,
+                          (9ccc086)        placed (c6c098a)    tree (c6c098a)
+========================  ===============  ==================  ===================
+stage                     placed           placed              tree and repair
+tile views                placed           routed              routed
+setup WNS at SS           -52.6 ps         -397.7 ps           -531.8 ps
+setup TNS at SS           -0.05 ns         -101.7 ns           -222.9 ns
+hold WNS at FF            --               --                  -3.3 ps (3 failing)
+clock, registers          ideal            ideal               539 to 708 ps,
+                                                               mean 607 ps
+global-route overflow     --               --                  78,803 tracks after
+                                                               5 iterations
+DRC                       --               --                  not run
+cells                     39,354           43,046              56,238 (11,655 hold)
+utilization               56.2%            58.0%               61.7%
+SLVT                      0%               0%                  2.1%
+========================  ===============  ==================  ===================
+
+Not run: detailed routing, antenna repair, fill, the GDS merge with the
+tile's GDS, the final report with each corner's SPEF, the IR drop, and the
+sign-off command's layout and timing checks. The power grid is in every
+database: each tile's M5 straps are joined to the M8 straps every 20 um (3 or
+4 rows of via stacks over a tile's 73 um, 51 to 68 stacks a net and tile, read
+from the floorplan database), and the IR sources are an assumed bump array
+in the sign-off configuration.
