@@ -59,7 +59,8 @@ Timing. OpenSTA links the block's netlist with the tile's netlist in all eight p
 timing model of the tile is read), reads the block's SPEF for the top and the tile's SPEF
 with ``-path`` for each copy, and applies the block's SDC in func mode with propagated
 clocks, plus the tile's 10% derate of its window buffer. SS and FF run as separate
-sessions. The clock figures come from the SS session: the arrival at every register and
+sessions. A session with more than 100 drivers left without parasitics fails, because a
+SPEF that does not belong to its netlist leaves the timing optimistic. The clock figures come from the SS session: the arrival at every register and
 macro clock pin (clock gates left out), taken midway between the early and late arrival
 so that the 5% derate cancels. Insertion delay is the latest of these, skew the latest
 less the earliest.
@@ -138,6 +139,26 @@ netlist and read the tile's SPEF with ``-path`` into all eight copies. It ran, w
 warnings only for the tile's new ``drop_id`` pins, which the older block netlist does not
 connect.
 
+own-checks-3
+------------
+
+The block placed again at 22:45 from the RTL of commit c6c098a on the routed tile's views
+(copied to ``build/checks/saale_tcl_place2.odb``), with the routed tile of own-checks-2
+in its eight places, at commit d864174.
+
+===========================  ==============================================================
+check                        figures
+===========================  ==============================================================
+scan, block                  traced: chains 0 to 15 of 1,683 and 1,682 flops through the
+                             tiles, 16 and 17 of 5,259 and 5,258 (17 with one lockup
+                             latch); the shift of 10,582 cycles had not ended when this
+                             record was written
+reset, block                 all ten control outputs known in all samples (400 on ``clk``,
+                             200 on ``axi_clk``)
+area, block                  utilization 58.0%, SLVT 0 of 43,046 cells, outline 130.68 x
+                             653.40 um (5.000:1), channels 5.38 to 5.42 um
+===========================  ==============================================================
+
 Bad inputs
 ----------
 
@@ -161,6 +182,8 @@ tile database given as the block                          FAIL: outline 0.829:1,
 tile database with 10,195 R cells swapped to SL           FAIL: SLVT share 38.8% over 32%
 placed netlists, no SPEF                                  FAIL: parasitics missing, and the figures
                                                           above
+tile's SPEF given as the block's, on the netlists of      FAIL: 22,293 drivers without parasitics
+own-checks-3                                              (limit 100)
 ========================================================  ===========================================
 
 Note that the SE cut is seen only by the simulation: the chain is whole in the netlist,
