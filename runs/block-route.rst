@@ -87,10 +87,25 @@ beside and over the SRAM pairs (y 50 to 270 um and 370 to 540 um)::
 
 The SRAMs block M1 to M4 and take 34 um of the 130 um width, the tiles take
 M1 to M5 over 88.5 um, and the strip between them is 6.6 um wide. The fetch
-units, the record stores and their 2 x 464 template wires and 4 x 512 SRAM
-pins all route there on M6 and M7, whose resources the router reports 29.5%
-and 32.5% lower, mostly for the supply via stacks. We stopped the run, since no change of the router's settings gives the
-missing tracks. The floorplan has to give the fetch units and stores room
+units and the record stores, with their 2 x 464 template wires and the
+SRAMs' pins, have only that strip and the gaps between the SRAM pairs for
+their cells and their M2 to M4 wiring. We stopped the run.
+
+One pass of the router without congestion iterations
+(``flow/top_grt_probe.tcl`` on the tree database) shows where the demand
+lies. M3, the lowest vertical layer, is asked for 111% of its tracks::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M3              789466        879158          111.36%             1 / 307 / 522147
+  M5              699663        482263           68.93%             1 / 64 / 147269
+  M7             1575169        731040           46.41%             1 / 22 / 78220
+  Total          5286658       2606054           49.29%            44 / 404 / 763148
+
+With the supply straps and via stacks on M5 to M7 taken out
+(``SAALE_PROBE_STRIP=1``) the total overflow is 759,370, 0.5% less, so the
+grid is not the cause. The vertical wiring of the logic beside the SRAMs
+does not fit on the layers left to it there, and no setting of the router
+gives the missing tracks. The floorplan has to give the fetch units and stores room
 beside the SRAMs before the block can route. Detailed routing, fill, the GDS,
 the final report and the routed picture were not made.
 
