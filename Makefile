@@ -92,11 +92,17 @@ tile-grt: tile-cts
 tile-route: tile-grt
 	$(TILE) DONT_USE_CELLS="$(TILE_DONT_USE)" route
 
-# Cells on paths within 5 ps of a setup miss at SS after routing move to a
-# faster threshold of the same size, which keeps the routing.
+# Cells on paths within 5 ps of a setup miss at SS after routing, and the
+# drivers of nets over their slew limit, move to a faster threshold of the
+# same size, which keeps the routing. The swaps are found in one session and
+# applied in another, since extraction drops the router's patch wires.
+TILE_LOGS = build/saale_tile/logs/asap7/saale_tile/base
 tile-eco: tile-route
-	$(TILE) DONT_USE_CELLS="$(TILE_DONT_USE)" TILE_ECO_SETUP_PS=5.0 RUN_SCRIPT=$(CURDIR)/flow/tile_eco.tcl \
-	  RUN_LOG_NAME_STEM=eco run && grep -q "^ECO done" build/saale_tile/logs/asap7/saale_tile/base/eco.log
+	[ $(TILE_LOGS)/eco_apply.log -nt $(TILE_RESULTS)/5_3_fillcell.odb ] || { \
+	  $(TILE) DONT_USE_CELLS="$(TILE_DONT_USE)" TILE_ECO_SETUP_PS=5.0 RUN_SCRIPT=$(CURDIR)/flow/tile_eco.tcl \
+	    RUN_LOG_NAME_STEM=eco run && grep -q "^ECO done" $(TILE_LOGS)/eco.log && \
+	  $(TILE) RUN_SCRIPT=$(CURDIR)/flow/tile_eco_apply.tcl RUN_LOG_NAME_STEM=eco_apply run && \
+	  grep -q "^ECO applied" $(TILE_LOGS)/eco_apply.log; }
 
 tile-finish: tile-eco
 	$(TILE) DONT_USE_CELLS="$(TILE_DONT_USE)" finish

@@ -1,5 +1,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+# The analysis runs on the routed database before fill's copy. Extraction
+# drops the router's patch wires from the session's database, so this
+# session writes only the list of swaps, and tile_eco_apply.tcl applies it
+# to a fresh copy.
+load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 
 # ROUTED PARASITICS
@@ -28,6 +32,7 @@ set target $::env(TILE_ECO_SETUP_PS)
 set faster {R L L SL}
 set db [ord::get_db]
 set swaps 0
+set ::eco_swaps {}
 for {set round 0} {$round < 5} {incr round} {
   set paths [find_timing_paths -scenes slow -path_delay max -slack_max $target \
     -group_path_count 50 -unique_paths_to_endpoint]
@@ -52,6 +57,7 @@ for {set round 0} {$round < 5} {incr round} {
         continue
       }
       replace_cell [$inst getName] $new
+      lappend ::eco_swaps [list [$inst getName] $new]
       incr swaps
       incr changed
     }
@@ -62,10 +68,35 @@ for {set round 0} {$round < 5} {incr round} {
   }
 }
 
+# SLEW BY THRESHOLD SWAP
+# The driver of a net over its slew limit at any corner moves to a faster
+# threshold too.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction==output"] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem vt]} {
+      continue
+    }
+    replace_cell [$inst getName] $stem[dict get $faster $vt]
+    lappend ::eco_swaps [list [$inst getName] $stem[dict get $faster $vt]]
+    incr swaps
+    utl::report "ECO slew: $name, driver [$inst getName] to $stem[dict get $faster $vt]"
+  }
+}
+report_check_types -max_slew -violators
+
 report_slack after
 
-# Only a changed database is written, so the later stages rerun only then.
-if {$swaps} {
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+set list [open $::env(OBJECTS_DIR)/eco_swaps.txt w]
+foreach swap $::eco_swaps {
+  puts $list $swap
 }
+close $list
 utl::report "ECO done: $swaps cells swapped"
