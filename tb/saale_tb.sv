@@ -274,7 +274,8 @@ module saale_tb;
   int  knob_row_mode = 0;                    // 0 random, 1 row-major, 2 and 3 buffered tracks last,
                                              // 4 slot after slot in the last cycles, 5 random in the first
   int  knob_lost_share = 0;                  // percent of tracks with one row held back
-  int  knob_half_lost = 0;                   // every so many crossings, no rows on streams 0 to 3
+  int  knob_half_lost = 0;                   // every so many crossings, no rows on the first streams
+  int  knob_lost_streams = NUM_TILES / 2;    // streams without rows in those crossings
   int  knob_whole_tracks = -1;               // own records of the other crossings, -1 as knob_tracks
   int  knob_mix_orders = 0;                  // choose the orders above at random
   int  knob_errors = 0;
@@ -467,7 +468,7 @@ module saale_tb;
     foreach (held[n]) begin
       held[n] = -1;
       if (knob_lost_share > 0 && $urandom_range(99) < knob_lost_share) held[n] = $urandom_range(NUM_ROWS - 1);
-      if (half_lost && n % NUM_TILES < NUM_TILES / 2) held[n] = NUM_ROWS;
+      if (half_lost && n % NUM_TILES < knob_lost_streams) held[n] = NUM_ROWS;
     end
     for (int s = 0; s < NUM_TILES; s++) begin
       int order_n [$];
@@ -2025,7 +2026,7 @@ module saale_tb;
   endtask
 
   // many lost tracks at full load: half the tiles' tracks in every other crossing, then a share
-  // of all tracks in mixed orders
+  // of all tracks in mixed orders, then late records and rows with half or all of the tiles lost
   task automatic test_lost();
     load_pool(8, 100);
     restart_counters();
@@ -2049,6 +2050,10 @@ module saale_tb;
     knob_half_lost = 2;
     knob_row_mode = 2;
     knob_record_mode = 1;
+    wait_cycles(24 * XING_CYCLES);
+
+    // the same with every tile's tracks lost in every other crossing
+    knob_lost_streams = NUM_TILES;
     wait_cycles(24 * XING_CYCLES);
     drain();
     check_counters("lost");
