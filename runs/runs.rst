@@ -3,7 +3,9 @@ Runs
 
 Every run that decided something, with the commit of its RTL and flow. Timing is setup at
 SS (0.63 V, 100 C) with placement parasitics, 5% derates and 30 ps of uncertainty, from
-``flow/report_place.tcl``. Hold, routing overflow and DRC are not reached yet. Cells count
+``flow/report_place.tcl``. The tile-route runs are timed after their last stage (routed:
+extracted, one SPEF read for each corner) by ``flow/tile_report.tcl``, with hold at FF and
+the router's violations as DRC. Cells count
 every standard cell but taps and fill. Utilization follows the specification's definition
 (a tile's cells and window buffer over its core; the block's own cells and SRAMs over the
 block core less the tile footprints).
@@ -19,6 +21,13 @@ block-place-2      block   0ec4bd3  placed     -253 (reg),   -309 (all)   --    
 tile-place-3       tile    fa7d700  placed     -50.4         -2.99        --     --         --     26,346  61.5%
 block-place-3      block   9ccc086  placed     +20.7 (reg),  -0.05 (all)  --     --         --     39,354  56.2%
                                                -52.6 (all)
+tile-route-1       tile    9ccc086  tree       -1.5          -0.005       +9.5   --         --     31,637  68.8%
+tile-route-2       tile    c6c098a  global     -4.2 (tree)   -0.009       +9.7   4,879      --     31,693  70.2%
+                                    route,
+                                    stopped
+tile-route-3       tile    c6c098a  routed     -0.9          -0.001       +6.6   0          0      30,016  69.4%
+tile-route-4       tile    c6c098a  routed,    +9.8          0            +8.0   0          0      30,023  69.4%
+                                    ECO
 block-route-1      block   c6c098a  placed     -397.7        -101.7       --     --         --     43,046  58.0%
 block-route-1      block   c6c098a  tree       -531.8        -222.9       -3.3   --         --     56,238  61.7%
 block-route-1      block   c6c098a  grt        --            --           --     78,803     --     --      --
@@ -49,7 +58,10 @@ placed with the figures of tile-place-3, both early runs passed sdc, constrained
 exceptions, and the floorplan check passed at both levels (chains of 1,604 and 1,603 flops
 in the tile, 5,083 and 5,082 in the block).
 
-Records: ``tile-place.rst``, ``block-place.rst``, ``block-place.rst``, ``latency.rst``, ``mutants.rst`` and
+The tile-route runs are described in ``tile-route.rst``, with the tree, global-route and
+sign-off figures of each.
+
+Records: ``tile-route.rst``, ``tile-place.rst``, ``block-place.rst``, ``block-place.rst``, ``latency.rst``, ``mutants.rst`` and
 ``num_hyp.rst``.
 
 The scan shift, reset, flat timing, clock and area checks of the project, with their runs

@@ -1,0 +1,196 @@
+Tile clock tree and routing
+===========================
+
+The tile goes from placement to GDS in the stages ``make tile-cts``, ``tile-grt``,
+``tile-route``, ``tile-eco`` and ``tile-finish``. Each stage keeps the flow's database
+(``4_cts.odb``, ``5_1_grt.odb``, ``5_route.odb``, ``6_final.odb``), so a stage can be run
+again with ``make tile-clean-STAGE`` and the target after it. The stage reports come from
+``flow/tile_report.tcl``, which reads both corners in one session, the routed SPEF once for
+each corner, and must end on its last line or the stage fails. ``make tile-views`` writes the
+hand-off views from the routed database, and ``make tile-signoff`` runs the sign-off command
+on it.
+
+Figures are setup at SS and hold at FF, with 5% derates and 30 ps and 8 ps of uncertainty.
+Tree figures are late arrivals at SS, derate included, at the register and window buffer
+clock pins, counted from the loads of the clock port's net. The port's own delay (35 to
+50 ps) comes from the SDC's BUFx4 driver, which stands for the block's tap.
+
+tile-route-1
+------------
+
+RTL 9ccc086, the tree of the stock flow with BUFx4, BUFx8 and BUFx12f in LVT and clock wires
+estimated on M5 (``set_wire_rc -clock -layer M5``). The registers were clocked 246 to 347 ps
+after the edge at the port, 101 ps apart::
+
+  245.8         network latency u_fit.track_thresh[10]$_DFF_P_/CLK
+          347.0 network latency u_fit.amp[2]$_SDFF_PP1_/CLK
+  [INFO CTS-0036]  inserted 19 delay buffers
+
+The tree builder puts the eleven clock gates and the window buffer on one tree of their own,
+three buffer levels deep, and pads the register tree and the window buffer with delay
+buffers (four and six) until they match its estimate of the deepest gated branch. The
+clock gates were reached at 146 to 253 ps, and the trees below them add 90 to 150 ps.
+Trials on the same placement, without timing repair, gave these late arrivals, counted
+from the clock edge at the port:
+
+===========================================================  ==============================
+tree                                                         registers (1% to 99%)
+===========================================================  ==============================
+stock, BUFx4 to BUFx12f                                      284 to 344 ps
+window buffer off the tree, hung on a leaf                   286 to 320 ps
+the same, clock gates clustered in one group                 277 to 346 ps
+the same, without insertion delay                            195 to 359 ps
+BUFx12f and BUFx16f only, BUFx16f root, window buffer off    278 to 296 ps
+===========================================================  ==============================
+
+We kept the last. The window buffer's clock pins load 50 fF, which slowed the leaf that
+took them by 25 ps, so they get a BUFx16f of their own, fed two levels above the nearest
+ungated leaf (``flow/tile_clock_attach.tcl``). The window buffer is then clocked about
+20 ps ahead of the registers, within the sign-off's 30 ps of their mean arrival.
+
+tile-route-2
+------------
+
+RTL c6c098a (lost-track ports), the new tree, window buffer 12 um from the east edge.
+After the tree and its repair at both corners, setup was -4.2 ps and hold +9.7 ps. Global
+routing did not converge: it ran 150 extra congestion iterations, and the congestion
+report of iteration 25 had 4,879 tracks of overflow, all east of x = 60 um::
+
+  [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clk
+  [INFO GRT-0102] Start extra iteration 29/30
+
+The window buffer blocks M1 to M4. Standing 12 um from the east edge, it covered 28 um of
+the port edge, whose pins are all on M4, so their wires had to turn round it through the
+corners north and south of it. Most of the 2,725 BUFx2 hold buffers of the repair stood
+there too, up to 290 in 100 um². They serve the template and window inputs (``tpl_data``
+fans out to three entries, with a minimum input delay of 0) and the scan inputs of the
+template registers. We stopped the run.
+
+Two changes followed. The window buffer moved to 24 um from the west edge, still in R0 with
+its pins facing the logic, which leaves the whole port edge open. The kit's delay cells
+(HB1xp67 to HB4xp67, barred by the platform's ``*xp*``) were freed for the tile, so that
+hold takes fewer cells.
+
+tile-route-3
+------------
+
+RTL c6c098a, window buffer moved, delay cells. Hold took 2,388 HB4xp67 (1,809 on scan
+inputs) in place of 2,725 buffers. Global routing met no overflow in 9 s::
+
+  Total           687816        217308           31.59%             0 /  0 /  0
+
+Setup after global routing was -26.2 ps on 8 endpoints, from one register of the fit's
+operand buffer to two partial products::
+
+  path setup    -26.2 ps  depth 20  u_fit.buffer_et[24]$_DFF_P_/QN -> u_fit.product_te[52]$_DFF_P_/D
+  path setup    -15.3 ps  depth 20  u_fit.buffer_et[24]$_DFF_P_/QN -> u_fit.product_te[53]$_DFF_P_/D
+
+``buffer_et[24]`` drives 29 partial-product gates through one BUFx10 (34 fF). Detailed
+routing ended with 0 violations in its fifth iteration (7,679 after the first), and the
+extracted tile missed by 0.9 ps on that one path. The sign-off run on this layout failed
+slack (the same -0.88 ps), ir and gatesim::
+
+  fail drop/VDD: 2.3884 % (at most 1), 16.7 mV at u_win_ram.u_regfile (28.696, 36.624)
+  fail drop/VSS: 2.7566 % (at most 1), 19.3 mV at u_win_ram.u_regfile (28.696, 36.624)
+
+The window buffer draws 1.5 mW, and with straps 5.4 um apart only one pair of M5 straps
+crossed its 8.36 um width. Its current went down that one strap to the feed points 10 um
+away, while no standard cell dropped more than 6 mV. Its position between two feed rows is
+the worst a tile copy can have, since the block's M8 straps fall at a different height on
+each copy.
+
+tile-route-4
+------------
+
+RTL c6c098a, M5 straps 2.7 um apart (three pairs over the window buffer), feed points on
+every strap, and the ECO stage. The placement changed with the grid (-40.4 ps placed).
+After the tree setup was -0.4 ps and hold +9.4 ps. Global routing met no overflow after
+four extra iterations, with setup -14.4 ps on 15 endpoints::
+
+  path setup    -14.4 ps  depth 22  u_fit.buffer_et[11]$_DFF_P_/QN -> u_fit.product_te[29]$_DFF_P_/D
+  path setup    -11.2 ps  depth 19  u_fit.track_recip[29]$_DFF_P_/QN -> u_fit.scale_high[48]$_DFF_P_/D
+
+Detailed routing took 26 minutes and ended with 0 violations (8,787 after the first
+iteration). The routed tile missed setup by 3.8 ps on two endpoints. The ECO stage
+(``flow/tile_eco.tcl``) moved the 32 cells of those paths to a faster threshold of the
+same size, which keeps every wire, and in its final form also the driver of the net
+below (33 cells)::
+
+  ECO before slow: setup -3.8 ps, hold 26.1 ps
+  ECO round 0: 2 paths within 5.0 ps, 32 cells swapped
+  ECO after slow: setup 9.8 ps, hold 26.1 ps
+  ECO after fast: setup 364.6 ps, hold 8.0 ps
+
+Its first version wrote the database from the session that had run the extraction, which
+drops the router's 46,219 patch wires, and the sign-off's lvs then found two M2 wires of the
+database missing from the GDS. The swaps are now found in one session and applied in a
+fresh one (``flow/tile_eco_apply.tcl``). That sign-off run also showed the slew of one net
+over its limit at FF: ``u_fit.row_first`` drives 74 gates through one BUFx8 (60 fF), up to
+330.7 ps against 320 ps. A faster threshold on its driver gave only 328.5 ps, so the net
+needs a split before detailed routing, which is not done.
+
+``signoff run signoff/saale_tile.toml -j 8 --record --out build/signoff/tile_full`` on this
+layout, every mode and corner, ended FAIL with 24 checks passed (slack, clocks, lvs, drc,
+routing, equiv and rtl among them) and three failed::
+
+  PASS  slack        36 of 36 items passed, 84 s
+  FAIL  electrical   11 of 13 items passed, 84 s
+          fail slew/func/FF: 11 pins over; worst _40883_/A 0.3285 ns (at most 0.32), _40889_/A 0.3284 ns (at most 0.32)
+  FAIL  gatesim      22 of 24 items passed, 808 s
+          fail synth/test=select: fails from seed1, seed2, seed3, ones: BENCH FAIL [3312] crossing 128 (certain): ...
+  FAIL  ir           0 of 2 items passed, 878 s
+          fail drop/VDD: 1.1514 % (at most 1), 8.06 mV at u_win_ram.u_regfile (28.696, 36.624)
+          fail drop/VSS: 1.2393 % (at most 1), 8.68 mV at u_win_ram.u_regfile (28.696, 36.624)
+  figures: ... setup_slack_ns=0.009812 hold_slack_ns=0.007954 ...
+
+The straps at 2.7 um halved the drop at the window buffer, but it is still over 1%. The
+gatesim failure is on the synthesised netlist as well, so it does not come from the layout.
+All three stand in ``signoff/pending``. The run ran on the working copy's RTL at 806490c,
+whose tile sources equal those of c6c098a (that commit changes the block's record store
+only), and the sign-off's rtl check proved the final netlist against it. The record check
+wrote its figures to ``runs/signoff.csv``.
+
+The views (``make tile-views``) come from ``6_final.odb`` with ``6_final.spef``, one corner
+in each session, and the SDC without port drivers: ``saale_tile.lef`` and
+``saale_tile_{slow,fast,typical}.lib`` in ``build/saale_tile``, where the block reads them.
+Their arcs were not compared with the layout here.
+
+=====================  ============  ============  ============  ============
+figure                 tile-route-1  tile-route-2  tile-route-3  tile-route-4
+=====================  ============  ============  ============  ============
+RTL                    9ccc086       c6c098a       c6c098a       c6c098a
+stage reached          tree          global route  routed        routed, ECO
+WNS after the tree     -1.5 ps       -4.2 ps       -0.3 ps       -0.4 ps
+WNS at global route    --            --            -26.2 ps      -14.4 ps
+TNS at global route    --            --            -47.1 ps      -62.9 ps
+overflow               --            4,879         0             0
+WNS routed             --            --            -0.9 ps       +9.8 ps
+TNS routed             --            --            -0.88 ps      0
+hold at FF             +9.5 ps       +9.7 ps       +6.6 ps       +8.0 ps
+router violations      --            --            0             0
+tree, 1% to 99%        see above     --            210 to 231    210 to 234
+cells                  31,637        31,693        30,016        30,023
+SLVT share             2.6%          2.3%          4.1%          3.7%
+hold cells             1,073         2,725         2,440         2,432
+utilization            68.8%         70.2%         69.4%         69.4%
+=====================  ============  ============  ============  ============
+
+Tree figures of runs 3 and 4 are routed, in ps from the port's net; the port's own delay
+was 35 ps there. Hold cells are BUFx2 in runs 1 and 2 and HB4xp67 after. Runs 1 and 2
+give cells, SLVT share and utilization after the tree, runs 3 and 4 after routing. Utilization
+counts cells, taps and the window buffer over the core (4,393 of 6,330 um² in run 4).
+
+What is open
+------------
+
+* The slew of ``u_fit.row_first`` at FF (328.5 ps against 320 ps). It needs a split of the
+  net or a slew margin for repair before detailed routing, and a new route.
+* IR at the window buffer, 1.15% and 1.24% against 1.0%. Wider or denser straps over it, or
+  feed points nearer to it, were not tried.
+* The select run of gatesim, on both netlists.
+* Hold at FF is +8.0 ps after routing, within 2 ps of the flow's 10 ps margin. Flat timing
+  with the block, which the closing notes put 4 to 6 ps worse, was not run.
+* The worst paths after the tree and at global route are in the fit's operand and
+  reciprocal products (``buffer_et`` and ``buffer_frac`` into ``product_te``,
+  ``track_recip`` into ``scale_high`` and ``scale_low``), 19 to 23 levels deep. Routed, the
+  tile has 9.8 ps of setup slack and nothing more.
