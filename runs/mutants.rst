@@ -161,5 +161,129 @@ on the RTL of c6c098a:
    BENCH FAIL [7251] crossing 285 (certain): track 0: result 445000000000000000000075, expected 44522bc00009c603246c2074
 
 Crossing 284 takes bank 0 as the unkept crossing 282 closes, and 285 takes bank 1 as 283
-closes. The run and the coverage and mutant checks, which cannot run while it fails, stand in
-the pending list. The figures above are the last with every run passing.
+closes. The run and the coverage and mutant checks, which could not run while it failed, stood
+in the pending list until RTL 806490c fixed the defect (below).
+
+Both levels at RTL 806490c, bench-6 and bench-7 (12 runs)
+----------------------------------------------------------
+
+RTL 806490c makes a close report skip the record bank that a new crossing takes in the same
+cycle, which fixes the defect above. Bench-6 is the testbench of commit 49009f6 (with the
+enable run's pause at ROW_OFFSET 24) on that RTL, and bench-7 the testbench of commit
+e23edce on the same RTL. Both were run with ``signoff run``, ``--only
+lock,design,bench,coverage,mutants`` and ``-j 3`` (bench-6) or ``-j 2`` (bench-7) at both
+levels.
+
+=====  =======  =============  ===============  ==============  =========================
+level  run      all            control          lines/branches  bench run time (12 runs)
+=====  =======  =============  ===============  ==============  =========================
+tile   bench-6  28 of 30       18 of 20         100% / 100%     6.7 s
+tile   bench-7  29 of 30       18 of 20         100% / 100%     9.3 s
+block  bench-6  27 of 30       19 of 20         100% / 100%     9.1 s
+block  bench-7  29 of 30       19 of 20         100% / 100%     9.0 s
+=====  =======  =============  ===============  ==============  =========================
+
+Every run passes with no mutant on in both, the enable run included, with 40 tracks a
+crossing and a worst latency of 45 cycles. In both tile runs the command proved mutant 21
+(one bit of a template entry's reciprocal) equivalent and replaced it.
+
+Survivors of bench-6 and what became of them:
+
+=====  =====  ================================================  ==========================================
+level  no.    mutant                                            status in bench-7
+=====  =====  ================================================  ==========================================
+tile   13     newer-crossing term of ``lost_ready`` stuck at 0  survives, not reached by legal traffic
+tile   20     ``close_valid`` stuck at 1 (tile 0)               killed, run resets (long reset)
+tile   91     ``drop_credit`` high in every cycle               survives, not reached by the bench
+tile   105    close fields loaded in every cycle                equivalent at the block's ports (above)
+block  7      fraction index bit 6 stuck at 1 (tile 1)          survives, not seen on this simulator
+block  11     ``close_valid`` next value inverted (tile 0)      killed, run resets (long reset)
+block  19     ``tpl_op_done[0]`` stuck at 1                     killed, run commit (close burst)
+block  92     ``alloc_valid`` stuck at 1 (fetch bank tags)      survives, not reached by legal traffic
+=====  =====  ================================================  ==========================================
+
+Mutants 20 and 11 survived again because their kill in bench-5 went through the defect
+that 806490c fixed. Each kill below was first shown on a copy of RTL 806490c with the one
+change, built with the bench's Verilator command, and passes on the unchanged copy.
+
+Killed
+~~~~~~
+
+Mutant 19 answers a COMMIT with READ = 1 and COPY = 0 one cycle after it starts, without
+waiting for the north set's read. The interface specification answers the write only when
+the operation has finished (section Template write and read-back), so STAGE must hold the
+word at ADDR when software reads it after the answer. The first STAGE read reaches the core
+about 20 cycles after the COMMIT write does, so the north set must be busy for that long
+when the read-back arrives. The commit run now does this in the crossing after each
+half-lost one. Its north tiles hold three templates each until the close of the lost
+crossing, so at the close the next crossing's 20 north records wait, and with all 40
+tracks, records in the crossing's first cycles and rows slot after slot, the north set
+fetched for 20 cycles in a row (cycles 27184 to 27203 in one trial). STAGE is written with
+another word first. Twelve read-backs alternate between the copies and start in cycles 0 to
+5 of the crossing. With the mutant, the first STAGE word of every copy-0 read-back is still
+the one written before:
+
+.. code-block:: text
+
+   BENCH FAIL [27202] read-back of copy 0 at 200 in the close burst (cycle 0 of the crossing) reads e6ec36069b295c0000170000002800000000002217000000010000000b0b0b0b, stored e6ec36069b295c0000170000002800000000002217000000010000000015581a
+
+All six copy-0 trials fail with the mutant at seeds 1 and 2.
+
+Mutant 20 reports a close in every cycle with the fields of the last real close. Closes
+come for every crossing once the core has seen a start, kept or not, so the held report
+meets only banks whose tag names the last closed crossing, and those it has marked already.
+The exception is a core reset, after which no close comes until the first window after it
+passes. The run resets now resets the core midway between the closes of crossings P-1 and P
+and holds it for 30 crossings, so the first crossing kept after it, B = P+31, has the low
+bits of P-1. B takes its bank about 30 cycles after the reset ends and before the first
+close after it, and the held report of P-1 (all five slots, since P-1 had no rows) marks all of
+B's slots in tile 0, whose records then leave as lost:
+
+.. code-block:: text
+
+   BENCH FAIL [25005] crossing 996 (certain): track 0: result 35a000000000000000000011, expected b5a2f370000d33f9c68c2010
+
+The CTRL write after the reset lands about 11 cycles into crossing B-1, so the trials use
+ROW_OFFSET 3, 6 and 9; a larger offset would end the window of B-1 at that write and send a
+close before B takes its bank. All three trials fail with the mutant at seeds 1 and 2.
+Mutant 11 raises ``close_valid`` in every cycle without a ``win_close`` and in reset, so it
+acts as mutant 20 with each new report one cycle late. A copy with tile 0's next value built
+as the inverse of the AND of reset and ``win_close`` fails the same three trials.
+
+Still surviving
+~~~~~~~~~~~~~~~
+
+- 13 and 92: as above.
+- 7: as above.
+- 91: with the mutant, tile 0's drop credits wrap through 0 to 3, so the record store sends
+  dropped records one a cycle. A probe in a copy of the RTL with the mutant in tile 0 counted
+  six bursts of three drops into tile 0 in the lost run at seeds 1 to 12 (five at seeds 2
+  and 7) and no overflow of its two-entry buffer. In each burst the tile retired one drop
+  before the third arrived. In the burst we traced, the lanes had no waiting result in the
+  cycle before the drops, so the tile's result credits were free. A sweep of
+  the lost run's late setting over row orders 1 to 4, ROW_OFFSET 0 and 2, and with four or
+  all eight tiles losing their tracks in every other crossing gave bursts of at most three
+  and no overflow.
+
+RTL defects
+~~~~~~~~~~~
+
+The lost run of bench-8, the testbench of commit b883797 on RTL 806490c, adds 24 crossings
+with the late setting of its third part and every tile's tracks lost in every other
+crossing. It fails on the RTL:
+
+.. code-block:: text
+
+   BENCH FAIL [6127] crossing 241: last result 49 cycles after its last input
+   BENCH FAIL [6227] crossing 245: last result 49 cycles after its last input
+
+Crossings 249, 253 and 257 fail in the same way. In a trace of the results, the last eight
+fits of crossing 241 leave between cycles 6094 and 6098, among the lost results of crossing
+242, whose close sends its 40 lost results to the lanes from cycle 6086 on. The last input
+of crossing 241 was at 6049, so its bound ends at 6097. The lanes serve waiting tiles in turn whatever the
+kind of result, so tiles that have finished their fits send lost results ahead of the last
+fits of other tiles. Through ``signoff run`` with the same checks, bench-8 fails the bench
+check on run test=lost at both levels, and the coverage and mutant checks stop with an error
+because that run fails with no mutant on (in the coverage build it first fails at crossing
+239). The run and both checks stand in the pending list, and the bench-7 figures above are
+the last with every run passing.
