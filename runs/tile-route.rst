@@ -147,7 +147,9 @@ The straps at 2.7 um halved the drop at the window buffer, but it is still over 
 gatesim failure is on the synthesised netlist as well, so it does not come from the layout.
 All three stand in ``signoff/pending``. The run ran on the working copy's RTL at 806490c,
 whose tile sources equal those of c6c098a (that commit changes the block's record store
-only), and the sign-off's rtl check proved the final netlist against it. The record check
+only), and the sign-off's rtl check proved the final netlist against it. A synthesis of
+806490c in a scratch folder gave the tile's netlist again, equal line for line but for the
+source paths in its attributes. The record check
 wrote its figures to ``runs/signoff.csv``.
 
 The views (``make tile-views``) come from ``6_final.odb`` with ``6_final.spef``, one corner
