@@ -170,9 +170,8 @@ Both levels at RTL 806490c, bench-6 and bench-7 (12 runs)
 RTL 806490c makes a close report skip the record bank that a new crossing takes in the same
 cycle, which fixes the defect above. Bench-6 is the testbench of commit 49009f6 (with the
 enable run's pause at ROW_OFFSET 24) on that RTL, and bench-7 the testbench of commit
-e23edce on the same RTL. Both were run with ``signoff run``, ``--only
-lock,design,bench,coverage,mutants`` and ``-j 3`` (bench-6) or ``-j 2`` (bench-7) at both
-levels.
+e23edce on the same RTL. Both were run with ``signoff run`` and ``--only
+lock,design,bench,coverage,mutants`` at both levels.
 
 =====  =======  =============  ===============  ==============  =========================
 level  run      all            control          lines/branches  bench run time (12 runs)
@@ -184,8 +183,9 @@ block  bench-7  29 of 30       19 of 20         100% / 100%     9.0 s
 =====  =======  =============  ===============  ==============  =========================
 
 Every run passes with no mutant on in both, the enable run included, with 40 tracks a
-crossing and a worst latency of 45 cycles. In both tile runs the command proved mutant 21
-(one bit of a template entry's reciprocal) equivalent and replaced it.
+crossing and a latency figure of 45 cycles. In both tile runs the command proved mutant 21
+(one input bit of the multiplexer that reads an entry's reciprocal) equivalent and replaced
+it.
 
 Survivors of bench-6 and what became of them:
 
@@ -257,13 +257,12 @@ Still surviving
 - 7: as above.
 - 91: with the mutant, tile 0's drop credits wrap through 0 to 3, so the record store sends
   dropped records one a cycle. A probe in a copy of the RTL with the mutant in tile 0 counted
-  six bursts of three drops into tile 0 in the lost run at seeds 1 to 12 (five at seeds 2
-  and 7) and no overflow of its two-entry buffer. In each burst the tile retired one drop
-  before the third arrived. In the burst we traced, the lanes had no waiting result in the
-  cycle before the drops, so the tile's result credits were free. A sweep of
-  the lost run's late setting over row orders 1 to 4, ROW_OFFSET 0 and 2, and with four or
-  all eight tiles losing their tracks in every other crossing gave bursts of at most three
-  and no overflow.
+  six bursts of three drops into tile 0 in the lost run of bench-7 at seeds 1 to 12 (five at
+  seeds 2 and 7) and no overflow of its two-entry buffer, so in each burst the tile retired
+  one drop before the third arrived. In the burst we traced, the lanes had no waiting result
+  in the cycle before the drops, so the tile's result credits were free. A sweep of the lost
+  run's late setting over row orders 1 to 4, ROW_OFFSET 0 and 2, and four or all eight tiles
+  losing their tracks in every other crossing gave bursts of at most three and no overflow.
 
 RTL defects
 ~~~~~~~~~~~
