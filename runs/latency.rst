@@ -71,3 +71,31 @@ bench-4   46        45 at most (workload, errors, order, registers, resets)
 
 With bench-4 the bench passes, and coverage and mutants run again at both levels (see
 ``mutants.rst``).
+
+Lost crossings after late crossings
+-----------------------------------
+
+The lost run of bench-8 adds 24 crossings with late records and rows, and every tile's
+tracks lost in every other crossing. It fails on RTL 806490c::
+
+  BENCH FAIL [6127] crossing 241: last result 49 cycles after its last input
+
+The last fits of crossing 241 leave at cycles 6094 to 6098, while the 40 lost results of
+crossing 242 reach the lanes from cycle 6086, and the lanes serve the waiting tiles in turn
+whatever the crossing. We tried two lane rules in a scratch build, and kept neither:
+
+==================================================  ======================================
+lane rule                                           lost run, worst latency
+==================================================  ======================================
+round robin over the tiles (RTL 806490c)            49 (5 crossings over 48)
+fitted heads before lost heads                      51 (28 errors)
+heads of the oldest waiting crossing first          50 (12 errors, every other crossing)
+==================================================  ======================================
+
+With fitted results first, the lost results of a crossing wait behind the fits of the next
+one. With the oldest crossing first, the fits wait behind the lost results of the crossing
+before. In this order the lanes carry about 80 results in two crossings, and each tile's
+queue sends at most two results in three cycles on its two credits, so the per-tile rate
+as well as the lanes decides the drain. The run stays in and fails, listed in
+``signoff/pending``. Not tried yet: a third result credit a tile, and lost results that
+leave the tile's queue only in cycles without a waiting fit of an older crossing.

@@ -50,6 +50,11 @@ bench-1   3723c1d  40                     46                8 runs, all pass; co
 bench-2   7273aed  40                     46                12 runs; lost fails at 51
 bench-3   fa7d700  40                     45                12 runs; lost fails at 50
 bench-4   c6c098a  40                     46 (lost run)     12 runs, all pass; coverage and mutants pass at both levels
+bench-5   ce53ff8  40                     45                RTL c6c098a; all pass; mutants tile 29/30, block 28/30
+bench-6   49009f6  40                     45                RTL c6c098a: enable fails (close meets a bank's allocation);
+                                                            RTL 806490c: all pass, mutants tile 28/30, block 27/30
+bench-7   e23edce  40                     45                RTL 806490c; all pass; mutants tile 29/30, block 29/30
+bench-8   b883797  40                     49 (lost run)     RTL 806490c; lost fails at 49 (open, ``latency.rst``)
 ========  =======  =====================  ================  =============================================
 
 CI, ``.ci/run`` on a clean clone of commit 6be3174 with an empty HOME: 19 minutes 25 s
@@ -61,8 +66,8 @@ in the tile, 5,083 and 5,082 in the block).
 The tile-route runs are described in ``tile-route.rst``, with the tree, global-route and
 sign-off figures of each.
 
-Records: ``tile-route.rst``, ``tile-place.rst``, ``block-place.rst``, ``block-place.rst``, ``latency.rst``, ``mutants.rst`` and
-``num_hyp.rst``.
+Records: ``tile-place.rst``, ``tile-route.rst``, ``block-place.rst``, ``block-route.rst``, ``latency.rst``,
+``mutants.rst``, ``views.rst``, ``own-checks.rst`` and ``num_hyp.rst``.
 
 The scan shift, reset, flat timing, clock and area checks of the project, with their runs
 and the bad inputs on which each was seen to fail, are in the record Own checks.
