@@ -8,47 +8,62 @@ result a track. It takes 40 tracks in every 25-cycle crossing. The block is hard
 ASAP7 at 1.0 GHz in two levels: `saale_tile` (eight copies, each with a 64x64 window
 buffer) and `saale_tcl`, the block, with four 256x256 template SRAMs.
 
-<img src="runs/saale_tcl_placed.png" height="320" alt="saale_tcl placed">
+<img src="runs/saale_tile_routed.png" height="280" alt="saale_tile routed">
 
-The block as placed (run block-place-3): tiles in a column on the west, the template SRAMs
-in the macro column on the east, M8 and M9 straps over all.
+The tile as routed (run tile-route-4): the window buffer 24 um from the west edge, the
+ports on the east edge facing the block's macro column, M5 straps every 2.7 um.
 
-**The design is not signed off.** Both levels are placed at full size. The clock tree,
-routing, GDS and the sign-off command's layout and timing checks are not run yet.
+**The design is not signed off.** The tile is routed to GDS, and its full sign-off run
+passes 24 checks (DRC and LVS among them) and fails three: slew at FF on one net, IR drop,
+and the gate-level select run, which fails on the RTL too when it starts from a random state. The block is placed and has a clock tree, but its global routing
+overflowed, its tile result paths miss setup by up to 530 ps, and it has no final
+database, so most of its sign-off checks cannot run. Every miss stands in
+`signoff/pending` with its figure. The RTL is not frozen.
 
 ## Targets
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
-| `clk` 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | tile WNS -50.4 ps; block +20.7 ps register to register, -52.6 ps on a scan input; placed | tile-place-3 (fa7d700), block-place-3 (9ccc086) |
-| hold at FF, 8 ps | not run (no clock tree) | |
-| `axi_clk` 500 MHz asynchronous, scan shift 100 MHz | in the SDCs; the early checks of both levels pass sdc, constrained and exceptions | `signoff run --early`, a3a0472 |
-| port budgets 550 / 500 / 500 / 450 / 900 ps | in the SDCs; not timed after a clock tree | |
-| insertion delay 595 ps, skew 100 ps | not run | |
+| `clk` 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | tile +9.8 ps in the sign-off run of the routed tile; block -531.8 ps after its tree (tile results to the collection queues) | tile-route-4 (c6c098a), block-route-1 (c6c098a) |
+| hold at FF, 8 ps | tile +8.0 ps in its sign-off run; block -3.3 ps after its tree | tile-route-4, block-route-1 |
+| `axi_clk` 500 MHz asynchronous, scan shift 100 MHz, functional and shift modes | in the SDCs; the tile's sign-off passes sdc, constrained, exceptions and crossings in both modes | `make tile-signoff`, tile-route-4 |
+| port budgets 550 / 500 / 500 / 450 / 900 ps | in the block's SDC; not timed on a routed block | |
+| insertion delay 595 ps, skew 100 ps | tile: 239 ps latency and 25 ps skew in its sign-off run (its own budget 260 and 40 ps); block registers 539 to 708 ps after its tree (**missed**) | tile-route-4, block-route-1 |
 | outline 5:1, long side north-south | 130.68 x 653.40 um | block-place-3 |
-| utilization 58% tile, 52% block | 59.8% and 53.9% at the floorplan, 61.5% and 56.2% placed | tile-place-3, block-place-3 |
+| utilization 58% tile, 52% block (starting) | tile 69.4% routed, block 61.7% after its tree (58.9% and 53.8% at the floorplans of tile-place-3 and block-place-3) | tile-route-4, block-route-1 |
 | channels at most 10 um | 5.4 um | block-place-3 |
-| layers: tiles M1-M5, block M7, power M8-M9 | in the flow; floorplan check passes | block-place-3 |
-| SLVT at most 32% of cells | tile 0.1%, block 0% | tile-place-3, block-place-3 |
-| static IR drop 3% a rail (1% tile, 2% block) | not run | |
-| 40 tracks a crossing | 40 | bench-3, fa7d700 |
-| last result within 48 cycles | 45 in the workload; 50 in the lost run (**missed**) | bench-3, fa7d700 |
-| about 208,000 placed cells | 250,122 (8 x 26,346 + 39,354) | tile-place-3, block-place-3 |
-| abutment of two copies, Liberty models within 3% or 10 ps | not run | |
+| layers: tiles M1-M5, block M7, power M8-M9 | tile routed on M2 to M5, sign-off routing check passes; block not routed | tile-route-4 |
+| SLVT at most 32% of cells | tile 3.7%, block 2.1% | tile-route-4, block-route-1 |
+| static IR drop 3% a rail (1% tile, 2% block) | tile 1.15% VDD, 1.24% VSS (**missed**, at the window buffer); block not run | tile-route-4 |
+| 40 tracks a crossing | 40 | bench-7 (e23edce) |
+| last result within 48 cycles | 45 in the workload; 49 in the lost run's late order (**missed**) | bench-7, bench-8 (b883797) |
+| about 208,000 placed cells | about 296,000 (8 x 30,023 routed tiles + 56,238 block cells after the tree, 11,655 of them hold buffers) | tile-route-4, block-route-1 |
+| Liberty models within 3% or 10 ps | routed tile views within 9.6 ps at SS, TT and FF (`scripts/check_model.py`); the block's views not written from a routed block | `runs/views.rst` |
+| abutment of two copies | pin geometry and seam timing checked on views of the placed block only (`scripts/check_abutment.py`) | `runs/views.rst` |
 
 The figures come from the runs listed in `runs/runs.rst`, with a record of each.
 
 ## What is open
 
-- The lost run of the testbench misses the latency bound (50 cycles) after crossings whose
-  tracks on four tiles are all lost; while it fails, the sign-off command's coverage and
-  mutant checks cannot run. `runs/latency.rst` has the cause and the planned fix.
-- Timing at placement: the tile is 50 ps short in the fit datapath; the block's register paths
-  meet, and one scan input path misses in the flow's own mode.
-- Clock tree, hold repair, routing, GDS, power grid and IR checks, abutment, the Liberty
-  views of the routed block and the hand-off views are not built yet.
-- `NUM_HYP` stays 2, although 1 lies nearer the cell target (`runs/num_hyp.rst`).
-- Open items of the sign-off command stand in `signoff/pending`.
+- The block's tile interface does not close. The tile's result port is its queue head,
+  and the tile's SDC left it only 200 ps outside, so the routed tile drives `res_valid`
+  900 ps after its clock pin, while the collection queues stand in the south strip up to
+  545 um away. The tile's port budgets must be derived from the floorplan's wire lengths
+  (`runs/block-route.rst`).
+- The block's global routing overflowed (78,803 tracks) in the strip between the tiles and
+  the SRAM column, where the fetch units, the record stores and the template wires route.
+  The floorplan must give them room.
+- The block's clock tree reaches its registers at 539 to 708 ps, over the 595 ps limit.
+- The lost run's new order misses the latency bound by one cycle (`runs/latency.rst`); while
+  it fails, the sign-off command's coverage and mutant checks cannot run.
+- The tile misses its IR share (1.15% and 1.24% against 1.0%) and the slew limit at FF on
+  one high-fanout net, and the gate-level select run fails from a random start because the
+  testbench fits records against template addresses that were never written.
+- `NUM_HYP` stays 2, which keeps the twelve SRAM macros of the requirements, although 1
+  lies nearer the cell target (`runs/num_hyp.rst`).
+- Not built yet: the block's routing, GDS and hand-off views (`flow/block_views.tcl` is
+  written and was run on the placed block only), the flat timing, clock, scan-shift and
+  reset checks on a routed block, and `make signoff`.
 
 ## Layout of the repository
 
@@ -61,7 +76,7 @@ The figures come from the runs listed in `runs/runs.rst`, with a record of each.
 | `tests/cases/` | generated fit vectors |
 | `constraints/` | SDC of each level and mode (`func`, `shift`) and the flow's own mode |
 | `flow/` | OpenROAD-flow-scripts settings and hooks: floorplan, macros, pins, power grid, scan |
-| `scripts/` | the floorplan and scan check |
+| `scripts/` | the project's own checks: floorplan and scan, scan shift, reset, flat timing and clock, area, Liberty models, abutment |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `runs/` | the table of runs, run records and layout pictures |
 
@@ -75,8 +90,11 @@ and is never committed.
 ## Use
 
     make ci                 # the test command: what CI runs
-    make tile-abstract      # tile: synthesis, floorplan, placement and its timing views
+    make tile-abstract      # tile: synthesis, floorplan, placement and its placed views
+    make tile-views         # tile: tree, routing, ECO, GDS and the routed views
+    make tile-signoff       # the sign-off command on the routed tile
     make top-place          # block: synthesis, floorplan and placement on the tile views
+    make top-cts            # block: the clock tree (global routing does not converge yet)
     make check              # the floorplan and scan check of both levels
     python3 model/saale_model.py --self-test
 
