@@ -38,3 +38,20 @@ timing fixes that followed. ``NUM_HYP`` = 2 also keeps the twelve SRAM macros th
 requirements name (four template SRAMs and eight window buffers) and the electron and
 charged-hadron hypotheses. The choice stays open until the counts of the first routed
 levels, and is taken again then by the same rule.
+
+Counts at the tile's routing
+----------------------------
+
+The tile routed at RTL c6c098a has 30,023 cells (tile-route-4), and the block's own logic
+after its clock tree 56,238, of which 11,655 are hold buffers (block-route-1). With eight
+tiles the block stands at about 296,000 cells, 42% over the target. At ``NUM_HYP`` = 1 the
+quick-mapping ratio (0.65) would give a tile of about 19,500 cells and the block about
+210,000 with the same own logic, which lies nearer the target.
+
+We keep ``NUM_HYP`` = 2. The requirements name twelve SRAM macros, and with one hypothesis
+the block has ten (two template SRAMs and eight window buffers), and it loses the charged
+hadron hypothesis that the requirements plan for. The count rule and the macro count
+cannot both be met. The block's own logic is where the count is high: its hold buffers
+come from the tile interface that the block's tree has not yet balanced, and its registers
+from the window pipeline and the record stores. These counts are taken again once the
+block routes.
