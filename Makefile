@@ -247,3 +247,49 @@ check-clock:
 check-area:
 	$(PYTHON_EXE) scripts/check_area.py --level tile --odb $(CHECK_TILE_ODB)
 	$(PYTHON_EXE) scripts/check_area.py --level top --odb $(CHECK_TOP_ODB)
+
+# VIEWS AND MODEL CHECKS
+# The block's hand-off views, one corner a session, from its final database.
+HANDOFF = build/handoff
+TOP_TYPICAL_LIBS = $$(TC_NLDM_LIB_FILES) $$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
+  $(CURDIR)/build/saale_tile/saale_tile_typical.lib
+
+.PHONY: handoff check-model check-abutment signoff
+
+handoff: top-finish
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	for corner in slow typical fast; do \
+	  $(TOP) DONT_USE_CELLS="$(DONT_USE)" TYPICAL_LIB_FILES="$(TOP_TYPICAL_LIBS)" \
+	    RUN_SCRIPT=$(CURDIR)/flow/block_views.tcl VIEWS_CORNER=$$corner VIEWS_DIR=$(CURDIR)/$(HANDOFF) \
+	    VIEWS_ODB=$(CURDIR)/$(TOP_RESULTS)/6_final.odb VIEWS_SPEF=$(CURDIR)/$(TOP_RESULTS)/6_final.spef \
+	    RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
+	  test -s $(HANDOFF)/saale_tcl_$$corner.lib || exit 1; \
+	done
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/saale_tcl.gds
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/saale_tcl.spef
+
+check-model:
+	$(PYTHON_EXE) scripts/check_model.py --level saale_tile --config flow/saale_tile.mk \
+	  --odb $(CHECK_TILE_ODB) --spef $(CHECK_TILE_SPEF) --sdc constraints/saale_tile.sdc \
+	  --lib 'build/saale_tile/saale_tile_{corner}.lib' --work build/checks/model_tile
+	$(PYTHON_EXE) scripts/check_model.py --level saale_tcl --config flow/saale_tcl.mk \
+	  --odb $(CHECK_TOP_ODB) --spef $(CHECK_TOP_SPEF) --sdc constraints/saale_tcl.sdc --sdc-mode func \
+	  --lib '$(HANDOFF)/saale_tcl_{corner}.lib' --work build/checks/model_tcl
+
+check-abutment:
+	$(PYTHON_EXE) scripts/check_abutment.py --lef $(HANDOFF)/saale_tcl.lef \
+	  --lib '$(HANDOFF)/saale_tcl_{corner}.lib' --work build/checks/abutment
+
+# SIGN-OFF
+# Every level from a clean checkout to GDS, the sign-off command at each, the
+# block's views, and the project's own checks. Every step runs, and the
+# target fails if any of them failed.
+SIGNOFF_STEPS = tile-views tile-signoff handoff top-signoff own-checks check-model check-abutment
+
+.PHONY: top-signoff
+
+top-signoff:
+	signoff run signoff/saale_tcl.toml -j $(NUM_CORES) --out build/signoff/tcl_full
+
+signoff:
+	status=0; for target in $(SIGNOFF_STEPS); do $(MAKE) -j1 --no-print-directory $$target || status=1; done; exit $$status
