@@ -90,6 +90,9 @@ lane rule                                           lost run, worst latency
 round robin over the tiles (RTL 806490c)            49 (5 crossings over 48)
 fitted heads before lost heads                      51 (28 errors)
 heads of the oldest waiting crossing first          50 (12 errors, every other crossing)
+separate result places for fits and lost tracks     49 (6 errors)
+in each tile, round robin at the lanes
+the same, oldest crossing first at the lanes        50 (13 errors)
 ==================================================  ======================================
 
 With fitted results first, the lost results of a crossing wait behind the fits of the next
