@@ -203,10 +203,20 @@ module saale_tb;
   // TEMPLATES
 
   logic [SRAM_W-1:0] tpl_model [NUM_HYP][256];
-  bit                tpl_loaded [256];
+  bit                tpl_written [NUM_HYP][256];   // since power-on, before which the SRAM word is undefined
   bit                tpl_blocked [256];
   int                tpl_last_use [256];
   int                pool [$];              // addresses the stimulus may use
+
+  function automatic void set_template(int hyp, int addr, logic [SRAM_W-1:0] word);
+    tpl_model[hyp][addr] = word;
+    tpl_written[hyp][addr] = 1;
+  endfunction
+
+  function automatic bit template_known(int addr);
+    for (int h = 0; h < NUM_HYP; h++) if (!tpl_written[h][addr]) return 0;
+    return 1;
+  endfunction
 
   function automatic logic [SRAM_W-1:0] random_template();
     logic [SRAM_W-1:0] word = '0;
@@ -304,6 +314,7 @@ module saale_tb;
   int                ent_rec_cycle [ENTRIES][MAX_RECORDS];
   logic [REC_W-1:0]  ent_rec_word [ENTRIES][MAX_RECORDS];
   logic [SRAM_W-1:0] ent_rec_tpl [ENTRIES][MAX_RECORDS][NUM_HYP];
+  bit                ent_rec_known [ENTRIES][MAX_RECORDS];   // every template word written
   int                ent_rec_case [ENTRIES][MAX_RECORDS];
   int                ent_beat_count [ENTRIES];
   int                ent_beat_cycle [ENTRIES][MAX_BEATS];
@@ -339,6 +350,7 @@ module saale_tb;
   int  sharp_crossings = 0;
   int  ordered_tiles = 0;
   int  vector_tiles [NUM_TILES];
+  int  unknown_fits = 0;                   // fits whose template fields were not judged
 
   // STIMULUS PLANNING
 
@@ -441,7 +453,9 @@ module saale_tb;
         if (sector < 0) sector = (knob_sector + 1 + $urandom_range(14)) % 16;
         else if (knob_other_sector2 >= 0 && $urandom_range(1) == 0) sector = knob_other_sector2;
       end
-      addr = (kind[p] == 1) ? pick_address() : $urandom_range(255);
+      // Other sectors take pool addresses as well, because the select run keeps them once
+      // CTRL names their sector, and an address never written has no defined SRAM word.
+      addr = pick_address();
       track_id = 12'($urandom);
       rec_case_ring[at % RING][lane] = -1;
       if (kind[p] == 1 && knob_vectors) begin
@@ -454,7 +468,7 @@ module saale_tb;
         for (int r = 0; r < NUM_ROWS; r++) rows[numbered][r] = random_row();
       end
       if (kind[p] == 1) numbered++;
-      if (kind[p] == 1) tpl_last_use[addr] = start + 24;
+      tpl_last_use[addr] = start + 24;
       word[REC_VALID] = 1'b1;
       word[REC_XING_LSB +: XING_W] = XING_W'(crossing);
       word[REC_SECTOR_LSB +: SECTOR_W] = SECTOR_W'(sector);
@@ -566,6 +580,7 @@ module saale_tb;
     int s = n % NUM_TILES;
     int at;
     int open = start + ro;
+    if (tracks == 0) return;                 // rows of no track were planned
     case ($urandom_range(7))
       0: begin
         // lost row: take one beat of the window away
@@ -762,6 +777,15 @@ module saale_tb;
           continue;
         end
         want = expected_track(ent, crossing, list[a][n], n, present, rows);
+        if (!ent_rec_known[ent][list[a][n]] && !want[RES_LOST]) begin
+          logic [RES_W-1:0] mask = '0;
+          mask[RES_LOST] = 1'b1;
+          mask[RES_XING_LSB +: XING_W] = '1;
+          mask[RES_N_LSB +: N_W] = '1;
+          mask[RES_ID_LSB +: RES_ID_W] = '1;
+          if (a == 0) unknown_fits++;
+          want = (want & mask) | (ent_res_data[ent][n] & ~mask);
+        end
         if (ent_res_data[ent][n] != want) begin
           alt_ok[a] = 0;
           if (first_mismatch == "")
@@ -952,6 +976,7 @@ module saale_tb;
         ent_rec_word[ent][i] = word;
         ent_rec_case[ent][i] = rec_case_ring[cycle % RING][lane];
         for (int h = 0; h < NUM_HYP; h++) ent_rec_tpl[ent][i][h] = tpl_model[h][addr];
+        ent_rec_known[ent][i] = template_known(addr);
         ent_rec_count[ent] = i + 1;
       end
       rec_ring[cycle % RING][lane] = '0;
@@ -1130,8 +1155,7 @@ module saale_tb;
   task automatic load_template(int hyp, int addr, logic [SRAM_W-1:0] word);
     for (int k = 0; k < 8; k++) write_reg(REG_STAGE + 8'(4 * k), word[32*k +: 32]);
     write_reg(REG_COMMIT, 32'(addr) | (32'(hyp) << 8));
-    tpl_model[hyp][addr] = word;
-    tpl_loaded[addr] = 1;
+    set_template(hyp, addr, word);
   endtask
 
   task automatic read_template(int hyp, int addr, int copy, output logic [SRAM_W-1:0] word);
@@ -1301,7 +1325,7 @@ module saale_tb;
           for (int k = 0; k < 8; k++) write_reg(REG_STAGE + 8'(4 * k), word[32*k +: 32]);
         end
         write_reg(REG_COMMIT, 32'(a) | (32'(hyp) << 8));
-        tpl_model[hyp][a] = word;
+        set_template(hyp, a, word);
         tpl_blocked[a] = 0;
         commits_done++;
       end else begin
@@ -1528,6 +1552,7 @@ module saale_tb;
         fail($sformatf("commit cut by AXI reset after %0d cycles: copies %h and %h", d, copy0, copy1));
       old_word = copy0;
     end
+    set_template(0, 201, old_word);
 
     // both resets together at their minimum, an access in the first cycle after
     both_resets(CORE_RESET_CYCLES, AXI_RESET_CYCLES);
@@ -1984,7 +2009,7 @@ module saale_tb;
       wait_cycles(RO + 16 + (k % 12));
       issue = cycle;
       write_reg(REG_COMMIT, 32'(addr) | (32'(hyp) << 8));
-      tpl_model[hyp][addr] = word;
+      set_template(hyp, addr, word);
       fresh_addr = addr;
       fresh_until = cycle + 16;
       for (int copy = 0; copy < 2; copy++) begin
@@ -2069,8 +2094,9 @@ module saale_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     foreach (vector_tiles[t]) vector_tiles[t] = 0;
-    foreach (tpl_loaded[a]) begin
-      tpl_loaded[a] = 0;
+    foreach (expect_count[k]) expect_count[k] = 0;
+    foreach (tpl_written[h, a]) tpl_written[h][a] = 0;
+    foreach (tpl_blocked[a]) begin
       tpl_blocked[a] = 0;
       tpl_last_use[a] = -1000;
     end
@@ -2100,6 +2126,9 @@ module saale_tb;
     endcase
     $display("%s: %0d cycles, %0d crossings judged, worst latency %0d", test_name, cycle, judged_crossings,
              worst_latency);
+    if (unknown_fits > 0)
+      $display("%s: %0d fits on never written templates, judged on lost, crossing, n and ID only", test_name,
+               unknown_fits);
     finish_bench();
   end
 
