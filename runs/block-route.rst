@@ -109,24 +109,44 @@ gives the missing tracks. The floorplan has to give the fetch units and stores r
 beside the SRAMs before the block can route. Detailed routing, fill, the GDS,
 the final report and the routed picture were not made.
 
-========================  ===============  ==================  ===================
-figure                    block-place-3    block-route-1,      block-route-1,
-                          (9ccc086)        placed (c6c098a)    tree (c6c098a)
-========================  ===============  ==================  ===================
-stage                     placed           placed              tree and repair
-tile views                placed           routed              routed
-setup WNS at SS           -52.6 ps         -397.7 ps           -531.8 ps
-setup TNS at SS           -0.05 ns         -101.7 ns           -222.9 ns
-hold WNS at FF            --               --                  -3.3 ps (3 failing)
-clock, registers          ideal            ideal               539 to 708 ps,
-                                                               mean 607 ps
-global-route overflow     --               --                  78,803 tracks after
+========================  ===============  ==================  ===================  ===================
+figure                    block-place-3    block-route-1,      block-route-1,       block-route-2,
+                          (9ccc086)        placed (c6c098a)    tree (c6c098a)       tree (806490c)
+========================  ===============  ==================  ===================  ===================
+stage                     placed           placed              tree and repair      tree and repair
+tile views                placed           routed              routed               routed, after ECO
+setup WNS at SS           -52.6 ps         -397.7 ps           -531.8 ps            -501.5 ps
+setup TNS at SS           -0.05 ns         -101.7 ns           -222.9 ns            -247.0 ns
+hold WNS at FF            --               --                  -3.3 ps (3 failing)  -2.1 ps (1 failing)
+clock, registers          ideal            ideal               539 to 708 ps,       504 to 649 ps,
+                                                               mean 607 ps          mean 557 ps
+global-route overflow     --               --                  78,803 tracks after  not run
                                                                5 iterations
-DRC                       --               --                  not run
-cells                     39,354           43,046              56,238 (11,655 hold)
-utilization               56.2%            58.0%               61.7%
-SLVT                      0%               0%                  2.1%
-========================  ===============  ==================  ===================
+DRC                       --               --                  not run              not run
+cells                     39,354           43,046              56,238 (11,655 hold) 56,748 (12,559 hold)
+utilization               56.2%            58.0%               61.7%                61.7%
+SLVT                      0%               0%                  2.1%                 7.1%
+========================  ===============  ==================  ===================  ===================
+
+block-route-2: RTL 806490c
+--------------------------
+
+RTL commit 806490c changed the record store, and the tile flow rewrote its
+views from the tile's routed database after an ECO (its clock tree path
+180 ps early at SS). ``make top-cts`` rebuilt the block from synthesis on
+both. Global routing was not run again, since the floorplan and the demand
+beside the SRAMs are unchanged. After the tree and repair (``report_cts``)::
+
+  slack slow  setup   -501.5 ps (1565 endpoints failing)  hold      0.6 ps (0 failing)
+  slack fast  setup    -73.5 ps (10 endpoints failing)  hold     -2.1 ps (1 failing)
+  path setup   -501.5 ps  depth  9  g_tile[0].u_tile/res_valid -> u_collect.g_queue[0].u_head_gate.u_icg/ENA
+  path hold     -2.1 ps  depth  1  g_set[1].u_fetch.tpl_data[303]$_DFF_P_/QN -> g_tile[5].u_tile/tpl_data[303]
+  clock arrival registers 10506  min  504.4  mean  556.6  max  648.7 ps
+  cells cells 56748 L 21757 R 30955 SL 4036 other 0 hold 12559 clock 883
+
+The tiles' clock pins arrive at 441.5 to 537.6 ps and the SRAMs' at 541.2 to
+596.8 ps. The worst paths are still the tiles' results into the collection
+queues.
 
 Not run: detailed routing, antenna repair, fill, the GDS merge with the
 tile's GDS, the final report with each corner's SPEF, the IR drop, and the
@@ -135,3 +155,21 @@ database: each tile's M5 straps are joined to the M8 straps every 20 um (3 or
 4 rows of via stacks over a tile's 73 um, 51 to 68 stacks a net and tile, read
 from the floorplan database), and the IR sources are an assumed bump array
 in the sign-off configuration.
+
+Sign-off
+--------
+
+``signoff run signoff/saale_tcl.toml -j 4 --out build/signoff/tcl_full`` was run
+on RTL 806490c with the synthesised netlist of block-route-2 and no final
+database. It passed lock, design, size, bench (16 runs), coverage, mutants and
+goals. gatesim failed the select run on the synthesised netlist from every
+start (81 errors, first at crossing 128), as the tile's own sign-off does,
+while the RTL passes it. Every layout and timing check, gatesim's final
+netlist, levels and record could not run, for want of the final database.
+Each stands in the pending list.
+
+``signoff run --early`` on block-route-2's tree database passes lock,
+placement (taps), constrained, exceptions and sdc. On block-route-1's tree
+database it had failed exceptions on four bounds of the clock crossings whose
+reason stood only above their group; each now has its own.
+

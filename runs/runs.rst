@@ -31,6 +31,7 @@ tile-route-4       tile    c6c098a  routed,    +9.8          0            +8.0  
 block-route-1      block   c6c098a  placed     -397.7        -101.7       --     --         --     43,046  58.0%
 block-route-1      block   c6c098a  tree       -531.8        -222.9       -3.3   --         --     56,238  61.7%
 block-route-1      block   c6c098a  grt        --            --           --     78,803     --     --      --
+block-route-2      block   806490c  tree       -501.5        -247.0       -2.1   --         --     56,748  61.7%
 =================  ======  =======  =========  ============  ===========  =====  =========  =====  ======  =============
 
 "reg" is register to register. "all" adds the scan paths, which the flow's own mode times
@@ -39,7 +40,8 @@ input in block-place-3, neither a functional path (see ``block-place.rst``). The
 placements of runs 1 and 2 used the tile views of tile-place-1, run 3 those of tile-place-3.
 block-route-1 used the views of the routed tile of RTL c6c098a. Its tree row is after
 repair, with hold at FF. Its global routing was stopped after five extra iterations with
-the overflow shown, so it has no detailed routing (``block-route.rst``).
+the overflow shown, so it has no detailed routing (``block-route.rst``). block-route-2
+used the tile views rewritten after the tile's ECO and stops after its tree.
 
 Bench runs, through ``signoff run signoff/saale_tcl.toml --only design,bench``:
 
