@@ -286,3 +286,18 @@ check on run test=lost at both levels, and the coverage and mutant checks stop w
 because that run fails with no mutant on (in the coverage build it first fails at crossing
 239). The run and both checks stand in the pending list, and the bench-7 figures above are
 the last with every run passing.
+
+Bench-9
+-------
+
+Bench-9 is the testbench of commit 5d0c022 on RTL 806490c. Records of other sectors now take
+pool addresses, as the crossing's own records do. The select run keeps them once CTRL names
+their sector, and their random addresses had never been written since power-on, so the fits
+were judged against SRAM words that the interface leaves undefined. From a random start the
+select run failed from crossing 128 on, on the RTL as on both netlists. A kept record that
+still points at such a word is judged on its lost flag, crossing, n and ID only, and the run
+reports how many there were (none in any of the 12 runs).
+
+With the default start every run reports the same counts and figures as with bench-8, and
+the lost run fails as before. The mutant and coverage checks were not run, because that run
+still fails with no mutant on.
