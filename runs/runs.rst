@@ -28,6 +28,7 @@ tile-route-2       tile    c6c098a  global     -4.2 (tree)   -0.009       +9.7  
 tile-route-3       tile    c6c098a  routed     -0.9          -0.001       +6.6   0          0      30,016  69.4%
 tile-route-4       tile    c6c098a  routed,    +9.8          0            +8.0   0          0      30,023  69.4%
                                     ECO
+tile-budget-1      tile    c6c098a  routed     -109.5        -2.16        --     0          --     --      --
 block-route-1      block   c6c098a  placed     -397.7        -101.7       --     --         --     43,046  58.0%
 block-route-1      block   c6c098a  tree       -531.8        -222.9       -3.3   --         --     56,238  61.7%
 block-route-1      block   c6c098a  grt        --            --           --     78,803     --     --      --
@@ -68,7 +69,7 @@ in the tile, 5,083 and 5,082 in the block).
 The tile-route runs are described in ``tile-route.rst``, with the tree, global-route and
 sign-off figures of each.
 
-Records: ``tile-place.rst``, ``tile-route.rst``, ``block-place.rst``, ``block-route.rst``, ``latency.rst``,
+Records: ``tile-place.rst``, ``tile-route.rst``, ``tile-budget.rst``, ``block-place.rst``, ``block-route.rst``, ``latency.rst``,
 ``mutants.rst``, ``views.rst``, ``own-checks.rst`` and ``num_hyp.rst``.
 
 The scan shift, reset, flat timing, clock and area checks of the project, with their runs

@@ -11,7 +11,7 @@ tile-budget-1
 -------------
 
 We rebuilt the tile on RTL c6c098a with budgets derived from the block's floorplan, in a
-scratch copy of the tile's SDC and its own work folder, with the flow of commit aed20d2 run
+scratch copy of the tile's SDC and its own work folder, with the flow hooks of the checkout at 23:33 run
 stage by stage (no ECO stage). Inputs got 400 ps outside (the block's clock-to-output,
 about 300 um of buffered wire over a fetch set's four tiles, and skew), ``res_credit``
 500 ps (it crosses the column from the south strip), and every output 600 ps (the wire to
