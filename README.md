@@ -14,8 +14,9 @@ The tile as routed (run tile-route-4): the window buffer 24 um from the west edg
 ports on the east edge facing the block's macro column, M5 straps every 2.7 um.
 
 **The design is not signed off.** The tile is routed to GDS, and its full sign-off run
-passes 24 checks (DRC and LVS among them) and fails three: slew at FF on one net, IR drop,
-and the gate-level select run, which fails on the RTL too when it starts from a random state. The block is placed and has a clock tree, but its global routing
+passes 24 checks (DRC and LVS among them) and failed three: slew at FF on one net, IR drop,
+and the gate-level select run, a testbench fault since fixed (the lost run's latency miss
+now fails at gate level as it does on the RTL). The block is placed and has a clock tree, but its global routing
 overflowed, its tile result paths miss setup by up to 530 ps, and it has no final
 database, so most of its sign-off checks cannot run. Every miss stands in
 `signoff/pending` with its figure. The RTL is not frozen.
@@ -49,7 +50,9 @@ The figures come from the runs listed in `runs/runs.rst`, with a record of each.
   and the tile's SDC left it only 200 ps outside, so the routed tile drives `res_valid`
   900 ps after its clock pin, while the collection queues stand in the south strip up to
   545 um away. The tile's port budgets must be derived from the floorplan's wire lengths
-  (`runs/block-route.rst`).
+  (`runs/block-route.rst`). A tile built on budgets derived from the floorplan drives
+  `res_valid` 620 ps after its clock but still misses its own side by 110 ps once routed,
+  so the result port needs a register of its own (`runs/tile-budget.rst`).
 - The block's global routing overflowed (78,803 tracks) in the strip between the tiles and
   the SRAM column, where the fetch units, the record stores and the template wires route.
   The floorplan must give them room.
@@ -57,8 +60,9 @@ The figures come from the runs listed in `runs/runs.rst`, with a record of each.
 - The lost run's new order misses the latency bound by one cycle (`runs/latency.rst`); while
   it fails, the sign-off command's coverage and mutant checks cannot run.
 - The tile misses its IR share (1.15% and 1.24% against 1.0%) and the slew limit at FF on
-  one high-fanout net, and the gate-level select run fails from a random start because the
-  testbench fits records against template addresses that were never written.
+  one high-fanout net (`u_fit.row_first`). The gate-level select run failed from a random
+  start because the testbench fitted records against template addresses never written; the
+  testbench is fixed and the select run passes on both tile netlists.
 - `NUM_HYP` stays 2, which keeps the twelve SRAM macros of the requirements, although 1
   lies nearer the cell target (`runs/num_hyp.rst`).
 - Not built yet: the block's routing, GDS and hand-off views (`flow/block_views.tcl` is
