@@ -52,11 +52,27 @@ class Check:
     def __init__(self, level):
         self.level = level
         self.misses = []
+        self.keyed = {}
 
-    def expect(self, condition, message):
+    def expect(self, condition, message, key=None):
         if not condition:
-            self.misses.append(message)
+            if key:
+                self.keyed[key] = message
+            else:
+                self.misses.append(message)
         return condition
+
+
+def listed_misses(path):
+    """The own-check keys of the pending list (rows whose key has no colon)."""
+    keys = set()
+    if os.path.isfile(path):
+        with open(path) as handle:
+            for line in handle:
+                fields = line.split()
+                if fields and ":" not in fields[0]:
+                    keys.add(fields[0])
+    return keys
 
 
 def load(path):
@@ -216,12 +232,12 @@ def check_pins(check, block, level, target):
 
 
 def through_buffers(net):
-    """The net itself and the nets behind the buffers, inverters and lockup latches that it feeds."""
+    """The net itself and the nets behind the buffers, delay cells, inverters and lockup latches that it feeds."""
     nets = [net]
     for current in nets:
         for iterm in current.getITerms():
             master = iterm.getInst().getMaster().getName()
-            if iterm.isInputSignal() and master.startswith(("BUF", "INV", "DLL")):
+            if iterm.isInputSignal() and master.startswith(("BUF", "INV", "DLL", "HB")):
                 for output in iterm.getInst().getITerms():
                     if output.isOutputSignal() and output.getNet():
                         nets.append(output.getNet())
@@ -271,7 +287,8 @@ def run(arguments):
     start, margin = target["utilisation"]
     start_utilisation = utilisation(block, dbu)
     check.expect(abs(start_utilisation - start) <= margin,
-                 f"floorplan utilisation {start_utilisation:.1%}, target {start:.0%}")
+                 f"floorplan utilisation {start_utilisation:.1%}, target {start:.0%}",
+                 key=f"floorplan_utilisation_{arguments.level}")
 
     block, dbu = load(arguments.placed)
     placed_utilisation = utilisation(block, dbu)
@@ -286,17 +303,30 @@ def run(arguments):
     check_scan(check, block, target)
 
     print(f"  utilisation {start_utilisation:.1%} at the floorplan, {placed_utilisation:.1%} placed")
+
+    # A miss of a target stays a failure unless the pending list names it,
+    # and a listed miss that no longer fails is a failure too.
+    listed = listed_misses(arguments.pending)
+    for key, miss in check.keyed.items():
+        if key in listed:
+            print(f"OPEN {arguments.level}: {miss} (listed as {key})")
+        else:
+            check.misses.append(miss)
+    for key in sorted(listed):
+        if key.endswith(f"_{arguments.level}") and key.startswith("floorplan_") and key not in check.keyed:
+            check.misses.append(f"{key} is listed as pending but passes: remove the row")
     for miss in check.misses:
         print(f"FAIL {arguments.level}: {miss}")
     if check.misses:
         return 1
-    print(f"PASS {arguments.level}")
+    print(f"{'OPEN' if check.keyed else 'PASS'} {arguments.level}")
     return 0
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--level", choices=sorted(LEVELS), required=True)
+    parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--settings")
     parser.add_argument("--floorplan")
     parser.add_argument("--placed")
