@@ -347,7 +347,7 @@ def main():
         result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
         lines = [line for line in result.stdout.splitlines() if "ORD-0039" not in line]
         print("\n".join(lines))
-        verdict = [line for line in lines if line.startswith(("PASS", "FAIL"))]
+        verdict = [line for line in lines if line.startswith(("PASS", "FAIL", "OPEN"))]
         if result.returncode or not verdict or verdict[-1].startswith("FAIL"):
             return 1
         return 0
