@@ -25,20 +25,20 @@ database, so most of its sign-off checks cannot run. Every miss stands in
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
-| `clk` 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | tile +9.8 ps in the sign-off run of the routed tile; block -531.8 ps after its tree (tile results to the collection queues) | tile-route-4 (c6c098a), block-route-1 (c6c098a) |
-| hold at FF, 8 ps | tile +8.0 ps in its sign-off run; block -3.3 ps after its tree | tile-route-4, block-route-1 |
+| `clk` 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | tile +9.8 ps in the sign-off run of the routed tile; block -501.5 ps after its tree (tile results to the collection queues) | tile-route-4 (c6c098a), block-route-2 (806490c) |
+| hold at FF, 8 ps | tile +8.0 ps in its sign-off run; block -2.1 ps after its tree | tile-route-4, block-route-2 |
 | `axi_clk` 500 MHz asynchronous, scan shift 100 MHz, functional and shift modes | in the SDCs; the tile's sign-off passes sdc, constrained, exceptions and crossings in both modes | `make tile-signoff`, tile-route-4 |
 | port budgets 550 / 500 / 500 / 450 / 900 ps | in the block's SDC; not timed on a routed block | |
-| insertion delay 595 ps, skew 100 ps | tile: 239 ps latency and 25 ps skew in its sign-off run (its own budget 260 and 40 ps); block registers 539 to 708 ps after its tree (**missed**) | tile-route-4, block-route-1 |
+| insertion delay 595 ps, skew 100 ps | tile: 239 ps latency and 25 ps skew in its sign-off run (its own budget 260 and 40 ps); block registers 504 to 649 ps after its tree, before the tiles' own trees (**missed**) | tile-route-4, block-route-2 |
 | outline 5:1, long side north-south | 130.68 x 653.40 um | block-place-3 |
-| utilization 58% tile, 52% block (starting) | tile 69.4% routed, block 61.7% after its tree (58.9% and 53.8% at the floorplans of tile-place-3 and block-place-3) | tile-route-4, block-route-1 |
+| utilization 58% tile, 52% block (starting) | at the floorplan: tile 60.9% (**missed**, listed), block 54.8%; tile 69.4% routed, block 61.7% after its tree | CI placement of 90baba5, tile-route-4, block-route-2 |
 | channels at most 10 um | 5.4 um | block-place-3 |
 | layers: tiles M1-M5, block M7, power M8-M9 | tile routed on M2 to M5, sign-off routing check passes; block not routed | tile-route-4 |
-| SLVT at most 32% of cells | tile 3.7%, block 2.1% | tile-route-4, block-route-1 |
+| SLVT at most 32% of cells | tile 3.7%, block 7.1% | tile-route-4, block-route-2 |
 | static IR drop 3% a rail (1% tile, 2% block) | tile 1.15% VDD, 1.24% VSS (**missed**, at the window buffer); block not run | tile-route-4 |
 | 40 tracks a crossing | 40 | bench-7 (e23edce) |
 | last result within 48 cycles | 45 in the workload; 49 in the lost run's late order (**missed**) | bench-7, bench-8 (b883797) |
-| about 208,000 placed cells | about 296,000 (8 x 30,023 routed tiles + 56,238 block cells after the tree, 11,655 of them hold buffers) | tile-route-4, block-route-1 |
+| about 208,000 placed cells | about 297,000 (8 x 30,023 routed tiles + 56,748 block cells after the tree, 12,559 of them hold buffers) | tile-route-4, block-route-2 |
 | Liberty models within 3% or 10 ps | routed tile views within 9.6 ps at SS, TT and FF (`scripts/check_model.py`); the block's views not written from a routed block | `runs/views.rst` |
 | abutment of two copies | pin geometry and seam timing checked on views of the placed block only (`scripts/check_abutment.py`) | `runs/views.rst` |
 
@@ -56,7 +56,10 @@ The figures come from the runs listed in `runs/runs.rst`, with a record of each.
 - The block's global routing overflowed (78,803 tracks) in the strip between the tiles and
   the SRAM column, where the fetch units, the record stores and the template wires route.
   The floorplan must give them room.
-- The block's clock tree reaches its registers at 539 to 708 ps, over the 595 ps limit.
+- The block's clock tree reaches its registers at 504 to 649 ps (block-route-2), over the
+  595 ps limit before the tiles' own 239 ps are added for their registers.
+- The tile's starting utilization is 60.9% against 58%, since the lost-track logic; its
+  outline grows with the block's new floorplan.
 - The lost run's new order misses the latency bound by one cycle (`runs/latency.rst`); while
   it fails, the sign-off command's coverage and mutant checks cannot run.
 - The tile misses its IR share (1.15% and 1.24% against 1.0%) and the slew limit at FF on
@@ -67,7 +70,7 @@ The figures come from the runs listed in `runs/runs.rst`, with a record of each.
   lies nearer the cell target (`runs/num_hyp.rst`).
 - Not built yet: the block's routing, GDS and hand-off views (`flow/block_views.tcl` is
   written and was run on the placed block only), the flat timing, clock, scan-shift and
-  reset checks on a routed block, and `make signoff`.
+  reset checks on a routed block. `make signoff` is written but has not run end to end.
 
 ## Layout of the repository
 
@@ -100,6 +103,8 @@ and is never committed.
     make top-place          # block: synthesis, floorplan and placement on the tile views
     make top-cts            # block: the clock tree (global routing does not converge yet)
     make check              # the floorplan and scan check of both levels
+    make own-checks         # scan shift, reset, flat timing, clock and area on the final databases
+    make signoff            # every level to GDS, the sign-off command, views and own checks
     python3 model/saale_model.py --self-test
 
 `make ci` runs `signoff run` with `--only lock,design,bench,coverage,mutants` at both
