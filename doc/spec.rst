@@ -448,7 +448,10 @@ whose tracks on four tiles are all lost, the lost run measured 49 to 50 there, f
 reasons. The lost tracks of slots 3 and 4 still waited for template fetches after the
 close, and the lost tracks of a crossing entered the tile's result queue ahead of the last
 fits of the crossing before. With the close report and drop port, and the separate queue for
-lost tracks, run bench-4 measured 46 in the lost run and at most 45 in every other run.
+lost tracks, run bench-4 measured 46 in the lost run and at most 45 in every other run. A
+later order of the lost run (bench-8), late records and rows with every tile's tracks lost
+in every other crossing, measures 49: the 40 lost results of a close share the two lanes
+with the last fits of the crossing before. That case misses the bound and is open.
 
 Floorplan
 ---------
