@@ -66,6 +66,13 @@ placed with the figures of tile-place-3, both early runs passed sdc, constrained
 exceptions, and the floorplan check passed at both levels (chains of 1,604 and 1,603 flops
 in the tile, 5,083 and 5,082 in the block).
 
+CI, ``.ci/run`` on a clean clone of commit 90baba5 with an empty HOME: 21 minutes 2 s.
+Both levels' function checks ended OPEN on the pending rows of the lost run, both early
+runs passed, the block's floorplan check passed, and the tile's ended OPEN on its listed
+starting utilization (60.9% against 58%), with chains of 1,683 and 1,682 flops. An
+earlier clone (2b60868) had failed that check on the same utilization and on chains that
+the trace could not follow through the delay cell at ``scan_in``.
+
 The tile-route runs are described in ``tile-route.rst``, with the tree, global-route and
 sign-off figures of each.
 
