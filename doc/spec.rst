@@ -167,12 +167,29 @@ waiting fitted result is sent first. A lost track is known one cycle after its p
 ahead of the last fits of c and delay them. The tile sends a result while it holds a result credit. It
 starts with ``RES_QUEUE`` = 2 credits, and ``res_credit`` returns one.
 
+The result port is driven by a result register, which in each cycle is loaded with the result
+that leaves in the next one:
+
+* the head of the fit queue,
+* else a fit that finishes in this cycle,
+* else the head of the lost queue,
+* else a lost track retired in this cycle.
+
+It is loaded only if a credit is left for the next cycle, and a credit returned on
+``res_credit`` in this cycle counts. A result therefore leaves in the same cycle as it did from
+the queue head, while the port is driven from flops. A result that passes straight into the
+register is still written to its queue, and the head moves past it, so ``res_credit`` does not
+reach the queue's clock gates. The register is zero between results.
+
 Tile ports
 ----------
 
 The tile is identical in all eight places and does not know its index. Every tile input
 is driven from a register of the block, and every tile output feeds a register of the
 block, so that a path crosses the tile boundary in one cycle with a budget on each side.
+Every output of the tile comes straight from a flop, with no logic after it: the result
+register, the close report, ``tpl_credit``, ``drop_credit`` and ``dup_row``. ``scan_out`` is
+tied off in the RTL and driven by the last flop of its chain once the flow has stitched it.
 
 ========================  ===  ==============================================================
 port                      dir  use
@@ -406,7 +423,7 @@ T+2      the row at the tile port                              north input regis
 T+3      presence bit set, track started                       presence register
 T+4      first read                                            read enable register
 T+28     last of the tile's 25 reads                           reads back to back
-T+38     result at the tile output                             10 fit stages, queue head unregistered
+T+38     result at the tile output                             10 fit stages, result register
 T+40     first two of the eight results at the pins            block queue and output registers
 T+43     last result at the pins                               8 results drain in 4 cycles
 T+48     budget                                                margin 5
@@ -452,6 +469,10 @@ lost tracks, run bench-4 measured 46 in the lost run and at most 45 in every oth
 later order of the lost run (bench-8), late records and rows with every tile's tracks lost
 in every other crossing, measures 49: the 40 lost results of a close share the two lanes
 with the last fits of the crossing before. That case misses the bound and is open.
+
+The tile's result register (run bench-10) is loaded one cycle ahead with the result that
+leaves next, so it adds no cycle. In all twelve runs every tile sent the same results in the
+same cycles as from the unregistered queue head.
 
 Floorplan
 ---------

@@ -84,14 +84,57 @@ module saale_tile_result
   // overflows and the fit pipeline never has to stall.
   logic [1:0]         credits_q;
   logic [COUNT_W-1:0] reserved_q;
-  logic               send;
+  logic               credit_next;
+
+  assign room = reserved_q < COUNT_W'(DEPTH);
+
+  // A credit that returns in this cycle is usable for the result loaded now,
+  // which keeps the credit loop at three cycles.
+  assign credit_next = credits_q > 2'(res_valid) || res_credit;
+
+  // NEXT RESULT
+  // The output register is loaded one cycle ahead, with the result that the
+  // queue heads would send next. An arrival that passes straight on is still
+  // written to its queue and skipped by the head, which keeps res_credit out
+  // of the entries' clock gate enables.
+  logic               fit_waiting;
+  logic               lost_waiting;
+  logic               any_result;
+  logic               load;
   logic               send_fit;
   logic               send_lost;
+  logic [RES_W-1:0]   lost_arrival;
+  logic [RES_W-1:0]   choice;
+  logic [RES_W-1:0]   next_result;
 
-  assign send_fit  = fit_full_q[fit_head_q] && credits_q != '0;
-  assign send_lost = !fit_full_q[fit_head_q] && lost_full_q[lost_head_q] && credits_q != '0;
-  assign send      = send_fit || send_lost;
-  assign room      = reserved_q < COUNT_W'(DEPTH);
+  assign fit_waiting  = fit_full_q[fit_head_q];
+  assign lost_waiting = lost_full_q[lost_head_q];
+  assign any_result   = fit_waiting || fit_valid || lost_waiting || lost_valid;
+  assign load         = credit_next && any_result;
+  assign send_fit     = load && (fit_waiting || fit_valid);
+  assign send_lost    = load && !(fit_waiting || fit_valid);
+
+  always_comb begin
+    lost_arrival                         = '0;
+    lost_arrival[RES_LOST]               = 1'b1;
+    lost_arrival[RES_XING_LSB +: XING_W] = lost_xing;
+    lost_arrival[RES_N_LSB +: N_W]       = lost_n;
+    lost_arrival[RES_ID_LSB +: RES_ID_W] = lost_id[RES_ID_W-1:0];
+  end
+
+  always_comb begin
+    if (fit_waiting) begin
+      choice = fit_queue[fit_head_q];
+    end else if (fit_valid) begin
+      choice = fit_result;
+    end else if (lost_waiting) begin
+      choice = lost_result;
+    end else begin
+      choice = lost_arrival;
+    end
+  end
+
+  assign next_result = load ? choice : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -103,30 +146,37 @@ module saale_tile_result
       lost_tail_q <= '0;
       credits_q   <= 2'(CREDITS);
       reserved_q  <= '0;
+      res_valid   <= 1'b0;
     end else begin
-      fit_full_q  <= (fit_full_q & ~(DEPTH'(send_fit) << fit_head_q)) | (DEPTH'(fit_valid) << fit_tail_q);
+      fit_full_q  <= (fit_full_q | (DEPTH'(fit_valid) << fit_tail_q)) & ~(DEPTH'(send_fit) << fit_head_q);
       fit_head_q  <= fit_head_q + PTR_W'(send_fit);
       fit_tail_q  <= fit_tail_q + PTR_W'(fit_valid);
-      lost_full_q <= (lost_full_q & ~(DEPTH'(send_lost) << lost_head_q)) | (DEPTH'(lost_valid) << lost_tail_q);
+      lost_full_q <= (lost_full_q | (DEPTH'(lost_valid) << lost_tail_q)) & ~(DEPTH'(send_lost) << lost_head_q);
       lost_head_q <= lost_head_q + PTR_W'(send_lost);
       lost_tail_q <= lost_tail_q + PTR_W'(lost_valid);
-      credits_q   <= credits_q + 2'(res_credit) - 2'(send);
-      reserved_q  <= reserved_q + COUNT_W'(issue) - COUNT_W'(send);
+      credits_q   <= credits_q + 2'(res_credit) - 2'(res_valid);
+      reserved_q  <= reserved_q + COUNT_W'(issue) - COUNT_W'(res_valid);
+      res_valid   <= load;
     end
   end
 
-  // OUTPUT
-  // The queue heads leave without an output register, to keep the latency
-  // bound's margin. The record is zero between results.
-  always_comb begin
-    res_data = '0;
-    if (send_fit) begin
-      res_data = fit_queue[fit_head_q];
-    end else if (send_lost) begin
-      res_data = lost_result;
+  // OUTPUT REGISTER
+  // The record is zero between results.
+  logic output_clk;
+
+  saale_clock_gate u_output_gate (
+    .clk       (clk),
+    .enable    (any_result || res_valid || !rst_n),
+    .test_mode (test_mode),
+    .gated_clk (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    if (!rst_n) begin
+      res_data <= '0;
+    end else begin
+      res_data <= next_result;
     end
   end
-
-  assign res_valid = send;
 
 endmodule
