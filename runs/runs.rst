@@ -58,6 +58,8 @@ bench-6   49009f6  40                     45                RTL c6c098a: enable 
                                                             RTL 806490c: all pass, mutants tile 28/30, block 27/30
 bench-7   e23edce  40                     45                RTL 806490c; all pass; mutants tile 29/30, block 29/30
 bench-8   b883797  40                     49 (lost run)     RTL 806490c; lost fails at 49 (open, ``latency.rst``)
+bench-10  5d0c022  40                     49 (lost run)     RTL 8648e20 (tile result register), both levels;
+                                                            lost fails at 49, the other runs 41 to 45
 ========  =======  =====================  ================  =============================================
 
 CI, ``.ci/run`` on a clean clone of commit 6be3174 with an empty HOME: 19 minutes 25 s
