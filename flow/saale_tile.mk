@@ -28,11 +28,13 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
-# Outline from the first synthesis: 3,434 um2 with the window buffer, 3,671
-# once the 3,244 flops are scan flops, at 58% gives 6,330 um2 of core. The
-# width leaves the block its 5:1 outline with a 38 um macro column.
-export DIE_AREA  = 0 0 88.56 73.44
-export CORE_AREA = 0.54 0.54 88.02 72.90
+# Outline from the routed tile of RTL c6c098a: its floorplan held 3,856 um2
+# of cells, taps and window buffer, which at 58% needs 6,648 um2 of core.
+# The width stays 87.48 um for the block's macro column, so the core must be
+# 76.0 um tall, and the die is rounded up to 288 rows (77.76 um), the height
+# that the block's floorplan reserves. That gives 6,708 um2 of core and 57.5%.
+export DIE_AREA  = 0 0 88.56 77.76
+export CORE_AREA = 0.54 0.54 88.02 77.22
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
