@@ -159,21 +159,27 @@ cycle. The accumulate loop and these multipliers are where SLVT is expected.
 Result queue and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tile holds up to four results. A track reserves a place from the cycle in which it is
-started until its result is sent, and the sequencer starts a track only while a place is
-free, so the fit never stalls. Fitted results and lost tracks wait in two queues, and a
-waiting fitted result is sent first. A lost track is known one cycle after its pick and a fit
-15 cycles after its start, so with one queue the lost tracks of crossing c+1 would be sent
-ahead of the last fits of c and delay them. The tile sends a result while it holds a result credit. It
-starts with ``RES_QUEUE`` = 2 credits, and ``res_credit`` returns one.
+Fitted results and lost tracks wait in two queues of four places. A track reserves a place in
+its own queue from the cycle in which it is started until its result is sent, and the
+sequencer starts the oldest candidate only while its queue has a free place, so the fit never
+stalls. A waiting fitted result is sent first, and a lost track is sent only once every fit
+started before its pick has finished. The tile sends a result while it holds a result credit.
+It starts with ``RES_QUEUE`` = 2 credits, and ``res_credit`` returns one.
+
+A lost track is known one cycle after its pick, a fit 15 cycles after its start. Sent as soon
+as they are known, the lost tracks of crossing c+1 would take the tile's credits and its places
+in the block queue while the last fits of c are still in the fit pipeline, and those fits
+would then wait behind them at the lanes. For this the result unit counts the fits in flight,
+and each lost entry keeps the number of them still ahead of it. With a single count of places
+for both queues, lost tracks held this way would keep the sequencer from starting fits.
 
 The result port is driven by a result register, which in each cycle is loaded with the result
 that leaves in the next one:
 
 * the head of the fit queue,
 * else a fit that finishes in this cycle,
-* else the head of the lost queue,
-* else a lost track retired in this cycle.
+* else the head of the lost queue, once the fits ahead of it have finished,
+* else a lost track retired in this cycle, if no fit is in flight.
 
 It is loaded only if a credit is left for the next cycle, and a credit returned on
 ``res_credit`` in this cycle counts. A result therefore leaves in the same cycle as it did from
@@ -467,8 +473,11 @@ close, and the lost tracks of a crossing entered the tile's result queue ahead o
 fits of the crossing before. With the close report and drop port, and the separate queue for
 lost tracks, run bench-4 measured 46 in the lost run and at most 45 in every other run. A
 later order of the lost run (bench-8), late records and rows with every tile's tracks lost
-in every other crossing, measures 49: the 40 lost results of a close share the two lanes
-with the last fits of the crossing before. That case misses the bound and is open.
+in every other crossing, measured 49: the lost tracks of a close left their tiles while the
+last fits of the crossing before were still in the fit pipeline, and those fits then waited
+behind them in the block queues. Since lost tracks leave only after the fits started before
+them, with a place of their own in the tile (run bench-11), the lost run measures 45 and the
+order run 41, and every other run is unchanged.
 
 The tile's result register (run bench-10) is loaded one cycle ahead with the result that
 leaves next, so it adds no cycle. In all twelve runs every tile sent the same results in the

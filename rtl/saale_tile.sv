@@ -111,8 +111,10 @@ module saale_tile
   );
 
   // SEQUENCER
-  logic                                          room;
+  logic                                          fit_room;
+  logic                                          lost_room;
   logic                                          issue;
+  logic                                          issue_fit;
   logic                                          read_first;
   logic                                          read_last;
   logic [NUM_HYP-1:0][NUM_COLS-1:0][FRAC_W-1:0]  read_frac;
@@ -139,7 +141,8 @@ module saale_tile
     .entry_n      (entry_n),
     .entry_id     (entry_id),
     .entry_data   (entry_data),
-    .room         (room),
+    .fit_room     (fit_room),
+    .lost_room    (lost_room),
     .drop_valid   (drop_valid),
     .drop_xing    (drop_xing),
     .drop_n       (drop_n),
@@ -147,6 +150,7 @@ module saale_tile
     .drop_credit  (drop_credit),
     .release_mask (release_mask),
     .issue        (issue),
+    .issue_fit    (issue_fit),
     .read_enable  (read_enable),
     .read_address (read_address),
     .read_first   (read_first),
@@ -191,6 +195,7 @@ module saale_tile
     .rst_n      (rst_n),
     .test_mode  (test_mode),
     .issue      (issue),
+    .issue_fit  (issue_fit),
     .fit_valid  (fit_valid),
     .fit_result (fit_result),
     .lost_valid (lost_valid),
@@ -198,7 +203,8 @@ module saale_tile
     .lost_n     (lost_n),
     .lost_id    (lost_id),
     .res_credit (res_credit),
-    .room       (room),
+    .fit_room   (fit_room),
+    .lost_room  (lost_room),
     .res_valid  (res_valid),
     .res_data   (res_data)
   );

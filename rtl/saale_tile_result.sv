@@ -6,6 +6,7 @@ module saale_tile_result
   input  logic                   rst_n,
   input  logic                   test_mode,
   input  logic                   issue,
+  input  logic                   issue_fit,
   input  logic                   fit_valid,
   input  logic [RES_W-1:0]       fit_result,
   input  logic                   lost_valid,
@@ -13,7 +14,8 @@ module saale_tile_result
   input  logic [N_W-1:0]         lost_n,
   input  logic [TRACK_ID_W-1:0]  lost_id,
   input  logic                   res_credit,
-  output logic                   room,
+  output logic                   fit_room,
+  output logic                   lost_room,
   output logic                   res_valid,
   output logic [RES_W-1:0]       res_data
 );
@@ -64,6 +66,37 @@ module saale_tile_result
     end
   end
 
+  // FITS AHEAD OF A LOST TRACK
+  // A lost track leaves only after the fits started before its pick. Sent as
+  // soon as it is known, the lost tracks of crossing c+1 take the credits and
+  // block queue places that the last fits of c need 15 cycles later.
+  logic [COUNT_W-1:0]              flight_q;       // fits started and not finished
+  logic [COUNT_W-1:0]              flight_next;
+  logic [DEPTH-1:0][COUNT_W-1:0]   ahead_q;        // fits still ahead of each lost entry
+  logic                            lost_free;
+  logic                            arrival_free;
+
+  assign flight_next  = flight_q + COUNT_W'(issue_fit) - COUNT_W'(fit_valid);
+  assign arrival_free = flight_q == '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flight_q <= '0;
+      ahead_q  <= '0;
+    end else begin
+      flight_q <= flight_next;
+      for (int e = 0; e < DEPTH; e++) begin
+        if (lost_valid && lost_tail_q == PTR_W'(e)) begin
+          ahead_q[e] <= flight_q - COUNT_W'(fit_valid);
+        end else if (ahead_q[e] != '0) begin
+          ahead_q[e] <= ahead_q[e] - COUNT_W'(fit_valid);
+        end
+      end
+    end
+  end
+
+  assign lost_free = ahead_q[lost_head_q] == '0;
+
   logic [XING_W-1:0]   head_xing;
   logic [N_W-1:0]      head_n;
   logic [RES_ID_W-1:0] head_id;
@@ -80,13 +113,19 @@ module saale_tile_result
   end
 
   // CREDITS AND RESERVATION
-  // An item is counted from its issue until it is sent, so neither queue
-  // overflows and the fit pipeline never has to stall.
+  // Fits and lost tracks are counted apart from their issue until they are
+  // sent, so neither queue overflows and the fit pipeline never has to stall.
   logic [1:0]         credits_q;
-  logic [COUNT_W-1:0] reserved_q;
+  logic [COUNT_W-1:0] fit_reserved_q;
+  logic [COUNT_W-1:0] lost_reserved_q;
   logic               credit_next;
+  logic               sent_fit;
+  logic               sent_lost;
 
-  assign room = reserved_q < COUNT_W'(DEPTH);
+  assign fit_room  = fit_reserved_q < COUNT_W'(DEPTH);
+  assign lost_room = lost_reserved_q < COUNT_W'(DEPTH);
+  assign sent_fit  = res_valid && !res_data[RES_LOST];
+  assign sent_lost = res_valid && res_data[RES_LOST];
 
   // A credit that returns in this cycle is usable for the result loaded now,
   // which keeps the credit loop at three cycles.
@@ -109,7 +148,7 @@ module saale_tile_result
 
   assign fit_waiting  = fit_full_q[fit_head_q];
   assign lost_waiting = lost_full_q[lost_head_q];
-  assign any_result   = fit_waiting || fit_valid || lost_waiting || lost_valid;
+  assign any_result   = fit_waiting || fit_valid || (lost_waiting && lost_free) || (lost_valid && arrival_free);
   assign load         = credit_next && any_result;
   assign send_fit     = load && (fit_waiting || fit_valid);
   assign send_lost    = load && !(fit_waiting || fit_valid);
@@ -127,7 +166,7 @@ module saale_tile_result
       choice = fit_queue[fit_head_q];
     end else if (fit_valid) begin
       choice = fit_result;
-    end else if (lost_waiting) begin
+    end else if (lost_waiting && lost_free) begin
       choice = lost_result;
     end else begin
       choice = lost_arrival;
@@ -138,25 +177,27 @@ module saale_tile_result
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fit_full_q  <= '0;
-      fit_head_q  <= '0;
-      fit_tail_q  <= '0;
-      lost_full_q <= '0;
-      lost_head_q <= '0;
-      lost_tail_q <= '0;
-      credits_q   <= 2'(CREDITS);
-      reserved_q  <= '0;
-      res_valid   <= 1'b0;
+      fit_full_q      <= '0;
+      fit_head_q      <= '0;
+      fit_tail_q      <= '0;
+      lost_full_q     <= '0;
+      lost_head_q     <= '0;
+      lost_tail_q     <= '0;
+      credits_q       <= 2'(CREDITS);
+      fit_reserved_q  <= '0;
+      lost_reserved_q <= '0;
+      res_valid       <= 1'b0;
     end else begin
-      fit_full_q  <= (fit_full_q | (DEPTH'(fit_valid) << fit_tail_q)) & ~(DEPTH'(send_fit) << fit_head_q);
-      fit_head_q  <= fit_head_q + PTR_W'(send_fit);
-      fit_tail_q  <= fit_tail_q + PTR_W'(fit_valid);
-      lost_full_q <= (lost_full_q | (DEPTH'(lost_valid) << lost_tail_q)) & ~(DEPTH'(send_lost) << lost_head_q);
-      lost_head_q <= lost_head_q + PTR_W'(send_lost);
-      lost_tail_q <= lost_tail_q + PTR_W'(lost_valid);
-      credits_q   <= credits_q + 2'(res_credit) - 2'(res_valid);
-      reserved_q  <= reserved_q + COUNT_W'(issue) - COUNT_W'(res_valid);
-      res_valid   <= load;
+      fit_full_q      <= (fit_full_q | (DEPTH'(fit_valid) << fit_tail_q)) & ~(DEPTH'(send_fit) << fit_head_q);
+      fit_head_q      <= fit_head_q + PTR_W'(send_fit);
+      fit_tail_q      <= fit_tail_q + PTR_W'(fit_valid);
+      lost_full_q     <= (lost_full_q | (DEPTH'(lost_valid) << lost_tail_q)) & ~(DEPTH'(send_lost) << lost_head_q);
+      lost_head_q     <= lost_head_q + PTR_W'(send_lost);
+      lost_tail_q     <= lost_tail_q + PTR_W'(lost_valid);
+      credits_q       <= credits_q + 2'(res_credit) - 2'(res_valid);
+      fit_reserved_q  <= fit_reserved_q + COUNT_W'(issue_fit) - COUNT_W'(sent_fit);
+      lost_reserved_q <= lost_reserved_q + COUNT_W'(issue && !issue_fit) - COUNT_W'(sent_lost);
+      res_valid       <= load;
     end
   end
 

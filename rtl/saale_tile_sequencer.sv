@@ -14,7 +14,8 @@ module saale_tile_sequencer
   input  logic [TPL_ENTRIES-1:0][N_W-1:0]               entry_n,
   input  logic [TPL_ENTRIES-1:0][TRACK_ID_W-1:0]        entry_id,
   input  logic [TPL_ENTRIES-1:0][NUM_HYP*TPL_W-1:0]     entry_data,
-  input  logic                                          room,
+  input  logic                                          fit_room,
+  input  logic                                          lost_room,
   input  logic                                          drop_valid,
   input  logic [XING_W-1:0]                             drop_xing,
   input  logic [N_W-1:0]                                drop_n,
@@ -22,6 +23,7 @@ module saale_tile_sequencer
   output logic                                          drop_credit,
   output logic [TPL_ENTRIES-1:0]                        release_mask,
   output logic                                          issue,
+  output logic                                          issue_fit,
   output logic                                          read_enable,
   output logic [5:0]                                    read_address,
   output logic                                          read_first,
@@ -79,13 +81,12 @@ module saale_tile_sequencer
   // OLDEST FIRST
   logic [TPL_ENTRIES-1:0] pick;
   logic [INDEX_W-1:0]     picked;
-  logic                   issue_fit;
   logic                   issue_lost;
 
   always_comb begin
     picked = '0;
     for (int e = 0; e < TPL_ENTRIES; e++) begin
-      pick[e] = room && candidate[e];
+      pick[e] = candidate[e] && (fit_ready[e] ? fit_room : lost_room);
       for (int other = 0; other < TPL_ENTRIES; other++) begin
         if (other != e && candidate[other] && entry_older[other][e]) begin
           pick[e] = 1'b0;
@@ -109,7 +110,7 @@ module saale_tile_sequencer
   logic                         drop_tail;
   logic                         issue_drop;
 
-  assign issue_drop = room && drop_full[drop_head] && !(|pick);
+  assign issue_drop = lost_room && drop_full[drop_head] && !(|pick);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
