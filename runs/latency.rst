@@ -102,3 +102,76 @@ queue sends at most two results in three cycles on its two credits, so the per-t
 as well as the lanes decides the drain. The run stays in and fails, listed in
 ``signoff/pending``. Not tried yet: a third result credit a tile, and lost results that
 leave the tile's queue only in cycles without a waiting fit of an older crossing.
+
+Lost tracks behind earlier fits
+-------------------------------
+
+We traced the failing crossings in a scratch build of RTL 8648e20 with monitors on the
+sequencer's picks, the tile's result port and the lanes (cycles as the testbench counts
+them). Crossing 241 has its last input at 6050 and its last result at 6099. That result is
+tile 4's track n = 36:
+
+======  ====================================================================
+cycle   tile 4
+======  ====================================================================
+6074    fit of crossing 241, n = 36, started
+6081    lost track of crossing 242, n = 4, picked (n = 12 at 6083)
+6083    lost result 242/4 sent, into the tile's block queue
+6088    lost result 242/12 sent, the second credit taken
+6089    fit 241/36 finished, no credit left
+6092    fit 241/36 sent, behind 242/12 in the block queue
+6099    fit 241/36 on lane 1, after eight tiles' lost results took turns
+======  ====================================================================
+
+So the cycles were lost in the tile, not at the lanes. The lost tracks of a close are
+known one cycle after their pick, while the fits started before them finish up to 15
+cycles later, and in that time the lost tracks take both credits and both places of the
+tile's block queue. Once a fit is stuck behind a lost result in the block queue, no lane
+rule can send it first, which is why the rules above did not help.
+
+The fix (commit cd4d448) holds a lost track until the fits started before its pick have
+finished. The result unit counts the fits in flight, and each lost entry keeps the number
+still ahead of it. Held lost tracks must not keep the sequencer from starting fits, so fits
+and lost tracks now reserve places in their own queues of four. With one count of places
+for both, the lost run also passed at 45, but single fits of the order and lost runs left
+their tiles up to 17 cycles later than before. With separate places no fit leaves more
+than 3 cycles later, and in runs without lost tracks every result leaves in the same cycle
+as before. After the fix, tile 4 sends 241/36 at 6089, it is on a lane at 6092, and crossing
+241 ends at 6093 (latency 43).
+
+We also tried the third result credit, with block queues of three:
+
+=========================================================  ============================
+rule                                                       lost run, worst latency
+=========================================================  ============================
+RTL 8648e20 (bench-10)                                     49 (5 errors)
+three credits, block queues of three                       53 (28 errors)
+lost tracks held behind earlier fits, one count of places  45
+the same, separate places (commit cd4d448)                 45
+the same with three credits                                45
+=========================================================  ============================
+
+A third credit alone lets the lost tracks reach the lanes faster, ahead of the fits, and
+with the hold it gains nothing, so the block keeps two credits a tile and queues of two.
+
+Worst latency of every bench run, both levels:
+
+==========================  =========  =========
+run                         bench-10   bench-11
+==========================  =========  =========
+workload                    45         45
+latency                     44         44
+errors                      45         45
+select                      44         44
+resets                      45         45
+resets, seed 2              45         45
+registers                   45         45
+vectors                     44         44
+enable                      43         43
+order                       45         41
+commit                      41         41
+lost                        49         45
+==========================  =========  =========
+
+The gate-level lost runs have not been repeated on a netlist of this RTL, and the tile's
+timing with the new counters has not been run.

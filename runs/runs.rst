@@ -60,6 +60,8 @@ bench-7   e23edce  40                     45                RTL 806490c; all pas
 bench-8   b883797  40                     49 (lost run)     RTL 806490c; lost fails at 49 (open, ``latency.rst``)
 bench-10  5d0c022  40                     49 (lost run)     RTL 8648e20 (tile result register), both levels;
                                                             lost fails at 49, the other runs 41 to 45
+bench-11  5d0c022  40                     45                RTL cd4d448 (lost tracks behind earlier fits), both
+                                                            levels; all pass, lost 45, order 41 (``latency.rst``)
 ========  =======  =====================  ================  =============================================
 
 CI, ``.ci/run`` on a clean clone of commit 6be3174 with an empty HOME: 19 minutes 25 s
