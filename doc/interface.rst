@@ -199,9 +199,10 @@ bits           field
 
 A result leaves on either lane, and two results leave in one cycle whenever two are
 waiting. The fitted results of one tile leave in the order in which the tile finishes them.
-A lost track's result leaves after every fitted result of its tile that is waiting at the
-same time, and the order between tiles is free. A tile takes its tracks in crossing order and then slot
-order among those whose five rows have all been accepted. When all rows of a crossing are
+A lost track's result leaves after every fitted result of its tile whose fit was started
+before the tile found the track lost, and the order between tiles is free. A tile takes its
+tracks in crossing order and then slot order among those whose five rows have all been
+accepted. When all rows of a crossing are
 in before the tile starts that crossing, its results of the crossing therefore leave in
 slot order.
 
