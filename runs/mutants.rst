@@ -301,3 +301,37 @@ reports how many there were (none in any of the 12 runs).
 With the default start every run reports the same counts and figures as with bench-8, and
 the lost run fails as before. The mutant and coverage checks were not run, because that run
 still fails with no mutant on.
+
+Both levels at RTL cd4d448, bench-12 (12 runs)
+----------------------------------------------
+
+Bench-12 is the testbench of commit 5d0c022 on RTL cd4d448, in which the tile's result port
+has its own register and a lost track waits for the fits started before it. The lost run
+now passes, so the coverage and mutant checks ran again, with ``signoff run`` and ``--only
+lock,design,bench,coverage,mutants`` at both levels.
+
+=====  ========  =============  ===============  ==============  =========================
+level  run       all            control          lines/branches  bench run time (12 runs)
+=====  ========  =============  ===============  ==============  =========================
+tile   bench-12  29 of 30       18 of 20         100% / 100%     7.6 s
+block  bench-12  29 of 30       19 of 20         100% / 100%     6.7 s
+=====  ========  =============  ===============  ==============  =========================
+
+Both bars are met at both levels. Every run passes with no mutant on, with 40 tracks a
+crossing and a latency figure of 45 cycles. The command proved mutant 20 of the tile (one
+input bit of the multiplexer that reads an entry's reciprocal) and mutant 29 of the block (a
+constant bit of the tile choice in selection) equivalent and replaced them. The numbers
+differ from bench-7 since the RTL has new expressions, and the last column below names the
+same change in earlier runs.
+
+The survivors are open, and no test was written for them in this run:
+
+=====  =====  =========================================================  ==========================
+level  no.    mutant                                                     earlier
+=====  =====  =========================================================  ==========================
+tile   14     newer-crossing term of ``lost_ready`` stuck at 0           13 in bench-7
+tile   91     ``issue_drop`` stuck at 1 as the next ``drop_credit``      91 in bench-7
+tile   108    ``win_close`` stuck at 1 as the load of ``close_xing``     105 in bench-6
+block  7      fraction index bit 6 stuck at 1 (tile 1)                   7 in bench-7
+block  93     ``alloc_valid`` stuck at 1 (fetch bank tags)               92 in bench-7
+=====  =====  =========================================================  ==========================

@@ -62,6 +62,8 @@ bench-10  5d0c022  40                     49 (lost run)     RTL 8648e20 (tile re
                                                             lost fails at 49, the other runs 41 to 45
 bench-11  5d0c022  40                     45                RTL cd4d448 (lost tracks behind earlier fits), both
                                                             levels; all pass, lost 45, order 41 (``latency.rst``)
+bench-12  5d0c022  40                     45                RTL cd4d448, with coverage and mutants; all pass;
+                                                            mutants tile 29/30 and 18/20, block 29/30 and 19/20
 ========  =======  =====================  ================  =============================================
 
 CI, ``.ci/run`` on a clean clone of commit 6be3174 with an empty HOME: 19 minutes 25 s

@@ -15,8 +15,8 @@ ports on the east edge facing the block's macro column, M5 straps every 2.7 um.
 
 **The design is not signed off.** The tile is routed to GDS, and its full sign-off run
 passes 24 checks (DRC and LVS among them) and failed three: slew at FF on one net, IR drop,
-and the gate-level select run, a testbench fault since fixed (the lost run's latency miss
-now fails at gate level as it does on the RTL). The block is placed and has a clock tree, but its global routing
+and the gate-level select run, a testbench fault since fixed (the lost run's latency miss,
+fixed in the RTL since, still fails on the tile's netlists). The block is placed and has a clock tree, but its global routing
 overflowed, its tile result paths miss setup by up to 530 ps, and it has no final
 database, so most of its sign-off checks cannot run. Every miss stands in
 `signoff/pending` with its figure. The RTL is not frozen.
@@ -37,7 +37,7 @@ database, so most of its sign-off checks cannot run. Every miss stands in
 | SLVT at most 32% of cells | tile 3.7%, block 7.1% | tile-route-4, block-route-2 |
 | static IR drop 3% a rail (1% tile, 2% block) | tile 1.15% VDD, 1.24% VSS (**missed**, at the window buffer); block not run | tile-route-4 |
 | 40 tracks a crossing | 40 | bench-7 (e23edce) |
-| last result within 48 cycles | 45 in the workload; 49 in the lost run's late order (**missed**) | bench-7, bench-8 (b883797) |
+| last result within 48 cycles | 45 in the workload and the lost run, at most 45 in every run | bench-11 (RTL cd4d448) |
 | about 208,000 placed cells | about 297,000 (8 x 30,023 routed tiles + 56,748 block cells after the tree, 12,559 of them hold buffers) | tile-route-4, block-route-2 |
 | Liberty models within 3% or 10 ps | routed tile views within 9.6 ps at SS, TT and FF (`scripts/check_model.py`); the block's views not written from a routed block | `runs/views.rst` |
 | abutment of two copies | pin geometry and seam timing checked on views of the placed block only (`scripts/check_abutment.py`) | `runs/views.rst` |
@@ -52,7 +52,8 @@ The figures come from the runs listed in `runs/runs.rst`, with a record of each.
   545 um away. The tile's port budgets must be derived from the floorplan's wire lengths
   (`runs/block-route.rst`). A tile built on budgets derived from the floorplan drives
   `res_valid` 620 ps after its clock but still misses its own side by 110 ps once routed,
-  so the result port needs a register of its own (`runs/tile-budget.rst`).
+  so the result port needs a register of its own (`runs/tile-budget.rst`). The RTL has it
+  since commit 8648e20, with no added cycle, but the tile has not been built on it.
 - The block's global routing overflowed (78,803 tracks) in the strip between the tiles and
   the SRAM column, where the fetch units, the record stores and the template wires route.
   The floorplan must give them room.
@@ -60,8 +61,9 @@ The figures come from the runs listed in `runs/runs.rst`, with a record of each.
   595 ps limit before the tiles' own 239 ps are added for their registers.
 - The tile's starting utilization is 60.9% against 58%, since the lost-track logic; its
   outline grows with the block's new floorplan.
-- The lost run's new order misses the latency bound by one cycle (`runs/latency.rst`); while
-  it fails, the sign-off command's coverage and mutant checks cannot run.
+- The lost run's late order passes on the RTL since lost tracks wait for the fits started
+  before them (`runs/latency.rst`), and coverage and mutants run again (bench-12); the
+  gate-level lost runs wait for a netlist of that RTL.
 - The tile misses its IR share (1.15% and 1.24% against 1.0%) and the slew limit at FF on
   one high-fanout net (`u_fit.row_first`). The gate-level select run failed from a random
   start because the testbench fitted records against template addresses never written; the
