@@ -85,6 +85,15 @@ export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/top_rc.tcl
 # Clock buffers are LVT: with RVT ones the insertion delay misses its limit.
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/top_pre_cts.tcl
+# The trunk is placed by flow/top_clock_trunk.tcl, the offset east of the
+# tiles and the pitch in um.
+export SAALE_TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
+export SAALE_TRUNK_PITCH = 120
+export SAALE_TRUNK_OFFSET = 1.0
+export SAALE_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
+export SAALE_CLOCK_DELAY_STAGES = 8
+export SAALE_CLOCK_DELAY_TAP = 4
+export SAALE_CLOCK_REGION_BUFFER = BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/top_post_cts.tcl
 export SAALE_SDC = $(PROJECT_ROOT)/constraints/saale_tcl.flow.sdc

@@ -10,14 +10,17 @@ set ::clock_tree_built 1
 source $::env(SAALE_SDC)
 estimate_parasitics -placement
 
+# TRUNK CHAIN TAPS
+clock_trunk_retap
+estimate_parasitics -placement
+
 # SUBTREES
-# The tree builder balances the input of a tile's tap or of a clock gate with
-# the registers, so everything below came out late by the tap's or the gate's
-# subtree: the tiles by about 210 ps (a placed tile's model puts 551 fF on the
-# pin), the gated registers by 75 to 300 ps. Hold repair then ran out of
-# buffers (RSZ-0060, 9,453 buffers, still -137 ps). Each tap and gate is moved
-# to the ungated tree net nearby whose arrival brings its own sinks nearest
-# the ungated registers' mean. A gate's enable then has that much less time.
+# The tree builder balances the input of a clock gate with the registers, so
+# the gated registers came out 75 to 300 ps late by the gate's subtree, and
+# hold repair ran out of buffers (RSZ-0060, 9,453 buffers, still -137 ps).
+# Each gate is moved to the ungated tree net nearby whose arrival brings its
+# own registers nearest the ungated registers' mean. A gate's enable then has
+# that much less time.
 proc slow_arrival {pin} {
   set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
   if {![dict exists $found clk slow]} {
@@ -42,7 +45,7 @@ proc subtree_sinks {net} {
           continue
         }
         set inst [$iterm getInst]
-        if {[string match clkbuf_* [$inst getName]] || [string match tile_tap_* [$inst getName]]} {
+        if {[string match clkbuf_* [$inst getName]]} {
           lappend next [[$inst findITerm Y] getNet]
         } elseif {![string match clkload* [$inst getName]]} {
           lappend sinks $iterm
@@ -69,9 +72,6 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     if {[string match ICG* $master]} {
       set input [$inst findITerm CLK]
       set output [$inst findITerm GCLK]
-    } elseif {[string match tile_tap_* [$inst getName]]} {
-      set input [$inst findITerm A]
-      set output [$inst findITerm Y]
     } elseif {[string match SDFH* $master] && [sram_leaf_is_free [[$inst findITerm CLK] getNet]]} {
       set arrival [slow_arrival [sta_pin [$inst findITerm CLK]]]
       if {$arrival ne ""} {
@@ -89,9 +89,13 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   }
   set mean [expr {$free_total / $free_count}]
 
+  # The delay chains and region buffers below the trunk serve too: a gate
+  # with a deep subtree, such as a fetch unit's word gate of 534 registers,
+  # finds no tree net early enough.
   set candidates {}
   foreach inst [$block getInsts] {
-    if {[string match clkbuf_* [$inst getName]] && [sram_leaf_is_free [[$inst findITerm Y] getNet]]} {
+    if {[regexp {^(clkbuf_|clock_delay_|clock_region_buffer_)} [$inst getName]]
+        && [sram_leaf_is_free [[$inst findITerm Y] getNet]]} {
       set arrival [slow_arrival [sta_pin [$inst findITerm Y]]]
       if {$arrival ne ""} {
         lassign [$inst getLocation] x y
