@@ -36,19 +36,20 @@ if {$sdc_mode ne "views"} {
 set_load 5.0 [all_outputs]
 
 # PARTITION BUDGETS
-# Every tile input is launched by a block register, and every output is
-# captured by one, placed in the column east of the tiles. Block side of an
-# input: clock-to-output at SS about 80 ps, one buffer and the channel wire
-# about 50 ps, and half of the block's 100 ps skew, rounded to 200 ps. Block
-# side of an output: setup about 20 ps, the same 50 ps of wire and buffer and
-# 50 ps of skew, with 80 ps kept for the block's own repair, again 200 ps.
-# The tile keeps 770 ps after uncertainty. Both minima are 0, since the block
-# registers sit within 10 um of the edge and hold is repaired at the block.
+# From the block's floorplan (run tile-budget-1). Every input is launched by
+# a block register: clock-to-output at SS about 80 ps, some 300 um of buffered
+# wire along a fetch set's four tiles, and half of the block's skew, 400 ps.
+# res_credit comes from the collection queues in the south strip and crosses
+# the macro column, 500 ps. Every output is captured there: the wire to the
+# strip, the queue's enable logic and its clock gate's setup, and skew, 600 ps,
+# which leaves the tile 370 ps after uncertainty, so each output must come
+# straight from a flop. Both minima are 0, since hold is repaired at the block.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 200.0 $data_inputs
+set_input_delay {*}$outside -max 400.0 $data_inputs
+set_input_delay {*}$outside -max 500.0 [get_ports res_credit]
 set_input_delay {*}$outside -min 0.0 $data_inputs
-set_output_delay {*}$outside -max 200.0 [all_outputs]
+set_output_delay {*}$outside -max 600.0 [all_outputs]
 set_output_delay {*}$outside -min 0.0 [all_outputs]
 
 # SCAN AND TEST
