@@ -47,9 +47,13 @@ export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/tile_pdn.tcl
+export POST_PDN_TCL = $(PROJECT_ROOT)/flow/tile_window_straps.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.68
+# Repair aims 20% under the slew limit. Routed, u_fit.row_first (74 gates
+# through one BUFx8) came out 3% over at FF, where repair had passed it.
+export SLEW_MARGIN = 20
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export SCAN_CHAINS = 2
 
