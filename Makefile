@@ -150,6 +150,13 @@ top-report:
 	$(TOP) REPORT_ODB=$(CURDIR)/build/saale_tcl/placed.odb RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl \
 	  RUN_LOG_NAME_STEM=report_placed run
 
+# One pass of the global router on the placed block, without congestion
+# iterations, for the demand of each layer and the places over capacity.
+top-probe:
+	SAALE_PROBE_ODB=$(CURDIR)/build/saale_tcl/placed.odb SAALE_PROBE_REPORT=$(CURDIR)/build/saale_tcl/probe_congestion.rpt \
+	  openroad -no_splash -threads $(NUM_CORES) -exit flow/top_grt_probe.tcl > build/saale_tcl/probe.log 2>&1
+	grep -A12 "Usage (%)" build/saale_tcl/probe.log
+
 # Each stage saves its database and starts from the one before, so a stage
 # reruns alone once its inputs change. The flow's run target hides the exit
 # code, so a report counts only with its last line.

@@ -489,49 +489,48 @@ Floorplan
 Outline
 ~~~~~~~
 
-The outline is derived from the cell estimates at about 0.13 um² a cell. All figures in this
-section are estimates.
+The tile column sets the outline. At 58% utilization a tile is 88.56 x 77.76 um (288 rows),
+and eight tiles stacked with tile 0 in the north take 622.08 um. The block keeps 5:1 with
+its long side north-south, 143.1 x 715.5 um (2,650 sites by 2,650 rows), with the core
+inset by 1.08 um on every side. The tiles stand flush with the west edge of the core and
+the template SRAMs flush with its east edge, pins west. Between the two columns a strip of
+19.1 um holds the fetch units, the record stores and the template output registers, with
+the tiles' pins on its west side and the SRAMs' pins on its east side. Each set's SRAM pair
+is centred on the span of its four tiles, set 0 beside tiles 0 to 3 and set 1 beside tiles 4
+to 7, so the whole 52.4 um beside the tiles is free above and below each pair.
 
-===================================  ========================================================
-item                                 size
-===================================  ========================================================
-tile cells                           24,000, 3,120 um²
-window buffer                        8.36 x 28 um, 234 um²
-tile at 58%                          5,783 um²
-block cells                          16,000, 2,080 um²
-template SRAMs                       4 x 33.25 x 84 um, 11,172 um²
-block area at 52%                    25,485 um²
-outline from area alone              71,748 um², 119.8 x 599 um at 5:1
-===================================  ========================================================
+The column leaves 91.26 um (338 rows) of the core's height for the two strips and the seven
+channels. We divided it by what each must hold:
 
-The outline from area alone does not hold the column. At 120 um width a tile beside the 38 um
-macro column is 81.8 um wide and 70.7 um tall, and eight tiles take 566 um of the 599 um,
-which leaves 33 um for seven channels and two strips. We therefore set the outline from the
-column and let the block's utilization follow:
+- The north strip holds the window input registers below their pins, 520 flops or about
+  190 um². At 8.1 um it has 717 um² over the tile column.
+- A channel holds the middle registers of the window rows that pass it and the repeaters of
+  the result wires (see Window path). In the placement of block-route-2 each channel took 60
+  to 95 um² of window registers. At 6.48 um a channel has 574 um² of rows, and the 24 rows
+  give the cells at its east end room to reach the strip on M2 and M4.
+- The south strip takes the remaining 37.8 um. The track bus pins need 16.4 um of M6 edge
+  on each side (see Pins). Selection with the bus registers, the result queues, the
+  registers and the AXI slave place about 1,100 um² of flops (block-route-2), and the strip
+  has 5,330 um².
 
-===================================  ========================================================
-item                                 size
-===================================  ========================================================
-outline                              123 x 615 um (5:1)
-tile                                 85.0 x 68.04 um (252 rows), 58%
-macro column                         38 um, the SRAMs and a strip of 4.75 um for the
-                                     registers that face the tiles
-channels between tiles               7 x 5 um (at most 10 um)
-north strip                          8 um
-south strip                          27.7 um
-block utilization                    45%, cells and SRAMs over the area outside the
-                                     tiles
-===================================  ========================================================
+======================================  ====================================================
+item                                    size
+======================================  ====================================================
+die                                     143.1 x 715.5 um (5:1)
+core                                    140.94 x 713.34 um, inset 1.08 um
+tile                                    88.56 x 77.76 um (288 rows), 58%
+tile column                             8 tiles and 7 channels, 667.44 um
+north strip                             8.1 um (30 rows)
+channels between tiles                  6.48 um (24 rows), at most 10 um
+south strip                             37.8 um (140 rows)
+strip between tiles and SRAMs           19.1 um
+SRAM column                             33.25 um
+area outside the tiles                  45,447 um²
+block utilization at the floorplan      38.3% (block-place-4), target 52%
+======================================  ====================================================
 
-With 10 um channels the outline would grow to 125 x 626 um and the block's utilization fall
-to 41%. The first synthesis of the tile gives 24,290 cells and 3,434 um² with the window
-buffer, in line with the estimate.
-
-The tiles are stacked in one column with tile 0 in the north. The macro column runs beside
-them on the east side. Set 0's two SRAMs sit beside tiles 0 to 3 and set 1's beside tiles 4
-to 7, with the fetch units, record stores and output registers in the space between. The north
-strip holds the window input registers. The south strip holds the track bus register,
-selection, result collection, the registers, the AXI slave and the reset synchronisers.
+The block's utilization follows from the outline and stays well under the starting target
+of 52%, because the 5:1 column of eight tiles at 58% fixes the area outside the tiles.
 
 Pins
 ~~~~
@@ -542,48 +541,61 @@ The routing pitch of the ASAP7 technology is 48 nm on M4 (horizontal) and M5 (ve
 ===========  =====  ==========================================  ====================================
 edge         pins   signals                                     room
 ===========  =====  ==========================================  ====================================
-north        520    ``win_valid`` 8, ``win_data`` 512           123 um, 2,562 M5 and 1,921 M7
-                                                                tracks, 41% of every other M5 track
+north        520    ``win_valid`` 8, ``win_data`` 512           88.56 um above the tile column, 1,845
+                                                                M5 and 1,383 M7 tracks, 32% of every
+                                                                other track
 west         256    ``trk_in``                                  in the south strip, 128 on M4 and
                                                                 128 on M6 at every other track,
                                                                 12.3 and 16.4 um of edge
 east         256    ``trk_out``                                 the same offsets and layers as west
-south        334    ``res`` 194, AXI 98, clocks 2, resets 2,    123 um on M5 and M7
+south        334    ``res`` 194, AXI 98, clocks 2, resets 2,    143.1 um on M5 and M7
                     scan 2 x 18 + 2
 ===========  =====  ==========================================  ====================================
+
+The window pins stand above the tile column only, so that the rows run south on M7 over the
+tiles and leave the strip beside the SRAMs to the template wires.
 
 The west and east pins of a bit have the same offset and layer, so two abutted copies meet at
 the seam. The path from one copy's ``trk_out`` register to the next copy's bus register has
 500 ps on each side and is checked for setup and hold across the seam at every corner.
 
-A tile has 667 pins, all on its east edge facing the macro column on M4. On a 68 um edge that
-is 47% of the 1,417 M4 tracks. With ``NUM_HYP`` = 3 the tile has 899 pins, 63% of the tracks,
-and some pins would have to move to M5 on the north or south edge.
+A tile has 703 signal pins, all on M4 on its east edge facing the strip. On a 77.76 um edge
+that is 43% of the 1,620 M4 tracks. With ``NUM_HYP`` = 3 the tile has 935 pins, 58% of the
+tracks.
 
 Template fan-out
 ~~~~~~~~~~~~~~~~
 
 The output register of a set drives ``NUM_HYP`` x 232 = 464 bits, with 23 bits of track
-fields, to four tiles. The four tiles span 287 um, so with the register at the middle of the
-set the farthest tile pin is about 144 um away. These wires run on M5 and M7 in the macro
-column, above the SRAMs, which block M1 to M4 only. With ``NUM_HYP`` = 3 the fan-out grows to
-696 bits and a set needs three SRAMs. Six SRAMs take 504 um of the column, and the block then
+fields, to four tiles. The four tiles span 330.5 um, so with the register at the middle of the
+set the farthest tile pin is about 165 um away. All four pins of a wire stand on the tiles'
+east edge, and the router lays a wire's trunk along its pins, so the 974 trunks of both sets
+would share the one gcell column beside that edge. Each tile pin of a template wire therefore
+gets a buffer of its own at the pin's height, and the four buffers of a wire stand at one
+distance from the edge, which steps across the strip from wire to wire in 31 columns. The
+trunks then run on M3, M5 and M7 over the width of the strip, and on M5 and M7 above the
+SRAMs, which block M1 to M4 only. With ``NUM_HYP`` = 3 the fan-out grows to 696 bits and a
+set needs three SRAMs. Three SRAMs take 252 um beside a set's 330.5 um, and the block then
 has fourteen macros.
 
 Window path
 ~~~~~~~~~~~
 
-The 520 bits enter on the short north edge and spread down the column. Stream s goes to tile
-s only, so its four registers can be spread along its route. Tile 7's register is about
-519 um below the north edge, or about 175 um a stage. Over the tiles the block has M6 and M7
-only. If the window rows for the tiles further south and the results of the tiles further
-north both run above the tiles, they take up to 693 of the 1,328 M7 tracks above a tile (52%).
+The 520 bits enter on the north edge above the tile column. Stream s goes to tile s only, so
+its four registers can be spread along its route, in the north strip and the channels. Tile
+7's pins are about 660 um below the north edge, or about 165 um a stage. Over the tiles the
+block has M6 and M7 only. If the window rows for the tiles further south and the results of
+the tiles further north both run above the tiles, they take up to 686 of the 1,383 M7 tracks
+above a tile (50%).
 
-Results take one cycle from a tile's result queue to its block queue. The block queues, the
-arbiter and the output registers are held in the south strip, beside tile 7, during global
-placement, so that a tile's result crosses the column as a plain wire (about 545 um from
-tile 0) and the arbiter's loop through a queue stays local. The first placement, which let
-the placer choose, put them mid-column and missed by 253 ps.
+Results take one cycle from a tile's result register to its block queue. The block queues,
+the arbiter and the output registers are held in the south strip below the tile column during
+global placement, so that a tile's result crosses the column as a plain wire (about 660 um
+from tile 0) and the arbiter's loop through a queue stays local. The repeaters that timing
+repair puts on these wires are moved into the channel nearest their height, each wire at a
+column of its own over the east 66 um of the tiles, so that the results run south on M7 above
+the tiles and not in the strip. The first placement, which let the placer choose, put the
+queues mid-column and missed by 253 ps.
 
 Clock
 ~~~~~

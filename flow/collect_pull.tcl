@@ -2,28 +2,26 @@
 # The placer left the result queues halfway between the tiles and the
 # south pins, so the arbiter's loop and the output path both crossed the
 # column (placed: -253 ps, queue count to output register). Their registers
-# and clock gates go beside tile 7 and are held there through global
-# placement, so that a tile's result crosses the column as a plain wire into
-# its queue and the merge is local. Registers that meet at one output bit
-# stand together.
+# and clock gates go into the south strip below the tile column and are held
+# there through global placement. A tile's result then crosses the column
+# as a plain wire into its queue, free to run over the tiles on M7, and the
+# merge is local. Registers that meet at one output bit stand together.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
 # ZONE
-set left [$core xMin]
+set left [expr {[$core xMin] + $dbu / 2}]
 set bottom [expr {[$core yMin] + $dbu / 2}]
+set right [$core xMax]
 set top [$core yMax]
 foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  set box [$inst getBBox]
-  if {$master eq "saale_tile"} {
-    set left [expr {max($left, [$box xMax] + $dbu)}]
-  } elseif {$master eq "fakeram7_256x256"} {
-    set top [expr {min($top, [$box yMin] - 2 * $dbu)}]
+  if {[[$inst getMaster] getName] eq "saale_tile"} {
+    set box [$inst getBBox]
+    set right [expr {min($right, [$box xMax])}]
+    set top [expr {min($top, [$box yMin] - $dbu)}]
   }
 }
-set right [expr {[$core xMax] - $dbu / 2}]
 
 # MEMBERS BY OUTPUT BIT
 set members {}
@@ -61,7 +59,7 @@ foreach member $members {
   $inst setPlacementStatus FIRM
   incr index
 }
-utl::report "Result collection: $index cells held beside tile 7, $per_row a row"
+utl::report "Result collection: $index cells held below the tiles, $per_row a row"
 
 # Chains follow the registers where they now stand.
 source [file dirname [info script]]/scan_stitch.tcl

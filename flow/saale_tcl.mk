@@ -44,13 +44,21 @@ export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
 export IO_CONSTRAINTS = $(PROJECT_ROOT)/flow/top_pins.tcl
 
-# Outline from the first synthesis: 15,898 um2 with the four SRAMs (11,172),
-# 16,640 once its 10,049 flops are scan flops. At 52% of the core less the
-# tile footprints (8 x 6,504 um2) and at 5:1 this gives 130.68 x 653.40 um.
-export DIE_AREA  = 0 0 130.68 653.4
-export CORE_AREA = 1.08 1.08 129.6 652.32
-export TOP_NORTH_STRIP = 10.8
-export TOP_CHANNEL = 5.4
+# The outline is set by the tile column. Eight tiles of 88.56 x 77.76 um
+# (58% utilisation) take 622.08 um of the core's 713.34 um height, which
+# leaves 91.26 um (338 rows) for the strips and channels. The north strip
+# (8.1 um) holds the window input registers under their pins. The seven
+# channels (6.48 um) hold the window rows' middle registers and the result
+# repeaters, with room at their east ends to reach the strip. The south
+# strip (37.8 um) holds the track bus pins, which need 16.4 um of M6 edge,
+# the bus registers, selection, the result queues, the registers and the
+# AXI slave, whose flops alone took 1,100 um2 in block-route-2, in 5,330 um2.
+# At 5:1 and 143.1 um wide the strip between the tiles and the SRAM column
+# is 19.1 um.
+export DIE_AREA  = 0 0 143.1 715.5
+export CORE_AREA = 1.08 1.08 142.02 714.42
+export TOP_NORTH_STRIP = 8.1
+export TOP_CHANNEL = 6.48
 
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/top_macros.tcl
 export MACRO_ROWS_HALO_X = 1
@@ -59,13 +67,20 @@ export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/top_pdn.tcl
 
 # PLACEMENT
-export PLACE_DENSITY = 0.62
+# The block's cells fill 38% of the area outside the tiles. At the stock
+# density of 0.62 the placer packed the fetch units into the strip beside
+# the tiles at 55 to 60%, under the template trunks. At 0.5 they spread into
+# the column above and below the SRAM pairs.
+export PLACE_DENSITY = 0.5
 
 # Routability-driven inflation diverged on this netlist (penalty growing without
 # end after 4,000 iterations), so the top places for wire length and timing.
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/collect_pull.tcl
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/collect_release.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/top_fanout_buffers.tcl
+export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/collect_repeaters.tcl
+# Timing repair would take the fan-out buffers out again.
+export SKIP_BUFFER_REMOVAL = 1
 export SCAN_CHAINS = 2
 export SCAN_FIRST_PORT = 16
 export SCAN_EXCLUDE = u_axi.req_* u_bridge.ack_rdata* u_bridge.ack_error*
@@ -105,7 +120,7 @@ export HOLD_SLACK_MARGIN = 3
 export SETUP_SLACK_MARGIN = 0
 
 # GLOBAL ROUTE
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/top_dpl_reach.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/top_grt_layers.tcl
 
 # DETAILED ROUTE
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/top_pin_edge.tcl

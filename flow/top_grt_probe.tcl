@@ -30,8 +30,8 @@ if {[info exists ::env(SAALE_PROBE_STRIP)] && $::env(SAALE_PROBE_STRIP) == 1} {
   utl::report "Supply shapes removed on M5 to M7: $removed"
 }
 
-# The platform's settings for the block's layers
-set_global_routing_layer_adjustment M2-M7 0.25
+# The flow's own layer settings
+source [file dirname [info script]]/top_grt_layers.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -congestion_iterations 0 -allow_congestion \
   -congestion_report_file $::env(SAALE_PROBE_REPORT) -verbose

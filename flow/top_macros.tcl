@@ -1,53 +1,70 @@
 # MACRO PLACEMENT
-# Tiles stand in one column on the west, tile 0 at the north, with channels
-# between them. The template SRAMs stand flush with the east edge of the core,
-# pins west towards the tiles: set 0 (the north copy) centred on tiles 1 and
-# 2, set 1 on tiles 5 and 6. Everything is R0 and found by its master.
+# Tiles stand in one column flush with the west edge of the core, tile 0 at
+# the north, below the north strip and with TOP_CHANNEL between them. The
+# template SRAMs stand flush with the east edge of the core, pins west
+# towards the tiles. Each set's pair is centred on the span of its four tiles
+# (set 0 on tiles 0 to 3, set 1 on tiles 4 to 7). Everything is R0.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_left [expr {double([$core xMin]) / $dbu}]
 set core_right [expr {double([$core xMax]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
 set core_top [expr {double([$core yMax]) / $dbu}]
-set north_strip $::env(TOP_NORTH_STRIP)
-set channel $::env(TOP_CHANNEL)
-set sram_gap 1.0
-
-# Instance names keep the netlist escapes, as in g_tile\[0\].u_tile.
-proc on_grid {value step} {
-  return [expr {round($value / $step) * $step}]
-}
+set row_height 0.27
+set site_width 0.054
 
 # TILES
 set tiles {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "saale_tile"} {
-    regexp {g_tile\\?\[(\d+)\\?\]} [$inst getName] -> index
-    dict set tiles $index $inst
+foreach inst [get_cells -filter "ref_name == saale_tile" *] {
+  set name [[sta::sta_to_db_inst $inst] getName]
+  if {![regexp {g_tile\\?\[(\d+)\\?\]} $name -> index]} {
+    utl::error FLW 9310 "Tile $name has no index."
   }
+  dict set tiles $index $name
 }
-set tile_height [expr {double([[[dict get $tiles 0] getMaster] getHeight]) / $dbu}]
-set pitch [expr {$tile_height + $channel}]
+if {[dict size $tiles] != 8} {
+  utl::error FLW 9311 "[dict size $tiles] tiles found, not 8."
+}
+set tile_master [[ord::get_db] findMaster saale_tile]
+set tile_height [expr {double([$tile_master getHeight]) / $dbu}]
+set pitch [expr {$tile_height + $::env(TOP_CHANNEL)}]
+set tile_top [expr {$core_top - $::env(TOP_NORTH_STRIP)}]
 set tile_y {}
-dict for {index inst} $tiles {
-  set y [expr {$core_top - $north_strip - $tile_height - $index * $pitch}]
+for {set index 0} {$index < 8} {incr index} {
+  set y [expr {round(($tile_top - $tile_height - $index * $pitch - $core_bottom) / $row_height) * $row_height + $core_bottom}]
   dict set tile_y $index $y
-  place_macro -macro_name [$inst getName] -location [list $core_left [on_grid $y 0.27]] -orientation R0
+  place_macro -macro_name [dict get $tiles $index] -location [list $core_left $y] -orientation R0
+}
+
+# The south strip is what the column leaves. It must hold the track bus
+# pins, whose M6 half spans 16.4 um from the bottom of the core.
+set south [expr {[dict get $tile_y 7] - $core_bottom}]
+utl::report [format "Tile column: tile 7 at y = %.2f um, south strip %.2f um" [dict get $tile_y 7] $south]
+if {$south < 17.0} {
+  utl::error FLW 9312 [format "South strip of %.2f um is too low for the track bus pins." $south]
 }
 
 # TEMPLATE SRAMS
-set beside {0 {1 2} 1 {5 6}}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getName] ne "fakeram7_256x256"} {
-    continue
+set sram_gap 1.0
+set sram_master [[ord::get_db] findMaster fakeram7_256x256]
+set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
+set sram_width [expr {double([$sram_master getWidth]) / $dbu}]
+set sram_x [expr {floor(($core_right - $sram_width) / $site_width + 1e-6) * $site_width}]
+set placed 0
+foreach inst [get_cells -hierarchical -filter "ref_name == fakeram7_256x256" *] {
+  set name [[sta::sta_to_db_inst $inst] getName]
+  if {![regexp {g_set\\?\[(\d+)\\?\].*g_ram\\?\[(\d+)\\?\]} $name -> set ram]} {
+    utl::error FLW 9313 "SRAM $name has no set or index."
   }
-  regexp {g_set\\?\[(\d+)\\?\].*g_ram\\?\[(\d+)\\?\]} [$inst getName] -> set ram
-  lassign [dict get $beside $set] upper lower
-  set centre [expr {([dict get $tile_y $upper] + $tile_height + [dict get $tile_y $lower]) / 2.0}]
-  set height [expr {double([$master getHeight]) / $dbu}]
-  set width [expr {double([$master getWidth]) / $dbu}]
-  set y [expr {$ram == 0 ? $centre + $sram_gap / 2.0 : $centre - $sram_gap / 2.0 - $height}]
-  set x [expr {floor(($core_right - $width) / 0.054) * 0.054}]
-  place_macro -macro_name [$inst getName] -location [list $x [on_grid $y 0.27]] -orientation R0
+  set upper [dict get $tile_y [expr {4 * $set}]]
+  set lower [dict get $tile_y [expr {4 * $set + 3}]]
+  set centre [expr {($upper + $tile_height + $lower) / 2.0}]
+  set y [expr {$ram == 0 ? $centre + $sram_gap / 2.0 : $centre - $sram_gap / 2.0 - $sram_height}]
+  set y [expr {round(($y - $core_bottom) / $row_height) * $row_height + $core_bottom}]
+  place_macro -macro_name $name -location [list $sram_x $y] -orientation R0
+  incr placed
+}
+if {$placed != 4} {
+  utl::error FLW 9314 "$placed template SRAMs found, not 4."
 }

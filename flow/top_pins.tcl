@@ -24,13 +24,18 @@ foreach bterm [$block getBTerms] {
 }
 
 # WINDOW ROWS
+# The window pins stand on the north edge above the tile column, so that the
+# rows run south on M7 over the tiles, with their registers in the channels,
+# and leave the strip beside the SRAMs to the template wires.
+set window_left [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+set window_right [expr {$window_left + double([[[ord::get_db] findMaster saale_tile] getWidth]) / $dbu}]
 set window {}
 foreach bterm [$block getBTerms] {
   if {[string match win_* [$bterm getName]]} {
     lappend window [$bterm getName]
   }
 }
-set_io_pin_constraint -pin_names $window -region top:*
+set_io_pin_constraint -pin_names $window -region top:$window_left-$window_right
 
 # SOUTH EDGE
 set south {}
