@@ -318,7 +318,9 @@ block  bench-12  29 of 30       19 of 20         100% / 100%     6.7 s
 =====  ========  =============  ===============  ==============  =========================
 
 Both bars are met at both levels. Every run passes with no mutant on, with 40 tracks a
-crossing and a latency figure of 45 cycles. The command proved mutant 20 of the tile (one
+crossing and a latency figure of 45 cycles. Repeated once the coverage and mutant rows had
+left the pending list (commit f300b61), the same checks passed at both levels with the same
+figures and survivors (bench run time 6.5 s for the tile, 6.9 s for the block). The command proved mutant 20 of the tile (one
 input bit of the multiplexer that reads an entry's reciprocal) and mutant 29 of the block (a
 constant bit of the tile choice in selection) equivalent and replaced them. The numbers
 differ from bench-7 since the RTL has new expressions, and the last column below names the
