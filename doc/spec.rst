@@ -147,8 +147,8 @@ stage  name             work
 6, 7   amplitude        S_h R as two partial products, then round and saturate
 8, 9   residual         A_h S_h as two partial products and the linked energy, then
                         1024 Q - A_h S_h with rounding and saturation, pick, link and split
-10     tile queue       result written into the result queue, whose head drives
-                        ``res_valid`` and ``res_data`` without a further register
+10     tile queue       result written into its queue, and into the result register
+                        that drives ``res_valid`` and ``res_data`` when it leaves next
 =====  ===============  ================================================================
 
 The accumulation is a loop of one cycle. Tracks are at least five cycles apart, so the sums
