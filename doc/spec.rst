@@ -592,9 +592,9 @@ Results take one cycle from a tile's result register to its block queue. The blo
 the arbiter and the output registers are held in the south strip below the tile column during
 global placement, so that a tile's result crosses the column as a plain wire (about 660 um
 from tile 0) and the arbiter's loop through a queue stays local. The repeaters that timing
-repair puts on these wires are moved into the channel nearest their height, each wire at a
-column of its own over the east 66 um of the tiles, so that the results run south on M7 above
-the tiles and not in the strip. The first placement, which let the placer choose, put the
+repair puts on these wires, all but the first beside the tile pin, are moved into the channel
+nearest their height at the column of the wire's queue registers, so that the results run
+south on M7 above the tiles and not in the strip. The first placement, which let the placer choose, put the
 queues mid-column and missed by 253 ps.
 
 Clock

@@ -61,5 +61,52 @@ foreach member $members {
 }
 utl::report "Result collection: $index cells held below the tiles, $per_row a row"
 
+# TEMPLATE STAGE REGISTER
+# The register file's 256-bit stage register takes the read-back words of
+# both sets and drives the write data of all four SRAMs. The placer put it
+# beside the set 1 SRAMs (y 170 to 232 um, block-place-4), so the read-back
+# from set 0 ran down the strip through set 1's trunks. It is held in the
+# column between the two SRAM pairs, east of the strip, through global
+# placement.
+set sram_tops {}
+set sram_bottoms {}
+set sram_left [$core xMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_256x256"} {
+    set box [$inst getBBox]
+    lappend sram_tops [$box yMax]
+    lappend sram_bottoms [$box yMin]
+    set sram_left [expr {min($sram_left, [$box xMin])}]
+  }
+}
+set gap_bottom [lindex [lsort -integer $sram_tops] 1]
+set gap_top [lindex [lsort -integer $sram_bottoms] 2]
+set stage {}
+foreach inst [$block getInsts] {
+  regsub -all {\\} [$inst getName] {} plain
+  if {[regexp {^u_regs\.g_stage\[(\d+)\]\.value\[(\d+)\]} $plain -> word bit]} {
+    lappend stage [list [expr {32 * $word + $bit}] $inst]
+  }
+}
+set stage [lsort -integer -index 0 $stage]
+set stage_rows 40
+set per_row [expr {([llength $stage] + $stage_rows - 1) / $stage_rows}]
+set stage_left [expr {$sram_left + $dbu}]
+set pitch [expr {([$core xMax] - $stage_left - $dbu) / $per_row}]
+set stage_bottom [expr {($gap_bottom + $gap_top) / 2 - $stage_rows / 2 * $row_height}]
+set index 0
+foreach member $stage {
+  set row [expr {$index / $per_row}]
+  set column [expr {$index % $per_row}]
+  if {$row % 2} {
+    set column [expr {$per_row - 1 - $column}]
+  }
+  set inst [lindex $member 1]
+  $inst setLocation [expr {$stage_left + $column * $pitch}] [expr {$stage_bottom + $row * $row_height}]
+  $inst setPlacementStatus FIRM
+  incr index
+}
+utl::report "Stage register: $index flops held between the SRAM pairs"
+
 # Chains follow the registers where they now stand.
 source [file dirname [info script]]/scan_stitch.tcl

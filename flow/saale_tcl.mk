@@ -69,8 +69,9 @@ export PDN_TCL = $(PROJECT_ROOT)/flow/top_pdn.tcl
 # PLACEMENT
 # The block's cells fill 38% of the area outside the tiles. At the stock
 # density of 0.62 the placer packed the fetch units into the strip beside
-# the tiles at 55 to 60%, under the template trunks. At 0.5 they spread into
-# the column above and below the SRAM pairs.
+# the tiles at 55 to 60%, under the template trunks; at 0.5 it keeps them
+# to 50%. At 0.45 the strip stayed at 50% and the window checks spread out
+# (open_xing to bad_rows -100 ps, block-place-5).
 export PLACE_DENSITY = 0.5
 
 # Routability-driven inflation diverged on this netlist (penalty growing without
