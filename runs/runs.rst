@@ -33,6 +33,12 @@ block-route-1      block   c6c098a  placed     -397.7        -101.7       --    
 block-route-1      block   c6c098a  tree       -531.8        -222.9       -3.3   --         --     56,238  61.7%
 block-route-1      block   c6c098a  grt        --            --           --     78,803     --     --      --
 block-route-2      block   806490c  tree       -501.5        -247.0       -2.1   --         --     56,748  61.7%
+block-place-4      block   cd4d448  placed     -26.9         -0.07        --     106,825    --     48,079  41.4%
+                                               (all)                            (probe)
+block-place-5      block   cd4d448  placed     -100.3        -0.69        --     84,820     --     48,592  41.5%
+                                                                                (probe)
+block-place-7      block   cd4d448  placed     -133.8 (reg), -2.80 (all)  --     75,815     --     49,089  41.8%
+                                               -294.8 (all)                     (probe)
 =================  ======  =======  =========  ============  ===========  =====  =========  =====  ======  =============
 
 "reg" is register to register. "all" adds the scan paths, which the flow's own mode times
@@ -42,7 +48,11 @@ placements of runs 1 and 2 used the tile views of tile-place-1, run 3 those of t
 block-route-1 used the views of the routed tile of RTL c6c098a. Its tree row is after
 repair, with hold at FF. Its global routing was stopped after five extra iterations with
 the overflow shown, so it has no detailed routing (``block-route.rst``). block-route-2
-used the tile views rewritten after the tile's ECO and stops after its tree.
+used the tile views rewritten after the tile's ECO and stops after its tree. The block-place-4
+to -7 runs have the outline of 143.1 x 715.5 um for the 77.76 um tile; 4 and 5 used the tile's
+placed views at that outline, 7 its routed views, and their overflow is the one-pass probe of
+``make top-probe`` on the placed database (``block-place.rst``). block-place-6 ran while the
+tile views changed and is left out.
 
 Bench runs, through ``signoff run signoff/saale_tcl.toml --only design,bench``:
 
