@@ -30,9 +30,9 @@ database, so most of its sign-off checks cannot run. Every miss stands in
 | `axi_clk` 500 MHz asynchronous, scan shift 100 MHz, functional and shift modes | in the SDCs; the tile's sign-off passes sdc, constrained, exceptions and crossings in both modes | `make tile-signoff`, tile-route-4 |
 | port budgets 550 / 500 / 500 / 450 / 900 ps | in the block's SDC; not timed on a routed block | |
 | insertion delay 595 ps, skew 100 ps | tile: 239 ps latency and 25 ps skew in its sign-off run (its own budget 260 and 40 ps); block registers 504 to 649 ps after its tree, before the tiles' own trees (**missed**) | tile-route-4, block-route-2 |
-| outline 5:1, long side north-south | 130.68 x 653.40 um | block-place-3 |
-| utilization 58% tile, 52% block (starting) | at the floorplan: tile 60.9% (**missed**, listed), block 54.8%; tile 69.4% routed, block 61.7% after its tree | CI placement of 90baba5, tile-route-4, block-route-2 |
-| channels at most 10 um | 5.4 um | block-place-3 |
+| outline 5:1, long side north-south | 143.1 x 715.5 um | block-place-7 |
+| utilization 58% tile, 52% block (starting) | at the floorplan: tile 60.9% (**missed**, listed), block 38.3% in block-place-7 (**missed**, listed); tile 69.4% routed, block 61.7% after its tree | CI placement of 90baba5, tile-route-4, block-route-2 |
+| channels at most 10 um | 6.48 um | block-place-7 |
 | layers: tiles M1-M5, block M7, power M8-M9 | tile routed on M2 to M5, sign-off routing check passes; block not routed | tile-route-4 |
 | SLVT at most 32% of cells | tile 3.7%, block 7.1% | tile-route-4, block-route-2 |
 | static IR drop 3% a rail (1% tile, 2% block) | tile 1.15% VDD, 1.24% VSS (**missed**, at the window buffer); block not run | tile-route-4 |
