@@ -109,6 +109,22 @@ if {$sdc_mode eq "flow"} {
   }
 }
 
+# SCAN OUTPUTS
+# The tiles' chains reach their ports on the south edge up to about 650 um from
+# tile 0, so in one core cycle with 500 ps outside their last registers cannot
+# get there. Only the tester reads the scan outputs, in shift mode at 10 ns
+# (Saale-TCL interface, Ports), and the shift SDC times every one of these
+# paths at that period. In function mode nothing samples them, so the paths to
+# them are false there. The flow's mode gives them the shift period, as for the
+# scan sources above.
+set scan_outputs [get_ports scan_out*]
+if {$sdc_mode eq "func"} {
+  set_false_path -to $scan_outputs
+} elseif {$sdc_mode eq "flow"} {
+  set_multicycle_path 10 -setup -to $scan_outputs
+  set_multicycle_path 9 -hold -end -to $scan_outputs
+}
+
 # AXI4-LITE
 set_input_delay {*}$axi_outside -max 900.0 [get_ports -filter "direction == input" s_axi_*]
 set_input_delay {*}$axi_outside -min 0.0 [get_ports -filter "direction == input" s_axi_*]

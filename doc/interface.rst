@@ -46,7 +46,7 @@ port                          dir    clock       use
 ``scan_en``                   in                 scan shift enable, 0 in function
 ``test_mode``                 in                 test mode, 0 in function
 ``scan_in[17:0]``             in     clk         scan chain inputs
-``scan_out[17:0]``            out    clk         scan chain outputs
+``scan_out[17:0]``            out    clk         scan chain outputs, read in shift mode only
 ============================  =====  ==========  =============================================
 
 The track bus, window rows and results are valid-only streams: they have no ready
