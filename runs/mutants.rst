@@ -337,3 +337,118 @@ tile   108    ``win_close`` stuck at 1 as the load of ``close_xing``     105 in 
 block  7      fraction index bit 6 stuck at 1 (tile 1)                   7 in bench-7
 block  93     ``alloc_valid`` stuck at 1 (fetch bank tags)               92 in bench-7
 =====  =====  =========================================================  ==========================
+
+Both levels at RTL cd4d448, bench-13 (12 runs)
+----------------------------------------------
+
+Bench-13 is the testbench of commit 5d0c022, unchanged, on RTL cd4d448. We studied each
+survivor of bench-12 on a copy of the RTL with only its change, built with the bench's
+Verilator command, and on copies with probes that print whenever the condition under which
+the mutant differs from the RTL occurs. For none of the five did we find a sequence allowed
+by the Saale-TCL interface that tells it apart from the RTL at the block's ports or
+counters, so no run was changed. The checks were run again with ``signoff run`` and
+``--only lock,design,bench,coverage,mutants`` at both levels.
+
+=====  ========  =============  ===============  ==============  =========================
+level  run       all            control          lines/branches  bench run time (12 runs)
+=====  ========  =============  ===============  ==============  =========================
+tile   bench-13  29 of 30       18 of 20         100% / 100%     8.2 s
+block  bench-13  29 of 30       19 of 20         100% / 100%     8.9 s
+=====  ========  =============  ===============  ==============  =========================
+
+Every run passes with no mutant on, with 40 tracks a crossing and a latency figure of 45
+cycles. The survivors are the five of bench-12 with the same numbers.
+
+=====  =====  =========================================================  =================================
+level  no.    mutant                                                     status
+=====  =====  =========================================================  =================================
+tile   14     newer-crossing term of ``lost_ready`` stuck at 0           equivalent while the tile keeps
+                                                                         its read schedule
+tile   91     ``issue_drop`` stuck at 1 as the next ``drop_credit``      open, no stimulus found
+tile   108    ``win_close`` stuck at 1 as the load of ``close_xing``     equivalent at the block's ports
+block  7      fraction index bit 6 stuck at 1 (tile 1)                   equivalent on the command's
+                                                                         simulator
+block  93     ``alloc_valid`` stuck at 1 (fetch bank tags)               equivalent while the fetch units
+                                                                         keep their schedule
+=====  =====  =========================================================  =================================
+
+The copy of each mutant passes all 12 runs. The tile mutants and mutant 7 were applied in all
+eight tiles and mutant 93 in both fetch units, which covers the single instance of the draw. The probes
+printed nothing in the 12 runs once the reset had acted.
+
+Equivalent
+~~~~~~~~~~
+
+- 108 loads ``close_xing`` in every cycle instead of only with ``win_close``. The record
+  stores read it only in a cycle with ``close_valid``, which is the registered ``win_close``
+  and zero after reset, so in every such cycle the register holds the value loaded with that
+  ``win_close`` in both versions. This is the argument of mutant 105 in bench-6. The tile's
+  own port differs between reports, where the tile's port table gives it no meaning.
+- 7 adds 64 to the crystal index of column 4 of hypothesis 0 in tile 1, and so 512 to the
+  bit offset, past the 464-bit entry. Verilator 5.046 takes a variable part-select offset
+  modulo 512, the next power of two above the width, and returns the right fraction. Icarus
+  Verilog returns x, as the language defines for bits out of range. A small module that reads
+  a 464-bit vector at offsets 512 + 8i for i = 0 to 24, once in the netlist's form of the
+  offset and once in the RTL's, shows both results. No stimulus can show the mutant on the
+  command's simulator, and the mutant check still counts it as a survivor.
+- 93 writes the bus crossing into the tag of the bank that the next kept crossing will take,
+  in every cycle. With kept crossings back to back that is the bank of crossing c from the
+  cycle after c+3 takes its own bank, and a probe that kept the mutant's tags beside the
+  RTL's saw them first differ 77 cycles after the bank's allocation reached the fetch unit.
+  After a pause or a reset they differ sooner, in a bank that holds no records. The tag is
+  read for the crossing field of a fetched template or a dropped record, and by close
+  reports, whose marks on a bank without records are cleared when it is allocated. The probe
+  printed every fetch or drop that would read another tag and every close that would mark
+  another bank holding records. The last fetch or drop of a bank came at most 64 cycles after
+  its allocation (errors run), against the 77 that the mutant needs.
+- 14 counts only while a template entry of crossing c is valid and its window bank already
+  holds c+2, which takes the bank with its first row or its close. Neither reaches the tile
+  before the close of c+1, 25 cycles after the close of c. A probe printed every cycle with
+  such an entry. In the 12 runs the latest pick of an entry came 19 cycles after its bank
+  closed, and the latest start of a fit of c came 6 cycles before the close of c+1 reached
+  the sequencer. An entry still waiting at that point would be a track with all five rows
+  that the RTL itself reports lost, or a lost track that waited 25 cycles for a place in the
+  lost queue, where no place was held longer than 24 cycles.
+
+Open
+~~~~
+
+- 91 raises ``drop_credit`` in every cycle, so the record store sends dropped records one a
+  cycle. The tile's two-entry drop buffer then loses a record only when a third drop arrives
+  while the first is still held, and the sequencer retired none in the two cycles before
+  because it picked an entry in both cycles or its lost queue held four places. Tracing tile
+  0 showed what two picks in a row in a drop burst need. The last fit of crossing c-1 starts
+  2 cycles before the close of c reaches the sequencer, slot 0 of c is ready behind it, slot
+  1's template is fetched in the cycle of the close, and slots 2 to 4 are dropped. In the 12 runs the
+  last fit of c-1 started at least 6 cycles before the close of c, and a lost place was held
+  at most 24 cycles from the pick or retirement that took it (lost run). A probe in the
+  mutant's copy flagged no overflow in the 12 runs, nor in 6,090 further runs of 20 to 30
+  crossings each in a copy of the testbench that varies ROW_OFFSET, record and row orders
+  stream by stream, record bursts at the end of a crossing, and which slots of which
+  crossings lose their rows. We did not find a way to start a fit 4 cycles later than the
+  tile ever did, and the mutant stays open.
+
+Weaknesses found
+~~~~~~~~~~~~~~~~
+
+- The window buffer reads and writes one entry on one clock edge. A probe in a copy of the
+  RTL printed every cycle in which the sequencer reads the entry that a row is written to.
+  It printed 174 times in 8 of the 12 runs (13 times in the workload run, 80 in the resets
+  run). A row is not written to an entry that its own crossing already holds, so each time
+  the first row of crossing c+2 went to the entry of the last row read for c (row 4 of slot 4
+  in the cases we looked at), in the cycle of that read. With rows in the reverse of row-major
+  order it happened 214 times in 30 crossings. The results are right because the register file's simulation model returns the old word
+  for a read on the edge of a write. The Saale-TCL interface (section Requests that meet)
+  says that such a read and write cannot happen with rows inside their windows, and the
+  Saale-TCL specification (section Window buffer) gives the first row of c+2 30 cycles after
+  the last cycle of the window of c. By the interface's windows it can come 26 cycles after,
+  and we measured no margin. The kit's Verilog model of the macro has a single address, unlike
+  its LEF and Liberty views, so it does not say what the macro returns on such an edge.
+- The latency rule of the Saale-TCL interface (section Throughput and latency) takes T as the
+  later of the last kept record and the last accepted row. A track is found lost only when its
+  window closes, ROW_OFFSET + 25 cycles after its crossing's start, so T cannot bound a lost
+  track's result. In a copy of the testbench, crossings whose tracks had no rows, with their
+  records in the crossing's first cycles, left their last result 59 cycles (one track) to 69
+  cycles (40 tracks) after that T at ROW_OFFSET 25, and up to 56 cycles at ROW_OFFSET 12. The
+  testbench measures a crossing with a lost track from the last cycle of its window instead,
+  which the interface does not state. In the 12 runs the worst figure is 45 by either rule.

@@ -74,6 +74,8 @@ bench-11  5d0c022  40                     45                RTL cd4d448 (lost tr
                                                             levels; all pass, lost 45, order 41 (``latency.rst``)
 bench-12  5d0c022  40                     45                RTL cd4d448, with coverage and mutants; all pass;
                                                             mutants tile 29/30 and 18/20, block 29/30 and 19/20
+bench-13  5d0c022  40                     45                RTL cd4d448, the five survivors of bench-12 studied,
+                                                            none answered by a test; same figures (Mutants, bench-13)
 ========  =======  =====================  ================  =============================================
 
 CI, ``.ci/run`` on a clean clone of commit 6be3174 with an empty HOME: 19 minutes 25 s
