@@ -443,7 +443,16 @@ Weaknesses found
   Saale-TCL specification (section Window buffer) gives the first row of c+2 30 cycles after
   the last cycle of the window of c. By the interface's windows it can come 26 cycles after,
   and we measured no margin. The kit's Verilog model of the macro has a single address, unlike
-  its LEF and Liberty views, so it does not say what the macro returns on such an edge.
+  its LEF and Liberty views, so it does not say what the macro returns on such an edge. With
+  a copy of the project's model that returns the word being written, the unchanged RTL fails
+  8 of the 12 runs (all but vectors, enable, order and commit), for example:
+
+  .. code-block:: text
+
+     BENCH FAIL [15364] crossing 610 (certain): track 39: result 30a1c70000080f3ac5b3f388, expected 30a1fda00009624685b07388
+
+  Either the macro's behaviour on such an edge must be confirmed as the old word, or the
+  sequencer must finish a bank's reads a cycle before the first row of c+2 can arrive.
 - The latency rule of the Saale-TCL interface (section Throughput and latency) takes T as the
   later of the last kept record and the last accepted row. A track is found lost only when its
   window closes, ROW_OFFSET + 25 cycles after its crossing's start, so T cannot bound a lost
