@@ -574,9 +574,10 @@ would share the one gcell column beside that edge. Each tile pin of a template w
 gets a buffer of its own at the pin's height, and the four buffers of a wire stand at one
 distance from the edge, which steps across the strip from wire to wire in 31 columns. The
 trunks then run on M3, M5 and M7 over the width of the strip, and on M5 and M7 above the
-SRAMs, which block M1 to M4 only. With ``NUM_HYP`` = 3 the fan-out grows to 696 bits and a
-set needs three SRAMs. Three SRAMs take 252 um beside a set's 330.5 um, and the block then
-has fourteen macros.
+SRAMs, which block M1 to M4 only. The 256 template write wires, each to the same pin of all
+four SRAMs, get the same buffers beside the SRAMs' west edge. With ``NUM_HYP`` = 3 the
+fan-out grows to 696 bits and a set needs three SRAMs. Three SRAMs take 252 um beside a set's
+330.5 um, and the block then has fourteen macros.
 
 Window path
 ~~~~~~~~~~~
@@ -594,31 +595,55 @@ global placement, so that a tile's result crosses the column as a plain wire (ab
 from tile 0) and the arbiter's loop through a queue stays local. The repeaters that timing
 repair puts on these wires, all but the first beside the tile pin, are moved into the channel
 nearest their height at the column of the wire's queue registers, so that the results run
-south on M7 above the tiles and not in the strip. The first placement, which let the placer choose, put the
-queues mid-column and missed by 253 ps.
+south on M7 above the tiles and not in the strip. The first placement, which let the placer
+choose, put the queues mid-column and missed by 253 ps.
 
 Clock
 ~~~~~
 
-``clk`` enters on the south edge. A trunk on M7 runs beside the tiles to a tap at each tile's
-clock pin, about 540 um to the northmost tap. The estimates at SS for a 525 um trunk are:
+``clk`` enters on the south edge. Its trunk of LVT BUFx12f buffers runs east along the south
+edge to the strip between the tiles and the SRAM column, and up the strip as a binary tree
+whose leaves drive the tiles' clock pins, two tiles a leaf. Each node stands midway between
+the outer tiles below it, so every tile pin lies behind the same seven buffers and the same
+length of wire. A run between two nodes has a buffer at least every 120 um, and the trunk's
+nets have a rule of double width and spacing on M7. The buffers are placed by
+``flow/top_clock_trunk.tcl`` from the positions of the pin, the tiles and the SRAMs.
 
-==========================  ===========  ===========
-part                        RVT buffers  LVT buffers
-==========================  ===========  ===========
-trunk                       275 ps
-root and taps               85 ps
-block part                  360 ps       290 ps
-tile's tree                 320 ps       260 ps
-flat insertion              680 ps       550 ps
-==========================  ===========  ===========
+The block's own sinks (registers, clock gates and lockup latches) are grouped by tile. A sink
+in a channel or in the north or south strip belongs to the tile just above it, and a sink in
+the strip or east of it to the tile whose centre is nearest in y. Each group is cut into slices
+of at most 600 sinks. A slice has a buffer at the centre of its sinks, and the tree builder
+builds the slice's tree below it and nothing else. The slice buffer takes its clock from a
+chain of BUFx4 buffers that starts at the tile's leaf. Once the trees are built, each slice
+buffer is moved to the chain stage that brings its ungated registers' mean nearest the tile's
+registers, and the clock gates are moved as before. The SRAMs take the leaf net of a register
+of their own fetch unit.
 
-The kit's SS tables give an LVT buffer 0.79 times the delay of an RVT buffer (BUFx4, BUFx8
-and BUFx12f at 20 ps slew), and the wire does not scale, which is consistent with the ratio of about
-0.81 in the table. RVT clock buffers miss the 595 ps limit, so clock buffers are LVT. A tile's
-tree gets 260 ps of insertion and 40 ps of skew, and the block's trunk and taps get the rest,
-335 ps and 60 ps, against an estimate of 290 ps. The block's clock tree balances the taps against the tile's insertion
-from its timing model.
+The split between the tile and the block follows from the tile's model. The routed tile's
+clock tree path is 181 ps early and 223 ps late at SS (the mean, 202 ps, is where its
+registers stand), so with the tile pins at T the tile's registers lie between T + 181 and
+T + 223 ps. The block's registers are centred on T + 202 ps. For a flat insertion delay of at
+most 595 ps, T must stay below 372 ps, and below 340 ps if the block's registers spread by
+±55 ps around their mean, which also keeps the flat skew within 100 ps.
+
+The trunk's delay was measured in the flow with the placement estimate at SS (run
+block-clock-5, on the floorplan of 130.68 x 653.40 um):
+
+==============================  ===========  ============================  ===========================
+part                            length       clock wires as M5 (the flow)  clock wires as M7
+==============================  ===========  ============================  ===========================
+port and root buffer            --           28 ps                         28 ps
+east run to the strip           89 um        43 ps                         36 ps
+a 120 um run                    120 um       45 to 52 ps                   37 to 43 ps
+tile pin (seven buffers)        657 um       377 ps                        327 ps (block-clock-1)
+==============================  ===========  ============================  ===========================
+
+The flow estimates every clock wire at M5's resistance (19 ohm/um). The trunk is M7 at double
+width, about 6 ohm/um, and with M7's single-width values (12.5 ohm/um) a 120 um run takes
+about 38 ps, which puts the tile pins some 58 ps earlier. On the old floorplan the flow's own
+figure (377 ps) therefore misses the 372 ps bound, and the M7 figure (327 ps) meets it. The
+kit's SS tables give an LVT buffer 0.79 times the delay of an RVT buffer, so the clock buffers
+are LVT.
 
 Power
 ~~~~~
