@@ -601,49 +601,25 @@ choose, put the queues mid-column and missed by 253 ps.
 Clock
 ~~~~~
 
-``clk`` enters on the south edge. Its trunk of LVT BUFx12f buffers runs east along the south
-edge to the strip between the tiles and the SRAM column, and up the strip as a binary tree
-whose leaves drive the tiles' clock pins, two tiles a leaf. Each node stands midway between
-the outer tiles below it, so every tile pin lies behind the same seven buffers and the same
-length of wire. A run between two nodes has a buffer at least every 120 um, and the trunk's
-nets have a rule of double width and spacing on M7. The buffers are placed by
-``flow/top_clock_trunk.tcl`` from the positions of the pin, the tiles and the SRAMs.
+``clk`` enters on the south edge. A trunk on M7 runs beside the tiles to a tap at each tile's
+clock pin, about 540 um to the northmost tap. The estimates at SS for a 525 um trunk are:
 
-The block's own sinks (registers, clock gates and lockup latches) are grouped by tile. A sink
-in a channel or in the north or south strip belongs to the tile just above it, and a sink in
-the strip or east of it to the tile whose centre is nearest in y. Each group is cut into slices
-of at most 600 sinks. A slice has a buffer at the centre of its sinks, and the tree builder
-builds the slice's tree below it and nothing else. The slice buffer takes its clock from a
-chain of BUFx4 buffers that starts at the tile's leaf. Once the trees are built, each slice
-buffer is moved to the chain stage that brings its ungated registers' mean nearest the tile's
-registers, and the clock gates are moved as before. The SRAMs take the leaf net of a register
-of their own fetch unit.
+==========================  ===========  ===========
+part                        RVT buffers  LVT buffers
+==========================  ===========  ===========
+trunk                       275 ps
+root and taps               85 ps
+block part                  360 ps       290 ps
+tile's tree                 320 ps       260 ps
+flat insertion              680 ps       550 ps
+==========================  ===========  ===========
 
-The split between the tile and the block follows from the tile's model. The routed tile's
-clock tree path is 181 ps early and 223 ps late at SS (the mean, 202 ps, is where its
-registers stand), so with the tile pins at T the tile's registers lie between T + 181 and
-T + 223 ps. The block's registers are centred on T + 202 ps. For a flat insertion delay of at
-most 595 ps, T must stay below 372 ps, and below 340 ps if the block's registers spread by
-±55 ps around their mean, which also keeps the flat skew within 100 ps.
-
-The trunk's delay was measured in the flow with the placement estimate at SS (run
-block-clock-5, on the floorplan of 130.68 x 653.40 um):
-
-==============================  ===========  ============================  ===========================
-part                            length       clock wires as M5 (the flow)  clock wires as M7
-==============================  ===========  ============================  ===========================
-port and root buffer            --           28 ps                         28 ps
-east run to the strip           89 um        43 ps                         36 ps
-a 120 um run                    120 um       45 to 52 ps                   37 to 43 ps
-tile pin (seven buffers)        657 um       377 ps                        327 ps (block-clock-1)
-==============================  ===========  ============================  ===========================
-
-The flow estimates every clock wire at M5's resistance (19 ohm/um). The trunk is M7 at double
-width, about 6 ohm/um, and with M7's single-width values (12.5 ohm/um) a 120 um run takes
-about 38 ps, which puts the tile pins some 58 ps earlier. On the old floorplan the flow's own
-figure (377 ps) therefore misses the 372 ps bound, and the M7 figure (327 ps) meets it. The
-kit's SS tables give an LVT buffer 0.79 times the delay of an RVT buffer, so the clock buffers
-are LVT.
+The kit's SS tables give an LVT buffer 0.79 times the delay of an RVT buffer (BUFx4, BUFx8
+and BUFx12f at 20 ps slew), and the wire does not scale, which is consistent with the ratio of about
+0.81 in the table. RVT clock buffers miss the 595 ps limit, so clock buffers are LVT. A tile's
+tree gets 260 ps of insertion and 40 ps of skew, and the block's trunk and taps get the rest,
+335 ps and 60 ps, against an estimate of 290 ps. The block's clock tree balances the taps against the tile's insertion
+from its timing model.
 
 Power
 ~~~~~
