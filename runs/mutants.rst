@@ -419,14 +419,17 @@ Open
   because it picked an entry in both cycles or its lost queue held four places. Tracing tile
   0 showed what two picks in a row in a drop burst need. The last fit of crossing c-1 starts
   2 cycles before the close of c reaches the sequencer, slot 0 of c is ready behind it, slot
-  1's template is fetched in the cycle of the close, and slots 2 to 4 are dropped. In the 12 runs the
-  last fit of c-1 started at least 6 cycles before the close of c, and a lost place was held
-  at most 24 cycles from the pick or retirement that took it (lost run). A probe in the
-  mutant's copy flagged no overflow in the 12 runs, nor in 6,090 further runs of 20 to 30
-  crossings each in a copy of the testbench that varies ROW_OFFSET, record and row orders
-  stream by stream, record bursts at the end of a crossing, and which slots of which
-  crossings lose their rows. We did not find a way to start a fit 4 cycles later than the
-  tile ever did, and the mutant stays open.
+  1's template is fetched in the cycle of the close, and slots 2 to 4 are dropped. A full lost
+  queue needs two places taken at the close of c-1 still held when the drops of c arrive,
+  about 28 cycles later. In
+  the 12 runs the last fit of c-1 started at least 6 cycles before the close of c, and no
+  lost place was held longer than 24 cycles from the pick or retirement that took it (lost
+  run). A probe in the mutant's copy flagged no overflow in the 12 runs, nor in 6,990 further
+  runs of 20 to 30 crossings each in a copy of the testbench that varies ROW_OFFSET, record
+  and row orders stream by stream, record bursts at the end of a crossing, and which slots of
+  which crossings lose their rows. The 750 of them that measured the start of the last fit and
+  the 900 that measured the lost places gave the same two bounds. We did not find a way past
+  them, and the mutant stays open.
 
 Weaknesses found
 ~~~~~~~~~~~~~~~~
