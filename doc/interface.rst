@@ -211,7 +211,9 @@ Throughput and latency
 
 The block takes 40 tracks in every crossing without loss. Let T be the later of the
 cycle of a crossing's last kept record and the cycle of its last accepted row, at the
-pins. The last result of the crossing leaves at the pins by T + 48.
+pins. A track is known to be lost only when its window ends, so for a crossing with a lost
+track T is at least the last cycle of the crossing's window. The last result of the
+crossing leaves at the pins by T + 48.
 
 Registers
 ---------
@@ -295,8 +297,13 @@ a track fetched between the two copies' writes         it sees the old or the ne
 a counter clear and an event in one cycle              the counter reads zero
 two kept records with one n                            cannot happen: n is counted by the block
 a row repeated within a crossing                       the first stays, the repeat is dropped and counted
-a row write and a read of one buffer entry             cannot happen with rows inside their windows
+a row write and a read of one buffer entry             the read takes the old row (see below)
 a row outside its window                               dropped and counted, never a hang
 an AXI transfer during a core reset                    SLVERR for one already accepted, then not accepted
 a write to CTRL during a crossing                      records of that crossing's remainder are not kept
 =====================================================  ===============================================
+
+The first row of crossing c+2 can be written to the buffer entry that the tile reads for the
+last row of crossing c, in the same cycle. The window buffer's register file must then return
+the old row. The project's model of the macro does so, and the kit's views do not state it
+(Saale-TCL specification, section Window buffer).

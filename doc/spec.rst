@@ -99,10 +99,19 @@ are used. Each bank has a crossing tag, 25 presence bits and a closed flag:
 * The close of a crossing sets the closed flag of its bank.
 
 Since the rows of a crossing come in one window of 25 cycles at a constant offset (see the
-Saale-TCL interface, section Window of a crossing), the first row of crossing c+2 reaches the
-tile 30 cycles after the last cycle of the window of c. The latency recount below shows that
-the last read of crossing c comes at most 29 cycles after that cycle, so a bank is reused
-only after its rows have been read.
+Saale-TCL interface, section Window of a crossing), the first row of crossing c+2 can reach
+the pins 26 cycles after the last cycle of the window of c, and it takes the same path to the
+buffer as the rows of c. The latency recount below gives the last read of c 28 cycles after
+that cycle in the worst order after an idle tile, and a tile at full load carries up to 2
+more cycles from crossing to crossing (the testbench measures 45 against the table's 43). The
+bank is then reused on the edge of its last read. The testbench's runs on RTL cd4d448
+(bench-13) saw the first row of c+2 written to the entry of c's last read, in that read's
+cycle, 174 times in 8 of the 12 runs, and never a read after such a write. The results are
+right because the register file returns the old word on that edge, as the project's model of
+the macro does. The kit's views do not state what the macro returns, and with a model that
+returns the new word the same RTL fails 8 of the 12 runs. The bank therefore has no cycle of
+margin, and this is open: either the macro's read-before-write is confirmed at integration,
+or the tile must finish a bank's reads a cycle before the first row of c+2 can arrive.
 
 Template buffer
 ~~~~~~~~~~~~~~~
