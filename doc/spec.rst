@@ -50,7 +50,7 @@ name                 value   use
 ``TPL_ENTRIES``      3       template buffer entries a tile
 record banks         4       crossings held in the record store of a tile
 window banks         2       crossings held in the window buffer of a tile
-tile result queue    4       results held in a tile
+tile result queues   4 + 4   fitted and lost results held in a tile
 ``RES_QUEUE``        2       block result queue a tile, and the tile's result credits
 result lanes         2       96-bit results a cycle
 ===================  ======  ==============================================================
@@ -245,6 +245,25 @@ reaches the tile before the close of c.
 The block starts with 3 template credits and ``RES_QUEUE`` = 2 result credits for each
 tile. A tile sends a result only while it holds a result credit, and the block frees one
 with ``res_credit`` as it moves a result of that tile to an output lane.
+
+Port budgets count from the mean clock arrival at the registers of each level, as the
+sign-off command reads them once the trees are built, so a register that launches or captures
+at a port is timed against its own level's mean and not against the clock pin. The tile's
+budgets follow from the block's floorplan (run tile-budget-1):
+
+====================  ============  ==========================================================
+ports                 outside       block side
+====================  ============  ==========================================================
+data inputs           400 ps        clock-to-output of the block register, about 300 um of
+                                    buffered wire along a fetch set's four tiles, half the skew
+``res_credit``        500 ps        from the collection queues in the south strip, up to about
+                                    660 um from tile 0
+every output          600 ps        wire to the south strip, the queue's enable logic and its
+                                    clock gate's setup, and skew
+====================  ============  ==========================================================
+
+The minima are 0, since hold is repaired at the block. With 600 ps outside and 30 ps of
+uncertainty the tile keeps 370 ps for its outputs, so each must come straight from a flop.
 
 Block
 -----
