@@ -197,8 +197,8 @@ bits           field
 [95]           picked hypothesis p (bits [95:94] when ``NUM_HYP`` = 3)
 =============  ======================================================
 
-A result leaves on either lane, and two results leave in one cycle whenever two are
-waiting. The fitted results of one tile leave in the order in which the tile finishes them.
+A result leaves on either lane, and two results leave in one cycle whenever two tiles have
+results waiting (one result a tile and cycle). The fitted results of one tile leave in the order in which the tile finishes them.
 A lost track's result leaves after every fitted result of its tile whose fit was started
 before the tile found the track lost, and the order between tiles is free. A tile takes its
 tracks in crossing order and then slot order among those whose five rows have all been
