@@ -205,8 +205,16 @@ ideal clocks do not show.
 
 What is left of the overflow stands beside the set 1 SRAMs (x = 80 to 110 um, y = 200 to
 290 um), where the strip's column nearest the tiles is asked for 34 to 38 vertical tracks of
-30 in a gcell, and less beside set 0. This database was handed to the clock tree as it is. Not
-run on any of these placements: the clock tree, hold, global and detailed routing.
+30 in a gcell, and less beside set 0. This database was handed to the clock tree as it is.
+
+A trial of the full router on it (30 congestion iterations, 6 threads) then stalled. The
+congestion reports of iterations 5, 10 and 15 hold 19,004, 9,898 and 9,627 tracks, nearly all
+beside the set 1 SRAMs, and each iteration took two to three minutes, so we stopped it after
+15. A placement that held each set's record stores (2,000 cells a set) in the empty column
+on the far side of its SRAM pair, to thin out the strip, did not converge in global
+placement (overflow 0.14 after 2,100 iterations against 0.10 after 455 in block-place-7)
+and was stopped too. Not run on any of these placements: the clock tree, hold, global and
+detailed routing.
 
 ========================  ==============  ==============  ==============  ==============  ===============
 figure                    block-route-1   block-place-4   block-place-5   block-place-6   block-place-7
