@@ -121,6 +121,11 @@ export HOLD_SLACK_MARGIN = 3
 export SETUP_SLACK_MARGIN = 0
 
 # GLOBAL ROUTE
+# On block-place-7 the router stalled beside the set 1 SRAMs, at 9,898 and
+# 9,627 tracks of overflow after 10 and 15 congestion iterations, each of
+# two to three minutes. The stage stops after 15 and keeps its database
+# with the overflow, so that it is judged before any detailed routing.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/top_grt_layers.tcl
 
 # DETAILED ROUTE
