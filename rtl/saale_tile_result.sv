@@ -51,8 +51,7 @@ module saale_tile_result
 
   // LOST QUEUE
   // Lost tracks finish within a cycle of their pick, fits 15 cycles after
-  // theirs. Held apart and sent after waiting fits, the lost tracks of a
-  // later crossing never hold back the fits of an earlier one.
+  // theirs, so the two are held apart and sent in the order of their picks.
   localparam int LOST_W = XING_W + N_W + RES_ID_W;
 
   logic [DEPTH-1:0]             lost_full_q;
@@ -67,29 +66,30 @@ module saale_tile_result
   end
 
   // FITS AHEAD OF A LOST TRACK
-  // A lost track leaves only after the fits started before its pick. Sent as
-  // soon as it is known, the lost tracks of crossing c+1 take the credits and
-  // block queue places that the last fits of c need 15 cycles later.
-  logic [COUNT_W-1:0]              flight_q;       // fits started and not finished
-  logic [COUNT_W-1:0]              flight_next;
-  logic [DEPTH-1:0][COUNT_W-1:0]   ahead_q;        // fits still ahead of each lost entry
+  // A lost track leaves after the fits started before its pick and ahead of
+  // every later one. Sent as soon as it is known, the lost tracks of crossing
+  // c+1 would take the credits and block queue places that the last fits of c
+  // need 15 cycles later. Held behind every waiting fit instead, the lost
+  // tracks of c would wait for the fits of c+1.
+  logic [COUNT_W-1:0]              unsent_q;       // fits started and not yet loaded
+  logic [DEPTH-1:0][COUNT_W-1:0]   ahead_q;        // of these, the ones ahead of each lost entry
   logic                            lost_free;
   logic                            arrival_free;
+  logic                            send_fit;
 
-  assign flight_next  = flight_q + COUNT_W'(issue_fit) - COUNT_W'(fit_valid);
-  assign arrival_free = flight_q == '0;
+  assign arrival_free = unsent_q == '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      flight_q <= '0;
+      unsent_q <= '0;
       ahead_q  <= '0;
     end else begin
-      flight_q <= flight_next;
+      unsent_q <= unsent_q + COUNT_W'(issue_fit) - COUNT_W'(send_fit);
       for (int e = 0; e < DEPTH; e++) begin
         if (lost_valid && lost_tail_q == PTR_W'(e)) begin
-          ahead_q[e] <= flight_q - COUNT_W'(fit_valid);
+          ahead_q[e] <= unsent_q - COUNT_W'(send_fit);
         end else if (ahead_q[e] != '0) begin
-          ahead_q[e] <= ahead_q[e] - COUNT_W'(fit_valid);
+          ahead_q[e] <= ahead_q[e] - COUNT_W'(send_fit);
         end
       end
     end
@@ -135,23 +135,27 @@ module saale_tile_result
   // The output register is loaded one cycle ahead, with the result that the
   // queue heads would send next. An arrival that passes straight on is still
   // written to its queue and skipped by the head, which keeps res_credit out
-  // of the entries' clock gate enables.
+  // of the entries' clock gates. A lost arrival passes only when no fit is
+  // unsent, so it never overtakes an earlier fit.
   logic               fit_waiting;
   logic               lost_waiting;
+  logic               lost_first;
+  logic               lost_arrival_free;
   logic               any_result;
   logic               load;
-  logic               send_fit;
   logic               send_lost;
   logic [RES_W-1:0]   lost_arrival;
   logic [RES_W-1:0]   choice;
   logic [RES_W-1:0]   next_result;
 
-  assign fit_waiting  = fit_full_q[fit_head_q];
-  assign lost_waiting = lost_full_q[lost_head_q];
-  assign any_result   = fit_waiting || fit_valid || (lost_waiting && lost_free) || (lost_valid && arrival_free);
-  assign load         = credit_next && any_result;
-  assign send_fit     = load && (fit_waiting || fit_valid);
-  assign send_lost    = load && !(fit_waiting || fit_valid);
+  assign fit_waiting       = fit_full_q[fit_head_q];
+  assign lost_waiting      = lost_full_q[lost_head_q];
+  assign lost_first        = lost_waiting && lost_free;
+  assign lost_arrival_free = lost_valid && arrival_free;
+  assign any_result        = lost_first || fit_waiting || fit_valid || lost_arrival_free;
+  assign load              = credit_next && any_result;
+  assign send_lost         = load && (lost_first || lost_arrival_free);
+  assign send_fit          = load && !send_lost;
 
   always_comb begin
     lost_arrival                         = '0;
@@ -162,12 +166,12 @@ module saale_tile_result
   end
 
   always_comb begin
-    if (fit_waiting) begin
+    if (lost_first) begin
+      choice = lost_result;
+    end else if (fit_waiting) begin
       choice = fit_queue[fit_head_q];
     end else if (fit_valid) begin
       choice = fit_result;
-    end else if (lost_waiting && lost_free) begin
-      choice = lost_result;
     end else begin
       choice = lost_arrival;
     end

@@ -79,6 +79,10 @@ module saale_tile_sequencer
   end
 
   // OLDEST FIRST
+  // An older candidate blocks only while its own queue has a free place, so
+  // a lost track waiting for one takes no read cycles from the fits behind
+  // it. Fits share one queue and the read port, so they keep their order.
+  logic [TPL_ENTRIES-1:0] pickable;
   logic [TPL_ENTRIES-1:0] pick;
   logic [INDEX_W-1:0]     picked;
   logic                   issue_lost;
@@ -86,9 +90,12 @@ module saale_tile_sequencer
   always_comb begin
     picked = '0;
     for (int e = 0; e < TPL_ENTRIES; e++) begin
-      pick[e] = candidate[e] && (fit_ready[e] ? fit_room : lost_room);
+      pickable[e] = candidate[e] && (fit_ready[e] ? fit_room : lost_room);
+    end
+    for (int e = 0; e < TPL_ENTRIES; e++) begin
+      pick[e] = pickable[e];
       for (int other = 0; other < TPL_ENTRIES; other++) begin
-        if (other != e && candidate[other] && entry_older[other][e]) begin
+        if (other != e && pickable[other] && entry_older[other][e]) begin
           pick[e] = 1'b0;
         end
       end
