@@ -288,6 +288,8 @@ module saale_tb;
   int  knob_lost_streams = NUM_TILES / 2;    // streams without rows in those crossings
   int  knob_whole_tracks = -1;               // own records of the other crossings, -1 as knob_tracks
   int  knob_mix_orders = 0;                  // choose the orders above at random
+  int  knob_triplets = 0;                    // late, lost and early crossings in turn
+  bit  knob_vary_triplets = 0;               // tracks, orders and ends of the triplets at random
   int  knob_errors = 0;
   int  knob_extra_records = 0;
   bit  knob_vectors = 0;
@@ -310,6 +312,8 @@ module saale_tb;
   bit                plan_full [ENTRIES];    // the same, until the crossing starts
   bit                ent_sharp [ENTRIES];    // every tile's last track completes in one cycle
   bit                plan_sharp [ENTRIES];
+  int                ent_role [ENTRIES];     // in a triplet: 0 late, 1 lost, 2 early, else -1
+  int                plan_role [ENTRIES];
   int                ent_rec_count [ENTRIES];
   int                ent_rec_cycle [ENTRIES][MAX_RECORDS];
   logic [REC_W-1:0]  ent_rec_word [ENTRIES][MAX_RECORDS];
@@ -351,6 +355,10 @@ module saale_tb;
   int  ordered_tiles = 0;
   int  vector_tiles [NUM_TILES];
   int  unknown_fits = 0;                   // fits whose template fields were not judged
+  int  role_worst [3];                     // worst latency of late, lost and early crossings
+  int  role_crossings [3];
+  int  early_wait = 0;                     // an early crossing's fit, last row to its result
+  int  early_first_wait = 0;               // the same for slot 0
 
   // STIMULUS PLANNING
 
@@ -407,11 +415,45 @@ module saale_tb;
     int held [MAX_TRACKS];
     logic [49:0] rows [MAX_TRACKS][NUM_ROWS];
     int ent = crossing % ENTRIES;
+    int role = (knob_triplets != 0) ? crossing % 3 : -1;
+    int row_count = NUM_ROWS;
+    int gap = 0;
 
     if (knob_mix_orders != 0) begin
       record_mode = ($urandom_range(3) == 0) ? 1 : 0;
       row_mode = $urandom_range(5) < 3 ? $urandom_range(3) : 0;
     end
+
+    // TRIPLETS
+    // The late crossing has its buffered tracks complete last, the lost one sends rows 0 to 3
+    // of every track in its last 20 cycles, and the early one sends its rows in slot order
+    // from its first cycle. The records of the early crossing come first on the bus.
+    case (role)
+      0: begin
+        record_mode = 1;
+        row_mode = 2;
+        if (knob_vary_triplets) begin
+          own = MAX_TRACKS - NUM_TILES * $urandom_range(2);
+          record_mode = $urandom_range(1);
+          row_mode = 2 + $urandom_range(1);
+          gap = $urandom_range(4);
+        end
+      end
+      1: begin
+        record_mode = 0;
+        row_mode = 4;
+        row_count = NUM_ROWS - 1;
+        if (knob_vary_triplets) begin
+          record_mode = $urandom_range(2);
+          gap = $urandom_range(5);
+        end
+      end
+      2: begin
+        record_mode = 2;
+        row_mode = 4;
+      end
+      default: ;
+    endcase
     if (knob_vectors) begin
       own = num_cases - next_case;
       if (own > MAX_TRACKS) own = MAX_TRACKS;
@@ -493,7 +535,7 @@ module saale_tb;
       for (int slot = 0; slot < NUM_SLOTS; slot++) begin
         int n = 8 * slot + s;
         if (n >= tracks) continue;
-        for (int r = 0; r < NUM_ROWS; r++) begin
+        for (int r = 0; r < row_count; r++) begin
           order_n.push_back(n);
           order_r.push_back(r);
         end
@@ -545,6 +587,7 @@ module saale_tb;
         int at = start + ro + p;
         if (at > cycle && !beat_used[at % RING][s]) slots.push_back(at);
       end
+      for (int k = 0; k < gap && slots.size() > count; k++) void'(slots.pop_back());
       if (row_mode == 0) begin
         slots.shuffle();
         while (slots.size() > count) void'(slots.pop_back());
@@ -564,7 +607,8 @@ module saale_tb;
     end
 
     plan_full[ent] = (own == MAX_TRACKS) && knob_errors == 0 && !knob_vectors && knob_lost_share == 0
-                     && knob_half_lost == 0;
+                     && knob_half_lost == 0 && role != 1;
+    plan_role[ent] = role;
     plan_sharp[ent] = row_mode == 4 && tracks > 0 && tracks <= 3 * NUM_TILES && tracks % NUM_TILES == 0
                       && knob_errors == 0 && knob_lost_share == 0 && knob_half_lost == 0;
     if (knob_errors != 0) begin
@@ -839,6 +883,17 @@ module saale_tb;
         if (lost_tracks > 0 && t < start + ro + 24) t = start + ro + 24;
         latency = last_result - t;
         if (latency > worst_latency) worst_latency = latency;
+        if (ent_role[ent] >= 0) begin
+          role_crossings[ent_role[ent]]++;
+          if (latency > role_worst[ent_role[ent]]) role_worst[ent_role[ent]] = latency;
+        end
+        if (ent_role[ent] == 2)
+          for (int n = 0; n < received; n++)
+            if (ent_res_count[ent][n] == 1 && !ent_res_data[ent][n][RES_LOST] && row_done[n] >= 0) begin
+              int delay = ent_res_cycle[ent][n] - row_done[n];
+              if (delay > early_wait) early_wait = delay;
+              if (n < NUM_TILES && delay > early_first_wait) early_first_wait = delay;
+            end
         if (latency > LATENCY_MAX)
           fail($sformatf("crossing %0d: last result %0d cycles after its last input", crossing, latency));
       end
@@ -951,6 +1006,8 @@ module saale_tb;
       plan_full[ent] = 0;
       ent_sharp[ent] = plan_sharp[ent];
       plan_sharp[ent] = 0;
+      ent_role[ent] = plan_role[ent];
+      plan_role[ent] = -1;
       ent_rec_count[ent] = 0;
       ent_beat_count[ent] = 0;
       for (int n = 0; n < 64; n++) ent_res_count[ent][n] = 0;
@@ -1014,6 +1071,8 @@ module saale_tb;
       ent_open[i] = 0;
       plan_full[i] = 0;
       plan_sharp[i] = 0;
+      plan_role[i] = -1;
+      ent_role[i] = -1;
     end
     forever begin
       @(negedge clk);
@@ -2080,10 +2139,56 @@ module saale_tb;
     // the same with every tile's tracks lost in every other crossing
     knob_lost_streams = NUM_TILES;
     wait_cycles(24 * XING_CYCLES);
+
+    // a lost crossing between a late and an early one, rows a whole crossing behind
+    change_offset(13, 25);
+    knob_half_lost = 0;
+    knob_lost_streams = NUM_TILES / 2;
+    knob_row_mode = 0;
+    knob_record_mode = 0;
+    knob_triplets = 1;
+    clear_role_figures();
+    wait_cycles(8 * 3 * XING_CYCLES);
     drain();
+    report_triplets("a lost crossing between a late and an early one");
+
+    // Rows as early as records, so that the lost crossing's records can still be fetched at
+    // its close. The late crossing varies in tracks, order and end, and the lost one in its
+    // records and end, so that the close meets the tile's template entries, fetches and drops
+    // at different points while the late fits run.
+    change_offset(13, 0);
+    knob_vary_triplets = 1;
+    clear_role_figures();
+    wait_cycles(24 * 3 * XING_CYCLES);
+    drain();
+    report_triplets("five lost tracks a tile ahead of an early crossing");
+    knob_triplets = 0;
+    knob_vary_triplets = 0;
+
     check_counters("lost");
     $display("lost: %0d lost tracks, worst latency %0d", expect_count[CNT_TRACK_LOST], worst_latency);
   endtask
+
+  function automatic void clear_role_figures();
+    foreach (role_worst[k]) begin
+      role_worst[k] = 0;
+      role_crossings[k] = 0;
+    end
+    early_wait = 0;
+    early_first_wait = 0;
+  endfunction
+
+  function automatic void report_triplets(string phase);
+    int worst = 0;
+    foreach (role_worst[k]) if (role_worst[k] > worst) worst = role_worst[k];
+    $display("lost: %s: worst latency %0d (late %0d, lost %0d, early %0d) over %0d, %0d and %0d crossings",
+             phase, worst, role_worst[0], role_worst[1], role_worst[2], role_crossings[0], role_crossings[1],
+             role_crossings[2]);
+    $display("lost: %s: an early fit left at most %0d cycles after its last row, slot 0 at most %0d",
+             phase, early_wait, early_first_wait);
+    foreach (role_crossings[k])
+      if (role_crossings[k] < 6) fail($sformatf("%s: only %0d crossings of role %0d judged", phase, role_crossings[k], k));
+  endfunction
 
   // MAIN
 
