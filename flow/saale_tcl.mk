@@ -110,14 +110,17 @@ export SAALE_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
 export SAALE_CLOCK_DELAY_STAGES = 8
 export SAALE_CLOCK_DELAY_TAP = 4
 export SAALE_CLOCK_REGION_BUFFER = BUFx12f_ASAP7_75t_L
+export SAALE_CLOCK_REGION_SINKS = 600
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/top_post_cts.tcl
 export SAALE_SDC = $(PROJECT_ROOT)/constraints/saale_tcl.flow.sdc
 # Every scan hop is a bare QN to SI wire, so a hop to a register clocked a
-# few ps later already fails hold. A margin of 10 ps took 17,206 hold
-# buffers and legalisation failed (DPL-0036). 3 ps is kept over the SDC's
-# 8 ps of uncertainty.
-export HOLD_SLACK_MARGIN = 3
+# few ps later already fails hold. With the stock tree a margin of 10 ps took
+# 17,206 hold buffers and legalisation failed (DPL-0036). With the trunk the
+# port registers came out up to 11 ps below the repair's figure once the SDC
+# was read again after legalisation (-8.1 ps at a margin of 3), and a margin
+# of 12 ps took 7,341 buffers (block-clock-11).
+export HOLD_SLACK_MARGIN = 12
 export SETUP_SLACK_MARGIN = 0
 
 # GLOBAL ROUTE

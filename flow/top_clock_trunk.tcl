@@ -105,15 +105,17 @@ proc clock_run {name from_net x0 y0 x1 y1} {
 
 # TRUNK TREE
 # The leaves are sorted from south to north. A node stands midway between the
-# outer leaves of its half, so both branches below it are equally long.
+# outer leaves of its half, so both branches below it are equally long. A
+# node of two tiles drives both pins itself, which saves a buffer level.
 set order [lsort -real -index 1 [lmap index [dict keys $tiles] {list $index [lindex [dict get $tiles $index] 1]}]]
 
 proc clock_node {name net y_from leaves} {
   upvar 1 trunk_x trunk_x trunk_cell trunk_cell pitch pitch
   set y [expr {([lindex $leaves 0 1] + [lindex $leaves end 1]) / 2.0}]
   set net [clock_run $name $net $trunk_x $y_from $trunk_x $y]
-  if {[llength $leaves] == 1} {
-    return [list [list [lindex $leaves 0 0] $net]]
+  if {[llength $leaves] <= 2} {
+    $net rename clock_tiles_[join [lmap leaf $leaves {lindex $leaf 0}] _]
+    return [lmap leaf $leaves {list [lindex $leaf 0] $net}]
   }
   set half [expr {[llength $leaves] / 2}]
   return [concat [clock_node ${name}s $net $y [lrange $leaves 0 $half-1]] \
@@ -137,8 +139,10 @@ set net [clock_run clock_trunk_east $net $pin_x $root_y $trunk_x $root_y]
 set leaves [clock_node clock_trunk_ $net $root_y $order]
 
 # REGIONS
-# Every other sink of clk joins the region of the tile whose centre is
-# nearest in y: registers, clock gates and lockup latches.
+# A sink west of the strip stands in a channel or in the north or south
+# strip, and joins the tile just above it, the north strip the northmost
+# tile. A sink in the strip or east of it joins the tile whose centre is
+# nearest in y. Registers, clock gates and lockup latches are all sinks.
 set members {}
 foreach iterm $moved {
   set inst [$iterm getInst]
@@ -146,44 +150,62 @@ foreach iterm $moved {
     continue
   }
   lassign [$inst getLocation] x y
+  set x [um $x]
   set y [um $y]
   set best ""
   dict for {index info} $tiles {
-    set distance [expr {abs($y - [lindex $info 2])}]
+    set bottom [um [[[lindex $info 0] getBBox] yMin]]
+    if {$x < $tile_east} {
+      set side west
+      # No tile above: the north strip, which joins the northmost tile.
+      set distance [expr {$bottom >= $y ? $bottom - $y : 1e6 - $bottom}]
+    } else {
+      set side east
+      set distance [expr {abs($y - [lindex $info 2])}]
+    }
     if {$best eq "" || $distance < $best_distance} {
       set best $index
       set best_distance $distance
     }
   }
-  dict lappend members $best [list $iterm [um $x] $y]
+  dict lappend members "$best $side" [list $iterm $x $y]
 }
 
-# LEAVES, TILE TAPS AND DELAY CHAINS
-# The leaf's last trunk buffer drives the tile's pin directly. The chain
-# from the leaf delays the region by about the tile's own insertion, and the
-# region buffer at the centre of its sinks takes its input from one stage of
-# the chain. Which stage is chosen again once the tree is built.
+proc clock_centre {sinks} {
+  set sx 0.0
+  set sy 0.0
+  foreach sink $sinks {
+    set sx [expr {$sx + [lindex $sink 1]}]
+    set sy [expr {$sy + [lindex $sink 2]}]
+  }
+  return [list [expr {$sx / [llength $sinks]}] [expr {$sy / [llength $sinks]}]]
+}
+
+# LEAVES, TILE PINS AND DELAY CHAINS
+# The chain from each leaf delays the region by about the tile's own
+# insertion. The channel and the east side of a region get trees of their
+# own, cut into slices of at most SAALE_CLOCK_REGION_SINKS sinks: one tree
+# over a channel, the strip and the channel below reached 3 to 4 levels and
+# spread its registers over 73 ps. Each slice has its buffer at the centre of
+# its sinks, which takes its input from one stage of the chain. Which stage is
+# chosen again once the tree is built.
 set ::clock_regions {}
 set delay_cell $::env(SAALE_CLOCK_DELAY_CELL)
 set stages $::env(SAALE_CLOCK_DELAY_STAGES)
 set tap $::env(SAALE_CLOCK_DELAY_TAP)
+set slice_limit $::env(SAALE_CLOCK_REGION_SINKS)
 foreach leaf $leaves {
   lassign $leaf index leaf_net
   lassign [dict get $tiles $index] tile pin_y
   [$tile findITerm clk] connect $leaf_net
-  $leaf_net rename clock_tile_$index
 
-  set sx 0.0
-  set sy 0.0
-  set sinks [dict get $members $index]
-  foreach sink $sinks {
-    lassign $sink iterm x y
-    set sx [expr {$sx + $x}]
-    set sy [expr {$sy + $y}]
+  set sinks {}
+  foreach side {west east} {
+    if {[dict exists $members "$index $side"]} {
+      lappend sinks {*}[dict get $members "$index $side"]
+    }
   }
-  set cx [expr {$sx / [llength $sinks]}]
-  set cy [expr {$sy / [llength $sinks]}]
-
+  lassign [clock_centre $sinks] cx cy
   set chain {}
   set net $leaf_net
   for {set stage 1} {$stage <= $stages} {incr stage} {
@@ -196,16 +218,33 @@ foreach leaf $leaves {
     lappend chain $inst
   }
 
-  set region [clock_buffer clock_region_buffer_$index $::env(SAALE_CLOCK_REGION_BUFFER) $cx $cy]
-  set region_net [clock_net clock_region_$index]
-  [$region findITerm Y] connect $region_net
-  [$region findITerm A] connect [[[lindex $chain $tap-1] findITerm Y] getNet]
-  foreach sink $sinks {
-    [lindex $sink 0] connect $region_net
+  # Slices of a channel run from west to east, those of the strip and the
+  # east side from south to north.
+  set buffers {}
+  foreach side {west east} {
+    if {![dict exists $members "$index $side"]} {
+      continue
+    }
+    set sinks [lsort -real -index [expr {$side eq "west" ? 1 : 2}] [dict get $members "$index $side"]]
+    set slices [expr {int(ceil(double([llength $sinks]) / $slice_limit))}]
+    set size [expr {int(ceil(double([llength $sinks]) / $slices))}]
+    for {set slice 0} {$slice < $slices} {incr slice} {
+      set part [lrange $sinks [expr {$slice * $size}] [expr {($slice + 1) * $size - 1}]]
+      lassign [clock_centre $part] sx sy
+      set name ${index}_${side}_$slice
+      set buffer [clock_buffer clock_region_buffer_$name $::env(SAALE_CLOCK_REGION_BUFFER) $sx $sy]
+      set region_net [clock_net clock_region_$name]
+      [$buffer findITerm Y] connect $region_net
+      [$buffer findITerm A] connect [[[lindex $chain $tap-1] findITerm Y] getNet]
+      foreach sink $part {
+        [lindex $sink 0] connect $region_net
+      }
+      lappend buffers $buffer
+      utl::report [format "Clock region %s: %d sinks, centre %.1f %.1f um, leaf at %.1f um, chain tap %d of %d" \
+        $name [llength $part] $sx $sy $pin_y $tap $stages]
+    }
   }
-  dict set ::clock_regions $index [list $tile $chain $region]
-  utl::report [format "Clock region %d: %d sinks, centre %.1f %.1f um, leaf at %.1f um, chain tap %d of %d" \
-    $index [llength $sinks] $cx $cy $pin_y $tap $stages]
+  dict set ::clock_regions $index [list $tile $chain $buffers]
 }
 
 # WIRES
@@ -227,8 +266,9 @@ foreach inst $::clock_trunk_insts {
 # CHAIN TAPS AFTER THE TREE
 # The region trees differ in depth, so each region buffer is moved to the
 # chain stage that brings its ungated registers' mean nearest the tile's
-# registers, the tile's pin plus the model's insertion. Stages past the
-# chosen one are removed.
+# registers, the tile's pin plus the model's insertion. The clock gates that
+# move onto the region nets load them, so the taps are chosen again once the
+# gates have moved, and the unused stages go then.
 proc ::clock_slow_arrival {iterm} {
   set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
@@ -266,56 +306,71 @@ proc ::clock_free_sinks {net} {
   return $sinks
 }
 
-proc ::clock_trunk_retap {} {
+proc ::clock_trunk_retap {prune} {
   sta::worst_slack_cmd max
-  set report {}
   dict for {index region} $::clock_regions {
-    lassign $region tile chain buffer
+    lassign $region tile chain buffers
     set pin [::clock_slow_arrival [$tile findITerm clk]]
+    if {$pin eq ""} {
+      utl::error FLW 9313 "Clock region $index: no arrival at its tile's pin."
+    }
     set target [expr {$pin + $::clock_tile_insertion}]
-    set input [$buffer findITerm A]
-    set start [::clock_slow_arrival $input]
-    set total 0.0
-    set count 0
-    foreach sink [::clock_free_sinks [[$buffer findITerm Y] getNet]] {
-      set arrival [::clock_slow_arrival $sink]
-      if {$arrival ne ""} {
-        set total [expr {$total + $arrival}]
-        incr count
-      }
-    }
-    if {$pin eq "" || $start eq "" || $count == 0} {
-      utl::error FLW 9313 "Clock region $index: no arrival at its tile, its buffer or its registers."
-    }
-    set below [expr {$total / $count - $start}]
 
-    # Stage 0 is the leaf itself, timed at the tile's pin.
-    set best 0
-    set best_arrival $pin
-    set best_error [expr {abs($pin + $below - $target)}]
-    set stage 0
+    # The leaf itself (stage 0) is not offered: a region buffer on it, 50 um
+    # from the trunk, made its tile 17 ps later than the others.
+    set arrivals [list ""]
     foreach inst $chain {
-      incr stage
-      set arrival [::clock_slow_arrival [$inst findITerm Y]]
-      if {$arrival ne "" && abs($arrival + $below - $target) < $best_error} {
-        set best $stage
-        set best_arrival $arrival
-        set best_error [expr {abs($arrival + $below - $target)}]
-      }
+      lappend arrivals [::clock_slow_arrival [$inst findITerm Y]]
     }
-    set net [expr {$best == 0 ? [[$tile findITerm clk] getNet] : [[[lindex $chain $best-1] findITerm Y] getNet]}]
-    $input disconnect
-    $input connect $net
-    foreach inst [lrange $chain $best end] {
+    set last 0
+    set choices {}
+    foreach buffer $buffers {
+      set input [$buffer findITerm A]
+      set start [::clock_slow_arrival $input]
+      set total 0.0
+      set count 0
+      foreach sink [::clock_free_sinks [[$buffer findITerm Y] getNet]] {
+        set arrival [::clock_slow_arrival $sink]
+        if {$arrival ne ""} {
+          set total [expr {$total + $arrival}]
+          incr count
+        }
+      }
+      if {$start eq "" || $count == 0} {
+        utl::error FLW 9314 "Clock region [$buffer getName]: no arrival at its input or its registers."
+      }
+      set below [expr {$total / $count - $start}]
+      set best ""
+      for {set stage 1} {$stage < [llength $arrivals]} {incr stage} {
+        set arrival [lindex $arrivals $stage]
+        if {$arrival ne "" && ($best eq "" || abs($arrival + $below - $target) < $best_error)} {
+          set best $stage
+          set best_error [expr {abs($arrival + $below - $target)}]
+        }
+      }
+      if {$best eq ""} {
+        utl::error FLW 9315 "Clock region [$buffer getName]: no arrival on its chain."
+      }
+      set net [[[lindex $chain $best-1] findITerm Y] getNet]
+      $input disconnect
+      $input connect $net
+      set last [expr {max($last, $best)}]
+      utl::report [format "Clock %s: tile pin %.1f ps, target %.1f ps, %.1f ps below it, stage %d, expected %.1f ps" \
+        [$buffer getName] [expr {$pin * 1e12}] [expr {$target * 1e12}] [expr {$below * 1e12}] $best \
+        [expr {([lindex $arrivals $best] + $below) * 1e12}]]
+    }
+
+    # Stages past the last one taken are removed in the final round.
+    if {!$prune} {
+      continue
+    }
+    foreach inst [lrange $chain $last end] {
       set output [[$inst findITerm Y] getNet]
       odb::dbInst_destroy $inst
       if {[llength [$output getITerms]] == 0} {
         odb::dbNet_destroy $output
       }
     }
-    dict set ::clock_regions $index [list $tile [lrange $chain 0 $best-1] $buffer]
-    utl::report [format "Clock region %d: tile pin %.1f ps, target %.1f ps, %.1f ps below the region buffer, stage %d, expected %.1f ps" \
-      $index [expr {$pin * 1e12}] [expr {$target * 1e12}] [expr {$below * 1e12}] $best \
-      [expr {($best_arrival + $below) * 1e12}]]
+    dict set ::clock_regions $index [list $tile [lrange $chain 0 $last-1] $buffers]
   }
 }

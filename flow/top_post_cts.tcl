@@ -1,17 +1,11 @@
 # SRAM CLOCK PINS
 source $::env(PROJECT_ROOT)/flow/sram_clock_attach.tcl
 
-# PORT BUDGETS AFTER THE TREE
-# The budgets count from the registers' mean clock arrival, which exists only
-# once the tree is built, so the SDC is read again. The SRAMs' clock pins and
-# the new loads leave the placement estimate stale, and repair stopped on it
-# (EST-0104): the wires are estimated again first.
-set ::clock_tree_built 1
-source $::env(SAALE_SDC)
-estimate_parasitics -placement
-
-# TRUNK CHAIN TAPS
-clock_trunk_retap
+# PROPAGATED CLOCKS
+# The moves below read arrivals as the sign-off helper does, mean of early
+# and late, which the SDC sources only later.
+source /opt/signoff/sdc.tcl
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # SUBTREES
@@ -59,6 +53,9 @@ proc subtree_sinks {net} {
 
 # A gate's delay depends on the slew at its new input, so the move is made
 # twice, the second time from the arrivals after the first.
+clock_trunk_retap 0
+estimate_parasitics -placement
+set taken {}
 for {set pass 1} {$pass <= 2} {incr pass} {
   sta::worst_slack_cmd max
   set block [ord::get_db_block]
@@ -89,12 +86,13 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   }
   set mean [expr {$free_total / $free_count}]
 
-  # The delay chains and region buffers below the trunk serve too: a gate
-  # with a deep subtree, such as a fetch unit's word gate of 534 registers,
-  # finds no tree net early enough.
+  # The region buffers serve too: a gate with a deep subtree, such as a
+  # fetch unit's word gate of 534 registers, finds no tree net early enough.
+  # The delay chains do not, since 16 gates on one chain stage, up to 120 um
+  # away, made the regions behind it 80 ps late.
   set candidates {}
   foreach inst [$block getInsts] {
-    if {[regexp {^(clkbuf_|clock_delay_|clock_region_buffer_)} [$inst getName]]
+    if {[regexp {^(clkbuf_|clock_region_buffer_)} [$inst getName]]
         && [sram_leaf_is_free [[$inst findITerm Y] getNet]]} {
       set arrival [slow_arrival [sta_pin [$inst findITerm Y]]]
       if {$arrival ne ""} {
@@ -105,6 +103,8 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   }
 
   set moved 0
+  # A net takes at most four moved gates: 16 queue gates on one region
+  # buffer made its registers 80 ps late.
   foreach mover $movers {
     lassign $mover inst input output
     set start [slow_arrival [sta_pin $input]]
@@ -128,7 +128,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     foreach candidate $candidates {
       lassign $candidate buffer arrival x y
       set distance [expr {double(abs($x - $ix) + abs($y - $iy)) / $dbu}]
-      if {$distance > 120.0} {
+      if {$distance > 120.0 || [dict exists $taken [$buffer getName]] && [dict get $taken [$buffer getName]] >= 4} {
         continue
       }
       # About 0.3 ps a micron of M5 wire, taken as the cost of a farther net.
@@ -145,6 +145,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     $input disconnect
     $input connect $net
     incr moved
+    dict incr taken [$best getName]
     utl::report [format "Subtree %s: %.1f ps below its input, from %.1f to %.1f ps, on %s" [$inst getName] \
       [expr {$delay * 1e12}] [expr {$start * 1e12}] [expr {$target * 1e12}] [$net getName]]
   }
@@ -152,6 +153,28 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     [expr {$mean * 1e12}]]
   estimate_parasitics -placement
 }
+
+# A moved tap changes the wire and the slew at its buffer, which left the
+# regions' means 549 to 625 ps apart after one round. Three rounds measure
+# and correct that.
+clock_trunk_retap 0
+estimate_parasitics -placement
+clock_trunk_retap 0
+estimate_parasitics -placement
+clock_trunk_retap 1
+estimate_parasitics -placement
+
+# PORT BUDGETS AFTER THE TREE
+# The budgets count from the registers' mean clock arrival, which exists only
+# once the tree is built and its taps and gates have moved, so the SDC is read
+# again here. An input delay with a reference pin cannot be replaced in the
+# same session, and one read before the moves left the port registers 18 ps
+# short of hold in the report. The SRAMs' clock pins and the new loads leave
+# the placement estimate stale, and repair stopped on it (EST-0104): the wires
+# are estimated again first.
+set ::clock_tree_built 1
+source $::env(SAALE_SDC)
+estimate_parasitics -placement
 
 orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/4_1_tree.sdc

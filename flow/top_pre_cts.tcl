@@ -35,7 +35,9 @@ source $::env(PROJECT_ROOT)/flow/top_clock_trunk.tcl
 # buffer the trunk again.
 set tree_nets [list [[[$block findBTerm axi_clk] getNet] getName]]
 dict for {index region} $::clock_regions {
-  lappend tree_nets [[[[lindex $region 2] findITerm Y] getNet] getName]
+  foreach buffer [lindex $region 2] {
+    lappend tree_nets [[[$buffer findITerm Y] getNet] getName]
+  }
 }
 lappend tree_nets {*}$gated_nets
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST)]
