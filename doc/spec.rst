@@ -127,9 +127,12 @@ Sequencer
 
 A buffered track is ready to fit when its bank holds its crossing and all five of its
 presence bits are set. It is lost when its bank is closed with a row missing, or when the bank
-already holds a newer crossing. Among the ready and lost tracks the sequencer starts the one
-loaded first, which is the oldest crossing and then the lowest slot, because the fetch unit
-sends templates in that order.
+already holds a newer crossing. Among the ready and lost tracks whose queue has a free place
+(see Result queue and credits) the sequencer starts the one loaded first, which is the oldest
+crossing and then the lowest slot, because the fetch unit sends templates in that order. A
+track without a place does not hold back younger ones, so a lost track that waits for a lost
+place takes no read cycles from the fits loaded after it. Fits share one queue and the read
+port, so among themselves they still start in loading order.
 
 A fit reads rows 0 to 4 in five consecutive cycles. The next track can be started in the
 cycle of the last read, so reads run back to back. A lost track is retired in the cycle in
@@ -139,8 +142,8 @@ zero) goes to the result queue.
 At the close of a crossing the tile reports the slots that are still missing a row
 (``close_mask``). The block then sends the records of those slots that it has not yet fetched
 on the drop port, without a template. They wait in a drop buffer of two entries, which the
-tile frees with ``drop_credit``, and the sequencer retires one in a cycle in which it picks no
-buffered track.
+tile frees with ``drop_credit``. The sequencer retires a drop in a cycle in which it picks no
+buffered track and the lost queue has a free place. Otherwise the drop waits.
 
 Datapath
 ~~~~~~~~
@@ -170,25 +173,28 @@ Result queue and credits
 
 Fitted results and lost tracks wait in two queues of four places. A track reserves a place in
 its own queue from the cycle in which it is started until its result is sent, and the
-sequencer starts the oldest candidate only while its queue has a free place, so the fit never
-stalls. A waiting fitted result is sent first, and a lost track is sent only once every fit
-started before its pick has finished. The tile sends a result while it holds a result credit.
-It starts with ``RES_QUEUE`` = 2 credits, and ``res_credit`` returns one.
+sequencer starts a track only while its queue has a free place, so the fit never stalls. The
+tile sends its results in the order in which it started or retired the tracks. A lost track
+therefore leaves after every fit started before its pick and ahead of every fit started after
+it. The tile sends a result while it holds a result credit. It starts with ``RES_QUEUE`` = 2
+credits, and ``res_credit`` returns one.
 
 A lost track is known one cycle after its pick, a fit 15 cycles after its start. Sent as soon
 as they are known, the lost tracks of crossing c+1 would take the tile's credits and its places
 in the block queue while the last fits of c are still in the fit pipeline, and those fits
-would then wait behind them at the lanes. For this the result unit counts the fits in flight,
-and each lost entry keeps the number of them still ahead of it. With a single count of places
+would then wait behind them at the lanes. Sent only after every waiting fit, the lost tracks
+of c would instead wait for the fits of c+1, which start while they are held. For this the
+result unit counts the fits that are started and not yet loaded into the result register, and
+each lost entry keeps the number of them that are ahead of it. With a single count of places
 for both queues, lost tracks held this way would keep the sequencer from starting fits.
 
 The result port is driven by a result register, which in each cycle is loaded with the result
 that leaves in the next one:
 
-* the head of the fit queue,
+* the head of the lost queue, once no fit is left ahead of it,
+* else the head of the fit queue,
 * else a fit that finishes in this cycle,
-* else the head of the lost queue, once the fits ahead of it have finished,
-* else a lost track retired in this cycle, if no fit is in flight.
+* else a lost track retired in this cycle, if every fit started before it has been loaded.
 
 It is loaded only if a credit is left for the next cycle, and a credit returned on
 ``res_credit`` in this cycle counts. A result therefore leaves in the same cycle as it did from
