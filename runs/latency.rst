@@ -175,3 +175,75 @@ lost                        49         45
 
 The gate-level lost runs have not been repeated on a netlist of this RTL, and the tile's
 timing with the new counters has not been run.
+
+Orders from the plan review
+---------------------------
+
+Two orders were not driven by the testbench, and the lost run now has a phase for each
+(commit 6b21978). Both repeat a triplet of crossings at 40 tracks:
+
+* the late crossing c-1 has the worst order of the latency count, the three buffered tracks
+  of each tile completing at the end of its window;
+* the lost crossing c sends rows 0 to 3 of every track in the last 20 cycles of its window,
+  so all 40 tracks are lost at its close and T is the window's last cycle W;
+* the early crossing c+1 sends its rows in slot order from W+1, its records first on the bus.
+
+The first phase runs 8 triplets at ``ROW_OFFSET`` = 25 with all tiles alike. The second runs
+24 triplets at ``ROW_OFFSET`` = 0, where the late crossing has 24, 32 or 40 tracks, either
+late order and up to 4 free cycles at its end, and the lost crossing's records and last rows
+move, so that the close of c meets the tile's fetches and drops at other points. Every tile
+has five lost tracks in c, and the slot 0 tracks of c+1 are complete 5 cycles after W. In the
+first phase the fits of c-1 are still running at the close of c, and of the five lost tracks
+some are dropped and some retired from the template buffer (tile 0 below). Each phase prints
+the worst latency of each kind of crossing and how long after its last row an early fit left.
+
+bench-14, seed 1, with the same figures at both levels (worst latencies of the late, lost
+and early crossings, and the longest wait of an early fit in the two phases, slot 0 the same):
+
+=================================  ==========================  ====================
+figure                             RTL cd4d448                 RTL 2c8df48
+=================================  ==========================  ====================
+``ROW_OFFSET`` 25                  43, **50**, 33              43, 42, 33
+varied, ``ROW_OFFSET`` 0           43, **50**, 33              43, 42, 33
+early fit after its last row       36 and 37                   36 and 37
+lost run                           fails, 9 crossings over 48  passes, worst 45
+=================================  ==========================  ====================
+
+On RTL cd4d448 every lost crossing of the first phase and one of the second fail::
+
+  BENCH FAIL [7127] crossing 280: last result 50 cycles after its last input
+
+The results at the pins for crossing 280 (W = 7049) show the cause. The last fits of 279
+leave up to 7067, and the 40 lost results of 280 two a cycle from 7068. From 7084 the fits of
+281 leave too, and a tile sends a waiting fit before a waiting lost track, so tile 5's track
+n = 37 leaves at 7099. RTL 2c8df48 sends each tile's results in the order in which it started
+or retired the tracks, and every lost crossing ends by W+42. The other eleven runs pass on
+both RTLs with the worst latencies of bench-11 (for RTL cd4d448 read from runs of the block's
+bench by hand).
+
+The second order needs a tile whose oldest candidate is a lost track while its lost queue is
+full, with a ready fit behind it. The early crossing ends at T+33 on both RTLs, but its slot 0
+fits leave up to 37 cycles after their last row, where the latency count gives 20 on an idle
+tile. A scratch build of RTL cd4d448 with a monitor on the sequencers (not in the testbench)
+shows why, for tile 0 and crossing 280:
+
+======  =========================================================================
+cycle   tile 0
+======  =========================================================================
+7055    slots 0 and 1 of 280 retired as lost, one a cycle
+7058    slot 3 retired from the drop buffer
+7059    slot 2's template arrives, fetched before the close reached the record
+        store, and is retired as lost; the lost queue is full from 7060 to 7063
+7064    the template of 281's slot 0 arrives and its fit starts (rows complete at
+        7054), and it leaves at 7084
+7065    slot 4 of 280 retired from the drop buffer
+======  =========================================================================
+
+So the early fit waits for its template, which is fetched after the lost crossing's records,
+and the fifth lost track waits as a drop, which takes no fit cycle. With seeds 1 to 10 the
+monitor never saw a lost track as the oldest candidate with its lost queue full and a ready
+fit behind it, so this order was not reached and the bench has no figure for it.
+
+Both phases were seen to fail on bad inputs. A copy of RTL 2c8df48 with two lost places
+instead of four fails them at 52, and a copy of the testbench that never sets up the triplets
+fails their count of judged crossings. The gate-level lost runs were not repeated.

@@ -76,6 +76,10 @@ bench-12  5d0c022  40                     45                RTL cd4d448, with co
                                                             mutants tile 29/30 and 18/20, block 29/30 and 19/20
 bench-13  5d0c022  40                     45                RTL cd4d448, the five survivors of bench-12 studied,
                                                             none answered by a test; same figures (Mutants, bench-13)
+bench-14  6b21978  40                     50 (lost run)     RTL cd4d448, both levels: the lost run's new phase of
+                                                            lost crossings between late and early ones fails at 50;
+                                                            RTL 2c8df48: all pass, that phase 43, the runs as before
+                                                            (Latency, Orders from the plan review)
 ========  =======  =====================  ================  =============================================
 
 CI, ``.ci/run`` on a clean clone of commit 6be3174 with an empty HOME: 19 minutes 25 s
