@@ -82,6 +82,46 @@ The lost run missed the bound (50 cycles) because records of tracks that could n
 complete still waited for templates after their window closed. The tile now reports its
 incomplete slots at each close, the record store sends those records to the tile without a
 fetch, and lost results wait behind the tile's fitted results (the Saale-TCL specification,
-sections Sequencer, Record store and Result queue and credits). This change has been
-checked by ``+test=lost`` and the mutants of the sign-off run only. It has not had a review
-of the kind above.
+sections Sequencer, Record store and Result queue and credits). This change, and the
+result register and the floorplan that followed, had the review of the next section.
+
+Review of the result path, the floorplan and the clock
+------------------------------------------------------
+
+The later changes were reviewed in the same way: the tile's result register and result order,
+the lost tracks' hold, the outline of 143.1 x 715.5 um with tiles of 88.56 x 77.76 um, the tile's
+port budgets and the clock plan for that outline. Cycle figures for the result path came from a
+cycle model of the rules as the specification states them.
+
+====  ==============================================  ========  ==============================================  ==============================================
+case  failing case                                    severity  fix                                             covered by
+====  ==============================================  ========  ==============================================  ==============================================
+N1    A track is found lost only when its window      high      For a crossing with a lost track, T is at       ``+test=lost``, which measures such crossings
+      ends. With ROW_OFFSET = 25 and no rows, the               least the last cycle of its window (Saale-TCL   from the end of their window.
+      result left about 57 cycles after T as the                interface, Throughput and latency).
+      interface defined T.
+N2    With crossing c-1 in the worst order, every     high      Results by age: a lost track leaves ahead of    ``+test=lost``, phases of late, lost and early
+      track of c lost and the rows of c+1 early,                every fit started after its pick (RTL           crossings at ROW_OFFSET 25 and 0: 50 cycles
+      fitted results first starved c's lost results             2c8df48).                                       on RTL cd4d448, 42 on RTL 2c8df48 (bench-14).
+      (model: W+49 to W+58).
+N3    The interface promised two results a cycle      medium    The interface now says two results leave when   ``+test=order``, eight tiles finishing
+      whenever two are waiting. The lanes take one              two tiles have results waiting.                 together.
+      result a tile and cycle.
+N4    A drop's retire did not state that it needs a   medium    A drop waits for a free lost place (as the RTL  ``+test=lost``. The blocked order was not seen
+      free lost place, and an oldest lost candidate             did). An older candidate blocks a pick only     in seeds 1 to 10 on either RTL (bench-14).
+      with a full queue held up a younger ready fit.            while its queue has a place (RTL 2c8df48).
+N5    The clock figures came from the old outline.    high      The trunk was redone on the new outline.        Block clock runs block-clock-8 to -11. Open:
+      On 715.5 um the trunk needs more stages, and              Flat insertion is measured after routing.       585 to 680 ps estimated, limit 595 ps.
+      the registers reach about 621 ps.
+N6    The block's spread of 55 ps a side with the     high      As N5: the registers of every region are        The project's flat clock script on the routed
+      tile's tree breaks the 100 ps skew.                       balanced below their taps.                      block (not run yet).
+N7    Port registers clocked late by the tree cannot  high      None needed in the design: port budgets count   The sign-off command's port checks on the
+      meet the 450 ps and 500 ps output delays                  from the registers' mean clock arrival, which   routed block (not run yet).
+      counted from the clock pin.                               the specification now states.
+N8    The block's utilization is 38.3% against the    medium    Kept, and listed as a missed target: the tight  The floorplan check in CI, with the miss
+      starting target of 52%.                                   outline of 130.68 x 653.40 um failed global     listed.
+                                                                routing (block-route-1).
+N9    The specification gave no tile port budgets,    medium    The budgets and their reference are given in    The tile's sign-off run, and the block's port
+      and ``res_credit`` to tile 0 has little room.             the specification (Tile ports).                 checks on the routed block (not run yet).
+N10   The size table gave one result queue of four.   low       Two queues of four.                             None needed.
+====  ==============================================  ========  ==============================================  ==============================================
