@@ -635,25 +635,57 @@ choose, put the queues mid-column and missed by 253 ps.
 Clock
 ~~~~~
 
-``clk`` enters on the south edge. A trunk on M7 runs beside the tiles to a tap at each tile's
-clock pin, about 540 um to the northmost tap. The estimates at SS for a 525 um trunk are:
+``clk`` enters on the south edge. Its trunk of LVT BUFx12f buffers runs east along the south
+edge to the strip between the tiles and the SRAM column, and up the strip as a binary tree
+whose last nodes drive the tiles' clock pins, two tiles a node. Each node stands midway
+between the outer tiles below it, so every tile pin lies behind the same eight buffers and
+the same 717 um of wire. A run between two nodes has a buffer at least every 120 um, and the
+trunk's nets carry a rule of double width and spacing on M7. ``flow/top_clock_trunk.tcl``
+places the buffers from the positions of the pin, the tiles and the SRAMs.
 
-==========================  ===========  ===========
-part                        RVT buffers  LVT buffers
-==========================  ===========  ===========
-trunk                       275 ps
-root and taps               85 ps
-block part                  360 ps       290 ps
-tile's tree                 320 ps       260 ps
-flat insertion              680 ps       550 ps
-==========================  ===========  ===========
+The block's own sinks (registers, clock gates and lockup latches) are grouped by tile. A sink
+in a channel or in the north or south strip belongs to the tile just above it, and a sink in
+the strip or east of it to the tile whose centre is nearest in y. Each group is cut into slices
+of at most 600 sinks. A slice has a buffer at the centre of its sinks, and the tree builder
+builds the slice's tree below it and nothing else. The slice buffer takes its clock from a
+chain of BUFx4 buffers that starts at the tile's node. Once the trees are built, each slice
+buffer is moved to the chain stage that brings its ungated registers' mean nearest the tile's
+registers, and the clock gates are moved as before. The SRAMs take the leaf net of a register
+of their own fetch unit.
 
-The kit's SS tables give an LVT buffer 0.79 times the delay of an RVT buffer (BUFx4, BUFx8
-and BUFx12f at 20 ps slew), and the wire does not scale, which is consistent with the ratio of about
-0.81 in the table. RVT clock buffers miss the 595 ps limit, so clock buffers are LVT. A tile's
-tree gets 260 ps of insertion and 40 ps of skew, and the block's trunk and taps get the rest,
-335 ps and 60 ps, against an estimate of 290 ps. The block's clock tree balances the taps against the tile's insertion
-from its timing model.
+The split between the tile and the block follows from the tile's model. The routed tile's
+clock tree path is 181 ps early and 223 ps late at SS, and its registers stand at the mean,
+202 ps after its pin. With the tile pins at T, the tile's registers lie between T + 181 and
+T + 223 ps, and the block's registers are centred on T + 202 ps. The flat insertion delay
+limit of 595 ps then needs T below 372 ps. The block's registers may spread from T + 123 to
+T + 281 ps within the skew limit of 100 ps, and to at most 595 ps.
+
+The trunk's parts at SS, from the flow's placement estimate, are listed below (run
+block-clock-11). The flow estimates every clock wire at M5's resistance and capacitance
+(19.3 ohm/um, 0.17 fF/um). The trunk is routed on M7, which has 12.5 ohm/um at single width
+and half that at double width, so the table also gives the same database with every clock
+wire estimated at M7's single-width values. That overstates the gain below the slice
+buffers, whose trees run on the lower layers.
+
+===============================  ======  ==========================  ===================
+part                             length  clock wires as M5 (flow)    clock wires as M7
+===============================  ======  ==========================  ===================
+port and root buffer             --      28 ps                       28 ps
+run east to the strip            89 um   44 ps                       36 ps
+run to the first node, 3 buffers 333 um  165 ps                      131 ps
+second level, 2 buffers          168 um  93 ps                       78 ps
+third level, 1 buffer            84 um   50 ps                       43 ps
+node to the tile pins            42 um   24 ps                       24 ps
+tile pin                         717 um  404 to 406 ps               339 to 341 ps
+block registers                  --      591 to 680 ps               520 to 602 ps
+===============================  ======  ==========================  ===================
+
+In the flow's estimate the tile pins arrive 32 ps after the 372 ps bound, and the latest
+block registers 85 ps after the 595 ps limit. The flat skew, from the tile's earliest
+register (585 ps) to the latest block register, is 95 ps. With the clock wires taken as M7
+the tile pins meet the bound and the latest register is 7 ps over the limit. The kit's SS
+tables give an LVT buffer 0.79 times the delay of an RVT buffer, so the clock buffers are
+LVT.
 
 Power
 ~~~~~

@@ -39,6 +39,18 @@ block-place-5      block   cd4d448  placed     -100.3        -0.69        --    
                                                                                 (probe)
 block-place-7      block   cd4d448  placed     -133.8 (reg), -2.80 (all)  --     75,815     --     49,089  41.8%
                                                -294.8 (all)                     (probe)
+block-clock-1      block   806490c  tree       -334.0        -77.3        +1.5   --         --     49,674  60.2%
+block-clock-2      block   806490c  tree       -334.0        -75.1        +2.6   --         --     49,789  60.2%
+block-clock-3      block   806490c  tree       -327.3        -64.4        +3.0   --         --     49,906  60.5%
+block-clock-4      block   806490c  tree       -305.6        -52.8        -18.6  --         --     48,679  60.2%
+block-clock-5      block   806490c  tree       -302.8        -49.0        +1.9   --         --     48,609  60.2%
+block-clock-6      block   806490c  tree       -327.2        -68.5        -1.0   --         --     50,334  60.5%
+block-clock-7      block   806490c  tree       -380.5        -94.9        +0.7   --         --     49,406  60.3%
+block-clock-8      block   cd4d448  tree       -284.1        -7.29        +2.4   --         --     61,412  44.3%
+                                    (stock)
+block-clock-9      block   cd4d448  tree       -187.1        -0.56        -2.4   --         --     55,723  43.3%
+block-clock-10     block   cd4d448  tree       -145.8        -0.37        -8.1   --         --     54,124  43.0%
+block-clock-11     block   cd4d448  tree       -145.8        -0.37        +0.7   --         --     58,041  43.6%
 =================  ======  =======  =========  ============  ===========  =====  =========  =====  ======  =============
 
 "reg" is register to register. "all" adds the scan paths, which the flow's own mode times
@@ -52,7 +64,10 @@ used the tile views rewritten after the tile's ECO and stops after its tree. The
 to -7 runs have the outline of 143.1 x 715.5 um for the 77.76 um tile; 4 and 5 used the tile's
 placed views at that outline, 7 its routed views, and their overflow is the one-pass probe of
 ``make top-probe`` on the placed database (``block-place.rst``). block-place-6 ran while the
-tile views changed and is left out.
+tile views changed and is left out. The block-clock runs build the clock trunk (Block clock
+trunk): 1 to 7 on the placed database of block-route-2, 8 to 11 on that of the new outline
+with the routed tile's views, 8 with the stock tree. Their rows are after repair, with hold
+at FF.
 
 Bench runs, through ``signoff run signoff/saale_tcl.toml --only design,bench``:
 
