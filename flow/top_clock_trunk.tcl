@@ -1,13 +1,6 @@
 # CLOCK TRUNK
-# clk runs from its pin along the south edge to the strip east of the tiles
-# and up a binary tree of trunk buffers to one leaf beside each tile's clock
-# pin, so that every leaf sits behind the same number of buffers and the same
-# length of wire. Each leaf buffer drives its tile's pin and a delay chain for
-# the block's own sinks of that region. The tree builder then builds only the
-# region nets below the chains.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set db [ord::get_db]
 
 proc um {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
@@ -316,8 +309,8 @@ proc ::clock_trunk_retap {prune} {
     }
     set target [expr {$pin + $::clock_tile_insertion}]
 
-    # The leaf itself (stage 0) is not offered: a region buffer on it, 50 um
-    # from the trunk, made its tile 17 ps later than the others.
+    # The node itself (stage 0) is not offered: a region buffer on it, some
+    # 60 um from the trunk, made its tiles 17 ps later than the others.
     set arrivals [list ""]
     foreach inst $chain {
       lappend arrivals [::clock_slow_arrival [$inst findITerm Y]]

@@ -88,8 +88,8 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 
   # The region buffers serve too: a gate with a deep subtree, such as a
   # fetch unit's word gate of 534 registers, finds no tree net early enough.
-  # The delay chains do not, since 16 gates on one chain stage, up to 120 um
-  # away, made the regions behind it 80 ps late.
+  # The delay chains do not, since five queue gates on one chain stage made
+  # the slice behind it 77 ps late.
   set candidates {}
   foreach inst [$block getInsts] {
     if {[regexp {^(clkbuf_|clock_region_buffer_)} [$inst getName]]
@@ -103,8 +103,8 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   }
 
   set moved 0
-  # A net takes at most four moved gates: 16 queue gates on one region
-  # buffer made its registers 80 ps late.
+  # A net takes at most four moved gates. Without a limit one region buffer
+  # took 16 queue gates, and the registers spread over 230 ps.
   foreach mover $movers {
     lassign $mover inst input output
     set start [slow_arrival [sta_pin $input]]

@@ -16,8 +16,8 @@ Trunk estimate
 Before the trunk was built, an openroad session on the placed database of
 block-route-2 hung chains of buffers from the clk pin up the strip and read the
 arrival at each at SS. With the wire estimated as M7, a BUFx12f every 120 um
-took 0.37 ps/um, every 60 um 0.46 ps/um, and BUFx24 every 150 um 0.40 ps/um.
-Estimated as M5 the best was 0.48 ps/um (BUFx12f, 120 um). A rule of double
+took 0.36 ps/um, every 60 um 0.46 ps/um, and BUFx24 every 150 um 0.40 ps/um.
+Estimated as M5 the best was 0.47 ps/um (BUFx12f, 120 um). A rule of double
 width on the nets changed nothing, since the placement estimate ignores it.
 The trunk was built with BUFx12f at most 120 um apart.
 
@@ -38,7 +38,7 @@ chains (max 667 ps). ``-balance_levels`` (block-clock-3) changed no arrival and
 was dropped.
 
 The regions' trees below their buffers took 127 to 209 ps. A path of the
-latest region (block-clock-2) shows why: its buffer had been legalised 78 um
+latest region (block-clock-3, whose arrivals equal block-clock-2's) shows why: its buffer had been legalised 78 um
 from the centre of its sinks, and they lay in the channels above and below the
 tile and in the strip::
 
@@ -70,14 +70,14 @@ rounds.
 New floorplan
 -------------
 
-Runs block-clock-8 to block-clock-11 used the placed database of the new
+Runs block-clock-8 to block-clock-13 used the placed database of the new
 floorplan (143.1 x 715.5 um, RTL cd4d448) and the views of the routed tile of
 88.56 x 77.76 um (clock tree path 181.3 ps early, 222.8 ps late at SS).
 block-clock-8 is the stock tree on the same database, with the tree hooks of
 commit 3cba3c9 given to the flow from a scratch copy.
 
 block-clock-9 had the tile pins at 404 to 421 ps: a slice buffer whose best
-stage was the node itself hung 50 um of wire on the trunk's last net, and its
+stage was the node itself hung some 60 um of wire on the trunk's last net, and its
 two tiles came 17 ps late. The node is no longer offered (block-clock-10), and
 the pins then lay within 2.1 ps. In block-clock-10 the port registers missed
 hold at FF by 8.1 ps in the report, 345 endpoints, against the repair's own
@@ -103,11 +103,24 @@ Seven of the 18 slices took the chain's first stage and were still expected
 11 to 55 ps after the tile's registers, since their trees are 153 to 186 ps
 deep below the slice buffer. These set the block's late end.
 
+Two tries to make those trees shallower were not kept. block-clock-12 cut the
+slices at 300 sinks. Its trees were as deep (151 to 176 ps for 257 to 276
+sinks), and it was stopped during hold repair. The deep slices were those that
+held clock gates: the tree builder splits such a net into a tree for the gates
+and one for the registers (``clock_region_3_east_0_regs``), which adds a
+buffer level. block-clock-13 gave each tile region's gates a slice of their
+own. The deepest trees came to 153 to 162 ps and setup at SS to -112.0 ps, but
+the gates left on those slices came early, the registers spread from 572.7 to
+696.5 ps (flat skew 124 ps), and hold took 9,062 buffers.
+
 Results
 -------
 
-Flat insertion is the tile pin plus 181 to 223 ps for the tiles' registers,
-together with the block's registers; skew is its spread.
+Flat insertion is the tile pin plus the model's clock tree path for the
+tiles' registers, together with the block's registers, and the flat skew is
+its spread. The report's own ``report_clock_skew`` (337 ps in block-clock-5)
+counts a tile pin as a register, whose registers lie about 200 ps behind it,
+and is not used.
 
 =========================  ===============  ===============  ===============  ===============
 figure                     block-route-2    block-clock-7    block-clock-8    block-clock-11
@@ -130,8 +143,10 @@ cells                      56,748           49,406           61,412           58
 Arrivals are in ps at SS. On the new floorplan the trunk takes 58 to 172 ps
 off the tiles' pins and 28 ps off the latest block register, brings the flat
 skew within the 100 ps limit and halves the worst setup slack, whose path is
-still tile 0's ``res_valid`` into its queue's head gate (-145.8 ps). The
-flat insertion misses the 595 ps limit by 85 ps. With every clock wire of
+still tile 0's ``res_valid`` into its queue's head gate (-145.8 ps). Hold at
+FF is met in both runs on the new floorplan, with 1.7 ps less slack in
+block-clock-11. block-clock-7 also missed hold at SS by 0.8 ps on one
+endpoint. The flat insertion misses the 595 ps limit by 85 ps. With every clock wire of
 block-clock-11 estimated at M7 instead of M5, the tile pins arrive at 339 to
 341 ps and the block's registers at 520 to 602 ps, 7 ps over.
 
