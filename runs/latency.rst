@@ -247,3 +247,94 @@ fit behind it, so this order was not reached and the bench has no figure for it.
 Both phases were seen to fail on bad inputs. A copy of RTL 2c8df48 with two lost places
 instead of four fails them at 52, and a copy of the testbench that never sets up the triplets
 fails their count of judged crossings. The gate-level lost runs were not repeated.
+
+Results by age
+--------------
+
+RTL 2c8df48 changes two rules of the tile. The result unit sent a waiting fit before any lost
+track, and the sequencer let an older candidate without a free place in its queue hold back
+the younger ones.
+
+With the first rule a lost track that was retired after a fit of the next crossing had started
+waited behind every later fit as well. We saw it in a scratch copy of the testbench at commit
+5d0c022 with one more order and monitors on the tiles (run age-1): at
+``ROW_OFFSET`` = 25 the crossings come in threes, the worst row order, all 40 tracks lost with
+rows 0 to 3 only and the last in the window's last cycle, then rows in slot order. Tile 1 on
+RTL cd4d448 (the testbench's cycles, at the tile's ports):
+
+======  ======================================================================
+cycle   tile 1, crossings 132 to 134
+======  ======================================================================
+3381    133/1 retired as lost, 133/9 at 3382 and 133/17 at 3384
+3385    drop 133/25 retired
+3387    fit 132/33 finished, the last of the late crossing
+3389    fit 134/1 started
+3390    drop 133/33 retired
+3394    fit 134/9 started, 134/17 at 3399
+3405    fit 134/1 sent, 134/9 at 3409
+3413    lost result 133/33 sent
+======  ======================================================================
+
+The fit 134/1 has to leave first, since it started before 133/33 was retired, but 134/9 should
+not. In the lost run of bench-14 the same rule leaves every lost crossing of the first phase
+50 cycles after its window (section above).
+
+The result unit now counts the fits that are started and not yet loaded into the result
+register. A lost entry takes that count when it arrives and counts down as fits are loaded,
+and a lost head whose count is zero is loaded ahead of any waiting fit. Every fit that was
+started before it has then left, and every fit still waiting was started after it, so each
+tile sends its results in the order in which it started or retired the tracks. A lost track
+goes straight into the result register only while no fit is unsent. The register is still
+loaded one cycle ahead and drives the port from flops, and the lost head's check, a 3-bit
+count against zero, now comes first in its select. In the same scratch build 133/33 leaves at
+3409, between 134/1 and 134/9, and the lost crossings of that order end 41 cycles after their
+window (45 on cd4d448). A monitor that compared each tile's results with its picks and
+retires found none out of that order on RTL 2c8df48 in the 12 runs and in seeds 1 to 3 of the
+lost run of commit 6b21978, and on RTL cd4d448 93 in that lost run (seed 1) and 2 in the
+order run. Both RTLs show 5 results before the first reset in the resets run with a random
+start, which the monitor does not follow.
+
+The second rule could not be reached with the bench's traffic. A monitor counted the cycles
+in which a fit was ready with a free fit place and nothing was picked. On RTL cd4d448 it
+counted none in the 12 runs, in seeds 2 to 25 of the lost, order, errors and select runs and
+in seeds 1 to 40 of the lost run with its new phases. We drove one tile directly instead (run
+age-2): crossing 0 lost with three templates and two drops, crossing 1 with two lost
+templates, then crossing 2's slot 0 with all its rows, while no ``res_credit`` returns until
+cycle 60.
+
+================================  =========================  =========================
+cycle of                          RTL cd4d448                RTL 2c8df48
+================================  =========================  =========================
+template 2/0 in the tile          39                         39
+fit 2/0 started                   63                         40
+lost track 1/8 retired            62                         62
+results after the credits return  0/16 0/24 0/32 1/0 1/8     0/16 0/24 0/32 1/0 2/0
+                                  2/0                        1/8
+================================  =========================  =========================
+
+On cd4d448 the fit waits as long as the block holds the credits, because 1/8 is older and has
+no lost place. An older candidate now blocks only if its own queue has a place. Fits share one
+queue and the read port, so they still start in loading order. A drop also waits for a lost
+place, as before.
+
+Worst latency of every bench run, both levels with the same figures:
+
+==========================  ============================  ============================
+run                         RTL cd4d448 (bench-13, -14)   RTL 2c8df48 (bench-15)
+==========================  ============================  ============================
+workload                    45                            45
+latency                     44                            44
+errors                      45                            45
+select                      44                            44
+resets                      45                            45
+resets, seed 2              45                            45
+registers                   45                            45
+vectors                     44                            44
+enable                      43                            43
+order                       41                            41
+commit                      41                            41
+lost                        45, 50 with the new phases    45
+==========================  ============================  ============================
+
+The order of the second rule is not in the testbench, and the tile has not been synthesised
+or timed with the new select. The gate-level lost runs wait for a netlist of this RTL.

@@ -464,3 +464,44 @@ Weaknesses found
   cycles (40 tracks) after that T at ROW_OFFSET 25, and up to 56 cycles at ROW_OFFSET 12. The
   testbench measures a crossing with a lost track from the last cycle of its window instead,
   which the interface does not state. In the 12 runs the worst figure is 45 by either rule.
+
+Both levels at RTL 2c8df48, bench-15 (12 runs)
+----------------------------------------------
+
+Bench-15 is the testbench of commit 6b21978, whose lost run has the phases of late, lost and
+early crossings, on RTL 2c8df48, where each tile sends its results in the order of its picks
+and an older track without a place no longer blocks the sequencer. The checks ran with
+``signoff run`` and ``--only lock,design,bench,coverage,mutants`` at both levels.
+
+=====  ========  =============  ===============  =======================  =========================
+level  run       all            control          lines / branches         bench run time (12 runs)
+=====  ========  =============  ===============  =======================  =========================
+tile   bench-15  29 of 30       18 of 20         377/377, 108/108 (100%)  9.2 s
+block  bench-15  29 of 30       18 of 20         947/947, 316/316 (100%)  11.2 s
+=====  ========  =============  ===============  =======================  =========================
+
+Both bars are met at both levels. Every run passes with no mutant on, with 40 tracks a
+crossing and a latency figure of 45 cycles, and the lost run's two new phases end at 43. The
+command proved mutant 20 of the tile (one input bit of the multiplexer that reads an entry's
+reciprocal) equivalent and replaced it. The tile's first attempt at these checks failed the
+bench on a pending row of the lost run that no longer had a failure under it, and it was run
+again once the row was gone.
+
+The survivors are open, and no test was written for them:
+
+=====  =====  ==============================================================  ==================
+level  no.    mutant                                                          earlier
+=====  =====  ==============================================================  ==================
+tile   14     newer-crossing term of ``lost_ready`` stuck at 0                14 in bench-13
+tile   91     ``issue_drop`` stuck at 1 as the next ``drop_credit``           91 in bench-13
+tile   106    ``win_close`` stuck at 1 as the load of ``close_xing``          108 in bench-13
+block  7      fraction index bit 6 stuck at 1 (tile 1)                        7 in bench-13
+block  92     ``alloc_valid`` stuck at 1 (fetch bank tags, set 1)             93 in bench-13
+block  103    bit 2 of the count a lost entry takes on arrival                new
+              (``unsent_q - send_fit``) stuck at 0 (tile 4)
+=====  =====  ==============================================================  ==================
+
+Mutant 103 differs from the RTL only when a lost track arrives with four fits started and not
+yet loaded into the result register, so that every fit place is taken and no fit has left.
+The arguments of bench-13 for the other five were made on RTL cd4d448 and were not repeated on
+this RTL.

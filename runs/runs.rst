@@ -98,6 +98,16 @@ bench-14  6b21978  40                     50 (lost run)     RTL cd4d448, both le
                                                             lost crossings between late and early ones fails at 50;
                                                             RTL 2c8df48: all pass, that phase 43, the runs as before
                                                             (Latency, Orders from the plan review)
+age-1     5d0c022  40                     45, 43            scratch copy of the bench with an order of late, lost
+                                                            and slot-order crossings and monitors on the tiles;
+                                                            RTL cd4d448, then 2c8df48 (Latency, Results by age)
+age-2     --       --                     --                one tile driven directly, a fit behind a lost track
+                                                            without a lost place: started 23 cycles late on RTL
+                                                            cd4d448, at once on 2c8df48 (Latency, Results by age)
+bench-15  6b21978  40                     45                RTL 2c8df48 (results by age), both levels, with
+                                                            coverage and mutants; all pass, the lost run's new
+                                                            phases 43; mutants tile 29/30 and 18/20, block 29/30
+                                                            and 18/20 (Mutants, bench-15)
 ========  =======  =====================  ================  =============================================
 
 CI, ``.ci/run`` on a clean clone of commit 6be3174 with an empty HOME: 19 minutes 25 s
