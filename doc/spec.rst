@@ -667,18 +667,18 @@ and half that at double width, so the table also gives the same database with ev
 wire estimated at M7's single-width values. That overstates the gain below the slice
 buffers, whose trees run on the lower layers.
 
-===============================  ======  ==========================  ===================
-part                             length  clock wires as M5 (flow)    clock wires as M7
-===============================  ======  ==========================  ===================
-port and root buffer             --      28 ps                       28 ps
-run east to the strip            89 um   44 ps                       36 ps
-run to the first node, 3 buffers 333 um  165 ps                      131 ps
-second level, 2 buffers          168 um  93 ps                       78 ps
-third level, 1 buffer            84 um   50 ps                       43 ps
-node to the tile pins            42 um   24 ps                       24 ps
-tile pin                         717 um  404 to 406 ps               339 to 341 ps
-block registers                  --      591 to 680 ps               520 to 602 ps
-===============================  ======  ==========================  ===================
+==================================  ======  ==========================  ===================
+part                                length  clock wires as M5 (flow)    clock wires as M7
+==================================  ======  ==========================  ===================
+port and root buffer                --      28 ps                       28 ps
+run east to the strip               89 um   44 ps                       36 ps
+run to the first node, 3 buffers    333 um  165 ps                      131 ps
+second level, 2 buffers             168 um  93 ps                       78 ps
+third level, 1 buffer               84 um   50 ps                       43 ps
+node to the tile pins               42 um   24 ps                       24 ps
+tile pin                            717 um  404 to 406 ps               339 to 341 ps
+block registers                     --      591 to 680 ps               520 to 602 ps
+==================================  ======  ==========================  ===================
 
 In the flow's estimate the tile pins arrive 32 ps after the 372 ps bound, and the latest
 block registers 85 ps after the 595 ps limit. The flat skew, from the tile's earliest

@@ -117,9 +117,9 @@ export SAALE_SDC = $(PROJECT_ROOT)/constraints/saale_tcl.flow.sdc
 # Every scan hop is a bare QN to SI wire, so a hop to a register clocked a
 # few ps later already fails hold. With the stock tree a margin of 10 ps took
 # 17,206 hold buffers and legalisation failed (DPL-0036). With the trunk the
-# port registers came out up to 11 ps below the repair's figure once the SDC
-# was read again after legalisation (-8.1 ps at a margin of 3), and a margin
-# of 12 ps took 7,341 buffers (block-clock-11).
+# report found the port registers up to 11 ps short of the repair's hold
+# figure (-8.1 ps at a margin of 3, with the same clock arrivals), and a
+# margin of 12 ps took 7,341 buffers (block-clock-11).
 export HOLD_SLACK_MARGIN = 12
 export SETUP_SLACK_MARGIN = 0
 

@@ -70,7 +70,7 @@ rounds.
 New floorplan
 -------------
 
-Runs block-clock-8 to block-clock-13 used the placed database of the new
+Runs block-clock-8 to block-clock-14 used the placed database of the new
 floorplan (143.1 x 715.5 um, RTL cd4d448) and the views of the routed tile of
 88.56 x 77.76 um (clock tree path 181.3 ps early, 222.8 ps late at SS).
 block-clock-8 is the stock tree on the same database, with the tree hooks of
@@ -86,10 +86,13 @@ margin of 3 ps::
   path hold     -8.1 ps  depth  3  win_data[162] -> u_window.in_data[162]$_DFF_P_/D
   path hold     -8.1 ps  depth  3  trk_in[229] -> u_select.trk_out[229]$_DFF_P_/D
 
-The report reads the SDC again after the repair's legalisation, and the
-register that the port budgets reference has moved by then. A hold margin of
-12 ps (block-clock-11) met hold with 7,341 buffers, still a third fewer than
-the stock tree's 10,688. The trunk's stages in block-clock-11 at SS::
+block-clock-14 held the clock buffers while the repair's cells were
+legalised and got the same figures, clock arrivals included, so the clock did
+not move. The difference lies in how the report reads the constraints: it
+loads the SDC that the flow wrote, whose input delays already have a
+reference pin, and reads the project's SDC again. This was not traced
+further. A hold margin of 12 ps (block-clock-11) met hold in the report with
+7,341 buffers, still a third fewer than the stock tree's 10,688. The trunk's stages in block-clock-11 at SS::
 
   trunk clock_trunk_root/Y       27.9
   trunk clock_trunk_east_1/Y     71.8

@@ -54,6 +54,7 @@ block-clock-11     block   cd4d448  tree       -145.8        -0.37        +0.7  
 block-clock-12     block   cd4d448  tree,      --            --           --     --         --     --      --
                                     stopped
 block-clock-13     block   cd4d448  tree       -112.0        -0.68        +11.8  --         --     59,722  43.9%
+block-clock-14     block   cd4d448  tree       -145.8        -0.37        -8.1   --         --     54,124  43.0%
 =================  ======  =======  =========  ============  ===========  =====  =========  =====  ======  =============
 
 "reg" is register to register. "all" adds the scan paths, which the flow's own mode times
@@ -68,9 +69,9 @@ to -7 runs have the outline of 143.1 x 715.5 um for the 77.76 um tile; 4 and 5 u
 placed views at that outline, 7 its routed views, and their overflow is the one-pass probe of
 ``make top-probe`` on the placed database (``block-place.rst``). block-place-6 ran while the
 tile views changed and is left out. The block-clock runs build the clock trunk (Block clock
-trunk): 1 to 7 on the placed database of block-route-2, 8 to 13 on that of the new outline
+trunk): 1 to 7 on the placed database of block-route-2, 8 to 14 on that of the new outline
 with the routed tile's views, 8 with the stock tree. Their rows are after repair, with hold
-at FF. 11 is the kept state; 12 was stopped and 13 not kept.
+at FF. 11 is the kept state; 12 was stopped, and 13 and 14 were not kept.
 
 Bench runs, through ``signoff run signoff/saale_tcl.toml --only design,bench``:
 
