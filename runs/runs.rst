@@ -34,11 +34,11 @@ block-route-1      block   c6c098a  tree       -531.8        -222.9       -3.3  
 block-route-1      block   c6c098a  grt        --            --           --     78,803     --     --      --
 block-route-2      block   806490c  tree       -501.5        -247.0       -2.1   --         --     56,748  61.7%
 block-place-4      block   cd4d448  placed     -26.9         -0.07        --     106,825    --     48,079  41.4%
-                                               (all)                            (probe)
+                                               (all)                             (probe)
 block-place-5      block   cd4d448  placed     -100.3        -0.69        --     84,820     --     48,592  41.5%
-                                                                                (probe)
-block-place-7      block   cd4d448  placed     -133.8 (reg), -2.80 (all)  --     75,815     --     49,089  41.8%
-                                               -294.8 (all)                     (probe)
+                                                                                 (probe)
+block-place-7      block   cd4d448  placed     -133.8 (reg)  -2.80 (all)  --     75,815     --     49,089  41.8%
+                                               -294.8 (all)                      (probe)
 block-clock-1      block   806490c  tree       -334.0        -77.3        +1.5   --         --     49,674  60.2%
 block-clock-2      block   806490c  tree       -334.0        -75.1        +2.6   --         --     49,789  60.2%
 block-clock-3      block   806490c  tree       -327.3        -64.4        +3.0   --         --     49,906  60.5%
