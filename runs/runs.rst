@@ -29,6 +29,10 @@ tile-route-3       tile    c6c098a  routed     -0.9          -0.001       +6.6  
 tile-route-4       tile    c6c098a  routed,    +9.8          0            +8.0   0          0      30,023  69.4%
                                     ECO
 tile-budget-1      tile    c6c098a  routed     -109.5        -2.16        --     0          --     --      --
+tile-route-5       tile    cd4d448  routed,    +10.2         0            +7.0   0          0      32,219  68.7%
+                                    ECO
+tile-route-6       tile    cd4d448  routing    -24.4 (grt)   -0.07        +9.0   0          1      32,212  68.7%
+                                    stopped
 block-route-1      block   c6c098a  placed     -397.7        -101.7       --     --         --     43,046  58.0%
 block-route-1      block   c6c098a  tree       -531.8        -222.9       -3.3   --         --     56,238  61.7%
 block-route-1      block   c6c098a  grt        --            --           --     78,803     --     --      --

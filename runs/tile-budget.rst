@@ -38,6 +38,16 @@ the east pins::
 
 The tighter budget alone does not close the tile's side. The result port needs a register
 of its own, loaded with the head that leaves next, so that the pins are driven from flops,
-or the queues must stand nearer the tiles. Both change the RTL or the floorplan and are the
-next work; the committed SDC keeps the 200 ps budgets of tile-route-4 until then. Not run
-on this database: hold at FF, the ECO stage, the sign-off command and the views.
+or the queues must stand nearer the tiles. Not run on this database: hold at FF, the ECO
+stage, the sign-off command and the views.
+
+The budgets in the SDC
+----------------------
+
+RTL 8648e20 gave the result port its own register, loaded one cycle ahead with the result
+that leaves next, and these budgets went into the committed SDC. The tile built on them at
+RTL cd4d448 (tile-route-5 in ``tile-route.rst``) met them with no ECO on a port path. In
+its sign-off run the worst output was ``res_data[28]``, 41.7 ps inside its 600 ps at SS,
+and its slow view drives ``res_valid`` 455 ps after the clock pin (5 fF), against 620 ps
+here.
+

@@ -182,17 +182,161 @@ was 35 ps there. Hold cells are BUFx2 in runs 1 and 2 and HB4xp67 after. Runs 1 
 give cells, SLVT share and utilization after the tree, runs 3 and 4 after routing. Utilization
 counts cells, taps and the window buffer over the core (4,393 of 6,330 um² in run 4).
 
+tile-route-5
+------------
+
+RTL cd4d448, in which ``res_valid`` and ``res_data`` come from a register loaded one cycle
+ahead (commit 8648e20) and lost tracks wait for the fits started before them. Four things
+changed in the flow at once, each for a cause found in tile-route-4 or tile-budget-1:
+
+* The outline grew to 88.56 x 77.76 um (288 rows), with the same width, the pins on the
+  east edge and the window buffer 24 um from the west edge. The floorplan of tile-route-4
+  held 3,856 um² of cells, taps and window buffer, and 58% of that needs a core 76.0 um
+  tall. On this RTL the floorplan check measured 58.5% at the floorplan (target 58%) and
+  62.5% placed.
+* The SDC carries the block's budgets of tile-budget-1: 400 ps outside every input,
+  500 ps for ``res_credit`` and 600 ps outside every output.
+* The six M5 straps that cross the window buffer's pins are 0.6 um wide, with ten-cut vias
+  to its M4 pins (``flow/tile_window_straps.tcl``).
+* Repair aims 20% under the slew limit (``SLEW_MARGIN = 20``).
+
+The drop of tile-route-4 came from its vias. Each crossing of a 0.12 um strap with one of
+the buffer's 0.096 um M4 stripes took one via of two V4 cuts (5.9 ohm). The sign-off's
+current report put 1.02 mA through the M4 stripe beside the feed point at y = 26.5 um,
+0.78 mA through its via, and little through the stripes further up, since 1.5 um of the
+narrow strap costs as much as a via. We first gave the window's macro grid its own M5
+stripes. pdngen then cut the core straps over the buffer and left the new stripes without
+pins or any join to the rest of the grid, so that was dropped. A wide patch laid over each
+strap was worse in a scratch run of ``analyze_power_grid``, because the solver puts its
+nodes on the centre line of the merged shape and the feed points then missed them. Each
+strap is therefore replaced whole, pin included, and keeps the x of its inner edge, so
+every feed point of the block still lands on it. (With the buffer's 1.5 mW alone, the patch
+took the scratch run's drop from 3.8 to 14.1 mV.) The sign-off's ir check, run alone on the
+tile-route-4 layout with only this change (``--only ir``), gave::
+
+  pass drop/VDD: 0.44757 % (at most 1), 3.13 mV at u_win_ram.u_regfile (28.696, 36.624)
+  pass drop/VSS: 0.67286 % (at most 1), 4.71 mV at u_win_ram.u_regfile (28.696, 36.624)
+
+``u_fit.row_first`` drove 74 gates through one BUFx8 in tile-route-4. In this run the placer's
+repair split it into two BUFx3 of 42 and 33 loads before routing, and at global route its
+worst load saw 195 ps at either corner. The slew margin repaired one net at placement and
+six at global route.
+
+After the tree and its repair, setup was -3.0 ps on 13 endpoints at SS and hold +9.3 ps at
+FF, with none of the worst paths at a port. Global routing met no overflow (32.9% of the
+resources). It started at -63.9 ps on 375 endpoints and its repair ended at -6.4 ps on 21,
+all inside the fit. Detailed routing took 21 minutes at 8 threads and ended with 0
+violations, and the ECO stage moved six cells::
+
+  ECO before slow: setup 0.9 ps, hold 24.4 ps
+  ECO after slow: setup 10.2 ps, hold 24.4 ps
+  ECO after fast: setup 213.8 ps, hold 7.0 ps
+
+``make tile-signoff`` on this layout passed 23 checks (slack, electrical limits, drc, lvs,
+routing, equiv, rtl, ir, power, bench, coverage and mutants among them). The lost run now
+passes gatesim on both netlists, and slew and IR pass, so their pending rows failed as
+empty::
+
+  pass drop/VDD: 0.62271 % (at most 1), 4.36 mV at u_win_ram.u_regfile (28.696, 38.784)
+  pass drop/VSS: 0.54814 % (at most 1), 3.84 mV at u_win_ram.u_regfile (28.696, 38.784)
+  pass slew/func/FF: 0 pins over; worst _45888_/B 0.3085 ns (at most 0.32)
+  pass output_setup/func/SS: 0.041664 ns (at least 0), u_result.res_data[28]$_SDFF_PN0_/QN to res_data[28]
+
+Two checks failed for this layout::
+
+  fail slew/func/TT: 65.362 ps (at most 60), u_fit.post_te[6]$_DFF_P_/CLK; 12 of 3480 pins over
+  fail cell_area_um2: 4339.3, recorded as 4126.1 (within 82.5)
+
+The record check compares with the figures of tile-route-4 and failed on area, wire length
+and endpoints, as the new outline and RTL must. The clock slew came from one leaf of the
+tree below ``u_fit.u_post_gate``. Its tap fell on the window buffer, the tree builder
+legalized the leaf buffer on the macro's east side, and its wire ran round the macro to 12
+registers on the west side, 22 um away. Five more leaves of that tree and of
+``u_fit.sum_clk`` reached four or more sinks across the buffer in the same way. The
+routed views of this layout are in ``build/saale_tile`` for the block.
+
+A second run on the same layout, ``signoff run signoff/saale_tile.toml -j 8 --record --out
+build/signoff/tile_full``, wrote its figures to ``runs/signoff.csv``. By then the checkout
+held RTL 2c8df48 and the testbench of commit 6b21978, and two more checks failed for that
+reason alone::
+
+  fail registers: 166 of 3479 registers' next states differ from the RTL: u_result.ahead_q[0], ...
+  fail synth/test=lost: fails from seed1, seed2, seed3, ones: BENCH FAIL [6977] crossing 274: last result 50 cycles after its last input
+
+The tile has not been built on RTL 2c8df48. These misses, and the clock slew, stand in
+``signoff/pending``.
+
+
+tile-route-6
+------------
+
+The same RTL and flow, run again from the tree with one more step after it: a leaf buffer
+whose sinks all lay across the window buffer was moved beside them, and where four or more
+of a leaf's sinks did, those got a BUFx16f of their own, fed from the net above the leaf::
+
+  Leaf clknet_4_1__leaf_u_fit.post_clk: 10 of 11 sinks across the window buffer to clkbuf_across_2
+  Leaf clknet_4_0__leaf_u_fit.post_clk: buffer moved beside its 12 sinks across the window buffer
+  Leaves across the window buffer: 1 buffers moved, 5 added
+
+After the tree setup was -3.0 ps on 15 endpoints and hold +8.3 ps. Global routing met no
+overflow and ended at -24.4 ps on 14 endpoints, from ``u_fit.sum_te[3]``, whose clock now
+came through one of the new buffers. Detailed routing ended its 64 iterations with one
+short of ``clknet_0_u_fit.amp_clk`` against the window buffer's M4 at its east edge. The
+marker ends where the macro's M4 obstruction ends, 0.1 um inside its boundary::
+
+  violation type: Short
+      srcs: inst:u_win_ram.u_regfile net:clknet_0_u_fit.amp_clk
+      bbox = (32.7250, 42.3360) - (32.7760, 42.3600) on Layer M4
+
+A rip-up of that net and a second detailed route in the same session left three shorts of
+the same kind. We stopped the run before the ECO stage, so its clock slew was not measured,
+and kept the layout of tile-route-5. Neither step is in the committed flow. The next try
+should keep clock buffers and their wires off the macro's east edge (an M4 blockage over
+the whole of its boundary, or a clock buffer placed at least 2 um from it) before the leaf
+step goes in again.
+
+================================  ==============  ==============
+figure                            tile-route-4    tile-route-5
+================================  ==============  ==============
+RTL                               c6c098a         cd4d448
+outline                           88.56 x 73.44   88.56 x 77.76
+port budgets (in, credit, out)    200, 200, 200   400, 500, 600
+utilization at the floorplan      60.9%           58.5%
+WNS after the tree                -0.4 ps         -3.0 ps
+WNS at global route               -14.4 ps        -6.4 ps
+overflow                          0               0
+WNS routed, SS                    +9.8 ps         +10.2 ps
+TNS routed, SS                    0               0
+hold at FF                        +8.0 ps         +7.0 ps
+router violations                 0               0
+cells                             30,023          32,219
+hold cells                        2,432           2,419
+SLVT share                        3.7%            9.4%
+utilization routed                69.4%           68.7%
+IR drop VDD / VSS                 1.15% / 1.24%   0.62% / 0.55%
+worst slew at FF                  328.5 ps        308.5 ps
+tree, 1% to 99%                   210 to 234 ps   209 to 231 ps
+clock latency, skew (sign-off)    239, 25 ps      235, 26 ps
+clock slew at TT (sign-off)       at most 60 ps   65.4 ps
+``res_valid`` in the slow view    900 ps          455 ps
+================================  ==============  ==============
+
+WNS and hold come from ``flow/tile_report.tcl`` (routed: extracted), IR, slew and clock
+figures from the sign-off runs. The clock latency is the mean arrival at the registers at
+SS. ``res_valid`` is the slow view's arc from ``clk`` at 5 fF, and the worst output arc of
+that view is ``res_data[24]`` at 512 ps. Utilization routed counts cells, taps and the
+window buffer over the core (4,607 of 6,708 um²).
+
 What is open
 ------------
 
-* The slew of ``u_fit.row_first`` at FF (328.5 ps against 320 ps). It needs a split of the
-  net or a slew margin for repair before detailed routing, and a new route.
-* IR at the window buffer, 1.15% and 1.24% against 1.0%. Wider or denser straps over it, or
-  feed points nearer to it, were not tried.
-* The select run of gatesim, on both netlists.
-* Hold at FF is +8.0 ps after routing, within 2 ps of the flow's 10 ps margin. Flat timing
-  with the block, which the closing notes put 4 to 6 ps worse, was not run.
-* The worst paths after the tree and at global route are in the fit's operand and
-  reciprocal products (``buffer_et`` and ``buffer_frac`` into ``product_te``,
-  ``track_recip`` into ``scale_high`` and ``scale_low``), 19 to 23 levels deep. Routed, the
-  tile has 9.8 ps of setup slack and nothing more.
+* Clock slew at TT, 65.4 ps against 60 ps, on the 12 registers of one leaf of
+  ``u_fit.post_clk`` whose wire runs round the window buffer (tile-route-5). The step tried
+  in tile-route-6 removes such leaves but left router shorts at the macro's east edge, so
+  it waits for a keep-out there.
+* Hold at FF is +7.0 ps after routing, 3 ps short of the flow's 10 ps margin. Flat timing
+  with the block was not run.
+* The worst paths are still in the fit's products and scaling (``sum_te`` into
+  ``scale_low``, ``buffer_et`` into ``product_te``), 22 to 28 levels deep. Routed, the tile
+  has 10.2 ps of setup slack after the ECO.
+* The worst signal slew at FF is 308.5 ps, 3.6% under the limit.
