@@ -173,3 +173,85 @@ placement (taps), constrained, exceptions and sdc. On block-route-1's tree
 database it had failed exceptions on four bounds of the clock crossings whose
 reason stood only above their group; each now has its own.
 
+
+block-route-3: the new outline through its tree and global routing
+------------------------------------------------------------------
+
+``make top-cts`` rebuilt the block from synthesis on RTL 2c8df48 (the tile's result order
+changed, the block's own RTL as in cd4d448) with the tile's routed views, the placement
+scripts of block-place-7 and the clock trunk of commit cb2b354 (Block clock trunk). After the
+tree and repair (``report_cts``)::
+
+  slack slow  setup   -115.5 ps (3 endpoints failing)  hold      5.6 ps (0 failing)
+  slack fast  setup    133.3 ps (0 endpoints failing)  hold      0.9 ps (0 failing)
+  path setup   -115.5 ps  depth 12  g_tile[0].u_tile/res_valid -> u_collect.g_queue[0].u_head_gate.u_icg/ENA
+  path setup    -85.1 ps  depth 11  g_tile[0].u_tile/res_valid -> u_collect.g_queue[0].u_tail_gate.u_icg/ENA
+  path setup    -64.7 ps  depth  7  u_collect.res_credit[0]$_SDFF_PN0_/QN -> g_tile[0].u_tile/res_credit
+  clock arrival registers 10506  min  591.6  mean  641.5  max  687.2 ps
+  cells cells 59972 L 28640 R 30942 SL 390 other 0 hold 9209 clock 909
+
+The tiles' pins arrive at about 405 ps, 236 ps ahead of the registers' mean, so the tiles'
+scan outputs, the worst ports of block-place-7 with ideal clocks, now pass. The three
+endpoints that fail are tile 0's result valid into its queue's gates and the queue's credit
+back to tile 0, each about 660 um of wire.
+
+Global routing (``make top-grt``, 8 threads) came much closer than the trial on the placed
+database of block-place-7, since the tree's database carries the tree and the repaired nets
+in place of the ideal clock nets. Its congestion reports, each listing every overflowing
+gcell:
+
+==========================================  ==========  ========  ===========
+congestion report                           overflow    gcells    horizontal
+==========================================  ==========  ========  ===========
+first round, iteration 5                    2,765       1,868     1,209
+first round, iteration 10                   876         607       --
+second round, iteration 5                   928         712       --
+second round, iteration 10                  689         510       426
+third round, iteration 5                    933         721       659
+third round, iteration 10                   701         520       434
+==========================================  ==========  ========  ===========
+
+After the first 15 iterations the router took the double-width rule off the trunk net
+``clock_trunk__3_net`` and started again, and after the second off a word gate's clock net
+(``GRT-0273``). What is left lies beside both SRAM pairs, in the strip (x = 90 to 120 um)
+and over the tiles' east edge, and is now mostly horizontal, one track over a gcell at the
+SRAMs' west edge, where the template and write wires turn to their pins::
+
+  violation type: Horizontal congestion
+          comment: capacity:8 usage:9 overflow:1
+          bbox = (108.8700, 504.4500) - (109.4400, 505.0200) on Layer -
+
+The overflow went up and down between 689 and 933 tracks over the three rounds, so we stopped
+the stage in its third round, after more than 40 iterations and about an hour. It wrote no
+global-route database, and the stage's repair, the timing at global route, detailed routing,
+fill, the GDS and the routed picture were not made.
+
+The rest beside the SRAMs is the set's own wiring: each gcell row of the strip beside an SRAM
+pair carries the horizontal stubs of about five tile pins and four SRAM pins, the fan-out
+buffers' stubs and the cells' own wiring, under the vertical template, write and read-back
+trunks. A next floorplan has to thin this out beside the SRAM pairs, for instance by moving
+the record stores and the read-back path away from them, or by giving each tile pair its
+own copy of the template output register, which is an RTL change. Holding the record stores
+beyond the SRAM pairs was tried once on a placement and did not converge in global placement
+(Block placement, block-place-7).
+
+========================  ===================  ===================  ====================
+figure                    block-route-2,       block-route-3,       block-route-3,
+                          tree (806490c)       tree (2c8df48)       global route
+========================  ===================  ===================  ====================
+outline                   130.68 x 653.4 um    143.1 x 715.5 um     143.1 x 715.5 um
+clock                     stock tree           trunk                trunk
+setup WNS at SS           -501.5 ps            -115.5 ps            not reached
+setup TNS at SS           -247.0 ns            -0.27 ns             not reached
+hold WNS at FF            -2.1 ps (1 failing)  +0.9 ps              not reached
+clock, registers          504 to 649 ps,       592 to 687 ps,       --
+                          mean 557 ps          mean 642 ps
+global-route overflow     not run (78,803 in   --                   689 to 933 tracks
+                          block-route-1)                            after 15 to 43
+                                                                    iterations, stopped
+DRC                       not run              not run              not run
+cells                     56,748 (12,559       59,972 (9,209        --
+                          hold)                hold)
+utilization               61.7%                43.9%                --
+SLVT                      7.1%                 0.7%                 --
+========================  ===================  ===================  ====================

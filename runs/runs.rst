@@ -59,6 +59,10 @@ block-clock-12     block   cd4d448  tree,      --            --           --    
                                     stopped
 block-clock-13     block   cd4d448  tree       -112.0        -0.68        +11.8  --         --     59,722  43.9%
 block-clock-14     block   cd4d448  tree       -145.8        -0.37        -8.1   --         --     54,124  43.0%
+block-route-3      block   2c8df48  tree       -115.5        -0.27        +0.9   --         --     59,972  43.9%
+block-route-3      block   2c8df48  global     --            --           --     689 to     --     --      --
+                                    route,                                       933
+                                    stopped
 =================  ======  =======  =========  ============  ===========  =====  =========  =====  ======  =============
 
 "reg" is register to register. "all" adds the scan paths, which the flow's own mode times
@@ -72,7 +76,10 @@ used the tile views rewritten after the tile's ECO and stops after its tree. The
 to -7 runs have the outline of 143.1 x 715.5 um for the 77.76 um tile; 4 and 5 used the tile's
 placed views at that outline, 7 its routed views, and their overflow is the one-pass probe of
 ``make top-probe`` on the placed database (``block-place.rst``). block-place-6 ran while the
-tile views changed and is left out. The block-clock runs build the clock trunk (Block clock
+tile views changed and is left out. block-route-3 was rebuilt from synthesis on RTL 2c8df48
+with the scripts of block-place-7 and the trunk of block-clock-11, and its global routing was
+stopped in its third round of 15 iterations with the overflow shown (``block-route.rst``).
+The block-clock runs build the clock trunk (Block clock
 trunk): 1 to 7 on the placed database of block-route-2, 8 to 14 on that of the new outline
 with the routed tile's views, 8 with the stock tree. Their rows are after repair, with hold
 at FF. 11 is the kept state; 12 was stopped, and 13 and 14 were not kept.

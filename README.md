@@ -54,9 +54,12 @@ The figures come from the runs listed in `runs/runs.rst`, with a record of each.
   `res_valid` 620 ps after its clock but still misses its own side by 110 ps once routed,
   so the result port needs a register of its own (`runs/tile-budget.rst`). The RTL has it
   since commit 8648e20, with no added cycle, but the tile has not been built on it.
-- The block's global routing overflowed (78,803 tracks) in the strip between the tiles and
-  the SRAM column, where the fetch units, the record stores and the template wires route.
-  The floorplan must give them room.
+- The block's global routing does not converge. On the outline of 143.1 x 715.5 um, with
+  a strip of 19.1 um beside the SRAMs and the template wires buffered across it, five
+  iterations left 2,765 tracks of overflow (78,803 on the old outline), and over three
+  rounds of 15 the overflow stayed between 689 and 933 tracks, all beside the SRAM pairs,
+  so the stage was stopped (block-route-3). The wiring beside the SRAM pairs has to thin
+  out further (`runs/block-route.rst`).
 - The block's clock tree reaches its registers at 504 to 649 ps (block-route-2), over the
   595 ps limit before the tiles' own 239 ps are added for their registers.
 - The tile's starting utilization is 60.9% against 58%, since the lost-track logic; its
