@@ -135,10 +135,17 @@ starting utilization (60.9% against 58%), with chains of 1,683 and 1,682 flops. 
 earlier clone (2b60868) had failed that check on the same utilization and on chains that
 the trace could not follow through the delay cell at ``scan_in``.
 
+CI, ``.ci/run`` on a clean clone of commit ecebb6c with an empty HOME: 26 minutes 28 s, while
+the block's global routing (8 threads) and a tile run (6 threads) shared the machine. Every
+function check passed at both levels, mutants and coverage included (the block's mutants took
+600 s), both early runs passed, the tile's floorplan check passed at 58.3%, and the block's
+ended OPEN on its listed starting utilization (38.3% against 52%), with chains of 1,740 flops
+in the tile and 5,259 and 5,258 in the block.
+
 The tile-route runs are described in ``tile-route.rst``, with the tree, global-route and
 sign-off figures of each.
 
-Records: ``tile-place.rst``, ``tile-route.rst``, ``tile-budget.rst``, ``block-place.rst``, ``block-route.rst``, ``latency.rst``,
+Records: ``tile-place.rst``, ``tile-route.rst``, ``tile-budget.rst``, ``block-place.rst``, ``block-clock.rst``, ``block-route.rst``, ``latency.rst``,
 ``mutants.rst``, ``views.rst``, ``own-checks.rst`` and ``num_hyp.rst``.
 
 The scan shift, reset, flat timing, clock and area checks of the project, with their runs
