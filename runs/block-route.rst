@@ -226,6 +226,10 @@ the stage in its third round, after more than 40 iterations and about an hour. I
 global-route database, and the stage's repair, the timing at global route, detailed routing,
 fill, the GDS and the routed picture were not made.
 
+More horizontal tracks do not help. A trial of the router on the tree's database with M2
+losing 20% and M4 10% of their tracks (in place of 25% and 20%) left 2,867 and 1,003 tracks
+after 5 and 10 iterations, against 2,765 and 876 in the flow, and was stopped.
+
 The rest beside the SRAMs is the set's own wiring: each gcell row of the strip beside an SRAM
 pair carries the horizontal stubs of about five tile pins and four SRAM pins, the fan-out
 buffers' stubs and the cells' own wiring, under the vertical template, write and read-back
