@@ -78,8 +78,9 @@ reason = "outside reset pins, each into its own two-flop synchroniser"
 
 # Supply bumps. The chip's bump plan is not yet drawn, so the block is fed as
 # from an assumed array over it: bumps of 16 um, each rail's 50 um apart in y
-# in two columns, VDD and VSS rows 25 um apart. A bump lands on the one M9
-# strap of its net under it, with three points along the strap.
+# in two columns, VDD and VSS rows 25 um apart, up the whole 715.5 um of the
+# die. A bump lands on the one M9 strap of its net under it, with three points
+# along the strap.
 [power]
 sources.VDD = [
   ["M9", 28.08, 14.00], ["M9", 28.08, 20.00], ["M9", 28.08, 26.00], ["M9", 88.08, 14.00], ["M9", 88.08, 20.00], ["M9", 88.08, 26.00],
@@ -95,6 +96,7 @@ sources.VDD = [
   ["M9", 28.08, 514.00], ["M9", 28.08, 520.00], ["M9", 28.08, 526.00], ["M9", 88.08, 514.00], ["M9", 88.08, 520.00], ["M9", 88.08, 526.00],
   ["M9", 28.08, 564.00], ["M9", 28.08, 570.00], ["M9", 28.08, 576.00], ["M9", 88.08, 564.00], ["M9", 88.08, 570.00], ["M9", 88.08, 576.00],
   ["M9", 28.08, 614.00], ["M9", 28.08, 620.00], ["M9", 28.08, 626.00], ["M9", 88.08, 614.00], ["M9", 88.08, 620.00], ["M9", 88.08, 626.00],
+  ["M9", 28.08, 664.00], ["M9", 28.08, 670.00], ["M9", 28.08, 676.00], ["M9", 88.08, 664.00], ["M9", 88.08, 670.00], ["M9", 88.08, 676.00],
 ]
 sources.VSS = [
   ["M9", 46.08, 39.00], ["M9", 46.08, 45.00], ["M9", 46.08, 51.00], ["M9", 106.08, 39.00], ["M9", 106.08, 45.00], ["M9", 106.08, 51.00],
@@ -110,4 +112,5 @@ sources.VSS = [
   ["M9", 46.08, 539.00], ["M9", 46.08, 545.00], ["M9", 46.08, 551.00], ["M9", 106.08, 539.00], ["M9", 106.08, 545.00], ["M9", 106.08, 551.00],
   ["M9", 46.08, 589.00], ["M9", 46.08, 595.00], ["M9", 46.08, 601.00], ["M9", 106.08, 589.00], ["M9", 106.08, 595.00], ["M9", 106.08, 601.00],
   ["M9", 46.08, 639.00], ["M9", 46.08, 645.00], ["M9", 46.08, 651.00], ["M9", 106.08, 639.00], ["M9", 106.08, 645.00], ["M9", 106.08, 651.00],
+  ["M9", 46.08, 689.00], ["M9", 46.08, 695.00], ["M9", 46.08, 701.00], ["M9", 106.08, 689.00], ["M9", 106.08, 695.00], ["M9", 106.08, 701.00],
 ]
