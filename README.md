@@ -10,72 +10,67 @@ buffer) and `saale_tcl`, the block, with four 256x256 template SRAMs.
 
 <img src="runs/saale_tile_routed.png" height="280" alt="saale_tile routed">
 
-The tile as routed (run tile-route-4): the window buffer 24 um from the west edge, the
-ports on the east edge facing the block's macro column, M5 straps every 2.7 um.
+The tile as routed (run tile-route-5): the window buffer 24 um from the west edge under
+wide M5 straps, the ports on the east edge facing the block's macro column.
 
-**The design is not signed off.** The tile is routed to GDS, and its full sign-off run
-passes 24 checks (DRC and LVS among them) and failed three: slew at FF on one net, IR drop,
-and the gate-level select run, a testbench fault since fixed (the lost run's latency miss,
-fixed in the RTL since, still fails on the tile's netlists). The block is placed and has a clock tree, but its global routing
-overflowed, its tile result paths miss setup by up to 530 ps, and it has no final
-database, so most of its sign-off checks cannot run. Every miss stands in
-`signoff/pending` with its figure. The RTL is not frozen.
+**The design is not signed off.** The tile (88.56 x 77.76 um) is routed to GDS with setup
+and hold met, and its sign-off run passes 22 checks, DRC and LVS among them. It still misses
+the clock slew limit at TT on one leaf, and the routed tile is of RTL cd4d448, one commit
+older than the RTL (results by age, 2c8df48), so the rtl and gate-level checks fail on it.
+The block (143.1 x 715.5 um) is placed and has its clock trunk, with three setup misses
+between tile 0 and the collection queues after the tree. Its global routing has not
+converged (689 tracks of overflow at best), so it has no final database and most of its
+sign-off checks cannot run. Every miss stands in `signoff/pending` with its figure. The
+RTL is not frozen.
 
 ## Targets
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
-| `clk` 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | tile +9.8 ps in the sign-off run of the routed tile; block -501.5 ps after its tree (tile results to the collection queues) | tile-route-4 (c6c098a), block-route-2 (806490c) |
-| hold at FF, 8 ps | tile +8.0 ps in its sign-off run; block -2.1 ps after its tree | tile-route-4, block-route-2 |
-| `axi_clk` 500 MHz asynchronous, scan shift 100 MHz, functional and shift modes | in the SDCs; the tile's sign-off passes sdc, constrained, exceptions and crossings in both modes | `make tile-signoff`, tile-route-4 |
-| port budgets 550 / 500 / 500 / 450 / 900 ps | in the block's SDC; not timed on a routed block | |
-| insertion delay 595 ps, skew 100 ps | tile: 239 ps latency and 25 ps skew in its sign-off run (its own budget 260 and 40 ps); block registers 504 to 649 ps after its tree, before the tiles' own trees (**missed**) | tile-route-4, block-route-2 |
+| `clk` 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | tile +10.2 ps routed and extracted; block -115.5 ps after its tree, on three endpoints between tile 0 and its collection queue (all others met) | tile-route-5 (cd4d448), block-route-3 (RTL 2c8df48, tile views of tile-route-5) |
+| hold at FF, 8 ps | tile +7.0 ps routed; block +0.9 ps after its tree | tile-route-5, block-route-3 |
+| `axi_clk` 500 MHz asynchronous, scan shift 100 MHz, functional and shift modes | in the SDCs; the tile's sign-off passes sdc, constrained, exceptions and crossings in both modes | tile sign-off of tile-route-5 |
+| port budgets 550 / 500 / 500 / 450 / 900 ps | in the block's SDC, counted from the registers' mean clock arrival; not timed on a routed block | |
+| insertion delay 595 ps, skew 100 ps | tile: 235 ps latency and 26 ps skew in its sign-off run; block: flat insertion 585 to 680 ps and flat skew 95 ps in the placement estimate with the clock trunk (**missed** by 85 ps) | tile-route-5, block-clock-11 |
 | outline 5:1, long side north-south | 143.1 x 715.5 um | block-place-7 |
-| utilization 58% tile, 52% block (starting) | at the floorplan: tile 60.9% (**missed**, listed), block 38.3% in block-place-7 (**missed**, listed); tile 69.4% routed, block 61.7% after its tree | CI placement of 90baba5, tile-route-4, block-route-2 |
+| utilization 58% tile, 52% block (starting) | tile 58.5%, block 38.3% (**missed**, listed: the 5:1 column of eight tiles sets the outline) | tile-route-5, block-place-7 |
 | channels at most 10 um | 6.48 um | block-place-7 |
-| layers: tiles M1-M5, block M7, power M8-M9 | tile routed on M2 to M5, sign-off routing check passes; block not routed | tile-route-4 |
-| SLVT at most 32% of cells | tile 3.7%, block 7.1% | tile-route-4, block-route-2 |
-| static IR drop 3% a rail (1% tile, 2% block) | tile 1.15% VDD, 1.24% VSS (**missed**, at the window buffer); block not run | tile-route-4 |
-| 40 tracks a crossing | 40 | bench-7 (e23edce) |
-| last result within 48 cycles | 45 in the workload and the lost run, at most 45 in every run | bench-11 (RTL cd4d448) |
-| about 208,000 placed cells | about 297,000 (8 x 30,023 routed tiles + 56,748 block cells after the tree, 12,559 of them hold buffers) | tile-route-4, block-route-2 |
-| Liberty models within 3% or 10 ps | routed tile views within 9.6 ps at SS, TT and FF (`scripts/check_model.py`); the block's views not written from a routed block | `runs/views.rst` |
-| abutment of two copies | pin geometry and seam timing checked on views of the placed block only (`scripts/check_abutment.py`) | `runs/views.rst` |
+| layers: tiles M1-M5, block M7, power M8-M9 | tile routed on M2 to M5, sign-off routing check passes; block not routed | tile-route-5 |
+| SLVT at most 32% of cells | tile 9.4%, block 0.7% after its tree | tile-route-5, block-route-3 |
+| static IR drop 3% a rail (1% tile, 2% block) | tile 0.62% VDD, 0.55% VSS; block not run | tile-route-5 |
+| 40 tracks a crossing | 40 | bench-15 (RTL 2c8df48) |
+| last result within 48 cycles | at most 45 in every run, with the lost crossing between a late and an early one at 42 | bench-15 (RTL 2c8df48) |
+| about 208,000 placed cells | about 318,000 (8 x 32,219 routed tiles + 59,972 block cells after the tree, 9,209 of them hold buffers) | tile-route-5, block-route-3 |
+| Liberty models within 3% or 10 ps | routed tile views of tile-route-4 within 9.6 ps at SS, TT and FF (`scripts/check_model.py`), not rerun on tile-route-5; the block's views not written from a routed block | `runs/views.rst` |
+| abutment of two copies | checked on views of the placed block of the old outline only (`scripts/check_abutment.py`) | `runs/views.rst` |
+| mutants and coverage | tile 29 of 30 and 18 of 20, block 29 of 30 and 18 of 20, lines and branches 100% at both levels; survivors listed in `runs/mutants.rst` | bench-15 (RTL 2c8df48) |
 
 The figures come from the runs listed in `runs/runs.rst`, with a record of each.
 
 ## What is open
 
-- The block's tile interface does not close. The tile's result port is its queue head,
-  and the tile's SDC left it only 200 ps outside, so the routed tile drives `res_valid`
-  900 ps after its clock pin, while the collection queues stand in the south strip up to
-  545 um away. The tile's port budgets must be derived from the floorplan's wire lengths
-  (`runs/block-route.rst`). A tile built on budgets derived from the floorplan drives
-  `res_valid` 620 ps after its clock but still misses its own side by 110 ps once routed,
-  so the result port needs a register of its own (`runs/tile-budget.rst`). The RTL has it
-  since commit 8648e20, with no added cycle, but the tile has not been built on it.
 - The block's global routing does not converge. On the outline of 143.1 x 715.5 um, with
   a strip of 19.1 um beside the SRAMs and the template wires buffered across it, five
   iterations left 2,765 tracks of overflow (78,803 on the old outline), and over three
   rounds of 15 the overflow stayed between 689 and 933 tracks, all beside the SRAM pairs,
-  so the stage was stopped (block-route-3). The wiring beside the SRAM pairs has to thin
-  out further (`runs/block-route.rst`).
-- The block's clock tree reaches its registers at 504 to 649 ps (block-route-2), over the
-  595 ps limit before the tiles' own 239 ps are added for their registers.
-- The tile's starting utilization is 60.9% against 58%, since the lost-track logic; its
-  outline grows with the block's new floorplan.
-- The lost run's late order passes on the RTL since lost tracks wait for the fits started
-  before them (`runs/latency.rst`), and coverage and mutants run again (bench-12); the
-  gate-level lost runs wait for a netlist of that RTL.
-- The tile misses its IR share (1.15% and 1.24% against 1.0%) and the slew limit at FF on
-  one high-fanout net (`u_fit.row_first`). The gate-level select run failed from a random
-  start because the testbench fitted records against template addresses never written; the
-  testbench is fixed and the select run passes on both tile netlists.
+  so the stage was stopped (block-route-3, `runs/block-route.rst`). Detailed routing, GDS,
+  the block's sign-off run, its hand-off views, and the flat timing, clock, scan-shift and
+  reset checks on a routed block have not run. `make signoff` has not run end to end.
+- After the block's tree, tile 0's `res_valid` misses the clock gate of its collection
+  queue in the south strip by 115.5 ps and `res_credit` misses tile 0 by 64.7 ps. The tile's
+  output arc is load dependent (534 ps at 14 fF) and the wire crosses about 650 um.
+- The flat clock insertion misses 595 ps by 85 ps in the placement estimate, which takes
+  every clock wire as M5 (`runs/block-clock.rst`). The clock pin stands at the west corner
+  of the south edge, 89 um from the strip where the trunk runs.
+- The tile misses the clock slew limit at TT on the 12 registers of one leaf whose buffer
+  was legalised on the far side of the window buffer (65.4 ps against 60 ps).
+- The tile and the block have not been built on RTL 2c8df48, which orders a tile's results
+  by age and lets a fit start past a lost track without a place; the bench passes on it.
+- The window buffer reuses a bank on the edge of its last read in 8 of the 12 runs, so the
+  results rely on the register file returning the old word, which the kit's views do not
+  state (Saale-TCL specification, section Window buffer).
 - `NUM_HYP` stays 2, which keeps the twelve SRAM macros of the requirements, although 1
   lies nearer the cell target (`runs/num_hyp.rst`).
-- Not built yet: the block's routing, GDS and hand-off views (`flow/block_views.tcl` is
-  written and was run on the placed block only), the flat timing, clock, scan-shift and
-  reset checks on a routed block. `make signoff` is written but has not run end to end.
 
 ## Layout of the repository
 
@@ -106,7 +101,7 @@ and is never committed.
     make tile-views         # tile: tree, routing, ECO, GDS and the routed views
     make tile-signoff       # the sign-off command on the routed tile
     make top-place          # block: synthesis, floorplan and placement on the tile views
-    make top-cts            # block: the clock tree (global routing does not converge yet)
+    make top-cts            # block: the clock trunk and tree
     make check              # the floorplan and scan check of both levels
     make own-checks         # scan shift, reset, flat timing, clock and area on the final databases
     make signoff            # every level to GDS, the sign-off command, views and own checks
