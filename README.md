@@ -69,6 +69,10 @@ The figures come from the runs listed in `runs/runs.rst`, with a record of each.
 - The window buffer reuses a bank on the edge of its last read in 8 of the 12 runs, so the
   results rely on the register file returning the old word, which the kit's views do not
   state (Saale-TCL specification, section Window buffer).
+- The block's M8 straps stand 20 um apart, but the tiles repeat every 84.24 um, so the via
+  rows onto the tiles' M5 straps fall at different heights in each tile, and tiles 0 and 5
+  get only three VDD rows with about 18 um unfed at the top. The tile's IR run assumes the
+  20 um pitch; a pitch of 16.848 um would give every tile the same five rows.
 - `NUM_HYP` stays 2, which keeps the twelve SRAM macros of the requirements, although 1
   lies nearer the cell target (`runs/num_hyp.rst`).
 
