@@ -340,3 +340,49 @@ What is open
   ``scale_low``, ``buffer_et`` into ``product_te``), 22 to 28 levels deep. Routed, the tile
   has 10.2 ps of setup slack after the ECO.
 * The worst signal slew at FF is 308.5 ps, 3.6% under the limit.
+
+tile-route-7: RTL 2c8df48
+-------------------------
+
+RTL 2c8df48 (results by age) came after tile-route-5 had started, so the routed tile of
+the main build and the block's tile views stay of RTL cd4d448. We built the tile again on
+commit ecebb6c (RTL 2c8df48, the flow of tile-route-5) in a second checkout with a build
+folder of its own, through ``make tile-views`` (placement at 4 threads, the rest at 6), and
+ran ``signoff run signoff/saale_tile.toml`` on it. Its views were not given to the block.
+
+The new result logic itself timed with margin: the worst path through it, ``res_credit``
+into the result register, has 8.5 ps after routing. But the fit's amplitude product came out
+worse on this placement, and the ECO stage, which only swaps thresholds on paths within
+5 ps of a miss, could not recover it::
+
+  path setup    -71.9 ps  depth 26  u_fit.sum_te[20]$_DFF_P_/QN -> u_fit.scale_low[50]$_DFF_P_/D
+  ECO round 4: 6 paths within 5.0 ps, 0 cells swapped
+  fail setup/func/SS: -0.071905 ns (at least 0) ... 5 of 7050 endpoints miss, by 0.2412 ns in all
+
+The same path had 10.2 ps in tile-route-5, so a placement of the fit datapath that varies
+with the netlist decides it, and the tile needs a setup ECO that can resize and buffer on
+the routed database, not only swap thresholds.
+
+================================  ==============  ==============
+figure                            tile-route-5    tile-route-7
+================================  ==============  ==============
+RTL                               cd4d448         2c8df48
+setup at SS after the tree        -3.0 ps         -11.6 ps
+setup at SS routed, after ECO     +10.2 ps        -71.9 ps (5 endpoints)
+hold at FF routed                 +7.0 ps         +6.7 ps
+router violations                 0               0
+cells                             32,219          31,903
+SLVT share                        9.4%            9.1%
+utilization routed                68.7%           68.3%
+IR drop VDD / VSS                 0.62% / 0.55%   0.62% / 0.55%
+clock latency, skew (sign-off)    235, 26 ps      238, 29 ps
+clock slew at TT (sign-off)       65.4 ps         70.1 ps
+sign-off checks passed            22              22
+================================  ==============  ==============
+
+The sign-off run failed slack (above), and clocks on the slew at TT again, now 70.1 ps on
+the 12 registers of a leaf that ends at ``u_fit.sum_te[25]``. It passed rtl, equiv and the
+gate-level runs, the lost run included, on both netlists of this RTL, and drc, lvs, ir,
+electrical, bench, coverage and mutants. The pending list now follows this build, since a
+clean checkout builds this RTL. Not run on this tile: the views' model check and flat timing
+with the block.
