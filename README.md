@@ -13,21 +13,22 @@ buffer) and `saale_tcl`, the block, with four 256x256 template SRAMs.
 The tile as routed (run tile-route-5): the window buffer 24 um from the west edge under
 wide M5 straps, the ports on the east edge facing the block's macro column.
 
-**The design is not signed off.** The tile (88.56 x 77.76 um) is routed to GDS with setup
-and hold met, and its sign-off run passes 22 checks, DRC and LVS among them. It still misses
-the clock slew limit at TT on one leaf, and the routed tile is of RTL cd4d448, one commit
-older than the RTL (results by age, 2c8df48), so the rtl and gate-level checks fail on it.
-The block (143.1 x 715.5 um) is placed and has its clock trunk, with three setup misses
-between tile 0 and the collection queues after the tree. Its global routing has not
-converged (689 tracks of overflow at best), so it has no final database and most of its
-sign-off checks cannot run. Every miss stands in `signoff/pending` with its figure. The
-RTL is not frozen.
+**The design is not signed off.** The tile (88.56 x 77.76 um) is routed to GDS. On RTL
+cd4d448 (tile-route-5) it meets setup and hold and passes 22 sign-off checks, DRC and LVS
+among them. Built again on the current RTL 2c8df48 (tile-route-7), it passes rtl, equiv and
+the gate-level runs as well, but misses setup by 71.9 ps on five endpoints of the fit's
+amplitude product, and both builds miss the clock slew limit at TT on one leaf. The block
+(143.1 x 715.5 um) is placed on the tile views of tile-route-5 and has its clock trunk,
+with three setup misses between tile 0 and the collection queues after the tree. Its global
+routing has not converged (689 tracks of overflow at best), so it has no final database
+and most of its sign-off checks cannot run. Every miss stands in `signoff/pending` with its
+figure. The RTL is not frozen.
 
 ## Targets
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
-| `clk` 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | tile +10.2 ps routed and extracted; block -115.5 ps after its tree, on three endpoints between tile 0 and its collection queue (all others met) | tile-route-5 (cd4d448), block-route-3 (RTL 2c8df48, tile views of tile-route-5) |
+| `clk` 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | tile +10.2 ps routed and extracted on RTL cd4d448, -71.9 ps on RTL 2c8df48 (tile-route-7, **missed**); block -115.5 ps after its tree, on three endpoints between tile 0 and its collection queue (all others met) | tile-route-5 (cd4d448), block-route-3 (RTL 2c8df48, tile views of tile-route-5) |
 | hold at FF, 8 ps | tile +7.0 ps routed; block +0.9 ps after its tree | tile-route-5, block-route-3 |
 | `axi_clk` 500 MHz asynchronous, scan shift 100 MHz, functional and shift modes | in the SDCs; the tile's sign-off passes sdc, constrained, exceptions and crossings in both modes | tile sign-off of tile-route-5 |
 | port budgets 550 / 500 / 500 / 450 / 900 ps | in the block's SDC, counted from the registers' mean clock arrival; not timed on a routed block | |
@@ -62,10 +63,13 @@ The figures come from the runs listed in `runs/runs.rst`, with a record of each.
 - The flat clock insertion misses 595 ps by 85 ps in the placement estimate, which takes
   every clock wire as M5 (`runs/block-clock.rst`). The clock pin stands at the west corner
   of the south edge, 89 um from the strip where the trunk runs.
-- The tile misses the clock slew limit at TT on the 12 registers of one leaf whose buffer
-  was legalised on the far side of the window buffer (65.4 ps against 60 ps).
-- The tile and the block have not been built on RTL 2c8df48, which orders a tile's results
-  by age and lets a fit start past a lost track without a place; the bench passes on it.
+- The tile misses the clock slew limit at TT on the 12 registers of one leaf (65.4 ps in
+  tile-route-5, where the leaf's buffer was legalised on the far side of the window buffer,
+  and 70.1 ps in tile-route-7).
+- On RTL 2c8df48 the tile misses setup by 71.9 ps on the fit's amplitude product
+  (`u_fit.sum_te` into `u_fit.scale_low`), which met in tile-route-5; the tile's ECO stage
+  only swaps thresholds and needs a resizing and buffering step on the routed database. The
+  block has not been built on tile views of that RTL.
 - The window buffer reuses a bank on the edge of its last read in 8 of the 12 runs, so the
   results rely on the register file returning the old word, which the kit's views do not
   state (Saale-TCL specification, section Window buffer).
