@@ -2,8 +2,8 @@
 source $::env(PROJECT_ROOT)/flow/sram_clock_attach.tcl
 
 # PROPAGATED CLOCKS
-# The moves below read arrivals as the sign-off helper does, mean of early
-# and late, which the SDC sources only later.
+# The moves below read arrivals as the sign-off command's SDC procedures do,
+# mean of early and late, which the SDC sources only later.
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

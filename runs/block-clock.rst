@@ -6,7 +6,7 @@ These runs replace the stock tree builder's tree of ``clk`` with the trunk of
 Each run is the flow's tree step (``do-cts``) on a placed database, followed by
 ``flow/top_report.tcl``. Timing uses placement estimates, setup at SS and hold
 at FF after repair. An arrival is the mean of the early and late latency at
-SS, as the sign-off helper takes it. The flat insertion of a tile's registers
+SS, as the sign-off command's SDC procedures take it. The flat insertion of a tile's registers
 is its pin's arrival plus its model's clock tree path (181 to 223 ps on the
 new tile, 180 to 225 ps on the old one).
 
