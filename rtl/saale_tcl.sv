@@ -379,17 +379,22 @@ module saale_tcl
   end
 
   // RESULTS
+  // Each tile's result and its credit pass one register beside the tile, since
+  // the queues stand at the south edge, up to 650 um from the tiles.
   logic [NUM_TILES-1:0]            tile_res_valid;
   logic [NUM_TILES-1:0][RES_W-1:0] tile_res_data;
   logic [NUM_TILES-1:0]            tile_res_credit;
+  logic [NUM_TILES-1:0]            queue_valid;
+  logic [NUM_TILES-1:0][RES_W-1:0] queue_data;
+  logic [NUM_TILES-1:0]            queue_credit;
 
   saale_collect u_collect (
     .clk          (clk),
     .rst_n        (unit_rst_n[COLLECT_RESET]),
     .test_mode    (test_mode),
-    .tile_valid   (tile_res_valid),
-    .tile_data    (tile_res_data),
-    .res_credit   (tile_res_credit),
+    .tile_valid   (queue_valid),
+    .tile_data    (queue_data),
+    .res_credit   (queue_credit),
     .res_valid    (res_valid),
     .res_data     (res_data),
     .result_count (result_count),
@@ -398,6 +403,20 @@ module saale_tcl
 
   // TILES
   for (genvar t = 0; t < NUM_TILES; t++) begin : g_tile
+    always_ff @(posedge clk) begin
+      if (!tile_rst_n[t]) begin
+        queue_valid[t]     <= 1'b0;
+        tile_res_credit[t] <= 1'b0;
+      end else begin
+        queue_valid[t]     <= tile_res_valid[t];
+        tile_res_credit[t] <= queue_credit[t];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      queue_data[t] <= tile_res_data[t];
+    end
+
     saale_tile u_tile (
       .clk            (clk),
       .rst_n          (tile_rst_n[t]),
