@@ -72,10 +72,12 @@ C4    An AXI reset between the two writes of a        medium    A commit that th
                                                                 again, as the interface states.
 ====  ==============================================  ========  ==============================================  ==============================================
 
-The latency recount from the RTL stages gives the last result at T+43 in the worst orders
-after an idle tile. The testbench measures up to 45 at full load, where lost cycles carry
-into later crossings, and 46 in the lost run (run bench-4). The Saale-TCL
-specification, section Latency, lists the stages and both effects.
+The latency recount from the RTL stages gives the last result at T+44 in the worst orders
+after an idle tile, with the relay registers on the tiles' results (RTL df1bb00), which
+leaves exactly the 4 cycles of margin. The testbench measures up to 46 at full load, where
+lost cycles carry into later crossings, in the workload, errors, resets, registers and lost
+runs (run bench-16, one cycle more than bench-15 in every run). The Saale-TCL specification,
+section Latency, lists the stages and both effects.
 
 One change to the architecture came later, from the testbench rather than from this review.
 The lost run missed the bound (50 cycles) because records of tracks that could no longer
@@ -122,6 +124,11 @@ N8    The block's utilization is 38.3% against the    medium    Kept, and listed
       starting target of 52%.                                   outline of 130.68 x 653.40 um failed global     listed.
                                                                 routing (block-route-1).
 N9    The specification gave no tile port budgets,    medium    The budgets and their reference are given in    The tile's sign-off run, and the block's port
-      and ``res_credit`` to tile 0 has little room.             the specification (Tile ports).                 checks on the routed block (not run yet).
+      and ``res_credit`` to tile 0 has little room.             the specification (Tile ports). After the       checks on the routed block (not run yet).
+                                                                block's tree missed by 115.5 ps on tile 0's     The relays: ``+test=order`` and the other
+                                                                result and 64.7 ps on its credit                bench runs at 46 cycles (bench-16); no block
+                                                                (block-route-3), a relay register beside each   built on RTL df1bb00.
+                                                                tile on both (RTL df1bb00, Result
+                                                                collection).
 N10   The size table gave one result queue of four.   low       Two queues of four.                             None needed.
 ====  ==============================================  ========  ==============================================  ==============================================

@@ -103,7 +103,7 @@ Saale-TCL interface, section Window of a crossing), the first row of crossing c+
 the pins 26 cycles after the last cycle of the window of c, and it takes the same path to the
 buffer as the rows of c. The latency recount below gives the last read of c 28 cycles after
 that cycle in the worst order after an idle tile, and a tile at full load carries up to 2
-more cycles from crossing to crossing (the testbench measures 45 against the table's 43). The
+more cycles from crossing to crossing (the testbench measures 46 against the table's 44). The
 bank is then reused on the edge of its last read. The testbench's runs on RTL cd4d448
 (bench-13) saw the first row of c+2 written to the entry of c's last read, in that read's
 cycle, 174 times in 8 of the 12 runs, and never a read after such a write. The results are
@@ -250,7 +250,8 @@ reaches the tile before the close of c.
 
 The block starts with 3 template credits and ``RES_QUEUE`` = 2 result credits for each
 tile. A tile sends a result only while it holds a result credit, and the block frees one
-with ``res_credit`` as it moves a result of that tile to an output lane.
+with ``res_credit`` as it moves a result of that tile to an output lane. Results and credits
+pass a relay register of the block beside the tile (see Result collection).
 
 Port budgets count from the mean clock arrival at the registers of each level, as the
 sign-off command reads them once the trees are built, so a register that launches or captures
@@ -270,6 +271,11 @@ every output          600 ps        wire to the south strip, the queue's enable 
 
 The minima are 0, since hold is repaired at the block. With 600 ps outside and 30 ps of
 uncertainty the tile keeps 370 ps for its outputs, so each must come straight from a flop.
+
+The result and credit budgets were derived for wires that cross the column. With the relay
+registers beside the tiles these paths start and end beside the tile, so the budgets should
+leave room, which has not been timed. They are kept as derived, since no block has been
+placed on that RTL yet.
 
 Block
 -----
@@ -357,6 +363,41 @@ results of a tile keep their order. Each queue keeps its head in a register and 
 flag registered, and the two grants are one-hot, so the granted heads go through an AND-OR
 straight into the output registers at the pins. ``res_credit`` pulses the cycle after a take.
 The result and lost-result counters count at the output registers.
+
+The queues stand in the south strip, up to about 650 um from tile 0. Wired straight, tile 0's
+``res_valid`` missed its queue's clock gate by 115.5 ps and the queue's credit missed tile 0
+by 64.7 ps (block-route-3). Each tile's ``res_valid``, ``res_data`` and ``res_credit`` therefore
+pass one relay register beside the tile (RTL df1bb00), so that the long wire runs between two
+block flops with a whole cycle. The relay registers of a tile take the tile's own reset leaf,
+and the data relay has no reset, since a queue loads data only with a valid.
+
+The relays lengthen the credit loop from 3 to 5 cycles. For a result that leaves the tile
+in cycle X and is granted at once:
+
+=======  ===================================================================
+cycle    event
+=======  ===================================================================
+X        result on the tile's ``res_valid``
+X+1      in the relay register
+X+2      waiting in the block queue, granted
+X+3      at the pins, and ``res_credit`` from the collection register
+X+4      ``res_credit`` at the tile through its relay, result register loaded
+X+5      the next result on the credit
+=======  ===================================================================
+
+At most two results of a tile are on their way from its port until their credits return,
+so the block queue of two never overflows. Two credits still carry the fits at full load:
+
+- A tile starts a fit at most every 5 cycles (five row reads), so its fitted results leave at
+  least 5 cycles apart, and the credit of one result is needed again 10 cycles after it left.
+- The loop takes 5 of these cycles, so a result may wait 5 cycles at the lanes before its
+  tile stalls. The lanes drain the results of eight tiles finishing together in 4 cycles.
+- The lanes carry 40 results a crossing against 50, one result every 5 cycles a tile on
+  average, against two in 5 cycles on the credits.
+
+Lost tracks retire one a cycle, and a burst of them leaves at two results in 5 cycles. They
+wait in their own queue of four and take no fit cycles, so the fit rate holds, and the
+testbench measures 40 tracks a crossing with the relays (run bench-16).
 
 Configuration and bridge
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -447,8 +488,8 @@ Latency
 T is the later of a crossing's last kept record and its last accepted row, at the pins. The
 interface requires the last result by T + 48, and we keep at least 4 cycles of margin. The
 count below follows the implemented stages of the window distribution, selection, the record
-relay, the fetch unit, the tile's window bookkeeping, sequencer, fit and result queue, and
-result collection.
+relay, the fetch unit, the tile's window bookkeeping, sequencer, fit and result queue, the
+result relay and result collection.
 
 In the worst order for the rows, the three buffered tracks of each tile complete last, at
 T-2, T-1 and T, and the tile's other two tracks wait for a free template entry. All eight
@@ -464,9 +505,10 @@ T+3      presence bit set, track started                       presence register
 T+4      first read                                            read enable register
 T+28     last of the tile's 25 reads                           reads back to back
 T+38     result at the tile output                             10 fit stages, result register
-T+40     first two of the eight results at the pins            block queue and output registers
-T+43     last result at the pins                               8 results drain in 4 cycles
-T+48     budget                                                margin 5
+T+39     result in the relay register beside the tile          relay register
+T+41     first two of the eight results at the pins            block queue and output registers
+T+44     last result at the pins                               8 results drain in 4 cycles
+T+48     budget                                                margin 4
 =======  ====================================================  =====================================
 
 The other orders:
@@ -474,10 +516,10 @@ The other orders:
 ===========================================================  ===========  ======
 order                                                        last result  margin
 ===========================================================  ===========  ======
-three buffered tracks completing last, ``ROW_OFFSET`` = 0    T+43         5
-the same with rows trailing by a whole crossing (25)         T+43         5
-all 40 records in the last 10 cycles, rows early             T+41         7
-records late and rows in the worst order together            T+43         5
+three buffered tracks completing last, ``ROW_OFFSET`` = 0    T+44         4
+the same with rows trailing by a whole crossing (25)         T+44         4
+all 40 records in the last 10 cycles, rows early             T+42         6
+records late and rows in the worst order together            T+44         4
 ``NUM_HYP`` = 3                                              unchanged
 ===========================================================  ===========  ======
 
@@ -516,6 +558,20 @@ order run 41, and every other run is unchanged.
 The tile's result register (run bench-10) is loaded one cycle ahead with the result that
 leaves next, so it adds no cycle. In all twelve runs every tile sent the same results in the
 same cycles as from the unregistered queue head.
+
+The relay registers beside the tiles (see Result collection) add one cycle to every order,
+so the worst order after an idle tile now ends at T+44 and keeps exactly the 4 cycles of
+margin. Every run of the testbench moved by that one cycle (run bench-16 against bench-15):
+
+=====================================================  ========  ========
+runs                                                   bench-15  bench-16
+=====================================================  ========  ========
+workload, errors, resets (both), registers, lost       45        46
+latency, select, vectors                               44        45
+enable                                                 43        44
+order, commit                                          41        42
+the lost run's late, lost and early crossings          43        44
+=====================================================  ========  ========
 
 Floorplan
 ---------
@@ -623,14 +679,20 @@ block has M6 and M7 only. If the window rows for the tiles further south and the
 the tiles further north both run above the tiles, they take up to 686 of the 1,383 M7 tracks
 above a tile (50%).
 
-Results take one cycle from a tile's result register to its block queue. The block queues,
-the arbiter and the output registers are held in the south strip below the tile column during
-global placement, so that a tile's result crosses the column as a plain wire (about 660 um
-from tile 0) and the arbiter's loop through a queue stays local. The repeaters that timing
-repair puts on these wires, all but the first beside the tile pin, are moved into the channel
-nearest their height at the column of the wire's queue registers, so that the results run
-south on M7 above the tiles and not in the strip. The first placement, which let the placer
-choose, put the queues mid-column and missed by 253 ps.
+A tile's result takes one cycle from its result register to a relay register of the block
+beside the tile, and one more from there to its block queue. The credit comes back the same
+way. The block queues, the arbiter and the output registers are held in the south strip
+below the tile column during global placement, so that a result crosses the column as a
+plain wire (about 660 um from tile 0) and the arbiter's loop through a queue stays local.
+The repeaters that timing repair puts on these wires, all but the first, are moved into the
+channel nearest their height at the column of the wire's queue registers, so that the results
+run south on M7 above the tiles and not in the strip. The first placement, which let the
+placer choose, put the queues mid-column and missed by 253 ps.
+
+The relay registers (RTL df1bb00) are meant to stand in the strip beside their tile's result
+pins, with their clock from that tile's group. The flow does not hold them there yet, and it
+moves only repeater chains that start at a tile's result pin, as the wires ran before the
+relays. No block has been placed on this RTL.
 
 Clock
 ~~~~~

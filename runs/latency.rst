@@ -338,3 +338,52 @@ lost                        45, 50 with the new phases    45
 
 The order of the second rule is not in the testbench, and the tile has not been synthesised
 or timed with the new select. The gate-level lost runs wait for a netlist of this RTL.
+
+Result relay
+------------
+
+After the block's tree in block-route-3, tile 0's ``res_valid`` missed the clock gate of its
+collection queue in the south strip by 115.5 ps and the queue's ``res_credit`` missed tile 0
+by 64.7 ps, over about 650 um of wire. RTL df1bb00 puts one register of the block beside
+each tile on ``res_valid`` and ``res_data`` and one on ``res_credit``, so that each long wire
+runs between two block flops. The relays add one cycle to every order of the latency count
+(worst T+44, margin 4) and lengthen the credit loop from 3 to 5 cycles, which two credits
+still cover at full load (Saale-TCL specification, sections Latency and Result collection).
+
+Bench-16 is the testbench of commit 6b21978, unchanged, on RTL df1bb00, run with ``signoff
+run`` and ``--only lock,design,bench,coverage,mutants`` at the block level::
+
+  workload: 17398 cycles, 691 crossings judged, worst latency 46
+  lost: a lost crossing between a late and an early one: worst latency 44 (late 44, lost 43, early 34) over 8, 8 and 8 crossings
+  lost: five lost tracks a tile ahead of an early crossing: worst latency 44 (late 44, lost 43, early 34) over 24, 24 and 24 crossings
+
+Every run passes with 40 tracks a crossing, and every worst latency is one cycle above
+bench-15:
+
+==========================  ============================  ============================
+run                         RTL 2c8df48 (bench-15)        RTL df1bb00 (bench-16)
+==========================  ============================  ============================
+workload                    45                            46
+latency                     44                            45
+errors                      45                            46
+select                      44                            45
+resets                      45                            46
+resets, seed 2              45                            46
+registers                   45                            46
+vectors                     44                            45
+enable                      43                            44
+order                       41                            42
+commit                      41                            42
+lost                        45                            46
+lost, triplet phases        43, 42, 33                    44, 43, 34
+early fit after its last    36 and 37                     37 and 38
+row
+==========================  ============================  ============================
+
+The order run still sees the eight last results of a sharp crossing leave two a cycle in four
+cycles (18 crossings), so the lanes drain as before and the extra cycle is the relay's.
+The worst figure, 46, leaves 2 cycles under the bound of 48.
+
+Not checked: no block has been synthesised, placed or timed on RTL df1bb00, so the relay
+paths and the tile's port budgets against them are not timed, and the flow does not yet hold
+the relay registers beside their tiles. The gate-level runs were not repeated.
