@@ -108,5 +108,74 @@ foreach member $stage {
 }
 utl::report "Stage register: $index flops held between the SRAM pairs"
 
+# RESULT RELAYS
+# Each tile's result and credit relay registers stand beside the tile's
+# result pins, just east of its edge, so that the tile's weak output drives
+# a short wire and the relay gets the whole cycle to the queue. They are found
+# by their connection to the tile's res_valid, res_data and res_credit pins.
+# A relay may sit behind one gate: the reset of a valid flop, or the
+# inverter after a flop that has only QN.
+proc relay_cells {net tile driver} {
+  set cells {}
+  foreach other [$net getITerms] {
+    set inst [$other getInst]
+    if {$inst eq $tile || [$other isOutputSignal] != $driver} {
+      continue
+    }
+    if {[[$inst getMaster] isSequential]} {
+      lappend cells $inst
+      continue
+    }
+    foreach hop [$inst getITerms] {
+      if {[$hop isOutputSignal] == $driver || [$hop getNet] eq "NULL" || [$hop getNet] eq $net} {
+        continue
+      }
+      foreach far [[$hop getNet] getITerms] {
+        if {[$far isOutputSignal] == $driver && [[[$far getInst] getMaster] isSequential]} {
+          lappend cells $inst [$far getInst]
+        }
+      }
+    }
+  }
+  return [lsort -unique $cells]
+}
+
+set relay_columns 4
+set relay_pitch [expr {round(1.62 * $dbu)}]
+set relays 0
+foreach tile [$block getInsts] {
+  if {[[$tile getMaster] getName] ne "saale_tile"} {
+    continue
+  }
+  set tile_east [[$tile getBBox] xMax]
+  set members {}
+  foreach iterm [$tile getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![string match res_* $pin] || [set net [$iterm getNet]] eq "NULL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    foreach inst [relay_cells $net $tile [expr {$pin eq "res_credit"}]] {
+      lappend members [list $pin_y $inst]
+    }
+  }
+  set members [lsort -integer -index 0 $members]
+  set base_row [expr {([lindex $members 0 0] - [$core yMin]) / $row_height}]
+  set index 0
+  foreach member $members {
+    set inst [lindex $member 1]
+    set column [expr {$index % $relay_columns}]
+    set y [expr {($base_row + $index / $relay_columns) * $row_height + [$core yMin]}]
+    $inst setLocation [expr {$tile_east + $dbu / 2 + $column * $relay_pitch}] $y
+    $inst setPlacementStatus FIRM
+    incr index
+  }
+  incr relays $index
+}
+if {$relays < 8 * 98} {
+  utl::error FLW 9330 "Result relays: $relays cells found beside the tiles, at least [expr {8 * 98}] expected."
+}
+utl::report "Result relays: $relays cells held beside the tiles' result pins"
+
 # Chains follow the registers where they now stand.
 source [file dirname [info script]]/scan_stitch.tcl

@@ -1,10 +1,8 @@
-# RESULT COLLECTION AND STAGE REGISTER
+# RESULT COLLECTION, STAGE REGISTER AND RELAYS
 # Free the registers held through global placement for repair and
 # legalisation.
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match {u_collect.*} [$inst getName]] || [string match {u_regs.g_stage*} [$inst getName]]} {
-    if {[$inst getPlacementStatus] eq "FIRM"} {
-      $inst setPlacementStatus PLACED
-    }
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
   }
 }

@@ -44,21 +44,24 @@ export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
 export IO_CONSTRAINTS = $(PROJECT_ROOT)/flow/top_pins.tcl
 
-# The outline is set by the tile column. Eight tiles of 88.56 x 77.76 um
-# (58% utilisation) take 622.08 um of the core's 713.34 um height, which
-# leaves 91.26 um (338 rows) for the strips and channels. The north strip
-# (8.1 um) holds the window input registers under their pins. The seven
-# channels (6.48 um) hold the window rows' middle registers and the result
-# repeaters, with room at their east ends to reach the strip. The south
-# strip (37.8 um) holds the track bus pins, which need 16.4 um of M6 edge,
-# the bus registers, selection, the result queues, the registers and the
-# AXI slave, whose flops alone took 1,100 um2 in block-route-2, in 5,330 um2.
-# At 5:1 and 143.1 um wide the strip between the tiles and the SRAM column
-# is 19.1 um.
-export DIE_AREA  = 0 0 143.1 715.5
-export CORE_AREA = 1.08 1.08 142.02 714.42
-export TOP_NORTH_STRIP = 8.1
-export TOP_CHANNEL = 6.48
+# The outline is set by the tile column and the strip beside the SRAMs. At
+# 143.1 um wide the 19.1 um strip carried each set's 464 template trunks, the
+# 256 write trunks and the 256 read-back wires, and global routing kept 689 to
+# 933 tracks of overflow there (block-route-3). At 149.04 um the strip is
+# 25.06 um, and 5:1 gives 745.2 um of height. Eight tiles of 88.56 x 77.76 um
+# (58% utilisation) take 622.08 um of the core's 743.04 um. Tiles stand on a
+# 2.16 um grid, the least common multiple of the row height and the M4 and
+# M5 pitch, since place_macro moves a macro onto the pin grid and would
+# otherwise leave the tiles off the rows and unevenly spaced. The seven
+# channels (8.64 um) hold the window rows' middle registers and each tile's
+# result relay. The north strip (9.72 um) holds the window input registers
+# under their pins. The south strip (50.76 um) holds the track bus pins, which
+# need 16.4 um of M6 edge, the bus registers, selection, the result queues,
+# the registers and the AXI slave.
+export DIE_AREA  = 0 0 149.04 745.2
+export CORE_AREA = 1.08 1.08 147.96 744.12
+export TOP_NORTH_STRIP = 9.72
+export TOP_CHANNEL = 8.64
 
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/top_macros.tcl
 export MACRO_ROWS_HALO_X = 1

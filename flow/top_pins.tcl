@@ -37,6 +37,14 @@ foreach bterm [$block getBTerms] {
 }
 set_io_pin_constraint -pin_names $window -region top:$window_left-$window_right
 
+# CLOCK
+# The clock pin stands on the south edge under the clock trunk, which runs
+# north in the strip just east of the tiles, so the trunk has no east run.
+set tile_east [expr {double([[$block getCoreArea] xMin]) / $dbu + double([[[ord::get_db] findMaster saale_tile] getWidth]) / $dbu}]
+set clock_x [expr {$tile_east + $::env(SAALE_TRUNK_OFFSET)}]
+set clock_x [expr {0.012 + round(($clock_x - 0.012) / 0.048) * 0.048}]
+place_pin -pin_name clk -layer M5 -location [list $clock_x 0.042] -pin_size {0.024 0.084}
+
 # SOUTH EDGE
 set south {}
 foreach bterm [$block getBTerms] {
@@ -44,7 +52,7 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
   }
-  if {![string match win_* $name] && ![string match trk_* $name]} {
+  if {![string match win_* $name] && ![string match trk_* $name] && $name ne "clk"} {
     lappend south $name
   }
 }

@@ -78,7 +78,7 @@ reason = "outside reset pins, each into its own two-flop synchroniser"
 
 # Supply bumps. The chip's bump plan is not yet drawn, so the block is fed as
 # from an assumed array over it: bumps of 16 um, each rail's 50 um apart in y
-# in two columns, VDD and VSS rows 25 um apart, up the whole 715.5 um of the
+# in two columns, VDD and VSS rows 25 um apart, up the whole 745.2 um of the
 # die. A bump lands on the one M9 strap of its net under it, with three points
 # along the strap.
 [power]
@@ -97,6 +97,7 @@ sources.VDD = [
   ["M9", 28.08, 564.00], ["M9", 28.08, 570.00], ["M9", 28.08, 576.00], ["M9", 88.08, 564.00], ["M9", 88.08, 570.00], ["M9", 88.08, 576.00],
   ["M9", 28.08, 614.00], ["M9", 28.08, 620.00], ["M9", 28.08, 626.00], ["M9", 88.08, 614.00], ["M9", 88.08, 620.00], ["M9", 88.08, 626.00],
   ["M9", 28.08, 664.00], ["M9", 28.08, 670.00], ["M9", 28.08, 676.00], ["M9", 88.08, 664.00], ["M9", 88.08, 670.00], ["M9", 88.08, 676.00],
+  ["M9", 28.08, 714.00], ["M9", 28.08, 720.00], ["M9", 28.08, 726.00], ["M9", 88.08, 714.00], ["M9", 88.08, 720.00], ["M9", 88.08, 726.00],
 ]
 sources.VSS = [
   ["M9", 46.08, 39.00], ["M9", 46.08, 45.00], ["M9", 46.08, 51.00], ["M9", 106.08, 39.00], ["M9", 106.08, 45.00], ["M9", 106.08, 51.00],
