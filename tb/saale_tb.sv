@@ -288,6 +288,8 @@ module saale_tb;
   int  knob_lost_streams = NUM_TILES / 2;    // streams without rows in those crossings
   int  knob_whole_tracks = -1;               // own records of the other crossings, -1 as knob_tracks
   int  knob_mix_orders = 0;                  // choose the orders above at random
+  int  knob_lost_slots [2] = '{0, 0};       // slots that send rows 0 to 3 only, even and odd crossings
+  int  knob_row_modes [2] = '{-1, -1};      // row orders of even and odd crossings, -1 as knob_row_mode
   int  knob_triplets = 0;                    // late, lost and early crossings in turn
   bit  knob_vary_triplets = 0;               // tracks, orders and ends of the triplets at random
   int  knob_errors = 0;
@@ -423,6 +425,7 @@ module saale_tb;
       record_mode = ($urandom_range(3) == 0) ? 1 : 0;
       row_mode = $urandom_range(5) < 3 ? $urandom_range(3) : 0;
     end
+    if (knob_row_modes[crossing % 2] >= 0) row_mode = knob_row_modes[crossing % 2];
 
     // TRIPLETS
     // The late crossing has its buffered tracks complete last, the lost one sends rows 0 to 3
@@ -525,6 +528,7 @@ module saale_tb;
       held[n] = -1;
       if (knob_lost_share > 0 && $urandom_range(99) < knob_lost_share) held[n] = $urandom_range(NUM_ROWS - 1);
       if (half_lost && n % NUM_TILES < knob_lost_streams) held[n] = NUM_ROWS;
+      if (knob_lost_slots[crossing % 2] & (1 << (n / NUM_TILES))) held[n] = NUM_ROWS - 1;
     end
     for (int s = 0; s < NUM_TILES; s++) begin
       int order_n [$];
@@ -607,10 +611,11 @@ module saale_tb;
     end
 
     plan_full[ent] = (own == MAX_TRACKS) && knob_errors == 0 && !knob_vectors && knob_lost_share == 0
-                     && knob_half_lost == 0 && role != 1;
+                     && knob_half_lost == 0 && role != 1 && knob_lost_slots[crossing % 2] == 0;
     plan_role[ent] = role;
     plan_sharp[ent] = row_mode == 4 && tracks > 0 && tracks <= 3 * NUM_TILES && tracks % NUM_TILES == 0
-                      && knob_errors == 0 && knob_lost_share == 0 && knob_half_lost == 0;
+                      && knob_errors == 0 && knob_lost_share == 0 && knob_half_lost == 0
+                      && knob_lost_slots[crossing % 2] == 0;
     if (knob_errors != 0) begin
       int injections = 1 + $urandom_range(knob_errors - 1);
       for (int i = 0; i < injections; i++) inject_error(crossing, start, ro, tracks, rows);
@@ -955,6 +960,57 @@ module saale_tb;
     end
   endfunction
 
+  // LOST RESULTS BEHIND EARLIER FITS
+  // A lost track is found at the earliest when the close of its window reaches the sequencer,
+  // FOUND_MIN cycles after the window's last cycle at the pins, and a fit reaches the pins at
+  // least FIT_MIN cycles after its start (the stages of the specification's latency count).
+  // A fit that leaves less than FOUND_MIN + FIT_MIN cycles after the window of a lost track of
+  // its tile was therefore started before that track was found, and has to leave first.
+  localparam int FOUND_MIN = 5;
+  localparam int FIT_MIN   = 18;
+  localparam int LOST_KEPT = 8;              // lost results remembered a tile
+
+  int lost_window [NUM_TILES][LOST_KEPT];
+  int lost_cycle [NUM_TILES][LOST_KEPT];
+  int lost_crossing [NUM_TILES][LOST_KEPT];
+  int lost_n [NUM_TILES][LOST_KEPT];
+  int lost_next [NUM_TILES];
+  int last_fit [NUM_TILES];
+  int lost_behind_fits = 0;                  // lost results that left after such a fit
+
+  function automatic void forget_lost();
+    foreach (lost_cycle[t, k]) lost_cycle[t][k] = -1;
+    foreach (last_fit[t]) last_fit[t] = -1000;
+  endfunction
+
+  function automatic void check_lost_order(int ent, int n, bit lost);
+    int tile = n % NUM_TILES;
+    int window_end = XING_CYCLES * ent_crossing[ent] + ent_ro[ent] + XING_CYCLES - 1;
+    int e = event_before(XING_CYCLES * ent_crossing[ent] + XING_CYCLES - 1);
+
+    // The window is known only when no CTRL write or reset came near the crossing.
+    if (e >= 0 && (ev_done[e] < 0 || ev_done[e] + 2 * XING_CYCLES > XING_CYCLES * ent_crossing[ent])) return;
+
+    if (lost) begin
+      int k = lost_next[tile];
+      if (last_fit[tile] - FIT_MIN < window_end + FOUND_MIN) lost_behind_fits++;
+      lost_window[tile][k] = window_end;
+      lost_cycle[tile][k] = cycle;
+      lost_crossing[tile][k] = ent_crossing[ent];
+      lost_n[tile][k] = n;
+      lost_next[tile] = (k + 1) % LOST_KEPT;
+      return;
+    end
+
+    last_fit[tile] = cycle;
+    for (int k = 0; k < LOST_KEPT; k++)
+      if (lost_cycle[tile][k] >= 0 && lost_cycle[tile][k] < cycle
+          && cycle - FIT_MIN < lost_window[tile][k] + FOUND_MIN)
+        fail($sformatf("tile %0d: fit %0d/%0d left in cycle %0d, after lost track %0d/%0d in cycle %0d, which cannot be found before cycle %0d (Results)",
+                       tile, ent_crossing[ent], n, cycle, lost_crossing[tile][k], lost_n[tile][k], lost_cycle[tile][k],
+                       lost_window[tile][k] + FOUND_MIN));
+  endfunction
+
   // CORE CYCLE: SAMPLE, JUDGE, PLAN, DRIVE
 
   logic [NUM_LANES*REC_W-1:0] trk_in_last;
@@ -972,6 +1028,7 @@ module saale_tb;
     end
     if (XING_CYCLES * ent_crossing[ent] < reset_release && cycle > reset_release + RESET_SETTLE)
       fail($sformatf("result of crossing %0d after a core reset: %h", ent_crossing[ent], result));
+    check_lost_order(ent, n, result[RES_LOST]);
     ent_res_count[ent][n]++;
     ent_res_data[ent][n] = result;
     ent_res_cycle[ent][n] = cycle;
@@ -1249,6 +1306,7 @@ module saale_tb;
     repeat (length) @(negedge clk);
     rst_n = 1'b1;
     reset_release = cycle;
+    forget_lost();
     ev_done[e] = cycle + RESET_SETTLE;
     bench_ro = 0;
     core_in_reset = 0;
@@ -2031,7 +2089,24 @@ module saale_tb;
     knob_row_mode = 0;
     knob_lost_share = 40;
     wait_cycles(40 * XING_CYCLES);
+
+    // a lost track found while four fits of its tile wait
+    // Records come late, every tile loses slot 3 of the even crossings and slots 3 and 4 of
+    // the odd ones, and rows come slot after slot. At a close a tile then finds its lost track
+    // with four fits started and not yet sent, and the lost result must follow them. Which
+    // tiles get there depends on the traffic before, so two pairs of row orders are run.
+    change_offset(4, 14);
+    knob_lost_share = 0;
+    knob_record_mode = 1;
+    knob_lost_slots = '{5'b01000, 5'b11000};
+    knob_row_modes = '{3, 2};
+    wait_cycles(30 * XING_CYCLES);
+    knob_lost_slots = '{5'b11000, 5'b11000};
+    knob_row_modes = '{4, 2};
+    wait_cycles(30 * XING_CYCLES);
     drain();
+    knob_lost_slots = '{0, 0};
+    knob_row_modes = '{-1, -1};
     check_counters("order");
     $display("order: %0d crossings with eight tiles finishing together, %0d tiles in slot order, %0d lost",
              sharp_crossings, ordered_tiles, expect_count[CNT_TRACK_LOST]);
@@ -2201,6 +2276,8 @@ module saale_tb;
     foreach (vector_tiles[t]) vector_tiles[t] = 0;
     foreach (expect_count[k]) expect_count[k] = 0;
     foreach (tpl_written[h, a]) tpl_written[h][a] = 0;
+    forget_lost();
+    foreach (lost_next[t]) lost_next[t] = 0;
     foreach (tpl_blocked[a]) begin
       tpl_blocked[a] = 0;
       tpl_last_use[a] = -1000;
@@ -2231,6 +2308,7 @@ module saale_tb;
     endcase
     $display("%s: %0d cycles, %0d crossings judged, worst latency %0d", test_name, cycle, judged_crossings,
              worst_latency);
+    $display("%s: %0d lost results behind fits started before they were found", test_name, lost_behind_fits);
     if (unknown_fits > 0)
       $display("%s: %0d fits on never written templates, judged on lost, crossing, n and ID only", test_name,
                unknown_fits);
