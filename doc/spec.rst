@@ -579,48 +579,55 @@ Floorplan
 Outline
 ~~~~~~~
 
-The tile column sets the outline. At 58% utilization a tile is 88.56 x 77.76 um (288 rows),
-and eight tiles stacked with tile 0 in the north take 622.08 um. The block keeps 5:1 with
-its long side north-south, 143.1 x 715.5 um (2,650 sites by 2,650 rows), with the core
-inset by 1.08 um on every side. The tiles stand flush with the west edge of the core and
-the template SRAMs flush with its east edge, pins west. Between the two columns a strip of
-19.1 um holds the fetch units, the record stores and the template output registers, with
-the tiles' pins on its west side and the SRAMs' pins on its east side. Each set's SRAM pair
-is centred on the span of its four tiles, set 0 beside tiles 0 to 3 and set 1 beside tiles 4
-to 7, so the whole 52.4 um beside the tiles is free above and below each pair.
+The tile column and the strip beside the SRAMs set the outline. At 58% utilization a tile
+is 88.56 x 77.76 um (288 rows), and eight tiles stacked with tile 0 in the north take
+622.08 um. The tiles stand flush with the west edge of the core and the template SRAMs flush
+with its east edge, pins west. Between the two columns a strip holds the fetch units, the
+record stores, the template output registers and their fan-out buffers, with the tiles' pins
+on its west side and the SRAMs' pins on its east side. Beside each SRAM pair it carries the
+set's 464 template trunks, the 256 write trunks to all four SRAMs and the 256 read-back wires
+of the set. At 19.1 um (outline 143.1 x 715.5 um) global routing kept 689 to 933 tracks of
+overflow there (block-route-3), so the strip is 25.06 um, and the block keeps 5:1 with its
+long side north-south at 149.04 x 745.2 um (2,760 sites by 2,760 rows), with the core inset
+by 1.08 um on every side. Each set's SRAM pair is centred on the span of its four tiles, set 0
+beside tiles 0 to 3 and set 1 beside tiles 4 to 7, so the whole 58.3 um beside the tiles is
+free above and below each pair.
 
-The column leaves 91.26 um (338 rows) of the core's height for the two strips and the seven
-channels. We divided it by what each must hold:
+The tiles stand on a 2.16 um grid, the least common multiple of the row height (0.27 um) and
+the M4 and M5 pitch (0.048 um), because the macro placer moves a macro onto the pin grid and
+would otherwise leave the tiles off the rows and unevenly spaced. The column leaves 120.96 um
+(448 rows) of the core's height for the two strips and the seven channels. We divided it by
+what each must hold:
 
 - The north strip holds the window input registers below their pins, 520 flops or about
-  190 um². At 8.1 um it has 717 um² over the tile column.
-- A channel holds the middle registers of the window rows that pass it and the repeaters of
-  the result wires (see Window path). In the placement of block-route-2 each channel took 60
-  to 95 um² of window registers. At 6.48 um a channel has 574 um² of rows, and the 24 rows
-  give the cells at its east end room to reach the strip on M2 and M4.
-- The south strip takes the remaining 37.8 um. The track bus pins need 16.4 um of M6 edge
+  190 um². At 9.72 um it has 861 um² over the tile column.
+- A channel holds the middle registers of the window rows that pass it, the repeaters of the
+  result wires and the tile's result relay (98 registers, see Window path). In the placement
+  of block-route-2 each channel took 60 to 95 um² of window registers. At 8.64 um a channel
+  has 765 um² of rows.
+- The south strip takes the remaining 50.76 um. The track bus pins need 16.4 um of M6 edge
   on each side (see Pins). Selection with the bus registers, the result queues, the
   registers and the AXI slave place about 1,100 um² of flops (block-route-2), and the strip
-  has 5,330 um².
+  has 7,456 um².
 
 ======================================  ====================================================
 item                                    size
 ======================================  ====================================================
-die                                     143.1 x 715.5 um (5:1)
-core                                    140.94 x 713.34 um, inset 1.08 um
+die                                     149.04 x 745.2 um (5:1)
+core                                    146.88 x 743.04 um, inset 1.08 um
 tile                                    88.56 x 77.76 um (288 rows), 58%
-tile column                             8 tiles and 7 channels, 667.44 um
-north strip                             8.1 um (30 rows)
-channels between tiles                  6.48 um (24 rows), at most 10 um
-south strip                             37.8 um (140 rows)
-strip between tiles and SRAMs           19.1 um
+tile column                             8 tiles and 7 channels, 682.56 um
+north strip                             9.72 um (36 rows)
+channels between tiles                  8.64 um (32 rows), at most 10 um
+south strip                             50.76 um (188 rows)
+strip between tiles and SRAMs           25.06 um
 SRAM column                             33.25 um
-area outside the tiles                  45,447 um²
-block utilization at the floorplan      38.3% (block-place-4), target 52%
+block utilization at the floorplan      32.9% (block-route-4), target 52%
 ======================================  ====================================================
 
 The block's utilization follows from the outline and stays well under the starting target
-of 52%, because the 5:1 column of eight tiles at 58% fixes the area outside the tiles.
+of 52%, because the 5:1 column of eight tiles at 58% and the strip that the template wiring
+needs fix the area outside the tiles.
 
 Pins
 ~~~~
@@ -657,24 +664,24 @@ Template fan-out
 ~~~~~~~~~~~~~~~~
 
 The output register of a set drives ``NUM_HYP`` x 232 = 464 bits, with 23 bits of track
-fields, to four tiles. The four tiles span 330.5 um, so with the register at the middle of the
-set the farthest tile pin is about 165 um away. All four pins of a wire stand on the tiles'
+fields, to four tiles. The four tiles span 336.96 um, so with the register at the middle of the
+set the farthest tile pin is about 170 um away. All four pins of a wire stand on the tiles'
 east edge, and the router lays a wire's trunk along its pins, so the 974 trunks of both sets
 would share the one gcell column beside that edge. Each tile pin of a template wire therefore
 gets a buffer of its own at the pin's height, and the four buffers of a wire stand at one
-distance from the edge, which steps across the strip from wire to wire in 31 columns. The
+distance from the edge, which steps across the strip from wire to wire in 42 columns. The
 trunks then run on M3, M5 and M7 over the width of the strip, and on M5 and M7 above the
 SRAMs, which block M1 to M4 only. The 256 template write wires, each to the same pin of all
 four SRAMs, get the same buffers beside the SRAMs' west edge. With ``NUM_HYP`` = 3 the
 fan-out grows to 696 bits and a set needs three SRAMs. Three SRAMs take 252 um beside a set's
-330.5 um, and the block then has fourteen macros.
+336.96 um, and the block then has fourteen macros.
 
 Window path
 ~~~~~~~~~~~
 
 The 520 bits enter on the north edge above the tile column. Stream s goes to tile s only, so
 its four registers can be spread along its route, in the north strip and the channels. Tile
-7's pins are about 660 um below the north edge, or about 165 um a stage. Over the tiles the
+7's pins are about 680 um below the north edge, or about 170 um a stage. Over the tiles the
 block has M6 and M7 only. If the window rows for the tiles further south and the results of
 the tiles further north both run above the tiles, they take up to 686 of the 1,383 M7 tracks
 above a tile (50%).
@@ -683,16 +690,15 @@ A tile's result takes one cycle from its result register to a relay register of 
 beside the tile, and one more from there to its block queue. The credit comes back the same
 way. The block queues, the arbiter and the output registers are held in the south strip
 below the tile column during global placement, so that a result crosses the column as a
-plain wire (about 660 um from tile 0) and the arbiter's loop through a queue stays local.
+plain wire (about 680 um from tile 0) and the arbiter's loop through a queue stays local.
 The repeaters that timing repair puts on these wires, all but the first, are moved into the
 channel nearest their height at the column of the wire's queue registers, so that the results
 run south on M7 above the tiles and not in the strip. The first placement, which let the
 placer choose, put the queues mid-column and missed by 253 ps.
 
-The relay registers (RTL df1bb00) are meant to stand in the strip beside their tile's result
-pins, with their clock from that tile's group. The flow does not hold them there yet, and it
-moves only repeater chains that start at a tile's result pin, as the wires ran before the
-relays. No block has been placed on this RTL.
+The relay registers (RTL df1bb00) are held beside their tile's result pins, just east of its
+edge, through global placement, so that the tile's output drives a short wire and the relay
+has the whole cycle to the queue (block-route-4).
 
 Clock
 ~~~~~
@@ -754,9 +760,14 @@ Power
 
 The static IR drop is limited to 3% a rail and shared between the levels, since their drops
 add. A tile gets 1.0% and the block 2.0%. The tile's top supply layer is M5. The block's grid
-on M8 and M9 feeds the tile's M5 straps through via stacks at a pitch of at most 20 um. The
-tile's IR run takes its supply only at these via points, so that the strap segments between
-them are counted in the tile. The template SRAMs draw 4 mW each and the window buffers 1.5 mW
+on M8 and M9 feeds the tile's M5 straps through via stacks. The M8 pairs repeat five times a
+tile pitch (17.28 um), so every tile gets the same five rows, the VSS strap centred 2.52 um and
+the VDD strap 4.52 um into the tile and then every 17.28 um. Each stack holds at most four rows
+of cuts: a full stack under a 1.6 um strap cut every M6 track across it, which took the
+horizontal capacity of the rows under the M8 straps above the tiles and the SRAMs, and without
+the stacks the block's global-route overflow fell by a third (trial on the tree database of
+block-route-3). The tile's IR run takes its supply only at these via points, so that the strap
+segments between them are counted in the tile. The template SRAMs draw 4 mW each and the window buffers 1.5 mW
 each, 28 mW in all.
 
 Threshold voltages
