@@ -384,6 +384,10 @@ The order run still sees the eight last results of a sharp crossing leave two a 
 cycles (18 crossings), so the lanes drain as before and the extra cycle is the relay's.
 The worst figure, 46, leaves 2 cycles under the bound of 48.
 
+Bench-17, the testbench of commit ab94ef6 on the same RTL, gives the same worst latency in
+every run. Its order run ends with 60 crossings in which tiles find a lost slot while four
+fits wait (Mutants, bench-16 and bench-17), and stays at 42.
+
 Not checked: no block has been synthesised, placed or timed on RTL df1bb00, so the relay
 paths and the tile's port budgets against them are not timed, and the flow does not yet hold
 the relay registers beside their tiles. The gate-level runs were not repeated.

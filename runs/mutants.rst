@@ -505,3 +505,116 @@ Mutant 103 differs from the RTL only when a lost track arrives with four fits st
 yet loaded into the result register, so that every fit place is taken and no fit has left.
 The arguments of bench-13 for the other five were made on RTL cd4d448 and were not repeated on
 this RTL.
+
+Both levels at RTL df1bb00, bench-16 and bench-17 (12 runs)
+------------------------------------------------------------
+
+RTL df1bb00 adds the relay registers on each tile's result and credit. Bench-16 is the
+testbench of commit 6b21978, unchanged, on that RTL, and bench-17 the testbench of commit
+ab94ef6, with the check of lost results behind earlier fits and the new phase of the order
+run (below). Both ran with ``signoff run`` and ``--only lock,design,bench,coverage,mutants``
+at both levels.
+
+=====  ========  =============  ===============  =======================  =========================
+level  run       all            control          lines / branches         bench run time (12 runs)
+=====  ========  =============  ===============  =======================  =========================
+tile   bench-16  29 of 30       18 of 20         377/377, 108/108 (100%)  7.6 s
+block  bench-16  29 of 30       18 of 20         957/957, 318/318 (100%)  9.2 s
+tile   bench-17  29 of 30       18 of 20         377/377, 108/108 (100%)  7.6 s
+block  bench-17  29 of 30       19 of 20         957/957, 318/318 (100%)  11.4 s
+=====  ========  =============  ===============  =======================  =========================
+
+Every run passes with no mutant on, with 40 tracks a crossing and a latency figure of 46
+cycles. The block has 10 more lines and 2 more branches than in bench-15, from the relays.
+The draw kept the numbers of bench-15, and the command again proved tile mutant 20 (one input
+bit of the multiplexer that reads an entry's reciprocal) equivalent and replaced it.
+
+=====  =====  ==============================================================  ===========================
+level  no.    mutant                                                          status in bench-17
+=====  =====  ==============================================================  ===========================
+tile   14     newer-crossing term of ``lost_ready`` stuck at 0                equivalent while the tile
+                                                                              keeps its read schedule
+tile   91     ``issue_drop`` stuck at 1 as the next ``drop_credit``           open, no stimulus found
+tile   106    ``win_close`` stuck at 1 as the load of ``close_xing``          equivalent at the block's
+                                                                              ports
+block  7      fraction index bit 6 stuck at 1 (tile 1)                        equivalent on the command's
+                                                                              simulator
+block  92     ``alloc_valid`` stuck at 1 (fetch bank tags, set 1)             equivalent while the fetch
+                                                                              units keep their schedule
+block  103    bit 2 of the count a lost entry takes on arrival (tile 4)       killed, run order
+=====  =====  ==============================================================  ===========================
+
+For each survivor a copy of RTL df1bb00 with only its change (in all eight tiles for the
+tile mutants, in tile 1 for mutant 7, in set 1 for mutant 92) was built with the bench's
+Verilator command. Apart from mutant 91, every copy sent the same results in the same cycles
+as the unchanged RTL in all 12 runs.
+
+Killed
+~~~~~~
+
+Mutant 103 takes 0 instead of 4 as the number of fits ahead of a lost entry, so a lost track
+found while four fits of its tile are started and not yet loaded into the result register
+leaves ahead of them. The Saale-TCL interface (section Results) puts it behind them. A probe
+that printed every lost arrival with four fits ahead found none in the 12 runs of bench-16,
+and two in seeds 1 to 40 of the lost run (tiles 1 and 6, none in tile 4). One of them, tile
+1 in seed 12, at the tile's ports (the window of 180 ends at 4538):
+
+======  ======================================================================
+cycle   tile 1, crossings 179 and 180
+======  ======================================================================
+4523    drops 179/25 and 179/33 retired (4523, 4524), two fits ahead of each
+4527    fit 179/17 started, then 180/1 at 4532 and 180/9 at 4537
+4538    lost result 179/25 sent, after the two fits ahead of it
+4543    fit 180/25 started
+4544    lost result 179/33 sent, while fit 179/17 waits for a credit
+4545    180/17 found lost, with four fits ahead
+4548    fit 179/17 sent, then 180/1, 180/9 and 180/25
+4562    lost result 180/17 sent
+======  ======================================================================
+
+The two lost results of 179 take the credits while the fits of 179 and 180 wait, and the
+credit loop of five cycles keeps four fits unsent when 180's close arrives. With the mutant
+180/17 leaves at the pins in cycle 4553, ahead of 179/17. That fit left in 4555, so it
+started by cycle 4537, while 180/17 could not be found before 4543. The order is wrong, and
+the ports show it.
+
+The testbench now checks this order at the ports. A lost track is found at the earliest when
+the close of its window reaches the sequencer, 5 cycles after the window's last cycle at the
+pins, and a fit reaches the pins at least 18 cycles after its start (the specification's
+latency count). A fit that leaves less than 23 cycles after the window of a lost track of its
+tile, and after that lost result, fails the run. A monitor on the tiles measured 6 and 18 in
+the 12 runs, and with the sum raised from 23 to 26 the unchanged RTL fails the errors, order
+and lost runs, so the check has 2 cycles of slack there.
+
+To reach the case every time we searched 16,384 orders in a scratch copy of the testbench,
+with a slot mask of lost tracks (rows 0 to 3 only) and a row order for even and odd crossings,
+two offsets and two record orders, 30 crossings each, and counted the probe's prints. With
+records late, slot 3 lost in even crossings and slots 3 and 4 in odd ones, and rows slot
+after slot, four tiles reach it at every other close. The order run now ends with 30 such
+crossings at ``ROW_OFFSET`` 14 and 30 more with slots 3 and 4 lost in every crossing, and
+there tiles 3 to 6 reach it 29 times each. A copy of the RTL with the mutant in tile 4 alone
+fails the order run at seeds 1 to 6::
+
+  BENCH FAIL [5807] tile 4: fit 229/20 left in cycle 5807, after lost track 230/28 in cycle 5803, which cannot be found before cycle 5793 (Results)
+
+and the unchanged RTL passes the 12 runs and seeds 1 to 12 of the errors, order, commit, lost,
+select and resets runs. The sign-off draw of bench-17 confirmed the kill.
+
+Still surviving
+~~~~~~~~~~~~~~~
+
+- 14: a probe printed every cycle in which a template entry's window bank held a later
+  crossing. Once the reset had acted it printed nothing in the 12 runs. An entry of a closed
+  crossing that was not picked waited at most 8 cycles. The argument of bench-13 stands.
+- 106 and 7: the arguments of bench-13 do not involve the result path, and the copies sent
+  the same results in all 12 runs.
+- 92: a probe kept the mutant's tags beside the RTL's and printed every fetch or drop that
+  would read another tag. It printed nothing in the 12 runs. The copy sent the same results
+  in the 12 runs and in seeds 2 and 3 of the lost run, seed 2 of the errors and enable runs
+  and seed 3 of the resets run.
+- 91: the copy sends dropped records as fast as the record store finds them, so lost results
+  leave in other cycles in the select, order, commit and lost runs, but every run passes,
+  because no drop was lost. That needs a third drop while the tile's two drop entries wait
+  for a lost place or for a cycle without a pick. With the relays a lost place is held
+  until its result has left the tile, which now takes longer, but the mutant's copy with the
+  change in every tile passed all 16,384 orders of the search above.

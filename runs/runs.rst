@@ -122,11 +122,16 @@ bench-15  6b21978  40                     45                RTL 2c8df48 (results
                                                             coverage and mutants; all pass, the lost run's new
                                                             phases 43; mutants tile 29/30 and 18/20, block 29/30
                                                             and 18/20 (Mutants, bench-15)
-bench-16  6b21978  40                     46                RTL df1bb00 (result relay), block level, with
+bench-16  6b21978  40                     46                RTL df1bb00 (result relay), both levels, with
                                                             coverage and mutants; all pass, every run one
                                                             cycle above bench-15, lost run's phases 44;
-                                                            mutants block 29/30 and 18/20 (Latency, Result
-                                                            relay; Mutants, bench-16)
+                                                            mutants tile 29/30 and 18/20, block 29/30 and
+                                                            18/20 (Latency, Result relay; Mutants, bench-16)
+bench-17  ab94ef6  40                     46                RTL df1bb00, both levels: lost results checked
+                                                            behind earlier fits, order run with lost slots
+                                                            found while four fits wait; all pass, block
+                                                            mutant 103 killed: tile 29/30 and 18/20, block
+                                                            29/30 and 19/20 (Mutants, bench-17)
 ========  =======  =====================  ================  =============================================
 
 CI, ``.ci/run`` on a clean clone of commit 6be3174 with an empty HOME: 19 minutes 25 s
