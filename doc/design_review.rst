@@ -105,7 +105,10 @@ N1    A track is found lost only when its window      high      For a crossing w
 N2    With crossing c-1 in the worst order, every     high      Results by age: a lost track leaves ahead of    ``+test=lost``, phases of late, lost and early
       track of c lost and the rows of c+1 early,                every fit started after its pick (RTL           crossings at ROW_OFFSET 25 and 0: 50 cycles
       fitted results first starved c's lost results             2c8df48).                                       on RTL cd4d448, 42 on RTL 2c8df48 (bench-14).
-      (model: W+49 to W+58).
+      (model: W+49 to W+58).                                                                                    Every run checks that a lost result follows
+                                                                                                                the fits that must have started before the
+                                                                                                                track was found, and ``+test=order`` finds
+                                                                                                                lost tracks with four fits ahead (bench-17).
 N3    The interface promised two results a cycle      medium    The interface now says two results leave when   ``+test=order``, eight tiles finishing
       whenever two are waiting. The lanes take one              two tiles have results waiting.                 together.
       result a tile and cycle.
