@@ -598,7 +598,10 @@ fails the order run at seeds 1 to 6::
   BENCH FAIL [5807] tile 4: fit 229/20 left in cycle 5807, after lost track 230/28 in cycle 5803, which cannot be found before cycle 5793 (Results)
 
 and the unchanged RTL passes the 12 runs and seeds 1 to 12 of the errors, order, commit, lost,
-select and resets runs. The sign-off draw of bench-17 confirmed the kill.
+select and resets runs. The sign-off draw of bench-17 confirmed the kill. On RTL 2c8df48 the
+testbench of bench-17 passes every run with the worst latencies of bench-15, and the probe
+prints nothing in the order, lost, errors and commit runs, so it was the credit loop of five
+cycles that made this case reachable.
 
 Still surviving
 ~~~~~~~~~~~~~~~
@@ -616,5 +619,12 @@ Still surviving
   leave in other cycles in the select, order, commit and lost runs, but every run passes,
   because no drop was lost. That needs a third drop while the tile's two drop entries wait
   for a lost place or for a cycle without a pick. With the relays a lost place is held
-  until its result has left the tile, which now takes longer, but the mutant's copy with the
-  change in every tile passed all 16,384 orders of the search above.
+  until its result has left the tile, which now takes longer. The RTL held a dropped record
+  for up to 6 cycles with its lost queue full (commit and lost runs), but only one drop was
+  waiting each time. The mutant's copy with the change in every tile gave the same verdict as
+  the RTL in the 16,384 orders of the search above, in 5,760 more with three to five lost
+  slots and rows 0 to 3 or none, and in 8,000 random settings of the same knobs with lost
+  shares, half-lost crossings and fewer tracks (40 crossings each). The only failures there
+  were the RTL's too, on the testbench's check that eight last results leave two a cycle,
+  which a scratch setting applied to crossings with late records (the specification's latency
+  section has those results leave staggered), so no test was added.
