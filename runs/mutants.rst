@@ -600,8 +600,8 @@ fails the order run at seeds 1 to 6::
 and the unchanged RTL passes the 12 runs and seeds 1 to 12 of the errors, order, commit, lost,
 select and resets runs. The sign-off draw of bench-17 confirmed the kill. On RTL 2c8df48 the
 testbench of bench-17 passes every run with the worst latencies of bench-15, and the probe
-prints nothing in the order, lost, errors and commit runs, so it was the credit loop of five
-cycles that made this case reachable.
+prints nothing in the order, lost, errors and commit runs, so in this testbench the case
+comes with the credit loop of five cycles.
 
 Still surviving
 ~~~~~~~~~~~~~~~
