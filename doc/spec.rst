@@ -388,16 +388,19 @@ X+5      the next result on the credit
 At most two results of a tile are on their way from its port until their credits return,
 so the block queue of two never overflows. Two credits still carry the fits at full load:
 
-- A tile starts a fit at most every 5 cycles (five row reads), so its fitted results leave at
-  least 5 cycles apart, and the credit of one result is needed again 10 cycles after it left.
+- A tile starts a fit at most every 5 cycles (five row reads), so its fits finish at least 5
+  cycles apart, and the credit of one result is needed again by the result two behind it, at
+  least 10 cycles later.
 - The loop takes 5 of these cycles, so a result may wait 5 cycles at the lanes before its
   tile stalls. The lanes drain the results of eight tiles finishing together in 4 cycles.
 - The lanes carry 40 results a crossing against 50, one result every 5 cycles a tile on
   average, against two in 5 cycles on the credits.
 
-Lost tracks retire one a cycle, and a burst of them leaves at two results in 5 cycles. They
-wait in their own queue of four and take no fit cycles, so the fit rate holds, and the
-testbench measures 40 tracks a crossing with the relays (run bench-16).
+Lost tracks retire one a cycle, and a burst of them leaves at two results in 5 cycles, so
+fits can wait for credits behind such a burst. Lost tracks wait in their own queue of four
+and take no fit cycles, so the fit rate holds, and the testbench measures 40 tracks a
+crossing with the relays (run bench-16). A monitor in a scratch copy of the testbench saw no
+fit wait for a credit in the runs without lost tracks.
 
 Configuration and bridge
 ~~~~~~~~~~~~~~~~~~~~~~~~
