@@ -623,8 +623,10 @@ Still surviving
   for up to 6 cycles with its lost queue full (commit and lost runs), but only one drop was
   waiting each time. The mutant's copy with the change in every tile gave the same verdict as
   the RTL in the 16,384 orders of the search above, in 5,760 more with three to five lost
-  slots and rows 0 to 3 or none, and in 8,000 random settings of the same knobs with lost
-  shares, half-lost crossings and fewer tracks (40 crossings each). The only failures there
+  slots and rows 0 to 3 or none, in 8,000 random settings of the same knobs with lost
+  shares, half-lost crossings and fewer tracks (40 crossings each), and in 6,000 settings
+  that repeat a crossing of late fits and two with lost slots, so that the lost places of the
+  first lost crossing could still be held at the second one's close. The only failures there
   were the RTL's too, on the testbench's check that eight last results leave two a cycle,
   which a scratch setting applied to crossings with late records (the specification's latency
   section has those results leave staggered), so no test was added.
