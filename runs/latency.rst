@@ -351,7 +351,7 @@ runs between two block flops. The relays add one cycle to every order of the lat
 still cover at full load (Saale-TCL specification, sections Latency and Result collection).
 
 Bench-16 is the testbench of commit 6b21978, unchanged, on RTL df1bb00, run with ``signoff
-run`` and ``--only lock,design,bench,coverage,mutants`` at the block level::
+run`` and ``--only lock,design,bench,coverage,mutants`` at both levels (the same figures)::
 
   workload: 17398 cycles, 691 crossings judged, worst latency 46
   lost: a lost crossing between a late and an early one: worst latency 44 (late 44, lost 43, early 34) over 8, 8 and 8 crossings
