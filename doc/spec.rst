@@ -274,8 +274,7 @@ uncertainty the tile keeps 370 ps for its outputs, so each must come straight fr
 
 The result and credit budgets were derived for wires that cross the column. With the relay
 registers beside the tiles these paths start and end beside the tile, so the budgets should
-leave room, which has not been timed. They are kept as derived, since no block has been
-placed on that RTL yet.
+leave room. They are kept as derived and have not been derived again for the relays.
 
 Block
 -----

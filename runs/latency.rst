@@ -388,6 +388,6 @@ Bench-17, the testbench of commit ab94ef6 on the same RTL, gives the same worst 
 every run. Its order run ends with 60 crossings in which tiles find a lost slot while four
 fits wait (Mutants, bench-16 and bench-17), and stays at 42.
 
-Not checked: no block has been synthesised, placed or timed on RTL df1bb00, so the relay
-paths and the tile's port budgets against them are not timed, and the flow does not yet hold
-the relay registers beside their tiles. The gate-level runs were not repeated.
+Not checked here: the timing of the relay paths, which is the block build's (block-route-4
+holds the relays beside their tiles), and the tile's port budgets, which were not derived
+again for the relays. The gate-level runs were not repeated.
