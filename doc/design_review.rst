@@ -129,8 +129,8 @@ N8    The block's utilization is 38.3% against the    medium    Kept, and listed
 N9    The specification gave no tile port budgets,    medium    The budgets and their reference are given in    The tile's sign-off run, and the block's port
       and ``res_credit`` to tile 0 has little room.             the specification (Tile ports). After the       checks on the routed block (not run yet).
                                                                 block's tree missed by 115.5 ps on tile 0's     The relays: ``+test=order`` and the other
-                                                                result and 64.7 ps on its credit                bench runs at 46 cycles (bench-16); no block
-                                                                (block-route-3), a relay register beside each   built on RTL df1bb00.
+                                                                result and 64.7 ps on its credit                bench runs at 46 cycles (bench-16), and the
+                                                                (block-route-3), a relay register beside each   block's tree on RTL df1bb00 (block-route-4).
                                                                 tile on both (RTL df1bb00, Result
                                                                 collection).
 N10   The size table gave one result queue of four.   low       Two queues of four.                             None needed.
