@@ -64,6 +64,8 @@ export TOP_NORTH_STRIP = 9.72
 export TOP_CHANNEL = 8.64
 
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/top_macros.tcl
+# The global router's cell in this kit, as its congestion reports give it
+export SAALE_GCELL = 0.57
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl

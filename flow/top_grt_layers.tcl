@@ -11,4 +11,19 @@ set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4 0.2
 set_global_routing_layer_adjustment M5-M7 0.1
 
+# Clock nets are routed without non-default rules. Where global routing kept
+# an overflow, it dropped such rules one net at a time, the trunk's double
+# width on M7 among them, and started its 15 iterations again each time, for
+# over an hour (block-route-3, and block-route-4 and -5 with overflow of 91
+# to 141 tracks after 10 iterations). The trunk's insertion delay is read
+# from the routed block.
+set dropped 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr dropped
+  }
+}
+utl::report "Clock nets without a non-default rule: $dropped"
+
 source [file dirname [info script]]/top_dpl_reach.tcl

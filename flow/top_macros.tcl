@@ -50,7 +50,20 @@ set sram_gap 1.0
 set sram_master [[ord::get_db] findMaster fakeram7_256x256]
 set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
 set sram_width [expr {double([$sram_master getWidth]) / $dbu}]
+# The SRAMs' pins lie on their west edge. The edge stands just west of a
+# global-routing cell boundary, so that the pins' cell is almost free of the
+# macro and its stubs arrive on M2 and M4; with the edge 0.13 um into a cell
+# only M6 was left to them and every cell along the edge overflowed.
+set gcell $::env(SAALE_GCELL)
 set sram_x [expr {floor(($core_right - $sram_width) / $site_width + 1e-6) * $site_width}]
+proc gcell_margin {x gcell} {
+  return [expr {$gcell * ceil($x / $gcell - 1e-6) - $x}]
+}
+while {[gcell_margin $sram_x $gcell] < 0.03 || [gcell_margin $sram_x $gcell] > 0.1} {
+  set sram_x [expr {$sram_x - $site_width}]
+}
+utl::report [format "SRAM column at x = %.3f um, %.3f um west of a routing cell edge" \
+  $sram_x [gcell_margin $sram_x $gcell]]
 set placed 0
 foreach inst [get_cells -hierarchical -filter "ref_name == fakeram7_256x256" *] {
   set name [[sta::sta_to_db_inst $inst] getName]
