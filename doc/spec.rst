@@ -705,12 +705,14 @@ has the whole cycle to the queue (block-route-4).
 Clock
 ~~~~~
 
-``clk`` enters on the south edge. Its trunk of LVT BUFx12f buffers runs east along the south
-edge to the strip between the tiles and the SRAM column, and up the strip as a binary tree
-whose last nodes drive the tiles' clock pins, two tiles a node. Each node stands midway
-between the outer tiles below it, so every tile pin lies behind the same eight buffers and
-the same 717 um of wire. A run between two nodes has a buffer at least every 120 um, and the
-trunk's nets carry a rule of double width and spacing on M7. ``flow/top_clock_trunk.tcl``
+``clk`` enters on the south edge under the strip between the tiles and the SRAM column, 1 um
+east of the tiles. Its trunk of LVT BUFx12f buffers runs up the strip as a binary tree whose
+last nodes drive the tiles' clock pins, two tiles a node. Each node stands midway between the
+outer tiles below it, so every tile pin lies behind the same buffers and the same length of
+wire. A run between two nodes has a buffer at least every 120 um. The trunk's nets were given
+a rule of double width and spacing on M7, but global routing dropped such rules one net at a
+time and began its iterations again each time, so the block is routed without them
+(block-route-5). ``flow/top_clock_trunk.tcl``
 places the buffers from the positions of the pin, the tiles and the SRAMs.
 
 The block's own sinks (registers, clock gates and lockup latches) are grouped by tile. A sink
@@ -750,7 +752,12 @@ tile pin                            717 um  404 to 406 ps               339 to 3
 block registers                     --      591 to 680 ps               520 to 602 ps
 ==================================  ======  ==========================  ===================
 
-In the flow's estimate the tile pins arrive 32 ps after the 372 ps bound, and the latest
+With the pin under the trunk (block-route-5) the run east is gone, and after the tree the
+flow's estimate puts the tile pins at 390 to 392 ps and the block's registers at 584.5 to
+718.0 ps (mean 632.9 ps), so the latest block register misses the 595 ps limit by 123 ps in
+that estimate. The routed figure is the one that counts.
+
+In block-clock-11 the flow's estimate put the tile pins 32 ps after the 372 ps bound, and the latest
 block registers 85 ps after the 595 ps limit. The flat skew, from the tile's earliest
 register (585 ps) to the latest block register, is 95 ps. With the clock wires taken as M7
 the tile pins meet the bound and the latest register is 7 ps over the limit. The kit's SS
