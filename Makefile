@@ -168,8 +168,13 @@ top-cts: top-place
 	$(TOP) DONT_USE_CELLS="$(DONT_USE)" cts
 	$(call top_report,4_cts,report_cts)
 
+# The block's own global-route stage (flow/top_global_route.tcl) keeps the
+# overflow that the stock stage's incremental calls stop on.
 top-grt: top-cts
-	$(TOP) DONT_USE_CELLS="$(DONT_USE)" grt
+	[ $(TOP_RESULTS)/5_1_grt.odb -nt $(TOP_RESULTS)/4_cts.odb ] || { \
+	  $(TOP) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=$(CURDIR)/flow/top_global_route.tcl \
+	    RUN_LOG_NAME_STEM=5_1_grt run && \
+	  grep -q "^global route done" build/saale_tcl/logs/asap7/saale_tcl/base/5_1_grt.log; }
 	$(call top_report,5_1_grt,report_grt)
 
 top-route: top-grt

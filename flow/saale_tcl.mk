@@ -135,6 +135,11 @@ export SETUP_SLACK_MARGIN = 0
 # with the overflow, so that it is judged before any detailed routing.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/top_grt_layers.tcl
+# Repair at global route went through about 800 nets a minute on this block
+# (27,000 of 62,229 nets after 20 minutes in block-route-5), so it is left
+# out; the tree stage has repaired timing, and the routed block is judged
+# from its extracted parasitics.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # DETAILED ROUTE
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/top_pin_edge.tcl
