@@ -52,5 +52,7 @@ foreach entry $::window_clock_pins {
 global_connect
 utl::report "Window buffer clocked from [$net getName] through clkbuf_window"
 
+source $::env(PROJECT_ROOT)/flow/tile_clock_leaves.tcl
+
 # The estimate is stale once the nets have changed, and repair stops on it.
 estimate_parasitics -placement
