@@ -103,11 +103,13 @@ foreach path_end [find_timing_paths -scenes slow -path_delay max -slack_max $mar
     if {$length < 20.0} {
       continue
     }
+    # A net named as an instance would make its SPEF nodes (net:N) read as
+    # that instance's pins, so the new nets get names of their own.
     lassign [$iterm getAvgXY] found x y
     set dbu [$block getDbUnitsPerMicron]
     insert_buffer -buffer_cell $long_buffer -net [get_nets -of_objects $pin] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name eco_long -net_name eco_long
+      -buffer_name eco_long -net_name eco_long_net
     lappend buffered [$net getName]
     utl::report [format "ECO repair: %s (%s) spans %.1f um, buffered" [$net getName] [$master getName] $length]
   }
@@ -171,7 +173,7 @@ dict for {leaf registers} $late_groups {
     set dbu [$block getDbUnitsPerMicron]
     insert_buffer -buffer_cell $late_buffer -net [get_nets -of_objects [lindex $clock_pins 0]] \
       -load_pins $clock_pins -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name eco_late -net_name eco_late
+      -buffer_name eco_late -net_name eco_late_net
     utl::report [format "ECO repair: leaf %s, %d registers at %.1f ps, clock stage %d" \
       $leaf [llength $registers] $worst $stage]
   }
