@@ -35,6 +35,8 @@ tile-route-6       tile    cd4d448  routing    -24.4 (grt)   -0.07        +9.0  
                                     stopped
 tile-route-7       tile    2c8df48  routed,    -71.9         -0.24        +6.7   0          0      31,903  68.3%
                                     ECO
+tile-route-8       tile    2c8df48  routed,    +10.1         0            +10.0  0          0      31,967  68.4%
+                                    ECO
 block-route-1      block   c6c098a  placed     -397.7        -101.7       --     --         --     43,046  58.0%
 block-route-1      block   c6c098a  tree       -531.8        -222.9       -3.3   --         --     56,238  61.7%
 block-route-1      block   c6c098a  grt        --            --           --     78,803     --     --      --

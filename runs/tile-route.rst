@@ -386,3 +386,125 @@ gate-level runs, the lost run included, on both netlists of this RTL, and drc, l
 electrical, bench, coverage and mutants. The pending list now follows this build, since a
 clean checkout builds this RTL. Not run on this tile: the views' model check and flat timing
 with the block.
+
+tile-route-8
+------------
+
+RTL 2c8df48 again, in the checkout and build folder of tile-route-7, run from the tree with
+two changes in the flow: a step after the tree for leaves across the window buffer, and a
+setup ECO on the routed database that can buffer and move clock edges. Synthesis,
+floorplan and placement are those of tile-route-7, so the pins are too.
+
+Both misses of tile-route-7 came from the same place. The 76 registers of ``u_fit.sum_clk``
+(``sum_te`` and ``sum_ee``) are loaded from the window buffer's read pins and were placed
+west of it, while the amplitude product that reads them stands east of it. The tree builder
+put the nodes of that gated tree on the macro and legalized them on its east side, so three
+leaves of ``u_fit.sum_clk`` and one of ``u_fit.amp_clk`` reached most of their registers
+round the macro. The leaf that ends at ``u_fit.sum_te[25]`` had 12.3 fF of wire for 12
+registers, which gave the 70.1 ps of slew at TT. On the failing path the same leaf clocked
+``sum_te[20]`` at 267.6 ps against 214.7 ps at ``scale_low[50]``, the flop's QN drove
+14.5 fF round the macro (112 ps with 167 ps of slew), and all 26 cells of the path were
+SLVT already, which left the threshold swap of the ECO stage nothing to do.
+
+The tree step (``flow/tile_clock_leaves.tcl``, from ``flow/tile_clock_attach.tcl``) moves a
+leaf buffer whose registers lie mostly across the window buffer to their centre, with its
+dummy loads. The four leaves above moved, and the estimate of the first fell from 12.3 to
+4.1 fF. A root net that then crosses the macro takes the default rule, and the macro's east
+edge gets an M4 obstruction over the 0.1 um that the macro's own obstruction leaves free,
+where tile-route-6 had its short, and a placement keep-out of 2 um beside it::
+
+  Leaf clknet_3_0__leaf_u_fit.sum_clk: clkbuf_3_0__f_u_fit.sum_clk moved beside its 12 registers (12 across the window buffer)
+  Clock net clknet_0_u_fit.sum_clk crosses the window buffer: default rule
+  Window buffer east edge: M4 obstruction, no cells from x = 34.020 to 35.912 um
+
+After the tree setup was -23.2 ps on 30 endpoints and hold +6.2 ps, and at global route
+-47.1 ps on 37 (tile-route-7: -93.5 ps on 46). Detailed routing ended with 0 violations in
+27 minutes at 6 threads, without a short at the macro. Routed, setup was -32.3 ps, and the
+threshold swaps took it to -29.8 ps, again on ``u_fit.sum_te[22]`` into
+``u_fit.scale_low[48:51]``. The launch had not come earlier: the wire round the macro moved
+from the leaf to the root net (32 fF), and the register was still clocked at 269.6 ps.
+
+The new ECO session (``flow/tile_eco_repair.tcl``, the third of ``make tile-eco``) reads the
+extraction of the first session, since an extraction would drop the router's patch wires
+from the database it writes. Where setup at SS is under 10 ps it buffers long wires on the
+failing paths, delays the clock of registers that still capture under the margin, resizes,
+repairs hold to 10 ps, places the changed cells with all others locked, destroys the wires
+of the nets that changed and routes them. Several steps did not work on this database and
+are avoided in the script:
+
+* The resizer's rebuffering stopped on a short net whose global route it could not follow
+  (RSZ-0074, a route to 1 of 3 pins) with the guides read back or made afresh, and crashed
+  in the global router without them. The session buffers long wires itself, and buffers
+  are not removed.
+* Resizing alone, in a trial build, estimated -8.8 ps but came to -14.1 ps routed. Its
+  changes were threshold and pin swaps on paths that were SLVT already, and the data
+  arrival at ``scale_low[50]`` stayed the same (1193.2 ps before, 1194.1 ps after).
+* The detailed router stopped on a scan enable pin of an untouched net (DRT-1231). That
+  net's wire is destroyed and the router runs again.
+* Read back under the tree's double-spacing rule, the root nets' own wires gave 110
+  spacing violations against the rails at their drivers' pins, which 64 iterations left
+  unchanged. The nets take the default rule in the ECO, the spacing that sign-off holds
+  them to.
+* Nets named like the inserted buffers made SPEF nodes read as instance pins (158
+  STA-1652 warnings), so the new nets have names of their own.
+
+The capturing registers ``scale_low[48:51]`` had over 300 ps on their paths out and 17 to
+26 ps of hold at their inputs, so they take the clock later. Each BUFx2 stage gives about
+20 ps at SS, and stages are added while the worst register misses the margin, each D pin
+keeps 20 ps of hold and each path out 100 ps::
+
+  ECO repair: leaf clknet_leaf_46_clk_regs, 4 registers at -29.8 ps, clock stage 1
+  ECO repair: leaf clknet_leaf_46_clk_regs, 4 registers at -8.6 ps, clock stage 2
+  ECO repair: leaf clknet_leaf_46_clk_regs, 4 registers at 7.7 ps, clock stage 3
+  ECO repair: leaf clknet_leaf_12_clk_regs, 1 registers at 3.0 ps, clock stage 1
+  ECO repair: 23 cells new or resized, 44 nets routed again
+  ECO repair after slow: setup 10.1 ps, hold 28.7 ps
+  ECO repair after fast: setup 213.7 ps, hold 10.0 ps
+
+No long wire qualified, since the flop's QN now had a BUFx10 beside it, and resizing found
+nothing left. Hold repair added 19 buffers, the first on ``scale_low[50]/SI`` (-16.1 ps
+estimated after the clock stages). The router ended with 0 violations.
+
+``make tile-signoff`` (``-j 6``, ``--out build/signoff/tile_full``) passed 24 checks, slack,
+clocks, electrical, drc, lvs, routing, ir, equiv, rtl, gatesim, bench, coverage and
+mutants among them::
+
+  pass setup/func/SS: 0.010065 ns (at least 0), u_fit.buffer_frac[67]$_DFF_P_/QN to u_fit.product_te[160]$_DFF_P_/D
+  pass hold/func/FF: 0.010045 ns (at least 0), u_fit.product_te[148]$_DFF_P_/QN to u_fit.product_ee[50]$_DFF_P_/SI
+  pass slew/func/TT: 32.856 ps (at most 60), u_fit.post_te[34]$_DFF_P_/CLK; 0 of 3480 pins over
+  fail bench_latency_cycles: 46, recorded as 45 (within 0.9)
+
+The run ended FAIL on slack, clocks and record, because four pending rows (setup, its
+record and the slew at TT in both modes) now had nothing under them, and on the bench's
+worst latency. That figure comes from the block's RTL of commit df1bb00, which puts a
+register beside each tile, and not from this layout. The rows went and a row for the
+latency came in. A run with ``--only bench,slack,clocks,record`` on the same layout then
+passed slack, clocks and bench and left record OPEN on that row alone.
+
+================================  ==============  ==============
+figure                            tile-route-7    tile-route-8
+================================  ==============  ==============
+RTL                               2c8df48         2c8df48
+setup at SS after the tree        -11.6 ps        -23.2 ps
+setup at SS at global route       -93.5 ps        -47.1 ps
+setup at SS routed, before ECO    -72.1 ps        -32.3 ps
+setup at SS, sign-off             -71.9 ps        +10.1 ps
+hold at FF, sign-off              +7.0 ps         +10.0 ps
+router violations                 0               0
+cells                             31,903          31,967
+hold cells                        2,438           2,441
+SLVT share                        9.1%            9.2%
+utilization routed                68.3%           68.4%
+IR drop VDD / VSS                 0.62% / 0.55%   0.62% / 0.55%
+clock latency, skew (sign-off)    238, 29 ps      239, 69 ps
+clock slew at TT (sign-off)       70.1 ps         32.9 ps
+sign-off checks passed            22              24
+================================  ==============  ==============
+
+The skew of 69 ps comes with the three stages before ``scale_low[48:51]``: the flow's
+report puts the latest of 3,481 clock pins at 282.5 ps from the port's net (99% by 235.4 ps),
+and its latest register at ``scale_low[48]``. The pins are those of tile-route-7, and
+592 of the 705 stand elsewhere than in the views of tile-route-5, which the block reads.
+The views of this build are in ``build/saale_tile``, and the layout picture of the
+repository is of this build. Not run on this tile: the views' model
+check, flat timing with the block, and a block built on these views.
