@@ -133,7 +133,13 @@ export SETUP_SLACK_MARGIN = 0
 # 9,627 tracks of overflow after 10 and 15 congestion iterations, each of
 # two to three minutes. The stage stops after 15 and keeps its database
 # with the overflow, so that it is judged before any detailed routing.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
+# The router's layer assignment put long wires on the lower layers: after
+# global routing of block-route-5 the worst window wire to tile 7 took 560 ps
+# on one repeater and the trunk net below the first node 323 ps (-525 ps at
+# SS). The worst 10% of nets by slack are assigned layers by their
+# resistance, and clock nets stay on M5 to M7 (top_grt_layers.tcl).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion \
+  -critical_nets_percentage 10 -resistance_aware -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/top_grt_layers.tcl
 # Repair at global route went through about 800 nets a minute on this block
 # (27,000 of 62,229 nets after 20 minutes in block-route-5), so it is left

@@ -26,4 +26,7 @@ foreach net [[ord::get_db_block] getNets] {
 }
 utl::report "Clock nets without a non-default rule: $dropped"
 
+# CLOCK LAYERS
+set_routing_layers -signal M2-M7 -clock M5-M7
+
 source [file dirname [info script]]/top_dpl_reach.tcl
