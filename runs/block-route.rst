@@ -123,7 +123,7 @@ clock, registers          ideal            ideal               539 to 708 ps,   
 global-route overflow     --               --                  78,803 tracks after  not run
                                                                5 iterations
 DRC                       --               --                  not run              not run
-cells                     39,354           43,046              56,238 (11,655 hold) 56,748 (12,559 hold)
+cells                     39,354           43,046              56,238, 11,655 hold  56,748, 12,559 hold
 utilization               56.2%            58.0%               61.7%                61.7%
 SLVT                      0%               0%                  2.1%                 7.1%
 ========================  ===============  ==================  ===================  ===================
@@ -259,3 +259,135 @@ cells                     56,748 (12,559       59,972 (9,209        --
 utilization               61.7%                43.9%                --
 SLVT                      7.1%                 0.7%                 --
 ========================  ===================  ===================  ====================
+
+
+block-route-4 and -5: the wider outline, the result relays and the SRAM edge
+------------------------------------------------------------------------------
+
+block-route-3 left three paths from tile 0's result port and about 700 tracks of global-route
+overflow beside the SRAM pairs. Two trials on its tree database showed where the overflow came
+from. With the supply via stacks from M5 to M8 taken out, with their M6 and M7 pads, the
+overflow after five iterations fell from 2,848 to 1,809 tracks, and the gcells with no
+horizontal capacity from 385 to none: a full stack under a 1.6 um M8 strap cuts every M6 track
+across it, and over the SRAMs and the tiles M6 is the only horizontal layer. What was left lay
+over the SRAMs and in the strip, where each set's 464 template trunks, the 256 write trunks
+and the 256 read-back wires run north-south. Taking the supply shapes out alone left::
+
+  A_congestion-5   gcells 2061  overflow 2848  (vias removed east of x = 88 um)
+  B2_congestion-5  gcells 1307  overflow 1809  (vias and their pads removed everywhere)
+
+block-route-4 was built from synthesis on RTL df1bb00, whose result relay adds a register
+beside each tile on its result and credit, with these changes (commit 49720b7):
+
+- the outline grows to 149.04 x 745.2 um, which widens the strip from 19.1 to 25.06 um;
+- the tiles stand on a 2.16 um grid with 8.64 um channels, since place_macro moved a tile
+  placed on the row grid alone onto the pin grid, 0.012 um off its rows, with pitches of
+  87.456 and 87.504 um in a first try;
+- the M8 pairs repeat five times a tile pitch (17.28 um), so every tile gets the same five
+  rows of via stacks, and each stack from M5 to M8 holds at most four rows of cuts;
+- the clock pin stands under the trunk;
+- each tile's 98 relay registers, and the reset gate and output inverter beside them, are
+  held beside the tile's result pins through global placement (800 cells).
+
+After the tree the results of tile 0 met, and only port inputs failed::
+
+  slack slow  setup    -11.5 ps (16 endpoints failing)  hold     14.2 ps (0 failing)
+  slack fast  setup     89.8 ps (0 endpoints failing)  hold     12.0 ps (0 failing)
+  slack slow  register setup      0.0 ps (0 failing)
+  path setup    -11.5 ps  depth  2  win_data[287] -> u_window.in_data[287]$_DFF_P_/D
+
+Global routing came down to 91 tracks after 10 iterations, but did not reach zero in 15. The
+router then took the double-width rule off a trunk net and began its 15 iterations again
+(689 and 106 tracks after 5 and 10), then off a second, and we stopped it. What was left lay
+in the gcells along the SRAMs' west edge and over the tiles' east edge. The SRAM edge stood
+0.126 um into a gcell, so the gcell of the SRAM pins was mostly macro, and the pins' stubs
+could reach it on M6 only.
+
+block-route-5 placed the SRAM column 0.036 um west of a gcell edge (x = 114.534 um), so the
+pins' gcell is almost free of the macro, and dropped the tree builder's spacing rule on the
+gated and leaf clock nets before global routing. After the tree::
+
+  slack slow  setup    -16.9 ps (32 endpoints failing)  hold     14.6 ps (0 failing)
+  slack fast  setup     88.8 ps (0 endpoints failing)  hold     11.9 ps (0 failing)
+  path setup    -16.9 ps  depth  6  u_window.tile_data[498]$_DFF_P_/QN -> g_tile[7].u_tile/win_data[50]
+  clock arrival registers 11290  min  584.5  mean  632.9  max  718.0 ps
+  cells cells 59444 L 30514 R 28645 SL 285 other 0 hold 6805 clock 1018
+
+Global routing left 3,578 tracks after 5 iterations and 141 after 10, again mostly along the
+tiles' east edge and on both sides of the SRAM edge, and the router began to take the rule off
+the trunk nets once more. We stopped it and ran the stage again on the same tree database
+with no non-default rule on any clock net, the trunk's included. One round of 15 iterations
+then ended with 80 tracks of overflow (77 in 69 gcells in the final congestion report), 66 of
+them on M6, along the tiles' east edge and the SRAMs' west edge::
+
+  M6             1844518        385627           20.91%             2 /  0 / 66
+  Total          9907321       3423235           34.55%             4 /  3 / 80
+
+The stock stage then stopped twice. Its repair at global route worked through about 800 nets
+a minute (27,000 of 62,229 after 20 minutes), so the block now leaves it out
+(``SKIP_INCREMENTAL_REPAIR``). Without it, the incremental routing after power recovery
+stopped on the overflow, which the first call had allowed, and wrote no database::
+
+  [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The block's global route is therefore a stage of its own (``flow/top_global_route.tcl``):
+one global route with the overflow allowed, antenna repair (no violations were found), and
+the guides and database for the detailed router. Timed with the global routes, the block then
+missed by far more than after the tree::
+
+  slack slow  setup   -525.4 ps (324 endpoints failing)  hold    -63.7 ps (124 failing)
+  slack fast  setup   -182.2 ps (7 endpoints failing)  hold    -69.9 ps (634 failing)
+  path setup   -525.4 ps  depth  7  u_window.tile_data[477]$_DFF_P_/QN -> g_tile[7].u_tile/win_data[29]
+  path setup   -483.7 ps  depth  7  queue_data[65]$_DFF_P_/QN -> u_collect.g_queue[0].head_value[65]$_DFF_P_/D
+
+The router's layer assignment had put long wires on the lower layers. On the worst path one
+repeater of the window wire to tile 7 took 560.7 ps for 23.1 fF, and in the clock the trunk
+net below the first node took 323.4 ps, so tile 7's window registers were clocked 1,050 ps
+after the edge. block-route-5's detailed routing was still run on these guides, to see the
+block's routing and sign-off to the end. For the next run the worst 10% of nets by slack get
+resistance-aware layer assignment (``-critical_nets_percentage 10 -resistance_aware``) and
+clock nets stay on M5 to M7. A trial of two iterations on the same tree database read
+-214.8 ps with these settings, against -525.4 ps after 15 without them.
+
+block-route-6 is built on the tile views of tile-route-8, the tile of RTL 2c8df48. That tile
+was placed again with its new RTL, and 592 of its 705 pins stand elsewhere than in the
+tile-route-5 views that block-route-4 and -5 used, so the block cannot take the new tile
+without being placed again. After its tree::
+
+  slack slow  setup    -18.0 ps (2 endpoints failing)  hold     12.5 ps (0 failing)
+  slack fast  setup    126.8 ps (0 endpoints failing)  hold     11.6 ps (0 failing)
+  clock arrival registers 11290  min  601.5  mean  643.3  max  750.4 ps
+  cells cells 60512 L 30571 R 29649 SL 292 other 0 hold 7852 clock 1014
+
+Detailed routing of block-route-5 (8 threads) ended its first pass with 23,676 violations and
+was stopped in its second, at 25,402, once block-route-6 had its global routes, since the
+guides of block-route-5 carry the layer assignment above and its tiles are of the older RTL.
+block-route-6's global routing ended with 29 tracks of overflow (16 gcells), and timed with
+its global routes it still misses::
+
+  slack slow  setup   -376.7 ps (235 endpoints failing)  hold    -26.0 ps (55 failing)
+  slack fast  setup     72.5 ps (0 endpoints failing)  hold    -31.9 ps (196 failing)
+  path setup   -376.7 ps  depth  3  u_window.tile_data[372]$_DFF_P_/QN -> g_tile[5].u_tile/win_data[52]
+
+Repair at global route, which the block leaves out for its run time, and the layers of the
+window wires into the tiles are the next work on timing. Its detailed routing runs at 12
+threads.
+
+========================  ===================  ===================  ===================
+figure                    block-route-3,       block-route-5,       block-route-6,
+                          global route         global route         global route
+========================  ===================  ===================  ===================
+outline                   143.1 x 715.5 um     149.04 x 745.2 um    149.04 x 745.2 um
+tile views                tile-route-5         tile-route-5         tile-route-8
+setup WNS at SS, tree     -115.5 ps            -16.9 ps             -18.0 ps
+hold WNS at FF, tree      +0.9 ps              +11.9 ps             +11.6 ps
+global-route overflow     689 to 933 tracks,   80 tracks after 15   29 tracks after 15
+                          stopped after 43     iterations           iterations
+                          iterations
+setup WNS at SS, global   not reached          -525.4 ps            -376.7 ps
+hold WNS at FF, global    not reached          -69.9 ps             -31.9 ps
+detailed routing          not run              stopped, 25,402      running
+                                               violations
+cells after the tree      59,972               59,444               60,512
+========================  ===================  ===================  ===================
+The placed picture of block-route-6 is ``runs/saale_tcl_placed.png``.

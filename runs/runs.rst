@@ -67,6 +67,19 @@ block-route-3      block   2c8df48  tree       -115.5        -0.27        +0.9  
 block-route-3      block   2c8df48  global     --            --           --     689 to     --     --      --
                                     route,                                       933
                                     stopped
+block-route-4      block   df1bb00  tree       -11.5         -0.13        +12.0  --         --     --      --
+block-route-4      block   df1bb00  global     --            --           --     91 to      --     --      --
+                                    route,                                       106
+                                    stopped
+block-route-5      block   df1bb00  tree       -16.9         --           +11.9  --         --     59,444  37.3%
+block-route-5      block   df1bb00  global     -525.4        --           -69.9  80         --     --      --
+                                    route
+block-route-5      block   df1bb00  detailed   --            --           --     --         23676  --      --
+                                    route,                                                  it. 0
+                                    stopped
+block-route-6      block   df1bb00  tree       -18.0         --           +11.6  --         --     60,512  --
+block-route-6      block   df1bb00  global     -376.7        --           -31.9  29         --     --      --
+                                    route
 =================  ======  =======  =========  ============  ===========  =====  =========  =====  ======  =============
 
 "reg" is register to register. "all" adds the scan paths, which the flow's own mode times
@@ -155,6 +168,17 @@ function check passed at both levels, mutants and coverage included (the block's
 600 s), both early runs passed, the tile's floorplan check passed at 58.3%, and the block's
 ended OPEN on its listed starting utilization (38.3% against 52%), with chains of 1,740 flops
 in the tile and 5,259 and 5,258 in the block.
+
+block-route-4 to -6 have the outline of 149.04 x 745.2 um and RTL df1bb00 (result relay).
+4 and 5 used the tile views of tile-route-5 (RTL cd4d448), 6 those of tile-route-8 (RTL
+2c8df48). The global-route rows of 5 and 6 are timed with the global routes, after the
+block's own global-route stage and without repair at global route (``block-route.rst``).
+
+CI, ``.ci/run`` on a clean clone of commit bbe5df2 with an empty HOME: 35 minutes 6 s, run
+at low priority beside two block flows. Both levels' function checks passed lock, design,
+bench, coverage and mutants, both early runs passed, and the floorplan check passed at the
+tile (58.3%, chains of 1,740 flops) and ended OPEN at the block on its listed starting
+utilization (32.9% against 52%, chains of 5,651 and 5,650 flops).
 
 The tile-route runs are described in ``tile-route.rst``, with the tree, global-route and
 sign-off figures of each.

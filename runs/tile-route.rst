@@ -508,3 +508,9 @@ and its latest register at ``scale_low[48]``. The pins are those of tile-route-7
 The views of this build are in ``build/saale_tile``, and the layout picture of the
 repository is of this build. Not run on this tile: the views' model
 check, flat timing with the block, and a block built on these views.
+
+The IR feed points of the tile's sign-off configuration follow the block's new grid since
+commit 49720b7 (five M8 pairs a tile, VSS centred 2.52 um and VDD 4.52 um into the tile, then
+every 17.28 um), while the sign-off run above used the old points 20 um apart. ``signoff run
+signoff/saale_tile.toml --only ir`` on tile-route-8 with the new points passed, with a worst
+drop of 5.04 mV on VDD and 5.11 mV on VSS (0.72% and 0.73% of 0.7 V, against 1.0%).

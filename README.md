@@ -10,73 +10,68 @@ buffer) and `saale_tcl`, the block, with four 256x256 template SRAMs.
 
 <img src="runs/saale_tile_routed.png" height="280" alt="saale_tile routed">
 
-The tile as routed (run tile-route-5): the window buffer 24 um from the west edge under
+The tile as routed (run tile-route-8): the window buffer 24 um from the west edge under
 wide M5 straps, the ports on the east edge facing the block's macro column.
 
-**The design is not signed off.** The tile (88.56 x 77.76 um) is routed to GDS. On RTL
-cd4d448 (tile-route-5) it meets setup and hold and passes 22 sign-off checks, DRC and LVS
-among them. Built again on the current RTL 2c8df48 (tile-route-7), it passes rtl, equiv and
-the gate-level runs as well, but misses setup by 71.9 ps on five endpoints of the fit's
-amplitude product, and both builds miss the clock slew limit at TT on one leaf. The block
-(143.1 x 715.5 um) is placed on the tile views of tile-route-5 and has its clock trunk,
-with three setup misses between tile 0 and the collection queues after the tree. Its global
-routing has not converged (689 tracks of overflow at best), so it has no final database
-and most of its sign-off checks cannot run. Every miss stands in `signoff/pending` with its
-figure. The RTL is not frozen.
+**The design is not signed off.** The tile (88.56 x 77.76 um) is routed to GDS on the
+current RTL (tile-route-8, RTL 2c8df48). Its sign-off run meets setup at SS (+10.1 ps),
+hold at FF (+10.0 ps) and the clock slew limit at TT, and passes 24 checks, DRC and LVS
+among them; its record check stays open on the bench's worst latency of 46 cycles, one
+more than recorded, which comes from the block's result relay. The block (149.04 x 745.2 um
+since block-route-4, RTL df1bb00) is placed on the tile views of tile-route-8 and globally
+routed with 29 tracks of overflow, where the old outline kept about 700 (block-route-6). Timed
+with its global routes it misses setup at SS by 376.7 ps and hold at FF by 31.9 ps, on long
+wires that the router laid on the lower layers. Its detailed routing had not ended when
+these records were written, so the block has no final database and most of its sign-off
+checks cannot run. Every miss stands in `signoff/pending` with its figure. The RTL is not
+frozen.
 
 ## Targets
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
-| `clk` 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | tile +10.2 ps routed and extracted on RTL cd4d448, -71.9 ps on RTL 2c8df48 (tile-route-7, **missed**); block -115.5 ps after its tree, on three endpoints between tile 0 and its collection queue (all others met) | tile-route-5 (cd4d448), block-route-3 (RTL 2c8df48, tile views of tile-route-5) |
-| hold at FF, 8 ps | tile +7.0 ps routed; block +0.9 ps after its tree | tile-route-5, block-route-3 |
-| `axi_clk` 500 MHz asynchronous, scan shift 100 MHz, functional and shift modes | in the SDCs; the tile's sign-off passes sdc, constrained, exceptions and crossings in both modes | tile sign-off of tile-route-5 |
+| `clk` 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | tile +10.1 ps routed and extracted; block -18.0 ps after its tree on 2 endpoints, -376.7 ps with its global routes (**missed**) | tile-route-8 (2c8df48), block-route-6 (df1bb00) |
+| hold at FF, 8 ps | tile +10.0 ps routed; block +11.6 ps after its tree, -31.9 ps with its global routes (**missed**) | tile-route-8, block-route-6 |
+| `axi_clk` 500 MHz asynchronous, scan shift 100 MHz, functional and shift modes | in the SDCs; the tile's sign-off passes sdc, constrained, exceptions and crossings in both modes | tile sign-off of tile-route-8 |
 | port budgets 550 / 500 / 500 / 450 / 900 ps | in the block's SDC, counted from the registers' mean clock arrival; not timed on a routed block | |
-| insertion delay 595 ps, skew 100 ps | tile: 235 ps latency and 26 ps skew in its sign-off run; block: flat insertion 585 to 680 ps and flat skew 95 ps in the placement estimate with the clock trunk (**missed** by 85 ps) | tile-route-5, block-clock-11 |
-| outline 5:1, long side north-south | 143.1 x 715.5 um | block-place-7 |
-| utilization 58% tile, 52% block (starting) | tile 58.5%, block 38.3% (**missed**, listed: the 5:1 column of eight tiles sets the outline) | tile-route-5, block-place-7 |
-| channels at most 10 um | 6.48 um | block-place-7 |
-| layers: tiles M1-M5, block M7, power M8-M9 | tile routed on M2 to M5, sign-off routing check passes; block not routed | tile-route-5 |
-| SLVT at most 32% of cells | tile 9.4%, block 0.7% after its tree | tile-route-5, block-route-3 |
-| static IR drop 3% a rail (1% tile, 2% block) | tile 0.62% VDD, 0.55% VSS; block not run | tile-route-5 |
-| 40 tracks a crossing | 40 | bench-15 (RTL 2c8df48) |
-| last result within 48 cycles | at most 45 in every run, with the lost crossing between a late and an early one at 42 | bench-15 (RTL 2c8df48) |
-| about 208,000 placed cells | about 318,000 (8 x 32,219 routed tiles + 59,972 block cells after the tree, 9,209 of them hold buffers) | tile-route-5, block-route-3 |
-| Liberty models within 3% or 10 ps | routed tile views of tile-route-4 within 9.6 ps at SS, TT and FF (`scripts/check_model.py`), not rerun on tile-route-5; the block's views not written from a routed block | `runs/views.rst` |
-| abutment of two copies | checked on views of the placed block of the old outline only (`scripts/check_abutment.py`) | `runs/views.rst` |
-| mutants and coverage | tile 29 of 30 and 18 of 20, block 29 of 30 and 18 of 20, lines and branches 100% at both levels; survivors listed in `runs/mutants.rst` | bench-15 (RTL 2c8df48) |
+| insertion delay 595 ps, skew 100 ps | tile: 239 ps latency and 69 ps skew in its sign-off run; block: registers at 601.5 to 750.4 ps in the flow's estimate after the tree (**missed**) | tile-route-8, block-route-6 |
+| outline 5:1, long side north-south | 149.04 x 745.2 um | block-route-4 |
+| utilization 58% tile, 52% block (starting) | tile 58.3%, block 32.9% (**missed**, listed: the 5:1 column of eight tiles and the strip that the template wiring needs set the outline) | tile-route-8, block-route-4 |
+| channels at most 10 um | 8.64 um | block-route-4 |
+| layers: tiles M1-M5, block M7, power M8-M9 | tile routed on M2 to M5, sign-off routing check passes; block globally routed on M2 to M7, not detail-routed | tile-route-8, block-route-6 |
+| SLVT at most 32% of cells | tile 9.2%, block 0.5% after its tree | tile-route-8, block-route-6 |
+| static IR drop 3% a rail (1% tile, 2% block) | tile 0.72% VDD, 0.73% VSS at the block's new feed points; block not run | tile-route-8 |
+| 40 tracks a crossing | 40 | bench-17 (RTL df1bb00) |
+| last result within 48 cycles | at most 46 in every run | bench-17 (RTL df1bb00) |
+| about 208,000 placed cells | about 316,000 (8 x 31,967 routed tiles + 60,512 block cells after the tree, 7,852 of them hold buffers) | tile-route-8, block-route-6 |
+| Liberty models within 3% or 10 ps | routed tile views of tile-route-4 within 9.6 ps at SS, TT and FF (`scripts/check_model.py`), not rerun on tile-route-8; the block's views not written from a routed block | `runs/views.rst` |
+| abutment of two copies | checked on views of the placed block of an old outline only (`scripts/check_abutment.py`) | `runs/views.rst` |
+| mutants and coverage | tile 29 of 30 and 18 of 20, block 29 of 30 and 19 of 20, lines and branches 100% at both levels; survivors listed in `runs/mutants.rst` | bench-17 (RTL df1bb00) |
 
-The figures come from the runs listed in `runs/runs.rst`, with a record of each.
+The figures come from the runs listed in `runs/runs.rst`, with a record of each. CI passed
+on commit bbe5df2 in 35 minutes.
 
 ## What is open
 
-- The block's global routing does not converge. On the outline of 143.1 x 715.5 um, with
-  a strip of 19.1 um beside the SRAMs and the template wires buffered across it, five
-  iterations left 2,765 tracks of overflow (78,803 on the old outline), and over three
-  rounds of 15 the overflow stayed between 689 and 933 tracks, all beside the SRAM pairs,
-  so the stage was stopped (block-route-3, `runs/block-route.rst`). Detailed routing, GDS,
-  the block's sign-off run, its hand-off views, and the flat timing, clock, scan-shift and
-  reset checks on a routed block have not run. `make signoff` has not run end to end.
-- After the block's tree, tile 0's `res_valid` misses the clock gate of its collection
-  queue in the south strip by 115.5 ps and `res_credit` misses tile 0 by 64.7 ps. The tile's
-  output arc is load dependent (534 ps at 14 fF) and the wire crosses about 650 um.
-- The flat clock insertion misses 595 ps by 85 ps in the placement estimate, which takes
-  every clock wire as M5 (`runs/block-clock.rst`). The clock pin stands at the west corner
-  of the south edge, 89 um from the strip where the trunk runs.
-- The tile misses the clock slew limit at TT on the 12 registers of one leaf (65.4 ps in
-  tile-route-5, where the leaf's buffer was legalised on the far side of the window buffer,
-  and 70.1 ps in tile-route-7).
-- On RTL 2c8df48 the tile misses setup by 71.9 ps on the fit's amplitude product
-  (`u_fit.sum_te` into `u_fit.scale_low`), which met in tile-route-5; the tile's ECO stage
-  only swaps thresholds and needs a resizing and buffering step on the routed database. The
-  block has not been built on tile views of that RTL.
+- The block's timing with routes. With the global routes of block-route-6 the window wires
+  into tile 5 and the tile results into their queues miss by up to 376.7 ps, and hold by
+  31.9 ps. The router's layer assignment laid long wires on the lower layers, and repair at
+  global route is left out, since the stock step took about 800 nets a minute on this block.
+  Resistance-aware layers for the worst 10% of nets took the worst path from -525.4 ps
+  (block-route-5) to -376.7 ps.
+- The block has no final database yet: detailed routing, fill, the GDS, its sign-off run,
+  its hand-off views, and the flat timing, clock, scan-shift and reset checks on a routed
+  block have not run to the end. `make signoff` has not run end to end.
+- The flat clock insertion misses 595 ps: the flow's estimate after the block's tree puts
+  its registers at 601.5 to 750.4 ps and the tile pins at about 390 ps, whose registers
+  follow 181 to 223 ps later. The trunk is routed without its double-width rule, which the
+  router dropped net by net in global routing.
+- The tile's pins are placed by the flow with each tile build, so a tile built on new RTL
+  moves them (592 of 705 between tile-route-5 and tile-route-8), and the block must be
+  placed again on every new tile.
 - The window buffer reuses a bank on the edge of its last read in 8 of the 12 runs, so the
   results rely on the register file returning the old word, which the kit's views do not
   state (Saale-TCL specification, section Window buffer).
-- The block's M8 straps stand 20 um apart, but the tiles repeat every 84.24 um, so the via
-  rows onto the tiles' M5 straps fall at different heights in each tile, and tiles 0 and 5
-  get only three VDD rows with about 18 um unfed at the top. The tile's IR run assumes the
-  20 um pitch; a pitch of 16.848 um would give every tile the same five rows.
 - `NUM_HYP` stays 2, which keeps the twelve SRAM macros of the requirements, although 1
   lies nearer the cell target (`runs/num_hyp.rst`).
 
