@@ -631,6 +631,32 @@ The block's utilization follows from the outline and stays well under the starti
 of 52%, because the 5:1 column of eight tiles at 58% and the strip that the template wiring
 needs fix the area outside the tiles.
 
+Outline from the frozen areas
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit df1bb00, the tile's sources at 2c8df48. At the floorplan the
+tile's cells and window buffer take 3,911 um² (58.3% of its 6,708 um² core), and the block's
+own cells and SRAMs 17,781 um² (32.9% of the 54,046 um² outside the tiles), both with their
+scan flops (block-route-4 and the CI run of commit bbe5df2).
+
+==========================  ===========================  ==================================
+level                       from the utilization target  as built
+==========================  ===========================  ==================================
+tile at 58%                 6,743 um² core, 88.8 x 78.0  88.56 x 77.76 um, 6,886 um² (58.3%)
+                            um at the same aspect
+block at 52%                34,194 um² outside the       149.04 x 745.2 um, 111,065 um²
+                            tiles, 89,286 um² of core,   (32.9%)
+                            134.9 x 674.6 um at 5:1,
+                            91,030 um²
+==========================  ===========================  ==================================
+
+The tile keeps its outline, which lies within 0.3 points of its target. The block's target
+outline cannot be built. At 134.9 um the width leaves 10.9 um between the tiles and the SRAM
+column, less than the 19.1 um on which global routing did not converge (block-route-3), and
+674.6 um leaves 50.4 um of height for the two strips and the seven channels, where the
+track bus pins alone need 16.4 um. The width that the strip needs (25.06 um) sets the
+outline, and 5:1 then sets its height.
+
 Pins
 ~~~~
 

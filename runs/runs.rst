@@ -169,6 +169,10 @@ function check passed at both levels, mutants and coverage included (the block's
 ended OPEN on its listed starting utilization (38.3% against 52%), with chains of 1,740 flops
 in the tile and 5,259 and 5,258 in the block.
 
+RTL freeze: commit df1bb00, after the result relay, with the tile's sources as of 2c8df48
+(tile-route-8). The outlines that the frozen areas give at the utilization targets are in
+the specification, section Outline from the frozen areas.
+
 block-route-4 to -6 have the outline of 149.04 x 745.2 um and RTL df1bb00 (result relay).
 4 and 5 used the tile views of tile-route-5 (RTL cd4d448), 6 those of tile-route-8 (RTL
 2c8df48). The global-route rows of 5 and 6 are timed with the global routes, after the

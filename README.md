@@ -23,8 +23,12 @@ routed with 29 tracks of overflow, where the old outline kept about 700 (block-r
 with its global routes it misses setup at SS by 376.7 ps and hold at FF by 31.9 ps, on long
 wires that the router laid on the lower layers. Its detailed routing had not ended when
 these records were written, so the block has no final database and most of its sign-off
-checks cannot run. Every miss stands in `signoff/pending` with its figure. The RTL is not
-frozen.
+checks cannot run. Every miss stands in `signoff/pending` with its figure.
+
+**RTL freeze** is declared at commit df1bb00 (the tile's sources as of 2c8df48). Later RTL
+changes need a reason from a report, a review or a failing test. The outlines that the
+utilization targets give from the frozen areas are derived in the Saale-TCL specification,
+section Outline from the frozen areas.
 
 ## Targets
 
