@@ -159,6 +159,25 @@ area, block                  utilization 58.0%, SLVT 0 of 43,046 cells, outline 
                              653.40 um (5.000:1), channels 5.38 to 5.42 um
 ===========================  ==============================================================
 
+own-checks-4
+------------
+
+The routed tile of tile-route-8 (RTL 2c8df48, commit bbe5df2), from its final database.
+
+===========================  ==============================================================
+check                        figures
+===========================  ==============================================================
+scan, tile                   chains 0 and 1 of 1,740 flops each, no lockup latch, not
+                             inverting; 1,804 bits compared a chain in 3,544 cycles, no
+                             mismatch
+reset, tile                  ``res_valid``, ``tpl_credit`` and ``dup_row`` known in all 400
+                             samples after the release at 16.2 ns
+area, tile                   utilization 68.4%, SLVT 2,946 of 31,967 cells (9.2%)
+model, tile                  the routed views against the extracted tile, 1,400 timed arcs a
+                             corner: worst 7.4 ps at SS, 7.1 ps at FF and 6.7 ps at TT, each
+                             at ``scan_out[1]``; no arc off (``scripts/check_model.py``)
+===========================  ==============================================================
+
 Bad inputs
 ----------
 

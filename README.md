@@ -48,7 +48,7 @@ section Outline from the frozen areas.
 | 40 tracks a crossing | 40 | bench-17 (RTL df1bb00) |
 | last result within 48 cycles | at most 46 in every run | bench-17 (RTL df1bb00) |
 | about 208,000 placed cells | about 316,000 (8 x 31,967 routed tiles + 60,512 block cells after the tree, 7,852 of them hold buffers) | tile-route-8, block-route-6 |
-| Liberty models within 3% or 10 ps | routed tile views of tile-route-4 within 9.6 ps at SS, TT and FF (`scripts/check_model.py`), not rerun on tile-route-8; the block's views not written from a routed block | `runs/views.rst` |
+| Liberty models within 3% or 10 ps | routed tile views within 7.4 ps at SS, 6.7 ps at TT and 7.1 ps at FF (`scripts/check_model.py`); the block's views not written from a routed block | tile-route-8, `runs/own-checks.rst` |
 | abutment of two copies | checked on views of the placed block of an old outline only (`scripts/check_abutment.py`) | `runs/views.rst` |
 | mutants and coverage | tile 29 of 30 and 18 of 20, block 29 of 30 and 19 of 20, lines and branches 100% at both levels; survivors listed in `runs/mutants.rst` | bench-17 (RTL df1bb00) |
 
