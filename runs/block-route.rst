@@ -370,8 +370,11 @@ its global routes it still misses::
   path setup   -376.7 ps  depth  3  u_window.tile_data[372]$_DFF_P_/QN -> g_tile[5].u_tile/win_data[52]
 
 Repair at global route, which the block leaves out for its run time, and the layers of the
-window wires into the tiles are the next work on timing. Its detailed routing runs at 12
-threads.
+window wires into the tiles are the next work on timing. Its detailed routing at 12
+threads left 36,175 violations after the first pass (16 minutes, 29.6 GB), most of them on
+M2 to M4 (5,115 end-of-line keep-outs and 3,859 rechecks on M2, 2,264 spacing and 1,339
+shorts on M3) and 788 shorts on M7. It was started again at 14 threads with a limit of five
+iterations, so that the database with its violations reaches the GDS and the sign-off run.
 
 ========================  ===================  ===================  ===================
 figure                    block-route-3,       block-route-5,       block-route-6,
