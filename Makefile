@@ -182,11 +182,16 @@ top-grt: top-cts
 	  grep -q "^global route done" build/saale_tcl/logs/asap7/saale_tcl/base/5_1_grt.log; }
 	$(call top_report,5_1_grt,report_grt)
 
+# The stock route and finish targets would run the stock global route again
+# whenever they judge it out of date, so the block calls their stages
+# without the dependency check and tests the databases itself.
 top-route: top-grt
-	$(TOP) DONT_USE_CELLS="$(DONT_USE)" route
+	[ $(TOP_RESULTS)/5_route.odb -nt $(TOP_RESULTS)/5_1_grt.odb ] || \
+	  $(TOP) DONT_USE_CELLS="$(DONT_USE)" do-route
 
 top-finish: top-route
-	$(TOP) DONT_USE_CELLS="$(DONT_USE)" finish
+	[ $(TOP_RESULTS)/6_final.odb -nt $(TOP_RESULTS)/5_route.odb ] || \
+	  $(TOP) DONT_USE_CELLS="$(DONT_USE)" do-finish
 	$(call top_report,6_final,report_final)
 	export ODB=$(TOP_RESULTS)/6_final.odb DEF=build/saale_tcl/routed.def; \
 	  $(call picture,build/saale_tcl/routed.png,$(TOP_LEFS))
