@@ -191,7 +191,7 @@ top-route: top-grt
 
 top-finish: top-route
 	[ $(TOP_RESULTS)/6_final.odb -nt $(TOP_RESULTS)/5_route.odb ] || \
-	  $(TOP) DONT_USE_CELLS="$(DONT_USE)" do-finish
+	  $(TOP) DONT_USE_CELLS="$(DONT_USE)" do-finish do-gds
 	$(call top_report,6_final,report_final)
 	export ODB=$(TOP_RESULTS)/6_final.odb DEF=build/saale_tcl/routed.def; \
 	  $(call picture,build/saale_tcl/routed.png,$(TOP_LEFS))

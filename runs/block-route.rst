@@ -394,3 +394,10 @@ detailed routing          not run              stopped, 25,402      running
 cells after the tree      59,972               59,444               60,512
 ========================  ===================  ===================  ===================
 The placed picture of block-route-6 is ``runs/saale_tcl_placed.png``.
+
+block-route-6 ended its five iterations of detailed routing with 121 violations (36,175,
+11,211, 11,705, 1,074, 231, 121) and no antenna violation, went through fill and the final
+report, and its GDS was merged with the tile's (``do-gds``). The final report's own IR
+analysis, fed from every top strap, read a worst drop of 28.1 mV on VDD (4.46%) and 26.0 mV
+on VSS (4.13%), over the block's 2.0%. The sign-off command and the own checks have not run
+on this database.
