@@ -1,5 +1,5 @@
 name,figure,value
-saale_tile,bench_latency_cycles,45
+saale_tile,bench_latency_cycles,46
 saale_tile,bench_tracks_per_crossing,40
 saale_tile,cell_area_um2,4339.26
 saale_tile,core_area_um2,6707.97

@@ -481,6 +481,16 @@ register beside each tile, and not from this layout. The rows went and a row for
 latency came in. A run with ``--only bench,slack,clocks,record`` on the same layout then
 passed slack, clocks and bench and left record OPEN on that row alone.
 
+The bench's figures were then recorded anew with ``signoff run signoff/saale_tile.toml --only
+bench --record`` (46 cycles, 40 tracks a crossing), and the whole command ran on the same
+layout (``-j 4``, default report folder ``build/signoff/saale_tile``, 18 minutes)::
+
+  PASS  record       16 of 16 items passed, 0 s
+  figures: ... setup_slack_ns=0.010065 hold_slack_ns=0.010045 timed_endpoints=14326 exceptions=2
+  SIGNOFF PASS saale_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The tile is signed off on tile-route-8 (RTL 2c8df48, GDS sha256 e9896b15...).
+
 ================================  ==============  ==============
 figure                            tile-route-7    tile-route-8
 ================================  ==============  ==============
