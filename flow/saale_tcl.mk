@@ -150,11 +150,12 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # DETAILED ROUTE
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/top_pin_edge.tcl
 # The first pass at 12 threads took 16 minutes and left 36,175 violations
-# (block-route-6). The router stops after five iterations, so that the
-# database with what is left reaches fill, the GDS and the sign-off run,
-# which lists the violations. Antenna repair after it would start the
-# router again for each round, and the kit has no diode cell.
-export DETAILED_ROUTE_END_ITERATION = 5
+# (block-route-6). Its fifth iteration ended with 121 violations, down from
+# 231, so the router now stops after eight, and the database with what is
+# left reaches fill, the GDS and the sign-off run, which lists the
+# violations. Antenna repair after it would start the router again for each
+# round, and the kit has no diode cell.
+export DETAILED_ROUTE_END_ITERATION = 8
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # FINISH

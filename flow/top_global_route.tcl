@@ -1,14 +1,93 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 source_step_tcl PRE GLOBAL_ROUTE
-
-# GLOBAL ROUTE
-# The stock stage routes again incrementally after its repairs and after
-# power recovery, and those calls stop on any overflow (GRT-0116) although
-# the first one allows it. This stage routes once, with the overflow that
-# the congestion report lists, and leaves it to the detailed router.
 pin_access
+
+# CLOCK NETS FIRST
+# Routed with the signal nets, the trunk took the congested strip's last M7
+# tracks only by detours: one 118 um run between trunk buffers became 330 um
+# over the tiles (186 ps of wire, 558 ps of slew at SS), and the tile pins
+# came 615 to 678 ps after the clock pin (block-route-6). The clock nets are
+# therefore routed alone first, the global router is told to keep a share
+# of the tracks under their long runs, and the signal nets are routed
+# around them. The router skips special nets, which holds each group back.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set gcell [expr {$::env(SAALE_GCELL) * $dbu}]
+
+proc hold_back {clock} {
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    if {([$net getSigType] eq "CLOCK") == $clock} {
+      $net setSpecial
+      lappend held $net
+    }
+  }
+  return $held
+}
+
+set held [hold_back 0]
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_clock.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+foreach net $held {
+  $net clearSpecial
+}
+
+set clock_guides [dict create]
+set reserved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set layer [$guide getLayer]
+    lappend guides [list $layer [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isConnectedToTerm]]
+    if {[$layer getName] in {M5 M6 M7} && max([$box dx], [$box dy]) > 4 * $gcell} {
+      set_global_routing_region_adjustment [list [expr {[$box xMin] / double($dbu)}] \
+        [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] \
+        [expr {[$box yMax] / double($dbu)}]] -layer [$layer getName] -adjustment 0.15
+      incr reserved
+    }
+  }
+  dict set clock_guides [$net getName] $guides
+}
+utl::report "Clock nets routed first: [dict size $clock_guides], $reserved runs over four cells kept 15% of their tracks"
+
+# SIGNAL NETS
+# One pass with the overflow that the congestion report lists, left to the
+# detailed router: the stock stage's incremental calls stop on any overflow
+# (GRT-0116).
+set held [hold_back 1]
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+foreach net $held {
+  $net clearSpecial
+}
+
+# The second pass leaves the clock nets' guides alone, but they are written
+# again wherever one is missing.
+set rebuilt 0
+dict for {name guides} $clock_guides {
+  set net [$block findNet $name]
+  if {[llength [$net getGuides]] == [llength $guides]} {
+    continue
+  }
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  foreach item $guides {
+    lassign $item layer via x0 y0 x1 y1 congested term
+    set guide [odb::dbGuide_create $net $layer $via [odb::Rect x0 y0 x1 y1] $congested]
+    $guide setIsConnectedToTerm $term
+  }
+  incr rebuilt
+}
+utl::report "Clock nets whose guides were written again: $rebuilt"
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
