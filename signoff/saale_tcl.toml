@@ -76,6 +76,40 @@ from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "outside reset pins, each into its own two-flop synchroniser"
 
+# The register handshake between the AXI clock and the core clock
+# (Saale-TCL specification, Configuration and bridge)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_axi.req", "u_bridge.ack", "u_bridge.core_ready"]
+reason = "request, answer and core-ready levels of the four-phase handshake, each into its own two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_axi.axi_ready"]
+reason = "the AXI side's out-of-reset level, which the core side takes through its own two-flop synchroniser before it serves a request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_axi.req_write", "u_axi.req_wdata", "u_axi.req_full_strobe", "u_axi.req_addr"]
+to = ["u_bridge.op_write", "u_bridge.op_wdata", "u_bridge.op_full_strobe", "u_bridge.op_addr"]
+reason = "request fields held while the request is high, captured by the core only on a take, which follows from the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.ack_rdata", "u_bridge.ack_error"]
+to = ["u_axi.s_axi_rdata", "u_axi.s_axi_bresp", "u_axi.s_axi_rresp"]
+reason = "answer fields held while the answer is high, captured by the AXI side only once the synchronised answer is seen"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches (DLLx1) that the flow's scan stitching puts where a chain passes from one clock branch to the next"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the block answers only OKAY (00) and SLVERR (10), so the low bit of each response is always 0 (Saale-TCL interface, Registers)"
+
 # Supply bumps. The chip's bump plan is not yet drawn, so the block is fed as
 # from an assumed array over it: bumps of 16 um, each rail's 50 um apart in y
 # in two columns, VDD and VSS rows 25 um apart, up the whole 745.2 um of the
