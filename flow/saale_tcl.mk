@@ -24,7 +24,13 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+# Registers keep their RTL identity and encoding, so that the sign-off's
+# comparison with the RTL can pair them. With the stock passes 13 reset
+# leaves, 95 relay, close and selection bits and s_axi_wready were merged
+# into other copies, and the AXI and bridge state machines were recoded
+# (block-route-6, 246 RTL registers unpaired).
+export SYNTH_ARGS = -noabc -nofsm
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_keep_registers.tcl
 
 # The tile's views come from its placed database, one corner a session.
 TILE_VIEWS = $(PROJECT_ROOT)/build/saale_tile
