@@ -96,7 +96,11 @@ estimate_parasitics -global_routing
 # (ANT-0008), so the stage has no antenna repair.
 check_placement -verbose
 
-write_guides $::env(RESULTS_DIR)/route.guide
+# The detailed router reads the guides from the database. The file is for
+# reading only, and the signal pass holds no clock routes for it.
+if {[catch {write_guides $::env(RESULTS_DIR)/route.guide} message]} {
+  utl::warn FLW 9341 "Guide file not written: $message"
+}
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
 utl::report "global route done"
