@@ -401,3 +401,58 @@ report, and its GDS was merged with the tile's (``do-gds``). The final report's 
 analysis, fed from every top strap, read a worst drop of 28.1 mV on VDD (4.46%) and 26.0 mV
 on VSS (4.13%), over the block's 2.0%. The sign-off command and the own checks have not run
 on this database.
+
+Sign-off of block-route-6
+-------------------------
+
+The sign-off command ran on block-route-6 in two parts, every check but drc, levels and
+record at 8 threads (``--out build/signoff/tcl_a``, 26 minutes) and drc alone
+(``build/signoff/tcl_drc``). The tile had passed its whole run on the views that the block
+used. Seventeen checks passed, among them bench, coverage, mutants, gatesim on the synthesis
+and final netlists, equiv, sdc, constrained, exceptions, power and the grid. Structure failed
+on the scan lockup latch and on the two response bits that are always 0, and crossings on
+the register handshake between ``axi_clk`` and ``clk``, which the configuration had not
+listed; with those entries both pass (7 of 7 items each). The layout fails::
+
+  fail setup/func/SS: -0.61767 ns, scan_in[0] to g_tile[0].u_tile/scan_in[0]; 1112 of 28598 endpoints miss
+  fail hold/func/SS: -0.078428 ns, u_select.trk_out[43]$_DFF_P_/QN to g_set[1].u_fetch.tpl_data[283]$_DFF_P_/SI
+  fail hold/func/FF: -0.050107 ns, ...; 515 of 28592 endpoints miss
+  fail slew/func/SS: 1796 pins over; worst fanout_buffer_215740616/A 1.145 ns (at most 0.32)
+  fail capacitance/func/SS: 18 pins over; worst u_window.tile_data[327]$_DFF_P_/QN 59.97 fF (at most 46.08)
+  fail port_skew/func/SS/clk: 0.071693 ns (at most 0.05); 340 of 972 port registers over
+  fail slew/func/TT: 128.57 ps (at most 60); 1267 of 11383 pins over
+  fail drop/VDD: 3.0713 % (at most 2), 21.5 mV at g_set[0].u_fetch.g_ram[1].u_ram.u_sram
+  fail drop/VSS: 2.0771 % (at most 2), 14.5 mV at clock_trunk_sn_1
+  fail shorts: 14 shorts (lvs), 23 shorts and 19 rule items (routing), all at x 93 to 102 um, y 247 to 310 um
+
+The routing and LVS failures are the router's last violations, in the strip beside tiles 4
+and 5. The rtl check also fails (3 of 491 outputs, 4,512 of 11,353 registers and 88 of 5,804
+tile inputs differ, with 246 RTL registers and 128 netlist registers unpaired), although
+equiv and gatesim pass on the same netlist. Its cause is open.
+
+The final report of the flow (``flow/top_report.tcl`` on ``6_final``, the flow's SPEF read
+for both corners) shows where the time goes::
+
+  slack slow  setup   -564.2 ps (1114 endpoints failing)  hold    -78.4 ps (140 failing)
+  slack fast  setup    -16.8 ps (1 endpoints failing)  hold    -50.1 ps (594 failing)
+  clock arrival g_tile[0].u_tile/clk                          636.4 ps
+  clock arrival g_tile[5].u_tile/clk                          618.1 ps
+  clock arrival registers 11290  min  851.0  mean  918.7  max 1075.7 ps
+
+The tile pins came 615 to 678 ps after the clock pin, against 390 ps in the tree's estimate,
+and the block's registers 851 to 1,076 ps. The global router had taken the trunk's M7 runs
+round the congested strip: the run from ``clock_trunk__2`` to ``clock_trunk__3`` (118 um
+apart) is 330 um long in the routed block, west over the tiles to x = 28 um and back, and
+carries 76 fF with 186 ps of wire delay and 558 ps of slew at SS. The worst data paths are
+the window rows into tile 5, whose last repeater, an INVx1, drives the tile pin through a
+detoured wire (377 ps), and the template fan-out, where an INVx3 drives 260 um to four
+fan-out buffers (1.1 ns of slew). Neither was repaired after global routing.
+
+The own checks on this database (own-checks-5) agree: flat setup at SS -1,141.6 ps, hold at
+FF -51.2 ps, flat insertion delay 1,073.4 ps and skew 261.0 ps on ``clk``, with 2,477 drivers
+that the flow's SPEF leaves without parasitics. Reset and area pass at both levels.
+
+For block-route-7 the clock nets are routed first and alone, on the same tree database.
+Alone, every trunk run lies straight on M7. The signal nets are then routed around them,
+with 15% of the tracks kept under the clock's runs over four cells long, and ended with 56
+tracks of overflow (29 before). The detailed router stops after eight iterations.
