@@ -178,6 +178,31 @@ model, tile                  the routed views against the extracted tile, 1,400 
                              at ``scan_out[1]``; no arc off (``scripts/check_model.py``)
 ===========================  ==============================================================
 
+own-checks-5
+------------
+
+The routed block of block-route-6 (RTL df1bb00, commit 1ff7f40) with the routed tile of
+tile-route-8, from their final databases and the flow's SPEF. The scan and reset checks ran
+side by side, each in its own work folder (``CHECKS_DIR``); a first reset run that shared
+the scan check's folder read a netlist that the scan check was writing and stopped on it.
+
+===========================  ==============================================================
+check                        figures
+===========================  ==============================================================
+scan, block                  chains 0 to 15 of 1,740 flops through the tiles, 16 and 17 of
+                             5,651 and 5,650 (16 inverting, 17 with one lockup latch); no
+                             mismatch on any of the 18 chains in 11,366 cycles (75 minutes with the tile)
+reset, tile and block        every control output known in all samples after the release
+                             (400 on ``clk``, 200 on ``axi_clk``)
+area, block                  utilization 37.4%, SLVT 292 of 60,512 cells (0.5%), outline
+                             149.04 x 745.20 um (5.000:1), channels 8.64 um
+flat timing                  FAIL: setup WNS -1,141.6 ps at SS (TNS -348.0 ns), hold WNS
+                             -51.2 ps at FF, 2,477 drivers without parasitics (limit 100)
+flat clock                   FAIL: ``clk`` insertion 1,073.4 ps (limit 595), skew 261.0 ps
+                             (limit 100); block registers 848.0 to 1,073.4 ps, tile
+                             registers 812.4 to 953.1 ps; ``axi_clk`` 154.4 ps, skew 19.6 ps
+===========================  ==============================================================
+
 Bad inputs
 ----------
 
@@ -211,10 +236,7 @@ but the flop takes its functional input.
 What is open
 ------------
 
-* Flat timing and the flat clock tree are not measured. They need the routed databases and
-  SPEF of both levels, and until these exist ``check-flat-timing`` and ``check-clock``
-  fail on the missing files.
-* The block's scan, reset and area checks have run on its placed database only. The
-  tile's have run on its routed database.
+* Flat timing and the flat clock fail on block-route-6 (own-checks-5), and the flow's SPEF
+  of that block leaves 2,477 drivers without parasitics, whose cause has not been traced.
 * ORFS extracts one SPEF a level, so the FF session uses the same parasitics as the SS
   session.
