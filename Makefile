@@ -183,11 +183,12 @@ top-grt: top-cts
 	$(call top_report,5_1_grt,report_grt)
 
 # The stock route and finish targets would run the stock global route again
-# whenever they judge it out of date, so the block calls their stages
-# without the dependency check and tests the databases itself.
+# whenever they judge it out of date, and the flow's do-route step always
+# starts with it, so the block calls the routing steps one by one without
+# the dependency check and tests the databases itself.
 top-route: top-grt
 	[ $(TOP_RESULTS)/5_route.odb -nt $(TOP_RESULTS)/5_1_grt.odb ] || \
-	  $(TOP) DONT_USE_CELLS="$(DONT_USE)" do-route
+	  $(TOP) DONT_USE_CELLS="$(DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-finish: top-route
 	[ $(TOP_RESULTS)/6_final.odb -nt $(TOP_RESULTS)/5_route.odb ] || \
