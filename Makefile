@@ -174,12 +174,17 @@ top-cts: top-place
 	$(call top_report,4_cts,report_cts)
 
 # The block's own global-route stage (flow/top_global_route.tcl) keeps the
-# overflow that the stock stage's incremental calls stop on.
+# overflow that the stock stage's incremental calls stop on. Its logs have
+# names of their own, since the flow's stock stage would write over
+# 5_1_grt.log.
 top-grt: top-cts
 	[ $(TOP_RESULTS)/5_1_grt.odb -nt $(TOP_RESULTS)/4_cts.odb ] || { \
 	  $(TOP) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=$(CURDIR)/flow/top_global_route.tcl \
-	    RUN_LOG_NAME_STEM=5_1_grt run && \
-	  grep -q "^global route done" build/saale_tcl/logs/asap7/saale_tcl/base/5_1_grt.log; }
+	    RUN_LOG_NAME_STEM=5_1_grt_passes run && \
+	  grep -q "^global route done" build/saale_tcl/logs/asap7/saale_tcl/base/5_1_grt_passes.log && \
+	  $(TOP) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=$(CURDIR)/flow/top_grt_remaining.tcl \
+	    RUN_LOG_NAME_STEM=5_1_grt_remaining run && \
+	  grep -q "^global route done" build/saale_tcl/logs/asap7/saale_tcl/base/5_1_grt_remaining.log; }
 	$(call top_report,5_1_grt,report_grt)
 
 # The stock route and finish targets would run the stock global route again
