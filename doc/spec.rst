@@ -741,6 +741,12 @@ time and began its iterations again each time, so the block is routed without th
 (block-route-5). ``flow/top_clock_trunk.tcl``
 places the buffers from the positions of the pin, the tiles and the SRAMs.
 
+Routed together with the signal nets, the trunk found the strip's M7 tracks taken and ran
+round it over the tiles, so one 118 um run became 330 um long, with 186 ps of wire delay
+(block-route-6). The global router therefore routes the clock nets first and alone, keeps
+15% of the tracks under each of their runs over four cells long, and then routes the signal
+nets (``flow/top_global_route.tcl``).
+
 The block's own sinks (registers, clock gates and lockup latches) are grouped by tile. A sink
 in a channel or in the north or south strip belongs to the tile just above it, and a sink in
 the strip or east of it to the tile whose centre is nearest in y. Each group is cut into slices

@@ -393,6 +393,7 @@ detailed routing          not run              stopped, 25,402      running
                                                violations
 cells after the tree      59,972               59,444               60,512
 ========================  ===================  ===================  ===================
+
 The placed picture of block-route-6 is ``runs/saale_tcl_placed.png``.
 
 block-route-6 ended its five iterations of detailed routing with 121 violations (36,175,
@@ -456,3 +457,101 @@ For block-route-7 the clock nets are routed first and alone, on the same tree da
 Alone, every trunk run lies straight on M7. The signal nets are then routed around them,
 with 15% of the tracks kept under the clock's runs over four cells long, and ended with 56
 tracks of overflow (29 before). The detailed router stops after eight iterations.
+
+block-route-7 and -8
+--------------------
+
+block-route-7 took block-route-6's tree database through the clock-first global route. It
+was stopped during that stage, by a mistake in the script that watched for its end, and is
+not kept. The stage had already shown, on the same database, that the clock nets alone
+route in 45 seconds with every trunk run straight on M7, and that the signal nets then
+keep 56 tracks of overflow.
+
+The rtl check of block-route-6 had left 246 RTL registers unpaired. Synthesis had merged
+108 registers into equal copies (``opt_merge``): the reset leaves of tiles 1 to 7 and of the
+six units into tile 0's, so that one flop reset every tile, the two sets' relays, the close
+registers of tiles 1 to 7 and ``s_axi_wready`` into ``s_axi_awready``. ``fsm_recode`` had also
+recoded the AXI slave's and the bridge's states. Each merged pair has the same inputs, and
+the bench on the synthesis netlist beside the RTL showed no difference after reset in about
+290,000 cycles, so the netlist was right, but the merges undid copies that the floorplan
+places apart. Synthesis now keeps every flop (``keep`` before the merge passes) and the
+RTL's state encoding (``-nofsm``).
+
+block-route-8 is built from synthesis with these settings and the clock-first global route,
+on the tile views of tile-route-8. Synthesis gave 11,487 flops (11,382 before). From
+synthesis to the tree took 18 minutes at 4 threads, and after the tree::
+
+  slack slow  setup      1.9 ps (0 endpoints failing)  hold      8.7 ps (0 failing)
+  slack fast  setup    120.0 ps (0 endpoints failing)  hold      9.9 ps (0 failing)
+
+The clock pass routed 1,295 clock nets and the signal pass ended with 85 tracks of
+overflow in 29 minutes. The detailed router then refused the database, because 161
+clock-gate output nets had no guides: the clock pass had not routed them, and the signal
+pass held them back with the other clock nets. A last stage of the global route
+(``flow/top_grt_remaining.tcl``) now routes such nets alone, and fails if a connected net is
+left without a route. The flow's ``do-route`` step, which the route target called, also
+began with the stock global route; that run was stopped before it wrote anything, and the
+route target now calls the detailed-route steps by name.
+
+With that stage the detailed router ran its eight iterations at 12 threads in 71 minutes
+(40,658, 12,457, 12,726, 1,052, 279, 73, 17 and 0 violations, 30 GB), and fill, the final
+report and the GDS followed. The flow's final report (``flow/top_report.tcl``, the flow's
+SPEF for both corners)::
+
+  slack slow  setup   -550.0 ps (742 endpoints failing)  hold    -23.7 ps (15 failing)
+  slack fast  setup   -116.1 ps (11 endpoints failing)  hold    -17.7 ps (14 failing)
+  path setup   -550.0 ps  depth  5  g_set[1].u_fetch.tpl_data[437]$_DFF_P_/QN -> g_tile[4].u_tile/tpl_data[437]
+  path setup   -486.9 ps  depth  8  queue_data[26]$_DFF_P_/QN -> u_collect.g_queue[0].head_value[26]$_DFF_P_/D
+  path setup   -433.2 ps  depth  4  u_window.tile_data[498]$_DFF_P_/QN -> g_tile[7].u_tile/win_data[50]
+  clock arrival g_tile[0].u_tile/clk                          414.3 ps
+  clock arrival g_tile[7].u_tile/clk                          400.9 ps
+  clock arrival registers 11396  min  622.8  mean  652.0  max  716.1 ps
+  cells cells 59683 L 30325 R 29152 SL 206 other 0 hold 7251 clock 1021
+
+The whole sign-off command on it (``-j 10``, ``build/signoff/tcl_full``, 31 minutes, drc the
+longest at 1,886 s) passed 21 checks, among them rtl (every register paired, 2 of 40,726
+points on random cycles), routing, lvs, drc, levels (the tile's own run passed on this GDS),
+equiv, gatesim, structure and crossings. It failed only on four pending rows of
+block-route-6 (rtl, routing, lvs, drc) under which nothing failed any more, and stayed open
+on::
+
+  setup/func/SS: -0.76554 ns, scan_in[1] to g_tile[0].u_tile/scan_in[1]; 755 of 28808 endpoints miss
+  hold/func/SS: -0.025139 ns, win_data[96] to u_window.in_data[96]$_DFF_P_/D; 16 of 28802 endpoints miss
+  hold/func/FF: -0.020459 ns; 17 of 28802 endpoints miss
+  slew/func/SS: 2011 pins over; worst fanout_buffer_4839380/A 2.012 ns (at most 0.32)
+  capacitance/func/SS: 42 pins over; worst u_window.row_data[266]$_DFF_P_/QN 78.49 fF (at most 46.08)
+  slew/func/TT (clock): 81.773 ps (at most 60); 677 of 11488 pins over
+  drop/VDD: 3.3271 % (at most 2), 23.3 mV at g_set[0].u_fetch.g_ram[0].u_ram.u_sram
+  drop/VSS: 2.7679 % (at most 2), 19.4 mV at place34640 (80.271, 736.02)
+
+and on record, since the block has no recorded figures. The port skew that failed on
+block-route-6 passes. The rows went, the others were written with these figures, and the
+command was run again in full (``build/signoff/tcl_full2``).
+
+==============================  ===================  ===================
+figure                          block-route-6        block-route-8
+==============================  ===================  ===================
+synthesis                       stock merges         every flop kept
+global route                    one pass             clock nets first
+overflow at global route        29 tracks            85 tracks
+router violations, last         121 (5 iterations)   0 (8 iterations)
+tile pins after the clock pin   615 to 678 ps        401 to 416 ps
+block registers                 851 to 1,076 ps      623 to 716 ps
+setup at SS, sign-off           -617.7 ps            -765.5 ps (scan port)
+setup at SS, flow's report      -564.2 ps            -550.0 ps
+endpoints failing at SS         1,112                755
+hold, sign-off (SS / FF)        -78.4 / -50.1 ps     -25.1 / -20.5 ps
+slew misses at SS               1,796                2,011
+LVS shorts, DRC markers         14, 9                0, 0
+IR drop VDD / VSS               3.07% / 2.08%        3.33% / 2.77%
+cells (block's own)             60,512               59,683
+==============================  ===================  ===================
+
+Routing the clock first took the clock pins of the tiles 200 to 260 ps earlier and the
+block's registers 230 to 360 ps earlier, and with them most of the hold misses. Setup is
+still missed on long data wires that nothing repaired after global routing: the template
+fan-out, the result queue inputs, the window rows into tile 7, and the scan inputs of tile
+0, whose ports stand on the south edge about 650 um away. That repair, placement of the
+scan ports beside the tiles they feed, the grid over the SRAM column and the strips, and
+the clock-gate leaves' slew are the next work. The routed picture is
+``runs/saale_tcl_routed.png``.

@@ -203,6 +203,27 @@ flat clock                   FAIL: ``clk`` insertion 1,073.4 ps (limit 595), ske
                              registers 812.4 to 953.1 ps; ``axi_clk`` 154.4 ps, skew 19.6 ps
 ===========================  ==============================================================
 
+own-checks-6
+------------
+
+The routed block of block-route-8 (RTL df1bb00, every flop kept, clock-first global route)
+with the routed tile of tile-route-8, from their final databases and the flow's SPEF.
+
+===========================  ==============================================================
+check                        figures
+===========================  ==============================================================
+reset, tile and block        every control output known in all samples after the release
+area, block                  utilization 37.4%, SLVT 206 of 59,683 cells (0.3%), outline
+                             149.04 x 745.20 um (5.000:1), channels 8.64 um
+flat timing                  FAIL: setup WNS -1,572.7 ps at SS (TNS -116.3 ns) on the scan
+                             path into tile 0, hold WNS -22.5 ps at FF, 2,497 drivers
+                             without parasitics (limit 100)
+flat clock                   FAIL: ``clk`` insertion 713.3 ps (limit 595), skew 114.8 ps
+                             (limit 100); block registers 620.0 to 713.3 ps, tile registers
+                             598.5 to 690.4 ps; ``axi_clk`` 76.6 ps, skew 3.2 ps
+scan, block                  SCAN_RESULT
+===========================  ==============================================================
+
 Bad inputs
 ----------
 
@@ -236,7 +257,8 @@ but the flop takes its functional input.
 What is open
 ------------
 
-* Flat timing and the flat clock fail on block-route-6 (own-checks-5), and the flow's SPEF
-  of that block leaves 2,477 drivers without parasitics, whose cause has not been traced.
+* Flat timing and the flat clock fail on block-route-6 and -8 (own-checks-5 and -6), and
+  the flow's SPEF of either block leaves about 2,500 drivers without parasitics, whose
+  cause has not been traced.
 * ORFS extracts one SPEF a level, so the FF session uses the same parasitics as the SS
   session.

@@ -80,6 +80,16 @@ block-route-5      block   df1bb00  detailed   --            --           --    
 block-route-6      block   df1bb00  tree       -18.0         --           +11.6  --         --     60,512  --
 block-route-6      block   df1bb00  global     -376.7        --           -31.9  29         --     --      --
                                     route
+block-route-6      block   df1bb00  routed,    -617.7        -83.98       -50.1  --         121    60,512  37.4%
+                                    sign-off
+block-route-7      block   df1bb00  global     --            --           --     56         --     --      --
+                                    route,
+                                    stopped
+block-route-8      block   df1bb00  tree       +1.9          0            +9.9   --         --     --      --
+block-route-8      block   df1bb00  global     --            --           --     85         --     --      --
+                                    route
+block-route-8      block   df1bb00  routed,    -765.5        -67.05       -20.5  --         0      59,683  37.4%
+                                    sign-off
 =================  ======  =======  =========  ============  ===========  =====  =========  =====  ======  =============
 
 "reg" is register to register. "all" adds the scan paths, which the flow's own mode times
@@ -178,7 +188,10 @@ block-route-4 to -6 have the outline of 149.04 x 745.2 um and RTL df1bb00 (resul
 2c8df48). The global-route rows of 5 and 6 are timed with the global routes, after the
 block's own global-route stage and without repair at global route (``block-route.rst``).
 
-CI, ``.ci/run`` on a clean clone of commit bbe5df2 with an empty HOME: 35 minutes 6 s, run
+CI, ``.ci/run`` on a clean clone of commit d09c0b7 with an empty HOME: 26 minutes 46 s, run
+at low priority beside a block global route; all steps passed and the block's floorplan
+check ended OPEN on its listed utilization (32.8%), with chains of 5,703 flops now that
+synthesis keeps every register. Before that, on commit bbe5df2: 35 minutes 6 s, run
 at low priority beside two block flows. Both levels' function checks passed lock, design,
 bench, coverage and mutants, both early runs passed, and the floorplan check passed at the
 tile (58.3%, chains of 1,740 flops) and ended OPEN at the block on its listed starting

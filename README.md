@@ -13,17 +13,16 @@ buffer) and `saale_tcl`, the block, with four 256x256 template SRAMs.
 The tile as routed (run tile-route-8): the window buffer 24 um from the west edge under
 wide M5 straps, the ports on the east edge facing the block's macro column.
 
-**The design is not signed off.** The tile (88.56 x 77.76 um) is routed to GDS on the
-current RTL (tile-route-8, RTL 2c8df48). Its sign-off run meets setup at SS (+10.1 ps),
-hold at FF (+10.0 ps) and the clock slew limit at TT, and passes 24 checks, DRC and LVS
-among them; its record check stays open on the bench's worst latency of 46 cycles, one
-more than recorded, which comes from the block's result relay. The block (149.04 x 745.2 um
-since block-route-4, RTL df1bb00) is placed on the tile views of tile-route-8 and globally
-routed with 29 tracks of overflow, where the old outline kept about 700 (block-route-6). Timed
-with its global routes it misses setup at SS by 376.7 ps and hold at FF by 31.9 ps, on long
-wires that the router laid on the lower layers. Its detailed routing had not ended when
-these records were written, so the block has no final database and most of its sign-off
-checks cannot run. Every miss stands in `signoff/pending` with its figure.
+**The design is not signed off.** The tile (88.56 x 77.76 um, tile-route-8, RTL 2c8df48) is
+signed off: its whole sign-off run ends SIGNOFF PASS with 28 checks, setup +10.1 ps at SS and
+hold +10.0 ps at FF. The block (149.04 x 745.2 um, block-route-8, RTL df1bb00) is routed to
+GDS with no router violation, and its whole sign-off run passes 21 checks, among them rtl,
+equiv, gatesim, drc, lvs, routing and levels. It stays open on setup (-765.5 ps at SS on a
+scan input into tile 0, 755 endpoints, and -550 ps on register paths in the flow's report), hold (-25.1 ps on 17
+window input ports), 2,011 slew and 42 capacitance misses on long wires that nothing repairs
+after global routing, clock slew on clock-gate leaves (81.8 ps at TT), IR drop (3.33% VDD,
+2.77% VSS against 2%) and the record of its figures. Every miss stands in `signoff/pending`
+with its figure.
 
 **RTL freeze** is declared at commit df1bb00 (the tile's sources as of 2c8df48). Later RTL
 changes need a reason from a report, a review or a failing test. The outlines that the
@@ -34,42 +33,45 @@ section Outline from the frozen areas.
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
-| `clk` 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | tile +10.1 ps routed and extracted; block -18.0 ps after its tree on 2 endpoints, -376.7 ps with its global routes (**missed**) | tile-route-8 (2c8df48), block-route-6 (df1bb00) |
-| hold at FF, 8 ps | tile +10.0 ps routed; block +11.6 ps after its tree, -31.9 ps with its global routes (**missed**) | tile-route-8, block-route-6 |
+| `clk` 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | tile +10.1 ps (sign-off); block +1.9 ps after its tree, -765.5 ps routed (sign-off, **missed**), flat -1,572.7 ps | tile-route-8 (2c8df48), block-route-8 (df1bb00) |
+| hold at FF, 8 ps | tile +10.0 ps (sign-off); block -20.5 ps at FF, -25.1 ps at SS on 17 window input ports (sign-off, **missed**) | tile-route-8, block-route-8 |
 | `axi_clk` 500 MHz asynchronous, scan shift 100 MHz, functional and shift modes | in the SDCs; the tile's sign-off passes sdc, constrained, exceptions and crossings in both modes | tile sign-off of tile-route-8 |
-| port budgets 550 / 500 / 500 / 450 / 900 ps | in the block's SDC, counted from the registers' mean clock arrival; not timed on a routed block | |
-| insertion delay 595 ps, skew 100 ps | tile: 239 ps latency and 69 ps skew in its sign-off run; block: registers at 601.5 to 750.4 ps in the flow's estimate after the tree (**missed**) | tile-route-8, block-route-6 |
+| port budgets 550 / 500 / 500 / 450 / 900 ps | in the block's SDC, counted from the registers' mean clock arrival; the sign-off's sdc and port-skew items pass on the routed block | block-route-8 |
+| insertion delay 595 ps, skew 100 ps | tile: 239 ps latency and 69 ps skew in its sign-off run; flat: 713.3 ps and 114.8 ps (**missed**, was 1,073.4 and 261.0 before the clock nets were routed first) | tile-route-8, block-route-8, own-checks-6 |
 | outline 5:1, long side north-south | 149.04 x 745.2 um | block-route-4 |
 | utilization 58% tile, 52% block (starting) | tile 58.3%, block 32.9% (**missed**, listed: the 5:1 column of eight tiles and the strip that the template wiring needs set the outline) | tile-route-8, block-route-4 |
 | channels at most 10 um | 8.64 um | block-route-4 |
-| layers: tiles M1-M5, block M7, power M8-M9 | tile routed on M2 to M5, sign-off routing check passes; block globally routed on M2 to M7, not detail-routed | tile-route-8, block-route-6 |
-| SLVT at most 32% of cells | tile 9.2%, block 0.5% after its tree | tile-route-8, block-route-6 |
-| static IR drop 3% a rail (1% tile, 2% block) | tile 0.72% VDD, 0.73% VSS at the block's new feed points; block not run | tile-route-8 |
+| layers: tiles M1-M5, block M7, power M8-M9 | tile on M2 to M5, block signals on M2 to M7, power on M8 and M9; routing, drc and lvs pass at both levels | tile-route-8, block-route-8 |
+| SLVT at most 32% of cells | tile 9.2%, block 0.3% | tile-route-8, block-route-8 |
+| static IR drop 3% a rail (1% tile, 2% block) | tile 0.72% VDD, 0.73% VSS at the block's feed points; block 3.33% VDD, 2.77% VSS (**missed**) | tile-route-8, block-route-8 |
 | 40 tracks a crossing | 40 | bench-17 (RTL df1bb00) |
 | last result within 48 cycles | at most 46 in every run | bench-17 (RTL df1bb00) |
-| about 208,000 placed cells | about 316,000 (8 x 31,967 routed tiles + 60,512 block cells after the tree, 7,852 of them hold buffers) | tile-route-8, block-route-6 |
+| about 208,000 placed cells | about 315,000 (8 x 31,967 routed tiles + 59,683 routed block cells, 7,251 of them hold buffers) | tile-route-8, block-route-8 |
 | Liberty models within 3% or 10 ps | routed tile views within 7.4 ps at SS, 6.7 ps at TT and 7.1 ps at FF (`scripts/check_model.py`); the block's views not written from a routed block | tile-route-8, `runs/own-checks.rst` |
 | abutment of two copies | checked on views of the placed block of an old outline only (`scripts/check_abutment.py`) | `runs/views.rst` |
 | mutants and coverage | tile 29 of 30 and 18 of 20, block 29 of 30 and 19 of 20, lines and branches 100% at both levels; survivors listed in `runs/mutants.rst` | bench-17 (RTL df1bb00) |
 
 The figures come from the runs listed in `runs/runs.rst`, with a record of each. CI passed
-on commit bbe5df2 in 35 minutes.
+on commit d09c0b7 in 27 minutes.
 
 ## What is open
 
-- The block's timing with routes. With the global routes of block-route-6 the window wires
-  into tile 5 and the tile results into their queues miss by up to 376.7 ps, and hold by
-  31.9 ps. The router's layer assignment laid long wires on the lower layers, and repair at
-  global route is left out, since the stock step took about 800 nets a minute on this block.
-  Resistance-aware layers for the worst 10% of nets took the worst path from -525.4 ps
-  (block-route-5) to -376.7 ps.
-- The block has no final database yet: detailed routing, fill, the GDS, its sign-off run,
-  its hand-off views, and the flat timing, clock, scan-shift and reset checks on a routed
-  block have not run to the end. `make signoff` has not run end to end.
-- The flat clock insertion misses 595 ps: the flow's estimate after the block's tree puts
-  its registers at 601.5 to 750.4 ps and the tile pins at about 390 ps, whose registers
-  follow 181 to 223 ps later. The trunk is routed without its double-width rule, which the
-  router dropped net by net in global routing.
+- The block's setup and electrical limits. Long wires are not repaired after global routing,
+  since the stock repair there went through about 800 nets a minute on this block: the
+  template fan-out (slew up to 2.0 ns), the result queue inputs, the window rows into tile 7
+  (-550 ps at SS in the flow's report). The scan inputs of tile 0 come from ports on the
+  south edge about 650 um away (-765.5 ps). A repair after global routing or on the routed
+  database, and scan ports beside the tiles they feed, are the next work.
+- Hold misses of 25 ps at 17 window input ports, and clock slew over 60 ps at TT on 677
+  clock-gate leaves.
+- The block's IR drop (3.33% VDD, 2.77% VSS against 2%). Cells beside the SRAMs exceed 2% as
+  well as the SRAMs, so the grid over the SRAM column and the strips needs more metal or feed
+  points.
+- The flat checks: insertion 713.3 ps and skew 114.8 ps on `clk` against 595 and 100 ps, and
+  the flow's SPEF leaves about 2,500 drivers without parasitics in the flat session, whose
+  cause is not traced.
+- The block's hand-off views from a routed block, their model and abutment checks, and
+  `make signoff` from a clean checkout have not run.
 - The tile's pins are placed by the flow with each tile build, so a tile built on new RTL
   moves them (592 of 705 between tile-route-5 and tile-route-8), and the block must be
   placed again on every new tile.
@@ -109,6 +111,8 @@ and is never committed.
     make tile-signoff       # the sign-off command on the routed tile
     make top-place          # block: synthesis, floorplan and placement on the tile views
     make top-cts            # block: the clock trunk and tree
+    make top-finish         # block: global route (clock nets first), detailed route, fill and GDS
+    make top-signoff        # the sign-off command on the routed block
     make check              # the floorplan and scan check of both levels
     make own-checks         # scan shift, reset, flat timing, clock and area on the final databases
     make signoff            # every level to GDS, the sign-off command, views and own checks
