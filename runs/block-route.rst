@@ -526,7 +526,9 @@ on::
 
 and on record, since the block has no recorded figures. The port skew that failed on
 block-route-6 passes. The rows went, the others were written with these figures, and the
-command was run again in full (``build/signoff/tcl_full2``).
+command was run again in full (``-j 12``, ``build/signoff/tcl_full2``, 33 minutes)::
+
+  SIGNOFF OPEN saale_tcl (not signed off): 25 passed; open: ir, slack, clocks, electrical, record
 
 ==============================  ===================  ===================
 figure                          block-route-6        block-route-8

@@ -221,7 +221,9 @@ flat timing                  FAIL: setup WNS -1,572.7 ps at SS (TNS -116.3 ns) o
 flat clock                   FAIL: ``clk`` insertion 713.3 ps (limit 595), skew 114.8 ps
                              (limit 100); block registers 620.0 to 713.3 ps, tile registers
                              598.5 to 690.4 ps; ``axi_clk`` 76.6 ps, skew 3.2 ps
-scan, block                  SCAN_RESULT
+scan, block                  chains 0 to 15 of 1,740 flops through the tiles, 16 and 17 of
+                             5,703 each (17 with one lockup latch); no mismatch on any of
+                             the 18 chains in 11,470 cycles
 ===========================  ==============================================================
 
 Bad inputs

@@ -16,8 +16,8 @@ wide M5 straps, the ports on the east edge facing the block's macro column.
 **The design is not signed off.** The tile (88.56 x 77.76 um, tile-route-8, RTL 2c8df48) is
 signed off: its whole sign-off run ends SIGNOFF PASS with 28 checks, setup +10.1 ps at SS and
 hold +10.0 ps at FF. The block (149.04 x 745.2 um, block-route-8, RTL df1bb00) is routed to
-GDS with no router violation, and its whole sign-off run passes 21 checks, among them rtl,
-equiv, gatesim, drc, lvs, routing and levels. It stays open on setup (-765.5 ps at SS on a
+GDS with no router violation, and its whole sign-off run ends SIGNOFF OPEN: 25 checks pass,
+among them rtl, equiv, gatesim, drc, lvs, routing and levels, and it stays open on setup (-765.5 ps at SS on a
 scan input into tile 0, 755 endpoints, and -550 ps on register paths in the flow's report), hold (-25.1 ps on 17
 window input ports), 2,011 slew and 42 capacitance misses on long wires that nothing repairs
 after global routing, clock slew on clock-gate leaves (81.8 ps at TT), IR drop (3.33% VDD,
