@@ -224,6 +224,11 @@ flat clock                   FAIL: ``clk`` insertion 713.3 ps (limit 595), skew 
 scan, block                  chains 0 to 15 of 1,740 flops through the tiles, 16 and 17 of
                              5,703 each (17 with one lockup latch); no mismatch on any of
                              the 18 chains in 11,470 cycles
+abutment, block              the routed block's views (``make handoff`` steps, one corner a
+                             session): 256 track bus bits, no geometry miss; across the seam
+                             setup 54.3 ps at SS and hold 79.6 ps at FF at worst, PASS
+model, block                 started on the same views, not finished when this record was
+                             written
 ===========================  ==============================================================
 
 Bad inputs

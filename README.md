@@ -48,7 +48,7 @@ section Outline from the frozen areas.
 | last result within 48 cycles | at most 46 in every run | bench-17 (RTL df1bb00) |
 | about 208,000 placed cells | about 315,000 (8 x 31,967 routed tiles + 59,683 routed block cells, 7,251 of them hold buffers) | tile-route-8, block-route-8 |
 | Liberty models within 3% or 10 ps | routed tile views within 7.4 ps at SS, 6.7 ps at TT and 7.1 ps at FF (`scripts/check_model.py`); the block's views not written from a routed block | tile-route-8, `runs/own-checks.rst` |
-| abutment of two copies | checked on views of the placed block of an old outline only (`scripts/check_abutment.py`) | `runs/views.rst` |
+| abutment of two copies | passes on the routed block's views: 256 bits, setup 54.3 ps at SS, hold 79.6 ps at FF across the seam (`scripts/check_abutment.py`) | block-route-8, own-checks-6 |
 | mutants and coverage | tile 29 of 30 and 18 of 20, block 29 of 30 and 19 of 20, lines and branches 100% at both levels; survivors listed in `runs/mutants.rst` | bench-17 (RTL df1bb00) |
 
 The figures come from the runs listed in `runs/runs.rst`, with a record of each. CI passed
@@ -70,8 +70,9 @@ on commit d09c0b7 in 27 minutes.
 - The flat checks: insertion 713.3 ps and skew 114.8 ps on `clk` against 595 and 100 ps, and
   the flow's SPEF leaves about 2,500 drivers without parasitics in the flat session, whose
   cause is not traced.
-- The block's hand-off views from a routed block, their model and abutment checks, and
-  `make signoff` from a clean checkout have not run.
+- The block's hand-off views are written from block-route-8 and two copies abut cleanly
+  (`scripts/check_abutment.py`), but their model check and `make signoff` from a clean
+  checkout have not run to the end.
 - The tile's pins are placed by the flow with each tile build, so a tile built on new RTL
   moves them (592 of 705 between tile-route-5 and tile-route-8), and the block must be
   placed again on every new tile.
