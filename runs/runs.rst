@@ -188,8 +188,9 @@ block-route-4 to -6 have the outline of 149.04 x 745.2 um and RTL df1bb00 (resul
 2c8df48). The global-route rows of 5 and 6 are timed with the global routes, after the
 block's own global-route stage and without repair at global route (``block-route.rst``).
 
-CI, ``.ci/run`` on a clean clone of commit d09c0b7 with an empty HOME: 26 minutes 46 s, run
-at low priority beside a block global route; all steps passed and the block's floorplan
+CI, ``.ci/run`` on a clean clone of commit 886ad99 with an empty HOME: 24 minutes 12 s, exit
+0, beside the block's model check. On commit d09c0b7: 26 minutes 46 s, run at low priority
+beside a block global route; all steps passed and the block's floorplan
 check ended OPEN on its listed utilization (32.8%), with chains of 5,703 flops now that
 synthesis keeps every register. Before that, on commit bbe5df2: 35 minutes 6 s, run
 at low priority beside two block flows. Both levels' function checks passed lock, design,
