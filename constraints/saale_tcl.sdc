@@ -81,6 +81,16 @@ set_output_delay {*}$core_outside -min 0.0 [get_ports $core_scan_out]
 set_output_delay {*}$axi_outside -max 500.0 [get_ports {scan_out[17]}]
 set_output_delay {*}$axi_outside -min 0.0 [get_ports {scan_out[17]}]
 
+# In function mode scan_en is held at 0, so every scan flop takes D, and the
+# scan inputs reach only SI pins, here and inside the tiles, whose Liberty
+# views keep their scan inputs' setup checks without that condition
+# (scripts/check_scan.py --structure proves the isolation on the netlists of
+# both levels). Their setup is false in function mode. Hold stays, and the
+# shift SDC times the same paths at 10 ns.
+if {$sdc_mode eq "func"} {
+  set_false_path -setup -from [get_ports scan_in*]
+}
+
 # The flow leaves scan_en and test_mode free so that shift paths get hold
 # repair, but at the 1 ns clock it would buffer and speed up their trees, and
 # the scan inputs' paths, for a timing that no mode has: function holds the
@@ -177,6 +187,15 @@ set request_data [get_cells {u_axi.req_write* u_axi.req_addr* u_axi.req_wdata* u
 set_max_delay 1000.0 -ignore_clock_latency -from $request_data -to [get_clocks clk]
 # No hold check between the unrelated clocks.
 set_false_path -hold -from $request_data -to [get_clocks clk]
+
+# Chain 17's lockup latch on clk feeds the SI pin of the first register of
+# axi_clk, which takes it only in shift mode (the isolation is proved as for
+# the scan inputs). In function mode it is bounded like the other crossings.
+set lockups [get_cells -quiet scan_lockup*]
+if {$sdc_mode eq "func" && [llength $lockups]} {
+  set_max_delay 1000.0 -ignore_clock_latency -from $lockups -to [get_clocks axi_clk]
+  set_false_path -hold -from $lockups -to [get_clocks axi_clk]
+}
 
 # Answer data, held by the core while the acknowledge is high and taken by
 # the AXI side once the acknowledge is seen.

@@ -86,6 +86,50 @@ def trace(graph, chain, tiles):
             raise CheckError(f"chain {chain} does not reach scan_out[{chain}]")
 
 
+def enable_tree(graph, port):
+    """Nets that follow the scan enable through buffers and inverters, with their inversion."""
+    return {net: parity for net, parity, latches in follow(graph, port) if not latches}
+
+
+def isolation(graph, tiles, level):
+    """Misses of the function-mode isolation of the scan inputs and lockup latches.
+
+    With scan_en held at 0 a scan flop takes D, so a scan input may reach
+    only SI pins of flops whose SE follows scan_en uninverted, tile scan
+    inputs, and buffers, inverters and lockup latches on the way. Setup from
+    the scan inputs is false in function mode on that ground.
+    """
+    misses = []
+    enable = enable_tree(graph, "scan_en")
+    for name, pins in graph.pin_cache.items():
+        master = graph.masters[name]
+        if base(master).startswith("SDFH"):
+            net = graph.find(pins.get("SE", [None])[0]) if pins.get("SE") else None
+            if enable.get(net) != 0:
+                misses.append(f"{name}.SE does not follow scan_en")
+        elif master in tiles:
+            net = graph.find(pins["scan_en"][0]) if pins.get("scan_en") else None
+            if enable.get(net) != 0:
+                misses.append(f"{name}.scan_en does not follow scan_en")
+    sources = [f"scan_in[{chain}]" for chain in range(CHAINS[level])]
+    sources += [pins["Q"][0] for name, pins in graph.pin_cache.items()
+                if base(graph.masters[name]).startswith("DLL") and name.startswith("scan_lockup") and pins.get("Q")]
+    for source in sources:
+        for net, _, _ in follow(graph, source):
+            for master, name, pin in graph.loads.get(net, []):
+                kind = base(master)
+                if (kind.startswith(("BUF", "HB", "INV")) and pin == "A") or (kind.startswith("DLL") and pin == "D"):
+                    continue
+                if kind.startswith("SDFH") and pin == "SI":
+                    continue
+                if master in tiles and pin.startswith("scan_in["):
+                    continue
+                misses.append(f"{source} reaches {name}.{pin} ({master}), which scan_en does not hold")
+    if len(misses) > 20:
+        misses = misses[:20] + [f"{len(misses) - 20} more isolation misses"]
+    return misses
+
+
 def graph_of(module, modules, outputs):
     graph = gatesim.Graph(module, modules, outputs)
     graph.pin_cache = {}
@@ -175,6 +219,8 @@ def run(arguments):
     for chain, (length, parity, latches) in enumerate(found):
         print(f"  tile chain {chain}: {length} flops, {latches} lockup latches, "
               f"{'inverting' if parity else 'not inverting'}")
+    misses = isolation(tile_graph, {}, "tile")
+    print(f"  tile scan inputs isolated with scan_en at 0: {'no' if misses else 'yes'}")
 
     if arguments.level == "top":
         graph = graph_of(top, modules, outputs)
@@ -183,6 +229,11 @@ def run(arguments):
         for chain, (length, parity, latches) in enumerate(found):
             print(f"  block chain {chain}: {length} flops, {latches} lockup latches, "
                   f"{'inverting' if parity else 'not inverting'}")
+        block_misses = isolation(graph, tiles, "top")
+        print(f"  block scan inputs and lockup latches isolated with scan_en at 0: {'no' if block_misses else 'yes'}")
+        misses += block_misses
+    if arguments.structure:
+        return misses
 
     chains = CHAINS[arguments.level]
     if top.bits("scan_in") != [f"scan_in[{index}]" for index in range(chains - 1, -1, -1)]:
@@ -201,7 +252,6 @@ def run(arguments):
     print(f"  shifting {MARGIN} bits more than its length through each of {chains} chains, {cycles} cycles")
     log = gatesim.simulate(name, [bench] + models + sources, "scan_tb", arguments.timeout)
 
-    misses = []
     results = {}
     for line in log.splitlines():
         words = line.split()
@@ -228,6 +278,8 @@ def main():
     parser.add_argument("--tile", default=gatesim.DESIGNS["tile"][1], help="tile database or netlist")
     parser.add_argument("--block", default=gatesim.DESIGNS["top"][1], help="block database or netlist")
     parser.add_argument("--timeout", type=int, default=14400, help="seconds for the simulation")
+    parser.add_argument("--structure", action="store_true",
+                        help="trace the chains and the scan inputs' isolation, without the shift simulation")
     arguments = parser.parse_args()
     try:
         misses = run(arguments)
