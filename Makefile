@@ -24,7 +24,7 @@ TOP_RESULTS  = build/saale_tcl/results/asap7/saale_tcl/base
 
 .PHONY: tile-report top-report place tile tile-synth tile-floorplan tile-place tile-abstract tile-check \
         tile-cts tile-grt tile-route tile-eco tile-finish tile-views tile-signoff \
-        top top-synth top-floorplan top-place top-cts top-grt top-route top-finish top-check check \
+        top top-synth top-floorplan top-place top-cts top-grt top-route top-finish top-eco top-check check \
         clean-tile clean-top
 
 place: tile-place
@@ -199,7 +199,32 @@ top-finish: top-route
 	[ $(TOP_RESULTS)/6_final.odb -nt $(TOP_RESULTS)/5_route.odb ] || \
 	  $(TOP) DONT_USE_CELLS="$(DONT_USE)" do-finish do-gds
 	$(call top_report,6_final,report_final)
-	export ODB=$(TOP_RESULTS)/6_final.odb DEF=build/saale_tcl/routed.def; \
+
+# ECO
+# Repair on the routed block with its extracted parasitics, in a variant of
+# its own: clock-gate leaves, slew and capacitance, setup and hold, then the
+# touched nets routed again. The finish stage of that variant writes the
+# block's final database.
+TOP_ECO      = build/saale_tcl/results/asap7/saale_tcl/eco
+TOP_ECO_LOGS = build/saale_tcl/logs/asap7/saale_tcl/eco
+TOP_ECO_RUN  = $(TOP) FLOW_VARIANT=eco DONT_USE_CELLS="$(DONT_USE)"
+TOP_FINAL    = $(TOP_ECO)
+TOP_STRAP_EXTRA = 2
+
+top-eco: top-finish
+	[ $(TOP_ECO)/5_route.odb -nt $(TOP_RESULTS)/6_final.spef ] && grep -q "^ECO repaired" $(TOP_ECO_LOGS)/5_4_eco.log || { \
+	  mkdir -p $(TOP_ECO) && cp $(TOP_RESULTS)/5_route.odb $(TOP_ECO)/5_route_in.odb && \
+	  cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO)/5_route_in.sdc && cp $(TOP_RESULTS)/6_final.spef $(TOP_ECO)/5_route_in.spef && \
+	  $(TOP_ECO_RUN) SAALE_ECO_GATE_SLEW_PS=55 SAALE_ECO_SETUP_MARGIN_PS=15 SAALE_ECO_HOLD_MARGIN_PS=8 \
+	    RUN_SCRIPT=$(CURDIR)/flow/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco run && \
+	  grep -q "^ECO repaired" $(TOP_ECO_LOGS)/5_4_eco.log && \
+	  $(TOP_ECO_RUN) SAALE_STRAP_EXTRA=$(TOP_STRAP_EXTRA) \
+	    RUN_SCRIPT=$(CURDIR)/flow/top_straps.tcl RUN_LOG_NAME_STEM=5_5_straps run && \
+	  grep -q "^straps done" $(TOP_ECO_LOGS)/5_5_straps.log; }
+	[ $(TOP_ECO)/6_final.odb -nt $(TOP_ECO)/5_route.odb ] || $(TOP_ECO_RUN) do-finish do-gds
+	$(TOP_ECO_RUN) REPORT_STAGE=6_final RUN_SCRIPT=$(CURDIR)/flow/top_report.tcl RUN_LOG_NAME_STEM=report_final run && \
+	  grep -q "^report done 6_final" $(TOP_ECO_LOGS)/report_final.log
+	export ODB=$(TOP_ECO)/6_final.odb DEF=build/saale_tcl/routed.def; \
 	  $(call picture,build/saale_tcl/routed.png,$(TOP_LEFS))
 
 # CHECKS
@@ -246,9 +271,9 @@ ci-flow:
 # What the sign-off command leaves to the project, on the final databases
 # unless a path is given.
 CHECK_TILE_ODB  ?= $(TILE_RESULTS)/6_final.odb
-CHECK_TOP_ODB   ?= $(TOP_RESULTS)/6_final.odb
+CHECK_TOP_ODB   ?= $(TOP_FINAL)/6_final.odb
 CHECK_TILE_SPEF ?= $(TILE_RESULTS)/6_final.spef
-CHECK_TOP_SPEF  ?= $(TOP_RESULTS)/6_final.spef
+CHECK_TOP_SPEF  ?= $(TOP_FINAL)/6_final.spef
 OWN_CHECKS = check-scan check-reset check-flat-timing check-clock check-area
 CHECK_LEVELS = --tile $(CHECK_TILE_ODB) --block $(CHECK_TOP_ODB)
 CHECK_PARASITICS = $(CHECK_LEVELS) --tile-spef $(CHECK_TILE_SPEF) --block-spef $(CHECK_TOP_SPEF)
@@ -284,17 +309,17 @@ TOP_TYPICAL_LIBS = $$(TC_NLDM_LIB_FILES) $$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x
 
 .PHONY: handoff check-model check-abutment signoff
 
-handoff: top-finish
+handoff: top-eco
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	for corner in slow typical fast; do \
 	  $(TOP) DONT_USE_CELLS="$(DONT_USE)" TYPICAL_LIB_FILES="$(TOP_TYPICAL_LIBS)" \
 	    RUN_SCRIPT=$(CURDIR)/flow/block_views.tcl VIEWS_CORNER=$$corner VIEWS_DIR=$(CURDIR)/$(HANDOFF) \
-	    VIEWS_ODB=$(CURDIR)/$(TOP_RESULTS)/6_final.odb VIEWS_SPEF=$(CURDIR)/$(TOP_RESULTS)/6_final.spef \
+	    VIEWS_ODB=$(CURDIR)/$(TOP_FINAL)/6_final.odb VIEWS_SPEF=$(CURDIR)/$(TOP_FINAL)/6_final.spef \
 	    RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
 	  test -s $(HANDOFF)/saale_tcl_$$corner.lib || exit 1; \
 	done
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/saale_tcl.gds
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/saale_tcl.spef
+	cp $(TOP_FINAL)/6_final.gds $(HANDOFF)/saale_tcl.gds
+	cp $(TOP_FINAL)/6_final.spef $(HANDOFF)/saale_tcl.spef
 
 check-model:
 	$(PYTHON_EXE) scripts/check_model.py --level saale_tile --config flow/saale_tile.mk \

@@ -427,6 +427,14 @@ the flow. Clock gates use the kit's integrated clock gate, with ``test_mode`` as
 enable. They gate the record store entries, the template buffer entries, the fit's held
 operands, the fetch output register, the result queue entries and the staging words.
 
+The scan inputs reach only the SI pins of scan flops whose SE follows ``scan_en``, directly
+or through the tiles' pins, and the lockup latch of chain 17 reaches only the SI pin of the
+first register on ``axi_clk``. In function mode ``scan_en`` is 0, so none of them is
+observed there. The tile's Liberty view keeps the setup checks of its scan inputs without
+that condition, so the block's function SDC declares setup from the scan inputs false and
+bounds the lockup latch like the other crossings. ``scripts/check_scan.py --structure``
+proves the isolation on the netlists of both levels.
+
 Resets
 ~~~~~~
 

@@ -557,3 +557,25 @@ fan-out, the result queue inputs, the window rows into tile 7, and the scan inpu
 scan ports beside the tiles they feed, the grid over the SRAM column and the strips, and
 the clock-gate leaves' slew are the next work. The routed picture is
 ``runs/saale_tcl_routed.png``.
+
+block-route-9
+-------------
+
+block-route-9 tried to place the window pipeline by script ahead of global placement, on the
+synthesis of block-route-8 (RTL df1bb00). On block-route-8 the four stages of a window row
+(input, middle, check and tile register) had bunched together, so one stage drove the whole
+way to its tile: tile 7's tile registers lay between y = 112 and 737 um. The trial held the
+input registers in the north strip and put the middle and check registers of each tile into
+the channels at a third and two thirds of the way down, and the tile register into the
+channel above its tile, each tile's bits in one band of the column's width (2,049
+registers). The script was not kept. After the tree the window inputs missed setup by up
+to 277 ps behind 13 hold buffers each (9,954 hold buffers in all, 7,251 in block-route-8),
+and global routing ended with 14,716 tracks of overflow, 7,624 of them on M6, where
+block-route-8 had 85::
+
+  M6             1781879        399715           22.43%             8 /  1 / 7624
+  Total          9741464       3521757           36.15%            27 / 18 / 14716
+
+The rows leave the channels eastwards to the tiles' pins on M6, and seven channels of
+8.64 um cannot carry them beside the result relays. The run stopped there, without detailed
+routing.
