@@ -579,3 +579,67 @@ block-route-8 had 85::
 The rows leave the channels eastwards to the tiles' pins on M6, and seven channels of
 8.64 um cannot carry them beside the result relays. The run stopped there, without detailed
 routing.
+
+ECO on block-route-8 (block-eco-1)
+----------------------------------
+
+``make top-eco`` takes the routed block and the parasitics that its finish stage extracted
+into a variant of its own (``eco``) and repairs there, with unchanged nets on their extracted
+parasitics and new nets estimated at M2's resistance and capacitance (``flow/top_eco.tcl``).
+On block-route-8 the session read, with the flow's own SDC::
+
+  ECO routed, extracted slow: setup -550.0 ps (742 failing), hold -23.7 ps (15 failing)
+  ECO routed, extracted fast: setup -116.1 ps (11 failing), hold -17.7 ps (14 failing)
+  ECO: 161 clock-gate outputs over 55 ps buffered
+  [INFO RSZ-0038] Inserted 2370 buffers in 2185 nets.
+  ECO after design repair, new wires estimated slow: setup -290.1 ps (248 failing)
+  ECO after setup repair, new wires estimated slow: setup -108.2 ps (9 failing)
+  ECO after hold repair, new wires estimated slow: setup -108.2 ps (9 failing), hold 8.2 ps (0 failing)
+  ECO after hold repair, new wires estimated fast: setup 102.5 ps (0 failing), hold 8.0 ps (0 failing)
+  ECO: 3452 cells new or resized, 6241 nets routed again
+
+The 161 clock-gate outputs are the record stores' ICGx4 gates, each driving its 20
+registers without a buffer. The nine endpoints left are window rows into tile 7, whose
+tile registers stand in the north strip (block-route-9 above). The repair itself took
+about five minutes.
+
+The touched nets then go through the global router incrementally. With its stock 50
+congestion iterations the router ran for over 20 minutes on the 6,241 nets in the block's
+congestion and was stopped; it now stops after three and leaves the overflow to the
+detailed router. The detailed router (12 threads, at most 64 iterations) did not come
+near the block's own run, which reached 0 violations in eight iterations from 40,658::
+
+  iteration    0       1      2      3     4     5     6     7     8     9    10    11    12    13
+  violations   104234  15340  11046  6631  5647  4846  4119  3287  3080  2705  1881  1455  1248  1113
+
+with 6 to 24 minutes an iteration. The session was still routing when these records were
+written, so the ECO has no routed database, no finish and no sign-off yet, and block-route-8
+stays the block's layout. The detailed router's first pass over guides that an incremental
+global route with three iterations left in overflow is the likely cause; a global route of
+the repaired placement with the block's own clock-first stage gave 1,643 tracks of overflow
+(85 for block-route-8), so that path was not taken either.
+
+Supply straps
+-------------
+
+The block's IR drop is in its east half, beside the tiles and over the SRAM column (VDD at
+2 to 3.3%, west of x = 89 um under 1%), away from the bump columns at x = 28 and 88 um.
+Trials of the sign-off's IR check (``signoff run --only ir``) on copies of block-route-8's
+final database with the M8 and M9 straps changed:
+
+========================================  ============  ============
+straps                                    VDD           VSS
+========================================  ============  ============
+1.6 um, as built                          3.33%         2.77%
+widened to 3.2 um                         2.19%         under 2%
+widened to 4.8 um                         2.00%         under 2%
+widened to 6.4 um                         1.90%         1.71%
+two parallel 2 um straps beside each      1.96%         1.81%
+========================================  ============  ============
+
+The deck allows at most 2 um of width on M8 and M9 (M8.W.5, M9.W.5), a rule that stock
+blocks do not break, so the widened straps cannot stand. The parallel straps keep the
+width and the 1 um spacing of long edges, and the grid's M8 to M9 via joins them at every
+crossing of one net (187 M8 and 27 M9 straps, 4,938 vias). ``flow/top_straps.tcl`` adds them
+after the ECO. Their DRC has not been run; the worst point, 1.96% against 2%, lies at a
+clock buffer of the trunk at x = 91 um, and the ECO's new buffers will add to it.

@@ -227,8 +227,14 @@ scan, block                  chains 0 to 15 of 1,740 flops through the tiles, 16
 abutment, block              the routed block's views (``make handoff`` steps, one corner a
                              session): 256 track bus bits, no geometry miss; across the seam
                              setup 54.3 ps at SS and hold 79.6 ps at FF at worst, PASS
-model, block                 started on the same views, not finished when this record was
-                             written
+model, block                 FAIL: the slow model differs from the layout by up to 50.7 ps
+                             and the fast one by 53.0 ps, both at ``trk_out[23]`` max (limit
+                             10 ps or 3%, 2,664 timed arcs); the layout session at typical
+                             stopped on ``BUFx4_ASAP7_75t_R`` not found, since the check
+                             gives that session no typical cell views (own-checks-7)
+scan isolation               ``scripts/check_scan.py --structure`` on both netlists: the
+                             scan inputs and the lockup latch reach only SI pins of flops
+                             whose SE follows ``scan_en``, PASS (own-checks-7)
 ===========================  ==============================================================
 
 Bad inputs
@@ -256,6 +262,10 @@ placed netlists, no SPEF                                  FAIL: parasitics missi
                                                           above
 tile's SPEF given as the block's, on the netlists of      FAIL: 22,293 drivers without parasitics
 own-checks-3                                              (limit 100)
+tile netlist, SE of ``u_fit.amp[0]`` moved to             ``--structure``: FAIL, SE does not follow
+``test_mode``                                             ``scan_en``
+tile netlist, ``scan_in[0]`` into a gate's D input        ``--structure``: FAIL, ``scan_in[0]`` reaches
+                                                          ``_24726_.D`` (AND4x1)
 ========================================================  ===========================================
 
 Note that the SE cut is seen only by the simulation: the chain is whole in the netlist,

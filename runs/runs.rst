@@ -90,6 +90,14 @@ block-route-8      block   df1bb00  global     --            --           --    
                                     route
 block-route-8      block   df1bb00  routed,    -765.5        -67.05       -20.5  --         0      59,683  37.4%
                                     sign-off
+block-route-9      block   df1bb00  tree       -277.2        --           +11.9  --         --     --      --
+block-route-9      block   df1bb00  global     -318.3        --           +5.0   14,716     --     --      --
+                                    route,
+                                    stopped
+block-eco-1        block   df1bb00  ECO        -108.2        --           +8.0   --         1,113  62,307  --
+                                    repair,    (estimate)                                   after
+                                    routing                                                 13
+                                    open                                                    iter.
 =================  ======  =======  =========  ============  ===========  =====  =========  =====  ======  =============
 
 "reg" is register to register. "all" adds the scan paths, which the flow's own mode times
@@ -109,7 +117,11 @@ stopped in its third round of 15 iterations with the overflow shown (``block-rou
 The block-clock runs build the clock trunk (Block clock
 trunk): 1 to 7 on the placed database of block-route-2, 8 to 14 on that of the new outline
 with the routed tile's views, 8 with the stock tree. Their rows are after repair, with hold
-at FF. 11 is the kept state; 12 was stopped, and 13 and 14 were not kept.
+at FF. 11 is the kept state; 12 was stopped, and 13 and 14 were not kept. block-route-9
+placed the window pipeline by a script that was not kept, and block-eco-1 is the ECO on
+block-route-8 (``make top-eco``), whose WNS and hold are the repair's estimate and whose
+detailed routing had 1,113 violations left after 13 iterations when this table was written
+(``block-route.rst``).
 
 Bench runs, through ``signoff run signoff/saale_tcl.toml --only design,bench``:
 

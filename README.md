@@ -17,12 +17,16 @@ wide M5 straps, the ports on the east edge facing the block's macro column.
 signed off: its whole sign-off run ends SIGNOFF PASS with 28 checks, setup +10.1 ps at SS and
 hold +10.0 ps at FF. The block (149.04 x 745.2 um, block-route-8, RTL df1bb00) is routed to
 GDS with no router violation, and its whole sign-off run ends SIGNOFF OPEN: 25 checks pass,
-among them rtl, equiv, gatesim, drc, lvs, routing and levels, and it stays open on setup (-765.5 ps at SS on a
-scan input into tile 0, 755 endpoints, and -550 ps on register paths in the flow's report), hold (-25.1 ps on 17
-window input ports), 2,011 slew and 42 capacitance misses on long wires that nothing repairs
-after global routing, clock slew on clock-gate leaves (81.8 ps at TT), IR drop (3.33% VDD,
-2.77% VSS against 2%) and the record of its figures. Every miss stands in `signoff/pending`
-with its figure.
+among them rtl, equiv, gatesim, drc, lvs, routing and levels, and it stays open on setup (-550 ps
+on register paths at SS, about 740 endpoints), hold (-25.1 ps on 17 window input ports), 2,011
+slew and 42 capacitance misses on long wires, clock slew on clock-gate leaves (81.8 ps at TT),
+IR drop (3.33% VDD, 2.77% VSS against 2%) and the record of its figures. The -765.5 ps that
+sign-off read on a scan input into tile 0 is a function-mode path through the tile's
+unconditioned Liberty arcs; its setup is now false in function mode, with a structural proof
+(`scripts/check_scan.py --structure`). An ECO stage on the routed block (`make top-eco`)
+repairs the block to -108.2 ps on nine window rows in its own estimate and adds supply straps
+that took the IR drop to 1.96% in a trial, but its detailed routing had not converged when
+this was written (block-eco-1). Every miss stands in `signoff/pending` with its figure.
 
 **RTL freeze** is declared at commit df1bb00 (the tile's sources as of 2c8df48). Later RTL
 changes need a reason from a report, a review or a failing test. The outlines that the
@@ -33,7 +37,7 @@ section Outline from the frozen areas.
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
-| `clk` 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | tile +10.1 ps (sign-off); block +1.9 ps after its tree, -765.5 ps routed (sign-off, **missed**), flat -1,572.7 ps | tile-route-8 (2c8df48), block-route-8 (df1bb00) |
+| `clk` 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | tile +10.1 ps (sign-off); block +1.9 ps after its tree, -765.5 ps routed (sign-off, **missed**; -550 ps on register paths), flat -1,572.7 ps; ECO estimate -108.2 ps, not routed | tile-route-8 (2c8df48), block-route-8 (df1bb00), block-eco-1 |
 | hold at FF, 8 ps | tile +10.0 ps (sign-off); block -20.5 ps at FF, -25.1 ps at SS on 17 window input ports (sign-off, **missed**) | tile-route-8, block-route-8 |
 | `axi_clk` 500 MHz asynchronous, scan shift 100 MHz, functional and shift modes | in the SDCs; the tile's sign-off passes sdc, constrained, exceptions and crossings in both modes | tile sign-off of tile-route-8 |
 | port budgets 550 / 500 / 500 / 450 / 900 ps | in the block's SDC, counted from the registers' mean clock arrival; the sign-off's sdc and port-skew items pass on the routed block | block-route-8 |
@@ -43,11 +47,11 @@ section Outline from the frozen areas.
 | channels at most 10 um | 8.64 um | block-route-4 |
 | layers: tiles M1-M5, block M7, power M8-M9 | tile on M2 to M5, block signals on M2 to M7, power on M8 and M9; routing, drc and lvs pass at both levels | tile-route-8, block-route-8 |
 | SLVT at most 32% of cells | tile 9.2%, block 0.3% | tile-route-8, block-route-8 |
-| static IR drop 3% a rail (1% tile, 2% block) | tile 0.72% VDD, 0.73% VSS at the block's feed points; block 3.33% VDD, 2.77% VSS (**missed**) | tile-route-8, block-route-8 |
+| static IR drop 3% a rail (1% tile, 2% block) | tile 0.72% VDD, 0.73% VSS at the block's feed points; block 3.33% VDD, 2.77% VSS (**missed**); 1.96% and 1.81% with the ECO's parallel straps in a trial on block-route-8 | tile-route-8, block-route-8, `runs/block-route.rst` (Supply straps) |
 | 40 tracks a crossing | 40 | bench-17 (RTL df1bb00) |
 | last result within 48 cycles | at most 46 in every run | bench-17 (RTL df1bb00) |
 | about 208,000 placed cells | about 315,000 (8 x 31,967 routed tiles + 59,683 routed block cells, 7,251 of them hold buffers) | tile-route-8, block-route-8 |
-| Liberty models within 3% or 10 ps | routed tile views within 7.4 ps at SS, 6.7 ps at TT and 7.1 ps at FF (`scripts/check_model.py`); the block's views not written from a routed block | tile-route-8, `runs/own-checks.rst` |
+| Liberty models within 3% or 10 ps | routed tile views within 7.4 ps at SS, 6.7 ps at TT and 7.1 ps at FF (`scripts/check_model.py`); the block's views of block-route-8 differ by up to 50.7 ps at SS and 53.0 ps at FF at `trk_out[23]` (**missed**), typical not measured | tile-route-8, block-route-8, `runs/own-checks.rst` |
 | abutment of two copies | passes on the routed block's views: 256 bits, setup 54.3 ps at SS, hold 79.6 ps at FF across the seam (`scripts/check_abutment.py`) | block-route-8, own-checks-6 |
 | mutants and coverage | tile 29 of 30 and 18 of 20, block 29 of 30 and 19 of 20, lines and branches 100% at both levels; survivors listed in `runs/mutants.rst` | bench-17 (RTL df1bb00) |
 
@@ -56,23 +60,24 @@ on commit 886ad99 in 24 minutes.
 
 ## What is open
 
-- The block's setup and electrical limits. Long wires are not repaired after global routing,
-  since the stock repair there went through about 800 nets a minute on this block: the
-  template fan-out (slew up to 2.0 ns), the result queue inputs, the window rows into tile 7
-  (-550 ps at SS in the flow's report). The scan inputs of tile 0 come from ports on the
-  south edge about 650 um away (-765.5 ps). A repair after global routing or on the routed
-  database, and scan ports beside the tiles they feed, are the next work.
-- Hold misses of 25 ps at 17 window input ports, and clock slew over 60 ps at TT on 677
-  clock-gate leaves.
-- The block's IR drop (3.33% VDD, 2.77% VSS against 2%). Cells beside the SRAMs exceed 2% as
-  well as the SRAMs, so the grid over the SRAM column and the strips needs more metal or feed
-  points.
+- The block's setup, hold, electrical and clock-slew limits on a routed database. The ECO
+  stage (`flow/top_eco.tcl`) repairs block-route-8 in about five minutes: 161 clock-gate
+  buffers, 2,370 buffers for slew and capacitance, setup to -108.2 ps on nine window rows
+  into tile 7 and hold to +8 ps, all on estimated wires. Its incremental global route leaves
+  the touched nets' guides in overflow, and the detailed router then started from 104,234
+  violations and had 1,113 left after 13 iterations, so the ECO has no routed database yet.
+  The window rows into tile 7 need their tile registers beside the tile; placing the whole
+  window pipeline in the channels overflowed global routing (block-route-9).
+- The block's IR drop (3.33% VDD, 2.77% VSS against 2%). The ECO's parallel 2 um straps on
+  M8 and M9 (`flow/top_straps.tcl`) reached 1.96% and 1.81% in a trial on block-route-8,
+  without a DRC run; the deck's 2 um width limit on M8 and M9 rules out wider straps.
 - The flat checks: insertion 713.3 ps and skew 114.8 ps on `clk` against 595 and 100 ps, and
   the flow's SPEF leaves about 2,500 drivers without parasitics in the flat session, whose
   cause is not traced.
 - The block's hand-off views are written from block-route-8 and two copies abut cleanly
-  (`scripts/check_abutment.py`), but their model check and `make signoff` from a clean
-  checkout have not run to the end.
+  (`scripts/check_abutment.py`), but their model check fails by up to 53.0 ps at the track
+  bus outputs and cannot run at typical, and `make signoff` from a clean checkout has not
+  run to the end.
 - The tile's pins are placed by the flow with each tile build, so a tile built on new RTL
   moves them (592 of 705 between tile-route-5 and tile-route-8), and the block must be
   placed again on every new tile.
@@ -113,6 +118,7 @@ and is never committed.
     make top-place          # block: synthesis, floorplan and placement on the tile views
     make top-cts            # block: the clock trunk and tree
     make top-finish         # block: global route (clock nets first), detailed route, fill and GDS
+    make top-eco            # block: repair on the routed database, supply straps, GDS
     make top-signoff        # the sign-off command on the routed block
     make check              # the floorplan and scan check of both levels
     make own-checks         # scan shift, reset, flat timing, clock and area on the final databases
