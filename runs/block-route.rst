@@ -609,12 +609,13 @@ congestion and was stopped; it now stops after three and leaves the overflow to 
 detailed router. The detailed router (12 threads, at most 64 iterations) did not come
 near the block's own run, which reached 0 violations in eight iterations from 40,658::
 
-  iteration    0       1      2      3     4     5     6     7     8     9    10    11    12    13
-  violations   104234  15340  11046  6631  5647  4846  4119  3287  3080  2705  1881  1455  1248  1113
+  iteration    0       1      2      3     4     5     6     7     8     9    10    11    12    13    14
+  violations   104234  15340  11046  6631  5647  4846  4119  3287  3080  2705  1881  1455  1248  1113  1059
 
-with 6 to 24 minutes an iteration. The session was still routing when these records were
-written, so the ECO has no routed database, no finish and no sign-off yet, and block-route-8
-stays the block's layout. The detailed router's first pass over guides that an incremental
+with 6 to 24 minutes an iteration. In its 15th iteration, after 3 h 40 min, the kernel
+killed the session for memory (31 GB resident) while a sign-off run on the supply straps
+shared the machine. The ECO therefore has no routed database, no finish and no sign-off,
+and block-route-8 stays the block's layout. The detailed router's first pass over guides that an incremental
 global route with three iterations left in overflow is the likely cause; a global route of
 the repaired placement with the block's own clock-first stage gave 1,643 tracks of overflow
 (85 for block-route-8), so that path was not taken either.
@@ -641,5 +642,18 @@ The deck allows at most 2 um of width on M8 and M9 (M8.W.5, M9.W.5), a rule that
 blocks do not break, so the widened straps cannot stand. The parallel straps keep the
 width and the 1 um spacing of long edges, and the grid's M8 to M9 via joins them at every
 crossing of one net (187 M8 and 27 M9 straps, 4,938 vias). ``flow/top_straps.tcl`` adds them
-after the ECO. Their DRC has not been run; the worst point, 1.96% against 2%, lies at a
-clock buffer of the trunk at x = 91 um, and the ECO's new buffers will add to it.
+after the ECO. The worst point, 1.96% against 2%, lies at a clock buffer of the trunk at
+x = 91 um, and the ECO's new buffers will add to it.
+
+To check the straps on a whole layout, block-route-8's routed database got them alone, in a
+variant of its own (``straps8``: ``flow/top_straps.tcl``, the flow's finish and GDS merge),
+and the sign-off command ran ir, lvs, routing and drc on it (``-j 6``,
+``build/signoff/tcl_straps8``). Its timing is that of block-route-8, since M8 and M9 carry
+no signal::
+
+  PASS  lvs          7 of 7 items passed, 577 s
+  PASS  ir           2 of 2 items passed, 999 s     (VDD 1.88%, VSS 1.68%)
+  PASS  routing      6 of 6 items passed, 1036 s
+
+The drc check had not finished when this record was written, so the straps' DRC is still
+open.

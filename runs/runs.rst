@@ -94,9 +94,9 @@ block-route-9      block   df1bb00  tree       -277.2        --           +11.9 
 block-route-9      block   df1bb00  global     -318.3        --           +5.0   14,716     --     --      --
                                     route,
                                     stopped
-block-eco-1        block   df1bb00  ECO        -108.2        --           +8.0   --         1,113  62,307  --
+block-eco-1        block   df1bb00  ECO        -108.2        --           +8.0   --         1,059  62,307  --
                                     repair,    (estimate)                                   after
-                                    routing                                                 13
+                                    routing                                                 14
                                     open                                                    iter.
 =================  ======  =======  =========  ============  ===========  =====  =========  =====  ======  =============
 
@@ -120,7 +120,8 @@ with the routed tile's views, 8 with the stock tree. Their rows are after repair
 at FF. 11 is the kept state; 12 was stopped, and 13 and 14 were not kept. block-route-9
 placed the window pipeline by a script that was not kept, and block-eco-1 is the ECO on
 block-route-8 (``make top-eco``), whose WNS and hold are the repair's estimate and whose
-detailed routing had 1,113 violations left after 13 iterations when this table was written
+detailed routing had 1,059 violations left after 14 iterations when its session was
+killed for memory
 (``block-route.rst``).
 
 Bench runs, through ``signoff run signoff/saale_tcl.toml --only design,bench``:
