@@ -654,6 +654,16 @@ no signal::
   PASS  lvs          7 of 7 items passed, 577 s
   PASS  ir           2 of 2 items passed, 999 s     (VDD 1.88%, VSS 1.68%)
   PASS  routing      6 of 6 items passed, 1036 s
+  FAIL  drc          3 of 6 items passed, 2554 s
+    fail rule/M8.W.5: 9 of 'Max. width of M8 : 2000nm' at (47.74, 302.08) ... and 6 more
+    fail rule/V8.S.1-2: 2772 of 'Min. spacing between V8 : 57.nm' at (90.94, 303.86) ... and 2769 more
+    fail rule/V8.W.1: 4620 of 'Exact width of a V8 instance' at (90.96, 303.35) ... and 4617 more
 
-The drc check had not finished when this record was written, so the straps' DRC is still
-open.
+All three are new classes, which stock blocks do not break. The V8 markers stand where the
+script put a via next to one that was already there: it looks for an existing via only by
+its centre inside the new crossing, so a via of a neighbouring strap segment or of the grid
+that overlaps the new one is missed. The nine M8 width markers, one a tile pitch apart at
+x = 47.7 um, are places where a new M8 strap merges with a shape of its own net into metal
+wider than 2 um; the script checks the gap only to the other net. Both checks must look at
+the shapes themselves before the straps can stand, so the straps are not in any signed-off
+layout.

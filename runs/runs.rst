@@ -98,6 +98,8 @@ block-eco-1        block   df1bb00  ECO        -108.2        --           +8.0  
                                     repair,    (estimate)                                   after
                                     routing                                                 14
                                     open                                                    iter.
+straps8            block   df1bb00  straps,    --            --           --     --         7,401  59,683  37.4%
+                                    drc                                                     (DRC)
 =================  ======  =======  =========  ============  ===========  =====  =========  =====  ======  =============
 
 "reg" is register to register. "all" adds the scan paths, which the flow's own mode times
@@ -121,7 +123,8 @@ at FF. 11 is the kept state; 12 was stopped, and 13 and 14 were not kept. block-
 placed the window pipeline by a script that was not kept, and block-eco-1 is the ECO on
 block-route-8 (``make top-eco``), whose WNS and hold are the repair's estimate and whose
 detailed routing had 1,059 violations left after 14 iterations when its session was
-killed for memory
+killed for memory. straps8 is block-route-8 with the ECO's supply straps alone, whose drc
+fails on 7,401 markers of three new rules
 (``block-route.rst``).
 
 Bench runs, through ``signoff run signoff/saale_tcl.toml --only design,bench``:

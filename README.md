@@ -24,9 +24,10 @@ IR drop (3.33% VDD, 2.77% VSS against 2%) and the record of its figures. The -76
 sign-off read on a scan input into tile 0 is a function-mode path through the tile's
 unconditioned Liberty arcs; its setup is now false in function mode, with a structural proof
 (`scripts/check_scan.py --structure`). An ECO stage on the routed block (`make top-eco`)
-repairs the block to -108.2 ps on nine window rows in its own estimate and adds supply straps,
-which on block-route-8 alone pass ir (1.88% VDD, 1.68% VSS), lvs and routing, but its detailed routing still had 1,059 violations after 14 iterations when the session
-was killed for memory (block-eco-1). Every miss stands in `signoff/pending` with its figure.
+repairs the block to -108.2 ps on nine window rows in its own estimate, but its detailed
+routing still had 1,059 violations after 14 iterations when the session was killed for
+memory (block-eco-1). Its supply straps pass ir on block-route-8 (1.88% VDD, 1.68% VSS) and
+fail drc on vias placed over existing ones. Every miss stands in `signoff/pending` with its figure.
 
 **RTL freeze** is declared at commit df1bb00 (the tile's sources as of 2c8df48). Later RTL
 changes need a reason from a report, a review or a failing test. The outlines that the
@@ -47,7 +48,7 @@ section Outline from the frozen areas.
 | channels at most 10 um | 8.64 um | block-route-4 |
 | layers: tiles M1-M5, block M7, power M8-M9 | tile on M2 to M5, block signals on M2 to M7, power on M8 and M9; routing, drc and lvs pass at both levels | tile-route-8, block-route-8 |
 | SLVT at most 32% of cells | tile 9.2%, block 0.3% | tile-route-8, block-route-8 |
-| static IR drop 3% a rail (1% tile, 2% block) | tile 0.72% VDD, 0.73% VSS at the block's feed points; block 3.33% VDD, 2.77% VSS (**missed**); 1.88% and 1.68% with the ECO's parallel straps on block-route-8 (sign-off ir, drc not finished) | tile-route-8, block-route-8, `runs/block-route.rst` (Supply straps) |
+| static IR drop 3% a rail (1% tile, 2% block) | tile 0.72% VDD, 0.73% VSS at the block's feed points; block 3.33% VDD, 2.77% VSS (**missed**); 1.88% and 1.68% with the ECO's parallel straps on block-route-8 (sign-off ir; their drc fails) | tile-route-8, block-route-8, `runs/block-route.rst` (Supply straps) |
 | 40 tracks a crossing | 40 | bench-17 (RTL df1bb00) |
 | last result within 48 cycles | at most 46 in every run | bench-17 (RTL df1bb00) |
 | about 208,000 placed cells | about 315,000 (8 x 31,967 routed tiles + 59,683 routed block cells, 7,251 of them hold buffers) | tile-route-8, block-route-8 |
@@ -71,7 +72,9 @@ on commit 886ad99 in 24 minutes.
   window pipeline in the channels overflowed global routing (block-route-9).
 - The block's IR drop (3.33% VDD, 2.77% VSS against 2%). The ECO's parallel 2 um straps on
   M8 and M9 (`flow/top_straps.tcl`) pass the sign-off's ir, lvs and routing on block-route-8
-  (1.88% VDD, 1.68% VSS, variant straps8), with their drc not finished; the deck's 2 um width limit on M8 and M9 rules out wider straps.
+  (1.88% VDD, 1.68% VSS, variant straps8) but fail its drc: 7,392 V8 markers where a new
+  via overlaps one already there, and 9 M8 width markers where a new strap merges with its
+  own net. The deck's 2 um width limit on M8 and M9 rules out wider straps.
 - The flat checks: insertion 713.3 ps and skew 114.8 ps on `clk` against 595 and 100 ps, and
   the flow's SPEF leaves about 2,500 drivers without parasitics in the flat session, whose
   cause is not traced.
