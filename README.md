@@ -57,7 +57,7 @@ section Outline from the frozen areas.
 | mutants and coverage | tile 29 of 30 and 18 of 20, block 29 of 30 and 19 of 20, lines and branches 100% at both levels; survivors listed in `runs/mutants.rst` | bench-17 (RTL df1bb00) |
 
 The figures come from the runs listed in `runs/runs.rst`, with a record of each. CI passed
-on commit 886ad99 in 24 minutes.
+on commit d8a817b in 25 minutes.
 
 ## What is open
 
