@@ -24,7 +24,7 @@ TOP_RESULTS  = build/saale_tcl/results/asap7/saale_tcl/base
 
 .PHONY: tile-report top-report place tile tile-synth tile-floorplan tile-place tile-abstract tile-check \
         tile-cts tile-grt tile-route tile-eco tile-finish tile-views tile-signoff \
-        top top-synth top-floorplan top-place top-cts top-grt top-route top-finish top-eco top-check check \
+        top top-synth top-floorplan top-place top-cts top-grt top-route top-finish top-straps top-eco top-check check \
         clean-tile clean-top
 
 place: tile-place
@@ -174,17 +174,24 @@ top-cts: top-place
 	$(call top_report,4_cts,report_cts)
 
 # The block's own global-route stage (flow/top_global_route.tcl) keeps the
-# overflow that the stock stage's incremental calls stop on. Its logs have
-# names of their own, since the flow's stock stage would write over
-# 5_1_grt.log.
+# overflow that the stock stage's incremental calls stop on, and the repair
+# at global route (flow/top_grt_repair.tcl) follows it. Its logs have names
+# of their own, since the flow's stock stage would write over 5_1_grt.log.
+TOP_REPAIR_ENV = SAALE_REPAIR_GATE_SLEW_PS=55 SAALE_REPAIR_SETUP_MARGIN_PS=15 SAALE_REPAIR_HOLD_MARGIN_PS=8
+TOP_LOGS = build/saale_tcl/logs/asap7/saale_tcl/base
+
 top-grt: top-cts
-	[ $(TOP_RESULTS)/5_1_grt.odb -nt $(TOP_RESULTS)/4_cts.odb ] || { \
+	[ $(TOP_RESULTS)/5_1_grt_unrepaired.odb -nt $(TOP_RESULTS)/4_cts.odb ] || { \
 	  $(TOP) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=$(CURDIR)/flow/top_global_route.tcl \
 	    RUN_LOG_NAME_STEM=5_1_grt_passes run && \
-	  grep -q "^global route done" build/saale_tcl/logs/asap7/saale_tcl/base/5_1_grt_passes.log && \
+	  grep -q "^global route done" $(TOP_LOGS)/5_1_grt_passes.log && \
 	  $(TOP) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=$(CURDIR)/flow/top_grt_remaining.tcl \
 	    RUN_LOG_NAME_STEM=5_1_grt_remaining run && \
-	  grep -q "^global route done" build/saale_tcl/logs/asap7/saale_tcl/base/5_1_grt_remaining.log; }
+	  grep -q "^global route done" $(TOP_LOGS)/5_1_grt_remaining.log; }
+	[ $(TOP_RESULTS)/5_1_grt.odb -nt $(TOP_RESULTS)/5_1_grt_unrepaired.odb ] || { \
+	  $(TOP) DONT_USE_CELLS="$(DONT_USE)" $(TOP_REPAIR_ENV) SAALE_REPAIR_GRT_ITERATIONS=5 SAALE_REPAIR_ROUNDS=3 \
+	    RUN_SCRIPT=$(CURDIR)/flow/top_grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair run && \
+	  grep -q "^global route done" $(TOP_LOGS)/5_1_grt_repair.log; }
 	$(call top_report,5_1_grt,report_grt)
 
 # The stock route and finish targets would run the stock global route again
@@ -200,32 +207,45 @@ top-finish: top-route
 	  $(TOP) DONT_USE_CELLS="$(DONT_USE)" do-finish do-gds
 	$(call top_report,6_final,report_final)
 
+# SUPPLY STRAPS
+# The parallel M8 and M9 straps (flow/top_straps.tcl) go on the routed
+# block in a variant of its own (final), whose finish stage writes the
+# block's final database, GDS and parasitics. TOP_STRAPS_FROM names the
+# routed database they start from: the block's own route, or the ECO's.
+TOP_FINAL       = build/saale_tcl/results/asap7/saale_tcl/final
+TOP_FINAL_LOGS  = build/saale_tcl/logs/asap7/saale_tcl/final
+TOP_FINAL_RUN   = $(TOP) FLOW_VARIANT=final DONT_USE_CELLS="$(DONT_USE)"
+TOP_STRAPS_FROM ?= $(TOP_RESULTS)
+TOP_STRAP_EXTRA = 3
+
+top-straps: top-finish
+	[ $(TOP_FINAL)/5_route.odb -nt $(TOP_STRAPS_FROM)/5_route.odb ] && grep -q "^straps done" $(TOP_FINAL_LOGS)/5_5_straps.log || { \
+	  mkdir -p $(TOP_FINAL) && cp $(TOP_STRAPS_FROM)/5_route.odb $(TOP_STRAPS_FROM)/5_route.sdc $(TOP_FINAL)/ && \
+	  $(TOP_FINAL_RUN) SAALE_STRAP_EXTRA=$(TOP_STRAP_EXTRA) \
+	    RUN_SCRIPT=$(CURDIR)/flow/top_straps.tcl RUN_LOG_NAME_STEM=5_5_straps run && \
+	  grep -q "^straps done" $(TOP_FINAL_LOGS)/5_5_straps.log; }
+	[ $(TOP_FINAL)/6_final.odb -nt $(TOP_FINAL)/5_route.odb ] || $(TOP_FINAL_RUN) do-finish do-gds
+	$(TOP_FINAL_RUN) REPORT_STAGE=6_final RUN_SCRIPT=$(CURDIR)/flow/top_report.tcl RUN_LOG_NAME_STEM=report_final run && \
+	  grep -q "^report done 6_final" $(TOP_FINAL_LOGS)/report_final.log
+	export ODB=$(TOP_FINAL)/6_final.odb DEF=build/saale_tcl/routed.def; \
+	  $(call picture,build/saale_tcl/routed.png,$(TOP_LEFS))
+
 # ECO
 # Repair on the routed block with its extracted parasitics, in a variant of
 # its own: clock-gate leaves, slew and capacitance, setup and hold, then the
-# touched nets routed again. The finish stage of that variant writes the
-# block's final database.
+# touched nets routed again. Its detailed routing did not converge on
+# block-route-8 (block-eco-1), so it is not part of the block's chain; with
+# TOP_STRAPS_FROM set to its results the straps and the finish follow it.
 TOP_ECO      = build/saale_tcl/results/asap7/saale_tcl/eco
 TOP_ECO_LOGS = build/saale_tcl/logs/asap7/saale_tcl/eco
 TOP_ECO_RUN  = $(TOP) FLOW_VARIANT=eco DONT_USE_CELLS="$(DONT_USE)"
-TOP_FINAL    = $(TOP_ECO)
-TOP_STRAP_EXTRA = 2
 
 top-eco: top-finish
 	[ $(TOP_ECO)/5_route.odb -nt $(TOP_RESULTS)/6_final.spef ] && grep -q "^ECO repaired" $(TOP_ECO_LOGS)/5_4_eco.log || { \
 	  mkdir -p $(TOP_ECO) && cp $(TOP_RESULTS)/5_route.odb $(TOP_ECO)/5_route_in.odb && \
 	  cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO)/5_route_in.sdc && cp $(TOP_RESULTS)/6_final.spef $(TOP_ECO)/5_route_in.spef && \
-	  $(TOP_ECO_RUN) SAALE_ECO_GATE_SLEW_PS=55 SAALE_ECO_SETUP_MARGIN_PS=15 SAALE_ECO_HOLD_MARGIN_PS=8 \
-	    RUN_SCRIPT=$(CURDIR)/flow/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco run && \
-	  grep -q "^ECO repaired" $(TOP_ECO_LOGS)/5_4_eco.log && \
-	  $(TOP_ECO_RUN) SAALE_STRAP_EXTRA=$(TOP_STRAP_EXTRA) \
-	    RUN_SCRIPT=$(CURDIR)/flow/top_straps.tcl RUN_LOG_NAME_STEM=5_5_straps run && \
-	  grep -q "^straps done" $(TOP_ECO_LOGS)/5_5_straps.log; }
-	[ $(TOP_ECO)/6_final.odb -nt $(TOP_ECO)/5_route.odb ] || $(TOP_ECO_RUN) do-finish do-gds
-	$(TOP_ECO_RUN) REPORT_STAGE=6_final RUN_SCRIPT=$(CURDIR)/flow/top_report.tcl RUN_LOG_NAME_STEM=report_final run && \
-	  grep -q "^report done 6_final" $(TOP_ECO_LOGS)/report_final.log
-	export ODB=$(TOP_ECO)/6_final.odb DEF=build/saale_tcl/routed.def; \
-	  $(call picture,build/saale_tcl/routed.png,$(TOP_LEFS))
+	  $(TOP_ECO_RUN) $(TOP_REPAIR_ENV) RUN_SCRIPT=$(CURDIR)/flow/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco run && \
+	  grep -q "^ECO repaired" $(TOP_ECO_LOGS)/5_4_eco.log; }
 
 # CHECKS
 check: tile-check top-check
@@ -309,7 +329,7 @@ TOP_TYPICAL_LIBS = $$(TC_NLDM_LIB_FILES) $$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x
 
 .PHONY: handoff check-model check-abutment signoff
 
-handoff: top-eco
+handoff: top-straps
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	for corner in slow typical fast; do \
 	  $(TOP) DONT_USE_CELLS="$(DONT_USE)" TYPICAL_LIB_FILES="$(TOP_TYPICAL_LIBS)" \

@@ -101,6 +101,6 @@ check_placement -verbose
 if {[catch {write_guides $::env(RESULTS_DIR)/route.guide} message]} {
   utl::warn FLW 9341 "Guide file not written: $message"
 }
-orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt_unrepaired.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
 utl::report "global route done"

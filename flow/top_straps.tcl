@@ -39,13 +39,17 @@ proc strap_boxes {layer_name} {
   return $straps
 }
 
-# Whether a box keeps the gap to every strap of the other net
-proc clear_of {box net straps} {
+# Whether a box keeps the gap to every strap of either net. Straps of one
+# net are checked too: in the west half the grid has two VDD straps on M8
+# 6 um apart, whose parallel straps overlapped and merged into metal wider
+# than 2 um (M8.W.5), with their vias overlapping (V8.W.1, V8.S.1-2) on
+# variant straps8.
+proc clear_of {box straps} {
   upvar gap gap
   lassign $box x0 y0 x1 y1
   foreach other $straps {
-    lassign $other other_net - a0 b0 a1 b1
-    if {$other_net ne $net && $a0 < $x1 + $gap && $a1 > $x0 - $gap && $b0 < $y1 + $gap && $b1 > $y0 - $gap} {
+    lassign $other - - a0 b0 a1 b1
+    if {$a0 < $x1 + $gap && $a1 > $x0 - $gap && $b0 < $y1 + $gap && $b1 > $y0 - $gap} {
       return 0
     }
   }
@@ -85,7 +89,7 @@ foreach layer_name {M8 M9} {
         set box [list [expr {min($near, $near + $step * $width)}] $y0 [expr {max($near, $near + $step * $width)}] $y1]
         set inside [expr {[lindex $box 0] >= [$die xMin] + $dbu && [lindex $box 2] <= [$die xMax] - $dbu}]
       }
-      if {!$inside || ![clear_of $box $net [concat $straps $new_straps]]} {
+      if {!$inside || ![clear_of $box [concat $straps $new_straps]]} {
         break
       }
       odb::dbSBox_create $swire $layer {*}$box STRIPE
@@ -101,16 +105,38 @@ set via_box [$via getBBox]
 set via_half_x [expr {([$via_box xMax] - [$via_box xMin]) / 2}]
 set via_half_y [expr {([$via_box yMax] - [$via_box yMin]) / 2}]
 set vias 0
+# Every M8 to M9 via of either net, as a box. A new via keeps 0.1 um from
+# each (the cuts' own spacing is 57 nm, V8.S.1-2).
+set via_clearance [expr {round(0.1 * $dbu)}]
+set via_boxes {}
 foreach net_name {VDD VSS} {
-  set net [$block findNet $net_name]
-  set existing {}
-  foreach swire [$net getSWires] {
+  foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
-      if {[$box isVia] && [$box getBlockVia] eq $via} {
-        lappend existing [$box getViaXY]
+      if {![$box isVia]} {
+        continue
+      }
+      set master [$box getBlockVia]
+      if {$master eq "NULL"} {
+        set master [$box getTechVia]
+      }
+      if {[[$master getBottomLayer] getName] eq "M8"} {
+        lappend via_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
   }
+}
+proc via_clear {x0 y0 x1 y1} {
+  upvar via_boxes via_boxes via_clearance clearance
+  foreach other $via_boxes {
+    lassign $other a0 b0 a1 b1
+    if {$a0 < $x1 + $clearance && $a1 > $x0 - $clearance && $b0 < $y1 + $clearance && $b1 > $y0 - $clearance} {
+      return 0
+    }
+  }
+  return 1
+}
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
   set m8 {}
   set m9 {}
   foreach strap [strap_boxes M8] {
@@ -135,21 +161,14 @@ foreach net_name {VDD VSS} {
       if {$x1 - $x0 < 2 * $via_half_x || $y1 - $y0 < 2 * $via_half_y} {
         continue
       }
-      set found 0
-      foreach point $existing {
-        lassign $point px py
-        if {$px >= $x0 && $px <= $x1 && $py >= $y0 && $py <= $y1} {
-          set found 1
-          break
-        }
-      }
-      if {$found} {
-        continue
-      }
       set x [expr {($x0 + $x1) / 2}]
       set y [expr {($y0 + $y1) / 2}]
+      set new_box [list [expr {$x - $via_half_x}] [expr {$y - $via_half_y}] [expr {$x + $via_half_x}] [expr {$y + $via_half_y}]]
+      if {![via_clear {*}$new_box]} {
+        continue
+      }
       odb::dbSBox_create $swire $via $x $y STRIPE
-      lappend existing [list $x $y]
+      lappend via_boxes $new_box
       incr vias
     }
   }

@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/saale_tcl/results/asap7/saale_tcl/base/1_2_yosys.v"
-odb = "build/saale_tcl/results/asap7/saale_tcl/eco/6_final.odb"
-gds = "build/saale_tcl/results/asap7/saale_tcl/eco/6_final.gds"
+odb = "build/saale_tcl/results/asap7/saale_tcl/final/6_final.odb"
+gds = "build/saale_tcl/results/asap7/saale_tcl/final/6_final.gds"
 
 # Scan ports, in both modes, and the function budgets again for the shift mode
 [[timing.port]]
