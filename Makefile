@@ -11,8 +11,11 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HO
   PROJECT_ROOT=$(CURDIR) NUM_CORES=$(NUM_CORES)
 TILE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/saale_tile.mk WORK_HOME=$(CURDIR)/build/saale_tile \
   SAALE_RTL=$(CURDIR)/build/saale_tile/rtl
+# With TOP_WINDOW_HOLD at 1 the window's tile registers stand beside their
+# tiles through global placement (flow/collect_pull.tcl, block-route-11).
+TOP_WINDOW_HOLD ?= 0
 TOP  = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/saale_tcl.mk WORK_HOME=$(CURDIR)/build/saale_tcl \
-  SAALE_RTL=$(CURDIR)/build/saale_tcl/rtl
+  SAALE_RTL=$(CURDIR)/build/saale_tcl/rtl SAALE_WINDOW_HOLD=$(TOP_WINDOW_HOLD)
 
 # The GUI's save_image writes nothing here, so klayout draws the picture.
 LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
@@ -177,6 +180,12 @@ top-cts: top-place
 # overflow that the stock stage's incremental calls stop on, and the repair
 # at global route (flow/top_grt_repair.tcl) follows it. Its logs have names
 # of their own, since the flow's stock stage would write over 5_1_grt.log.
+# The repair at global route runs TOP_REPAIR_ROUNDS rounds. On block-route-8's
+# global routes three rounds took setup from -597.2 to -69.1 ps, but the
+# detailed router then started from 119,191 violations and had 74,026 after
+# its second iteration (block-route-10), so the block's chain runs none by
+# default and builds block-route-8 as before.
+TOP_REPAIR_ROUNDS ?= 0
 TOP_REPAIR_ENV = SAALE_REPAIR_GATE_SLEW_PS=55 SAALE_REPAIR_SETUP_MARGIN_PS=15 SAALE_REPAIR_HOLD_MARGIN_PS=8
 TOP_LOGS = build/saale_tcl/logs/asap7/saale_tcl/base
 
@@ -189,7 +198,7 @@ top-grt: top-cts
 	    RUN_LOG_NAME_STEM=5_1_grt_remaining run && \
 	  grep -q "^global route done" $(TOP_LOGS)/5_1_grt_remaining.log; }
 	[ $(TOP_RESULTS)/5_1_grt.odb -nt $(TOP_RESULTS)/5_1_grt_unrepaired.odb ] || { \
-	  $(TOP) DONT_USE_CELLS="$(DONT_USE)" $(TOP_REPAIR_ENV) SAALE_REPAIR_GRT_ITERATIONS=5 SAALE_REPAIR_ROUNDS=3 \
+	  $(TOP) DONT_USE_CELLS="$(DONT_USE)" $(TOP_REPAIR_ENV) SAALE_REPAIR_GRT_ITERATIONS=5 SAALE_REPAIR_ROUNDS=$(TOP_REPAIR_ROUNDS) \
 	    RUN_SCRIPT=$(CURDIR)/flow/top_grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair run && \
 	  grep -q "^global route done" $(TOP_LOGS)/5_1_grt_repair.log; }
 	$(call top_report,5_1_grt,report_grt)

@@ -177,5 +177,108 @@ if {$relays < 8 * 98} {
 }
 utl::report "Result relays: $relays cells held beside the tiles' result pins"
 
+# WINDOW TILE REGISTERS
+# The window's last stage, one register a tile pin (tile_data, tile_valid,
+# tile_close_xing: 70 a tile), stood wherever the placer left it: tile 7's
+# 64 data registers between y = 112 and 737 um, one of them 312 um north of
+# the tile, whose row then missed setup by 69.1 ps after repair at global
+# route, against the 288.9 ps of setup that the tile's model asks at its
+# win_data pins (block-route-10). Each stands beside the tile pin it drives,
+# but for the one tile_close flop that synthesis keeps for all eight tiles,
+# in the four relay columns east of the tile's edge, ordered by the pin's
+# height; the window's earlier stages stay free, so the placer spreads them
+# between the ports and the tiles. Holding every stage in the channels had
+# overflowed global routing (block-route-9).
+# It runs when SAALE_WINDOW_HOLD is 1 (make top-place TOP_WINDOW_HOLD=1, the
+# trial block-route-11); the block's layout of block-route-8 has it at 0.
+if {$::env(SAALE_WINDOW_HOLD)} {
+  proc window_tile {name} {
+    if {[regexp {^u_window\.tile_data\[(\d+)\]} $name -> bit]} {
+      return [expr {$bit / 64}]
+    } elseif {[regexp {^u_window\.tile_valid\[(\d+)\]} $name -> tile]} {
+      return $tile
+    } elseif {[regexp {^u_window\.tile_close_xing\[(\d+)\]} $name -> bit]} {
+      return [expr {$bit / 5}]
+    }
+    return -1
+  }
+
+  # The height of the tile pin that a register drives, directly or through
+  # one cell with a single input (the inverter after a flop with only QN)
+  proc driven_pin_y {inst tile} {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL"} {
+        continue
+      }
+      foreach sink [$net getITerms] {
+        set far [$sink getInst]
+        if {$far eq $tile} {
+          lassign [$sink getAvgXY] found x y
+          return $y
+        }
+        if {[$sink isOutputSignal] || [llength [$far getITerms]] > 4} {
+          continue
+        }
+        foreach hop [$far getITerms] {
+          if {[$hop isOutputSignal] && [$hop getNet] ne "NULL"} {
+            foreach end [[$hop getNet] getITerms] {
+              if {[$end getInst] eq $tile} {
+                lassign [$end getAvgXY] found x y
+                return $y
+              }
+            }
+          }
+        }
+      }
+    }
+    return ""
+  }
+
+  set tiles {}
+  foreach inst [$block getInsts] {
+    regsub -all {\\} [$inst getName] {} plain
+    if {[regexp {^g_tile\[(\d+)\]\.u_tile$} $plain -> index]} {
+      dict set tiles $index $inst
+    }
+  }
+  set window {}
+  foreach inst [$block getInsts] {
+    regsub -all {\\} [$inst getName] {} plain
+    if {[[$inst getMaster] isSequential] && [set index [window_tile $plain]] >= 0} {
+      dict lappend window $index $inst
+    }
+  }
+  set placed 0
+  set unplaced 0
+  dict for {index members} $window {
+    set tile [dict get $tiles $index]
+    set tile_east [[$tile getBBox] xMax]
+    set by_height {}
+    foreach inst $members {
+      set y [driven_pin_y $inst $tile]
+      if {$y eq ""} {
+        incr unplaced
+        continue
+      }
+      lappend by_height [list $y $inst]
+    }
+    set by_height [lsort -integer -index 0 $by_height]
+    set base_row [expr {([lindex $by_height 0 0] - [$core yMin]) / $row_height}]
+    set position 0
+    foreach member $by_height {
+      set column [expr {$position % $relay_columns}]
+      set y [expr {($base_row + $position / $relay_columns) * $row_height + [$core yMin]}]
+      [lindex $member 1] setLocation [expr {$tile_east + $dbu / 2 + $column * $relay_pitch}] $y
+      [lindex $member 1] setPlacementStatus FIRM
+      incr position
+    }
+    incr placed $position
+  }
+  if {$unplaced || $placed < 8 * 70} {
+    utl::error FLW 9331 "Window tile registers: $placed held beside their tiles, $unplaced drive no tile pin; [expr {8 * 70}] expected."
+  }
+  utl::report "Window tile registers: $placed held beside the tiles' window pins"
+}
+
 # Chains follow the registers where they now stand.
 source [file dirname [info script]]/scan_stitch.tcl

@@ -20,42 +20,46 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_slack "global routes"
 
-# The resizer routes the nets it changes through the global router as it
-# goes. In the block's overflow the router's stock 50 congestion iterations
-# ran for over 20 minutes on one such call (block-eco-1), so it stops after
-# a few and leaves the overflow to the detailed router.
-set iterations $::env(SAALE_REPAIR_GRT_ITERATIONS)
-# The legaliser builds its grid when it first runs; without that the
-# resizer's first buffer stopped the session on a floating-point exception
-# in the legaliser (dpl::Opendp::pointOffMacro), with or without a call to
-# remove_fillers first. The placement is legal, so this run moves nothing,
-# and any net that it did touch would be routed again.
-global_route -start_incremental -allow_congestion -congestion_iterations $iterations
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_iterations $iterations
-grt::set_allow_congestion 1
-grt::set_congestion_iterations $iterations
-# The resizer's own estimate of the wires it changes came out optimistic:
-# on block-route-8's global routes one round ended at -28.6 ps, and -155.3 ps
-# once the new nets had been routed with the overflow. The repair therefore
-# runs again on the new routes, for at most SAALE_REPAIR_ROUNDS rounds.
+# With no rounds asked for (the block's default, block-route-10) the global
+# routes go on unrepaired.
 set changed 0
-for {set round 1} {$round <= $::env(SAALE_REPAIR_ROUNDS)} {incr round} {
-  set masters [instance_masters]
-  repair_block [expr {$round == 1}]
+if {$::env(SAALE_REPAIR_ROUNDS) > 0} {
+  # The resizer routes the nets it changes through the global router as it
+  # goes. In the block's overflow the router's stock 50 congestion iterations
+  # ran for over 20 minutes on one such call (block-eco-1), so it stops after
+  # a few and leaves the overflow to the detailed router.
+  set iterations $::env(SAALE_REPAIR_GRT_ITERATIONS)
+  # The legaliser builds its grid when it first runs; without that the
+  # resizer's first buffer stopped the session on a floating-point exception
+  # in the legaliser (dpl::Opendp::pointOffMacro), with or without a call to
+  # remove_fillers first. The placement is legal, so this run moves nothing,
+  # and any net that it did touch would be routed again.
   global_route -start_incremental -allow_congestion -congestion_iterations $iterations
-  set moved [legalize_repaired $masters]
-  incr changed $moved
-  global_route -end_incremental -allow_congestion -congestion_iterations $iterations \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_$round.rpt
-  estimate_parasitics -global_routing
-  report_slack "round $round, repaired and routed"
-  utl::report "REPAIR: round $round, $moved cells new or resized"
-  if {[worst slow max] >= 0 && [worst slow min] >= 0 && [worst fast min] >= 0} {
-    break
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_iterations $iterations
+  grt::set_allow_congestion 1
+  grt::set_congestion_iterations $iterations
+  # The resizer's own estimate of the wires it changes came out optimistic:
+  # on block-route-8's global routes one round ended at -28.6 ps, and -155.3 ps
+  # once the new nets had been routed with the overflow. The repair therefore
+  # runs again on the new routes, for at most SAALE_REPAIR_ROUNDS rounds.
+  for {set round 1} {$round <= $::env(SAALE_REPAIR_ROUNDS)} {incr round} {
+    set masters [instance_masters]
+    repair_block [expr {$round == 1}]
+    global_route -start_incremental -allow_congestion -congestion_iterations $iterations
+    set moved [legalize_repaired $masters]
+    incr changed $moved
+    global_route -end_incremental -allow_congestion -congestion_iterations $iterations \
+      -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_$round.rpt
+    estimate_parasitics -global_routing
+    report_slack "round $round, repaired and routed"
+    utl::report "REPAIR: round $round, $moved cells new or resized"
+    if {[worst slow max] >= 0 && [worst slow min] >= 0 && [worst fast min] >= 0} {
+      break
+    }
   }
+  utl::report "REPAIR: $changed cells new or resized in all"
 }
-utl::report "REPAIR: $changed cells new or resized in all"
 
 # Every connected net keeps a global route for the detailed router.
 set block [ord::get_db_block]

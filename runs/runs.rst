@@ -100,6 +100,16 @@ block-eco-1        block   df1bb00  ECO        -108.2        --           +8.0  
                                     open                                                    iter.
 straps8            block   df1bb00  straps,    --            --           --     --         7,401  59,683  37.4%
                                     drc                                                     (DRC)
+block-route-10     block   df1bb00  global     -69.1         -0.16        +8.0   --         --     61,911  38.4%
+                                    route,
+                                    repaired
+block-route-10     block   df1bb00  detailed   --            --           --     --         74026  --      --
+                                    route,                                                  it. 1
+                                    stopped
+final-8            block   df1bb00  routed,    -558.6        -66.09       -18.1  --         0      59,683  37.4%
+                                    straps,
+                                    sign-off
+block-route-11     block   df1bb00  tree       -10.8         -0.02        +11.8  --         --     60,250  37.4%
 =================  ======  =======  =========  ============  ===========  =====  =========  =====  ======  =============
 
 "reg" is register to register. "all" adds the scan paths, which the flow's own mode times
@@ -124,8 +134,13 @@ placed the window pipeline by a script that was not kept, and block-eco-1 is the
 block-route-8 (``make top-eco``), whose WNS and hold are the repair's estimate and whose
 detailed routing had 1,059 violations left after 14 iterations when its session was
 killed for memory. straps8 is block-route-8 with the ECO's supply straps alone, whose drc
-fails on 7,401 markers of three new rules
-(``block-route.rst``).
+failed on 7,401 markers of three new rules; with the straps script mended the same variant
+passed drc. block-route-10 is the repair at global route on block-route-8's global routes
+(WNS, TNS and hold from the flow's report on the repaired global routes), whose detailed
+routing was stopped in its second iteration. final-8 is block-route-8's routed database
+with the supply straps, the block's layout in the sign-off configuration, with hold at FF
+from the sign-off. block-route-11 holds the window's tile registers beside their tiles
+through global placement, on block-route-8's floorplan (``block-route.rst``).
 
 Bench runs, through ``signoff run signoff/saale_tcl.toml --only design,bench``:
 

@@ -76,6 +76,17 @@ from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "outside reset pins, each into its own two-flop synchroniser"
 
+# In function mode the scan inputs carry no timed data: their setup is false
+# in the function SDC, and with scan_en at 0 they reach only SI pins of flops
+# whose SE follows scan_en (scripts/check_scan.py --structure, on both
+# netlists). The shift mode times them as synchronous inputs.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["g_tile[*].u_tile.scan_in"]
+modes = ["func"]
+reason = "scan inputs, static in function mode with scan_en at 0; into the tiles' scan inputs, which reach only SI pins behind scan_en"
+
 # The register handshake between the AXI clock and the core clock
 # (Saale-TCL specification, Configuration and bridge)
 [[crossing]]

@@ -15,19 +15,20 @@ wide M5 straps, the ports on the east edge facing the block's macro column.
 
 **The design is not signed off.** The tile (88.56 x 77.76 um, tile-route-8, RTL 2c8df48) is
 signed off: its whole sign-off run ends SIGNOFF PASS with 28 checks, setup +10.1 ps at SS and
-hold +10.0 ps at FF. The block (149.04 x 745.2 um, block-route-8, RTL df1bb00) is routed to
-GDS with no router violation, and its whole sign-off run ends SIGNOFF OPEN: 25 checks pass,
-among them rtl, equiv, gatesim, drc, lvs, routing and levels, and it stays open on setup (-550 ps
-on register paths at SS, about 740 endpoints), hold (-25.1 ps on 17 window input ports), 2,011
-slew and 42 capacitance misses on long wires, clock slew on clock-gate leaves (81.8 ps at TT),
-IR drop (3.33% VDD, 2.77% VSS against 2%) and the record of its figures. The -765.5 ps that
-sign-off read on a scan input into tile 0 is a function-mode path through the tile's
-unconditioned Liberty arcs; its setup is now false in function mode, with a structural proof
-(`scripts/check_scan.py --structure`). An ECO stage on the routed block (`make top-eco`)
-repairs the block to -108.2 ps on nine window rows in its own estimate, but its detailed
-routing still had 1,059 violations after 14 iterations when the session was killed for
-memory (block-eco-1). Its supply straps pass ir on block-route-8 (1.88% VDD, 1.68% VSS) and
-fail drc on vias placed over existing ones. Every miss stands in `signoff/pending` with its figure.
+hold +10.0 ps at FF. The block (149.04 x 745.2 um, RTL df1bb00) is routed to GDS with no
+router violation (block-route-8) and carries the parallel M8 and M9 supply straps of
+`flow/top_straps.tcl` (final-8). Its whole sign-off run passes 24 checks, among them rtl,
+equiv, gatesim, drc, lvs, routing, levels and now ir (1.91% VDD, 1.88% VSS against 2%), and
+stays open on setup (-558.6 ps at SS, 771 endpoints: template fan-out, result queue, window
+rows into tile 7), hold (-20.7 ps on 12 window input ports), 2,040 slew and 44 capacitance
+misses on long wires, clock slew on clock-gate leaves (81.5 ps at TT) and the record of its
+figures. The long wires are detours: the strip beside the tiles has no vertical track left,
+and the global router takes such nets round the die's west edge (one template net has
+701 um of wire for a 172 um span). A repair at global route (`flow/top_grt_repair.tcl`)
+takes the block's global routes from -597.2 to -69.1 ps at SS with hold met, but the
+detailed router did not converge on the guides of its new nets (119,191 and 74,026
+violations after two iterations, block-route-10), so it is off in the block's chain. Every
+miss stands in `signoff/pending` with its figure.
 
 **RTL freeze** is declared at commit df1bb00 (the tile's sources as of 2c8df48). Later RTL
 changes need a reason from a report, a review or a failing test. The outlines that the
@@ -38,17 +39,17 @@ section Outline from the frozen areas.
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
-| `clk` 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | tile +10.1 ps (sign-off); block +1.9 ps after its tree, -765.5 ps routed (sign-off, **missed**; -550 ps on register paths), flat -1,572.7 ps; ECO estimate -108.2 ps, not routed | tile-route-8 (2c8df48), block-route-8 (df1bb00), block-eco-1 |
-| hold at FF, 8 ps | tile +10.0 ps (sign-off); block -20.5 ps at FF, -25.1 ps at SS on 17 window input ports (sign-off, **missed**) | tile-route-8, block-route-8 |
+| `clk` 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | tile +10.1 ps (sign-off); block +1.9 ps after its tree, -558.6 ps routed (sign-off, **missed**), flat -1,572.7 ps (block-route-8); -69.1 ps after repair at global route, not routed | tile-route-8 (2c8df48), final-8 (df1bb00), block-route-10 |
+| hold at FF, 8 ps | tile +10.0 ps (sign-off); block -18.1 ps at FF, -20.7 ps at SS on 12 to 14 window input ports (sign-off, **missed**) | tile-route-8, final-8 |
 | `axi_clk` 500 MHz asynchronous, scan shift 100 MHz, functional and shift modes | in the SDCs; the tile's sign-off passes sdc, constrained, exceptions and crossings in both modes | tile sign-off of tile-route-8 |
 | port budgets 550 / 500 / 500 / 450 / 900 ps | in the block's SDC, counted from the registers' mean clock arrival; the sign-off's sdc and port-skew items pass on the routed block | block-route-8 |
 | insertion delay 595 ps, skew 100 ps | tile: 239 ps latency and 69 ps skew in its sign-off run; flat: 713.3 ps and 114.8 ps (**missed**, was 1,073.4 and 261.0 before the clock nets were routed first) | tile-route-8, block-route-8, own-checks-6 |
 | outline 5:1, long side north-south | 149.04 x 745.2 um | block-route-4 |
 | utilization 58% tile, 52% block (starting) | tile 58.3%, block 32.9% (**missed**, listed: the 5:1 column of eight tiles and the strip that the template wiring needs set the outline) | tile-route-8, block-route-4 |
 | channels at most 10 um | 8.64 um | block-route-4 |
-| layers: tiles M1-M5, block M7, power M8-M9 | tile on M2 to M5, block signals on M2 to M7, power on M8 and M9; routing, drc and lvs pass at both levels | tile-route-8, block-route-8 |
+| layers: tiles M1-M5, block M7, power M8-M9 | tile on M2 to M5, block signals on M2 to M7, power on M8 and M9; routing, drc and lvs pass at both levels | tile-route-8, final-8 |
 | SLVT at most 32% of cells | tile 9.2%, block 0.3% | tile-route-8, block-route-8 |
-| static IR drop 3% a rail (1% tile, 2% block) | tile 0.72% VDD, 0.73% VSS at the block's feed points; block 3.33% VDD, 2.77% VSS (**missed**); 1.88% and 1.68% with the ECO's parallel straps on block-route-8 (sign-off ir; their drc fails) | tile-route-8, block-route-8, `runs/block-route.rst` (Supply straps) |
+| static IR drop 3% a rail (1% tile, 2% block) | tile 0.72% VDD, 0.73% VSS at the block's feed points; block 1.91% VDD, 1.88% VSS with the parallel M8 and M9 straps (sign-off ir, drc and lvs pass; 3.33% and 2.77% without them) | tile-route-8, final-8, `runs/block-route.rst` (Supply straps, final-8) |
 | 40 tracks a crossing | 40 | bench-17 (RTL df1bb00) |
 | last result within 48 cycles | at most 46 in every run | bench-17 (RTL df1bb00) |
 | about 208,000 placed cells | about 315,000 (8 x 31,967 routed tiles + 59,683 routed block cells, 7,251 of them hold buffers) | tile-route-8, block-route-8 |
@@ -61,20 +62,19 @@ on commit d8a817b in 25 minutes.
 
 ## What is open
 
-- The block's setup, hold, electrical and clock-slew limits on a routed database. The ECO
-  stage (`flow/top_eco.tcl`) repairs block-route-8 in about five minutes: 161 clock-gate
-  buffers, 2,370 buffers for slew and capacitance, setup to -108.2 ps on nine window rows
-  into tile 7 and hold to +8 ps, all on estimated wires. Its incremental global route leaves
-  the touched nets' guides in overflow, and the detailed router then started from 104,234
-  violations and had 1,059 left after 14 iterations, when the session was killed for
-  memory, so the ECO has no routed database yet.
-  The window rows into tile 7 need their tile registers beside the tile; placing the whole
-  window pipeline in the channels overflowed global routing (block-route-9).
-- The block's IR drop (3.33% VDD, 2.77% VSS against 2%). The ECO's parallel 2 um straps on
-  M8 and M9 (`flow/top_straps.tcl`) pass the sign-off's ir, lvs and routing on block-route-8
-  (1.88% VDD, 1.68% VSS, variant straps8) but fail its drc: 7,392 V8 markers where a new
-  via overlaps one already there, and 9 M8 width markers where a new strap merges with its
-  own net. The deck's 2 um width limit on M8 and M9 rules out wider straps.
+- The block's setup, hold, electrical and clock-slew limits on a routed database. Repair
+  at global route (`flow/top_grt_repair.tcl`, `make top-grt TOP_REPAIR_ROUNDS=3`) reaches
+  -69.1 ps at SS with hold met on block-route-8's global routes, in three rounds of 17
+  minutes together, but its 1,910 buffers stand in the strip and the incremental global
+  route takes their nets low: the detailed router started from 119,191 violations (40,658
+  without the repair) and had 74,026 after its second iteration, and was stopped
+  (block-route-10). The ECO on the routed block (`make top-eco`) fared the same way
+  (block-eco-1). A full global route of the repaired placement, or buffers kept out of the
+  strip, is the next trial.
+- The window rows into tile 7: their tile registers stood up to 312 um north of the tile.
+  With `TOP_WINDOW_HOLD=1` they stand beside their tiles through global placement
+  (`flow/collect_pull.tcl`), and the tree of that trial (block-route-11) no longer lists
+  them among its worst paths; it has not been routed.
 - The flat checks: insertion 713.3 ps and skew 114.8 ps on `clk` against 595 and 100 ps, and
   the flow's SPEF leaves about 2,500 drivers without parasitics in the flat session, whose
   cause is not traced.
@@ -122,7 +122,8 @@ and is never committed.
     make top-place          # block: synthesis, floorplan and placement on the tile views
     make top-cts            # block: the clock trunk and tree
     make top-finish         # block: global route (clock nets first), detailed route, fill and GDS
-    make top-eco            # block: repair on the routed database, supply straps, GDS
+    make top-straps         # block: supply straps on the routed block, finish, GDS (variant final)
+    make top-eco            # block: repair on the routed database (not in the block's chain)
     make top-signoff        # the sign-off command on the routed block
     make check              # the floorplan and scan check of both levels
     make own-checks         # scan shift, reset, flat timing, clock and area on the final databases
