@@ -237,6 +237,29 @@ scan isolation               ``scripts/check_scan.py --structure`` on both netli
                              whose SE follows ``scan_en``, PASS (own-checks-7)
 ===========================  ==============================================================
 
+own-checks-8
+------------
+
+final-8 (block-route-8 with the supply straps) with the routed tile of tile-route-8, from
+their final databases and the flow's SPEF: ``make check-flat-timing check-clock
+check-area``. The scan shift and reset checks were not run again, since the straps leave
+the netlist of block-route-8 unchanged.
+
+===========================  ==============================================================
+check                        figures
+===========================  ==============================================================
+area, tile and block         tile 68.4%, SLVT 9.2%; block utilization 37.4%, SLVT 206 of
+                             59,683 cells (0.3%), outline 149.04 x 745.20 um (5.000:1),
+                             channels 8.64 um, PASS
+flat timing                  FAIL: setup WNS -570.2 ps at SS (TNS -112.7 ns), hold WNS
+                             -19.1 ps at FF, 2,497 drivers without parasitics (limit 100);
+                             the scan inputs' setup is false in function mode now, so the
+                             worst path is no longer the scan path into tile 0
+flat clock                   FAIL: ``clk`` insertion 723.1 ps (limit 595), skew 121.1 ps
+                             (limit 100); block registers 624.7 to 723.1 ps, tile registers
+                             602.0 to 692.9 ps; ``axi_clk`` 77.6 ps, skew 3.2 ps
+===========================  ==============================================================
+
 Bad inputs
 ----------
 

@@ -110,6 +110,11 @@ final-8            block   df1bb00  routed,    -558.6        -66.09       -18.1 
                                     straps,
                                     sign-off
 block-route-11     block   df1bb00  tree       -10.8         -0.02        +11.8  --         --     60,250  37.4%
+block-route-11     block   df1bb00  global     -403.2        --           +6.1   316        --     60,250  37.4%
+                                    route
+block-route-11     block   df1bb00  global     -22.0 (all),  -0.11        +8.3   --         --     62,632  38.6%
+                                    route,     +15.0 (reg)
+                                    repaired
 =================  ======  =======  =========  ============  ===========  =====  =========  =====  ======  =============
 
 "reg" is register to register. "all" adds the scan paths, which the flow's own mode times
@@ -218,6 +223,9 @@ block-route-4 to -6 have the outline of 149.04 x 745.2 um and RTL df1bb00 (resul
 4 and 5 used the tile views of tile-route-5 (RTL cd4d448), 6 those of tile-route-8 (RTL
 2c8df48). The global-route rows of 5 and 6 are timed with the global routes, after the
 block's own global-route stage and without repair at global route (``block-route.rst``).
+
+CI, ``.ci/run`` on a clean clone of commit 9c2dbe0 with an empty HOME: 23 minutes 43 s, exit
+0, while the repair at global route of block-route-11 ran at 4 threads.
 
 CI, ``.ci/run`` on a clean clone of commit 886ad99 with an empty HOME: 24 minutes 12 s, exit
 0, beside the block's model check. On commit d09c0b7: 26 minutes 46 s, run at low priority

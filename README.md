@@ -27,8 +27,11 @@ and the global router takes such nets round the die's west edge (one template ne
 701 um of wire for a 172 um span). A repair at global route (`flow/top_grt_repair.tcl`)
 takes the block's global routes from -597.2 to -69.1 ps at SS with hold met, but the
 detailed router did not converge on the guides of its new nets (119,191 and 74,026
-violations after two iterations, block-route-10), so it is off in the block's chain. Every
-miss stands in `signoff/pending` with its figure.
+violations after two iterations, block-route-10), so it is off in the block's chain. With
+the window's tile registers held beside their tiles from placement as well, the repaired
+global routes meet setup on every register path (+15.0 ps at SS) and miss only 13 window
+input ports by up to 22.0 ps (block-route-11, not routed). Every miss stands in
+`signoff/pending` with its figure.
 
 **RTL freeze** is declared at commit df1bb00 (the tile's sources as of 2c8df48). Later RTL
 changes need a reason from a report, a review or a failing test. The outlines that the
@@ -39,11 +42,11 @@ section Outline from the frozen areas.
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
-| `clk` 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | tile +10.1 ps (sign-off); block +1.9 ps after its tree, -558.6 ps routed (sign-off, **missed**), flat -1,572.7 ps (block-route-8); -69.1 ps after repair at global route, not routed | tile-route-8 (2c8df48), final-8 (df1bb00), block-route-10 |
+| `clk` 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | tile +10.1 ps (sign-off); block -558.6 ps routed (sign-off, **missed**), flat -570.2 ps; on global routes after repair -69.1 ps, and +15.0 ps on register paths (-22.0 ps at 13 input ports) with the window registers beside the tiles, neither routed | tile-route-8 (2c8df48), final-8 (df1bb00), own-checks-8, block-route-10, block-route-11 |
 | hold at FF, 8 ps | tile +10.0 ps (sign-off); block -18.1 ps at FF, -20.7 ps at SS on 12 to 14 window input ports (sign-off, **missed**) | tile-route-8, final-8 |
 | `axi_clk` 500 MHz asynchronous, scan shift 100 MHz, functional and shift modes | in the SDCs; the tile's sign-off passes sdc, constrained, exceptions and crossings in both modes | tile sign-off of tile-route-8 |
 | port budgets 550 / 500 / 500 / 450 / 900 ps | in the block's SDC, counted from the registers' mean clock arrival; the sign-off's sdc and port-skew items pass on the routed block | block-route-8 |
-| insertion delay 595 ps, skew 100 ps | tile: 239 ps latency and 69 ps skew in its sign-off run; flat: 713.3 ps and 114.8 ps (**missed**, was 1,073.4 and 261.0 before the clock nets were routed first) | tile-route-8, block-route-8, own-checks-6 |
+| insertion delay 595 ps, skew 100 ps | tile: 239 ps latency and 69 ps skew in its sign-off run; flat: 723.1 ps and 121.1 ps (**missed**; 1,073.4 and 261.0 before the clock nets were routed first) | tile-route-8, final-8, own-checks-8 |
 | outline 5:1, long side north-south | 149.04 x 745.2 um | block-route-4 |
 | utilization 58% tile, 52% block (starting) | tile 58.3%, block 32.9% (**missed**, listed: the 5:1 column of eight tiles and the strip that the template wiring needs set the outline) | tile-route-8, block-route-4 |
 | channels at most 10 um | 8.64 um | block-route-4 |
@@ -58,7 +61,7 @@ section Outline from the frozen areas.
 | mutants and coverage | tile 29 of 30 and 18 of 20, block 29 of 30 and 19 of 20, lines and branches 100% at both levels; survivors listed in `runs/mutants.rst` | bench-17 (RTL df1bb00) |
 
 The figures come from the runs listed in `runs/runs.rst`, with a record of each. CI passed
-on commit d8a817b in 25 minutes.
+on commit 9c2dbe0 in 24 minutes.
 
 ## What is open
 
@@ -73,9 +76,12 @@ on commit d8a817b in 25 minutes.
   strip, is the next trial.
 - The window rows into tile 7: their tile registers stood up to 312 um north of the tile.
   With `TOP_WINDOW_HOLD=1` they stand beside their tiles through global placement
-  (`flow/collect_pull.tcl`), and the tree of that trial (block-route-11) no longer lists
-  them among its worst paths; it has not been routed.
-- The flat checks: insertion 713.3 ps and skew 114.8 ps on `clk` against 595 and 100 ps, and
+  (`flow/collect_pull.tcl`). In that trial (block-route-11) the repair at global route
+  brings every register path to +15.0 ps at SS with hold met at SS and FF, and leaves 13
+  window input ports short of their budget by up to 22.0 ps, on global routes; it has
+  not been routed, since its new nets have the incremental guides that block-route-10's
+  detailed router could not meet.
+- The flat checks on final-8: insertion 723.1 ps and skew 121.1 ps on `clk` against 595 and 100 ps, and
   the flow's SPEF leaves about 2,500 drivers without parasitics in the flat session, whose
   cause is not traced.
 - The block's hand-off views are written from block-route-8 and two copies abut cleanly
