@@ -115,6 +115,9 @@ block-route-11     block   df1bb00  global     -403.2        --           +6.1  
 block-route-11     block   df1bb00  global     -22.0 (all),  -0.11        +8.3   --         --     62,632  38.6%
                                     route,     +15.0 (reg)
                                     repaired
+block-route-11     block   df1bb00  global     -179.0        -5.10        +5.6   1,302      --     62,632  38.6%
+                                    route
+                                    again
 =================  ======  =======  =========  ============  ===========  =====  =========  =====  ======  =============
 
 "reg" is register to register. "all" adds the scan paths, which the flow's own mode times
@@ -145,7 +148,8 @@ passed drc. block-route-10 is the repair at global route on block-route-8's glob
 routing was stopped in its second iteration. final-8 is block-route-8's routed database
 with the supply straps, the block's layout in the sign-off configuration, with hold at FF
 from the sign-off. block-route-11 holds the window's tile registers beside their tiles
-through global placement, on block-route-8's floorplan (``block-route.rst``).
+through global placement, on block-route-8's floorplan; its "global route again" row is
+the clock-first global route run anew on its repaired placement (``block-route.rst``).
 
 Bench runs, through ``signoff run signoff/saale_tcl.toml --only design,bench``:
 

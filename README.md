@@ -72,8 +72,9 @@ on commit 9c2dbe0 in 24 minutes.
   route takes their nets low: the detailed router started from 119,191 violations (40,658
   without the repair) and had 74,026 after its second iteration, and was stopped
   (block-route-10). The ECO on the routed block (`make top-eco`) fared the same way
-  (block-eco-1). A full global route of the repaired placement, or buffers kept out of the
-  strip, is the next trial.
+  (block-eco-1). A full global route of block-route-11's repaired placement gave 1,302
+  tracks of overflow (316 before repair), most of it beside tiles 4 and 5, and -179.0 ps,
+  so the repair's buffers must be kept out of the congested places.
 - The window rows into tile 7: their tile registers stood up to 312 um north of the tile.
   With `TOP_WINDOW_HOLD=1` they stand beside their tiles through global placement
   (`flow/collect_pull.tcl`). In that trial (block-route-11) the repair at global route
