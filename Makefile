@@ -333,15 +333,13 @@ check-area:
 # VIEWS AND MODEL CHECKS
 # The block's hand-off views, one corner a session, from its final database.
 HANDOFF = build/handoff
-TOP_TYPICAL_LIBS = $$(TC_NLDM_LIB_FILES) $$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
-  $(CURDIR)/build/saale_tile/saale_tile_typical.lib
 
 .PHONY: handoff check-model check-abutment signoff
 
 handoff: top-straps
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	for corner in slow typical fast; do \
-	  $(TOP) DONT_USE_CELLS="$(DONT_USE)" TYPICAL_LIB_FILES="$(TOP_TYPICAL_LIBS)" \
+	  $(TOP) DONT_USE_CELLS="$(DONT_USE)" \
 	    RUN_SCRIPT=$(CURDIR)/flow/block_views.tcl VIEWS_CORNER=$$corner VIEWS_DIR=$(CURDIR)/$(HANDOFF) \
 	    VIEWS_ODB=$(CURDIR)/$(TOP_FINAL)/6_final.odb VIEWS_SPEF=$(CURDIR)/$(TOP_FINAL)/6_final.spef \
 	    RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \

@@ -42,6 +42,10 @@ export GDS_ALLOW_EMPTY = fake.*
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(wildcard $(TILE_VIEWS)/saale_tile_slow.lib)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(wildcard $(TILE_VIEWS)/saale_tile_fast.lib)
+# The typical corner is not timed by the flow; the block's typical views and
+# their model check read these (the check's layout session had no typical
+# cell views without them, own-checks-7).
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(wildcard $(TILE_VIEWS)/saale_tile_typical.lib)
 
 # FLOORPLAN
 export MIN_ROUTING_LAYER = M2

@@ -258,6 +258,12 @@ flat timing                  FAIL: setup WNS -570.2 ps at SS (TNS -112.7 ns), ho
 flat clock                   FAIL: ``clk`` insertion 723.1 ps (limit 595), skew 121.1 ps
                              (limit 100); block registers 624.7 to 723.1 ps, tile registers
                              602.0 to 692.9 ps; ``axi_clk`` 77.6 ps, skew 3.2 ps
+model, block, typical        block-route-8's views and database (``--corners typical``),
+                             now that the block's flow settings give the typical cell views:
+                             FAIL, 2,664 timed arcs, worst difference 52.1 ps at
+                             ``trk_out[23]`` max; 24 arcs off: ``trk_out[23]``, ``[171]`` and
+                             ``[184]`` max and min, and 18 ``scan_in`` min arcs that the
+                             layout times and the model does not
 ===========================  ==============================================================
 
 Bad inputs

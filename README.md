@@ -56,7 +56,7 @@ section Outline from the frozen areas.
 | 40 tracks a crossing | 40 | bench-17 (RTL df1bb00) |
 | last result within 48 cycles | at most 46 in every run | bench-17 (RTL df1bb00) |
 | about 208,000 placed cells | about 315,000 (8 x 31,967 routed tiles + 59,683 routed block cells, 7,251 of them hold buffers) | tile-route-8, block-route-8 |
-| Liberty models within 3% or 10 ps | routed tile views within 7.4 ps at SS, 6.7 ps at TT and 7.1 ps at FF (`scripts/check_model.py`); the block's views of block-route-8 differ by up to 50.7 ps at SS and 53.0 ps at FF at `trk_out[23]` (**missed**), typical not measured | tile-route-8, block-route-8, `runs/own-checks.rst` |
+| Liberty models within 3% or 10 ps | routed tile views within 7.4 ps at SS, 6.7 ps at TT and 7.1 ps at FF (`scripts/check_model.py`); the block's views of block-route-8 differ by up to 50.7 ps at SS, 52.1 ps at TT and 53.0 ps at FF at `trk_out[23]` (**missed**) | tile-route-8, block-route-8, own-checks-7 and -8 |
 | abutment of two copies | passes on the routed block's views: 256 bits, setup 54.3 ps at SS, hold 79.6 ps at FF across the seam (`scripts/check_abutment.py`) | block-route-8, own-checks-6 |
 | mutants and coverage | tile 29 of 30 and 18 of 20, block 29 of 30 and 19 of 20, lines and branches 100% at both levels; survivors listed in `runs/mutants.rst` | bench-17 (RTL df1bb00) |
 
@@ -87,7 +87,7 @@ on commit 9c2dbe0 in 24 minutes.
   cause is not traced.
 - The block's hand-off views are written from block-route-8 and two copies abut cleanly
   (`scripts/check_abutment.py`), but their model check fails by up to 53.0 ps at the track
-  bus outputs and cannot run at typical, and `make signoff` from a clean checkout has not
+  bus outputs (52.1 ps at typical, which it now measures), and `make signoff` from a clean checkout has not
   run to the end.
 - The tile's pins are placed by the flow with each tile build, so a tile built on new RTL
   moves them (592 of 705 between tile-route-5 and tile-route-8), and the block must be
