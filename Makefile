@@ -186,21 +186,28 @@ top-cts: top-place
 # its second iteration (block-route-10), so the block's chain runs none by
 # default and builds block-route-8 as before.
 TOP_REPAIR_ROUNDS ?= 0
+# The clock-first passes and the last stage for unrouted nets, from database
+# $(1) with SDC $(2) to database $(3). With repair rounds they run again on the
+# repaired placement, since the detailed router could not meet the
+# incremental guides of the repair's nets (block-route-10, block-route-11).
+top_grt_passes = $(TOP) DONT_USE_CELLS="$(DONT_USE)" SAALE_GRT_FROM=$(1) SAALE_GRT_SDC=$(2) SAALE_GRT_TO=$(3) \
+    RUN_SCRIPT=$(CURDIR)/flow/top_global_route.tcl RUN_LOG_NAME_STEM=5_1_grt_passes_$(3) run && \
+  grep -q "^global route done" $(TOP_LOGS)/5_1_grt_passes_$(3).log && \
+  $(TOP) DONT_USE_CELLS="$(DONT_USE)" SAALE_GRT_TO=$(3) \
+    RUN_SCRIPT=$(CURDIR)/flow/top_grt_remaining.tcl RUN_LOG_NAME_STEM=5_1_grt_remaining_$(3) run && \
+  grep -q "^global route done" $(TOP_LOGS)/5_1_grt_remaining_$(3).log
 TOP_REPAIR_ENV = SAALE_REPAIR_GATE_SLEW_PS=55 SAALE_REPAIR_SETUP_MARGIN_PS=15 SAALE_REPAIR_HOLD_MARGIN_PS=8
 TOP_LOGS = build/saale_tcl/logs/asap7/saale_tcl/base
 
 top-grt: top-cts
 	[ $(TOP_RESULTS)/5_1_grt_unrepaired.odb -nt $(TOP_RESULTS)/4_cts.odb ] || { \
-	  $(TOP) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=$(CURDIR)/flow/top_global_route.tcl \
-	    RUN_LOG_NAME_STEM=5_1_grt_passes run && \
-	  grep -q "^global route done" $(TOP_LOGS)/5_1_grt_passes.log && \
-	  $(TOP) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=$(CURDIR)/flow/top_grt_remaining.tcl \
-	    RUN_LOG_NAME_STEM=5_1_grt_remaining run && \
-	  grep -q "^global route done" $(TOP_LOGS)/5_1_grt_remaining.log; }
+	  $(call top_grt_passes,4_cts,4_cts.sdc,5_1_grt_unrepaired); }
 	[ $(TOP_RESULTS)/5_1_grt.odb -nt $(TOP_RESULTS)/5_1_grt_unrepaired.odb ] || { \
 	  $(TOP) DONT_USE_CELLS="$(DONT_USE)" $(TOP_REPAIR_ENV) SAALE_REPAIR_GRT_ITERATIONS=5 SAALE_REPAIR_ROUNDS=$(TOP_REPAIR_ROUNDS) \
+	    SAALE_REPAIR_TO=$(if $(filter 0,$(TOP_REPAIR_ROUNDS)),5_1_grt,5_1_grt_repaired) \
 	    RUN_SCRIPT=$(CURDIR)/flow/top_grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair run && \
-	  grep -q "^global route done" $(TOP_LOGS)/5_1_grt_repair.log; }
+	  grep -q "^global route done" $(TOP_LOGS)/5_1_grt_repair.log && \
+	  if [ "$(TOP_REPAIR_ROUNDS)" != 0 ]; then $(call top_grt_passes,5_1_grt_repaired,5_1_grt.sdc,5_1_grt); fi; }
 	$(call top_report,5_1_grt,report_grt)
 
 # The stock route and finish targets would run the stock global route again

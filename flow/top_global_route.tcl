@@ -1,5 +1,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 4_cts.odb 4_cts.sdc
+# The tree database, or the repaired global routes when the repair at global
+# route ran (block-route-11): SAALE_GRT_FROM and SAALE_GRT_SDC name them, and
+# SAALE_GRT_TO the database written.
+load_design $::env(SAALE_GRT_FROM).odb $::env(SAALE_GRT_SDC)
 source_step_tcl PRE GLOBAL_ROUTE
 pin_access
 
@@ -101,6 +104,6 @@ check_placement -verbose
 if {[catch {write_guides $::env(RESULTS_DIR)/route.guide} message]} {
   utl::warn FLW 9341 "Guide file not written: $message"
 }
-orfs_write_db $::env(RESULTS_DIR)/5_1_grt_unrepaired.odb
+orfs_write_db $::env(RESULTS_DIR)/$::env(SAALE_GRT_TO).odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
 utl::report "global route done"

@@ -1,5 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_1_grt_unrepaired.odb 5_1_grt.sdc
+load_design $::env(SAALE_GRT_TO).odb 5_1_grt.sdc
 source_step_tcl PRE GLOBAL_ROUTE
 
 # NETS WITHOUT GUIDES
@@ -41,6 +41,6 @@ if {![grt::have_routes]} {
   utl::error FLW 9343 "The database holds no global routes for the detailed router."
 }
 
-orfs_write_db $::env(RESULTS_DIR)/5_1_grt_unrepaired.odb
+orfs_write_db $::env(RESULTS_DIR)/$::env(SAALE_GRT_TO).odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
 utl::report "global route done"

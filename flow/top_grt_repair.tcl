@@ -74,6 +74,11 @@ if {$open} {
   utl::error FLW 9344 "$open connected nets have no global route after repair."
 }
 
-orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+# With rounds run, the block's global route is done again on the repaired
+# placement (SAALE_REPAIR_TO is 5_1_grt_repaired): the detailed router met
+# the incremental guides of the repair's nets with 119,191 violations
+# (block-route-10), and a full global route of block-route-11's repaired
+# placement with 44,571, as block-route-8's did without repair.
+orfs_write_db $::env(RESULTS_DIR)/$::env(SAALE_REPAIR_TO).odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
 utl::report "global route done"
