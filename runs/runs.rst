@@ -118,6 +118,13 @@ block-route-11     block   df1bb00  global     -22.0 (all),  -0.11        +8.3  
 block-route-11     block   df1bb00  global     -179.0        -5.10        +5.6   1,302      --     62,632  38.6%
                                     route
                                     again
+block-route-11     block   df1bb00  detailed   --            --           --     --         120    --      --
+                                    route                                                   after
+                                                                                            12
+                                                                                            iter.
+final-11           block   df1bb00  routed,    -391.5        -32.56       -1.7   --         120    62,632  38.6%
+                                    straps,
+                                    timing
 =================  ======  =======  =========  ============  ===========  =====  =========  =====  ======  =============
 
 "reg" is register to register. "all" adds the scan paths, which the flow's own mode times
@@ -149,7 +156,9 @@ routing was stopped in its second iteration. final-8 is block-route-8's routed d
 with the supply straps, the block's layout in the sign-off configuration, with hold at FF
 from the sign-off. block-route-11 holds the window's tile registers beside their tiles
 through global placement, on block-route-8's floorplan; its "global route again" row is
-the clock-first global route run anew on its repaired placement (``block-route.rst``).
+the clock-first global route run anew on its repaired placement, which the detailed router
+then took to 120 violations in twelve iterations. final-11 is that database with the
+supply straps, timed by the flow's report and the sign-off's timing groups (``block-route.rst``).
 
 Bench runs, through ``signoff run signoff/saale_tcl.toml --only design,bench``:
 

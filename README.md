@@ -29,9 +29,12 @@ takes the block's global routes from -597.2 to -69.1 ps at SS with hold met, but
 detailed router did not converge on the guides of its new nets (119,191 and 74,026
 violations after two iterations, block-route-10), so it is off in the block's chain. With
 the window's tile registers held beside their tiles from placement as well, the repaired
-global routes meet setup on every register path (+15.0 ps at SS) and miss only 13 window
-input ports by up to 22.0 ps (block-route-11, not routed). Every miss stands in
-`signoff/pending` with its figure.
+global routes meet setup on every register path (+15.0 ps at SS, block-route-11); with the
+clock-first global route run again on that placement the detailed router came down as
+block-route-8's did and ended at 120 violations, 118 of them in one spot between the SRAM
+pairs, and the routed block with its straps (final-11) times at -391.5 ps at SS with 672
+slew misses and hold all but met. The sign-off configuration stays on final-8, which has
+no router violation. Every miss stands in `signoff/pending` with its figure.
 
 **RTL freeze** is declared at commit df1bb00 (the tile's sources as of 2c8df48). Later RTL
 changes need a reason from a report, a review or a failing test. The outlines that the
@@ -42,7 +45,7 @@ section Outline from the frozen areas.
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
-| `clk` 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | tile +10.1 ps (sign-off); block -558.6 ps routed (sign-off, **missed**), flat -570.2 ps; on global routes after repair -69.1 ps, and +15.0 ps on register paths (-22.0 ps at 13 input ports) with the window registers beside the tiles, neither routed | tile-route-8 (2c8df48), final-8 (df1bb00), own-checks-8, block-route-10, block-route-11 |
+| `clk` 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | tile +10.1 ps (sign-off); block -558.6 ps routed (sign-off, **missed**), flat -570.2 ps; with the window registers beside the tiles and repair at global route +15.0 ps on register paths on global routes, and -391.5 ps routed with 120 router violations (sign-off timing groups) | tile-route-8 (2c8df48), final-8 (df1bb00), own-checks-8, block-route-11, final-11 |
 | hold at FF, 8 ps | tile +10.0 ps (sign-off); block -18.1 ps at FF, -20.7 ps at SS on 12 to 14 window input ports (sign-off, **missed**) | tile-route-8, final-8 |
 | `axi_clk` 500 MHz asynchronous, scan shift 100 MHz, functional and shift modes | in the SDCs; the tile's sign-off passes sdc, constrained, exceptions and crossings in both modes | tile sign-off of tile-route-8 |
 | port budgets 550 / 500 / 500 / 450 / 900 ps | in the block's SDC, counted from the registers' mean clock arrival; the sign-off's sdc and port-skew items pass on the routed block | block-route-8 |
@@ -74,14 +77,16 @@ on commit 9c2dbe0 in 24 minutes.
   (block-route-10). The ECO on the routed block (`make top-eco`) fared the same way
   (block-eco-1). A full global route of block-route-11's repaired placement gave 1,302
   tracks of overflow (316 before repair), most of it beside tiles 4 and 5, and -179.0 ps,
-  so the repair's buffers must be kept out of the congested places.
+  and the detailed router did meet those guides (next item).
 - The window rows into tile 7: their tile registers stood up to 312 um north of the tile.
   With `TOP_WINDOW_HOLD=1` they stand beside their tiles through global placement
   (`flow/collect_pull.tcl`). In that trial (block-route-11) the repair at global route
-  brings every register path to +15.0 ps at SS with hold met at SS and FF, and leaves 13
-  window input ports short of their budget by up to 22.0 ps, on global routes; it has
-  not been routed, since its new nets have the incremental guides that block-route-10's
-  detailed router could not meet.
+  brings every register path to +15.0 ps at SS on global routes; global routing again on
+  the repaired placement (what `make top-grt TOP_REPAIR_ROUNDS=3` now does) let the
+  detailed router reach 120 violations, at the SRAM column's west edge between the SRAM
+  pairs, and the routed block (final-11) times at -391.5 ps, its worst paths from the
+  window's check registers to the tile registers and into the result queues. Those 120
+  violations and the paths are the next work.
 - The flat checks on final-8: insertion 723.1 ps and skew 121.1 ps on `clk` against 595 and 100 ps, and
   the flow's SPEF leaves about 2,500 drivers without parasitics in the flat session, whose
   cause is not traced.
@@ -130,6 +135,8 @@ and is never committed.
     make top-cts            # block: the clock trunk and tree
     make top-finish         # block: global route (clock nets first), detailed route, fill and GDS
     make top-straps         # block: supply straps on the routed block, finish, GDS (variant final)
+    make top-finish TOP_WINDOW_HOLD=1 TOP_REPAIR_ROUNDS=3 DETAILED_ROUTE_END_ITERATION=12
+                            # block-route-11's settings, in place of block-route-8's
     make top-eco            # block: repair on the routed database (not in the block's chain)
     make top-signoff        # the sign-off command on the routed block
     make check              # the floorplan and scan check of both levels
