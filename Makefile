@@ -184,7 +184,9 @@ top-cts: top-place
 # global routes three rounds took setup from -597.2 to -69.1 ps, but the
 # detailed router then started from 119,191 violations and had 74,026 after
 # its second iteration (block-route-10), so the block's chain runs none by
-# default and builds block-route-8 as before.
+# default and builds block-route-8 as before. block-route-11 ran three, with
+# TOP_WINDOW_HOLD=1 and DETAILED_ROUTE_END_ITERATION=12, and the global route
+# done again after the repair: 120 router violations were left.
 TOP_REPAIR_ROUNDS ?= 0
 # The clock-first passes and the last stage for unrouted nets, from database
 # $(1) with SDC $(2) to database $(3). With repair rounds they run again on the
