@@ -237,6 +237,9 @@ block-route-4 to -6 have the outline of 149.04 x 745.2 um and RTL df1bb00 (resul
 2c8df48). The global-route rows of 5 and 6 are timed with the global routes, after the
 block's own global-route stage and without repair at global route (``block-route.rst``).
 
+CI, ``.ci/run`` on a clean clone of commit a874520 with an empty HOME: 20 minutes 41 s, exit
+0, beside the finish of final-11 and its timing groups.
+
 CI, ``.ci/run`` on a clean clone of commit 9c2dbe0 with an empty HOME: 23 minutes 43 s, exit
 0, while the repair at global route of block-route-11 ran at 4 threads.
 

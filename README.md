@@ -33,7 +33,7 @@ global routes meet setup on every register path (+15.0 ps at SS, block-route-11)
 clock-first global route run again on that placement the detailed router came down as
 block-route-8's did and ended at 120 violations, 118 of them in one spot between the SRAM
 pairs, and the routed block with its straps (final-11) times at -391.5 ps at SS with 672
-slew misses and hold all but met. The sign-off configuration stays on final-8, which has
+slew misses, clock slew over its limit at 4 pins and hold all but met. The sign-off configuration stays on final-8, which has
 no router violation. Every miss stands in `signoff/pending` with its figure.
 
 **RTL freeze** is declared at commit df1bb00 (the tile's sources as of 2c8df48). Later RTL
@@ -64,7 +64,7 @@ section Outline from the frozen areas.
 | mutants and coverage | tile 29 of 30 and 18 of 20, block 29 of 30 and 19 of 20, lines and branches 100% at both levels; survivors listed in `runs/mutants.rst` | bench-17 (RTL df1bb00) |
 
 The figures come from the runs listed in `runs/runs.rst`, with a record of each. CI passed
-on commit 9c2dbe0 in 24 minutes.
+on commit a874520 in 21 minutes.
 
 ## What is open
 
