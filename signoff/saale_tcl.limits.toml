@@ -74,3 +74,8 @@ min = 40
 [[goal]]
 figure = "bench_latency_cycles"
 max = 48
+
+[[goal]]
+figure = "die_area_um2"
+min = 139600
+max = 145100

@@ -23,3 +23,8 @@ ir_drop_pct = 1.0
 
 [power]
 macro_mw.fakeregfile_64x64 = 1.5
+
+[[goal]]
+figure = "die_area_um2"
+min = 6806
+max = 7042
