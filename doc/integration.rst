@@ -1,0 +1,360 @@
+Saale-TCL chip integration
+==========================
+
+The chip links the tracks of six φ sectors with six copies of the block ``saale_tcl``, one
+copy a sector, placed side by side in one row. The block is a tall column with a 5:1 outline
+and its long side north-south, so the row is six columns wide and one column high. The track
+bus runs through the row from west to east and passes one register in every copy. Everything
+else is a copy's own: its window rows on the north edge, its results, its AXI4-Lite port, its
+clocks, resets and scan ports on the south edge, and its supply from the bumps above it.
+
+What the block does at its ports is given in the Saale-TCL interface and how it is built in
+the Saale-TCL specification. This note gives what the chip must provide around the copies and
+what the hand-off views have been checked for. Figures name the run that made them (see the
+table of runs in the record Runs). The block is not signed off, and the hand-off views described here are those
+of block-route-8.
+
+Placement
+---------
+
+Every copy is placed with orientation R0. Copy k has its origin at x = k W, y = 0, where W is
+the die width in the block's LEF (``SIZE``), so the pitch of the row equals the die width and
+the copies touch with no gap. The west edge of copy k then lies on the east edge of copy k-1,
+and each ``trk_in`` pin of copy k lies on the ``trk_out`` pin of the same bit of copy k-1.
+
+=============================  ==============  ===================  ===============================
+outline                        W               row of six copies    state
+=============================  ==============  ===================  ===============================
+149.04 x 745.2 um              149.04 um       894.24 x 745.2 um    as built (block-route-8,
+                                                                    final-8) and in the hand-off
+                                                                    views
+168.696 x 843.48 um            168.696 um      1,012.176 x          planned, no layout yet
+                                               843.48 um
+=============================  ==============  ===================  ===============================
+
+The chip's copies are numbered from the west:
+
+======  =============================================  ============================================
+copy    ``trk_in``                                     ``trk_out``
+======  =============================================  ============================================
+0       driven by the chip's track bus register        abuts ``trk_in`` of copy 1
+1 to 4  abuts ``trk_out`` of copy k-1                  abuts ``trk_in`` of copy k+1
+5       abuts ``trk_out`` of copy 4                    read by no copy (see Track bus seam)
+======  =============================================  ============================================
+
+A copy does not know its place. Software gives each copy its sector in ``CTRL.SECTOR``
+(Saale-TCL interface, Registers), and the chip's AXI4-Lite interconnect gives each copy an
+address range of its own, since every copy decodes the same 8-bit offsets.
+
+Each copy sees the bus one cycle after its west neighbour, so a crossing starts k cycles later
+at copy k than at copy 0. ``CTRL.ROW_OFFSET`` counts from the crossing's start at the copy's own
+pins (Saale-TCL interface, Window of a crossing). If the crystal router sends the rows of all
+six sectors with one delay D after the start at copy 0, copy k must be given ``ROW_OFFSET`` =
+D - k, and D must lie between 5 and 25 so that every copy gets a value from 0 to 25.
+
+The pins of one copy stand on all four edges (Saale-TCL specification, section Pins). The pin
+order file of the hand-off gives every signal pin with its edge, layer and centre.
+
+==========  ======  ===========================================================================
+edge        pins    signals
+==========  ======  ===========================================================================
+west        256     ``trk_in``, y = 1.104 to 17.36 um, even bits on M4 and odd bits on M6
+east        256     ``trk_out``, the same layers and offsets as ``trk_in``
+north       520     ``win_valid``, ``win_data``, above the tile column
+south       334     results, AXI4-Lite, ``clk`` (x = 90.636 um), ``rst_n``, ``axi_clk``,
+                    ``axi_rst_n``, ``scan_en``, ``test_mode``, scan chains, all on M5
+==========  ======  ===========================================================================
+
+The positions are those of the hand-off views of the 149.04 um outline and will move with the
+new outline.
+
+Track bus seam
+--------------
+
+``trk_in`` is registered once into ``trk_out`` in every copy, and that register also feeds the
+copy's selection. It has no reset, so the bus keeps running through a copy in reset and the
+copies further east see it unchanged. Copy k's ``trk_out`` carries the chip's bus k+1 cycles
+late, and copy 5's six cycles late.
+
+A seam path runs from the bus register of copy k-1 to the bus register of copy k with no wire
+between the pins. Each side has half the cycle:
+
+=============  =================  ==========  ===========================================
+port           budget outside     minimum     counted from
+=============  =================  ==========  ===========================================
+``trk_in``     500 ps (input)     0 ps        the mean clock arrival at the block's
+                                              registers
+``trk_out``    500 ps (output)    0 ps        the same
+=============  =================  ==========  ===========================================
+
+The output budget of one copy and the input budget of its neighbour add up to exactly one
+cycle, so the seam holds only if both copies' registers see the clock at the same mean
+arrival. Any difference between the mean arrivals of two neighbours comes straight off the
+seam's setup or hold margin (see Clocks).
+
+The chip's own driver of copy 0 must meet the input budget: a register on ``clk`` whose data
+reaches copy 0's ``trk_in`` pins at most 500 ps and at least 0 ps after the mean clock arrival
+at copy 0's registers. No copy reads copy 5's ``trk_out``. The chip can leave these 256 pins
+open, or take them to a register of its own, for example to observe the bus after the row,
+which then has the 500 ps of a seam's input side.
+
+The abutment check
+~~~~~~~~~~~~~~~~~~
+
+``scripts/check_abutment.py`` (``make check-abutment``) checks the seam on the hand-off views.
+It reads the block's LEF and, for each of the 256 bits, requires a ``trk_in`` shape touching the
+west edge and a ``trk_out`` shape touching the east edge on the same layer and with the same
+y extent. It then links two copies side by side in OpenSTA from the block's Liberty view,
+``trk_out`` of the west copy driving ``trk_in`` of the east copy, with one clock of 1 ns,
+propagated, 30 ps of setup and 8 ps of hold uncertainty, ``scan_en`` and ``test_mode`` at 0,
+and no further skew between the copies. It runs the slow, typical and fast views, and fails
+on a geometry miss, on fewer than 256 timed seam bits, on a negative slack, or when a view
+is missing or a session does not end with its figures.
+
+On the views of block-route-8 (own-checks-6) every bit is in place and the seam times as
+follows:
+
+=========  ==============  =============
+corner     setup slack     hold slack
+=========  ==============  =============
+SS         54.3 ps         188.4 ps
+TT         221.2 ps        119.4 ps
+FF         328.1 ps        79.6 ps
+=========  ==============  =============
+
+These slacks are estimates from an abstract. The model check of the same views
+(``scripts/check_model.py``) fails at the track bus outputs: the slow view gives
+``trk_out[23]`` 96.8 ps of setup slack where the layout gives 46.0 ps, both with zero port
+delays, so the view is 50.7 ps optimistic, against a limit of 10 ps or 3% (own-checks-6, and 52.1 ps at
+typical in own-checks-8). That error is about as large as the seam's setup margin at SS, so
+the seam is not shown to hold until the views pass the model check. The check also assumes
+equal clock arrival at both copies, which the chip must provide.
+
+The final views are written from the block's final database by ``make handoff``, and
+``make check-model`` and ``make check-abutment`` then run on them at all three corners. That
+run has not happened yet. It passes when every model arc lies within 10 ps or 3% of the
+layout and the seam meets setup and hold at every corner.
+
+Clocks
+------
+
+===========  ========  ========  ============  ==============================================
+clock        function  shift     uncertainty   note
+===========  ========  ========  ============  ==============================================
+``clk``      1.0 GHz   100 MHz   30 ps setup,  shared by all six copies, balanced at their
+                                 8 ps hold     ``clk`` pins
+``axi_clk``  500 MHz   100 MHz   60 ps         asynchronous to ``clk``
+===========  ========  ========  ============  ==============================================
+
+The chip must bring ``clk`` to the six ``clk`` pins with equal arrival, since the seams assume
+equal clocks on both sides. Every copy is identical and builds its own tree from its pin, so
+equal pin arrival gives equal register arrival up to the variation between copies. In the
+sign-off run of final-8 the block's clock arrival is 657.0 ps after the pin at SS, 506.9 ps
+at TT and 422.2 ps at FF, with 98.4 ps of skew and 26.2 ps of port skew at SS.
+Those trees still miss their limits (flat insertion 723.1 ps against 595 ps and skew 121.1 ps
+against 100 ps, own-checks-8), so these figures will change.
+
+``axi_clk`` may be one clock for all six copies or one a copy. The block treats it as
+asynchronous to ``clk`` and crosses only the signals listed in the Saale-TCL specification,
+section Resets, each through a two-stage synchroniser. The block's SDC bounds each of these
+crossings to one core period, clock latency aside, with no hold check, and a flat chip
+analysis with the block's netlist must keep those bounds. The Liberty views hold no path
+between the two clocks.
+
+The other port budgets also count from the mean clock arrival at the block's registers of the
+port's clock:
+
+==============================  ===========  ===========  ==========================
+ports                           clock        direction    outside
+==============================  ===========  ===========  ==========================
+``win_valid``, ``win_data``     ``clk``      in           550 ps
+``res_valid``, ``res_data``     ``clk``      out          450 ps
+``s_axi_*``                     ``axi_clk``  in and out   900 ps
+``scan_in``, ``scan_out``       ``clk``      in and out   500 ps, timed in shift mode
+==============================  ===========  ===========  ==========================
+
+Scan shift runs both clocks at 100 MHz with ``scan_en`` and ``test_mode`` at 1, which opens
+every clock gate. Each copy has 18 chains (two a tile and two for the block's own flops), and
+chain 17 ends on the ``axi_clk`` registers behind a lockup latch. In function mode ``scan_en``
+and ``test_mode`` must be held at 0.
+
+Resets and power-up
+-------------------
+
+Both resets are active low and asserted asynchronously, and each passes a two-stage
+synchroniser in its own domain for assertion as well as release (Saale-TCL interface, section
+Resets). Both clocks must run during every reset. The lengths below are set by the handshake
+between the clocks (Saale-TCL specification, section Minimum reset lengths).
+
+===============  ==================================  =============================================
+reset            held low for at least               effect
+===============  ==================================  =============================================
+``rst_n``        16 cycles of ``clk``                core registers, counters, selection and
+                                                     results; template SRAM contents are kept and
+                                                     ``trk_out`` keeps running
+``axi_rst_n``    8 cycles of ``axi_clk``             the AXI4-Lite slave; a commit that the core
+                                                     has started is completed
+===============  ==================================  =============================================
+
+At power-up:
+
+1. The supplies come up with ``rst_n`` and ``axi_rst_n`` low.
+2. ``clk`` and ``axi_clk`` start. Both resets stay low for their lengths counted from the
+   first clock edges.
+3. Both resets are released, in either order and with no timing relation to the clocks. The
+   core leaves reset on one edge everywhere, four to five ``clk`` cycles after the pin (two
+   synchroniser stages, the column register and the leaf register), and the AXI side two to
+   three ``axi_clk`` cycles after its pin.
+4. The AXI readies rise once the core is out of reset and the handshake between the clocks is
+   idle. A transfer presented earlier waits and is then served normally.
+5. Software writes every template word that tracks can address, in both hypotheses, and can
+   read back either copy. The SRAMs are not cleared by any reset, so their contents are
+   undefined after power-up.
+6. Software writes ``CTRL`` once with ``SECTOR``, ``ROW_OFFSET`` and ``ENABLE`` = 1. The copy
+   keeps records from the next crossing start on.
+
+A copy can be reset on its own at any time without disturbing the bus to its east. An AXI
+reset alone while a commit is waiting for its SRAM slots must be avoided, because the first
+transfer after it can then be lost (Saale-TCL interface, section Requests that meet).
+
+Supply
+------
+
+The block's supply pins are its M9 straps, 1.6 um wide and 20 um apart, over the whole height
+of the core (y = 1.071 to 744.129 um on the 745.2 um outline):
+
+=======  =====  ==========================================
+net      pins   strap centres, x in um
+=======  =====  ==========================================
+``VDD``  7      8.08, 28.08, 48.08, 68.08, 88.08, 108.08,
+                128.08
+``VSS``  8      6.08, 26.08, 46.08, 66.08, 86.08, 106.08,
+                126.08, 146.08
+=======  =====  ==========================================
+
+Below them the block's grid has M8 straps in pairs at a fifth of the tile pitch (17.28 um), so
+that every tile gets the same five rows of via stacks onto its M5 straps. The routed block adds
+parallel straps on M8 and M9 beside the grid's straps, joined by vias at every crossing of one
+net, which brought the block's drop under its limit (final-8). The LEF of the hand-off views,
+written from block-route-8 before the straps were added, shows the grid's M9 straps as the
+pins. Whether the parallel M9 straps become pins is seen only once the views of final-8 are
+written. M8 and M9 are obstructed over the whole die, so the
+chip routes no signal and no supply of its own over the block, and every copy is fed only
+through its own M9 pins.
+
+IR drop
+~~~~~~~
+
+The static drop is limited to 3% of the supply a rail and shared between the levels, since
+their drops add. The tile's IR run is fed at the block's via points onto its M5 straps, and the
+block's run at the assumed bumps below.
+
+=======  =====  ===============================  ==================
+level    limit  measured (VDD, VSS)              run
+=======  =====  ===============================  ==================
+tile     1.0%   0.72%, 0.73%                     tile-route-8
+block    2.0%   1.91%, 1.88%                     final-8
+=======  =====  ===============================  ==================
+
+The block's figure is the sign-off's static analysis at the workload's power (150.7 mW at TT,
+of which 118.5 mW in the eight tiles and four SRAMs, final-8), with ideal supplies at the bump
+points. It is an estimate: the power of the template SRAMs is only what their typical Liberty
+view states, and each tile counts with the 11.4 mW of its own run. The 3% does not include any
+drop in the chip's bumps, redistribution layer or package, which comes on top.
+
+Bump array
+~~~~~~~~~~
+
+The block's IR run assumes bumps directly over the block. The bump array is an assumption
+that chip integration must meet for every copy, at the same place relative to the copy's
+origin, because the block has been checked only against it:
+
+* Bumps of 16 um, each landing on the M9 strap of its net below it, which it touches at three
+  points 6 um apart along the strap.
+* ``VDD`` bumps in two columns at x = 28.08 and 88.08 um, in rows 50 um apart from y = 20 um.
+* ``VSS`` bumps in two columns at x = 46.08 and 106.08 um, in rows 50 um apart from y = 45 um,
+  so that ``VDD`` and ``VSS`` rows alternate 25 um apart.
+* Up the whole height of the die: 15 ``VDD`` rows (30 bumps, 90 points) and 14 ``VSS`` rows
+  (28 bumps, 84 points) on the 745.2 um outline.
+
+The chip's bump pitch must therefore repeat with the copy pitch W, not with a regular pitch
+across the row. The array will be redrawn for the 168.696 x 843.48 um outline, and the block's
+IR run must then be repeated against the new array.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views from the block's final database, one corner a session. The
+views of block-route-8 are the only ones written so far, and the views of final-8 (the same
+layout with the supply straps) are not.
+
+=================  =======================  ================================================
+view               file                     use
+=================  =======================  ================================================
+GDS                ``saale_tcl.gds``        the block's layout with the tiles' merged in, for
+                                            the chip's merge, DRC and LVS
+LEF                ``saale_tcl.lef``        abstract for chip placement and routing: size,
+                                            pins, supply pins on M9, obstructions on every
+                                            layer over the whole die
+Liberty            ``saale_tcl_slow.lib``,  timing model at SS, TT and FF for chip timing
+                   ``_typical.lib``,        with the block as a cell; outputs carry their
+                   ``_fast.lib``            longest and shortest arcs, inputs the setup and
+                                            hold that the layout needs
+netlist            ``saale_tcl.v``          the final netlist, for a flat chip analysis and
+                                            for simulation with the kit's cell models
+SPEF               ``saale_tcl.spef``       the block's parasitics, with the netlist
+SDC                ``saale_tcl.sdc``        written from the view session (see below)
+pin order          ``saale_tcl_pins.csv``   every signal pin with its edge, layer and centre,
+                                            in order along each edge
+=================  =======================  ================================================
+
+The hand-off falls short of a full set in three places:
+
+* One SPEF serves every corner. The flow extracts once a level, and the sign-off notes that
+  one set of RC rules serves the slow and the fast corner.
+* The SDC of the hand-off is written after the view session has set the clock uncertainty and
+  the input drive to zero for the model, and it takes the port delays from internal register
+  pins. It is not the block's sign-off constraint. The constraints of the two modes are the
+  block's function and shift SDCs, which the sign-off reads (sdc, constrained and exceptions
+  pass on final-8).
+* The four template SRAMs have no layout in the kit, and the GDS holds them only as their
+  abstracts.
+
+What was checked
+~~~~~~~~~~~~~~~~
+
+=============================  =====================================================  ===========
+item                           result                                                 run
+=============================  =====================================================  ===========
+DRC of the GDS                 passes, 0 violations; the deck ran on 225 of the       final-8
+                               die's 1,125 windows, SRAMs taken as their LEF pins
+LVS                            passes; the kit has no LVS deck, so metal and vias     final-8
+                               were traced to the cells' pins, no device was
+                               extracted, the tiles were traced to their pins and
+                               not inside, and the SRAMs were taken as their pins
+routing                        passes, no router violation                            final-8
+netlist against RTL            equiv and rtl pass with ``scan_en`` at 0 (scan         final-8
+                               outputs not compared); gatesim passes
+setup and hold                 open: -558.6 ps setup at SS, -20.7 ps hold at SS on    final-8
+                               12 window input ports; paths through the SRAMs are
+                               estimates (typical view only, derated by 10%), and
+                               the tiles are timed from their Liberty views
+block's Liberty                fails against the layout by up to 50.7 ps at SS,       own-checks-6,
+                               52.1 ps at TT and 53.0 ps at FF at ``trk_out[23]``;    own-checks-8
+                               at TT 24 arcs off, 18 of them ``scan_in`` minimum
+                               arcs timed by the layout only
+tile's Liberty                 passes against the tile's layout within 7.4 ps at SS,  own-checks-4
+                               6.7 ps at TT and 7.1 ps at FF
+LEF pins at the seam           pass, 256 bits in place                                own-checks-6
+seam timing                    passes at all three corners on views that fail the     own-checks-6
+                               model check (estimate)
+flat timing                    fails with the tiles' netlists and SPEFs: -570.2 ps    own-checks-8
+                               setup at SS, -19.1 ps hold at FF; the flow's SPEF
+                               leaves 2,497 drivers without parasitics, cause not
+                               traced
+static IR drop                 passes at 1.91% and 1.88% (estimate, see IR drop)      final-8
+=============================  =====================================================  ===========
+
+Not checked: the pin order file against the LEF, the views of the layout with the supply
+straps, timing with more than one SPEF, dynamic IR drop, current density and
+electromigration, and antenna rules, which the kit does not have.
