@@ -127,8 +127,10 @@ the first rule that it breaks:
 * the same (n, row) has not been accepted before in this crossing
   (else ``CNT_ROW_DUP``; the first copy stays).
 
-``ROW_OFFSET`` values from 26 to 31 act as 25. Software changes ``ROW_OFFSET`` only
-while ``CTRL.ENABLE`` is 0, since rows of crossings in flight may otherwise be dropped.
+``ROW_OFFSET`` values from 26 to 31 act as 25. A new ``ROW_OFFSET`` moves the windows of
+the crossings in flight at once, and their rows may then be dropped. Software therefore
+changes it only once ``CTRL.ENABLE`` has been 0 for two crossings, and never in the write
+that clears ``ENABLE``.
 
 Templates
 ---------
@@ -250,7 +252,7 @@ Software writes the 256-bit word into STAGE0 to STAGE7 and then writes COMMIT.
 * READ = 0: the staging word is written at ADDR of hypothesis HYP into both copies of
   the table. Each copy is written in the next cycle in which its fetch unit does not
   read, so template fetches always go first. A track fetched between the two writes may
-  see either version.
+  see either version (see Requests that meet).
 * READ = 1: the word at ADDR of hypothesis HYP in copy COPY (0 the north copy, 1 the south
   copy) is read into STAGE0 to STAGE7.
 
@@ -282,28 +284,242 @@ during every reset.
   accepts transfers once both resets have ended and the handshake is idle.
 
 After either reset ends, a transfer presented in the first cycle is accepted as soon as
-the readies rise, and is answered normally.
+the readies rise, and is answered normally. The exception is an AXI reset that meets a
+waiting commit (see Requests that meet).
 
 Requests that meet
 ------------------
 
-=====================================================  ===============================================
-case                                                   outcome
-=====================================================  ===============================================
-AW/W and AR presented together                         the write is served first
-a write and a read to the same register                served one at a time, in the order above
-COMMIT against a template fetch                        the fetch goes first, the write waits for a free cycle
-a track fetched between the two copies' writes         it sees the old or the new word
-a counter clear and an event in one cycle              the counter reads zero
-two kept records with one n                            cannot happen: n is counted by the block
-a row repeated within a crossing                       the first stays, the repeat is dropped and counted
-a row write and a read of one buffer entry             the read takes the old row (see below)
-a row outside its window                               dropped and counted, never a hang
-an AXI transfer during a core reset                    SLVERR for one already accepted, then not accepted
-a write to CTRL during a crossing                      records of that crossing's remainder are not kept
-=====================================================  ===============================================
+This section gives the outcome wherever two requests can meet on one register, address or
+resource, or says that their order is free. Cycles are those of ``clk`` unless ``axi_clk``
+is named.
 
-The first row of crossing c+2 can be written to the buffer entry that the tile reads for the
-last row of crossing c, in the same cycle. The window buffer's register file must then return
-the old row. The project's model of the macro does so, and the kit's views do not state it
-(Saale-TCL specification, section Window buffer).
+Register transfers
+~~~~~~~~~~~~~~~~~~
+
+The AXI4-Lite slave serves one transfer at a time, from its acceptance to the end of its
+response. It accepts a write only when AW and W are valid together, and then raises
+``s_axi_awready`` and ``s_axi_wready`` together for one cycle of ``axi_clk``. It raises
+``s_axi_arready`` for one cycle to accept a read. A ready rises in the cycle after the
+slave, idle, has seen the valids. A transfer is carried out in the core before it is
+answered.
+
++------------------------------------------+------------------------------------------------------+
+| case                                     | outcome                                              |
++==========================================+======================================================+
+| AW before W                              | The address waits with ``s_axi_awready`` low until W |
+|                                          | is valid. Both are then taken in one cycle.          |
++------------------------------------------+------------------------------------------------------+
+| W before AW                              | The same, with ``s_axi_wready`` low until AW is      |
+|                                          | valid.                                               |
++------------------------------------------+------------------------------------------------------+
+| a master that waits for AWREADY before   | Never served, since the slave waits for both valids. |
+| it presents W, or for WREADY before AW   | AXI4-Lite forbids such a master.                     |
++------------------------------------------+------------------------------------------------------+
+| AW, W and AR valid in the same idle      | The write is taken first, and the read after the     |
+| cycle                                    | write's response has been taken.                     |
++------------------------------------------+------------------------------------------------------+
+| AR valid, and AW without W               | The read is taken first.                             |
++------------------------------------------+------------------------------------------------------+
+| a read and a write to one register in    | Cannot happen. The second transfer is not accepted   |
+| flight together                          | until the first one's response has been taken and    |
+|                                          | the handshake between the clocks is idle, so the two |
+|                                          | are served in the order of acceptance.               |
++------------------------------------------+------------------------------------------------------+
+| a write, then a read of one register     | The read returns the written value in the writable   |
+|                                          | fields.                                              |
++------------------------------------------+------------------------------------------------------+
+| a read, then a write of one register     | The read returns the value before the write.         |
++------------------------------------------+------------------------------------------------------+
+| a write to a read-only register          | Ignored and answered OKAY.                           |
++------------------------------------------+------------------------------------------------------+
+| a clearing write and an event of one     | The counter reads zero afterwards.                   |
+| counter in one cycle                     |                                                      |
++------------------------------------------+------------------------------------------------------+
+| a read of COMMIT                         | ADDR, HYP, READ and COPY of the last COMMIT write    |
+|                                          | that was carried out.                                |
++------------------------------------------+------------------------------------------------------+
+
+Templates and fetches
+~~~~~~~~~~~~~~~~~~~~~
+
+Each template SRAM has one port, and in each cycle its fetch unit either grants one fetch or
+takes one template write or read-back. A COMMIT with READ = 0 reaches both fetch units in
+the same cycle. Each unit then writes its own copy in its first cycle without a fetch grant,
+into the SRAM of hypothesis HYP only and the whole 256-bit word at once. For a fetch granted
+in cycle F the SRAM is read on the edge that ends cycle F+1, and for a write taken in cycle
+M it is written on the edge that ends M+1, where F is never M. Tracks n with n mod 8 from 0
+to 3 are fetched from the north copy, and those from 4 to 7 from the south copy.
+
++------------------------------------------+------------------------------------------------------+
+| case                                     | outcome                                              |
++==========================================+======================================================+
+| a fetch and a commit on one address of   | A fetch granted before the write's cycle reads the   |
+| one copy                                 | old word, and every fetch granted after it the new   |
+|                                          | one. No fetch sees part of a word.                   |
++------------------------------------------+------------------------------------------------------+
+| a track fetched between the two copies'  | It gets the word that its own copy held when its     |
+| writes                                   | fetch was granted: the new word once that copy has   |
+|                                          | been written, the old one before. Tracks of one      |
+|                                          | crossing can therefore get both versions, across the |
+|                                          | two copies and within one copy.                      |
++------------------------------------------+------------------------------------------------------+
+| the other hypotheses of the address      | Unchanged, so a track's templates of the other       |
+|                                          | hypotheses are not affected.                         |
++------------------------------------------+------------------------------------------------------+
+| a track whose template is already in its | It is fitted with the word that it was fetched with. |
+| tile                                     | Up to three templates a tile are buffered.           |
++------------------------------------------+------------------------------------------------------+
+| fetches after the COMMIT response        | They read the new word from both copies, since the   |
+|                                          | response waits for both writes.                      |
++------------------------------------------+------------------------------------------------------+
+| a read-back and a fetch                  | The read-back takes the next cycle without a fetch.  |
+|                                          | STAGE0 to STAGE7 hold the copy's word before the     |
+|                                          | COMMIT is answered.                                  |
++------------------------------------------+------------------------------------------------------+
+| two commits                              | Served one after the other, as register transfers    |
+|                                          | are.                                                 |
++------------------------------------------+------------------------------------------------------+
+
+A commit waits in each unit for a cycle without a fetch, so how long it takes depends on the
+fetch load. At the load of the Saale-TCL specification, section Rates, each unit has 5 such
+cycles in a crossing.
+
+Window buffer
+~~~~~~~~~~~~~
+
+The first row of crossing c+2 can reach a tile for the buffer entry that the tile reads for
+the last row of crossing c, in the same cycle. The read then takes the row of c, and the fit
+of c's track is unchanged. The project's model of the register file returns the old row on
+that edge, and the kit's views do not state what the macro returns (Saale-TCL specification,
+section Window buffer).
+
++------------------------------------------+------------------------------------------------------+
+| case                                     | outcome                                              |
++==========================================+======================================================+
+| a row write and a read of one buffer     | The read takes the old row, which is the one of      |
+| entry in one cycle                       | crossing c.                                          |
++------------------------------------------+------------------------------------------------------+
+| a row of one (n, row) accepted twice in  | Cannot happen. The repeat is dropped and counted in  |
+| a crossing                               | ``CNT_ROW_DUP``, and the first copy stays.           |
++------------------------------------------+------------------------------------------------------+
+| a row and the close of its bank in one   | The row is applied first, then the close.            |
+| cycle                                    |                                                      |
++------------------------------------------+------------------------------------------------------+
+
+Resets during a transfer
+~~~~~~~~~~~~~~~~~~~~~~~~
+
++------------------------------------------+------------------------------------------------------+
+| case                                     | outcome                                              |
++==========================================+======================================================+
+| a core reset while a write is accepted   | Answered SLVERR once the AXI side sees the core in   |
+| and not yet answered                     | reset, unless the core's answer has reached the AXI  |
+|                                          | side first, which then answers with it. The write    |
+|                                          | may have been carried out. A COMMIT may have written |
+|                                          | no copy, one or both, and must be written again.     |
++------------------------------------------+------------------------------------------------------+
+| a core reset while a read is accepted    | Answered SLVERR with read data zero, unless the      |
+| and not yet answered                     | core's answer has reached the AXI side first.        |
++------------------------------------------+------------------------------------------------------+
+| a transfer presented during a core reset | Accepted once the core is out of reset and the       |
+|                                          | handshake is idle, and then served normally. One     |
+|                                          | presented as the reset is asserted can still be      |
+|                                          | accepted, and is answered SLVERR.                    |
++------------------------------------------+------------------------------------------------------+
+| an AXI reset while a transfer is         | No response, since the AXI outputs drop to 0. If the |
+| accepted and not yet answered            | core has taken the request, it carries it out (a     |
+|                                          | COMMIT writes both copies) and its answer is         |
+|                                          | dropped.                                             |
++------------------------------------------+------------------------------------------------------+
+| an AXI reset while a COMMIT still waits  | The first transfer accepted after the AXI reset      |
+| for a cycle without a fetch              | while the commit still waits is not carried out. It  |
+|                                          | is answered with the commit's answer (OKAY, read     |
+|                                          | data zero) once the commit has finished.             |
++------------------------------------------+------------------------------------------------------+
+| both resets                              | The block starts as after a core reset, and a        |
+|                                          | transfer in flight gets no response. Transfers are   |
+|                                          | accepted once both resets have ended and the         |
+|                                          | handshake is idle.                                   |
++------------------------------------------+------------------------------------------------------+
+
+After its own reset the AXI side takes the handshake as idle while the core's answer is low,
+and during a commit the answer stays low until both copies have been written. Software
+therefore makes its first transfer after an AXI reset a read of STATUS and ignores its data
+and response. Every transfer after that one is served normally.
+
+Selection and register writes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every write to CTRL stops selection in the core cycle after the write, whatever the value
+and also when the value is unchanged. The records in the bus register in that cycle and
+after it are not kept, up to the next crossing start. ENABLE and SECTOR are read at a
+crossing start only.
+
++------------------------------------------+------------------------------------------------------+
+| case                                     | outcome                                              |
++==========================================+======================================================+
+| SECTOR or ENABLE written in mid-crossing | Records kept before the write keep their numbers and |
+|                                          | leave as results. The rest of the crossing's records |
+|                                          | are neither kept nor counted. The next crossing is   |
+|                                          | kept, with the new SECTOR, if ENABLE is 1.           |
++------------------------------------------+------------------------------------------------------+
+| a CTRL write that stops selection in the | That crossing is not kept, and the next one is.      |
+| first cycle of a crossing                |                                                      |
++------------------------------------------+------------------------------------------------------+
+| rows of a crossing cut short by a CTRL   | The crossing stays kept and its window stays open.   |
+| write                                    | Rows of its kept tracks are accepted. Well-formed    |
+|                                          | rows for numbers that were not kept are accepted     |
+|                                          | too, and never used.                                 |
++------------------------------------------+------------------------------------------------------+
+| ROW_OFFSET written while crossings are   | Their windows move at once, so their rows may be     |
+| in flight                                | dropped and counted in ``CNT_ROW_WINDOW`` (see       |
+|                                          | Window of a crossing).                               |
++------------------------------------------+------------------------------------------------------+
+| a core reset in mid-crossing             | Selection stops, and every record, row and result    |
+|                                          | still inside the block is lost. Selection starts     |
+|                                          | again at the first crossing start after a write of   |
+|                                          | CTRL with ENABLE = 1.                                |
++------------------------------------------+------------------------------------------------------+
+
+Records, rows and results
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
++------------------------------------------+------------------------------------------------------+
+| case                                     | outcome                                              |
++==========================================+======================================================+
+| kept records beyond the 40th of a        | The first 40 in bus order (cycle, then lane 0 to 3)  |
+| crossing                                 | are kept. Every later one is dropped and counted in  |
+|                                          | ``CNT_RECORD_DROP``, several in one cycle each.      |
+|                                          | Records that are not kept (invalid, of another       |
+|                                          | sector, or with selection inactive) are not counted. |
++------------------------------------------+------------------------------------------------------+
+| a row with n from 40 to 63               | Dropped and counted in ``CNT_ROW_BAD``.              |
++------------------------------------------+------------------------------------------------------+
+| rows of an older crossing                | Dropped and counted in ``CNT_ROW_WINDOW``, since     |
+|                                          | only rows of the crossing whose window is open are   |
+|                                          | accepted and windows never overlap. They never reach |
+|                                          | a tile.                                              |
++------------------------------------------+------------------------------------------------------+
+| rows of the crossing 32 crossings older  | Taken for the open crossing, since crossing numbers  |
+|                                          | are compared on their five bits.                     |
++------------------------------------------+------------------------------------------------------+
+| rows of a crossing that is not kept      | Dropped and counted in ``CNT_ROW_WINDOW``.           |
++------------------------------------------+------------------------------------------------------+
+| a tile bank that already holds a newer   | The tile's tracks of the older crossing in that bank |
+| crossing                                 | that have not started are lost.                      |
++------------------------------------------+------------------------------------------------------+
+| two kept records with one n              | Cannot happen, since n is counted by the block.      |
++------------------------------------------+------------------------------------------------------+
+| results of two tiles in one cycle        | Both leave in that cycle, the first from the round-  |
+|                                          | robin pointer on lane 0 and the second on lane 1.    |
+|                                          | Lane 1 carries a result only in a cycle in which     |
+|                                          | lane 0 does. The order between tiles is free, and    |
+|                                          | ``CNT_RESULT`` counts both.                          |
++------------------------------------------+------------------------------------------------------+
+| results of more than two tiles in one    | Two leave and the others wait. The pointer moves     |
+| cycle                                    | past the last grant, so eight waiting tiles are      |
+|                                          | drained in 4 cycles.                                 |
++------------------------------------------+------------------------------------------------------+
+| two results of one tile                  | Never in one cycle. They keep the tile's order.      |
++------------------------------------------+------------------------------------------------------+
