@@ -3,16 +3,16 @@ Saale-TCL chip integration
 
 The chip links the tracks of six φ sectors with six copies of the block ``saale_tcl``, one
 copy a sector, placed side by side in one row. The block is a tall column with a 5:1 outline
-and its long side north-south, so the row is six columns wide and one column high. The track
+and its long side north-south, so the row is six die widths wide and one die tall. The track
 bus runs through the row from west to east and passes one register in every copy. Everything
 else is a copy's own: its window rows on the north edge, its results, its AXI4-Lite port, its
 clocks, resets and scan ports on the south edge, and its supply from the bumps above it.
 
 What the block does at its ports is given in the Saale-TCL interface and how it is built in
 the Saale-TCL specification. This note gives what the chip must provide around the copies and
-what the hand-off views have been checked for. Figures name the run that made them (see the
-table of runs in the record Runs). The block is not signed off, and the hand-off views described here are those
-of block-route-8.
+what the hand-off views have been checked for. Figures name the run that made them, as listed
+in the record Runs. The block is not signed off, and the hand-off views described here are
+those of block-route-8.
 
 Placement
 ---------
@@ -43,7 +43,7 @@ copy    ``trk_in``                                     ``trk_out``
 ======  =============================================  ============================================
 
 A copy does not know its place. Software gives each copy its sector in ``CTRL.SECTOR``
-(Saale-TCL interface, Registers), and the chip's AXI4-Lite interconnect gives each copy an
+(Saale-TCL interface, section Registers), and the chip's AXI4-Lite interconnect gives each copy an
 address range of its own, since every copy decodes the same 8-bit offsets.
 
 Each copy sees the bus one cycle after its west neighbour, so a crossing starts k cycles later
@@ -60,9 +60,10 @@ edge        pins    signals
 ==========  ======  ===========================================================================
 west        256     ``trk_in``, y = 1.104 to 17.36 um, even bits on M4 and odd bits on M6
 east        256     ``trk_out``, the same layers and offsets as ``trk_in``
-north       520     ``win_valid``, ``win_data``, above the tile column
-south       334     results, AXI4-Lite, ``clk`` (x = 90.636 um), ``rst_n``, ``axi_clk``,
-                    ``axi_rst_n``, ``scan_en``, ``test_mode``, scan chains, all on M5
+north       520     ``win_valid``, ``win_data``, on M5 and M7 above the tile column
+south       334     results, AXI4-Lite and scan chains on M5 and M7, and ``clk``
+                    (x = 90.636 um), ``rst_n``, ``axi_clk``, ``axi_rst_n``, ``scan_en`` and
+                    ``test_mode`` on M5
 ==========  ======  ===========================================================================
 
 The positions are those of the hand-off views of the 149.04 um outline and will move with the
@@ -125,8 +126,8 @@ FF         328.1 ps        79.6 ps
 These slacks are estimates from an abstract. The model check of the same views
 (``scripts/check_model.py``) fails at the track bus outputs: the slow view gives
 ``trk_out[23]`` 96.8 ps of setup slack where the layout gives 46.0 ps, both with zero port
-delays, so the view is 50.7 ps optimistic, against a limit of 10 ps or 3% (own-checks-6, and 52.1 ps at
-typical in own-checks-8). That error is about as large as the seam's setup margin at SS, so
+delays, so the view is 50.7 ps optimistic against a limit of 10 ps or 3% (own-checks-6, and
+52.1 ps at typical in own-checks-8). That error is about as large as the seam's setup margin at SS, so
 the seam is not shown to hold until the views pass the model check. The check also assumes
 equal clock arrival at both copies, which the chip must provide.
 
@@ -213,9 +214,10 @@ At power-up:
 6. Software writes ``CTRL`` once with ``SECTOR``, ``ROW_OFFSET`` and ``ENABLE`` = 1. The copy
    keeps records from the next crossing start on.
 
-A copy can be reset on its own at any time without disturbing the bus to its east. An AXI
-reset alone while a commit is waiting for its SRAM slots must be avoided, because the first
-transfer after it can then be lost (Saale-TCL interface, section Requests that meet).
+A copy can be reset on its own at any time without disturbing the bus to its east. After an
+AXI reset, software's first transfer to the copy is a read of STATUS whose result it ignores,
+because an AXI reset that meets a commit still waiting for its SRAM slots loses the next
+transfer (Saale-TCL interface, section Requests that meet).
 
 Supply
 ------
@@ -238,9 +240,9 @@ parallel straps on M8 and M9 beside the grid's straps, joined by vias at every c
 net, which brought the block's drop under its limit (final-8). The LEF of the hand-off views,
 written from block-route-8 before the straps were added, shows the grid's M9 straps as the
 pins. Whether the parallel M9 straps become pins is seen only once the views of final-8 are
-written. M8 and M9 are obstructed over the whole die, so the
-chip routes no signal and no supply of its own over the block, and every copy is fed only
-through its own M9 pins.
+written. Every layer from M1 to M9 is obstructed over the whole die, so the chip routes no
+signal and no supply of its own over the block, and every copy is fed only through its own M9
+pins.
 
 IR drop
 ~~~~~~~
@@ -256,10 +258,10 @@ tile     1.0%   0.72%, 0.73%                     tile-route-8
 block    2.0%   1.91%, 1.88%                     final-8
 =======  =====  ===============================  ==================
 
-The block's figure is the sign-off's static analysis at the workload's power (150.7 mW at TT,
-of which 118.5 mW in the eight tiles and four SRAMs, final-8), with ideal supplies at the bump
-points. It is an estimate: the power of the template SRAMs is only what their typical Liberty
-view states, and each tile counts with the 11.4 mW of its own run. The 3% does not include any
+Both figures are the sign-off's static analysis at the workload's power with ideal supplies at
+the feed points: 11.4 mW for the tile and 150.7 mW for the block at TT, of which 118.5 mW in
+the eight tiles and four SRAMs. Both are estimates, since the power of the window buffer and of
+the template SRAMs is only what their typical Liberty views state. The 3% does not include any
 drop in the chip's bumps, redistribution layer or package, which comes on top.
 
 Bump array
@@ -277,8 +279,8 @@ origin, because the block has been checked only against it:
 * Up the whole height of the die: 15 ``VDD`` rows (30 bumps, 90 points) and 14 ``VSS`` rows
   (28 bumps, 84 points) on the 745.2 um outline.
 
-The chip's bump pitch must therefore repeat with the copy pitch W, not with a regular pitch
-across the row. The array will be redrawn for the 168.696 x 843.48 um outline, and the block's
+The chip's bump array must therefore repeat with the copy pitch W rather than with a pitch of
+its own across the row. The array will be redrawn for the 168.696 x 843.48 um outline, and the block's
 IR run must then be repeated against the new array.
 
 Hand-off views
