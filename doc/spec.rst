@@ -103,15 +103,35 @@ Saale-TCL interface, section Window of a crossing), the first row of crossing c+
 the pins 26 cycles after the last cycle of the window of c, and it takes the same path to the
 buffer as the rows of c. The latency recount below gives the last read of c 28 cycles after
 that cycle in the worst order after an idle tile, and a tile at full load carries up to 2
-more cycles from crossing to crossing (the testbench measures 46 against the table's 44). The
-bank is then reused on the edge of its last read. The testbench's runs on RTL cd4d448
-(bench-13) saw the first row of c+2 written to the entry of c's last read, in that read's
-cycle, 174 times in 8 of the 12 runs, and never a read after such a write. The results are
-right because the register file returns the old word on that edge, as the project's model of
-the macro does. The kit's views do not state what the macro returns, and with a model that
-returns the new word the same RTL fails 8 of the 12 runs. The bank therefore has no cycle of
-margin, and this is open: either the macro's read-before-write is confirmed at integration,
-or the tile must finish a bank's reads a cycle before the first row of c+2 can arrive.
+more cycles from crossing to crossing (the testbench measures 46 against the table's 44), so
+a bank is reused on the edge of its last read. The testbench's runs on RTL cd4d448
+(bench-13) saw the first row of c+2 meet c's last read on one entry 174 times in 8 of the
+12 runs, and never a read after such a write. The kit's views do not state what the register
+file returns in that case, and with a model that returns the new word that RTL fails those
+8 runs.
+
+The buffer therefore never writes the entry that it reads in the same cycle. It has a holding
+register for one row (address and word) beside the register file's write port:
+
+* A row whose entry is read in its arrival cycle goes into the holding register.
+* In every cycle the held row is written first, unless its entry is read in that cycle. The
+  arriving row is written only if the port is free and its entry is not read, and otherwise
+  it is held.
+* The presence bit is set on arrival as before, whether the row is written or held.
+
+No read can meet a write, since the port compares the read address before every write. A
+fit reads entries 5 slot to 5 slot + 4 in consecutive cycles and the next fit starts at
+5 slot', so no entry is read in two consecutive cycles, and a held row that meets the read in
+one cycle is written in the next. When a held and an arriving row both wait, at most one of
+them meets the read, so one of them is written and the holding register never needs a second
+place. Two rows for the same entry are the one exception, and then the arriving row replaces
+the held one because it is the later write. A row that arrives in cycle t is therefore written
+on the edge of t, t+1 or t+2, and on t+2 only if its entry is not read there. The first read
+of its own crossing comes on the edge of t+2 at the earliest (presence register, then read
+enable register), so every read finds its row without forwarding, and the read path is
+unchanged. No row is written earlier than on its arrival edge, so no read of c comes after
+the write of a row of c+2 to its entry. The hold adds no cycle to any order, and the latency
+recount is unchanged.
 
 Template buffer
 ~~~~~~~~~~~~~~~

@@ -74,6 +74,7 @@ module saale_tile
 
   saale_win_ram u_win_ram (
     .clk           (clk),
+    .rst_n         (rst_n),
     .write_enable  (write_enable),
     .write_address (write_address),
     .write_data    (win_data),
