@@ -220,8 +220,8 @@ crossing leaves at the pins by T + 48.
 Registers
 ---------
 
-AXI4-Lite, 32-bit data, byte addresses. Every transfer is answered. A write needs all
-four strobes. An address with bits [1:0] not zero, an unmapped address, or a write with
+AXI4-Lite, 32-bit data, byte addresses. Every transfer is answered, except one that an AXI
+reset cuts (see Resets). A write needs all four strobes. An address with bits [1:0] not zero, an unmapped address, or a write with
 fewer strobes is answered with SLVERR and changes nothing; a read then returns zero.
 Writes to read-only registers are ignored and answered OKAY.
 
@@ -276,7 +276,7 @@ during every reset.
   all its outputs to 0. The core keeps running, and an operation that the core side has
   already started (a commit writing both copies) is completed, with its answer dropped.
 * During a core reset the AXI side answers every transfer that it has already accepted
-  with SLVERR (read data zero), and then keeps ``s_axi_awready``, ``s_axi_wready`` and
+  with SLVERR (read data zero), unless the core's answer has reached it first, and then keeps ``s_axi_awready``, ``s_axi_wready`` and
   ``s_axi_arready`` low until the core is out of reset and the handshake between the
   clocks is idle. A commit that a core reset interrupted may have written one copy only
   and must be written again.
@@ -330,11 +330,6 @@ answered.
 |                                          | fields.                                              |
 +------------------------------------------+------------------------------------------------------+
 | a read, then a write of one register     | The read returns the value before the write.         |
-+------------------------------------------+------------------------------------------------------+
-| a write to a read-only register          | Ignored and answered OKAY.                           |
-+------------------------------------------+------------------------------------------------------+
-| a clearing write and an event of one     | The counter reads zero afterwards.                   |
-| counter in one cycle                     |                                                      |
 +------------------------------------------+------------------------------------------------------+
 | a read of COMMIT                         | ADDR, HYP, READ and COPY of the last COMMIT write    |
 |                                          | that was carried out.                                |
@@ -399,9 +394,6 @@ section Window buffer).
 +==========================================+======================================================+
 | a row write and a read of one buffer     | The read takes the old row, which is the one of      |
 | entry in one cycle                       | crossing c.                                          |
-+------------------------------------------+------------------------------------------------------+
-| a row of one (n, row) accepted twice in  | Cannot happen. The repeat is dropped and counted in  |
-| a crossing                               | ``CNT_ROW_DUP``, and the first copy stays.           |
 +------------------------------------------+------------------------------------------------------+
 | a row and the close of its bank in one   | The row is applied first, then the close.            |
 | cycle                                    |                                                      |
@@ -488,13 +480,11 @@ Records, rows and results
 +------------------------------------------+------------------------------------------------------+
 | case                                     | outcome                                              |
 +==========================================+======================================================+
-| kept records beyond the 40th of a        | The first 40 in bus order (cycle, then lane 0 to 3)  |
-| crossing                                 | are kept. Every later one is dropped and counted in  |
-|                                          | ``CNT_RECORD_DROP``, several in one cycle each.      |
-|                                          | Records that are not kept (invalid, of another       |
-|                                          | sector, or with selection inactive) are not counted. |
-+------------------------------------------+------------------------------------------------------+
-| a row with n from 40 to 63               | Dropped and counted in ``CNT_ROW_BAD``.              |
+| kept records beyond the 40th of a        | Dropped and counted in ``CNT_RECORD_DROP`` (see      |
+| crossing                                 | Selection), several in one cycle each. The records   |
+|                                          | before them keep their numbers. Records that are not |
+|                                          | kept (invalid, of another sector, or with selection  |
+|                                          | inactive) are not counted.                           |
 +------------------------------------------+------------------------------------------------------+
 | rows of an older crossing                | Dropped and counted in ``CNT_ROW_WINDOW``, since     |
 |                                          | only rows of the crossing whose window is open are   |
@@ -504,16 +494,14 @@ Records, rows and results
 | rows of the crossing 32 crossings older  | Taken for the open crossing, since crossing numbers  |
 |                                          | are compared on their five bits.                     |
 +------------------------------------------+------------------------------------------------------+
-| rows of a crossing that is not kept      | Dropped and counted in ``CNT_ROW_WINDOW``.           |
-+------------------------------------------+------------------------------------------------------+
 | a tile bank that already holds a newer   | The tile's tracks of the older crossing in that bank |
 | crossing                                 | that have not started are lost.                      |
 +------------------------------------------+------------------------------------------------------+
 | two kept records with one n              | Cannot happen, since n is counted by the block.      |
 +------------------------------------------+------------------------------------------------------+
-| results of two tiles in one cycle        | Both leave in that cycle, the first from the round-  |
-|                                          | robin pointer on lane 0 and the second on lane 1.    |
-|                                          | Lane 1 carries a result only in a cycle in which     |
+| results of two tiles in one cycle        | Both leave in that cycle, the first from the         |
+|                                          | round-robin pointer on lane 0 and the second on lane |
+|                                          | 1. Lane 1 carries a result only in a cycle in which  |
 |                                          | lane 0 does. The order between tiles is free, and    |
 |                                          | ``CNT_RESULT`` counts both.                          |
 +------------------------------------------+------------------------------------------------------+
