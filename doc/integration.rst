@@ -319,8 +319,8 @@ The hand-off falls short of a full set in three places:
   pins. It is not the block's sign-off constraint. The constraints of the two modes are the
   block's function and shift SDCs, which the sign-off reads (sdc, constrained and exceptions
   pass on final-8).
-* The four template SRAMs have no layout in the kit, and the GDS holds them only as their
-  abstracts.
+* The kit gives the template SRAM only as a LEF and a typical Liberty view, so the GDS holds
+  no layout for the four SRAMs, and drc and lvs took them as their LEF pins.
 
 What was checked
 ~~~~~~~~~~~~~~~~
