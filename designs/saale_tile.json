@@ -63,7 +63,10 @@
    "+test=commit",
    "+test=lost"
   ],
-  "timescale": "1ns/1ps"
+  "timescale": "1ns/1ps",
+  "defines": [
+   "FAKEREGFILE_64X64_CHECK"
+  ]
  },
  "spec": "doc/interface.rst",
  "model": "model/saale_model.py",

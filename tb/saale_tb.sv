@@ -122,6 +122,16 @@ module saale_tb;
   endfunction
 
   task automatic finish_bench();
+`ifdef FAKEREGFILE_64X64_CHECK
+    $display("%s: %0d window buffers checked, %0d reads, %0d of them on the edge of a write to their entry",
+             test_name, fakeregfile_64x64_check::copies, fakeregfile_64x64_check::reads,
+             fakeregfile_64x64_check::collisions);
+    if (fakeregfile_64x64_check::copies != NUM_TILES)
+      fail($sformatf("collision check in %0d window buffers", fakeregfile_64x64_check::copies));
+    errors += fakeregfile_64x64_check::collisions;
+`else
+    fail("window buffer collision check not built (FAKEREGFILE_64X64_CHECK)");
+`endif
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors in %s", errors, test_name);
     $finish;
@@ -1411,7 +1421,11 @@ module saale_tb;
     ev_reset.push_back(1);
     repeat (CORE_RESET_CYCLES + 4) @(negedge clk);
     fork
-      begin @(negedge clk); rst_n = 1'b1; reset_release = cycle; ev_done[0] = cycle + RESET_SETTLE; core_in_reset = 0; end
+      begin @(negedge clk); rst_n = 1'b1; reset_release = cycle; ev_done[0] = cycle + RESET_SETTLE; core_in_reset = 0;
+`ifdef FAKEREGFILE_64X64_CHECK
+        fakeregfile_64x64_check::judge = 1;
+`endif
+      end
       begin @(negedge axi_clk); axi_rst_n = 1'b1; end
     join
     wait_cycles(8);
