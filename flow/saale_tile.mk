@@ -40,7 +40,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
-export PLACE_PINS_ARGS = -exclude top:* -exclude bottom:* -exclude left:*
+# Every pin stands where the committed pin file puts it (scripts/tile_pins.py),
+# so that a tile built on new RTL keeps the pins that the block was placed on.
+export IO_CONSTRAINTS = $(PROJECT_ROOT)/flow/saale_tile_pins.tcl
 
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/tile_macros.tcl
 export MACRO_ROWS_HALO_X = 1

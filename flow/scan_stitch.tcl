@@ -5,6 +5,13 @@
 # chain can pass from one clock to the next. There a lockup latch on the
 # earlier clock holds the last bit for half a cycle. SDFH launches from QN, so
 # every stage inverts, which the pattern generator has to know.
+# The flow skips its placement without IOs when every pin is fixed, as the
+# tile's are from its pin file, and the chains need the cells placed.
+if {[all_pins_placed]} {
+  global_placement -skip_io -density [place_density_with_lb_addon] \
+    -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
+}
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]

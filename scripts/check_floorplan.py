@@ -24,7 +24,7 @@ LEVELS = {
         "settings": "flow/saale_tcl.mk",
         "floorplan": "build/saale_tcl/results/asap7/saale_tcl/base/2_floorplan.odb",
         "placed": "build/saale_tcl/placed.odb",
-        "utilisation": (0.52, 0.03),
+        "utilisation": (0.52, 0.01),
         "max_layer": "M7",
         "pin_layers": {"M4", "M5", "M6", "M7"},
         "placer_layers": {"IO_PLACER_H": {"M4", "M6"}, "IO_PLACER_V": {"M5", "M7"}},
@@ -98,18 +98,10 @@ def area(box, dbu):
 
 
 def utilisation(block, dbu):
+    """Every instance over the core, tiles and macros included, as the floorplan tool counts it."""
     core = area(block.getCoreArea(), dbu)
-    cells = 0.0
-    tiles = 0.0
-    for inst in block.getInsts():
-        box = inst.getBBox()
-        if inst.getMaster().isFiller():
-            continue
-        if inst.getMaster().getName() == TILE_MASTER:
-            tiles += area(box, dbu)
-        else:
-            cells += area(box, dbu)
-    return cells / (core - tiles)
+    used = sum(area(inst.getBBox(), dbu) for inst in block.getInsts() if not inst.getMaster().isFiller())
+    return used / core
 
 
 def check_settings(check, target, settings):
@@ -231,6 +223,66 @@ def check_pins(check, block, level, target):
         check.expect(edge == wanted, f"pin {name} is on the {edge} edge, not {wanted}")
 
 
+def read_pin_file(path):
+    """Pin name to (layer, x, y) in um, from the tile's generated pin file."""
+    pins = {}
+    pattern = re.compile(r"^place_pin -pin_name (\S+) -layer (\S+) -location \{([\d.]+) ([\d.]+)\}")
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("#") or not line.strip():
+                continue
+            match = pattern.match(line)
+            if not match:
+                raise ValueError(f"unparsed line in {path}: {line.strip()}")
+            name = match.group(1).replace("\\", "")
+            pins[name] = (match.group(2), float(match.group(3)), float(match.group(4)))
+    if not pins:
+        raise ValueError(f"no pins in {path}")
+    return pins
+
+
+def check_pin_file(check, shapes_of, path, dbu, where):
+    """Every pin at the layer and centre that the pin file gives, within 1 nm."""
+    wanted = read_pin_file(path)
+    moved = []
+    for name, (layer, x, y) in wanted.items():
+        boxes = shapes_of(name)
+        if not boxes:
+            moved.append(f"{name} missing")
+            continue
+        box = boxes[0]
+        centre = ((box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu)
+        if box.getTechLayer().getName() != layer or abs(centre[0] - x) > 0.001 or abs(centre[1] - y) > 0.001:
+            moved.append(f"{name} at {box.getTechLayer().getName()} {centre[0]:.3f} {centre[1]:.3f}, "
+                         f"file {layer} {x:.3f} {y:.3f}")
+    extra = [name for name in shapes_of(None) if name not in wanted]
+    check.expect(not moved, f"{len(moved)} {where} pins away from {path}, e.g. {moved[:2]}")
+    check.expect(not extra, f"{len(extra)} {where} pins not in {path}, e.g. {extra[:2]}")
+    print(f"  {where} pins: {len(wanted) - len(moved)} of {len(wanted)} where {path} puts them")
+
+
+def tile_pin_shapes(block):
+    """Shapes of the tile's own signal pins in its database, by name."""
+    def shapes_of(name):
+        if name is None:
+            return [bterm.getName() for bterm in block.getBTerms() if bterm.getSigType() not in ("POWER", "GROUND")]
+        bterm = block.findBTerm(name)
+        return list(pin_shapes(bterm)) if bterm else []
+    return shapes_of
+
+
+def master_pin_shapes(master):
+    """Shapes of a tile master's signal pins in the block's library, by name."""
+    def shapes_of(name):
+        if name is None:
+            return [mterm.getName() for mterm in master.getMTerms() if mterm.getSigType() not in ("POWER", "GROUND")]
+        mterm = master.findMTerm(name)
+        if not mterm:
+            return []
+        return [box for mpin in mterm.getMPins() for box in mpin.getGeometry()]
+    return shapes_of
+
+
 def through_buffers(net):
     """The net itself and the nets behind the buffers, delay cells, inverters and lockup latches that it feeds."""
     nets = [net]
@@ -300,6 +352,12 @@ def run(arguments):
     if arguments.level == "top":
         check_tile_column(check, block, dbu)
     check_pins(check, block, arguments.level, target)
+    if arguments.level == "tile":
+        check_pin_file(check, tile_pin_shapes(block), arguments.pin_file, dbu, "tile")
+    else:
+        master = block.getDb().findMaster(TILE_MASTER)
+        if check.expect(master, "no tile master in the block"):
+            check_pin_file(check, master_pin_shapes(master), arguments.pin_file, dbu, "tile master")
     check_scan(check, block, target)
 
     print(f"  utilisation {start_utilisation:.1%} at the floorplan, {placed_utilisation:.1%} placed")
@@ -330,6 +388,7 @@ def main():
     parser.add_argument("--settings")
     parser.add_argument("--floorplan")
     parser.add_argument("--placed")
+    parser.add_argument("--pin-file", default="flow/saale_tile_pins.tcl")
     arguments = parser.parse_args()
     for key in ("settings", "floorplan", "placed"):
         if getattr(arguments, key) is None:
