@@ -206,6 +206,14 @@ bench-17  ab94ef6  40                     46                RTL df1bb00, both le
                                                             found while four fits wait; all pass, block
                                                             mutant 103 killed: tile 29/30 and 18/20, block
                                                             29/30 and 19/20 (Mutants, bench-17)
+bench-18  bc684e6  40                     46                RTL 033e2c6, both levels, old and new word: the
+                                                            window buffer's collision check fires 174 times
+                                                            in 8 of the 12 runs, which fail; with the new
+                                                            word they also send wrong results (Window buffer
+                                                            collisions)
+bench-19  bc684e6  40                     46                RTL 67b44db (row held beside the write port),
+                                                            both levels, old and new word: all 12 pass, no
+                                                            collision (Window buffer collisions)
 ========  =======  =====================  ================  =============================================
 
 CI, ``.ci/run`` on a clean clone of commit 6be3174 with an empty HOME: 19 minutes 25 s
