@@ -25,8 +25,18 @@ if {$routed} {
 
 write_timing_model -library_name saale_tile_$corner $views/saale_tile_$corner.lib
 source $::env(PROJECT_ROOT)/flow/min_arcs.tcl
-write_output_arcs $views/saale_tile_$corner.lib
+if {$routed} {
+  set port_nets [file join $views saale_tile_${corner}_outputs.spef]
+  write_output_nets $::env(ABSTRACT_SPEF) $port_nets
+  set refresh [list read_spef $port_nets]
+} else {
+  set refresh {estimate_parasitics -placement}
+}
+write_output_arcs $views/saale_tile_$corner.lib $refresh
 write_input_constraints $views/saale_tile_$corner.lib
+if {$routed} {
+  file delete $port_nets
+}
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/saale_tile.lef
 }

@@ -1,7 +1,6 @@
 # BLOCK VIEWS FOR CHIP INTEGRATION
-# One corner a session, as for the tile. The block's function-mode SDC is
-# read and its port drivers are then taken off, since write_timing_model
-# would count the driving cell into every arc.
+# One corner a session, as for the tile, in function mode and without port
+# drivers (constraints/saale_tcl.views.sdc).
 set corner $::env(VIEWS_CORNER)
 set views $::env(VIEWS_DIR)
 
@@ -13,8 +12,7 @@ read_db $::env(VIEWS_ODB)
 set routed [expr {$::env(VIEWS_SPEF) ne ""}]
 set ::clock_tree_built $routed
 set sdc_mode func
-source $::env(PROJECT_ROOT)/constraints/saale_tcl.sdc
-set_drive 0 [all_inputs]
+source $::env(PROJECT_ROOT)/constraints/saale_tcl.views.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {$routed} {
   read_spef $::env(VIEWS_SPEF)
@@ -23,9 +21,35 @@ if {$routed} {
 }
 
 write_timing_model -library_name saale_tcl_$corner $views/saale_tcl_$corner.lib
+
+# OUTPUT ARCS AND INPUT CONSTRAINTS
 source $::env(PROJECT_ROOT)/flow/min_arcs.tcl
-write_output_arcs $views/saale_tcl_$corner.lib
+if {$routed} {
+  set port_nets [file join $views saale_tcl_${corner}_outputs.spef]
+  write_output_nets $::env(VIEWS_SPEF) $port_nets
+  set refresh [list read_spef $port_nets]
+} else {
+  set refresh {estimate_parasitics -placement}
+}
+write_output_arcs $views/saale_tcl_$corner.lib $refresh
 write_input_constraints $views/saale_tcl_$corner.lib
+
+# SCAN PORTS IN SHIFT MODE
+# Function mode holds scan_en at 0 and makes the scan inputs' setup and the
+# paths to the scan outputs false, so the scan ports' arcs are measured
+# again with scan_en at 1 and those exceptions taken off. test_mode stays at
+# 0, as in the shift mode of the views SDC. No arc depends on the period.
+set_case_analysis 1 [get_ports scan_en]
+unset_path_exceptions -setup -from [get_ports scan_in*]
+unset_path_exceptions -to [get_ports scan_out*]
+set scan_outputs [get_ports scan_out*]
+if {[write_output_arcs $views/saale_tcl_$corner.lib $refresh $scan_outputs] != [llength $scan_outputs]} {
+  error "block views: a scan output has no path in shift mode"
+}
+write_input_constraints $views/saale_tcl_$corner.lib [get_ports scan_in*]
+if {$routed} {
+  file delete $port_nets
+}
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/saale_tcl.lef

@@ -9,12 +9,24 @@ proc arc_table {name loads values} {
   return "        $name\(template_1\) \{\n          index_1(\"[join $loads {, }]\");\n          values(\"[join $values {,}]\");\n        \}\n"
 }
 
+# The header, name map and ports of a SPEF, with every net that reaches an
+# output port, for write_output_arcs to read again at each load.
+proc write_output_nets {spef path} {
+  exec awk {
+    /^\*D_NET/ { net = 1; block = ""; keep = 0 }
+    !net { print; next }
+    { block = block $0 "\n" }
+    /^\*P / && $3 == "O" { keep = 1 }
+    /^\*END/ { if (keep) printf "%s\n", block; net = 0 }
+  } $spef > $path
+}
+
 # Each output gets a longest-path and a shortest-path arc, measured at every
 # load of the index. The timer keeps only the first of two arcs with the same
-# pins and condition, so both carry conditions on the test controls, which
-# hold in every mode (function: both 0, shift: both 1). The timer then takes
-# the larger arc for setup and the smaller for hold.
-proc write_output_arcs {library} {
+# pins and condition, so the longest carries a condition on test_mode and the
+# shortest one on scan_en, which together hold for any setting of the two.
+# The timer then takes the larger arc for setup and the smaller for hold.
+proc write_output_arcs {library refresh {outputs {}}} {
   set stream [open $library r]
   set text [read $stream]
   close $stream
@@ -25,10 +37,17 @@ proc write_output_arcs {library} {
   set loads [lmap load [split $loads ,] {string trim $load}]
 
   # ARRIVALS AND SLEWS
-  set outputs [all_outputs]
+  # The timer keeps a net's reduced parasitics from its first delay
+  # calculation and ignores a later set_load on the port: the arrival then
+  # stays put at small loads and loses the wire's delay at large ones. The
+  # refresh script rebuilds the output nets' parasitics after each load.
+  if {$outputs eq ""} {
+    set outputs [all_outputs]
+  }
   set arcs [dict create]
   foreach load $loads {
     set_load $load $outputs
+    uplevel #0 $refresh
     foreach port $outputs {
       set name [get_full_name $port]
       foreach delay {max min} {
@@ -46,6 +65,9 @@ proc write_output_arcs {library} {
   }
 
   # TIMING GROUPS
+  # Each output's capacitance goes to 0: the tables are indexed by the load
+  # outside the level, and its own wire is inside them. The reader adds a
+  # pin's capacitance to the load, which would count that wire twice.
   set count 0
   foreach port $outputs {
     set name [get_full_name $port]
@@ -53,6 +75,13 @@ proc write_output_arcs {library} {
     if {$start < 0} {
       error "write_output_arcs: no pin $name in $library"
     }
+    set next [string first "    pin(\"" $text [expr {$start + 1}]]
+    set capacitance [string first "      capacitance : " $text $start]
+    if {$capacitance < 0 || ($next >= 0 && $capacitance > $next)} {
+      error "write_output_arcs: no capacitance for $name in $library"
+    }
+    set line_end [string first ";" $text $capacitance]
+    set text "[string range $text 0 [expr {$capacitance - 1}]]      capacitance : 0.0000[string range $text $line_end end]"
     set timing [string first "      timing() \{" $text $start]
     set close [string first "\n      \}\n" $text $timing]
     set next [string first "    pin(\"" $text [expr {$start + 1}]]
@@ -69,7 +98,7 @@ proc write_output_arcs {library} {
       continue
     }
     set groups ""
-    foreach {delay conditions} {max {"!test_mode" "test_mode"} min {"!test_mode & !scan_en" "test_mode & scan_en"}} {
+    foreach {delay conditions} {max {"!test_mode" "test_mode"} min {"!scan_en" "scan_en"}} {
       foreach condition $conditions {
         append groups "      timing() \{\n        related_pin : \"$related\";\n        timing_type : rising_edge;\n"
         append groups "        when : \"$condition\";\n"
@@ -89,30 +118,51 @@ proc write_output_arcs {library} {
   close $stream
   utl::report "Output arcs from the layout on $count outputs of $library"
   set_load 5.0 $outputs
+  uplevel #0 $refresh
+  return $count
 }
 
 # Each input's setup and hold constraints become what the layout needs
 # without uncertainty: the capture period less the slack and the arrival
 # that the SDC gives the port for setup, that arrival less the slack for hold.
-proc write_input_constraints {library} {
+# A check that the model lacks and the layout times gets a group of its own,
+# as the scan inputs' setup, which is false in function mode.
+proc write_input_constraints {library {ports {}}} {
   set stream [open $library r]
   set text [read $stream]
   close $stream
 
   set_clock_uncertainty 0 [all_clocks]
+  if {$ports eq ""} {
+    set ports [all_inputs -no_clocks]
+  }
 
   set count 0
-  foreach port [all_inputs -no_clocks] {
+  set added 0
+  foreach port $ports {
     set name [get_full_name $port]
     set start [string first "pin(\"$name\") \{" $text]
     if {$start < 0} {
       continue
     }
-    set end [string first "\n    \}\n" $text $start]
     foreach {check delay} {setup_rising max hold_rising min} {
+      set end [string first "\n    \}\n" $text $start]
       set group [string first "timing_type : $check;" $text $start]
       if {$group < 0 || $group > $end} {
-        continue
+        set ends [find_timing_paths -from $port -path_delay $delay -group_path_count 1]
+        if {[llength $ends] == 0} {
+          continue
+        }
+        set clock [get_property [lindex $ends 0] endpoint_clock]
+        set related [get_full_name [lindex [get_property $clock sources] 0]]
+        set body "      timing() \{\n        related_pin : \"$related\";\n        timing_type : $check;\n"
+        foreach edge {rise fall} {
+          append body "        ${edge}_constraint(scalar) \{\n          values(\"none\");\n        \}\n"
+        }
+        append body "      \}\n"
+        set text "[string range $text 0 $end]$body[string range $text [expr {$end + 1}] end]"
+        set group [string first "timing_type : $check;" $text $start]
+        incr added
       }
       foreach edge {rise fall} {
         set ends [find_timing_paths -${edge}_from $port -path_delay $delay -group_path_count 1]
@@ -136,8 +186,11 @@ proc write_input_constraints {library} {
     }
   }
 
+  if {[string first {values("none")} $text] >= 0} {
+    error "write_input_constraints: a new check in $library lacks an edge on the layout"
+  }
   set stream [open $library w]
   puts -nonewline $stream $text
   close $stream
-  utl::report "Input constraints from the layout on $count edges of $library"
+  utl::report "Input constraints from the layout on $count edges of $library, $added checks added"
 }
