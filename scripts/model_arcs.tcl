@@ -1,13 +1,18 @@
-# Port timing of one level at one corner, from its layout or from its Liberty
-# model, for scripts/check_model.py. Every data port gets its worst setup and
-# hold slack with zero port delays, so the two sides compare arc for arc.
+# Port timing of one level at one corner and in one mode, from its layout or
+# from its Liberty model, for scripts/check_model.py. Every data port gets its
+# worst setup and hold slack with zero port delays, so the two sides compare
+# arc for arc.
 
 set side   $::env(MODEL_SIDE)
 set corner $::env(MODEL_CORNER)
 set level  $::env(MODEL_LEVEL)
 set out    $::env(MODEL_OUT)
+set load   $::env(MODEL_LOAD)
+set globs  $::env(MODEL_PORTS)
 
 # LAYOUT OR MODEL
+# Both sides get the same output load before the first delay calculation,
+# since the timer keeps a net's reduced parasitics from that calculation.
 if {$side eq "layout"} {
   foreach library $::env([string toupper $corner]_LIB_FILES) {
     read_liberty $library
@@ -16,7 +21,7 @@ if {$side eq "layout"} {
   set ::clock_tree_built [expr {$::env(MODEL_SPEF) ne ""}]
   set sdc_mode $::env(MODEL_SDC_MODE)
   source $::env(MODEL_SDC)
-  set_drive 0 [all_inputs]
+  set_load $load [all_outputs]
   source $::env(PLATFORM_DIR)/setRC.tcl
   if {$::clock_tree_built} {
     read_spef $::env(MODEL_SPEF)
@@ -31,36 +36,80 @@ if {$side eq "layout"} {
   set clocking [split [string trim [read $stream]] "\n"]
   close $stream
   foreach line $clocking {
-    if {[lindex $line 0] eq "clock"} {
-      create_clock -name [lindex $line 1] -period [lindex $line 2] [get_ports [lindex $line 1]]
+    lassign $line kind name value
+    if {$kind eq "clock"} {
+      create_clock -name $name -period $value [get_ports $name]
+    } elseif {$kind eq "case"} {
+      set_case_analysis $value [get_ports $name]
     }
   }
-  set_load 5.0 [all_outputs]
+  set_load $load [all_outputs]
 
   # With an ideal clock the timer would take the model's clock tree path off
   # every arc, as if the clock reached the level's registers at the edge.
   set_propagated_clock [all_clocks]
 }
 
+# PORTS OF THIS MODE
+proc port_names {ports globs} {
+  set names {}
+  foreach port $ports {
+    set name [get_full_name $port]
+    if {$globs eq ""} {
+      lappend names $name
+      continue
+    }
+    foreach glob $globs {
+      if {[string match $glob $name]} {
+        lappend names $name
+        break
+      }
+    }
+  }
+  return [lsort $names]
+}
+
 # ZERO PORT DELAYS
-# Each port keeps the clock that the level's SDC gives it, with no delay. The
-# level's budgets and uncertainty are taken off, and its derates stay, since
-# the model was written with them.
+# Each port keeps the clock that the level's SDC gives it, with no delay; a
+# port with only hold paths takes the clock of those. Ports held by case
+# analysis are held the same way on the model side. The level's budgets and
+# uncertainty are taken off, and its derates stay, since the model was
+# written with them.
+proc port_clock {ends} {
+  if {[llength $ends] == 0} {
+    return ""
+  }
+  return [get_full_name [get_property [lindex $ends 0] startpoint_clock]]
+}
+
 if {$side eq "layout"} {
   set clocking {}
   foreach clock [all_clocks] {
     lappend clocking [list clock [get_full_name $clock] [get_property $clock period]]
   }
   foreach port [all_inputs -no_clocks] {
-    set ends [find_timing_paths -from $port -path_delay max -group_path_count 1]
-    if {[llength $ends]} {
-      lappend clocking [list in [get_full_name $port] [get_full_name [get_property [lindex $ends 0] startpoint_clock]]]
+    set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+    if {$value in {0 1}} {
+      lappend clocking [list case [get_full_name $port] $value]
     }
   }
-  foreach port [all_outputs] {
-    set ends [find_timing_paths -to $port -path_delay max -group_path_count 1]
-    if {[llength $ends]} {
-      lappend clocking [list out [get_full_name $port] [get_full_name [get_property [lindex $ends 0] endpoint_clock]]]
+  foreach name [port_names [all_inputs -no_clocks] $globs] {
+    set port [get_ports $name]
+    set clock [port_clock [find_timing_paths -from $port -path_delay max -group_path_count 1]]
+    if {$clock eq ""} {
+      set clock [port_clock [find_timing_paths -from $port -path_delay min -group_path_count 1]]
+    }
+    if {$clock ne ""} {
+      lappend clocking [list in $name $clock]
+    }
+  }
+  foreach name [port_names [all_outputs] $globs] {
+    foreach delay {max min} {
+      set ends [find_timing_paths -to [get_ports $name] -path_delay $delay -group_path_count 1]
+      if {[llength $ends]} {
+        lappend clocking [list out $name [get_full_name [get_property [lindex $ends 0] endpoint_clock]]]
+        break
+      }
     }
   }
   set stream [open $::env(MODEL_CLOCKS) w]
@@ -79,17 +128,9 @@ foreach line $clocking {
 }
 
 # ARCS
-proc port_names {ports} {
-  set names {}
-  foreach port $ports {
-    lappend names [get_full_name $port]
-  }
-  return [lsort $names]
-}
-
 set stream [open $out w]
 puts $stream "period [get_property [lindex [all_clocks] 0] period]"
-foreach port [port_names [all_inputs -no_clocks]] {
+foreach port [port_names [all_inputs -no_clocks] $globs] {
   foreach delay {max min} {
     set ends [find_timing_paths -from [get_ports $port] -path_delay $delay -group_path_count 1]
     if {[llength $ends] == 0} {
@@ -99,7 +140,7 @@ foreach port [port_names [all_inputs -no_clocks]] {
     }
   }
 }
-foreach port [port_names [all_outputs]] {
+foreach port [port_names [all_outputs] $globs] {
   foreach delay {max min} {
     set ends [find_timing_paths -to [get_ports $port] -path_delay $delay -group_path_count 1]
     if {[llength $ends] == 0} {
