@@ -11,9 +11,11 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HO
   PROJECT_ROOT=$(CURDIR) NUM_CORES=$(NUM_CORES)
 TILE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/saale_tile.mk WORK_HOME=$(CURDIR)/build/saale_tile \
   SAALE_RTL=$(CURDIR)/build/saale_tile/rtl
-# With TOP_WINDOW_HOLD at 1 the window's tile registers stand beside their
-# tiles through global placement (flow/collect_pull.tcl, block-route-11).
-TOP_WINDOW_HOLD ?= 0
+# With TOP_WINDOW_HOLD at 1 every window stage is held through global
+# placement (flow/collect_pull.tcl): the input and middle registers above
+# tile 0, the check registers halfway down and the tile registers beside
+# their tiles' pins. At 0 only the result collection is held (block-route-8).
+TOP_WINDOW_HOLD ?= 1
 TOP  = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/saale_tcl.mk WORK_HOME=$(CURDIR)/build/saale_tcl \
   SAALE_RTL=$(CURDIR)/build/saale_tcl/rtl SAALE_WINDOW_HOLD=$(TOP_WINDOW_HOLD)
 
@@ -34,6 +36,23 @@ place: tile-place
 
 tile: tile-abstract
 
+# The RTL of the last commit that touched the given sources is checked out
+# under build/. A tree whose content is unchanged keeps its old times, so
+# that a commit that changes nothing synthesis reads (a simulation model,
+# say) reruns no stage, and a changed tree gets the present time, since a
+# synthesis run after the commit on older sources would look newer.
+archive_rtl = rm -rf $(1)/rtl.new && mkdir -p $(1)/rtl.new && \
+  git archive $$(git log -1 --format=%H -- $(2)) rtl | tar -x -C $(1)/rtl.new && \
+  git log -1 --format='%h %s' -- $(2) > $(1)/rtl.new/rtl/COMMIT && \
+  if [ -d $(1)/rtl ] && diff -rq -x COMMIT -x macros $(1)/rtl $(1)/rtl.new/rtl > /dev/null; then \
+    cp $(1)/rtl.new/rtl/COMMIT $(1)/rtl/COMMIT; \
+  else rm -rf $(1)/rtl && mv $(1)/rtl.new/rtl $(1)/rtl && find $(1)/rtl -type f -exec touch {} +; fi; rm -rf $(1)/rtl.new
+
+# With TOP_SYNTH at 0 the block keeps its synthesis: the tile is a black box
+# there, so a change inside the tile alone does not change the block's
+# netlist.
+TOP_SYNTH ?= 1
+
 # TILE
 # The hold buffers of the tile's inputs and scan paths crowded its east side.
 # The kit's delay cells (HB1xp67 to HB4xp67) give more delay a cell, so they
@@ -46,9 +65,7 @@ TILE_DONT_USE = $(filter-out *xp*_ASAP7*,$(DONT_USE)) *xp2_ASAP7* *xp25_ASAP7* *
 # only when that commit changes and not for a change in the block alone.
 TILE_SOURCES = rtl/saale_pkg.sv rtl/saale_clock_gate.sv rtl/saale_win_ram.sv rtl/saale_tile*.sv rtl/macros
 tile-synth:
-	rm -rf build/saale_tile/rtl && mkdir -p build/saale_tile
-	git archive $$(git log -1 --format=%H -- $(TILE_SOURCES)) rtl | tar -x -C build/saale_tile
-	git log -1 --format='%h %s' -- $(TILE_SOURCES) > build/saale_tile/rtl/COMMIT
+	$(call archive_rtl,build/saale_tile,$(TILE_SOURCES))
 	$(TILE) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
 
 tile-floorplan: tile-synth
@@ -137,10 +154,12 @@ tile-report:
 # archive keeps the commit's time on every file, so synthesis reruns only
 # when that commit changes.
 top-synth:
-	rm -rf build/saale_tcl/rtl && mkdir -p build/saale_tcl
-	git archive $$(git log -1 --format=%H -- rtl) rtl | tar -x -C build/saale_tcl
-	git log -1 --format='%h %s' -- rtl > build/saale_tcl/rtl/COMMIT
+ifeq ($(TOP_SYNTH),1)
+	$(call archive_rtl,build/saale_tcl,rtl)
 	$(TOP) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
+else
+	test -f $(TOP_RESULTS)/1_synth.odb
+endif
 
 top-floorplan: top-synth
 	test -f build/saale_tile/saale_tile_slow.lib || $(MAKE) tile-abstract
@@ -357,12 +376,27 @@ handoff: top-straps
 	cp $(TOP_FINAL)/6_final.gds $(HANDOFF)/saale_tcl.gds
 	cp $(TOP_FINAL)/6_final.spef $(HANDOFF)/saale_tcl.spef
 
+# The model check compares every data port in function mode (views mode at
+# the tile) and the scan ports in shift mode, at all three corners. An arc
+# that either side cannot time fails, except those listed here, which the
+# SDC leaves untimed: the test controls are held by case analysis in every
+# mode, the asynchronous resets' hold is false, and in the block's function
+# mode the scan inputs' setup and the scan outputs are false (shift mode
+# compares them).
+MODEL_SCAN = --mode shift 'scan_in*' 'scan_out*'
+MODEL_TILE_UNTIMED = --untimed views in scan_en '*' --untimed views in test_mode '*'
+MODEL_TOP_UNTIMED = --untimed func in scan_en '*' --untimed func in test_mode '*' \
+  --untimed func in rst_n min --untimed func in axi_rst_n min \
+  --untimed func in 'scan_in*' max --untimed func out 'scan_out*' '*'
+
 check-model:
 	$(PYTHON_EXE) scripts/check_model.py --level saale_tile --config flow/saale_tile.mk \
-	  --odb $(CHECK_TILE_ODB) --spef $(CHECK_TILE_SPEF) --sdc constraints/saale_tile.sdc \
+	  --odb $(CHECK_TILE_ODB) --spef $(CHECK_TILE_SPEF) --sdc constraints/saale_tile.views.sdc \
+	  --mode views $(MODEL_SCAN) $(MODEL_TILE_UNTIMED) \
 	  --lib 'build/saale_tile/saale_tile_{corner}.lib' --work build/checks/model_tile
 	$(PYTHON_EXE) scripts/check_model.py --level saale_tcl --config flow/saale_tcl.mk \
-	  --odb $(CHECK_TOP_ODB) --spef $(CHECK_TOP_SPEF) --sdc constraints/saale_tcl.sdc --sdc-mode func \
+	  --odb $(CHECK_TOP_ODB) --spef $(CHECK_TOP_SPEF) --sdc constraints/saale_tcl.views.sdc \
+	  --mode func $(MODEL_SCAN) $(MODEL_TOP_UNTIMED) \
 	  --lib '$(HANDOFF)/saale_tcl_{corner}.lib' --work build/checks/model_tcl
 
 check-abutment:

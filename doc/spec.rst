@@ -609,81 +609,78 @@ Floorplan
 Outline
 ~~~~~~~
 
-The tile column and the strip beside the SRAMs set the outline. At 58% utilization a tile
-is 88.56 x 77.76 um (288 rows), and eight tiles stacked with tile 0 in the north take
-622.08 um. The tiles stand flush with the west edge of the core and the template SRAMs flush
-with its east edge, pins west. Between the two columns a strip holds the fetch units, the
-record stores, the template output registers and their fan-out buffers, with the tiles' pins
-on its west side and the SRAMs' pins on its east side. Beside each SRAM pair it carries the
-set's 464 template trunks, the 256 write trunks to all four SRAMs and the 256 read-back wires
-of the set. At 19.1 um (outline 143.1 x 715.5 um) global routing kept 689 to 933 tracks of
-overflow there (block-route-3), so the strip is 25.06 um, and the block keeps 5:1 with its
-long side north-south at 149.04 x 745.2 um (2,760 sites by 2,760 rows), with the core inset
-by 1.08 um on every side. Each set's SRAM pair is centred on the span of its four tiles, set 0
-beside tiles 0 to 3 and set 1 beside tiles 4 to 7, so the whole 58.3 um beside the tiles is
-free above and below each pair.
+Utilization is counted as the floorplan tool counts it: the area of every instance over the
+core area. At the block that includes the eight tile macros and the four template SRAMs, as
+the tile's own figure includes its window buffer. A tile starts at 58% and the block at 52%,
+both at the floorplan, before timing repair. The outline follows from the frozen areas (see
+Outline from the frozen areas below) and from the arrangement of the tile column.
+
+The tiles stand in one column flush with the west edge of the core, tile 0 in the north, and
+the template SRAMs flush with its east edge, pins west. Between the two columns a strip holds
+the fetch units, the record stores, the template output registers and their fan-out buffers,
+with the tiles' pins on its west side and the SRAMs' pins on its east side. Beside each SRAM
+pair it carries the set's 464 template trunks, the 256 write trunks to all four SRAMs and the
+256 read-back wires of the set. Each set's SRAM pair is centred on the span of its four tiles,
+set 0 beside tiles 0 to 3 and set 1 beside tiles 4 to 7.
 
 The tiles stand on a 2.16 um grid, the least common multiple of the row height (0.27 um) and
 the M4 and M5 pitch (0.048 um), because the macro placer moves a macro onto the pin grid and
-would otherwise leave the tiles off the rows and unevenly spaced. The column leaves 120.96 um
-(448 rows) of the core's height for the two strips and the seven channels. We divided it by
-what each must hold:
+would otherwise leave the tiles off the rows and unevenly spaced. The column of eight tiles
+and seven channels of 8.64 um is 682.56 um tall. Of the core's width, the tiles take 88.56 um
+and the SRAM column 33.25 um, and the strip takes the rest. Of its height, the south strip
+keeps the 50.76 um that the track bus pins (16.4 um of M6 edge on each side, see Pins), the
+bus registers, selection, the result queues, the registers and the AXI slave need, and the
+north strip takes the rest:
 
-- The north strip holds the window input registers below their pins, 520 flops or about
-  190 um². At 9.72 um it has 861 um² over the tile column.
-- A channel holds the middle registers of the window rows that pass it, the repeaters of the
-  result wires and the tile's result relay (98 registers, see Window path). In the placement
-  of block-route-2 each channel took 60 to 95 um² of window registers. At 8.64 um a channel
-  has 765 um² of rows.
-- The south strip takes the remaining 50.76 um. The track bus pins need 16.4 um of M6 edge
-  on each side (see Pins). Selection with the bus registers, the result queues, the
-  registers and the AXI slave place about 1,100 um² of flops (block-route-2), and the strip
-  has 7,456 um².
+- The north strip holds the window's input and middle registers (1,040 flops) in its bottom
+  rows, just above tile 0, so that they are clocked with tile 0's registers. Their input
+  wires cross the strip from the pins.
+- A channel holds the check registers of the window rows whose halfway point lies nearest to
+  it (65 a stream).
+- The west part of the strip holds, beside each tile's pins, the tile registers of its window
+  row and its result relay (see Window path).
 
 ======================================  ====================================================
 item                                    size
 ======================================  ====================================================
-die                                     149.04 x 745.2 um (5:1)
-core                                    146.88 x 743.04 um, inset 1.08 um
-tile                                    88.56 x 77.76 um (288 rows), 58%
+die                                     168.696 x 843.48 um (5:1), 142,291 um²
+core                                    166.536 x 841.32 um, inset 1.08 um, 140,110 um²
+tile                                    88.56 x 77.76 um (288 rows), 58.3%
 tile column                             8 tiles and 7 channels, 682.56 um
-north strip                             9.72 um (36 rows)
+north strip                             108.0 um (400 rows)
 channels between tiles                  8.64 um (32 rows), at most 10 um
 south strip                             50.76 um (188 rows)
-strip between tiles and SRAMs           25.06 um
+strip between tiles and SRAMs           44.3 um
 SRAM column                             33.25 um
-block utilization at the floorplan      32.9% (block-route-4), target 52%
+block utilization at the floorplan      52.0% from the frozen areas
 ======================================  ====================================================
 
-The block's utilization follows from the outline and stays well under the starting target
-of 52%, because the 5:1 column of eight tiles at 58% and the strip that the template wiring
-needs fix the area outside the tiles.
+The first block was built at 149.04 x 745.2 um with a strip of 25.06 um (block-route-4 to
+final-11). By the count above it stood at 66.8%. Its template and window nets left the full
+strip and ran round the die edge (701 um of wire for a 172 um span), and it missed setup at SS
+by 559 ps after routing (final-8) while its placement estimate was within 20 ps.
 
 Outline from the frozen areas
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The RTL is frozen at commit df1bb00, the tile's sources at 2c8df48. At the floorplan the
-tile's cells and window buffer take 3,911 um² (58.3% of its 6,708 um² core), and the block's
-own cells and SRAMs 17,781 um² (32.9% of the 54,046 um² outside the tiles), both with their
-scan flops (block-route-4 and the CI run of commit bbe5df2).
+tile's cells and window buffer take 3,911 um², and the block's own cells and SRAMs 17,781 um²,
+both with their scan flops (block-route-4 and the CI run of commit bbe5df2). The block's
+instances then take 17,781 + 8 x 6,886.43 = 72,872 um².
 
-==========================  ===========================  ==================================
-level                       from the utilization target  as built
-==========================  ===========================  ==================================
-tile at 58%                 6,743 um² core, 88.8 x 78.0  88.56 x 77.76 um, 6,886 um² (58.3%)
-                            um at the same aspect
-block at 52%                34,194 um² outside the       149.04 x 745.2 um, 111,065 um²
-                            tiles, 89,286 um² of core,   (32.9%)
-                            134.9 x 674.6 um at 5:1,
-                            91,030 um²
-==========================  ===========================  ==================================
+==========  ==========================================  =========================================
+level       from the utilization target                 as built
+==========  ==========================================  =========================================
+tile, 58%   6,743 um² of core                           88.56 x 77.76 um, 6,708 um² of core
+                                                        (inset 0.54 um), 58.3%, die 6,886 um²
+block, 52%  140,139 um² of core, 5:1 with the 1.08 um   168.696 x 843.48 um (3,124 sites by 3,124
+            inset: 168.7 x 843.6 um, 142,300 um² of     rows), 140,110 um² of core, 52.0%
+            die
+==========  ==========================================  =========================================
 
-The tile keeps its outline, which lies within 0.3 points of its target. The block's target
-outline cannot be built. At 134.9 um the width leaves 10.9 um between the tiles and the SRAM
-column, less than the 19.1 um on which global routing did not converge (block-route-3), and
-674.6 um leaves 50.4 um of height for the two strips and the seven channels, where the
-track bus pins alone need 16.4 um. The width that the strip needs (25.06 um) sets the
-outline, and 5:1 then sets its height.
+The limits hold the die to 51% to 53% at the frozen areas, 139,600 to 145,100 um² for the block
+and 6,806 to 7,042 um² for the tile. The built width is rounded down to the site grid, and
+the height is five times the width.
 
 Pins
 ~~~~
@@ -701,7 +698,7 @@ west         256    ``trk_in``                                  in the south str
                                                                 128 on M6 at every other track,
                                                                 12.3 and 16.4 um of edge
 east         256    ``trk_out``                                 the same offsets and layers as west
-south        334    ``res`` 194, AXI 98, clocks 2, resets 2,    143.1 um on M5 and M7
+south        334    ``res`` 194, AXI 98, clocks 2, resets 2,    166.5 um on M5 and M7
                     scan 2 x 18 + 2
 ===========  =====  ==========================================  ====================================
 

@@ -278,6 +278,123 @@ if {$::env(SAALE_WINDOW_HOLD)} {
     utl::error FLW 9331 "Window tile registers: $placed held beside their tiles, $unplaced drive no tile pin; [expr {8 * 70}] expected."
   }
   utl::report "Window tile registers: $placed held beside the tiles' window pins"
+
+  # WINDOW INPUT, MIDDLE AND CHECK STAGES
+  # The input and middle registers stand in the bottom rows of the north
+  # strip, just above tile 0, stream by stream from west to east, so that
+  # they are clocked with tile 0's registers and not 100 um further up the
+  # trunk; their input wires cross the strip. Each stream's check registers
+  # stand halfway between the middle registers and the stream's tile pins,
+  # in the channel (or the north strip) nearest that height, so that no
+  # stage drives more than about half the column (block-route-11: a check
+  # register left in the north strip missed its tile register in tile 7 by
+  # 391.5 ps after routing).
+  proc window_stage {name} {
+    if {[regexp {^u_window\.(in|mid|row)_data\[(\d+)\]} $name -> stage bit]} {
+      return [list $stage [expr {$bit / 64}] [expr {$bit % 64}]]
+    } elseif {[regexp {^u_window\.(in|mid|row)_valid\[(\d+)\]} $name -> stage stream]} {
+      return [list $stage $stream 64]
+    } elseif {[regexp {^u_window\.g_check\[(\d+)\]\.row_(index|n)\[(\d+)\]} $name -> stream field bit]} {
+      # The check's row and track fields keep the names of their aliases.
+      return [list row $stream [expr {($field eq "index" ? 50 : 53) + $bit}]]
+    }
+    return ""
+  }
+  set stages {}
+  foreach inst [$block getInsts] {
+    regsub -all {\\} [$inst getName] {} plain
+    if {[[$inst getMaster] isSequential] && [set found [window_stage $plain]] ne ""} {
+      lassign $found stage stream bit
+      dict lappend stages $stage [list $stream $bit $inst]
+    }
+  }
+  foreach stage {in mid row} {
+    if {![dict exists $stages $stage] || [llength [dict get $stages $stage]] != 8 * 65} {
+      utl::error FLW 9332 "Window $stage stage: [expr {[dict exists $stages $stage] ? [llength [dict get $stages $stage]] : 0}] registers found, [expr {8 * 65}] expected."
+    }
+  }
+
+  # Free rows of the strips and channels, as row ranges west of the tiles' east edge
+  set tile_boxes [lsort -integer -decreasing -index 1 [lmap index [dict keys $tiles] {
+    set box [[dict get $tiles $index] getBBox]
+    list $index [$box yMin] [$box yMax] [$box xMin] [$box xMax]}]]
+  set column_left [lindex $tile_boxes 0 3]
+  set column_right [lindex $tile_boxes 0 4]
+  set north_bottom [lindex $tile_boxes 0 2]
+  set gaps [list [list $north_bottom [$core yMax]]]
+  for {set index 1} {$index < [llength $tile_boxes]} {incr index} {
+    lappend gaps [list [lindex $tile_boxes $index 2] [lindex $tile_boxes $index-1 1]]
+  }
+
+  # Registers of one stream fill whole rows from the given row upwards, in
+  # bit order from west to east, every second site pitch left free.
+  set flop_width [[[ord::get_db] findMaster SDFHx1_ASAP7_75t_L] getWidth]
+  set per_row [expr {($column_right - $column_left) / (2 * $flop_width)}]
+  proc hold_rows {members first_row left pitch per_row} {
+    upvar 1 core core row_height row_height
+    set members [lsort -integer -index 1 $members]
+    set index 0
+    foreach member $members {
+      set row [expr {$first_row + $index / $per_row}]
+      set x [expr {$left + ($index % $per_row) * $pitch}]
+      [lindex $member 2] setLocation $x [expr {[$core yMin] + $row * $row_height}]
+      [lindex $member 2] setPlacementStatus FIRM
+      incr index
+    }
+    return [expr {($index + $per_row - 1) / $per_row}]
+  }
+
+  set rows_used 0
+  set north_row [expr {($north_bottom - [$core yMin] + $row_height - 1) / $row_height + 1}]
+  foreach stage {in mid} {
+    foreach stream [lsort -integer [lsort -unique [lmap member [dict get $stages $stage] {lindex $member 0}]]] {
+      set members [lsearch -all -inline -index 0 [dict get $stages $stage] $stream]
+      incr rows_used [hold_rows $members [expr {$north_row + $rows_used}] $column_left [expr {2 * $flop_width}] $per_row]
+    }
+  }
+  utl::report "Window input and middle stages: [expr {2 * 8 * 65}] registers in $rows_used rows above tile 0"
+
+  set middle_y [expr {$north_bottom + $rows_used * $row_height / 2}]
+  set free_row {}
+  set index 0
+  foreach gap $gaps {
+    dict set free_row $index [expr {([lindex $gap 0] - [$core yMin] + $row_height - 1) / $row_height + 1}]
+    incr index
+  }
+  dict set free_row 0 [expr {$north_row + $rows_used + 1}]
+  foreach stream [lsort -integer [lsort -unique [lmap member [dict get $stages row] {lindex $member 0}]]] {
+    set tile [dict get $tiles $stream]
+    set pins {}
+    foreach iterm [$tile getITerms] {
+      if {[string match win_* [[$iterm getMTerm] getName]]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend pins $y
+      }
+    }
+    set pin_y [expr {([tcl::mathfunc::min {*}$pins] + [tcl::mathfunc::max {*}$pins]) / 2}]
+    set target [expr {($middle_y + $pin_y) / 2}]
+    set best ""
+    set index 0
+    foreach gap $gaps {
+      lassign $gap low high
+      set distance [expr {$target < $low ? $low - $target : ($target > $high ? $target - $high : 0)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set high [lindex $gaps $best 1]
+    set members [lsearch -all -inline -index 0 [dict get $stages row] $stream]
+    set first_row [dict get $free_row $best]
+    set rows [hold_rows $members $first_row $column_left [expr {2 * $flop_width}] $per_row]
+    dict set free_row $best [expr {$first_row + $rows + 1}]
+    if {[$core yMin] + ($first_row + $rows) * $row_height > $high} {
+      utl::error FLW 9333 "Window check stage of stream $stream does not fit its channel."
+    }
+    utl::report [format "Window check stage of stream %d: %d rows from y = %.1f um, halfway to its pins at %.1f um" \
+      $stream $rows [expr {double($first_row * $row_height + [$core yMin]) / $dbu}] [expr {double($pin_y) / $dbu}]]
+  }
 }
 
 # Chains follow the registers where they now stand.

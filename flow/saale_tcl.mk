@@ -54,23 +54,25 @@ export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
 export IO_CONSTRAINTS = $(PROJECT_ROOT)/flow/top_pins.tcl
 
-# The outline is set by the tile column and the strip beside the SRAMs. At
-# 143.1 um wide the 19.1 um strip carried each set's 464 template trunks, the
-# 256 write trunks and the 256 read-back wires, and global routing kept 689 to
-# 933 tracks of overflow there (block-route-3). At 149.04 um the strip is
-# 25.06 um, and 5:1 gives 745.2 um of height. Eight tiles of 88.56 x 77.76 um
-# (58% utilisation) take 622.08 um of the core's 743.04 um. Tiles stand on a
-# 2.16 um grid, the least common multiple of the row height and the M4 and
-# M5 pitch, since place_macro moves a macro onto the pin grid and would
-# otherwise leave the tiles off the rows and unevenly spaced. The seven
-# channels (8.64 um) hold the window rows' middle registers and each tile's
-# result relay. The north strip (9.72 um) holds the window input registers
-# under their pins. The south strip (50.76 um) holds the track bus pins, which
-# need 16.4 um of M6 edge, the bus registers, selection, the result queues,
-# the registers and the AXI slave.
-export DIE_AREA  = 0 0 149.04 745.2
-export CORE_AREA = 1.08 1.08 147.96 744.12
-export TOP_NORTH_STRIP = 9.72
+# The outline follows from the starting utilization of 52%, counted as the
+# floorplan tool counts it: every instance, tiles and SRAMs included, over
+# the core. The frozen areas (17,781 um2 of the block's own cells and SRAMs,
+# eight tiles of 6,886.43 um2) need 140,139 um2 of core, so at 5:1 with the
+# 1.08 um inset the die is 168.696 x 843.48 um (3,124 sites by 3,124 rows,
+# 52.0%). The tiles keep the heights that they had in the 745.2 um block.
+# They stand on a 2.16 um grid, the least common multiple of the row height
+# and the M4 and M5 pitch, since place_macro moves a macro onto the pin grid
+# and would otherwise leave the tiles off the rows and unevenly spaced. The
+# seven channels (8.64 um) hold the window rows' check registers. The extra
+# width goes to the strip between the tiles and the SRAMs (44.3 um), and the
+# extra height to the north strip (108.0 um), whose bottom rows hold the
+# window's input and middle registers beside tile 0. The south strip
+# (50.76 um) holds the track bus pins, which need 16.4 um of M6 edge, the
+# bus registers, selection, the result queues, the registers and the AXI
+# slave.
+export DIE_AREA  = 0 0 168.696 843.48
+export CORE_AREA = 1.08 1.08 167.616 842.4
+export TOP_NORTH_STRIP = 108.0
 export TOP_CHANNEL = 8.64
 
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/top_macros.tcl

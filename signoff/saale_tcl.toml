@@ -122,41 +122,311 @@ names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the block answers only OKAY (00) and SLVERR (10), so the low bit of each response is always 0 (Saale-TCL interface, Registers)"
 
 # Supply bumps. The chip's bump plan is not yet drawn, so the block is fed as
-# from an assumed array over it: bumps of 16 um, each rail's 50 um apart in y
-# in two columns, VDD and VSS rows 25 um apart, up the whole 745.2 um of the
-# die. A bump lands on the one M9 strap of its net under it, with three points
-# along the strap.
+# from an assumed array over it, which chip integration must meet: bumps of
+# 16 um, each rail's 50 um apart in y, VDD and VSS rows 25 um apart, from the
+# south edge up to the north edge of the 843.48 um die, in three column pairs
+# (two over the tiles and the strip, one over the SRAM column). A bump lands
+# on the M9 strap of its net under it, with three points along the strap.
+# The points are written by scripts/bump_array.py from the floorplan's grid.
 [power]
 sources.VDD = [
-  ["M9", 28.08, 14.00], ["M9", 28.08, 20.00], ["M9", 28.08, 26.00], ["M9", 88.08, 14.00], ["M9", 88.08, 20.00], ["M9", 88.08, 26.00],
-  ["M9", 28.08, 64.00], ["M9", 28.08, 70.00], ["M9", 28.08, 76.00], ["M9", 88.08, 64.00], ["M9", 88.08, 70.00], ["M9", 88.08, 76.00],
-  ["M9", 28.08, 114.00], ["M9", 28.08, 120.00], ["M9", 28.08, 126.00], ["M9", 88.08, 114.00], ["M9", 88.08, 120.00], ["M9", 88.08, 126.00],
-  ["M9", 28.08, 164.00], ["M9", 28.08, 170.00], ["M9", 28.08, 176.00], ["M9", 88.08, 164.00], ["M9", 88.08, 170.00], ["M9", 88.08, 176.00],
-  ["M9", 28.08, 214.00], ["M9", 28.08, 220.00], ["M9", 28.08, 226.00], ["M9", 88.08, 214.00], ["M9", 88.08, 220.00], ["M9", 88.08, 226.00],
-  ["M9", 28.08, 264.00], ["M9", 28.08, 270.00], ["M9", 28.08, 276.00], ["M9", 88.08, 264.00], ["M9", 88.08, 270.00], ["M9", 88.08, 276.00],
-  ["M9", 28.08, 314.00], ["M9", 28.08, 320.00], ["M9", 28.08, 326.00], ["M9", 88.08, 314.00], ["M9", 88.08, 320.00], ["M9", 88.08, 326.00],
-  ["M9", 28.08, 364.00], ["M9", 28.08, 370.00], ["M9", 28.08, 376.00], ["M9", 88.08, 364.00], ["M9", 88.08, 370.00], ["M9", 88.08, 376.00],
-  ["M9", 28.08, 414.00], ["M9", 28.08, 420.00], ["M9", 28.08, 426.00], ["M9", 88.08, 414.00], ["M9", 88.08, 420.00], ["M9", 88.08, 426.00],
-  ["M9", 28.08, 464.00], ["M9", 28.08, 470.00], ["M9", 28.08, 476.00], ["M9", 88.08, 464.00], ["M9", 88.08, 470.00], ["M9", 88.08, 476.00],
-  ["M9", 28.08, 514.00], ["M9", 28.08, 520.00], ["M9", 28.08, 526.00], ["M9", 88.08, 514.00], ["M9", 88.08, 520.00], ["M9", 88.08, 526.00],
-  ["M9", 28.08, 564.00], ["M9", 28.08, 570.00], ["M9", 28.08, 576.00], ["M9", 88.08, 564.00], ["M9", 88.08, 570.00], ["M9", 88.08, 576.00],
-  ["M9", 28.08, 614.00], ["M9", 28.08, 620.00], ["M9", 28.08, 626.00], ["M9", 88.08, 614.00], ["M9", 88.08, 620.00], ["M9", 88.08, 626.00],
-  ["M9", 28.08, 664.00], ["M9", 28.08, 670.00], ["M9", 28.08, 676.00], ["M9", 88.08, 664.00], ["M9", 88.08, 670.00], ["M9", 88.08, 676.00],
-  ["M9", 28.08, 714.00], ["M9", 28.08, 720.00], ["M9", 28.08, 726.00], ["M9", 88.08, 714.00], ["M9", 88.08, 720.00], ["M9", 88.08, 726.00],
+  ["M9", 28.080, 14.00],
+  ["M9", 28.080, 20.00],
+  ["M9", 28.080, 26.00],
+  ["M9", 88.080, 14.00],
+  ["M9", 88.080, 20.00],
+  ["M9", 88.080, 26.00],
+  ["M9", 148.080, 14.00],
+  ["M9", 148.080, 20.00],
+  ["M9", 148.080, 26.00],
+  ["M9", 28.080, 64.00],
+  ["M9", 28.080, 70.00],
+  ["M9", 28.080, 76.00],
+  ["M9", 88.080, 64.00],
+  ["M9", 88.080, 70.00],
+  ["M9", 88.080, 76.00],
+  ["M9", 148.080, 64.00],
+  ["M9", 148.080, 70.00],
+  ["M9", 148.080, 76.00],
+  ["M9", 28.080, 114.00],
+  ["M9", 28.080, 120.00],
+  ["M9", 28.080, 126.00],
+  ["M9", 88.080, 114.00],
+  ["M9", 88.080, 120.00],
+  ["M9", 88.080, 126.00],
+  ["M9", 148.080, 114.00],
+  ["M9", 148.080, 120.00],
+  ["M9", 148.080, 126.00],
+  ["M9", 28.080, 164.00],
+  ["M9", 28.080, 170.00],
+  ["M9", 28.080, 176.00],
+  ["M9", 88.080, 164.00],
+  ["M9", 88.080, 170.00],
+  ["M9", 88.080, 176.00],
+  ["M9", 148.080, 164.00],
+  ["M9", 148.080, 170.00],
+  ["M9", 148.080, 176.00],
+  ["M9", 28.080, 214.00],
+  ["M9", 28.080, 220.00],
+  ["M9", 28.080, 226.00],
+  ["M9", 88.080, 214.00],
+  ["M9", 88.080, 220.00],
+  ["M9", 88.080, 226.00],
+  ["M9", 148.080, 214.00],
+  ["M9", 148.080, 220.00],
+  ["M9", 148.080, 226.00],
+  ["M9", 28.080, 264.00],
+  ["M9", 28.080, 270.00],
+  ["M9", 28.080, 276.00],
+  ["M9", 88.080, 264.00],
+  ["M9", 88.080, 270.00],
+  ["M9", 88.080, 276.00],
+  ["M9", 148.080, 264.00],
+  ["M9", 148.080, 270.00],
+  ["M9", 148.080, 276.00],
+  ["M9", 28.080, 314.00],
+  ["M9", 28.080, 320.00],
+  ["M9", 28.080, 326.00],
+  ["M9", 88.080, 314.00],
+  ["M9", 88.080, 320.00],
+  ["M9", 88.080, 326.00],
+  ["M9", 148.080, 314.00],
+  ["M9", 148.080, 320.00],
+  ["M9", 148.080, 326.00],
+  ["M9", 28.080, 364.00],
+  ["M9", 28.080, 370.00],
+  ["M9", 28.080, 376.00],
+  ["M9", 88.080, 364.00],
+  ["M9", 88.080, 370.00],
+  ["M9", 88.080, 376.00],
+  ["M9", 148.080, 364.00],
+  ["M9", 148.080, 370.00],
+  ["M9", 148.080, 376.00],
+  ["M9", 28.080, 414.00],
+  ["M9", 28.080, 420.00],
+  ["M9", 28.080, 426.00],
+  ["M9", 88.080, 414.00],
+  ["M9", 88.080, 420.00],
+  ["M9", 88.080, 426.00],
+  ["M9", 148.080, 414.00],
+  ["M9", 148.080, 420.00],
+  ["M9", 148.080, 426.00],
+  ["M9", 28.080, 464.00],
+  ["M9", 28.080, 470.00],
+  ["M9", 28.080, 476.00],
+  ["M9", 88.080, 464.00],
+  ["M9", 88.080, 470.00],
+  ["M9", 88.080, 476.00],
+  ["M9", 148.080, 464.00],
+  ["M9", 148.080, 470.00],
+  ["M9", 148.080, 476.00],
+  ["M9", 28.080, 514.00],
+  ["M9", 28.080, 520.00],
+  ["M9", 28.080, 526.00],
+  ["M9", 88.080, 514.00],
+  ["M9", 88.080, 520.00],
+  ["M9", 88.080, 526.00],
+  ["M9", 148.080, 514.00],
+  ["M9", 148.080, 520.00],
+  ["M9", 148.080, 526.00],
+  ["M9", 28.080, 564.00],
+  ["M9", 28.080, 570.00],
+  ["M9", 28.080, 576.00],
+  ["M9", 88.080, 564.00],
+  ["M9", 88.080, 570.00],
+  ["M9", 88.080, 576.00],
+  ["M9", 148.080, 564.00],
+  ["M9", 148.080, 570.00],
+  ["M9", 148.080, 576.00],
+  ["M9", 28.080, 614.00],
+  ["M9", 28.080, 620.00],
+  ["M9", 28.080, 626.00],
+  ["M9", 88.080, 614.00],
+  ["M9", 88.080, 620.00],
+  ["M9", 88.080, 626.00],
+  ["M9", 148.080, 614.00],
+  ["M9", 148.080, 620.00],
+  ["M9", 148.080, 626.00],
+  ["M9", 28.080, 664.00],
+  ["M9", 28.080, 670.00],
+  ["M9", 28.080, 676.00],
+  ["M9", 88.080, 664.00],
+  ["M9", 88.080, 670.00],
+  ["M9", 88.080, 676.00],
+  ["M9", 148.080, 664.00],
+  ["M9", 148.080, 670.00],
+  ["M9", 148.080, 676.00],
+  ["M9", 28.080, 714.00],
+  ["M9", 28.080, 720.00],
+  ["M9", 28.080, 726.00],
+  ["M9", 88.080, 714.00],
+  ["M9", 88.080, 720.00],
+  ["M9", 88.080, 726.00],
+  ["M9", 148.080, 714.00],
+  ["M9", 148.080, 720.00],
+  ["M9", 148.080, 726.00],
+  ["M9", 28.080, 764.00],
+  ["M9", 28.080, 770.00],
+  ["M9", 28.080, 776.00],
+  ["M9", 88.080, 764.00],
+  ["M9", 88.080, 770.00],
+  ["M9", 88.080, 776.00],
+  ["M9", 148.080, 764.00],
+  ["M9", 148.080, 770.00],
+  ["M9", 148.080, 776.00],
+  ["M9", 28.080, 814.00],
+  ["M9", 28.080, 820.00],
+  ["M9", 28.080, 826.00],
+  ["M9", 88.080, 814.00],
+  ["M9", 88.080, 820.00],
+  ["M9", 88.080, 826.00],
+  ["M9", 148.080, 814.00],
+  ["M9", 148.080, 820.00],
+  ["M9", 148.080, 826.00],
 ]
 sources.VSS = [
-  ["M9", 46.08, 39.00], ["M9", 46.08, 45.00], ["M9", 46.08, 51.00], ["M9", 106.08, 39.00], ["M9", 106.08, 45.00], ["M9", 106.08, 51.00],
-  ["M9", 46.08, 89.00], ["M9", 46.08, 95.00], ["M9", 46.08, 101.00], ["M9", 106.08, 89.00], ["M9", 106.08, 95.00], ["M9", 106.08, 101.00],
-  ["M9", 46.08, 139.00], ["M9", 46.08, 145.00], ["M9", 46.08, 151.00], ["M9", 106.08, 139.00], ["M9", 106.08, 145.00], ["M9", 106.08, 151.00],
-  ["M9", 46.08, 189.00], ["M9", 46.08, 195.00], ["M9", 46.08, 201.00], ["M9", 106.08, 189.00], ["M9", 106.08, 195.00], ["M9", 106.08, 201.00],
-  ["M9", 46.08, 239.00], ["M9", 46.08, 245.00], ["M9", 46.08, 251.00], ["M9", 106.08, 239.00], ["M9", 106.08, 245.00], ["M9", 106.08, 251.00],
-  ["M9", 46.08, 289.00], ["M9", 46.08, 295.00], ["M9", 46.08, 301.00], ["M9", 106.08, 289.00], ["M9", 106.08, 295.00], ["M9", 106.08, 301.00],
-  ["M9", 46.08, 339.00], ["M9", 46.08, 345.00], ["M9", 46.08, 351.00], ["M9", 106.08, 339.00], ["M9", 106.08, 345.00], ["M9", 106.08, 351.00],
-  ["M9", 46.08, 389.00], ["M9", 46.08, 395.00], ["M9", 46.08, 401.00], ["M9", 106.08, 389.00], ["M9", 106.08, 395.00], ["M9", 106.08, 401.00],
-  ["M9", 46.08, 439.00], ["M9", 46.08, 445.00], ["M9", 46.08, 451.00], ["M9", 106.08, 439.00], ["M9", 106.08, 445.00], ["M9", 106.08, 451.00],
-  ["M9", 46.08, 489.00], ["M9", 46.08, 495.00], ["M9", 46.08, 501.00], ["M9", 106.08, 489.00], ["M9", 106.08, 495.00], ["M9", 106.08, 501.00],
-  ["M9", 46.08, 539.00], ["M9", 46.08, 545.00], ["M9", 46.08, 551.00], ["M9", 106.08, 539.00], ["M9", 106.08, 545.00], ["M9", 106.08, 551.00],
-  ["M9", 46.08, 589.00], ["M9", 46.08, 595.00], ["M9", 46.08, 601.00], ["M9", 106.08, 589.00], ["M9", 106.08, 595.00], ["M9", 106.08, 601.00],
-  ["M9", 46.08, 639.00], ["M9", 46.08, 645.00], ["M9", 46.08, 651.00], ["M9", 106.08, 639.00], ["M9", 106.08, 645.00], ["M9", 106.08, 651.00],
-  ["M9", 46.08, 689.00], ["M9", 46.08, 695.00], ["M9", 46.08, 701.00], ["M9", 106.08, 689.00], ["M9", 106.08, 695.00], ["M9", 106.08, 701.00],
+  ["M9", 46.080, 39.00],
+  ["M9", 46.080, 45.00],
+  ["M9", 46.080, 51.00],
+  ["M9", 106.080, 39.00],
+  ["M9", 106.080, 45.00],
+  ["M9", 106.080, 51.00],
+  ["M9", 146.080, 39.00],
+  ["M9", 146.080, 45.00],
+  ["M9", 146.080, 51.00],
+  ["M9", 46.080, 89.00],
+  ["M9", 46.080, 95.00],
+  ["M9", 46.080, 101.00],
+  ["M9", 106.080, 89.00],
+  ["M9", 106.080, 95.00],
+  ["M9", 106.080, 101.00],
+  ["M9", 146.080, 89.00],
+  ["M9", 146.080, 95.00],
+  ["M9", 146.080, 101.00],
+  ["M9", 46.080, 139.00],
+  ["M9", 46.080, 145.00],
+  ["M9", 46.080, 151.00],
+  ["M9", 106.080, 139.00],
+  ["M9", 106.080, 145.00],
+  ["M9", 106.080, 151.00],
+  ["M9", 146.080, 139.00],
+  ["M9", 146.080, 145.00],
+  ["M9", 146.080, 151.00],
+  ["M9", 46.080, 189.00],
+  ["M9", 46.080, 195.00],
+  ["M9", 46.080, 201.00],
+  ["M9", 106.080, 189.00],
+  ["M9", 106.080, 195.00],
+  ["M9", 106.080, 201.00],
+  ["M9", 146.080, 189.00],
+  ["M9", 146.080, 195.00],
+  ["M9", 146.080, 201.00],
+  ["M9", 46.080, 239.00],
+  ["M9", 46.080, 245.00],
+  ["M9", 46.080, 251.00],
+  ["M9", 106.080, 239.00],
+  ["M9", 106.080, 245.00],
+  ["M9", 106.080, 251.00],
+  ["M9", 146.080, 239.00],
+  ["M9", 146.080, 245.00],
+  ["M9", 146.080, 251.00],
+  ["M9", 46.080, 289.00],
+  ["M9", 46.080, 295.00],
+  ["M9", 46.080, 301.00],
+  ["M9", 106.080, 289.00],
+  ["M9", 106.080, 295.00],
+  ["M9", 106.080, 301.00],
+  ["M9", 146.080, 289.00],
+  ["M9", 146.080, 295.00],
+  ["M9", 146.080, 301.00],
+  ["M9", 46.080, 339.00],
+  ["M9", 46.080, 345.00],
+  ["M9", 46.080, 351.00],
+  ["M9", 106.080, 339.00],
+  ["M9", 106.080, 345.00],
+  ["M9", 106.080, 351.00],
+  ["M9", 146.080, 339.00],
+  ["M9", 146.080, 345.00],
+  ["M9", 146.080, 351.00],
+  ["M9", 46.080, 389.00],
+  ["M9", 46.080, 395.00],
+  ["M9", 46.080, 401.00],
+  ["M9", 106.080, 389.00],
+  ["M9", 106.080, 395.00],
+  ["M9", 106.080, 401.00],
+  ["M9", 146.080, 389.00],
+  ["M9", 146.080, 395.00],
+  ["M9", 146.080, 401.00],
+  ["M9", 46.080, 439.00],
+  ["M9", 46.080, 445.00],
+  ["M9", 46.080, 451.00],
+  ["M9", 106.080, 439.00],
+  ["M9", 106.080, 445.00],
+  ["M9", 106.080, 451.00],
+  ["M9", 146.080, 439.00],
+  ["M9", 146.080, 445.00],
+  ["M9", 146.080, 451.00],
+  ["M9", 46.080, 489.00],
+  ["M9", 46.080, 495.00],
+  ["M9", 46.080, 501.00],
+  ["M9", 106.080, 489.00],
+  ["M9", 106.080, 495.00],
+  ["M9", 106.080, 501.00],
+  ["M9", 146.080, 489.00],
+  ["M9", 146.080, 495.00],
+  ["M9", 146.080, 501.00],
+  ["M9", 46.080, 539.00],
+  ["M9", 46.080, 545.00],
+  ["M9", 46.080, 551.00],
+  ["M9", 106.080, 539.00],
+  ["M9", 106.080, 545.00],
+  ["M9", 106.080, 551.00],
+  ["M9", 146.080, 539.00],
+  ["M9", 146.080, 545.00],
+  ["M9", 146.080, 551.00],
+  ["M9", 46.080, 589.00],
+  ["M9", 46.080, 595.00],
+  ["M9", 46.080, 601.00],
+  ["M9", 106.080, 589.00],
+  ["M9", 106.080, 595.00],
+  ["M9", 106.080, 601.00],
+  ["M9", 146.080, 589.00],
+  ["M9", 146.080, 595.00],
+  ["M9", 146.080, 601.00],
+  ["M9", 46.080, 639.00],
+  ["M9", 46.080, 645.00],
+  ["M9", 46.080, 651.00],
+  ["M9", 106.080, 639.00],
+  ["M9", 106.080, 645.00],
+  ["M9", 106.080, 651.00],
+  ["M9", 146.080, 639.00],
+  ["M9", 146.080, 645.00],
+  ["M9", 146.080, 651.00],
+  ["M9", 46.080, 689.00],
+  ["M9", 46.080, 695.00],
+  ["M9", 46.080, 701.00],
+  ["M9", 106.080, 689.00],
+  ["M9", 106.080, 695.00],
+  ["M9", 106.080, 701.00],
+  ["M9", 146.080, 689.00],
+  ["M9", 146.080, 695.00],
+  ["M9", 146.080, 701.00],
+  ["M9", 46.080, 739.00],
+  ["M9", 46.080, 745.00],
+  ["M9", 46.080, 751.00],
+  ["M9", 106.080, 739.00],
+  ["M9", 106.080, 745.00],
+  ["M9", 106.080, 751.00],
+  ["M9", 146.080, 739.00],
+  ["M9", 146.080, 745.00],
+  ["M9", 146.080, 751.00],
+  ["M9", 46.080, 789.00],
+  ["M9", 46.080, 795.00],
+  ["M9", 46.080, 801.00],
+  ["M9", 106.080, 789.00],
+  ["M9", 106.080, 795.00],
+  ["M9", 106.080, 801.00],
+  ["M9", 146.080, 789.00],
+  ["M9", 146.080, 795.00],
+  ["M9", 146.080, 801.00],
 ]
