@@ -383,17 +383,23 @@ cycles in a crossing.
 Window buffer
 ~~~~~~~~~~~~~
 
-The first row of crossing c+2 can reach a tile for the buffer entry that the tile reads for
-the last row of crossing c, in the same cycle. The read then takes the row of c, and the fit
-of c's track is unchanged. The project's model of the register file returns the old row on
-that edge, and the kit's views do not state what the macro returns (Saale-TCL specification,
-section Window buffer).
+The buffer never writes the entry that it reads in the same cycle (Saale-TCL specification,
+section Window buffer). The first row of crossing c+2 can reach a tile for the entry that
+the tile reads for the last row of crossing c, in the same cycle. Such a row is held beside
+the register file's write port and written in a later cycle. A row that arrives in cycle t
+is written on the edge of t, t+1 or t+2, and on t+2 only if its entry is not read there. The
+first read of its own crossing comes on the edge of t+2 at the earliest, so every read finds
+its row written.
 
 +------------------------------------------+------------------------------------------------------+
 | case                                     | outcome                                              |
 +==========================================+======================================================+
-| a row write and a read of one buffer     | The read takes the old row, which is the one of      |
-| entry in one cycle                       | crossing c.                                          |
+| a row write and a read of one buffer     | They never meet. The read takes the row of crossing  |
+| entry in one cycle                       | c, and the row of c+2 is written one or two cycles   |
+|                                          | later, before its own first read. The outcome does   |
+|                                          | not depend on what the register file returns for a   |
+|                                          | read and a write of one entry on one edge, which the |
+|                                          | kit's views do not state.                            |
 +------------------------------------------+------------------------------------------------------+
 | a row and the close of its bank in one   | The row is applied first, then the close.            |
 | cycle                                    |                                                      |
