@@ -28,8 +28,8 @@ outline                        W               row of six copies    state
 149.04 x 745.2 um              149.04 um       894.24 x 745.2 um    as built (block-route-8,
                                                                     final-8) and in the hand-off
                                                                     views
-168.696 x 843.48 um            168.696 um      1,012.176 x          planned, no layout yet
-                                               843.48 um
+168.696 x 843.48 um            168.696 um      1,012.176 x          placed only, not routed, no
+                                               843.48 um            views yet
 =============================  ==============  ===================  ===============================
 
 The chip's copies are numbered from the west:
@@ -127,9 +127,12 @@ These slacks are estimates from an abstract. The model check of the same views
 (``scripts/check_model.py``) fails at the track bus outputs: the slow view gives
 ``trk_out[23]`` 96.8 ps of setup slack where the layout gives 46.0 ps, both with zero port
 delays, so the view is 50.7 ps optimistic against a limit of 10 ps or 3% (own-checks-6, and
-52.1 ps at typical in own-checks-8). That error is about as large as the seam's setup margin at SS, so
-the seam is not shown to hold until the views pass the model check. The check also assumes
-equal clock arrival at both copies, which the chip must provide.
+52.1 ps at typical in own-checks-8). That error is about as large as the seam's setup margin
+at SS, so the seam is not shown to hold until the views pass the model check. The error lay
+in the view writer, which measured every load of an output's table with the parasitics that
+the timer had reduced for the first load only. The writer has since been changed, and the
+block's views have not been written again with it. The check also assumes equal clock
+arrival at both copies, which the chip must provide.
 
 The final views are written from the block's final database by ``make handoff``, and
 ``make check-model`` and ``make check-abutment`` then run on them at all three corners. That
@@ -267,21 +270,33 @@ drop in the chip's bumps, redistribution layer or package, which comes on top.
 Bump array
 ~~~~~~~~~~
 
-The block's IR run assumes bumps directly over the block. The bump array is an assumption
-that chip integration must meet for every copy, at the same place relative to the copy's
-origin, because the block has been checked only against it:
+The block's IR runs assume bumps directly over the block, as the block's sign-off
+configuration gives them (its power sources). The Saale-TCL specification, section Power,
+gives the split of the drop between the levels and the feed points of the tiles, but not the
+bumps. The bump array is an assumption that chip integration must meet for every copy, at the
+same place relative to the copy's origin, because the block is checked only against it.
+
+For the 168.696 x 843.48 um outline the array is:
 
 * Bumps of 16 um, each landing on the M9 strap of its net below it, which it touches at three
   points 6 um apart along the strap.
-* ``VDD`` bumps in two columns at x = 28.08 and 88.08 um, in rows 50 um apart from y = 20 um.
-* ``VSS`` bumps in two columns at x = 46.08 and 106.08 um, in rows 50 um apart from y = 45 um,
-  so that ``VDD`` and ``VSS`` rows alternate 25 um apart.
-* Up the whole height of the die: 15 ``VDD`` rows (30 bumps, 90 points) and 14 ``VSS`` rows
-  (28 bumps, 84 points) on the 745.2 um outline.
+* ``VDD`` rows 50 um apart from y = 20 um and ``VSS`` rows 50 um apart from y = 45 um, so that
+  the rows of the two nets alternate 25 um apart, up to the north edge: 17 ``VDD`` rows
+  (y = 20 to 820 um) and 16 ``VSS`` rows (y = 45 to 795 um).
+* Three column pairs, ``VDD`` at x = 28.08, 88.08 and 148.08 um and ``VSS`` at x = 46.08,
+  106.08 and 146.08 um. Two pairs stand over the tile column and the strip, and one over the
+  SRAM column, where the bumps of the two nets are 2 um apart in x and staggered by the 25 um
+  between their rows.
+* 51 ``VDD`` and 48 ``VSS`` bumps, with 153 and 144 points.
+
+``scripts/bump_array.py`` writes the points from the M9 straps of the block's floorplan. The
+block's IR figure above (final-8) was measured on the 149.04 x 745.2 um layout against the
+first two column pairs only, with 15 ``VDD`` and 14 ``VSS`` rows (90 and 84 points). No IR run
+has used the array of the new outline yet. The sign-off's ir check on the first routed layout
+of that outline will measure the drop against it and the same 2.0% limit.
 
 The chip's bump array must therefore repeat with the copy pitch W rather than with a pitch of
-its own across the row. The array will be redrawn for the 168.696 x 843.48 um outline, and the block's
-IR run must then be repeated against the new array.
+its own across the row.
 
 Hand-off views
 --------------
@@ -314,9 +329,10 @@ The hand-off falls short of a full set in three places:
 
 * One SPEF serves every corner. The flow extracts once a level, and the sign-off notes that
   one set of RC rules serves the slow and the fast corner.
-* The SDC of the hand-off is written after the view session has set the clock uncertainty and
-  the input drive to zero for the model, and it takes the port delays from internal register
-  pins. It is not the block's sign-off constraint. The constraints of the two modes are the
+* The SDC of the hand-off is written at the end of the view session, after the session's own
+  settings for the model: no clock uncertainty, no port drivers, and ``scan_en`` held at 1 for
+  the scan ports' arcs in the current writer. It also takes the port delays from internal
+  register pins. It is therefore not the block's constraint. The constraints of the two modes are the
   block's function and shift SDCs, which the sign-off reads (sdc, constrained and exceptions
   pass on final-8).
 * The kit gives the template SRAM only as a LEF and a typical Liberty view, so the GDS holds
