@@ -9,10 +9,10 @@ else is a copy's own: its window rows on the north edge, its results, its AXI4-L
 clocks, resets and scan ports on the south edge, and its supply from the bumps above it.
 
 What the block does at its ports is given in the Saale-TCL interface and how it is built in
-the Saale-TCL specification. This note gives what the chip must provide around the copies and
-what the hand-off views have been checked for. Figures name the run that made them, as listed
-in the record Runs. The block is not signed off, and the hand-off views described here are
-those of block-route-8.
+the Saale-TCL specification. In this note we give what the chip must provide around the
+copies and what the hand-off views have been checked for. Figures name the run that made them,
+as listed in the record Runs. The block is not signed off, and the hand-off views described
+here are those of block-route-8.
 
 Placement
 ---------
