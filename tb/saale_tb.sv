@@ -122,16 +122,6 @@ module saale_tb;
   endfunction
 
   task automatic finish_bench();
-`ifdef FAKEREGFILE_64X64_CHECK
-    $display("%s: %0d window buffers checked, %0d reads, %0d of them on the edge of a write to their entry",
-             test_name, fakeregfile_64x64_check::copies, fakeregfile_64x64_check::reads,
-             fakeregfile_64x64_check::collisions);
-    if (fakeregfile_64x64_check::copies != NUM_TILES)
-      fail($sformatf("collision check in %0d window buffers", fakeregfile_64x64_check::copies));
-    errors += fakeregfile_64x64_check::collisions;
-`else
-    fail("window buffer collision check not built (FAKEREGFILE_64X64_CHECK)");
-`endif
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors in %s", errors, test_name);
     $finish;
@@ -1421,15 +1411,35 @@ module saale_tb;
     ev_reset.push_back(1);
     repeat (CORE_RESET_CYCLES + 4) @(negedge clk);
     fork
-      begin @(negedge clk); rst_n = 1'b1; reset_release = cycle; ev_done[0] = cycle + RESET_SETTLE; core_in_reset = 0;
-`ifdef FAKEREGFILE_64X64_CHECK
-        fakeregfile_64x64_check::judge = 1;
-`endif
-      end
+      begin @(negedge clk); rst_n = 1'b1; reset_release = cycle; ev_done[0] = cycle + RESET_SETTLE; core_in_reset = 0; end
       begin @(negedge axi_clk); axi_rst_n = 1'b1; end
     join
     wait_cycles(8);
   endtask
+
+  // WINDOW BUFFER COLLISIONS
+  // Each register file model counts a read and a write of one entry on one
+  // edge and prints a failure line. They are judged from the release of the
+  // power-on reset, since random starts can enable both ports before it.
+`ifdef FAKEREGFILE_64X64_CHECK
+  int collisions_counted = 0;
+
+  initial begin
+    wait (reset_release >= 0);
+    fakeregfile_64x64_check::judge = 1;
+    if (fakeregfile_64x64_check::copies != NUM_TILES)
+      fail($sformatf("collision check in %0d window buffers", fakeregfile_64x64_check::copies));
+  end
+
+  always @(negedge clk) begin
+    if (fakeregfile_64x64_check::collisions != collisions_counted) begin
+      errors += fakeregfile_64x64_check::collisions - collisions_counted;
+      collisions_counted = fakeregfile_64x64_check::collisions;
+    end
+  end
+`else
+  initial fail("window buffer collision check not built (FAKEREGFILE_64X64_CHECK)");
+`endif
 
   // template commits to addresses that no live track uses
   bit committing = 0;
@@ -2326,6 +2336,11 @@ module saale_tb;
     if (unknown_fits > 0)
       $display("%s: %0d fits on never written templates, judged on lost, crossing, n and ID only", test_name,
                unknown_fits);
+`ifdef FAKEREGFILE_64X64_CHECK
+    $display("%s: %0d window buffers checked, %0d reads, %0d of them on the edge of a write to their entry",
+             test_name, fakeregfile_64x64_check::copies, fakeregfile_64x64_check::reads,
+             fakeregfile_64x64_check::collisions);
+`endif
     finish_bench();
   end
 
