@@ -29,9 +29,9 @@ define                           effect
 The check is in the bench defines of both levels' design files, so the sign-off's bench,
 coverage, mutants and gatesim builds carry it. The testbench turns it on at the release of
 its power-on reset, since random starts can enable both ports before the reset has acted.
-At the end of each run it prints the count, adds the collisions to its errors, and fails if
-the check is not in all eight window buffers or was not built. The old word stays the
-default. ``tb/bench_new_word.py`` runs the sign-off command on a copy of a level's
+It then fails if the check is not in all eight window buffers, adds every collision to its
+errors, and prints the count at the end of the test. Without the define every run fails. The
+old word stays the default. ``tb/bench_new_word.py`` runs the sign-off command on a copy of a level's
 configuration and design file under ``build/bench_new_word`` with the new word added to the
 bench defines:
 
@@ -92,7 +92,39 @@ bench-19   67b44db  new         12 of 12, 12 of 12     40               46
 
 The worst latency of each run is the same before and after the fix (42 to 46 cycles).
 
+Coverage and mutants (bench-20)
+-------------------------------
+
+The testbench of bench-18 and -19 did its counting in the test's finish, and the sign-off's
+line coverage build of it did not compile:
+
+    Vbench___024root__1.cpp:389:79: error: '__Vfork_2__sync' was not declared in this scope
+
+Verilator had split the main process between the power-on reset's fork and its join. The
+original testbench compiled, so the few added statements had moved the split. In commit
+b925fbb the switch and the count run as processes of their own, and the test only prints
+the count. We ran ``--only design,bench,coverage,mutants`` at both levels on RTL 67b44db,
+the new word's bench at both levels, and the bench both ways on the RTL of 033e2c6 again:
+
+=====  =======  ==========================================  ===================  ============
+level  RTL      bench                                       lines / branches     mutants
+=====  =======  ==========================================  ===================  ============
+tile   033e2c6  old and new word: 4 of 12, 174 collisions   --                   --
+block  033e2c6  old and new word: 4 of 12, 174 collisions   --                   --
+tile   67b44db  old and new word: 12 of 12, 0 collisions    388/388, 116/116     29/30, 18/20
+block  67b44db  old and new word: 12 of 12, 0 collisions    968/968, 326/326     28/30, 19/20
+=====  =======  ==========================================  ===================  ============
+
+The figures stay at 40 tracks a crossing and 46 cycles. The block's survivors are 7 (a
+fraction index bit of tile 1), 92 (``alloc_valid`` of fetch set 1) and 10, bit 1 of the read
+address stuck at 0 in the hold's comparison of ``saale_win_ram`` (tile 6). Every collision
+of bench-18 was at entry 24 or 56, the last read of a bank, where that bit is 0, so the
+mutant only holds some rows that need no hold. The tile's survivors are 14, 91 and 109, as in
+bench-17.
+
 Not run
 -------
 
-Coverage, mutants and gatesim were not run with the check, nor the new word in any of them.
+Gatesim was not run with the check, and coverage and mutants were not run with the new word.
+The layouts in the flow's build folders are from RTL before 67b44db, so the sign-off's gatesim
+on their netlists can be expected to fail on the check until the tile is built again.

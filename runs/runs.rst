@@ -214,6 +214,12 @@ bench-18  bc684e6  40                     46                RTL 033e2c6, both le
 bench-19  bc684e6  40                     46                RTL 67b44db (row held beside the write port),
                                                             both levels, old and new word: all 12 pass, no
                                                             collision (Window buffer collisions)
+bench-20  b925fbb  40                     46                the check counted outside the test's finish,
+                                                            which the coverage build had failed to compile;
+                                                            RTL 033e2c6 as bench-18; RTL 67b44db: all pass
+                                                            both ways, coverage 100%, mutants tile 29/30 and
+                                                            18/20, block 28/30 and 19/20 (Window buffer
+                                                            collisions)
 ========  =======  =====================  ================  =============================================
 
 CI, ``.ci/run`` on a clean clone of commit 6be3174 with an empty HOME: 19 minutes 25 s
