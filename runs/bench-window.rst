@@ -26,14 +26,14 @@ define                           effect
 ``FAKEREGFILE_64X64_NEW_WORD``   such a read returns the written word, else the old word
 ===============================  ==============================================================
 
-The check is in the bench defines of both levels' design files, so the sign-off's bench,
-coverage, mutants and gatesim builds carry it. The testbench turns it on at the release of
+The check is in the bench defines of both levels' design files, and the sign-off's bench,
+coverage and mutants builds carry it (gatesim was not run). The testbench turns it on at the release of
 its power-on reset, since random starts can enable both ports before the reset has acted.
 It then fails if the check is not in all eight window buffers, adds every collision to its
-errors, and prints the count at the end of the test. Without the define every run fails. The
-old word stays the default. ``tb/bench_new_word.py`` runs the sign-off command on a copy of a level's
-configuration and design file under ``build/bench_new_word`` with the new word added to the
-bench defines:
+errors, and prints the count at the end of the test. Without the define every run fails.
+The old word stays the default. ``tb/bench_new_word.py`` runs the sign-off command on a copy
+of a level's configuration and design file under ``build/bench_new_word`` with the new word
+added to the bench defines:
 
     signoff run signoff/saale_tile.toml --only design,bench -j 4 --out build/signoff/tbwin_tile
     python3 tb/bench_new_word.py signoff/saale_tile.toml --only design,bench -j 4 --out build/signoff/tbwin_tile_new
