@@ -73,11 +73,13 @@ def read_arcs(path):
     return period, arcs
 
 
-def untimed_reason(mode, key, untimed):
-    for entry in untimed:
-        if entry[0] == mode and entry[1] == key[0] and fnmatch.fnmatchcase(key[1], entry[2]) \
-                and entry[3] in (key[2], "*"):
-            return entry
+# A bus bit's name is matched as it stands too, since its brackets read as a
+# set in a glob.
+def listed_untimed(mode, key, untimed):
+    for index, entry in enumerate(untimed):
+        if entry[0] == mode and entry[1] == key[0] and entry[3] in (key[2], "*") \
+                and (key[1] == entry[2] or fnmatch.fnmatchcase(key[1], entry[2])):
+            return index
     return None
 
 
@@ -91,16 +93,20 @@ def compare(corner, mode, layout, model, untimed):
         misses.append(f"{corner} {mode}: {len(missing)} arcs on one side only, {missing[:5]}")
     timed = 0
     excused = 0
+    used = set()
     for key in sorted(set(layout_arcs) & set(model_arcs)):
         name = " ".join(key)
         ours = layout_arcs[key]
         theirs = model_arcs[key]
-        listed = untimed_reason(mode, key, untimed)
-        if listed:
-            if ours is None and theirs is None:
+        # The model carries no path exceptions, so it may time a listed arc.
+        # Shift mode holds the scan ports' arcs to the layout.
+        listed = listed_untimed(mode, key, untimed)
+        if listed is not None:
+            used.add(listed)
+            if ours is None:
                 excused += 1
             else:
-                misses.append(f"{corner} {mode}: {name} is listed as untimed, but is timed (layout {ours}, model {theirs})")
+                misses.append(f"{corner} {mode}: {name} is listed as untimed, but the layout times it ({ours:.1f} ps)")
             continue
         if ours is None or theirs is None:
             misses.append(f"{corner} {mode}: {name} not timed (layout {ours}, model {theirs})")
@@ -114,7 +120,10 @@ def compare(corner, mode, layout, model, untimed):
             misses.append(f"{corner} {mode}: {name} layout slack {ours:.1f} ps, model {theirs:.1f} ps, arc {arc:.1f} ps")
     if timed == 0:
         misses.append(f"{corner} {mode}: no port arc is timed")
-    print(f"check_model {corner} {mode}: {timed} arcs compared, {excused} untimed by the SDC, "
+    for index, entry in enumerate(untimed):
+        if entry[0] == mode and index not in used:
+            misses.append(f"{corner} {mode}: the untimed entry {' '.join(entry)} matches no arc")
+    print(f"check_model {corner} {mode}: {timed} arcs compared, {excused} listed as untimed, "
           f"worst difference {worst[0]:.1f} ps" + (f" at {' '.join(worst[1])}" if worst[1] else ""))
     return misses
 
@@ -129,7 +138,7 @@ def main():
     parser.add_argument("--mode", nargs="+", action="append", metavar=("MODE", "PORT"),
                         help="an SDC mode and the port globs compared in it (all ports if none)")
     parser.add_argument("--untimed", nargs=4, action="append", default=[], metavar=("MODE", "KIND", "PORT", "DELAY"),
-                        help="an arc that the SDC leaves untimed in a mode (kind in or out, delay max, min or *)")
+                        help="an arc that the SDC or the netlist leaves untimed in a mode (kind in or out, delay max, min or *)")
     parser.add_argument("--lib", required=True, help="the level's Liberty model, {corner} for the corner's name")
     parser.add_argument("--corners", nargs="+", default=["slow", "typical", "fast"])
     parser.add_argument("--work", required=True)
