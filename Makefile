@@ -378,16 +378,17 @@ handoff: top-straps
 
 # The model check compares every data port in function mode (views mode at
 # the tile) and the scan ports in shift mode, at all three corners. An arc
-# that either side cannot time fails, except those listed here, which the
-# SDC leaves untimed: the test controls are held by case analysis in every
-# mode, the asynchronous resets' hold is false, and in the block's function
-# mode the scan inputs' setup and the scan outputs are false (shift mode
-# compares them).
+# that either side cannot time fails, except those listed here: the test
+# controls are held by case analysis in every mode, the asynchronous resets'
+# hold is false, in the block's function mode the scan inputs' setup and the
+# scan outputs are false (shift mode compares them), and bit 0 of both AXI
+# responses is tied low, since the block answers only OKAY and SLVERR.
 MODEL_SCAN = --mode shift 'scan_in*' 'scan_out*'
 MODEL_TILE_UNTIMED = --untimed views in scan_en '*' --untimed views in test_mode '*'
 MODEL_TOP_UNTIMED = --untimed func in scan_en '*' --untimed func in test_mode '*' \
   --untimed func in rst_n min --untimed func in axi_rst_n min \
-  --untimed func in 'scan_in*' max --untimed func out 'scan_out*' '*'
+  --untimed func in 'scan_in*' max --untimed func out 'scan_out*' '*' \
+  --untimed func out 's_axi_bresp[0]' '*' --untimed func out 's_axi_rresp[0]' '*'
 
 check-model:
 	$(PYTHON_EXE) scripts/check_model.py --level saale_tile --config flow/saale_tile.mk \
