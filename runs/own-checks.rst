@@ -266,6 +266,82 @@ model, block, typical        block-route-8's views and database (``--corners typ
                              layout times and the model does not
 ===========================  ==============================================================
 
+own-checks-9
+------------
+
+The model check on views rewritten by the corrected writers: the block's views of final-8
+(``flow/block_views.tcl``, one corner a session) and the tile's views of tile-route-8
+(``flow/abstract.tcl``), both in a scratch folder, so the hand-off folder and the tile's
+build folder still hold the views written before. The abutment check ran on the same
+block views.
+
+The 50.7 ps at ``trk_out[23]`` (own-checks-7) came from the views. The port is driven from
+``u_select.trk_out[23]`` through ``wire5721`` (BUFx16f) over a detour of 4.4 kOhm and
+19.5 fF to the east edge. Two faults of the writer meet on such a net. First, the timer
+keeps a net's reduced parasitics from its first delay calculation and ignores a later
+``set_load`` on the port, and the output tables were measured after
+``write_timing_model`` had timed the block once. In one SS session on block-route-8, first
+timed at 11.52 fF and then at other loads::
+
+  first 11.52 driver 894.16 port 976.29 wire 82.13 slew 249.46
+  dmp 1.44 driver 894.16 port 976.29 wire 82.13 slew 249.46
+  dmp 23.04 driver 894.16 port 976.29 wire 82.13 slew 249.46
+  dmp 46.08 driver 913.75 port 913.75 wire 0.00 slew 55.95
+
+so the view held one arrival up to 11.52 fF and lost the wire's delay above it. Second,
+``write_timing_model`` gives an output pin the capacitance of its whole net (19.52 fF, the
+SPEF's total), and the reader adds that to the load, so the model side read its table at
+24.52 fF, in the part without wire delay::
+
+  24.52   36.12  903.25  903.25 ^ u_level/trk_out[23] (saale_tcl)
+
+against 953.97 ps on the layout. Every output with a long resistive net was off the same
+way (``trk_out[184]``, ``[171]``, ``[30]`` by 21 ps). A third fault hid from the check:
+``set_drive 0`` after the function SDC leaves its BUFx4 driving cell on ``clk`` (5.5 ps at
+the block's clock port), in the views and on the check's layout side alike, so every arc
+of the block's views carried it.
+
+The writer now reads the output nets' SPEF again after each load. With that, one session
+gives 942.20, 953.97 and 976.29 ps at 1.44, 5 and 11.52 fF, as fresh sessions at each load
+do. It writes every output pin with 0 capacitance, since the tables hold the level's own
+wire, and reads the
+block's SDC through ``constraints/saale_tcl.views.sdc``, which keeps ``set_driving_cell``
+from running. Function mode makes the block's scan inputs' setup and its scan outputs
+false, so the writer measures the scan ports again with ``scan_en`` at 1 and adds the scan
+inputs' setup checks. ``test_mode`` stays at 0 there, because OpenSTA passes no edge
+through a clock gate whose test enable is held at 1, and ``test_mode`` drives nothing
+else. The shortest output arcs carry conditions on ``scan_en`` alone, so one of them holds
+in every setting of the test controls.
+
+The check now times both sides without port drivers and with the same 5 fF load before the
+first delay calculation, compares every port in function mode (views mode at the tile) and
+the scan ports in shift mode, and fails on an arc that either side leaves untimed unless
+the make target lists it with its reason. The old check skipped such arcs: it found two
+constant outputs (``s_axi_bresp[0]`` and ``s_axi_rresp[0]``, tied low, since the block
+answers only OKAY and SLVERR) and, at TT, gave the 18 scan inputs no clock on the model
+side, since it took a port's clock from setup paths only.
+
+=====================  ============================  ============================
+level, corner          before: ``trk_out[23]`` /     after: ``trk_out[23]`` /
+                       worst arc                     worst arc
+=====================  ============================  ============================
+block, SS              50.7 ps / the same            0.1 ps / 0.2 ps, ``res_data[114]`` min
+block, TT              52.1 ps / the same            0.1 ps / 0.2 ps, ``res_data[83]`` max
+block, FF              53.0 ps / the same            0.1 ps / 0.1 ps, ``res_data[46]`` min
+block shift, SS to FF  not compared                  worst 0.2 ps, ``scan_out[14]`` max at SS
+tile, SS               7.4 ps worst                  0.3 ps, ``res_data[88]`` max
+tile, TT and FF        6.7 and 7.1 ps worst          0.2 and 0.2 ps
+=====================  ============================  ============================
+
+The figures before are block-route-8's views (own-checks-7 and -8) and tile-route-8's
+views as the tile's build folder holds them; after, final-8's views and database and
+tile-route-8's rewritten views. The block compares 2,664 arcs in function mode and 72 in shift mode at each
+corner, with 64 listed as untimed (``scan_en`` and ``test_mode``, the resets' hold, the
+scan inputs' setup and the scan outputs, the two tied outputs), and PASS. The tile
+compares 1,400 and 8 arcs, with ``scan_en`` and ``test_mode`` listed, and PASS. The
+abutment check on the block's new views passes with setup 63.3 ps at SS and hold 76.4 ps
+at FF across the seam (54.3 and 79.6 ps on block-route-8's views).
+
 Bad inputs
 ----------
 
@@ -295,6 +371,13 @@ tile netlist, SE of ``u_fit.amp[0]`` moved to             ``--structure``: FAIL,
 ``test_mode``                                             ``scan_en``
 tile netlist, ``scan_in[0]`` into a gate's D input        ``--structure``: FAIL, ``scan_in[0]`` reaches
                                                           ``_24726_.D`` (AND4x1)
+tile's rewritten slow view, longest rise arc of           model check FAIL: ``close_mask[0]`` max
+``close_mask[0]`` 30 ps later                             layout slack 492.7 ps, model 462.8 ps
+tile's rewritten slow view, hold group of ``drop_valid``  model check FAIL: ``drop_valid`` min not
+removed                                                   timed (layout -114.5 ps, model none)
+block's LEF of final-8, ``trk_out[7]`` 0.2 um north       abutment check FAIL: bit 7, west
+                                                          ``('M6', 1.472, 1.504)`` against east
+                                                          ``('M6', 1.672, 1.704)``
 ========================================================  ===========================================
 
 Note that the SE cut is seen only by the simulation: the chain is whole in the netlist,
@@ -308,3 +391,13 @@ What is open
   cause has not been traced.
 * ORFS extracts one SPEF a level, so the FF session uses the same parasitics as the SS
   session.
+* The hand-off folder and the tile's build folder still hold views written before
+  own-checks-9, until ``make handoff`` and ``make tile-views`` run again. The check fails
+  on the tile's present views in shift mode (``scan_out[0]`` min 48.1 ps off at SS), since
+  their shortest arcs are conditioned on both test controls and fall away with
+  ``test_mode`` at 0, so the longest arc serves for hold. The block's views and check read
+  the tiles through those views too, so the block's scan outputs 0 to 15 are held through
+  the tiles' longest arcs in shift mode on both sides until the tile's views are written
+  again.
+* Arcs listed as untimed are not compared in any mode where the layout has none: the
+  test controls (constant in both modes), the resets' hold and the two tied outputs.
