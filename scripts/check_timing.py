@@ -15,9 +15,6 @@ BLOCK_BASE = "build/saale_tcl/results/asap7/saale_tcl/base"
 INSERTION_LIMIT_PS = 595.0
 SKEW_LIMIT_PS = 100.0
 TILES = 8
-# A SPEF that does not belong to its netlist leaves most nets without
-# parasitics and its timing optimistic, so more than a few is a failure.
-UNANNOTATED_LIMIT = 100
 
 
 def corner_run(corner, arguments, tile_netlist, block_netlist):
@@ -67,6 +64,35 @@ def latencies(text):
     return clocks
 
 
+def annotation(corner, found, text):
+    """Drivers without parasitics: open outputs and unloaded nets need none, any other is a miss."""
+    misses = []
+    unannotated = int(number(found, "unannotated"))
+    partial = int(number(found, "partially_unannotated"))
+    listed = int(number(found, "unannotated_listed"))
+    unparsed = re.findall(r"^UNPARSED (.*)$", text, flags=re.M)
+    if unparsed or listed != unannotated:
+        misses.append(f"{corner}: {listed} of {unannotated} drivers without parasitics found in the netlist, "
+                      f"{len(unparsed)} names unparsed, e.g. {unparsed[:1]}")
+    kinds = {}
+    for kind, cell, count in re.findall(r"^NOWIRE (\S+) (\S+) (\d+)$", text, flags=re.M):
+        kinds.setdefault(kind, {})[cell] = int(count)
+    if sum(sum(cells.values()) for cells in kinds.values()) != listed:
+        misses.append(f"{corner}: the kinds of drivers without parasitics do not add up to {listed}")
+    print(f"  {corner}: drivers without parasitics {unannotated}, partly without {partial}")
+    for kind, label in (("open", "output open"), ("unloaded", "net without load"), ("missing", "with load, missed")):
+        cells = kinds.get(kind, {})
+        listing = ", ".join(f"{cell} {count}" for cell, count in sorted(cells.items(), key=lambda item: -item[1])[:6])
+        print(f"    {label}: {sum(cells.values())}" + (f" ({listing})" if listing and kind != "open" else ""))
+    missing = re.findall(r"^MISSING (\S+) (\S+) (\d+)$", text, flags=re.M)
+    if missing:
+        misses.append(f"{corner}: {len(missing)} drivers with loads and no parasitics, e.g. "
+                      + ", ".join(name for name, _, _ in missing[:3]))
+    if partial:
+        misses.append(f"{corner}: {partial} drivers with parasitics that miss some of their loads")
+    return misses
+
+
 def number(found, key):
     try:
         return float(found[key])
@@ -85,9 +111,11 @@ def run(arguments):
     tile_netlist = gatesim.netlist_of(arguments.tile, "saale_tile")
     block_netlist = gatesim.netlist_of(arguments.block, "saale_tcl")
 
+    # One corner at a time, to keep to one flat session in memory
     corners = ["slow", "fast"] if arguments.measure == "slack" else ["slow"]
-    runs = {corner: corner_run(corner, arguments, tile_netlist, block_netlist) for corner in corners}
-    results = {corner: figures(*runs[corner], arguments.timeout) for corner in corners}
+    results = {}
+    for corner in corners:
+        results[corner] = figures(*corner_run(corner, arguments, tile_netlist, block_netlist), arguments.timeout)
 
     slow, slow_text = results["slow"]
     tiles = int(number(slow, "tiles"))
@@ -95,11 +123,8 @@ def run(arguments):
     if tiles != TILES:
         misses.append(f"{tiles} tile instances, not {TILES}")
     if arguments.tile_spef:
-        found = re.search(r"Found (\d+) unannotated drivers", slow_text)
-        unannotated = int(found.group(1)) if found else 0
-        print(f"  drivers without parasitics: {unannotated}")
-        if unannotated > UNANNOTATED_LIMIT:
-            misses.append(f"{unannotated} drivers without parasitics, over {UNANNOTATED_LIMIT}")
+        for corner in corners:
+            misses += annotation(corner, *results[corner])
 
     if arguments.measure == "slack":
         setup = number(slow, "setup_wns_ps")

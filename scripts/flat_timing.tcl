@@ -30,7 +30,62 @@ if {$::env(FLAT_BLOCK_SPEF) ne ""} {
   foreach tile $tiles {
     read_spef -path [get_full_name $tile] $::env(FLAT_TILE_SPEF)
   }
-  report_parasitic_annotation
+  sta::with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+  puts $annotation
+
+  # Sort the drivers without parasitics. An output left open (no net) or a net
+  # with no load has no wire for the extractor to write, so it needs none. A
+  # driver with a load anywhere in the hierarchy is a miss.
+  set unannotated 0
+  set kinds {}
+  set section ""
+  foreach line [split $annotation \n] {
+    if {[regexp {^Found (\d+) (partially )?unannotated drivers} $line -> count partial]} {
+      set section [expr {$partial eq "" ? "unannotated" : "partially_unannotated"}]
+      puts "FIGURE $section $count"
+      continue
+    }
+    set name [string trim $line]
+    if {$name eq "" || $section eq "partially_unannotated"} {
+      continue
+    }
+    if {$section eq ""} {
+      puts "UNPARSED $name"
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1 && [llength [get_ports -quiet $name]] == 1} {
+      set pin [sta::get_port_pin [get_ports $name]]
+    }
+    if {[llength $pin] != 1} {
+      puts "UNPARSED $name"
+      continue
+    }
+    incr unannotated
+    set loads 0
+    set iterator [$pin connected_pin_iterator]
+    while {[$iterator has_next]} {
+      set other [$iterator next]
+      if {$other ne $pin && ([$other is_leaf] || [$other is_top_level_port])} {
+        incr loads
+      }
+    }
+    $iterator finish
+    set cell [expr {[$pin is_top_level_port] ? "port" : [get_property [$pin instance] ref_name]}]
+    if {$loads > 0} {
+      puts "MISSING $name $cell $loads"
+      set kind missing
+    } elseif {[$pin net] eq "NULL"} {
+      set kind open
+    } else {
+      set kind unloaded
+    }
+    dict incr kinds "$kind $cell"
+  }
+  puts "FIGURE unannotated_listed $unannotated"
+  dict for {key count} $kinds {
+    puts "NOWIRE $key $count"
+  }
 }
 
 # CONSTRAINTS
