@@ -64,8 +64,9 @@ def read_arcs(path):
             fields = line.split()
             if fields and fields[0] == "period" and len(fields) == 2:
                 period = float(fields[1])
-            elif len(fields) == 4 and fields[0] in ("in", "out") and fields[2] in ("max", "min"):
-                arcs[(fields[0], fields[1], fields[2])] = None if fields[3] == "none" else float(fields[3])
+            elif len(fields) == 5 and fields[0] in ("in", "out") and fields[2] in ("max", "min") \
+                    and fields[3] in ("rise", "fall"):
+                arcs[tuple(fields[:4])] = None if fields[4] == "none" else float(fields[4])
             else:
                 raise SystemExit(f"check_model: unparsed line in {path}: {line.strip()}")
     if period is None or not arcs:

@@ -1,7 +1,7 @@
 # Port timing of one level at one corner and in one mode, from its layout or
 # from its Liberty model, for scripts/check_model.py. Every data port gets its
-# worst setup and hold slack with zero port delays, so the two sides compare
-# arc for arc.
+# worst setup and hold slack on each edge with zero port delays, so the two
+# sides compare arc for arc.
 
 set side   $::env(MODEL_SIDE)
 set corner $::env(MODEL_CORNER)
@@ -128,25 +128,30 @@ foreach line $clocking {
 }
 
 # ARCS
+# Each edge at the port on its own, so that a model arc off on the edge that
+# does not bind is seen too.
+proc arc_slack {ends} {
+  if {[llength $ends] == 0} {
+    return none
+  }
+  return [get_property [lindex $ends 0] slack]
+}
+
 set stream [open $out w]
 puts $stream "period [get_property [lindex [all_clocks] 0] period]"
 foreach port [port_names [all_inputs -no_clocks] $globs] {
   foreach delay {max min} {
-    set ends [find_timing_paths -from [get_ports $port] -path_delay $delay -group_path_count 1]
-    if {[llength $ends] == 0} {
-      puts $stream "in $port $delay none"
-    } else {
-      puts $stream "in $port $delay [get_property [lindex $ends 0] slack]"
+    foreach edge {rise fall} {
+      set ends [find_timing_paths -${edge}_from [get_ports $port] -path_delay $delay -group_path_count 1]
+      puts $stream "in $port $delay $edge [arc_slack $ends]"
     }
   }
 }
 foreach port [port_names [all_outputs] $globs] {
   foreach delay {max min} {
-    set ends [find_timing_paths -to [get_ports $port] -path_delay $delay -group_path_count 1]
-    if {[llength $ends] == 0} {
-      puts $stream "out $port $delay none"
-    } else {
-      puts $stream "out $port $delay [get_property [lindex $ends 0] slack]"
+    foreach edge {rise fall} {
+      set ends [find_timing_paths -${edge}_to [get_ports $port] -path_delay $delay -group_path_count 1]
+      puts $stream "out $port $delay $edge [arc_slack $ends]"
     }
   }
 }
