@@ -20,37 +20,8 @@ if {$routed} {
   estimate_parasitics -placement
 }
 
-write_timing_model -library_name saale_tcl_$corner $views/saale_tcl_$corner.lib
-
-# OUTPUT ARCS AND INPUT CONSTRAINTS
-source $::env(PROJECT_ROOT)/flow/min_arcs.tcl
-if {$routed} {
-  set port_nets [file join $views saale_tcl_${corner}_outputs.spef]
-  write_output_nets $::env(VIEWS_SPEF) $port_nets
-  set refresh [list read_spef $port_nets]
-} else {
-  set refresh {estimate_parasitics -placement}
-}
-write_output_arcs $views/saale_tcl_$corner.lib $refresh
-write_input_constraints $views/saale_tcl_$corner.lib
-
-# SCAN PORTS IN SHIFT MODE
-# Function mode holds scan_en at 0 and makes the scan inputs' setup and the
-# paths to the scan outputs false, so the scan ports' arcs are measured
-# again with scan_en at 1 and those exceptions taken off. test_mode stays at
-# 0, as in the shift mode of the views SDC. No arc depends on the period.
-set_case_analysis 1 [get_ports scan_en]
-unset_path_exceptions -setup -from [get_ports scan_in*]
-unset_path_exceptions -to [get_ports scan_out*]
-set scan_outputs [get_ports scan_out*]
-if {[write_output_arcs $views/saale_tcl_$corner.lib $refresh $scan_outputs] != [llength $scan_outputs]} {
-  error "block views: a scan output has no path in shift mode"
-}
-write_input_constraints $views/saale_tcl_$corner.lib [get_ports scan_in*]
-if {$routed} {
-  file delete $port_nets
-}
-
+# HAND-OFF FILES
+# The SDC is written as read, ahead of the changes that the arcs below make.
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/saale_tcl.lef
   write_verilog $views/saale_tcl.v
@@ -84,4 +55,35 @@ if {$corner eq "slow"} {
     puts $stream [join $row ,]
   }
   close $stream
+}
+
+write_timing_model -library_name saale_tcl_$corner $views/saale_tcl_$corner.lib
+
+# OUTPUT ARCS AND INPUT CONSTRAINTS
+source $::env(PROJECT_ROOT)/flow/min_arcs.tcl
+if {$routed} {
+  set port_nets [file join $views saale_tcl_${corner}_outputs.spef]
+  write_output_nets $::env(VIEWS_SPEF) $port_nets
+  set refresh [list read_spef $port_nets]
+} else {
+  set refresh {estimate_parasitics -placement}
+}
+write_output_arcs $views/saale_tcl_$corner.lib $refresh
+write_input_constraints $views/saale_tcl_$corner.lib
+
+# SCAN PORTS IN SHIFT MODE
+# Function mode holds scan_en at 0 and makes the scan inputs' setup and the
+# paths to the scan outputs false, so the scan ports' arcs are measured
+# again with scan_en at 1 and those exceptions taken off. test_mode stays at
+# 0, as in the shift mode of the views SDC. No arc depends on the period.
+set_case_analysis 1 [get_ports scan_en]
+unset_path_exceptions -setup -from [get_ports scan_in*]
+unset_path_exceptions -to [get_ports scan_out*]
+set scan_outputs [get_ports scan_out*]
+if {[write_output_arcs $views/saale_tcl_$corner.lib $refresh $scan_outputs] != [llength $scan_outputs]} {
+  error "block views: a scan output has no path in shift mode"
+}
+write_input_constraints $views/saale_tcl_$corner.lib [get_ports scan_in*]
+if {$routed} {
+  file delete $port_nets
 }
