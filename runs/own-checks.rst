@@ -17,10 +17,12 @@ target                 script               fails when
                                             bit at a scan output differs from the pattern
 ``check-reset``        ``check_reset.py``   a control output is X or Z in any sample after
                                             the resets
-``check-flat-timing``  ``check_timing.py``  setup WNS at SS or hold WNS at FF is negative, or
-                                            a SPEF is missing
+``check-flat-timing``  ``check_timing.py``  setup WNS at SS or hold WNS at FF is negative, a
+                                            SPEF is missing, or a driver with a load has no
+                                            parasitics
 ``check-clock``        ``check_timing.py``  insertion delay is over 595 ps or skew over
-                                            100 ps, or a SPEF is missing
+                                            100 ps, a SPEF is missing, or a driver with a
+                                            load has no parasitics
 ``check-area``         ``check_area.py``    utilization is over 75%, SLVT is over 32% of the
                                             cells, the outline is not 5:1 north-south within
                                             1%, or a channel is over 10 um
@@ -59,8 +61,11 @@ Timing. OpenSTA links the block's netlist with the tile's netlist in all eight p
 timing model of the tile is read), reads the block's SPEF for the top and the tile's SPEF
 with ``-path`` for each copy, and applies the block's SDC in func mode with propagated
 clocks, plus the tile's 10% derate of its window buffer. SS and FF run as separate
-sessions. A session with more than 100 drivers left without parasitics fails, because a
-SPEF that does not belong to its netlist leaves the timing optimistic. The clock figures come from the SS session: the arrival at every register and
+sessions, one after the other. A session fails when a driver with a load has no
+parasitics or has them for only some of its loads, or when a line of OpenSTA's list of
+unannotated drivers cannot be matched to the netlist. The list also holds outputs left
+open and nets without a load, which have no wire to extract, and these are counted by
+kind and pass. The clock figures come from the SS session: the arrival at every register and
 macro clock pin (clock gates left out), taken midway between the early and late arrival
 so that the 5% derate cancels. Insertion delay is the latest of these, skew the latest
 less the earliest.
@@ -342,6 +347,69 @@ compares 1,400 and 8 arcs, with ``scan_en`` and ``test_mode`` listed, and PASS. 
 abutment check on the block's new views passes with setup 63.3 ps at SS and hold 76.4 ps
 at FF across the seam (54.3 and 79.6 ps on block-route-8's views).
 
+own-checks-10
+-------------
+
+We traced the 2,497 drivers without parasitics of own-checks-8 on the same inputs (final-8
+with tile-route-8, their final databases and the flow's SPEF) with OpenSTA's list of
+unannotated drivers, and then ran ``check_timing.py --measure slack`` of commit d375245 on
+them as ``make check-flat-timing`` passes them. None of the drivers is on a net that the
+SPEF names differently or leaves out. Every one either has no net on its output or drives
+a net with no load, so the extractor had no wire to write. Reading the block's SPEF leaves
+256,073 drivers without parasitics, each tile copy read with ``-path`` takes away 31,697,
+and after the eighth copy 2,497 are left, with no partly annotated driver and no warning
+from the SPEF reader. The netlists written from the databases equal the flow's
+``6_final.v`` except for fill, decap and tap cells, and the flow's netlists give the same
+count.
+
+=========================================================  =======  =========  ==========
+driver without parasitics                                  block    each tile  flat
+=========================================================  =======  =========  ==========
+dummy clock loads of the tree builder (``clkload*``),      716      205        2,356
+output open
+window buffer read bits ``rdata_out[50]`` to ``[63]``,     0        14         112
+net without load
+tie cells (TIELOx1) driving nothing                        2        2          18
+leaf buffers without sink, ``clock_region_3_east_1`` (7)   11       0          11
+and ``clock_region_7_west_0`` (4)
+driver with a load and no parasitics                       0        0          0
+=========================================================  =======  =========  ==========
+
+The eleven leaf buffers drive nets that the SPEF names in its map but gives no
+``*D_NET``. The eighth leaf of ``clock_region_3_east_1`` drives only its dummy load
+(``clkload531``). The post-tree step of the block's flow moves clock gates from their
+leaf onto other tree nets, which would leave such leaves empty. We did not confirm this
+from the tree's log, which is not kept with final-8. These buffers cost area and clock
+power but no timing, and the flow could remove leaves left without sink after the moves.
+The SPEF needs no change.
+
+The limit of 100 hid that all of these were harmless and would have let up to 100 real
+misses pass. The script now walks OpenSTA's list and counts every driver that has a load
+anywhere in the hierarchy (a leaf pin or a top port) as a miss. The check fails on one such
+driver, on any partly annotated driver, and on a line of the list that it cannot match to
+a pin. Open outputs and nets without load are printed by kind and cell. The two corners
+now run one after the other, and a flat session took about 4.4 GB at its peak.
+
+===========================  ===================================  ===================================
+figure                       before (own-checks-8)                after (own-checks-10)
+===========================  ===================================  ===================================
+setup WNS at SS              -570.2 ps, TNS -112.7 ns             -570.2 ps, TNS -112.743 ns
+hold WNS at FF               -19.1 ps                             -19.1 ps
+drivers without parasitics   2,497, FAIL (limit 100)              2,497: 2,356 open, 141 without
+                                                                  load, 0 missed, at SS and FF
+partly annotated drivers     not checked                          0
+result                       FAIL                                 FAIL on setup and hold only
+===========================  ===================================  ===================================
+
+The setup and hold figures are unchanged, since every net with a load had its parasitics
+before. The two bad inputs for this check (see Bad inputs) ran with ``--measure clock`` on
+the same commit. The check's log reads::
+
+  slow: drivers without parasitics 2497, partly without 0
+    output open: 2356
+    net without load: 141 (fakeregfile_64x64 112, TIELOx1_ASAP7_75t_L 18, BUFx8_ASAP7_75t_L 11)
+    with load, missed: 0
+
 Bad inputs
 ----------
 
@@ -367,6 +435,11 @@ placed netlists, no SPEF                                  FAIL: parasitics missi
                                                           above
 tile's SPEF given as the block's, on the netlists of      FAIL: 22,293 drivers without parasitics
 own-checks-3                                              (limit 100)
+final-8's SPEF without the ``*D_NET`` of                  FAIL: 1 driver with a load and no
+``g_set[0].relay_data[25]``, final-8 with tile-route-8    parasitics (``_45621_/Y``, 9 loads)
+tile-route-8's SPEF not read into ``g_tile[3].u_tile``    FAIL: 31,697 drivers with a load and no
+(a scratch copy of the script), final-8                   parasitics, all in ``g_tile[3].u_tile``,
+                                                          and 703 partly annotated
 tile netlist, SE of ``u_fit.amp[0]`` moved to             ``--structure``: FAIL, SE does not follow
 ``test_mode``                                             ``scan_en``
 tile netlist, ``scan_in[0]`` into a gate's D input        ``--structure``: FAIL, ``scan_in[0]`` reaches
@@ -386,9 +459,11 @@ but the flop takes its functional input.
 What is open
 ------------
 
-* Flat timing and the flat clock fail on block-route-6 and -8 (own-checks-5 and -6), and
-  the flow's SPEF of either block leaves about 2,500 drivers without parasitics, whose
-  cause has not been traced.
+* Flat timing and the flat clock fail on block-route-6 and -8 (own-checks-5 and -6) and
+  on final-8 (own-checks-8 and -10). On final-8 the 2,497 drivers without parasitics are
+  open outputs and nets without load, none of them missed (own-checks-10). Those of
+  block-route-6 were not sorted. The eleven leaf buffers without sink were not traced to
+  the step that emptied them.
 * ORFS extracts one SPEF a level, so the FF session uses the same parasitics as the SS
   session.
 * The hand-off folder and the tile's build folder still hold views written before
