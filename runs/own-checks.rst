@@ -388,8 +388,8 @@ misses pass. The script now walks OpenSTA's list and counts every driver that ha
 anywhere in the hierarchy (a leaf pin or a top port) as a miss. The check fails on one such
 driver, on any partly annotated driver, and on a line of the list that it cannot match to
 a pin. Open outputs and nets without load are printed by kind and cell. A net whose
-driver abuts its load would have a load and no wire; final-8 has none, and the script
-would count one as a miss. The two corners
+driver abuts its load could have a load and no wire. The script counts such a driver as a
+miss, and final-8 has no driver with a load left without parasitics. The two corners
 now run one after the other, and a flat session took about 4.4 GB at its peak.
 
 ===========================  ===================================  ===================================
