@@ -27,7 +27,7 @@ picture = openroad -no_splash -exit flow/picture.tcl && $(PYTHON_EXE) flow/pictu
 TILE_RESULTS = build/saale_tile/results/asap7/saale_tile/base
 TOP_RESULTS  = build/saale_tcl/results/asap7/saale_tcl/base
 
-.PHONY: tile-report top-report place tile tile-synth tile-floorplan tile-place tile-abstract tile-check \
+.PHONY: top-trunk-trial tile-report top-report place tile tile-synth tile-floorplan tile-place tile-abstract tile-check \
         tile-cts tile-grt tile-route tile-eco tile-finish tile-views tile-signoff \
         top top-synth top-floorplan top-place top-cts top-grt top-route top-finish top-straps top-eco top-check check \
         clean-tile clean-top
@@ -230,6 +230,13 @@ top-grt: top-cts
 	  grep -q "^global route done" $(TOP_LOGS)/5_1_grt_repair.log && \
 	  if [ "$(TOP_REPAIR_ROUNDS)" != 0 ]; then $(call top_grt_passes,5_1_grt_repaired,5_1_grt.sdc,5_1_grt); fi; }
 	$(call top_report,5_1_grt,report_grt)
+
+# The trunk alone, detailed-routed on its global routes, with its arrival at
+# the tile pins at SS, before the rest of the block is routed.
+top-trunk-trial: top-grt
+	$(TOP) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=$(CURDIR)/flow/top_trunk_trial.tcl \
+	  RUN_LOG_NAME_STEM=trunk_trial run && grep -q "^trunk trial done" $(TOP_LOGS)/trunk_trial.log
+	grep "^Trunk trial" $(TOP_LOGS)/trunk_trial.log
 
 # The stock route and finish targets would run the stock global route again
 # whenever they judge it out of date, and the flow's do-route step always

@@ -18,13 +18,22 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set gcell [expr {$::env(SAALE_GCELL) * $dbu}]
 
-proc hold_back {clock} {
+# Nets of one kind (trunk, clock or signal) are routed while the others are held.
+proc net_kind {net} {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+    return trunk
+  }
+  return [expr {[$net getSigType] eq "CLOCK" ? "clock" : "signal"}]
+}
+
+proc hold_back {routed} {
   set held {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
       continue
     }
-    if {([$net getSigType] eq "CLOCK") == $clock} {
+    if {[net_kind $net] ni $routed} {
       $net setSpecial
       lappend held $net
     }
@@ -32,40 +41,60 @@ proc hold_back {clock} {
   return $held
 }
 
-set held [hold_back 0]
+# Each pass's guides are kept, and its long runs on M5 to M7 keep 15% of
+# their tracks from the later passes.
+set clock_guides [dict create]
+set reserved 0
+proc keep_guides {kind} {
+  upvar 1 clock_guides clock_guides reserved reserved gcell gcell dbu dbu
+  foreach net [[ord::get_db_block] getNets] {
+    if {[net_kind $net] ne $kind} {
+      continue
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set layer [$guide getLayer]
+      lappend guides [list $layer [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isConnectedToTerm]]
+      if {[$layer getName] in {M5 M6 M7} && max([$box dx], [$box dy]) > 4 * $gcell} {
+        set_global_routing_region_adjustment [list [expr {[$box xMin] / double($dbu)}] \
+          [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] \
+          [expr {[$box yMax] / double($dbu)}]] -layer [$layer getName] -adjustment 0.15
+        incr reserved
+      }
+    }
+    dict set clock_guides [$net getName] $guides
+  }
+}
+
+# TRUNK
+# The trunk's runs go on M7 and its east run on M6, at double width, before
+# any other net takes a track.
+set_routing_layers -signal M2-M7 -clock M6-M7
+set held [hold_back trunk]
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_trunk.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+foreach net $held {
+  $net clearSpecial
+}
+keep_guides trunk
+utl::report "Clock trunk routed first: [dict size $clock_guides] nets on M6 and M7"
+
+# CLOCK TREES
+set_routing_layers -signal M2-M7 -clock M5-M7
+set held [hold_back {trunk signal}]
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_clock.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 foreach net $held {
   $net clearSpecial
 }
-
-set clock_guides [dict create]
-set reserved 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set guides {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    set layer [$guide getLayer]
-    lappend guides [list $layer [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-      [$guide isCongested] [$guide isConnectedToTerm]]
-    if {[$layer getName] in {M5 M6 M7} && max([$box dx], [$box dy]) > 4 * $gcell} {
-      set_global_routing_region_adjustment [list [expr {[$box xMin] / double($dbu)}] \
-        [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] \
-        [expr {[$box yMax] / double($dbu)}]] -layer [$layer getName] -adjustment 0.15
-      incr reserved
-    }
-  }
-  dict set clock_guides [$net getName] $guides
-}
+keep_guides clock
 utl::report "Clock nets routed first: [dict size $clock_guides], $reserved runs over four cells kept 15% of their tracks"
 
 # SIGNAL NETS
 # One pass with the overflow that the congestion report lists, left to the
 # detailed router: the stock stage's incremental calls stop on any overflow
 # (GRT-0116).
-set held [hold_back 1]
+set held [hold_back signal]
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 foreach net $held {
   $net clearSpecial
@@ -84,7 +113,7 @@ dict for {name guides} $clock_guides {
   }
   foreach item $guides {
     lassign $item layer via x0 y0 x1 y1 congested term
-    set guide [odb::dbGuide_create $net $layer $via [odb::Rect x0 y0 x1 y1] $congested]
+    set guide [odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
     $guide setIsConnectedToTerm $term
   }
   incr rebuilt

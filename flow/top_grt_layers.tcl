@@ -11,20 +11,30 @@ set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4 0.2
 set_global_routing_layer_adjustment M5-M7 0.1
 
-# Clock nets are routed without non-default rules. Where global routing kept
-# an overflow, it dropped such rules one net at a time, the trunk's double
-# width on M7 among them, and started its 15 iterations again each time, for
-# over an hour (block-route-3, and block-route-4 and -5 with overflow of 91
-# to 141 tracks after 10 iterations). The trunk's insertion delay is read
-# from the routed block.
+# Clock nets below the trunk are routed without non-default rules. Where
+# global routing kept an overflow, it dropped such rules one net at a time
+# and started its 15 iterations again each time, for over an hour
+# (block-route-3, and block-route-4 and -5 with overflow of 91 to 141
+# tracks after 10 iterations). The trunk's own nets keep their double width
+# on M7: they are routed first and alone (flow/top_global_route.tcl), where
+# nothing competes for their tracks. Routed at single width the trunk
+# reached the tile pins 401 to 416 ps after the clock pin at SS (final-8),
+# against the 372 ps that the flat insertion limit leaves them.
 set dropped 0
+set trunk 0
 foreach net [[ord::get_db_block] getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL"} {
+    continue
+  }
+  if {[$rule getName] eq "clock_trunk"} {
+    incr trunk
+  } else {
     $net setNonDefaultRule NULL
     incr dropped
   }
 }
-utl::report "Clock nets without a non-default rule: $dropped"
+utl::report "Clock nets without a non-default rule: $dropped; trunk nets at double width: $trunk"
 
 # CLOCK LAYERS
 set_routing_layers -signal M2-M7 -clock M5-M7

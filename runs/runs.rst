@@ -6,9 +6,11 @@ SS (0.63 V, 100 C) with placement parasitics, 5% derates and 30 ps of uncertaint
 ``flow/report_place.tcl``. The tile-route runs are timed after their last stage (routed:
 extracted, one SPEF read for each corner) by ``flow/tile_report.tcl``, with hold at FF and
 the router's violations as DRC. Cells count
-every standard cell but taps and fill. Utilization follows the specification's definition
-(a tile's cells and window buffer over its core; the block's own cells and SRAMs over the
-block core less the tile footprints).
+every standard cell but taps and fill. Utilization follows the specification's definition,
+every instance over the core (a tile's cells and window buffer; the block's own cells, its
+SRAMs and the eight tiles). Block rows before block-route-12 give the figure of the first
+definition, the block's own cells and SRAMs over the block core less the tile footprints,
+by which block-route-4 stood at 32.9% and by the present one at 66.8%.
 
 =================  ======  =======  =========  ============  ===========  =====  =========  =====  ======  =============
 run                level   commit   stage      WNS (ps)      TNS (ns)     hold   overflow   DRC    cells   utilization
