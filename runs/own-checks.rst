@@ -319,33 +319,41 @@ else. The shortest output arcs carry conditions on ``scan_en`` alone, so one of 
 in every setting of the test controls.
 
 The check now times both sides without port drivers and with the same 5 fF load before the
-first delay calculation, compares every port in function mode (views mode at the tile) and
-the scan ports in shift mode, and fails on an arc that either side leaves untimed unless
-the make target lists it with its reason. The old check skipped such arcs: it found two
-constant outputs (``s_axi_bresp[0]`` and ``s_axi_rresp[0]``, tied low, since the block
-answers only OKAY and SLVERR) and, at TT, gave the 18 scan inputs no clock on the model
-side, since it took a port's clock from setup paths only.
+first delay calculation, compares every port on each edge in function mode (views mode at
+the tile) and the scan ports in shift mode, and fails on an arc that either side leaves
+untimed unless the make target lists it with its reason. Compared port by port on the
+binding edge only, it had passed a block view with ``scan_in[0]``'s rising setup
+constraint 20 ps early, since the falling edge binds there. The old check skipped such
+arcs, among them two constant outputs (``s_axi_bresp[0]`` and ``s_axi_rresp[0]``, tied
+low, since the block answers only OKAY and SLVERR), and at TT it gave the 18 scan inputs
+no clock on the model side, since it took a port's clock from setup paths only.
 
 =====================  ============================  ============================
 level, corner          before: ``trk_out[23]`` /     after: ``trk_out[23]`` /
                        worst arc                     worst arc
 =====================  ============================  ============================
-block, SS              50.7 ps / the same            0.1 ps / 0.2 ps, ``res_data[114]`` min
-block, TT              52.1 ps / the same            0.1 ps / 0.2 ps, ``res_data[83]`` max
-block, FF              53.0 ps / the same            0.1 ps / 0.1 ps, ``res_data[46]`` min
-block shift, SS to FF  not compared                  worst 0.2 ps, ``scan_out[14]`` max at SS
-tile, SS               7.4 ps worst                  0.3 ps, ``res_data[88]`` max
+block, SS              50.7 ps / the same            0.1 ps / 0.2 ps, ``res_data[114]`` max fall
+block, TT              52.1 ps / the same            0.1 ps / 0.2 ps, ``res_data[168]`` max fall
+block, FF              53.0 ps / the same            0.1 ps / 0.1 ps, ``trk_out[175]`` max fall
+block shift, SS to FF  not compared                  worst 0.2 ps, ``scan_out[14]`` max at SS and TT
+tile, SS               7.4 ps worst                  0.4 ps, ``res_data[69]`` max fall
 tile, TT and FF        6.7 and 7.1 ps worst          0.2 and 0.2 ps
 =====================  ============================  ============================
 
 The figures before are block-route-8's views (own-checks-7 and -8) and tile-route-8's
 views as the tile's build folder holds them; after, final-8's views and database and
-tile-route-8's rewritten views. The block compares 2,664 arcs in function mode and 72 in shift mode at each
-corner, with 64 listed as untimed (``scan_en`` and ``test_mode``, the resets' hold, the
-scan inputs' setup and the scan outputs, the two tied outputs), and PASS. The tile
-compares 1,400 and 8 arcs, with ``scan_en`` and ``test_mode`` listed, and PASS. The
-abutment check on the block's new views passes with setup 63.3 ps at SS and hold 76.4 ps
-at FF across the seam (54.3 and 79.6 ps on block-route-8's views).
+tile-route-8's rewritten views. The block compares 5,328 arcs in function mode and 144
+in shift mode at each corner, rising and falling edge apart, with 128 listed as untimed
+(``scan_en`` and ``test_mode``, the resets' hold, the scan inputs' setup and the scan
+outputs, the two tied outputs), and PASS; ``trk_out[23]`` is within 0.1 ps on every edge at
+every corner. The tile compares 2,800 and 16 arcs, with ``scan_en`` and ``test_mode``
+listed, and PASS. The abutment check on the block's new views passes with setup 63.3 ps at
+SS and hold 76.4 ps at FF across the seam (54.3 and 79.6 ps on block-route-8's views).
+
+The views rewritten at SS with the hand-off files written ahead of the timing model gave a
+Liberty view and LEF equal byte for byte to the ones checked here. The hand-off SDC had
+been written after the input constraints set every clock's uncertainty to 0, and now keeps
+the SDC's 30 and 8 ps on ``clk`` and 60 ps on ``axi_clk``.
 
 own-checks-10
 -------------
@@ -446,10 +454,11 @@ tile netlist, SE of ``u_fit.amp[0]`` moved to             ``--structure``: FAIL,
 ``test_mode``                                             ``scan_en``
 tile netlist, ``scan_in[0]`` into a gate's D input        ``--structure``: FAIL, ``scan_in[0]`` reaches
                                                           ``_24726_.D`` (AND4x1)
-tile's rewritten slow view, longest rise arc of           model check FAIL: ``close_mask[0]`` max
+tile's rewritten slow view, longest rise arc of           model check FAIL: ``close_mask[0]`` max rise
 ``close_mask[0]`` 30 ps later                             layout slack 492.7 ps, model 462.8 ps
-tile's rewritten slow view, hold group of ``drop_valid``  model check FAIL: ``drop_valid`` min not
-removed                                                   timed (layout -114.5 ps, model none)
+tile's rewritten slow view, hold group of ``drop_valid``  model check FAIL: ``drop_valid`` min rise and
+removed                                                   fall not timed (layout -114.5 and -99.9 ps,
+                                                          model none)
 block's LEF of final-8, ``trk_out[7]`` 0.2 um north       abutment check FAIL: bit 7, west
                                                           ``('M6', 1.472, 1.504)`` against east
                                                           ``('M6', 1.672, 1.704)``
