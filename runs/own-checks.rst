@@ -459,6 +459,12 @@ tile's rewritten slow view, longest rise arc of           model check FAIL: ``cl
 tile's rewritten slow view, hold group of ``drop_valid``  model check FAIL: ``drop_valid`` min rise and
 removed                                                   fall not timed (layout -114.5 and -99.9 ps,
                                                           model none)
+block's rewritten slow view, longest rise arc of          model check FAIL: ``trk_out[23]`` max, layout
+``trk_out[23]`` 40 ps later, rising setup of              slack 51.3 ps, model 11.2 ps. ``scan_in[0]``
+``scan_in[0]`` 20 ps early                                passed on the binding edge only; edge by
+                                                          edge (model side run again against the stored
+                                                          layout figures) FAIL, max rise 20.0 ps off in
+                                                          shift mode
 block's LEF of final-8, ``trk_out[7]`` 0.2 um north       abutment check FAIL: bit 7, west
                                                           ``('M6', 1.472, 1.504)`` against east
                                                           ``('M6', 1.672, 1.704)``
