@@ -116,7 +116,7 @@ tile-route: tile-grt
 # drivers of nets over their slew limit, move to a faster threshold of the
 # same size, which keeps the routing. The swaps are found in one session and
 # applied in another, since extraction drops the router's patch wires.
-# Where setup is still under 10 ps, a third session resizes, buffers long
+# Where setup is still under 5 ps, a third session resizes, buffers long
 # wires and repairs hold on the routed database, and routes the nets that
 # changed.
 TILE_LOGS = build/saale_tile/logs/asap7/saale_tile/base
@@ -126,7 +126,7 @@ tile-eco: tile-route
 	    RUN_LOG_NAME_STEM=eco run && grep -q "^ECO done" $(TILE_LOGS)/eco.log && \
 	  $(TILE) RUN_SCRIPT=$(CURDIR)/flow/tile_eco_apply.tcl RUN_LOG_NAME_STEM=eco_apply run && \
 	  grep -q "^ECO applied" $(TILE_LOGS)/eco_apply.log && \
-	  $(TILE) DONT_USE_CELLS="$(TILE_DONT_USE)" TILE_ECO_REPAIR_MARGIN_PS=10.0 RUN_SCRIPT=$(CURDIR)/flow/tile_eco_repair.tcl \
+	  $(TILE) DONT_USE_CELLS="$(TILE_DONT_USE)" TILE_ECO_REPAIR_MARGIN_PS=5.0 RUN_SCRIPT=$(CURDIR)/flow/tile_eco_repair.tcl \
 	    RUN_LOG_NAME_STEM=eco_repair run && grep -q "^ECO repaired" $(TILE_LOGS)/eco_repair.log; }
 
 tile-finish: tile-eco
