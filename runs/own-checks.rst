@@ -465,6 +465,9 @@ block's rewritten slow view, longest rise arc of          model check FAIL: ``tr
                                                           edge (model side run again against the stored
                                                           layout figures) FAIL, max rise 20.0 ps off in
                                                           shift mode
+the spoiled block view above, run again in full against   model check FAIL: 4,090 arcs off at SS, for
+the block database that replaced final-8 in the flow's    example ``scan_out[0]`` max rise layout
+final folder (written at 12:51)                           slack 8,608.4 ps, model 8,253.0 ps
 block's LEF of final-8, ``trk_out[7]`` 0.2 um north       abutment check FAIL: bit 7, west
                                                           ``('M6', 1.472, 1.504)`` against east
                                                           ``('M6', 1.672, 1.704)``
@@ -493,3 +496,6 @@ What is open
   again.
 * Arcs listed as untimed are not compared in any mode where the layout has none: the
   test controls (constant in both modes), the resets' hold and the two tied outputs.
+* The flow's final folder no longer holds final-8, so own-checks-9 cannot be run again on
+  it. The views of the block now there have not been written with the corrected writer,
+  and the model check has not run on them.
