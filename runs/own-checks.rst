@@ -486,14 +486,15 @@ What is open
   the step that emptied them.
 * ORFS extracts one SPEF a level, so the FF session uses the same parasitics as the SS
   session.
-* The hand-off folder and the tile's build folder still hold views written before
-  own-checks-9, until ``make handoff`` and ``make tile-views`` run again. The check fails
-  on the tile's present views in shift mode (``scan_out[0]`` min 48.1 ps off at SS), since
-  their shortest arcs are conditioned on both test controls and fall away with
-  ``test_mode`` at 0, so the longest arc serves for hold. The block's views and check read
-  the tiles through those views too, so the block's scan outputs 0 to 15 are held through
-  the tiles' longest arcs in shift mode on both sides until the tile's views are written
-  again.
+* The hand-off folder still holds block-route-8's views, written before own-checks-9. The
+  tile's views of tile-route-8 as its build folder held them failed in shift mode
+  (``scan_out[0]`` min 48.1 ps off at SS), since their shortest arcs were conditioned on
+  both test controls and fall away with ``test_mode`` at 0, so the longest arc served for
+  hold. The block's views and check read the tiles through those views, so in own-checks-9
+  the block's scan outputs 0 to 15 were held through the tiles' longest arcs in shift mode
+  on both sides. The tile's build folder now holds tile-route-9's views, written with the
+  corrected writer, and the tile's half of ``make check-model`` passes on them: 2,800 arcs
+  in views mode and 16 in shift mode at each corner, worst 0.3 ps at SS.
 * Arcs listed as untimed are not compared in any mode where the layout has none: the
   test controls (constant in both modes), the resets' hold and the two tied outputs.
 * The flow's final folder no longer holds final-8, so own-checks-9 cannot be run again on
