@@ -5,8 +5,9 @@ The plan of Saale-TCL was reviewed against the requirements by working concrete 
 it: full load, the worst orders of records and rows, lost and misrouted rows, resets and
 register writes at every point of a crossing, and the floorplan, clock and power budgets. A
 second reading looked again at the record store, the row window, the resets and the template
-commit. Every fault found was fixed in the plan, and the Saale-TCL specification describes
-the fixed design.
+commit. A third reading took the floorplan revised at RTL freeze, whose outline follows from
+the utilization counted over every instance (F1 to F4). Every fault found was fixed in the
+plan, and the Saale-TCL specification describes the fixed design.
 
 For every case the table names the testbench run (``+test=NAME``), the floorplan check in CI
 or the sign-off run that covers it.
@@ -134,4 +135,22 @@ N9    The specification gave no tile port budgets,    medium    The budgets and 
                                                                 tile on both (RTL df1bb00, Result
                                                                 collection).
 N10   The size table gave one result queue of four.   low       Two queues of four.                             None needed.
+F1    A taller north strip puts the window input      high      The input and middle registers stand in the     The flat insertion and skew script and the
+      registers late on the clock: under their pins,            bottom rows of the north strip, just above      sign-off's port skew on the block at the new
+      98 um further up the trunk, they would reach              tile 0, and their input wires cross the strip   outline (block-route-12).
+      about 647 ps and spread the port registers by             (flow/collect_pull.tcl).
+      55 ps.
+F2    The trunk reached the tile pins at 401 to 416   high      The trunk keeps its double-width M7 rule and    The trunk's arrival at the tile pins on the
+      ps routed, against the bound of 372 ps,                   is routed first and alone, with buffers about   routed block (block-route-12), and the flat
+      because global routing dropped its double-                120 um apart. One bound (372 ps) is given.      insertion script.
+      width rule.
+F3    The assumed bump array stopped at y = 726 um    medium    The array is drawn again for the new die by     The sign-off's ir item on the block at the new
+      and did not reach the SRAM column of the new              scripts/bump_array.py, with rows up to the      outline (final-12).
+      die.                                                      north edge and a column pair over the SRAM
+                                                                column.
+F4    The wider strip does not reach the M6 overflow  high      The window's tile registers and each tile's     Global routing of block-route-12 (no overflow
+      over the tiles' east edge and the long window             result relay stand beside the tile's pins, and  on any layer), its setup on those paths, and
+      and relay stages where final-11 failed.                   each row's check registers halfway down, at     the latency run (46 cycles, bench-19).
+                                                                heights set by script. No register was added
+                                                                to the window or result path.
 ====  ==============================================  ========  ==============================================  ==============================================

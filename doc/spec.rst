@@ -733,9 +733,19 @@ Window path
 ~~~~~~~~~~~
 
 The 520 bits enter on the north edge above the tile column. Stream s goes to tile s only, so
-its four registers can be spread along its route, in the north strip and the channels. Tile
-7's pins are about 680 um below the north edge, or about 170 um a stage. Over the tiles the
-block has M6 and M7 only. If the window rows for the tiles further south and the results of
+its four registers can be spread along its route. Every stage is held at a place set by
+``flow/collect_pull.tcl`` through global placement:
+
+- The input and middle registers stand in the bottom rows of the north strip, just above tile
+  0, stream by stream from west to east. Their input wires cross the 108 um strip from the
+  pins, and they are clocked with tile 0's registers.
+- Each stream's check registers stand halfway between the middle registers and the stream's
+  tile pins, in the channel (or the north strip) nearest that height. For tile 7 that is the
+  channel between tiles 3 and 4, about 340 um from either neighbour stage.
+- The tile registers stand beside the tile's window pins, just east of its edge, in the four
+  columns that the result relays share.
+
+Over the tiles the block has M6 and M7 only. If the window rows for the tiles further south and the results of
 the tiles further north both run above the tiles, they take up to 686 of the 1,383 M7 tracks
 above a tile (50%).
 
@@ -760,11 +770,13 @@ Clock
 east of the tiles. Its trunk of LVT BUFx12f buffers runs up the strip as a binary tree whose
 last nodes drive the tiles' clock pins, two tiles a node. Each node stands midway between the
 outer tiles below it, so every tile pin lies behind the same buffers and the same length of
-wire. A run between two nodes has a buffer at least every 120 um. The trunk's nets were given
-a rule of double width and spacing on M7, but global routing dropped such rules one net at a
-time and began its iterations again each time, so the block is routed without them
-(block-route-5). ``flow/top_clock_trunk.tcl``
-places the buffers from the positions of the pin, the tiles and the SRAMs.
+wire. A run between two nodes has a buffer at least every 120 um. ``flow/top_clock_trunk.tcl``
+places the buffers from the positions of the pin, the tiles and the SRAMs. The trunk's nets
+have a rule of double width and spacing on M7. Routed with the other nets, global routing
+dropped such rules one net at a time and began its iterations again each time
+(block-route-5), and the trunk, routed at single width, reached the tile pins at 401 to 416 ps
+(final-8). The trunk is therefore global-routed first and alone, on M6 and M7, where nothing
+competes for its tracks, and keeps its rule into detailed routing (block-route-12).
 
 Routed together with the signal nets, the trunk found the strip's M7 tracks taken and ran
 round it over the tiles, so one 118 um run became 330 um long, with 186 ps of wire delay

@@ -101,8 +101,8 @@ report_clock_skew -hold -scenes fast -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes slow
 
 # CELLS
-# Utilization as the specification counts it: the block's own cells and the
-# SRAMs over the core less the tiles.
+# Utilization as the specification counts it: every instance, tiles and
+# SRAMs included, over the core.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -113,7 +113,7 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$master getName] eq "saale_tile"} {
-    set free [expr {$free - $area}]
+    set used [expr {$used + $area}]
     continue
   }
   if {[$master isFiller] || [string match DECAP* [$master getName]]} {

@@ -5,6 +5,8 @@ set block [ord::get_db_block]
 # TRUNK ONLY
 # Every net but the trunk's is held as special, so the detailed router
 # routes the trunk alone on its global routes, at its double width on M7.
+# The held nets lose their guides in this session, since the router reads
+# the guides of special nets too and stops on them (DRT-0218).
 set trunk {}
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
@@ -12,6 +14,9 @@ foreach net [$block getNets] {
     lappend trunk $net
   } elseif {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
     $net setSpecial
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
   }
 }
 if {[llength $trunk] == 0} {

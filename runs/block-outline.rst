@@ -58,3 +58,99 @@ cells (placed)                         31,967          31,696
 
 The clock pin at the middle of the edge gives the routed tile's model a clock tree path of
 175.6 to 235.9 ps at SS (tile-route-8: 180.5 to 268.1 ps).
+
+block-route-12
+--------------
+
+The block is 168.696 x 843.48 um (``flow/saale_tcl.mk``). The tiles keep the heights they
+had in the 745.2 um block, the strip beside them is 44.3 um wide (25.06 um before) and the
+north strip 108.0 um tall (9.72 um before). Every window stage is held through global
+placement (``TOP_WINDOW_HOLD=1``, now the default): the input and middle registers in 48
+rows above tile 0, each stream's check registers in the channel nearest the halfway point to
+its pins, and the tile registers beside the tiles' window pins. The flow printed::
+
+  Window input and middle stages: 1040 registers in 48 rows above tile 0
+  Window check stage of stream 7: 3 rows from y = 389.1 um, halfway to its pins at 63.3 um
+  Window tile registers: 560 held beside the tiles' window pins
+
+The floorplan check reads 52.0% at the floorplan and 53.2% placed. The placed block is
+``runs/saale_tcl_placed.png``.
+
+The trunk's 14 nets keep their double-width rule and are global-routed first and alone on M6
+and M7 (1,475 um, no overflow), then the clock trees, then the signal nets. At the signal
+pass the router needed six of its extra iterations and ended with no overflow on any layer::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M2             2023179        303537           15.00%             0 /  0 /  0
+  M3             2653352        881556           33.22%             0 /  0 /  0
+  M4             2026637        385300           19.01%             0 /  0 /  0
+  M5             2357687        547612           23.23%             0 /  0 /  0
+  M6             2596607        164051            6.32%             0 /  0 /  0
+  M7             3443558        778726           22.61%             0 /  0 /  0
+  Total         15101020       3060782           20.27%             0 /  0 /  0
+
+``runs/saale_tcl_congestion.png`` draws the guides' share of the tracks in 5 um bins for the
+pairs M2-M3, M4-M5 and M6-M7, green at none and red at full (``flow/congestion_map.py``),
+and ``runs/saale_tcl_congestion_route8.png`` the same for block-route-8's global routes. Over
+the tiles M2 to M5 belong to the tiles and show as unused. The fullest bin is 92% of M2 and
+M3 in the strip beside the SRAM pairs (103% on block-route-8), and M6-M7 reaches 82% (93%).
+``flow/report_detours.py`` compares each long net's guides with its pins' span:
+
+==================  ===================================  ===================================
+group               block-route-8 (global routes)         block-route-12
+==================  ===================================  ===================================
+template            1,031 of 3,824 over 1.5 x, worst 4.06  31 of 3,902 over 1.5 x, worst 2.13
+window              233 of 1,080, worst 4.31               1 of 1,257, worst 1.54
+result              5 of 232, worst 2.10                   1 of 131, worst 1.60
+==================  ===================================  ===================================
+
+Timing at SS and FF on the global routes (``flow/top_report.tcl``, the flow's parasitics):
+
+=============================  ================  ================  ================
+figure                         block-route-8     block-route-11    block-route-12
+=============================  ================  ================  ================
+global-route overflow          85                316 (1,302 after  0
+                                                 its repair)
+setup at SS                    -597.2 ps         -403.2 ps         +4.1 ps
+hold at FF                     --                +6.1 ps           +2.8 ps
+slew misses at SS              --                --                50
+tile clock pins at SS          --                --                312.0 to 312.5 ps
+block registers at SS          --                --                513.9 to 623.0 ps
+=============================  ================  ================  ================
+
+The worst setup paths are the track bus (``trk_in[91]`` into its register, +4.1 ps) and
+selection (``u_select.a_kept`` into the record fields, +10.2 ps). The 50 slew misses are the
+inputs of template fan-out buffers, up to 431 ps against 320 ps. The block's registers spread
+over 109 ps on the flow's estimate, and the latest of them lie 28 ps past the flat limit of
+595 ps.
+
+The routed trunk trial (``make top-trunk-trial``) stopped before routing: the detailed router
+reads the guides of the nets held as special and refused them (DRT-0218). The script now
+removes those guides in its own session, but it was not run again, so the trunk's arrival is
+taken from the routed block below.
+
+The detailed router (12 threads, 57 minutes, 36.7 GB at its peak) ended at 0 violations in
+its eighth iteration::
+
+  iteration   0       1      2      3    4   5  6  7
+  violations  24,268  5,520  4,235  178  17  3  3  0
+
+against 40,658 after block-route-8's first and 44,571 after block-route-11's. No antenna
+violation was reported. The supply straps then went on as before (``make top-straps``: 180
+straps of 2 um beside the 112 M8 straps, 39 beside the 17 M9 straps, 7,273 vias), and the
+flow's own report on the extracted block (final-12, ``flow/top_report.tcl``) reads::
+
+  slack slow  setup   -103.1 ps (148 endpoints failing)  hold     -2.1 ps (1 failing)
+  slack fast  setup    112.7 ps (0 endpoints failing)  hold     -9.2 ps (16 failing)
+  clock arrival g_tile[0].u_tile/clk                          371.2 ps
+  clock arrival g_tile[7].u_tile/clk                          369.7 ps
+  clock arrival registers 11396  min  568.4  mean  625.6  max  707.3 ps
+
+The worst paths are template data from set 1's output registers into tiles 6 and 7 (-103.1
+ps, ``g_set[1].u_fetch.tpl_data[207]`` to ``g_tile[7].u_tile/tpl_data[207]``), the result
+queues' inputs (-61.2 ps, ``queue_data[64]`` to ``u_collect.g_queue[0].head_value[64]``) and
+selection (-41.9 ps). The trunk reaches the tile pins at 369.7 to 371.2 ps, within the bound
+of 372 ps (final-8: 401 to 416 ps). The block's own registers stand 568.4 to 707.3 ps after the
+clock pin, so the latest of them miss the flat limit of 595 ps by 112 ps and spread 139 ps
+among themselves: the region trees below the slice buffers are 120 to 200 ps deep and differ
+from region to region.

@@ -127,6 +127,13 @@ block-route-11     block   df1bb00  detailed   --            --           --    
 final-11           block   df1bb00  routed,    -391.5        -32.56       -1.7   --         120    62,632  38.6%
                                     straps,
                                     timing
+tile-route-9       tile    bc684e6  tree       -67.3         -0.42        +8.5   --         --     31,480  67.8%
+tile-route-9       tile    bc684e6  routed,    +5.8          0            +6.2   0          0      31,696  68.1%
+                                    ECO,
+                                    sign-off
+block-route-12     block   bc684e6  tree       +0.3          0            +3.1   --         --     61,641  53.9%
+block-route-12     block   bc684e6  global     +4.1          0            +2.8   0          --     61,641  53.9%
+                                    route
 =================  ======  =======  =========  ============  ===========  =====  =========  =====  ======  =============
 
 "reg" is register to register. "all" adds the scan paths, which the flow's own mode times
