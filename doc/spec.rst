@@ -13,15 +13,23 @@ Design
 ------
 
 ==============  ============================================================  ================  ==================
-level           contains                                                      cells (estimate)  macros
+level           contains                                                      placed cells      macros
 ==============  ============================================================  ================  ==================
-``saale_tile``  window buffer, template buffer, sequencer, fit, result queue  24,000            one 64x64 two-port
+``saale_tile``  window buffer, template buffer, sequencer, fit, result queue  31,696            one 64x64 two-port
                                                                                                 register file
-``saale_tcl``   track bus register, selection, record stores, two fetch       16,000 of its     four 256x256 SRAMs
+``saale_tcl``   track bus register, selection, record stores, two fetch       61,641 of its     four 256x256 SRAMs
                 units, window distribution, result collection, registers      own
                 and AXI4-Lite bridge, reset pipeline
-total           eight tiles and the block                                     208,000           twelve
+total           eight tiles and the block                                     315,209           twelve
 ==============  ============================================================  ================  ==================
+
+The requirements estimate 24,000 cells a tile, 16,000 of the block's own and 208,000 in all.
+The placed counts above are measured on tile-route-9 and block-route-12. ``NUM_HYP`` stays 2,
+which keeps both hypotheses and the twelve SRAM macros. The block's own cells are mostly
+registers (the window pipeline, the record stores, the template broadcast registers and the
+result queues) and, after the tree, 8,483 hold buffers. ``NUM_HYP`` at 1 would lie nearer the
+estimate but drops the charged-hadron hypothesis and two of the macros (``runs/num_hyp.rst``),
+so the planned size is corrected to the measured one.
 
 The tiles use M1 to M5. The block routes up to M7, and its power grid is on M8 and M9.
 
@@ -852,4 +860,5 @@ Threshold voltages
 ~~~~~~~~~~~~~~~~~~
 
 Synthesis maps to LVT first and then RVT. SLVT is left to timing repair and is limited to 32% of the
-cells, 66,560 of 208,000 (7,680 in a tile).
+cells, 10,142 of a tile's 31,696 and 19,725 of the block's own 61,641 (tile-route-9,
+block-route-12).
