@@ -11,8 +11,14 @@ clocks, resets and scan ports on the south edge, and its supply from the bumps a
 What the block does at its ports is given in the Saale-TCL interface and how it is built in
 the Saale-TCL specification. In this note we give what the chip must provide around the
 copies and what the hand-off views have been checked for. Figures name the run that made them,
-as listed in the record Runs. The block is not signed off, and the hand-off views described
-here are those of block-route-8.
+as listed in the record Runs.
+
+The block is not signed off. Its layout now stands at 168.696 x 843.48 um, routed and with
+its supply straps (final-12). The sign-off run on that layout fails the IR drop and the tile
+master and leaves setup, hold, slew and two clock limits open (see What was checked). No views
+have been written from final-12. The hand-off folder still holds the views of block-route-8
+on the first outline, and the corrected view writer has so far run only on final-8, the
+same first outline, in a scratch folder (Own checks, section own-checks-9).
 
 Placement
 ---------
@@ -25,11 +31,12 @@ and each ``trk_in`` pin of copy k lies on the ``trk_out`` pin of the same bit of
 =============================  ==============  ===================  ===============================
 outline                        W               row of six copies    state
 =============================  ==============  ===================  ===============================
-149.04 x 745.2 um              149.04 um       894.24 x 745.2 um    as built (block-route-8,
-                                                                    final-8) and in the hand-off
-                                                                    views
-168.696 x 843.48 um            168.696 um      1,012.176 x          placed only, not routed, no
-                                               843.48 um            views yet
+149.04 x 745.2 um              149.04 um       894.24 x 745.2 um    first build (block-route-8,
+                                                                    final-8), the only outline
+                                                                    with views
+168.696 x 843.48 um            168.696 um      1,012.176 x          routed with its straps
+                                               843.48 um            (block-route-12, final-12),
+                                                                    no views yet
 =============================  ==============  ===================  ===============================
 
 The chip's copies are numbered from the west:
@@ -53,7 +60,8 @@ six sectors with one delay D after the start at copy 0, copy k must be given ``R
 D - k, and D must lie between 5 and 25 so that every copy gets a value from 0 to 25.
 
 The pins of one copy stand on all four edges (Saale-TCL specification, section Pins). The pin
-order file of the hand-off gives every signal pin with its edge, layer and centre.
+order file of the hand-off gives every signal pin with its edge, layer and centre. The table
+gives the pins as final-12's database holds them.
 
 ==========  ======  ===========================================================================
 edge        pins    signals
@@ -61,13 +69,15 @@ edge        pins    signals
 west        256     ``trk_in``, y = 1.104 to 17.36 um, even bits on M4 and odd bits on M6
 east        256     ``trk_out``, the same layers and offsets as ``trk_in``
 north       520     ``win_valid``, ``win_data``, on M5 and M7 above the tile column
-south       334     results, AXI4-Lite and scan chains on M5 and M7, and ``clk``
-                    (x = 90.636 um), ``rst_n``, ``axi_clk``, ``axi_rst_n``, ``scan_en`` and
-                    ``test_mode`` on M5
+                    (x = 1.152 to 89.592 um)
+south       334     results, AXI4-Lite and scan chains on M5 and M7, ``clk`` (x = 90.636 um),
+                    ``axi_clk``, ``scan_en`` and ``test_mode`` on M5, ``rst_n`` and
+                    ``axi_rst_n`` on M7
 ==========  ======  ===========================================================================
 
-The positions are those of the hand-off views of the 149.04 um outline and will move with the
-new outline.
+The pin order file now in the hand-off is that of block-route-8 on the 149.04 um outline, where
+the track bus pins stood at the same offsets and ``rst_n`` and ``axi_rst_n`` were on M5. It
+will be replaced when the views of the new outline are written.
 
 Track bus seam
 --------------
@@ -112,32 +122,41 @@ and no further skew between the copies. It runs the slow, typical and fast views
 on a geometry miss, on fewer than 256 timed seam bits, on a negative slack, or when a view
 is missing or a session does not end with its figures.
 
-On the views of block-route-8 (own-checks-6) every bit is in place and the seam times as
-follows:
+The check has run only on views of the first outline. On both sets every bit is in place,
+and the seam passes at all three corners with these binding slacks:
 
-=========  ==============  =============
-corner     setup slack     hold slack
-=========  ==============  =============
-SS         54.3 ps         188.4 ps
-TT         221.2 ps        119.4 ps
-FF         328.1 ps        79.6 ps
-=========  ==============  =============
+==========================================  ===============  ===============  ==============
+views                                       setup at SS      hold at FF       run
+==========================================  ===============  ===============  ==============
+block-route-8, first writer (hand-off)      54.3 ps          79.6 ps          own-checks-6
+final-8, corrected writer (scratch)         63.3 ps          76.4 ps          own-checks-9
+==========================================  ===============  ===============  ==============
 
-These slacks are estimates from an abstract. The model check of the same views
-(``scripts/check_model.py``) fails at the track bus outputs: the slow view gives
-``trk_out[23]`` 96.8 ps of setup slack where the layout gives 46.0 ps, both with zero port
-delays, so the view is 50.7 ps optimistic against a limit of 10 ps or 3% (own-checks-6, and
-52.1 ps at typical in own-checks-8). That error is about as large as the seam's setup margin
-at SS, so the seam is not shown to hold until the views pass the model check. The error lay
-in the view writer, which measured every load of an output's table with the parasitics that
-the timer had reduced for the first load only. The writer has since been changed, and the
-block's views have not been written again with it. The check also assumes equal clock
-arrival at both copies, which the chip must provide.
+The slacks come from an abstract, so they hold only as far as the views match the layout.
+The model check (``scripts/check_model.py``) failed on block-route-8's views at the track bus
+outputs, where the slow view gave ``trk_out[23]`` 50.7 ps more setup slack than the layout
+(52.1 ps at TT and 53.0 ps at FF), against a limit of 10 ps or 3% (own-checks-6 and
+own-checks-8). The error lay in the view writer. It kept the parasitics that the timer had
+reduced for the first load of an output's table, and it gave an output pin the capacitance
+of its whole net. The corrected writer reads the output nets' parasitics again after each
+load and writes the outputs with no pin capacitance. On final-8's views written with it, the
+5,328 arcs compared in function mode and 144 in shift mode lie within 0.2 ps of the layout at
+each corner, with 128 arcs listed as untimed (own-checks-9). Those views read the tiles
+through tile-route-8's views, whose shortest scan arcs fall away in shift mode, so the block's
+scan outputs 0 to 15 were held through the tiles' longest arcs on both sides. The tile's views
+of tile-route-9, written the same way, lie within 0.3 ps on 2,800 arcs in views mode and 16 in
+shift mode at each corner (Own checks, section What is open).
+
+These are final-8's figures on the 149.04 um outline. The views of final-12 have not been
+written, so neither check has run on the layout that now stands, and the seam of the new
+outline is not yet shown to hold. Final-8's database is no longer in the flow's final folder,
+so own-checks-9 cannot be run again. The check also assumes equal clock arrival at both
+copies, which the chip must provide.
 
 The final views are written from the block's final database by ``make handoff``, and
 ``make check-model`` and ``make check-abutment`` then run on them at all three corners. That
-run has not happened yet. It passes when every model arc lies within 10 ps or 3% of the
-layout and the seam meets setup and hold at every corner.
+run has not happened on final-12. It passes when every model arc lies within 10 ps or 3% of
+the layout and the seam meets setup and hold at every corner.
 
 Clocks
 ------
@@ -152,11 +171,25 @@ clock        function  shift     uncertainty   note
 
 The chip must bring ``clk`` to the six ``clk`` pins with equal arrival, since the seams assume
 equal clocks on both sides. Every copy is identical and builds its own tree from its pin, so
-equal pin arrival gives equal register arrival up to the variation between copies. In the
-sign-off run of final-8 the block's clock arrival is 657.0 ps after the pin at SS, 506.9 ps
-at TT and 422.2 ps at FF, with 98.4 ps of skew and 26.2 ps of port skew at SS.
-Those trees still miss their limits (flat insertion 723.1 ps against 595 ps and skew 121.1 ps
-against 100 ps, own-checks-8), so these figures will change.
+equal pin arrival gives equal register arrival up to the variation between copies. The sign-off
+run of final-12 gives these figures:
+
+============================================  ===========  ===========  ===========
+figure (final-12)                             SS           TT           FF
+============================================  ===========  ===========  ===========
+mean clock arrival at the block's registers   625.6 ps     476.8 ps     392.9 ps
+port skew of ``clk``, limit 50 ps             57.1 ps      44.1 ps      35.7 ps
+============================================  ===========  ===========  ===========
+
+The block's registers spread over 138.9 ps at SS, and the clock slew reaches 75.3 ps at TT
+against a limit of 60 ps, at 372 of 11,488 clock pins. The port skew misses at SS at 189 of
+970 port registers. The worst is a window input register at 568.4 ps. These registers stand
+in the north strip above tile 0 and are clocked with tile 0's registers. In the flow's own
+report on final-12 the trunk reaches the tile pins at 369.7 to 371.2 ps, within its bound of
+372 ps, but the latest block registers stand at 707.3 ps and miss the flat insertion limit
+of 595 ps (Block at the 52% outline, section block-route-12). The flat clock check has not
+run on final-12. Its last figures are final-8's, 723.1 ps of insertion against 595 ps and
+121.1 ps of skew against 100 ps (own-checks-8). These figures will change with the trees.
 
 ``axi_clk`` may be one clock for all six copies or one a copy. The block treats it as
 asynchronous to ``clk`` and crosses only the signals listed in the Saale-TCL specification,
@@ -226,26 +259,27 @@ Supply
 ------
 
 The block's supply pins are its M9 straps, 1.6 um wide and 20 um apart, over the whole height
-of the core (y = 1.071 to 744.129 um on the 745.2 um outline):
+of the core (y = 1.071 to 842.409 um in final-12's database):
 
 =======  =====  ==========================================
 net      pins   strap centres, x in um
 =======  =====  ==========================================
-``VDD``  7      8.08, 28.08, 48.08, 68.08, 88.08, 108.08,
-                128.08
-``VSS``  8      6.08, 26.08, 46.08, 66.08, 86.08, 106.08,
-                126.08, 146.08
+``VDD``  8      8.08, 28.08, 48.08, 68.08, 88.08, 108.08,
+                128.08, 148.08
+``VSS``  9      6.08, 26.08, 46.08, 66.08, 86.08, 106.08,
+                126.08, 146.08, 166.08
 =======  =====  ==========================================
 
 Below them the block's grid has M8 straps in pairs at a fifth of the tile pitch (17.28 um), so
 that every tile gets the same five rows of via stacks onto its M5 straps. The routed block adds
-parallel straps on M8 and M9 beside the grid's straps, joined by vias at every crossing of one
-net, which brought the block's drop under its limit (final-8). The LEF of the hand-off views,
-written from block-route-8 before the straps were added, shows the grid's M9 straps as the
-pins. Whether the parallel M9 straps become pins is seen only once the views of final-8 are
-written. Every layer from M1 to M9 is obstructed over the whole die, so the chip routes no
-signal and no supply of its own over the block, and every copy is fed only through its own M9
-pins.
+parallel straps of 2 um on M8 and M9 beside the grid's straps, joined by vias at every crossing
+of one net (in final-12, 180 beside the 112 M8 straps and 39 beside the 17 M9 straps). In
+final-12's database the supply pins are the grid's 17 M9 straps alone. The LEF of the hand-off
+views, written from block-route-8 before the straps were added, shows the grid's 15 M9 straps
+of the first outline as the pins. Whether the parallel M9 straps become pins is seen only
+once the views of final-12 are written. Every layer from M1 to M9 is obstructed over the whole
+die, so the chip routes no signal and no supply of its own over the block, and every copy is
+fed only through its own M9 pins.
 
 IR drop
 ~~~~~~~
@@ -257,15 +291,21 @@ block's run at the assumed bumps below.
 =======  =====  ===============================  ==================
 level    limit  measured (VDD, VSS)              run
 =======  =====  ===============================  ==================
-tile     1.0%   0.72%, 0.73%                     tile-route-8
-block    2.0%   1.91%, 1.88%                     final-8
+tile     1.0%   0.72%, 0.73%                     tile-route-9
+block    2.0%   2.65%, 2.08% (missed)            final-12
 =======  =====  ===============================  ==================
 
 Both figures are the sign-off's static analysis at the workload's power with ideal supplies at
-the feed points: 11.4 mW for the tile and 150.7 mW for the block at TT, of which 118.5 mW in
+the feed points: 11.5 mW for the tile and 150.0 mW for the block at TT, of which 119.6 mW in
 the eight tiles and four SRAMs. Both are estimates, since the power of the window buffer and of
 the template SRAMs is only what their typical Liberty views state. The 3% does not include any
 drop in the chip's bumps, redistribution layer or package, which comes on top.
+
+The block's drop peaks at the clock leaf buffers of the window's input and middle registers,
+1,040 flops in 48 rows at the bottom of the north strip, on ``VDD`` at (3.78, 736.29 um) and
+on ``VSS`` at (9.828, 737.64 um). A trial with a denser bump array, four column pairs 40 um
+apart a rail, gave 2.59% at the same place (Block at the 52% outline, section final-12), so
+the drop is local to those rows and not set by the distance to the bumps.
 
 Bump array
 ~~~~~~~~~~
@@ -289,11 +329,11 @@ For the 168.696 x 843.48 um outline the array is:
   between their rows.
 * 51 ``VDD`` and 48 ``VSS`` bumps, with 153 and 144 points.
 
-``scripts/bump_array.py`` writes the points from the M9 straps of the block's floorplan. The
-block's IR figure above (final-8) was measured on the 149.04 x 745.2 um layout against the
-first two column pairs only, with 15 ``VDD`` and 14 ``VSS`` rows (90 and 84 points). No IR run
-has used the array of the new outline yet. The sign-off's ir check on the first routed layout
-of that outline will measure the drop against it and the same 2.0% limit.
+``scripts/bump_array.py`` writes the points from the M9 straps of the block's floorplan into
+the block's sign-off configuration. The sign-off run of final-12 measured the drop against
+this array and the 2.0% limit, and missed it (see IR drop). The earlier figure of 1.91%
+(final-8) was measured on the 149.04 x 745.2 um layout against two column pairs only, with 15
+``VDD`` and 14 ``VSS`` rows (90 and 84 points).
 
 The chip's bump array must therefore repeat with the copy pitch W rather than with a pitch of
 its own across the row.
@@ -302,8 +342,10 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views from the block's final database, one corner a session. The
-views of block-route-8 are the only ones written so far, and the views of final-8 (the same
-layout with the supply straps) are not.
+hand-off folder holds the views of block-route-8, written by the first writer, which fail the
+model check. The views of final-8 were written with the corrected writer in a scratch folder
+for the model and abutment checks only (own-checks-9). The views of final-12 have not been
+written.
 
 =================  =======================  ================================================
 view               file                     use
@@ -330,11 +372,12 @@ The hand-off falls short of a full set in three places:
 * One SPEF serves every corner. The flow extracts once a level, and the sign-off notes that
   one set of RC rules serves the slow and the fast corner.
 * The SDC of the hand-off is written at the end of the view session, after the session's own
-  settings for the model: no clock uncertainty, no port drivers, and ``scan_en`` held at 1 for
-  the scan ports' arcs in the current writer. It also takes the port delays from internal
-  register pins. It is therefore not the block's constraint. The constraints of the two modes are the
-  block's function and shift SDCs, which the sign-off reads (sdc, constrained and exceptions
-  pass on final-8).
+  settings for the model: no port drivers, and ``scan_en`` held at 1 for the scan ports' arcs.
+  It also takes the port delays from internal register pins. Block-route-8's SDC has no clock
+  uncertainty, and the corrected writer keeps 30 and 8 ps on ``clk`` and 60 ps on ``axi_clk``
+  (own-checks-9). It is therefore not the block's constraint. The constraints of the two modes
+  are the block's function and shift SDCs, which the sign-off reads (sdc, constrained and
+  exceptions pass on final-12).
 * The kit gives the template SRAM only as a LEF and a typical Liberty view, so the GDS holds
   no layout for the four SRAMs, and drc and lvs took them as their LEF pins.
 
@@ -344,35 +387,58 @@ What was checked
 =============================  =====================================================  ===========
 item                           result                                                 run
 =============================  =====================================================  ===========
-DRC of the GDS                 passes, 0 violations; the deck ran on 225 of the       final-8
-                               die's 1,125 windows, SRAMs taken as their LEF pins
-LVS                            passes; the kit has no LVS deck, so metal and vias     final-8
+verdict                        SIGNOFF FAIL, 24 checks pass; macros and ir fail;      final-12
+                               slack, clocks, electrical and record open
+DRC of the GDS                 passes, 0 violations; the deck ran 258 rules on 289    final-12
+                               of the die's 1,445 windows, SRAMs taken as their LEF
+                               pins; 131,205 markers in 21 rules that stock blocks
+                               break too are not judged
+LVS                            passes; the kit has no LVS deck, so metal and vias     final-12
                                were traced to the cells' pins, no device was
                                extracted, the tiles were traced to their pins and
                                not inside, and the SRAMs were taken as their pins
-routing                        passes, no router violation                            final-8
-netlist against RTL            equiv and rtl pass with ``scan_en`` at 0 (scan         final-8
-                               outputs not compared); gatesim passes
-setup and hold                 open: -558.6 ps setup at SS, -20.7 ps hold at SS on    final-8
-                               12 window input ports; paths through the SRAMs are
-                               estimates (typical view only, derated by 10%), and
-                               the tiles are timed from their Liberty views
-block's Liberty                fails against the layout by up to 50.7 ps at SS,       own-checks-6,
-                               52.1 ps at TT and 53.0 ps at FF at ``trk_out[23]``;    own-checks-8
-                               at TT 24 arcs off, 18 of them ``scan_in`` minimum
-                               arcs timed by the layout only
-tile's Liberty                 passes against the tile's layout within 7.4 ps at SS,  own-checks-4
-                               6.7 ps at TT and 7.1 ps at FF
-LEF pins at the seam           pass, 256 bits in place                                own-checks-6
-seam timing                    passes at all three corners on views that fail the     own-checks-6
-                               model check (estimate)
-flat timing                    fails with the tiles' netlists and SPEFs: -570.2 ps    own-checks-8
-                               setup at SS, -19.1 ps hold at FF; the flow's SPEF
-                               leaves 2,497 drivers without parasitics, cause not
-                               traced
-static IR drop                 passes at 1.91% and 1.88% (estimate, see IR drop)      final-8
+routing                        passes, no router violation, 0 of 63,725 nets open     final-12
+netlist against RTL            equiv and rtl pass with ``scan_en`` at 0 (18 scan      final-12
+                               outputs not compared), rtl with 2 of 40,726 compare
+                               points resting on 20,000 random cycles; gatesim
+                               passes
+setup                          open: -103.1 ps at SS on 160 of 28,790 endpoints       final-12
+                               (worst from set 1's template data into tile 7),
+                               +57.2 ps at TT, +110.4 ps at FF; shift mode passes
+                               (+42.2 ps at SS); paths through the SRAMs are
+                               estimates (typical view only), and the tiles are
+                               timed from their Liberty views
+hold                           open: -2.1 ps at SS, -6.8 ps at TT and -9.2 ps at FF   final-12
+                               on 15 endpoints, the worst a scan hop in set 0's
+                               fetch unit; the outputs' hold passes
+slew                           open: 371 pins over the limit of 320 ps at SS (worst   final-12
+                               640.8 ps), 196 at TT, 175 at FF
+clock slew and port skew       open: 75.3 ps at TT against 60 ps; port skew 57.1 ps   final-12
+                               at SS against 50 ps (see Clocks)
+tile master                    fails: the database holds the placed tile's            final-12
+                               abstract, whose obstructions and supply straps end
+                               36 nm short of the routed tile's LEF; the straps
+                               stage now takes the routed abstract, after final-12
+                               was made
+static IR drop                 fails at 2.65% and 2.08% against 2.0% (estimate,       final-12
+                               see IR drop)
+block's Liberty                passes on final-8's views of the corrected writer      own-checks-9
+                               within 0.2 ps at every corner; block-route-8's views
+                               in the hand-off fail by up to 53.0 ps at
+                               ``trk_out[23]``; final-12's views not written
+tile                           SIGNOFF PASS with 29 checks, setup +5.8 ps at SS,      tile-route-9
+                               hold +6.2 ps at FF
+tile's Liberty                 passes against the tile's layout within 0.3 ps at SS   Own checks,
+                               on 2,800 arcs in views mode and 16 in shift mode       What is open
+LEF pins at the seam           pass, 256 bits in place, on final-8's corrected views  own-checks-9
+seam timing                    passes at all three corners on final-8's corrected     own-checks-9
+                               views (estimate from an abstract)
+flat timing                    not run on final-12; on final-8 with tile-route-8 it   own-checks-8,
+                               fails with -570.2 ps setup at SS and -19.1 ps hold at  own-checks-10
+                               FF, and its 2,497 drivers without parasitics are all
+                               open outputs or nets without load
 =============================  =====================================================  ===========
 
-Not checked: the pin order file against the LEF, the views of the layout with the supply
-straps, timing with more than one SPEF, dynamic IR drop, current density and
-electromigration, and antenna rules, which the kit does not have.
+Not checked: the views of final-12 (not written) and the model, abutment and flat checks on
+final-12, the pin order file against the LEF, timing with more than one SPEF, dynamic IR drop,
+current density and electromigration, and antenna rules, which the kit does not have.
