@@ -52,7 +52,7 @@ setup at SS                            +10.1 ps        +5.8 ps
 hold at FF                             +10.0 ps        +6.2 ps
 clock latency at SS                    239 ps          229 ps
 clock skew                             69 ps           42 ps
-IR drop, VDD                           0.72%           0.73%
+IR drop, worst rail                    0.73%           0.73%
 cells (placed)                         31,967          31,696
 =====================================  ==============  ==============
 
@@ -154,3 +154,65 @@ of 372 ps (final-8: 401 to 416 ps). The block's own registers stand 568.4 to 707
 clock pin, so the latest of them miss the flat limit of 595 ps by 112 ps and spread 139 ps
 among themselves: the region trees below the slice buffers are 120 to 200 ps deep and differ
 from region to region.
+
+final-12
+--------
+
+The whole sign-off command on final-12 (``--out build/signoff/tcl_final12``, ``-j 10``, about
+45 minutes, drc the longest at 2,244 s) ends::
+
+  OPEN  electrical   7 of 13 items passed, 265 s
+  OPEN  slack        29 of 36 items passed, 269 s
+  FAIL  macros       10 of 11 items passed, 276 s
+  OPEN  clocks       13 of 16 items passed, 808 s
+  FAIL  ir           0 of 2 items passed, 887 s
+  PASS  lvs          7 of 7 items passed, 624 s
+  PASS  routing      6 of 6 items passed, 1663 s
+  PASS  drc          3 of 3 items passed, 2244 s
+  SIGNOFF FAIL saale_tcl (not signed off): 24 passed; failed: macros, ir; open: slack, clocks, electrical, record
+
+==================================  ==================  ==================
+figure (sign-off)                   final-8             final-12
+==================================  ==================  ==================
+die                                 149.04 x 745.2 um   168.696 x 843.48 um
+setup at SS                         -558.6 ps (771)     -103.1 ps (160)
+setup at TT                         -287.3 ps           +57.2 ps
+hold at FF                          -18.1 ps            -9.2 ps (15)
+slew misses at SS                   2,040               371
+clock slew at TT                    81.5 ps (674 pins)  75.3 ps (372 pins)
+port skew                           passed              57.1 ps (limit 50)
+IR drop, VDD                        1.91%               2.65%
+router violations                   0                   0
+==================================  ==================  ==================
+
+The IR drop peaks at the clock leaf buffers of the window's input and middle registers, 1,040
+flops in 48 rows at the bottom of the north strip (3.8, 736.3 um). A trial with a denser bump
+array, four column pairs 40 um apart a rail (``--only ir``, scratch configuration, not kept),
+gave 2.59% at the same place, so the drop is local to those rows. The port skew is the same
+registers' clock, 568.4 ps against the port registers' mean of 625.6 ps. The macros item
+compares the tile master in the database with the routed tile's LEF: the block was placed on
+the placed tile's abstract, whose obstructions and supply straps end 36 nm short (y 0.517 to
+77.592 um against 0.481 to 77.597 um). The straps stage now takes the routed abstract first
+(``flow/top_tile_master.tcl``); final-12 was made before it.
+
+ECO on block-route-12 (block-eco-2)
+-----------------------------------
+
+``make top-eco`` repaired the routed block (base variant, with the parasitics that its finish
+stage extracted) in a session of its own::
+
+  REPAIR routed, extracted slow: setup -102.9 ps (145 failing), hold -2.6 ps (1 failing)
+  REPAIR routed, extracted fast: setup 113.9 ps (0 failing), hold -9.7 ps (20 failing)
+  [INFO RSZ-0038] Inserted 752 buffers in 486 nets.
+  REPAIR after setup repair slow: setup -76.4 ps (6 failing), hold -2.6 ps (1 failing)
+  [INFO RSZ-0032] Inserted 217 hold buffers.
+  REPAIR after hold repair slow: setup -76.4 ps (6 failing), hold 24.1 ps (0 failing)
+  REPAIR after hold repair fast: setup 44.5 ps (0 failing), hold 8.0 ps (0 failing)
+  ECO: 1352 cells new or resized, 2388 nets routed again
+
+The figures after repair are estimates, with the new wires at M2's resistance. The first run
+was killed by the kernel for memory (26 GB) while its detailed router ran beside the
+sign-off run and an IR trial. The second reached 7,871 violations at 30% of its first
+iteration, with 36 GB, and was stopped to leave the machine to CI and the sign-off of the
+straps stage, since it could not finish, be given its straps and be signed off in this
+session. It is the next step, alone on the machine.

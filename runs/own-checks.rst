@@ -500,3 +500,25 @@ What is open
 * The flow's final folder no longer holds final-8, so own-checks-9 cannot be run again on
   it. The views of the block now there have not been written with the corrected writer,
   and the model check has not run on them.
+
+own-checks-11
+-------------
+
+The flat clock and timing checks and the area check on final-12 with tile-route-9 (the
+block's files kept under ``/var/cache/saale/final12``, since the flow's ``final`` folder is
+rebuilt by the ECO; ``scripts/check_timing.py`` and ``scripts/check_area.py`` with the paths
+given)::
+
+  clk at SS, tile registers: 28408 sinks, 560.6 to 617.6 ps
+  clk at SS, flat: insertion 705.4 ps at g_set[1].u_fetch.word[510]$_DFF_P_/CLK, skew 144.8 ps
+  FAIL clock: clk insertion delay 705.4 ps, over 595 ps
+  FAIL clock: clk skew 144.8 ps, over 100 ps
+  setup at SS: WNS -106.6 ps, TNS -3.500 ns
+  hold at FF: WNS -10.7 ps
+  PASS area top          (53.9%, 168.70 x 843.48 um, 5.000:1, channels 8.64 um, SLVT 0.3%)
+  PASS area tile         (68.1%, SLVT 6.3%)
+
+Of the 2,534 drivers without parasitics none has a load: 149 drive a net without load (112
+window buffer read bits, 19 clock leaf buffers, 18 tie cells) and the rest have their output
+open. Against own-checks-8 on final-8, flat setup moved from -570.2 to -106.6 ps, hold from
+-19.1 to -10.7 ps, insertion from 723.1 to 705.4 ps and skew from 121.1 to 144.8 ps.
