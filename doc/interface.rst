@@ -284,8 +284,7 @@ during every reset.
   accepts transfers once both resets have ended and the handshake is idle.
 
 After either reset ends, a transfer presented in the first cycle is accepted as soon as
-the readies rise, and is answered normally. The exception is an AXI reset that meets a
-waiting commit (see Requests that meet).
+the readies rise, and is answered normally.
 
 Requests that meet
 ------------------
@@ -430,10 +429,10 @@ Resets during a transfer
 |                                          | COMMIT writes both copies) and its answer is         |
 |                                          | dropped.                                             |
 +------------------------------------------+------------------------------------------------------+
-| an AXI reset while a COMMIT still waits  | The first transfer accepted after the AXI reset      |
-| for a cycle without a fetch              | while the commit still waits is not carried out. It  |
-|                                          | is answered with the commit's answer (OKAY, read     |
-|                                          | data zero) once the commit has finished.             |
+| an AXI reset while a COMMIT still waits  | The core finishes the commit (both copies written)   |
+| for a cycle without a fetch              | and its answer is dropped. The readies stay low      |
+|                                          | until it has finished, and the next transfer is then |
+|                                          | accepted and served normally.                        |
 +------------------------------------------+------------------------------------------------------+
 | both resets                              | The block starts as after a core reset, and a        |
 |                                          | transfer in flight gets no response. Transfers are   |
@@ -441,10 +440,10 @@ Resets during a transfer
 |                                          | handshake is idle.                                   |
 +------------------------------------------+------------------------------------------------------+
 
-After its own reset the AXI side takes the handshake as idle while the core's answer is low,
-and during a commit the answer stays low until both copies have been written. Software
-therefore makes its first transfer after an AXI reset a read of STATUS and ignores its data
-and response. Every transfer after that one is served normally.
+After its own reset the AXI side takes the handshake as idle only once the core is out of
+reset, the core's answer is low and the core is not serving a request. The core shows the
+last by holding its ready low while it serves a request whose own request line has fallen,
+which only an AXI reset can cause.
 
 Selection and register writes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

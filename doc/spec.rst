@@ -435,8 +435,12 @@ Configuration and bridge
 The registers, the staging word and the counters are on ``clk``. The AXI4-Lite slave on
 ``axi_clk`` serves one transfer at a time. Its readies are registered and raised for one cycle
 once the valids are seen. It holds the request and passes it to the core by a four-phase
-handshake (``req`` and ``ack``), whose fields are held while the strobe is high. A write to
-CTRL also pulses ``ctrl_written``, which stops selection until the next crossing start.
+handshake (``req`` and ``ack``), whose fields are held while the strobe is high. The slave
+starts a transfer only while it sees ``req`` and ``ack`` low and ``core_ready`` high. The core
+holds ``core_ready`` low while it serves a request whose ``req`` has fallen before the answer,
+which only an AXI reset can cause, so no later transfer is started during that service or
+takes its answer. A write to CTRL also pulses ``ctrl_written``, which stops selection until
+the next crossing start.
 
 Clocks, resets and modes
 ------------------------
@@ -482,7 +486,8 @@ signal          direction           meaning, fields held while it is high
 ``req``         AXI to core         a transfer, with address, write data, direction and strobes
 ``axi_ready``   AXI to core         the AXI side is out of reset
 ``ack``         core to AXI         the answer, with read data and error
-``core_ready``  core to AXI         the core is out of reset and has seen ``req`` low
+``core_ready``  core to AXI         the core is out of reset, has seen ``req`` low and serves no
+                                    request whose ``req`` has fallen
 ==============  ==================  ==============================================================
 
 Each of them passes a two-stage synchroniser.
@@ -509,16 +514,18 @@ Core reset, with a transfer waiting for its answer:
 AXI reset, with the core answering:
 
 * The AXI slave is in reset from 8 ns and drops ``req`` and ``axi_ready``.
-* The core sees ``req`` low at 11 ns and drops ``ack`` at 12 ns. The AXI side sees ``ack`` low
-  at 16 ns at the latest.
+* The core sees ``req`` low at 11 ns and drops ``ack`` at 12 ns. If it is still serving the
+  request, also one that it took at 11 ns from the last high sample, it drops ``core_ready``
+  at 12 ns instead. The AXI side sees either at 16 ns at the latest.
 * With 8 cycles at the pin the slave runs again from the edge at 22 ns at the earliest, after
   the handshake is idle. A pulse of 6 cycles would be enough, which leaves 2 cycles of
   margin.
 
-A commit that the core has started is not stopped by an AXI reset. The core finishes both
-writes, answers, and drops ``ack`` once it sees ``req`` low, and the AXI side accepts no
-transfer until it sees ``ack`` low. A core reset stops a commit, which may then have written
-one copy only.
+A commit that the core has started is not stopped by an AXI reset. If the core sees ``req``
+low before both writes are done, it finishes them with ``core_ready`` low, raises ``ack`` for
+one cycle, and drops it on the edge that raises ``core_ready`` again. The AXI side accepts no transfer until it sees ``core_ready``
+high and ``ack`` low, so the first transfer after the reset waits for the commit and is then
+served normally. A core reset stops a commit, which may then have written one copy only.
 
 Latency
 -------

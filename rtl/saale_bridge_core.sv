@@ -11,7 +11,7 @@ module saale_bridge_core (
   output logic        ack,
   output logic [31:0] ack_rdata,        // held while ack is high
   output logic        ack_error,
-  output logic        core_ready,       // core out of reset and handshake seen idle
+  output logic        core_ready,       // core out of reset, handshake seen idle, no dropped request in service
   output logic        op_valid,
   output logic        op_write,
   output logic [7:0]  op_addr,
@@ -40,7 +40,10 @@ module saale_bridge_core (
 
   // HANDSHAKE
   // After a core reset a request still high from before is not served: the
-  // core waits to see the request low first.
+  // core waits to see the request low first. A request that falls while the
+  // core still serves it (an AXI reset) drops core_ready until the answer,
+  // so that the AXI side starts nothing new and never takes this answer for
+  // a later request.
   typedef enum logic [1:0] {
     IDLE,
     BUSY,
@@ -61,7 +64,7 @@ module saale_bridge_core (
     end else begin
       op_valid <= take;
       if (!req_seen) begin
-        core_ready <= 1'b1;
+        core_ready <= (state != BUSY);
       end
       case (state)
         IDLE: begin

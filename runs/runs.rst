@@ -134,6 +134,11 @@ tile-route-9       tile    bc684e6  routed,    +5.8          0            +6.2  
 block-route-12     block   bc684e6  tree       +0.3          0            +3.1   --         --     61,641  53.9%
 block-route-12     block   bc684e6  global     +4.1          0            +2.8   0          --     61,641  53.9%
                                     route
+block-route-12     block   bc684e6  detailed   --            --           --     --         0      61,641  53.9%
+                                    route
+final-12           block   bc684e6  routed,    -103.1        -2.54        -9.2   --         0      61,641  53.9%
+                                    straps,
+                                    sign-off
 =================  ======  =======  =========  ============  ===========  =====  =========  =====  ======  =============
 
 "reg" is register to register. "all" adds the scan paths, which the flow's own mode times
@@ -229,6 +234,14 @@ bench-20  b925fbb  40                     46                the check counted ou
                                                             both ways, coverage 100%, mutants tile 29/30 and
                                                             18/20, block 28/30 and 19/20 (Window buffer
                                                             collisions)
+bench-21  --       40                     46                the resets run with an AXI reset in every
+                                                            cycle of a commit waiting at full load, a
+                                                            transfer in the first cycle after it; RTL
+                                                            67b44db: both resets runs fail at both levels,
+                                                            18 errors each; with ``core_ready`` held low
+                                                            while a dropped request is served: all pass,
+                                                            block coverage 100%, mutants 28/30 and 19/20
+                                                            (AXI reset during a commit)
 ========  =======  =====================  ================  =============================================
 
 CI, ``.ci/run`` on a clean clone of commit 6be3174 with an empty HOME: 19 minutes 25 s

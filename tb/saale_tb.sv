@@ -1612,6 +1612,154 @@ module saale_tb;
              kept_results);
   endtask
 
+  // AXI reset while a commit waits for an SRAM cycle
+  // In the crossing after one without rows both fetch sets start with a burst of some 20
+  // fetches, and a commit issued at its start waits that long. The AXI reset is asserted for
+  // its minimum length in every cycle from the commit's presentation to its answer. The
+  // transfer presented in the first cycle after the reset is a CTRL write, a template
+  // read-back or a CTRL read in turn, and every transfer after the reset must be carried out.
+  // A commit taken by the core before the reset writes both copies, so the copies agree and
+  // hold the old or the new word.
+  task automatic commit_meets_axi_reset();
+    localparam int ADDR = 210;               // rewritten in every trial
+    localparam int REF_ADDR = 211;           // read back first after the reset
+    localparam int RO = 0;
+    logic [31:0] data;
+    logic [1:0] resp;
+    logic [SRAM_W-1:0] word;
+    logic [SRAM_W-1:0] back [2];
+    string first_names [3] = '{"CTRL write", "template read-back", "CTRL read"};
+    int sector = 7;
+    int idle_latency;
+    int busy_latency = 0;
+    int phase = 0;
+    int last_delay;
+    int trials = 0;
+    int waiting [3] = '{0, 0, 0};            // trials whose commit was in flight at the reset
+    string lost [3] = '{"", "", ""};         // delays with wrong data after the reset
+
+    // answer time without traffic
+    drain();
+    for (int h = 0; h < NUM_HYP; h++) load_template(h, REF_ADDR, random_template());
+    word = random_template();
+    for (int j = 0; j < 8; j++) write_reg(REG_STAGE + 8'(4 * j), word[32*j +: 32]);
+    idle_latency = cycle;
+    write_reg(REG_COMMIT, 32'(ADDR));
+    idle_latency = cycle - idle_latency;
+    set_template(0, ADDR, word);
+    for (int h = 1; h < NUM_HYP; h++) load_template(h, ADDR, random_template());
+
+    // full load, every tile without rows in every third crossing
+    knob_tracks = 40;
+    knob_others = 20;
+    knob_mix_orders = 0;
+    knob_record_mode = 2;
+    knob_row_mode = 4;
+    knob_half_lost = 3;
+    knob_lost_streams = NUM_TILES;
+    ctrl_write(ctrl_value(0, sector, RO));
+    wait_cycles(2 * XING_CYCLES);
+    start_traffic(sector, RO);
+    wait_cycles(4 * XING_CYCLES);
+
+    // issue cycle with the longest wait
+    for (int k = 0; k < 6; k++) begin
+      int issue;
+      word = random_template();
+      for (int j = 0; j < 8; j++) write_reg(REG_STAGE + 8'(4 * j), word[32*j +: 32]);
+      do wait_crossing_start(); while ((cycle / XING_CYCLES) % knob_half_lost != 1);
+      wait_cycles(k);
+      issue = cycle;
+      write_reg(REG_COMMIT, 32'(ADDR));
+      set_template(0, ADDR, word);
+      if (cycle - issue > busy_latency) begin
+        busy_latency = cycle - issue;
+        phase = k;
+      end
+    end
+    $display("resets: COMMIT answered after %0d cycles idle, %0d at full load when issued %0d cycles into the crossing after one without rows",
+             idle_latency, busy_latency, phase);
+    if (busy_latency < idle_latency + 10)
+      fail($sformatf("COMMIT at full load answered after %0d cycles, idle after %0d: it never waited for SRAM cycles",
+                     busy_latency, idle_latency));
+
+    // AXI reset in every cycle of the commit, each first transfer
+    last_delay = (busy_latency + 1) / 2 + 1;
+    for (int delay = 1; delay <= last_delay; delay++)
+      for (int first = 0; first < 3; first++) begin
+        int hyp = (delay + first) % NUM_HYP;
+        int ref_hyp = delay % NUM_HYP;
+        logic [SRAM_W-1:0] old_word = tpl_model[hyp][ADDR];
+        logic [1:0] commit_resp;
+        string what;
+        word = random_template();
+        for (int j = 0; j < 8; j++) write_reg(REG_STAGE + 8'(4 * j), word[32*j +: 32]);
+        do wait_crossing_start(); while ((cycle / XING_CYCLES) % knob_half_lost != 1);
+        wait_cycles(phase);
+        fork
+          axi_write(REG_COMMIT, 32'(ADDR) | (32'(hyp) << 8), 4'hF, commit_resp);
+          begin
+            repeat (delay) @(negedge axi_clk);
+            axi_reset(AXI_RESET_CYCLES);
+          end
+        join
+        trials++;
+        what = $sformatf("AXI reset %0d cycles into a COMMIT, %s first", delay, first_names[first]);
+
+        // first transfer after the reset
+        if (first == 1) begin
+          read_template(ref_hyp, REF_ADDR, delay % 2, back[0]);
+          if (back[0] !== tpl_model[ref_hyp][REF_ADDR]) begin
+            lost[first] = {lost[first], $sformatf(" %0d", delay)};
+            fail($sformatf("%s: copy %0d at %0d reads %h, stored %h", what, delay % 2, REF_ADDR, back[0],
+                           tpl_model[ref_hyp][REF_ADDR]));
+          end
+        end else if (first == 2) begin
+          axi_read(REG_CTRL, data, resp);
+          if (resp !== OKAY || data !== ctrl_value(1, sector, RO)) begin
+            lost[first] = {lost[first], $sformatf(" %0d", delay)};
+            fail($sformatf("%s: CTRL reads %h, %b, holds %h", what, data, resp, ctrl_value(1, sector, RO)));
+          end
+        end
+        sector = (sector == 7) ? 8 : 7;
+        knob_sector = sector;
+        ctrl_write(ctrl_value(1, sector, RO));
+        axi_read(REG_CTRL, data, resp);
+        if (resp !== OKAY || data !== ctrl_value(1, sector, RO)) begin
+          if (first == 0) lost[first] = {lost[first], $sformatf(" %0d", delay)};
+          fail($sformatf("%s: CTRL reads %h, %b after writing %h", what, data, resp, ctrl_value(1, sector, RO)));
+
+          // Written again so that the next trials keep their tracks and the load.
+          ctrl_write(ctrl_value(1, sector, RO));
+        end
+
+        // the commit
+        for (int copy = 0; copy < 2; copy++) read_template(hyp, ADDR, copy, back[copy]);
+        if (back[0] !== back[1] || (back[0] !== old_word && back[0] !== word))
+          fail($sformatf("%s: copies %h and %h, old word %h, new word %h", what, back[0], back[1], old_word, word));
+        if (commit_resp !== ABORTED && (commit_resp !== OKAY || back[0] !== word))
+          fail($sformatf("%s: COMMIT answered %b before the reset, copy 0 reads %h, written %h", what, commit_resp,
+                         back[0], word));
+        if (commit_resp === ABORTED && back[0] === word) waiting[first]++;
+        set_template(hyp, ADDR, back[0]);
+      end
+    $display("resets: %0d AXI resets 1 to %0d cycles into a COMMIT at full load; the commit in flight at %0d, %0d and %0d of them with a CTRL write, a read-back and a CTRL read first",
+             trials, last_delay, waiting[0], waiting[1], waiting[2]);
+    foreach (waiting[k]) begin
+      if (lost[k] != "") $display("resets: %s first, wrong data after the AXI reset at delays%s", first_names[k], lost[k]);
+      if (waiting[k] == 0) fail($sformatf("no AXI reset met a COMMIT in flight with a %s first", first_names[k]));
+    end
+
+    // traffic as before
+    knob_record_mode = 0;
+    knob_row_mode = 0;
+    knob_half_lost = 0;
+    knob_lost_streams = NUM_TILES / 2;
+    knob_mix_orders = 1;
+    knob_sector = 7;
+    change_offset(7, 20);
+  endtask
+
   task automatic test_resets();
     logic [31:0] data;
     logic [1:0] resp;
@@ -1694,6 +1842,9 @@ module saale_tb;
       old_word = copy0;
     end
     set_template(0, 201, old_word);
+
+    // AXI reset while a commit waits at full load, an access in the first cycle after
+    commit_meets_axi_reset();
 
     // both resets together at their minimum, an access in the first cycle after
     both_resets(CORE_RESET_CYCLES, AXI_RESET_CYCLES);
