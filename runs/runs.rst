@@ -234,7 +234,7 @@ bench-20  b925fbb  40                     46                the check counted ou
                                                             both ways, coverage 100%, mutants tile 29/30 and
                                                             18/20, block 28/30 and 19/20 (Window buffer
                                                             collisions)
-bench-21  --       40                     46                the resets run with an AXI reset in every
+bench-21  bb40419  40                     46                the resets run with an AXI reset in every
                                                             cycle of a commit waiting at full load, a
                                                             transfer in the first cycle after it; RTL
                                                             67b44db: both resets runs fail at both levels,

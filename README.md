@@ -77,11 +77,12 @@ The figures come from the runs listed in `runs/runs.rst`, with a record of each
   `make signoff` from a clean checkout, have not run.
 - The tile ECO's third session left 20 shorts on M2 and M3 on tile-route-9, and its margin was
   lowered to 5 ps; the shorts were not traced.
-- An AXI reset that meets a template commit still waiting for a free SRAM cycle leaves the
-  first transfer after the reset answered with the commit's answer and not carried out (a
-  defect in `rtl/saale_bridge_core.sv`, found by a directed simulation; Saale-TCL interface,
-  section Requests that meet). A fix and a testbench case are ready but not applied, since the
-  block's layout and its sign-off run are of the present RTL.
+- The block's layouts (final-12, final-12b) are of RTL bc684e6. Since then the register
+  bridge keeps its ready low while it finishes a request that an AXI reset interrupted
+  (bb40419), which a directed simulation and the resets run of bench-21 showed was needed:
+  an AXI reset that met a template commit still waiting for a free SRAM cycle left the first
+  transfer after it answered with the commit's answer and not carried out. The block must be
+  synthesized and routed again on it.
 - As noted before: the locked cell limits (48,000 tile, 32,000 block) are twice the
   requirements' estimates. No check fails on them.
 
