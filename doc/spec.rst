@@ -860,8 +860,23 @@ of cuts: a full stack under a 1.6 um strap cut every M6 track across it, which t
 horizontal capacity of the rows under the M8 straps above the tiles and the SRAMs, and without
 the stacks the block's global-route overflow fell by a third (trial on the tree database of
 block-route-3). The tile's IR run takes its supply only at these via points, so that the strap
-segments between them are counted in the tile. The template SRAMs draw 4 mW each and the window buffers 1.5 mW
-each, 28 mW in all.
+segments between them are counted in the tile. The template SRAMs draw 4 mW each and the
+window buffers 1.5 mW each, 28 mW in all.
+
+The block's IR run is fed from an assumed bump array, which chip integration must meet:
+
+- bumps of 16 um, each rail's rows 50 um apart and the VDD and VSS rows 25 um apart, from
+  y = 20 um (VDD) and 45 um (VSS) up to the north edge;
+- three column pairs, VDD at x = 28, 88 and 148 um and VSS at x = 46, 106 and 146 um, two
+  pairs over the tile column and the strip and one over the SRAM column, its two rails
+  staggered by the 25 um between their rows;
+- each bump lands on the M9 strap of its net under it, with three points along the strap.
+
+``scripts/bump_array.py`` writes the points into the block's sign-off configuration from the
+floorplan's grid (153 VDD and 144 VSS points on the 168.696 x 843.48 um die). On final-12 the
+drop is 2.65% on VDD and 2.08% on VSS, over the block's 2.0%, at the clock leaf buffers of the
+window's input and middle registers in the bottom rows of the north strip, and a denser array
+of four column pairs gave 2.59% there, so the drop is local to those rows.
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~

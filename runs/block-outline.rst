@@ -216,3 +216,27 @@ sign-off run and an IR trial. The second reached 7,871 violations at 30% of its 
 iteration, with 36 GB, and was stopped to leave the machine to CI and the sign-off of the
 straps stage, since it could not finish, be given its straps and be signed off in this
 session. It is the next step, alone on the machine.
+
+final-12b
+---------
+
+final-12b is block-route-12 given its straps again with the first form of
+``flow/top_tile_master.tcl``, which added the routed abstract's shapes to the tile master but
+left the placed ones beside them. Its whole sign-off run (``build/signoff/tcl_final12b``)
+ends::
+
+  FAIL  routing      5 of 9 items passed, 2228 s
+  FAIL  levels       0 of 1 items passed, 0 s
+  SIGNOFF FAIL saale_tcl (not signed off): 22 passed; failed: routing, levels; open: macros, ir, slack, clocks, electrical, record
+
+With the routed abstract's wider obstructions in the master, the routing item finds 126
+spacing violations between block wires and the tiles' edges (117 on M5, 4 on M4, 3 on M2, 2
+on M3), all within 36 nm of a tile's north or south edge, such as ``net34109`` at
+(89.278, 311.514 um) beside tile 4. The block was routed on the placed abstract, whose
+obstructions end 36 nm inside the routed one, so final-12's routing item passed on the same
+wires only because it checked them against the shapes they were routed to. The sign-off's DRC
+of the merged GDS passed on both, on 289 of 1,445 windows. The block must therefore be placed
+and routed on an abstract with the routed tile's extents; the tile's pins are already fixed, so
+only the abstract's obstructions and supply shapes are in question. levels failed because the
+tile's sign-off report predates the bridge fix (bb40419), whose file the tile's bench also
+compiles; the tile's sign-off was run again on it (tile_9b). Every other item matches final-12.

@@ -139,6 +139,9 @@ block-route-12     block   bc684e6  detailed   --            --           --    
 final-12           block   bc684e6  routed,    -103.1        -2.54        -9.2   --         0      61,641  53.9%
                                     straps,
                                     sign-off
+final-12b          block   bc684e6  routed,    -103.1        -2.54        -9.2   --         126    61,641  53.9%
+                                    straps,
+                                    sign-off
 =================  ======  =======  =========  ============  ===========  =====  =========  =====  ======  =============
 
 "reg" is register to register. "all" adds the scan paths, which the flow's own mode times

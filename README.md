@@ -27,12 +27,16 @@ the detailed router reaches 0 violations in eight iterations, and the clock trun
 first at double width, reaches the tile pins at 369.7 to 371.2 ps (bound 372 ps). Its whole
 sign-off run (final-12, with the supply straps) passes 24 checks, among them drc, lvs,
 routing, equiv, rtl, gatesim, crossings and the die-area goals, and stays open on setup
-(-103.1 ps at SS on 160 endpoints, template data into tiles 6 and 7), hold (-9.2 ps at FF on
-15 endpoints), 371 slew misses, clock slew at TT and port skew. It fails ir (2.65% on VDD,
-limit 2%, at the window's input registers) and macros (its database kept the placed tile's
-abstract, now replaced in the straps stage). The ECO on the routed block (`make top-eco`)
-reaches -76.4 ps on 6 endpoints with hold met in its estimate; its routing did not finish
-in this session. Every miss stands in `signoff/pending` with its figure.
+(-103.1 ps at SS on 160 endpoints, template data into tiles 6 and 7; +57.2 ps at TT), hold
+(-9.2 ps at FF on 15 endpoints), 371 slew misses, clock slew at TT and port skew. It fails ir
+(2.65% on VDD, limit 2%, at the window's input registers) and macros. The macros item showed
+that the block was routed on the placed tile's abstract, whose obstructions end 36 nm inside
+the routed tile's: checked against the routed abstract (final-12b), 126 block wires at the
+tiles' north and south edges break spacing, so the routing item that passed on final-12 was
+checked against the wrong shapes. The block must be placed and routed again on an abstract
+with the routed tile's extents. The ECO on the routed block (`make top-eco`) reaches
+-76.4 ps on 6 endpoints with hold met in its estimate; its routing did not finish in this
+session. Every miss stands in `signoff/pending` with its figure.
 
 **RTL freeze** is declared at commit df1bb00. Since then the window buffer's holding register
 changed the tile (67b44db, for a read-during-write that the kit does not state, bench-18 and
@@ -51,7 +55,7 @@ frozen areas).
 | outline 5:1, long side north-south | 168.696 x 843.48 um, 142,292 um2 (goal 139,600 to 145,100) | block-route-12 |
 | utilization 58% tile, 52% block (starting) | tile 58.8%, block 52.0% at the floorplan, every instance over the core | tile-route-9, block-route-12 |
 | channels at most 10 um | 8.64 um | block-route-12 |
-| layers: tiles M1-M5, block M7, power M8-M9 | routing, drc and lvs pass at both levels | tile-route-9, final-12 |
+| layers: tiles M1-M5, block M7, power M8-M9 | drc and lvs pass at both levels; the block's routing has 126 spacing violations at the tiles' edges against the routed tile's abstract (**missed**) | tile-route-9, final-12, final-12b |
 | SLVT at most 32% of cells | tile 6.3%, block 0.3% | tile-route-9, block-route-12 |
 | static IR drop 3% a rail (1% tile, 2% block) | tile 0.73%; block 2.65% VDD, 2.08% VSS (**missed**), on the assumed bump array drawn for the new die (`scripts/bump_array.py`) | tile-route-9, final-12 |
 | 40 tracks a crossing | 40 | bench-19, bench-20 (RTL 67b44db) |
@@ -71,6 +75,8 @@ The figures come from the runs listed in `runs/runs.rst`, with a record of each
   step (`make top-eco`, then `make top-straps TOP_STRAPS_FROM=build/saale_tcl/results/asap7/saale_tcl/eco`).
 - The block's IR drop at the window's input registers in the north strip, and the block's
   registers 568 to 707 ps after the clock pin, late against the tiles' registers.
+- Placement and routing of the block on an abstract with the routed tile's extents (final-12b's
+  126 spacing violations at the tiles' edges).
 - The routed trunk trial (`make top-trunk-trial`) stopped on the router's refusal of the
   held nets' guides; its fix has not run.
 - The flat checks, the hand-off views and the model and abutment checks on final-12, and
