@@ -276,6 +276,11 @@ block-route-4 to -6 have the outline of 149.04 x 745.2 um and RTL df1bb00 (resul
 2c8df48). The global-route rows of 5 and 6 are timed with the global routes, after the
 block's own global-route stage and without repair at global route (``block-route.rst``).
 
+CI, ``.ci/run`` on a clean clone of commit ddaa438 with an empty HOME: 28 minutes 25 s, exit
+0, beside the sign-off of final-12b and the tile's sign-off run tile_9b; on commit f278b6d:
+23 minutes 50 s, beside the sign-off of final-12 and the straps stage of final-12b. Both
+passed the floorplan check of both levels at the new outline (52.0% for the block).
+
 CI, ``.ci/run`` on a clean clone of commit a874520 with an empty HOME: 20 minutes 41 s, exit
 0, beside the finish of final-11 and its timing groups.
 

@@ -66,7 +66,10 @@ frozen areas).
 | mutants and coverage | lines and branches 100% at both levels; tile 29 of 30 and 18 of 20, block 28 of 30 and 19 of 20; survivors in `runs/mutants.rst` and `runs/bench-window.rst` | bench-20 |
 
 The figures come from the runs listed in `runs/runs.rst`, with a record of each
-(`runs/block-outline.rst` for tile-route-9, block-route-12 and final-12).
+(`runs/block-outline.rst` for tile-route-9, block-route-12, final-12 and final-12b). CI passed
+on clean clones of f278b6d in 23.8 minutes and of ddaa438 in 28.4 minutes, both with sign-off
+runs beside them on the machine; the block's placement at the new outline is the longest
+part, and the aim of 20 minutes was missed.
 
 ## What is open
 
@@ -133,6 +136,6 @@ and is never committed.
     python3 model/saale_model.py --self-test
 
 `make ci` runs `signoff run` with `--only lock,design,bench,coverage,mutants` at both
-levels beside the flow (about 20 minutes on 15 cores). The flow takes the tile through
+levels beside the flow (24 to 28 minutes on 15 cores with other runs beside it). The flow takes the tile through
 placement and its views, places the block, runs `signoff run --early` on the tile's placed
 database and the block's netlist, and then the floorplan check. Items on `signoff/pending` leave the verdict OPEN.
