@@ -239,4 +239,5 @@ of the merged GDS passed on both, on 289 of 1,445 windows. The block must theref
 and routed on an abstract with the routed tile's extents; the tile's pins are already fixed, so
 only the abstract's obstructions and supply shapes are in question. levels failed because the
 tile's sign-off report predates the bridge fix (bb40419), whose file the tile's bench also
-compiles; the tile's sign-off was run again on it (tile_9b). Every other item matches final-12.
+compiles; the tile's sign-off run again on the present sources (``build/signoff/tile_9b``)
+ends SIGNOFF PASS with 29 checks. Every other item matches final-12.

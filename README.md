@@ -16,7 +16,7 @@ east edge, the window's input registers at the bottom of the north strip.
 
 **The design is not signed off.** The tile (88.56 x 77.76 um, tile-route-9, RTL bc684e6)
 signs off: its whole sign-off run ends SIGNOFF PASS with 29 checks, setup +5.8 ps at SS and
-hold +6.2 ps at FF. Its pins now come from a committed pin file (`flow/saale_tile_pins.tcl`,
+hold +6.2 ps at FF, also on the sources after the bridge fix (tile_9b). Its pins now come from a committed pin file (`flow/saale_tile_pins.tcl`,
 written by `scripts/tile_pins.py`), and its window buffer holds a row that meets a read of
 its entry for one or two cycles, so a read and a write never meet on one entry.
 
