@@ -344,12 +344,18 @@ if {$::env(SAALE_WINDOW_HOLD)} {
     return [expr {($index + $per_row - 1) / $per_row}]
   }
 
+  # The input and middle registers leave two site pitches free after each
+  # flop. At one pitch their 1,040 flops and clock leaves in 48 rows drew the
+  # block's worst static drop (final-12: 2.65% on VDD at 3.8, 736.3 um, where
+  # the block's mean drop is 0.19%).
+  set north_pitch [expr {3 * $flop_width}]
+  set north_per_row [expr {($column_right - $column_left) / $north_pitch}]
   set rows_used 0
   set north_row [expr {($north_bottom - [$core yMin] + $row_height - 1) / $row_height + 1}]
   foreach stage {in mid} {
     foreach stream [lsort -integer [lsort -unique [lmap member [dict get $stages $stage] {lindex $member 0}]]] {
       set members [lsearch -all -inline -index 0 [dict get $stages $stage] $stream]
-      incr rows_used [hold_rows $members [expr {$north_row + $rows_used}] $column_left [expr {2 * $flop_width}] $per_row]
+      incr rows_used [hold_rows $members [expr {$north_row + $rows_used}] $column_left $north_pitch $north_per_row]
     }
   }
   utl::report "Window input and middle stages: [expr {2 * 8 * 65}] registers in $rows_used rows above tile 0"

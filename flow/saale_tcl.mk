@@ -123,11 +123,19 @@ export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/top_pre_cts.tcl
 export SAALE_TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
 export SAALE_TRUNK_PITCH = 120
 export SAALE_TRUNK_OFFSET = 1.0
-export SAALE_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
+# The chain's first stage drives the wires to the region buffers that tap it,
+# up to 130 um: as a BUFx4 it took 70 ps after the tile pin (block-route-13).
+export SAALE_CLOCK_DELAY_CELL = BUFx12f_ASAP7_75t_L
 export SAALE_CLOCK_DELAY_STAGES = 8
 export SAALE_CLOCK_DELAY_TAP = 4
 export SAALE_CLOCK_REGION_BUFFER = BUFx12f_ASAP7_75t_L
 export SAALE_CLOCK_REGION_SINKS = 600
+# The taps are chosen on placement estimates, which give every clock net M5's
+# resistance. The trunk is routed on M7 at double width: after routing it was
+# 41 ps faster than estimated and the regions 15 ps faster (block-route-12),
+# so the regions aim this much (ps) before the tiles' registers.
+export SAALE_CLOCK_TARGET_OFFSET = -20
+export SAALE_CTS_ARGS ?=
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/top_post_cts.tcl
 export SAALE_SDC = $(PROJECT_ROOT)/constraints/saale_tcl.flow.sdc

@@ -82,6 +82,11 @@ set ::clock_trunk_nets {}
 proc clock_run {name from_net x0 y0 x1 y1} {
   upvar 1 trunk_cell cell pitch pitch
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  # A run of no length gets no buffer: the east run below a clock pin that
+  # stands under the trunk cost final-12's trunk 20.7 ps.
+  if {$length < 1.0} {
+    return $from_net
+  }
   set pieces [expr {max(1, int(ceil($length / $pitch - 1e-6)))}]
   set net $from_net
   for {set piece 1} {$piece <= $pieces} {incr piece} {
@@ -307,7 +312,7 @@ proc ::clock_trunk_retap {prune} {
     if {$pin eq ""} {
       utl::error FLW 9313 "Clock region $index: no arrival at its tile's pin."
     }
-    set target [expr {$pin + $::clock_tile_insertion}]
+    set target [expr {$pin + $::clock_tile_insertion + $::env(SAALE_CLOCK_TARGET_OFFSET) * 1e-12}]
 
     # The node itself (stage 0) is not offered: a region buffer on it, some
     # 60 um from the trunk, made its tiles 17 ps later than the others.

@@ -86,13 +86,14 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   }
   set mean [expr {$free_total / $free_count}]
 
-  # The region buffers serve too: a gate with a deep subtree, such as a
-  # fetch unit's word gate of 534 registers, finds no tree net early enough.
-  # The delay chains do not, since five queue gates on one chain stage made
-  # the slice behind it 77 ps late.
+  # The region buffers and the delay chains take no gate. Every gate drives
+  # at most 24 registers, so a tree net is early enough for it, and gates
+  # moved onto the region buffers made those regions 25 to 35 ps later
+  # (block-route-13); five queue gates on one chain stage made the slice
+  # behind it 77 ps late.
   set candidates {}
   foreach inst [$block getInsts] {
-    if {[regexp {^(clkbuf_|clock_region_buffer_)} [$inst getName]]
+    if {[string match clkbuf_* [$inst getName]]
         && [sram_leaf_is_free [[$inst findITerm Y] getNet]]} {
       set arrival [slow_arrival [sta_pin [$inst findITerm Y]]]
       if {$arrival ne ""} {
