@@ -30,7 +30,7 @@ TOP_RESULTS  = build/saale_tcl/results/asap7/saale_tcl/base
 .PHONY: top-trunk-trial tile-report top-report place tile tile-synth tile-floorplan tile-place tile-abstract tile-check \
         tile-cts tile-grt tile-route tile-eco tile-finish tile-views tile-signoff \
         top top-synth top-floorplan top-place top-cts top-grt top-route top-finish top-straps top-eco top-check check \
-        clean-tile clean-top
+        clean-tile clean-top top-eco-swap
 
 place: tile-place
 
@@ -251,6 +251,24 @@ top-finish: top-route
 	  $(TOP) DONT_USE_CELLS="$(DONT_USE)" do-finish do-gds
 	$(call top_report,6_final,report_final)
 
+# THRESHOLD ECO
+# Threshold swaps on the routed block with the parasitics that its finish
+# stage extracted: cells on paths near a setup miss and drivers of nets over
+# their slew limit move to a faster threshold, and cells on paths near a hold
+# miss to a slower one where setup allows. Sizes and pins stay, so every wire
+# is kept and no routing runs (flow/top_eco_swap.tcl). The straps stage
+# starts from its database.
+TOP_SWAP      = build/saale_tcl/results/asap7/saale_tcl/swap
+TOP_SWAP_LOGS = build/saale_tcl/logs/asap7/saale_tcl/swap
+TOP_SWAP_ENV  = SAALE_ECO_SETUP_PS=5 SAALE_ECO_HOLD_PS=5
+
+top-eco-swap: top-finish
+	[ $(TOP_SWAP)/5_route.odb -nt $(TOP_RESULTS)/6_final.spef ] && grep -q "^ECO swapped" $(TOP_SWAP_LOGS)/5_4_eco_swap.log || { \
+	  mkdir -p $(TOP_SWAP) && cp $(TOP_RESULTS)/5_route.odb $(TOP_SWAP)/5_route_in.odb && \
+	  cp $(TOP_RESULTS)/5_route.sdc $(TOP_SWAP)/5_route_in.sdc && cp $(TOP_RESULTS)/6_final.spef $(TOP_SWAP)/5_route_in.spef && \
+	  $(TOP) FLOW_VARIANT=swap DONT_USE_CELLS="$(DONT_USE)" $(TOP_SWAP_ENV) RUN_SCRIPT=$(CURDIR)/flow/top_eco_swap.tcl \
+	    RUN_LOG_NAME_STEM=5_4_eco_swap run && grep -q "^ECO swapped" $(TOP_SWAP_LOGS)/5_4_eco_swap.log; }
+
 # SUPPLY STRAPS
 # The parallel M8 and M9 straps (flow/top_straps.tcl) go on the routed
 # block in a variant of its own (final), whose finish stage writes the
@@ -259,10 +277,10 @@ top-finish: top-route
 TOP_FINAL       = build/saale_tcl/results/asap7/saale_tcl/final
 TOP_FINAL_LOGS  = build/saale_tcl/logs/asap7/saale_tcl/final
 TOP_FINAL_RUN   = $(TOP) FLOW_VARIANT=final DONT_USE_CELLS="$(DONT_USE)"
-TOP_STRAPS_FROM ?= $(TOP_RESULTS)
+TOP_STRAPS_FROM ?= $(TOP_SWAP)
 TOP_STRAP_EXTRA = 3
 
-top-straps: top-finish
+top-straps: $(if $(filter $(TOP_SWAP),$(TOP_STRAPS_FROM)),top-eco-swap,top-finish)
 	[ $(TOP_FINAL)/5_route.odb -nt $(TOP_STRAPS_FROM)/5_route.odb ] && grep -q "^straps done" $(TOP_FINAL_LOGS)/5_5_straps.log || { \
 	  mkdir -p $(TOP_FINAL) && cp $(TOP_STRAPS_FROM)/5_route.odb $(TOP_STRAPS_FROM)/5_route.sdc $(TOP_FINAL)/ && \
 	  $(TOP_FINAL_RUN) SAALE_STRAP_EXTRA=$(TOP_STRAP_EXTRA) \

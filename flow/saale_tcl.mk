@@ -130,6 +130,10 @@ export SAALE_CLOCK_DELAY_STAGES = 8
 export SAALE_CLOCK_DELAY_TAP = 4
 export SAALE_CLOCK_REGION_BUFFER = BUFx12f_ASAP7_75t_L
 export SAALE_CLOCK_REGION_SINKS = 600
+# A clock gate drives at most this many registers itself. At 24, a clone in
+# the south strip loaded 34 fF and its registers saw 112 ps of slew at SS on
+# global routes (block-route-13), against the limit of 60 ps at TT.
+export SAALE_CLOCK_GATE_SINKS ?= 12
 # The taps are chosen on placement estimates, which give every clock net M5's
 # resistance. The trunk is routed on M7 at double width: after routing it was
 # 41 ps faster than estimated and the regions 15 ps faster (block-route-12),

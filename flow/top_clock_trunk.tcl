@@ -192,10 +192,37 @@ set delay_cell $::env(SAALE_CLOCK_DELAY_CELL)
 set stages $::env(SAALE_CLOCK_DELAY_STAGES)
 set tap $::env(SAALE_CLOCK_DELAY_TAP)
 set slice_limit $::env(SAALE_CLOCK_REGION_SINKS)
+
+# BRANCHES
+# Each leaf's chains hang on a branch buffer beside the leaf's driver, on
+# the same input, so that the tiles' net carries no chain and a region can
+# take its clock at the tiles' time. The south strip's trees are about 50 ps
+# deeper than the others, and the chain's first stage after the leaf was
+# still too late for them (block-route-13 at global route).
+set branches {}
+foreach leaf $leaves {
+  set leaf_net [lindex $leaf 1]
+  if {[dict exists $branches [$leaf_net getName]]} {
+    continue
+  }
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  lassign [$driver getLocation] x y
+  set branch [clock_buffer clock_branch_[string range [$leaf_net getName] 12 end] $trunk_cell [um $x] [um $y]]
+  [$branch findITerm A] connect [[$driver findITerm A] getNet]
+  set branch_net [clock_net [$branch getName]_net]
+  [$branch findITerm Y] connect $branch_net
+  dict set branches [$leaf_net getName] $branch
+}
+
 foreach leaf $leaves {
   lassign $leaf index leaf_net
   lassign [dict get $tiles $index] tile pin_y
   [$tile findITerm clk] connect $leaf_net
+  set branch [dict get $branches [$leaf_net getName]]
 
   set sinks {}
   foreach side {west east} {
@@ -205,7 +232,7 @@ foreach leaf $leaves {
   }
   lassign [clock_centre $sinks] cx cy
   set chain {}
-  set net $leaf_net
+  set net [[$branch findITerm Y] getNet]
   for {set stage 1} {$stage <= $stages} {incr stage} {
     set share [expr {double($stage) / ($stages + 1)}]
     set inst [clock_buffer clock_delay_${index}_$stage $delay_cell \
@@ -242,7 +269,7 @@ foreach leaf $leaves {
         $name [llength $part] $sx $sy $pin_y $tap $stages]
     }
   }
-  dict set ::clock_regions $index [list $tile $chain $buffers]
+  dict set ::clock_regions $index [list $tile $chain $buffers $branch]
 }
 
 # WIRES
@@ -307,16 +334,15 @@ proc ::clock_free_sinks {net} {
 proc ::clock_trunk_retap {prune} {
   sta::worst_slack_cmd max
   dict for {index region} $::clock_regions {
-    lassign $region tile chain buffers
+    lassign $region tile chain buffers branch
     set pin [::clock_slow_arrival [$tile findITerm clk]]
     if {$pin eq ""} {
       utl::error FLW 9313 "Clock region $index: no arrival at its tile's pin."
     }
     set target [expr {$pin + $::clock_tile_insertion + $::env(SAALE_CLOCK_TARGET_OFFSET) * 1e-12}]
 
-    # The node itself (stage 0) is not offered: a region buffer on it, some
-    # 60 um from the trunk, made its tiles 17 ps later than the others.
-    set arrivals [list ""]
+    # Stage 0 is the branch itself.
+    set arrivals [list [::clock_slow_arrival [$branch findITerm Y]]]
     foreach inst $chain {
       lappend arrivals [::clock_slow_arrival [$inst findITerm Y]]
     }
@@ -339,7 +365,7 @@ proc ::clock_trunk_retap {prune} {
       }
       set below [expr {$total / $count - $start}]
       set best ""
-      for {set stage 1} {$stage < [llength $arrivals]} {incr stage} {
+      for {set stage 0} {$stage < [llength $arrivals]} {incr stage} {
         set arrival [lindex $arrivals $stage]
         if {$arrival ne "" && ($best eq "" || abs($arrival + $below - $target) < $best_error)} {
           set best $stage
@@ -349,7 +375,7 @@ proc ::clock_trunk_retap {prune} {
       if {$best eq ""} {
         utl::error FLW 9315 "Clock region [$buffer getName]: no arrival on its chain."
       }
-      set net [[[lindex $chain $best-1] findITerm Y] getNet]
+      set net [[[lindex [concat [list $branch] $chain] $best] findITerm Y] getNet]
       $input disconnect
       $input connect $net
       set last [expr {max($last, $best)}]
@@ -369,6 +395,6 @@ proc ::clock_trunk_retap {prune} {
         odb::dbNet_destroy $output
       }
     }
-    dict set ::clock_regions $index [list $tile [lrange $chain 0 $last-1] $buffers]
+    dict set ::clock_regions $index [list $tile [lrange $chain 0 $last-1] $buffers $branch]
   }
 }

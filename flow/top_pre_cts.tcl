@@ -15,7 +15,7 @@ source $::env(PROJECT_ROOT)/flow/top_dpl_reach.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set strong [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
-set gate_limit 24
+set gate_limit $::env(SAALE_CLOCK_GATE_SINKS)
 
 proc gate_groups {sinks limit} {
   if {[llength $sinks] <= $limit} {
