@@ -1,12 +1,13 @@
 # TILE MASTER
-# The block is placed and routed on the placed tile's abstract, and the
-# routed tile's abstract ends its obstructions and supply straps 36 nm
-# further out (y 0.481 to 77.597 um against 0.517 to 77.592), with the same
-# pins, those of the pin file. The sign-off compares the master in the
-# block's database with the routed LEF, so the tiles take the routed
-# abstract here, before the final stage. Whether a block wire reaches into
-# the wider shapes is left to the sign-off's DRC of the merged GDS, which
-# has the tile's own layout.
+# The block takes the tile abstract that stands in build/saale_tile when its
+# floorplan runs: the routed tile's in the sign-off chain, the placed tile's
+# in CI's. The placed abstract ends its obstructions and supply straps 36 nm
+# inside the routed one (y 0.517 to 77.592 um against 0.481 to 77.597), with
+# the same pins, those of the pin file. The sign-off compares the master in
+# the block's database with the routed LEF, so the tiles take the routed
+# abstract here, before the final stage. A block routed on the placed
+# abstract can reach into the wider shapes (final-12b), which the sign-off's
+# routing check then reports.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set placed [$db findMaster saale_tile]
