@@ -43,11 +43,14 @@ proc path_cells {path_end} {
 set faster {R L L SL}
 set margin $::env(SAALE_ECO_SETUP_PS)
 for {set round 1} {$round <= 6} {incr round} {
-  set paths [find_timing_paths -scenes slow -path_delay max -slack_max [expr {$margin * 1e-12}] \
+  set paths [find_timing_paths -scenes slow -path_delay max -slack_max $margin \
     -group_path_count 400 -unique_paths_to_endpoint]
+  # A swap updates the timing graph, which the paths found before it no
+  # longer match, so their cells are read first.
+  set lists [lmap path_end $paths {path_cells $path_end}]
   set changed 0
-  foreach path_end $paths {
-    foreach inst [path_cells $path_end] {
+  foreach cells $lists {
+    foreach inst $cells {
       set master [[$inst getMaster] getName]
       set found [vt_of $master]
       if {$found eq "" || [$inst isBlock] || [regexp {DFF|SDF|ICG} $master]
@@ -62,7 +65,7 @@ for {set round 1} {$round <= 6} {incr round} {
       incr changed
     }
   }
-  utl::report "ECO setup round $round: [llength $paths] paths within $margin ps, $changed cells swapped"
+  utl::report "ECO setup round $round: [llength $lists] paths within $margin ps, $changed cells swapped"
   if {!$changed} {
     break
   }
@@ -105,9 +108,10 @@ set hold_margin $::env(SAALE_ECO_HOLD_PS)
 for {set round 1} {$round <= 4} {incr round} {
   set changed 0
   foreach scene $::env(CORNERS) {
-    foreach path_end [find_timing_paths -scenes $scene -path_delay min -slack_max [expr {$hold_margin * 1e-12}] \
-        -group_path_count 400 -unique_paths_to_endpoint] {
-      foreach inst [path_cells $path_end] {
+    set lists [lmap path_end [find_timing_paths -scenes $scene -path_delay min -slack_max $hold_margin \
+      -group_path_count 400 -unique_paths_to_endpoint] {path_cells $path_end}]
+    foreach cells $lists {
+      foreach inst $cells {
         set master [[$inst getMaster] getName]
         set found [vt_of $master]
         if {$found eq "" || [$inst isBlock] || [regexp {ICG} $master]
@@ -120,7 +124,7 @@ for {set round 1} {$round <= 4} {incr round} {
         }
         set setup [get_property [lindex [find_timing_paths -through [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==output"] -scenes slow \
           -path_delay max -group_path_count 1] 0] slack]
-        if {$setup ne "" && $setup < ($margin + 30) * 1e-12} {
+        if {$setup ne "" && $setup < $margin + 30} {
           continue
         }
         swap $inst $stem[dict get $slower $vt]

@@ -18,8 +18,10 @@ if {$placed eq "NULL" || $lef_path eq ""} {
 
 # The database keeps a master's shapes once it is read, so the routed
 # abstract comes in as a library of its own, the tiles move onto its master
-# and the placed master goes. A library takes the name of its file.
-set copy $::env(RESULTS_DIR)/saale_tile_routed.lef
+# and the placed master goes. A library takes the name of its file. The copy
+# stays out of the results folder, since the GDS merge reads every LEF beside
+# the DEF and stopped on the tile's second master there.
+set copy $::env(OBJECTS_DIR)/saale_tile_routed.lef
 file copy -force $lef_path $copy
 read_lef $copy
 set routed [[$db findLib saale_tile_routed] findMaster saale_tile]

@@ -241,3 +241,57 @@ only the abstract's obstructions and supply shapes are in question. levels faile
 tile's sign-off report predates the bridge fix (bb40419), whose file the tile's bench also
 compiles; the tile's sign-off run again on the present sources (``build/signoff/tile_9b``)
 ends SIGNOFF PASS with 29 checks. Every other item matches final-12.
+
+block-route-13
+--------------
+
+block-route-13 is the block on the RTL with the register bridge's fix (bb40419), placed on the
+routed tile's abstract (tile-route-9), so that the obstructions it is routed to are those of
+the tile it holds, with the tree of block-clock-17 (``runs/block-clock.rst``: clock gates
+cloned into ICGx4 clones of at most 24 registers, delay chains of BUFx12f, no buffer on the
+trunk's east run of no length) and the window's input and middle registers two site pitches
+apart (64 rows above tile 0). Placement, tree and global route ran at 12 threads. The floorplan
+check read 52.1% at the floorplan and 53.3% placed, with all 703 tile pins where the pin file
+puts them.
+
+The global route ended with no overflow on any layer after five extra iterations of the
+signal pass. On its routes the trunk reaches the tile pins at 294.5 ps and the block's
+registers stand 450.6 to 577.2 ps (block-route-12: 312.0 ps and 513.9 to 623.0 ps); setup
+at SS is -14.0 ps at one AXI output port and +18.8 ps between registers, hold at FF +2.9 ps.
+The detailed router (12 threads, 53 minutes, 37.4 GB) reached 0 violations::
+
+  iteration   0       1      2      3    4   5   6   7   8
+  violations  24,910  5,782  4,658  206  34  13  12  12  0
+
+On the extracted block (``flow/top_report.tcl``, stage 6_final of the base variant)::
+
+  slack slow  setup    -62.1 ps (87 endpoints failing)  hold      1.9 ps (0 failing)
+  slack fast  setup    157.9 ps (0 endpoints failing)  hold     -4.1 ps (9 failing)
+  clock arrival g_tile[0].u_tile/clk                          352.4 ps
+  clock arrival registers 11396  min  503.4  mean  560.3  max  649.7 ps
+
+The trunk reaches the tile pins at 351.3 to 353.9 ps (final-12: 369.7 to 371.2 ps). The worst
+setup path is the window check (``u_window.open_xing[1]`` into ``u_window.bad_rows[1]``). The
+latest registers are the south strip's, on the slice west of the trunk (ungated 596.8 to
+602.4 ps, gated up to 649.7 ps); every other slice ends by 595.1 ps. There are 536 pins over the slew limit at SS, against 92 on the global
+routes.
+
+The threshold ECO (``make top-eco-swap``, ``flow/top_eco_swap.tcl``) changes only cells of
+the same size and pins, so it needs no routing. On block-route-13 it printed::
+
+  REPAIR routed, extracted slow: setup -62.1 ps (87 failing), hold 1.9 ps (0 failing)
+  REPAIR routed, extracted fast: setup 157.9 ps (0 failing), hold -4.1 ps (9 failing)
+  ECO setup round 1: 87 paths within 5 ps, 698 cells swapped
+  ECO slew: 224 drivers swapped
+  ECO hold round 1: 68 cells swapped
+  ECO hold round 2: 4 cells swapped
+  REPAIR after hold swaps slow: setup 6.3 ps (0 failing), hold 15.9 ps (0 failing)
+  REPAIR after hold swaps fast: setup 165.3 ps (0 failing), hold 5.0 ps (0 failing)
+  ECO swapped: 997 cells
+
+Its first run stopped in the hold round on a path read after a swap had changed the timing
+graph, and its margins were taken in seconds where the tool's unit is the picosecond; both
+are fixed. The swaps leave 367 pins over the slew limit: those need buffers, and so routing.
+The straps stage then stopped at the GDS merge, which reads every LEF beside the DEF and found
+the tile's master twice (``saale_tile_routed.lef``, the tile-master step's copy); the copy now
+stands in the objects folder.
