@@ -28,8 +28,8 @@ if {$corner eq "slow"} {
   write_sdc $views/saale_tcl.sdc
 
   # PIN ORDER
-  # Every signal pin with its edge, layer and centre, south to north and
-  # west to east along each edge.
+  # Every signal pin with its edge, layer, centre, offset along its edge and
+  # width across it, south to north and west to east along each edge.
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set unit [$block getDbUnitsPerMicron]
@@ -44,13 +44,20 @@ if {$corner eq "slow"} {
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
         set edge [expr {$x <= [$die xMin] + $unit ? "west" : $x >= [$die xMax] - $unit ? "east" :
                         $y <= [$die yMin] + $unit ? "south" : "north"}]
+        if {$edge in {west east}} {
+          set offset [expr {double($y - [$die yMin]) / $unit}]
+          set width [expr {double([$box yMax] - [$box yMin]) / $unit}]
+        } else {
+          set offset [expr {double($x - [$die xMin]) / $unit}]
+          set width [expr {double([$box xMax] - [$box xMin]) / $unit}]
+        }
         lappend rows [list $edge [$term getName] [[$box getTechLayer] getName] \
-          [expr {double($x) / $unit}] [expr {double($y) / $unit}]]
+          [expr {double($x) / $unit}] [expr {double($y) / $unit}] $offset $width]
       }
     }
   }
   set stream [open $views/saale_tcl_pins.csv w]
-  puts $stream "edge,pin,layer,x_um,y_um"
+  puts $stream "edge,pin,layer,x_um,y_um,offset_um,width_um"
   foreach row [lsort -index 0 [lsort -index 4 -real [lsort -index 3 -real $rows]]] {
     puts $stream [join $row ,]
   }

@@ -295,3 +295,81 @@ are fixed. The swaps leave 367 pins over the slew limit: those need buffers, and
 The straps stage then stopped at the GDS merge, which reads every LEF beside the DEF and found
 the tile's master twice (``saale_tile_routed.lef``, the tile-master step's copy); the copy now
 stands in the objects folder.
+
+With its straps (final variant), block-route-13 went through the sign-off command's layout
+groups that had failed on final-12 (``--only slack,electrical,clocks,ir,macros,routing``,
+``-j 3``, beside block-route-14's detailed router)::
+
+  OPEN  routing      5 of 6 items passed, 306 s
+  FAIL  macros       11 of 12 items passed, 402 s
+  OPEN  electrical   7 of 13 items passed, 432 s
+  OPEN  slack        34 of 36 items passed, 432 s
+  OPEN  ir           1 of 2 items passed, 688 s
+  OPEN  clocks       13 of 16 items passed, 1330 s
+
+Setup passes in every mode and corner (+7.1 ps at SS). Hold at FF misses by 0.03 ps at one
+window input (``win_data[251]``). The macros item failed only on its pending row, which
+nothing fails under any more, so the row is removed. The routing item's rule check was
+killed by the kernel for memory (its process had the highest OOM score), so routing is not
+judged here. The static drop is 2.29% on VDD (final-12: 2.65%) at a clock leaf buffer of the
+north strip's west slice (3.834, 736.29 um), and VSS passes. Clock slew at TT is 100 ps at
+1,633 clock pins, the worst at a clone of 24 registers in the south strip, and port skew
+55.6 ps (limit 50) at 24 of 970 port registers, the earliest a window input register at
+511.7 ps against a mean of 567.4 ps. Slew: 374 pins over at SS. drc, lvs and the function
+groups were not run on block-route-13.
+
+block-route-14
+--------------
+
+block-route-14 keeps block-route-13's placement and builds the tree of block-clock-21
+(``runs/block-clock.rst``): each leaf's chains on a branch buffer beside the leaf's driver,
+and clock gates cloned into ICGx4 clones of at most 12 registers (186 gates, 377 clones).
+Tree, global and detailed route ran at 8 threads, the Makefile's default, in a second
+checkout of the same commit with block-route-13's synthesis and placement. The tree step
+inserted 5,476 hold buffers (block-route-13: 6,496).
+
+The global route ended with no overflow after seven extra iterations of the signal pass::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M2             2022093        314503           15.55%             0 /  0 /  0
+  M3             2652447        888362           33.49%             0 /  0 /  0
+  M4             2024932        394573           19.49%             0 /  0 /  0
+  M5             2356154        544527           23.11%             0 /  0 /  0
+  M6             2595832        169557            6.53%             0 /  0 /  0
+  M7             3440448        785343           22.83%             0 /  0 /  0
+  Total         15091906       3096865           20.52%             0 /  0 /  0
+
+On its routes the tile pins arrive at 295.5 ps and the block's registers at 447.0 to 518.5
+ps (block-route-13: 450.6 to 577.2 ps); setup at SS is -5.6 ps at three AXI ports and +30.4
+ps between registers, hold at FF -8.0 ps on 14 endpoints. The detailed router (8 threads,
+63 minutes, 35.3 GB) reached 0 violations::
+
+  iteration   0       1      2      3    4   5   6   7   8
+  violations  25,237  5,603  4,520  246  33  11  10  10  0
+
+On the extracted block the registers stand 491.4 to 593.1 ps (mean 556.2 ps), every slice
+within 595 ps, and setup at SS is -83.8 ps on 49 endpoints. The threshold ECO printed::
+
+  REPAIR routed, extracted slow: setup -83.8 ps (49 failing), hold 6.0 ps (0 failing)
+  REPAIR routed, extracted fast: setup 23.3 ps (0 failing), hold -3.8 ps (4 failing)
+  ECO setup round 1: 55 paths within 5 ps, 236 cells swapped
+  ECO slew: 212 drivers swapped
+  ECO hold round 1: 41 cells swapped
+  REPAIR after hold swaps slow: setup -72.5 ps (1 failing), hold 21.4 ps (0 failing)
+  REPAIR after hold swaps fast: setup 26.6 ps (0 failing), hold -0.9 ps (1 failing)
+  ECO swapped: 490 cells
+
+The path left is ``trk_in[5]`` into its bus register ``u_select.trk_out[5]``: its wire takes
+220 ps into one repair buffer and 128 ps into the next, and the register sits on the south
+strip's east slice, whose registers came 27 ps earlier than the block's mean (the input
+delay counts from the mean, 587.8 ps, and the register is clocked at 527.0 ps). Neither is
+mended by a swap. With its straps (final variant) the flow's report reads::
+
+  slack slow  setup    -72.8 ps (2 endpoints failing)  hold     19.2 ps (0 failing)
+  slack fast  setup     26.6 ps (0 endpoints failing)  hold     -2.4 ps (2 failing)
+  slack slow  register setup      8.2 ps (0 failing)
+  clock arrival g_tile[0].u_tile/clk                          356.3 ps
+  clock arrival g_tile[7].u_tile/clk                          353.4 ps
+  clock arrival registers 11396  min  498.6  mean  562.1  max  597.8 ps
+
+with the SRAMs' clock pins at 585.0 to 593.9 ps and 410 pins over the slew limit at SS.
