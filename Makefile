@@ -400,7 +400,8 @@ handoff: top-straps
 	done
 	cp $(TOP_FINAL)/6_final.gds $(HANDOFF)/saale_tcl.gds
 	cp $(TOP_FINAL)/6_final.spef $(HANDOFF)/saale_tcl.spef
-	cp constraints/saale_tcl.sdc constraints/saale_tcl.func.sdc constraints/saale_tcl.shift.sdc $(HANDOFF)/
+	mkdir -p $(HANDOFF)/constraints && \
+	  cp constraints/saale_tcl.sdc constraints/saale_tcl.func.sdc constraints/saale_tcl.shift.sdc $(HANDOFF)/constraints/
 
 # The model check compares every data port in function mode (views mode at
 # the tile) and the scan ports in shift mode, at all three corners. An arc

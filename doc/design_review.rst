@@ -137,20 +137,20 @@ N9    The specification gave no tile port budgets,    medium    The budgets and 
 N10   The size table gave one result queue of four.   low       Two queues of four.                             None needed.
 F1    A taller north strip puts the window input      high      The input and middle registers stand in the     The flat insertion and skew script and the
       registers late on the clock: under their pins,            bottom rows of the north strip, just above      sign-off's port skew on the block at the new
-      98 um further up the trunk, they would reach              tile 0, and their input wires cross the strip   outline (block-route-12).
+      98 um further up the trunk, they would reach              tile 0, and their input wires cross the strip   outline (own-checks-12, final-14).
       about 647 ps and spread the port registers by             (flow/collect_pull.tcl).
       55 ps.
 F2    The trunk reached the tile pins at 401 to 416   high      The trunk keeps its double-width M7 rule and    The trunk's arrival at the tile pins on the
-      ps routed, against the bound of 372 ps,                   is routed first and alone, with buffers about   routed block (block-route-12), and the flat
+      ps routed, against the bound of 372 ps,                   is routed first and alone, with buffers about   routed block (final-14), and the flat
       because global routing dropped its double-                120 um apart. One bound (372 ps) is given.      insertion script.
       width rule.
 F3    The assumed bump array stopped at y = 726 um    medium    The array is drawn again for the new die by     The sign-off's ir item on the block at the new
-      and did not reach the SRAM column of the new              scripts/bump_array.py, with rows up to the      outline (final-12).
+      and did not reach the SRAM column of the new              scripts/bump_array.py, with rows up to the      outline (final-12, final-14).
       die.                                                      north edge and a column pair over the SRAM
                                                                 column.
 F4    The wider strip does not reach the M6 overflow  high      The window's tile registers and each tile's     Global routing of block-route-12 (no overflow
-      over the tiles' east edge and the long window             result relay stand beside the tile's pins, and  on any layer), its setup on those paths, and
-      and relay stages where final-11 failed.                   each row's check registers halfway down, at     the latency run (46 cycles, bench-19).
-                                                                heights set by script. No register was added
+      over the tiles' east edge and the long window             result relay stand beside the tile's pins, and  on any layer, also block-route-14), its setup
+      and relay stages where final-11 failed.                   each row's check registers halfway down, at     on those paths, and the latency run (46
+                                                                heights set by script. No register was added    cycles, bench-19).
                                                                 to the window or result path.
 ====  ==============================================  ========  ==============================================  ==============================================

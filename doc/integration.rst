@@ -13,12 +13,12 @@ the Saale-TCL specification. In this note we give what the chip must provide aro
 copies and what the hand-off views have been checked for. Figures name the run that made them,
 as listed in the record Runs.
 
-The block is not signed off. Its layout now stands at 168.696 x 843.48 um, routed and with
-its supply straps (final-12). The sign-off run on that layout fails the IR drop and the tile
-master and leaves setup, hold, slew and two clock limits open (see What was checked). No views
-have been written from final-12. The hand-off folder still holds the views of block-route-8
-on the first outline, and the corrected view writer has so far run only on final-8, the
-same first outline, in a scratch folder (Own checks, section own-checks-9).
+The block is not signed off. Its layout stands at 168.696 x 843.48 um, routed, repaired by
+threshold swaps and with its supply straps (final-14). The sign-off run on that layout leaves
+setup on two endpoints, slew, clock slew, port skew at one register and the IR drop open
+(see What was checked). The hand-off views of final-14 are written by ``make handoff``, and the
+model and abutment checks pass on them at all three corners (Own checks, section
+own-checks-12).
 
 Placement
 ---------
@@ -61,7 +61,7 @@ D - k, and D must lie between 5 and 25 so that every copy gets a value from 0 to
 
 The pins of one copy stand on all four edges (Saale-TCL specification, section Pins). The pin
 order file of the hand-off gives every signal pin with its edge, layer and centre. The table
-gives the pins as final-12's database holds them.
+gives the pins as final-14's database holds them.
 
 ==========  ======  ===========================================================================
 edge        pins    signals
@@ -122,41 +122,32 @@ and no further skew between the copies. It runs the slow, typical and fast views
 on a geometry miss, on fewer than 256 timed seam bits, on a negative slack, or when a view
 is missing or a session does not end with its figures.
 
-The check has run only on views of the first outline. On both sets every bit is in place,
-and the seam passes at all three corners with these binding slacks:
+On final-14's views every one of the 256 bus bits is in place, and the seam passes at all
+three corners (own-checks-12):
 
 ==========================================  ===============  ===============  ==============
-views                                       setup at SS      hold at FF       run
+corner                                      setup            hold             run
 ==========================================  ===============  ===============  ==============
-block-route-8, first writer (hand-off)      54.3 ps          79.6 ps          own-checks-6
-final-8, corrected writer (scratch)         63.3 ps          76.4 ps          own-checks-9
+SS                                          49.0 ps          132.3 ps         own-checks-12
+TT                                          185.3 ps         94.8 ps          own-checks-12
+FF                                          272.1 ps         69.6 ps          own-checks-12
 ==========================================  ===============  ===============  ==============
 
-The slacks come from an abstract, so they hold only as far as the views match the layout.
-The model check (``scripts/check_model.py``) failed on block-route-8's views at the track bus
-outputs, where the slow view gave ``trk_out[23]`` 50.7 ps more setup slack than the layout
-(52.1 ps at TT and 53.0 ps at FF), against a limit of 10 ps or 3% (own-checks-6 and
-own-checks-8). The error lay in the view writer. It kept the parasitics that the timer had
-reduced for the first load of an output's table, and it gave an output pin the capacitance
-of its whole net. The corrected writer reads the output nets' parasitics again after each
-load and writes the outputs with no pin capacitance. On final-8's views written with it, the
-5,328 arcs compared in function mode and 144 in shift mode lie within 0.2 ps of the layout at
-each corner, with 128 arcs listed as untimed (own-checks-9). Those views read the tiles
-through tile-route-8's views, whose shortest scan arcs fall away in shift mode, so the block's
-scan outputs 0 to 15 were held through the tiles' longest arcs on both sides. The tile's views
-of tile-route-9, written the same way, lie within 0.3 ps on 2,800 arcs in views mode and 16 in
-shift mode at each corner (Own checks, section What is open).
-
-These are final-8's figures on the 149.04 um outline. The views of final-12 have not been
-written, so neither check has run on the layout that now stands, and the seam of the new
-outline is not yet shown to hold. Final-8's database is no longer in the flow's final folder,
-so own-checks-9 cannot be run again. The check also assumes equal clock arrival at both
-copies, which the chip must provide.
+The slacks come from an abstract, so they hold only as far as the views match the layout. The
+model check (``scripts/check_model.py``) compares every port arc of the views with the routed
+block's extracted timing at the same corner. On final-14's views the 5,328 arcs compared in
+function mode and 144 in shift mode lie within 0.3 ps of the layout at each corner, with 128
+arcs listed as untimed (the test controls, the resets' hold and the two tied outputs), and the
+tile's 2,800 arcs in views mode and 16 in shift mode lie within 0.3 ps. An earlier writer kept
+the parasitics that the timer had reduced for the first load of an output's table and gave an
+output pin the capacitance of its whole net, which put ``trk_out[23]`` 50.7 ps off at SS
+(own-checks-6). The check also assumes equal clock arrival at both copies, which the chip must
+provide.
 
 The final views are written from the block's final database by ``make handoff``, and
-``make check-model`` and ``make check-abutment`` then run on them at all three corners. That
-run has not happened on final-12. It passes when every model arc lies within 10 ps or 3% of
-the layout and the seam meets setup and hold at every corner.
+``make check-model`` and ``make check-abutment`` then run on them at all three corners. They
+pass when every model arc lies within 10 ps or 3% of the layout and the seam meets setup and
+hold at every corner.
 
 Clocks
 ------
@@ -172,24 +163,21 @@ clock        function  shift     uncertainty   note
 The chip must bring ``clk`` to the six ``clk`` pins with equal arrival, since the seams assume
 equal clocks on both sides. Every copy is identical and builds its own tree from its pin, so
 equal pin arrival gives equal register arrival up to the variation between copies. The sign-off
-run of final-12 gives these figures:
+run of final-14 gives these figures:
 
 ============================================  ===========  ===========  ===========
-figure (final-12)                             SS           TT           FF
+figure (final-14)                             SS           TT           FF
 ============================================  ===========  ===========  ===========
-mean clock arrival at the block's registers   625.6 ps     476.8 ps     392.9 ps
-port skew of ``clk``, limit 50 ps             57.1 ps      44.1 ps      35.7 ps
+mean clock arrival at the block's registers   562.1 ps     432.9 ps     359.6 ps
+port skew of ``clk``, limit 50 ps             63.5 ps      44.2 ps      32.4 ps
 ============================================  ===========  ===========  ===========
 
-The block's registers spread over 138.9 ps at SS, and the clock slew reaches 75.3 ps at TT
-against a limit of 60 ps, at 372 of 11,488 clock pins. The port skew misses at SS at 189 of
-970 port registers. The worst is a window input register at 568.4 ps. These registers stand
-in the north strip above tile 0 and are clocked with tile 0's registers. In the flow's own
-report on final-12 the trunk reaches the tile pins at 369.7 to 371.2 ps, within its bound of
-372 ps, but the latest block registers stand at 707.3 ps and miss the flat insertion limit
-of 595 ps (Block at the 52% outline, section block-route-12). The flat clock check has not
-run on final-12. Its last figures are final-8's, 723.1 ps of insertion against 595 ps and
-121.1 ps of skew against 100 ps (own-checks-8). These figures will change with the trees.
+The block's registers spread from 498.6 to 597.8 ps at SS and the tiles' from 543.5 to 594.5
+ps, so the flat insertion is 597.8 ps against a limit of 595 ps and the flat skew 99.2 ps
+against 100 ps (own-checks-12). The trunk reaches the tile pins at 353.4 to 356.3 ps. The
+clock slew reaches 69.9 ps at TT against a limit of 60 ps, at 40 of 11,488 clock pins. The port
+skew misses at SS at one of 970 port registers, the track bus register ``trk_out[214]`` at
+498.6 ps, on the south strip's east slice, whose registers came earliest.
 
 ``axi_clk`` may be one clock for all six copies or one a copy. The block treats it as
 asynchronous to ``clk`` and crosses only the signals listed in the Saale-TCL specification,
@@ -273,11 +261,9 @@ net      pins   strap centres, x in um
 Below them the block's grid has M8 straps in pairs at a fifth of the tile pitch (17.28 um), so
 that every tile gets the same five rows of via stacks onto its M5 straps. The routed block adds
 parallel straps of 2 um on M8 and M9 beside the grid's straps, joined by vias at every crossing
-of one net (in final-12, 180 beside the 112 M8 straps and 39 beside the 17 M9 straps). In
-final-12's database the supply pins are the grid's 17 M9 straps alone. The LEF of the hand-off
-views, written from block-route-8 before the straps were added, shows the grid's 15 M9 straps
-of the first outline as the pins. Whether the parallel M9 straps become pins is seen only
-once the views of final-12 are written. Every layer from M1 to M9 is obstructed over the whole
+of one net (in final-14, 180 beside the 112 M8 straps and 39 beside the 17 M9 straps). The
+supply pins are the grid's 17 M9 straps alone, in the database and in the LEF of final-14's
+views; the parallel straps are not pins. Every layer from M1 to M9 is obstructed over the whole
 die, so the chip routes no signal and no supply of its own over the block, and every copy is
 fed only through its own M9 pins.
 
@@ -292,20 +278,21 @@ block's run at the assumed bumps below.
 level    limit  measured (VDD, VSS)              run
 =======  =====  ===============================  ==================
 tile     1.0%   0.72%, 0.73%                     tile-route-9
-block    2.0%   2.65%, 2.08% (missed)            final-12
+block    2.0%   2.27% (missed), passes           final-14
 =======  =====  ===============================  ==================
 
 Both figures are the sign-off's static analysis at the workload's power with ideal supplies at
-the feed points: 11.5 mW for the tile and 150.0 mW for the block at TT, of which 119.6 mW in
+the feed points: 11.5 mW for the tile and 151.6 mW for the block at TT, of which 119.6 mW in
 the eight tiles and four SRAMs. Both are estimates, since the power of the window buffer and of
 the template SRAMs is only what their typical Liberty views state. The 3% does not include any
 drop in the chip's bumps, redistribution layer or package, which comes on top.
 
-The block's drop peaks at the clock leaf buffers of the window's input and middle registers,
-1,040 flops in 48 rows at the bottom of the north strip, on ``VDD`` at (3.78, 736.29 um) and
-on ``VSS`` at (9.828, 737.64 um). A trial with a denser bump array, four column pairs 40 um
-apart a rail, gave 2.59% at the same place (Block at the 52% outline, section final-12), so
-the drop is local to those rows and not set by the distance to the bumps.
+The block's drop peaks on ``VDD`` at a clock leaf buffer of the window's input registers at
+the north strip's west edge (3.834, 736.29 um). With those registers one site pitch apart it
+was 2.65% (final-12); two pitches apart it is 2.27%. A trial on final-12 with a denser bump
+array, four column pairs 40 um apart a rail, gave 2.59% at the same place (Block at the 52%
+outline, section final-12), so the drop is local to those rows and not set by the distance to
+the bumps.
 
 Bump array
 ~~~~~~~~~~
@@ -330,8 +317,8 @@ For the 168.696 x 843.48 um outline the array is:
 * 51 ``VDD`` and 48 ``VSS`` bumps, with 153 and 144 points.
 
 ``scripts/bump_array.py`` writes the points from the M9 straps of the block's floorplan into
-the block's sign-off configuration. The sign-off run of final-12 measured the drop against
-this array and the 2.0% limit, and missed it (see IR drop). The earlier figure of 1.91%
+the block's sign-off configuration. The sign-off run of final-14 measured the drop against
+this array and the 2.0% limit, and missed it on ``VDD`` (see IR drop). The earlier figure of 1.91%
 (final-8) was measured on the 149.04 x 745.2 um layout against two column pairs only, with 15
 ``VDD`` and 14 ``VSS`` rows (90 and 84 points).
 
@@ -341,11 +328,11 @@ its own across the row.
 Hand-off views
 --------------
 
-``make handoff`` writes the views from the block's final database, one corner a session. The
-hand-off folder holds the views of block-route-8, written by the first writer, which fail the
-model check. The views of final-8 were written with the corrected writer in a scratch folder
-for the model and abutment checks only (own-checks-9). The views of final-12 have not been
-written.
+``make handoff`` writes the views from the block's final database, one corner a session, into
+``build/handoff``. The views of final-14 pass the model and abutment checks (own-checks-12).
+Their timing rests on the template SRAMs' typical-only Liberty view, with the cell derate of
+the sign-off, and on the tiles' Liberty views, so their figures for paths through the SRAMs
+and the tiles are estimates.
 
 =================  =======================  ================================================
 view               file                     use
@@ -363,8 +350,11 @@ netlist            ``saale_tcl.v``          the final netlist, for a flat chip a
                                             for simulation with the kit's cell models
 SPEF               ``saale_tcl.spef``       the block's parasitics, with the netlist
 SDC                ``saale_tcl.sdc``        written from the view session (see below)
-pin order          ``saale_tcl_pins.csv``   every signal pin with its edge, layer and centre,
-                                            in order along each edge
+mode SDCs          ``constraints/``         the block's function and shift constraints, as
+                                            the sign-off reads them
+pin order          ``saale_tcl_pins.csv``   every signal pin with its edge, layer, centre,
+                                            offset along the edge and width, in order along
+                                            each edge
 =================  =======================  ================================================
 
 The hand-off falls short of a full set in three places:
@@ -376,8 +366,8 @@ The hand-off falls short of a full set in three places:
   It also takes the port delays from internal register pins. Block-route-8's SDC has no clock
   uncertainty, and the corrected writer keeps 30 and 8 ps on ``clk`` and 60 ps on ``axi_clk``
   (own-checks-9). It is therefore not the block's constraint. The constraints of the two modes
-  are the block's function and shift SDCs, which the sign-off reads (sdc, constrained and
-  exceptions pass on final-12).
+  are the block's function and shift SDCs in ``constraints/``, which the sign-off reads (sdc,
+  constrained and exceptions pass on final-14).
 * The kit gives the template SRAM only as a LEF and a typical Liberty view, so the GDS holds
   no layout for the four SRAMs, and drc and lvs took them as their LEF pins.
 
@@ -387,58 +377,47 @@ What was checked
 =============================  =====================================================  ===========
 item                           result                                                 run
 =============================  =====================================================  ===========
-verdict                        SIGNOFF FAIL, 24 checks pass; macros and ir fail;      final-12
-                               slack, clocks, electrical and record open
-DRC of the GDS                 passes, 0 violations; the deck ran 258 rules on 289    final-12
-                               of the die's 1,445 windows, SRAMs taken as their LEF
-                               pins; 131,205 markers in 21 rules that stock blocks
-                               break too are not judged
-LVS                            passes; the kit has no LVS deck, so metal and vias     final-12
+verdict                        SIGNOFF FAIL, 23 checks pass; routing failed only on   final-14
+                               a pending row with nothing under it (removed);
+                               slack, clocks, electrical, ir and record open
+DRC of the GDS                 passes, 0 violations; the deck ran on 289 of the       final-14
+                               die's 1,445 windows, SRAMs taken as their LEF pins;
+                               131,399 markers in 20 rules that stock blocks break
+                               too are not judged
+LVS                            passes; the kit has no LVS deck, so metal and vias     final-14
                                were traced to the cells' pins, no device was
                                extracted, the tiles were traced to their pins and
                                not inside, and the SRAMs were taken as their pins
-routing                        passes, no router violation, 0 of 63,725 nets open     final-12
-netlist against RTL            equiv and rtl pass with ``scan_en`` at 0 (18 scan      final-12
-                               outputs not compared), rtl with 2 of 40,726 compare
-                               points resting on 20,000 random cycles; gatesim
-                               passes
-setup                          open: -103.1 ps at SS on 160 of 28,790 endpoints       final-12
-                               (worst from set 1's template data into tile 7),
-                               +57.2 ps at TT, +110.4 ps at FF; shift mode passes
-                               (+42.2 ps at SS); paths through the SRAMs are
+routing                        every item passes, no router violation                 final-14
+tile master                    passes: the block was placed and routed on the         final-14
+                               routed tile's abstract
+netlist against RTL            equiv and rtl pass with ``scan_en`` at 0, with the     final-14
+                               cloned clock gates; gatesim passes
+setup                          open: -80.0 ps at SS and -18.6 ps at TT on 2 of        final-14
+                               29,167 endpoints, the track bus input ``trk_in[5]``
+                               into its register; between registers and in shift
+                               mode it passes; paths through the SRAMs are
                                estimates (typical view only), and the tiles are
                                timed from their Liberty views
-hold                           open: -2.1 ps at SS, -6.8 ps at TT and -9.2 ps at FF   final-12
-                               on 15 endpoints, the worst a scan hop in set 0's
-                               fetch unit; the outputs' hold passes
-slew                           open: 371 pins over the limit of 320 ps at SS (worst   final-12
-                               640.8 ps), 196 at TT, 175 at FF
-clock slew and port skew       open: 75.3 ps at TT against 60 ps; port skew 57.1 ps   final-12
-                               at SS against 50 ps (see Clocks)
-tile master                    fails: the database holds the placed tile's            final-12
-                               abstract, whose obstructions and supply straps end
-                               36 nm short of the routed tile's LEF; the straps
-                               stage now takes the routed abstract, after final-12
-                               was made
-static IR drop                 fails at 2.65% and 2.08% against 2.0% (estimate,       final-12
-                               see IR drop)
-block's Liberty                passes on final-8's views of the corrected writer      own-checks-9
-                               within 0.2 ps at every corner; block-route-8's views
-                               in the hand-off fail by up to 53.0 ps at
-                               ``trk_out[23]``; final-12's views not written
+hold                           passes at SS, TT and FF (+1.0 ps at FF)                final-14
+slew                           open: 410 pins over the limit of 320 ps at SS (worst   final-14
+                               601 ps), 301 at TT, 287 at FF
+clock slew and port skew       open: 69.9 ps at TT against 60 ps at 40 pins; port     final-14
+                               skew 63.5 ps at SS against 50 ps at one register
+                               (see Clocks)
+static IR drop                 open at 2.27% on VDD against 2.0% (estimate, see IR    final-14
+                               drop); VSS passes
+flat timing and clock          setup -88.5 ps at SS, hold +4.2 ps at FF; insertion    own-checks-12
+                               597.8 ps against 595 ps, skew 99.2 ps
+block's Liberty                passes on final-14's views within 0.3 ps at every      own-checks-12
+                               corner
+abutment of two copies         passes at SS, TT and FF (see Track bus seam)           own-checks-12
 tile                           SIGNOFF PASS with 29 checks, setup +5.8 ps at SS,      tile-route-9
                                hold +6.2 ps at FF
-tile's Liberty                 passes against the tile's layout within 0.3 ps at SS   Own checks,
-                               on 2,800 arcs in views mode and 16 in shift mode       What is open
-LEF pins at the seam           pass, 256 bits in place, on final-8's corrected views  own-checks-9
-seam timing                    passes at all three corners on final-8's corrected     own-checks-9
-                               views (estimate from an abstract)
-flat timing                    not run on final-12; on final-8 with tile-route-8 it   own-checks-8,
-                               fails with -570.2 ps setup at SS and -19.1 ps hold at  own-checks-10
-                               FF, and its 2,497 drivers without parasitics are all
-                               open outputs or nets without load
+tile's Liberty                 passes against the tile's layout within 0.3 ps at      own-checks-12
+                               every corner on 2,800 arcs in views mode and 16 in
+                               shift mode
 =============================  =====================================================  ===========
 
-Not checked: the views of final-12 (not written) and the model, abutment and flat checks on
-final-12, the pin order file against the LEF, timing with more than one SPEF, dynamic IR drop,
-current density and electromigration, and antenna rules, which the kit does not have.
+Not checked: the pin order file against the LEF, timing with more than one SPEF, dynamic IR
+drop, current density and electromigration, and antenna rules, which the kit does not have.

@@ -804,17 +804,35 @@ in a channel or in the north or south strip belongs to the tile just above it, a
 the strip or east of it to the tile whose centre is nearest in y. Each group is cut into slices
 of at most 600 sinks. A slice has a buffer at the centre of its sinks, and the tree builder
 builds the slice's tree below it and nothing else. The slice buffer takes its clock from a
-chain of BUFx4 buffers that starts at the tile's node. Once the trees are built, each slice
-buffer is moved to the chain stage that brings its ungated registers' mean nearest the tile's
-registers, and the clock gates are moved as before. The SRAMs take the leaf net of a register
-of their own fetch unit.
+chain of BUFx12f buffers. Each node that drives two tile pins has a branch buffer beside it, on
+the same input, and both tiles' chains start there, so the tiles' net carries no chain and a
+slice may take the branch itself. Once the trees are built, each slice buffer is moved to the
+branch or the chain stage that brings its ungated registers' mean nearest the tile's registers
+less 20 ps, the amount by which the placement estimate put the block's registers late against
+the tile pins after routing (block-route-12). The SRAMs take the leaf net of a register of
+their own fetch unit.
+
+A clock gate drives at most 12 registers itself, as an ICGx4, and gets no tree. A gate with
+more registers is cloned by place before the tree is built, one clone for each group of at
+most 12 (186 gates, 377 clones). Below one gate of 534 registers the tree builder had built
+four levels, and those registers stood 139 ps after the block's earliest (final-12); a clone
+of 24 registers loaded 34 fF and its registers saw up to 100 ps of clock slew at TT
+(block-route-13). Each gate is then moved onto the tree net whose arrival brings its registers
+nearest the ungated registers' mean, never onto a slice buffer or a chain.
+
+On the routed block (final-14) the trunk reaches the tile pins at 353.4 to 356.3 ps and the
+block's registers stand 498.6 to 597.8 ps at SS.
 
 The split between the tile and the block follows from the tile's model. The routed tile's
 clock tree path is 181 ps early and 223 ps late at SS, and its registers stand at the mean,
 202 ps after its pin. With the tile pins at T, the tile's registers lie between T + 181 and
 T + 223 ps, and the block's registers are centred on T + 202 ps. The flat insertion delay
 limit of 595 ps then needs T below 372 ps. The block's registers may spread from T + 123 to
-T + 281 ps within the skew limit of 100 ps, and to at most 595 ps.
+T + 281 ps within the skew limit of 100 ps, and to at most 595 ps. The one bound that every
+document states is therefore 372 ps for the trunk at SS, with the tile's model of
+tile-route-8. The model of tile-route-9 gives 176 to 236 ps, and in the flat session of
+final-14 its registers stand 543.5 to 594.5 ps, 190 to 241 ps after the pins, which moves the
+bound to 354 ps (own-checks-12).
 
 The trunk's parts at SS, from the flow's placement estimate, are listed below (run
 block-clock-11). The flow estimates every clock wire at M5's resistance and capacitance

@@ -158,7 +158,7 @@ carry the double-width rule, but nothing holds them on M7), the tree at TT and
 its clock slew, extraction and the sign-off command's timing and clocks
 checks, and a tile model with the new tile's own sign-off latency.
 
-Gate clones and branches (block-clock-14 to -21)
+Gate clones and branches (block-clock-15 to -22)
 ------------------------------------------------
 
 On final-12 the block's registers stood 568.4 to 707.3 ps after the clock pin at SS, and
@@ -172,24 +172,25 @@ ps elsewhere.
 These runs are the tree step alone (``do-4_1_cts``, 4 threads) on block-route-13's
 placement, each judged by the last of the retap rounds: the spread of the slices' expected
 means about their target (the tile pin plus the model's insertion, less 20 ps), and how many
-slices were on the chain's first stage and still more than 10 ps late. From block-clock-15
-on, a gate with more than 24 registers is cloned by place into ICGx4 clones of at most 24,
-each driving its registers itself (26 gates, 101 clones).
+slices were on the chain's first stage and still more than 10 ps late. block-clock-15 is
+block-route-13's first tree step, at 12 threads. In every run a gate with more than 24
+registers (12 from block-clock-20 on) is cloned by place into ICGx4 clones, each driving its
+registers itself (26 gates and 101 clones at 24).
 
 =================  ==========================================  ==============  =========  ====
 run                change                                      expected less   mean       late
                                                                target (ps)     (ps)
 =================  ==========================================  ==============  =========  ====
-block-clock-14     clones, chains of BUFx4, gates onto region  0 to +106       +35.7      12
+block-clock-15     clones, chains of BUFx4, gates onto region  0 to +106       +35.7      12
                    buffers too
-block-clock-15     14 with slices of 300 sinks                 -6 to +87       +35.9      30
-block-clock-16     14 with sink clusters of 40 and 80 um       0 to +113       +40.0      12
-block-clock-17     chains of BUFx12f, gates onto tree nets     -10 to +53      +10.2      5
+block-clock-16     15 with slices of 300 sinks                 -6 to +87       +35.9      30
+block-clock-17     15 with sink clusters of 40 and 80 um       0 to +113       +40.0      12
+block-clock-18     chains of BUFx12f, gates onto tree nets     -10 to +53      +10.2      5
                    only
-block-clock-18     17 with slices of 300 sinks                 -5 to +51       +9.3       6
-block-clock-19     17 with clones of at most 12 registers      -10 to +42      +7.8       4
-block-clock-20     19 with slices of 300 sinks                 -8 to +38       +7.2       5
-block-clock-21     19 with a branch buffer for each leaf's     -9 to +14       +1.5       0
+block-clock-19     18 with slices of 300 sinks                 -5 to +51       +9.3       6
+block-clock-20     18 with clones of at most 12 registers      -10 to +42      +7.8       4
+block-clock-21     20 with slices of 300 sinks                 -8 to +38       +7.2       5
+block-clock-22     20 with a branch buffer for each leaf's     -9 to +14       +1.5       0
                    chains
 =================  ==========================================  ==============  =========  ====
 
@@ -199,14 +200,14 @@ the slice buffers' nets loaded them and made their regions 25 to 35 ps later, an
 gate has a deep tree any longer, they now move onto the tree builder's nets only. The south
 strip's trees are still about 50 ps deeper than the others, since its slices spread over 90
 by 50 um, and even the first stage of tile 7's chain was too late for them. In
-block-clock-21 each leaf's two chains hang on a branch buffer beside the leaf's driver, on
+block-clock-22 each leaf's two chains hang on a branch buffer beside the leaf's driver, on
 the same input, so the tiles' net carries no chain and a slice may take the branch itself;
 the tile pins came 0.7 ps later. The slices' size and the tree builder's clustering changed
 little. Over all the block's registers, on placement estimates at SS:
 
 ==========================  ================  ================  ================
-figure                      block-route-13    block-clock-19    block-clock-21
-                            (block-clock-17)
+figure                      block-route-13    block-clock-20    block-clock-22
+                            (block-clock-18)
 ==========================  ================  ================  ================
 block registers             555.7 to 690.3    555.7 to 676.1    552.5 to 643.3
 block registers, mean       603.7             600.5             591.4
@@ -214,6 +215,6 @@ south strip, ungated        581.1 to 656.4    568.0 to 646.8    552.5 to 607.3
 south strip, gated          582.3 to 690.3    597.5 to 676.1    575.5 to 614.2
 ==========================  ================  ================  ================
 
-block-route-13 was routed with block-clock-17's settings, and block-route-14 with
-block-clock-21's (``SAALE_CLOCK_GATE_SINKS`` of 12). A clone of 24 registers in the south
+block-route-13 was routed with block-clock-18's settings, and block-route-14 with
+block-clock-22's (``SAALE_CLOCK_GATE_SINKS`` of 12). A clone of 24 registers in the south
 strip loaded 34 fF at global route, with 112 ps of slew at its registers at SS.

@@ -247,7 +247,7 @@ block-route-13
 
 block-route-13 is the block on the RTL with the register bridge's fix (bb40419), placed on the
 routed tile's abstract (tile-route-9), so that the obstructions it is routed to are those of
-the tile it holds, with the tree of block-clock-17 (``runs/block-clock.rst``: clock gates
+the tile it holds, with the tree of block-clock-18 (``runs/block-clock.rst``: clock gates
 cloned into ICGx4 clones of at most 24 registers, delay chains of BUFx12f, no buffer on the
 trunk's east run of no length) and the window's input and middle registers two site pitches
 apart (64 rows above tile 0). Placement, tree and global route ran at 12 threads. The floorplan
@@ -321,7 +321,7 @@ groups were not run on block-route-13.
 block-route-14
 --------------
 
-block-route-14 keeps block-route-13's placement and builds the tree of block-clock-21
+block-route-14 keeps block-route-13's placement and builds the tree of block-clock-22
 (``runs/block-clock.rst``): each leaf's chains on a branch buffer beside the leaf's driver,
 and clock gates cloned into ICGx4 clones of at most 12 registers (186 gates, 377 clones).
 Tree, global and detailed route ran at 8 threads, the Makefile's default, in a second
@@ -373,3 +373,47 @@ mended by a swap. With its straps (final variant) the flow's report reads::
   clock arrival registers 11396  min  498.6  mean  562.1  max  597.8 ps
 
 with the SRAMs' clock pins at 585.0 to 593.9 ps and 410 pins over the slew limit at SS.
+
+final-14
+--------
+
+final-14 is block-route-14 after the threshold ECO and with its supply straps (180 straps of
+2 um beside the 112 M8 straps, 39 beside the 17 M9 straps). The whole sign-off command
+(``-j 10``, in the checkout that built it, with tile_9b's report for levels) ended::
+
+  PASS  equiv        6 of 6 items passed, 115 s
+  OPEN  electrical   7 of 13 items passed, 233 s
+  OPEN  slack        34 of 36 items passed, 234 s
+  PASS  gatesim      24 of 24 items passed, 374 s
+  PASS  macros       11 of 11 items passed, 455 s
+  PASS  lvs          7 of 7 items passed, 538 s
+  OPEN  clocks       13 of 16 items passed, 722 s
+  OPEN  ir           1 of 2 items passed, 869 s
+  FAIL  routing      6 of 7 items passed, 1395 s
+  PASS  drc          3 of 3 items passed, 2026 s
+  SIGNOFF FAIL saale_tcl (not signed off): 23 passed; failed: routing; open: ir, slack, clocks, electrical, record
+
+routing failed only on its pending row, under which nothing failed; with the row removed,
+``--only routing`` passes 6 of 6 items (``build/signoff/tcl_final14_routing``). lock is not
+applicable in that checkout. The figures, against final-12:
+
+==================================  ==================  ==================
+figure (sign-off)                   final-12            final-14
+==================================  ==================  ==================
+setup at SS                         -103.1 ps (160)     -80.0 ps (2)
+setup at TT                         +57.2 ps            -18.6 ps (1)
+hold at FF                          -9.2 ps (15)        +1.0 ps
+slew misses at SS                   371                 410
+clock slew at TT                    75.3 ps (372 pins)  69.9 ps (40 pins)
+port skew                           57.1 ps (189)       63.5 ps (1)
+IR drop, VDD                        2.65%               2.27%
+IR drop, VSS                        2.08%               passes
+macros                              fails               passes
+mean clock arrival at SS            625.6 ps            562.1 ps
+==================================  ==================  ==================
+
+The routed trunk trial (``make top-trunk-trial``) ran on block-route-14's global routes and
+stopped with a segmentation fault (exit 139) in the detailed router, after it had taken the 13
+trunk nets and while it built its pin queries. It was not traced, so the trunk's arrival is
+again taken from the routed block (353.4 to 356.3 ps).
+

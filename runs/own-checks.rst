@@ -522,3 +522,46 @@ Of the 2,534 drivers without parasitics none has a load: 149 drive a net without
 window buffer read bits, 19 clock leaf buffers, 18 tie cells) and the rest have their output
 open. Against own-checks-8 on final-8, flat setup moved from -570.2 to -106.6 ps, hold from
 -19.1 to -10.7 ps, insertion from 723.1 to 705.4 ps and skew from 121.1 to 144.8 ps.
+
+own-checks-12
+-------------
+
+The project's own checks on final-14 with tile-route-9 (``make own-checks``, ``make
+check-model`` and ``make check-abutment`` in the checkout that built block-route-14, whose
+``build/handoff`` holds final-14's views, written one corner a session)::
+
+  clk at SS, block registers: 11400 sinks, 498.6 to 597.8 ps
+  clk at SS, tile registers: 28408 sinks, 543.5 to 594.5 ps
+  clk at SS, flat: insertion 597.8 ps at g_set[1].u_fetch.g_store[2].u_store.g_bank[0].g_slot[1].value[6]$_DFF_P_/CLK, skew 99.2 ps (earliest u_select.trk_out[214]$_DFF_P_/CLK)
+  FAIL clock: clk insertion delay 597.8 ps, over 595 ps
+  axi_clk at SS, flat: insertion 213.1 ps, skew 33.3 ps
+  setup at SS: WNS -88.5 ps, TNS -0.112 ns
+  hold at FF: WNS 4.2 ps
+  FAIL slack: setup WNS -88.5 ps at SS
+  PASS reset top
+  PASS area top          (53.9%, 168.70 x 843.48 um, 5.000:1, channels 8.64 um, SLVT 0.7%)
+  PASS area tile
+  check_model PASS saale_tile: 0 misses (2,800 arcs in views mode and 16 in shift mode at
+                                         each corner, worst 0.3 ps)
+  check_model slow func: 5328 arcs compared, 128 listed as untimed, worst difference 0.3 ps at out trk_out[203] max fall
+  check_model typical func: 5328 arcs compared, 128 listed as untimed, worst difference 0.2 ps at out trk_out[140] max fall
+  check_model fast func: 5328 arcs compared, 128 listed as untimed, worst difference 0.2 ps at out res_data[89] max fall
+  check_model PASS saale_tcl: 0 misses  (144 scan arcs in shift mode at each corner, worst 0.2 ps)
+  check_abutment: saale_tcl is 168.696 x 843.48 um; 256 track bus bits, 0 geometry misses
+  check_abutment slow: setup across the seam, worst slack 49.0 ps; hold 132.3 ps
+  check_abutment typical: setup 185.3 ps; hold 94.8 ps
+  check_abutment fast: setup 272.1 ps; hold 69.6 ps
+  check_abutment PASS: 0 misses
+
+Every driver with a load is annotated; the 2,315 without parasitics have an open output
+(2,179) or a net without load (136). Against own-checks-11 on final-12, flat insertion moved
+from 705.4 to 597.8 ps, flat skew from 144.8 to 99.2 ps, setup from -106.6 to -88.5 ps and
+hold from -10.7 to +4.2 ps. The latest register is a record store register of set 1 and the
+earliest a track bus register on the south strip's east slice.
+
+The scan shift simulation (``scripts/check_scan.py``) ran apart from the rest, since it takes
+over an hour; its result is given below when it has ended. ``make handoff`` at first copied the
+project's ``saale_tcl.sdc`` over the view session's SDC of the same name; the mode SDCs now go
+into ``constraints/`` of the hand-off folder, and the slow view session was run again for its
+SDC.
+

@@ -142,6 +142,22 @@ final-12           block   bc684e6  routed,    -103.1        -2.54        -9.2  
 final-12b          block   bc684e6  routed,    -103.1        -2.54        -9.2   --         126    61,641  53.9%
                                     straps,
                                     sign-off
+block-route-13     block   79c05e6  tree       -12.1         --           +7.0   --         --     61,671  53.9%
+block-route-13     block   79c05e6  global     -14.0         -0.014       +2.9   0          --     61,671  53.9%
+                                    route
+block-route-13     block   79c05e6  routed     -62.1         --           -4.1   --         0      61,671  53.9%
+block-route-13     block   5753315  threshold  +7.1          0            -0.03  --         --     61,671  53.9%
+                                    ECO,
+                                    straps,
+                                    sign-off
+block-route-14     block   413e6e7  tree       +2.7          0            -0.3   --         --     60,720  53.9%
+block-route-14     block   413e6e7  global     -5.6          --           -8.0   0          --     60,720  53.9%
+                                    route
+block-route-14     block   413e6e7  routed     -83.8         --           -3.8   --         0      60,720  53.9%
+final-14           block   413e6e7  threshold  -80.0         -0.081       +1.0   --         0      60,720  53.9%
+                                    ECO,
+                                    straps,
+                                    sign-off
 =================  ======  =======  =========  ============  ===========  =====  =========  =====  ======  =============
 
 "reg" is register to register. "all" adds the scan paths, which the flow's own mode times
@@ -175,7 +191,11 @@ from the sign-off. block-route-11 holds the window's tile registers beside their
 through global placement, on block-route-8's floorplan; its "global route again" row is
 the clock-first global route run anew on its repaired placement, which the detailed router
 then took to 120 violations in twelve iterations. final-11 is that database with the
-supply straps, timed by the flow's report and the sign-off's timing groups (``block-route.rst``).
+supply straps, timed by the flow's report and the sign-off's timing groups (``block-route.rst``). block-route-13 and -14 are the block on RTL bb40419, placed on the routed tile's abstract
+(``block-outline.rst``); their tree rows are the flow's report after repair, the routed rows
+the flow's report on the extracted block before the threshold ECO, and the sign-off rows the
+sign-off's slack group (block-route-13: its layout groups alone; final-14: the whole run),
+with hold at FF. block-route-14 keeps block-route-13's synthesis and placement.
 
 Bench runs, through ``signoff run signoff/saale_tcl.toml --only design,bench``:
 
