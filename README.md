@@ -19,14 +19,16 @@ signs off: its whole sign-off run ends SIGNOFF PASS with 29 checks, setup +5.8 p
 hold +6.2 ps at FF, also on the sources after the bridge fix (tile_9b). Its pins come from a
 committed pin file (`flow/saale_tile_pins.tcl`, written by `scripts/tile_pins.py`).
 
-The block (block-route-14, flow commit 413e6e7, RTL bb40419) stands at 52.0% at the floorplan
+The block (block-route-14, flow of commit 413e6e7 with the ECO and tile-master fixes of
+5753315, RTL bb40419) stands at 52.0% at the floorplan
 on the outline of the requirements' 52%, counted as the floorplan tool counts it. It was
 synthesized on the register bridge's fix and placed and routed on the routed tile's abstract.
 Its clock gates are cloned into gates of at most 12 registers, and each pair of tiles has a
 branch buffer for the block's own clock regions, so that the block's registers stand 498.6 to
 597.8 ps after the clock pin and the tiles' 543.5 to 594.5 ps. Global routing ends with no
 overflow, the detailed router at 0 violations, and a threshold ECO on the routed database
-(`make top-eco-swap`, 490 swaps of like cells, no routing) mends setup and hold. Its whole
+(`make top-eco-swap`, 490 swaps of like cells, no routing) mends hold and setup on all but
+one endpoint. Its whole
 sign-off run (final-14, with the supply straps) passes 23 checks, among them drc, lvs, equiv,
 rtl, gatesim, crossings, macros, levels and the die-area goals, and hold at every corner. The
 routing check passes every item; it failed only on a pending row that nothing failed under
