@@ -417,3 +417,22 @@ stopped with a segmentation fault (exit 139) in the detailed router, after it ha
 trunk nets and while it built its pin queries. It was not traced, so the trunk's arrival is
 again taken from the routed block (353.4 to 356.3 ps).
 
+Repair at global route for the slew (trial)
+-------------------------------------------
+
+The routed block's slew misses (410 at SS on final-14) were 96 on its global routes, where no
+repair runs. A scratch session on block-route-14's global routes (``repair_design
+-slew_margin 30 -cap_margin 20``, then an incremental global route, nothing written) printed::
+
+  REPAIR global routes slow: setup -5.6 ps (3 failing), hold 4.9 ps (0 failing)
+  TRY slew misses at SS before: 96
+  [INFO RSZ-0034] Found 420 slew violations.
+  [INFO RSZ-0038] Inserted 639 buffers in 396 nets.
+  REPAIR after repair_design slow: setup -11.4 ps (4 failing), hold 4.9 ps (0 failing)
+  TRY slew misses at SS after: 0; cells new or resized: 674
+
+So a slew repair with a margin at global route costs 674 cells and 5.8 ps of setup at the
+ports. Whether the detailed router then converges as it did on block-route-14 is not known:
+block-route-10's full repair of setup, hold and slew at global route left it 119,191
+violations to start from.
+

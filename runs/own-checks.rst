@@ -559,8 +559,10 @@ from 705.4 to 597.8 ps, flat skew from 144.8 to 99.2 ps, setup from -106.6 to -8
 hold from -10.7 to +4.2 ps. The latest register is a record store register of set 1 and the
 earliest a track bus register on the south strip's east slice.
 
-The scan shift simulation (``scripts/check_scan.py``) ran apart from the rest, since it takes
-over an hour; its result is given below when it has ended. ``make handoff`` at first copied the
+The scan shift simulation (``scripts/check_scan.py``) passes at both levels: the tile's two
+chains (1,775 flops each) and the block's 18 chains with the tiles in place (16 of 1,775 and
+two of 5,703 flops, one lockup latch) each shift 64 bits more than their length, 11,470
+cycles, with no mismatch (``PASS scan tile``, ``PASS scan top``, about an hour). ``make handoff`` at first copied the
 project's ``saale_tcl.sdc`` over the view session's SDC of the same name; the mode SDCs now go
 into ``constraints/`` of the hand-off folder, and the slow view session was run again for its
 SDC.
