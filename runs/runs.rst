@@ -317,6 +317,9 @@ bench, coverage and mutants, both early runs passed, and the floorplan check pas
 tile (58.3%, chains of 1,740 flops) and ended OPEN at the block on its listed starting
 utilization (32.9% against 52%, chains of 5,651 and 5,650 flops).
 
+CI, ``.ci/run`` on a clean clone of commit 8a78d04 with an empty HOME: 23 minutes 38 s, exit
+0, beside the sign-off of final-14 and its views and model checks.
+
 The tile-route runs are described in ``tile-route.rst``, with the tree, global-route and
 sign-off figures of each.
 
