@@ -414,7 +414,7 @@ mean clock arrival at SS            625.6 ps            562.1 ps
 
 The routed trunk trial (``make top-trunk-trial``) ran on block-route-14's global routes and
 stopped with a segmentation fault (exit 139) in the detailed router, after it had taken the 13
-trunk nets and while it built its pin queries. It was not traced, so the trunk's arrival is
+trunk nets and while it built its pin queries, at 8 threads and again at 4. It was not traced, so the trunk's arrival is
 again taken from the routed block (353.4 to 356.3 ps).
 
 Repair at global route for the slew (trial)
