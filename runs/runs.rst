@@ -318,7 +318,8 @@ tile (58.3%, chains of 1,740 flops) and ended OPEN at the block on its listed st
 utilization (32.9% against 52%, chains of 5,651 and 5,650 flops).
 
 CI, ``.ci/run`` on a clean clone of commit 8a78d04 with an empty HOME: 23 minutes 38 s, exit
-0, beside the sign-off of final-14 and its views and model checks.
+0, beside the sign-off of final-14 and its views and model checks; on commit a7f1782: 20
+minutes 29 s, exit 0, with only the routed trunk trial beside it for its first minutes.
 
 The tile-route runs are described in ``tile-route.rst``, with the tree, global-route and
 sign-off figures of each.
