@@ -137,7 +137,7 @@ tile-finish: tile-eco
 
 # Sign-off of the routed tile, every mode and corner
 tile-signoff:
-	signoff run signoff/saale_tile.toml -j $(NUM_CORES) --out build/signoff/tile_full
+	signoff run signoff/saale_tile.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/tile_full
 
 # A stage and all after it run again: make tile-clean-cts tile-finish
 tile-clean-%:
@@ -387,9 +387,13 @@ check-area:
 # The block's hand-off views, one corner a session, from its final database.
 HANDOFF = build/handoff
 
-.PHONY: handoff check-model check-abutment signoff
+.PHONY: handoff handoff-views check-model check-abutment signoff
 
 handoff: top-straps
+	$(MAKE) --no-print-directory handoff-views
+
+# The views alone, from the final database as it stands.
+handoff-views:
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	for corner in slow typical fast; do \
 	  $(TOP) DONT_USE_CELLS="$(DONT_USE)" \
@@ -434,13 +438,34 @@ check-abutment:
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the sign-off command at each, the
 # block's views, and the project's own checks. Every step runs, and the
-# target fails if any of them failed.
-SIGNOFF_STEPS = tile-views tile-signoff handoff top-signoff own-checks check-model check-abutment
+# target fails if any of them failed. Steps that need nothing of each other
+# run side by side, each with its log and exit code in build/make_signoff/:
+# the tile's sign-off beside the block's flow, and once the block's final
+# database is written, its sign-off and the own checks beside the block's
+# views and the checks on them. Each
+# own check has its own work folder, since the scan and reset checks write
+# the same netlists and the two flat timing checks the same logs.
+# SIGNOFF_ARGS=--release applies the release bars at both levels.
+SIGNOFF_ARGS ?=
+SIGNOFF_LOGS = build/make_signoff
+SIGNOFF_LATE = top-signoff check-scan check-reset check-flat-timing check-clock check-area
+SIGNOFF_VIEWS = handoff-views check-model check-abutment
+signoff_step = { CHECKS_DIR=$(CURDIR)/build/checks/$(1) $(MAKE) -j1 --no-print-directory $(1) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
+  echo $$? > $(SIGNOFF_LOGS)/$(1).rc; }
 
 .PHONY: top-signoff
 
 top-signoff:
-	signoff run signoff/saale_tcl.toml -j $(NUM_CORES) --out build/signoff/tcl_full
+	signoff run signoff/saale_tcl.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/tcl_full
 
 signoff:
-	status=0; for target in $(SIGNOFF_STEPS); do $(MAKE) -j1 --no-print-directory $$target || status=1; done; exit $$status
+	rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	$(call signoff_step,tile-views)
+	$(call signoff_step,tile-signoff) & $(call signoff_step,top-straps); wait
+	for step in $(SIGNOFF_LATE); do $(call signoff_step,$$step) & done; \
+	  for step in $(SIGNOFF_VIEWS); do $(call signoff_step,$$step); done; wait
+	status=0; for step in tile-views tile-signoff top-straps $(SIGNOFF_LATE) $(SIGNOFF_VIEWS); do \
+	  code=$$(cat $(SIGNOFF_LOGS)/$$step.rc 2>/dev/null || echo missing); \
+	  echo "make signoff: $$step exit $$code"; [ "$$code" = 0 ] || status=1; \
+	done; \
+	grep -H "^SIGNOFF " $(SIGNOFF_LOGS)/tile-signoff.log $(SIGNOFF_LOGS)/top-signoff.log || status=1; exit $$status
