@@ -403,5 +403,49 @@ if {$::env(SAALE_WINDOW_HOLD)} {
   }
 }
 
+# TRACK BUS REGISTERS
+# The bus register (u_select.trk_out) takes trk_in on the west edge and
+# drives trk_out on the east edge, both within the bottom 12 um, and the
+# selection logic further up. The placer pulled 15 of its 256 flops up to
+# the selection logic beside tile 4, and the port input to one of them then
+# took 451 ps across the die (final-14: -80.0 ps at SS at trk_in[5]). Every
+# bus flop stands in the bottom rows of the south strip east of the tile
+# column, in bit order, every second site pitch free; the selection logic's
+# paths from it are register paths with the whole cycle.
+set bus {}
+foreach inst [$block getInsts] {
+  regsub -all {\\} [$inst getName] {} plain
+  if {[[$inst getMaster] isSequential] && [regexp {^u_select\.trk_out\[(\d+)\]} $plain -> bit]} {
+    lappend bus [list $bit $inst]
+  }
+}
+# NUM_LANES x REC_W of the package: four records of 64 bits
+set bus_width 256
+if {[llength $bus] != $bus_width} {
+  utl::error FLW 9334 "Track bus registers: [llength $bus] found, $bus_width expected."
+}
+set column_east 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "saale_tile"} {
+    set column_east [expr {max($column_east, [[$inst getBBox] xMax])}]
+  }
+}
+set bus_flop [[[ord::get_db] findMaster SDFHx1_ASAP7_75t_L] getWidth]
+set bus_left [expr {$column_east + $dbu}]
+set bus_pitch [expr {2 * $bus_flop}]
+set bus_per_row [expr {([$core xMax] - $bus_left - $dbu) / $bus_pitch}]
+set index 0
+foreach member [lsort -integer -index 0 $bus] {
+  set row [expr {$index / $bus_per_row}]
+  set column [expr {$index % $bus_per_row}]
+  if {$row % 2} {
+    set column [expr {$bus_per_row - 1 - $column}]
+  }
+  [lindex $member 1] setLocation [expr {$bus_left + $column * $bus_pitch}] [expr {[$core yMin] + $row * $row_height}]
+  [lindex $member 1] setPlacementStatus FIRM
+  incr index
+}
+utl::report "Track bus registers: $index flops in [expr {($index + $bus_per_row - 1) / $bus_per_row}] rows of the south strip east of the tiles"
+
 # Chains follow the registers where they now stand.
 source [file dirname [info script]]/scan_stitch.tcl

@@ -134,6 +134,11 @@ export SAALE_CLOCK_REGION_SINKS = 600
 # the south strip loaded 34 fF and its registers saw 112 ps of slew at SS on
 # global routes (block-route-13), against the limit of 60 ps at TT.
 export SAALE_CLOCK_GATE_SINKS ?= 12
+# and spans at most this many um (flow/top_pre_cts.tcl)
+export SAALE_CLOCK_GATE_SPAN ?= 24
+# A leaf buffer of the tree whose registers span more than this many um is
+# split after the tree (flow/top_post_cts.tcl).
+export SAALE_CLOCK_LEAF_SPAN ?= 30
 # The taps are chosen on placement estimates, which give every clock net M5's
 # resistance. The trunk is routed on M7 at double width: after routing it was
 # 41 ps faster than estimated and the regions 15 ps faster (block-route-12),
@@ -170,6 +175,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/top_grt_layers.tcl
 # out; the tree stage has repaired timing, and the routed block is judged
 # from its extracted parasitics.
 export SKIP_INCREMENTAL_REPAIR = 1
+# Slew alone is repaired on the global routes, with this margin in percent
+# (flow/top_grt_repair.tcl); 0 leaves it out.
+export SAALE_GRT_SLEW_MARGIN ?= 30
 
 # DETAILED ROUTE
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/top_pin_edge.tcl

@@ -61,6 +61,27 @@ if {$::env(SAALE_REPAIR_ROUNDS) > 0} {
   utl::report "REPAIR: $changed cells new or resized in all"
 }
 
+# SLEW AT GLOBAL ROUTE
+# Routed wires came out slower than the global routes' estimate: final-14
+# had 96 pins over the slew limit at SS on its global routes and 410 after
+# routing. With SAALE_GRT_SLEW_MARGIN (percent) above 0, repair_design runs
+# once with that margin on slew and two thirds of it on capacitance, and
+# only the nets it touched are routed again. On block-route-14's global
+# routes a margin of 30 took the misses from 96 to 0 with 674 cells new or
+# resized, and setup at SS from -5.6 to -11.4 ps at three AXI ports.
+if {$::env(SAALE_GRT_SLEW_MARGIN) > 0} {
+  set margin $::env(SAALE_GRT_SLEW_MARGIN)
+  set masters [instance_masters]
+  set_dont_use $::env(DONT_USE_CELLS)
+  global_route -start_incremental -allow_congestion -congestion_iterations 5
+  repair_design -slew_margin $margin -cap_margin [expr {$margin * 2 / 3}]
+  set moved [legalize_repaired $masters]
+  global_route -end_incremental -allow_congestion -congestion_iterations 5
+  estimate_parasitics -global_routing
+  report_slack "slew repaired and routed"
+  utl::report "REPAIR: slew at a margin of $margin%, $moved cells new or resized"
+}
+
 # Every connected net keeps a global route for the detailed router.
 set block [ord::get_db_block]
 set open 0

@@ -48,6 +48,21 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 20.0 -offset 5.0
+# The rows between tile 0's top edge and the first M8 pair above it (11.2
+# um) are fed only from above, down the M5 straps, and the window's input
+# and middle registers stand there: final-14 dropped 2.27% on VDD at their
+# clock leaves (3.8, 736.3 um), against a mean of 0.2%. One more M8 pair
+# sits at the bottom of the north strip, just above the tile column, so
+# that those rows are fed from both sides as every other strip row is.
+set tile_top [expr {[lindex $tile_rows end] + $tile_height}]
+set north_pair [expr {$tile_top + 1.0 - $core_bottom}]
+set next_pair [expr {$m8_offset + ceil(($tile_top - $core_bottom - $m8_offset) / $m8_pitch) * $m8_pitch}]
+if {$next_pair - ($north_pair + $m8_pair) < 1.0} {
+  utl::error FLW 9322 [format "Power grid: the north strip's M8 pair at %.3f um meets the pair at %.3f um." $north_pair $next_pair]
+}
+utl::report [format "Power grid: an M8 pair at %.3f um above the core's bottom, %.3f um below the next" \
+  $north_pair [expr {$next_pair - $north_pair - $m8_pair}]]
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $north_pair -number_of_straps 1
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 4

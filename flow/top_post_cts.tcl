@@ -155,6 +155,75 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   estimate_parasitics -placement
 }
 
+# LEAF SPAN
+# Four leaf nets drew final-14's 40 clock slew misses at TT (69.9 ps, limit
+# 60): a region leaf of 18 registers over 43 x 18 um, a gate clone over 36 x
+# 41 um, and two axi_clk leaves of 12 and 15 registers in a column 73 um
+# tall beside the AXI pins. A leaf buffer whose registers, moved clock gates
+# and the tree builder's dummy loads span more than SAALE_CLOCK_LEAF_SPAN um gets twins of its own master
+# on its input net, one for each further group of its sinks
+# (flow/clock_groups.tcl), each at its group's centre. The retaps below then
+# set the regions again.
+source $::env(PROJECT_ROOT)/flow/clock_groups.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set leaf_span [expr {round($::env(SAALE_CLOCK_LEAF_SPAN) * $dbu)}]
+set leaves 0
+set twins 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  set net [$output getNet]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $output} {
+      continue
+    }
+    set sink [$iterm getInst]
+    if {![[$sink getMaster] isSequential] && ![string match ICG* [[$sink getMaster] getName]]
+        && ![string match clkload* [$sink getName]]} {
+      set sinks {}
+      break
+    }
+    lassign [$sink getLocation] x y
+    lappend sinks [list $iterm $x $y]
+  }
+  set groups [clock_sink_groups $sinks [llength $sinks] $leaf_span]
+  if {[llength $groups] < 2} {
+    continue
+  }
+  incr leaves
+  utl::report "Leaf [$inst getName]: [llength $sinks] sinks in [llength $groups] groups"
+  set input [[$inst findITerm A] getNet]
+  set index 0
+  foreach group $groups {
+    if {$index > 0} {
+      set twin [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split_$index"]
+      [$twin findITerm A] connect $input
+      set twin_net [odb::dbNet_create $block "[$net getName]_split_$index"]
+      $twin_net setSigType CLOCK
+      [$twin findITerm Y] connect $twin_net
+      set sx 0
+      set sy 0
+      foreach sink $group {
+        [lindex $sink 0] disconnect
+        [lindex $sink 0] connect $twin_net
+        incr sx [lindex $sink 1]
+        incr sy [lindex $sink 2]
+      }
+      $twin setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+      $twin setPlacementStatus PLACED
+      incr twins
+    }
+    incr index
+  }
+}
+global_connect
+utl::report "Leaf buffers over $::env(SAALE_CLOCK_LEAF_SPAN) um split: $leaves, with $twins twins"
+estimate_parasitics -placement
+
 # A moved tap changes the wire and the slew at its buffer, which left the
 # regions' means 549 to 625 ps apart after one round. Three rounds measure
 # and correct that.

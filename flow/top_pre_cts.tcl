@@ -7,9 +7,10 @@ source $::env(PROJECT_ROOT)/flow/top_dpl_reach.tcl
 # Below each gate the tree builder put two levels of buffers, which made the
 # gated registers 75 to 300 ps later than the free ones, and differently from
 # gate to gate. Chains stitched by location then took 17,206 hold buffers, and
-# legalisation failed (DPL-0036). A gate of at most 24 registers drives them
-# itself as an ICGx4 and gets no tree. A larger gate is cloned, one ICGx4 for
-# each group of at most 24 of its registers by place: below set 1's word gate
+# legalisation failed (DPL-0036). A gate of at most SAALE_CLOCK_GATE_SINKS
+# registers drives them itself as an ICGx4 and gets no tree. A larger gate is
+# cloned, one ICGx4 for each group of at most that many of its registers by
+# place: below set 1's word gate
 # of 534 registers the tree builder built four levels, 207 ps deep, and those
 # registers stood 679 to 707 ps after the clock pin at SS (final-12).
 set block [ord::get_db_block]
@@ -17,18 +18,12 @@ set dbu [$block getDbUnitsPerMicron]
 set strong [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 set gate_limit $::env(SAALE_CLOCK_GATE_SINKS)
 
-proc gate_groups {sinks limit} {
-  if {[llength $sinks] <= $limit} {
-    return [list $sinks]
-  }
-  set xs [lmap sink $sinks {lindex $sink 1}]
-  set ys [lmap sink $sinks {lindex $sink 2}]
-  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sinks [lsort -integer -index [expr {$wide ? 1 : 2}] $sinks]
-  set groups [expr {([llength $sinks] + $limit - 1) / $limit}]
-  set west [expr {round(double([llength $sinks]) * ($groups / 2) / $groups)}]
-  return [concat [gate_groups [lrange $sinks 0 $west-1] $limit] [gate_groups [lrange $sinks $west end] $limit]]
-}
+# A group is also split while its registers span more than
+# SAALE_CLOCK_GATE_SPAN um in either direction: final-14's clock slew misses
+# at TT (69.9 ps, limit 60) included all twelve registers of a clone of set
+# 1's word gate that spread over 36 x 41 um.
+source $::env(PROJECT_ROOT)/flow/clock_groups.tcl
+set gate_span [expr {round($::env(SAALE_CLOCK_GATE_SPAN) * $dbu)}]
 
 set gates {}
 foreach inst [$block getInsts] {
@@ -50,7 +45,7 @@ foreach inst $gates {
     }
   }
   $inst swapMaster $strong
-  set groups [gate_groups $sinks $gate_limit]
+  set groups [clock_sink_groups $sinks $gate_limit $gate_span]
   if {[llength $groups] > 1} {
     incr cloned
   }
@@ -87,7 +82,7 @@ foreach inst $gates {
   incr direct
 }
 global_connect
-utl::report "Clock gates: $direct, each driving at most $gate_limit registers; $cloned of them cloned, $clones clones"
+utl::report "Clock gates: $direct, each driving at most $gate_limit registers within $::env(SAALE_CLOCK_GATE_SPAN) um; $cloned of them cloned, $clones clones"
 
 # The clones load the gates' enables, which are repaired here and legalised
 # with the trunk below.

@@ -1,0 +1,139 @@
+Block closure trials after final-14
+===================================
+
+These runs take final-14's open items (``runs/block-outline.rst``) to their causes and judge
+each fix before detailed routing, on block-route-14's synthesis and floorplan (RTL bb40419)
+in variants of the main build. Flow steps ran at 4 to 8 threads beside other runs; CTS
+figures are placement estimates at SS after the tree step's repair, as in
+``runs/block-clock.rst``; global-route figures are the flow's own report
+(``flow/top_report.tcl``).
+
+Static drop on the north strip's bottom rows
+--------------------------------------------
+
+final-14 dropped 2.27% on VDD (limit 2%) at the clock leaf buffer
+``clkbuf_leaf_37_clock_region_0_west_0`` (3.834, 736.29 um), while the block's mean drop was
+0.20%. Its voltage map, in 6 um bins west of x = 60 um, shows a band and not a point: 12 to
+16 mV in the rows just above tile 0's top edge (734.4 um), falling to 9 mV at 744 um, 6 mV
+at 750 um and 1 mV at 780 um, at every x across the tile column. The M8 pairs repeat at a
+fifth of the tile pitch, aligned to the tiles, so the first pair above tile 0 stands at
+744.76 um, and the rows between the tile's edge and that pair (11.2 um) are fed only from
+above, down the 0.12 um M5 straps. The window's 1,040 input and middle registers and their
+clock leaves stand in exactly those rows (``flow/collect_pull.tcl``).
+
+Fix: one more M8 pair at the bottom of the north strip, 1.0 um above the tile column
+(``flow/top_pdn.tcl``; VSS at 734.6 um, VDD at 736.6 um, 6.56 um below the next pair).
+
+Trial (block-ir-1): final-14's routed database with its grid removed and built again by
+pdngen from the old and the new ``flow/top_pdn.tcl``, then the sign-off's own VDD analysis
+script of final-14 (its per-instance power, source points and layer resistances) run on each
+in openroad. Neither has the straps stage's extra M8 and M9 straps, which final-14 has.
+
+=====================================  =========  ==========================================
+grid                                   VDD drop   worst point
+=====================================  =========  ==========================================
+final-14 as signed off (with straps)   2.27%      clock leaf, 3.834, 736.29 um
+old grid, no extra straps              2.86%      the same clock leaf
+new grid, no extra straps              1.51%      tile 4's lumped supply point (45.3, 349.9)
+=====================================  =========  ==========================================
+
+The band is gone with the new pair; the worst point moves to a tile's lumped load. VSS was
+not run in the trial.
+
+Track bus register
+------------------
+
+final-14's two setup misses (-80.0 ps at SS) are ``trk_in[5]`` into its bus register
+``u_select.trk_out[5]``. The pins of ``trk_in`` and ``trk_out`` lie within the bottom 12 um
+of the west and east edges; 241 of the 256 bus flops stood in the south strip beside them,
+but the placer pulled 15 (bits 1 to 5, 25, 154, 192, 208, 212 and 215 to 220, the crossing
+number among them) up to y = 230 to 360 um beside tile 4, toward the selection logic they
+feed. The wire from ``trk_in[5]`` then ran up the west edge to y = 223 um and across to
+(99.4, 306.2) um: 451 ps from the pin to the register, 220 and 128 ps of it on two repair
+buffers.
+
+Fix: every bus flop is held through global placement in the bottom rows of the south strip
+east of the tile column, in bit order, every second site pitch free (10 rows,
+``flow/collect_pull.tcl``). The selection logic's paths from it are register paths with the
+whole cycle.
+
+Slew at global route
+--------------------
+
+Routed wires came out slower than the global routes' estimate (final-14: 96 slew misses at
+SS on its global routes, 410 routed). ``flow/top_grt_repair.tcl`` now runs repair_design
+once on the global routes with a slew margin of ``SAALE_GRT_SLEW_MARGIN`` (30%) and two
+thirds of it on capacitance, and routes the touched nets again.
+
+block-route-15 (variant bus)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+block-route-14's floorplan, placed again with the bus hold (6 threads), its tree with the
+settings of block-route-14, and the global route with the slew repair:
+
+===========================  ================  ================
+figure                       block-route-14    block-route-15
+===========================  ================  ================
+tree: setup at SS            +2.7 ps           -0.2 ps (1 port)
+tree: hold at FF             -0.3 ps (13)      +1.4 ps
+GRT overflow                 0                 0
+GRT: setup at SS             -5.6 ps (3)       -16.9 ps (5)
+GRT: register setup at SS    +30.4 ps          -16.9 ps (2)
+GRT: hold at FF              -8.0 ps (14)      -5.9 ps (33)
+GRT: slew misses at SS       96                0 (552 cells)
+===========================  ================  ================
+
+The worst path at global route is now the bus register's crossing bits into the selection
+(``u_select.trk_out[2]`` to ``close_valid``): 300 ps of buffered wire over 365 um from the
+south strip to (111.9, 366.7) um, 577 ps of logic, and a capture register clocked 23 ps
+before the launch. The input paths have room: the worst ``trk_in`` setup is +161.4 ps
+(``trk_in[200]``) and the worst ``trk_out`` +19.0 ps. Hold at FF misses by 5.9 ps on the
+short pin-to-register wires of ``trk_in``, before the threshold ECO, which mended a like miss
+on block-route-14.
+
+Clock slew
+----------
+
+final-14's 40 clock pins over 60 ps at TT lie on four nets (its routed database, its SPEF
+and the TT libraries in openroad): the region leaf ``clknet_4_12__leaf_clock_region_6_east_0_regs``
+(a BUFx8, 18 loads over 43 x 18 um, 4 pins over, the worst 69.9 ps at
+``g_set[1].u_fetch.drop_valid[2]``), the word-gate clone ``g_set[1].u_fetch.u_word_gate.gated_clk_clone_29``
+(an ICGx4, 12 registers over 36 x 41 um, 12 pins), and the axi_clk nets
+``clknet_3_6_0_axi_clk`` and ``clknet_3_7_0_axi_clk`` (BUFx12f, 12 and 15 registers in a
+column 4.3 x 73 um beside the AXI pins, 24 pins).
+
+Fixes: a clock gate's clone group is also split while its registers span more than
+``SAALE_CLOCK_GATE_SPAN`` (24 um), and after the tree each leaf buffer whose registers,
+moved gates and dummy loads span more than ``SAALE_CLOCK_LEAF_SPAN`` (30 um) gets twins of its
+own master on its input net, one for each further group (``flow/clock_groups.tcl``,
+``flow/top_pre_cts.tcl``, ``flow/top_post_cts.tcl``). The regions are then tapped again as
+before.
+
+Each run is the tree step on block-route-15's placement. The slew counts are placement
+estimates at SS, which read far above the routed figures at TT (block-route-15's tree gives
+99.9 ps at SS at the register that final-14 routed at 69.9 ps at TT), so they compare runs
+only:
+
+==============  ==================================  =========  ======  ========  ============  ==============
+run             change                              clones     twins   pins      setup at SS,  registers (ps)
+                                                                       > 60 ps   hold at FF
+==============  ==================================  =========  ======  ========  ============  ==============
+block-route-15  block-route-14's settings           376        --      296       -0.2, +1.4    568.8 to 647.5
+block-clock-23  CTS -sink_clustering_max_diameter   422        --      234       +0.9, +5.8    564.2 to 635.5
+                25, clones within 24 um
+block-clock-24  clones within 24 um, leaves of      422        7       175       +3.6, -0.0    564.2 to 647.5
+                registers only split at 30 um
+block-clock-25  clones within 24 um, leaves split   422        30      151       +3.6, -0.0    564.2 to 636.0
+                at 30 um with gates and dummy
+                loads (the committed settings)
+==============  ==================================  =========  ======  ========  ============  ==============
+
+The tree builder's clustering diameter left the leaves as they were (block-clock-23), so it
+is not used. In block-clock-25 twelve leaves split into 30 twins, among them the region
+leaf of final-14's worst pin (13 sinks in 5 groups) and the axi_clk leaf ``clkbuf_3_0_1_axi_clk``
+(7 registers over 170 um, 5 groups); the bus registers stand at 574.9 to 605.2 ps (mean
+580.0) and the window's input registers at 585.5 to 635.3 ps (mean 599.4). The worst left
+on the estimate is the axi_clk net below the repair buffer ``wire45774`` (10 loads over 149
+um), which the repair before the tree (``flow/top_pre_cts.tcl``) put on the unbuffered
+axi_clk net and which the leaf split does not take, since its driver is no tree buffer;
+final-14 routed its like without a miss.
