@@ -434,18 +434,39 @@ set bus_flop [[[ord::get_db] findMaster SDFHx1_ASAP7_75t_L] getWidth]
 set bus_left [expr {$column_east + $dbu}]
 set bus_pitch [expr {2 * $bus_flop}]
 set bus_per_row [expr {([$core xMax] - $bus_left - $dbu) / $bus_pitch}]
+# The flop has only QN, and the inverter that makes trk_out of it stood
+# with the selection logic, so the output wire went north and back
+# (block-route-15: 388 ps from the flop to trk_out[4]). Each inverter on a
+# bus flop's output takes the free site beside its flop.
 set index 0
+set inverters 0
 foreach member [lsort -integer -index 0 $bus] {
   set row [expr {$index / $bus_per_row}]
   set column [expr {$index % $bus_per_row}]
   if {$row % 2} {
     set column [expr {$bus_per_row - 1 - $column}]
   }
-  [lindex $member 1] setLocation [expr {$bus_left + $column * $bus_pitch}] [expr {[$core yMin] + $row * $row_height}]
-  [lindex $member 1] setPlacementStatus FIRM
+  set flop [lindex $member 1]
+  set x [expr {$bus_left + $column * $bus_pitch}]
+  set y [expr {[$core yMin] + $row * $row_height}]
+  $flop setLocation $x $y
+  $flop setPlacementStatus FIRM
+  foreach iterm [$flop getITerms] {
+    if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL"} {
+      continue
+    }
+    foreach sink [$net getITerms] {
+      set cell [$sink getInst]
+      if {$cell ne $flop && [string match INV* [[$cell getMaster] getName]]} {
+        $cell setLocation [expr {$x + $bus_flop}] $y
+        $cell setPlacementStatus FIRM
+        incr inverters
+      }
+    }
+  }
   incr index
 }
-utl::report "Track bus registers: $index flops in [expr {($index + $bus_per_row - 1) / $bus_per_row}] rows of the south strip east of the tiles"
+utl::report "Track bus registers: $index flops in [expr {($index + $bus_per_row - 1) / $bus_per_row}] rows of the south strip east of the tiles, $inverters inverters beside them"
 
 # Chains follow the registers where they now stand.
 source [file dirname [info script]]/scan_stitch.tcl

@@ -126,6 +126,8 @@ block-clock-24  clones within 24 um, leaves of      422        7       175      
 block-clock-25  clones within 24 um, leaves split   422        30      151       +3.6, -0.0    564.2 to 636.0
                 at 30 um with gates and dummy
                 loads (the committed settings)
+block-clock-26  block-clock-25's settings on        427        43      191       +1.2, +6.4    553.7 to 642.6
+                block-route-16's placement
 ==============  ==================================  =========  ======  ========  ============  ==============
 
 The tree builder's clustering diameter left the leaves as they were (block-clock-23), so it
@@ -137,3 +139,52 @@ on the estimate is the axi_clk net below the repair buffer ``wire45774`` (10 loa
 um), which the repair before the tree (``flow/top_pre_cts.tcl``) put on the unbuffered
 axi_clk net and which the leaf split does not take, since its driver is no tree buffer;
 final-14 routed its like without a miss.
+
+Trials that were not kept
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On block-route-16's placement (below), two more tree runs were made and their changes taken
+back:
+
+- block-clock-27: the clock nets held out of the repair before the tree, on the guess that it
+  had buffered the unbuilt axi_clk net. Every figure came out the same as block-clock-26: the
+  buffers on that net (``wire45707``, 10 axi_clk registers over 156 um) come from the tree
+  builder's own repair of long clock wires.
+- block-clock-28: any buffer that drives clock pins only taken as a leaf, the tree builder's
+  repair buffers among them. It split 42 leaves into 89 twins, hold at FF fell to -7.6 ps on
+  34 endpoints and the latest register moved to 671.6 ps, and the axi_clk leaf of 19
+  registers that the estimate puts worst was not split at all: its registers lie within 7 x
+  13 um, and its buffer stands 75 um south of them.
+
+block-route-16 (variant all)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All the fixes above together, with the inverter on each bus flop's output held beside it
+(``flow/collect_pull.tcl``): on block-route-15's global routes the flop's only output, QN,
+ran north to its inverter with the selection logic and the ``trk_out`` wire back south, 388
+ps from the flop to ``trk_out[4]`` (+19.0 ps of setup). block-route-14's floorplan with the
+new grid, placed again (4 threads, 256 flops and 256 inverters held), its tree
+(block-clock-26: the committed tree settings, 427 clones, 17 leaves split into 43 twins),
+and the global route with the slew repair (607 cells), at 4 threads:
+
+===========================  ================  ================  ================
+figure                       block-route-14    block-route-15    block-route-16
+===========================  ================  ================  ================
+tree: setup at SS            +2.7 ps           -0.2 ps           +1.2 ps
+tree: hold at FF             -0.3 ps (13)      +1.4 ps           +6.4 ps
+tree: hold buffers           5,476             6,029             7,416
+tree: registers              552.5 to 643.3    568.8 to 647.5    553.7 to 642.6
+GRT overflow                 0                 0                 0
+GRT: setup at SS             -5.6 ps (3)       -16.9 ps (5)      -6.1 ps (3)
+GRT: register setup at SS    +30.4 ps          -16.9 ps (2)      +5.0 ps
+GRT: hold at FF              -8.0 ps (14)      -5.9 ps (33)      -6.5 ps (2)
+GRT: slew misses at SS       96                0                 0
+GRT: worst trk_in setup      --                +161.4 ps         +161.5 ps
+GRT: worst trk_out setup     --                +19.0 ps          +177.0 ps
+===========================  ================  ================  ================
+
+The worst setup at global route is a clock gate's enable (``read_fetch`` into a clone of set
+1's word gate, -6.1 ps), and the bus flops' path into the selection now has +5.0 ps. The
+window's input registers span the whole block's range on the tree estimate (553.7 to 642.6
+ps, mean 605.2), against 585.5 to 635.3 ps in block-clock-25, so the port skew of the routed
+block is the figure to watch.
