@@ -312,7 +312,11 @@ Track bus
 
 ``trk_in`` is registered once into ``trk_out``. The register has no reset, and it also serves
 as the input register of selection. It is placed in the south strip between the west and east
-pins.
+pins. Since block-route-16 every one of its 256 flops is held there through global placement,
+in the bottom rows east of the tile column, with the inverter on its QN output beside it
+(``flow/collect_pull.tcl``): the placer had pulled 15 flops 300 um north toward the selection
+logic, and ``trk_in[5]`` then missed setup by 80.0 ps at SS on final-14. The selection's paths
+from the register are register paths with the whole cycle.
 
 Selection
 ~~~~~~~~~
@@ -814,7 +818,11 @@ their own fetch unit.
 
 A clock gate drives at most 12 registers itself, as an ICGx4, and gets no tree. A gate with
 more registers is cloned by place before the tree is built, one clone for each group of at
-most 12 (186 gates, 377 clones). Below one gate of 534 registers the tree builder had built
+most 12 (186 gates, 377 clones). Since block-route-16 a group is also split while its registers
+span more than 24 um, and after the tree each leaf buffer whose registers, gates and dummy
+loads span more than 30 um gets twins on its input net, one for each further group
+(``flow/clock_groups.tcl``): final-14's clock slew misses at TT lay on one clone over 36 x 41
+um, one leaf over 43 x 18 um and two axi_clk leaves 73 um tall (``runs/block-closure.rst``). Below one gate of 534 registers the tree builder had built
 four levels, and those registers stood 139 ps after the block's earliest (final-12); a clone
 of 24 registers loaded 34 fF and its registers saw up to 100 ps of clock slew at TT
 (block-route-13). Each gate is then moved onto the tree net whose arrival brings its registers
@@ -878,7 +886,12 @@ of cuts: a full stack under a 1.6 um strap cut every M6 track across it, which t
 horizontal capacity of the rows under the M8 straps above the tiles and the SRAMs, and without
 the stacks the block's global-route overflow fell by a third (trial on the tree database of
 block-route-3). The tile's IR run takes its supply only at these via points, so that the strap
-segments between them are counted in the tile. The template SRAMs draw 4 mW each and the
+segments between them are counted in the tile. Since block-route-16 one more M8 pair stands
+at the bottom of the north strip, 1.0 um above the tile column: the rows between tile 0's top
+edge and the first periodic pair above it (11.2 um) were fed only from above through the M5
+straps, and the window's input and middle registers stand there (final-14: 2.27% on VDD at
+their clock leaves; the same database with its grid built again, without the extra straps,
+2.86% with the old grid and 1.51% with the new, ``runs/block-closure.rst``). The template SRAMs draw 4 mW each and the
 window buffers 1.5 mW each, 28 mW in all.
 
 The block's IR run is fed from an assumed bump array, which chip integration must meet:

@@ -83,6 +83,10 @@ GRT: hold at FF              -8.0 ps (14)      -5.9 ps (33)
 GRT: slew misses at SS       96                0 (552 cells)
 ===========================  ================  ================
 
+Its detailed routing (8 threads, set to be the first that the kernel kills for memory) ran
+beside the release run's block flow and was killed when the release's router started, 40
+minutes in, in its second iteration; block-route-15 has no routed figures.
+
 The worst path at global route is now the bus register's crossing bits into the selection
 (``u_select.trk_out[2]`` to ``close_valid``): 300 ps of buffered wire over 365 um from the
 south strip to (111.9, 366.7) um, 577 ps of logic, and a capture register clocked 23 ps

@@ -158,6 +158,18 @@ final-14           block   413e6e7  threshold  -80.0         -0.081       +1.0  
                                     ECO,
                                     straps,
                                     sign-off
+block-route-15     block   138954f  tree       -0.2          -0.0002      +1.4   --         --     60,272  53.8%
+block-route-15     block   138954f  global     -16.9         -0.051       -5.9   0          --     60,791  53.9%
+                                    route
+block-clock-23     block   138954f  tree       +0.9          0            +5.8   --         --     59,767  53.8%
+block-clock-24     block   138954f  tree       +3.6          0            -0.0   --         --     60,436  53.9%
+block-clock-25     block   138954f  tree       +3.6          0            -0.0   --         --     60,451  53.9%
+block-route-16     block   65c1d09  tree       +1.2          0            +6.4   --         --     61,746  53.9%
+                                    (block-
+                                    clock-26)
+block-route-16     block   65c1d09  global     -6.1          -0.018       -6.5   0          --     62,308  54.0%
+                                    route
+block-clock-28     block   65c1d09  tree       +1.9          0            -7.6   --         --     61,391  53.9%
 =================  ======  =======  =========  ============  ===========  =====  =========  =====  ======  =============
 
 "reg" is register to register. "all" adds the scan paths, which the flow's own mode times
@@ -196,6 +208,12 @@ supply straps, timed by the flow's report and the sign-off's timing groups (``bl
 the flow's report on the extracted block before the threshold ECO, and the sign-off rows the
 sign-off's slack group (block-route-13: its layout groups alone; final-14: the whole run),
 with hold at FF. block-route-14 keeps block-route-13's synthesis and placement.
+block-route-15, block-clock-23 to -28 and block-route-16 (``block-closure.rst``) start from
+block-route-14's synthesis and floorplan: block-route-15 placed with the track bus held (the
+tree of block-route-14's settings, the slew repair at global route), the block-clock runs
+the tree step with the new clock settings on its placement, and block-route-16 all the
+closure fixes on the new grid. block-route-15's detailed routing was killed by the kernel
+for memory when the release run's router started beside it, so it has no routed row.
 
 Bench runs, through ``signoff run signoff/saale_tcl.toml --only design,bench``:
 
