@@ -183,11 +183,14 @@ export SAALE_GRT_SLEW_MARGIN ?= 30
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/top_pin_edge.tcl
 # The first pass at 12 threads took 16 minutes and left 36,175 violations
 # (block-route-6). Its fifth iteration ended with 121 violations, down from
-# 231, so the router now stops after eight, and the database with what is
+# 231, so the router stopped after eight, and the database with what is
 # left reaches fill, the GDS and the sign-off run, which lists the
 # violations. Antenna repair after it would start the router again for each
-# round, and the kit has no diode cell.
-export DETAILED_ROUTE_END_ITERATION = 8
+# round, and the kit has no diode cell. block-route-14 reached 0 in its
+# eighth iteration, but the release run's block (the same flow from a clean
+# checkout) stopped there at 7 (70, 19, 12, 7, 7 in iterations 4 to 8), so
+# the router may now go on to sixteen; it stops by itself at 0.
+export DETAILED_ROUTE_END_ITERATION = 16
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # FINISH
