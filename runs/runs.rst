@@ -339,6 +339,11 @@ CI, ``.ci/run`` on a clean clone of commit 8a78d04 with an empty HOME: 23 minute
 0, beside the sign-off of final-14 and its views and model checks; on commit a7f1782: 20
 minutes 29 s, exit 0, with only the routed trunk trial beside it for its first minutes.
 
+CI, ``.ci/run`` on a clean clone of commit 65c1d09 with an empty HOME: 25 minutes 27 s, exit
+0, beside the release run's detailed routing of the block (8 threads); both levels' function
+checks, both early runs and the floorplan check of both levels passed, with the track bus
+flops and their inverters held.
+
 The tile-route runs are described in ``tile-route.rst``, with the tree, global-route and
 sign-off figures of each.
 
