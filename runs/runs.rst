@@ -158,6 +158,16 @@ final-14           block   413e6e7  threshold  -80.0         -0.081       +1.0  
                                     ECO,
                                     straps,
                                     sign-off
+release-1          tile    b6b44a0  routed,    +5.8          0            +6.2   0          0      31,696  68.1%
+                                    ECO,
+                                    sign-off
+release-1          block   b6b44a0  global     -1.9          -0.005       -5.7   0          --     60,592  53.9%
+                                    route
+release-1          block   b6b44a0  routed     -69.7         -1.406       -7.1   --         7      60,592  53.9%
+release-1          block   b6b44a0  threshold  +12.7         0            +0.3   --         7      60,592  53.9%
+                                    ECO,
+                                    straps,
+                                    sign-off
 block-route-15     block   138954f  tree       -0.2          -0.0002      +1.4   --         --     60,272  53.8%
 block-route-15     block   138954f  global     -16.9         -0.051       -5.9   0          --     60,791  53.9%
                                     route
@@ -208,7 +218,10 @@ supply straps, timed by the flow's report and the sign-off's timing groups (``bl
 the flow's report on the extracted block before the threshold ECO, and the sign-off rows the
 sign-off's slack group (block-route-13: its layout groups alone; final-14: the whole run),
 with hold at FF. block-route-14 keeps block-route-13's synthesis and placement.
-block-route-15, block-clock-23 to -28 and block-route-16 (``block-closure.rst``) start from
+release-1 is release 1.0, ``make signoff`` from a clean clone of b6b44a0 with the release bars
+(``release-1.rst``); its tile row is the sign-off (utilization as the sign-off counts it,
+cells and core), and its block rows the flow's reports and the sign-off, with the router's
+violations as DRC. block-route-15, block-clock-23 to -28 and block-route-16 (``block-closure.rst``) start from
 block-route-14's synthesis and floorplan: block-route-15 placed with the track bus held (the
 tree of block-route-14's settings, the slew repair at global route), the block-clock runs
 the tree step with the new clock settings on its placement, and block-route-16 all the

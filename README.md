@@ -10,33 +10,37 @@ buffer) and `saale_tcl`, the block, with four 256x256 template SRAMs.
 
 <img src="runs/saale_tcl_routed.png" height="320" alt="saale_tcl routed">
 
-The block as routed (final-14): 168.696 x 843.48 um, the eight tiles in the west column,
-the strip beside them with the fetch units and the template fan-out, the four SRAMs on the
-east edge, the window's input registers at the bottom of the north strip.
+The block as routed in release 1.0 (release-1): 168.696 x 843.48 um, the eight tiles in the
+west column, the strip beside them with the fetch units and the template fan-out, the four
+SRAMs on the east edge, the window's input registers at the bottom of the north strip.
 
-**The design is not signed off.** The tile (88.56 x 77.76 um, tile-route-9, RTL bc684e6)
-signs off: its whole sign-off run ends SIGNOFF PASS with 29 checks, setup +5.8 ps at SS and
-hold +6.2 ps at FF, also on the sources after the bridge fix (tile_9b). Its pins come from a
-committed pin file (`flow/saale_tile_pins.tcl`, written by `scripts/tile_pins.py`).
+**The design is not signed off.** Release 1.0 is one clean `make signoff` run at commit
+b6b44a0 with the release bars at both levels (`runs/release-1.rst`). The tile
+(88.56 x 77.76 um) ends **SIGNOFF PASS** with 28 checks: setup +5.8 ps at SS, hold +6.2 ps at
+FF, the same figures as tile-route-9. Its pins come from a committed pin file
+(`flow/saale_tile_pins.tcl`, written by `scripts/tile_pins.py`).
 
-The block (block-route-14, flow of commit 413e6e7 with the ECO and tile-master fixes of
-5753315, RTL bb40419) stands at 52.0% at the floorplan
-on the outline of the requirements' 52%, counted as the floorplan tool counts it. It was
-synthesized on the register bridge's fix and placed and routed on the routed tile's abstract.
-Its clock gates are cloned into gates of at most 12 registers, and each pair of tiles has a
-branch buffer for the block's own clock regions, so that the block's registers stand 498.6 to
-597.8 ps after the clock pin and the tiles' 543.5 to 594.5 ps. Global routing ends with no
-overflow, the detailed router at 0 violations, and a threshold ECO on the routed database
-(`make top-eco-swap`, 490 swaps of like cells, no routing) mends hold and setup on all but
-one endpoint. Its whole
-sign-off run (final-14, with the supply straps) passes 23 checks, among them drc, lvs, equiv,
-rtl, gatesim, crossings, macros, levels and the die-area goals, and hold at every corner. The
-routing check passes every item; it failed only on a pending row that nothing failed under
-any more, which is removed. It stays open on setup (-80.0 ps at SS on 2 of 29,167 endpoints,
-the track bus input `trk_in[5]`), 410 slew misses, clock slew at TT (69.9 ps at 40 pins),
-port skew (63.5 ps at one bus register) and IR (2.27% on VDD at the north strip's west
-edge). The flat clock check gives 597.8 ps of insertion, 2.8 ps over the limit, and 99.2 ps
-of skew, within it. Every miss stands in `signoff/pending` with its figure.
+The block (RTL bb40419) stands at 52.0% at the floorplan on the outline of the requirements'
+52%, counted as the floorplan tool counts it, and was placed and routed on the routed tile's
+abstract. In release-1 it meets setup at every corner and mode (+12.7 ps at SS), hold
+(+0.3 ps at FF) and port skew (46.2 ps), and passes 22 checks, among them drc, equiv, rtl,
+gatesim, crossings, macros, levels and the die-area goals; flat timing over both levels
+passes (+5.5 ps setup at SS, +3.5 ps hold at FF), and so do the model check (worst 0.3 ps),
+the abutment check and the reset simulation. Its sign-off ends **SIGNOFF FAIL** on: two
+shorts and five spacing violations that the detailed router left in its eighth and last
+iteration (routing, lvs), clock slew at TT (76.3 ps at 58 axi_clk pins), 396 slew misses at
+SS, static drop (2.32% on VDD in the north strip's bottom rows), the stale pending row of the
+slack check, and the record. The flat clock check gives 607.2 ps of insertion, 12.2 ps over
+the limit, and 90.7 ps of skew, within it. Every miss stands in `signoff/pending` with its
+figure.
+
+After the release the flow has been changed at the cause of each block miss, and the changes
+were judged on trial builds before detailed routing (`runs/block-closure.rst`, block-route-16:
+global route with no overflow, setup -6.1 ps at SS on 3 endpoints, no slew miss): the track
+bus flops and their inverters are held in the south strip, slew is repaired on the global
+routes, clock-gate clones and leaf buffers are split by span, the north strip gets one more
+M8 pair, and the detailed router may run sixteen iterations. No block has been routed with
+all of them yet.
 
 **RTL freeze** is declared at commit df1bb00. Since then the window buffer's holding register
 changed the tile (67b44db, for a read-during-write that the kit does not state, bench-18 and
@@ -46,54 +50,76 @@ areas (section Outline from the frozen areas).
 
 ## Targets
 
-| target (the specification's) | measured | run, commit |
+Measured in release-1 (commit b6b44a0, `runs/release-1.rst`) unless another run is named.
+
+| target (the specification's) | measured | run |
 |---|---|---|
-| `clk` 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | tile +5.8 ps (sign-off); block -80.0 ps at SS on 2 endpoints, `trk_in[5]` into its bus register, and -18.6 ps at TT (sign-off, **missed**); flat -88.5 ps | tile-route-9, final-14, own-checks-12 |
-| hold at FF, 8 ps | tile +6.2 ps; block met at FF, TT and SS (sign-off); flat +4.2 ps at FF | tile-route-9, final-14, own-checks-12 |
-| `axi_clk` 500 MHz asynchronous, scan shift 100 MHz, functional and shift modes | in the SDCs; sdc, constrained, exceptions and crossings pass at both levels in both modes | tile-route-9, final-14 |
-| port budgets 550 / 500 / 500 / 450 / 900 ps | in the block's SDC, counted from the registers' mean clock arrival; port skew 63.5 ps against 50 ps at 1 of 970 port registers (**missed**) | final-14 |
-| insertion delay 595 ps, skew 100 ps | tile 229 ps latency, 42 ps skew; trunk to the tile pins 353.4 to 356.3 ps; flat insertion 597.8 ps (**missed** by 2.8 ps), flat skew 99.2 ps | tile-route-9, final-14, own-checks-12 |
-| clock slew at TT 60 ps | tile passes; block 69.9 ps at 40 of 11,488 clock pins (**missed**) | tile-route-9, final-14 |
-| outline 5:1, long side north-south | 168.696 x 843.48 um, 142,292 um2 (goal 139,600 to 145,100) | block-route-14 |
-| utilization 58% tile, 52% block (starting) | tile 58.8%, block 52.0% at the floorplan, every instance over the core | tile-route-9, block-route-13 |
-| channels at most 10 um | 8.64 um | final-14 |
-| layers: tiles M1-M5, block M7, power M8-M9 | drc, lvs and the routing items pass at both levels | tile-route-9, final-14 |
-| SLVT at most 32% of cells | tile 6.3%, block 0.7% | tile-route-9, final-14 |
-| static IR drop 3% a rail (1% tile, 2% block) | tile 0.73%; block 2.27% VDD (**missed**), VSS passes, on the assumed bump array (`scripts/bump_array.py`) | tile-route-9, final-14 |
-| slew and capacitance at every corner | tile passes; block 410 pins over the slew limit at SS (**missed**) | tile-route-9, final-14 |
-| 40 tracks a crossing | 40 | bench-21 (RTL bb40419) |
-| last result within 48 cycles | at most 46 in every run | bench-21 |
-| about 208,000 placed cells | about 314,000: 8 x 31,696 tiles and 60,720 block cells, with `NUM_HYP` at 2 for the twelve SRAM macros (`runs/num_hyp.rst`) | tile-route-9, block-route-14 |
-| Liberty models within 3% or 10 ps | passes on final-14's views at SS, TT and FF: 5,328 function arcs and 144 scan arcs of the block, worst 0.3 ps; the tile's 2,800 and 16, worst 0.3 ps | own-checks-12 |
-| abutment of two copies | passes on final-14's views: 256 bus bits with no geometry miss; setup 49.0 ps at SS, hold 69.6 ps at FF across the seam | own-checks-12 |
-| mutants and coverage | lines and branches 100% at both levels; tile 29 of 30 and 18 of 20, block 28 of 30 and 19 of 20; survivors in `runs/mutants.rst` and `runs/bench-window.rst` | bench-20 |
+| `clk` 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | tile +5.8 ps; block +12.7 ps at SS, met at every corner and mode (sign-off); flat +5.5 ps | release-1 |
+| hold at FF, 8 ps | tile +6.2 ps; block +0.3 ps at FF (sign-off); flat +3.5 ps | release-1 |
+| `axi_clk` 500 MHz asynchronous, scan shift 100 MHz, functional and shift modes | in the SDCs; sdc, constrained, exceptions and crossings pass at both levels in both modes | release-1 |
+| port budgets 550 / 500 / 500 / 450 / 900 ps | in the block's SDC, counted from the registers' mean clock arrival; port skew 46.2 ps at SS (limit 50) | release-1 |
+| insertion delay 595 ps, skew 100 ps | tile 229 ps latency, 42 ps skew; flat insertion 607.2 ps (**missed** by 12.2 ps), flat skew 90.7 ps | release-1 |
+| clock slew at TT 60 ps | tile 39.2 ps; block 76.3 ps at 58 of 11,488 clock pins, axi_clk registers (**missed**) | release-1 |
+| outline 5:1, long side north-south | 168.696 x 843.48 um, 142,292 um2 (goal 139,600 to 145,100) | release-1 |
+| utilization 58% tile, 52% block (starting) | tile 58.8%, block 52.0% at the floorplan (53.9% placed), every instance over the core | tile-route-9, block-route-13, release-1 |
+| channels at most 10 um | 8.64 um | release-1 |
+| layers: tiles M1-M5, block M7, power M8-M9 | drc passes at both levels; the block's routing and lvs fail on two M2 shorts and five spacing violations left by the router (**missed**) | release-1 |
+| SLVT at most 32% of cells | tile 6.3%, block 0.7% | release-1 |
+| static IR drop 3% a rail (1% tile, 2% block) | tile 0.73%; block 2.32% VDD (**missed**), VSS passes, on the assumed bump array (`scripts/bump_array.py`) | release-1 |
+| slew and capacitance at every corner | tile passes; block 396 pins over the slew limit at SS (**missed**) | release-1 |
+| 40 tracks a crossing | 40 | release-1 (bench) |
+| last result within 48 cycles | at most 46 in every run | release-1 (bench) |
+| about 208,000 placed cells | 314,160 placed: 8 x 31,696 in the tiles and 60,592 in the block (the sign-off's figure `all_levels_cells` is 228,771), with `NUM_HYP` at 2 for the twelve SRAM macros (`runs/num_hyp.rst`) | release-1 |
+| Liberty models within 3% or 10 ps | passes at SS, TT and FF: 5,328 function arcs and 144 scan arcs of the block, worst 0.3 ps; the tile's 2,800 and 16, worst 0.3 ps | release-1 |
+| abutment of two copies | passes: 256 bus bits with no geometry miss; setup 113.1 ps at SS, hold 68.0 ps at FF across the seam | release-1 |
+| mutants and coverage | lines and branches 100% at both levels; block 93% of mutants, 95% in control; survivors in `runs/mutants.rst` and `runs/bench-window.rst` | release-1 |
 
 The figures come from the runs listed in `runs/runs.rst`, with a record of each
-(`runs/block-outline.rst` for block-route-13, block-route-14 and final-14, `runs/block-clock.rst`
-for the tree runs, `runs/own-checks.rst` for own-checks-12). CI passed on a clean clone of
-a7f1782 in 20 minutes 29 s, nearly alone on the machine, and of 8a78d04 in 23 minutes 38 s
-beside the views and model checks of final-14.
+(`runs/release-1.rst` for the release, `runs/block-closure.rst` for the trials after it,
+`runs/block-outline.rst` for block-route-13, block-route-14 and final-14, `runs/block-clock.rst`
+for the tree runs, `runs/own-checks.rst` for the project's own checks). CI passed on a clean
+clone of 65c1d09 in 25 minutes 27 s beside the release run's block routing, and of a7f1782 in
+20 minutes 29 s nearly alone on the machine.
 
 ## What is open
 
-- Block setup at SS on the track bus input `trk_in[5]`: its wire takes 220 and 128 ps across
-  two repair buffers, and its register's slice on the south strip's east side is clocked 61 ps
-  before the block's mean. The bus nets need the upper layers at global route, and that slice
-  a later tap.
-- 410 slew misses on routed wires that the global route estimated faster (96 misses there).
-  They need buffers, so a routing ECO (`make top-eco`, whose detailed routing has not yet
-  finished on this block) or repair at global route with a margin.
-- Clock slew at TT at 40 pins, port skew at one bus register, flat insertion 2.8 ps over.
-- IR drop at the clock leaf buffers of the north strip's west edge (2.27%).
-- The routed trunk trial (`make top-trunk-trial`) has not run since its fix; the routed block
-  gives the trunk's arrival instead.
-- `make signoff` from a clean checkout and release 1.0 have not run. block-route-14 was built
-  in a second checkout of commit 413e6e7 from block-route-13's synthesis and placement (12
-  threads), with its tree, routing, ECO, straps and views at the Makefile's 8 threads.
-- The tile ECO's third session left 20 shorts on M2 and M3 on tile-route-9, and its margin was
-  lowered to 5 ps; the shorts were not traced.
+Release-1's block misses, each with the flow change made since at its cause
+(`runs/block-closure.rst`); none of the changes has reached a routed block yet:
+
+- Routing and lvs: the detailed router stopped at its eighth and last iteration with 7
+  violations, two of them M2 shorts. The router may now run sixteen iterations; a scripted
+  ECO on the routed database for what is left is not written.
+- Slew at 396 pins at SS: slew is now repaired on the global routes with a margin of 30%
+  (block-route-16: no miss at global route, 607 cells).
+- Clock slew at TT at 58 axi_clk pins: clock-gate clones split at a 24 um span, tree leaves
+  at 30 um. The axi_clk leaves with a buffer far from their registers are not yet handled
+  (block-clock-28 tried and was taken back).
+- Static drop 2.32% in the north strip's bottom rows: one more M8 pair there (on final-14's
+  database, without straps: 2.86% to 1.51%).
+- Flat insertion 607.2 ps, 12.2 ps over. No fix has been made; block-route-16's tree puts the
+  window's input registers at both ends of the block's range on the estimate.
+- The record of the block's figures (`runs/signoff.csv`) waits for a layout that passes.
+- The track bus register: in final-14 15 of its flops stood 300 um from their pins (-80.0 ps
+  at `trk_in[5]`); release-1 passed by its placement, and the flow now holds every flop and
+  its inverter in the south strip.
+- The routed trunk trial (`make top-trunk-trial`) stops in the detailed router with a
+  segmentation fault; the routed block gives the trunk's arrival instead.
+- block-route-15's detailed routing was killed for memory beside the release run, so the bus
+  hold alone has no routed figures.
+- In release-1 the tile's ECO changed nothing and its routing and lvs pass; the 20 shorts
+  noted on an earlier tile ECO run were not traced.
 - As noted before: the locked cell limits (48,000 tile, 32,000 block) are twice the
   requirements' estimates. No check fails on them.
+
+## Release 1.0
+
+Commit b6b44a0, `make signoff NUM_CORES=8 SIGNOFF_ARGS=--release` on a fresh clone with an
+empty `build/`, 2026-12-25 from 21:04 UTC: the tile to GDS in 45 minutes, the block in 2
+hours 14 minutes, the sign-offs, views and own checks beside each other after it.
+`saale_tile`: **SIGNOFF PASS** (28 checks). `saale_tcl`: **SIGNOFF FAIL** (22 checks passed;
+routing, lvs, ir, clocks, electrical, the slack check's stale pending row and record failed).
+Every figure and the scan shift result are in `runs/release-1.rst`. The block is not signed
+off.
 
 ## Layout of the repository
 
@@ -134,6 +160,7 @@ and is never committed.
     make check              # the floorplan and scan check of both levels
     make own-checks         # scan shift, reset, flat timing, clock and area on the final databases
     make signoff            # every level to GDS, the sign-off command, views and own checks
+                            # (SIGNOFF_ARGS=--release applies the release bars)
     python3 model/saale_model.py --self-test
 
 `make ci` runs `signoff run` with `--only lock,design,bench,coverage,mutants` at both
