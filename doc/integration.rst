@@ -13,12 +13,12 @@ the Saale-TCL specification. In this note we give what the chip must provide aro
 copies and what the hand-off views have been checked for. Figures name the run that made them,
 as listed in the record Runs.
 
-The block is not signed off. Its layout stands at 168.696 x 843.48 um, routed, repaired by
-threshold swaps and with its supply straps (final-14). The sign-off run on that layout leaves
-setup on two endpoints, slew, clock slew, port skew at one register and the IR drop open
-(see What was checked). The hand-off views of final-14 are written by ``make handoff``, and the
-model and abutment checks pass on them at all three corners (Own checks, section
-own-checks-12).
+The block is not signed off. Its layout of release 1.0 (release-1, one clean ``make signoff``
+at commit b6b44a0) stands at 168.696 x 843.48 um, routed, repaired by threshold swaps and with
+its supply straps. The sign-off run on that layout, with the release bars, leaves the router's
+two shorts and five spacing violations, slew, clock slew and the IR drop open (see What was
+checked). The hand-off views of release-1 are written by ``make handoff``, and the model and
+abutment checks pass on them at all three corners (record Release 1.0).
 
 Placement
 ---------
@@ -61,7 +61,7 @@ D - k, and D must lie between 5 and 25 so that every copy gets a value from 0 to
 
 The pins of one copy stand on all four edges (Saale-TCL specification, section Pins). The pin
 order file of the hand-off gives every signal pin with its edge, layer and centre. The table
-gives the pins as final-14's database holds them.
+gives the pins as release-1's database and pin order file hold them.
 
 ==========  ======  ===========================================================================
 edge        pins    signals
@@ -75,9 +75,8 @@ south       334     results, AXI4-Lite and scan chains on M5 and M7, ``clk`` (x 
                     ``axi_rst_n`` on M7
 ==========  ======  ===========================================================================
 
-The pin order file now in the hand-off is that of block-route-8 on the 149.04 um outline, where
-the track bus pins stood at the same offsets and ``rst_n`` and ``axi_rst_n`` were on M5. It
-will be replaced when the views of the new outline are written.
+The pin order file is written with the other views from the final database; release-1's lists
+520 north, 334 south, 256 west and 256 east pins.
 
 Track bus seam
 --------------
@@ -122,20 +121,20 @@ and no further skew between the copies. It runs the slow, typical and fast views
 on a geometry miss, on fewer than 256 timed seam bits, on a negative slack, or when a view
 is missing or a session does not end with its figures.
 
-On final-14's views every one of the 256 bus bits is in place, and the seam passes at all
-three corners (own-checks-12):
+On release-1's views every one of the 256 bus bits is in place, and the seam passes at all
+three corners (final-14's views gave 49.0, 185.3 and 272.1 ps of setup, own-checks-12):
 
 ==========================================  ===============  ===============  ==============
 corner                                      setup            hold             run
 ==========================================  ===============  ===============  ==============
-SS                                          49.0 ps          132.3 ps         own-checks-12
-TT                                          185.3 ps         94.8 ps          own-checks-12
-FF                                          272.1 ps         69.6 ps          own-checks-12
+SS                                          113.1 ps         125.9 ps         release-1
+TT                                          270.7 ps         91.1 ps          release-1
+FF                                          370.3 ps         68.0 ps          release-1
 ==========================================  ===============  ===============  ==============
 
 The slacks come from an abstract, so they hold only as far as the views match the layout. The
 model check (``scripts/check_model.py``) compares every port arc of the views with the routed
-block's extracted timing at the same corner. On final-14's views the 5,328 arcs compared in
+block's extracted timing at the same corner. On release-1's views the 5,328 arcs compared in
 function mode and 144 in shift mode lie within 0.3 ps of the layout at each corner, with 128
 arcs listed as untimed (the test controls, the resets' hold and the two tied outputs), and the
 tile's 2,800 arcs in views mode and 16 in shift mode lie within 0.3 ps. An earlier writer kept
@@ -163,21 +162,20 @@ clock        function  shift     uncertainty   note
 The chip must bring ``clk`` to the six ``clk`` pins with equal arrival, since the seams assume
 equal clocks on both sides. Every copy is identical and builds its own tree from its pin, so
 equal pin arrival gives equal register arrival up to the variation between copies. The sign-off
-run of final-14 gives these figures:
+run of release-1 gives these figures:
 
 ============================================  ===========  ===========  ===========
-figure (final-14)                             SS           TT           FF
+figure (release-1)                            SS           TT           FF
 ============================================  ===========  ===========  ===========
-mean clock arrival at the block's registers   562.1 ps     432.9 ps     359.6 ps
-port skew of ``clk``, limit 50 ps             63.5 ps      44.2 ps      32.4 ps
+mean clock arrival at the block's registers   562.7 ps     433.5 ps     360.3 ps
+port skew of ``clk``, limit 50 ps             46.2 ps      33.8 ps      26.6 ps
 ============================================  ===========  ===========  ===========
 
-The block's registers spread from 498.6 to 597.8 ps at SS and the tiles' from 543.5 to 594.5
-ps, so the flat insertion is 597.8 ps against a limit of 595 ps and the flat skew 99.2 ps
-against 100 ps (own-checks-12). The trunk reaches the tile pins at 353.4 to 356.3 ps. The
-clock slew reaches 69.9 ps at TT against a limit of 60 ps, at 40 of 11,488 clock pins. The port
-skew misses at SS at one of 970 port registers, the track bus register ``trk_out[214]`` at
-498.6 ps, on the south strip's east slice, whose registers came earliest.
+The block's registers spread from 516.5 to 607.2 ps at SS and the tiles' from 546.5 to 595.1
+ps, so the flat insertion is 607.2 ps against a limit of 595 ps and the flat skew 90.7 ps
+against 100 ps (release-1). The clock slew reaches 76.3 ps at TT against a limit of 60 ps, at
+58 of 11,488 clock pins, axi_clk registers of the AXI port. The port skew's earliest register
+is the window input register ``in_data[212]`` at 516.5 ps.
 
 ``axi_clk`` may be one clock for all six copies or one a copy. The block treats it as
 asynchronous to ``clk`` and crosses only the signals listed in the Saale-TCL specification,
@@ -278,7 +276,7 @@ block's run at the assumed bumps below.
 level    limit  measured (VDD, VSS)              run
 =======  =====  ===============================  ==================
 tile     1.0%   0.72%, 0.73%                     tile-route-9
-block    2.0%   2.27% (missed), passes           final-14
+block    2.0%   2.32% (missed), passes           release-1
 =======  =====  ===============================  ==================
 
 Both figures are the sign-off's static analysis at the workload's power with ideal supplies at
@@ -287,9 +285,13 @@ the eight tiles and four SRAMs. Both are estimates, since the power of the windo
 the template SRAMs is only what their typical Liberty views state. The 3% does not include any
 drop in the chip's bumps, redistribution layer or package, which comes on top.
 
-The block's drop peaks on ``VDD`` at a clock leaf buffer of the window's input registers at
-the north strip's west edge (3.834, 736.29 um). With those registers one site pitch apart it
-was 2.65% (final-12); two pitches apart it is 2.27%. A trial on final-12 with a denser bump
+The block's drop peaks on ``VDD`` in the north strip's bottom rows, beside the window's input
+registers: 2.32% at ``place35744`` (3.618, 736.29 um) in release-1, 2.27% at a clock leaf
+buffer at the same height in final-14, and 2.65% in final-12 with those registers one site
+pitch apart. The rows between tile 0's top edge and the first M8 pair above it are fed only
+from above; the flow since release 1.0 adds an M8 pair there (Saale-TCL specification, section
+Power), which took final-14's database, with its grid built again and without the extra straps,
+from 2.86% to 1.51% (Block closure trials, block-ir-1). A trial on final-12 with a denser bump
 array, four column pairs 40 um apart a rail, gave 2.59% at the same place (Block at the 52%
 outline, section final-12), so the drop is local to those rows and not set by the distance to
 the bumps.
@@ -317,7 +319,7 @@ For the 168.696 x 843.48 um outline the array is:
 * 51 ``VDD`` and 48 ``VSS`` bumps, with 153 and 144 points.
 
 ``scripts/bump_array.py`` writes the points from the M9 straps of the block's floorplan into
-the block's sign-off configuration. The sign-off run of final-14 measured the drop against
+the block's sign-off configuration. The sign-off run of release-1 measured the drop against
 this array and the 2.0% limit, and missed it on ``VDD`` (see IR drop). The earlier figure of 1.91%
 (final-8) was measured on the 149.04 x 745.2 um layout against two column pairs only, with 15
 ``VDD`` and 14 ``VSS`` rows (90 and 84 points).
@@ -329,7 +331,8 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views from the block's final database, one corner a session, into
-``build/handoff``. The views of final-14 pass the model and abutment checks (own-checks-12).
+``build/handoff``. The views of release-1 pass the model and abutment checks (record Release
+1.0).
 Their timing rests on the template SRAMs' typical-only Liberty view, with the cell derate of
 the sign-off, and on the tiles' Liberty views, so their figures for paths through the SRAMs
 and the tiles are estimates.
@@ -367,7 +370,7 @@ The hand-off falls short of a full set in three places:
   uncertainty, and the corrected writer keeps 30 and 8 ps on ``clk`` and 60 ps on ``axi_clk``
   (own-checks-9). It is therefore not the block's constraint. The constraints of the two modes
   are the block's function and shift SDCs in ``constraints/``, which the sign-off reads (sdc,
-  constrained and exceptions pass on final-14).
+  constrained and exceptions pass on release-1).
 * The kit gives the template SRAM only as a LEF and a typical Liberty view, so the GDS holds
   no layout for the four SRAMs, and drc and lvs took them as their LEF pins.
 
@@ -377,44 +380,42 @@ What was checked
 =============================  =====================================================  ===========
 item                           result                                                 run
 =============================  =====================================================  ===========
-verdict                        SIGNOFF FAIL, 23 checks pass; routing failed only on   final-14
-                               a pending row with nothing under it (removed);
-                               slack, clocks, electrical, ir and record open
-DRC of the GDS                 passes, 0 violations; the deck ran on 289 of the       final-14
-                               die's 1,445 windows, SRAMs taken as their LEF pins;
-                               131,399 markers in 20 rules that stock blocks break
-                               too are not judged
-LVS                            passes; the kit has no LVS deck, so metal and vias     final-14
-                               were traced to the cells' pins, no device was
-                               extracted, the tiles were traced to their pins and
-                               not inside, and the SRAMs were taken as their pins
-routing                        every item passes, no router violation                 final-14
-tile master                    passes: the block was placed and routed on the         final-14
+verdict                        SIGNOFF FAIL with the release bars, 22 checks pass;   release-1
+                               routing, lvs, slew, clock slew, ir, the slack
+                               check's stale pending row and record fail
+DRC of the GDS                 passes, 0 violations; SRAMs taken as their LEF pins;   release-1
+                               markers in rules that stock blocks break too are not
+                               judged
+LVS                            fails on two M2 shorts that the detailed router left;  release-1
+                               the kit has no LVS deck, so metal and vias were
+                               traced to the cells' pins, no device was extracted,
+                               the tiles were traced to their pins and not inside,
+                               and the SRAMs were taken as their pins
+routing                        fails: 7 router violations (two M2 shorts, five        release-1
+                               spacing)
+tile master                    passes: the block was placed and routed on the         release-1
                                routed tile's abstract
-netlist against RTL            equiv and rtl pass with ``scan_en`` at 0, with the     final-14
+netlist against RTL            equiv and rtl pass with ``scan_en`` at 0, with the     release-1
                                cloned clock gates; gatesim passes
-setup                          open: -80.0 ps at SS and -18.6 ps at TT on 2 of        final-14
-                               29,167 endpoints, the track bus input ``trk_in[5]``
-                               into its register; between registers and in shift
-                               mode it passes; paths through the SRAMs are
-                               estimates (typical view only), and the tiles are
-                               timed from their Liberty views
-hold                           passes at SS, TT and FF (+1.0 ps at FF)                final-14
-slew                           open: 410 pins over the limit of 320 ps at SS (worst   final-14
-                               601 ps), 301 at TT, 287 at FF
-clock slew and port skew       open: 69.9 ps at TT against 60 ps at 40 pins; port     final-14
-                               skew 63.5 ps at SS against 50 ps at one register
-                               (see Clocks)
-static IR drop                 open at 2.27% on VDD against 2.0% (estimate, see IR    final-14
+setup                          passes at every corner and mode, +12.7 ps at SS;       release-1
+                               paths through the SRAMs are estimates (typical view
+                               only), and the tiles are timed from their Liberty
+                               views
+hold                           passes at SS, TT and FF (+0.3 ps at FF)                release-1
+slew                           open: 396 pins over the limit of 320 ps at SS (worst   release-1
+                               513 ps), 287 at TT, 327 at FF
+clock slew and port skew       clock slew open: 76.3 ps at TT against 60 ps at 58     release-1
+                               pins; port skew passes, 46.2 ps at SS (see Clocks)
+static IR drop                 open at 2.32% on VDD against 2.0% (estimate, see IR    release-1
                                drop); VSS passes
-flat timing and clock          setup -88.5 ps at SS, hold +4.2 ps at FF; insertion    own-checks-12
-                               597.8 ps against 595 ps, skew 99.2 ps
-block's Liberty                passes on final-14's views within 0.3 ps at every      own-checks-12
+flat timing and clock          setup +5.5 ps at SS, hold +3.5 ps at FF; insertion     release-1
+                               607.2 ps against 595 ps, skew 90.7 ps
+block's Liberty                passes on release-1's views within 0.3 ps at every     release-1
                                corner
-abutment of two copies         passes at SS, TT and FF (see Track bus seam)           own-checks-12
-tile                           SIGNOFF PASS with 29 checks, setup +5.8 ps at SS,      tile-route-9
-                               hold +6.2 ps at FF
-tile's Liberty                 passes against the tile's layout within 0.3 ps at      own-checks-12
+abutment of two copies         passes at SS, TT and FF (see Track bus seam)           release-1
+tile                           SIGNOFF PASS with 28 checks and the release bars,      release-1
+                               setup +5.8 ps at SS, hold +6.2 ps at FF
+tile's Liberty                 passes against the tile's layout within 0.3 ps at      release-1
                                every corner on 2,800 arcs in views mode and 16 in
                                shift mode
 =============================  =====================================================  ===========
