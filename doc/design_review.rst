@@ -137,7 +137,7 @@ N9    The specification gave no tile port budgets,    medium    The budgets and 
 N10   The size table gave one result queue of four.   low       Two queues of four.                             None needed.
 F1    A taller north strip puts the window input      high      The input and middle registers stand in the     The flat insertion and skew script and the
       registers late on the clock: under their pins,            bottom rows of the north strip, just above      sign-off's port skew on the block at the new
-      98 um further up the trunk, they would reach              tile 0, and their input wires cross the strip   outline (own-checks-12, final-14).
+      98 um further up the trunk, they would reach              tile 0, and their input wires cross the strip   outline (own-checks-12, final-14, release-1).
       about 647 ps and spread the port registers by             (flow/collect_pull.tcl).
       55 ps.
 F2    The trunk reached the tile pins at 401 to 416   high      The trunk keeps its double-width M7 rule and    The trunk's arrival at the tile pins on the
@@ -145,7 +145,7 @@ F2    The trunk reached the tile pins at 401 to 416   high      The trunk keeps 
       because global routing dropped its double-                120 um apart. One bound (372 ps) is given.      insertion script.
       width rule.
 F3    The assumed bump array stopped at y = 726 um    medium    The array is drawn again for the new die by     The sign-off's ir item on the block at the new
-      and did not reach the SRAM column of the new              scripts/bump_array.py, with rows up to the      outline (final-12, final-14).
+      and did not reach the SRAM column of the new              scripts/bump_array.py, with rows up to the      outline (final-12, final-14, release-1).
       die.                                                      north edge and a column pair over the SRAM
                                                                 column.
 F4    The wider strip does not reach the M6 overflow  high      The window's tile registers and each tile's     Global routing of block-route-12 (no overflow

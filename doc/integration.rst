@@ -380,7 +380,7 @@ What was checked
 =============================  =====================================================  ===========
 item                           result                                                 run
 =============================  =====================================================  ===========
-verdict                        SIGNOFF FAIL with the release bars, 22 checks pass;   release-1
+verdict                        SIGNOFF FAIL with the release bars, 22 checks pass;    release-1
                                routing, lvs, slew, clock slew, ir, the slack
                                check's stale pending row and record fail
 DRC of the GDS                 passes, 0 violations; SRAMs taken as their LEF pins;   release-1
