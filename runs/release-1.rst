@@ -63,6 +63,8 @@ which swapped 436 cells; the straps stage added 7,273 M8 to M9 vias. The sign-of
   SIGNOFF FAIL saale_tcl (not signed off): 22 passed; failed: routing, ir, lvs, slack, clocks,
   electrical, record; not applicable: lock, frozen, antenna, rebuilt, faults
 
+The worst setup path at SS and hold path at FF are in ``runs/release-1-paths.txt``.
+
 What each failed on:
 
 - routing and lvs: the router's 7 violations, among them two shorts on M2 (``_07186_`` to
