@@ -26,8 +26,18 @@ handoff-views          00:23        exit 0: GDS, LEF, Liberty at SS, TT, FF, net
 check-model            00:45        exit 0: PASS at both levels, worst 0.3 ps
 check-abutment         00:45        exit 0: PASS at SS, TT and FF
 top-signoff            00:50        exit 1: SIGNOFF FAIL saale_tcl, 22 checks passed
-check-scan             see below
+check-scan             01:08        exit 0: PASS scan tile, PASS scan top (18 chains)
 =====================  ===========  ======================================================
+
+``make signoff`` ended at 01:08:30 UTC, 4 hours 5 minutes after its start (real 244 m 33 s,
+user 1,364 m), with exit 2, since top-signoff and check-clock failed; its summary::
+
+  make signoff: tile-views exit 0        make signoff: check-flat-timing exit 0
+  make signoff: tile-signoff exit 0      make signoff: check-clock exit 2
+  make signoff: top-straps exit 0        make signoff: check-area exit 0
+  make signoff: top-signoff exit 2       make signoff: handoff-views exit 0
+  make signoff: check-scan exit 0        make signoff: check-model exit 0
+  make signoff: check-reset exit 0       make signoff: check-abutment exit 0
 
 The tile
 --------
@@ -101,3 +111,6 @@ Views and own checks
 - Area: tile SLVT 6.3%; block 53.9%, SLVT 0.7%, outline 168.70 x 843.48 um (5.000:1), channels
   8.64 um.
 - Reset: four-state simulation passes at both levels.
+- Scan shift: a pattern 64 bits longer than each chain shifted through the gate-level
+  netlists in Icarus, 2 chains of the tile and 18 of the block (16 of 1,775 flops, two of
+  5,703 through the tiles), 0 mismatches; PASS at both levels.

@@ -114,8 +114,11 @@ Release-1's block misses, each with the flow change made since at its cause
 ## Release 1.0
 
 Commit b6b44a0, `make signoff NUM_CORES=8 SIGNOFF_ARGS=--release` on a fresh clone with an
-empty `build/`, 2026-12-25 from 21:04 UTC: the tile to GDS in 45 minutes, the block in 2
-hours 14 minutes, the sign-offs, views and own checks beside each other after it.
+empty `build/`, 2026-12-25 21:04 to 2026-12-26 01:08 UTC (4 hours 5 minutes): the tile to GDS
+in 45 minutes, the block in 2 hours 14 minutes, the sign-offs, views and own checks beside
+each other after it. Scan shift through all 20 chains, the reset simulation, flat timing,
+the model and abutment checks and the area check pass; the flat clock check fails on
+insertion (607.2 ps).
 `saale_tile`: **SIGNOFF PASS** (28 checks). `saale_tcl`: **SIGNOFF FAIL** (22 checks passed;
 routing, lvs, ir, clocks, electrical, the slack check's stale pending row and record failed).
 Every figure and the scan shift result are in `runs/release-1.rst`. The block is not signed
