@@ -112,5 +112,6 @@ Views and own checks
   8.64 um.
 - Reset: four-state simulation passes at both levels.
 - Scan shift: a pattern 64 bits longer than each chain shifted through the gate-level
-  netlists in Icarus, 2 chains of the tile and 18 of the block (16 of 1,775 flops, two of
-  5,703 through the tiles), 0 mismatches; PASS at both levels.
+  netlists in Icarus, 2 chains of the tile and 18 of the block (16 of 1,775 flops, which are
+  the eight tiles' chains, and two of 5,703 flops of the block's own), 0 mismatches; PASS at
+  both levels.
