@@ -87,8 +87,9 @@ Release-1's block misses, each with the flow change made since at its cause
 (`runs/block-closure.rst`); none of the changes has reached a routed block yet:
 
 - Routing and lvs: the detailed router stopped at its eighth and last iteration with 7
-  violations, two of them M2 shorts. The router may now run sixteen iterations; a scripted
-  ECO on the routed database for what is left is not written.
+  violations, two of them M2 shorts. The router may now run sixteen iterations, and a scripted
+  ECO routes the nets of its leftovers again (`make top-drc-eco`, `flow/top_drc_eco.tcl`); the
+  ECO has not yet run on a block and is not yet in the chain.
 - Slew at 396 pins at SS: slew is now repaired on the global routes with a margin of 30%
   (block-route-16: no miss at global route, 607 cells).
 - Clock slew at TT at 58 axi_clk pins: clock-gate clones split at a 24 um span, tree leaves
@@ -159,6 +160,7 @@ and is never committed.
     make top-straps         # block: supply straps on the ECO's database, finish, GDS (variant final)
     make top-trunk-trial    # block: the clock trunk alone, detailed-routed, and its arrival
     make top-eco            # block: repair on the routed database (not in the block's chain)
+    make top-drc-eco        # block: the router's leftover nets routed again (not in the chain)
     make top-signoff        # the sign-off command on the routed block
     make check              # the floorplan and scan check of both levels
     make own-checks         # scan shift, reset, flat timing, clock and area on the final databases
