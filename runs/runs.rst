@@ -355,7 +355,8 @@ minutes 29 s, exit 0, with only the routed trunk trial beside it for its first m
 CI, ``.ci/run`` on a clean clone of commit 65c1d09 with an empty HOME: 25 minutes 27 s, exit
 0, beside the release run's detailed routing of the block (8 threads); both levels' function
 checks, both early runs and the floorplan check of both levels passed, with the track bus
-flops and their inverters held.
+flops and their inverters held. On commit afb091f: 24 minutes 51 s, exit 0, beside
+block-route-16's detailed routing and finish.
 
 The tile-route runs are described in ``tile-route.rst``, with the tree, global-route and
 sign-off figures of each.

@@ -78,8 +78,9 @@ The figures come from the runs listed in `runs/runs.rst`, with a record of each
 (`runs/release-1.rst` for the release, `runs/block-closure.rst` for the trials after it,
 `runs/block-outline.rst` for block-route-13, block-route-14 and final-14, `runs/block-clock.rst`
 for the tree runs, `runs/own-checks.rst` for the project's own checks). CI passed on a clean
-clone of 65c1d09 in 25 minutes 27 s beside the release run's block routing, and of a7f1782 in
-20 minutes 29 s nearly alone on the machine.
+clone of afb091f in 24 minutes 51 s beside a block's routing and finish, of 65c1d09 in 25
+minutes 27 s beside the release run's block routing, and of a7f1782 in 20 minutes 29 s nearly
+alone on the machine.
 
 ## What is open
 
