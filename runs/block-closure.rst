@@ -192,3 +192,20 @@ The worst setup at global route is a clock gate's enable (``read_fetch`` into a 
 window's input registers span the whole block's range on the tree estimate (553.7 to 642.6
 ps, mean 605.2), against 585.5 to 635.3 ps in block-clock-25, so the port skew of the routed
 block is the figure to watch.
+
+block-route-16's detailed routing ran after the release run's heavy steps (12 threads, 89
+minutes, 37.8 GB, up to sixteen iterations). It converged more slowly than block-route-14 and
+release-1 and stopped with 6 violations::
+
+  iteration   0       1      2      3    4    5    6   7   8   9   10  11  12  13  14  15
+  violations  28,481  8,596  7,040  853  398  235  150  90  88  88  39  29  23  21  16  16 ... 6
+
+All six are on M3 beside the M5 supply strap at x = 93.2 to 93.4 um, 3.6 um east of the tile
+column, at y = 114 um and 263 to 288 um: five spacings between a signal wire and the strap's
+via stack (VDD or VSS) and one short of ``net31266`` to VDD. Halfway (iteration 5) 205 of
+its 235 violations lay at x = 80 to 100 um, y = 250 to 350 um, the tiles' east edge beside
+tiles 4 and 5, where the result relays and the selection's fan-out meet.
+
+Not finished in this session: the threshold ECO, straps and sign-off of block-route-16 were
+running, and the leftover ECO (``make top-drc-eco``, ``flow/top_drc_eco.tcl``) had started on
+its routed database, in its router's first iteration, with no result yet.
