@@ -206,6 +206,6 @@ via stack (VDD or VSS) and one short of ``net31266`` to VDD. Halfway (iteration 
 its 235 violations lay at x = 80 to 100 um, y = 250 to 350 um, the tiles' east edge beside
 tiles 4 and 5, where the result relays and the selection's fan-out meet.
 
-Not finished in this session: the threshold ECO, straps and sign-off of block-route-16 were
+Not finished when this record was written: the threshold ECO, straps and sign-off of block-route-16 were
 running, and the leftover ECO (``make top-drc-eco``, ``flow/top_drc_eco.tcl``) had started on
 its routed database, in its router's first iteration, with no result yet.
