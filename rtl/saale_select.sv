@@ -35,9 +35,26 @@ module saale_select
   localparam int OFFSET_MAX = 25;
 
   // BUS REGISTER
-  // trk_out doubles as the selection's input register.
+  // trk_out is the bus's output register, which the floorplan holds beside
+  // the bus ports. The fields that the selection decodes in the next cycle
+  // (each lane's valid bit and sector, and the crossing number) are
+  // registered a second time, from the same bus word, in head_*, which the
+  // placer puts beside the decode. Read from trk_out, the decode's paths ran
+  // from the ports up to the selection, back to the ports and up again
+  // (block-route-16: -77.8 ps at SS from trk_out[2] to a_kept[1]). The
+  // record fields that are only copied (template address and track id) are
+  // still read from trk_out.
+  logic [NUM_LANES-1:0]               head_valid;
+  logic [NUM_LANES-1:0][SECTOR_W-1:0] head_sector;
+  logic [XING_W-1:0]                  head_xing;
+
   always_ff @(posedge clk) begin
-    trk_out <= trk_in;
+    trk_out   <= trk_in;
+    head_xing <= trk_in[REC_XING_LSB +: XING_W];
+    for (int l = 0; l < NUM_LANES; l++) begin
+      head_valid[l]  <= trk_in[REC_W*l + REC_VALID];
+      head_sector[l] <= trk_in[REC_W*l + REC_SECTOR_LSB +: SECTOR_W];
+    end
   end
 
   // CROSSING START
@@ -46,7 +63,7 @@ module saale_select
   logic              live;          // previous cycle was out of reset
   logic              start;
 
-  assign xing        = trk_out[REC_XING_LSB +: XING_W];
+  assign xing        = head_xing;
   assign start       = live && (xing != last_xing);
   assign status_xing = xing;
 
@@ -88,8 +105,8 @@ module saale_select
 
   for (genvar l = 0; l < NUM_LANES; l++) begin : g_lane
     assign lane_kept[l] = active_now
-                       && trk_out[REC_W*l + REC_VALID]
-                       && (trk_out[REC_W*l + REC_SECTOR_LSB +: SECTOR_W] == ctrl_sector);
+                       && head_valid[l]
+                       && (head_sector[l] == ctrl_sector);
   end
 
   logic [NUM_LANES-1:0]                 a_kept;
