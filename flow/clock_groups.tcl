@@ -1,5 +1,5 @@
 # CLOCK SINK GROUPS
-# Sinks are lists {iterm x y} in database units. A set of them is bisected
+# Sinks are lists {iterm x y}, in database units or um alike. A set of them is bisected
 # on its wider axis, in proportion to the groups it needs, until every group
 # has at most LIMIT sinks and spans at most SPAN in either direction. Clock
 # gates are cloned by these groups before the tree (top_pre_cts.tcl) and
@@ -16,7 +16,7 @@ proc clock_sink_groups {sinks limit span} {
     return [list $sinks]
   }
   set wide [expr {$dx >= $dy}]
-  set sinks [lsort -integer -index [expr {$wide ? 1 : 2}] $sinks]
+  set sinks [lsort -real -index [expr {$wide ? 1 : 2}] $sinks]
   set groups [expr {max(2, ([llength $sinks] + $limit - 1) / $limit)}]
   set west [expr {round(double([llength $sinks]) * ($groups / 2) / $groups)}]
   return [concat [clock_sink_groups [lrange $sinks 0 $west-1] $limit $span] \

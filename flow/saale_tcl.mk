@@ -130,6 +130,9 @@ export SAALE_CLOCK_DELAY_STAGES = 8
 export SAALE_CLOCK_DELAY_TAP = 4
 export SAALE_CLOCK_REGION_BUFFER = BUFx12f_ASAP7_75t_L
 export SAALE_CLOCK_REGION_SINKS = 600
+# and spans at most this many um (flow/top_clock_trunk.tcl): the northmost
+# tile's channel and the north strip then get trees of their own.
+export SAALE_CLOCK_REGION_SPAN ?= 50
 # A clock gate drives at most this many registers itself. At 24, a clone in
 # the south strip loaded 34 fF and its registers saw 112 ps of slew at SS on
 # global routes (block-route-13), against the limit of 60 ps at TT.

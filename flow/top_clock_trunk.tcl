@@ -182,8 +182,7 @@ proc clock_centre {sinks} {
 # LEAVES, TILE PINS AND DELAY CHAINS
 # The chain from each leaf delays the region by about the tile's own
 # insertion. The channel and the east side of a region get trees of their
-# own, cut into slices of at most SAALE_CLOCK_REGION_SINKS sinks: one tree
-# over a channel, the strip and the channel below reached 3 to 4 levels and
+# own, cut into compact slices (below): one tree over a channel, the strip and the channel below reached 3 to 4 levels and
 # spread its registers over 73 ps. Each slice has its buffer at the centre of
 # its sinks, which takes its input from one stage of the chain. Which stage is
 # chosen again once the tree is built.
@@ -243,18 +242,22 @@ foreach leaf $leaves {
     lappend chain $inst
   }
 
-  # Slices of a channel run from west to east, those of the strip and the
-  # east side from south to north.
+  # Slices are compact: a side's sinks are bisected on the wider axis until
+  # each slice holds at most SAALE_CLOCK_REGION_SINKS sinks and spans at most
+  # SAALE_CLOCK_REGION_SPAN um (flow/clock_groups.tcl). Slices cut by count
+  # alone ran from west to east across the northmost tile, with the channel
+  # below it and the north strip above it in one slice; the tree builder then
+  # hung north-strip registers on a buffer 85 um south of them, and the
+  # slice's registers spread from 553.7 to 642.6 ps at SS (block-route-16,
+  # after the tree).
   set buffers {}
   foreach side {west east} {
     if {![dict exists $members "$index $side"]} {
       continue
     }
-    set sinks [lsort -real -index [expr {$side eq "west" ? 1 : 2}] [dict get $members "$index $side"]]
-    set slices [expr {int(ceil(double([llength $sinks]) / $slice_limit))}]
-    set size [expr {int(ceil(double([llength $sinks]) / $slices))}]
-    for {set slice 0} {$slice < $slices} {incr slice} {
-      set part [lrange $sinks [expr {$slice * $size}] [expr {($slice + 1) * $size - 1}]]
+    set parts [clock_sink_groups [dict get $members "$index $side"] $slice_limit $::env(SAALE_CLOCK_REGION_SPAN)]
+    for {set slice 0} {$slice < [llength $parts]} {incr slice} {
+      set part [lindex $parts $slice]
       lassign [clock_centre $part] sx sy
       set name ${index}_${side}_$slice
       set buffer [clock_buffer clock_region_buffer_$name $::env(SAALE_CLOCK_REGION_BUFFER) $sx $sy]
