@@ -81,8 +81,8 @@ The pin order file is written with the other views from the final database; rele
 Track bus seam
 --------------
 
-``trk_in`` is registered once into ``trk_out`` in every copy, and that register also feeds the
-copy's selection. It has no reset, so the bus keeps running through a copy in reset and the
+``trk_in`` is registered once into ``trk_out`` in every copy; the copy's selection takes its
+decoded fields from a second register of its own and the rest of each record from this one. It has no reset, so the bus keeps running through a copy in reset and the
 copies further east see it unchanged. Copy k's ``trk_out`` carries the chip's bus k+1 cycles
 late, and copy 5's six cycles late.
 

@@ -310,13 +310,20 @@ Block
 Track bus
 ~~~~~~~~~
 
-``trk_in`` is registered once into ``trk_out``. The register has no reset, and it also serves
-as the input register of selection. It is placed in the south strip between the west and east
-pins. Since block-route-16 every one of its 256 flops is held there through global placement,
-in the bottom rows east of the tile column, with the inverter on its QN output beside it
-(``flow/collect_pull.tcl``): the placer had pulled 15 flops 300 um north toward the selection
-logic, and ``trk_in[5]`` then missed setup by 80.0 ps at SS on final-14. The selection's paths
-from the register are register paths with the whole cycle.
+``trk_in`` is registered once into ``trk_out``. The register has no reset. It is placed in the
+south strip between the west and east pins. Since block-route-16 every one of its 256 flops is
+held there through global placement, in the bottom rows east of the tile column, with the
+inverter on its QN output beside it (``flow/collect_pull.tcl``): the placer had pulled 15
+flops 300 um north toward the selection logic, and ``trk_in[5]`` then missed setup by 80.0 ps
+at SS on final-14.
+
+The fields that selection decodes (each lane's valid bit and sector, and lane 0's crossing
+number, 25 bits) are registered a second time from the same bus word, in a head register that
+the placer puts beside the decode. On block-route-16, where selection still read them from the
+bus register in the south strip, the decode's paths ran up the strip, back to the south and
+up again, and missed setup by 77.8 ps at SS after detailed routing (``trk_out[2]`` to
+``a_kept[1]``). The template address and track id of each record are only copied, one
+register to the next, and are still taken from the bus register.
 
 Selection
 ~~~~~~~~~
@@ -805,8 +812,12 @@ nets (``flow/top_global_route.tcl``).
 
 The block's own sinks (registers, clock gates and lockup latches) are grouped by tile. A sink
 in a channel or in the north or south strip belongs to the tile just above it, and a sink in
-the strip or east of it to the tile whose centre is nearest in y. Each group is cut into slices
-of at most 600 sinks. A slice has a buffer at the centre of its sinks, and the tree builder
+the strip or east of it to the tile whose centre is nearest in y; the north strip, with no tile
+above it, belongs to the northmost tile. Each group is bisected on its wider side into compact
+slices of at most 600 sinks and 50 um span. Cut by count alone into strips, the northmost
+tile's group put the channel below the tile and the north strip above it into one slice, and
+the tree builder hung north-strip registers on a buffer 85 um south of them: the slice's
+registers spread from 553.7 to 642.6 ps at SS after the tree (block-route-16). A slice has a buffer at the centre of its sinks, and the tree builder
 builds the slice's tree below it and nothing else. The slice buffer takes its clock from a
 chain of BUFx12f buffers. Each node that drives two tile pins has a branch buffer beside it, on
 the same input, and both tiles' chains start there, so the tiles' net carries no chain and a
