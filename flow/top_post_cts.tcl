@@ -170,13 +170,8 @@ set dbu [$block getDbUnitsPerMicron]
 set leaf_span [expr {round($::env(SAALE_CLOCK_LEAF_SPAN) * $dbu)}]
 set leaves 0
 set twins 0
-# The tree builder's own buffers are clkbuf_*. Its repair of long clock wires
-# adds wire* buffers of any threshold: on block-route-16 one of them drove 10
-# axi_clk registers in a column 156 um tall, 208 ps of slew at SS after the
-# tree. A buffer counts as a leaf when it drives only clock pins.
 foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]] && !([string match wire* [$inst getName]]
-        && [string match BUF* [[$inst getMaster] getName]])} {
+  if {![string match clkbuf_* [$inst getName]]} {
     continue
   }
   set output [$inst findITerm Y]
@@ -187,8 +182,7 @@ foreach inst [$block getInsts] {
       continue
     }
     set sink [$iterm getInst]
-    set clock_pin [expr {[[$iterm getMTerm] getName] eq "CLK"}]
-    if {!(([[$sink getMaster] isSequential] || [string match ICG* [[$sink getMaster] getName]]) && $clock_pin)
+    if {![[$sink getMaster] isSequential] && ![string match ICG* [[$sink getMaster] getName]]
         && ![string match clkload* [$sink getName]]} {
       set sinks {}
       break
