@@ -170,6 +170,7 @@ set dbu [$block getDbUnitsPerMicron]
 set leaf_span [expr {round($::env(SAALE_CLOCK_LEAF_SPAN) * $dbu)}]
 set leaves 0
 set twins 0
+set moved_leaves 0
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]]} {
     continue
@@ -190,7 +191,33 @@ foreach inst [$block getInsts] {
     lassign [$sink getLocation] x y
     lappend sinks [list $iterm $x $y]
   }
+  if {![llength $sinks]} {
+    continue
+  }
   set groups [clock_sink_groups $sinks [llength $sinks] $leaf_span]
+  # A leaf buffer that stands more than the span from the centre of the
+  # sinks it keeps moves to that centre, so that the long wire is its input,
+  # driven by the level above, and not its output into the registers. On
+  # block-route-16 an axi_clk leaf of 19 registers within 7 x 13 um had its
+  # buffer 75 um south of them, the worst clock slew of the tree estimate;
+  # taking every buffer that drives clock pins as a leaf did not reach it
+  # (block-clock-28).
+  set sx 0
+  set sy 0
+  foreach sink [lindex $groups 0] {
+    incr sx [lindex $sink 1]
+    incr sy [lindex $sink 2]
+  }
+  set cx [expr {$sx / [llength [lindex $groups 0]]}]
+  set cy [expr {$sy / [llength [lindex $groups 0]]}]
+  lassign [$inst getLocation] bx by
+  if {max(abs($bx - $cx), abs($by - $cy)) > $leaf_span} {
+    utl::report [format "Leaf %s moved %.1f um to the centre of its %d sinks" [$inst getName] \
+      [expr {double(abs($bx - $cx) + abs($by - $cy)) / $dbu}] [llength [lindex $groups 0]]]
+    $inst setLocation $cx $cy
+    $inst setPlacementStatus PLACED
+    incr moved_leaves
+  }
   if {[llength $groups] < 2} {
     continue
   }
@@ -221,7 +248,7 @@ foreach inst [$block getInsts] {
   }
 }
 global_connect
-utl::report "Leaf buffers over $::env(SAALE_CLOCK_LEAF_SPAN) um split: $leaves, with $twins twins"
+utl::report "Leaf buffers over $::env(SAALE_CLOCK_LEAF_SPAN) um split: $leaves, with $twins twins; $moved_leaves moved to their sinks"
 estimate_parasitics -placement
 
 # A moved tap changes the wire and the slew at its buffer, which left the
