@@ -793,7 +793,7 @@ Clock
 ~~~~~
 
 ``clk`` enters on the south edge under the strip between the tiles and the SRAM column, 1 um
-east of the tiles. Its trunk of LVT BUFx12f buffers runs up the strip as a binary tree whose
+east of the tiles. Its trunk of SLVT BUFx12f buffers runs up the strip as a binary tree whose
 last nodes drive the tiles' clock pins, two tiles a node. Each node stands midway between the
 outer tiles below it, so every tile pin lies behind the same buffers and the same length of
 wire. A run between two nodes has a buffer at least every 120 um. ``flow/top_clock_trunk.tcl``
@@ -883,7 +883,9 @@ block registers 85 ps after the 595 ps limit. The flat skew, from the tile's ear
 register (585 ps) to the latest block register, is 95 ps. With the clock wires taken as M7
 the tile pins meet the bound and the latest register is 7 ps over the limit. The kit's SS
 tables give an LVT buffer 0.79 times the delay of an RVT buffer, so the clock buffers are
-LVT.
+LVT. Release-1 put the tiles' latest registers at 595.1 ps and the block's at 607.2 ps, so
+since then the trunk, which both levels share up to its last nodes, is built of SLVT buffers:
+it moves every register of both levels alike and adds no skew between them.
 
 Power
 ~~~~~

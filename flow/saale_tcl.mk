@@ -119,8 +119,12 @@ export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/top_rc.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/top_pre_cts.tcl
 # The trunk is placed by flow/top_clock_trunk.tcl, the offset east of the
-# tiles and the pitch in um.
-export SAALE_TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
+# tiles and the pitch in um. Its buffers are SLVT: with LVT ones the tiles'
+# latest registers stood at 595.1 ps on release-1, at the limit of 595 ps
+# for flat insertion, and the block's registers, which the tree lines up
+# with the tiles', up to 607.2 ps. The trunk is common to the tiles and the
+# block's regions, so its threshold moves both alike and adds no skew.
+export SAALE_TRUNK_BUFFER = BUFx12f_ASAP7_75t_SL
 export SAALE_TRUNK_PITCH = 120
 export SAALE_TRUNK_OFFSET = 1.0
 # The chain's first stage drives the wires to the region buffers that tap it,
