@@ -306,8 +306,9 @@ proc ::clock_slow_arrival {iterm} {
   return [dict get $found clk slow]
 }
 
-# Clock pins of the ungated registers below a net, through buffers and inverters
-proc ::clock_free_sinks {net} {
+# Clock pins of the ungated registers below a net, through buffers and
+# inverters, and with gates at 1 through the clock gates too
+proc ::clock_free_sinks {net {gates 0}} {
   set sinks {}
   set nets [list $net]
   while {[llength $nets]} {
@@ -324,7 +325,11 @@ proc ::clock_free_sinks {net} {
           if {$output ne "NULL"} {
             lappend next $output
           }
-        } elseif {![string match ICG* [$master getName]] && ![$master isBlock]} {
+        } elseif {[string match ICG* [$master getName]]} {
+          if {$gates && [[[$iterm getInst] findITerm GCLK] getNet] ne "NULL"} {
+            lappend next [[[$iterm getInst] findITerm GCLK] getNet]
+          }
+        } elseif {![$master isBlock]} {
           lappend sinks $iterm
         }
       }
@@ -354,13 +359,19 @@ proc ::clock_trunk_retap {prune} {
     foreach buffer $buffers {
       set input [$buffer findITerm A]
       set start [::clock_slow_arrival $input]
+      # A slice of clock gates alone is set by the registers behind them.
       set total 0.0
       set count 0
-      foreach sink [::clock_free_sinks [[$buffer findITerm Y] getNet]] {
-        set arrival [::clock_slow_arrival $sink]
-        if {$arrival ne ""} {
-          set total [expr {$total + $arrival}]
-          incr count
+      foreach gates {0 1} {
+        foreach sink [::clock_free_sinks [[$buffer findITerm Y] getNet] $gates] {
+          set arrival [::clock_slow_arrival $sink]
+          if {$arrival ne ""} {
+            set total [expr {$total + $arrival}]
+            incr count
+          }
+        }
+        if {$count} {
+          break
         }
       }
       if {$start eq "" || $count == 0} {
