@@ -166,14 +166,6 @@ foreach iterm $moved {
       set best_distance $distance
     }
   }
-  # Clock gates get slices of their own. In one slice with registers the
-  # tree builder hung some gates at its first level and others at its
-  # fourth, and the gated registers of one slice spread from 492.8 to 583.1
-  # ps at SS while the retap, which follows the ungated ones, could not see
-  # them (block-clock-29).
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    append side _gates
-  }
   dict lappend members "$best $side" [list $iterm $x $y]
 }
 
@@ -232,7 +224,7 @@ foreach leaf $leaves {
   set branch [dict get $branches [$leaf_net getName]]
 
   set sinks {}
-  foreach side {west east west_gates east_gates} {
+  foreach side {west east} {
     if {[dict exists $members "$index $side"]} {
       lappend sinks {*}[dict get $members "$index $side"]
     }
@@ -259,7 +251,7 @@ foreach leaf $leaves {
   # slice's registers spread from 553.7 to 642.6 ps at SS (block-route-16,
   # after the tree).
   set buffers {}
-  foreach side {west east west_gates east_gates} {
+  foreach side {west east} {
     if {![dict exists $members "$index $side"]} {
       continue
     }
