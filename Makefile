@@ -248,22 +248,23 @@ top-route: top-grt
 
 # ROUTER LEFTOVERS
 # Where the router stops with violations left (release-1: 7 after eight
-# iterations, two of them shorts), the nets that its report names lose their
-# wires and are routed again on the rest of the block's wiring, in place
-# (flow/top_drc_eco.tcl, log 5_4_drc_eco). It is not yet part of the chain:
-# make top-drc-eco runs it on the base variant's routed database.
+# iterations, two of them shorts; block-route-16: 6 after sixteen), the nets
+# that its report names lose their wires and are routed again on the rest of
+# the block's wiring, in place (flow/top_drc_eco.tcl, log 5_4_drc_eco). With
+# no violation in the report the stage does nothing; a missing report fails.
 TOP_REPORTS = build/saale_tcl/reports/asap7/saale_tcl/base
 
 .PHONY: top-drc-eco
-top-drc-eco:
-	test -f $(TOP_REPORTS)/5_route_drc.rpt || { echo "no router report"; exit 1; }; \
-	grep -q "violation type" $(TOP_REPORTS)/5_route_drc.rpt || { echo "no router violation left"; exit 0; }; \
-	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_in.odb && cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/5_route_in.sdc && \
-	$(TOP) DONT_USE_CELLS="$(DONT_USE)" SAALE_DRC_REPORT=$(CURDIR)/$(TOP_REPORTS)/5_route_drc.rpt \
-	  RUN_SCRIPT=$(CURDIR)/flow/top_drc_eco.tcl RUN_LOG_NAME_STEM=5_4_drc_eco run && \
-	grep -q "^DRC ECO done" $(TOP_LOGS)/5_4_drc_eco.log
+top-drc-eco: top-route
+	test -f $(TOP_REPORTS)/5_route_drc.rpt || { echo "no router report"; exit 1; }
+	if ! grep -q "violation type" $(TOP_REPORTS)/5_route_drc.rpt; then echo "no router violation left"; \
+	elif [ $(TOP_LOGS)/5_4_drc_eco.log -nt $(TOP_REPORTS)/5_route_drc.rpt ] && grep -q "^DRC ECO done" $(TOP_LOGS)/5_4_drc_eco.log; then :; \
+	else cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_in.odb && cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/5_route_in.sdc && \
+	  $(TOP) DONT_USE_CELLS="$(DONT_USE)" SAALE_DRC_REPORT=$(CURDIR)/$(TOP_REPORTS)/5_route_drc.rpt \
+	    RUN_SCRIPT=$(CURDIR)/flow/top_drc_eco.tcl RUN_LOG_NAME_STEM=5_4_drc_eco run && \
+	  grep -q "^DRC ECO done" $(TOP_LOGS)/5_4_drc_eco.log; fi
 
-top-finish: top-route
+top-finish: top-drc-eco
 	[ $(TOP_RESULTS)/6_final.odb -nt $(TOP_RESULTS)/5_route.odb ] || \
 	  $(TOP) DONT_USE_CELLS="$(DONT_USE)" do-finish do-gds
 	$(call top_report,6_final,report_final)

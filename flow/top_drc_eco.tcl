@@ -46,10 +46,36 @@ if {$violations > 0 && $destroyed == 0} {
 }
 
 # The router's own settings of the flow, with the guides that global routing
-# left in the database.
+# left in the database. The router can stop at the end of its first
+# iteration on a pin of an untouched net that has lost its access point
+# (DRT-1231; block-route-16: a scan enable pin of a record store's flop, 17
+# minutes in). That net loses its wire too and the router runs again.
 set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$attempt == 4 || ![regexp {Pin (\S+)/([^/\s]+) does not have access point} $log -> inst_name pin_name]} {
+    error $message
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    regsub -all {\\} $inst_name {} plain
+    set inst [$block findInst $plain]
+  }
+  if {$inst eq "NULL"} {
+    utl::error FLW 9353 "DRC ECO: the router names instance $inst_name, which the database does not hold."
+  }
+  set net [[$inst findITerm $pin_name] getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  utl::report "DRC ECO: $inst_name/$pin_name had no access point, [$net getName] routed again"
+}
 
 set left 0
 if {[file readable $::env(REPORTS_DIR)/5_route_drc_eco.rpt]} {

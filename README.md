@@ -45,7 +45,9 @@ all of them yet.
 **RTL freeze** is declared at commit df1bb00. Since then the window buffer's holding register
 changed the tile (67b44db, for a read-during-write that the kit does not state, bench-18 and
 -19), and the register bridge keeps its ready low while it finishes a request that an AXI
-reset interrupted (bb40419, bench-21). The specification derives the outline from the frozen
+reset interrupted (bb40419, bench-21). The selection's decoded bus fields (25 bits) got a
+register of their own beside the decode (2fd319d, for setup: see the specification, section
+Track bus); the block's bench, coverage and mutants passed on it. The specification derives the outline from the frozen
 areas (section Outline from the frozen areas).
 
 ## Targets
