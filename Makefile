@@ -246,25 +246,26 @@ top-route: top-grt
 	[ $(TOP_RESULTS)/5_route.odb -nt $(TOP_RESULTS)/5_1_grt.odb ] || \
 	  $(TOP) DONT_USE_CELLS="$(DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# ROUTER LEFTOVERS
-# Where the router stops with violations left (release-1: 7 after eight
-# iterations, two of them shorts; block-route-16: 6 after sixteen), the nets
-# that its report names lose their wires and are routed again on the rest of
-# the block's wiring, in place (flow/top_drc_eco.tcl, log 5_4_drc_eco). With
-# no violation in the report the stage does nothing; a missing report fails.
+# ROUTED ECO
+# Before the finish stage, one pass of the detailed router on the routed
+# block repairs what routing left (flow/top_route_eco.tcl, log
+# 5_4_route_eco): the signal nets that the router's violation report names
+# lose their wires, the wires are extracted and slew and capacitance misses
+# repaired, and the touched nets are routed again on the rest of the wiring.
+# With neither kind of miss the database stays as it is. release-1 kept 7
+# router violations, block-route-16 6 and 38 slew misses at SS.
 TOP_REPORTS = build/saale_tcl/reports/asap7/saale_tcl/base
 
-.PHONY: top-drc-eco
-top-drc-eco: top-route
+.PHONY: top-route-eco
+top-route-eco: top-route
 	test -f $(TOP_REPORTS)/5_route_drc.rpt || { echo "no router report"; exit 1; }
-	if ! grep -q "violation type" $(TOP_REPORTS)/5_route_drc.rpt; then echo "no router violation left"; \
-	elif [ $(TOP_LOGS)/5_4_drc_eco.log -nt $(TOP_REPORTS)/5_route_drc.rpt ] && grep -q "^DRC ECO done" $(TOP_LOGS)/5_4_drc_eco.log; then :; \
-	else cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_in.odb && cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/5_route_in.sdc && \
+	[ $(TOP_LOGS)/5_4_route_eco.log -nt $(TOP_REPORTS)/5_route_drc.rpt ] && grep -q "^Routed ECO done" $(TOP_LOGS)/5_4_route_eco.log || { \
+	  cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_in.odb && cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/5_route_in.sdc && \
 	  $(TOP) DONT_USE_CELLS="$(DONT_USE)" SAALE_DRC_REPORT=$(CURDIR)/$(TOP_REPORTS)/5_route_drc.rpt \
-	    RUN_SCRIPT=$(CURDIR)/flow/top_drc_eco.tcl RUN_LOG_NAME_STEM=5_4_drc_eco run && \
-	  grep -q "^DRC ECO done" $(TOP_LOGS)/5_4_drc_eco.log; fi
+	    RUN_SCRIPT=$(CURDIR)/flow/top_route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco run && \
+	  grep -q "^Routed ECO done" $(TOP_LOGS)/5_4_route_eco.log; }
 
-top-finish: top-drc-eco
+top-finish: top-route-eco
 	[ $(TOP_RESULTS)/6_final.odb -nt $(TOP_RESULTS)/5_route.odb ] || \
 	  $(TOP) DONT_USE_CELLS="$(DONT_USE)" do-finish do-gds
 	$(call top_report,6_final,report_final)

@@ -198,6 +198,9 @@ export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/top_pin_edge.tcl
 # checkout) stopped there at 7 (70, 19, 12, 7, 7 in iterations 4 to 8), so
 # the router may now go on to sixteen; it stops by itself at 0.
 export DETAILED_ROUTE_END_ITERATION = 16
+# The routed ECO (flow/top_route_eco.tcl) repairs slew and capacitance on
+# the extracted wires with this margin (%); its new nets are estimated.
+export SAALE_ECO_SLEW_MARGIN ?= 10
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # FINISH
