@@ -206,6 +206,107 @@ via stack (VDD or VSS) and one short of ``net31266`` to VDD. Halfway (iteration 
 its 235 violations lay at x = 80 to 100 um, y = 250 to 350 um, the tiles' east edge beside
 tiles 4 and 5, where the result relays and the selection's fan-out meet.
 
-Not finished when this record was written: the threshold ECO, straps and sign-off of block-route-16 were
-running, and the leftover ECO (``make top-drc-eco``, ``flow/top_drc_eco.tcl``) had started on
-its routed database, in its router's first iteration, with no result yet.
+block-route-16 after routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The finish stage's report on the extracted block (``flow/top_report.tcl``): setup -77.8 ps
+at SS on 35 endpoints (TNS -0.688 ns), register setup -77.8 ps on 7; hold at FF -13.7 ps on
+34, all of them ``test_mode`` into clock gates' SE pins and AXI outputs, which the flow's SDC
+leaves free and the sign-off's modes hold by case analysis; 38 pins over the slew limit at
+SS, 36 of them inputs of placement buffers (worst 425.9 ps, limit 320). 62,308 cells, 54.0%.
+
+The four worst setup paths start at the bus flop ``u_select.trk_out[2]`` (crossing number
+bit 1), held in the south strip at (96.2, 1.1) um, and end at ``u_select.a_kept[0..3]`` at
+y = 346 um. The path climbs to the crossing compare at y = 361 um (three repeaters, 250 ps),
+comes back down to the lane's AND at y = 108 um and climbs again to the register through
+four more: about 400 ps of the path is wire between the strip and the selection logic. The
+bus flop serves two ends that lie 350 um apart, the ports and the decode. Fix at the cause:
+the 25 bits that the decode reads (each lane's valid and sector, lane 0's crossing number)
+get a register of their own from the same bus word (RTL 2fd319d, specification section
+Track bus), which the placer puts beside the decode.
+
+Threshold ECO (``flow/top_eco_swap.tcl``, variant allswap, 8 threads): 337 cells swapped
+for setup in one round, 34 slew drivers and 27 cells for hold; setup -77.8 to -16.3 ps on
+2 endpoints, hold at FF unchanged (the ``test_mode`` pins).
+
+Leftover ECO (``flow/top_drc_eco.tcl`` on the threshold ECO's database, variant alldrc, 8
+threads, 35 GB): the router stopped at the end of its first iteration, 17 minutes in, with
+DRT-1231 on the SE pin of ``g_set[0].u_fetch.g_store[2].u_store.read_slot[2]``, a net it had
+not touched. The stage now takes that net's wires off too and runs the router again in the
+same session; the second attempt passed that point, and by 80% of its first iteration it
+counted 96 violations, when it was stopped to give its memory to block-route-17's routing.
+block-route-16's straps, finish and sign-off were not run.
+
+The slew misses after routing then joined the leftovers in one routed ECO before the finish
+stage (``flow/top_route_eco.tcl``, ``make top-route-eco``), which replaces the leftover ECO:
+the wires are extracted in the session as the finish stage extracts them, slew and
+capacitance are repaired (``repair_design`` at a 10% margin, new and resized cells legalised
+with the rest locked), and the router's violation nets and every net that reaches a new,
+resized or moved cell are routed again in one pass of the router. Its trial on the threshold
+ECO's database (variant alleco2, 4 threads, stopped before the router): 18 slew and
+capacitance misses at the three corners on the extracted wires, and the repair, which
+estimates every net at M2's values, repaired 108 nets with 121 buffers; 233 nets lost their
+wires; setup at SS stayed at -16.3 ps (3 endpoints). Its router pass was not run on
+block-route-16.
+
+Clock: SLVT trunk, compact slices, leaf moves
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three causes on block-route-16's tree (placement estimates at SS):
+
+- Flat insertion: release-1's tiles' latest register stood at 595.1 ps and its block's at
+  607.2 ps, against 595 ps. The trunk from the pin to the tiles' nodes is common to both
+  levels, so its buffers are now SLVT BUFx12f (``flow/saale_tcl.mk``): every register of both
+  levels moves alike.
+- Slices: a side's sinks were cut into strips by count. The northmost tile's slice
+  ``clock_region_0_west_1`` held the channel below the tile (y = 648 um) and the north strip
+  above it (y = 732 to 752 um); the tree builder hung north-strip registers at (53, 740) um
+  on a buffer at (1.2, 655) um, and within one 10 x 6 um bin registers stood at 562 and 642
+  ps. Slices are now compact: bisected on the wider side until at most 600 sinks and 50 um
+  span (``flow/top_clock_trunk.tcl``, ``flow/clock_groups.tcl``).
+- Leaf far from its sinks: an axi_clk leaf of 19 registers within 7 x 13 um had its buffer 75
+  um south of them. A leaf buffer more than the leaf span (30 um) from the centre of the sinks
+  it keeps now moves there (``flow/top_post_cts.tcl``).
+
+block-route-17's tree (below) has all three. Its slices came out compact, but the bisection
+by count isolated far sinks by halving: region 7's east side had slices of 28, 14, 7, 3, 2
+and 1 sinks, 92 slices in all. Two trials on its placement (s2 clone, 4 threads):
+
+- block-clock-29 (fc625a1): a set within the sink limit but too wide is cut at the middle of
+  its span. About 60 slices; a slice of clock gates alone then had no ungated register for
+  the retap (FLW-9314), so such a slice is now set by the registers behind its gates
+  (e5366cf, kept). Registers 492.8 to 606.6 ps (mean 544.1), against 491.6 to 604.4 ps; the
+  south strip's gated queue registers spread from 492.8 to 606.6 ps in two slices, since the
+  tree builder hung some gates at its first level and others at its fourth.
+- block-clock-30 (e07c72a): clock gates in slices of their own. The queue registers came
+  within 528.8 to 553.5 ps, but gates that the subtree moves put on register trees of region
+  4 reached 615.5 ps; registers 508.2 to 615.5 ps (mean 539.4).
+
+Neither lowered the latest register or the spread, the figures that flat insertion and skew
+measure, so both were taken back and block-route-17 keeps the count bisection.
+
+=================  ========  ========  =========  =========  ============  ==============
+tree               setup SS  hold FF   reg setup  hold bufs  registers     tile pins
+=================  ========  ========  =========  =========  ============  ==============
+block-route-16     +1.2      +6.4      +1.2       7,416      553.7-642.6   393.5-394.1
+block-route-17     -9.5      +10.0     +9.3       9,276      491.6-604.4   338.4-339.1
+block-clock-29     +1.5      -0.4      +1.5       8,283      492.8-606.6   --
+block-clock-30     +0.2      -0.4      +13.6      9,125      508.2-615.5   --
+=================  ========  ========  =========  =========  ============  ==============
+
+block-route-17
+~~~~~~~~~~~~~~
+
+The block from synthesis on RTL 2fd319d (the selection's head register) with the clock
+changes above (flow of f9d264f), in a clone with the release's routed tile, 8 threads from
+synthesis to global route. Synthesis, floorplan and placement took about 15 minutes, the tree
+5 and global route with its repair 40 (its signal pass needed more than six extra
+iterations to clear its overflow).
+
+Global route: no overflow on any layer; setup -1.5 ps at SS on 4 endpoints, all ``read_back``
+of set 1 into the clones of its word gate (depth 27); register setup +30.5 ps; hold at FF
+-0.9 ps on one (``s_axi_bready`` into ``s_axi_bvalid``); no slew miss at SS; 553 cells new
+or resized by the slew repair; 62,751 cells, 54.0%. The bus paths: ``trk_in[2]`` into the
+head register +8.7 ps, the worst ``trk_in`` to bus flop +37.3 ps, the worst bus flop to
+``trk_out`` +212.2 ps. On the global-route estimate the tile pins stand at 249 ps and the
+block's registers at 410.4 to 513.9 ps.

@@ -180,6 +180,14 @@ block-route-16     block   65c1d09  tree       +1.2          0            +6.4  
 block-route-16     block   65c1d09  global     -6.1          -0.018       -6.5   0          --     62,308  54.0%
                                     route
 block-clock-28     block   65c1d09  tree       +1.9          0            -7.6   --         --     61,391  53.9%
+block-route-16     block   65c1d09  routed     -77.8         -0.688       -13.7  --         6      62,308  54.0%
+block-route-16     block   65c1d09  threshold  -16.3         --           -13.7  --         6      62,308  54.0%
+                                    ECO
+block-route-17     block   f9d264f  tree       -9.5          -0.026       +10.0  --         --     62,235  53.9%
+block-route-17     block   f9d264f  global     -1.5          -0.005       -0.9   0          --     62,751  54.0%
+                                    route
+block-clock-29     block   fc625a1  tree       +1.5          0            -0.4   --         --     61,119  53.9%
+block-clock-30     block   e07c72a  tree       +0.2          0            -0.4   --         --     61,873  53.9%
 =================  ======  =======  =========  ============  ===========  =====  =========  =====  ======  =============
 
 "reg" is register to register. "all" adds the scan paths, which the flow's own mode times
@@ -226,7 +234,13 @@ block-route-14's synthesis and floorplan: block-route-15 placed with the track b
 tree of block-route-14's settings, the slew repair at global route), the block-clock runs
 the tree step with the new clock settings on its placement, and block-route-16 all the
 closure fixes on the new grid. block-route-15's detailed routing was killed by the kernel
-for memory when the release run's router started beside it, so it has no routed row.
+for memory when the release run's router started beside it, so it has no routed row. block-route-16's
+routed rows are the flow's report on the extracted block, with hold at FF from the flow's SDC,
+which leaves ``test_mode`` free (the worst hold paths end at clock gates' SE pins); its
+leftover ECO was stopped and it has no sign-off. block-route-17 is the block from synthesis
+on RTL 2fd319d (the selection's head register) with the SLVT trunk, the compact clock slices
+and the leaf moves, in a clone with release-1's routed tile; block-clock-29 and -30 are tree
+trials on its placement, both taken back.
 
 Bench runs, through ``signoff run signoff/saale_tcl.toml --only design,bench``:
 
