@@ -370,7 +370,10 @@ CI, ``.ci/run`` on a clean clone of commit 65c1d09 with an empty HOME: 25 minute
 0, beside the release run's detailed routing of the block (8 threads); both levels' function
 checks, both early runs and the floorplan check of both levels passed, with the track bus
 flops and their inverters held. On commit afb091f: 24 minutes 51 s, exit 0, beside
-block-route-16's detailed routing and finish.
+block-route-16's detailed routing and finish. On commit 5f2141a (the selection's head register):
+26 minutes 11 s, exit 0, beside block-route-17's detailed routing; both levels' function
+checks (the block's bench 16 of 16, coverage and mutants), both early runs and the floorplan
+check of both levels passed.
 
 The tile-route runs are described in ``tile-route.rst``, with the tree, global-route and
 sign-off figures of each.
