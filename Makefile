@@ -271,8 +271,9 @@ top-finish: top-route-eco
 	$(call top_report,6_final,report_final)
 
 # THRESHOLD ECO
-# Threshold swaps on the routed block with the parasitics that its finish
-# stage extracted: cells on paths near a setup miss and drivers of nets over
+# Threshold swaps on the routed block, after its routed ECO, with parasitics
+# that the stage extracts itself as the finish stage would, so the block's
+# chain needs no finish stage before the straps' finish: cells on paths near a setup miss and drivers of nets over
 # their slew limit move to a faster threshold, and cells on paths near a hold
 # miss to a slower one where setup allows. Sizes and pins stay, so every wire
 # is kept and no routing runs (flow/top_eco_swap.tcl). The straps stage
@@ -281,10 +282,10 @@ TOP_SWAP      = build/saale_tcl/results/asap7/saale_tcl/swap
 TOP_SWAP_LOGS = build/saale_tcl/logs/asap7/saale_tcl/swap
 TOP_SWAP_ENV  = SAALE_ECO_SETUP_PS=5 SAALE_ECO_HOLD_PS=5
 
-top-eco-swap: top-finish
-	[ $(TOP_SWAP)/5_route.odb -nt $(TOP_RESULTS)/6_final.spef ] && grep -q "^ECO swapped" $(TOP_SWAP_LOGS)/5_4_eco_swap.log || { \
-	  mkdir -p $(TOP_SWAP) && cp $(TOP_RESULTS)/5_route.odb $(TOP_SWAP)/5_route_in.odb && \
-	  cp $(TOP_RESULTS)/5_route.sdc $(TOP_SWAP)/5_route_in.sdc && cp $(TOP_RESULTS)/6_final.spef $(TOP_SWAP)/5_route_in.spef && \
+top-eco-swap: top-route-eco
+	[ $(TOP_SWAP)/5_route.odb -nt $(TOP_RESULTS)/5_route.odb ] && grep -q "^ECO swapped" $(TOP_SWAP_LOGS)/5_4_eco_swap.log || { \
+	  mkdir -p $(TOP_SWAP) && rm -f $(TOP_SWAP)/5_route_in.spef && cp $(TOP_RESULTS)/5_route.odb $(TOP_SWAP)/5_route_in.odb && \
+	  cp $(TOP_RESULTS)/5_route.sdc $(TOP_SWAP)/5_route_in.sdc && \
 	  $(TOP) FLOW_VARIANT=swap DONT_USE_CELLS="$(DONT_USE)" $(TOP_SWAP_ENV) RUN_SCRIPT=$(CURDIR)/flow/top_eco_swap.tcl \
 	    RUN_LOG_NAME_STEM=5_4_eco_swap run && grep -q "^ECO swapped" $(TOP_SWAP_LOGS)/5_4_eco_swap.log; }
 

@@ -1,12 +1,20 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-# The routed database and the parasitics that the finish stage of the same
-# run extracted from it. Every change below keeps a cell's size and pins, so
-# the wires stay as they are and the parasitics stay valid.
+# The routed database, extracted in this session with the kit's rules as the
+# finish stage extracts it (or, where the variant holds one, the parasitics
+# that a finish stage of the same database wrote). Every change below keeps a
+# cell's size and pins, so the wires stay as they are and the parasitics stay
+# valid.
 load_design 5_route_in.odb 5_route_in.sdc
 set ::clock_tree_built 1
 source $::env(SAALE_SDC)
+set spef $::env(RESULTS_DIR)/5_route_in.spef
+if {![file exists $spef]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+}
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_route_in.spef
+  read_spef -corner $corner $spef
 }
 source $::env(PROJECT_ROOT)/flow/top_repair.tcl
 report_slack "routed, extracted"

@@ -158,12 +158,12 @@ and is never committed.
     make tile-signoff       # the sign-off command on the routed tile
     make top-place          # block: synthesis, floorplan and placement on the tile views
     make top-cts            # block: the clock trunk and tree
-    make top-finish         # block: global route (clock nets first), detailed route, routed ECO, fill and GDS
-    make top-eco-swap       # block: threshold swaps on the routed block, no routing (variant swap)
+    make top-route-eco      # block: global route (clock nets first), detailed route, routed ECO
+    make top-finish         # block: the routed ECO's database to fill, GDS and report (not in the sign-off chain)
+    make top-eco-swap       # block: threshold swaps on the routed ECO's database, own extraction, no routing (variant swap)
     make top-straps         # block: supply straps on the ECO's database, finish, GDS (variant final)
     make top-trunk-trial    # block: the clock trunk alone, detailed-routed, and its arrival
     make top-eco            # block: repair on the routed database (not in the block's chain)
-    make top-route-eco      # block: router leftovers and slew misses repaired and routed again (in the chain)
     make top-signoff        # the sign-off command on the routed block
     make check              # the floorplan and scan check of both levels
     make own-checks         # scan shift, reset, flat timing, clock and area on the final databases
