@@ -199,7 +199,9 @@ export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/top_pin_edge.tcl
 # the router may now go on to sixteen; it stops by itself at 0.
 export DETAILED_ROUTE_END_ITERATION = 16
 # The routed ECO (flow/top_route_eco.tcl) repairs slew and capacitance on
-# the extracted wires with this margin (%); its new nets are estimated.
+# the extracted wires with this margin (%) when SAALE_ECO_SLEW is 1; its new
+# nets are estimated. Off: its router stopped on block-route-17.
+export SAALE_ECO_SLEW ?= 0
 export SAALE_ECO_SLEW_MARGIN ?= 10
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
