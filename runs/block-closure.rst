@@ -310,3 +310,35 @@ or resized by the slew repair; 62,751 cells, 54.0%. The bus paths: ``trk_in[2]``
 head register +8.7 ps, the worst ``trk_in`` to bus flop +37.3 ps, the worst bus flop to
 ``trk_out`` +212.2 ps. On the global-route estimate the tile pins stand at 249 ps and the
 block's registers at 410.4 to 513.9 ps.
+
+Detailed routing (12 threads, 1 h 45 min, 36.8 GB at its peak) stopped after sixteen
+iterations with 59 violations::
+
+  iteration   0       1       2      3      4      5    6    7    8    9    10   11   12  13  14  15
+  violations  30,713  10,237  9,768  2,239  1,329  973  866  760  628  384  187  112  62  60  60  59
+
+They are 28 end-of-line keep-outs, 12 metal spacings, 8 end-of-line spacings, 7 shorts, 4
+cut spacings and 2 cut shorts, on M3 (31), M4 (18) and M2 (5), and 45 of them lie in one
+10 um bin at x = 90 to 100 um, y = 320 to 330 um, on the tile column's east edge beside
+tile 4, where block-route-16's router had its hotspot too. In the 12 x 24 um around it stand
+70 window tile registers (held beside the tile's pins), 99 cells of fetch set 1 (the
+template data to the tiles), 18 clock leaf buffers and repeaters; the cells cover 46% of the
+area, so the crowding is in the wires to the tile's pins, not in the cells.
+
+On the wires extracted in the routed ECO's session, before any repair: setup -74.9 ps at SS
+on 43 endpoints and hold -8.0 ps at FF on 10 (the flow's SDC), and 36 slew and capacitance
+misses. The worst paths at SS are of four kinds: the window's ``open_xing[4]`` into
+``bad_rows[2]`` (-74.9 ps; the path climbs from y = 479 um to an XOR at y = 663 um and comes
+back), the result relay ``queue_valid[1]`` beside tile 1 (y = 633 um) into its queue's clock
+gate in the south strip at (8.7, 11.3) um, 620 um in one cycle (-71.5 ps), the head register
+of the crossing number, which the placer put at y = 176 um halfway to the bus pins, into
+``window_xing`` at y = 510 um (-68.3 ps), and ``read_back`` of set 1 into its word gate's
+clones (-67.6 ps). Every kind lost 60 to 75 ps between the global route's estimate and the
+extraction; the cause of that loss was not traced in this session.
+
+The routed ECO with the slew repair (``SAALE_ECO_SLEW=1``): the repair, on its M2 estimate,
+found 87 slew violations and inserted 110 buffers in 86 nets, and 226 nets lost their wires
+with the 31 nets of the router's violations; after the incremental global route the router
+stopped in its first iteration with "pin not visited" on nets routed by it (checkConnectivity
+break on ``win_data[262]``). The repair is therefore off by default, and the routed ECO routes
+the router's leftovers alone on the global route's own guides.
