@@ -50,33 +50,36 @@ if {$violations > 0 && [dict size $drc_nets] == 0} {
 }
 
 # EXTRACTION
-# The kit's extraction rules, one set for every corner, as in the finish stage.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_4_route_eco.spef
-write_spef $spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
-report_slack "routed, extracted"
-
+# Only for the slew and capacitance repair (SAALE_ECO_SLEW at 1): the kit's
+# extraction rules, one set for every corner, as in the finish stage. On
+# block-route-17 a router run in the same session as the extraction counted
+# 243,295 violations a fifth of the way into its first iteration, where the
+# router without an extraction in its session had counted none at that point
+# on block-route-16's database, so without the repair the session does not
+# extract.
 proc electrical_misses {} {
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators
   set text [sta::redirect_string_end]
   return [regexp -all {\(VIOLATED\)} $text]
 }
-set misses [electrical_misses]
-utl::report "Routed ECO: $violations router violations on [dict size $drc_nets] signal nets, $misses slew and capacitance misses"
-# The repair of slew and capacitance runs only with SAALE_ECO_SLEW at 1. On
-# block-route-17 (59 router violations, 36 misses, 110 buffers in 86 nets,
-# 226 nets to route) the router stopped in its first iteration with "pin not
-# visited" on nets whose guides the incremental global route had given
-# (checkConnectivity break on win_data[262]); the leftovers alone route on
-# the global route's own guides.
-if {!$::env(SAALE_ECO_SLEW)} {
-  set misses 0
+set misses 0
+if {$::env(SAALE_ECO_SLEW)} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/5_4_route_eco.spef
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  report_slack "routed, extracted"
+  set misses [electrical_misses]
 }
+utl::report "Routed ECO: $violations router violations on [dict size $drc_nets] signal nets, $misses slew and capacitance misses"
+# The repair's own router pass stopped on block-route-17 (59 router
+# violations, 36 misses, 110 buffers in 86 nets, 226 nets to route): in its
+# first iteration, "pin not visited" on nets routed by the incremental global
+# route (checkConnectivity break on win_data[262]).
 
 if {$violations == 0 && $misses == 0} {
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
