@@ -273,8 +273,9 @@ top-finish: top-route-eco
 
 # THRESHOLD ECO
 # Threshold swaps on the routed block, after its routed ECO, with parasitics
-# that the stage extracts itself as the finish stage would, so the block's
-# chain needs no finish stage before the straps' finish: cells on paths near a setup miss and drivers of nets over
+# that an extraction of its own writes first (flow/extract_spef.tcl, as the
+# finish stage extracts), so the block's chain needs no finish stage before
+# the straps' finish: cells on paths near a setup miss and drivers of nets over
 # their slew limit move to a faster threshold, and cells on paths near a hold
 # miss to a slower one where setup allows. Sizes and pins stay, so every wire
 # is kept and no routing runs (flow/top_eco_swap.tcl). The straps stage
@@ -287,6 +288,10 @@ top-eco-swap: top-route-eco
 	[ $(TOP_SWAP)/5_route.odb -nt $(TOP_RESULTS)/5_route.odb ] && grep -q "^ECO swapped" $(TOP_SWAP_LOGS)/5_4_eco_swap.log || { \
 	  mkdir -p $(TOP_SWAP) && rm -f $(TOP_SWAP)/5_route_in.spef && cp $(TOP_RESULTS)/5_route.odb $(TOP_SWAP)/5_route_in.odb && \
 	  cp $(TOP_RESULTS)/5_route.sdc $(TOP_SWAP)/5_route_in.sdc && \
+	  $(TOP) FLOW_VARIANT=swap DONT_USE_CELLS="$(DONT_USE)" SAALE_EXTRACT_ODB=5_route_in.odb \
+	    SAALE_EXTRACT_SDC=5_route_in.sdc SAALE_EXTRACT_SPEF=$(CURDIR)/$(TOP_SWAP)/5_route_in.spef \
+	    RUN_SCRIPT=$(CURDIR)/flow/extract_spef.tcl RUN_LOG_NAME_STEM=5_4_extract run && \
+	  grep -q "^extraction done" $(TOP_SWAP_LOGS)/5_4_extract.log && \
 	  $(TOP) FLOW_VARIANT=swap DONT_USE_CELLS="$(DONT_USE)" $(TOP_SWAP_ENV) RUN_SCRIPT=$(CURDIR)/flow/top_eco_swap.tcl \
 	    RUN_LOG_NAME_STEM=5_4_eco_swap run && grep -q "^ECO swapped" $(TOP_SWAP_LOGS)/5_4_eco_swap.log; }
 

@@ -1,17 +1,15 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-# The routed database, extracted in this session with the kit's rules as the
-# finish stage extracts it (or, where the variant holds one, the parasitics
-# that a finish stage of the same database wrote). Every change below keeps a
-# cell's size and pins, so the wires stay as they are and the parasitics stay
-# valid.
+# The routed database and the parasitics that an extraction of it wrote in a
+# session of its own (flow/extract_spef.tcl): a database written after an
+# extraction in its own session loses parts of its wires. Every change below
+# keeps a cell's size and pins, so the wires stay as they are and the
+# parasitics stay valid.
 load_design 5_route_in.odb 5_route_in.sdc
 set ::clock_tree_built 1
 source $::env(SAALE_SDC)
 set spef $::env(RESULTS_DIR)/5_route_in.spef
 if {![file exists $spef]} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+  utl::error FLW 9360 "Threshold ECO: no parasitics at $spef."
 }
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
