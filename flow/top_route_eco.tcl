@@ -51,12 +51,15 @@ if {$violations > 0 && [dict size $drc_nets] == 0} {
 
 # EXTRACTION
 # Only for the slew and capacitance repair (SAALE_ECO_SLEW at 1): the kit's
-# extraction rules, one set for every corner, as in the finish stage. On
-# block-route-17 a router run in the same session as the extraction counted
-# 243,295 violations a fifth of the way into its first iteration, where the
-# router without an extraction in its session had counted none at that point
-# on block-route-16's database, so without the repair the session does not
-# extract.
+# extraction rules, one set for every corner, as in the finish stage. An
+# extraction changes the wires of the session's database: on block-route-17
+# a router run after one counted 243,295 violations a fifth of the way into
+# its first iteration, where the router without one had counted none at that
+# point on block-route-16's database, and a database written after one had
+# 53,917 routing violations at sign-off (flow/extract_spef.tcl). Without the
+# repair the session does not extract; with it, the repair would have to take
+# its parasitics from an extraction of its own session, which is not yet
+# written.
 proc electrical_misses {} {
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators
