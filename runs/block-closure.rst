@@ -342,3 +342,36 @@ with the 31 nets of the router's violations; after the incremental global route 
 stopped in its first iteration with "pin not visited" on nets routed by it (checkConnectivity
 break on ``win_data[262]``). The repair is therefore off by default, and the routed ECO routes
 the router's leftovers alone on the global route's own guides.
+
+Threshold ECO, straps and finish (s2 clone, 12 threads): the routed database as the router
+left it (the routed ECO was not run, see below), extracted in a session of its own
+(``flow/extract_spef.tcl``), 352 cells swapped (300 for setup in one round, 27 slew drivers,
+25 for hold): setup at SS -74.9 to +5.1 ps, hold at FF unchanged at -8.0 ps on 10 endpoints of
+the flow's SDC. The straps stage added 177 M8 and 39 M9 straps of 2 um and 7,224 M8 to M9
+vias. The finish stage's report: setup +3.9 ps at SS, register setup +11.0 ps, hold +5.1 ps
+at FF and +13.2 ps at SS, no endpoint failing; 62,751 cells (409 SLVT, 0.7%), 54.0%; the
+block's registers (SRAMs left out) at 472.1 to 577.8 ps at SS, mean 528.9 ps.
+
+A first run of this chain extracted the parasitics inside the threshold ECO's session, which
+then wrote the database: its sign-off counted 53,917 routing violations (30,190 of them
+minimum area on M2, and corner spacing on M2 to M7) where the router had left 59, and the
+DEF reader warned of short-edged wire segments. An extraction changes the wires of its
+session's database; the same is the likely cause of the 243,295 violations that a router
+counted after one in the routed ECO's trial. The extraction now runs in a session that
+writes no database, and that sign-off was stopped and run again on the chain above.
+
+Own checks on the final database with the release's routed tile:
+
+- Flat clock (``make check-clock``): **fails**. clk insertion 615.1 ps at the clock pin of
+  the SRAM ``g_set[1].u_fetch.g_ram[0]`` (limit 595), skew 143.0 ps (limit 100) from the
+  window's tile register ``u_window.tile_data[500]`` at 472.1 ps; block registers 472.1 to
+  615.1 ps, tile registers 496.2 to 546.4 ps. axi_clk: 201.9 to 255.1 ps, skew 53.2 ps. An
+  SRAM takes the leaf net of the nearest register of its fetch unit
+  (``flow/sram_clock_attach.tcl``), and its pin comes 37 ps after the block's latest
+  register; the earliest registers are the window's tile registers beside tile 7, on a slice
+  that the retap put one chain stage early on the placement estimate.
+- Flat timing (``make check-flat-timing``): **fails**. Setup -8.8 ps at SS (TNS -0.010 ns),
+  ``u_window.tile_close[0]`` (clocked at 552.2 ps) into tile 7's ``close_mask[1]`` (471.4
+  ps): 81 ps of clock skew against the path, through a tile input hold buffer (HB1xp67, 210.8
+  ps at 102 ps of input slew). Hold -3.5 ps at FF, ``win_valid[0]`` into
+  ``u_window.in_valid[0]``.

@@ -186,6 +186,11 @@ block-route-16     block   65c1d09  threshold  -16.3         --           -13.7 
 block-route-17     block   f9d264f  tree       -9.5          -0.026       +10.0  --         --     62,235  53.9%
 block-route-17     block   f9d264f  global     -1.5          -0.005       -0.9   0          --     62,751  54.0%
                                     route
+block-route-17     block   f9d264f  routed     -74.9         --           -8.0   --         59     62,751  54.0%
+block-route-17     block   8e6767a  threshold  +11.0         0            -0.1   --         59     62,751  54.0%
+                                    ECO,
+                                    straps,
+                                    sign-off
 block-clock-29     block   fc625a1  tree       +1.5          0            -0.4   --         --     61,119  53.9%
 block-clock-30     block   e07c72a  tree       +0.2          0            -0.4   --         --     61,873  53.9%
 =================  ======  =======  =========  ============  ===========  =====  =========  =====  ======  =============
@@ -240,7 +245,9 @@ which leaves ``test_mode`` free (the worst hold paths end at clock gates' SE pin
 leftover ECO was stopped and it has no sign-off. block-route-17 is the block from synthesis
 on RTL 2fd319d (the selection's head register) with the SLVT trunk, the compact clock slices
 and the leaf moves, in a clone with release-1's routed tile; block-clock-29 and -30 are tree
-trials on its placement, both taken back.
+trials on its placement, both taken back. Its routed row is the flow's timing on the router's
+database extracted in a session of its own (hold at FF from the flow's SDC), and its sign-off
+row the sign-off's slack group with hold at FF and the router's violations as DRC.
 
 Bench runs, through ``signoff run signoff/saale_tcl.toml --only design,bench``:
 

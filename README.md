@@ -34,13 +34,19 @@ slack check, and the record. The flat clock check gives 607.2 ps of insertion, 1
 the limit, and 90.7 ps of skew, within it. Every miss stands in `signoff/pending` with its
 figure.
 
-After the release the flow has been changed at the cause of each block miss, and the changes
-were judged on trial builds before detailed routing (`runs/block-closure.rst`, block-route-16:
-global route with no overflow, setup -6.1 ps at SS on 3 endpoints, no slew miss): the track
-bus flops and their inverters are held in the south strip, slew is repaired on the global
-routes, clock-gate clones and leaf buffers are split by span, the north strip gets one more
-M8 pair, and the detailed router may run sixteen iterations. No block has been routed with
-all of them yet.
+After the release the flow was changed at the cause of each block miss, and a block was built
+again from synthesis with all of the changes (block-route-17, `runs/block-closure.rst`; the
+same routed tile): the selection's decoded bus fields got a head register of their own, the
+clock trunk is SLVT, clock slices are compact and far leaf buffers move to their sinks, the
+track bus flops are held in the south strip, slew is repaired on the global routes, the north
+strip has one more M8 pair and the router may run sixteen iterations. Its sign-off
+(`signoff run` on the final database; RTL 2fd319d, the flow of f9d264f to detailed routing and
+of 8e6767a after it) passes setup at every corner (+11.0 ps at SS), clock slew at TT and port skew, static drop (VDD 1.94%, VSS 1.83%),
+and fails on hold at FF by 0.14 ps at one port register, 19 pins over the slew limit at SS,
+the router's 59 leftovers (7 of them shorts) and the record. The flat clock check fails
+(insertion 615.1 ps at an SRAM clock pin, skew 143.0 ps), and so does flat timing (-8.8 ps
+setup at SS, -3.5 ps hold at FF). It is not a release: it ran stage by stage in a clone, not
+as one `make signoff`.
 
 **RTL freeze** is declared at commit df1bb00. Since then the window buffer's holding register
 changed the tile (67b44db, for a read-during-write that the kit does not state, bench-18 and
@@ -56,19 +62,19 @@ Measured in release-1 (commit b6b44a0, `runs/release-1.rst`) unless another run 
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| `clk` 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | tile +5.8 ps; block +12.7 ps at SS, met at every corner and mode (sign-off); flat +5.5 ps | release-1 |
-| hold at FF, 8 ps | tile +6.2 ps; block +0.3 ps at FF (sign-off); flat +3.5 ps | release-1 |
+| `clk` 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | tile +5.8 ps; block +12.7 ps at SS, met at every corner and mode (sign-off); flat +5.5 ps. block-route-17: block +11.0 ps at SS, every corner and mode; flat -8.8 ps (**missed**) | release-1, block-route-17 |
+| hold at FF, 8 ps | tile +6.2 ps; block +0.3 ps at FF (sign-off); flat +3.5 ps. block-route-17: block -0.14 ps at one endpoint, flat -3.5 ps (**missed**) | release-1, block-route-17 |
 | `axi_clk` 500 MHz asynchronous, scan shift 100 MHz, functional and shift modes | in the SDCs; sdc, constrained, exceptions and crossings pass at both levels in both modes | release-1 |
 | port budgets 550 / 500 / 500 / 450 / 900 ps | in the block's SDC, counted from the registers' mean clock arrival; port skew 46.2 ps at SS (limit 50) | release-1 |
-| insertion delay 595 ps, skew 100 ps | tile 229 ps latency, 42 ps skew; flat insertion 607.2 ps (**missed** by 12.2 ps), flat skew 90.7 ps | release-1 |
-| clock slew at TT 60 ps | tile 39.2 ps; block 76.3 ps at 58 of 11,488 clock pins, axi_clk registers (**missed**) | release-1 |
+| insertion delay 595 ps, skew 100 ps | tile 229 ps latency, 42 ps skew; flat insertion 607.2 ps (**missed** by 12.2 ps), flat skew 90.7 ps. block-route-17: flat insertion 615.1 ps at an SRAM clock pin, flat skew 143.0 ps (**missed**) | release-1, block-route-17 |
+| clock slew at TT 60 ps | tile 39.2 ps; block 76.3 ps at 58 of 11,488 clock pins, axi_clk registers (**missed**). block-route-17: the sign-off's clocks check passes | release-1, block-route-17 |
 | outline 5:1, long side north-south | 168.696 x 843.48 um, 142,292 um2 (goal 139,600 to 145,100) | release-1 |
 | utilization 58% tile, 52% block (starting) | tile 58.8%, block 52.0% at the floorplan (53.9% placed), every instance over the core | tile-route-9, block-route-13, release-1 |
 | channels at most 10 um | 8.64 um | release-1 |
-| layers: tiles M1-M5, block M7, power M8-M9 | drc passes at both levels; the block's routing and lvs fail on two M2 shorts and five spacing violations left by the router (**missed**) | release-1 |
-| SLVT at most 32% of cells | tile 6.3%, block 0.7% | release-1 |
-| static IR drop 3% a rail (1% tile, 2% block) | tile 0.73%; block 2.32% VDD (**missed**), VSS passes, on the assumed bump array (`scripts/bump_array.py`) | release-1 |
-| slew and capacitance at every corner | tile passes; block 396 pins over the slew limit at SS (**missed**) | release-1 |
+| layers: tiles M1-M5, block M7, power M8-M9 | drc passes at both levels; the block's routing and lvs fail on two M2 shorts and five spacing violations left by the router (**missed**). block-route-17: 59 router leftovers, 7 of them shorts (**missed**) | release-1, block-route-17 |
+| SLVT at most 32% of cells | tile 6.3%, block 0.7% (block-route-17: 0.7%) | release-1, block-route-17 |
+| static IR drop 3% a rail (1% tile, 2% block) | tile 0.73%; block 2.32% VDD (**missed**), VSS passes, on the assumed bump array (`scripts/bump_array.py`). block-route-17: VDD 1.94%, VSS 1.83% | release-1, block-route-17 |
+| slew and capacitance at every corner | tile passes; block 396 pins over the slew limit at SS (**missed**). block-route-17: 19 at SS, 9 at TT, 4 at FF (**missed**) | release-1, block-route-17 |
 | 40 tracks a crossing | 40 | release-1 (bench) |
 | last result within 48 cycles | at most 46 in every run | release-1 (bench) |
 | about 208,000 placed cells | 314,160 placed: 8 x 31,696 in the tiles and 60,592 in the block (the sign-off's figure `all_levels_cells` is 228,771), with `NUM_HYP` at 2 for the twelve SRAM macros (`runs/num_hyp.rst`) | release-1 |
@@ -80,36 +86,38 @@ The figures come from the runs listed in `runs/runs.rst`, with a record of each
 (`runs/release-1.rst` for the release, `runs/block-closure.rst` for the trials after it,
 `runs/block-outline.rst` for block-route-13, block-route-14 and final-14, `runs/block-clock.rst`
 for the tree runs, `runs/own-checks.rst` for the project's own checks). CI passed on a clean
-clone of afb091f in 24 minutes 51 s beside a block's routing and finish, of 65c1d09 in 25
-minutes 27 s beside the release run's block routing, and of a7f1782 in 20 minutes 29 s nearly
-alone on the machine.
+clone of 5f2141a in 26 minutes 11 s beside a block's routing, of afb091f in 24 minutes 51 s
+beside a block's routing and finish, and of a7f1782 in 20 minutes 29 s nearly alone on the
+machine.
 
 ## What is open
 
-Release-1's block misses, each with the flow change made since at its cause
-(`runs/block-closure.rst`); none of the changes has reached a routed block yet:
+The block, from block-route-17 unless noted (`runs/block-closure.rst`):
 
-- Routing and lvs: the detailed router stopped at its eighth and last iteration with 7
-  violations, two of them M2 shorts. The router may now run sixteen iterations, and a scripted
-  ECO routes the nets of its leftovers again (`make top-drc-eco`, `flow/top_drc_eco.tcl`); the
-  ECO has not yet run on a block and is not yet in the chain.
-- Slew at 396 pins at SS: slew is now repaired on the global routes with a margin of 30%
-  (block-route-16: no miss at global route, 607 cells).
-- Clock slew at TT at 58 axi_clk pins: clock-gate clones split at a 24 um span, tree leaves
-  at 30 um. The axi_clk leaves with a buffer far from their registers are not yet handled
-  (block-clock-28 tried and was taken back).
-- Static drop 2.32% in the north strip's bottom rows: one more M8 pair there (on final-14's
-  database, without straps: 2.86% to 1.51%).
-- Flat insertion 607.2 ps, 12.2 ps over. No fix has been made; block-route-16's tree puts the
-  window's input registers at both ends of the block's range on the estimate.
+- Routing and lvs: the router left 59 violations after sixteen iterations, 7 of them shorts,
+  45 in one 10 um bin on the tile column's east edge beside tile 4, where the window's tile
+  registers, the template data of fetch set 1 and clock leaves meet the tile's pins (release-1:
+  7 after eight). The routed ECO (`make top-route-eco`, `flow/top_route_eco.tcl`) routes the
+  leftover nets again in the chain; on block-route-16 it was stopped in its first iteration,
+  and on block-route-17 the kernel killed it for memory beside the sign-off, so it has no
+  result on a block yet.
+- Slew: 19 pins over the limit at SS (release-1: 396), all of them on long routed wires.
+  The routed ECO's slew repair is off: an extraction changes the wires of the session it runs
+  in, and its router stopped after one.
+- Hold at FF: -0.14 ps at `win_valid[0]` into its input register, where the flow's report had
+  +5.1 ps.
+- Flat clock: insertion 615.1 ps at an SRAM's clock pin, which hangs on a register's leaf
+  net, and skew 143.0 ps from the window's tile registers beside tile 7 (472.1 ps), whose
+  slice the retap set one stage early on the placement estimate. Without the SRAMs the
+  block's registers span 472.1 to 577.8 ps. Release-1: 607.2 ps and 90.7 ps.
+- Flat timing: setup -8.8 ps at SS from the window's `tile_close[0]` into tile 7, with 81 ps
+  of clock skew against it, and hold -3.5 ps at FF at `win_valid[0]` (release-1 passed).
+- Timing after routing: every kind of long path lost 60 to 75 ps between the global route's
+  estimate and the extraction (-1.5 ps at global route, -74.9 ps routed); the threshold ECO
+  took it back to +5.1 ps. The cause of the loss was not traced.
 - The record of the block's figures (`runs/signoff.csv`) waits for a layout that passes.
-- The track bus register: in final-14 15 of its flops stood 300 um from their pins (-80.0 ps
-  at `trk_in[5]`); release-1 passed by its placement, and the flow now holds every flop and
-  its inverter in the south strip.
 - The routed trunk trial (`make top-trunk-trial`) stops in the detailed router with a
   segmentation fault; the routed block gives the trunk's arrival instead.
-- block-route-15's detailed routing was killed for memory beside the release run, so the bus
-  hold alone has no routed figures.
 - In release-1 the tile's ECO changed nothing and its routing and lvs pass; the 20 shorts
   noted on an earlier tile ECO run were not traced.
 - As noted before: the locked cell limits (48,000 tile, 32,000 block) are twice the
