@@ -250,11 +250,12 @@ top-route: top-grt
 # Before the finish stage, one pass of the detailed router on the routed
 # block repairs what routing left (flow/top_route_eco.tcl, log
 # 5_4_route_eco): the signal nets that the router's violation report names
-# lose their wires and are routed again on the rest of the wiring; the wires
-# are extracted and slew and capacitance misses counted (and repaired with
-# SAALE_ECO_SLEW=1, whose router pass stopped on block-route-17). With no
-# router violation the database stays as it is. release-1 kept 7 router
-# violations, block-route-16 6 and block-route-17 59.
+# lose their wires and are routed again on the rest of the wiring. With
+# SAALE_ECO_SLEW=1 the wires are also extracted and slew and capacitance
+# repaired, but its router pass stopped on block-route-17 after the
+# extraction, so it is off. With no router violation the database stays as
+# it is. release-1 kept 7 router violations, block-route-16 6 and
+# block-route-17 59; the stage has not yet finished on a block.
 TOP_REPORTS = build/saale_tcl/reports/asap7/saale_tcl/base
 
 .PHONY: top-route-eco
