@@ -346,8 +346,8 @@ the router's leftovers alone on the global route's own guides.
 Threshold ECO, straps and finish (s2 clone, 12 threads): the routed database as the router
 left it (the routed ECO was not run, see below), extracted in a session of its own
 (``flow/extract_spef.tcl``), 352 cells swapped (300 for setup in one round, 27 slew drivers,
-25 for hold): setup at SS -74.9 to +5.1 ps, hold at FF unchanged at -8.0 ps on 10 endpoints of
-the flow's SDC. The straps stage added 177 M8 and 39 M9 straps of 2 um and 7,224 M8 to M9
+25 for hold): setup at SS -74.9 to +5.1 ps, hold at FF (the flow's SDC) -8.0 ps on 10
+endpoints to +1.8 ps. The straps stage added 177 M8 and 39 M9 straps of 2 um and 7,224 M8 to M9
 vias. The finish stage's report: setup +3.9 ps at SS, register setup +11.0 ps, hold +5.1 ps
 at FF and +13.2 ps at SS, no endpoint failing; 62,751 cells (409 SLVT, 0.7%), 54.0%; the
 block's registers (SRAMs left out) at 472.1 to 577.8 ps at SS, mean 528.9 ps.
