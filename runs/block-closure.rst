@@ -358,7 +358,32 @@ minimum area on M2, and corner spacing on M2 to M7) where the router had left 59
 DEF reader warned of short-edged wire segments. An extraction changes the wires of its
 session's database; the same is the likely cause of the 243,295 violations that a router
 counted after one in the routed ECO's trial. The extraction now runs in a session that
-writes no database, and that sign-off was stopped and run again on the chain above.
+writes no database, and that sign-off was stopped and run again on the chain above: its
+routing check lists the router's 59 leftovers and nothing else.
+
+Sign-off of block-route-17 (``signoff run signoff/saale_tcl.toml -j 10`` in the clone, 48
+minutes): **SIGNOFF FAIL**, 20 checks passed, among them equiv, rtl, gatesim, crossings,
+macros, grid, power, corners, parasitics, constrained, sdc and exceptions. Setup passes at
+every corner and mode (+11.0 ps at SS, ``u_window.row_data[507]`` into
+``u_window.tile_valid[7]``; ``runs/block-route-17-paths.txt``), and hold at SS (+13.2 ps).
+The clocks check (clock slew at TT and port skew) and the ir check (VDD 1.94%, VSS 1.83%,
+limit 2%) pass their items and fail only on their pending rows, which release-1's misses
+had left and which are now removed. The rest:
+
+- slack: hold at FF -0.14 ps at ``win_valid[0]`` into ``u_window.in_valid[0]``, one of
+  29,271 endpoints, in both modes.
+- electrical: 19 pins over the slew limit at SS (worst 0.427 ns at ``place34892/A``, limit
+  0.32 ns), 9 at TT, 4 at FF, in both modes.
+- routing: the router's 59 leftovers; lvs: their 7 shorts.
+- drc: 6 markers of M4.S.2 (M4 spacing) at (92.7, 325.2) um, in the router's hotspot.
+- levels: no run of the tile's own had judged the tile's GDS in the clone, where only the
+  block's sign-off ran; in ``make signoff`` the tile's sign-off runs first.
+- record: no row for the block.
+
+The routed ECO (leftovers alone) was started on block-route-17's router database beside the
+first sign-off, 8 threads, and the kernel killed it for memory before the end of its first
+iteration; it has no result.
+
 
 Own checks on the final database with the release's routed tile:
 

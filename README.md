@@ -43,7 +43,7 @@ strip has one more M8 pair and the router may run sixteen iterations. Its sign-o
 (`signoff run` on the final database; RTL 2fd319d, the flow of f9d264f to detailed routing and
 of 8e6767a after it) passes setup at every corner (+11.0 ps at SS), clock slew at TT and port skew, static drop (VDD 1.94%, VSS 1.83%),
 and fails on hold at FF by 0.14 ps at one port register, 19 pins over the slew limit at SS,
-the router's 59 leftovers (7 of them shorts) and the record. The flat clock check fails
+the router's 59 leftovers (7 of them shorts, and 6 drc markers among them) and the record. The flat clock check fails
 (insertion 615.1 ps at an SRAM clock pin, skew 143.0 ps), and so does flat timing (-8.8 ps
 setup at SS, -3.5 ps hold at FF). It is not a release: it ran stage by stage in a clone, not
 as one `make signoff`.
