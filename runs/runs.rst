@@ -380,7 +380,8 @@ flops and their inverters held. On commit afb091f: 24 minutes 51 s, exit 0, besi
 block-route-16's detailed routing and finish. On commit 5f2141a (the selection's head register):
 26 minutes 11 s, exit 0, beside block-route-17's detailed routing; both levels' function
 checks (the block's bench 16 of 16, coverage and mutants), both early runs and the floorplan
-check of both levels passed.
+check of both levels passed. On commit f73bf84 (the routed ECO in the chain and the threshold ECO's own
+extraction): 27 minutes 33 s, exit 0, beside block-route-17's sign-off; the same steps passed.
 
 The tile-route runs are described in ``tile-route.rst``, with the tree, global-route and
 sign-off figures of each.
