@@ -39,22 +39,23 @@ again from synthesis with all of the changes (block-route-17, `runs/block-closur
 same routed tile): the selection's decoded bus fields got a head register of their own, the
 clock trunk is SLVT, clock slices are compact and far leaf buffers move to their sinks, the
 track bus flops are held in the south strip, slew is repaired on the global routes, the north
-strip has one more M8 pair and the router may run sixteen iterations. Its sign-off
-(`signoff run` on the final database; RTL 2fd319d, the flow of f9d264f to detailed routing and
-of 8e6767a after it) passes setup at every corner (+11.0 ps at SS), clock slew at TT and port skew, static drop (VDD 1.94%, VSS 1.83%),
-and fails on hold at FF by 0.14 ps at one port register, 19 pins over the slew limit at SS,
-the router's 59 leftovers (7 of them shorts, and 6 drc markers among them) and the record. The flat clock check fails
-(insertion 615.1 ps at an SRAM clock pin, skew 143.0 ps), and so does flat timing (-8.8 ps
-setup at SS, -3.5 ps hold at FF). It is not a release: it ran stage by stage in a clone, not
-as one `make signoff`.
+strip has one more M8 pair and the router may run sixteen iterations. Its sign-off (`signoff
+run` on the final database; RTL 2fd319d, the flow of f9d264f to detailed routing and of 8e6767a
+after it) passes setup at every corner (+11.0 ps at SS), clock slew at TT and port skew, static
+drop (VDD 1.94%, VSS 1.83%), and fails on hold at FF by 0.14 ps at one port register, 19 pins
+over the slew limit at SS, the router's 59 leftovers (7 of them shorts, and 6 drc markers among
+them) and the record. The flat clock check fails (insertion 615.1 ps at an SRAM clock pin, skew
+143.0 ps), and so does flat timing (-8.8 ps setup at SS, -3.5 ps hold at FF). It is not a
+release: it ran stage by stage in a clone, not as one `make signoff`. Its routed layout:
+`runs/saale_tcl_routed_r17.png`, drawn by `flow/picture.py` as `make top-straps` draws it.
 
 **RTL freeze** is declared at commit df1bb00. Since then the window buffer's holding register
 changed the tile (67b44db, for a read-during-write that the kit does not state, bench-18 and
--19), and the register bridge keeps its ready low while it finishes a request that an AXI
-reset interrupted (bb40419, bench-21). The selection's decoded bus fields (25 bits) got a
-register of their own beside the decode (2fd319d, for setup: see the specification, section
-Track bus); the block's bench, coverage and mutants passed on it. The specification derives the outline from the frozen
-areas (section Outline from the frozen areas).
+-19), and the register bridge keeps its ready low while it finishes a request that an AXI reset
+interrupted (bb40419, bench-21). The selection's decoded bus fields (25 bits) got a register of
+their own beside the decode (2fd319d, for setup: see the specification, section Track bus); the
+block's bench, coverage and mutants passed on it. The specification derives the outline from
+the frozen areas (section Outline from the frozen areas).
 
 ## Targets
 
