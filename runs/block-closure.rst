@@ -382,7 +382,10 @@ had left and which are now removed. The rest:
 
 The routed ECO (leftovers alone) was started on block-route-17's router database beside the
 first sign-off, 8 threads, and the kernel killed it for memory before the end of its first
-iteration; it has no result.
+iteration. Run again alone (12 threads), it took the 31 nets of the 59 leftovers off and
+routed them again: 532 violations after its first iteration (about 18 minutes) and 66 after
+its second (about 12); it was stopped in its third iteration at the end of the session, so it
+has no final count and its database was not used.
 
 
 Own checks on the final database with the release's routed tile:

@@ -101,8 +101,9 @@ The block, from block-route-17 unless noted (`runs/block-closure.rst`):
   registers, the template data of fetch set 1 and clock leaves meet the tile's pins (release-1:
   7 after eight). The routed ECO (`make top-route-eco`, `flow/top_route_eco.tcl`) routes the
   leftover nets again in the chain; on block-route-16 it was stopped in its first iteration,
-  and on block-route-17 the kernel killed it for memory beside the sign-off, so it has no
-  result on a block yet.
+  and on block-route-17, run alone, it went from 59 to 532 violations in its first iteration
+  and to 66 in its second, and was stopped in its third at the end of the session: it has no
+  final count on a block yet.
 - Slew: 19 pins over the limit at SS (release-1: 396), all of them on long routed wires.
   The routed ECO's slew repair is off: an extraction changes the wires of the session it runs
   in, and its router stopped after one.
