@@ -283,7 +283,10 @@ top-finish: top-route-eco
 # starts from its database.
 TOP_SWAP      = build/saale_tcl/results/asap7/saale_tcl/swap
 TOP_SWAP_LOGS = build/saale_tcl/logs/asap7/saale_tcl/swap
-TOP_SWAP_ENV  = SAALE_ECO_SETUP_PS=5 SAALE_ECO_HOLD_PS=5
+# Hold: the sign-off of block-route-17 found win_valid[0] into its input
+# register 0.14 ps short at FF where the ECO's own figure had +5.1 ps, so the
+# ECO repairs hold to 10 ps.
+TOP_SWAP_ENV  = SAALE_ECO_SETUP_PS=5 SAALE_ECO_HOLD_PS=10
 
 top-eco-swap: top-route-eco
 	[ $(TOP_SWAP)/5_route.odb -nt $(TOP_RESULTS)/5_route.odb ] && grep -q "^ECO swapped" $(TOP_SWAP_LOGS)/5_4_eco_swap.log || { \

@@ -162,7 +162,12 @@ export SAALE_SDC = $(PROJECT_ROOT)/constraints/saale_tcl.flow.sdc
 # figure (-8.1 ps at a margin of 3, with the same clock arrivals), and a
 # margin of 12 ps took 7,341 buffers (block-clock-11).
 export HOLD_SLACK_MARGIN = 12
-export SETUP_SLACK_MARGIN = 0
+# The tree stage's setup repair works on the placement estimate. On
+# block-route-17 the routed paths lost 66 to 167 ps against it at the same
+# wire lengths, since the extraction gives long nets among neighbours more
+# capacitance than any fitted average (flow/top_rc.tcl); the fit takes the
+# median of that gap and this margin part of its spread.
+export SETUP_SLACK_MARGIN = 20
 
 # GLOBAL ROUTE
 # On block-place-7 the router stalled beside the set 1 SRAMs, at 9,898 and

@@ -188,7 +188,11 @@ foreach inst [$block getInsts] {
       set sinks {}
       break
     }
-    lassign [$sink getLocation] x y
+    # The pin, not the instance's origin: an SRAM's origin stands 84 um from
+    # its clock pin, and block-route-17's leaf twins for the SRAMs stood at
+    # the origins, 84 um of leaf wire (18 fF) from the pins, which came 37 ps
+    # after the latest register (flat insertion 615.1 ps).
+    lassign [$iterm getAvgXY] found x y
     lappend sinks [list $iterm $x $y]
   }
   if {![llength $sinks]} {
