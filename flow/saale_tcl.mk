@@ -151,6 +151,9 @@ export SAALE_CLOCK_LEAF_SPAN ?= 30
 # 41 ps faster than estimated and the regions 15 ps faster (block-route-12),
 # so the regions aim this much (ps) before the tiles' registers.
 export SAALE_CLOCK_TARGET_OFFSET = -20
+# Region buffers on one tap of a delay chain, its own next stage counted
+# (flow/top_clock_trunk.tcl, clock_stage_tap).
+export SAALE_CLOCK_TAP_LOADS ?= 4
 export SAALE_CTS_ARGS ?=
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/top_post_cts.tcl

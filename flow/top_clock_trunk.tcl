@@ -339,6 +339,60 @@ proc ::clock_free_sinks {net {gates 0}} {
   return $sinks
 }
 
+# Taps on a chain stage. A stage's buffer drives long wires to the region
+# buffers at their slices' centres; on block-route-17 the retap put 23 region
+# buffers of region 0 on its fourth stage, whose net then reached them with
+# 173 to 221 ps of slew and 45 to 68 ps of wire, so those slices came 60 ps
+# later than the retap expected from the arrivals before the moves (register
+# means 503.8 to 540.4 ps expected, 492.1 to 597.8 ps after the tree). A stage
+# now takes at most SAALE_CLOCK_TAP_LOADS region buffers, its own next stage
+# counted; further ones get twins of the stage's buffer on the stage's input
+# net, at its place, each with at most as many.
+set ::clock_taps {}
+set ::clock_tap_serial 0
+proc ::clock_stage_tap {index stage driver counts_name} {
+  upvar 1 $counts_name counts
+  set limit $::env(SAALE_CLOCK_TAP_LOADS)
+  set key "$index $stage"
+  if {![dict exists $::clock_taps $key]} {
+    dict set ::clock_taps $key [list $driver]
+  }
+  foreach tap [dict get $::clock_taps $key] {
+    set used [expr {[dict exists $counts [$tap getName]] ? [dict get $counts [$tap getName]] : 0}]
+    # The stage's own buffer also drives the next stage of its chain.
+    if {$tap eq $driver && [::clock_next_stage $driver]} {
+      incr used
+    }
+    if {$used < $limit} {
+      dict incr counts [$tap getName]
+      return $tap
+    }
+  }
+  set block [ord::get_db_block]
+  set number [incr ::clock_tap_serial]
+  set twin [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_tap_$number"]
+  [$twin findITerm A] connect [[$driver findITerm A] getNet]
+  set net [odb::dbNet_create $block "[$driver getName]_tap_${number}_net"]
+  $net setSigType CLOCK
+  [$twin findITerm Y] connect $net
+  lassign [$driver getLocation] x y
+  $twin setLocation $x $y
+  $twin setPlacementStatus PLACED
+  dict lappend ::clock_taps $key $twin
+  dict incr counts [$twin getName]
+  return $twin
+}
+
+# 1 if a buffer drives the next buffer of a delay chain
+proc ::clock_next_stage {driver} {
+  foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match clock_delay_* [[$iterm getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc ::clock_trunk_retap {prune} {
   sta::worst_slack_cmd max
   dict for {index region} $::clock_regions {
@@ -355,7 +409,7 @@ proc ::clock_trunk_retap {prune} {
       lappend arrivals [::clock_slow_arrival [$inst findITerm Y]]
     }
     set last 0
-    set choices {}
+    set counts {}
     foreach buffer $buffers {
       set input [$buffer findITerm A]
       set start [::clock_slow_arrival $input]
@@ -389,7 +443,8 @@ proc ::clock_trunk_retap {prune} {
       if {$best eq ""} {
         utl::error FLW 9315 "Clock region [$buffer getName]: no arrival on its chain."
       }
-      set net [[[lindex [concat [list $branch] $chain] $best] findITerm Y] getNet]
+      set tap [::clock_stage_tap $index $best [lindex [concat [list $branch] $chain] $best] counts]
+      set net [[$tap findITerm Y] getNet]
       $input disconnect
       $input connect $net
       set last [expr {max($last, $best)}]
@@ -397,6 +452,31 @@ proc ::clock_trunk_retap {prune} {
         [$buffer getName] [expr {$pin * 1e12}] [expr {$target * 1e12}] [expr {$below * 1e12}] $best \
         [expr {([lindex $arrivals $best] + $below) * 1e12}]]
     }
+
+    # Twins that took no region buffer this round go.
+    dict for {key taps} $::clock_taps {
+      if {[lindex $key 0] != $index} {
+        continue
+      }
+      set kept [list [lindex $taps 0]]
+      foreach twin [lrange $taps 1 end] {
+        if {[dict exists $counts [$twin getName]]} {
+          lappend kept $twin
+          continue
+        }
+        set output [[$twin findITerm Y] getNet]
+        odb::dbInst_destroy $twin
+        odb::dbNet_destroy $output
+      }
+      dict set ::clock_taps $key $kept
+    }
+    set twins 0
+    dict for {key taps} $::clock_taps {
+      if {[lindex $key 0] == $index} {
+        incr twins [expr {[llength $taps] - 1}]
+      }
+    }
+    utl::report "Clock region $index: [llength $buffers] region buffers, $twins stage twins, last stage $last"
 
     # Stages past the last one taken are removed in the final round.
     if {!$prune} {
