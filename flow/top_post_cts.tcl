@@ -53,10 +53,18 @@ proc subtree_sinks {net} {
 
 # A gate's delay depends on the slew at its new input, so the move is made
 # twice, the second time from the arrivals after the first.
-clock_trunk_retap 0
-estimate_parasitics -placement
+set ::gates_moved {}
+proc move_gates {passes} {
+# A net takes at most four moved gates, counted on the nets where the gates
+# moved so far stand now.
 set taken {}
-for {set pass 1} {$pass <= 2} {incr pass} {
+foreach name [dict keys $::gates_moved] {
+  set driver [[[[[ord::get_db_block] findInst $name] findITerm CLK] getNet] getFirstOutput]
+  if {$driver ne "NULL"} {
+    dict incr taken [[$driver getInst] getName]
+  }
+}
+for {set pass 1} {$pass <= $passes} {incr pass} {
   sta::worst_slack_cmd max
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -147,6 +155,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     $input connect $net
     incr moved
     dict incr taken [$best getName]
+    dict set ::gates_moved [$inst getName] 1
     utl::report [format "Subtree %s: %.1f ps below its input, from %.1f to %.1f ps, on %s" [$inst getName] \
       [expr {$delay * 1e12}] [expr {$start * 1e12}] [expr {$target * 1e12}] [$net getName]]
   }
@@ -154,6 +163,10 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     [expr {$mean * 1e12}]]
   estimate_parasitics -placement
 }
+}
+clock_trunk_retap 0
+estimate_parasitics -placement
+move_gates 2
 
 # LEAF SPAN
 # Four leaf nets drew final-14's 40 clock slew misses at TT (69.9 ps, limit
@@ -264,6 +277,12 @@ clock_trunk_retap 0
 estimate_parasitics -placement
 clock_trunk_retap 1
 estimate_parasitics -placement
+# The retaps move whole slices, and the gates moved before them then stood
+# on nets that no longer matched: on block-route-18's tree the gated queue
+# registers of the south strip came 40 to 70 ps after the ungated registers
+# of their slices (583.0 to 640.2 ps in clock_region_7_east_12, against 545.1
+# to 546.2). The gates are therefore moved again on the final taps.
+move_gates 2
 
 # PORT BUDGETS AFTER THE TREE
 # The budgets count from the registers' mean clock arrival, which exists only
