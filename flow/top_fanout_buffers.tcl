@@ -11,7 +11,7 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   }
 }
 if {$bands != 8} {
-  utl::error FLW 9330 "$bands pin band blockages found after global placement, not 8."
+  utl::error FLW 9393 "$bands pin band blockages found after global placement, not 8."
 }
 utl::report "Pin bands: $bands partial blockages taken out"
 

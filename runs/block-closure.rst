@@ -403,3 +403,64 @@ Own checks on the final database with the release's routed tile:
   ps): 81 ps of clock skew against the path, through a tile input hold buffer (HB1xp67, 210.8
   ps at 102 ps of input slew). Hold -3.5 ps at FF, ``win_valid[0]`` into
   ``u_window.in_valid[0]``.
+
+Causes traced on block-route-17's databases
+-------------------------------------------
+
+Three analyses on block-route-17's databases (s2 clone, openroad sessions of 1 to 2 threads,
+scripts outside the flow), each with a fix in the flow of block-route-18:
+
+- Global routes against extraction. The five worst paths at SS, reported on the global
+  routes' estimate (``5_1_grt.odb``, ``estimate_parasitics -global_routing``) and on the
+  extraction of the router's output, lost 66 to 167 ps (``open_xing[4]`` into
+  ``bad_rows[2]``: +92.7 to -74.9 ps; ``queue_valid[1]`` into its tail gate +75.6 to -71.5;
+  ``status_xing[0]`` into ``window_xing[3]`` +40.7 to -68.3; ``read_back`` of set 1 into its
+  word gate -1.5 to -67.6; ``queue_data[16]`` into its head register +103.4 to -41.3). On
+  44 long nets the routed wire length was 0.97 times the global route's (median 0.98), so
+  nothing detoured; their capacitance was 1.23 times the estimate in sum. The worst net of
+  the first path (``net34476``, 170 um, on M7 among neighbours) had 45.4 fF extracted against
+  24.9 fF estimated, 0.27 against 0.15 fF/um. A fit of the extraction by layer
+  (``flow/rc_fit.py``, 7,819 sampled signal nets and all 1,129 clock nets; median
+  capacitance error 11.8% and 10.5%) gives M2 to M7 0.172 to 0.202 fF/um, against the
+  platform's 0.147 to 0.189 (M7: 0.195 against 0.147, M5: 0.202 against 0.172), and less
+  resistance on M2 and M3 (30 and 31 ohm/um against 46 and 36). Fix: ``flow/top_rc.tcl``
+  takes the fit for the placement estimate and the global routes' layers, and the tree
+  stage's setup repair has a margin of 20 ps (``SETUP_SLACK_MARGIN``) for the spread among
+  neighbours that no average holds.
+- The SRAMs' clock pins. All four SRAMs hang alone on leaf twins of the tree, which the leaf
+  split placed at the centre of its sinks taken by instance origin: for an SRAM that is its
+  lower left corner, 84 um south of its clock pin on the west edge. The SRAMs' pins came 8 to
+  40 ps after the latest register behind 18 fF of leaf wire and a 100 um input net (slew 129
+  ps). Fix: the leaf groups take pin positions (``flow/top_post_cts.tcl``).
+- The spread of the block's registers. Per region slice, the routed arrivals were 22.2 ps
+  earlier than the tree stage's estimate on average (standard deviation 7.0 ps over 92
+  slices), so the routing did not make the spread. The tree stage's own estimate already
+  spread the slice means from 492.1 to 597.8 ps, where the retap's last round expected
+  503.8 to 540.4 ps: the retap had put 23 of region 0's region buffers on its fourth chain
+  stage, one BUFx12f whose net then reached them with 173 to 221 ps of slew and 45 to 68
+  ps of wire, and those slices came 60 ps later than expected. Fix: a chain stage takes at
+  most four region buffers, its next stage counted, and further ones get twins of the
+  stage's buffer at its place (``flow/top_clock_trunk.tcl``, ``SAALE_CLOCK_TAP_LOADS``).
+
+block-route-18's tree
+~~~~~~~~~~~~~~~~~~~~~
+
+The block from synthesis on the same RTL with the fixes above, in a clone with the release's
+routed tile (s3), 6 threads through global route. On the tree step's estimate before its
+repair (``4_1_tree.odb``, every register's clock arrival at SS as the retap reads it):
+
+- With the stage twins alone (a first tree, not kept): registers 488.1 to 640.2 ps. Region
+  0 took 6 twins, region 7 4, region 3 3. The south strip's gated queue registers came 40 to
+  70 ps after the ungated registers of their slices (``clock_region_7_east_12``: 583.0 to
+  640.2 ps against 545.1 to 546.2), since the gates had been moved before the retaps moved
+  their slices. Fix: the gates are moved again on the final taps (``flow/top_post_cts.tcl``,
+  32 of 608 moved in its second pass).
+- With that (block-route-18's tree): registers 488.1 to 599.7 ps, 504.2 to 589.9 ps between
+  the first and the 99th percentile, mean 542.2 ps. The earliest slices are region 0's east
+  ones (488.9 to 516.7 ps, target 524.5), where one chain stage is 25 to 53 ps after the one
+  before it; the latest are gated queue registers of the south strip (576.0 to 587.9 ps).
+- block-clock-31, trim buffers (not kept): up to two BUFx2 in series between a tap and its
+  region buffer, chosen with the stage (348 retap lines, measured 29.3 ps each). Registers
+  491.2 to 603.4 ps, 508.9 to 597.2 ps between the first and the 99th percentile: no gain,
+  since the spread is now set inside the slices, where the south strip's one slice of 498
+  gated registers (``clock_region_7_west_0``) runs from 509.4 to 600.6 ps.
