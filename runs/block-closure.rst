@@ -464,3 +464,18 @@ repair (``4_1_tree.odb``, every register's clock arrival at SS as the retap read
   491.2 to 603.4 ps, 508.9 to 597.2 ps between the first and the 99th percentile: no gain,
   since the spread is now set inside the slices, where the south strip's one slice of 498
   gated registers (``clock_region_7_west_0``) runs from 509.4 to 600.6 ps.
+
+Pin bands
+~~~~~~~~~
+
+Each tile has its window, close and template control pins on every M4 track of its east
+edge from 8 to 20 um above its origin (about 115 pins in 12 um; ``flow/saale_tile_pins.tcl``),
+and the window's tile registers stand beside them. The router's hotspot of block-route-16
+and block-route-17 lies beside tile 4's band; on block-route-18's placement the same 12 x 24
+um box holds 95 cells of fetch set 1 and the 70 window registers (40% of its area, 46% on
+block-route-17 after the tree). A partial blockage (``create_blockage -max_density``) beside
+every tile's band now limits the global placer there to 35% and is taken out after global
+placement, before legalisation (``flow/top_macros.tcl``, ``flow/top_fanout_buffers.tcl``).
+Trial on block-route-17's placement input (global placement alone, 2 threads, without the
+flow's held registers): 503 cells on 78.0 um2 of the 11.4 x 14 um box beside tile 4 without
+the blockage, 169 cells on 29.1 um2 with a limit of 0.3, so the global placer honours it.

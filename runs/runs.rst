@@ -193,6 +193,9 @@ block-route-17     block   8e6767a  threshold  +11.0         0            -0.1  
                                     sign-off
 block-clock-29     block   fc625a1  tree       +1.5          0            -0.4   --         --     61,119  53.9%
 block-clock-30     block   e07c72a  tree       +0.2          0            -0.4   --         --     61,873  53.9%
+block-route-18     block   53d83c4  tree       +21.8         0            -9.1   --         --     59,688  53.8%
+block-route-18     block   53d83c4  global     -3.0          -0.003       -4.8   0          --     61,007  54.0%
+                                    route
 =================  ======  =======  =========  ============  ===========  =====  =========  =====  ======  =============
 
 "reg" is register to register. "all" adds the scan paths, which the flow's own mode times
