@@ -479,3 +479,24 @@ placement, before legalisation (``flow/top_macros.tcl``, ``flow/top_fanout_buffe
 Trial on block-route-17's placement input (global placement alone, 2 threads, without the
 flow's held registers): 503 cells on 78.0 um2 of the 11.4 x 14 um box beside tile 4 without
 the blockage, 169 cells on 29.1 um2 with a limit of 0.3, so the global placer honours it.
+
+block-route-19
+~~~~~~~~~~~~~~
+
+block-route-18's flow with the pin bands (a2d684a), from synthesis in a clone of its own (s4)
+with the release's routed tile, 4 threads to placement and 8 to global route. In the box
+beside tile 4 that held 95 cells of fetch set 1 on block-route-18's placement, 24 stand now
+(71.2 um2 of 288, 25%), beside the 70 window registers.
+
+Tree (the flow's report on the tree stage's database): setup +20.2 ps at SS, register setup
++39.2 ps, hold +8.7 ps at FF, 7,234 hold buffers; SRAM clock pins 547.0 to 563.2 ps among
+registers at 487.1 to 607.0 ps (the report's own arrival figure), where block-route-17's SRAMs
+came after every register.
+
+Global route (signal pass in 3 extra iterations, about 30 minutes in all): no overflow on any
+layer (M3 32.8%, M7 22.2% of the resources used); after the slew repair (1,501 cells new or
+resized at a 30% margin, against 553 on block-route-17's estimate) setup -18.0 ps at SS on 7
+endpoints, the worst from fetch set 1's record stores (``g_store[2].u_store.read_bank[0]``
+into its ``request``, depth 15), and the queue gates' enables (-12.5 ps); hold -10.6 ps at FF
+on one. These figures are on the fitted wires, against which block-route-17's -1.5 ps stood
+on the platform's. Detailed routing was started on it (12 threads).

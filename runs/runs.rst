@@ -196,6 +196,9 @@ block-clock-30     block   e07c72a  tree       +0.2          0            -0.4  
 block-route-18     block   53d83c4  tree       +21.8         0            -9.1   --         --     59,688  53.8%
 block-route-18     block   53d83c4  global     -3.0          -0.003       -4.8   0          --     61,007  54.0%
                                     route
+block-route-19     block   a2d684a  tree       +20.2         0            +8.7   --         --     59,582  53.8%
+block-route-19     block   a2d684a  global     -18.0         -0.044       -10.6  0          --     60,940  54.0%
+                                    route
 =================  ======  =======  =========  ============  ===========  =====  =========  =====  ======  =============
 
 "reg" is register to register. "all" adds the scan paths, which the flow's own mode times
