@@ -388,6 +388,9 @@ block-route-16's detailed routing and finish. On commit 5f2141a (the selection's
 checks (the block's bench 16 of 16, coverage and mutants), both early runs and the floorplan
 check of both levels passed. On commit f73bf84 (the routed ECO in the chain and the threshold ECO's own
 extraction): 27 minutes 33 s, exit 0, beside block-route-17's sign-off; the same steps passed.
+On commit d17f6b4 (the fitted wires, the stage twins, the gates moved again and the pin
+bands): 23 minutes 10 s, exit 0, beside block-route-19's global route and the end of its
+placement.
 
 The tile-route runs are described in ``tile-route.rst``, with the tree, global-route and
 sign-off figures of each.
