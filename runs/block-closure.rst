@@ -500,3 +500,12 @@ endpoints, the worst from fetch set 1's record stores (``g_store[2].u_store.read
 into its ``request``, depth 15), and the queue gates' enables (-12.5 ps); hold -10.6 ps at FF
 on one. These figures are on the fitted wires, against which block-route-17's -1.5 ps stood
 on the platform's. Detailed routing was started on it (12 threads).
+
+block-clock-32, eight gates a net (not kept): on block-route-19's placement (3 threads, beside
+its detailed routing), the subtree moves may put up to eight gates on one tree net instead of
+four. The latest register of block-route-19's tree, a south-strip queue register at 607.0 ps,
+hangs on a clone of its queue's tail gate that stands at the fourth level of its slice's tree
+(its input at 601.7 ps, late arrival) while the slice's first level reaches 496.0 ps 11 um
+away. With eight gates a net: registers 487.1 to 611.0 ps, 502.2 to 603.3 ps between the first
+and the 99th percentile (block-route-19: 487.1 to 607.0, 499.2 to 590.2): the nets that took
+more gates came later themselves.
