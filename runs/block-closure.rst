@@ -509,3 +509,19 @@ hangs on a clone of its queue's tail gate that stands at the fourth level of its
 away. With eight gates a net: registers 487.1 to 611.0 ps, 502.2 to 603.3 ps between the first
 and the 99th percentile (block-route-19: 487.1 to 607.0, 499.2 to 590.2): the nets that took
 more gates came later themselves.
+
+block-route-19's detailed routing (12 threads) was stopped in its eighth iteration:
+
+  iteration   0       1       2       3       4      5      6      7
+  violations  42,203  21,088  18,244  10,755  9,598  9,051  8,507  8,217
+
+where block-route-17 had 30,713, 10,237, 9,768, 2,239, 1,329, 973, 866 and 760. The
+router's report after its fifth iteration (9,051 violations: 3,691 shorts, 2,970 end-of-line
+keep-outs, 946 metal spacings; M3 3,721, M5 2,036, M4 1,396) puts 8,311 of them in the 10 um
+column at x = 90 to 100 um and 739 at x = 80 to 90 um, nearly all between y = 200 and 350 um:
+beside tiles 4 and 5 (y = 230 to 290 um, 6,847), along tile 5's template data pins and tile
+4's bands, not at the box that the pin band cleared. The cells there cover 16% to 40% of the
+strip's first 11 um on the global routes' database, about as on block-route-18 (same flow
+without the pin bands), so the crowding is in the wires. Which change caused it is decided by
+block-route-18's routing (below), which has the fitted wires and the tree changes but no pin
+bands.

@@ -49,6 +49,22 @@ them) and the record. The flat clock check fails (insertion 615.1 ps at an SRAM 
 release: it ran stage by stage in a clone, not as one `make signoff`. Its routed layout:
 `runs/saale_tcl_routed_r17.png`, drawn by `flow/picture.py` as `make top-straps` draws it.
 
+block-route-17's databases were then read for the causes of its misses (`runs/block-closure.rst`,
+section Causes traced on block-route-17's databases), and the flow changed at each: the wire
+figures of the placement and global-route estimates are fitted to the kit's extraction of its
+routed wires (`flow/rc_fit.py`; the routed paths had lost 66 to 167 ps against the platform's
+figures at the same wire lengths), the tree stage repairs setup with a 20 ps margin, the SRAMs'
+leaf buffers stand at their clock pins and not at the macros' origins, a delay-chain stage
+drives at most four region buffers (23 on one stage had made a region 60 ps late), the clock
+gates are moved again on the final taps, the threshold ECO repairs hold to 10 ps, and partial
+blockages keep the global placer out of the tiles' control pin bands. block-route-18 (without
+the pin bands) and block-route-19 (with them) were built from synthesis on this flow: their
+trees put the SRAM pins among the registers, and their global routes stood at -3.0 and -18.0
+ps at SS on the fitted wires with no overflow, but their detailed routing converged far worse
+than block-route-17's (about 43,000 violations after the first iteration against 30,713;
+block-route-19 stood at 8,217 after its eighth and was stopped). Neither is signed off; see
+What is open.
+
 **RTL freeze** is declared at commit df1bb00. Since then the window buffer's holding register
 changed the tile (67b44db, for a read-during-write that the kit does not state, bench-18 and
 -19), and the register bridge keeps its ready low while it finishes a request that an AXI reset
@@ -109,15 +125,32 @@ The block, from block-route-17 unless noted (`runs/block-closure.rst`):
   in, and its router stopped after one.
 - Hold at FF: -0.14 ps at `win_valid[0]` into its input register, where the flow's report had
   +5.1 ps.
-- Flat clock: insertion 615.1 ps at an SRAM's clock pin, which hangs on a register's leaf
-  net, and skew 143.0 ps from the window's tile registers beside tile 7 (472.1 ps), whose
-  slice the retap set one stage early on the placement estimate. Without the SRAMs the
-  block's registers span 472.1 to 577.8 ps. Release-1: 607.2 ps and 90.7 ps.
+- Flat clock: insertion 615.1 ps at an SRAM's clock pin and skew 143.0 ps from the window's
+  tile registers beside tile 7 (472.1 ps). The SRAM's leaf twin stood at the macro's origin,
+  84 um from its clock pin; it now stands at the pin (on block-route-19's tree the SRAM pins
+  came at 547.0 to 563.2 ps, among the registers). Without the SRAMs the block's registers
+  span 472.1 to 577.8 ps, over 100 ps; see Clock spread. Release-1: 607.2 ps and 90.7 ps.
 - Flat timing: setup -8.8 ps at SS from the window's `tile_close[0]` into tile 7, with 81 ps
   of clock skew against it, and hold -3.5 ps at FF at `win_valid[0]` (release-1 passed).
-- Timing after routing: every kind of long path lost 60 to 75 ps between the global route's
-  estimate and the extraction (-1.5 ps at global route, -74.9 ps routed); the threshold ECO
-  took it back to +5.1 ps. The cause of the loss was not traced.
+- Timing after routing: block-route-17's long paths lost 66 to 167 ps between the global
+  routes' estimate and the extraction (-1.5 ps at global route, -74.9 ps routed; the threshold
+  ECO took it back to +5.1 ps). Traced: the same wire lengths, but 1.23 times the estimated
+  capacitance on long nets, up to 0.27 fF/um on M7 among neighbours against the platform's
+  0.15. The estimates now use a fit of the extraction; no routed block has yet shown the gap
+  that is left.
+- Routability on the changed flow: block-route-18 and block-route-19 started detailed routing
+  with about 43,000 violations against block-route-17's 30,713, and block-route-19's leftovers
+  gathered beside tiles 4 and 5 (x = 80 to 100 um, y = 200 to 350 um). Since both have the
+  fitted wires, the tree margin and the tree changes and only block-route-19 the pin bands,
+  the pin bands are not the first cause; the global routes' slew repair made 1,465 and 1,501
+  cells against 553 on the fitted figures, with about 100 more long-wire repeaters in that
+  strip. Not yet decided.
+- Clock spread: on block-route-19's tree the block's registers span 487.1 to 607.0 ps (499.2
+  to 590.2 ps between the first and the 99th percentile): the earliest are region 0's east
+  slices, where one delay-chain stage is 25 to 53 ps after the one before it, the latest the
+  south strip's gated queue registers, whose gate clones hang deep in their slices' trees.
+  Trim buffers at the region buffers (block-clock-31) and eight gates a net (block-clock-32)
+  did not narrow it.
 - The record of the block's figures (`runs/signoff.csv`) waits for a layout that passes.
 - The routed trunk trial (`make top-trunk-trial`) stops in the detailed router with a
   segmentation fault; the routed block gives the trunk's arrival instead.
