@@ -90,10 +90,6 @@ export PDN_TCL = $(PROJECT_ROOT)/flow/top_pdn.tcl
 # to 50%. At 0.45 the strip stayed at 50% and the window checks spread out
 # (open_xing to bad_rows -100 ps, block-place-5).
 export PLACE_DENSITY = 0.5
-# Beside each tile's control pin band (flow/top_macros.tcl): width (um) and
-# the global placer's density there.
-export SAALE_PIN_BAND_WIDTH ?= 11
-export SAALE_PIN_BAND_DENSITY ?= 0.35
 
 # Routability-driven inflation diverged on this netlist (penalty growing without
 # end after 4,000 iterations), so the top places for wire length and timing.

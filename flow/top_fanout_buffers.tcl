@@ -1,20 +1,5 @@
 source [file dirname [info script]]/collect_release.tcl
 
-# PIN BANDS
-# The partial blockages beside the tiles' pin bands (flow/top_macros.tcl)
-# steer the global placer only.
-set bands 0
-foreach blockage [[ord::get_db_block] getBlockages] {
-  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
-    odb::dbBlockage_destroy $blockage
-    incr bands
-  }
-}
-if {$bands != 8} {
-  utl::error FLW 9393 "$bands pin band blockages found after global placement, not 8."
-}
-utl::report "Pin bands: $bands partial blockages taken out"
-
 # FAN-OUT BUFFERS
 # Each template wire of a set runs from its output register to the same pin
 # of four tiles, and all tile pins stand on the tiles' east edge. The router

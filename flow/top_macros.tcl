@@ -81,21 +81,3 @@ foreach inst [get_cells -hierarchical -filter "ref_name == fakeram7_256x256" *] 
 if {$placed != 4} {
   utl::error FLW 9314 "$placed template SRAMs found, not 4."
 }
-
-# PIN BANDS
-# Each tile has its window, close and template control pins on every M4
-# track of its east edge from 8 to 20 um above its origin (about 115 pins in
-# 12 um), and the window's tile registers stand beside them. On
-# block-route-16 and block-route-17 the detailed router left 45 of its 59
-# violations in the 10 um beside tile 4's band, where the global placer had
-# also put 99 cells of fetch set 1 (cells on 46% of the area, M2 to M4
-# spacing and shorts). A partial blockage beside every tile's band holds the
-# global placer to SAALE_PIN_BAND_DENSITY there; it is taken out again after
-# global placement (flow/top_fanout_buffers.tcl), before legalisation.
-set tile_east [expr {$core_left + double([$tile_master getWidth]) / $dbu}]
-dict for {index y} $tile_y {
-  create_blockage -region [list $tile_east [expr {$y + 7.5}] [expr {$tile_east + $::env(SAALE_PIN_BAND_WIDTH)}] [expr {$y + 20.5}]] \
-    -max_density $::env(SAALE_PIN_BAND_DENSITY)
-}
-utl::report [format "Pin bands: %d partial blockages of %.1f um beside the tiles at density %s" \
-  [dict size $tile_y] $::env(SAALE_PIN_BAND_WIDTH) $::env(SAALE_PIN_BAND_DENSITY)]
