@@ -525,3 +525,30 @@ strip's first 11 um on the global routes' database, about as on block-route-18 (
 without the pin bands), so the crowding is in the wires. Which change caused it is decided by
 block-route-18's routing (below), which has the fitted wires and the tree changes but no pin
 bands.
+
+block-route-18's detailed routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Started on block-route-18's global routes after block-route-19's was stopped (s3 clone, 12
+threads; the routed ECO is left out of this chain, since on block-route-17 it stood at 66
+violations after four iterations and then ran one thread for over ten minutes):
+
+  iteration   0       1       2       3      4      5      6
+  violations  43,336  19,462  17,349  8,139  6,654  5,649  5,209
+
+Its report after the fifth iteration (5,649: 2,065 shorts, 2,027 end-of-line keep-outs; M3
+2,575, M5 1,077, M4 870) puts 5,077 of them at x = 90 to 100 um, y = 200 to 350 um, beside
+tiles 4 and 5 again, and names the template data of fetch set 1 (``g_set[1].u_fetch.tpl_data``)
+in 1,355 of them, the window's tile data in 254 and the rows in 220. So block-route-19's
+leftovers were not made by the pin bands, which only made them worse (8,507 against 5,209
+after the seventh iteration); the pin bands were taken out of the flow again (8462859).
+
+What made both worse than block-route-17 (30,713 after the first iteration, 866 after the
+seventh) is not decided. Read so far, on the global routes' databases: the layers' use over the
+die is the same within a point (M3 32.9% against 33.5%); in the strip x = 85 to 100 um, y =
+200 to 350 um the guides have 8% more M3 and 10% less M7 than block-route-17's; the template
+data registers of set 1 and the fan-out buffers stand in the same columns; the slew repair on
+the global routes made 1,465 cells new or resized against 553, with about 100 more long-wire
+repeaters in that strip. Every change of fb58334 to 53d83c4 is common to both runs: the fitted
+wires (which also enter the global router's resistance-aware layer choice), the tree stage's
+20 ps setup margin, the SRAM leaf positions and the clock taps.

@@ -56,14 +56,15 @@ routed wires (`flow/rc_fit.py`; the routed paths had lost 66 to 167 ps against t
 figures at the same wire lengths), the tree stage repairs setup with a 20 ps margin, the SRAMs'
 leaf buffers stand at their clock pins and not at the macros' origins, a delay-chain stage
 drives at most four region buffers (23 on one stage had made a region 60 ps late), the clock
-gates are moved again on the final taps, the threshold ECO repairs hold to 10 ps, and partial
-blockages keep the global placer out of the tiles' control pin bands. block-route-18 (without
-the pin bands) and block-route-19 (with them) were built from synthesis on this flow: their
-trees put the SRAM pins among the registers, and their global routes stood at -3.0 and -18.0
-ps at SS on the fitted wires with no overflow, but their detailed routing converged far worse
-than block-route-17's (about 43,000 violations after the first iteration against 30,713;
-block-route-19 stood at 8,217 after its eighth and was stopped). Neither is signed off; see
-What is open.
+gates are moved again on the final taps, and the threshold ECO repairs hold to 10 ps
+(commits fb58334 to 53d83c4). block-route-18 was built from synthesis on this flow, and
+block-route-19 with partial blockages beside the tiles' control pin bands as well: their trees
+put the SRAM pins among the registers, and their global routes stood at -3.0 and -18.0 ps at
+SS on the fitted wires with no overflow, but their detailed routing converged far worse than
+block-route-17's (about 43,000 violations after the first iteration against 30,713, and 5,209
+and 8,507 after the seventh against 866), beside tiles 4 and 5 on the template data of fetch
+set 1. The pin bands made it worse and are out of the flow again; the cause common to both is
+not decided. Neither block is signed off; see What is open.
 
 **RTL freeze** is declared at commit df1bb00. Since then the window buffer's holding register
 changed the tile (67b44db, for a read-during-write that the kit does not state, bench-18 and
@@ -139,12 +140,13 @@ The block, from block-route-17 unless noted (`runs/block-closure.rst`):
   0.15. The estimates now use a fit of the extraction; no routed block has yet shown the gap
   that is left.
 - Routability on the changed flow: block-route-18 and block-route-19 started detailed routing
-  with about 43,000 violations against block-route-17's 30,713, and block-route-19's leftovers
-  gathered beside tiles 4 and 5 (x = 80 to 100 um, y = 200 to 350 um). Since both have the
-  fitted wires, the tree margin and the tree changes and only block-route-19 the pin bands,
-  the pin bands are not the first cause; the global routes' slew repair made 1,465 and 1,501
-  cells against 553 on the fitted figures, with about 100 more long-wire repeaters in that
-  strip. Not yet decided.
+  with about 43,000 violations against block-route-17's 30,713, and their leftovers gathered
+  beside tiles 4 and 5 (x = 90 to 100 um, y = 200 to 350 um), most on the template data of
+  fetch set 1. Both have the fitted wires (also read by the global router's resistance-aware
+  layer choice), the tree margin and the tree changes; the global routes' slew repair made
+  1,465 and 1,501 cells against 553, with about 100 more long-wire repeaters in that strip,
+  and the guides there have 8% more M3. The cause is not decided, so the flow may route worse
+  than block-route-17's.
 - Clock spread: on block-route-19's tree the block's registers span 487.1 to 607.0 ps (499.2
   to 590.2 ps between the first and the 99th percentile): the earliest are region 0's east
   slices, where one delay-chain stage is 25 to 53 ps after the one before it, the latest the
