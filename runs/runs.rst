@@ -391,6 +391,8 @@ extraction): 27 minutes 33 s, exit 0, beside block-route-17's sign-off; the same
 On commit d17f6b4 (the fitted wires, the stage twins, the gates moved again and the pin
 bands): 23 minutes 10 s, exit 0, beside block-route-19's global route and the end of its
 placement.
+On commit 70e03a1 (the pin bands out again): 24 minutes 51 s, exit 0, beside
+block-route-18's detailed routing.
 
 The tile-route runs are described in ``tile-route.rst``, with the tree, global-route and
 sign-off figures of each.
