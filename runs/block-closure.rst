@@ -533,12 +533,12 @@ Started on block-route-18's global routes after block-route-19's was stopped (s3
 threads; the routed ECO is left out of this chain, since on block-route-17 it stood at 66
 violations after four iterations and then ran one thread for over ten minutes):
 
-  iteration   0       1       2       3      4      5      6      7      8      9      10
-  violations  43,336  19,462  17,349  8,139  6,654  5,649  5,209  4,764  4,483  4,113  3,051
+  iteration   0       1       2       3      4      5      6      7      8      9      10     11     12
+  violations  43,336  19,462  17,349  8,139  6,654  5,649  5,209  4,764  4,483  4,113  3,051  2,220  1,756
 
-(block-route-17: 187 after its eleventh iteration). Its eleventh iteration took about 20
-minutes; the router was still running at the end of this record, so it has no final count,
-routed timing or sign-off here.
+(block-route-17: 187 after its eleventh iteration, 62 after its thirteenth). Its later
+iterations took 10 to 20 minutes each; the router was still running at the end of this record,
+so it has no final count, routed timing or sign-off here.
 
 Its report after the fifth iteration (5,649: 2,065 shorts, 2,027 end-of-line keep-outs; M3
 2,575, M5 1,077, M4 870) puts 5,077 of them at x = 90 to 100 um, y = 200 to 350 um, beside

@@ -145,8 +145,8 @@ The block, from block-route-17 unless noted (`runs/block-closure.rst`):
   fetch set 1. Both have the fitted wires (also read by the global router's resistance-aware
   layer choice), the tree margin and the tree changes; the global routes' slew repair made
   1,465 and 1,501 cells against 553, with about 100 more long-wire repeaters in that strip,
-  and the guides there have 8% more M3. block-route-18's router stood at 3,051 violations
-  after eleven iterations (block-route-17: 187) and was still running at the end of the
+  and the guides there have 8% more M3. block-route-18's router stood at 1,756 violations
+  after thirteen iterations (block-route-17: 62) and was still running at the end of the
   session's record. The cause is not decided, so the flow may route worse than
   block-route-17's.
 - Clock spread: on block-route-19's tree the block's registers span 487.1 to 607.0 ps (499.2
