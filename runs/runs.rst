@@ -392,7 +392,7 @@ On commit d17f6b4 (the fitted wires, the stage twins, the gates moved again and 
 bands): 23 minutes 10 s, exit 0, beside block-route-19's global route and the end of its
 placement.
 On commit 70e03a1 (the pin bands out again): 24 minutes 51 s, exit 0, beside
-block-route-18's detailed routing; on b228de6 (records only since): about 26 minutes, exit 0,
+block-route-18's detailed routing; on b228de6 (records only since): 24 minutes 13 s, exit 0,
 beside the same routing.
 
 The tile-route runs are described in ``tile-route.rst``, with the tree, global-route and
