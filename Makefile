@@ -207,6 +207,14 @@ top-cts: top-place
 # TOP_WINDOW_HOLD=1 and DETAILED_ROUTE_END_ITERATION=12, and the global route
 # done again after the repair: 120 router violations were left.
 TOP_REPAIR_ROUNDS ?= 0
+# The slew repair at global route (SAALE_GRT_SLEW_MARGIN) routes the nets it
+# changes incrementally as well. The detailed router's first iteration
+# followed the number of cells it changed: 30,713 violations after 553
+# (block-route-17) and 43,336 after 1,465 (block-route-18), where release-1,
+# without that repair, ended with 7. So the block's global route is done
+# again on the repaired placement whenever a repair ran (SAALE_GRT_SLEW_MARGIN=0
+# on make's command line leaves the slew repair out).
+TOP_GRT_AGAIN = $(if $(filter 0,$(TOP_REPAIR_ROUNDS)),$(if $(filter 0,$(SAALE_GRT_SLEW_MARGIN)),0,1),1)
 # The clock-first passes and the last stage for unrouted nets, from database
 # $(1) with SDC $(2) to database $(3). With repair rounds they run again on the
 # repaired placement, since the detailed router could not meet the
@@ -225,10 +233,10 @@ top-grt: top-cts
 	  $(call top_grt_passes,4_cts,4_cts.sdc,5_1_grt_unrepaired); }
 	[ $(TOP_RESULTS)/5_1_grt.odb -nt $(TOP_RESULTS)/5_1_grt_unrepaired.odb ] || { \
 	  $(TOP) DONT_USE_CELLS="$(DONT_USE)" $(TOP_REPAIR_ENV) SAALE_REPAIR_GRT_ITERATIONS=5 SAALE_REPAIR_ROUNDS=$(TOP_REPAIR_ROUNDS) \
-	    SAALE_REPAIR_TO=$(if $(filter 0,$(TOP_REPAIR_ROUNDS)),5_1_grt,5_1_grt_repaired) \
+	    SAALE_REPAIR_TO=$(if $(filter 1,$(TOP_GRT_AGAIN)),5_1_grt_repaired,5_1_grt) \
 	    RUN_SCRIPT=$(CURDIR)/flow/top_grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair run && \
 	  grep -q "^global route done" $(TOP_LOGS)/5_1_grt_repair.log && \
-	  if [ "$(TOP_REPAIR_ROUNDS)" != 0 ]; then $(call top_grt_passes,5_1_grt_repaired,5_1_grt.sdc,5_1_grt); fi; }
+	  if [ "$(TOP_GRT_AGAIN)" = 1 ]; then $(call top_grt_passes,5_1_grt_repaired,5_1_grt.sdc,5_1_grt); fi; }
 	$(call top_report,5_1_grt,report_grt)
 
 # The trunk alone, detailed-routed on its global routes, with its arrival at

@@ -191,8 +191,14 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/top_grt_layers.tcl
 # from its extracted parasitics.
 export SKIP_INCREMENTAL_REPAIR = 1
 # Slew alone is repaired on the global routes, with this margin in percent
-# (flow/top_grt_repair.tcl); 0 leaves it out.
-export SAALE_GRT_SLEW_MARGIN ?= 30
+# (flow/top_grt_repair.tcl); 0 leaves it out. At 30 on the platform's wire
+# figures it repaired 553 cells on block-route-17; on the fitted figures,
+# whose capacitance is about 1.23 times the platform's on long nets (flow/
+# top_rc.tcl), 30 repaired 1,465 cells on block-route-18, most of them nets
+# that routed within the limit before. 10 on the fitted figures asks about
+# what 30 asked on the platform's. The block's global route is done again
+# after this repair (Makefile, TOP_GRT_AGAIN).
+export SAALE_GRT_SLEW_MARGIN ?= 10
 
 # DETAILED ROUTE
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/top_pin_edge.tcl
