@@ -43,6 +43,16 @@ proc path_cells {path_end} {
   return $cells
 }
 
+# CLOCK
+# Clock buffers and gates whose registers all lie outside the flat clock
+# window move one threshold step (flow/top_clock_swap.tcl), before the data
+# paths are swapped, since they move both setup and hold.
+source $::env(PROJECT_ROOT)/flow/top_clock_swap.tcl
+if {$::env(SAALE_ECO_CLOCK)} {
+  clock_swap::run
+  report_slack "after clock swaps"
+}
+
 # SETUP
 # Cells on the paths within the margin of a setup miss at SS move to the next
 # faster threshold (R to L, L to SL). Registers and clock cells keep theirs.
