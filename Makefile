@@ -259,19 +259,29 @@ top-route: top-grt
 # block repairs what routing left (flow/top_route_eco.tcl, log
 # 5_4_route_eco): the signal nets that the router's violation report names
 # lose their wires and are routed again on the rest of the wiring. With
-# SAALE_ECO_SLEW=1 the wires are also extracted and slew and capacitance
-# repaired, but its router pass stopped on block-route-17 after the
-# extraction, so it is off. With no router violation the database stays as
-# it is. release-1 kept 7 router violations, block-route-16 6 and
-# block-route-17 59; the stage has not yet finished on a block.
+# TOP_ECO_SLEW=1 the wires are also extracted, in a session of their own
+# (flow/extract_spef.tcl), and slew and capacitance repaired on them. With an
+# extraction in the ECO's own session its router stopped on block-route-17,
+# since an extraction changes the wires of its session. With no router
+# violation and no electrical miss the database stays as it is. release-1
+# kept 7 router violations, block-route-16 6, block-route-17 59 and
+# block-route-20 none.
 TOP_REPORTS = build/saale_tcl/reports/asap7/saale_tcl/base
+TOP_ECO_SLEW ?= 1
 
 .PHONY: top-route-eco
 top-route-eco: top-route
 	test -f $(TOP_REPORTS)/5_route_drc.rpt || { echo "no router report"; exit 1; }
 	[ $(TOP_LOGS)/5_4_route_eco.log -nt $(TOP_REPORTS)/5_route_drc.rpt ] && grep -q "^Routed ECO done" $(TOP_LOGS)/5_4_route_eco.log || { \
 	  cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_in.odb && cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/5_route_in.sdc && \
+	  rm -f $(TOP_RESULTS)/5_route_in.spef && \
+	  if [ "$(TOP_ECO_SLEW)" = 1 ]; then \
+	    $(TOP) DONT_USE_CELLS="$(DONT_USE)" SAALE_EXTRACT_ODB=5_route_in.odb SAALE_EXTRACT_SDC=5_route_in.sdc \
+	      SAALE_EXTRACT_SPEF=$(CURDIR)/$(TOP_RESULTS)/5_route_in.spef \
+	      RUN_SCRIPT=$(CURDIR)/flow/extract_spef.tcl RUN_LOG_NAME_STEM=5_4_route_eco_extract run && \
+	    grep -q "^extraction done" $(TOP_LOGS)/5_4_route_eco_extract.log; fi && \
 	  $(TOP) DONT_USE_CELLS="$(DONT_USE)" SAALE_DRC_REPORT=$(CURDIR)/$(TOP_REPORTS)/5_route_drc.rpt \
+	    SAALE_ECO_SLEW=$(TOP_ECO_SLEW) SAALE_ECO_SPEF=$(CURDIR)/$(TOP_RESULTS)/5_route_in.spef \
 	    RUN_SCRIPT=$(CURDIR)/flow/top_route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco run && \
 	  grep -q "^Routed ECO done" $(TOP_LOGS)/5_4_route_eco.log; }
 

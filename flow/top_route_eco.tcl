@@ -10,8 +10,9 @@
 #   wires came out slower than the global
 #   route's estimate, and block-route-16 kept 38 pins over the slew limit at
 #   SS (up to 425.9 ps against 320) after a repair at global route with a
-#   margin of 30%. The wires are extracted in this session as the finish
-#   stage extracts them, and repair_design works on those parasitics; new and
+#   margin of 30%. The wires are extracted in a session of their own as the
+#   finish stage extracts them, and the misses are read on those parasitics;
+#   repair_design then works on estimates (see REPAIR below); new and
 #   resized cells are legalised with every other cell locked, and each net
 #   that reaches a new, resized or moved cell loses its wires.
 # The router then routes the nets without wires again on the rest of the
@@ -56,25 +57,26 @@ if {$violations > 0 && [dict size $drc_nets] == 0} {
 # a router run after one counted 243,295 violations a fifth of the way into
 # its first iteration, where the router without one had counted none at that
 # point on block-route-16's database, and a database written after one had
-# 53,917 routing violations at sign-off (flow/extract_spef.tcl). Without the
-# repair the session does not extract; with it, the repair would have to take
-# its parasitics from an extraction of its own session, which is not yet
-# written.
+# 53,917 routing violations at sign-off (flow/extract_spef.tcl).
 proc electrical_misses {} {
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators
   set text [sta::redirect_string_end]
   return [regexp -all {\(VIOLATED\)} $text]
 }
+# The parasitics therefore come from an extraction of the router's database in
+# a session of its own (flow/extract_spef.tcl, SAALE_ECO_SPEF), read here for
+# every corner as the sign-off reads them.
 set misses 0
 if {$::env(SAALE_ECO_SLEW)} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/5_4_route_eco.spef
-  write_spef $spef
+  set spef $::env(SAALE_ECO_SPEF)
+  if {![file readable $spef]} {
+    utl::error FLW 9354 "Routed ECO: no parasitics at $spef."
+  }
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
+  set_propagated_clock [all_clocks]
   report_slack "routed, extracted"
   set misses [electrical_misses]
 }
