@@ -183,22 +183,28 @@ for {set attempt 1} {1} {incr attempt} {
   if {!$failed} {
     break
   }
-  if {$attempt == 4 || ![regexp {Pin (\S+)/([^/\s]+) does not have access point} $log -> inst_name pin_name]} {
+  # Every pin that the router names loses its net's wire: block-route-20's
+  # router named two in its first attempt, and one a time took an attempt
+  # (about ten minutes) each.
+  set pins [regexp -all -inline {Pin (\S+)/([^/\s]+) does not have access point} $log]
+  if {$attempt == 6 || ![llength $pins]} {
     error $message
   }
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    regsub -all {\\} $inst_name {} plain
-    set inst [$block findInst $plain]
+  foreach {- inst_name pin_name} $pins {
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      regsub -all {\\} $inst_name {} plain
+      set inst [$block findInst $plain]
+    }
+    if {$inst eq "NULL"} {
+      utl::error FLW 9353 "Routed ECO: the router names instance $inst_name, which the database does not hold."
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    utl::report "Routed ECO: $inst_name/$pin_name had no access point, [$net getName] routed again"
   }
-  if {$inst eq "NULL"} {
-    utl::error FLW 9353 "Routed ECO: the router names instance $inst_name, which the database does not hold."
-  }
-  set net [[$inst findITerm $pin_name] getNet]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  utl::report "Routed ECO: $inst_name/$pin_name had no access point, [$net getName] routed again"
 }
 set left 0
 if {[file readable $drc_out]} {

@@ -556,3 +556,77 @@ the global routes made 1,465 cells new or resized against 553, with about 100 mo
 repeaters in that strip. Every change of fb58334 to 53d83c4 is common to both runs: the fitted
 wires (which also enter the global router's resistance-aware layer choice), the tree stage's
 20 ps setup margin, the SRAM leaf positions and the clock taps.
+
+block-route-20
+~~~~~~~~~~~~~~
+
+Built from synthesis in the main checkout's empty ``build/`` on the flow of e1a87be (RTL
+2fd319d, the tile from the same commit). The tile went to GDS from committed files and its
+sign-off (``make tile-signoff``, 6 threads) ended **SIGNOFF PASS** with 29 checks, setup
++5.764 ps at SS and hold +6.163 ps at FF, the figures of release-1 and tile-route-9. To save
+the tile's 45 minutes the block was synthesised, floorplanned and placed on the views of the
+placed tile (``make tile-abstract``) while the tile was routed, and the routed tile's views
+were then given the placed views' file times, so that the tree and all later stages read the
+routed tile's views without placing the block again; the two LEFs have the same pins (the
+committed pin file), only the timing models differ. A ``make signoff`` places the block on
+the routed tile's views.
+
+Changes against block-route-18's flow (b4ead85, e1a87be):
+
+- Global route again after the slew repair. The detailed router's first iteration had
+  followed the number of cells that the slew repair on the global routes changed and then
+  routed incrementally: release-1 had no such repair and ended its router with 7 violations;
+  block-route-17 repaired 553 cells and started from 30,713; block-route-18 repaired 1,465
+  and started from 43,336. block-route-10 and -11 had shown the same for the
+  repair rounds (119,191 violations on incremental guides, 120 left after a full global
+  route again), so the block's global route now runs again on the repaired placement
+  whenever a repair ran (Makefile, ``TOP_GRT_AGAIN``).
+- Slew margin at global route 10% instead of 30%: the fitted wires already carry the
+  median of the gap that the margin was set for on the platform's figures.
+- The clock threshold ECO (``flow/top_clock_swap.tcl``, in the threshold ECO's session):
+  clock buffers and gates whose registers all lie outside the flat window move one
+  threshold step. Tried on this run's tree database with placement estimates (not the
+  chain's run): 38 cells in six rounds (26 gate clones of the south strip's queues to SLVT,
+  8 gates and 4 buffers to RVT) took the block's registers from 495.9-624.4 ps to
+  501.7-589.6 ps, with the tiles' registers at 514.2-574.9 ps by their model, and left
+  setup at SS at +22.0 ps.
+
+Tree (the flow's report, ``report_cts``): setup +22.0 ps at SS, hold -16.4 ps at SS and
+-29.3 ps at FF (scan hops into the south strip's queue registers), 59,932 cells with 7,566
+hold buffers and 1,089 clock cells; tile clock pins 338.6 to 338.9 ps, SRAM clock pins 541.3
+to 561.3 ps, block registers 495.9 to 624.4 ps (mean 543.3), the latest the gated queue
+registers of the south strip again.
+
+Global route, first pass (on the fitted wires): no overflow, setup +7.0 ps at SS, hold
+-10.4 ps at SS and -20.7 ps at FF; the slew repair at 10% changed 595 cells (block-route-18:
+1,465 at 30%). Second pass, the whole block again on the repaired placement: no overflow on
+any layer (M3 34.4%, M5 25.7%, M7 21.7% of the resources used); setup -50.7 ps at SS on 8
+clock-gate enables of the south strip's queue 0 (``queue_valid[0]`` from region 0's east
+slices at y = 719 um down to the gates at y = 20 um; one 190 um repeater wire of that path
+took 156 um of M3 in the strip beside the tiles, about 150 ps), register-to-register setup
++20.3 ps, hold -10.4 ps at SS and -20.7 ps at FF; 79 pins over the slew limit at SS on the
+new routes, against none after the repair on its incremental routes, since the second
+pass gave long nets in the strip lower layers. 60,512 cells, 53.9%.
+
+Detailed routing (14 threads):
+
+  iteration   0       1      2      3    4   5
+  violations  22,769  4,638  4,121  152  18  0
+
+The router reached 0 in its sixth iteration, 1 hour 7 minutes after it started (block-
+route-17: 30,713 and 10,237 in its first two iterations and 59 left after sixteen;
+block-route-18: 43,336 and 19,462), with 1,824,986 um of wire (M3 533,581 um, M7 426,694
+um) and 785,533 vias, at a peak of 37.3 GB. The routed ECO then had nothing to route. So
+the incremental routes of the slew repair were what block-route-17 and -18 had started
+from; the fitted wires, the tree margin and the clock changes route.
+
+Threshold ECO (``5_4_eco_swap``, on the router's database extracted in a session of its
+own): setup -76.6 ps at SS on 24 endpoints and hold -20.4 ps at FF on 14 before it. The
+clock swaps read the tiles' registers at 472.3 to 536.2 ps (by their model) and the block's
+at 450.2 to 570.1 ps; 19 cells in two rounds took the block's to 463.3 to 552.1 ps, 13
+registers still 1 ps or less under the window's low edge with no cell left to swap. Then 148
+cells on the setup paths (setup +7.3 ps), 220 drivers of nets over the slew limit and 271
+cells on hold paths: setup +9.6 ps at SS, hold +17.3 ps at SS and -1.9 ps at FF on one
+endpoint. The report after it still lists 329 pins and nets over their slew or capacitance
+limit, up to 506.6 ps of slew against 320 at SS: long wires that the second global route
+put on M3 in the strip.
