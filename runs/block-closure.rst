@@ -629,4 +629,18 @@ cells on the setup paths (setup +7.3 ps), 220 drivers of nets over the slew limi
 cells on hold paths: setup +9.6 ps at SS, hold +17.3 ps at SS and -1.9 ps at FF on one
 endpoint. The report after it still lists 329 pins and nets over their slew or capacitance
 limit, up to 506.6 ps of slew against 320 at SS: long wires that the second global route
-put on M3 in the strip.
+put on M3 in the strip. The flow's report on the final database (after the straps and the
+finish stage's extraction): setup +8.7 ps at SS (register to register +14.6 ps), hold
++18.4 ps at SS and -2.1 ps at FF on two endpoints, 326 pins over the slew limit at SS and
+none over capacitance; tile clock pins at 303.6 ps, SRAM clock pins 504.4 to 529.4 ps, the
+block's registers 468.9 to 558.9 ps (mean 507.8); 60,512 cells, 0.8% SLVT, 53.9%.
+
+Routed ECO with the slew repair, on the same routed database (flow of 5cb72ee, 14 threads,
+started after the final database above was kept aside): the extraction in a session of its
+own and the ECO's reading of it gave the same slack as the threshold ECO's (-76.6 ps at SS,
+-20.4 ps hold at FF) and 453 slew and capacitance misses; the repair changed 484 cells and
+left 871 nets to route. Its router named two scan-enable pins of record store flops without
+an access point (DRT-1231) in its first attempt and one data pin in its third; the stage
+took one pin an attempt, about ten minutes each (mended in 5c2568a), and the third
+attempt's first iteration stood at 9,696 violations at 70% when it was stopped, 38 minutes
+in, for want of time before the sign-off. The sign-off below is of the database without it.

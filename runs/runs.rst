@@ -199,6 +199,15 @@ block-route-18     block   53d83c4  global     -3.0          -0.003       -4.8  
 block-route-19     block   a2d684a  tree       +20.2         0            +8.7   --         --     59,582  53.8%
 block-route-19     block   a2d684a  global     -18.0         -0.044       -10.6  0          --     60,940  54.0%
                                     route
+block-route-20     block   e1a87be  tree       +22.0         0            -29.3  --         --     59,932  53.8%
+block-route-20     block   e1a87be  global     -50.7         -0.232       -20.7  0          --     60,512  53.9%
+                                    route
+                                    again
+block-route-20     block   e1a87be  routed     -76.6         --           -20.4  --         0      60,512  53.9%
+block-route-20     block   e1a87be  threshold  -4.8          --           -2.1   --         0      60,512  53.9%
+                                    ECO,
+                                    straps,
+                                    sign-off
 =================  ======  =======  =========  ============  ===========  =====  =========  =====  ======  =============
 
 "reg" is register to register. "all" adds the scan paths, which the flow's own mode times
@@ -254,6 +263,12 @@ and the leaf moves, in a clone with release-1's routed tile; block-clock-29 and 
 trials on its placement, both taken back. Its routed row is the flow's timing on the router's
 database extracted in a session of its own (hold at FF from the flow's SDC), and its sign-off
 row the sign-off's slack group with hold at FF and the router's violations as DRC.
+block-route-20 is the block from synthesis on the flow of e1a87be in the main checkout's
+``build/`` with the tile rebuilt there (``block-closure.rst``): its tree row is the flow's
+report with hold at FF, its global-route row the report after the second global route on
+the repaired placement, its routed row the threshold ECO's reading of the router's
+extracted database, and its sign-off row the sign-off's slack group (setup at SS, hold at
+FF) with the router's violations as DRC.
 
 Bench runs, through ``signoff run signoff/saale_tcl.toml --only design,bench``:
 
@@ -394,6 +409,8 @@ placement.
 On commit 70e03a1 (the pin bands out again): 24 minutes 51 s, exit 0, beside
 block-route-18's detailed routing; on b228de6 (records only since): 24 minutes 13 s, exit 0,
 beside the same routing.
+On commit b4ead85 (global route again after the slew repair): 32 minutes 35 s, exit 0, beside
+block-route-20's global route at 8 threads, the longest so far.
 
 The tile-route runs are described in ``tile-route.rst``, with the tree, global-route and
 sign-off figures of each.
