@@ -644,3 +644,42 @@ an access point (DRT-1231) in its first attempt and one data pin in its third; t
 took one pin an attempt, about ten minutes each (mended in 5c2568a), and the third
 attempt's first iteration stood at 9,696 violations at 70% when it was stopped, 38 minutes
 in, for want of time before the sign-off. The sign-off below is of the database without it.
+
+Sign-off of block-route-20 (``make top-signoff``, 12 threads, on the final database of the
+chain without the routed ECO): **SIGNOFF FAIL**, 24 items passed (among them clocks,
+crossings, equiv, rtl, gatesim, bench, coverage, mutants, power, parasitics, macros, levels
+and goals; ir with VDD 1.97% and VSS 1.93% on the assumed bump array); failed drc and lvs
+only on their stale pending rows (nothing fails under them, and both rows are out now);
+open:
+
+- routing: 138 metal spacing markers between block wires and the tiles (M5 119, M2 8, M4 6,
+  M3 5), all at the tiles' obstruction edges, y = tile origin + 77.597 um or + 0.481 um.
+  The block's databases show why: its router's database holds the tile master of the
+  placed abstract (obstructions 0.517 to 77.592 um), the final one that of the routed
+  abstract (0.481 to 77.597 um), which the final stage puts in (``flow/top_tile_master.tcl``).
+  The wires were legal against the first and reach 5 to 36 nm into the second: the cost of
+  floorplanning this block on the placed tile's views (see above). In the flow's order the
+  floorplan reads the routed abstract.
+- slack: setup -4.8 ps at SS on 2 of 29,251 endpoints, ``trk_in[1]`` and ``trk_in[4]``
+  into ``u_select.status_xing[0]`` and ``[3]``: the port's budget counts from the window
+  registers' clock (541.7 ps on this path), the capture register is clocked at 475.8 ps,
+  and the input wire takes three repeaters, one of them 145 ps. Hold -2.1 ps at FF on the
+  scan hop ``u_axi.u_core_sync.sync_out`` into ``u_axi.req``, both modes. Worst paths in
+  ``block-route-20-paths.txt``.
+- electrical: 326 pins over the slew limit at SS (worst 509.4 ps at ``place35559/A``, limit
+  320), 249 at TT and 236 at FF, none over capacitance.
+- record: left while the layout fails.
+
+The project's own checks on the same databases: ``make check-clock`` **passes** (clk: block
+registers 468.9 to 558.9 ps, tile registers 492.3 to 542.5 ps, flat insertion 558.9 ps at a
+south-strip queue register, skew 90.0 ps; axi_clk 225.2 to 272.7 ps), against 615.1 ps and
+143.0 ps on block-route-17; ``make check-flat-timing`` fails with setup -15.1 ps at SS
+(``trk_in[1]`` into ``u_select.status_xing[0]``) and hold -2.1 ps at FF (the same scan hop).
+Both runs report 2,353 drivers without parasitics, all of them open outputs (2,140) or nets
+without a load (213), none with a load.
+
+What block-route-20 leaves for the next block: the slew misses on the second global route's
+wires (the routed ECO's slew repair is now on, and its router restarts on every pin without
+an access point; it has not finished on a block), the early capture registers of the track
+bus's status, and the chain's order: the block is floorplanned on the routed tile's views.
+

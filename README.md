@@ -64,7 +64,27 @@ SS on the fitted wires with no overflow, but their detailed routing converged fa
 block-route-17's (about 43,000 violations after the first iteration against 30,713, and 5,209
 and 8,507 after the seventh against 866), beside tiles 4 and 5 on the template data of fetch
 set 1. The pin bands made it worse and are out of the flow again; the cause common to both is
-not decided. Neither block is signed off; see What is open.
+not decided. Neither block is signed off.
+
+block-route-20 (`runs/block-closure.rst`, flow of e1a87be, RTL 2fd319d, built from synthesis in
+an empty `build/` with the tile rebuilt from committed files, whose sign-off again ends
+**SIGNOFF PASS**) decided it: the slew repair on the global routes had been routed
+incrementally, and the detailed router's start had followed the number of cells it changed
+(553 on block-route-17, 1,465 on -18). The block's global route now runs again on the repaired
+placement, with the repair's margin at 10% on the fitted wires. Its router went from 22,769
+violations to **0 in six iterations** (1 hour 7 minutes at 14 threads). A clock threshold ECO
+on the routed, extracted block (`flow/top_clock_swap.tcl`) moves clock buffers and gates whose
+registers all lie outside the flat window one threshold step. Its sign-off (`make
+top-signoff` on the final database) ends **SIGNOFF FAIL** with 24 items passed, among them ir
+(VDD 1.97%, VSS 1.93%), clocks, power, gatesim, equiv, rtl, bench, coverage and mutants; drc
+and lvs fail only on their stale pending rows (both passed, and the rows are out); open are
+routing (138 metal spacing markers against the tiles' obstruction edges, since this block was
+floorplanned and routed on the placed tile's abstract and its final stage put in the routed
+one, a few nm wider), 326 pins over the slew limit at SS, setup -4.8 ps at SS on two
+track-bus input paths, hold -2.1 ps at FF on one scan hop, and the record. The flat clock
+check **passes** (insertion 558.9 ps, skew 90.0 ps over both levels); flat timing fails
+(-15.1 ps setup at SS, -2.1 ps hold at FF). It is not a release: it ran stage by stage, and
+the block was placed on the placed tile's views while the tile was routed. See What is open.
 
 **RTL freeze** is declared at commit df1bb00. Since then the window buffer's holding register
 changed the tile (67b44db, for a read-during-write that the kit does not state, bench-18 and
@@ -80,19 +100,19 @@ Measured in release-1 (commit b6b44a0, `runs/release-1.rst`) unless another run 
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| `clk` 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | tile +5.8 ps; block +12.7 ps at SS, met at every corner and mode (sign-off); flat +5.5 ps. block-route-17: block +11.0 ps at SS, every corner and mode; flat -8.8 ps (**missed**) | release-1, block-route-17 |
-| hold at FF, 8 ps | tile +6.2 ps; block +0.3 ps at FF (sign-off); flat +3.5 ps. block-route-17: block -0.14 ps at one endpoint, flat -3.5 ps (**missed**) | release-1, block-route-17 |
+| `clk` 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | tile +5.8 ps; block +12.7 ps at SS, met at every corner and mode (sign-off); flat +5.5 ps. block-route-20: tile +5.8 ps (sign-off passes); block -4.8 ps at SS on two track-bus inputs, flat -15.1 ps (**missed**) | release-1, block-route-20 |
+| hold at FF, 8 ps | tile +6.2 ps; block +0.3 ps at FF (sign-off); flat +3.5 ps. block-route-20: tile +6.2 ps; block and flat -2.1 ps at one scan hop (**missed**) | release-1, block-route-20 |
 | `axi_clk` 500 MHz asynchronous, scan shift 100 MHz, functional and shift modes | in the SDCs; sdc, constrained, exceptions and crossings pass at both levels in both modes | release-1 |
 | port budgets 550 / 500 / 500 / 450 / 900 ps | in the block's SDC, counted from the registers' mean clock arrival; port skew 46.2 ps at SS (limit 50) | release-1 |
-| insertion delay 595 ps, skew 100 ps | tile 229 ps latency, 42 ps skew; flat insertion 607.2 ps (**missed** by 12.2 ps), flat skew 90.7 ps. block-route-17: flat insertion 615.1 ps at an SRAM clock pin, flat skew 143.0 ps (**missed**) | release-1, block-route-17 |
-| clock slew at TT 60 ps | tile 39.2 ps; block 76.3 ps at 58 of 11,488 clock pins, axi_clk registers (**missed**). block-route-17: the sign-off's clocks check passes | release-1, block-route-17 |
+| insertion delay 595 ps, skew 100 ps | tile 229 ps latency, 42 ps skew; flat insertion 607.2 ps (**missed** by 12.2 ps), flat skew 90.7 ps. block-route-20: flat insertion 558.9 ps, flat skew 90.0 ps, `make check-clock` passes | release-1, block-route-20 |
+| clock slew at TT 60 ps | tile 39.2 ps; block 76.3 ps at 58 of 11,488 clock pins, axi_clk registers (**missed**). block-route-17 and -20: the sign-off's clocks check passes | release-1, block-route-20 |
 | outline 5:1, long side north-south | 168.696 x 843.48 um, 142,292 um2 (goal 139,600 to 145,100) | release-1 |
 | utilization 58% tile, 52% block (starting) | tile 58.8%, block 52.0% at the floorplan (53.9% placed), every instance over the core | tile-route-9, block-route-13, release-1 |
 | channels at most 10 um | 8.64 um | release-1 |
-| layers: tiles M1-M5, block M7, power M8-M9 | drc passes at both levels; the block's routing and lvs fail on two M2 shorts and five spacing violations left by the router (**missed**). block-route-17: 59 router leftovers, 7 of them shorts (**missed**) | release-1, block-route-17 |
-| SLVT at most 32% of cells | tile 6.3%, block 0.7% (block-route-17: 0.7%) | release-1, block-route-17 |
-| static IR drop 3% a rail (1% tile, 2% block) | tile 0.73%; block 2.32% VDD (**missed**), VSS passes, on the assumed bump array (`scripts/bump_array.py`). block-route-17: VDD 1.94%, VSS 1.83% | release-1, block-route-17 |
-| slew and capacitance at every corner | tile passes; block 396 pins over the slew limit at SS (**missed**). block-route-17: 19 at SS, 9 at TT, 4 at FF (**missed**) | release-1, block-route-17 |
+| layers: tiles M1-M5, block M7, power M8-M9 | drc passes at both levels; the block's routing and lvs fail on two M2 shorts and five spacing violations left by the router (**missed**). block-route-20: the router leaves 0, drc and lvs pass; routing open on 138 spacing markers at the tiles' obstruction edges from the placed tile's abstract (**missed**) | release-1, block-route-20 |
+| SLVT at most 32% of cells | tile 6.3%, block 0.7% (block-route-20: 0.8%) | release-1, block-route-20 |
+| static IR drop 3% a rail (1% tile, 2% block) | tile 0.73%; block 2.32% VDD (**missed**), VSS passes, on the assumed bump array (`scripts/bump_array.py`). block-route-20: VDD 1.97%, VSS 1.93%, the sign-off's ir passes | release-1, block-route-20 |
+| slew and capacitance at every corner | tile passes; block 396 pins over the slew limit at SS (**missed**). block-route-17: 19 at SS, 9 at TT, 4 at FF; block-route-20: 326 at SS, 249 at TT, 236 at FF, none over capacitance (**missed**) | release-1, block-route-17, block-route-20 |
 | 40 tracks a crossing | 40 | release-1 (bench) |
 | last result within 48 cycles | at most 46 in every run | release-1 (bench) |
 | about 208,000 placed cells | 314,160 placed: 8 x 31,696 in the tiles and 60,592 in the block (the sign-off's figure `all_levels_cells` is 228,771), with `NUM_HYP` at 2 for the twelve SRAM macros (`runs/num_hyp.rst`) | release-1 |
@@ -104,58 +124,46 @@ The figures come from the runs listed in `runs/runs.rst`, with a record of each
 (`runs/release-1.rst` for the release, `runs/block-closure.rst` for the trials after it,
 `runs/block-outline.rst` for block-route-13, block-route-14 and final-14, `runs/block-clock.rst`
 for the tree runs, `runs/own-checks.rst` for the project's own checks). CI passed on a clean
-clone of 70e03a1 in 24 minutes 51 s beside a block's detailed routing, of f73bf84 in 27 minutes 33 s beside a block's sign-off, of 5f2141a in 26 minutes 11 s
+clone of b4ead85 in 32 minutes 35 s beside a block's global route, of 70e03a1 in 24 minutes 51 s beside a block's detailed routing, of f73bf84 in 27 minutes 33 s beside a block's sign-off, of 5f2141a in 26 minutes 11 s
 beside a block's routing, of afb091f in 24 minutes 51 s
 beside a block's routing and finish, and of a7f1782 in 20 minutes 29 s nearly alone on the
 machine.
 
 ## What is open
 
-The block, from block-route-17 unless noted (`runs/block-closure.rst`):
+The block, from block-route-20 unless noted (`runs/block-closure.rst`):
 
-- Routing and lvs: the router left 59 violations after sixteen iterations, 7 of them shorts,
-  45 in one 10 um bin on the tile column's east edge beside tile 4, where the window's tile
-  registers, the template data of fetch set 1 and clock leaves meet the tile's pins (release-1:
-  7 after eight). The routed ECO (`make top-route-eco`, `flow/top_route_eco.tcl`) routes the
-  leftover nets again in the chain; on block-route-16 it was stopped in its first iteration,
-  and on block-route-17, run alone, it went from 59 to 532 violations in its first iteration
-  and to 66 in its second, and was stopped in its third at the end of the session: it has no
-  final count on a block yet.
-- Slew: 19 pins over the limit at SS (release-1: 396), all of them on long routed wires.
-  The routed ECO's slew repair is off: an extraction changes the wires of the session it runs
-  in, and its router stopped after one.
-- Hold at FF: -0.14 ps at `win_valid[0]` into its input register, where the flow's report had
-  +5.1 ps.
-- Flat clock: insertion 615.1 ps at an SRAM's clock pin and skew 143.0 ps from the window's
-  tile registers beside tile 7 (472.1 ps). The SRAM's leaf twin stood at the macro's origin,
-  84 um from its clock pin; it now stands at the pin (on block-route-19's tree the SRAM pins
-  came at 547.0 to 563.2 ps, among the registers). Without the SRAMs the block's registers
-  span 472.1 to 577.8 ps, over 100 ps; see Clock spread. Release-1: 607.2 ps and 90.7 ps.
-- Flat timing: setup -8.8 ps at SS from the window's `tile_close[0]` into tile 7, with 81 ps
-  of clock skew against it, and hold -3.5 ps at FF at `win_valid[0]` (release-1 passed).
-- Timing after routing: block-route-17's long paths lost 66 to 167 ps between the global
-  routes' estimate and the extraction (-1.5 ps at global route, -74.9 ps routed; the threshold
-  ECO took it back to +5.1 ps). Traced: the same wire lengths, but 1.23 times the estimated
-  capacitance on long nets, up to 0.27 fF/um on M7 among neighbours against the platform's
-  0.15. The estimates now use a fit of the extraction; no routed block has yet shown the gap
-  that is left.
-- Routability on the changed flow: block-route-18 and block-route-19 started detailed routing
-  with about 43,000 violations against block-route-17's 30,713, and their leftovers gathered
-  beside tiles 4 and 5 (x = 90 to 100 um, y = 200 to 350 um), most on the template data of
-  fetch set 1. Both have the fitted wires (also read by the global router's resistance-aware
-  layer choice), the tree margin and the tree changes; the global routes' slew repair made
-  1,465 and 1,501 cells against 553, with about 100 more long-wire repeaters in that strip,
-  and the guides there have 8% more M3. block-route-18's router stood at 1,756 violations
-  after thirteen iterations (block-route-17: 62) and was still running at the end of the
-  session's record. The cause is not decided, so the flow may route worse than
-  block-route-17's.
-- Clock spread: on block-route-19's tree the block's registers span 487.1 to 607.0 ps (499.2
-  to 590.2 ps between the first and the 99th percentile): the earliest are region 0's east
-  slices, where one delay-chain stage is 25 to 53 ps after the one before it, the latest the
-  south strip's gated queue registers, whose gate clones hang deep in their slices' trees.
-  Trim buffers at the region buffers (block-clock-31) and eight gates a net (block-clock-32)
-  did not narrow it.
+- Routing: the detailed router leaves 0 violations (22,769 after its first iteration, 0 after
+  its sixth), but the sign-off's routing check finds 138 metal spacing markers between block
+  wires and the tiles (M5 119), all at the tiles' obstruction edges. This block was
+  floorplanned and routed on the placed tile's abstract, whose obstructions end 5 to 36 nm
+  inside the routed one's, and the final stage put the routed abstract in
+  (`flow/top_tile_master.tcl`). A block built in the flow's order, as `make signoff` builds
+  it, reads the routed abstract from its floorplan on; no such block has been routed on this
+  flow yet. block-route-17 and release-1 had 59 and 7 router leftovers instead.
+- Slew: 326 pins over the limit at SS, 249 at TT, 236 at FF (block-route-17: 19 at SS), up to
+  509 ps against 320. The block's global route now runs again after the slew repair, and the
+  second route put long repeater and fan-out wires in the strip beside the tiles on M3 (79
+  misses on its own estimate, none before it). The routed ECO's slew repair now reads an
+  extraction made in a session of its own and is on: on block-route-20 it found 453 misses
+  and changed 484 cells, but its router stopped twice on pins without an access point and
+  was stopped in its third attempt for want of time; it has not finished on a block.
+- Setup at SS: -4.8 ps on two endpoints, `trk_in[1]` and `trk_in[4]` into the selection's
+  status registers, whose clock comes 66 ps before the window registers' that the port
+  budgets count from; the input wire takes three repeaters.
+- Hold at FF: -2.1 ps on the scan hop `u_axi.u_core_sync.sync_out` into `u_axi.req`, where
+  the threshold ECO's own figure was -1.9 ps at its end.
+- Flat timing: setup -15.1 ps at SS on the same track-bus input path, hold -2.1 ps at FF on
+  the same scan hop.
+- Flat clock: passes on block-route-20 (insertion 558.9 ps, skew 90.0 ps; block registers
+  468.9 to 558.9 ps, tile registers 492.3 to 542.5 ps), after the clock threshold ECO moved 19
+  clock cells; block-route-17 had 615.1 ps and 143.0 ps.
+- Timing after routing: on the fitted wire figures block-route-20 went from +7.0 ps at SS on
+  its first global route and -50.7 ps on its second to -76.6 ps routed before the threshold
+  ECO (block-route-17 on the platform's figures: -1.5 and -74.9 ps), so the fit did not close
+  the gap between the global routes and the extraction; the threshold ECO took it to -4.8 ps.
 - The record of the block's figures (`runs/signoff.csv`) waits for a layout that passes.
+- `make signoff` has not run end to end on this flow; the last whole run is release-1's.
 - The routed trunk trial (`make top-trunk-trial`) stops in the detailed router with a
   segmentation fault; the routed block gives the trunk's arrival instead.
 - In release-1 the tile's ECO changed nothing and its routing and lvs pass; the 20 shorts
