@@ -3,6 +3,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # route ran (block-route-11): SAALE_GRT_FROM and SAALE_GRT_SDC name them, and
 # SAALE_GRT_TO the database written.
 load_design $::env(SAALE_GRT_FROM).odb $::env(SAALE_GRT_SDC)
+source $::env(PROJECT_ROOT)/flow/top_tile_abstract_check.tcl
+tile_abstract_check
 source_step_tcl PRE GLOBAL_ROUTE
 pin_access
 
