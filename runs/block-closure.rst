@@ -613,8 +613,8 @@ Detailed routing (14 threads):
   iteration   0       1      2      3    4   5
   violations  22,769  4,638  4,121  152  18  0
 
-The router reached 0 in its sixth iteration, 1 hour 7 minutes after it started (block-
-route-17: 30,713 and 10,237 in its first two iterations and 59 left after sixteen;
+The router reached 0 in its sixth iteration after 1 hour 0 minutes of its own (the route
+stage, with pin access and fill, 1 hour 7 minutes; block-route-17: 30,713 and 10,237 in its first two iterations and 59 left after sixteen;
 block-route-18: 43,336 and 19,462), with 1,824,986 um of wire (M3 533,581 um, M7 426,694
 um) and 785,533 vias, at a peak of 37.3 GB. The routed ECO then had nothing to route. So
 the incremental routes of the slew repair were what block-route-17 and -18 had started
@@ -677,6 +677,12 @@ south-strip queue register, skew 90.0 ps; axi_clk 225.2 to 272.7 ps), against 61
 (``trk_in[1]`` into ``u_select.status_xing[0]``) and hold -2.1 ps at FF (the same scan hop).
 Both runs report 2,353 drivers without parasitics, all of them open outputs (2,140) or nets
 without a load (213), none with a load.
+
+The global route now checks that the tile master in the block's database has the
+obstructions of the abstract that the final stage will read, and stops if not
+(``flow/top_tile_abstract_check.tcl``, 78a3edd): run alone on block-route-20's router
+database it stops (M5 obstructions 0.517 to 77.592 um against 0.481 to 77.597 um), and on its
+final database it passes.
 
 What block-route-20 leaves for the next block: the slew misses on the second global route's
 wires (the routed ECO's slew repair is now on, and its router restarts on every pin without

@@ -72,7 +72,7 @@ an empty `build/` with the tile rebuilt from committed files, whose sign-off aga
 incrementally, and the detailed router's start had followed the number of cells it changed
 (553 on block-route-17, 1,465 on -18). The block's global route now runs again on the repaired
 placement, with the repair's margin at 10% on the fitted wires. Its router went from 22,769
-violations to **0 in six iterations** (1 hour 7 minutes at 14 threads). A clock threshold ECO
+violations to **0 in six iterations** (1 hour at 14 threads). A clock threshold ECO
 on the routed, extracted block (`flow/top_clock_swap.tcl`) moves clock buffers and gates whose
 registers all lie outside the flat window one threshold step. Its sign-off (`make
 top-signoff` on the final database) ends **SIGNOFF FAIL** with 24 items passed, among them ir
@@ -139,8 +139,9 @@ The block, from block-route-20 unless noted (`runs/block-closure.rst`):
   floorplanned and routed on the placed tile's abstract, whose obstructions end 5 to 36 nm
   inside the routed one's, and the final stage put the routed abstract in
   (`flow/top_tile_master.tcl`). A block built in the flow's order, as `make signoff` builds
-  it, reads the routed abstract from its floorplan on; no such block has been routed on this
-  flow yet. block-route-17 and release-1 had 59 and 7 router leftovers instead.
+  it, reads the routed abstract from its floorplan on, and the block's global route now stops
+  on a database whose tile master differs from that abstract
+  (`flow/top_tile_abstract_check.tcl`); no such block has been routed on this flow yet. block-route-17 and release-1 had 59 and 7 router leftovers instead.
 - Slew: 326 pins over the limit at SS, 249 at TT, 236 at FF (block-route-17: 19 at SS), up to
   509 ps against 320. The block's global route now runs again after the slew repair, and the
   second route put long repeater and fan-out wires in the strip beside the tiles on M3 (79
