@@ -74,8 +74,8 @@ incrementally, and the detailed router's start had followed the number of cells 
 placement, with the repair's margin at 10% on the fitted wires. Its router went from 22,769
 violations to **0 in six iterations** (1 hour at 14 threads). A clock threshold ECO
 on the routed, extracted block (`flow/top_clock_swap.tcl`) moves clock buffers and gates whose
-registers all lie outside the flat window one threshold step. Its sign-off (`make
-top-signoff` on the final database) ends **SIGNOFF FAIL** with 24 items passed, among them ir
+registers all lie outside the flat window one threshold step. block-route-20's sign-off
+(`make top-signoff` on the final database) ends **SIGNOFF FAIL** with 24 items passed, among them ir
 (VDD 1.97%, VSS 1.93%), clocks, power, gatesim, equiv, rtl, bench, coverage and mutants; drc
 and lvs fail only on their stale pending rows (both passed, and the rows are out); open are
 routing (138 metal spacing markers against the tiles' obstruction edges, since this block was
@@ -84,7 +84,9 @@ one, a few nm wider), 326 pins over the slew limit at SS, setup -4.8 ps at SS on
 track-bus input paths, hold -2.1 ps at FF on one scan hop, and the record. The flat clock
 check **passes** (insertion 558.9 ps, skew 90.0 ps over both levels); flat timing fails
 (-15.1 ps setup at SS, -2.1 ps hold at FF). It is not a release: it ran stage by stage, and
-the block was placed on the placed tile's views while the tile was routed. See What is open.
+the block was placed on the placed tile's views while the tile was routed. Its routed layout:
+`runs/saale_tcl_routed_r20.png`; its worst paths: `runs/block-route-20-paths.txt`. See What is
+open.
 
 **RTL freeze** is declared at commit df1bb00. Since then the window buffer's holding register
 changed the tile (67b44db, for a read-during-write that the kit does not state, bench-18 and
