@@ -410,7 +410,8 @@ On commit 70e03a1 (the pin bands out again): 24 minutes 51 s, exit 0, beside
 block-route-18's detailed routing; on b228de6 (records only since): 24 minutes 13 s, exit 0,
 beside the same routing.
 On commit b4ead85 (global route again after the slew repair): 32 minutes 35 s, exit 0, beside
-block-route-20's global route at 8 threads, the longest so far.
+block-route-20's global route at 8 threads, the longest so far; on 303f695 (block-route-20's
+first records): 34 minutes 31 s, exit 0, beside the block's sign-off and the flat checks.
 
 The tile-route runs are described in ``tile-route.rst``, with the tree, global-route and
 sign-off figures of each.
