@@ -684,6 +684,14 @@ obstructions of the abstract that the final stage will read, and stops if not
 database it stops (M5 obstructions 0.517 to 77.592 um against 0.481 to 77.597 um), and on its
 final database it passes.
 
+The slew misses traced (an odb script on the two global-route databases, after the
+sign-off): the 327 pins over the limit at SS lie on 141 nets. On the repaired placement's
+incremental routes (``5_1_grt_repaired.odb``, after the slew repair) those nets had 32,833 um
+of guides, 45.7% of them on M7, 26.0% on M5 and 12.2% on M3; on the second, full global route
+(``5_1_grt.odb``) they had 35,603 um, 27.6% on M7, 31.7% on M5 and 20.1% on M3. The second
+route took them off M7 and made them 8% longer, and the repair had sized their drivers and
+repeaters for the first routes.
+
 What block-route-20 leaves for the next block: the slew misses on the second global route's
 wires (the routed ECO's slew repair is now on, and its router restarts on every pin without
 an access point; it has not finished on a block), the early capture registers of the track

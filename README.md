@@ -146,8 +146,9 @@ The block, from block-route-20 unless noted (`runs/block-closure.rst`):
   (`flow/top_tile_abstract_check.tcl`); no such block has been routed on this flow yet. block-route-17 and release-1 had 59 and 7 router leftovers instead.
 - Slew: 326 pins over the limit at SS, 249 at TT, 236 at FF (block-route-17: 19 at SS), up to
   509 ps against 320. The block's global route now runs again after the slew repair, and the
-  second route put long repeater and fan-out wires in the strip beside the tiles on M3 (79
-  misses on its own estimate, none before it). The routed ECO's slew repair now reads an
+  second route put long repeater and fan-out wires in the strip beside the tiles on lower
+  layers (79 misses on its own estimate, none before it): the 141 nets of the sign-off's misses
+  had 45.7% of their guides on M7 after the repair and 27.6% after the second route. The routed ECO's slew repair now reads an
   extraction made in a session of its own and is on: on block-route-20 it found 453 misses
   and changed 484 cells, but its router stopped twice on pins without an access point and
   was stopped in its third attempt for want of time; it has not finished on a block.
