@@ -301,13 +301,16 @@ top-finish: top-route-eco
 # starts from its database.
 TOP_SWAP      = build/saale_tcl/results/asap7/saale_tcl/swap
 TOP_SWAP_LOGS = build/saale_tcl/logs/asap7/saale_tcl/swap
+# Setup: the ECO's own figure on block-route-20 was +9.6 ps at SS, and the
+# sign-off's -4.8 ps on the track inputs into the selection's status
+# registers, so cells on paths within 15 ps of a miss are swapped.
 # Hold: the sign-off of block-route-17 found win_valid[0] into its input
 # register 0.14 ps short at FF where the ECO's own figure had +5.1 ps, so the
 # ECO repairs hold to 10 ps.
 # Clock: the flat limits of the specification (insertion 595 ps, skew 100 ps
 # over the registers of both levels), with 6 ps kept inside each edge for the
 # final extraction and the flat session (flow/top_clock_swap.tcl).
-TOP_SWAP_ENV  = SAALE_ECO_SETUP_PS=5 SAALE_ECO_HOLD_PS=10 SAALE_ECO_CLOCK=1 SAALE_CLOCK_SKEW_PS=100 \
+TOP_SWAP_ENV  = SAALE_ECO_SETUP_PS=15 SAALE_ECO_HOLD_PS=10 SAALE_ECO_CLOCK=1 SAALE_CLOCK_SKEW_PS=100 \
   SAALE_CLOCK_INSERTION_PS=595 SAALE_CLOCK_SWAP_MARGIN_PS=6
 
 top-eco-swap: top-route-eco

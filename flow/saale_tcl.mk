@@ -197,8 +197,21 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # top_rc.tcl), 30 repaired 1,465 cells on block-route-18, most of them nets
 # that routed within the limit before. 10 on the fitted figures asks about
 # what 30 asked on the platform's. The block's global route is done again
-# after this repair (Makefile, TOP_GRT_AGAIN).
-export SAALE_GRT_SLEW_MARGIN ?= 10
+# after this repair (Makefile, TOP_GRT_AGAIN), so the number of cells it
+# changes no longer reaches the detailed router (block-route-20 routed to 0
+# after 595). At 10, block-route-20's sign-off still found 104 of its 327
+# pins over the limit at SS by less than 6%, 169 of them on three nets of
+# 102 to 127 loads, so the margin is 20.
+export SAALE_GRT_SLEW_MARGIN ?= 20
+# Signal nets whose pins span more than this (um, half perimeter) are routed
+# on these layers in both global routes (flow/top_global_route.tcl): the
+# shortest of block-route-20's two-pin nets over the slew limit at sign-off
+# spanned 127.7 um; 0 leaves them to the router's own layer assignment.
+export SAALE_GRT_LONG_UM ?= 120
+# Hold is repaired with the slew on the first global routes, to this margin
+# (ps; flow/top_grt_repair.tcl).
+export SAALE_GRT_HOLD_MARGIN_PS ?= 8
+export SAALE_GRT_LONG_LAYERS ?= M4-M7
 
 # DETAILED ROUTE
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/top_pin_edge.tcl

@@ -83,8 +83,13 @@ keep_guides trunk
 utl::report "Clock trunk routed first: [dict size $clock_guides] nets on M6 and M7"
 
 # CLOCK TREES
+# hold_back names the kinds routed. Up to block-route-20 this pass named
+# {trunk signal}: it held the clock trees, routed the trunk again and every
+# signal net, and the clock trees were routed last and alone in the stage for
+# nets without guides (flow/top_grt_remaining.tcl: 1,867 of them on
+# block-route-20's first route).
 set_routing_layers -signal M2-M7 -clock M5-M7
-set held [hold_back {trunk signal}]
+set held [hold_back clock]
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_clock.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 foreach net $held {
   $net clearSpecial
@@ -92,15 +97,86 @@ foreach net $held {
 keep_guides clock
 utl::report "Clock nets routed first: [dict size $clock_guides], $reserved runs over four cells kept 15% of their tracks"
 
+# LONG NETS
+# The slew repair at global route sizes drivers and repeaters for the layers
+# of the first route, and the second, full route on the repaired placement
+# gave its long nets other layers: on block-route-20 the 141 nets over the
+# slew limit at sign-off had 45.7% of their guides on M7 after the repair
+# and 27.6% after the second route, with 20.1% on M3, and 138 of them spanned
+# more than 127 um between their pins (the other three are nets of over 100
+# pins). Signal nets whose pins span more than SAALE_GRT_LONG_UM (um, half
+# perimeter) are therefore routed on SAALE_GRT_LONG_LAYERS in both routes.
+# The router gives its clock layer range to nets of the clock type, so these
+# nets take that type for the signal pass alone: they share its grid and its
+# congestion with every other signal net, and are signal nets again after it.
+proc pin_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  if {[llength $xs] < 2} {
+    return 0
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                 + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+}
+set long_nets {}
+if {$::env(SAALE_GRT_LONG_UM) > 0} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [net_kind $net] ne "signal"} {
+      continue
+    }
+    if {[pin_span $net] > $::env(SAALE_GRT_LONG_UM)} {
+      lappend long_nets $net
+    }
+  }
+}
+
 # SIGNAL NETS
 # One pass with the overflow that the congestion report lists, left to the
 # detailed router: the stock stage's incremental calls stop on any overflow
 # (GRT-0116).
 set held [hold_back signal]
+foreach net $long_nets {
+  $net setSigType CLOCK
+}
+set_routing_layers -signal M2-M7 -clock $::env(SAALE_GRT_LONG_LAYERS)
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+foreach net $long_nets {
+  $net setSigType SIGNAL
+}
+set_routing_layers -signal M2-M7 -clock M5-M7
 foreach net $held {
   $net clearSpecial
 }
+
+# The long nets' guides by layer: a share on M2 and M3 beyond their pins'
+# access says that the router did not give them the clock layer range.
+set long_guides [dict create]
+foreach net $long_nets {
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    dict incr long_guides [[$guide getLayer] getName] [expr {max([$box dx], [$box dy])}]
+  }
+}
+set long_total [tcl::mathop::+ 0 {*}[dict values $long_guides]]
+set shares {}
+dict for {layer length} $long_guides {
+  lappend shares "$layer [format %.1f [expr {100.0 * $length / max(1, $long_total)}]]%"
+}
+utl::report "Long nets over $::env(SAALE_GRT_LONG_UM) um on $::env(SAALE_GRT_LONG_LAYERS): [llength $long_nets],\
+  [format %.0f [expr {$long_total / double($dbu)}]] um of guides ([join [lsort $shares] {, }])"
 
 # The second pass leaves the clock nets' guides alone, but they are written
 # again wherever one is missing.

@@ -75,11 +75,24 @@ if {$::env(SAALE_GRT_SLEW_MARGIN) > 0} {
   set_dont_use $::env(DONT_USE_CELLS)
   global_route -start_incremental -allow_congestion -congestion_iterations 5
   repair_design -slew_margin $margin -cap_margin [expr {$margin * 2 / 3}]
+  # HOLD AT GLOBAL ROUTE
+  # The tree stage repairs hold on placement estimates, and the routed
+  # block's hold misses were already on the global routes: block-route-20 had
+  # -20.7 ps at FF there and -20.4 ps after routing. The threshold ECO on the
+  # routed block can only make cells slower, and left one scan hop
+  # (u_axi.u_core_sync.sync_out into u_axi.req, three BUFx2 already on it)
+  # 2.1 ps short at FF. So hold is repaired here with buffers, to
+  # SAALE_GRT_HOLD_MARGIN_PS (0 leaves it out), on the same incremental
+  # routes, and the full global route that follows routes the new cells.
+  if {$::env(SAALE_GRT_HOLD_MARGIN_PS) > 0} {
+    estimate_parasitics -global_routing
+    repair_timing -hold -hold_margin $::env(SAALE_GRT_HOLD_MARGIN_PS) -skip_buffer_removal -verbose
+  }
   set moved [legalize_repaired $masters]
   global_route -end_incremental -allow_congestion -congestion_iterations 5
   estimate_parasitics -global_routing
-  report_slack "slew repaired and routed"
-  utl::report "REPAIR: slew at a margin of $margin%, $moved cells new or resized"
+  report_slack "slew and hold repaired and routed"
+  utl::report "REPAIR: slew at a margin of $margin%, hold to $::env(SAALE_GRT_HOLD_MARGIN_PS) ps, $moved cells new or resized"
 }
 
 # Every connected net keeps a global route for the detailed router.
