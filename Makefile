@@ -267,7 +267,10 @@ top-route: top-grt
 # kept 7 router violations, block-route-16 6, block-route-17 59 and
 # block-route-20 none.
 TOP_REPORTS = build/saale_tcl/reports/asap7/saale_tcl/base
-TOP_ECO_SLEW ?= 1
+# The slew repair in it is off by default: on block-route-21 it changed 255
+# cells, and its router stood at 3,900 violations in its second iteration
+# after 36 minutes; the block's chain ran without it.
+TOP_ECO_SLEW ?= 0
 
 .PHONY: top-route-eco
 top-route-eco: top-route

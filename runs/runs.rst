@@ -208,6 +208,15 @@ block-route-20     block   e1a87be  threshold  -4.8          --           -2.1  
                                     ECO,
                                     straps,
                                     sign-off
+block-route-21     block   d73e459  tree       +21.5         0            +11.8  --         --     59,643  53.8%
+block-route-21     block   d73e459  global     -5.0          -0.008       +5.7   0          --     60,209  53.9%
+                                    route
+                                    again
+block-route-21     block   d73e459  routed     -47.9         --           -2.3   --         0      60,209  53.9%
+block-route-21     block   d73e459  threshold  +13.1         --           +1.6   --         0      60,209  53.9%
+                                    ECO,
+                                    straps,
+                                    sign-off
 =================  ======  =======  =========  ============  ===========  =====  =========  =====  ======  =============
 
 "reg" is register to register. "all" adds the scan paths, which the flow's own mode times
@@ -268,7 +277,9 @@ block-route-20 is the block from synthesis on the flow of e1a87be in the main ch
 report with hold at FF, its global-route row the report after the second global route on
 the repaired placement, its routed row the threshold ECO's reading of the router's
 extracted database, and its sign-off row the sign-off's slack group (setup at SS, hold at
-FF) with the router's violations as DRC.
+FF) with the router's violations as DRC. block-route-21 is built the same way in the flow's order
+(the block floorplanned on the routed tile's views) on the flow of d73e459, with the long nets
+on M4 to M7 and hold repaired at global route; its rows are read as block-route-20's.
 
 Bench runs, through ``signoff run signoff/saale_tcl.toml --only design,bench``:
 

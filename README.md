@@ -88,6 +88,22 @@ the block was placed on the placed tile's views while the tile was routed. Its r
 `runs/saale_tcl_routed_r20.png`; its worst paths: `runs/block-route-20-paths.txt`. See What is
 open.
 
+block-route-21 (`runs/block-closure.rst`, flow of d73e459, RTL 2fd319d) is the block built in
+the flow's order, floorplanned on the routed tile's views, with three fixes read from
+block-route-20: signal nets whose pins span over 120 um are routed on M4 to M7 in both global
+routes (their guides 76% on M7, 0.9% on M3), the global route's clock pass routes the clock
+trees (it had routed every signal net instead), and hold is repaired with the slew on the
+first global routes. Its second global route has no overflow, setup -5.0 ps at SS and no pin
+over the slew limit on its own estimate (block-route-20: -50.7 ps and 79); the router reached
+**0 violations** in eight iterations. Its sign-off (`make top-signoff` on the final database)
+ends **SIGNOFF FAIL** with 26 items passed: **routing, drc, lvs, slack, clocks and ir pass**
+(setup +13.1 ps at SS, hold +1.6 ps at FF, in both modes); routing and slack failed only on
+their stale pending rows, now removed. Open are 98 pins over the slew limit at SS (326 on
+block-route-20) and the record. The flat clock check and **flat timing pass** (insertion
+563.3 ps, skew 87.2 ps; setup +4.2 ps at SS, hold +6.1 ps at FF). Like block-route-20 it ran
+stage by stage in the main checkout and is not a release. Its routed layout:
+`runs/saale_tcl_routed_r21.png`; its worst paths: `runs/block-route-21-paths.txt`.
+
 **RTL freeze** is declared at commit df1bb00. Since then the window buffer's holding register
 changed the tile (67b44db, for a read-during-write that the kit does not state, bench-18 and
 -19), and the register bridge keeps its ready low while it finishes a request that an AXI reset
@@ -102,19 +118,19 @@ Measured in release-1 (commit b6b44a0, `runs/release-1.rst`) unless another run 
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| `clk` 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | tile +5.8 ps; block +12.7 ps at SS, met at every corner and mode (sign-off); flat +5.5 ps. block-route-20: tile +5.8 ps (sign-off passes); block -4.8 ps at SS on two track-bus inputs, flat -15.1 ps (**missed**) | release-1, block-route-20 |
-| hold at FF, 8 ps | tile +6.2 ps; block +0.3 ps at FF (sign-off); flat +3.5 ps. block-route-20: tile +6.2 ps; block and flat -2.1 ps at one scan hop (**missed**) | release-1, block-route-20 |
+| `clk` 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | tile +5.8 ps; block +12.7 ps at SS, met at every corner and mode (sign-off); flat +5.5 ps. block-route-21: tile +5.8 ps (sign-off passes); block +13.1 ps at SS, met at every corner and mode (sign-off); flat +4.2 ps | release-1, block-route-21 |
+| hold at FF, 8 ps | tile +6.2 ps; block +0.3 ps at FF (sign-off); flat +3.5 ps. block-route-21: tile +6.2 ps; block +1.6 ps at FF (sign-off); flat +6.1 ps | release-1, block-route-21 |
 | `axi_clk` 500 MHz asynchronous, scan shift 100 MHz, functional and shift modes | in the SDCs; sdc, constrained, exceptions and crossings pass at both levels in both modes | release-1 |
 | port budgets 550 / 500 / 500 / 450 / 900 ps | in the block's SDC, counted from the registers' mean clock arrival; port skew 46.2 ps at SS (limit 50) | release-1 |
-| insertion delay 595 ps, skew 100 ps | tile 229 ps latency, 42 ps skew; flat insertion 607.2 ps (**missed** by 12.2 ps), flat skew 90.7 ps. block-route-20: flat insertion 558.9 ps, flat skew 90.0 ps, `make check-clock` passes | release-1, block-route-20 |
-| clock slew at TT 60 ps | tile 39.2 ps; block 76.3 ps at 58 of 11,488 clock pins, axi_clk registers (**missed**). block-route-17 and -20: the sign-off's clocks check passes | release-1, block-route-20 |
+| insertion delay 595 ps, skew 100 ps | tile 229 ps latency, 42 ps skew; flat insertion 607.2 ps (**missed** by 12.2 ps), flat skew 90.7 ps. block-route-21: flat insertion 563.3 ps, flat skew 87.2 ps, `make check-clock` passes | release-1, block-route-21 |
+| clock slew at TT 60 ps | tile 39.2 ps; block 76.3 ps at 58 of 11,488 clock pins, axi_clk registers (**missed**). block-route-21: 54.7 ps, port skew 25.7 ps, the sign-off's clocks check passes (as on block-route-17 and -20) | release-1, block-route-21 |
 | outline 5:1, long side north-south | 168.696 x 843.48 um, 142,292 um2 (goal 139,600 to 145,100) | release-1 |
 | utilization 58% tile, 52% block (starting) | tile 58.8%, block 52.0% at the floorplan (53.9% placed), every instance over the core | tile-route-9, block-route-13, release-1 |
 | channels at most 10 um | 8.64 um | release-1 |
-| layers: tiles M1-M5, block M7, power M8-M9 | drc passes at both levels; the block's routing and lvs fail on two M2 shorts and five spacing violations left by the router (**missed**). block-route-20: the router leaves 0, drc and lvs pass; routing open on 138 spacing markers at the tiles' obstruction edges from the placed tile's abstract (**missed**) | release-1, block-route-20 |
-| SLVT at most 32% of cells | tile 6.3%, block 0.7% (block-route-20: 0.8%) | release-1, block-route-20 |
-| static IR drop 3% a rail (1% tile, 2% block) | tile 0.73%; block 2.32% VDD (**missed**), VSS passes, on the assumed bump array (`scripts/bump_array.py`). block-route-20: VDD 1.97%, VSS 1.93%, the sign-off's ir passes | release-1, block-route-20 |
-| slew and capacitance at every corner | tile passes; block 396 pins over the slew limit at SS (**missed**). block-route-17: 19 at SS, 9 at TT, 4 at FF; block-route-20: 326 at SS, 249 at TT, 236 at FF, none over capacitance (**missed**) | release-1, block-route-17, block-route-20 |
+| layers: tiles M1-M5, block M7, power M8-M9 | drc passes at both levels; the block's routing and lvs fail on two M2 shorts and five spacing violations left by the router (**missed**). block-route-21: the router leaves 0; routing, drc and lvs pass | release-1, block-route-21 |
+| SLVT at most 32% of cells | tile 6.3%, block 0.7% (block-route-21: 0.6%) | release-1, block-route-21 |
+| static IR drop 3% a rail (1% tile, 2% block) | tile 0.73%; block 2.32% VDD (**missed**), VSS passes, on the assumed bump array (`scripts/bump_array.py`). block-route-20: VDD 1.97%, VSS 1.93%; block-route-21: 1.97% worst rail, the sign-off's ir passes | release-1, block-route-20, block-route-21 |
+| slew and capacitance at every corner | tile passes; block 396 pins over the slew limit at SS (**missed**). block-route-20: 326 at SS; block-route-21: 98 at SS, 55 at TT, 47 at FF, none over capacitance (**missed**) | release-1, block-route-20, block-route-21 |
 | 40 tracks a crossing | 40 | release-1 (bench) |
 | last result within 48 cycles | at most 46 in every run | release-1 (bench) |
 | about 208,000 placed cells | 314,160 placed: 8 x 31,696 in the tiles and 60,592 in the block (the sign-off's figure `all_levels_cells` is 228,771), with `NUM_HYP` at 2 for the twelve SRAM macros (`runs/num_hyp.rst`) | release-1 |
@@ -133,41 +149,23 @@ machine.
 
 ## What is open
 
-The block, from block-route-20 unless noted (`runs/block-closure.rst`):
+The block, from block-route-21 unless noted (`runs/block-closure.rst`):
 
-- Routing: the detailed router leaves 0 violations (22,769 after its first iteration, 0 after
-  its sixth), but the sign-off's routing check finds 138 metal spacing markers between block
-  wires and the tiles (M5 119), all at the tiles' obstruction edges. This block was
-  floorplanned and routed on the placed tile's abstract, whose obstructions end 5 to 36 nm
-  inside the routed one's, and the final stage put the routed abstract in
-  (`flow/top_tile_master.tcl`). A block built in the flow's order, as `make signoff` builds
-  it, reads the routed abstract from its floorplan on, and the block's global route now stops
-  on a database whose tile master differs from that abstract
-  (`flow/top_tile_abstract_check.tcl`); no such block has been routed on this flow yet. block-route-17 and release-1 had 59 and 7 router leftovers instead.
-- Slew: 326 pins over the limit at SS, 249 at TT, 236 at FF (block-route-17: 19 at SS), up to
-  509 ps against 320. The block's global route now runs again after the slew repair, and the
-  second route put long repeater and fan-out wires in the strip beside the tiles on lower
-  layers (79 misses on its own estimate, none before it): the 141 nets of the sign-off's misses
-  had 45.7% of their guides on M7 after the repair and 27.6% after the second route. The routed ECO's slew repair now reads an
-  extraction made in a session of its own and is on: on block-route-20 it found 453 misses
-  and changed 484 cells, but its router stopped twice on pins without an access point and
-  was stopped in its third attempt for want of time; it has not finished on a block.
-- Setup at SS: -4.8 ps on two endpoints, `trk_in[1]` and `trk_in[4]` into the selection's
-  status registers, whose clock comes 66 ps before the window registers' that the port
-  budgets count from; the input wire takes three repeaters.
-- Hold at FF: -2.1 ps on the scan hop `u_axi.u_core_sync.sync_out` into `u_axi.req`, where
-  the threshold ECO's own figure was -1.9 ps at its end.
-- Flat timing: setup -15.1 ps at SS on the same track-bus input path, hold -2.1 ps at FF on
-  the same scan hop.
-- Flat clock: passes on block-route-20 (insertion 558.9 ps, skew 90.0 ps; block registers
-  468.9 to 558.9 ps, tile registers 492.3 to 542.5 ps), after the clock threshold ECO moved 19
-  clock cells; block-route-17 had 615.1 ps and 143.0 ps.
-- Timing after routing: on the fitted wire figures block-route-20 went from +7.0 ps at SS on
-  its first global route and -50.7 ps on its second to -76.6 ps routed before the threshold
-  ECO (block-route-17 on the platform's figures: -1.5 and -74.9 ps), so the fit did not close
-  the gap between the global routes and the extraction; the threshold ECO took it to -4.8 ps.
+- Slew: 98 pins over the limit at SS, 55 at TT, 47 at FF (block-route-20: 326 at SS), up to
+  461 ps against 320, none over capacitance. 58 of the 62 nets are repeater nets of two to
+  four pins spanning 120 to 238 um, given M4 to M7 as long nets by the global route, whose drivers (BUFx2 to BUFx6f, moved to
+  SLVT by the threshold ECO) the slew repair at global route sized on the global routes'
+  estimate at its 20% margin; one is a net of 50 clock-gate SE pins at up to 361 ps. The next
+  fix is at that repair (a maximum repeater wire length, or the measured gap as the long nets'
+  margin), judged on the global routes. The routed ECO's slew repair found 151 misses and
+  changed 255 cells, but its router stood at 3,900 violations in its second iteration after
+  36 minutes and was stopped for time; the chain went on without it, and it is now off by
+  default (`TOP_ECO_SLEW=0`). It has not finished on a block.
+- Hold at FF is met with +1.6 ps at one window input port (`win_valid[5]`), which the flow's
+  own report read at -6.9 ps from its port budget; the threshold ECO's hold target is 10 ps.
 - The record of the block's figures (`runs/signoff.csv`) waits for a layout that passes.
 - `make signoff` has not run end to end on this flow; the last whole run is release-1's.
+  block-route-21 ran stage by stage in the main checkout.
 - The routed trunk trial (`make top-trunk-trial`) stops in the detailed router with a
   segmentation fault; the routed block gives the trunk's arrival instead.
 - In release-1 the tile's ECO changed nothing and its routing and lvs pass; the 20 shorts
