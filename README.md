@@ -155,9 +155,10 @@ The block, from block-route-21 unless noted (`runs/block-closure.rst`):
   461 ps against 320, none over capacitance. 58 of the 62 nets are repeater nets of two to
   four pins spanning 120 to 238 um, given M4 to M7 as long nets by the global route, whose drivers (BUFx2 to BUFx6f, moved to
   SLVT by the threshold ECO) the slew repair at global route sized on the global routes'
-  estimate at its 20% margin; one is a net of 50 clock-gate SE pins at up to 361 ps. The next
-  fix is at that repair (a maximum repeater wire length, or the measured gap as the long nets'
-  margin), judged on the global routes. The routed ECO's slew repair found 151 misses and
+  estimate at its 20% margin; one is a net of 50 clock-gate SE pins at up to 361 ps. On these
+  pins the sign-off's slew is 1.5 times the global routes' estimate at the median (1.13 to
+  2.11). The next fix is at that repair (a maximum repeater wire length, or that gap as the
+  long nets' margin), judged on the global routes. The routed ECO's slew repair found 151 misses and
   changed 255 cells, but its router stood at 3,900 violations in its second iteration after
   36 minutes and was stopped for time; the chain went on without it, and it is now off by
   default (`TOP_ECO_SLEW=0`). It has not finished on a block.
