@@ -142,7 +142,7 @@ The figures come from the runs listed in `runs/runs.rst`, with a record of each
 (`runs/release-1.rst` for the release, `runs/block-closure.rst` for the trials after it,
 `runs/block-outline.rst` for block-route-13, block-route-14 and final-14, `runs/block-clock.rst`
 for the tree runs, `runs/own-checks.rst` for the project's own checks). CI passed on a clean
-clone of 303f695 in 34 minutes 31 s beside a block's sign-off, of b4ead85 in 32 minutes 35 s beside a block's global route, of 70e03a1 in 24 minutes 51 s beside a block's detailed routing, of f73bf84 in 27 minutes 33 s beside a block's sign-off, of 5f2141a in 26 minutes 11 s
+clone of d90d112 in 37 minutes 19 s beside trials on the block's global routes, of d73e459 in 36 minutes 24 s beside a block's global and detailed routing, of 303f695 in 34 minutes 31 s beside a block's sign-off, of b4ead85 in 32 minutes 35 s beside a block's global route, of 70e03a1 in 24 minutes 51 s beside a block's detailed routing, of f73bf84 in 27 minutes 33 s beside a block's sign-off, of 5f2141a in 26 minutes 11 s
 beside a block's routing, of afb091f in 24 minutes 51 s
 beside a block's routing and finish, and of a7f1782 in 20 minutes 29 s nearly alone on the
 machine.
