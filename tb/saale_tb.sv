@@ -203,6 +203,7 @@ module saale_tb;
   // TEMPLATES
 
   logic [SRAM_W-1:0] tpl_model [NUM_HYP][256];
+  bit                legal_templates = 0;    // no stored odd reciprocal
   bit                tpl_written [NUM_HYP][256];   // since power-on, before which the SRAM word is undefined
   bit                tpl_blocked [256];
   int                tpl_last_use [256];
@@ -224,7 +225,7 @@ module saale_tb;
     int spread = 2 + $urandom_range(23);
     int left = 256;
     longint q = 0;
-    int kind = $urandom_range(9);
+    int kind = $urandom_range(legal_templates ? 8 : 9);
     int crystals [NUM_CRYSTALS];
 
     foreach (fractions[i]) fractions[i] = 0;
@@ -295,9 +296,29 @@ module saale_tb;
   int  knob_errors = 0;
   int  knob_extra_records = 0;
   bit  knob_vectors = 0;
+  bit  knob_serial_ids = 0;                  // track identifiers unique over 40 crossings
   int  bench_ro = 12;                        // ROW_OFFSET in effect
   int  fresh_addr = 0;                       // own records take this address until fresh_until
   int  fresh_until = -1;
+
+  // CROSSING NUMBERS ON THE BUS
+  // Lane 0 carries the crossing's index, cycle / XING_CYCLES, until a test renumbers: from crossing
+  // renumber_from[k] on it counts up from renumber_first[k] as a bunch-crossing number, which wraps
+  // at ORBIT. The scoreboard keeps the index, and the bus, the rows and the results the number.
+  localparam int ORBIT = 3564;
+  int renumber_from [$];
+  int renumber_first [$];
+
+  function automatic int bus_crossing(int crossing);
+    for (int k = renumber_from.size() - 1; k >= 0; k--)
+      if (crossing >= renumber_from[k]) return (renumber_first[k] + crossing - renumber_from[k]) % ORBIT;
+    return crossing;
+  endfunction
+
+  function automatic string crossing_name(int crossing);
+    if (bus_crossing(crossing) == crossing) return $sformatf("%0d", crossing);
+    return $sformatf("%0d (number %0d on the bus)", crossing, bus_crossing(crossing));
+  endfunction
 
   logic [REC_W-1:0]  rec_ring [RING][NUM_LANES];
   int                rec_case_ring [RING][NUM_LANES];
@@ -404,6 +425,7 @@ module saale_tb;
 
   function automatic void plan_crossing(int crossing);
     int start = XING_CYCLES * crossing;
+    int number = bus_crossing(crossing);
     int ro = (bench_ro > 25) ? 25 : bench_ro;
     bit half_lost = knob_half_lost > 0 && crossing % knob_half_lost == 0;
     int own = (knob_whole_tracks >= 0 && !half_lost) ? knob_whole_tracks : knob_tracks;
@@ -501,7 +523,7 @@ module saale_tb;
       // Other sectors take pool addresses as well, because the select run keeps them once
       // CTRL names their sector, and an address never written has no defined SRAM word.
       addr = pick_address();
-      track_id = 12'($urandom);
+      track_id = knob_serial_ids ? 12'(crossing * MAX_RECORDS + p) : 12'($urandom);
       rec_case_ring[at % RING][lane] = -1;
       if (kind[p] == 1 && knob_vectors) begin
         addr = case_addr[next_case];
@@ -515,7 +537,7 @@ module saale_tb;
       if (kind[p] == 1) numbered++;
       tpl_last_use[addr] = start + 24;
       word[REC_VALID] = 1'b1;
-      word[REC_XING_LSB +: XING_W] = XING_W'(crossing);
+      word[REC_XING_LSB +: XING_W] = XING_W'(number);
       word[REC_SECTOR_LSB +: SECTOR_W] = SECTOR_W'(sector);
       word[REC_TADDR_LSB +: TADDR_W] = TADDR_W'(addr);
       word[REC_ID_LSB +: TRACK_ID_W] = track_id;
@@ -606,7 +628,7 @@ module saale_tb;
         int n = order_n[first_slot + i];
         int r = order_r[first_slot + i];
         if (held[n] == r || held[n] == NUM_ROWS) continue;
-        void'(place_beat(slots[i], s, make_beat(crossing, n, r, rows[n][r])));
+        void'(place_beat(slots[i], s, make_beat(number, n, r, rows[n][r])));
       end
     end
 
@@ -618,7 +640,7 @@ module saale_tb;
                       && knob_lost_slots[crossing % 2] == 0;
     if (knob_errors != 0) begin
       int injections = 1 + $urandom_range(knob_errors - 1);
-      for (int i = 0; i < injections; i++) inject_error(crossing, start, ro, tracks, rows);
+      for (int i = 0; i < injections; i++) inject_error(number, start, ro, tracks, rows);
     end
   endfunction
 
@@ -713,6 +735,7 @@ module saale_tb;
 
   function automatic void judge(int ent);
     int crossing = ent_crossing[ent];
+    int number = bus_crossing(crossing);
     int start = XING_CYCLES * crossing;
     int ro = ent_ro[ent];
     int e = event_before(start + 24);
@@ -740,6 +763,7 @@ module saale_tb;
     bit kept;
     bit any_ok = 0;
     string first_mismatch = "";
+    int wrong [2] = '{0, 0};                 // results unlike the reference, each alternative
 
     judged_crossings++;
 
@@ -791,7 +815,7 @@ module saale_tb;
       logic [BEAT_W-1:0] beat = ent_beat_data[ent][i];
       int n = int'(beat[BEAT_N_LSB +: N_W]);
       int r = int'(beat[BEAT_ROW_LSB +: ROW_W]);
-      if (beat[BEAT_XING_LSB +: XING_W] != XING_W'(crossing) || !kept) window_rows++;
+      if (beat[BEAT_XING_LSB +: XING_W] != XING_W'(number) || !kept) window_rows++;
       else if (n >= MAX_TRACKS || r >= NUM_ROWS || n % NUM_TILES != ent_beat_stream[ent][i]) bad_rows++;
       else if (present[n][r]) dup_rows++;
       else begin
@@ -825,7 +849,7 @@ module saale_tb;
             first_mismatch = $sformatf("track %0d not kept: %h", n, ent_res_data[ent][n]);
           continue;
         end
-        want = expected_track(ent, crossing, list[a][n], n, present, rows);
+        want = expected_track(ent, number, list[a][n], n, present, rows);
         if (!ent_rec_known[ent][list[a][n]] && !want[RES_LOST]) begin
           logic [RES_W-1:0] mask = '0;
           mask[RES_LOST] = 1'b1;
@@ -837,6 +861,7 @@ module saale_tb;
         end
         if (ent_res_data[ent][n] != want) begin
           alt_ok[a] = 0;
+          wrong[a]++;
           if (first_mismatch == "")
             first_mismatch = $sformatf("track %0d: result %h, expected %h", n, ent_res_data[ent][n], want);
         end
@@ -847,7 +872,7 @@ module saale_tb;
           if (index % NUM_TILES != n % NUM_TILES)
             fail($sformatf("case %0d went to tile %0d, the file meant tile %0d", index, n % NUM_TILES,
                            index % NUM_TILES));
-          vector[RES_XING_LSB +: XING_W] = XING_W'(crossing);
+          vector[RES_XING_LSB +: XING_W] = XING_W'(number);
           vector[RES_N_LSB +: N_W] = N_W'(n);
           if (vector != want)
             fail($sformatf("case %0d: bench fit %h, vector file %h", ent_rec_case[ent][list[a][n]], want, vector));
@@ -866,7 +891,8 @@ module saale_tb;
     if (!any_ok) begin
       string how = certain ? "certain" : "selection uncertain";
       if (subset) how = {how, ", core reset"};
-      fail($sformatf("crossing %0d (%s): %s", crossing, how, first_mismatch));
+      if (certain && wrong[0] > 1) first_mismatch = $sformatf("%s, and %0d more", first_mismatch, wrong[0] - 1);
+      fail($sformatf("crossing %s (%s): %s", crossing_name(crossing), how, first_mismatch));
     end
 
     // counters and latency of crossings whose selection is certain
@@ -1016,13 +1042,27 @@ module saale_tb;
   logic [NUM_LANES*REC_W-1:0] trk_in_last;
   int drive_cycles = 0;
 
+  // Two live crossings can carry one number after a jump back, and are then told apart by the
+  // track identifier.
+  function automatic int result_entry(logic [RES_W-1:0] result);
+    int found [$];
+    for (int ent = 0; ent < ENTRIES; ent++)
+      if (ent_open[ent] && XING_W'(bus_crossing(ent_crossing[ent])) == result[RES_XING_LSB +: XING_W])
+        found.push_back(ent);
+    if (found.size() == 0) return -1;
+    foreach (found[k])
+      for (int i = 0; i < ent_rec_count[found[k]]; i++)
+        if (ent_rec_word[found[k]][i][REC_ID_LSB +: RES_ID_W] == result[RES_ID_LSB +: RES_ID_W]) return found[k];
+    return found[0];
+  endfunction
+
   task automatic take_result(logic [RES_W-1:0] result);
     int crossing = int'(result[RES_XING_LSB +: XING_W]);
     int n = int'(result[RES_N_LSB +: N_W]);
-    int ent = crossing % ENTRIES;
+    int ent = result_entry(result);
     seen_results++;
     if (result[RES_LOST]) seen_lost++;
-    if (!ent_open[ent]) begin
+    if (ent < 0) begin
       fail($sformatf("result for crossing %0d (low bits), n %0d, with no live crossing: %h", crossing, n, result));
       return;
     end
@@ -1080,7 +1120,7 @@ module saale_tb;
       else if (lane != 0 && $urandom_range(3) == 0) word[REC_XING_LSB +: XING_W] = XING_W'($urandom);
       if (word[REC_VALID] && cycle < fresh_until && word[REC_SECTOR_LSB +: SECTOR_W] == SECTOR_W'(knob_sector))
         word[REC_TADDR_LSB +: TADDR_W] = TADDR_W'(fresh_addr);
-      if (lane == 0) word[REC_XING_LSB +: XING_W] = XING_W'(crossing);
+      if (lane == 0) word[REC_XING_LSB +: XING_W] = XING_W'(bus_crossing(crossing));
       trk_in[REC_W*lane +: REC_W] = word;
       if (word[REC_VALID]) begin
         int ent = crossing % ENTRIES;
@@ -2467,20 +2507,33 @@ module saale_tb;
     join_none
 
     power_on();
-    case (test_name)
-      "workload":  test_workload();
-      "latency":   test_latency();
-      "errors":    test_errors();
-      "select":    test_select();
-      "resets":    test_resets();
-      "registers": test_registers();
-      "vectors":   test_vectors();
-      "enable":    test_enable();
-      "order":     test_order();
-      "commit":    test_commit();
-      "lost":      test_lost();
-      default:     fail({"unknown test ", test_name});
-    endcase
+
+    // tests of one run, separated by commas, in turn
+    begin
+      string tests [$];
+      int first = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          tests.push_back(test_name.substr(first, i - 1));
+          first = i + 1;
+        end
+      foreach (tests[i]) begin
+        case (tests[i])
+          "workload":         test_workload();
+          "latency":          test_latency();
+          "errors":           test_errors();
+          "select":           test_select();
+          "resets":           test_resets();
+          "registers":        test_registers();
+          "vectors":          test_vectors();
+          "enable":           test_enable();
+          "order":            test_order();
+          "commit":           test_commit();
+          "lost":             test_lost();
+          default:            fail({"unknown test ", tests[i]});
+        endcase
+      end
+    end
     $display("%s: %0d cycles, %0d crossings judged, worst latency %0d", test_name, cycle, judged_crossings,
              worst_latency);
     $display("%s: %0d lost results behind fits started before they were found", test_name, lost_behind_fits);
