@@ -66,7 +66,7 @@
    "+test=select",
    "+test=resets",
    "+test=resets +seed=2 +verilator+rand+reset+2",
-   "+test=registers",
+   "+test=registers,ready_reset",
    "+test=vectors",
    "+test=enable",
    "+test=order",

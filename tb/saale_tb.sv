@@ -2480,6 +2480,139 @@ module saale_tb;
       if (role_crossings[k] < 6) fail($sformatf("%s: only %0d crossings of role %0d judged", phase, role_crossings[k], k));
   endfunction
 
+  // AXI RESET IN THE READY CYCLE
+  // The idle slave raises its readies in the cycle after it has seen the valids. An AXI reset in
+  // that cycle makes the master drop its valids at once (AMBA AXI, A3.1.2), so at the edge that
+  // ends the cycle the readies are high and the valids low, and no transfer takes place (A3.2.1).
+  bit watch_answers = 0;
+
+  always @(posedge axi_clk)
+    if (watch_answers && (s_axi_bvalid === 1'b1 || s_axi_rvalid === 1'b1))
+      fail($sformatf("%s high with no transfer taken", (s_axi_bvalid === 1'b1) ? "BVALID" : "RVALID"));
+
+  task automatic cut_in_ready_cycle(bit read, logic [7:0] addr, logic [31:0] value, real delay, string what);
+    logic ready;
+    @(negedge axi_clk);
+    if (read) begin
+      s_axi_araddr  = addr;
+      s_axi_arvalid = 1'b1;
+    end else begin
+      s_axi_awaddr  = addr;
+      s_axi_wdata   = value;
+      s_axi_wstrb   = 4'hF;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid  = 1'b1;
+    end
+    @(posedge axi_clk);
+    watch_answers = 1;
+
+    // At a delay of zero the valids fall 1 ps after the edge: on the edge itself they race with the
+    // slave's sampling, and Verilator lets the bench's change win.
+    #((delay > 0.0) ? delay : 0.001);
+    axi_rst_n     = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid  = 1'b0;
+    s_axi_arvalid = 1'b0;
+    #(axi_period_ns - ((delay > 0.0) ? delay : 0.001) - 0.0625);
+    ready = read ? s_axi_arready : (s_axi_awready & s_axi_wready);
+    if (ready !== 1'b1)
+      fail($sformatf("%s, AXI reset %0.3f ns into the ready cycle: ready %b at the edge that ends it",
+                     what, delay, ready));
+    @(posedge axi_clk);
+
+    // at least 8 cycles from the assertion
+    repeat (AXI_RESET_CYCLES + 1) begin
+      @(negedge axi_clk);
+      check_axi_quiet();
+    end
+    axi_rst_n = 1'b1;
+    repeat (12) @(negedge axi_clk);
+    watch_answers = 0;
+  endtask
+
+  // A write of STAGE0, a read of STAGE1 and a CTRL write, each cut in its ready cycle 0 to 1.875 ns
+  // after the edge, 125 ps apart, while tracks flow. Every other CTRL write keeps the value, so that
+  // only the stop of selection would show, through the crossings' results.
+  task automatic test_ready_reset();
+    localparam int SECTOR = 3;
+    localparam int RO = 9;
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [1:0] resp;
+    int carried [3] = '{0, 0, 0};
+    int errors_before = errors;
+    int judged_before = judged_crossings;
+
+    legal_templates = 1;
+    load_pool(8, 230);
+    drain();
+    knob_tracks = 40;
+    knob_others = 20;
+    knob_mix_orders = 1;
+    restart_counters();
+    start_traffic(SECTOR, RO);
+    wait_cycles(3 * XING_CYCLES);
+
+    for (int k = 0; k < 16; k++) begin
+      real delay = 0.125 * k;
+      logic [31:0] old_value = $urandom;
+      logic [31:0] new_value = ~old_value;
+      logic [31:0] cut_ctrl = ctrl_value(k % 2 == 0, SECTOR, RO);
+      int errors_trial = errors;
+
+      // write
+      write_reg(REG_STAGE, old_value);
+      repeat (8) @(negedge axi_clk);
+      cut_in_ready_cycle(0, REG_STAGE, new_value, delay, "STAGE0 write");
+      read_reg(REG_STAGE, data);
+      if (data !== old_value) begin
+        carried[0]++;
+        fail($sformatf("STAGE0 write cut %0.3f ns into its ready cycle was carried out: STAGE0 reads %h, held %h",
+                       delay, data, old_value));
+      end
+
+      // the write presented again: one answer
+      axi_write(REG_STAGE, new_value, 4'hF, resp);
+      watch_answers = 1;
+      repeat (16) @(negedge axi_clk);
+      watch_answers = 0;
+      if (resp !== OKAY) fail($sformatf("STAGE0 write after the reset answered %b", resp));
+      expect_reg(REG_STAGE, new_value, "STAGE0 written again after the reset");
+
+      // read
+      write_reg(REG_STAGE + 8'h4, old_value);
+      repeat (8) @(negedge axi_clk);
+      cut_in_ready_cycle(1, REG_STAGE + 8'h4, 32'h0, delay, "STAGE1 read");
+      axi_read(REG_STAGE + 8'h4, data, resp);
+      if (resp !== OKAY || data !== old_value) begin
+        carried[1]++;
+        fail($sformatf("read after a STAGE1 read cut %0.3f ns into its ready cycle: %h, %b, held %h", delay, data, resp,
+                       old_value));
+      end
+      write_reg(REG_STAGE + 8'h4, new_value);
+      expect_reg(REG_STAGE + 8'h4, new_value, "STAGE1 written after the cut read");
+
+      // CTRL write
+      repeat (8) @(negedge axi_clk);
+      cut_in_ready_cycle(0, REG_CTRL, cut_ctrl, delay, "CTRL write");
+      read_reg(REG_CTRL, data);
+      read_reg(REG_STATUS, status);
+      if (data !== ctrl_value(1, SECTOR, RO) || status[0] !== 1'b1) begin
+        carried[2]++;
+        fail($sformatf("CTRL write of %h cut %0.3f ns into its ready cycle was carried out: CTRL reads %h, STATUS %h",
+                       cut_ctrl, delay, data, status));
+        ctrl_write(ctrl_value(1, SECTOR, RO));
+      end
+      wait_cycles(2 * XING_CYCLES);
+      $display("ready_reset: AXI reset %0.3f ns into the ready cycle: %0d failures", delay, errors - errors_trial);
+    end
+    drain();
+    check_counters("ready_reset");
+    $display("ready_reset: 16 delays; STAGE0 writes carried out %0d, STAGE1 reads answered wrongly %0d, CTRL writes of ENABLE 0 carried out %0d of 8; %0d crossings judged, %0d failures",
+             carried[0], carried[1], carried[2], judged_crossings - judged_before, errors - errors_before);
+    legal_templates = 0;
+  endtask
+
   // MAIN
 
   initial begin
@@ -2530,6 +2663,7 @@ module saale_tb;
           "order":            test_order();
           "commit":           test_commit();
           "lost":             test_lost();
+          "ready_reset":      test_ready_reset();
           default:            fail({"unknown test ", tests[i]});
         endcase
       end
