@@ -71,7 +71,7 @@
    "+test=enable",
    "+test=order",
    "+test=commit",
-   "+test=lost"
+   "+test=lost,crossing_numbers"
   ],
   "timescale": "1ns/1ps",
   "defines": [

@@ -2613,6 +2613,91 @@ module saale_tb;
     legal_templates = 0;
   endtask
 
+  // CROSSING NUMBERS THAT DO NOT FOLLOW ONE ANOTHER
+  // Lane 0 may carry any new number at a crossing start (Saale-TCL interface, Track bus): the
+  // bunch-crossing number wraps at 3564, so the bus carries 10, 11, 0, 1 once an orbit. Every
+  // track's rows come within its window, so every track is fitted.
+  localparam int NUMBERS_SECTOR = 6;
+
+  // Selection is off over the change of numbering, so that only the jumps of a phase are met
+  // under load.
+  task automatic restart_numbers(int number, int ro, output int first);
+    drain();
+    knob_sector = NUMBERS_SECTOR;
+    ctrl_write(ctrl_value(0, NUMBERS_SECTOR, ro));
+    first = cycle / XING_CYCLES + 2;
+    renumber_from.push_back(first);
+    renumber_first.push_back(number);
+    wait_cycles(XING_CYCLES * (first + 1) - cycle);
+    ctrl_write(ctrl_value(1, NUMBERS_SECTOR, ro));
+    traffic = 1;
+  endtask
+
+  task automatic jump_numbers(int crossing, int number);
+    if (crossing < cycle / XING_CYCLES + 2) fail($sformatf("jump at crossing %0d planned too late", crossing));
+    renumber_from.push_back(crossing);
+    renumber_first.push_back(number);
+  endtask
+
+  task automatic numbers_phase(string phase, int first, int last, int errors_before);
+    wait_cycles(XING_CYCLES * (last + 1) - cycle);
+    drain();
+    $display("crossing_numbers: %s: crossings %0d to %0d carry %0d to %0d, %0d failures", phase, first, last,
+             bus_crossing(first), bus_crossing(last), errors - errors_before);
+  endtask
+
+  task automatic test_crossing_numbers();
+    int first;
+    int errors_before;
+    legal_templates = 1;
+    knob_serial_ids = 1;
+    load_pool(8, 240);
+    restart_counters();
+
+    // orbit wrap: 16 records in the first four cycles, rows slot after slot in the last ten of the window
+    errors_before = errors;
+    knob_tracks = 16;
+    knob_others = 0;
+    knob_mix_orders = 0;
+    knob_record_mode = 2;
+    knob_row_mode = 4;
+    restart_numbers(ORBIT - 10, 10, first);
+    numbers_phase("orbit wrap, 16 tracks with late rows, ROW_OFFSET 10", first, first + 14, errors_before);
+
+    // the wrap at full load
+    errors_before = errors;
+    knob_tracks = 40;
+    knob_others = 20;
+    knob_record_mode = 0;
+    knob_row_mode = 0;
+    knob_mix_orders = 1;
+    restart_numbers(ORBIT - 6, 12, first);
+    numbers_phase("orbit wrap at full load, ROW_OFFSET 12", first, first + 12, errors_before);
+
+    // jumps by an even step at full load
+    errors_before = errors;
+    restart_numbers(0, 5, first);
+    jump_numbers(first + 6, 9);
+    numbers_phase("5 to 9 at full load, ROW_OFFSET 5", first, first + 12, errors_before);
+    errors_before = errors;
+    restart_numbers(10, 5, first);
+    jump_numbers(first + 7, 24);
+    numbers_phase("16 to 24 at full load, ROW_OFFSET 5", first, first + 13, errors_before);
+
+    // back to the number of the crossing before last
+    errors_before = errors;
+    restart_numbers(17, 14, first);
+    jump_numbers(first + 5, 20);
+    numbers_phase("20, 21, 20 at full load, ROW_OFFSET 14", first, first + 11, errors_before);
+
+    check_counters("crossing_numbers");
+    ctrl_write(ctrl_value(0, NUMBERS_SECTOR, 0));
+    jump_numbers(cycle / XING_CYCLES + 2, cycle / XING_CYCLES + 2);
+    legal_templates = 0;
+    knob_serial_ids = 0;
+    knob_mix_orders = 0;
+  endtask
+
   // MAIN
 
   initial begin
@@ -2664,6 +2749,7 @@ module saale_tb;
           "commit":           test_commit();
           "lost":             test_lost();
           "ready_reset":      test_ready_reset();
+          "crossing_numbers": test_crossing_numbers();
           default:            fail({"unknown test ", tests[i]});
         endcase
       end
