@@ -392,11 +392,37 @@ SIGNOFF_CORES ?= 4
 ci:
 	$(MAKE) -j2 ci-function ci-flow
 
+# Every step runs, and the target fails if any of them failed.
 ci-function:
+	status=0; \
+	$(MAKE) --no-print-directory bench-four-state || status=1; \
 	signoff run signoff/saale_tile.toml --only lock,design,bench,coverage,mutants \
-	  -j $(SIGNOFF_CORES) --out build/signoff/ci_tile
+	  -j $(SIGNOFF_CORES) --out build/signoff/ci_tile || status=1; \
 	signoff run signoff/saale_tcl.toml --only lock,design,bench,coverage,mutants \
-	  -j $(SIGNOFF_CORES) --out build/signoff/ci_tcl
+	  -j $(SIGNOFF_CORES) --out build/signoff/ci_tcl || status=1; \
+	exit $$status
+
+# FOUR-STATE BENCH
+# Icarus Verilog reads an out-of-range select as x, where Verilator's two
+# states read some value (IEEE 1800-2017, 11.5.1). Icarus cannot read the
+# block or the record store, whose packed arrays take variable indices in
+# more than one dimension, so the two fetch units run alone, with the
+# bench's models of the record stores and the kit's clock gate. A run
+# passes only with BENCH PASS as its last line.
+FOUR_STATE = build/four_state
+FOUR_STATE_FILES = rtl/saale_pkg.sv rtl/macros/fakeram7_256x256.sv rtl/saale_clock_gate.sv \
+  rtl/saale_tpl_ram.sv rtl/saale_fetch.sv tb/saale_fetch_tb.sv
+
+.PHONY: bench-four-state
+
+bench-four-state:
+	command -v iverilog > /dev/null && command -v vvp > /dev/null || { echo "bench-four-state: no iverilog or vvp"; exit 1; }
+	rm -rf $(FOUR_STATE) && mkdir -p $(FOUR_STATE)
+	iverilog -g2012 -I rtl -s saale_fetch_tb -o $(FOUR_STATE)/bench.vvp $(FOUR_STATE_FILES)
+	timeout 300 vvp -n $(FOUR_STATE)/bench.vvp > $(FOUR_STATE)/run.log 2>&1; code=$$?; cat $(FOUR_STATE)/run.log; \
+	  last=$$(grep -v -e '^ *$$' -e 'finish called at' $(FOUR_STATE)/run.log | tail -n 1); \
+	  if [ $$code -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then \
+	    echo "bench-four-state: failed, exit $$code, last line: $$last"; exit 1; fi
 
 # The flow's own steps run one at a time: under a parallel make the floorplan
 # stage stopped with no message.

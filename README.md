@@ -194,7 +194,7 @@ off.
 | `doc/` | the specification (`spec.rst`), the interface (`interface.rst`), the design review record |
 | `rtl/` | SystemVerilog, one module a file; `rtl/macros/` holds simulation models of the kit's macros |
 | `model/` | the bit-exact reference model in Python and the fit vector generator |
-| `tb/` | the self-checking testbench |
+| `tb/` | the self-checking testbench, and the four-state bench of the fetch units for Icarus Verilog |
 | `tests/cases/` | generated fit vectors |
 | `constraints/` | SDC of each level and mode (`func`, `shift`) and the flow's own mode |
 | `flow/` | OpenROAD-flow-scripts settings and hooks: floorplan, macros, pins, power grid, scan |
@@ -212,6 +212,7 @@ and is never committed.
 ## Use
 
     make ci                 # the test command: what CI runs
+    make bench-four-state   # the fetch units in Icarus Verilog, where out-of-range selects read x
     make tile-abstract      # tile: synthesis, floorplan, placement and its placed views
     make tile-views         # tile: tree, routing, ECO, GDS and the routed views
     make tile-signoff       # the sign-off command on the routed tile
@@ -230,7 +231,7 @@ and is never committed.
                             # (SIGNOFF_ARGS=--release applies the release bars)
     python3 model/saale_model.py --self-test
 
-`make ci` runs `signoff run` with `--only lock,design,bench,coverage,mutants` at both
+`make ci` runs the four-state bench and `signoff run` with `--only lock,design,bench,coverage,mutants` at both
 levels beside the flow (24 to 28 minutes on 15 cores with other runs beside it). The flow takes the tile through
 placement and its views, places the block, runs `signoff run --early` on the tile's placed
 database and the block's netlist, and then the floorplan check. Items on `signoff/pending` leave the verdict OPEN.
