@@ -56,12 +56,12 @@
    "+test=select",
    "+test=resets",
    "+test=resets +seed=2 +verilator+rand+reset+2",
-   "+test=registers",
+   "+test=registers,ready_reset",
    "+test=vectors",
    "+test=enable",
    "+test=order",
    "+test=commit",
-   "+test=lost"
+   "+test=lost,crossing_numbers"
   ],
   "timescale": "1ns/1ps",
   "defines": [
