@@ -404,7 +404,7 @@ ci-flow:
 	$(MAKE) -j1 tile-abstract
 	signoff run signoff/saale_tile.toml --early build/saale_tile/placed.odb --out build/signoff/ci_tile_early
 	$(MAKE) -j1 top-place
-	signoff run signoff/saale_tcl.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/ci_tcl_early
+	signoff run signoff/saale_tcl.toml --early build/saale_tcl/placed.odb --out build/signoff/ci_tcl_early
 	$(MAKE) -j1 check
 
 # OWN CHECKS

@@ -14,13 +14,3 @@ try {
   rename set_driving_cell {}
   rename saale_views_driving_cell set_driving_cell
 }
-
-# SHIFT
-# OpenSTA passes no rising edge through a clock gate whose test enable is
-# held at 1, which leaves every gated register unclocked. test_mode drives
-# only those test enables, so it is held at 0 here: the gates then take
-# their functional enables, and the clock reaches the registers through the
-# same cells. scan_en stays at 1, so every flop takes its scan input.
-if {$sdc_mode eq "shift"} {
-  set_case_analysis 0 [get_ports test_mode]
-}

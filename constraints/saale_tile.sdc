@@ -21,8 +21,13 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 # TEST CONTROLS
 set test_ports [get_ports {scan_en test_mode}]
 if {$sdc_mode eq "shift"} {
-  # Shift: every flop takes its scan input and every clock gate is open.
-  set_case_analysis 1 $test_ports
+  # Shift: every flop takes its scan input. OpenSTA passes no rising edge
+  # through a clock gate whose test enable is held at 1, which would leave
+  # every gated register unclocked. test_mode drives only those test
+  # enables, so it is held at 0: the clock then reaches the gated registers
+  # through the same cells, with the functional enables as data.
+  set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
 } elseif {$sdc_mode ne "flow"} {
   # Function: scan and test held off.
   set_case_analysis 0 $test_ports

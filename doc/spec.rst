@@ -99,8 +99,9 @@ Window buffer
 ~~~~~~~~~~~~~
 
 The 64x64 two-port register file holds two banks of 32 entries, chosen by bit 0 of the
-crossing number. A row is written at entry 5 slot + row of its bank, so 25 entries of a bank
-are used. Each bank has a crossing tag, 25 presence bits and a closed flag:
+crossing's order (see Selection). A row is written at entry 5 slot + row of its bank, so 25
+entries of a bank are used. Each bank has a crossing tag (the order), 25 presence bits and a
+closed flag:
 
 * The first row of a newer crossing in a bank clears the bank and tags it with that crossing.
 * A row whose (n, row) is already present is not written and pulses ``dup_row``.
@@ -155,7 +156,8 @@ Sequencer
 
 A buffered track is ready to fit when its bank holds its crossing and all five of its
 presence bits are set. It is lost when its bank is closed with a row missing, or when the bank
-already holds a newer crossing. Among the ready and lost tracks whose queue has a free place
+already holds a newer crossing, that is when the bank's order less the track's is 1 to 15
+modulo 32. Among the ready and lost tracks whose queue has a free place
 (see Result queue and credits) the sequencer starts the one loaded first, which is the oldest
 crossing and then the lowest slot, because the fetch unit sends templates in that order. A
 track without a place does not hold back younger ones, so a lost track that waits for a lost
@@ -250,14 +252,16 @@ port                      dir  use
 ``scan_in[1:0]``          in   scan chain inputs
 ``scan_out[1:0]``         out  scan chain outputs
 ``win_valid``             in   an accepted window row (already checked by the block)
-``win_data[63:0]``        in   the row's beat, as at the block's pins
-``win_close``             in   the window of crossing ``win_close_xing`` has closed
-``win_close_xing[4:0]``   in
+``win_data[63:0]``        in   the row's beat, as at the block's pins, with the crossing's
+                               order in bits 63:59 in place of its number
+``win_close``             in   the window of crossing order ``win_close_order`` has closed
+``win_close_order[4:0]``  in
 ``close_valid``           out  the tile has applied a close
-``close_xing[4:0]``       out  its crossing
+``close_order[4:0]``      out  its crossing order
 ``close_mask[4:0]``       out  slots of that crossing with a row missing
 ``tpl_valid``             in   a template for one of the tile's tracks
-``tpl_xing[4:0]``         in   the track's crossing
+``tpl_xing[4:0]``         in   the track's crossing number
+``tpl_order[4:0]``        in   the track's crossing order
 ``tpl_n[5:0]``            in   the track's number n
 ``tpl_id[11:0]``          in   the track identifier
 ``tpl_data[463:0]``       in   ``NUM_HYP`` template words, hypothesis h in bits 232h+231:232h
@@ -332,7 +336,14 @@ Selection follows the rules of the Saale-TCL interface, section Selection. A cro
 is found from lane 0's crossing field in the bus register. One cycle later the kept records of
 the four lanes are numbered and sent to their tiles. Consecutive numbers go to different
 tiles, so a tile receives at most one record a cycle. Each kept crossing takes the next of
-four record banks in turn, and the bank number travels with its records. The start of the
+four record banks in turn, and the bank number travels with its records.
+
+Crossing numbers need not follow one another, so selection also counts crossing starts, and
+the count modulo 32 is the crossing's order. The order goes with the bank to the fetch units
+and from there with each template, with the window state to the window distribution, which
+sends it to the tiles in the crossing field of each row, and with every close. The tiles and
+the record stores tell crossings apart and judge their age by the order alone. The crossing
+number only matches rows to the open window and goes into the results. The start of the
 next crossing tells the record stores that the bank's crossing has ended. Selection also
 keeps the row window of the current and the previous crossing, from which it sends the window
 state and the close of each crossing to the window distribution.
@@ -345,7 +356,7 @@ and the track identifier (20 bits), so a store holds 400 bits in clock-gated ent
 pointer walks through the slots of a bank in order and through the banks in turn. A bank is
 released once its last record has been fetched and its crossing has ended on the bus.
 
-The tile's close report marks the reported slots in the bank whose crossing it names. A marked
+The tile's close report marks the reported slots in the bank whose crossing order it names. A marked
 record at the fetch pointer is sent to the tile's drop port in place of a fetch, one a cycle
 while the store holds a drop credit (two after reset). Without this, the records of a
 crossing whose rows never come would still wait for their templates after the close, at one
@@ -465,9 +476,14 @@ clock        func      shift            uncertainty         note
 ===========  ========  ===============  ==================  =====================================
 
 In function ``scan_en`` and ``test_mode`` are 0. In shift both are 1 and all clock gates are
-open. Every flop is on one of 18 scan chains (two a tile and two for the block), stitched by
-the flow. Clock gates use the kit's integrated clock gate, with ``test_mode`` as its test
-enable. They gate the record store entries, the template buffer entries, the fit's held
+open. Shift timing holds ``test_mode`` at 0 instead, since the timer passes no clock edge
+through a gate whose test enable is held at 1, so the clock reaches the gated registers
+through the same cells. Every flop but the first stage of each two-flop synchroniser is on
+one of 18 scan chains (two a tile and two for the block), stitched by the flow. A first stage
+takes an asynchronous input and may feed only its second stage, so the six of them (the two
+resets, the request, the acknowledge and the ready level of each side) stay off the chains.
+Clock gates use the kit's integrated clock gate, with ``test_mode`` as its test enable. They
+gate the record store entries, the template buffer entries, the fit's held
 operands, the fetch output register, the result queue entries and the staging words.
 
 The scan inputs reach only the SI pins of scan flops whose SE follows ``scan_en``, directly

@@ -179,7 +179,7 @@ utl::report "Result relays: $relays cells held beside the tiles' result pins"
 
 # WINDOW TILE REGISTERS
 # The window's last stage, one register a tile pin (tile_data, tile_valid,
-# tile_close_xing: 70 a tile), stood wherever the placer left it: tile 7's
+# tile_close_order: 70 a tile), stood wherever the placer left it: tile 7's
 # 64 data registers between y = 112 and 737 um, one of them 312 um north of
 # the tile, whose row then missed setup by 69.1 ps after repair at global
 # route, against the 288.9 ps of setup that the tile's model asks at its
@@ -197,7 +197,7 @@ if {$::env(SAALE_WINDOW_HOLD)} {
       return [expr {$bit / 64}]
     } elseif {[regexp {^u_window\.tile_valid\[(\d+)\]} $name -> tile]} {
       return $tile
-    } elseif {[regexp {^u_window\.tile_close_xing\[(\d+)\]} $name -> bit]} {
+    } elseif {[regexp {^u_window\.tile_close_order\[(\d+)\]} $name -> bit]} {
       return [expr {$bit / 5}]
     }
     return -1

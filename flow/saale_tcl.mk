@@ -101,7 +101,6 @@ export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/collect_repeaters.tcl
 export SKIP_BUFFER_REMOVAL = 1
 export SCAN_CHAINS = 2
 export SCAN_FIRST_PORT = 16
-export SCAN_EXCLUDE = u_axi.req_* u_bridge.ack_rdata* u_bridge.ack_error*
 
 # Repair puts buffers on long wires over the SRAM pairs, up to 85 um from the
 # nearest row, and the legaliser's stock reach of 27 um left two of them

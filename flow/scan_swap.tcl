@@ -11,12 +11,8 @@ if {$scan_enable eq "NULL"} {
 }
 
 # A synchroniser's first stage may feed only its second stage, so it stays
-# out of the chains. So do the registers that the SDC's crossing exceptions
-# name: a replaced instance would drop out of its exception.
+# out of the chains.
 set excluded_patterns {*sync*meta*}
-if {[info exists ::env(SCAN_EXCLUDE)]} {
-  lappend excluded_patterns {*}$::env(SCAN_EXCLUDE)
-}
 
 set swapped 0
 set kept 0
@@ -53,3 +49,7 @@ foreach inst [$block getInsts] {
 }
 
 utl::report "Scan swap: $swapped flops to SDFH, $kept kept out of the chains"
+
+# The constraints loaded with the design name the old instances, so the
+# crossing exceptions on registers are read again for the new ones.
+source $::env(SAALE_SDC)

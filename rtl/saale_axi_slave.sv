@@ -59,7 +59,10 @@ module saale_axi_slave (
 
   // TRANSFER STATE
   // Readies are registered and raised for one cycle once the valids are
-  // seen, so that no input reaches an output in the same cycle.
+  // seen, so that no input reaches an output in the same cycle. The request
+  // goes to the core only if the valids are still high at the edge that ends
+  // the ready cycle. A master in reset drops them, and this side sees its own
+  // reset only through the synchroniser, some cycles later.
   typedef enum logic [2:0] {
     IDLE,
     TAKE_WRITE,
@@ -102,13 +105,13 @@ module saale_axi_slave (
         TAKE_WRITE: begin
           s_axi_awready <= 1'b0;
           s_axi_wready  <= 1'b0;
-          req           <= 1'b1;
-          state         <= WAIT;
+          req           <= s_axi_awvalid && s_axi_wvalid;
+          state         <= (s_axi_awvalid && s_axi_wvalid) ? WAIT : IDLE;
         end
         TAKE_READ: begin
           s_axi_arready <= 1'b0;
-          req           <= 1'b1;
-          state         <= WAIT;
+          req           <= s_axi_arvalid;
+          state         <= s_axi_arvalid ? WAIT : IDLE;
         end
         WAIT: begin
           // A core reset before the answer ends the transfer with SLVERR.

@@ -16,11 +16,12 @@ module saale_fetch
   input  logic                                   alloc_valid,
   input  logic [1:0]                             alloc_bank,
   input  logic [XING_W-1:0]                      alloc_xing,
+  input  logic [ORDER_W-1:0]                     alloc_order,
   input  logic                                   end_valid,
   input  logic [1:0]                             end_bank,
   input  logic [TILES_PER_SET-1:0]               tpl_credit,
   input  logic [TILES_PER_SET-1:0]               close_valid,
-  input  logic [TILES_PER_SET-1:0][XING_W-1:0]   close_xing,
+  input  logic [TILES_PER_SET-1:0][ORDER_W-1:0]  close_order,
   input  logic [TILES_PER_SET-1:0][NUM_SLOTS-1:0] close_mask,
   input  logic [TILES_PER_SET-1:0]               drop_credit,
   output logic [TILES_PER_SET-1:0]               drop_valid,
@@ -29,6 +30,7 @@ module saale_fetch
   output logic [TILES_PER_SET-1:0][TRACK_ID_W-1:0] drop_id,
   output logic [TILES_PER_SET-1:0]               tpl_valid,
   output logic [XING_W-1:0]                      tpl_xing,
+  output logic [ORDER_W-1:0]                     tpl_order,
   output logic [N_W-1:0]                         tpl_n,
   output logic [TRACK_ID_W-1:0]                  tpl_id,
   output logic [NUM_HYP*TPL_W-1:0]               tpl_data,
@@ -45,11 +47,13 @@ module saale_fetch
   localparam int TILE_W        = $clog2(TILES_PER_SET);
 
   // CROSSING OF EACH BANK
-  logic [3:0][XING_W-1:0] bank_xing;
+  logic [3:0][XING_W-1:0]  bank_xing;
+  logic [3:0][ORDER_W-1:0] bank_order;
 
   always_ff @(posedge clk) begin
     if (alloc_valid) begin
-      bank_xing[alloc_bank] <= alloc_xing;
+      bank_xing[alloc_bank]  <= alloc_xing;
+      bank_order[alloc_bank] <= alloc_order;
     end
   end
 
@@ -81,9 +85,9 @@ module saale_fetch
       .end_bank    (end_bank),
       .alloc_valid (alloc_valid),
       .alloc_bank  (alloc_bank),
-      .bank_xing   (bank_xing),
+      .bank_order  (bank_order),
       .close_valid (close_valid[t]),
-      .close_xing  (close_xing[t]),
+      .close_order (close_order[t]),
       .close_mask  (close_mask[t]),
       .credit      (credit[t]),
       .drop_credit (drop_credit[t]),
@@ -120,15 +124,18 @@ module saale_fetch
   // ROUND ROBIN
   logic [TILE_W-1:0] last;
   logic [TILE_W-1:0] chosen;
+  logic [TILE_W-1:0] candidate;
   logic              fetch;
 
   always_comb begin
-    grant  = '0;
-    chosen = last;
-    fetch  = 1'b0;
+    grant     = '0;
+    chosen    = last;
+    candidate = last;
+    fetch     = 1'b0;
     for (int k = 1; k <= TILES_PER_SET; k++) begin
-      if (!fetch && request[TILE_W'(int'(last) + k)]) begin
-        chosen = TILE_W'(int'(last) + k);
+      candidate = last + TILE_W'(k);
+      if (!fetch && request[candidate]) begin
+        chosen = candidate;
         fetch  = 1'b1;
       end
     end
@@ -183,6 +190,7 @@ module saale_fetch
   logic [N_W-1:0]          issue_n;
   logic [TRACK_ID_W-1:0]   issue_id;
   logic [XING_W-1:0]       issue_xing;
+  logic [ORDER_W-1:0]      issue_order;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -207,7 +215,8 @@ module saale_fetch
     issue_tile <= chosen;
     issue_n    <= head_n[chosen];
     issue_id   <= head_id[chosen];
-    issue_xing <= bank_xing[head_bank[chosen]];
+    issue_xing  <= bank_xing[head_bank[chosen]];
+    issue_order <= bank_order[head_bank[chosen]];
   end
 
   logic [NUM_HYP-1:0][SRAM_W-1:0] ram_word;
@@ -228,6 +237,7 @@ module saale_fetch
   logic                  read_back;
   logic [TILE_W-1:0]     read_tile;
   logic [XING_W-1:0]     read_xing;
+  logic [ORDER_W-1:0]    read_order;
   logic [N_W-1:0]        read_n;
   logic [TRACK_ID_W-1:0] read_id;
 
@@ -242,10 +252,11 @@ module saale_fetch
   end
 
   always_ff @(posedge clk) begin
-    read_tile <= issue_tile;
-    read_xing <= issue_xing;
-    read_n    <= issue_n;
-    read_id   <= issue_id;
+    read_tile  <= issue_tile;
+    read_xing  <= issue_xing;
+    read_order <= issue_order;
+    read_n     <= issue_n;
+    read_id    <= issue_id;
   end
 
   // OUTPUT REGISTER
@@ -265,9 +276,10 @@ module saale_fetch
   end
 
   always_ff @(posedge word_clk) begin
-    tpl_xing <= read_xing;
-    tpl_n    <= read_n;
-    tpl_id   <= read_id;
+    tpl_xing  <= read_xing;
+    tpl_order <= read_order;
+    tpl_n     <= read_n;
+    tpl_id    <= read_id;
   end
 
   for (genvar h = 0; h < NUM_HYP; h++) begin : g_data

@@ -14,6 +14,7 @@ package saale_pkg;
 
   // FIELD WIDTHS
   localparam int XING_W   = 5;               // crossing number, low bits
+  localparam int ORDER_W  = 5;               // crossing starts counted, low bits
   localparam int SECTOR_W = 4;
   localparam int TADDR_W  = 8;               // template address
   localparam int TRACK_ID_W = 12;            // track identifier carried by the record

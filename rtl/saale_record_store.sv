@@ -16,9 +16,9 @@ module saale_record_store
   input  logic [1:0]            end_bank,
   input  logic                  alloc_valid,   // a bank starts a new crossing
   input  logic [1:0]            alloc_bank,
-  input  logic [3:0][XING_W-1:0] bank_xing,
+  input  logic [3:0][ORDER_W-1:0] bank_order,
   input  logic                  close_valid,   // close report of the tile
-  input  logic [XING_W-1:0]     close_xing,
+  input  logic [ORDER_W-1:0]    close_order,
   input  logic [NUM_SLOTS-1:0]  close_mask,
   input  logic                  credit,        // tpl_credit of the tile
   input  logic                  drop_credit,
@@ -150,7 +150,7 @@ module saale_record_store
       if (taken) begin
         lost_next[b] = '0;
       end
-      if (close_valid && !taken && (bank_xing[b] == close_xing)) begin
+      if (close_valid && !taken && (bank_order[b] == close_order)) begin
         lost_next[b] = lost_next[b] | close_mask;
       end
       if (leave && (read_bank == 2'(b))) begin

@@ -14,8 +14,9 @@ module saale_select
   output logic [XING_W-1:0]                    status_xing,
   output logic                                 window_open,      // open window of a kept crossing
   output logic [XING_W-1:0]                    window_xing,
+  output logic [ORDER_W-1:0]                   window_order,
   output logic                                 close_valid,
-  output logic [XING_W-1:0]                    close_xing,
+  output logic [ORDER_W-1:0]                   close_order,
   output logic [NUM_TILES-1:0]                 rec_valid,
   output logic [NUM_TILES-1:0][SLOT_W-1:0]     rec_slot,
   output logic [NUM_TILES-1:0][TADDR_W-1:0]    rec_taddr,
@@ -24,6 +25,7 @@ module saale_select
   output logic                                 alloc_valid,
   output logic [1:0]                           alloc_bank,
   output logic [XING_W-1:0]                    alloc_xing,
+  output logic [ORDER_W-1:0]                   alloc_order,
   output logic                                 end_valid,
   output logic [1:0]                           end_bank,
   output logic [2:0]                           drop_count
@@ -58,14 +60,20 @@ module saale_select
   end
 
   // CROSSING START
-  logic [XING_W-1:0] xing;
-  logic [XING_W-1:0] last_xing;
-  logic              live;          // previous cycle was out of reset
-  logic              start;
+  // Crossing numbers need not follow one another, so the tiles and the
+  // record banks tell crossings apart, and judge their age, by the order
+  // in which they started.
+  logic [XING_W-1:0]  xing;
+  logic [XING_W-1:0]  last_xing;
+  logic               live;          // previous cycle was out of reset
+  logic               start;
+  logic [ORDER_W-1:0] order;
+  logic [ORDER_W-1:0] last_order;
 
   assign xing        = head_xing;
   assign start       = live && (xing != last_xing);
   assign status_xing = xing;
+  assign order       = start ? last_order + 1'b1 : last_order;
 
   always_ff @(posedge clk) begin
     last_xing <= xing;
@@ -73,9 +81,11 @@ module saale_select
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      live <= 1'b0;
+      live       <= 1'b0;
+      last_order <= '0;
     end else begin
-      live <= 1'b1;
+      live       <= 1'b1;
+      last_order <= order;
     end
   end
 
@@ -116,6 +126,7 @@ module saale_select
   logic                                 a_kept_start;
   logic                                 a_end;
   logic [XING_W-1:0]                    a_xing;
+  logic [ORDER_W-1:0]                   a_order;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -132,7 +143,8 @@ module saale_select
   end
 
   always_ff @(posedge clk) begin
-    a_xing <= xing;
+    a_xing  <= xing;
+    a_order <= order;
     for (int l = 0; l < NUM_LANES; l++) begin
       a_taddr[l] <= trk_out[REC_W*l + REC_TADDR_LSB +: TADDR_W];
       a_id[l]    <= trk_out[REC_W*l + REC_ID_LSB +: TRACK_ID_W];
@@ -225,6 +237,7 @@ module saale_select
     rec_bank   <= a_kept_start ? next_bank : current_bank;
     alloc_bank <= next_bank;
     alloc_xing <= a_xing;
+    alloc_order <= a_order;
     end_bank   <= current_bank;
   end
 
@@ -242,12 +255,15 @@ module saale_select
   logic               previous_kept_now;
   logic [XING_W-1:0]  previous_xing;
   logic [XING_W-1:0]  previous_xing_now;
+  logic [ORDER_W-1:0] previous_order;
+  logic [ORDER_W-1:0] previous_order_now;
   logic [PHASE_W-1:0] offset;
   logic [PHASE_W-1:0] offset_end;
   logic               current_open;
   logic               previous_open;
   logic               open_now;
   logic [XING_W-1:0]  open_xing;
+  logic [ORDER_W-1:0] open_order;
   logic               current_seen;     // crossing on the bus started out of reset
   logic               current_seen_now;
   logic               previous_seen;
@@ -255,9 +271,9 @@ module saale_select
   logic               current_passing;
   logic               previous_passing;
   logic               passing_now;
-  logic [XING_W-1:0]  passing_xing;
+  logic [ORDER_W-1:0] passing_order;
   logic               passing;          // window of any crossing, kept or not
-  logic [XING_W-1:0]  passing_window_xing;
+  logic [ORDER_W-1:0] passing_window_order;
 
   assign phase_step        = (phase == PHASE_W'(PHASE_MAX)) ? phase : phase + 1'b1;
   assign age_step          = (age == PHASE_W'(PHASE_MAX)) ? age : age + 1'b1;
@@ -265,11 +281,13 @@ module saale_select
   assign age_now           = start ? phase_step : age_step;
   assign previous_kept_now = start ? current_kept : previous_kept;
   assign previous_xing_now = start ? last_xing : previous_xing;
+  assign previous_order_now = start ? last_order : previous_order;
 
   assign current_open  = kept_now && (phase_now >= offset) && (phase_now <= offset_end);
   assign previous_open = previous_kept_now && (phase_now < offset) && (age_now <= offset_end);
   assign open_now      = current_open || previous_open;
   assign open_xing     = current_open ? xing : previous_xing_now;
+  assign open_order    = current_open ? order : previous_order_now;
 
   // Every window closes, kept or not, so that a tile's bank tag follows the
   // bus and cannot alias an old crossing after a long pause in selection.
@@ -278,18 +296,20 @@ module saale_select
   assign current_passing   = current_seen_now && (phase_now >= offset) && (phase_now <= offset_end);
   assign previous_passing  = previous_seen_now && (phase_now < offset) && (age_now <= offset_end);
   assign passing_now       = current_passing || previous_passing;
-  assign passing_xing      = current_passing ? xing : previous_xing_now;
+  assign passing_order     = current_passing ? order : previous_order_now;
 
   always_ff @(posedge clk) begin
     phase         <= phase_now;
     age           <= age_now;
     previous_xing <= previous_xing_now;
+    previous_order <= previous_order_now;
     offset        <= (ctrl_row_offset > XING_W'(OFFSET_MAX)) ? PHASE_W'(OFFSET_MAX)
                                                              : PHASE_W'(ctrl_row_offset);
     offset_end    <= offset + PHASE_W'(XING_CYCLES - 1);
     window_xing   <= open_xing;
-    passing_window_xing <= passing_xing;
-    close_xing    <= passing_window_xing;
+    window_order  <= open_order;
+    passing_window_order <= passing_order;
+    close_order   <= passing_window_order;
   end
 
   // A window closes in the first bus cycle that no longer belongs to it, so
@@ -308,7 +328,7 @@ module saale_select
       previous_seen <= previous_seen_now;
       window_open   <= open_now;
       passing       <= passing_now;
-      close_valid   <= passing && !(passing_now && (passing_xing == passing_window_xing));
+      close_valid   <= passing && !(passing_now && (passing_order == passing_window_order));
     end
   end
 

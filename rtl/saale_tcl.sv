@@ -66,8 +66,9 @@ module saale_tcl
   logic [XING_W-1:0]                    status_xing;
   logic                                 window_open;
   logic [XING_W-1:0]                    window_xing;
+  logic [ORDER_W-1:0]                   window_order;
   logic                                 close_valid;
-  logic [XING_W-1:0]                    close_xing;
+  logic [ORDER_W-1:0]                   close_order;
   logic [NUM_TILES-1:0]                 rec_valid;
   logic [NUM_TILES-1:0][SLOT_W-1:0]     rec_slot;
   logic [NUM_TILES-1:0][TADDR_W-1:0]    rec_taddr;
@@ -76,6 +77,7 @@ module saale_tcl
   logic                                 alloc_valid;
   logic [1:0]                           alloc_bank;
   logic [XING_W-1:0]                    alloc_xing;
+  logic [ORDER_W-1:0]                   alloc_order;
   logic                                 end_valid;
   logic [1:0]                           end_bank;
   logic [2:0]                           drop_count;
@@ -93,8 +95,9 @@ module saale_tcl
     .status_xing     (status_xing),
     .window_open     (window_open),
     .window_xing     (window_xing),
+    .window_order    (window_order),
     .close_valid     (close_valid),
-    .close_xing      (close_xing),
+    .close_order     (close_order),
     .rec_valid       (rec_valid),
     .rec_slot        (rec_slot),
     .rec_taddr       (rec_taddr),
@@ -103,6 +106,7 @@ module saale_tcl
     .alloc_valid     (alloc_valid),
     .alloc_bank      (alloc_bank),
     .alloc_xing      (alloc_xing),
+    .alloc_order     (alloc_order),
     .end_valid       (end_valid),
     .end_bank        (end_bank),
     .drop_count      (drop_count)
@@ -112,29 +116,30 @@ module saale_tcl
   logic [NUM_TILES-1:0]             tile_win_valid;
   logic [NUM_TILES-1:0][BEAT_W-1:0] tile_win_data;
   logic [NUM_TILES-1:0]             tile_win_close;
-  logic [NUM_TILES-1:0][XING_W-1:0] tile_win_close_xing;
+  logic [NUM_TILES-1:0][ORDER_W-1:0] tile_win_close_order;
   logic [NUM_TILES-1:0]             tile_dup_row;
   logic [3:0]                       window_drops;
   logic [3:0]                       bad_rows;
   logic [3:0]                       dup_rows;
 
   saale_window u_window (
-    .clk             (clk),
-    .rst_n           (unit_rst_n[WINDOW_RESET]),
-    .win_valid       (win_valid),
-    .win_data        (win_data),
-    .window_open     (window_open),
-    .window_xing     (window_xing),
-    .close_valid     (close_valid),
-    .close_xing      (close_xing),
-    .dup_row         (tile_dup_row),
-    .tile_valid      (tile_win_valid),
-    .tile_data       (tile_win_data),
-    .tile_close      (tile_win_close),
-    .tile_close_xing (tile_win_close_xing),
-    .window_drops    (window_drops),
-    .bad_rows        (bad_rows),
-    .dup_rows        (dup_rows)
+    .clk              (clk),
+    .rst_n            (unit_rst_n[WINDOW_RESET]),
+    .win_valid        (win_valid),
+    .win_data         (win_data),
+    .window_open      (window_open),
+    .window_xing      (window_xing),
+    .window_order     (window_order),
+    .close_valid      (close_valid),
+    .close_order      (close_order),
+    .dup_row          (tile_dup_row),
+    .tile_valid       (tile_win_valid),
+    .tile_data        (tile_win_data),
+    .tile_close       (tile_win_close),
+    .tile_close_order (tile_win_close_order),
+    .window_drops     (window_drops),
+    .bad_rows         (bad_rows),
+    .dup_rows         (dup_rows)
   );
 
   // REGISTER ACCESS
@@ -260,13 +265,13 @@ module saale_tcl
   // TEMPLATE FETCH
   // Records, commands and answers cross half the column through one relay
   // stage; set 0 serves tiles 0 to 3 in the north, set 1 tiles 4 to 7.
-  localparam int REC_DATA_W = HALF * (SLOT_W + TADDR_W + TRACK_ID_W) + 2 + 2 + XING_W + 2;
+  localparam int REC_DATA_W = HALF * (SLOT_W + TADDR_W + TRACK_ID_W) + 2 + 2 + XING_W + ORDER_W + 2;
   localparam int OP_DATA_W  = 1 + TADDR_W + 2;
 
   logic [NUM_TILES-1:0]              tile_tpl_credit;
   logic [NUM_TILES-1:0]              tile_tpl_valid;
   logic [NUM_TILES-1:0]              tile_close_valid;
-  logic [NUM_TILES-1:0][XING_W-1:0]  tile_close_xing;
+  logic [NUM_TILES-1:0][ORDER_W-1:0] tile_close_order;
   logic [NUM_TILES-1:0][NUM_SLOTS-1:0] tile_close_mask;
   logic [NUM_TILES-1:0]              tile_drop_valid;
   logic [NUM_TILES-1:0][XING_W-1:0]  tile_drop_xing;
@@ -274,6 +279,7 @@ module saale_tcl
   logic [NUM_TILES-1:0][TRACK_ID_W-1:0] tile_drop_id;
   logic [NUM_TILES-1:0]              tile_drop_credit;
   logic [1:0][XING_W-1:0]            set_tpl_xing;
+  logic [1:0][ORDER_W-1:0]           set_tpl_order;
   logic [1:0][N_W-1:0]               set_tpl_n;
   logic [1:0][TRACK_ID_W-1:0]        set_tpl_id;
   logic [1:0][NUM_HYP*TPL_W-1:0]     set_tpl_data;
@@ -289,6 +295,7 @@ module saale_tcl
     logic                              set_alloc_valid;
     logic [1:0]                        set_alloc_bank;
     logic [XING_W-1:0]                 set_alloc_xing;
+    logic [ORDER_W-1:0]                set_alloc_order;
     logic                              set_end_valid;
     logic [1:0]                        set_end_bank;
     logic                              op_relay_valid;
@@ -306,14 +313,14 @@ module saale_tcl
       .rst_n     (unit_rst_n[NORTH_RESET + g]),
       .in_valid  ({end_valid, alloc_valid, rec_valid[HALF*g +: HALF]}),
       .in_data   ({rec_slot[HALF*g +: HALF], rec_taddr[HALF*g +: HALF], rec_id[HALF*g +: HALF],
-                   rec_bank, alloc_bank, alloc_xing, end_bank}),
+                   rec_bank, alloc_bank, alloc_xing, alloc_order, end_bank}),
       .out_valid (relay_valid),
       .out_data  (relay_data)
     );
 
     assign {set_end_valid, set_alloc_valid, set_rec_valid} = relay_valid;
     assign {set_rec_slot, set_rec_taddr, set_rec_id,
-            set_rec_bank, set_alloc_bank, set_alloc_xing, set_end_bank} = relay_data;
+            set_rec_bank, set_alloc_bank, set_alloc_xing, set_alloc_order, set_end_bank} = relay_data;
 
     saale_pipe #(
       .VALID_W (1),
@@ -343,11 +350,12 @@ module saale_tcl
       .alloc_valid   (set_alloc_valid),
       .alloc_bank    (set_alloc_bank),
       .alloc_xing    (set_alloc_xing),
+      .alloc_order   (set_alloc_order),
       .end_valid     (set_end_valid),
       .end_bank      (set_end_bank),
       .tpl_credit    (tile_tpl_credit[HALF*g +: HALF]),
       .close_valid   (tile_close_valid[HALF*g +: HALF]),
-      .close_xing    (tile_close_xing[HALF*g +: HALF]),
+      .close_order   (tile_close_order[HALF*g +: HALF]),
       .close_mask    (tile_close_mask[HALF*g +: HALF]),
       .drop_credit   (tile_drop_credit[HALF*g +: HALF]),
       .drop_valid    (tile_drop_valid[HALF*g +: HALF]),
@@ -356,6 +364,7 @@ module saale_tcl
       .drop_id       (tile_drop_id[HALF*g +: HALF]),
       .tpl_valid     (tile_tpl_valid[HALF*g +: HALF]),
       .tpl_xing      (set_tpl_xing[g]),
+      .tpl_order     (set_tpl_order[g]),
       .tpl_n         (set_tpl_n[g]),
       .tpl_id        (set_tpl_id[g]),
       .tpl_data      (set_tpl_data[g]),
@@ -418,34 +427,35 @@ module saale_tcl
     end
 
     saale_tile u_tile (
-      .clk            (clk),
-      .rst_n          (tile_rst_n[t]),
-      .scan_en        (scan_en),
-      .test_mode      (test_mode),
-      .scan_in        (scan_in[TILE_CHAINS*t +: TILE_CHAINS]),
-      .scan_out       (scan_out[TILE_CHAINS*t +: TILE_CHAINS]),
-      .win_valid      (tile_win_valid[t]),
-      .win_data       (tile_win_data[t]),
-      .win_close      (tile_win_close[t]),
-      .win_close_xing (tile_win_close_xing[t]),
-      .close_valid    (tile_close_valid[t]),
-      .close_xing     (tile_close_xing[t]),
-      .close_mask     (tile_close_mask[t]),
-      .tpl_valid      (tile_tpl_valid[t]),
-      .tpl_xing       (set_tpl_xing[t / HALF]),
-      .tpl_n          (set_tpl_n[t / HALF]),
-      .tpl_id         (set_tpl_id[t / HALF]),
-      .tpl_data       (set_tpl_data[t / HALF]),
-      .tpl_credit     (tile_tpl_credit[t]),
-      .drop_valid     (tile_drop_valid[t]),
-      .drop_xing      (tile_drop_xing[t]),
-      .drop_n         (tile_drop_n[t]),
-      .drop_id        (tile_drop_id[t]),
-      .drop_credit    (tile_drop_credit[t]),
-      .res_valid      (tile_res_valid[t]),
-      .res_data       (tile_res_data[t]),
-      .res_credit     (tile_res_credit[t]),
-      .dup_row        (tile_dup_row[t])
+      .clk             (clk),
+      .rst_n           (tile_rst_n[t]),
+      .scan_en         (scan_en),
+      .test_mode       (test_mode),
+      .scan_in         (scan_in[TILE_CHAINS*t +: TILE_CHAINS]),
+      .scan_out        (scan_out[TILE_CHAINS*t +: TILE_CHAINS]),
+      .win_valid       (tile_win_valid[t]),
+      .win_data        (tile_win_data[t]),
+      .win_close       (tile_win_close[t]),
+      .win_close_order (tile_win_close_order[t]),
+      .close_valid     (tile_close_valid[t]),
+      .close_order     (tile_close_order[t]),
+      .close_mask      (tile_close_mask[t]),
+      .tpl_valid       (tile_tpl_valid[t]),
+      .tpl_xing        (set_tpl_xing[t / HALF]),
+      .tpl_order       (set_tpl_order[t / HALF]),
+      .tpl_n           (set_tpl_n[t / HALF]),
+      .tpl_id          (set_tpl_id[t / HALF]),
+      .tpl_data        (set_tpl_data[t / HALF]),
+      .tpl_credit      (tile_tpl_credit[t]),
+      .drop_valid      (tile_drop_valid[t]),
+      .drop_xing       (tile_drop_xing[t]),
+      .drop_n          (tile_drop_n[t]),
+      .drop_id         (tile_drop_id[t]),
+      .drop_credit     (tile_drop_credit[t]),
+      .res_valid       (tile_res_valid[t]),
+      .res_data        (tile_res_data[t]),
+      .res_credit      (tile_res_credit[t]),
+      .dup_row         (tile_dup_row[t])
     );
   end
 

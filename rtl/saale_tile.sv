@@ -11,12 +11,13 @@ module saale_tile
   input  logic                          win_valid,
   input  logic [BEAT_W-1:0]             win_data,
   input  logic                          win_close,
-  input  logic [XING_W-1:0]             win_close_xing,
+  input  logic [ORDER_W-1:0]            win_close_order,
   output logic                          close_valid,
-  output logic [XING_W-1:0]             close_xing,
+  output logic [ORDER_W-1:0]            close_order,
   output logic [NUM_SLOTS-1:0]          close_mask,
   input  logic                          tpl_valid,
   input  logic [XING_W-1:0]             tpl_xing,
+  input  logic [ORDER_W-1:0]            tpl_order,
   input  logic [N_W-1:0]                tpl_n,
   input  logic [TRACK_ID_W-1:0]         tpl_id,
   input  logic [NUM_HYP*TPL_W-1:0]      tpl_data,
@@ -43,27 +44,27 @@ module saale_tile
   logic                                write_enable;
   logic [5:0]                          write_address;
   logic [1:0]                          bank_valid;
-  logic [1:0][XING_W-1:0]              bank_xing;
+  logic [1:0][ORDER_W-1:0]             bank_order;
   logic [1:0][NUM_SLOTS*NUM_ROWS-1:0]  bank_present;
   logic [1:0]                          bank_closed;
 
   saale_tile_window u_window (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .win_valid      (win_valid),
-    .win_header     (win_data[BEAT_W-1:BEAT_ROW_LSB]),
-    .win_close      (win_close),
-    .win_close_xing (win_close_xing),
-    .write_enable   (write_enable),
-    .write_address  (write_address),
-    .dup_row        (dup_row),
-    .bank_valid     (bank_valid),
-    .bank_xing      (bank_xing),
-    .bank_present   (bank_present),
-    .bank_closed    (bank_closed),
-    .close_valid    (close_valid),
-    .close_xing     (close_xing),
-    .close_mask     (close_mask)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .win_valid       (win_valid),
+    .win_header      (win_data[BEAT_W-1:BEAT_ROW_LSB]),
+    .win_close       (win_close),
+    .win_close_order (win_close_order),
+    .write_enable    (write_enable),
+    .write_address   (write_address),
+    .dup_row         (dup_row),
+    .bank_valid      (bank_valid),
+    .bank_order      (bank_order),
+    .bank_present    (bank_present),
+    .bank_closed     (bank_closed),
+    .close_valid     (close_valid),
+    .close_order     (close_order),
+    .close_mask      (close_mask)
   );
 
   // WINDOW BUFFER
@@ -88,6 +89,7 @@ module saale_tile
   logic [TPL_ENTRIES-1:0]                      entry_valid;
   logic [TPL_ENTRIES-1:0][TPL_ENTRIES-1:0]     entry_older;
   logic [TPL_ENTRIES-1:0][XING_W-1:0]          entry_xing;
+  logic [TPL_ENTRIES-1:0][ORDER_W-1:0]         entry_order;
   logic [TPL_ENTRIES-1:0][N_W-1:0]             entry_n;
   logic [TPL_ENTRIES-1:0][TRACK_ID_W-1:0]      entry_id;
   logic [TPL_ENTRIES-1:0][NUM_HYP*TPL_W-1:0]   entry_data;
@@ -98,6 +100,7 @@ module saale_tile
     .test_mode    (test_mode),
     .tpl_valid    (tpl_valid),
     .tpl_xing     (tpl_xing),
+    .tpl_order    (tpl_order),
     .tpl_n        (tpl_n),
     .tpl_id       (tpl_id),
     .tpl_data     (tpl_data),
@@ -106,6 +109,7 @@ module saale_tile
     .entry_valid  (entry_valid),
     .entry_older  (entry_older),
     .entry_xing   (entry_xing),
+    .entry_order  (entry_order),
     .entry_n      (entry_n),
     .entry_id     (entry_id),
     .entry_data   (entry_data)
@@ -133,12 +137,13 @@ module saale_tile
     .clk          (clk),
     .rst_n        (rst_n),
     .bank_valid   (bank_valid),
-    .bank_xing    (bank_xing),
+    .bank_order   (bank_order),
     .bank_present (bank_present),
     .bank_closed  (bank_closed),
     .entry_valid  (entry_valid),
     .entry_older  (entry_older),
     .entry_xing   (entry_xing),
+    .entry_order  (entry_order),
     .entry_n      (entry_n),
     .entry_id     (entry_id),
     .entry_data   (entry_data),

@@ -5,12 +5,13 @@ module saale_tile_sequencer
   input  logic                                          clk,
   input  logic                                          rst_n,
   input  logic [1:0]                                    bank_valid,
-  input  logic [1:0][XING_W-1:0]                        bank_xing,
+  input  logic [1:0][ORDER_W-1:0]                       bank_order,
   input  logic [1:0][NUM_SLOTS*NUM_ROWS-1:0]            bank_present,
   input  logic [1:0]                                    bank_closed,
   input  logic [TPL_ENTRIES-1:0]                        entry_valid,
   input  logic [TPL_ENTRIES-1:0][TPL_ENTRIES-1:0]       entry_older,
   input  logic [TPL_ENTRIES-1:0][XING_W-1:0]            entry_xing,
+  input  logic [TPL_ENTRIES-1:0][ORDER_W-1:0]           entry_order,
   input  logic [TPL_ENTRIES-1:0][N_W-1:0]               entry_n,
   input  logic [TPL_ENTRIES-1:0][TRACK_ID_W-1:0]        entry_id,
   input  logic [TPL_ENTRIES-1:0][NUM_HYP*TPL_W-1:0]     entry_data,
@@ -58,17 +59,17 @@ module saale_tile_sequencer
     for (int e = 0; e < TPL_ENTRIES; e++) begin
       logic               bank;
       logic [SLOT_W-1:0]  slot;
-      logic [XING_W-1:0]  distance;
+      logic [ORDER_W-1:0] distance;
       logic               same;
       logic               newer;
       logic               complete;
-      bank     = entry_xing[e][0];
+      bank     = entry_order[e][0];
       slot     = SLOT_W'(entry_n[e] >> $clog2(NUM_TILES));
       base[e]  = 5'(slot * NUM_ROWS);
-      distance = bank_xing[bank] - entry_xing[e];
+      distance = bank_order[bank] - entry_order[e];
       same     = bank_valid[bank] && distance == '0;
-      // the bank already holds a later crossing: (tag - xing) mod 32 in 1 to 15
-      newer    = bank_valid[bank] && distance != '0 && !distance[XING_W-1];
+      // the bank already holds a later crossing: (tag - order) mod 32 in 1 to 15
+      newer    = bank_valid[bank] && distance != '0 && !distance[ORDER_W-1];
       complete = &bank_present[bank][base[e] +: NUM_ROWS];
       fit_ready[e]  = same && complete;
       lost_ready[e] = (same && bank_closed[bank] && !complete) || newer;
@@ -165,7 +166,7 @@ module saale_tile_sequencer
   always_ff @(posedge clk) begin
     if (issue_fit) begin
       current_q    <= picked;
-      read_address <= {entry_xing[picked][0], base[picked]};
+      read_address <= {entry_order[picked][0], base[picked]};
     end else if (read_enable) begin
       read_address <= read_address + 1'b1;
     end

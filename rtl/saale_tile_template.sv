@@ -7,6 +7,7 @@ module saale_tile_template
   input  logic                                             test_mode,
   input  logic                                             tpl_valid,
   input  logic [XING_W-1:0]                                tpl_xing,
+  input  logic [ORDER_W-1:0]                               tpl_order,
   input  logic [N_W-1:0]                                   tpl_n,
   input  logic [TRACK_ID_W-1:0]                            tpl_id,
   input  logic [NUM_HYP*TPL_W-1:0]                         tpl_data,
@@ -15,6 +16,7 @@ module saale_tile_template
   output logic [TPL_ENTRIES-1:0]                           entry_valid,
   output logic [TPL_ENTRIES-1:0][TPL_ENTRIES-1:0]          entry_older,   // [i][j] set when i was loaded before j
   output logic [TPL_ENTRIES-1:0][XING_W-1:0]               entry_xing,
+  output logic [TPL_ENTRIES-1:0][ORDER_W-1:0]              entry_order,
   output logic [TPL_ENTRIES-1:0][N_W-1:0]                  entry_n,
   output logic [TPL_ENTRIES-1:0][TRACK_ID_W-1:0]           entry_id,
   output logic [TPL_ENTRIES-1:0][NUM_HYP*TPL_W-1:0]        entry_data
@@ -45,6 +47,7 @@ module saale_tile_template
   for (genvar e = 0; e < TPL_ENTRIES; e++) begin : g_entry
     logic                      entry_clk;
     logic [XING_W-1:0]         xing_q;
+    logic [ORDER_W-1:0]        order_q;
     logic [N_W-1:0]            n_q;
     logic [TRACK_ID_W-1:0]     id_q;
     logic [NUM_HYP*TPL_W-1:0]  data_q;
@@ -57,16 +60,18 @@ module saale_tile_template
     );
 
     always_ff @(posedge entry_clk) begin
-      xing_q <= tpl_xing;
-      n_q    <= tpl_n;
-      id_q   <= tpl_id;
-      data_q <= tpl_data;
+      xing_q  <= tpl_xing;
+      order_q <= tpl_order;
+      n_q     <= tpl_n;
+      id_q    <= tpl_id;
+      data_q  <= tpl_data;
     end
 
-    assign entry_xing[e] = xing_q;
-    assign entry_n[e]    = n_q;
-    assign entry_id[e]   = id_q;
-    assign entry_data[e] = data_q;
+    assign entry_xing[e]  = xing_q;
+    assign entry_order[e] = order_q;
+    assign entry_n[e]     = n_q;
+    assign entry_id[e]    = id_q;
+    assign entry_data[e]  = data_q;
   end
 
   // AGE ORDER

@@ -8,13 +8,14 @@ module saale_window
   input  logic [NUM_TILES*BEAT_W-1:0]      win_data,
   input  logic                             window_open,
   input  logic [XING_W-1:0]                window_xing,
+  input  logic [ORDER_W-1:0]               window_order,
   input  logic                             close_valid,
-  input  logic [XING_W-1:0]                close_xing,
+  input  logic [ORDER_W-1:0]               close_order,
   input  logic [NUM_TILES-1:0]             dup_row,
   output logic [NUM_TILES-1:0]             tile_valid,
   output logic [NUM_TILES-1:0][BEAT_W-1:0] tile_data,
   output logic [NUM_TILES-1:0]             tile_close,
-  output logic [NUM_TILES-1:0][XING_W-1:0] tile_close_xing,
+  output logic [NUM_TILES-1:0][ORDER_W-1:0] tile_close_order,
   output logic [3:0]                       window_drops,
   output logic [3:0]                       bad_rows,
   output logic [3:0]                       dup_rows
@@ -49,10 +50,11 @@ module saale_window
   end
 
   // WINDOW STATE
-  logic              open;
-  logic [XING_W-1:0] open_xing;
-  logic              close;
-  logic [XING_W-1:0] closed_xing;
+  logic               open;
+  logic [XING_W-1:0]  open_xing;
+  logic [ORDER_W-1:0] open_order;
+  logic               close;
+  logic [ORDER_W-1:0] closed_order;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -65,8 +67,9 @@ module saale_window
   end
 
   always_ff @(posedge clk) begin
-    open_xing   <= window_xing;
-    closed_xing <= close_xing;
+    open_xing    <= window_xing;
+    open_order   <= window_order;
+    closed_order <= close_order;
   end
 
   // ROW CHECKS
@@ -93,6 +96,8 @@ module saale_window
   end
 
   // TILE REGISTERS
+  // A row goes to its tile with the crossing's order in place of its
+  // crossing number, since the tiles pick the buffer bank by the order.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tile_valid <= '0;
@@ -104,8 +109,11 @@ module saale_window
   end
 
   always_ff @(posedge clk) begin
-    tile_data       <= row_data;
-    tile_close_xing <= {NUM_TILES{closed_xing}};
+    for (int s = 0; s < NUM_TILES; s++) begin
+      tile_data[s] <= row_data[s];
+      tile_data[s][BEAT_XING_LSB +: ORDER_W] <= open_order;
+    end
+    tile_close_order <= {NUM_TILES{closed_order}};
   end
 
   // DROP COUNTS

@@ -36,11 +36,11 @@ BANDS = [
     ("clock and controls", 37.6, 38.8, ["scan_in[1]", "scan_out[0]", "rst_n", "clk", "test_mode", "scan_en"]),
     ("scan chain 0 in", 77.4, 77.6, ["scan_in[0]"]),
     ("scan chain 1 out", 1.0, 1.2, ["scan_out[1]"]),
-    ("window and template control", 8.0, 17.2,
-     ["win_valid", "win_data", "win_close", "win_close_xing", "tpl_valid", "tpl_xing", "tpl_n", "tpl_id"]),
+    ("window and template control", 7.6, 17.2,
+     ["win_valid", "win_data", "win_close", "win_close_order", "tpl_valid", "tpl_xing", "tpl_order", "tpl_n", "tpl_id"]),
     ("template data", 17.3, 62.9, ["tpl_data"]),
     ("results and status", 63.0, 77.3,
-     ["res_valid", "res_data", "res_credit", "tpl_credit", "close_valid", "close_xing", "close_mask",
+     ["res_valid", "res_data", "res_credit", "tpl_credit", "close_valid", "close_order", "close_mask",
       "drop_valid", "drop_xing", "drop_n", "drop_id", "drop_credit", "dup_row"]),
 ]
 
