@@ -70,7 +70,8 @@ bits         field
 
 Lane 0's crossing field gives the crossing of the bus cycle in every cycle, also when no
 lane is valid. A crossing lasts 25 cycles. The first cycle in which lane 0 carries a new
-crossing number is that crossing's start, ``start(c)``. The valid records of a cycle
+crossing number is that crossing's start, ``start(c)``. Crossing numbers need not follow one
+another, and any new number starts a crossing. The valid records of a cycle
 belong to lane 0's crossing, and the crossing fields of lanes 1 to 3 are not read.
 
 ``trk_out`` is ``trk_in`` delayed by exactly one cycle. It has no reset and keeps
@@ -86,10 +87,10 @@ active. Kept records are numbered n = 0, 1, ... within their crossing, in bus or
 records from n = 40 on are dropped and counted in ``CNT_RECORD_DROP``.
 
 Selection becomes active at the start of a crossing, when ``CTRL.ENABLE`` is 1. It
-becomes inactive at a core reset and in the cycle after every write to ``CTRL``, and then
-waits for the next crossing start. A crossing is *kept* when selection was active in its
-first cycle. Records of a crossing that is not kept are never kept, so that numbering
-always starts at the first record of a crossing.
+becomes inactive at a core reset and in the cycle after every write to ``CTRL`` that is
+carried out, and then waits for the next crossing start. A crossing is *kept* when selection
+was active in its first cycle. Records of a crossing that is not kept are never kept, so that
+numbering always starts at the first record of a crossing.
 
 Window rows
 -----------
@@ -176,8 +177,9 @@ Lost tracks
 ~~~~~~~~~~~
 
 A kept track whose five rows have not all been accepted when its crossing's window closes
-is *lost*. It leaves as a result with ``lost`` = 1 and every fit field zero, and is
-counted in ``CNT_TRACK_LOST``. A lost track takes no fit cycles from other tracks.
+is *lost*. It leaves as a result with ``lost`` = 1, the track's crossing number, track number n
+and track identifier, and zero in linked, A_p, W_p, L, neutral energy and p. It is counted in
+``CNT_TRACK_LOST``. A lost track takes no fit cycles from other tracks.
 
 Results
 -------
@@ -200,12 +202,11 @@ bits           field
 =============  ======================================================
 
 A result leaves on either lane, and two results leave in one cycle whenever two tiles have
-results waiting (one result a tile and cycle). The fitted results of one tile leave in the order in which the tile finishes them.
-A lost track's result leaves after every fitted result of its tile whose fit was started
-before the tile found the track lost, and the order between tiles is free. A tile takes its
-tracks in crossing order and then slot order among those whose five rows have all been
-accepted. When all rows of a crossing are
-in before the tile starts that crossing, its results of the crossing therefore leave in
+results waiting (one result a tile and cycle). The fitted results of one tile leave in the
+order in which the tile finishes them. The order between a tile's lost and fitted results is
+free, and so is the order between tiles. A tile takes its tracks in crossing order and then
+slot order among those whose five rows have all been accepted. When all rows of a crossing are
+in before the tile starts that crossing, its fitted results of the crossing therefore leave in
 slot order.
 
 Throughput and latency
@@ -232,17 +233,41 @@ offset  name             access  fields
 0x04    STATUS           RO      [0] ACTIVE (selection active), [5:1] crossing on the bus
 0x08    COMMIT           RW      [7:0] ADDR, [9:8] HYP, [16] READ, [17] COPY; reset 0
 0x20    STAGE0 .. 7      RW      staging bits 32k+31:32k at 0x20 + 4k; reset 0
-0x40    CNT_RECORD_DROP  RC      kept records beyond 40 in a crossing
-0x44    CNT_ROW_WINDOW   RC      rows outside an open, kept window
-0x48    CNT_ROW_BAD      RC      rows with a bad n, row or stream
-0x4C    CNT_ROW_DUP      RC      rows repeated within a crossing
-0x50    CNT_TRACK_LOST   RC      lost tracks
-0x54    CNT_RESULT       RC      results sent
+0x40    CNT_RECORD_DROP  WC      kept records beyond 40 in a crossing
+0x44    CNT_ROW_WINDOW   WC      rows outside an open, kept window
+0x48    CNT_ROW_BAD      WC      rows with a bad n, row or stream
+0x4C    CNT_ROW_DUP      WC      rows repeated within a crossing
+0x50    CNT_TRACK_LOST   WC      lost tracks
+0x54    CNT_RESULT       WC      results sent
 ======  ===============  ======  ================================================
 
-The counters are 16 bits wide, read as bits [15:0], and stop at 0xFFFF. A write of any
-value clears one (RC). When a clearing write and an event meet in one cycle the counter
-reads zero afterwards. Several events of one counter in one cycle count each.
+Access RW is read and write, RO read-only and WC write-to-clear. Bits that the table does not
+name read as zero.
+
+The counters are 16 bits wide, read as bits [15:0], and stop at 0xFFFF. A write of any value
+clears one, and a read leaves it unchanged. When a clearing write and an event meet in one
+cycle the counter reads zero afterwards. Several events of one counter in one cycle count each.
+
+An event at the pins in cycle t is seen by every read that samples the registers in cycle
+t + d or later (see Register transfers):
+
+===================  ==========================================================  ===
+register             event at the pins in cycle t                                d
+===================  ==========================================================  ===
+STATUS.ACTIVE        the first cycle of a crossing on ``trk_in``, which sets     2
+                     ACTIVE to ``CTRL.ENABLE``
+STATUS [5:1]         lane 0's crossing number on ``trk_in``                      1
+``CNT_RECORD_DROP``  a kept record beyond the 40th of its crossing on            5
+                     ``trk_in``
+``CNT_ROW_WINDOW``   a row on ``win_valid`` and ``win_data`` outside an open,    6
+                     kept window
+``CNT_ROW_BAD``      a row on ``win_valid`` and ``win_data`` with a bad n, row   6
+                     or stream
+``CNT_ROW_DUP``      a row on ``win_valid`` and ``win_data`` that repeats an     9
+                     accepted one
+``CNT_TRACK_LOST``   a lost track's result on ``res_valid`` and ``res_data``     2
+``CNT_RESULT``       a result on ``res_valid`` and ``res_data``                  2
+===================  ==========================================================  ===
 
 Template write and read-back
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -283,8 +308,19 @@ during every reset.
 * With both resets together, the block starts as after a core reset, and the AXI side
   accepts transfers once both resets have ended and the handshake is idle.
 
-After either reset ends, a transfer presented in the first cycle is accepted as soon as
-the readies rise, and is answered normally.
+A transfer presented from the first cycle after a reset is accepted when the readies rise,
+and is answered normally. At every phase between the clocks the readies rise at the latest on
+these rising edges of ``axi_clk``:
+
+* the 4th after ``axi_rst_n`` rises;
+* the 6th after ``rst_n`` rises, or after the later of the two resets when both were low;
+* the 6th after the ``clk`` edge that writes the last copy of a COMMIT that an AXI reset met
+  while it waited (see Resets during a transfer), or the 4th after ``axi_rst_n`` rises if
+  that is later.
+
+The counts include the synchronisers of both resets and of the core's ready, the cycle in
+which the idle slave sees the valids, and one edge for a synchroniser that takes a changing
+input an edge late. They hold when no response is waiting at the AXI side.
 
 Requests that meet
 ------------------
@@ -301,7 +337,8 @@ response. It accepts a write only when AW and W are valid together, and then rai
 ``s_axi_awready`` and ``s_axi_wready`` together for one cycle of ``axi_clk``. It raises
 ``s_axi_arready`` for one cycle to accept a read. A ready rises in the cycle after the
 slave, idle, has seen the valids. A transfer is carried out in the core before it is
-answered.
+answered, and a read samples the registers in one core cycle between its acceptance and its
+answer.
 
 +------------------------------------------+------------------------------------------------------+
 | case                                     | outcome                                              |
@@ -315,8 +352,8 @@ answered.
 | a master that waits for AWREADY before   | Never served, since the slave waits for both valids. |
 | it presents W, or for WREADY before AW   | AXI4-Lite forbids such a master.                     |
 +------------------------------------------+------------------------------------------------------+
-| AW, W and AR valid in the same idle      | The write is taken first, and the read after the     |
-| cycle                                    | write's response has been taken.                     |
+| AW, W and AR valid in the same idle      | A write always goes first in an idle cycle, so a     |
+| cycle                                    | read waits while writes are presented back to back.  |
 +------------------------------------------+------------------------------------------------------+
 | AR valid, and AW without W               | The read is taken first.                             |
 +------------------------------------------+------------------------------------------------------+
@@ -448,9 +485,9 @@ which only an AXI reset can cause.
 Selection and register writes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every write to CTRL stops selection in the core cycle after the write, whatever the value
-and also when the value is unchanged. The records in the bus register in that cycle and
-after it are not kept, up to the next crossing start. ENABLE and SECTOR are read at a
+Every write to CTRL that is carried out stops selection in the core cycle after the write,
+whatever the value and also when the value is unchanged. The records in the bus register in
+that cycle and after it are not kept, up to the next crossing start. ENABLE and SECTOR are read at a
 crossing start only.
 
 +------------------------------------------+------------------------------------------------------+
