@@ -196,10 +196,14 @@ ports                           clock        direction    outside
 ``scan_in``, ``scan_out``       ``clk``      in and out   500 ps, timed in shift mode
 ==============================  ===========  ===========  ==========================
 
-Scan shift runs both clocks at 100 MHz with ``scan_en`` and ``test_mode`` at 1, which opens
-every clock gate. Each copy has 18 chains (two a tile and two for the block's own flops), and
-chain 17 ends on the ``axi_clk`` registers behind a lockup latch. In function mode ``scan_en``
-and ``test_mode`` must be held at 0.
+On the tester, scan shift runs both clocks at 100 MHz with ``scan_en`` and ``test_mode`` at 1,
+which opens every clock gate. The sign-off's shift constraints hold ``scan_en`` at 1 and
+``test_mode`` at 0 by case analysis instead, since OpenSTA passes no clock edge through the
+kit's clock gate when its test enable is held at 1. The clock then reaches the gated registers
+through the gates' functional enables, and every register, gated or not, is timed in shift.
+Each copy has 18 chains (two a tile and two for the block's own flops), and chain 17 ends on
+the ``axi_clk`` registers behind a lockup latch. In function mode ``scan_en`` and
+``test_mode`` must be held at 0.
 
 Resets and power-up
 -------------------
@@ -236,10 +240,7 @@ At power-up:
 6. Software writes ``CTRL`` once with ``SECTOR``, ``ROW_OFFSET`` and ``ENABLE`` = 1. The copy
    keeps records from the next crossing start on.
 
-A copy can be reset on its own at any time without disturbing the bus to its east. After an
-AXI reset, software's first transfer to the copy is a read of STATUS whose result it ignores,
-because an AXI reset that meets a commit still waiting for its SRAM slots loses the next
-transfer (Saale-TCL interface, section Requests that meet).
+A copy can be reset on its own at any time without disturbing the bus to its east.
 
 Supply
 ------
