@@ -12,6 +12,7 @@ package saale_fetch_tb_records;
 
   localparam int BANK     = 2;
   localparam int CROSSING = 19;
+  localparam int ORDER    = 11;              // crossing starts counted
 
   bit present = 0;                           // the records have arrived
 
@@ -53,9 +54,9 @@ module saale_record_store
   input  logic [1:0]            end_bank,
   input  logic                  alloc_valid,
   input  logic [1:0]            alloc_bank,
-  input  logic [3:0][XING_W-1:0] bank_xing,
+  input  logic [3:0][ORDER_W-1:0] bank_order,
   input  logic                  close_valid,
-  input  logic [XING_W-1:0]     close_xing,
+  input  logic [ORDER_W-1:0]    close_order,
   input  logic [NUM_SLOTS-1:0]  close_mask,
   input  logic                  credit,
   input  logic                  drop_credit,
@@ -126,6 +127,7 @@ module saale_fetch_tb;
   // unpacked, since Icarus takes a variable index in one packed dimension only
   logic [HALF-1:0]                      tpl_valid [2];
   logic [XING_W-1:0]                    tpl_xing [2];
+  logic [ORDER_W-1:0]                   tpl_order [2];
   logic [N_W-1:0]                       tpl_n [2];
   logic [TRACK_ID_W-1:0]                tpl_id [2];
   logic [NUM_HYP*TPL_W-1:0]             tpl_data [2];
@@ -152,11 +154,12 @@ module saale_fetch_tb;
       .alloc_valid   (alloc_valid),
       .alloc_bank    (2'(BANK)),
       .alloc_xing    (XING_W'(CROSSING)),
+      .alloc_order   (ORDER_W'(ORDER)),
       .end_valid     (1'b0),
       .end_bank      (2'd0),
       .tpl_credit    (tpl_credit[HALF*u +: HALF]),
       .close_valid   ('0),
-      .close_xing    ('0),
+      .close_order   ('0),
       .close_mask    ('0),
       .drop_credit   ('0),
       .drop_valid    (drop_valid),
@@ -165,6 +168,7 @@ module saale_fetch_tb;
       .drop_id       (drop_id),
       .tpl_valid     (tpl_valid[u]),
       .tpl_xing      (tpl_xing[u]),
+      .tpl_order     (tpl_order[u]),
       .tpl_n         (tpl_n[u]),
       .tpl_id        (tpl_id[u]),
       .tpl_data      (tpl_data[u]),
@@ -217,10 +221,10 @@ module saale_fetch_tb;
     end
     for (int h = 0; h < NUM_HYP; h++) want[TPL_W*h +: TPL_W] = words[tile][slot][h][TPL_W-1:0];
     if (tpl_n[unit] !== N_W'(NUM_TILES * slot + tile) || tpl_id[unit] !== record_id(tile, slot)
-        || tpl_xing[unit] !== XING_W'(CROSSING) || tpl_data[unit] !== want)
-      fail($sformatf("tile %0d, slot %0d: n %0d, id %h, crossing %0d; expected n %0d, id %h, crossing %0d; words %s",
-                     tile, slot, tpl_n[unit], tpl_id[unit], tpl_xing[unit], NUM_TILES * slot + tile,
-                     record_id(tile, slot), CROSSING, (tpl_data[unit] === want) ? "as written" : "unlike the table"));
+        || tpl_xing[unit] !== XING_W'(CROSSING) || tpl_order[unit] !== ORDER_W'(ORDER) || tpl_data[unit] !== want)
+      fail($sformatf("tile %0d, slot %0d: n %0d, id %h, crossing %0d, order %0d; expected n %0d, id %h, crossing %0d, order %0d; words %s",
+                     tile, slot, tpl_n[unit], tpl_id[unit], tpl_xing[unit], tpl_order[unit], NUM_TILES * slot + tile,
+                     record_id(tile, slot), CROSSING, ORDER, (tpl_data[unit] === want) ? "as written" : "unlike the table"));
   endfunction
 
   always @(negedge clk) begin
