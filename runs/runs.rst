@@ -349,6 +349,14 @@ bench-21  bb40419  40                     46                the resets run with 
                                                             while a dropped request is served: all pass,
                                                             block coverage 100%, mutants 28/30 and 19/20
                                                             (AXI reset during a commit)
+bench-22  c8fb89e  40                     46                RTL 2fd319d with the tests ready_reset,
+                                                            crossing_numbers and bench-four-state: the
+                                                            registers and lost runs and the four-state
+                                                            bench fail (Crossing order, ready-cycle reset
+                                                            and fetch index)
+bench-23  c8fb89e  40                     46                RTL 7288b15 (crossing order, handshake at the
+                                                            ready edge, unsigned fetch index): all pass,
+                                                            coverage 100%, mutants tile 96.7%, block 93.3%
 ========  =======  =====================  ================  =============================================
 
 CI, ``.ci/run`` on a clean clone of commit 6be3174 with an empty HOME: 19 minutes 25 s
@@ -427,7 +435,7 @@ first records): 34 minutes 31 s, exit 0, beside the block's sign-off and the fla
 The tile-route runs are described in ``tile-route.rst``, with the tree, global-route and
 sign-off figures of each.
 
-Records: ``tile-place.rst``, ``tile-route.rst``, ``tile-budget.rst``, ``block-place.rst``, ``block-clock.rst``, ``block-route.rst``, ``latency.rst``,
+Records: ``bench-order.rst``, ``tile-place.rst``, ``tile-route.rst``, ``tile-budget.rst``, ``block-place.rst``, ``block-clock.rst``, ``block-route.rst``, ``latency.rst``,
 ``mutants.rst``, ``views.rst``, ``own-checks.rst`` and ``num_hyp.rst``.
 
 The scan shift, reset, flat timing, clock and area checks of the project, with their runs
