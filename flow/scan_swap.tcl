@@ -50,6 +50,11 @@ foreach inst [$block getInsts] {
 
 utl::report "Scan swap: $swapped flops to SDFH, $kept kept out of the chains"
 
-# The constraints loaded with the design name the old instances, so the
-# crossing exceptions on registers are read again for the new ones.
-source $::env(SAALE_SDC)
+# The stage's SDC is the synthesis SDC, whose names the swap keeps. Written
+# from this session, the crossing exceptions on swapped registers would come
+# out with an empty -from list, since they held the destroyed instances.
+proc ::orfs_write_sdc {output_file} {
+  if {$::env(WRITE_ODB_AND_SDC_EACH_STAGE)} {
+    file copy -force $::env(RESULTS_DIR)/1_synth.sdc $output_file
+  }
+}
