@@ -217,6 +217,10 @@ block-route-21     block   d73e459  threshold  +13.1         --           +1.6  
                                     ECO,
                                     straps,
                                     sign-off
+tile-route-10      tile    7288b15  tree       -34.2         -0.56        +8.4   --         --     31,789  68.2%
+tile-route-10      tile    7288b15  routed,    +5.7          0            +10.0  0          0      32,117  68.8%
+                                    ECO,
+                                    sign-off
 =================  ======  =======  =========  ============  ===========  =====  =========  =====  ======  =============
 
 "reg" is register to register. "all" adds the scan paths, which the flow's own mode times

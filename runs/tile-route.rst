@@ -524,3 +524,41 @@ commit 49720b7 (five M8 pairs a tile, VSS centred 2.52 um and VDD 4.52 um into t
 every 17.28 um), while the sign-off run above used the old points 20 um apart. ``signoff run
 signoff/saale_tile.toml --only ir`` on tile-route-8 with the new points passed, with a worst
 drop of 5.04 mV on VDD and 5.11 mV on VSS (0.72% and 0.73% of 0.7 V, against 1.0%).
+
+tile-route-10
+-------------
+
+The tile built again from synthesis on RTL 7288b15, in which the window buffer's banks and
+the sequencer's age test follow the crossing's order and not its number, with the template's
+order on five new pins (``tpl_order``) and the close ports renamed (``win_close_order``,
+``close_order``). The pin file was written again by ``scripts/tile_pins.py`` (708 pins, the
+window and template band from 7.6 um). The shift constraints now hold ``test_mode`` at 0, so
+the gated registers are timed in shift. ``make tile-views NUM_CORES=10`` on an empty
+``build/``, then ``make tile-signoff NUM_CORES=4``. The flow's scan swap at this build read
+the flow SDC again after the swap; the committed swap (from commit e38b291 on) writes the
+synthesis SDC as the floorplan's SDC instead. The tile's SDC names no swapped instance, so
+both give it the same constraints.
+
+================================  ==============
+figure                            tile-route-10
+================================  ==============
+setup at SS after the tree        -34.2 ps
+setup at SS, sign-off             +5.7 ps
+hold at FF, sign-off              +10.0 ps
+router violations                 0
+cells                             32,117
+hold cells                        2,454
+SLVT share                        8.6%
+utilization routed                68.8%
+IR drop VDD / VSS                 0.72% / 0.73%
+clock slew at TT (sign-off)       31.6 ps
+port skew at SS (sign-off)        13.5 ps
+sign-off checks passed            29
+================================  ==============
+
+The first sign-off failed only its record (exceptions 3 against 2, timed endpoints 14,666
+against 14,326): the shift mode's two case analyses count as two exceptions, and the gated
+registers are now timed in shift. ``signoff run signoff/saale_tile.toml --only
+exceptions,constrained --record`` wrote the new figures, and the full sign-off then ended
+**SIGNOFF PASS** with 29 checks. The sign-off notes that ``test_mode`` is held at 0 in both
+modes, so its value 1 is never timed; it is a static test control.
