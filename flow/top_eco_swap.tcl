@@ -54,8 +54,10 @@ if {$::env(SAALE_ECO_CLOCK)} {
 }
 
 # SETUP
-# Cells on the paths within the margin of a setup miss at SS move to the next
-# faster threshold (R to L, L to SL). Registers and clock cells keep theirs.
+# Cells on the paths within the margin of a setup miss at SS, their launching
+# registers too, move to the next faster threshold (R to L, L to SL). Clock
+# cells keep theirs. A path whose logic is all SLVT already has only its
+# register's clock-to-output left (block-route-22).
 set faster {R L L SL}
 set margin $::env(SAALE_ECO_SETUP_PS)
 for {set round 1} {$round <= 6} {incr round} {
@@ -69,7 +71,7 @@ for {set round 1} {$round <= 6} {incr round} {
     foreach inst $cells {
       set master [[$inst getMaster] getName]
       set found [vt_of $master]
-      if {$found eq "" || [$inst isBlock] || [regexp {DFF|SDF|ICG} $master]
+      if {$found eq "" || [$inst isBlock] || [regexp {ICG} $master]
           || [regexp {^(clkbuf|clock_|clkload)} [$inst getName]]} {
         continue
       }
