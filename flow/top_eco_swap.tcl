@@ -57,31 +57,53 @@ if {$::env(SAALE_ECO_CLOCK)} {
 # Cells on the paths within the margin of a setup miss at SS, their launching
 # registers too, move to the next faster threshold (R to L, L to SL). Clock
 # cells keep theirs. A path whose logic is all SLVT already has only its
-# register's clock-to-output left (block-route-22).
+# register's clock-to-output left, and a path from a port only its capturing
+# register's setup time, so that register moves when nothing else on its path
+# can (block-route-22).
 set faster {R L L SL}
 set margin $::env(SAALE_ECO_SETUP_PS)
+
+proc faster_master {inst} {
+  set master [[$inst getMaster] getName]
+  set found [vt_of $master]
+  if {$found eq "" || [$inst isBlock] || [regexp {ICG} $master]
+      || [regexp {^(clkbuf|clock_|clkload)} [$inst getName]]} {
+    return ""
+  }
+  lassign $found stem vt
+  if {![dict exists $::faster $vt] || [$::db findMaster $stem[dict get $::faster $vt]] eq "NULL"} {
+    return ""
+  }
+  return $stem[dict get $::faster $vt]
+}
+
 for {set round 1} {$round <= 6} {incr round} {
   set paths [find_timing_paths -scenes slow -path_delay max -slack_max $margin \
     -group_path_count 400 -unique_paths_to_endpoint]
   # A swap updates the timing graph, which the paths found before it no
   # longer match, so their cells are read first.
-  set lists [lmap path_end $paths {path_cells $path_end}]
+  set lists {}
+  foreach path_end $paths {
+    set capture [get_cells -quiet -of_objects [get_property $path_end endpoint]]
+    lappend lists [list [path_cells $path_end] \
+      [expr {[llength $capture] ? [sta::sta_to_db_inst $capture] : ""}]]
+  }
   set changed 0
-  foreach cells $lists {
+  foreach entry $lists {
+    lassign $entry cells capture
+    set moved 0
     foreach inst $cells {
-      set master [[$inst getMaster] getName]
-      set found [vt_of $master]
-      if {$found eq "" || [$inst isBlock] || [regexp {ICG} $master]
-          || [regexp {^(clkbuf|clock_|clkload)} [$inst getName]]} {
-        continue
+      set master [faster_master $inst]
+      if {$master ne ""} {
+        swap $inst $master
+        incr moved
       }
-      lassign $found stem vt
-      if {![dict exists $faster $vt] || [$db findMaster $stem[dict get $faster $vt]] eq "NULL"} {
-        continue
-      }
-      swap $inst $stem[dict get $faster $vt]
-      incr changed
     }
+    if {!$moved && $capture ne "" && [set master [faster_master $capture]] ne ""} {
+      swap $capture $master
+      incr moved
+    }
+    incr changed $moved
   }
   utl::report "ECO setup round $round: [llength $lists] paths within $margin ps, $changed cells swapped"
   if {!$changed} {
