@@ -567,3 +567,35 @@ project's ``saale_tcl.sdc`` over the view session's SDC of the same name; the mo
 into ``constraints/`` of the hand-off folder, and the slow view session was run again for its
 SDC.
 
+
+own-checks-22 on block-route-22
+-------------------------------
+
+The project's checks on tile-route-10 and block-route-22's final databases (RTL 7288b15), run
+one by one beside the block's sign-off::
+
+  PASS clock   clk: block registers 459.9 to 547.5 ps, tile registers 489.1 to 537.9 ps,
+               flat insertion 547.5 ps at u_collect.g_queue[5].tail[95], skew 87.6 ps;
+               axi_clk 244.8 to 282.0 ps, skew 37.2 ps
+  FAIL slack   setup WNS -2.8 ps at SS, TNS -0.003 ns; hold at FF +5.0 ps
+  PASS reset tile, PASS reset top (no control output unknown in 400 cycles after the release)
+  PASS area tile (68.8%, SLVT 8.6%), PASS area top (54.0%, 168.70 x 843.48 um, 5.000:1,
+               channels 8.64 um, SLVT 0.7%)
+  PASS scan tile (two chains of 1,783 and 1,782 flops)
+
+The one flat setup miss is the block's input path from ``trk_in[2]`` into
+``u_select.status_xing[1]``, five SLVT buffers (one of them a hold buffer) into an SLVT
+register, which the block's sign-off passes at +7.2 ps. The block's SDC counts its port
+budgets from the register at the mean clock arrival; in the flat session that register is
+another one (547.5 ps, against 537.5 ps in the block's own session), so the input path loses
+10 ps there. Every path between registers passes flat (the next endpoints: +5.0 ps on
+``u_select.status_xing[3]``, another port path, and +7.5 ps into ``u_fit.sum_ee[21]`` of tile
+0). Every driver with a load is annotated; the 2,439 without parasitics have an open output
+(2,241) or a net without load (198).
+
+The block's scan shift simulation ran on the database of the threshold ECO's second run,
+which differs from the final one by the threshold of one register (``u_select.status_xing[1]``,
+SDFHx1 from LVT to SLVT), so its chains are the same. The block's 18 chains hold 1,782 or
+1,783 flops a tile chain and 5,808 each on chains 16 and 17 (one lockup latch), with the
+bridge's data flops now on them; the shift of 11,680 cycles had not ended when this record
+was written.

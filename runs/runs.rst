@@ -221,6 +221,15 @@ tile-route-10      tile    7288b15  tree       -34.2         -0.56        +8.4  
 tile-route-10      tile    7288b15  routed,    +5.7          0            +10.0  0          0      32,117  68.8%
                                     ECO,
                                     sign-off
+block-route-22     block   e38b291  tree       +21.8         0            -28.4  --         --     61,400  53.9%
+block-route-22     block   e38b291  global     -31.3         --           +7.9   0          --     62,015  54.0%
+                                    route
+                                    again
+block-route-22     block   e38b291  routed     -78.9         --           -4.1   --         0      62,015  54.0%
+block-route-22     block   607057c  threshold  +7.2          --           +4.0   --         0      62,015  54.0%
+                                    ECO,
+                                    straps,
+                                    sign-off
 =================  ======  =======  =========  ============  ===========  =====  =========  =====  ======  =============
 
 "reg" is register to register. "all" adds the scan paths, which the flow's own mode times
@@ -284,6 +293,10 @@ extracted database, and its sign-off row the sign-off's slack group (setup at SS
 FF) with the router's violations as DRC. block-route-21 is built the same way in the flow's order
 (the block floorplanned on the routed tile's views) on the flow of d73e459, with the long nets
 on M4 to M7 and hold repaired at global route; its rows are read as block-route-20's.
+tile-route-10 and block-route-22 are both levels built again from synthesis on RTL 7288b15
+(the crossing order, the bridge's data flops on the chains), read the same way; the block's
+routed row is the threshold ECO's own extraction of the router's database, and its last row
+the sign-off after the second ECO run (``block-closure.rst``).
 
 Bench runs, through ``signoff run signoff/saale_tcl.toml --only design,bench``:
 
