@@ -581,7 +581,7 @@ one by one beside the block's sign-off::
   PASS reset tile, PASS reset top (no control output unknown in 400 cycles after the release)
   PASS area tile (68.8%, SLVT 8.6%), PASS area top (54.0%, 168.70 x 843.48 um, 5.000:1,
                channels 8.64 um, SLVT 0.7%)
-  PASS scan tile (two chains of 1,783 and 1,782 flops)
+  PASS scan tile (two chains of 1,783 and 1,782 flops), PASS scan top (18 chains)
 
 The one flat setup miss is the block's input path from ``trk_in[2]`` into
 ``u_select.status_xing[1]``, five SLVT buffers (one of them a hold buffer) into an SLVT
@@ -597,5 +597,5 @@ The block's scan shift simulation ran on the database of the threshold ECO's sec
 which differs from the final one by the threshold of one register (``u_select.status_xing[1]``,
 SDFHx1 from LVT to SLVT), so its chains are the same. The block's 18 chains hold 1,782 or
 1,783 flops a tile chain and 5,808 each on chains 16 and 17 (one lockup latch), with the
-bridge's data flops now on them; the shift of 11,680 cycles had not ended when this record
-was written.
+bridge's data flops now on them. Each shifts 64 bits more than its length, 11,680 cycles,
+with no mismatch (``PASS scan top``, about 75 minutes of Icarus).

@@ -30,8 +30,8 @@ slew 53.5 ps at TT, port skew 27.3 ps; static drop 1.70% on VDD and 1.86% on VSS
 equiv, gatesim, rtl, crossings, macros, levels, goals, bench, coverage and mutants. Open are
 274 pins over the slew limit at SS (electrical) and the record, which waits for a layout that
 passes. The project's own checks on the same databases pass the flat clock check (insertion
-547.5 ps, skew 87.6 ps), the reset simulation, the tile's scan shift and the area check,
-while the block's scan shift simulation (18 chains) is still running; flat timing misses by 2.8 ps at SS on one input port path that the block's
+547.5 ps, skew 87.6 ps), the reset simulation, the scan shift through all 20 chains and the
+area check; flat timing misses by 2.8 ps at SS on one input port path that the block's
 sign-off passes (`runs/own-checks.rst`, own-checks-22). The routed layout is above; the worst
 paths are in `runs/block-route-22-paths.txt`.
 
