@@ -599,3 +599,14 @@ SDFHx1 from LVT to SLVT), so its chains are the same. The block's 18 chains hold
 1,783 flops a tile chain and 5,808 each on chains 16 and 17 (one lockup latch), with the
 bridge's data flops now on them. Each shifts 64 bits more than its length, 11,680 cycles,
 with no mismatch (``PASS scan top``, about 75 minutes of Icarus).
+
+After the sign-off, ``make handoff-views`` wrote the block's views from the final database
+(three corners, one session each), and the model and abutment checks ran on them::
+
+  check_model PASS saale_tile: 0 misses (2,820 arcs in views mode and 16 in shift mode at
+                                         each corner, worst 0.3 ps)
+  check_model PASS saale_tcl: 0 misses  (5,328 function arcs, 128 listed as untimed, and
+                                         144 scan arcs at each corner, worst 0.4 ps)
+  check_abutment: 256 track bus bits, 0 geometry misses; setup across the seam 302.5 ps at SS,
+                  hold 88.2 ps at FF
+  check_abutment PASS: 0 misses

@@ -75,8 +75,8 @@ block's sign-off figures are `make top-signoff` on its final database.
 | 40 tracks a crossing | 40 | bench-23 |
 | last result within 48 cycles | at most 46 in every run | bench-23 |
 | about 208,000 placed cells | 318,951 placed: 8 x 32,117 in the tiles and 62,015 in the block, with `NUM_HYP` at 2 for the twelve SRAM macros (`runs/num_hyp.rst`) | tile-route-10, block-route-22 |
-| Liberty models within 3% or 10 ps | passes at SS, TT and FF on release-1's views, worst 0.3 ps at both levels; not run on block-route-22 | release-1 |
-| abutment of two copies | passes on release-1's views: 256 bus bits with no geometry miss; setup 113.1 ps at SS, hold 68.0 ps at FF across the seam; not run on block-route-22 | release-1 |
+| Liberty models within 3% or 10 ps | passes at SS, TT and FF on the views of both levels (`make handoff-views`, `make check-model`): 5,328 function arcs and 144 scan arcs of the block, worst 0.4 ps; the tile's 2,820 and 16, worst 0.3 ps | tile-route-10, block-route-22 |
+| abutment of two copies | passes (`make check-abutment`): 256 bus bits with no geometry miss; setup 302.5 ps at SS, hold 88.2 ps at FF across the seam | block-route-22 |
 | mutants and coverage | lines and branches 100% at both levels; mutants 96.7% at the tile, 93.3% at the block (95% in control at both); survivors in `runs/mutants.rst` and `runs/bench-window.rst` | bench-23 |
 
 The figures come from the runs listed in `runs/runs.rst`, with a record of each
@@ -104,8 +104,6 @@ The block, from block-route-22 (`runs/block-closure.rst`):
   release-1's (RTL bb40419). block-route-22 ran stage by stage in the main checkout, and its
   threshold ECO ran three times on the same routed database as the ECO script was changed
   (`flow/top_eco_swap.tcl`); the sign-off figures are of the last run.
-- The Liberty model check, the abutment check and the hand-off views have not been run on
-  block-route-22; their figures are release-1's.
 - The four-state bench (`make bench-four-state`) covers the fetch units with models of the
   record stores, since Icarus Verilog cannot read the block or the record store (variable
   indices in more than one packed dimension). The read case of the ready-cycle reset test
