@@ -59,7 +59,7 @@
    "+test=registers,ready_reset",
    "+test=vectors",
    "+test=enable",
-   "+test=order",
+   "+test=order,age",
    "+test=commit",
    "+test=lost,crossing_numbers"
   ],

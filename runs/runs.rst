@@ -374,6 +374,12 @@ bench-22  c8fb89e  40                     46                RTL 2fd319d with the
 bench-23  c8fb89e  40                     46                RTL 7288b15 (crossing order, handshake at the
                                                             ready edge, unsigned fetch index): all pass,
                                                             coverage 100%, mutants tile 96.7%, block 93.3%
+bench-24  --       40                     46                bench with the pair order check and the test
+                                                            age (run with order), before its commit; RTL
+                                                            7288b15: all pass at both levels, mutants
+                                                            tile 96.7%, block 93.3%; the template's lost
+                                                            age clear: every run fails at both levels
+                                                            (Template age after a reload)
 ========  =======  =====================  ================  =============================================
 
 CI, ``.ci/run`` on a clean clone of commit 6be3174 with an empty HOME: 19 minutes 25 s
@@ -452,7 +458,7 @@ first records): 34 minutes 31 s, exit 0, beside the block's sign-off and the fla
 The tile-route runs are described in ``tile-route.rst``, with the tree, global-route and
 sign-off figures of each.
 
-Records: ``bench-order.rst``, ``tile-place.rst``, ``tile-route.rst``, ``tile-budget.rst``, ``block-place.rst``, ``block-clock.rst``, ``block-route.rst``, ``latency.rst``,
+Records: ``bench-order.rst``, ``bench-template-age.rst``, ``tile-place.rst``, ``tile-route.rst``, ``tile-budget.rst``, ``block-place.rst``, ``block-clock.rst``, ``block-route.rst``, ``latency.rst``,
 ``mutants.rst``, ``views.rst``, ``own-checks.rst`` and ``num_hyp.rst``.
 
 The scan shift, reset, flat timing, clock and area checks of the project, with their runs

@@ -283,7 +283,8 @@ module saale_tb;
   int  knob_others = 20;
   int  knob_record_mode = 0;                 // 0 random, 1 own records in the last 10 cycles, 2 in the first
   int  knob_row_mode = 0;                    // 0 random, 1 row-major, 2 and 3 buffered tracks last,
-                                             // 4 slot after slot in the last cycles, 5 random in the first
+                                             // 4 slot after slot in the last cycles, 5 random in the first,
+                                             // 6 slots 1 and 3 completed together after slot 0
   int  knob_lost_share = 0;                  // percent of tracks with one row held back
   int  knob_half_lost = 0;                   // every so many crossings, no rows on the first streams
   int  knob_lost_streams = NUM_TILES / 2;    // streams without rows in those crossings
@@ -376,6 +377,8 @@ module saale_tb;
   int  kept_results = 0;
   int  sharp_crossings = 0;
   int  ordered_tiles = 0;
+  int  ordered_pairs = 0;                  // fits of one tile judged by the order their rows completed in
+  int  close_pairs = 0;                    // of those, the later slot completed within a track's reads
   int  vector_tiles [NUM_TILES];
   int  unknown_fits = 0;                   // fits whose template fields were not judged
   int  role_worst [3];                     // worst latency of late, lost and early crossings
@@ -581,6 +584,20 @@ module saale_tb;
         end
         order_n = tmp_n;
         order_r = tmp_r;
+      end else if (row_mode == 6) begin
+        // Slot 0 comes whole and frees the first template entry for slot 3, while slot 1 waits
+        // in the second. Slot 2 completes first of the rest, and the last rows of slots 1 and 3
+        // arrive while it is read, so both are ready when it ends.
+        int pattern_slot [$] = '{0, 0, 0, 0, 0, 1, 1, 1, 1, 3, 3, 3, 3, 2, 2, 2, 2, 4, 4, 4, 4, 4, 2, 1, 3};
+        int pattern_row [$]  = '{0, 1, 2, 3, 4, 0, 1, 2, 3, 0, 1, 2, 3, 0, 1, 2, 3, 0, 1, 2, 3, 4, 4, 4, 4};
+        order_n.delete();
+        order_r.delete();
+        foreach (pattern_slot[i]) begin
+          int n = 8 * pattern_slot[i] + s;
+          if (n >= tracks || pattern_row[i] >= row_count) continue;
+          order_n.push_back(n);
+          order_r.push_back(pattern_row[i]);
+        end
       end else if (row_mode != 4) begin
         // late tracks: row-major over all, or slots 0 to 2 (mode 2) or 2 to 4 (mode 3) last
         int tmp_n [$];
@@ -959,6 +976,21 @@ module saale_tb;
           fail($sformatf("crossing %0d, tile %0d: track %0d left in cycle %0d, track %0d in cycle %0d; rows all in before cycle %0d (Results)",
                          crossing, t, n - NUM_TILES, ent_res_cycle[ent][n - NUM_TILES], n, ent_res_cycle[ent][n],
                          first_record));
+    end
+
+    // A tile picks the oldest of its ready tracks, and a track's template is fetched before those
+    // of later slots, so a fit whose rows were all in before a later slot's leaves first.
+    for (int a = 0; a < received; a++) begin
+      if (ent_res_count[ent][a] != 1 || ent_res_data[ent][a][RES_LOST] || row_done[a] < 0) continue;
+      for (int b = a + NUM_TILES; b < received; b += NUM_TILES) begin
+        if (ent_res_count[ent][b] != 1 || ent_res_data[ent][b][RES_LOST] || row_done[b] <= row_done[a]) continue;
+        ordered_pairs++;
+        if (row_done[b] - row_done[a] <= NUM_ROWS) close_pairs++;
+        if (ent_res_cycle[ent][b] <= ent_res_cycle[ent][a])
+          fail($sformatf("crossing %0d, tile %0d: track %0d left in cycle %0d, before track %0d in cycle %0d; their rows were all in by cycles %0d and %0d (Results)",
+                         crossing, a % NUM_TILES, b, ent_res_cycle[ent][b], a, ent_res_cycle[ent][a], row_done[b],
+                         row_done[a]));
+      end
     end
 
     // every tile's last track done in one cycle: eight results, two a cycle, four cycles in a row
@@ -2329,6 +2361,45 @@ module saale_tb;
     if (ordered_tiles < 60) fail($sformatf("only %0d tiles with all rows in early", ordered_tiles));
   endtask
 
+  // A template entry that frees and is loaded again holds a younger track than the entries
+  // beside it. Every third crossing sends its rows in row mode 6, so that on every tile slot 3
+  // is loaded into the entry of slot 0 while slot 1 waits, and both become ready in one cycle.
+  // Slot 1 has to leave first. Two crossings without tracks of their own follow each one: with
+  // only one, slot 4 still holds the first entry when the next slot 0 is fetched, and the
+  // reloaded entry is then the second, whose index order happens to match the age order.
+  task automatic test_age();
+    localparam int SPACING = 3;
+    localparam int CROSSINGS = 12 * SPACING;
+    int pairs_before;
+    int close_before;
+    load_pool(8, 190);
+    restart_counters();
+    knob_tracks = 40;
+    knob_others = 8;
+    knob_whole_tracks = 0;
+    knob_half_lost = SPACING;
+    knob_lost_streams = 0;
+    knob_record_mode = 2;
+    knob_row_mode = 6;
+    knob_mix_orders = 0;
+    knob_lost_share = 0;
+    pairs_before = ordered_pairs;
+    close_before = close_pairs;
+    change_offset(6, 20);
+    wait_cycles(CROSSINGS * XING_CYCLES);
+    drain();
+    knob_whole_tracks = -1;
+    knob_half_lost = 0;
+    knob_lost_streams = NUM_TILES / 2;
+    knob_row_mode = 0;
+    knob_record_mode = 0;
+    check_counters("age");
+    $display("age: %0d pairs of fits judged by the order their rows completed in, %0d within five cycles",
+             ordered_pairs - pairs_before, close_pairs - close_before);
+    if (close_pairs - close_before < (CROSSINGS / SPACING - 1) * 2 * NUM_TILES)
+      fail($sformatf("only %0d pairs of fits completed within five cycles", close_pairs - close_before));
+  endtask
+
   // COMMIT answered with both copies written: the tiles of the north set drop their tracks
   // at the close of every third crossing and fetch back to back, while the copies are read
   // right away and new tracks take the word.
@@ -2746,6 +2817,7 @@ module saale_tb;
           "vectors":          test_vectors();
           "enable":           test_enable();
           "order":            test_order();
+          "age":              test_age();
           "commit":           test_commit();
           "lost":             test_lost();
           "ready_reset":      test_ready_reset();
