@@ -1,5 +1,9 @@
 FLOW_HOME  ?= /opt/orfs/flow
 NUM_CORES  ?= 8
+# The flow's layout repeats only at the thread count that built it, so its
+# steps run at a count of their own, whatever NUM_CORES gives the sign-off
+# and the steps beside the flow.
+FLOW_CORES ?= 8
 PYTHON_EXE ?= /opt/eda/bin/python3
 
 # The platform sets its own list, so this one is given on make's command line.
@@ -8,7 +12,7 @@ DONT_USE       ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 SYNTH_DONT_USE ?= $(DONT_USE) *_ASAP7_75t_SL
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
-  PROJECT_ROOT=$(CURDIR) NUM_CORES=$(NUM_CORES)
+  PROJECT_ROOT=$(CURDIR) NUM_CORES=$(FLOW_CORES)
 TILE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/saale_tile.mk WORK_HOME=$(CURDIR)/build/saale_tile \
   SAALE_RTL=$(CURDIR)/build/saale_tile/rtl
 # With TOP_WINDOW_HOLD at 1 every window stage is held through global
@@ -181,7 +185,7 @@ top-report:
 # iterations, for the demand of each layer and the places over capacity.
 top-probe:
 	SAALE_PROBE_ODB=$(CURDIR)/build/saale_tcl/placed.odb SAALE_PROBE_REPORT=$(CURDIR)/build/saale_tcl/probe_congestion.rpt \
-	  openroad -no_splash -threads $(NUM_CORES) -exit flow/top_grt_probe.tcl > build/saale_tcl/probe.log 2>&1
+	  openroad -no_splash -threads $(FLOW_CORES) -exit flow/top_grt_probe.tcl > build/saale_tcl/probe.log 2>&1
 	grep -A12 "Usage (%)" build/saale_tcl/probe.log
 
 # Each stage saves its database and starts from the one before, so a stage
@@ -327,6 +331,58 @@ top-eco-swap: top-route-eco
 	  $(TOP) FLOW_VARIANT=swap DONT_USE_CELLS="$(DONT_USE)" $(TOP_SWAP_ENV) RUN_SCRIPT=$(CURDIR)/flow/top_eco_swap.tcl \
 	    RUN_LOG_NAME_STEM=5_4_eco_swap run && grep -q "^ECO swapped" $(TOP_SWAP_LOGS)/5_4_eco_swap.log; }
 
+# TIMING ECO
+# The sign-off times one corner a session and reads the parasitics before the
+# SDC, so its port budgets count from another register than in the flow's
+# sessions, which load both corners. The misses that only its view shows are
+# repaired on the threshold ECO's database in that view (flow/timing_eco.tcl):
+# at SS in function mode, cells on the worst path to each setup endpoint under
+# the margin change size, and in each corner and mode register inputs under the
+# hold margin get delay stages. The edits are then replayed and routed in one
+# session (flow/timing_eco_apply.tcl), the result is extracted, and each view
+# reports its slack once more.
+TOP_TIMING      = build/saale_tcl/results/asap7/saale_tcl/timing
+TOP_TIMING_LOGS = build/saale_tcl/logs/asap7/saale_tcl/timing
+TIMING_ECO_ENV  = SAALE_TE_SETUP_PS=5.0 SAALE_TE_HOLD_PS=5.0 SAALE_TE_STAGE_PS=30.0 SAALE_TE_ROOM_PS=80.0 \
+  SAALE_TE_SETUP_ENDPOINTS=20
+TIMING_ECO_VIEWS = slow:func:setup,hold fast:func:hold fast:shift:hold slow:shift:hold
+
+# One view: $(1) flow call, $(2) results, $(3) logs, $(4) database and
+# parasitics stem, $(5) corner, $(6) mode, $(7) role, $(8) edits read, $(9) name
+timing_eco_view = $(1) $(TIMING_ECO_ENV) RUN_SCRIPT=$(CURDIR)/flow/timing_eco.tcl \
+    SAALE_TE_ODB=$(CURDIR)/$(2)/$(4).odb SAALE_TE_SPEF=$(CURDIR)/$(2)/$(4).spef SAALE_TE_CORNER=$(5) \
+    SAALE_TE_MODE=$(6) SAALE_TE_ROLE="$(7)" SAALE_TE_EDITS_IN="$(8)" SAALE_TE_EDITS_OUT=$(CURDIR)/$(2)/edits_$(9).tcl \
+    SAALE_TE_ROOM_IN=$(CURDIR)/$(2)/setup_room.txt SAALE_TE_ROOM_OUT=$(CURDIR)/$(2)/setup_room.txt \
+    RUN_LOG_NAME_STEM=5_6_timing_$(9) run > /dev/null && grep -q "^Timing ECO $(5) $(6) done" $(3)/5_6_timing_$(9).log
+
+# The whole stage: $(1) flow call, $(2) results, $(3) logs, $(4) layer settings
+timing_eco = rm -f $(2)/edits_*.tcl $(2)/setup_room.txt $(2)/5_route.odb && \
+  edits= && for view in $(TIMING_ECO_VIEWS); do \
+    corner=$${view%%:*}; rest=$${view\#*:}; mode=$${rest%%:*}; role=$$(echo $${rest\#*:} | tr , ' '); \
+    $(call timing_eco_view,$(1),$(2),$(3),5_route_in,$$corner,$$mode,$$role,$$edits,$${corner}_$$mode) || exit 1; \
+    edits=$(CURDIR)/$(2)/edits_$${corner}_$$mode.tcl; \
+  done && \
+  $(1) SAALE_TE_EDITS=$$edits SAALE_TE_LAYERS_TCL=$(4) RUN_SCRIPT=$(CURDIR)/flow/timing_eco_apply.tcl \
+    RUN_LOG_NAME_STEM=5_6_timing_apply run && grep -q "^Timing ECO applied" $(3)/5_6_timing_apply.log && \
+  $(1) SAALE_EXTRACT_ODB=5_route.odb SAALE_EXTRACT_SDC=5_route.sdc SAALE_EXTRACT_SPEF=$(CURDIR)/$(2)/5_route.spef \
+    RUN_SCRIPT=$(CURDIR)/flow/extract_spef.tcl RUN_LOG_NAME_STEM=5_6_timing_extract run && \
+  grep -q "^extraction done" $(3)/5_6_timing_extract.log && { \
+  for view in $(TIMING_ECO_VIEWS); do \
+    corner=$${view%%:*}; rest=$${view\#*:}; mode=$${rest%%:*}; \
+    { $(call timing_eco_view,$(1),$(2),$(3),5_route,$$corner,$$mode,report,,routed_$${corner}_$$mode); } & \
+  done; wait; } && \
+  for view in $(TIMING_ECO_VIEWS); do \
+    corner=$${view%%:*}; rest=$${view\#*:}; mode=$${rest%%:*}; \
+    grep -q "^Timing ECO $$corner $$mode done" $(3)/5_6_timing_routed_$${corner}_$$mode.log || exit 1; \
+    grep "^Timing ECO $$corner $$mode routed" $(3)/5_6_timing_routed_$${corner}_$$mode.log; \
+  done
+
+top-timing-eco: top-eco-swap
+	[ $(TOP_TIMING)/5_route.odb -nt $(TOP_SWAP)/5_route.odb ] && grep -q "^Timing ECO applied" $(TOP_TIMING_LOGS)/5_6_timing_apply.log || { \
+	  mkdir -p $(TOP_TIMING) && cp $(TOP_SWAP)/5_route.odb $(TOP_TIMING)/5_route_in.odb && \
+	  cp $(TOP_SWAP)/5_route.sdc $(TOP_TIMING)/5_route_in.sdc && cp $(TOP_SWAP)/5_route_in.spef $(TOP_TIMING)/5_route_in.spef && \
+	  $(call timing_eco,$(TOP) FLOW_VARIANT=timing DONT_USE_CELLS="$(DONT_USE)",$(TOP_TIMING),$(TOP_TIMING_LOGS),$(CURDIR)/flow/top_grt_layers.tcl); }
+
 # SUPPLY STRAPS
 # The parallel M8 and M9 straps (flow/top_straps.tcl) go on the routed
 # block in a variant of its own (final), whose finish stage writes the
@@ -335,10 +391,10 @@ top-eco-swap: top-route-eco
 TOP_FINAL       = build/saale_tcl/results/asap7/saale_tcl/final
 TOP_FINAL_LOGS  = build/saale_tcl/logs/asap7/saale_tcl/final
 TOP_FINAL_RUN   = $(TOP) FLOW_VARIANT=final DONT_USE_CELLS="$(DONT_USE)"
-TOP_STRAPS_FROM ?= $(TOP_SWAP)
+TOP_STRAPS_FROM ?= $(TOP_TIMING)
 TOP_STRAP_EXTRA = 3
 
-top-straps: $(if $(filter $(TOP_SWAP),$(TOP_STRAPS_FROM)),top-eco-swap,top-finish)
+top-straps: $(if $(filter $(TOP_TIMING),$(TOP_STRAPS_FROM)),top-timing-eco,$(if $(filter $(TOP_SWAP),$(TOP_STRAPS_FROM)),top-eco-swap,top-finish))
 	[ $(TOP_FINAL)/5_route.odb -nt $(TOP_STRAPS_FROM)/5_route.odb ] && grep -q "^straps done" $(TOP_FINAL_LOGS)/5_5_straps.log || { \
 	  mkdir -p $(TOP_FINAL) && cp $(TOP_STRAPS_FROM)/5_route.odb $(TOP_STRAPS_FROM)/5_route.sdc $(TOP_FINAL)/ && \
 	  $(TOP_FINAL_RUN) SAALE_STRAP_EXTRA=$(TOP_STRAP_EXTRA) \
