@@ -1,6 +1,6 @@
 FLOW_HOME  ?= /opt/orfs/flow
 NUM_CORES  ?= 8
-# The flow's layout repeats only at the thread count that built it, so its
+# The flow is sure to repeat a layout only at the thread count that built it, so its
 # steps run at a count of their own, whatever NUM_CORES gives the sign-off
 # and the steps beside the flow.
 FLOW_CORES ?= 8

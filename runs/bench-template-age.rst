@@ -102,4 +102,7 @@ drawn mutants do not include the fault above, so these figures do not change.
 Not checked
 -----------
 
-- Coverage and gate-level simulation were not run with the new bench.
+- Gate-level simulation of the block was not run with the new bench. Since the bench's
+  commit, CI on cfe1ae5 passed coverage (3 of 3 items) and mutants at both levels and the
+  block's bench (16 of 16), and the tile's sign-off in block-route-23 passed its bench (15 of
+  15), coverage and gate-level simulation (24 of 24) on the rebuilt tile.

@@ -230,6 +230,14 @@ block-route-22     block   607057c  threshold  +7.2          --           +4.0  
                                     ECO,
                                     straps,
                                     sign-off
+tile-route-11      tile    cfe1ae5  tree       -34.2         -0.56        +8.4   --         --     31,789  68.2%
+tile-route-11      tile    cfe1ae5  routed,    +5.7          0            +10.0  0          0      32,117  68.8%
+                                    ECO,
+                                    sign-off
+block-route-23     block   cfe1ae5  tree       +21.8         0            -28.4  --         --     61,400  53.9%
+block-route-23     block   cfe1ae5  global     -31.3         --           +7.9   0          --     62,015  54.0%
+                                    route
+                                    again
 =================  ======  =======  =========  ============  ===========  =====  =========  =====  ======  =============
 
 "reg" is register to register. "all" adds the scan paths, which the flow's own mode times
@@ -296,7 +304,10 @@ on M4 to M7 and hold repaired at global route; its rows are read as block-route-
 tile-route-10 and block-route-22 are both levels built again from synthesis on RTL 7288b15
 (the crossing order, the bridge's data flops on the chains), read the same way; the block's
 routed row is the threshold ECO's own extraction of the router's database, and its last row
-the sign-off after the second ECO run (``block-closure.rst``).
+the sign-off after the second ECO run (``block-closure.rst``). tile-route-11 and
+block-route-23 are the same RTL built again by ``make signoff`` on cfe1ae5 from an empty
+``build/``, read the same way; the block's run had not passed detailed routing when this
+record was written (``block-closure.rst``).
 
 Bench runs, through ``signoff run signoff/saale_tcl.toml --only design,bench``:
 
@@ -374,7 +385,7 @@ bench-22  c8fb89e  40                     46                RTL 2fd319d with the
 bench-23  c8fb89e  40                     46                RTL 7288b15 (crossing order, handshake at the
                                                             ready edge, unsigned fetch index): all pass,
                                                             coverage 100%, mutants tile 96.7%, block 93.3%
-bench-24  --       40                     46                bench with the pair order check and the test
+bench-24  e372ed6  40                     46                bench with the pair order check and the test
                                                             age (run with order), before its commit; RTL
                                                             7288b15: all pass at both levels, mutants
                                                             tile 96.7%, block 93.3%; the template's lost
@@ -454,6 +465,11 @@ beside the same routing.
 On commit b4ead85 (global route again after the slew repair): 32 minutes 35 s, exit 0, beside
 block-route-20's global route at 8 threads, the longest so far; on 303f695 (block-route-20's
 first records): 34 minutes 31 s, exit 0, beside the block's sign-off and the flat checks.
+On commit cfe1ae5 (the pair order check and the test age in the bench, the timing ECO stage,
+``FLOW_CORES``), with ``NUM_CORES=6``: 53 minutes 20 s, exit 0, beside block-route-23's tile
+flow (``make tile-views`` at 8 threads), the longest so far; both levels' function checks
+(BENCH PASS in the four-state bench, SIGNOFF PARTIAL with 4 passed at each level), both
+early runs (4 passed at each level) and the floorplan check of both levels passed.
 
 The tile-route runs are described in ``tile-route.rst``, with the tree, global-route and
 sign-off figures of each.

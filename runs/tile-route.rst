@@ -562,3 +562,14 @@ registers are now timed in shift. ``signoff run signoff/saale_tile.toml --only
 exceptions,constrained --record`` wrote the new figures, and the full sign-off then ended
 **SIGNOFF PASS** with 29 checks. The sign-off notes that ``test_mode`` is held at 0 in both
 modes, so its value 1 is never timed; it is a static test control.
+
+tile-route-11
+-------------
+
+The same RTL (7288b15) built again on commit cfe1ae5 from an empty ``build/`` by ``make
+tile-views`` at 8 threads (``FLOW_CORES``), beside CI, then ``make tile-signoff`` at 6
+threads inside ``make signoff`` (block-route-23 in ``block-closure.rst``). Every figure of
+the table above came out the same: setup -34.2 ps at SS after the tree, +5.7 ps (5.683) in
+the sign-off, hold +10.0 ps (9.998) at FF, 32,117 cells of which 2,454 hold cells, 68.8%
+routed; the threshold ECO swapped 48 cells and the repair ECO changed 33 cells and 66 nets.
+The sign-off ends **SIGNOFF PASS** with 29 checks, its record unchanged.

@@ -35,6 +35,19 @@ area check; flat timing misses by 2.8 ps at SS on one input port path that the b
 sign-off passes (`runs/own-checks.rst`, own-checks-22). The routed layout is above; the worst
 paths are in `runs/block-route-22-paths.txt`.
 
+Those slack figures are of block-route-22's own database, on which the threshold ECO ran
+three times while its script changed; the committed chain, built once from a clean checkout,
+has not been signed off at the block. Its port paths lie within a few picoseconds of a miss
+in the sign-off's view, which loads one corner and reads the parasitics before the SDC, and so
+counts the port budgets from another register than the flow's sessions do. The chain now ends
+its routing with a timing ECO in that view (`make top-timing-eco`, `flow/timing_eco.tcl`):
+resizing on setup paths at SS and delay stages at register inputs under the hold margin, in
+each corner and mode, routed in one session. It has run in a trial on the tile (setup +9.3 ps,
+hold +11.0 ps after it) and not yet on the block: block-route-23, `make signoff` on cfe1ae5
+from an empty `build/`, rebuilt the tile to the same sign-off (**SIGNOFF PASS**) and the block
+to the same figures through global route, and was in the block's detailed routing when this
+was written (`runs/block-closure.rst`).
+
 The shift mode holds `test_mode` at 0 and `scan_en` at 1, so the clock reaches the gated
 registers and every register is timed in shift; `test_mode` at 1 is timed in no mode, which
 the sign-off notes. Every flop is on a scan chain but the six first stages of the
@@ -87,6 +100,11 @@ the release, `runs/own-checks.rst` for the project's own checks).
 ## What is open
 
 The block, from block-route-22 (`runs/block-closure.rst`):
+
+- Slack of the committed chain: not measured at the block. The timing ECO stage has run on
+  the tile only (a trial by hand), and block-route-23 had not reached it. Until a sign-off
+  of the chain passes slack, the block's setup at SS and hold at FF, in both modes, stand
+  open on its port paths.
 
 - Slew: 274 pins over the limit at SS, 216 at TT and 220 at FF, up to 442 ps against 320,
   none over capacitance, on 71 nets (block-route-21: 98 pins on 62). Neither Liberty nor the
@@ -146,7 +164,9 @@ off.
 The project needs the installed `signoff` command (the sign-off of every level),
 OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with `read_slang`,
 OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3. `build/` is made by the flow
-and is never committed.
+and is never committed. The flow's steps run at `FLOW_CORES` threads (8 unless given), apart
+from `NUM_CORES`, which sets the sign-off's and the own checks' threads: the flow is sure to
+repeat a layout only at the thread count that built it.
 
 ## Use
 
@@ -160,7 +180,8 @@ and is never committed.
     make top-route-eco      # block: global route (clock nets first), detailed route, routed ECO
     make top-finish         # block: the routed ECO's database to fill, GDS and report (not in the sign-off chain)
     make top-eco-swap       # block: threshold swaps on the routed ECO's database, own extraction, no routing (variant swap)
-    make top-straps         # block: supply straps on the ECO's database, finish, GDS (variant final)
+    make top-timing-eco     # block: resizing and hold stages in the sign-off's view of each corner and mode, routed (variant timing)
+    make top-straps         # block: supply straps on the timing ECO's database, finish, GDS (variant final)
     make top-trunk-trial    # block: the clock trunk alone, detailed-routed, and its arrival
     make top-eco            # block: repair on the routed database (not in the block's chain)
     make top-signoff        # the sign-off command on the routed block
@@ -174,4 +195,6 @@ and is never committed.
 Verilog) and `signoff run` with `--only lock,design,bench,coverage,mutants` at both levels
 beside the flow. The flow takes the tile through placement and its views, places the block,
 runs `signoff run --early` on the placed databases of the tile and the block, and then the
-floorplan check. Items on `signoff/pending` leave the verdict OPEN. CI passed on a clean clone of 607057c in 25 minutes 11 s, beside the block's sign-off.
+floorplan check. Items on `signoff/pending` leave the verdict OPEN. CI (`.ci/run` with an empty HOME and `NUM_CORES=6`) passed on a clean clone of cfe1ae5 in
+53 minutes 20 s, beside the tile's flow at 8 threads; alone, on 607057c, it took 25 minutes 11 s
+beside the block's sign-off.
