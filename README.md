@@ -119,7 +119,8 @@ The block, from block-route-22 (`runs/block-closure.rst`):
   flat, and hold passes (+5.0 ps at FF).
 - The record of the block's figures (`runs/signoff.csv`) waits for a layout that passes.
 - `make signoff` has not run end to end on this RTL and flow; the last whole run is
-  release-1's (RTL bb40419). block-route-22 ran stage by stage in the main checkout, and its
+  release-1's (RTL bb40419), and block-route-23 (cfe1ae5) had reached the block's detailed
+  routing when this was written. block-route-22 ran stage by stage in the main checkout, and its
   threshold ECO ran three times on the same routed database as the ECO script was changed
   (`flow/top_eco_swap.tcl`); the sign-off figures are of the last run.
 - The four-state bench (`make bench-four-state`) covers the fetch units with models of the
