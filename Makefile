@@ -355,15 +355,26 @@ timing_eco_view = $(1) $(TIMING_ECO_ENV) RUN_SCRIPT=$(CURDIR)/flow/timing_eco.tc
     SAALE_TE_ROOM_IN=$(CURDIR)/$(2)/setup_room.txt SAALE_TE_ROOM_OUT=$(CURDIR)/$(2)/setup_room.txt \
     RUN_LOG_NAME_STEM=5_6_timing_$(9) run > /dev/null && grep -q "^Timing ECO $(5) $(6) done" $(3)/5_6_timing_$(9).log
 
+# Where the router leaves violations, up to TIMING_ECO_REROUTES further
+# sessions route the nets that its report names again (flow/timing_eco_apply.tcl).
+TIMING_ECO_REROUTES = 1 2 3
+
 # The whole stage: $(1) flow call, $(2) results, $(3) logs, $(4) layer settings
-timing_eco = rm -f $(2)/edits_*.tcl $(2)/setup_room.txt $(2)/5_route.odb && \
+timing_eco = rm -f $(2)/edits_*.tcl $(2)/setup_room.txt $(2)/5_route.odb $(2)/5_route_drt.odb $(3)/5_6_timing_reroute_*.log && \
   edits= && for view in $(TIMING_ECO_VIEWS); do \
     corner=$${view%%:*}; rest=$${view\#*:}; mode=$${rest%%:*}; role=$$(echo $${rest\#*:} | tr , ' '); \
     $(call timing_eco_view,$(1),$(2),$(3),5_route_in,$$corner,$$mode,$$role,$$edits,$${corner}_$$mode) || exit 1; \
     edits=$(CURDIR)/$(2)/edits_$${corner}_$$mode.tcl; \
   done && \
   $(1) SAALE_TE_EDITS=$$edits SAALE_TE_LAYERS_TCL=$(4) RUN_SCRIPT=$(CURDIR)/flow/timing_eco_apply.tcl \
-    RUN_LOG_NAME_STEM=5_6_timing_apply run && grep -q "^Timing ECO applied" $(3)/5_6_timing_apply.log && \
+    RUN_LOG_NAME_STEM=5_6_timing_apply run; \
+  log=$(3)/5_6_timing_apply.log; for round in $(TIMING_ECO_REROUTES); do \
+    grep -q "^Timing ECO applied" $$log && break; \
+    grep -q "^Timing ECO routed with" $$log || exit 1; \
+    $(1) SAALE_TE_EDITS=$$edits SAALE_TE_LAYERS_TCL=$(4) SAALE_TE_REROUTE=$$round \
+      RUN_SCRIPT=$(CURDIR)/flow/timing_eco_apply.tcl RUN_LOG_NAME_STEM=5_6_timing_reroute_$$round run; \
+    log=$(3)/5_6_timing_reroute_$$round.log; \
+  done; grep -q "^Timing ECO applied" $$log && \
   $(1) SAALE_EXTRACT_ODB=5_route.odb SAALE_EXTRACT_SDC=5_route.sdc SAALE_EXTRACT_SPEF=$(CURDIR)/$(2)/5_route.spef \
     RUN_SCRIPT=$(CURDIR)/flow/extract_spef.tcl RUN_LOG_NAME_STEM=5_6_timing_extract run && \
   grep -q "^extraction done" $(3)/5_6_timing_extract.log && { \
@@ -378,7 +389,8 @@ timing_eco = rm -f $(2)/edits_*.tcl $(2)/setup_room.txt $(2)/5_route.odb && \
   done
 
 top-timing-eco: top-eco-swap
-	[ $(TOP_TIMING)/5_route.odb -nt $(TOP_SWAP)/5_route.odb ] && grep -q "^Timing ECO applied" $(TOP_TIMING_LOGS)/5_6_timing_apply.log || { \
+	[ $(TOP_TIMING)/5_route.odb -nt $(TOP_SWAP)/5_route.odb ] && \
+	  grep -qs "^Timing ECO applied" $(TOP_TIMING_LOGS)/5_6_timing_apply.log $(TOP_TIMING_LOGS)/5_6_timing_reroute_*.log || { \
 	  mkdir -p $(TOP_TIMING) && cp $(TOP_SWAP)/5_route.odb $(TOP_TIMING)/5_route_in.odb && \
 	  cp $(TOP_SWAP)/5_route.sdc $(TOP_TIMING)/5_route_in.sdc && cp $(TOP_SWAP)/5_route_in.spef $(TOP_TIMING)/5_route_in.spef && \
 	  $(call timing_eco,$(TOP) FLOW_VARIANT=timing DONT_USE_CELLS="$(DONT_USE)",$(TOP_TIMING),$(TOP_TIMING_LOGS),$(CURDIR)/flow/top_grt_layers.tcl); }
