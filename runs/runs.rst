@@ -306,8 +306,14 @@ tile-route-10 and block-route-22 are both levels built again from synthesis on R
 routed row is the threshold ECO's own extraction of the router's database, and its last row
 the sign-off after the second ECO run (``block-closure.rst``). tile-route-11 and
 block-route-23 are the same RTL built again by ``make signoff`` on cfe1ae5 from an empty
-``build/``, read the same way; the block's run had not passed detailed routing when this
-record was written (``block-closure.rst``).
+``build/``, read the same way; the block's run stopped in detailed routing, when its session
+ended (``block-closure.rst``). clean-f40de33 is ``make signoff`` from a clean checkout of
+f40de33 (the chain of block-route-22 without the timing ECO stage), the last finished layout
+of the committed chain; of it this record has the block sign-off's slack group alone, which
+ended **SIGNOFF FAIL**: setup -0.148 ps at SS on ``trk_in[1]`` into
+``u_select.status_xing[0]$_DFF_P_/D`` (1 of 29,600 endpoints), hold -3.414 ps at FF on
+``s_axi_wdata[22]`` into ``u_axi.req_wdata[22]$_SDFFCE_PN0P_/D`` in the functional and the
+shift mode (3 endpoints, -6.072 ps in all).
 
 Bench runs, through ``signoff run signoff/saale_tcl.toml --only design,bench``:
 

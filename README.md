@@ -23,30 +23,36 @@ pins come from a committed pin file (`flow/saale_tile_pins.tcl`, written by
 
 The block stands at 52.1% at the floorplan on the outline of the requirements' 52%, counted as
 the floorplan tool counts it, and is placed and routed on the routed tile's views. Its detailed
-router ends with 0 violations. Its sign-off (`make top-signoff` on the final database) ends **SIGNOFF OPEN** with
-28 checks passed and only the two items of `signoff/pending` open: **routing, drc, lvs,
-slack, clocks and ir pass** (setup +7.2 ps at SS and hold +4.0 ps at FF, in both modes; clock
-slew 53.5 ps at TT, port skew 27.3 ps; static drop 1.70% on VDD and 1.86% on VSS), and so do
-equiv, gatesim, rtl, crossings, macros, levels, goals, bench, coverage and mutants. Open are
-274 pins over the slew limit at SS (electrical) and the record, which waits for a layout that
-passes. The project's own checks on the same databases pass the flat clock check (insertion
+router ends with 0 violations. On block-route-22's final database the sign-off (`make
+top-signoff`) passes routing, drc, lvs, clocks and ir (clock slew 53.5 ps at TT, port skew
+27.3 ps; static drop 1.70% on VDD and 1.86% on VSS), equiv, gatesim, rtl, crossings, macros,
+levels, goals, bench, coverage and mutants; open are 274 pins over the slew limit at SS
+(electrical) and the record, which waits for a layout that passes.
+
+**The block's slack misses.** The last layout of the committed chain that finished is
+clean-f40de33, `make signoff` from a clean checkout of f40de33, whose block sign-off ended
+**SIGNOFF FAIL** on slack: setup -0.148 ps at SS on the input path from `trk_in[1]` into
+`u_select.status_xing[0]` (1 endpoint), and hold -3.414 ps at FF on the input paths from
+`s_axi_wdata` into `u_axi.req_wdata` (3 endpoints, -6.072 ps in all), in the functional and
+the shift mode. These three groups stand in `signoff/pending` with those figures, so that the
+block's sign-off on that layout ends OPEN on listed items. The project's own checks on the same databases pass the flat clock check (insertion
 547.5 ps, skew 87.6 ps), the reset simulation, the scan shift through all 20 chains and the
 area check; flat timing misses by 2.8 ps at SS on one input port path that the block's
 sign-off passes (`runs/own-checks.rst`, own-checks-22). The routed layout is above; the worst
 paths are in `runs/block-route-22-paths.txt`.
 
-Those slack figures are of block-route-22's own database, on which the threshold ECO ran
-three times while its script changed; the committed chain, built once from a clean checkout,
-has not been signed off at the block. Its port paths lie within a few picoseconds of a miss
+block-route-22's sign-off read setup +7.2 ps and hold +4.0 ps, but on a database on which
+the threshold ECO ran three times while its script changed, and no run of the committed files
+has given those figures. The block's port paths lie within a few picoseconds of a miss
 in the sign-off's view, which loads one corner and reads the parasitics before the SDC, and so
 counts the port budgets from another register than the flow's sessions do. The chain now ends
 its routing with a timing ECO in that view (`make top-timing-eco`, `flow/timing_eco.tcl`):
 resizing on setup paths at SS and delay stages at register inputs under the hold margin, in
 each corner and mode, routed in one session. It has run in a trial on the tile (setup +9.3 ps,
-hold +11.0 ps after it) and not yet on the block: block-route-23, `make signoff` on cfe1ae5
-from an empty `build/`, rebuilt the tile to the same sign-off (**SIGNOFF PASS**) and the block
-to the same figures through global route, and was in the block's detailed routing when this
-was written (`runs/block-closure.rst`).
+hold +11.0 ps after it) and in no finished run of the block: block-route-23, `make signoff` on
+cfe1ae5 from an empty `build/`, rebuilt the tile to the same sign-off (**SIGNOFF PASS**) and
+the block to block-route-22's figures through global route, and stopped in the block's
+detailed routing (`runs/block-closure.rst`).
 
 The shift mode holds `test_mode` at 0 and `scan_en` at 1, so the clock reaches the gated
 registers and every register is timed in shift; `test_mode` at 1 is timed in no mode, which
@@ -72,8 +78,8 @@ block's sign-off figures are `make top-signoff` on its final database.
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| `clk` 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | tile +5.7 ps (sign-off passes); block +7.2 ps at SS, met at every corner and mode (sign-off); flat -2.8 ps at SS on the input path from `trk_in[2]` (**missed** in the flat check, whose port budgets count from another register than the block's), every path between registers met | tile-route-10, block-route-22 |
-| hold at FF, 8 ps | tile +10.0 ps; block +4.0 ps at FF in both modes (sign-off); flat +5.0 ps | tile-route-10, block-route-22 |
+| `clk` 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | tile +5.7 ps (sign-off passes); block -0.148 ps at SS on the input path from `trk_in[1]`, 1 endpoint (**missed**, sign-off of clean-f40de33); flat -2.8 ps at SS on the input path from `trk_in[2]` (**missed** in the flat check, whose port budgets count from another register than the block's), every path between registers met | tile-route-10, clean-f40de33, block-route-22 |
+| hold at FF, 8 ps | tile +10.0 ps; block -3.414 ps at FF in both modes on the input paths from `s_axi_wdata`, 3 endpoints (**missed**, sign-off of clean-f40de33); flat +5.0 ps | tile-route-10, clean-f40de33, block-route-22 |
 | `axi_clk` 500 MHz asynchronous, scan shift 100 MHz, functional and shift modes | in the SDCs; sdc, constrained, exceptions and crossings pass at both levels in both modes, with every register timed in shift | tile-route-10, block-route-22 |
 | port budgets 550 / 500 / 500 / 450 / 900 ps | in the block's SDC, counted from the registers' mean clock arrival; port skew 27.3 ps at SS (limit 50) | block-route-22 |
 | insertion delay 595 ps, skew 100 ps | tile 229 ps latency, 42 ps skew (tile-route-9); flat insertion 547.5 ps, flat skew 87.6 ps over the registers of both levels (`make check-clock` passes) | tile-route-9, block-route-22 |
@@ -101,10 +107,13 @@ the release, `runs/own-checks.rst` for the project's own checks).
 
 The block, from block-route-22 (`runs/block-closure.rst`):
 
-- Slack of the committed chain: not measured at the block. The timing ECO stage has run on
-  the tile only (a trial by hand), and block-route-23 had not reached it. Until a sign-off
-  of the chain passes slack, the block's setup at SS and hold at FF, in both modes, stand
-  open on its port paths.
+- Slack (listed in `signoff/pending`): the sign-off of clean-f40de33 misses setup by
+  0.148 ps at SS on `trk_in[1]` into `u_select.status_xing[0]`, and hold by 3.414 ps at FF on
+  `s_axi_wdata[22]` into `u_axi.req_wdata[22]` (3 endpoints, -6.072 ps in all) in the
+  functional and the shift mode. The flow's repair sessions load both corners and read the
+  SDC before the parasitics, so they count the port budgets from another register than the
+  sign-off and pass these paths. The timing ECO stage repairs in the sign-off's view and has
+  not run on the block in a finished run.
 
 - Slew: 274 pins over the limit at SS, 216 at TT and 220 at FF, up to 442 ps against 320,
   none over capacitance, on 71 nets (block-route-21: 98 pins on 62). Neither Liberty nor the
@@ -118,9 +127,9 @@ The block, from block-route-22 (`runs/block-closure.rst`):
   flat session that is another register, 10 ps later. Every path between registers passes
   flat, and hold passes (+5.0 ps at FF).
 - The record of the block's figures (`runs/signoff.csv`) waits for a layout that passes.
-- `make signoff` has not run end to end on this RTL and flow; the last whole run is
-  release-1's (RTL bb40419), and block-route-23 (cfe1ae5) had reached the block's detailed
-  routing when this was written. block-route-22 ran stage by stage in the main checkout, and its
+- The last finished layout of the committed chain is clean-f40de33 (`make signoff` from a
+  clean checkout of f40de33); block-route-23 (cfe1ae5, with the timing ECO stage) stopped in
+  the block's detailed routing. block-route-22 ran stage by stage in the main checkout, and its
   threshold ECO ran three times on the same routed database as the ECO script was changed
   (`flow/top_eco_swap.tcl`); the sign-off figures are of the last run.
 - The four-state bench (`make bench-four-state`) covers the fetch units with models of the
