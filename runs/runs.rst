@@ -238,6 +238,17 @@ block-route-23     block   cfe1ae5  tree       +21.8         0            -28.4 
 block-route-23     block   cfe1ae5  global     -31.3         --           +7.9   0          --     62,015  54.0%
                                     route
                                     again
+tile-route-12      tile    4fdd4f8  tree       -34.2         -0.56        +8.4   --         --     31,789  68.2%
+tile-route-12      tile    4fdd4f8  routed,    +5.7          0            +10.0  0          0      32,117  68.8%
+                                    ECO,
+                                    sign-off
+block-route-24     block   4fdd4f8  tree       +20.4         0            -27.9  --         --     61,485  53.9%
+block-route-24     block   4fdd4f8  global     -22.8         --           +7.7   0          --     62,115  54.0%
+                                    route
+                                    again
+block-route-24     block   4fdd4f8  routed     -78.7         --           -7.2   --         0      62,115  54.0%
+block-route-24     block   4fdd4f8  threshold  -20.6         --           -6.7   --         0      62,115  54.0%
+                                    ECO
 =================  ======  =======  =========  ============  ===========  =====  =========  =====  ======  =============
 
 "reg" is register to register. "all" adds the scan paths, which the flow's own mode times
@@ -307,7 +318,9 @@ routed row is the threshold ECO's own extraction of the router's database, and i
 the sign-off after the second ECO run (``block-closure.rst``). tile-route-11 and
 block-route-23 are the same RTL built again by ``make signoff`` on cfe1ae5 from an empty
 ``build/``, read the same way; the block's run stopped in detailed routing, when its session
-ended (``block-closure.rst``). clean-f40de33 is ``make signoff`` from a clean checkout of
+ended (``block-closure.rst``). tile-route-12 and block-route-24 are ``make signoff
+FLOW_CORES=14`` on 4fdd4f8 from an empty ``build/``, read the same way; at 14 threads the
+block's placement differs from block-route-23's (``block-closure.rst``). clean-f40de33 is ``make signoff`` from a clean checkout of
 f40de33 (the chain of block-route-22 without the timing ECO stage), the last finished layout
 of the committed chain; of it this record has the block sign-off's slack group alone, which
 ended **SIGNOFF FAIL**: setup -0.148 ps at SS on ``trk_in[1]`` into
