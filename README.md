@@ -113,7 +113,9 @@ The block, from block-route-22 (`runs/block-closure.rst`):
   functional and the shift mode. The flow's repair sessions load both corners and read the
   SDC before the parasitics, so they count the port budgets from another register than the
   sign-off and pass these paths. The timing ECO stage repairs in the sign-off's view and has
-  not run on the block in a finished run.
+  not run on the block in a finished run. On block-route-24 it ran to a routed database
+  (setup +6.655 ps at SS, hold +6.435 ps at FF in both modes, in its own one-corner
+  sessions), but the straps, finish and the block's sign-off have not run on it.
 
 - Slew: 274 pins over the limit at SS, 216 at TT and 220 at FF, up to 442 ps against 320,
   none over capacitance, on 71 nets (block-route-21: 98 pins on 62). Neither Liberty nor the
